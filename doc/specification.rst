@@ -1,0 +1,383 @@
+=====================================
+Sahand-EQ equalizer specification
+=====================================
+
+Sahand-EQ (``sahand_eq``) is the adaptive space-time equalizer of a
+quad-diversity troposcatter modem. Four diversity branches (two antennas,
+two frequencies) arrive from the digital down-converter, are aligned, and are
+filtered jointly by a decision-feedback equalizer whose 40 complex
+coefficients are adapted every symbol by a multichannel fast transversal RLS
+engine. Soft symbols, decisions and status leave on one 64-bit stream to the
+decoder. The block is one flat level in IHP SG13G2, clocked at 144 MHz, with
+twelve SRAM macros.
+
+This document is the block's reference. The interface seen at the ports and
+through the configuration and status registers is in *Sahand-EQ interface*.
+
+.. contents::
+   :local:
+   :depth: 1
+
+Main figures
+============
+
+============================ =====================================================
+Item                         Value
+============================ =====================================================
+Clock ``clk``                144 MHz (6.944 ns) in ``func``, ``capture`` and
+                             ``mbist``; 25 MHz (40 ns) in ``shift``
+Lanes (``LANES``)            2 (1 is supported by the same RTL and program)
+Symbol slot                  1536 / ``LANES`` cycles (768 at two lanes)
+Symbol rate                  187.5 ksym/s at two lanes
+Coefficients                 4 branches x 8 feedforward taps (T/2) + 8 feedback
+                             taps = 40 complex
+Prediction channels          9 (eight feedforward phases and the feedback line)
+MAC units                    two complex 16 x 24 multiply-accumulate units a lane
+Latency                      at most 33 cycles, last sample to decision beat
+SRAMs                        4 x RM_IHPSG13_2P_256x32_c2_bm_bist (alignment),
+                             8 x RM_IHPSG13_1P_256x48_c2_bm_bist (state)
+============================ =====================================================
+
+Number formats
+==============
+
+Every value is complex, with the real part (I) and the imaginary part (Q)
+held as separate two's complement integers of the same format.
+
+====== ====== ================ =================== =====================================
+Name   Bits   Value            Range               Used for
+====== ====== ================ =================== =====================================
+S16    16     n / 2^15         [-1, 1)             input samples, decisions, regressor
+W24    24     n / 2^20         [-8, 8)             state words, scalar registers
+OP16   16     n / 2^(15-e)     [-2^e, 2^e)         multiplier operand from a scalar,
+                                                   exponent e = 0 to 3
+ACC    48     n / 2^35         [-2^12, 2^12)       accumulators
+====== ====== ================ =================== =====================================
+
+A state word in a bank holds I in bits [23:0] and Q in bits [47:24]. A sample
+on a branch holds I in bits [15:0] and Q in bits [31:16].
+
+The following conversions are exact integer operations, applied to I and Q
+separately. ``>>>`` is an arithmetic shift right and ``sat(v, b)`` clamps v
+to the range of a b-bit two's complement integer.
+
+================ ===============================================================
+Conversion       Definition
+================ ===============================================================
+ACC to W24       ``sat((a + 2^14) >>> 15, 24)``
+W24 to OP16      ``sat((w + 2^(4+e)) >>> (5+e), 16)``, exponent e from the instruction
+W24 to ACC       ``w << 15``
+S16 to ACC       ``s << 20``
+S16 to W24       ``s << 5``
+================ ===============================================================
+
+A product of a 16-bit operand ``a`` and a W24 operand ``b`` enters the
+accumulator as ``(a * b) << e``, where e is 0 for an S16 operand from the
+regressor and the instruction's exponent for an OP16 operand. The operand
+``ONE`` stands for exactly 1.0 and gives ``b << 15``. Complex products are
+formed from four exact real products, ``(aI*bI - aQ*bQ)`` and
+``(aI*bQ + aQ*bI)``. Conjugation negates the Q part of an operand before the
+product, and a negative sign negates the product. Accumulation is exact in
+48 bits; the program keeps every sum inside the ACC range, and the reference
+model asserts this.
+
+Adaptation algorithm
+====================
+
+Regressor
+---------
+
+The regressor is arranged as nine prediction channels. Channel numbers, their
+source and their length are:
+
+======= ====================================== ====== =====
+Channel Source                                 Length Lane
+======= ====================================== ====== =====
+0       branch 0, first sample of a symbol     4      0
+1       branch 0, second sample                4      0
+2       branch 1, first sample                 4      0
+3       branch 1, second sample                4      0
+4       branch 2, first sample                 4      0
+5       branch 2, second sample                4      1
+6       branch 3, first sample                 4      1
+7       branch 3, second sample                4      1
+8       past decisions                         8      1
+======= ====================================== ====== =====
+
+Each symbol, every channel takes one new entry at delay 0 and drops its
+oldest. The entries entering at symbol n form the vector xi(n) of nine
+entries (the eight samples of symbol n and the decision of symbol n-1), and
+the entries leaving form eta(n). The extended regressor holds, for each
+channel c of length L, the entries at delays 0 to L, 49 entries in all. Its
+entries at delays 0 to L-1 are the regressor x(n) of the current symbol, and
+its entries at delays 1 to L are x(n-1). Lane 0 holds the 25 extended
+entries of channels 0 to 4 and lane 1 the 24 of channels 5 to 8, so each lane
+owns 20 taps and every shift stays inside one lane.
+
+Within a lane, tap row i (0 to 19) is channel entry (c, d) in channel order;
+its extended row is ``ext(i) = i + c_local(i)``, where ``c_local`` is the
+channel's index within the lane (lane 0: ``i / 4``; lane 1: ``min(i / 4, 3)``).
+The extended row of (c, d) is ``offset(c) + d`` with offsets 0, 5, 10, 15, 20
+in lane 0 and 0, 5, 10, 15 in lane 1.
+
+Recursion
+---------
+
+The engine runs the a priori form of the multichannel fast transversal
+filter, with N = 40 taps and p = 9 channels. Symbols are n = 1, 2, ...;
+``^H`` is the conjugate transpose and lambda the forgetting factor.
+
+========================= =================================================
+Quantity                  Meaning
+========================= =================================================
+A (40 x 9)                forward predictor
+B (40 x 9)                backward predictor
+c (40)                    a priori gain, lambda^-1 R^-1(n-1) x(n)
+Q (9 x 9)                 lambda^-1 times the inverse forward error energy
+beta (9 x 9)              backward error energy
+g, gamma                  inverse conversion factor and conversion factor
+w (40)                    filter coefficients
+========================= =================================================
+
+For symbol n, with the regressor entries already shifted:
+
+#. Filter output ``y = w^H(n-1) x(n)``; decision ``d = slice(y)``; error
+   ``e = d - y``.
+#. Forward a priori error ``e_f = xi(n) - A^H(n-1) x(n-1)``.
+#. ``u = Q(n-1) e_f``; ``g_x = g(n-1) + Re(e_f^H u)``;
+   ``gamma_x = 1 / g_x`` (first reciprocal).
+#. Extended gain, per channel: delay 0 gets ``u``, delays 1 to L get
+   ``c(n-1) - A(n-1) u`` shifted down by one delay. The entries at delay L
+   form ``c_p`` (9 entries) and the rest form ``c'`` (40 entries).
+#. Forward update ``A(n) = A(n-1) + c(n-1) (gamma(n-1) e_f)^H``.
+#. ``Q(n) = lambda^-1 (Q(n-1) - gamma_x u u^H)``.
+#. Backward a priori error ``e_b = lambda beta(n-1) c_p``.
+#. ``g(n) = g_x - Re(e_b^H c_p)``; ``gamma(n) = 1 / g(n)`` (second
+   reciprocal).
+#. Rescue test on gamma(n) (see below).
+#. ``c(n) = c' + B(n-1) c_p``.
+#. Backward update ``B(n) = B(n-1) + c(n) (gamma(n) e_b)^H``.
+#. ``beta(n) = lambda beta(n-1) + gamma(n) e_b e_b^H``.
+#. Weight update ``w(n) = w(n-1) + c(n) (gamma(n) e)^H``.
+
+The multiply-accumulate count of a symbol, derived in the reference model, is
+about 2,300. Two lanes of two MAC units issue 4 a cycle, so the passes over A
+and B take about 90 or 180 cycles each.
+
+Rescue
+------
+
+State is kept as two copies, the old one read and the new one written
+during a symbol; the role bit ``r`` selects which copy is old and toggles at
+the end of every symbol that passes the rescue test. The old copy is the
+last-good snapshot. When rescue is enabled and gamma(n) lies outside
+[``GAMMA_MIN``, ``GAMMA_MAX``], or a reciprocal saturates, the rest of the
+symbol's program is skipped, ``r`` does not toggle, g and gamma keep their
+values of symbol n-1, and the rescue counter increments. The decision of
+symbol n has already been sent and is not affected.
+
+Adaptation engine
+=================
+
+The engine contains the lanes, the scalar unit with the reciprocal unit,
+the state banks, the regressor and the sequencer. Its behaviour is defined by
+the instruction semantics below and the program that the reference model
+generates; the RTL sequencer plays that program from a generated table.
+
+Resources
+---------
+
+=================== =================================================================
+Resource            Description
+=================== =================================================================
+Lane l              banks 4l to 4l+3, the regressor half of its channels,
+                    MAC units 0 and 1
+MAC unit            complex 16 x W24 product, two pipeline stages, ACC accumulator
+Vector slot s       drives MAC unit s of every lane in lockstep (s = 0, 1)
+Operand vector V_s  nine OP16 entries per slot, written by the scalar unit,
+                    read by slot s (broadcast to both lanes)
+Scalar registers    32 W24 registers ``S0`` to ``S31``, read and written by the
+                    scalar unit, written by the combine path
+Scalar unit         one complex 16 x W24 multiplier, adder, the reciprocal unit
+=================== =================================================================
+
+Lane addresses
+--------------
+
+Inside a lane, a state word has a 10-bit lane address ``la``. Its bank is
+``4l + 2*(la[9] xor (rel and r)) + la[0]`` and its row is ``la[8:1]``, where
+``rel`` is the stream's role-relative flag. Consecutive lane addresses
+therefore alternate between the two banks of a pair, and the two copies of a
+role-relative vector lie in opposite pairs.
+
+Vector instructions
+-------------------
+
+A vector instruction runs on one slot. It walks an outer index o from 0 to
+NO-1 and an inner index k from 0 to NK-1, one element a cycle, o-major, in
+both lanes at once. For each element:
+
+* operand A (16-bit): ``REG`` (regressor entry at extended row
+  ``ext(idx) + xs``, with idx = o or k and the delay shift xs = 0 for x(n)
+  or 1 for x(n-1); the filter ``rfilt`` reads zero for entries at delay 0
+  (``NO_HEAD``) or for all other entries (``HEAD_ONLY``)), ``OPV`` (entry o or k of the slot's operand vector, with
+  its exponent), or ``ONE``; optionally conjugated;
+* operand B (W24): the bank word at address stream B, optionally conjugated;
+  with ``hold`` it is read only when k = 0 and kept for the rest of the row;
+* the product, optionally negated, is added to the accumulator.
+
+Mode ``EACH`` starts every element from the addend (stream C, or zero) and
+writes every element's result. Mode ``ROW`` starts each row (each o) from the
+addend and writes or sends the result after k = NK-1.
+
+Each address stream (B, C, D) is ``base + so*O + sk*k`` (modulo 1024), where
+O is o or ``ext(o)``, with its own role-relative flag.
+
+Destinations: ``BANK`` (ACC to W24, written at stream D) or ``SCALAR`` (the
+lane's ACC result is sent to the combine path). Only slot 0 sends to the
+combine path. The combine path either adds the two lanes' results
+(``SUM``) or takes each lane's own result (``SPLIT``, lane 0 to
+``S[dst + o]`` and lane 1 to ``S[dst + off + o]``), adds an optional scalar
+register addend with a sign, rounds to W24 and writes the scalar registers.
+
+Instruction fields (the packed type ``instr_t`` of ``eq_pkg`` holds them by
+these names, with the scalar fields ``sop``, ``n``, ``sa``, ``sb``, ``sc``,
+``sd``, ``ia``, ``ib``, ``sconj_a``, ``sconj_b``, ``sneg``, ``sexpo``,
+``opv_slot``, ``opv_index``, ``ldsel``, ``lbase`` and the control field
+``cop``):
+
+============= ====== =======================================================
+Field         Bits   Meaning
+============= ====== =======================================================
+start         10     slot cycle of dispatch, counted from the segment start
+unit          2      0: slot 0, 1: slot 1, 2: scalar unit, 3: control
+no, nk        5, 5   outer and inner counts (1 to 31)
+mode          1      EACH or ROW
+opa           2      REG, OPV, ONE
+idx_a         1      operand A indexed by o (0) or k (1)
+xs            1      regressor delay shift
+rfilt         2      regressor filter: ALL, NO_HEAD, HEAD_ONLY
+conj_a,conj_b 1, 1   conjugate operand A, operand B
+neg           1      negate the product
+hold_b        1      read operand B at k = 0 only
+addend        1      none or stream C
+dest          2      BANK, SCALAR SUM, SCALAR SPLIT
+base, so, sk  10,6,6 per stream B, C and D (so and sk signed), with ext
+              and rel flags
+sdst, soff    5, 4   combine destination and lane 1 offset
+sadd, ssign   5, 2   combine addend register and sign (none, +, -)
+============= ====== =======================================================
+
+Pipeline timing
+---------------
+
+An element issued at cycle t has its bank addresses in the address
+registers at the macros during cycle t (bank cycle t), meets its operands at
+the MAC unit at t+3 (two cycles to the data register at the macro and one to
+the bus register at the lane), has its product at t+5 and its accumulator
+result at t+6. A bank write of that result uses bank cycle t+7.
+A combine-path result for a row whose last element issued at t is written to
+the scalar registers at the end of cycle t+8 and can be read by the scalar
+unit from t+9. A single-port bank takes one access a bank cycle, read or
+write; two reads of the same word in the same cycle by the two slots count as
+one. The program table respects every one of these rules and the reference
+model checks them. A program never relies on a register or bank word keeping
+its old value inside the latency window of a pending write to it.
+
+Scalar unit
+-----------
+
+The scalar unit executes one scalar instruction at a time, each over a vector
+of n = 1 to 9 elements, one element a cycle, with a latency of 3 cycles
+(reciprocal 10 cycles).
+
+============ ================================================================
+Operation    Definition (i = 0 .. n-1)
+============ ================================================================
+SMUL         ``S[d+i] = W24(S[a+i*ia] x OP16(S[b+i*ib], e))`` with conjugate flags
+SMAC         ``S[d] = W24(S[c]<<15 + sum_i S[a+i] x OP16(S[b+i], e))``
+SADD, SSUB   ``S[d+i] = sat(S[a+i] +/- S[b+i], 24)``
+SREAL        ``S[d+i] = (Re S[a+i], 0)``
+SRECIP       ``S[d] = recip(Re S[a])``, real
+SOPV         ``V_s[j+i] = OP16(S[a+i], e)``, optionally conjugated or negated
+SLDR         ``S[d+c] = S16 to W24 of the regressor head (delay 0) or tail
+             (delay L) of channel c``, for c = 0 .. 8
+SLDB, SSTB   load from or store to the bank word of channel c at ``la = base
+             + off_ext(c)`` in the channel's lane (head, tail or index c)
+SCHK         rescue test of ``S[a]`` against GAMMA_MIN and GAMMA_MAX
+SLICE        ``S[d] = decision(S[a])``, ``S[d+1] = S[d] - S[a]``, and the
+             symbol beat is sent
+============ ================================================================
+
+Reciprocal
+----------
+
+``recip(x)`` takes a W24 value x and returns a W24 value. For x <= 0 it
+returns 2^23 - 1 and raises the saturation flag. Otherwise:
+
+#. Shift left by s (0 to 22) so that ``m = x << s`` has bit 22 set.
+#. Seed ``y0 = T[(m >> 16) & 63]`` with
+   ``T[i] = round(2^30 / (129 + 2i))`` (units of 2^-22).
+#. Two Newton steps: ``t = (m * y) >> 23``, ``y = (y * (2^23 - t)) >> 22``.
+#. If s >= 5: ``r = sat(y << (s - 5), 24)``; else
+   ``r = (y + 2^(4-s)) >> (5 - s)``. A saturated result raises the flag.
+
+All shifts are on non-negative integers and truncate.
+
+Control and segments
+--------------------
+
+The program has three segments, each a list of instructions in start order
+with their start cycles counted from the segment's own start. The sequencer
+starts a segment only when the previous one has ended (all its instructions
+retired and pipelines drained) and its trigger holds.
+
+========= ===================================================== =================
+Segment   Trigger                                                Work
+========= ===================================================== =================
+EARLY     previous RLS ended, first samples of symbol n staged  filter sum without
+          on all four branches, configuration queue drained     the four newest
+FINAL     second samples of symbol n present on all branches    newest samples,
+                                                                 slicer, output
+RLS       FINAL ended                                            steps 2 to 13
+========= ===================================================== =================
+
+The regressor shifts, and the role bit toggles, between RLS(n-1) and EARLY(n).
+Configuration actions tagged for symbol n are applied in that gap, one per
+cycle, and while the engine is idle.
+
+State memory map
+================
+
+The reference model generates the memory map and the default state written
+by the clear sequence; both are tabulated here from its output.
+
+Clocks, resets and modes
+========================
+
+One clock, ``clk``, enters at the west end.
+
+======== =========== ========= ========= =========
+Mode     test_mode   scan_en   mbist_en  Period
+======== =========== ========= ========= =========
+func     0           0         0         6.944 ns
+shift    1           1         0         40 ns
+capture  1           0         0         6.944 ns
+mbist    0           0         1         6.944 ns
+======== =========== ========= ========= =========
+
+``rst_n`` is synchronous and active low. It is registered in ``reset_ctrl``,
+whose output drives the reset pins of the flip-flops; in ``test_mode`` the pin
+drives them directly. A reset aborts the current symbol, clears every stream
+and queue, restores the configuration defaults and starts the clear
+sequence.
+
+The clear sequence writes the default state into all eight state banks in
+parallel, row 0 to 255, in 256 cycles, after every reset and every exit from
+memory BIST. The branches accept samples during it, and the engine starts no
+segment until it has ended.
+
+Floorplan and power grid
+========================
+
+To be completed from the first synthesis.
