@@ -93,16 +93,20 @@ source and their length are:
 ======= ====================================== ====== =====
 Channel Source                                 Length Lane
 ======= ====================================== ====== =====
-0       branch 0, first sample of a symbol     4      0
-1       branch 0, second sample                4      0
-2       branch 1, first sample                 4      0
-3       branch 1, second sample                4      0
+0       branch 0, second sample of a symbol    4      0
+1       branch 1, second sample                4      0
+2       branch 0, first sample                 4      0
+3       branch 1, first sample                 4      0
 4       branch 2, first sample                 4      0
 5       branch 2, second sample                4      1
-6       branch 3, first sample                 4      1
-7       branch 3, second sample                4      1
+6       branch 3, second sample                4      1
+7       branch 3, first sample                 4      1
 8       past decisions                         8      1
 ======= ====================================== ====== =====
+
+The second-sample channels come first in each lane, so their newest entries
+are taps 0 and 4 of both lanes and the last step of the filter reads five
+taps after the last sample of a symbol.
 
 Each symbol, every channel takes one new entry at delay 0 and drops its
 oldest. The entries entering at symbol n form the vector xi(n) of nine
@@ -317,7 +321,7 @@ returns 2^23 - 1 and raises the saturation flag. Otherwise:
 
 #. Shift left by s (0 to 22) so that ``m = x << s`` has bit 22 set.
 #. Seed ``y0 = T[(m >> 16) & 63]`` with
-   ``T[i] = round(2^30 / (129 + 2i))`` (units of 2^-22).
+   ``T[i] = round(2^30 / (129 + 2i))`` (units of 2^-23).
 #. Two Newton steps: ``t = (m * y) >> 23``, ``y = (y * (2^23 - t)) >> 22``.
 #. If s >= 5: ``r = sat(y << (s - 5), 24)``; else
    ``r = (y + 2^(4-s)) >> (5 - s)``. A saturated result raises the flag.
