@@ -1,0 +1,2 @@
+../../../rtl/booth_multiplier.sv
+tb_booth_multiplier.sv

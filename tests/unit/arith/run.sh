@@ -1,0 +1,35 @@
+#!/usr/bin/env bash
+set -uo pipefail
+
+root=$(cd "$(dirname "$0")/../../.." && pwd)
+build=$root/build/unit_arith
+tests=${*:-booth_multiplier mac_lane recip_unit slicer scalar_unit}
+seed=${SEED:-1}
+passed=0
+failed=0
+
+cd "$root"
+for test in $tests; do
+  work=$build/$test
+  mkdir -p "$work"
+
+  if ! verilator --binary --timing --timescale 1ns/1ps -j 2 -Wall -Wno-DECLFILENAME \
+      --top-module "tb_$test" -F "tests/unit/arith/$test.f" -Mdir "$work" -o tb \
+      > "$work/build.log" 2>&1; then
+    echo "FAIL $test: build, see $work/build.log"
+    failed=$((failed + 1))
+    continue
+  fi
+
+  "$work/tb" +seed="$seed" > "$work/run.log" 2>&1
+  verdicts=$(grep -E '^(PASS|FAIL) ' "$work/run.log")
+  echo "$verdicts"
+  if [ -z "$verdicts" ] || grep -q '^FAIL ' <<< "$verdicts"; then
+    failed=$((failed + 1))
+  else
+    passed=$((passed + 1))
+  fi
+done
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
