@@ -1,0 +1,11 @@
+# synthesis: $(call synthesize,top,folder,sources)
+synthesize = gatesyn tools/synth.tcl $(1) $(2) $(3) > $(2)/synth.log 2>&1 && tools/check_log.sh $(2)/synth.log
+
+# layout step: $(call layout,script,log)
+layout = laypnr -threads 8 -no_splash -exit $(1) > $(2) 2>&1 && tools/check_log.sh $(2)
+
+# openroad itself, for pictures from DEF
+picture_tool = openroad -threads 8 -no_splash -exit
+
+# equivalence of a layout stage with the RTL: $(call equivalence,stage,sources)
+equivalence = tools/equiv.sh $(1) $(2)
