@@ -1,0 +1,70 @@
+include tools/tools.mk
+
+export PDK_ROOT ?= /opt/pdk
+export FLOW_HOME ?= /opt/orfs/flow
+export FLOW_DIR := build/flow
+
+TOP := sahand_eq
+RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+FLOW_COMMON := flow/setup.tcl sdc/flow.sdc
+SIGNOFF := signoff run signoff/$(TOP).toml
+
+.PHONY: synth floorplan place equiv check-floorplan picture signoff-early signoff-quick ci clean
+
+# synthesis
+synth: $(FLOW_DIR)/synth.v
+
+$(FLOW_DIR)/synth.v: $(RTL) sdc/flow.sdc tools/synth.tcl
+	mkdir -p $(FLOW_DIR)
+	$(call synthesize,$(TOP),$(FLOW_DIR),$(RTL))
+
+# floorplan, macros, pins, scan swap and power grid
+floorplan: $(FLOW_DIR)/5_pdn.odb
+
+$(FLOW_DIR)/1_floorplan.odb: $(FLOW_DIR)/synth.v flow/floorplan.tcl $(FLOW_COMMON)
+	$(call layout,flow/floorplan.tcl,$(FLOW_DIR)/1_floorplan.log)
+
+$(FLOW_DIR)/2_macros.odb: $(FLOW_DIR)/1_floorplan.odb flow/macros.tcl $(FLOW_COMMON)
+	$(call layout,flow/macros.tcl,$(FLOW_DIR)/2_macros.log)
+
+$(FLOW_DIR)/3_pins.odb: $(FLOW_DIR)/2_macros.odb flow/pins.tcl $(FLOW_COMMON)
+	$(call layout,flow/pins.tcl,$(FLOW_DIR)/3_pins.log)
+
+$(FLOW_DIR)/4_scan_swap.odb: $(FLOW_DIR)/3_pins.odb flow/scan_swap.tcl $(FLOW_COMMON)
+	$(call layout,flow/scan_swap.tcl,$(FLOW_DIR)/4_scan_swap.log)
+
+$(FLOW_DIR)/5_pdn.odb: $(FLOW_DIR)/4_scan_swap.odb flow/pdn.tcl $(FLOW_COMMON)
+	$(call layout,flow/pdn.tcl,$(FLOW_DIR)/5_pdn.log)
+
+# global placement, scan stitching and detailed placement
+place: $(FLOW_DIR)/8_detail_place.odb
+
+$(FLOW_DIR)/6_global_place.odb: $(FLOW_DIR)/5_pdn.odb flow/global_place.tcl $(FLOW_COMMON)
+	$(call layout,flow/global_place.tcl,$(FLOW_DIR)/6_global_place.log)
+
+$(FLOW_DIR)/7_scan_stitch.odb: $(FLOW_DIR)/6_global_place.odb flow/scan_stitch.tcl $(FLOW_COMMON)
+	$(call layout,flow/scan_stitch.tcl,$(FLOW_DIR)/7_scan_stitch.log)
+
+$(FLOW_DIR)/8_detail_place.odb: $(FLOW_DIR)/7_scan_stitch.odb flow/detail_place.tcl flow/check_stage.tcl $(FLOW_COMMON)
+	$(call layout,flow/detail_place.tcl,$(FLOW_DIR)/8_detail_place.log)
+
+# checks of the placed design
+equiv: $(FLOW_DIR)/8_detail_place.odb
+	$(call equivalence,8_detail_place,$(RTL))
+
+check-floorplan: $(FLOW_DIR)/8_detail_place.odb
+	$(call layout,scripts/check_floorplan.tcl,$(FLOW_DIR)/check_floorplan.log)
+
+signoff-early: $(FLOW_DIR)/8_detail_place.odb
+	$(SIGNOFF) --early $(FLOW_DIR)/8_detail_place.def
+
+signoff-quick:
+	$(SIGNOFF) --only lock,design,bench
+
+picture: $(FLOW_DIR)/8_detail_place.odb
+	QT_QPA_PLATFORM=offscreen $(picture_tool) flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1
+
+ci: signoff-quick place equiv signoff-early check-floorplan
+
+clean:
+	rm -rf $(FLOW_DIR)

@@ -1,0 +1,24 @@
+source flow/setup.tcl
+load_stage 7_scan_stitch
+
+# electrical repair
+estimate_parasitics -placement
+buffer_ports
+repair_design
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# placed timing at the slow corner, ideal clocks
+set report $build/8_detail_place.timing.rpt
+report_worst_slack -max > $report
+report_tns -max >> $report
+report_worst_slack -min >> $report
+report_checks -path_delay max -scenes slow -group_path_count 30 -format summary >> $report
+report_checks -path_delay max -scenes slow -group_path_count 3 -fields {slew capacitance fanout} >> $report
+report_design_area >> $report
+
+source flow/check_stage.tcl
+
+finish_stage 8_detail_place

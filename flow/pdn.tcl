@@ -1,0 +1,46 @@
+source flow/setup.tcl
+load_stage 4_scan_swap
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set width [expr {double([[$block getCoreArea] xMax]) / $dbu}]
+
+# supply pins
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VDD -pin_pattern {^VDD!$}
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS -pin_pattern {^VSS!$}
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# core grid
+# TopMetal1 straps stand at a pitch of W/40, so that every eighth VDD strap is centred on a supply tap at
+# x = (2i+1)W/10; the VSS strap of each pair lies one strap width and spacing east of it.
+set top_width 6.0
+set top_spacing 3.0
+set top_pitch [expr {round($width / 40 * 100) / 100.0}]
+define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
+add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
+add_pdn_stripe -grid core -layer TopMetal1 -width $top_width -spacing $top_spacing -pitch $top_pitch \
+  -offset [expr {$top_pitch - $top_width / 2}]
+add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+
+# macro grid
+# Metal5 straps run east-west over the macros only, where they cross the Metal4 supply pins. In the rows they
+# would lie over rails of the other net and block every stacked via from those rails to TopMetal1.
+define_pdn_grid -name sram -macro -cells $macro_masters -voltage_domains CORE -halo {20 20}
+add_pdn_stripe -grid sram -layer Metal5 -width 2.0 -spacing 2.0 -pitch 12.0 -offset 4.0
+add_pdn_connect -grid sram -layers {Metal4 Metal5}
+add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
+
+pdngen
+
+# supply taps, for sign-off's power sources
+set centre_line [expr {double([[$block getCoreArea] yMax]) / $dbu / 2}]
+foreach tap {0 1 2 3 4} {
+  set x [expr {(2 * $tap + 1) * 4 * $top_pitch}]
+  puts [format "tap %d VDD %.2f VSS %.2f y %.2f" $tap $x [expr {$x + $top_width + $top_spacing}] $centre_line]
+}
+
+finish_stage 5_pdn

@@ -1,0 +1,13 @@
+set lib_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+read_lef $lib_dir/sg13g2_stdcell/lef/sg13g2_tech.lef
+read_lef $lib_dir/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+foreach master {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist} {
+  read_lef $lib_dir/sg13g2_sram/lef/$master.lef
+}
+read_def $::env(FLOW_DIR)/8_detail_place.def
+
+# cells and macros with the top straps, no signal detail
+save_image -width 1200 \
+  -display_option {Layers/Metal1 false} -display_option {Layers/Metal2 false} -display_option {Layers/Metal3 false} \
+  -display_option {Layers/Metal4 false} -display_option {Layers/Metal5 false} \
+  $::env(FLOW_DIR)/placed.png

@@ -1,0 +1,41 @@
+set lib_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set build $::env(FLOW_DIR)
+set macro_masters {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist}
+
+# corners
+# The macros are characterised at -55 C, not -40 C, for the fast corner; that view is the nearest the kit has.
+define_corners slow fast
+read_liberty -corner slow $lib_dir/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty -corner fast $lib_dir/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+foreach master $macro_masters {
+  read_liberty -corner slow $lib_dir/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib
+  read_liberty -corner fast $lib_dir/sg13g2_sram/lib/${master}_fast_1p32V_m55C.lib
+}
+
+proc read_layout {name} {
+  global build lib_dir macro_masters
+  if {$name eq ""} {
+    read_lef $lib_dir/sg13g2_stdcell/lef/sg13g2_tech.lef
+    read_lef $lib_dir/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+    foreach master $macro_masters { read_lef $lib_dir/sg13g2_sram/lef/$master.lef }
+  } else {
+    read_db $build/$name.odb
+  }
+}
+
+proc finish_stage {name} {
+  global build
+  write_db $build/$name.odb
+  write_def $build/$name.def
+  write_verilog $build/$name.v
+}
+
+# cells kept out of repair
+set_dont_use {sg13g2_dfrbpq_* sg13g2_sdfrbpq_* sg13g2_sdfbbp_1 sg13g2_dlh* sg13g2_dll* sg13g2_sighold sg13g2_lgcp_1 sg13g2_ebufn_* sg13g2_einvn_*}
+
+proc load_stage {name} {
+  global lib_dir
+  read_layout $name
+  source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+  read_sdc sdc/flow.sdc
+}
