@@ -1,0 +1,44 @@
+include = "signoff/sahand_eq.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/synth.v"
+def = "build/flow/final.def"
+gds = "build/flow/final.gds"
+
+# modes, each with its own case analysis
+[[mode]]
+name = "func"
+sdc = ["sdc/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["sdc/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["sdc/capture.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["sdc/mbist.sdc"]
+
+# alignment buffers and state banks, the kit's views
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+# The chip feeds each rail at five points on the block's TopMetal1 straps, at x = (2i+1)W/10 on the
+# east-west centre line; the VSS strap of each pair lies 9 um east of the VDD strap.
+[power]
+sources.VDD = [["TopMetal1", 350.80, 438.48], ["TopMetal1", 1052.40, 438.48], ["TopMetal1", 1754.00, 438.48], ["TopMetal1", 2455.60, 438.48], ["TopMetal1", 3157.20, 438.48]]
+sources.VSS = [["TopMetal1", 359.80, 438.48], ["TopMetal1", 1061.40, 438.48], ["TopMetal1", 1763.00, 438.48], ["TopMetal1", 2464.60, 438.48], ["TopMetal1", 3166.20, 438.48]]
+
+# scan, added in the layout
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops are swapped for scan flops after the floorplan and stitched into eight chains after global placement; the RTL declares the scan ports with the outputs tied low"
