@@ -1,0 +1,364 @@
+module eq_core
+  import eq_pkg::*;
+#(
+  parameter int LANES = 2
+) (
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic               scan_enable,
+  input  logic               first_valid,
+  input  logic [3:0][31:0]   first_samples,
+  output logic               first_ready,
+  input  logic               second_valid,
+  input  logic [3:0][31:0]   second_samples,
+  output logic               second_ready,
+  input  logic               action_valid,
+  input  logic [1:0]         action_kind,
+  input  logic [15:0]        action_address,
+  input  logic [47:0]        action_data,
+  input  logic [15:0]        action_symbol,
+  output logic               action_ready,
+  output logic               symbol_valid,
+  output logic [63:0]        symbol_beat,
+  output logic               status_valid,
+  output logic [63:0]        status_beat,
+  input  logic               bist_mode,
+  input  logic               bist_select,
+  input  logic               bist_write,
+  input  logic [7:0]         bist_address,
+  input  logic [47:0]        bist_write_data,
+  output logic [7:0][47:0]   bist_read_data,
+  output logic               clear_busy
+);
+
+  // sequencer
+  logic                        restart;
+  logic                        regressor_shift;
+  logic                        regressor_load_second;
+  logic [31:0]                 decision;
+  logic [1:0]                  operand_valid;
+  logic [1:0]                  load_b;
+  logic [1:0]                  load_c;
+  logic [1:0][LANES-1:0][1:0]  source_b;
+  logic [1:0][LANES-1:0][1:0]  source_c;
+  opa_t [1:0]                  opa_select;
+  logic [1:0][LANES-1:0][5:0]  regressor_row;
+  rfilt_t [1:0]                regressor_filter;
+  logic [1:0][3:0]             opv_index;
+  logic [1:0]                  first;
+  logic [1:0]                  last;
+  logic [1:0]                  add_en;
+  logic [1:0][1:0]             expo;
+  logic [1:0]                  conj_a;
+  logic [1:0]                  conj_b;
+  logic [1:0]                  neg;
+  logic [1:0]                  pipe_active;
+  logic [LANES-1:0][1:0][47:0] result_word;
+  logic [LANES-1:0][1:0][95:0] result_acc;
+  logic [LANES-1:0][1:0]       result_valid;
+
+  logic                        scalar_issue;
+  instr_t                      scalar_instr;
+  logic                        scalar_busy;
+  logic                        combine_valid;
+  instr_t                      combine_instr;
+  logic [4:0]                  combine_row;
+  logic                        scalar_bank_request;
+  logic                        scalar_bank_write;
+  logic                        scalar_bank_lane;
+  logic [9:0]                  scalar_bank_address;
+  logic [47:0]                 scalar_bank_write_data;
+  logic                        scalar_bank_read_valid;
+  logic [47:0]                 scalar_bank_read_data;
+  logic                        rescue;
+  logic                        scalar_symbol_valid;
+  logic [31:0]                 symbol_soft;
+  logic [7:0]                  symbol_decision;
+  logic [23:0]                 gamma_value;
+  logic [47:0]                 decision_word;
+  logic [23:0]                 gamma_min;
+  logic [23:0]                 gamma_max;
+  logic                        rescue_enable;
+  logic                        qam16;
+
+  logic [7:0]                  bank_select;
+  logic [7:0]                  bank_write;
+  logic [7:0][7:0]             bank_address;
+  logic [7:0][47:0]            bank_write_data;
+  logic [7:0][47:0]            bank_read_data;
+
+  sequencer #(.LANES(LANES)) u_sequencer (
+    .clk                    (clk),
+    .rst_n                  (rst_n),
+    .first_valid            (first_valid),
+    .first_ready            (first_ready),
+    .second_valid           (second_valid),
+    .second_ready           (second_ready),
+    .action_valid           (action_valid),
+    .action_kind            (action_kind),
+    .action_address         (action_address),
+    .action_data            (action_data),
+    .action_symbol          (action_symbol),
+    .action_ready           (action_ready),
+    .symbol_valid           (symbol_valid),
+    .symbol_beat            (symbol_beat),
+    .status_valid           (status_valid),
+    .status_beat            (status_beat),
+    .bist_mode              (bist_mode),
+    .clear_busy             (clear_busy),
+    .restart                (restart),
+    .regressor_shift        (regressor_shift),
+    .regressor_load_second  (regressor_load_second),
+    .decision               (decision),
+    .operand_valid          (operand_valid),
+    .load_b                 (load_b),
+    .load_c                 (load_c),
+    .source_b               (source_b),
+    .source_c               (source_c),
+    .opa_select             (opa_select),
+    .regressor_row          (regressor_row),
+    .regressor_filter       (regressor_filter),
+    .opv_index              (opv_index),
+    .first                  (first),
+    .last                   (last),
+    .add_en                 (add_en),
+    .expo                   (expo),
+    .conj_a                 (conj_a),
+    .conj_b                 (conj_b),
+    .neg                    (neg),
+    .pipe_active            (pipe_active),
+    .result_word            (result_word),
+    .scalar_issue           (scalar_issue),
+    .scalar_instr           (scalar_instr),
+    .scalar_busy            (scalar_busy),
+    .combine_valid          (combine_valid),
+    .combine_instr          (combine_instr),
+    .combine_row            (combine_row),
+    .scalar_bank_request    (scalar_bank_request),
+    .scalar_bank_write      (scalar_bank_write),
+    .scalar_bank_lane       (scalar_bank_lane),
+    .scalar_bank_address    (scalar_bank_address),
+    .scalar_bank_write_data (scalar_bank_write_data),
+    .scalar_bank_read_valid (scalar_bank_read_valid),
+    .scalar_bank_read_data  (scalar_bank_read_data),
+    .rescue                 (rescue),
+    .scalar_symbol_valid    (scalar_symbol_valid),
+    .symbol_soft            (symbol_soft),
+    .symbol_decision        (symbol_decision),
+    .gamma_value            (gamma_value),
+    .decision_sample        (decision_word[31:0]),
+    .gamma_min              (gamma_min),
+    .gamma_max              (gamma_max),
+    .rescue_enable          (rescue_enable),
+    .qam16                  (qam16),
+    .bank_select            (bank_select),
+    .bank_write             (bank_write),
+    .bank_address           (bank_address),
+    .bank_write_data        (bank_write_data),
+    .bank_read_data         (bank_read_data)
+  );
+
+  // regressor
+  logic [1:0][1:0][5:0]  regressor_read_row;
+  logic [1:0][1:0][1:0]  regressor_read_filter;
+  logic [1:0][1:0][31:0] regressor_read_data;
+  logic [3:0]            regressor_channel;
+  logic                  regressor_tail;
+  logic [31:0]           regressor_entry;
+
+  always_comb begin
+    regressor_read_row    = '0;
+    regressor_read_filter = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int slot = 0; slot < 2; slot++) begin
+        regressor_read_row[lane][slot]    = regressor_row[slot][lane];
+        regressor_read_filter[lane][slot] = regressor_filter[slot];
+      end
+    end
+  end
+
+  regressor u_regressor (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .scan_enable    (scan_enable),
+    .clear          (restart),
+    .shift          (regressor_shift),
+    .first_samples  (first_samples),
+    .decision       (decision),
+    .load_second    (regressor_load_second),
+    .second_samples (second_samples),
+    .read_row       (regressor_read_row),
+    .read_filter    (regressor_read_filter),
+    .read_data      (regressor_read_data),
+    .load_channel   (regressor_channel),
+    .load_tail      (regressor_tail),
+    .load_data      (regressor_entry)
+  );
+
+  // scalar unit
+  logic [1:0][31:0] opv_read_data;
+  logic [1:0]       lane_valid;
+  logic [1:0][95:0] lane_acc;
+
+  always_comb begin
+    lane_valid = '0;
+    lane_acc   = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_valid[lane] = combine_valid;
+      lane_acc[lane]   = result_acc[lane][0];
+    end
+  end
+
+  scalar_unit u_scalar (
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .issue             (scalar_issue),
+    .instr             (scalar_instr),
+    .busy              (scalar_busy),
+    .lane_valid        (lane_valid),
+    .lane_acc          (lane_acc),
+    .lane_instr        (combine_instr),
+    .lane_row          (combine_row),
+    .opv_read_index    (opv_index),
+    .opv_read_data     (opv_read_data),
+    .bank_request      (scalar_bank_request),
+    .bank_write        (scalar_bank_write),
+    .bank_lane         (scalar_bank_lane),
+    .bank_address      (scalar_bank_address),
+    .bank_write_data   (scalar_bank_write_data),
+    .bank_read_valid   (scalar_bank_read_valid),
+    .bank_read_data    (scalar_bank_read_data),
+    .regressor_channel (regressor_channel),
+    .regressor_tail    (regressor_tail),
+    .regressor_entry   (regressor_entry),
+    .gamma_min         (gamma_min),
+    .gamma_max         (gamma_max),
+    .rescue_enable     (rescue_enable),
+    .qam16             (qam16),
+    .rescue            (rescue),
+    .symbol_valid      (scalar_symbol_valid),
+    .symbol_soft       (symbol_soft),
+    .symbol_decision   (symbol_decision),
+    .gamma_value       (gamma_value),
+    .decision_word     (decision_word)
+  );
+
+  // lanes
+  logic lane_enable;
+  logic lane_enable_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      lane_enable_q <= 1'b0;
+    else
+      lane_enable_q <= |pipe_active;
+  end
+
+  // keep the lane clock one cycle past the last result so that its valid flags return low
+  assign lane_enable = (|pipe_active) | lane_enable_q | restart;
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    logic [1:0]       valid;
+    logic [1:0][31:0] opa;
+    logic [1:0][1:0]  lane_expo;
+    logic [1:0]       one_a;
+    logic [1:0]       lane_conj_a;
+    logic [1:0]       lane_conj_b;
+    logic [1:0]       lane_neg;
+    logic [1:0][47:0] opb;
+    logic [1:0]       lane_first;
+    logic [1:0]       lane_last;
+    logic [1:0]       lane_add_en;
+    logic [1:0][47:0] addend;
+    logic [1:0][1:0]  lane_source_b;
+    logic [1:0][1:0]  lane_source_c;
+    logic [3:0][47:0] lane_bank_data;
+    logic             gated_clk;
+
+    assign lane_source_b  = {source_b[1][lane], source_b[0][lane]};
+    assign lane_source_c  = {source_c[1][lane], source_c[0][lane]};
+    assign lane_bank_data = bank_read_data[4 * lane +: 4];
+
+    lane_bus u_bus (
+      .clk            (clk),
+      .rst_n          (rst_n),
+      .scan_enable    (scan_enable),
+      .clear          (restart),
+      .operand_valid  (operand_valid),
+      .load_b         (load_b),
+      .load_c         (load_c),
+      .source_b       (lane_source_b),
+      .source_c       (lane_source_c),
+      .opa_select     (opa_select),
+      .regressor_data (regressor_read_data[lane]),
+      .opv_data       (opv_read_data),
+      .first_in       (first),
+      .last_in        (last),
+      .add_en_in      (add_en),
+      .expo_in        (expo),
+      .conj_a_in      (conj_a),
+      .conj_b_in      (conj_b),
+      .neg_in         (neg),
+      .bank_data      (lane_bank_data),
+      .valid          (valid),
+      .opa            (opa),
+      .expo           (lane_expo),
+      .one_a          (one_a),
+      .conj_a         (lane_conj_a),
+      .conj_b         (lane_conj_b),
+      .neg            (lane_neg),
+      .opb            (opb),
+      .first          (lane_first),
+      .last           (lane_last),
+      .add_en         (lane_add_en),
+      .addend         (addend)
+    );
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (lane_enable),
+      .test_enable (scan_enable),
+      .gated_clk   (gated_clk)
+    );
+
+    mac_lane u_lane (
+      .clk          (gated_clk),
+      .rst_n        (rst_n),
+      .valid        (valid),
+      .opa          (opa),
+      .expo         (lane_expo),
+      .one_a        (one_a),
+      .conj_a       (lane_conj_a),
+      .conj_b       (lane_conj_b),
+      .neg          (lane_neg),
+      .opb          (opb),
+      .first        (lane_first),
+      .last         (lane_last),
+      .add_en       (lane_add_en),
+      .addend       (addend),
+      .result_valid (result_valid[lane]),
+      .result_acc   (result_acc[lane]),
+      .result_word  (result_word[lane])
+    );
+  end
+
+  // state banks
+  for (genvar bank = 0; bank < 8; bank++) begin : g_bank
+    state_bank u_bank (
+      .clk             (clk),
+      .rst_n           (rst_n),
+      .select          (bank_select[bank]),
+      .write           (bank_write[bank]),
+      .address         (bank_address[bank]),
+      .write_data      (bank_write_data[bank]),
+      .read_data       (bank_read_data[bank]),
+      .bist_mode       (bist_mode),
+      .bist_select     (bist_select),
+      .bist_write      (bist_write),
+      .bist_address    (bist_address),
+      .bist_write_data (bist_write_data),
+      .bist_read_data  (bist_read_data[bank])
+    );
+  end
+
+endmodule

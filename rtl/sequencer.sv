@@ -1,0 +1,733 @@
+module sequencer
+  import eq_pkg::*;
+#(
+  parameter int LANES = 2
+) (
+  input  logic                          clk,
+  input  logic                          rst_n,
+
+  // samples
+  input  logic                          first_valid,
+  output logic                          first_ready,
+  input  logic                          second_valid,
+  output logic                          second_ready,
+
+  // configuration actions
+  input  logic                          action_valid,
+  input  logic [1:0]                    action_kind,
+  input  logic [15:0]                   action_address,
+  input  logic [47:0]                   action_data,
+  input  logic [15:0]                   action_symbol,
+  output logic                          action_ready,
+
+  // output beats
+  output logic                          symbol_valid,
+  output logic [63:0]                   symbol_beat,
+  output logic                          status_valid,
+  output logic [63:0]                   status_beat,
+
+  // modes
+  input  logic                          bist_mode,
+  output logic                          clear_busy,
+  output logic                          restart,
+
+  // regressor
+  output logic                          regressor_shift,
+  output logic                          regressor_load_second,
+  output logic [31:0]                   decision,
+
+  // slots at cycle t+2, towards the lane buses
+  output logic [1:0]                    operand_valid,
+  output logic [1:0]                    load_b,
+  output logic [1:0]                    load_c,
+  output logic [1:0][LANES-1:0][1:0]    source_b,
+  output logic [1:0][LANES-1:0][1:0]    source_c,
+  output opa_t [1:0]                    opa_select,
+  output logic [1:0][LANES-1:0][5:0]    regressor_row,
+  output rfilt_t [1:0]                  regressor_filter,
+  output logic [1:0][3:0]               opv_index,
+  output logic [1:0]                    first,
+  output logic [1:0]                    last,
+  output logic [1:0]                    add_en,
+  output logic [1:0][1:0]               expo,
+  output logic [1:0]                    conj_a,
+  output logic [1:0]                    conj_b,
+  output logic [1:0]                    neg,
+  output logic [1:0]                    pipe_active,
+
+  // lane results at cycle t+6
+  input  logic [LANES-1:0][1:0][47:0]   result_word,
+
+  // scalar unit
+  output logic                          scalar_issue,
+  output instr_t                        scalar_instr,
+  input  logic                          scalar_busy,
+  output logic                          combine_valid,
+  output instr_t                        combine_instr,
+  output logic [4:0]                    combine_row,
+  input  logic                          scalar_bank_request,
+  input  logic                          scalar_bank_write,
+  input  logic                          scalar_bank_lane,
+  input  logic [9:0]                    scalar_bank_address,
+  input  logic [47:0]                   scalar_bank_write_data,
+  output logic                          scalar_bank_read_valid,
+  output logic [47:0]                   scalar_bank_read_data,
+  input  logic                          rescue,
+  input  logic                          scalar_symbol_valid,
+  input  logic [31:0]                   symbol_soft,
+  input  logic [7:0]                    symbol_decision,
+  input  logic [23:0]                   gamma_value,
+  input  logic [31:0]                   decision_sample,
+  output logic [23:0]                   gamma_min,
+  output logic [23:0]                   gamma_max,
+  output logic                          rescue_enable,
+  output logic                          qam16,
+
+  // state banks
+  output logic [7:0]                    bank_select,
+  output logic [7:0]                    bank_write,
+  output logic [7:0][7:0]               bank_address,
+  output logic [7:0][47:0]              bank_write_data,
+  input  logic [7:0][47:0]              bank_read_data
+);
+
+  localparam logic signed [11:0] LEAD = 12'sd3;
+  localparam int DRAIN = 3;
+  localparam logic [23:0] LANES_ID = 24'(LANES);
+
+  // memory BIST entry and exit
+  logic bist_mode_q;
+  logic bist_mode_qq;
+  logic bist_exit;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bist_mode_q  <= 1'b0;
+      bist_mode_qq <= 1'b0;
+    end else begin
+      bist_mode_q  <= bist_mode;
+      bist_mode_qq <= bist_mode_q;
+    end
+  end
+
+  // no functional access in the cycle after A_BIST_EN falls
+  assign restart   = bist_mode | bist_mode_q;
+  assign bist_exit = bist_mode_qq & ~bist_mode_q;
+
+  // clear sequence
+  logic       clearing;
+  logic [7:0] clear_row;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clearing  <= 1'b1;
+      clear_row <= '0;
+    end else if (restart) begin
+      clearing  <= 1'b0;
+      clear_row <= '0;
+    end else if (bist_exit) begin
+      clearing  <= 1'b1;
+      clear_row <= '0;
+    end else if (clearing) begin
+      clear_row <= clear_row + 8'd1;
+      if (clear_row == 8'hff)
+        clearing <= 1'b0;
+    end
+  end
+
+  assign clear_busy = clearing | restart | bist_exit;
+
+  // segment control
+  segment_t          segment;
+  logic              running;
+  logic              end_reached;
+  logic              aborting;
+  logic [DRAIN-1:0]  drain;
+  logic signed [11:0] now;
+  logic              role;
+  logic              rescued;
+  logic              rescue_flag;
+  logic [15:0]       symbol;
+  logic              slots_busy;
+  logic              segment_done;
+  logic              primed;
+  logic              early_start;
+  logic              final_start;
+  logic              rls_start;
+  logic              segment_start;
+  logic              action_due;
+  logic              idle_gap;
+
+  logic [2:0]        control_register;
+  logic [23:0]       lambda;
+  logic [23:0]       lambda_inv;
+  logic [31:0]       symbols_decided;
+  logic [31:0]       rescue_count;
+
+  assign idle_gap     = ~running & (segment == SEG_EARLY) & ~clear_busy;
+  assign action_due   = action_valid & ($signed(action_symbol - symbol) <= 0);
+  assign early_start  = idle_gap & first_valid & ~action_due & primed;
+  assign final_start  = ~running & (segment == SEG_FINAL) & second_valid & primed;
+  assign rls_start    = ~running & (segment == SEG_RLS) & primed;
+  assign segment_start = early_start | final_start | rls_start;
+  assign segment_done = running & (end_reached | aborting) & ~slots_busy & ~scalar_busy & (drain == '0);
+
+  assign first_ready           = early_start;
+  assign second_ready          = final_start;
+  assign regressor_shift       = early_start;
+  assign regressor_load_second = final_start;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      segment         <= SEG_EARLY;
+      running         <= 1'b0;
+      aborting        <= 1'b0;
+      drain           <= '0;
+      now             <= '0;
+      role            <= 1'b0;
+      rescued         <= 1'b0;
+      rescue_flag     <= 1'b0;
+      symbol          <= '0;
+      rescue_count    <= '0;
+    end else if (restart) begin
+      segment         <= SEG_EARLY;
+      running         <= 1'b0;
+      aborting        <= 1'b0;
+      drain           <= '0;
+      now             <= '0;
+      role            <= 1'b0;
+      rescued         <= 1'b0;
+      rescue_flag     <= 1'b0;
+      symbol          <= '0;
+      rescue_count    <= '0;
+    end else begin
+      if (segment_start) begin
+        running  <= 1'b1;
+        aborting <= 1'b0;
+        now      <= -LEAD;
+        if (early_start)
+          rescue_flag <= rescued;
+        if (early_start)
+          rescued <= 1'b0;
+      end else if (running) begin
+        now <= now + 12'sd1;
+      end
+
+      if (running && (slots_busy || scalar_busy))
+        drain <= '1;
+      else if (drain != '0)
+        drain <= drain - 1'b1;
+
+      if (running && segment == SEG_RLS && rescue && !aborting) begin
+        aborting     <= 1'b1;
+        rescued      <= 1'b1;
+        rescue_count <= rescue_count + 32'd1;
+      end
+
+      if (segment_done) begin
+        running  <= 1'b0;
+        aborting <= 1'b0;
+        case (segment)
+          SEG_EARLY: segment <= SEG_FINAL;
+          SEG_FINAL: segment <= SEG_RLS;
+          default: begin
+            segment <= SEG_EARLY;
+            symbol  <= symbol + 16'd1;
+            if (!aborting && !rescue)
+              role <= ~role;
+          end
+        endcase
+      end
+    end
+  end
+
+  // program fetch
+  segment_t   fetch_segment;
+  logic [6:0] fetch_index;
+  logic       fetch_valid;
+  instr_t     fetch_word;
+  segment_t   fetch_word_segment;
+  instr_t     rom_word;
+  logic       fetch_advance;
+  logic       fetch_stall;
+  logic       fetch_flush;
+  logic [3:0] queue_full;
+  logic [3:0] queue_push;
+
+  assign rom_word    = seq_program::program_word(fetch_segment, fetch_index);
+  assign fetch_flush = restart | (running & (segment == SEG_RLS) & rescue & ~aborting);
+  assign fetch_stall = fetch_valid & queue_full[fetch_word.unit];
+  assign fetch_advance = ~fetch_stall;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fetch_segment      <= SEG_EARLY;
+      fetch_index        <= '0;
+      fetch_valid        <= 1'b0;
+      fetch_word         <= '0;
+      fetch_word_segment <= SEG_EARLY;
+    end else if (fetch_flush) begin
+      fetch_segment      <= SEG_EARLY;
+      fetch_index        <= '0;
+      fetch_valid        <= 1'b0;
+      fetch_word         <= '0;
+      fetch_word_segment <= SEG_EARLY;
+    end else if (fetch_advance) begin
+      fetch_valid        <= 1'b1;
+      fetch_word         <= rom_word;
+      fetch_word_segment <= fetch_segment;
+      if (rom_word.unit == UNIT_CONTROL && rom_word.cop == COP_END) begin
+        fetch_index <= '0;
+        case (fetch_segment)
+          SEG_EARLY: fetch_segment <= SEG_FINAL;
+          SEG_FINAL: fetch_segment <= SEG_RLS;
+          default:   fetch_segment <= SEG_EARLY;
+        endcase
+      end else begin
+        fetch_index <= fetch_index + 7'd1;
+      end
+    end
+  end
+
+  // a segment may start once its first words are queued or the queues are full
+  segment_t pending_segment;
+
+  assign pending_segment = segment;
+  assign primed = fetch_stall | (fetch_segment != pending_segment) | (fetch_index > 7'd4);
+
+  always_comb begin
+    queue_push = '0;
+    if (fetch_valid && !fetch_stall)
+      queue_push[fetch_word.unit] = 1'b1;
+  end
+
+  // unit queues
+  function automatic instr_t vector_fields(input instr_t word);
+    instr_t result;
+    result = word;
+    result.sop       = SOP_NOP;
+    result.n         = '0;
+    result.sa        = '0;
+    result.sb        = '0;
+    result.sc        = '0;
+    result.sd        = '0;
+    result.ia        = '0;
+    result.ib        = '0;
+    result.sconj_a   = '0;
+    result.sconj_b   = '0;
+    result.sneg      = '0;
+    result.sexpo     = '0;
+    result.opv_slot  = '0;
+    result.opv_index = '0;
+    result.ldsel     = LDSEL_HEAD;
+    result.lbase     = '0;
+    result.cop       = COP_NOP;
+    return result;
+  endfunction
+
+  function automatic instr_t scalar_fields(input instr_t word);
+    instr_t result;
+    result       = '0;
+    result.start = word.start;
+    result.unit  = word.unit;
+    result.sop       = word.sop;
+    result.n         = word.n;
+    result.sa        = word.sa;
+    result.sb        = word.sb;
+    result.sc        = word.sc;
+    result.sd        = word.sd;
+    result.ia        = word.ia;
+    result.ib        = word.ib;
+    result.sconj_a   = word.sconj_a;
+    result.sconj_b   = word.sconj_b;
+    result.sneg      = word.sneg;
+    result.sexpo     = word.sexpo;
+    result.opv_slot  = word.opv_slot;
+    result.opv_index = word.opv_index;
+    result.ldsel     = word.ldsel;
+    result.lbase     = word.lbase;
+    return result;
+  endfunction
+
+  function automatic instr_t control_fields(input instr_t word);
+    instr_t result;
+    result       = '0;
+    result.start = word.start;
+    result.unit  = word.unit;
+    result.cop   = word.cop;
+    return result;
+  endfunction
+
+  instr_t   head_word [4];
+  segment_t head_segment [4];
+  logic [3:0] head_valid;
+  logic [3:0] head_due;
+  logic [3:0] head_pop;
+  logic [1:0] slot_final;
+  logic [1:0] slot_busy;
+
+  instr_queue #(.DEPTH(4)) u_slot0_queue (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .flush        (fetch_flush),
+    .push         (queue_push[UNIT_SLOT0]),
+    .push_word    (vector_fields(fetch_word)),
+    .push_segment (fetch_word_segment),
+    .full         (queue_full[UNIT_SLOT0]),
+    .pop          (head_pop[UNIT_SLOT0]),
+    .head_valid   (head_valid[UNIT_SLOT0]),
+    .head_word    (head_word[UNIT_SLOT0]),
+    .head_segment (head_segment[UNIT_SLOT0])
+  );
+
+  instr_queue #(.DEPTH(4)) u_slot1_queue (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .flush        (fetch_flush),
+    .push         (queue_push[UNIT_SLOT1]),
+    .push_word    (vector_fields(fetch_word)),
+    .push_segment (fetch_word_segment),
+    .full         (queue_full[UNIT_SLOT1]),
+    .pop          (head_pop[UNIT_SLOT1]),
+    .head_valid   (head_valid[UNIT_SLOT1]),
+    .head_word    (head_word[UNIT_SLOT1]),
+    .head_segment (head_segment[UNIT_SLOT1])
+  );
+
+  instr_queue #(.DEPTH(4)) u_scalar_queue (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .flush        (fetch_flush),
+    .push         (queue_push[UNIT_SCALAR]),
+    .push_word    (scalar_fields(fetch_word)),
+    .push_segment (fetch_word_segment),
+    .full         (queue_full[UNIT_SCALAR]),
+    .pop          (head_pop[UNIT_SCALAR]),
+    .head_valid   (head_valid[UNIT_SCALAR]),
+    .head_word    (head_word[UNIT_SCALAR]),
+    .head_segment (head_segment[UNIT_SCALAR])
+  );
+
+  instr_queue #(.DEPTH(2)) u_control_queue (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .flush        (fetch_flush),
+    .push         (queue_push[UNIT_CONTROL]),
+    .push_word    (control_fields(fetch_word)),
+    .push_segment (fetch_word_segment),
+    .full         (queue_full[UNIT_CONTROL]),
+    .pop          (head_pop[UNIT_CONTROL]),
+    .head_valid   (head_valid[UNIT_CONTROL]),
+    .head_word    (head_word[UNIT_CONTROL]),
+    .head_segment (head_segment[UNIT_CONTROL])
+  );
+
+  // dispatch
+  always_comb begin
+    for (int unit = 0; unit < 4; unit++) begin
+      logic signed [11:0] due_cycle;
+      due_cycle = now + ((unit < 2) ? LEAD : 12'sd0);
+      head_due[unit] = running & ~aborting & head_valid[unit] & (head_segment[unit] == segment)
+                       & (due_cycle >= $signed({2'b00, head_word[unit].start}));
+    end
+  end
+
+  assign head_pop = head_due;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      end_reached <= 1'b0;
+    else if (restart || segment_start)
+      end_reached <= 1'b0;
+    else if (head_due[UNIT_CONTROL] && head_word[UNIT_CONTROL].cop == COP_END)
+      end_reached <= 1'b1;
+  end
+
+  assign scalar_issue = head_due[UNIT_SCALAR];
+  assign scalar_instr = head_word[UNIT_SCALAR];
+
+  // vector slots
+  logic [1:0][LANES-1:0]       read_b;
+  logic [1:0][LANES-1:0]       read_c;
+  logic [1:0][LANES-1:0][1:0]  bank_b;
+  logic [1:0][LANES-1:0][1:0]  bank_c;
+  logic [1:0][LANES-1:0][7:0]  row_b;
+  logic [1:0][LANES-1:0][7:0]  row_c;
+  logic [1:0]                  write_valid;
+  logic [1:0][LANES-1:0][1:0]  bank_d;
+  logic [1:0][LANES-1:0][7:0]  row_d;
+  logic [1:0]                  send_valid;
+  instr_t [1:0]                send_instr;
+  logic [1:0][4:0]             send_row;
+
+  for (genvar slot = 0; slot < 2; slot++) begin : g_slot
+    vector_slot #(.LANES(LANES)) u_slot (
+      .clk              (clk),
+      .rst_n            (rst_n),
+      .clear            (restart),
+      .dispatch         (head_due[slot]),
+      .instr            (head_word[slot]),
+      .role             (role),
+      .final_element    (slot_final[slot]),
+      .busy             (slot_busy[slot]),
+      .pipe_active      (pipe_active[slot]),
+      .read_b           (read_b[slot]),
+      .read_c           (read_c[slot]),
+      .bank_b           (bank_b[slot]),
+      .bank_c           (bank_c[slot]),
+      .row_b            (row_b[slot]),
+      .row_c            (row_c[slot]),
+      .operand_valid    (operand_valid[slot]),
+      .load_b           (load_b[slot]),
+      .load_c           (load_c[slot]),
+      .source_b         (source_b[slot]),
+      .source_c         (source_c[slot]),
+      .opa_select       (opa_select[slot]),
+      .regressor_row    (regressor_row[slot]),
+      .regressor_filter (regressor_filter[slot]),
+      .opv_index        (opv_index[slot]),
+      .first            (first[slot]),
+      .last             (last[slot]),
+      .add_en           (add_en[slot]),
+      .expo             (expo[slot]),
+      .conj_a           (conj_a[slot]),
+      .conj_b           (conj_b[slot]),
+      .neg              (neg[slot]),
+      .write_valid      (write_valid[slot]),
+      .bank_d           (bank_d[slot]),
+      .row_d            (row_d[slot]),
+      .send_valid       (send_valid[slot]),
+      .send_instr       (send_instr[slot]),
+      .send_row         (send_row[slot])
+    );
+  end
+
+  assign slots_busy    = |slot_busy;
+  assign combine_valid = send_valid[0];
+  assign combine_instr = send_instr[0];
+  assign combine_row   = send_row[0];
+
+  // scalar unit bank port
+  logic [2:0]      scalar_bank;
+  logic [2:0][2:0] scalar_read_bank;
+  logic [2:0]      scalar_read_pending;
+
+  assign scalar_bank = {scalar_bank_lane, scalar_bank_address[9], scalar_bank_address[0]};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      scalar_read_pending <= '0;
+      scalar_read_bank    <= '0;
+    end else if (restart) begin
+      scalar_read_pending <= '0;
+    end else begin
+      scalar_read_pending <= {scalar_read_pending[1:0], scalar_bank_request & ~scalar_bank_write};
+      scalar_read_bank    <= {scalar_read_bank[1:0], scalar_bank};
+    end
+  end
+
+  assign scalar_bank_read_valid = scalar_read_pending[2];
+  assign scalar_bank_read_data  = bank_read_data[scalar_read_bank[2]];
+
+  // configuration actions
+  logic       apply_action;
+  logic       state_action;
+
+  assign apply_action = idle_gap & action_due;
+  assign action_ready = apply_action;
+  assign state_action = apply_action & (action_kind == 2'd2);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      control_register <= 3'b011;
+      lambda           <= seq_program::LAMBDA_DEFAULT;
+      lambda_inv       <= seq_program::LAMBDA_INV_DEFAULT;
+      gamma_min        <= seq_program::GAMMA_MIN_DEFAULT;
+      gamma_max        <= seq_program::GAMMA_MAX_DEFAULT;
+    end else if (restart) begin
+      control_register <= 3'b011;
+      lambda           <= seq_program::LAMBDA_DEFAULT;
+      lambda_inv       <= seq_program::LAMBDA_INV_DEFAULT;
+      gamma_min        <= seq_program::GAMMA_MIN_DEFAULT;
+      gamma_max        <= seq_program::GAMMA_MAX_DEFAULT;
+    end else if (apply_action && action_kind == 2'd1) begin
+      case (action_address)
+        16'h0000: control_register <= action_data[2:0];
+        16'h0001: lambda           <= action_data[23:0];
+        16'h0002: lambda_inv       <= action_data[23:0];
+        16'h0003: gamma_min        <= action_data[23:0];
+        16'h0004: gamma_max        <= action_data[23:0];
+        default: ;
+      endcase
+    end
+  end
+
+  assign rescue_enable = control_register[0];
+  assign qam16         = control_register[2];
+
+  // status beats
+  logic [47:0] status_value;
+
+  always_comb begin
+    case (action_address)
+      16'h0000: status_value = 48'(control_register);
+      16'h0001: status_value = 48'(lambda);
+      16'h0002: status_value = 48'(lambda_inv);
+      16'h0003: status_value = 48'(gamma_min);
+      16'h0004: status_value = 48'(gamma_max);
+      16'h0010: status_value = {16'h0000, 16'h5a45, 12'h000, LANES_ID[3:0]};
+      16'h0011: status_value = 48'(symbols_decided);
+      16'h0012: status_value = 48'(rescue_count);
+      16'h0013: status_value = 48'(gamma_value);
+      default:  status_value = '0;
+    endcase
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      status_valid <= 1'b0;
+      status_beat  <= '0;
+    end else begin
+      status_valid <= apply_action & (action_kind == 2'd3) & ~restart;
+      if (apply_action && action_kind == 2'd3)
+        status_beat <= {4'h1, action_address[11:0], status_value};
+    end
+  end
+
+  // symbol beats
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      symbol_valid    <= 1'b0;
+      symbol_beat     <= '0;
+      symbols_decided <= '0;
+      decision        <= '0;
+    end else if (restart) begin
+      symbol_valid    <= 1'b0;
+      symbols_decided <= '0;
+      decision        <= '0;
+    end else begin
+      symbol_valid <= scalar_symbol_valid;
+      if (scalar_symbol_valid) begin
+        symbol_beat     <= {4'h0, 2'b00, rescue_flag, qam16, symbol[7:0], 8'h00, symbol_decision, symbol_soft};
+        symbols_decided <= symbols_decided + 32'd1;
+        decision        <= decision_sample;
+      end
+    end
+  end
+
+  // bank ports
+  always_comb begin
+    for (int bank = 0; bank < 8; bank++) begin
+      int lane;
+      logic [1:0] local_bank;
+      lane = bank / 4;
+      local_bank = 2'(bank % 4);
+      bank_select[bank]     = 1'b0;
+      bank_write[bank]      = 1'b0;
+      bank_address[bank]    = '0;
+      bank_write_data[bank] = '0;
+      if (clearing) begin
+        bank_select[bank]     = 1'b1;
+        bank_write[bank]      = 1'b1;
+        bank_address[bank]    = clear_row;
+        bank_write_data[bank] = state_defaults::default_word(3'(bank), clear_row);
+      end else if (!restart) begin
+        if (lane < LANES) begin
+          for (int slot = 0; slot < 2; slot++) begin
+            if (read_b[slot][lane] && bank_b[slot][lane] == local_bank) begin
+              bank_select[bank]  = 1'b1;
+              bank_address[bank] = bank_address[bank] | row_b[slot][lane];
+            end
+            if (read_c[slot][lane] && bank_c[slot][lane] == local_bank) begin
+              bank_select[bank]  = 1'b1;
+              bank_address[bank] = bank_address[bank] | row_c[slot][lane];
+            end
+            if (write_valid[slot] && bank_d[slot][lane] == local_bank) begin
+              bank_select[bank]     = 1'b1;
+              bank_write[bank]      = 1'b1;
+              bank_address[bank]    = bank_address[bank] | row_d[slot][lane];
+              bank_write_data[bank] = bank_write_data[bank] | result_word[lane][slot];
+            end
+          end
+        end
+        if (scalar_bank_request && scalar_bank == 3'(bank)) begin
+          bank_select[bank]     = 1'b1;
+          bank_write[bank]      = bank_write[bank] | scalar_bank_write;
+          bank_address[bank]    = bank_address[bank] | scalar_bank_address[8:1];
+          bank_write_data[bank] = bank_write_data[bank] | (scalar_bank_write ? scalar_bank_write_data : 48'h0);
+        end
+        if (state_action && action_address[10:8] == 3'(bank)) begin
+          bank_select[bank]     = 1'b1;
+          bank_write[bank]      = 1'b1;
+          bank_address[bank]    = bank_address[bank] | action_address[7:0];
+          bank_write_data[bank] = bank_write_data[bank] | action_data;
+        end
+      end
+    end
+  end
+
+`ifndef SYNTHESIS
+  // program checks
+  always_ff @(posedge clk) begin
+    if (rst_n && !restart && !clearing) begin
+      for (int unit = 0; unit < 4; unit++)
+        if (head_due[unit] && (now + ((unit < 2) ? LEAD : 12'sd0)) != $signed({2'b00, head_word[unit].start}))
+          $error("sequencer: unit %0d dispatched late, start %0d", unit, head_word[unit].start);
+      if (segment_done && (head_valid[0] && head_segment[0] == segment))
+        $error("sequencer: slot 0 instruction left at segment end");
+      if (send_valid[1])
+        $error("sequencer: slot 1 result sent to the combine path");
+    end
+  end
+
+  // one access a bank cycle, except equal reads
+  always_ff @(posedge clk) begin
+    if (rst_n && !restart && !clearing) begin
+      for (int bank = 0; bank < 8; bank++) begin
+        int lane;
+        int reads;
+        int writes;
+        logic [7:0] read_row;
+        logic clash;
+        lane   = bank / 4;
+        reads  = 0;
+        writes = 0;
+        clash  = 1'b0;
+        read_row = '0;
+        if (lane < LANES) begin
+          for (int slot = 0; slot < 2; slot++) begin
+            if (read_b[slot][lane] && bank_b[slot][lane] == 2'(bank % 4)) begin
+              if (reads > 0 && read_row != row_b[slot][lane])
+                clash = 1'b1;
+              read_row = row_b[slot][lane];
+              reads++;
+            end
+            if (read_c[slot][lane] && bank_c[slot][lane] == 2'(bank % 4)) begin
+              if (reads > 0 && read_row != row_c[slot][lane])
+                clash = 1'b1;
+              read_row = row_c[slot][lane];
+              reads++;
+            end
+            if (write_valid[slot] && bank_d[slot][lane] == 2'(bank % 4))
+              writes++;
+          end
+        end
+        if (scalar_bank_request && scalar_bank == 3'(bank)) begin
+          if (scalar_bank_write)
+            writes++;
+          else begin
+            if (reads > 0 && read_row != scalar_bank_address[8:1])
+              clash = 1'b1;
+            reads++;
+          end
+        end
+        if (state_action && action_address[10:8] == 3'(bank))
+          writes++;
+        if (clash || writes > 1 || (writes > 0 && reads > 0))
+          $error("sequencer: bank %0d accessed twice in one cycle (%0d reads, %0d writes)", bank, reads, writes);
+      end
+    end
+  end
+`endif
+
+endmodule

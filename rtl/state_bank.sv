@@ -1,0 +1,67 @@
+module state_bank (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        select,
+  input  logic        write,
+  input  logic [7:0]  address,
+  input  logic [47:0] write_data,
+  output logic [47:0] read_data,
+  input  logic        bist_mode,
+  input  logic        bist_select,
+  input  logic        bist_write,
+  input  logic [7:0]  bist_address,
+  input  logic [47:0] bist_write_data,
+  output logic [47:0] bist_read_data
+);
+
+  logic        select_q;
+  logic        write_q;
+  logic [7:0]  address_q;
+  logic [47:0] write_data_q;
+  logic        read_pending;
+  logic [47:0] macro_data;
+
+  // address and data registers at the macro pins
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      select_q     <= 1'b0;
+      write_q      <= 1'b0;
+      address_q    <= '0;
+      write_data_q <= '0;
+    end else begin
+      select_q     <= select;
+      write_q      <= write;
+      address_q    <= address;
+      write_data_q <= write_data;
+    end
+  end
+
+  sram_1p_256x48 u_sram (
+    .clk             (clk),
+    .select          (select_q),
+    .write           (write_q),
+    .address         (address_q),
+    .write_data      (write_data_q),
+    .read_data       (macro_data),
+    .bist_mode       (bist_mode),
+    .bist_select     (bist_select),
+    .bist_write      (bist_write),
+    .bist_address    (bist_address),
+    .bist_write_data (bist_write_data)
+  );
+
+  assign bist_read_data = macro_data;
+
+  // read data register
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_pending <= 1'b0;
+      read_data    <= '0;
+    end else begin
+      read_pending <= select_q & ~write_q & ~bist_mode;
+      if (read_pending)
+        read_data <= macro_data;
+    end
+  end
+
+endmodule

@@ -1,0 +1,314 @@
+module vector_slot
+  import eq_pkg::*;
+#(
+  parameter int LANES = 2
+) (
+  input  logic                        clk,
+  input  logic                        rst_n,
+  input  logic                        clear,
+  input  logic                        dispatch,
+  input  instr_t                      instr,
+  input  logic                        role,
+  output logic                        final_element,
+  output logic                        busy,
+  output logic                        pipe_active,
+
+  // bank reads in cycle t-1
+  output logic [LANES-1:0]            read_b,
+  output logic [LANES-1:0]            read_c,
+  output logic [LANES-1:0][1:0]       bank_b,
+  output logic [LANES-1:0][1:0]       bank_c,
+  output logic [LANES-1:0][7:0]       row_b,
+  output logic [LANES-1:0][7:0]       row_c,
+
+  // operand selection in cycle t+2
+  output logic                        operand_valid,
+  output logic                        load_b,
+  output logic                        load_c,
+  output logic [LANES-1:0][1:0]       source_b,
+  output logic [LANES-1:0][1:0]       source_c,
+  output opa_t                        opa_select,
+  output logic [LANES-1:0][5:0]       regressor_row,
+  output rfilt_t                      regressor_filter,
+  output logic [3:0]                  opv_index,
+  output logic                        first,
+  output logic                        last,
+  output logic                        add_en,
+  output logic [1:0]                  expo,
+  output logic                        conj_a,
+  output logic                        conj_b,
+  output logic                        neg,
+
+  // results in cycle t+6
+  output logic                        write_valid,
+  output logic [LANES-1:0][1:0]       bank_d,
+  output logic [LANES-1:0][7:0]       row_d,
+  output logic                        send_valid,
+  output instr_t                      send_instr,
+  output logic [4:0]                  send_row
+);
+
+  typedef struct packed {
+    logic                  valid;
+    logic                  first;
+    logic                  last;
+    logic                  read_b;
+    logic                  read_c;
+    logic                  write_d;
+    logic                  send;
+    logic [4:0]            o;
+    logic [3:0]            opv_index;
+    opa_t                  opa;
+    rfilt_t                rfilt;
+    logic [1:0]            expo;
+    logic                  conj_a;
+    logic                  conj_b;
+    logic                  neg;
+    logic                  add_en;
+    logic [LANES-1:0][5:0] regressor_row;
+    logic [LANES-1:0][1:0] bank_b;
+    logic [LANES-1:0][1:0] bank_c;
+    logic [LANES-1:0][1:0] bank_d;
+    logic [LANES-1:0][7:0] row_b;
+    logic [LANES-1:0][7:0] row_c;
+    logic [LANES-1:0][7:0] row_d;
+    dest_t                 dest;
+    logic [4:0]            sdst;
+    logic [3:0]            soff;
+    logic [4:0]            sadd;
+    ssign_t                ssign;
+  } element_t;
+
+  typedef struct packed {
+    logic                  write_d;
+    logic                  send;
+    logic [4:0]            o;
+    logic [LANES-1:0][1:0] bank_d;
+    logic [LANES-1:0][7:0] row_d;
+    dest_t                 dest;
+    logic [4:0]            sdst;
+    logic [3:0]            soff;
+    logic [4:0]            sadd;
+    ssign_t                ssign;
+  } result_t;
+
+  // extended row of a tap row in each lane
+  function automatic logic [5:0] extended(input int lane, input logic [4:0] index);
+    logic [2:0] channel;
+    channel = 3'(index >> 2);
+    if (lane == 1 && channel > 3'd3)
+      channel = 3'd3;
+    return 6'(index) + 6'(channel);
+  endfunction
+
+  function automatic logic [9:0] stream_address(input stream_t stream, input int lane,
+                                                input logic [4:0] o, input logic [4:0] k);
+    logic [5:0] outer;
+    outer = stream.ext ? extended(lane, o) : 6'(o);
+    return stream.base + 10'($signed(stream.so) * $signed({1'b0, outer})) + 10'($signed(stream.sk) * $signed({1'b0, k}));
+  endfunction
+
+  function automatic logic [1:0] bank_of(input logic [9:0] address, input logic relative, input logic copy);
+    return {address[9] ^ (relative & copy), address[0]};
+  endfunction
+
+  // element counters
+  instr_t     current;
+  logic       active;
+  logic [4:0] o;
+  logic [4:0] k;
+  logic       row_end;
+
+  assign row_end = k == current.nk - 5'd1;
+  assign final_element = active & row_end & (o == current.no - 5'd1);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      current <= '0;
+      active  <= 1'b0;
+      o       <= '0;
+      k       <= '0;
+    end else if (clear) begin
+      active <= 1'b0;
+      o      <= '0;
+      k      <= '0;
+    end else if (dispatch) begin
+      current <= instr;
+      active  <= 1'b1;
+      o       <= '0;
+      k       <= '0;
+    end else if (active) begin
+      if (final_element) begin
+        active <= 1'b0;
+        o      <= '0;
+        k      <= '0;
+      end else if (row_end) begin
+        o <= o + 5'd1;
+        k <= '0;
+      end else begin
+        k <= k + 5'd1;
+      end
+    end
+  end
+
+  // element issue, cycle t-2
+  element_t   issue;
+  logic [4:0] index_a;
+  logic [9:0] address_b;
+  logic [9:0] address_c;
+  logic [9:0] address_d;
+
+  assign index_a = current.idx_a ? k : o;
+
+  always_comb begin
+    issue           = '0;
+    issue.valid     = active;
+    issue.first     = current.each | (k == 5'd0);
+    issue.last      = current.each | row_end;
+    issue.read_b    = active & (~current.hold_b | (k == 5'd0));
+    issue.read_c    = active & current.add_en & issue.first;
+    issue.write_d   = active & (current.dest == DEST_BANK) & issue.last;
+    issue.send      = active & (current.dest != DEST_BANK) & issue.last;
+    issue.o         = o;
+    issue.opv_index = index_a[3:0];
+    issue.opa       = current.opa;
+    issue.rfilt     = current.rfilt;
+    issue.expo      = current.opa == OPA_OPV ? current.expo : 2'd0;
+    issue.conj_a    = current.conj_a;
+    issue.conj_b    = current.conj_b;
+    issue.neg       = current.neg;
+    issue.add_en    = current.add_en;
+    issue.dest      = current.dest;
+    issue.sdst      = current.sdst;
+    issue.soff      = current.soff;
+    issue.sadd      = current.sadd;
+    issue.ssign     = current.ssign;
+    for (int lane = 0; lane < LANES; lane++) begin
+      address_b = stream_address(current.b, lane, o, k);
+      address_c = stream_address(current.c, lane, o, k);
+      address_d = stream_address(current.d, lane, o, k);
+      issue.regressor_row[lane] = extended(lane, index_a) + 6'(current.xs);
+      issue.bank_b[lane] = bank_of(address_b, current.b.rel, role);
+      issue.bank_c[lane] = bank_of(address_c, current.c.rel, role);
+      issue.bank_d[lane] = bank_of(address_d, current.d.rel, role);
+      issue.row_b[lane]  = address_b[8:1];
+      issue.row_c[lane]  = address_c[8:1];
+      issue.row_d[lane]  = address_d[8:1];
+    end
+  end
+
+  // operand pipeline, cycles t-1 to t+2
+  element_t stage [4];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int index = 0; index < 4; index++)
+        stage[index] <= '0;
+    end else if (clear) begin
+      for (int index = 0; index < 4; index++)
+        stage[index] <= '0;
+    end else begin
+      stage[0] <= issue;
+      for (int index = 1; index < 4; index++)
+        stage[index] <= stage[index - 1];
+    end
+  end
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      read_b[lane] = stage[0].read_b;
+      read_c[lane] = stage[0].read_c;
+      bank_b[lane] = stage[0].bank_b[lane];
+      bank_c[lane] = stage[0].bank_c[lane];
+      row_b[lane]  = stage[0].row_b[lane];
+      row_c[lane]  = stage[0].row_c[lane];
+    end
+  end
+
+  assign operand_valid    = stage[3].valid;
+  assign load_b           = stage[3].read_b;
+  assign load_c           = stage[3].read_c;
+  assign source_b         = stage[3].bank_b;
+  assign source_c         = stage[3].bank_c;
+  assign opa_select       = stage[3].opa;
+  assign regressor_row    = stage[3].regressor_row;
+  assign regressor_filter = stage[3].rfilt;
+  assign opv_index        = stage[3].opv_index;
+  assign first            = stage[3].first;
+  assign last             = stage[3].last;
+  assign add_en           = stage[3].add_en;
+  assign expo             = stage[3].expo;
+  assign conj_a           = stage[3].conj_a;
+  assign conj_b           = stage[3].conj_b;
+  assign neg              = stage[3].neg;
+
+  // result pipeline, cycles t+3 to t+6
+  result_t result [4];
+  result_t result_next;
+
+  always_comb begin
+    result_next.write_d = stage[3].write_d;
+    result_next.send    = stage[3].send;
+    result_next.o       = stage[3].o;
+    result_next.bank_d  = stage[3].bank_d;
+    result_next.row_d   = stage[3].row_d;
+    result_next.dest    = stage[3].dest;
+    result_next.sdst    = stage[3].sdst;
+    result_next.soff    = stage[3].soff;
+    result_next.sadd    = stage[3].sadd;
+    result_next.ssign   = stage[3].ssign;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int index = 0; index < 4; index++)
+        result[index] <= '0;
+    end else if (clear) begin
+      for (int index = 0; index < 4; index++)
+        result[index] <= '0;
+    end else begin
+      result[0] <= result_next;
+      for (int index = 1; index < 4; index++)
+        result[index] <= result[index - 1];
+    end
+  end
+
+  assign write_valid = result[3].write_d;
+  assign bank_d      = result[3].bank_d;
+  assign row_d       = result[3].row_d;
+  assign send_valid  = result[3].send;
+  assign send_row    = result[3].o;
+
+  always_comb begin
+    send_instr       = '0;
+    send_instr.unit  = UNIT_SLOT0;
+    send_instr.dest  = result[3].dest;
+    send_instr.sdst  = result[3].sdst;
+    send_instr.soff  = result[3].soff;
+    send_instr.sadd  = result[3].sadd;
+    send_instr.ssign = result[3].ssign;
+  end
+
+  // activity
+  logic [3:0] result_active;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      result_active <= '0;
+    else if (clear)
+      result_active <= '0;
+    else
+      result_active <= {result_active[2:0], stage[3].valid};
+  end
+
+  assign pipe_active = stage[3].valid | (|result_active);
+  assign busy = active | stage[0].valid | stage[1].valid | stage[2].valid | pipe_active;
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk) begin
+    if (rst_n && !clear && dispatch && active && !final_element)
+      $error("vector_slot: instruction dispatched before the previous one ended");
+  end
+`endif
+
+endmodule

@@ -1,0 +1,188 @@
+`timescale 1ns / 1ps
+
+module tb_eq_core;
+
+  import eq_pkg::*;
+
+  localparam int MAX_SYMBOLS = 1024;
+  localparam int MAX_ACTIONS = 256;
+
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+
+  always #3.472 clk = ~clk;
+
+  logic             first_valid;
+  logic [3:0][31:0] first_samples;
+  logic             first_ready;
+  logic             second_valid;
+  logic [3:0][31:0] second_samples;
+  logic             second_ready;
+  logic             action_valid;
+  logic [1:0]       action_kind;
+  logic [15:0]      action_address;
+  logic [47:0]      action_data;
+  logic [15:0]      action_symbol;
+  logic             action_ready;
+  logic             symbol_valid;
+  logic [63:0]      symbol_beat;
+  logic             status_valid;
+  logic [63:0]      status_beat;
+  logic             bist_mode;
+  logic             bist_select;
+  logic             bist_write;
+  logic [7:0]       bist_address;
+  logic [47:0]      bist_write_data;
+  logic [7:0][47:0] bist_read_data;
+  logic             clear_busy;
+
+  eq_core u_core (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .scan_enable     (1'b0),
+    .first_valid     (first_valid),
+    .first_samples   (first_samples),
+    .first_ready     (first_ready),
+    .second_valid    (second_valid),
+    .second_samples  (second_samples),
+    .second_ready    (second_ready),
+    .action_valid    (action_valid),
+    .action_kind     (action_kind),
+    .action_address  (action_address),
+    .action_data     (action_data),
+    .action_symbol   (action_symbol),
+    .action_ready    (action_ready),
+    .symbol_valid    (symbol_valid),
+    .symbol_beat     (symbol_beat),
+    .status_valid    (status_valid),
+    .status_beat     (status_beat),
+    .bist_mode       (bist_mode),
+    .bist_select     (bist_select),
+    .bist_write      (bist_write),
+    .bist_address    (bist_address),
+    .bist_write_data (bist_write_data),
+    .bist_read_data  (bist_read_data),
+    .clear_busy      (clear_busy)
+  );
+
+  // stimulus
+  logic [255:0] symbol_samples [MAX_SYMBOLS];
+  logic [81:0]  actions [MAX_ACTIONS];
+  int           symbol_count;
+  int           action_count;
+  int           gap;
+  string        folder;
+  int           output_file;
+  int           status_file;
+  int           cycle;
+
+  always_ff @(posedge clk)
+    cycle <= cycle + 1;
+
+  // output beats
+  always_ff @(posedge clk) begin
+    if (symbol_valid)
+      $fdisplay(output_file, "%016h", symbol_beat);
+    if (status_valid)
+      $fdisplay(status_file, "%016h", status_beat);
+    if (symbol_valid && status_valid)
+      $error("symbol and status beats in one cycle");
+  end
+
+  // configuration actions, in order, offered as soon as they exist
+  initial begin
+    action_valid   = 1'b0;
+    action_kind    = '0;
+    action_address = '0;
+    action_data    = '0;
+    action_symbol  = '0;
+    wait (rst_n);
+    for (int index = 0; index < action_count; index++) begin
+      @(negedge clk);
+      {action_symbol, action_kind, action_address, action_data} = actions[index];
+      action_valid = 1'b1;
+      do @(posedge clk); while (!action_ready);
+      @(negedge clk);
+      action_valid = 1'b0;
+    end
+  end
+
+  task automatic dump_banks(input string name);
+    int file;
+    logic [47:0] words [8][256];
+    bist_mode = 1'b1;
+    repeat (4) @(negedge clk);
+    for (int row = 0; row < 256; row++) begin
+      bist_select  = 1'b1;
+      bist_address = 8'(row);
+      @(negedge clk);
+      for (int bank = 0; bank < 8; bank++)
+        words[bank][row] = bist_read_data[bank];
+    end
+    bist_select = 1'b0;
+    file = $fopen(name, "w");
+    for (int bank = 0; bank < 8; bank++)
+      for (int row = 0; row < 256; row++)
+        $fdisplay(file, "%012h", words[bank][row]);
+    $fclose(file);
+  endtask
+
+  initial begin
+    first_valid     = 1'b0;
+    second_valid    = 1'b0;
+    first_samples   = '0;
+    second_samples  = '0;
+    bist_mode       = 1'b0;
+    bist_select     = 1'b0;
+    bist_write      = 1'b0;
+    bist_address    = '0;
+    bist_write_data = '0;
+    cycle           = 0;
+
+    if (!$value$plusargs("case=%s", folder))
+      $fatal(1, "no +case folder");
+    if (!$value$plusargs("symbols=%d", symbol_count))
+      $fatal(1, "no +symbols count");
+    if (!$value$plusargs("actions=%d", action_count))
+      action_count = 0;
+    if (!$value$plusargs("gap=%d", gap))
+      gap = 0;
+    $readmemh({folder, "/samples.hex"}, symbol_samples);
+    if (action_count > 0)
+      $readmemh({folder, "/actions.hex"}, actions);
+    output_file = $fopen({folder, "/rtl_symbols.hex"}, "w");
+    status_file = $fopen({folder, "/rtl_status.hex"}, "w");
+
+    repeat (5) @(negedge clk);
+    rst_n = 1'b1;
+
+    for (int symbol = 0; symbol < symbol_count; symbol++) begin
+      repeat (gap) @(negedge clk);
+      first_samples = symbol_samples[symbol][127:0];
+      first_valid   = 1'b1;
+      do @(posedge clk); while (!first_ready);
+      @(negedge clk);
+      first_valid    = 1'b0;
+      second_samples = symbol_samples[symbol][255:128];
+      second_valid   = 1'b1;
+      do @(posedge clk); while (!second_ready);
+      @(negedge clk);
+      second_valid = 1'b0;
+    end
+
+    // let the last adaptation finish
+    wait (u_core.u_sequencer.segment == SEG_EARLY && !u_core.u_sequencer.running);
+    repeat (20) @(negedge clk);
+    $display("engine: %0d symbols in %0d cycles", symbol_count, cycle);
+    dump_banks({folder, "/rtl_banks.hex"});
+    $fclose(output_file);
+    $fclose(status_file);
+    $finish;
+  end
+
+  initial begin
+    #50ms;
+    $fatal(1, "time-out");
+  end
+
+endmodule
