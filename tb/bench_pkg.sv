@@ -1,0 +1,56 @@
+package bench_pkg;
+
+  localparam int MAX_BEATS = 16384;
+  localparam int MAX_SYMBOLS = 4096;
+  localparam int MAX_STATUS = 1024;
+  localparam int MAX_ERRORS = 20;
+
+  localparam int LATENCY_LIMIT = 33;
+  localparam int SLOT_TIMES_LANES = 1536;
+
+  localparam logic [3:0] TAG_SYMBOL = 4'd0;
+  localparam logic [3:0] TAG_STATUS = 4'd1;
+  localparam logic [11:0] REG_ID = 12'h010;
+  localparam logic [15:0] ID_MAGIC = 16'h5A45;
+
+  // input beat: {tuser[2:0], tlast, tdata[31:0]}
+  localparam logic [35:0] BEAT_EMPTY = '1;
+  localparam logic [63:0] OUT_EMPTY = '1;
+
+  int errors = 0;
+  string first_error = "";
+
+  function automatic void bench_error(string message);
+    errors++;
+    if (errors == 1)
+      first_error = message;
+    if (errors <= MAX_ERRORS)
+      $display("ERROR %s", message);
+  endfunction
+
+  function automatic bit file_exists(string path);
+    int fd;
+    fd = $fopen(path, "r");
+    if (fd == 0)
+      return 0;
+    $fclose(fd);
+    return 1;
+  endfunction
+
+  function automatic bit is_config(logic [35:0] beat);
+    return beat[34];
+  endfunction
+
+  function automatic bit is_marker(logic [35:0] beat);
+    return beat[33] && !beat[34];
+  endfunction
+
+  function automatic bit is_last(logic [35:0] beat);
+    return beat[32];
+  endfunction
+
+  function automatic bit is_status_request(logic [35:0] beat);
+    return beat[34] && beat[35] && beat[31:28] == 4'd3;
+  endfunction
+
+endpackage

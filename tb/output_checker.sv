@@ -1,0 +1,199 @@
+module output_checker
+  import bench_pkg::*;
+(
+  input  logic        clk,
+  input  int          cycle,
+  input  logic        active,
+  input  logic        blocked,
+  input  logic        restart,
+  input  logic        latency_enable,
+  input  int          completed [4],
+  input  logic [63:0] out_tdata,
+  input  logic        out_tvalid
+);
+
+  logic [63:0] expect_symbols [MAX_SYMBOLS];
+  logic [63:0] expect_status [MAX_STATUS];
+  logic [35:0] branch0 [MAX_BEATS];
+  int status_tag [MAX_STATUS];
+  int symbol_cycle [MAX_SYMBOLS];
+  int complete_cycle [MAX_SYMBOLS];
+
+  int symbols_expected = 0;
+  int status_expected = 0;
+  int symbols_seen = 0;
+  int status_seen = 0;
+  int symbols_complete = 0;
+  int worst_latency = -1;
+  int latency_count = 0;
+
+  // status beats of the bench's own ID request
+  bit id_request = 0;
+  bit id_seen = 0;
+  int id_lanes = 0;
+  int case_lanes = -1;
+
+  function automatic int read_table(string path, int expected, bit symbols);
+    int found = 0;
+    if (symbols) begin
+      for (int i = 0; i < MAX_SYMBOLS; i++)
+        expect_symbols[i] = OUT_EMPTY;
+      if (expected > 0)
+        $readmemh(path, expect_symbols);
+      while (found < MAX_SYMBOLS && expect_symbols[found] !== OUT_EMPTY)
+        found++;
+    end else begin
+      for (int i = 0; i < MAX_STATUS; i++)
+        expect_status[i] = OUT_EMPTY;
+      if (expected > 0)
+        $readmemh(path, expect_status);
+      while (found < MAX_STATUS && expect_status[found] !== OUT_EMPTY)
+        found++;
+    end
+    if (found != expected)
+      bench_error($sformatf("%s holds %0d beats, counts.hex gives %0d", path, found, expected));
+    return found;
+  endfunction
+
+  // tag each status request with the symbol number of the next sample on branch 0
+  function automatic void tag_requests(string path, int beats);
+    bit marker_seen = 0;
+    int symbols = 0;
+    int requests = 0;
+    for (int i = 0; i < MAX_BEATS; i++)
+      branch0[i] = BEAT_EMPTY;
+    $readmemh(path, branch0);
+    for (int i = 0; i < beats && i < MAX_BEATS; i++) begin
+      if (is_status_request(branch0[i])) begin
+        if (requests < MAX_STATUS)
+          status_tag[requests] = symbols;
+        requests++;
+      end else if (!is_config(branch0[i])) begin
+        if (branch0[i][33])
+          marker_seen = 1;
+        if (marker_seen && is_last(branch0[i]))
+          symbols++;
+      end
+    end
+    if (requests != status_expected)
+      bench_error($sformatf("%s holds %0d status requests, expect_status.hex %0d beats", path, requests, status_expected));
+  endfunction
+
+  function automatic void load(string folder, int symbols, int status, int branch0_beats);
+    symbols_expected = read_table({folder, "/expect_symbols.hex"}, symbols, 1);
+    status_expected = read_table({folder, "/expect_status.hex"}, status, 0);
+    tag_requests({folder, "/br0.hex"}, branch0_beats);
+    symbols_seen = 0;
+    status_seen = 0;
+    symbols_complete = 0;
+    id_request = 0;
+  endfunction
+
+  function automatic void expect_id();
+    symbols_expected = 0;
+    status_expected = 0;
+    symbols_seen = 0;
+    status_seen = 0;
+    symbols_complete = 0;
+    id_request = 1;
+    id_seen = 0;
+  endfunction
+
+  function automatic bit all_seen();
+    return symbols_seen >= symbols_expected && status_seen >= status_expected;
+  endfunction
+
+  // every beat arrived, none twice
+  function automatic void check_counts();
+    if (symbols_seen < symbols_expected)
+      bench_error($sformatf("%0d of %0d symbol beats arrived", symbols_seen, symbols_expected));
+    if (status_seen < status_expected)
+      bench_error($sformatf("%0d of %0d status beats arrived", status_seen, status_expected));
+  endfunction
+
+  // mean cycles between symbol beats, leaving out the first ones
+  function automatic real symbol_interval(int skip);
+    if (symbols_seen < skip + 2)
+      return -1.0;
+    return real'(symbol_cycle[symbols_seen - 1] - symbol_cycle[skip]) / real'(symbols_seen - 1 - skip);
+  endfunction
+
+  function automatic void symbol_beat(logic [63:0] beat);
+    int latency;
+    if (id_request) begin
+      bench_error($sformatf("symbol beat %h before any sample was sent", beat));
+      return;
+    end
+    if (symbols_seen >= symbols_expected) begin
+      bench_error($sformatf("symbol beat %0d (%h) beyond the %0d expected", symbols_seen, beat, symbols_expected));
+    end else if (beat !== expect_symbols[symbols_seen]) begin
+      bench_error($sformatf("symbol beat %0d is %h, expected %h", symbols_seen, beat, expect_symbols[symbols_seen]));
+    end
+    if (symbols_seen < MAX_SYMBOLS)
+      symbol_cycle[symbols_seen] = cycle;
+    if (latency_enable) begin
+      if (symbols_seen >= symbols_complete) begin
+        bench_error($sformatf("symbol beat %0d left before its last sample was taken", symbols_seen));
+      end else begin
+        latency = cycle - complete_cycle[symbols_seen];
+        latency_count++;
+        if (latency > worst_latency)
+          worst_latency = latency;
+        if (latency > LATENCY_LIMIT)
+          bench_error($sformatf("symbol beat %0d took %0d cycles, limit %0d", symbols_seen, latency, LATENCY_LIMIT));
+      end
+    end
+    symbols_seen++;
+  endfunction
+
+  function automatic void status_beat(logic [63:0] beat);
+    if (id_request) begin
+      if (id_seen || beat[63:60] != TAG_STATUS || beat[59:48] != REG_ID || beat[31:16] != ID_MAGIC)
+        bench_error($sformatf("status beat %h does not answer the ID request", beat));
+      id_lanes = int'(beat[3:0]);
+      id_seen = 1;
+      return;
+    end
+    if (status_seen >= status_expected) begin
+      bench_error($sformatf("status beat %0d (%h) beyond the %0d expected", status_seen, beat, status_expected));
+    end else begin
+      if (beat !== expect_status[status_seen])
+        bench_error($sformatf("status beat %0d is %h, expected %h", status_seen, beat, expect_status[status_seen]));
+      if (symbols_seen != status_tag[status_seen])
+        bench_error($sformatf("status beat %0d for symbol %0d came after %0d symbol beats",
+                              status_seen, status_tag[status_seen], symbols_seen));
+    end
+    if (beat[63:60] == TAG_STATUS && beat[59:48] == REG_ID)
+      case_lanes = int'(beat[3:0]);
+    status_seen++;
+  endfunction
+
+  always @(posedge clk) begin
+    automatic int least = completed[0];
+
+    // symbols whose last sample has been taken on every branch
+    for (int b = 1; b < 4; b++)
+      if (completed[b] < least)
+        least = completed[b];
+    if (restart)
+      symbols_complete = 0;
+    else
+      while (symbols_complete < least && symbols_complete < MAX_SYMBOLS) begin
+        complete_cycle[symbols_complete] = cycle;
+        symbols_complete++;
+      end
+
+    if (active && $isunknown(out_tvalid))
+      bench_error("out_tvalid is unknown after reset");
+    if (blocked && out_tvalid === 1'b1)
+      bench_error($sformatf("output beat %h in reset or memory BIST", out_tdata));
+
+    if (active && out_tvalid === 1'b1) begin
+      if (out_tdata[63:60] === TAG_SYMBOL)
+        symbol_beat(out_tdata);
+      else
+        status_beat(out_tdata);
+    end
+  end
+
+endmodule

@@ -1,0 +1,56 @@
+#!/bin/sh
+# Builds the top-level testbench with Verilator and runs it once per test.
+#   tests/bench/run.sh [TEST ...]
+# Environment: CASES (default tests/cases), RTL (file list, default from the design's
+# file list or rtl/), BUILD (default build/bench).
+set -eu
+
+root=$(cd "$(dirname "$0")/../.." && pwd)
+cd "$root"
+
+build=${BUILD:-build/bench}
+cases=${CASES:-tests/cases}
+period_ns=6.944
+threads=2
+all_tests="virus paced qam16 rescue late_config opposite_sums reset bist skew_realign status"
+tests=${*:-$all_tests}
+
+# design sources, packages first
+if [ -z "${RTL:-}" ]; then
+  if [ -f design.json ]; then
+    RTL=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+  else
+    RTL="$(ls rtl/*_pkg.sv) $(ls rtl/*.sv | grep -v '_pkg\.sv$')"
+  fi
+fi
+
+mkdir -p "$build"
+verilator --binary --timing -Wno-fatal --timescale 1ns/1ps \
+  -j "$threads" --build-jobs "$threads" \
+  --top-module sahand_eq_tb -Mdir "$build/obj" -o sahand_eq_tb \
+  $RTL $(cat tests/bench/bench.f) > "$build/build.log" 2>&1 || {
+    grep -E '^%Error' "$build/build.log" | head -20
+    echo "bench build failed, see $build/build.log"
+    exit 1
+  }
+
+failed=0
+printf '%-15s %-6s %8s %s\n' test result seconds figures
+for test in $tests; do
+  log="$build/$test.log"
+  start=$(date +%s.%N)
+  "$build/obj/sahand_eq_tb" +test="$test" +cases="$cases" +period_ns=$period_ns > "$log" 2>&1 || true
+  seconds=$(echo "$(date +%s.%N) - $start" | bc)
+
+  # the verdict is the last bench line before the simulator's own report
+  verdict=$(grep -E '^(BENCH PASS|BENCH FAIL)' "$log" | tail -1)
+  figures=$(grep '^FIGURE' "$log" | sed 's/^FIGURE //' | tr '\n' ' ')
+  if [ "$verdict" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' "$log"; then
+    printf '%-15s %-6s %8.2f %s\n' "$test" pass "$seconds" "$figures"
+  else
+    printf '%-15s %-6s %8.2f %s\n' "$test" FAIL "$seconds" "${verdict:-no verdict, see $log}"
+    failed=$((failed + 1))
+  fi
+done
+
+[ "$failed" -eq 0 ] || { echo "$failed runs failed"; exit 1; }
