@@ -113,7 +113,7 @@ module mac_lane
         first_q <= {first_q[0], first[s]};
         last_q <= {last_q[0], last[s]};
         add_q <= {add_q[0], add_en[s]};
-        expo_q[0] <= expo[s];
+        expo_q[0] <= one_a[s] ? 2'd0 : expo[s];
         expo_q[1] <= expo_q[0];
         addend_q[0] <= addend[s];
         addend_q[1] <= addend_q[0];

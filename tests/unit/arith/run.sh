@@ -21,7 +21,19 @@ for test in $tests; do
     continue
   fi
 
-  "$work/tb" +seed="$seed" > "$work/run.log" 2>&1
+  # model vectors, where the unit has them
+  case $test in
+    mac_lane) vectors=tests/cases/arith/mac.hex ;;
+    recip_unit) vectors=tests/cases/arith/recip.hex ;;
+    *) vectors= ;;
+  esac
+  if [ -n "$vectors" ] && [ ! -s "$vectors" ]; then
+    echo "FAIL $test: $vectors missing"
+    failed=$((failed + 1))
+    continue
+  fi
+
+  "$work/tb" +seed="$seed" ${vectors:++vectors=$vectors} > "$work/run.log" 2>&1
   verdicts=$(grep -E '^(PASS|FAIL) ' "$work/run.log")
   echo "$verdicts"
   if [ -z "$verdicts" ] || grep -q '^FAIL ' <<< "$verdicts"; then

@@ -55,10 +55,13 @@ module tb_mac_lane;
     longint b_imag;
     longint product_real;
     longint product_imag;
+    int shift;
     if (one_a[s]) begin
       a_real = 64'sd32768;
       a_imag = 0;
+      shift = 0;
     end else begin
+      shift = int'(expo[s]);
       a_real = longint'($signed(opa[s][15:0]));
       a_imag = longint'($signed(opa[s][31:16]));
     end
@@ -76,8 +79,8 @@ module tb_mac_lane;
       accumulator[s][0] = add_en[s] ? longint'($signed(addend[s][23:0])) <<< 15 : 0;
       accumulator[s][1] = add_en[s] ? longint'($signed(addend[s][47:24])) <<< 15 : 0;
     end
-    accumulator[s][0] = wrap48(accumulator[s][0] + (product_real <<< expo[s]));
-    accumulator[s][1] = wrap48(accumulator[s][1] + (product_imag <<< expo[s]));
+    accumulator[s][0] = wrap48(accumulator[s][0] + (product_real <<< shift));
+    accumulator[s][1] = wrap48(accumulator[s][1] + (product_imag <<< shift));
     if (last[s]) begin
       result_t result;
       result.cycle = cycle + 3;
@@ -158,7 +161,62 @@ module tb_mac_lane;
     reference(s);
   endtask
 
+  // model vectors: one slot replays the file while the other runs random rows
+  logic [287:0] vectors [65536];
+  int vector_count = 0;
+  int vector_results = 0;
+  int model_errors = 0;
+
+  task automatic drive_vector(input int s, input logic [287:0] line);
+    valid[s] = line[287];
+    first[s] = line[286];
+    last[s] = line[285];
+    add_en[s] = line[284];
+    one_a[s] = line[283];
+    conj_a[s] = line[282];
+    conj_b[s] = line[281];
+    neg[s] = line[280];
+    expo[s] = line[273:272];
+    opa[s] = line[271:240];
+    opb[s] = line[239:192];
+    addend[s] = line[191:144];
+    if (line[279:274] != 6'd0) begin
+      errors++;
+      $display("MISMATCH vector line with reserved bits set: %h", line);
+    end
+    if (!valid[s]) return;
+    reference(s);
+    if (last[s]) begin
+      if (pending[s][$].acc !== line[143:48] || pending[s][$].word !== line[47:0]) begin
+        model_errors++;
+        if (model_errors <= 10) begin
+          $display("MODEL disagrees with the testbench arithmetic: %h %h against %h %h", line[143:48], line[47:0],
+                   pending[s][$].acc, pending[s][$].word);
+        end
+      end
+      pending[s][$].acc = line[143:48];
+      pending[s][$].word = line[47:0];
+      vector_results++;
+    end
+  endtask
+
+  task automatic run_cycle(input int vector_slot, input int index);
+    @(negedge clk);
+    cycle++;
+    check_outputs();
+    for (int s = 0; s < 2; s++) begin
+      if (s == vector_slot) begin
+        drive_vector(s, vectors[index]);
+      end else if (index >= 0) begin
+        drive_random(s);
+      end else begin
+        valid[s] = 1'b0;
+      end
+    end
+  endtask
+
   initial begin
+    string vector_file;
     int seed;
     int count;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
@@ -182,16 +240,26 @@ module tb_mac_lane;
     repeat (3) @(negedge clk);
     rst_n = 1'b1;
 
-    for (int i = 0; i < count + 4; i++) begin
-      @(negedge clk);
-      cycle++;
-      check_outputs();
-      if (i < count) begin
-        drive_random(0);
-        drive_random(1);
-      end else begin
-        valid = '0;
+    if ($value$plusargs("vectors=%s", vector_file)) begin
+      foreach (vectors[i]) vectors[i] = '1;
+      $readmemh(vector_file, vectors);
+      while (vector_count < $size(vectors) && vectors[vector_count] !== '1) vector_count++;
+      if (vector_count == 0) begin
+        errors++;
+        $display("MISMATCH no vectors read from %s", vector_file);
       end
+      for (int s = 0; s < 2; s++) begin
+        for (int i = 0; i < vector_count; i++) begin
+          run_cycle(s, i);
+        end
+      end
+    end
+
+    for (int i = 0; i < count; i++) begin
+      run_cycle(-1, i);
+    end
+    for (int i = 0; i < 4; i++) begin
+      run_cycle(-1, -1);
     end
 
     for (int s = 0; s < 2; s++) begin
@@ -200,10 +268,10 @@ module tb_mac_lane;
         $display("MISMATCH slot %0d has %0d results never seen", s, pending[s].size());
       end
     end
-    if (errors == 0 && checked > 0) begin
-      $display("PASS mac_lane random %0d results", checked);
+    if (errors == 0 && model_errors == 0 && checked > 0) begin
+      $display("PASS mac_lane %0d results, %0d of them from %0d vector lines", checked, vector_results, vector_count);
     end else begin
-      $display("FAIL mac_lane random %0d errors, %0d results", errors, checked);
+      $display("FAIL mac_lane %0d errors and %0d model disagreements in %0d results", errors, model_errors, checked);
     end
     $finish;
   end

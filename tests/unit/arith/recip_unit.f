@@ -1,0 +1,3 @@
+../../../rtl/booth_multiplier.sv
+../../../rtl/recip_unit.sv
+tb_recip_unit.sv
