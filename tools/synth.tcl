@@ -11,9 +11,10 @@ foreach macro {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist} 
   read_liberty $sram_dir/lib/${macro}_slow_1p08V_125C.lib
 }
 
-# the technology LEF replaces the library's wire load model
-read_lef -tech $lib_dir/sg13g2_stdcell/lef/sg13g2_tech.lef
-read_lef $lib_dir/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+# the technology LEF replaces the library's wire load model; the platform's, as in layout
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+read_lef -tech $platform_dir/lef/sg13g2_tech.lef
+read_lef $platform_dir/lef/sg13g2_stdcell.lef
 
 # one flop type, so that every register has the same scan twin
 set_dont_use {
