@@ -35,8 +35,15 @@ foreach inst [$block getInsts] {
 
 # constraints
 # check_setup prints nothing when every endpoint is timed, every port has its delays and no loop is cut.
+# Before stitching, the scan inputs of the flops are still open and are the only endpoints let through.
 with_output_to_variable gaps { check_setup -verbose }
-if {[string trim $gaps] ne ""} { lappend faults "constraints: $gaps" }
+set kept {}
+foreach line [split $gaps "\n"] {
+  if {[info exists open_scan_inputs] && [string match "*/SCD" [string trim $line]]} continue
+  if {[string trim $line] ne ""} { lappend kept $line }
+}
+if {[llength $kept] == 1 && [string match "*unconstrained endpoints*" [lindex $kept 0]]} { set kept {} }
+if {[llength $kept]} { lappend faults "constraints: [join $kept \n]" }
 
 foreach fault $faults { puts "FAULT $fault" }
 if {[llength $faults]} { error "[llength $faults] faults in [$block getName]" }

@@ -2,7 +2,7 @@ source flow/setup.tcl
 read_layout ""
 read_verilog $build/synth.v
 link_design sahand_eq
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+source $platform_dir/setRC.tcl
 read_sdc sdc/flow.sdc
 
 # areas from the netlist

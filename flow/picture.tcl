@@ -1,8 +1,13 @@
 set lib_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-read_lef $lib_dir/sg13g2_stdcell/lef/sg13g2_tech.lef
-read_lef $lib_dir/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+read_lef $platform_dir/lef/sg13g2_tech.lef
+read_lef $platform_dir/lef/sg13g2_stdcell.lef
 foreach master {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist} {
-  read_lef $lib_dir/sg13g2_sram/lef/$master.lef
+  if {[file exists $platform_dir/lef/$master.lef]} {
+    read_lef $platform_dir/lef/$master.lef
+  } else {
+    read_lef $lib_dir/sg13g2_sram/lef/$master.lef
+  }
 }
 read_def $::env(FLOW_DIR)/8_detail_place.def
 

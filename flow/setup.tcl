@@ -1,4 +1,5 @@
 set lib_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set build $::env(FLOW_DIR)
 set macro_masters {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist}
 
@@ -12,12 +13,21 @@ foreach master $macro_masters {
   read_liberty -corner fast $lib_dir/sg13g2_sram/lib/${master}_fast_1p32V_m55C.lib
 }
 
+# LEF views
+# Sign-off reads the platform's technology and cell LEFs, whose via rules differ from the kit's, so the
+# layout is built on the same ones; a macro that the platform lacks comes from the kit.
 proc read_layout {name} {
-  global build lib_dir macro_masters
+  global build lib_dir platform_dir macro_masters
   if {$name eq ""} {
-    read_lef $lib_dir/sg13g2_stdcell/lef/sg13g2_tech.lef
-    read_lef $lib_dir/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-    foreach master $macro_masters { read_lef $lib_dir/sg13g2_sram/lef/$master.lef }
+    read_lef $platform_dir/lef/sg13g2_tech.lef
+    read_lef $platform_dir/lef/sg13g2_stdcell.lef
+    foreach master $macro_masters {
+      if {[file exists $platform_dir/lef/$master.lef]} {
+        read_lef $platform_dir/lef/$master.lef
+      } else {
+        read_lef $lib_dir/sg13g2_sram/lef/$master.lef
+      }
+    }
   } else {
     read_db $build/$name.odb
   }
@@ -34,8 +44,8 @@ proc finish_stage {name} {
 set_dont_use {sg13g2_dfrbpq_* sg13g2_sdfrbpq_* sg13g2_sdfbbp_1 sg13g2_dlh* sg13g2_dll* sg13g2_sighold sg13g2_lgcp_1 sg13g2_ebufn_* sg13g2_einvn_*}
 
 proc load_stage {name} {
-  global lib_dir
+  global platform_dir
   read_layout $name
-  source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+  source $platform_dir/setRC.tcl
   read_sdc sdc/flow.sdc
 }
