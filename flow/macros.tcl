@@ -7,13 +7,11 @@ set core [$block getCoreArea]
 set width [expr {double([$core xMax]) / $dbu}]
 set height [expr {double([$core yMax]) / $dbu}]
 
-# Macros are found by master, and each one's branch or bank number is the first number in its instance path.
 proc macros_by_index {pattern count} {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {![string match $pattern [[$inst getMaster] getName]]} continue
-    if {![regexp {(\d+)} [$inst getName] -> index]} { error "no index in macro [$inst getName]" }
-    dict set found [scan $index %d] $inst
+    dict set found [macro_index $inst] $inst
   }
   if {[lsort -integer [dict keys $found]] ne [lsort -integer [lrange {0 1 2 3 4 5 6 7} 0 $count-1]]} {
     error "expected $count macros of $pattern numbered 0 to [expr {$count - 1}], found [dict keys $found]"

@@ -8,7 +8,8 @@ proc microns {value} { expr {double($value) / [[ord::get_db_block] getDbUnitsPer
 # branch ports above the channel west of their alignment buffer
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {[string match RM_IHPSG13_2P_* $master] && [regexp {(\d+)} [$inst getName] -> branch]} {
+  if {[string match RM_IHPSG13_2P_* $master]} {
+    set branch [macro_index $inst]
     set east [expr {[microns [[$inst getBBox] xMin]] - 10}]
     set west [expr {$east - 80}]
     set_io_pin_constraint -pin_names [get_ports br${branch}_*] -region top:$west-$east

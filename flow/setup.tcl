@@ -33,6 +33,13 @@ proc read_layout {name} {
   }
 }
 
+# A macro's branch or bank number is the first generate index in its instance path.
+proc macro_index {inst} {
+  set name [$inst getName]
+  if {[regexp {\[(\d+)\]} $name -> index] || [regexp {(\d+)} $name -> index]} { return [scan $index %d] }
+  error "no branch or bank number in macro $name"
+}
+
 proc finish_stage {name} {
   global build
   write_db $build/$name.odb

@@ -25,9 +25,8 @@ set banks {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {![[$inst getMaster] isBlock]} continue
-  regexp {(\d+)} [$inst getName] -> index
-  if {[string match RM_IHPSG13_2P_256x32* $master]} { dict set align [scan $index %d] $inst }
-  if {[string match RM_IHPSG13_1P_256x48* $master]} { dict set banks [scan $index %d] $inst }
+  if {[string match RM_IHPSG13_2P_256x32* $master]} { dict set align [macro_index $inst] $inst }
+  if {[string match RM_IHPSG13_1P_256x48* $master]} { dict set banks [macro_index $inst] $inst }
 }
 if {[dict size $align] != 4 || [dict size $banks] != 8} {
   fault "expected 4 alignment buffers and 8 state banks, found [dict size $align] and [dict size $banks]"
