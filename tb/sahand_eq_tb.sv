@@ -263,9 +263,15 @@ module sahand_eq_tb;
     $display("BENCH lanes %0d, symbol slot %0d cycles", monitor.id_lanes, 2 * half_slot);
   endtask
 
+  // stop once every beat is in, or when the output has been quiet for four slots after the input ended
   task automatic wait_for_end();
-    while (!(done[0] && done[1] && done[2] && done[3] && monitor.all_seen()))
+    int quiet = 0;
+    int beats = 0;
+    while (!(done[0] && done[1] && done[2] && done[3]) || (!monitor.all_seen() && quiet < 8 * half_slot)) begin
       @(negedge clk);
+      quiet = monitor.symbols_seen + monitor.status_seen == beats ? quiet + 1 : 0;
+      beats = monitor.symbols_seen + monitor.status_seen;
+    end
     wait_cycles(DRAIN_CYCLES);
     monitor.check_counts();
   endtask
@@ -379,6 +385,7 @@ module sahand_eq_tb;
     paced = 1'b1;
     mbist_en = 1'b1;
     restart_sources();
+    deadline = cycle + MBIST_TIMEOUT + 1000;
     while (mbist_done !== 1'b1 && waited < MBIST_TIMEOUT) begin
       @(negedge clk);
       waited++;
