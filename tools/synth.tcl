@@ -27,7 +27,10 @@ set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
 
-read_slang -top $top {*}$sources
+# a trial at another lane count takes LANES from the environment
+set parameters {}
+if {[info exists ::env(LANES)] && $::env(LANES) ne ""} { lappend parameters -G LANES=$::env(LANES) }
+read_slang -top $top {*}$parameters {*}$sources
 link_design $top
 read_sdc -read_dir /opt/signoff sdc/flow.sdc
 
