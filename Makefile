@@ -9,7 +9,7 @@ RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.js
 FLOW_COMMON := flow/setup.tcl sdc/flow.sdc
 SIGNOFF := signoff run signoff/$(TOP).toml
 
-.PHONY: synth floorplan place equiv check-floorplan picture signoff-early signoff-quick ci clean
+.PHONY: synth synth-one-lane floorplan place equiv check-floorplan picture signoff-early signoff-quick ci clean
 
 # synthesis
 synth: $(FLOW_DIR)/synth.v
@@ -17,6 +17,11 @@ synth: $(FLOW_DIR)/synth.v
 $(FLOW_DIR)/synth.v: $(RTL) sdc/flow.sdc tools/synth.tcl
 	mkdir -p $(FLOW_DIR)
 	$(call synthesize,$(TOP),$(FLOW_DIR),$(RTL))
+
+# trial at one lane, for the size comparison
+synth-one-lane: $(RTL) sdc/flow.sdc tools/synth.tcl
+	mkdir -p $(FLOW_DIR)/one_lane
+	LANES=1 $(call synthesize,$(TOP),$(FLOW_DIR)/one_lane,$(RTL))
 
 # floorplan, macros, pins, scan swap and power grid
 floorplan: $(FLOW_DIR)/5_pdn.odb
