@@ -1,0 +1,121 @@
+module align_reader (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             clear,
+  input  logic [3:0]       first_present,
+  input  logic [3:0]       second_present,
+  input  logic [3:0]       write_current,
+  input  logic [3:0]       write_second,
+  input  logic [3:0][31:0] write_data,
+  output logic             read_first,
+  output logic [3:0]       read_second,
+  output logic             advance,
+  input  logic [3:0][31:0] read_data,
+  output logic             first_valid,
+  output logic [3:0][31:0] first_samples,
+  input  logic             first_ready,
+  output logic             second_valid,
+  output logic [3:0][31:0] second_samples,
+  input  logic             second_ready
+);
+
+  logic       first_issued;
+  logic [1:0] first_stage;
+  logic       first_taken;
+  logic [3:0] have_second;
+  logic [3:0] second_pending;
+  logic [3:0] second_stage_1;
+  logic [3:0] second_stage_2;
+  logic       second_taken;
+
+  logic [3:0] bypass;
+  logic [3:0] have_second_next;
+  logic       first_take;
+  logic       second_take;
+
+  // second samples are collected once the first read has left, and the newest
+  // one is taken from the writer instead of the buffer
+  assign bypass = write_second & write_current & ~have_second & ~second_pending & {4{first_issued}};
+
+  // buffer reads, first samples of all branches together
+  assign read_first  = !first_issued && &first_present;
+  assign read_second = ~have_second & ~second_pending & second_present & {4{first_issued}};
+
+  assign first_take  = first_valid && first_ready;
+  assign second_take = second_valid && second_ready;
+  assign advance     = (first_taken || first_take) && (second_taken || second_take);
+
+  always_comb begin
+    have_second_next = have_second | bypass | second_stage_2;
+  end
+
+  // read pipeline: request, macro access, data
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      first_stage    <= '0;
+      second_stage_1 <= '0;
+      second_stage_2 <= '0;
+    end else if (clear) begin
+      first_stage    <= '0;
+      second_stage_1 <= '0;
+      second_stage_2 <= '0;
+    end else begin
+      first_stage    <= {first_stage[0], read_first};
+      second_stage_1 <= read_second;
+      second_stage_2 <= second_stage_1;
+    end
+  end
+
+  // symbol state
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      first_issued   <= 1'b0;
+      first_valid    <= 1'b0;
+      first_taken    <= 1'b0;
+      have_second    <= '0;
+      second_pending <= '0;
+      second_valid   <= 1'b0;
+      second_taken   <= 1'b0;
+    end else if (clear || advance) begin
+      first_issued   <= 1'b0;
+      first_valid    <= 1'b0;
+      first_taken    <= 1'b0;
+      have_second    <= '0;
+      second_pending <= '0;
+      second_valid   <= 1'b0;
+      second_taken   <= 1'b0;
+    end else begin
+      if (read_first)
+        first_issued <= 1'b1;
+      if (first_stage[1])
+        first_valid <= 1'b1;
+      else if (first_take)
+        first_valid <= 1'b0;
+      if (first_take)
+        first_taken <= 1'b1;
+      have_second    <= have_second_next;
+      second_pending <= (second_pending | read_second) & ~second_stage_2;
+      second_valid   <= &have_second_next && !second_taken && !second_take;
+      if (second_take)
+        second_taken <= 1'b1;
+    end
+  end
+
+  // staging registers, placed at the buffers
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      first_samples  <= '0;
+      second_samples <= '0;
+    end else begin
+      if (first_stage[1])
+        first_samples <= read_data;
+      for (int b = 0; b < 4; b++) begin
+        if (bypass[b])
+          second_samples[b] <= write_data[b];
+        else if (second_stage_2[b])
+          second_samples[b] <= read_data[b];
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,387 @@
+`timescale 1ns / 1ps
+
+module tb_sahand_eq_io;
+
+  logic        clk = 1'b0;
+  logic        rst_n = 1'b0;
+  logic        test_mode = 1'b0;
+  logic        scan_en = 1'b0;
+  logic [7:0]  scan_in = '0;
+  logic [7:0]  scan_out;
+  logic        mbist_en = 1'b0;
+  logic        mbist_done;
+  logic        mbist_fail;
+  logic [63:0] out_tdata;
+  logic        out_tvalid;
+
+  logic [3:0][31:0] tdata;
+  logic [3:0]       tvalid;
+  logic [3:0]       tready;
+  logic [3:0]       tlast;
+  logic [3:0][2:0]  tuser;
+
+  always #5 clk = ~clk;
+
+  sahand_eq dut (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .br0_tdata  (tdata[0]),
+    .br0_tvalid (tvalid[0]),
+    .br0_tready (tready[0]),
+    .br0_tlast  (tlast[0]),
+    .br0_tuser  (tuser[0]),
+    .br1_tdata  (tdata[1]),
+    .br1_tvalid (tvalid[1]),
+    .br1_tready (tready[1]),
+    .br1_tlast  (tlast[1]),
+    .br1_tuser  (tuser[1][0]),
+    .br2_tdata  (tdata[2]),
+    .br2_tvalid (tvalid[2]),
+    .br2_tready (tready[2]),
+    .br2_tlast  (tlast[2]),
+    .br2_tuser  (tuser[2][0]),
+    .br3_tdata  (tdata[3]),
+    .br3_tvalid (tvalid[3]),
+    .br3_tready (tready[3]),
+    .br3_tlast  (tlast[3]),
+    .br3_tuser  (tuser[3][0]),
+    .out_tdata  (out_tdata),
+    .out_tvalid (out_tvalid),
+    .test_mode  (test_mode),
+    .scan_en    (scan_en),
+    .scan_in    (scan_in),
+    .scan_out   (scan_out),
+    .mbist_en   (mbist_en),
+    .mbist_done (mbist_done),
+    .mbist_fail (mbist_fail)
+  );
+
+  // stimulus words: {cycle, user, last, data}
+  typedef struct packed {
+    longint      cycle;
+    logic [2:0]  user;
+    logic        last;
+    logic [31:0] data;
+  } word_t;
+
+  word_t       words [4][$];
+  longint      cycle = 0;
+  int          errors = 0;
+  int          taken [4];
+
+  always @(posedge clk)
+    cycle <= cycle + 1;
+
+  // a sample carries its symbol id in Q and branch and half in I
+  function automatic logic [31:0] sample(int id, int branch, int half);
+    return {16'(id), 13'd0, 1'(half), 2'(branch)};
+  endfunction
+
+  task automatic add_symbols(int branch, int first_id, int count, int marker_every, longint start, int pace);
+    for (int i = 0; i < count; i++) begin
+      int id = first_id + i;
+      logic marker = marker_every > 0 && id % marker_every == 0;
+      words[branch].push_back('{start + longint'(i) * pace, {2'b00, marker}, 1'b0, sample(id, branch, 0)});
+      words[branch].push_back('{start + longint'(i) * pace + pace / 2, 3'b000, 1'b1, sample(id, branch, 1)});
+    end
+  endtask
+
+  task automatic add_config(logic [31:0] data, logic first, logic last, longint at);
+    words[0].push_back('{at, {first, 1'b1, 1'b0}, last, data});
+  endtask
+
+  // axi4-stream masters: data held while valid and not ready
+  logic [3:0] flush = '0;
+
+  always @(posedge clk) begin
+    for (int b = 0; b < 4; b++) begin
+      if (tvalid[b] && tready[b]) begin
+        if (!flush[b])
+          void'(words[b].pop_front());
+        taken[b]++;
+      end
+      if (flush[b]) begin
+        words[b].delete();
+        tvalid[b] <= 1'b0;
+        flush[b] = 1'b0;
+      end else if (!tvalid[b] || tready[b]) begin
+        if (words[b].size() > 0 && words[b][0].cycle <= cycle + 1) begin
+          tvalid[b] <= 1'b1;
+          tdata[b]  <= words[b][0].data;
+          tlast[b]  <= words[b][0].last;
+          tuser[b]  <= words[b][0].user;
+        end else begin
+          tvalid[b] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  initial begin
+    tvalid = '0;
+    tdata  = '0;
+    tlast  = '0;
+    tuser  = '0;
+  end
+
+  // engine side: alignment of every symbol handed over
+  int         expect_id = -1;
+  int         first_id_seen;
+  int         symbols_taken = 0;
+  int         seconds_taken = 0;
+  int         symbol_beats = 0;
+  int         status_beats = 0;
+  logic [81:0] actions [$];
+  int         actions_taken = 0;
+
+  always @(posedge clk) begin
+    if (dut.reset_n && dut.first_valid && dut.first_ready) begin
+      int id = int'(dut.first_samples[0][31:16]);
+      for (int b = 0; b < 4; b++)
+        if (dut.first_samples[b] != sample(id, b, 0)) begin
+          $error("first samples of id %0d misaligned on branch %0d: %h", id, b, dut.first_samples[b]);
+          errors++;
+        end
+      if (expect_id >= 0 && id != expect_id) begin
+        $error("symbol id %0d, expected %0d", id, expect_id);
+        errors++;
+      end
+      first_id_seen = id;
+      expect_id = id + 1;
+      symbols_taken++;
+    end
+    if (dut.reset_n && dut.second_valid && dut.second_ready) begin
+      for (int b = 0; b < 4; b++)
+        if (dut.second_samples[b] != sample(first_id_seen, b, 1)) begin
+          $error("second samples of id %0d misaligned on branch %0d: %h", first_id_seen, b, dut.second_samples[b]);
+          errors++;
+        end
+      seconds_taken++;
+    end
+    if (dut.reset_n && dut.action_valid && dut.action_ready) begin
+      logic [81:0] got = {dut.action_kind, dut.action_address, dut.action_data, dut.action_symbol};
+      if (actions.size() == 0) begin
+        $error("unexpected action %h", got);
+        errors++;
+      end else begin
+        if (got != actions[0]) begin
+          $error("action %h, expected %h", got, actions[0]);
+          errors++;
+        end
+        void'(actions.pop_front());
+      end
+      actions_taken++;
+    end
+    if (out_tvalid) begin
+      if (out_tdata[63:60] == 4'd0)
+        symbol_beats++;
+      else
+        status_beats++;
+    end
+  end
+
+  // port rules
+  longint bist_seen_at = -1;
+  always @(posedge clk) begin
+    if (!rst_n && tready != '0) begin
+      $error("tready high while rst_n is low");
+      errors++;
+    end
+    if ($isunknown(out_tvalid) && dut.reset_n) begin
+      $error("out_tvalid unknown");
+      errors++;
+    end
+    if (scan_out != '0) begin
+      $error("scan_out not tied low");
+      errors++;
+    end
+    if (mbist_en && bist_seen_at < 0)
+      bist_seen_at = cycle;
+    if (!mbist_en)
+      bist_seen_at = -1;
+    if (mbist_en && bist_seen_at >= 0 && cycle >= bist_seen_at + 2 && tready != '0) begin
+      $error("tready high in memory bist");
+      errors++;
+    end
+  end
+
+  task automatic wait_cycles(int n);
+    repeat (n) @(posedge clk);
+  endtask
+
+  task automatic wait_drained(longint limit);
+    longint deadline = cycle + limit;
+    while ((words[0].size() + words[1].size() + words[2].size() + words[3].size()) != 0 && cycle < deadline)
+      @(posedge clk);
+  endtask
+
+  task automatic wait_symbols(int count, longint limit);
+    longint deadline = cycle + limit;
+    while (seconds_taken < count && cycle < deadline)
+      @(posedge clk);
+    wait_cycles(500);
+  endtask
+
+  task automatic expect_true(bit condition, string what);
+    if (!condition) begin
+      $error("check failed: %s", what);
+      errors++;
+    end
+  endtask
+
+  task automatic clear_words();
+    flush = 4'hf;
+    @(posedge clk);
+    #1;
+  endtask
+
+  function automatic logic [81:0] action(int kind, int address, logic [47:0] data, int tag);
+    return {2'(kind), 16'(address), data, 16'(tag)};
+  endfunction
+
+  string test;
+  int    count_before;
+  int    symbols_before;
+  longint t0;
+
+  initial begin
+    if (!$value$plusargs("test=%s", test))
+      test = "basic";
+    repeat (3) @(posedge clk);
+    rst_n <= 1'b1;
+
+    case (test)
+
+      // skewed branches, junk before the marker, a packet before traffic
+      "basic": begin
+        add_config(32'h3000_0010, 1'b1, 1'b1, 0);
+        add_config(32'h1000_0000, 1'b1, 1'b0, 0);
+        add_config(32'h0000_0007, 1'b0, 1'b1, 0);
+        actions.push_back(action(3, 16'h10, 48'd0, 0));
+        actions.push_back(action(1, 16'h00, 48'd7, 0));
+        add_symbols(0, 95, 5, 0, 10, 4);
+        add_symbols(0, 100, 60, 100, 40, 4);
+        add_symbols(1, 100, 60, 100, 60, 4);
+        add_symbols(2, 100, 60, 100, 140, 4);
+        add_symbols(3, 90, 70, 100, 200, 4);
+        wait_symbols(60, 200000);
+        expect_true(symbols_taken == 60 && seconds_taken == 60, $sformatf("60 symbols handed over, saw %0d", symbols_taken));
+        expect_true(expect_id == 160, "ids 100 to 159");
+        expect_true(actions.size() == 0, "every action delivered");
+        expect_true(symbol_beats == 60 && status_beats >= 1, "beats sent");
+      end
+
+      // initial state longer than the queue, before any traffic
+      "long_packet": begin
+        add_config(32'h2000_0100, 1'b1, 1'b0, 0);
+        for (int i = 0; i < 20; i++) begin
+          add_config(32'h0000_1000 + i, 1'b0, 1'b0, 0);
+          add_config(32'h0000_2000 + i, 1'b0, i == 19, 0);
+          actions.push_back(action(2, 16'h100 + i, {24'h002000 + 24'(i), 24'h001000 + 24'(i)}, 0));
+        end
+        wait_drained(20000);
+        wait_cycles(100);
+        expect_true(actions.size() == 0, "all 20 state writes delivered");
+        add_symbols(0, 0, 10, 50, cycle + 10, 4);
+        for (int b = 1; b < 4; b++)
+          add_symbols(b, 0, 10, 50, cycle + 10, 4);
+        wait_symbols(10, 20000);
+        expect_true(symbols_taken == 10, "traffic after the packet");
+      end
+
+      // one branch late by 200 symbols: the others stall on a full buffer
+      "backpressure": begin
+        for (int b = 0; b < 3; b++)
+          add_symbols(b, 0, 300, 1000, 10, 2);
+        add_symbols(3, 0, 10, 1000, 10, 2);
+        add_symbols(3, 10, 290, 1000, 5000, 2);
+        wait_cycles(4000);
+        for (int b = 0; b < 3; b++)
+          expect_true(dut.held_words[b] >= 9'd254 && dut.held_words[b] <= 9'd256, $sformatf("branch %0d buffer full, %0d words", b, dut.held_words[b]));
+        expect_true(tready[2:0] == 3'b000, "full branches not ready");
+        wait_symbols(300, 400000);
+        expect_true(symbols_taken == 300, $sformatf("300 symbols after the stall, saw %0d", symbols_taken));
+      end
+
+      // branch 1 locks a frame early and is realigned on the next marker
+      "realign": begin
+        add_symbols(1, 0, 200, 100, 10, 4);
+        add_symbols(0, 50, 150, 100, 200, 4);
+        add_symbols(2, 50, 150, 100, 200, 4);
+        add_symbols(3, 50, 150, 100, 200, 4);
+        wait_symbols(100, 400000);
+        expect_true(symbols_taken == 100, $sformatf("100 symbols from id 100, saw %0d", symbols_taken));
+        expect_true(expect_id == 200, "last id 199");
+      end
+
+      // memory bist in mid-traffic, then traffic from the next marker
+      "bist": begin
+        for (int b = 0; b < 4; b++)
+          add_symbols(b, 0, 100, 50, 10, 8);
+        wait_cycles(200);
+        mbist_en <= 1'b1;
+        t0 = cycle;
+        wait_cycles(3);
+        clear_words();
+        while (!mbist_done && cycle < t0 + 20000)
+          @(posedge clk);
+        expect_true(mbist_done === 1'b1, "mbist_done");
+        expect_true(mbist_fail === 1'b0, "mbist_fail low");
+        $display("mbist_done %0d cycles after mbist_en", cycle - t0);
+        symbols_before = symbols_taken;
+        seconds_taken = 0;
+        expect_id = -1;
+        mbist_en <= 1'b0;
+        t0 = cycle;
+        for (int b = 0; b < 4; b++)
+          add_symbols(b, 300, 100, 50, cycle + 1, 4);
+        while (tready != 4'hf && cycle < t0 + 100)
+          @(posedge clk);
+        $display("tready %0d cycles after mbist_en fell", cycle - t0);
+        expect_true(mbist_done === 1'b0 && mbist_fail === 1'b0, "bist outputs low after bist");
+        wait_symbols(100, 400000);
+        expect_true(symbols_taken - symbols_before == 100, $sformatf("100 symbols after bist, saw %0d", symbols_taken - symbols_before));
+      end
+
+      // reset in mid-traffic and mid-packet, traffic in the first cycle after it
+      "reset": begin
+        for (int b = 1; b < 4; b++)
+          add_symbols(b, 0, 100, 40, 10, 8);
+        add_symbols(0, 0, 11, 40, 10, 8);
+        add_config(32'h1000_0001, 1'b1, 1'b0, 100);
+        add_symbols(0, 11, 89, 40, 110, 8);
+        wait_cycles(150);
+        @(negedge clk);
+        rst_n = 1'b0;
+        clear_words();
+        actions.delete();
+        wait_cycles(3);
+        expect_id = -1;
+        symbols_before = symbols_taken;
+        seconds_taken = 0;
+        add_config(32'h0000_0022, 1'b0, 1'b1, 0);
+        add_config(32'h3000_0011, 1'b1, 1'b1, 0);
+        actions.push_back(action(3, 16'h11, 48'd0, 0));
+        for (int b = 0; b < 4; b++)
+          add_symbols(b, 1000, 50, 40, 0, 4);
+        @(negedge clk);
+        rst_n = 1'b1;
+        wait_symbols(50, 400000);
+        expect_true(actions.size() == 0, "status request after reset delivered, data word of the cut packet dropped");
+        expect_true(symbols_taken - symbols_before == 50, $sformatf("50 symbols from id 1000 after reset, saw %0d", symbols_taken - symbols_before));
+      end
+
+      default: begin
+        $error("unknown test %s", test);
+        errors++;
+      end
+    endcase
+
+    if (errors == 0)
+      $display("TEST PASS %s", test);
+    else
+      $display("TEST FAIL %s: %0d errors", test, errors);
+    $finish;
+  end
+
+endmodule
