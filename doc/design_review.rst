@@ -1,0 +1,139 @@
+=========================
+Sahand-EQ design review
+=========================
+
+The plan of the block was read against its requirements before design work,
+and again later, by readers who had no part in it. Each finding below is a
+concrete case that breaks the plan, with its severity, the fix now in the
+design (or the reason for none) and the test or run that covers it. The
+state of each test is given in the last column as of the commit named in
+the README.
+
+Findings
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R1
+     - Three lanes need 434 issue cycles and about 90 dependent cycles, more
+       than a 512-cycle slot, and three update accesses a MAC would need nine
+       or more single-port banks.
+     - high
+     - The lane count is 1 or 2. The specification gives the reason.
+     - Schedule check of the reference model (``model/gen_program.py``);
+       ``FIGURE symbol_cycles`` and ``FIGURE lanes`` of ``+test=virus``.
+   * - R2
+     - A reset of the block alone in mid-traffic with branch 2 forty symbols
+       behind branch 0 pairs the wrong symbols for good, and a reset between a
+       configuration header and its data makes the parser take data for a
+       header.
+     - high
+     - Frame marker on ``tuser[0]`` of every branch, on the same symbol. After
+       a reset each deskew writer drops samples until its marker. The parser
+       drops words until a first word (``br0_tuser[2]``).
+     - ``+test=reset``
+   * - R3
+     - A schedule of exactly 768 cycles turns one late symbol into a latency
+       of 34 cycles for every later symbol, and 769 cycles breaks the
+       throughput.
+     - high
+     - The three program segments are planned at 740 cycles or fewer,
+       configuration cycles included, leaving 28 cycles of slack.
+     - Schedule check of the reference model; ``+test=late_config``.
+   * - R4
+     - A reset in the middle of an update leaves one state copy half written,
+       and after power-up or memory BIST the state banks hold arbitrary data
+       or the test pattern.
+     - medium
+     - A clear sequence writes the default state into both copies after every
+       reset and every BIST exit, eight banks in parallel, in 256 cycles.
+     - ``+test=reset``, ``+test=bist``; four-state reset simulation.
+   * - R5
+     - Lane 0's partial sum of 1.2 saturates to 1.0 while lane 1 holds -0.7,
+       so the output is 0.3 instead of 0.5.
+     - medium
+     - Lane partial sums and the early sum stay at the 48-bit accumulator
+       width and are rounded and saturated once, after the final add.
+     - ``+test=opposite_sums``; the model asserts the ACC range.
+   * - R6
+     - The SRAMs' input hold at the slow corner (0.85 ns on address, about
+       1.05 ns on data) needs about 0.8 ns of delay on every input if the
+       macros are clocked like the registers.
+     - medium
+     - The SRAM clock pins hang on an early branch of the tree, about 0.8 ns
+       ahead of the register leaves; otherwise delay cells, counted in the
+       area before the outline is frozen.
+     - Placed and routed timing on every SRAM pin at the slow and fast
+       corners (not yet run).
+   * - R7
+     - The regressor shift drops the nine entries that the forward prediction
+       and the backward error still read.
+     - low
+     - The regressor holds the extended vector of 49 entries, so x(n) and
+       x(n-1) are both present.
+     - Every bench run, bit-exact against the model from the first symbol.
+   * - R8
+     - The early sum cannot include each branch's first sample while it is
+       still in the alignment SRAM.
+     - low
+     - First samples are staged as soon as all four branches hold them.
+     - ``FIGURE latency_cycles`` of ``+test=paced``.
+   * - R9
+     - The extended gain shifts entries across the lane boundary, so one
+       single-port bank would need two accesses in a cycle.
+     - low
+     - Lanes are split by prediction channel (lane 0 channels 0 to 4, lane 1
+       channels 5 to 8), so every shift stays inside a lane and no boundary
+       queue is needed.
+     - Bank-conflict check of the reference model.
+   * - R10
+     - About 5,500 flip-flops and the multipliers put the area near 0.72 mm2,
+       and the floorplan had no one-lane arrangement.
+     - low
+     - Radix-4 Booth multipliers; area estimate redone at the first
+       synthesis; a one-lane floorplan with the lane on the centre tap.
+     - First synthesis record in ``runs/``.
+   * - S1
+     - Nine entries enter the 40-entry regressor each symbol, so the
+       predictors are 40 x 9 and the recursion needs about 1,880
+       multiply-accumulates before the 9 x 9 energy work (about 2,300 in
+       all), not 1,300. Two lanes of one multiplier issue at most 1,536 in
+       768 cycles.
+     - high
+     - Each lane has two complex MAC units driven by two vector slots, and
+       gain words are held in a register across the nine channels of a row.
+       The count is derived in the model and the schedule checked at 740
+       cycles or fewer.
+     - Schedule check of the reference model; ``+test=virus``.
+   * - S2
+     - Two ping-pong copies and a separate snapshot of 720 predictor words
+       need 2,160 words, more than the 2,048 of the eight banks.
+     - high
+     - The snapshot is the old ping-pong copy: the new copy is written during
+       a symbol, and a rescue keeps the old one. Two copies of all state fit
+       the banks, with the map in the specification.
+     - Memory map check of the reference model; ``+test=rescue``.
+   * - S3
+     - A reset between the branches' frame markers lets branch 1 start on
+       frame F while branch 0 waits for F+1, so the reader pairs symbols a
+       frame apart for good.
+     - high
+     - The four markers after a reset must arrive within 64 symbols of each
+       other. A branch that started more than 64 symbols ahead discards its
+       samples and searches for its next marker.
+     - ``+test=skew_realign``
+   * - S4
+     - A state-write packet longer than the action queue, sent before any
+       traffic, is either lost (no backpressure) or hangs branch 0 (the queue
+       is emptied only during a symbol).
+     - medium
+     - ``br0_tready`` is low while the queue is full, and the engine applies
+       queued actions whenever it is idle between symbols.
+     - ``+test=status`` sends a long packet before traffic.
