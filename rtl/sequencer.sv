@@ -93,7 +93,14 @@ module sequencer
 
   localparam logic signed [11:0] LEAD = 12'sd3;
   localparam int DRAIN = 3;
+  localparam int CHECK_WINDOW = 3;
   localparam logic [23:0] LANES_ID = 24'(LANES);
+
+  // register defaults
+  localparam logic [23:0] LAMBDA_DEFAULT     = 24'h0fc000;
+  localparam logic [23:0] LAMBDA_INV_DEFAULT = 24'h104104;
+  localparam logic [23:0] GAMMA_MIN_DEFAULT  = 24'h010000;
+  localparam logic [23:0] GAMMA_MAX_DEFAULT  = 24'h100000;
 
   // memory BIST entry and exit
   logic bist_mode_q;
@@ -155,6 +162,8 @@ module sequencer
   logic              final_start;
   logic              rls_start;
   logic              segment_start;
+  logic              rescue_accept;
+  logic              check_resolve;
   logic              action_due;
   logic              idle_gap;
 
@@ -218,7 +227,7 @@ module sequencer
       else if (drain != '0)
         drain <= drain - 1'b1;
 
-      if (running && segment == SEG_RLS && rescue && !aborting) begin
+      if (rescue_accept) begin
         aborting     <= 1'b1;
         rescued      <= 1'b1;
         rescue_count <= rescue_count + 32'd1;
@@ -233,7 +242,7 @@ module sequencer
           default: begin
             segment <= SEG_EARLY;
             symbol  <= symbol + 16'd1;
-            if (!aborting && !rescue)
+            if (!aborting && !rescue_accept)
               role <= ~role;
           end
         endcase
@@ -255,7 +264,7 @@ module sequencer
   logic [3:0] queue_push;
 
   assign rom_word    = seq_program::program_word(fetch_segment, fetch_index);
-  assign fetch_flush = restart | (running & (segment == SEG_RLS) & rescue & ~aborting);
+  assign fetch_flush = restart | rescue_accept;
   assign fetch_stall = fetch_valid & queue_full[fetch_word.unit];
   assign fetch_advance = ~fetch_stall;
 
@@ -427,12 +436,42 @@ module sequencer
     for (int unit = 0; unit < 4; unit++) begin
       logic signed [11:0] due_cycle;
       due_cycle = now + ((unit < 2) ? LEAD : 12'sd0);
-      head_due[unit] = running & ~aborting & head_valid[unit] & (head_segment[unit] == segment)
+      head_due[unit] = running & ~aborting & ~rescue_accept & head_valid[unit] & (head_segment[unit] == segment)
                        & (due_cycle >= $signed({2'b00, head_word[unit].start}));
     end
   end
 
   assign head_pop = head_due;
+
+  // rescue test window
+  logic [1:0] check_timer;
+  logic       check_issue;
+  logic       check_queued;
+  logic [1:0] slot_conditional;
+
+  assign check_issue   = scalar_issue & (scalar_instr.sop == SOP_CHK);
+  assign rescue_accept = rescue & (check_timer != 2'd0) & running & ~aborting;
+  assign check_resolve = (check_timer == 2'd1) & ~rescue_accept;
+  assign check_queued  = head_valid[UNIT_SCALAR] & (head_segment[UNIT_SCALAR] == segment)
+                         & (head_word[UNIT_SCALAR].sop == SOP_CHK);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      check_timer <= '0;
+    else if (restart || rescue_accept)
+      check_timer <= '0;
+    else if (check_issue)
+      check_timer <= 2'(CHECK_WINDOW);
+    else if (check_timer != 2'd0)
+      check_timer <= check_timer - 2'd1;
+  end
+
+  // vector instructions that follow an open rescue test may still be dropped
+  always_comb begin
+    for (int slot = 0; slot < 2; slot++)
+      slot_conditional[slot] = (check_timer != 2'd0) | check_issue
+                               | (check_queued & (head_word[UNIT_SCALAR].start < head_word[slot].start));
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
@@ -467,6 +506,9 @@ module sequencer
       .clear            (restart),
       .dispatch         (head_due[slot]),
       .instr            (head_word[slot]),
+      .conditional      (slot_conditional[slot]),
+      .resolve          (check_resolve),
+      .kill             (rescue_accept),
       .role             (role),
       .final_element    (slot_final[slot]),
       .busy             (slot_busy[slot]),
@@ -512,7 +554,8 @@ module sequencer
   logic [2:0][2:0] scalar_read_bank;
   logic [2:0]      scalar_read_pending;
 
-  assign scalar_bank = {scalar_bank_lane, scalar_bank_address[9], scalar_bank_address[0]};
+  // scalar loads and stores address the role-relative copy
+  assign scalar_bank = {scalar_bank_lane, scalar_bank_address[9] ^ role, scalar_bank_address[0]};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -540,16 +583,16 @@ module sequencer
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       control_register <= 3'b011;
-      lambda           <= seq_program::LAMBDA_DEFAULT;
-      lambda_inv       <= seq_program::LAMBDA_INV_DEFAULT;
-      gamma_min        <= seq_program::GAMMA_MIN_DEFAULT;
-      gamma_max        <= seq_program::GAMMA_MAX_DEFAULT;
+      lambda           <= LAMBDA_DEFAULT;
+      lambda_inv       <= LAMBDA_INV_DEFAULT;
+      gamma_min        <= GAMMA_MIN_DEFAULT;
+      gamma_max        <= GAMMA_MAX_DEFAULT;
     end else if (restart) begin
       control_register <= 3'b011;
-      lambda           <= seq_program::LAMBDA_DEFAULT;
-      lambda_inv       <= seq_program::LAMBDA_INV_DEFAULT;
-      gamma_min        <= seq_program::GAMMA_MIN_DEFAULT;
-      gamma_max        <= seq_program::GAMMA_MAX_DEFAULT;
+      lambda           <= LAMBDA_DEFAULT;
+      lambda_inv       <= LAMBDA_INV_DEFAULT;
+      gamma_min        <= GAMMA_MIN_DEFAULT;
+      gamma_max        <= GAMMA_MAX_DEFAULT;
     end else if (apply_action && action_kind == 2'd1) begin
       case (action_address)
         16'h0000: control_register <= action_data[2:0];

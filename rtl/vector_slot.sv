@@ -8,6 +8,9 @@ module vector_slot
   input  logic                        clear,
   input  logic                        dispatch,
   input  instr_t                      instr,
+  input  logic                        conditional,
+  input  logic                        resolve,
+  input  logic                        kill,
   input  logic                        role,
   output logic                        final_element,
   output logic                        busy,
@@ -50,6 +53,7 @@ module vector_slot
 
   typedef struct packed {
     logic                  valid;
+    logic                  conditional;
     logic                  first;
     logic                  last;
     logic                  read_b;
@@ -80,6 +84,8 @@ module vector_slot
   } element_t;
 
   typedef struct packed {
+    logic                  valid;
+    logic                  conditional;
     logic                  write_d;
     logic                  send;
     logic [4:0]            o;
@@ -92,11 +98,13 @@ module vector_slot
     ssign_t                ssign;
   } result_t;
 
-  // extended row of a tap row in each lane
+  // extended row of a tap row in each lane; past the last tap the row steps over every channel
   function automatic logic [5:0] extended(input int lane, input logic [4:0] index);
     logic [2:0] channel;
     channel = 3'(index >> 2);
-    if (lane == 1 && channel > 3'd3)
+    if (index >= 5'd20)
+      channel = lane == 0 ? 3'd5 : 3'd4;
+    else if (lane == 1 && channel > 3'd3)
       channel = 3'd3;
     return 6'(index) + 6'(channel);
   endfunction
@@ -115,6 +123,7 @@ module vector_slot
   // element counters
   instr_t     current;
   logic       active;
+  logic       current_conditional;
   logic [4:0] o;
   logic [4:0] k;
   logic       row_end;
@@ -124,20 +133,25 @@ module vector_slot
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      current <= '0;
-      active  <= 1'b0;
-      o       <= '0;
-      k       <= '0;
-    end else if (clear) begin
-      active <= 1'b0;
-      o      <= '0;
-      k      <= '0;
+      current             <= '0;
+      active              <= 1'b0;
+      current_conditional <= 1'b0;
+      o                   <= '0;
+      k                   <= '0;
+    end else if (clear || (kill && current_conditional)) begin
+      active              <= 1'b0;
+      current_conditional <= 1'b0;
+      o                   <= '0;
+      k                   <= '0;
     end else if (dispatch) begin
-      current <= instr;
-      active  <= 1'b1;
-      o       <= '0;
-      k       <= '0;
+      current             <= instr;
+      active              <= 1'b1;
+      current_conditional <= conditional & ~resolve;
+      o                   <= '0;
+      k                   <= '0;
     end else if (active) begin
+      if (resolve)
+        current_conditional <= 1'b0;
       if (final_element) begin
         active <= 1'b0;
         o      <= '0;
@@ -162,13 +176,14 @@ module vector_slot
 
   always_comb begin
     issue           = '0;
-    issue.valid     = active;
+    issue.valid       = active;
+    issue.conditional = current_conditional;
     issue.first     = current.each | (k == 5'd0);
     issue.last      = current.each | row_end;
     issue.read_b    = active & (~current.hold_b | (k == 5'd0));
     issue.read_c    = active & current.add_en & issue.first;
-    issue.write_d   = active & (current.dest == DEST_BANK) & issue.last;
-    issue.send      = active & (current.dest != DEST_BANK) & issue.last;
+    issue.write_d   = active & (current.each | (current.dest == DEST_BANK)) & issue.last;
+    issue.send      = active & ~current.each & (current.dest != DEST_BANK) & issue.last;
     issue.o         = o;
     issue.opv_index = index_a[3:0];
     issue.opa       = current.opa;
@@ -197,6 +212,27 @@ module vector_slot
     end
   end
 
+  // elements after a failed rescue test are dropped, those after a passed one become final
+  function automatic element_t settle(input element_t element);
+    element_t result;
+    result = element;
+    if (kill && element.conditional)
+      result = '0;
+    else if (resolve)
+      result.conditional = 1'b0;
+    return result;
+  endfunction
+
+  function automatic result_t settle_result(input result_t element);
+    result_t result;
+    result = element;
+    if (kill && element.conditional)
+      result = '0;
+    else if (resolve)
+      result.conditional = 1'b0;
+    return result;
+  endfunction
+
   // operand pipeline, cycles t-1 to t+2
   element_t stage [4];
 
@@ -208,9 +244,9 @@ module vector_slot
       for (int index = 0; index < 4; index++)
         stage[index] <= '0;
     end else begin
-      stage[0] <= issue;
+      stage[0] <= settle(issue);
       for (int index = 1; index < 4; index++)
-        stage[index] <= stage[index - 1];
+        stage[index] <= settle(stage[index - 1]);
     end
   end
 
@@ -247,6 +283,8 @@ module vector_slot
   result_t result_next;
 
   always_comb begin
+    result_next.valid       = stage[3].valid;
+    result_next.conditional = stage[3].conditional;
     result_next.write_d = stage[3].write_d;
     result_next.send    = stage[3].send;
     result_next.o       = stage[3].o;
@@ -267,9 +305,9 @@ module vector_slot
       for (int index = 0; index < 4; index++)
         result[index] <= '0;
     end else begin
-      result[0] <= result_next;
+      result[0] <= settle_result(result_next);
       for (int index = 1; index < 4; index++)
-        result[index] <= result[index - 1];
+        result[index] <= settle_result(result[index - 1]);
     end
   end
 
@@ -290,18 +328,7 @@ module vector_slot
   end
 
   // activity
-  logic [3:0] result_active;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
-      result_active <= '0;
-    else if (clear)
-      result_active <= '0;
-    else
-      result_active <= {result_active[2:0], stage[3].valid};
-  end
-
-  assign pipe_active = stage[3].valid | (|result_active);
+  assign pipe_active = stage[3].valid | result[0].valid | result[1].valid | result[2].valid | result[3].valid;
   assign busy = active | stage[0].valid | stage[1].valid | stage[2].valid | pipe_active;
 
 `ifndef SYNTHESIS

@@ -97,14 +97,14 @@ module tb_eq_core;
     action_data    = '0;
     action_symbol  = '0;
     wait (rst_n);
+    @(negedge clk);
     for (int index = 0; index < action_count; index++) begin
-      @(negedge clk);
       {action_symbol, action_kind, action_address, action_data} = actions[index];
       action_valid = 1'b1;
       do @(posedge clk); while (!action_ready);
       @(negedge clk);
-      action_valid = 1'b0;
     end
+    action_valid = 1'b0;
   end
 
   task automatic dump_banks(input string name);
@@ -124,6 +124,16 @@ module tb_eq_core;
     for (int bank = 0; bank < 8; bank++)
       for (int row = 0; row < 256; row++)
         $fdisplay(file, "%012h", words[bank][row]);
+    $fclose(file);
+  endtask
+
+  task automatic dump_scalars(input string name);
+    int file;
+    file = $fopen(name, "w");
+`ifdef ENGINE_STAND_IN
+    for (int index = 0; index < 32; index++)
+      $fdisplay(file, "%012h", {24'(u_core.u_scalar.sim[index]), 24'(u_core.u_scalar.sre[index])});
+`endif
     $fclose(file);
   endtask
 
@@ -174,6 +184,7 @@ module tb_eq_core;
     wait (u_core.u_sequencer.segment == SEG_EARLY && !u_core.u_sequencer.running);
     repeat (20) @(negedge clk);
     $display("engine: %0d symbols in %0d cycles", symbol_count, cycle);
+    dump_scalars({folder, "/rtl_scalars.hex"});
     dump_banks({folder, "/rtl_banks.hex"});
     $fclose(output_file);
     $fclose(status_file);

@@ -1,0 +1,42 @@
+#!/usr/bin/env bash
+# Adaptation engine against the engine model, in Verilator.
+# ENGINE_STAND_INS lists files that replace engine units of rtl/ (by module name).
+set -uo pipefail
+
+root=$(cd "$(dirname "$0")/../../.." && pwd)
+here=$root/tests/unit/engine
+build=${BUILD_DIR:-$root/build/unit_engine}
+
+passed=0
+failed=0
+
+run() {
+  if python3 "$here/run_engine.py" --build "$build" "$@" > "$build/last.log" 2>&1; then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+  fi
+  grep -v -E '^[0-9]+ passed, [0-9]+ failed$' "$build/last.log"
+}
+
+mkdir -p "$build"
+
+# hand program, adaptation every symbol
+for seed in 1 2 3; do
+  run --program hand --symbols 10 --seed "$seed"
+done
+
+# hand program with rescues in part of the symbols
+for seed in 1 2 3; do
+  run --program hand --symbols 10 --seed "$seed" --rescue --gamma 0x0a0000 0x100000
+done
+
+# hand program with idle gaps between symbols
+run --program hand --symbols 6 --seed 7 --gap 300 --name hand_paced
+
+# generated program
+run --program generated --symbols 12 --seed 1
+run --program generated --symbols 12 --seed 2 --rescue
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]

@@ -1,0 +1,217 @@
+#!/usr/bin/env python3
+import argparse
+import hashlib
+import os
+import random
+import subprocess
+import sys
+
+ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", "..", ".."))
+sys.path.insert(0, os.path.join(ROOT, "model"))
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import arith
+import engine
+import layout
+import program_package
+
+THREADS = 2
+ENGINE_UNITS = ["eq_pkg", "booth_multiplier", "mac_lane", "recip_unit", "slicer", "scalar_unit",
+                "instr_queue", "vector_slot", "lane_bus", "regressor", "state_bank", "sequencer",
+                "eq_core", "clock_gate", "sram_1p_256x48"]
+CONTROL_RESCUE = 1
+CONTROL_ADAPT = 2
+
+
+def parse():
+    parser = argparse.ArgumentParser(description="adaptation engine against the engine model")
+    parser.add_argument("--program", choices=("hand", "generated"), default="hand")
+    parser.add_argument("--symbols", type=int, default=6)
+    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--rescue", action="store_true", help="leave the rescue test enabled")
+    parser.add_argument("--gap", type=int, default=0, help="idle cycles before each symbol")
+    parser.add_argument("--gamma", type=lambda text: int(text, 0), nargs=2, default=(0x010000, 0x100000),
+                        metavar=("MIN", "MAX"), help="rescue bounds written to the registers")
+    parser.add_argument("--build", default=os.path.join(ROOT, "build", "unit_engine"))
+    parser.add_argument("--name", default=None)
+    return parser.parse_args()
+
+
+def s16(value):
+    return arith.wrap(value, 16)
+
+
+def random_sample(rng):
+    return (s16(rng.getrandbits(16)), s16(rng.getrandbits(16)))
+
+
+def load_program(kind):
+    if kind == "hand":
+        import hand_program
+        return hand_program.segments(), hand_program.default_word
+    import gen_program
+    return gen_program.segments(2), gen_program.default_word
+
+
+def expected(segments, default_word, samples, control, gamma):
+    machine = engine.Machine(engine.Geometry(2), default_word)
+    machine.rescue_enable = bool(control & CONTROL_RESCUE)
+    machine.gamma_min, machine.gamma_max = gamma
+    machine.qam16 = False
+    decision = (0, 0)
+    beats = []
+    rescued = False
+    for number, (first, second) in enumerate(samples):
+        entries = {layout.SAMPLE_CHANNEL[(branch, 0)]: first[branch] for branch in range(4)}
+        entries[layout.DECISION_CHANNEL] = decision
+        pending = [layout.SAMPLE_CHANNEL[(branch, 1)] for branch in range(4)]
+        machine.shift(entries, pending)
+        machine.run_segment(segments["EARLY"])
+        machine.load_heads({layout.SAMPLE_CHANNEL[(branch, 1)]: second[branch] for branch in range(4)})
+        count = len(machine.beats)
+        machine.run_segment(segments["FINAL"])
+        for soft, levels, chosen in machine.beats[count:]:
+            flags = (2 if rescued else 0) | (1 if machine.qam16 else 0)
+            level_bits = ((levels[1] & 0xF) << 4) | (levels[0] & 0xF)
+            beats.append((flags << 56) | ((number & 0xFF) << 48) | (level_bits << 32)
+                         | arith.pack_s16(soft))
+            decision = chosen
+        rescued = False
+        if control & CONTROL_ADAPT:
+            rescued = machine.run_segment(segments["RLS"])
+            if not rescued:
+                machine.role ^= 1
+    return machine, beats
+
+
+def sources(folder, kind):
+    rtl = os.path.join(ROOT, "rtl")
+    files = [os.path.join(rtl, "eq_pkg.sv")]
+    if kind == "hand":
+        files += [os.path.join(folder, "seq_program.sv"), os.path.join(folder, "state_defaults.sv")]
+    else:
+        files += [os.path.join(rtl, "seq_program.sv"), os.path.join(rtl, "state_defaults.sv")]
+    stand_ins = [os.path.abspath(path) for path in os.environ.get("ENGINE_STAND_INS", "").split()]
+    replaced = [os.path.basename(path)[:-3] for path in stand_ins]
+    missing = []
+    for unit in ENGINE_UNITS[1:]:
+        path = os.path.join(rtl, unit + ".sv")
+        if unit in replaced or (unit in ("recip_unit", "slicer") and "scalar_unit" in replaced):
+            continue
+        if os.path.exists(path):
+            files.append(path)
+        elif unit not in ("recip_unit", "slicer") or "scalar_unit" not in replaced:
+            missing.append(unit)
+    files += stand_ins
+    kit = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref")
+    files += [os.path.join(kit, "sg13g2_sram", "verilog", "RM_IHPSG13_1P_256x48_c2_bm_bist.v"),
+              os.path.join(kit, "sg13g2_sram", "verilog", "RM_IHPSG13_1P_core_behavioral_bm_bist.v"),
+              os.path.join(kit, "sg13g2_stdcell", "verilog", "sg13g2_stdcell.v"),
+              os.path.join(kit, "sg13g2_stdcell", "verilog", "sg13g2_udp.v")]
+    files.append(os.path.join(ROOT, "tests", "unit", "engine", "tb_eq_core.sv"))
+    return files, missing
+
+
+def build(files, obj):
+    digest = hashlib.sha1()
+    for path in files:
+        if os.path.exists(path):
+            digest.update(open(path, "rb").read())
+    stamp = os.path.join(obj, "sources.sha1")
+    if os.path.exists(stamp) and open(stamp).read() == digest.hexdigest():
+        return True
+    defines = ["+define+ENGINE_STAND_IN"] if os.environ.get("ENGINE_STAND_INS") else []
+    command = ["verilator", "--binary", "--timing", "-j", str(THREADS), "--build-jobs", str(THREADS),
+               "-Wno-fatal", "-Wno-lint", "-Wno-style", "--timescale", "1ns/1ps",
+               "--top-module", "tb_eq_core", "-Mdir", obj, "-o", "tb_eq_core"] + defines + files
+    with open(os.path.join(os.path.dirname(obj), "build.log"), "w") as log:
+        result = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT)
+    if result.returncode != 0:
+        return False
+    with open(stamp, "w") as handle:
+        handle.write(digest.hexdigest())
+    return True
+
+
+def compare(label, expected_words, actual_words, width):
+    misses = 0
+    if len(expected_words) != len(actual_words):
+        print("%s: %d expected, %d seen" % (label, len(expected_words), len(actual_words)))
+        misses += 1
+    for index, (want, seen) in enumerate(zip(expected_words, actual_words)):
+        if want != seen:
+            if misses < 10:
+                print("%s %d: expected %0*x, seen %0*x" % (label, index, width, want, width, seen))
+            misses += 1
+    return misses
+
+
+def main():
+    args = parse()
+    name = args.name or "%s_%d%s" % (args.program, args.seed, "_rescue" if args.rescue else "")
+    folder = os.path.join(args.build, name)
+    os.makedirs(folder, exist_ok=True)
+
+    segments, default_word = load_program(args.program)
+    header = "// generated by tests/unit/engine/run_engine.py, do not edit"
+    if args.program == "hand":
+        program_package.write_program(segments, os.path.join(folder, "seq_program.sv"), header)
+        program_package.write_defaults(default_word, os.path.join(folder, "state_defaults.sv"), header)
+
+    rng = random.Random(args.seed)
+    samples = [([random_sample(rng) for _ in range(4)], [random_sample(rng) for _ in range(4)])
+               for _ in range(args.symbols)]
+    with open(os.path.join(folder, "samples.hex"), "w") as handle:
+        for first, second in samples:
+            word = 0
+            for index, sample in enumerate(first + second):
+                word |= arith.pack_s16(sample) << (32 * index)
+            handle.write("%064x\n" % word)
+
+    control = CONTROL_ADAPT | (CONTROL_RESCUE if args.rescue else 0)
+    actions = [(1, 0x00, control), (1, 0x03, args.gamma[0]), (1, 0x04, args.gamma[1])]
+    with open(os.path.join(folder, "actions.hex"), "w") as handle:
+        for kind, address, data in actions:
+            handle.write("%021x\n" % ((0 << 66) | (kind << 64) | (address << 48) | data))
+
+    machine, beats = expected(segments, default_word, samples, control, tuple(args.gamma))
+
+    files, missing = sources(folder, args.program)
+    if missing:
+        print("missing engine units: %s" % " ".join(missing))
+        print("0 passed, 1 failed")
+        return 1
+    obj = os.path.join(args.build, "obj_" + args.program)
+    if not build(files, obj):
+        print("build failed, see %s" % os.path.join(args.build, "build.log"))
+        print("0 passed, 1 failed")
+        return 1
+
+    run = subprocess.run([os.path.join(obj, "tb_eq_core"), "+case=" + folder,
+                          "+symbols=%d" % args.symbols, "+actions=%d" % len(actions), "+gap=%d" % args.gap],
+                         stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+    with open(os.path.join(folder, "run.log"), "w") as handle:
+        handle.write(run.stdout)
+    misses = 0
+    if run.returncode != 0 or "%Error" in run.stdout or "Error:" in run.stdout:
+        print("simulation failed, see %s" % os.path.join(folder, "run.log"))
+        misses += 1
+
+    def words(path):
+        if not os.path.exists(path):
+            return []
+        return [int(line, 16) for line in open(path) if line.strip()]
+
+    want_banks = [arith.pack_w24((int(v[0]), int(v[1]))) for bank in machine.banks for v in bank]
+    misses += compare("bank word", want_banks, words(os.path.join(folder, "rtl_banks.hex")), 12)
+    misses += compare("symbol beat", beats, words(os.path.join(folder, "rtl_symbols.hex")), 16)
+    want_scalars = [arith.pack_w24((int(v[0]), int(v[1]))) for v in machine.scalar]
+    misses += compare("scalar register", want_scalars, words(os.path.join(folder, "rtl_scalars.hex")), 12)
+
+    print("%s: %d symbols, %s" % (name, args.symbols, "pass" if misses == 0 else "%d misses" % misses))
+    print("%d passed, %d failed" % (int(misses == 0), int(misses != 0)))
+    return 0 if misses == 0 else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
