@@ -135,7 +135,8 @@ module output_checker
       if (symbols_seen >= symbols_complete) begin
         bench_error($sformatf("symbol beat %0d left before its last sample was taken", symbols_seen));
       end else begin
-        latency = cycle - complete_cycle[symbols_seen];
+        // from the edge that takes the last sample to the edge that samples the beat
+        latency = cycle + 1 - complete_cycle[symbols_seen];
         latency_count++;
         if (latency > worst_latency)
           worst_latency = latency;
