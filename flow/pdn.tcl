@@ -20,10 +20,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 set top_width 6.0
 set top_spacing 3.0
 set top_pitch [expr {round($width / 40 * 100) / 100.0}]
-define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
+define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1 -starts_with POWER
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid core -layer TopMetal1 -width $top_width -spacing $top_spacing -pitch $top_pitch \
-  -offset [expr {$top_pitch - $top_width / 2}]
+# The offset places the centre of the first strap of the pair.
+add_pdn_stripe -grid core -layer TopMetal1 -width $top_width -spacing $top_spacing -pitch $top_pitch -offset $top_pitch
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
 # macro grid

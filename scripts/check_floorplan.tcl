@@ -125,6 +125,35 @@ foreach net [$block getNets] {
   }
 }
 
+# supply taps
+# Sign-off's power sources must sit on the TopMetal1 strap of their own net, at x = (2i+1)W/10 on the
+# east-west centre line, within one strap pair of the exact point.
+set config [read [open signoff/sahand_eq.toml]]
+foreach net_name {VDD VSS} {
+  if {![regexp "sources\\.$net_name = (\\\[\[^\n\]*)" $config -> points]} { fault "no power sources for $net_name"; continue }
+  set points [regexp -all -inline {\["TopMetal1", ([0-9.]+), ([0-9.]+)\]} $points]
+  if {[llength $points] != 15} { fault "[expr {[llength $points] / 3}] power sources for $net_name, not 5"; continue }
+  set straps {}
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire getTechLayer] ne "NULL" && [[$wire getTechLayer] getName] eq "TopMetal1"} { lappend straps [box_um $wire] }
+    }
+  }
+  set tap 0
+  foreach {match x y} $points {
+    set on_strap 0
+    foreach strap $straps {
+      lassign $strap x0 y0 x1 y1
+      if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} { set on_strap 1 }
+    }
+    if {!$on_strap} { fault "power source $tap of $net_name at $x $y is on no TopMetal1 strap of $net_name" }
+    if {abs($x - (2 * $tap + 1) * $width / 10) > 20.0 || abs($y - $height / 2) > 1.0} {
+      fault "power source $tap of $net_name at $x $y is not at the supply tap"
+    }
+    incr tap
+  }
+}
+
 # scan chains
 proc reads_macro {iterm depth} {
   set net [$iterm getNet]
