@@ -1,0 +1,63 @@
+import numpy as np
+
+import layout
+
+
+class Troposcatter:
+    """Quad-diversity channel: Rayleigh paths per branch at T/2 sampling.
+
+    Each branch has its own independent taps, a delay spread of about one
+    symbol, slow Jakes-like fading and white noise at the given SNR per branch.
+    """
+
+    def __init__(self, seed, snr_db=15.0, paths=3, spread=1.0, doppler=2e-4, level=0.25, qam16=False):
+        self.rng = np.random.default_rng(seed)
+        self.paths = paths
+        self.delays = np.sort(self.rng.uniform(0.0, 2.0 * spread, size=(4, paths)), axis=1)
+        power = np.exp(-self.delays / max(spread, 1e-3))
+        self.power = power / power.sum(axis=1, keepdims=True)
+        self.doppler = doppler
+        self.oscillators = 8
+        self.phase = self.rng.uniform(0, 2 * np.pi, size=(4, paths, self.oscillators))
+        self.angle = self.rng.uniform(0, 2 * np.pi, size=(4, paths, self.oscillators))
+        self.noise = 10 ** (-snr_db / 20)
+        self.level = level
+        self.qam16 = qam16
+        self.history = []
+        self.n = 0
+
+    def symbols(self, count):
+        if self.qam16:
+            levels = np.array([-3, -1, 1, 3]) / np.sqrt(10)
+            return self.rng.choice(levels, count) + 1j * self.rng.choice(levels, count)
+        return (self.rng.choice([-1, 1], count) + 1j * self.rng.choice([-1, 1], count)) / np.sqrt(2)
+
+    def gains(self):
+        t = self.n
+        rotation = np.cos(2 * np.pi * self.doppler * t * np.cos(self.angle) + self.phase) \
+            + 1j * np.sin(2 * np.pi * self.doppler * t * np.sin(self.angle) + self.phase)
+        return np.sqrt(self.power) * rotation.sum(axis=2) / np.sqrt(self.oscillators)
+
+    def step(self, symbol):
+        """Return the two samples of every branch for the newest symbol."""
+        self.history.insert(0, symbol)
+        del self.history[8:]
+        gains = self.gains()
+        out = np.zeros((4, 2), complex)
+        for branch in range(4):
+            for sample in range(2):
+                time = sample * 0.5
+                value = 0
+                for path in range(self.paths):
+                    for lag, past in enumerate(self.history):
+                        offset = time + lag - self.delays[branch, path]
+                        value += gains[branch, path] * past * np.sinc(offset - 1.0) * np.cos(np.pi * 0.35 * (offset - 1.0)) / max(1 - (0.7 * (offset - 1.0)) ** 2, 0.05)
+                out[branch, sample] = self.level * value
+        out += self.level * self.noise * (self.rng.normal(size=(4, 2)) + 1j * self.rng.normal(size=(4, 2))) / np.sqrt(2)
+        self.n += 1
+        return out
+
+
+def to_s16(value):
+    return (int(np.clip(np.round(value.real * 32768), -32768, 32767)),
+            int(np.clip(np.round(value.imag * 32768), -32768, 32767)))

@@ -1,0 +1,80 @@
+import numpy as np
+
+import arith
+import layout
+import program
+import schedule
+from engine import Geometry, Machine
+
+PENDING = {channel for (branch, sample), channel in layout.SAMPLE_CHANNEL.items() if sample == 1}
+
+
+def build_program(lanes=2, plan=None):
+    plan = plan or program.Plan()
+    geometry = Geometry(lanes)
+    segments = program.segments(lanes, plan)
+    lengths = {}
+    for name in program.SEGMENTS:
+        lengths[name] = schedule.Scheduler(geometry, program.bias(plan)).run(segments[name])
+        segments[name] = schedule.merge_rows(segments[name])
+        errors, length = schedule.check(segments[name], geometry)
+        if length != lengths[name]:
+            raise schedule.ScheduleError("%s: merged length %d differs" % (name, length))
+        if errors:
+            raise schedule.ScheduleError("%s: %s" % (name, errors[0]))
+    return plan, segments, lengths
+
+
+class Engine:
+    """Adaptation engine running the generated program, one symbol a call."""
+
+    def __init__(self, lanes=2, weights=program.DEFAULT_WEIGHTS, built=None):
+        self.plan, self.segments, self.lengths = built or build_program(lanes)
+        self.geometry = Geometry(lanes)
+        self.machine = Machine(self.geometry, program.defaults_function(self.plan, lanes, weights))
+        self.reset_registers()
+        self.decision = (0, 0)
+        self.rescues = 0
+        self.adapt = True
+
+    def reset_registers(self):
+        m = self.machine
+        m.scalar[:] = 0
+        m.scalar[program.S_LAMBDA] = (program.LAMBDA_W24, 0)
+        m.scalar[program.S_LAMBDA_INV] = (program.LAMBDA_INV_W24, 0)
+        m.gamma_min = program.GAMMA_MIN_W24
+        m.gamma_max = program.GAMMA_MAX_W24
+
+    def symbol(self, samples):
+        """samples[branch] = (first, second) as S16 complex pairs."""
+        m = self.machine
+        entries = {}
+        for (branch, sample), channel in layout.SAMPLE_CHANNEL.items():
+            entries[channel] = samples[branch][sample]
+        entries[layout.DECISION_CHANNEL] = self.decision
+        m.shift(entries, PENDING)
+        m.recip_saturated = False
+        m.run_segment(self.segments["EARLY"])
+        m.load_heads({channel: entries[channel] for channel in PENDING})
+        m.run_segment(self.segments["FINAL"])
+        soft, levels, decision = m.beats[-1]
+        self.decision = decision
+        rescued = False
+        if self.adapt:
+            rescued = m.run_segment(self.segments["RLS"])
+            if rescued:
+                self.rescues += 1
+            else:
+                m.role ^= 1
+        return soft, levels, rescued
+
+    def weights(self):
+        """Current weights as a 40-entry complex array in channel order."""
+        m = self.machine
+        out = []
+        for lane in range(self.geometry.lanes):
+            for tap in range(20):
+                la = (self.plan.cur("W") + tap) % 1024
+                value = m.read_word(lane, la, 1)
+                out.append(complex(int(value[0]), int(value[1])) / (1 << 20))
+        return np.array(out)

@@ -1,0 +1,399 @@
+from collections import defaultdict
+
+from engine import (
+    BANK_WRITE, CHECK_GAP, COMBINE_WRITE, DEST_BANK, LANE_RESULT, LOAD_LATENCY,
+    OPA_OPV, OPERAND_WINDOW, RECIP_LATENCY, SCALAR_LATENCY, SOP_CHK, SOP_LDB, SOP_LDR,
+    SOP_MAC, SOP_OPV, SOP_RECIP, SOP_SLICE, SOP_STB, SSIGN_NONE, STORE_WRITE, UNIT_SCALAR,
+    DEST_SPLIT, element_addresses,
+)
+
+
+class ScheduleError(Exception):
+    pass
+
+
+class Events:
+    """Accesses of one instruction, in cycles from its start."""
+
+    def __init__(self):
+        self.reads = []      # (key, first, last)
+        self.writes = []     # (key, visible)
+        self.banks = []      # (lane, la, rel, cycle, is_write)
+        self.ports = []      # cycles of scalar register writes
+
+
+def bank_key(lane, la, rel):
+    return ("M", lane, la, rel)
+
+
+def instruction_events(instr, geometry):
+    ev = Events()
+    if instr.is_vector:
+        slot = instr.unit
+        for lane, lane_map in enumerate(geometry.maps):
+            elements = element_addresses(instr, lane_map)
+            for t, (o, k, b_address, c_address, d_address) in enumerate(elements):
+                if not instr.hold_b or k == 0:
+                    ev.reads.append((bank_key(lane, b_address, instr.b.rel), t, t))
+                    ev.banks.append((lane, b_address, instr.b.rel, t, False))
+                if instr.add_en and (instr.each or k == 0):
+                    ev.reads.append((bank_key(lane, c_address, instr.c.rel), t, t))
+                    ev.banks.append((lane, c_address, instr.c.rel, t, False))
+                row_end = instr.each or k == instr.nk - 1
+                if row_end and (instr.each or instr.dest == DEST_BANK):
+                    ev.writes.append((bank_key(lane, d_address, instr.d.rel), t + BANK_WRITE + 1))
+                    ev.banks.append((lane, d_address, instr.d.rel, t + BANK_WRITE, True))
+                if row_end and not instr.each and instr.dest != DEST_BANK:
+                    offset = instr.soff * lane if instr.dest == DEST_SPLIT else 0
+                    if lane == 0 or instr.dest == DEST_SPLIT:
+                        ev.writes.append((("S", (instr.sdst + offset + o) % 32), t + COMBINE_WRITE + 1))
+                        if instr.ssign != SSIGN_NONE:
+                            ev.reads.append((("S", (instr.sadd + offset + o) % 32), t + LANE_RESULT, t + COMBINE_WRITE))
+                    if lane == 0:
+                        ev.ports.append(t + COMBINE_WRITE)
+                if lane == 0 and instr.opa == OPA_OPV:
+                    idx = k if instr.idx_a else o
+                    ev.reads.append((("V", slot, idx), t, t + OPERAND_WINDOW))
+        return ev
+
+    if instr.unit != UNIT_SCALAR:
+        return ev
+    op = instr.sop
+    n = instr.n
+    for i in range(n):
+        a = ("S", (instr.sa + i * instr.ia) % 32)
+        b = ("S", (instr.sb + i * instr.ib) % 32)
+        d = ("S", (instr.sd + i) % 32)
+        if op == SOP_OPV:
+            ev.reads.append((a, i, i))
+            ev.writes.append((("V", instr.opv_slot, (instr.opv_index + i) % 9), i + SCALAR_LATENCY))
+        elif op == SOP_LDR:
+            ev.writes.append((d, i + SCALAR_LATENCY))
+            ev.ports.append(i + SCALAR_LATENCY - 1)
+        elif op == SOP_LDB:
+            lane, la = geometry.channel_address(i, instr.ldsel, instr.lbase)
+            ev.reads.append((bank_key(lane, la, 1), i, i))
+            ev.banks.append((lane, la, 1, i, False))
+            ev.writes.append((d, i + LOAD_LATENCY))
+            ev.ports.append(i + LOAD_LATENCY - 1)
+        elif op == SOP_STB:
+            lane, la = geometry.channel_address(i, instr.ldsel, instr.lbase)
+            ev.reads.append((("S", (instr.sa + i) % 32), i, i))
+            ev.writes.append((bank_key(lane, la, 1), i + STORE_WRITE + 1))
+            ev.banks.append((lane, la, 1, i + STORE_WRITE, True))
+        elif op == SOP_MAC:
+            ev.reads.append((a, i, i))
+            ev.reads.append((b, i, i))
+        elif op in (SOP_RECIP, SOP_CHK, SOP_SLICE):
+            ev.reads.append((a, i, i))
+        else:
+            ev.reads.append((a, i, i))
+            if op not in (5,):
+                ev.reads.append((b, i, i))
+            ev.writes.append((d, i + SCALAR_LATENCY))
+            ev.ports.append(i + SCALAR_LATENCY - 1)
+    if op == SOP_MAC:
+        ev.reads.append((("S", instr.sc % 32), 0, n + 1))
+        ev.writes.append((("S", instr.sd % 32), n - 1 + SCALAR_LATENCY))
+        ev.ports.append(n - 1 + SCALAR_LATENCY - 1)
+    elif op == SOP_RECIP:
+        ev.writes.append((("S", instr.sd % 32), RECIP_LATENCY))
+        ev.ports.append(RECIP_LATENCY - 1)
+    elif op == SOP_SLICE:
+        ev.writes.append((("S", instr.sd % 32), SCALAR_LATENCY))
+        ev.writes.append((("S", (instr.sd + 1) % 32), SCALAR_LATENCY))
+        ev.ports.append(SCALAR_LATENCY - 1)
+    return ev
+
+
+def physical(geometry, lane, la, rel, role):
+    return geometry.bank_row(lane, la, rel, role)
+
+
+def segment_length(instructions, events):
+    length = 0
+    for instr, ev in zip(instructions, events):
+        length = max(length, instr.start + instr.issue_cycles)
+        for _, visible in ev.writes:
+            length = max(length, instr.start + visible)
+        for _, _, last in ev.reads:
+            length = max(length, instr.start + last + 1)
+    return length
+
+
+def location_extremes(ev):
+    """Per location: latest visible write, earliest read, latest read, earliest visible write."""
+    table = {}
+    for key, first, last in ev.reads:
+        entry = table.setdefault(key, [None, None, None, None])
+        entry[1] = first if entry[1] is None else min(entry[1], first)
+        entry[2] = last if entry[2] is None else max(entry[2], last)
+    for key, visible in ev.writes:
+        entry = table.setdefault(key, [None, None, None, None])
+        entry[0] = visible if entry[0] is None else max(entry[0], visible)
+        entry[3] = visible if entry[3] is None else min(entry[3], visible)
+    return table
+
+
+def dependencies(instructions, events):
+    """Edges (i, j, distance): start_j - start_i >= distance for i before j in program order."""
+    tables = [location_extremes(ev) for ev in events]
+    by_location = defaultdict(list)
+    for index, table in enumerate(tables):
+        for key in table:
+            by_location[key].append(index)
+    edges = defaultdict(lambda: None)
+    for key, users in by_location.items():
+        for a in range(len(users)):
+            i = users[a]
+            wi, _, ri_last, _ = tables[i][key]
+            for b in range(a + 1, len(users)):
+                j = users[b]
+                wj, rj_first, _, wj_first = tables[j][key]
+                if wi is None and wj is None:
+                    continue
+                distance = 0
+                if wi is not None and rj_first is not None:
+                    distance = max(distance, wi - rj_first)
+                if ri_last is not None and wj_first is not None:
+                    distance = max(distance, ri_last - wj_first + 1)
+                if wi is not None and wj_first is not None:
+                    distance = max(distance, wi - wj_first + 1)
+                if edges[(i, j)] is None or distance > edges[(i, j)]:
+                    edges[(i, j)] = distance
+    checks = [i for i, instr in enumerate(instructions) if instr.unit == UNIT_SCALAR and instr.sop == SOP_CHK]
+    for c in checks:
+        for i in range(len(instructions)):
+            if i < c:
+                edges[(i, c)] = max(edges[(i, c)] or 0, 0)
+            elif i > c:
+                edges[(c, i)] = max(edges[(c, i)] or 0, CHECK_GAP)
+    return {key: value for key, value in edges.items() if value is not None}
+
+
+class Scheduler:
+    def __init__(self, geometry, bias=None):
+        self.geometry = geometry
+        self.bias = bias or {}
+
+    def run(self, instructions):
+        geometry = self.geometry
+        events = [instruction_events(instr, geometry) for instr in instructions]
+        for instr, ev in zip(instructions, events):
+            own = {}
+            for lane, la, rel, cycle, is_write in ev.banks:
+                for role in (0, 1):
+                    bank, row = physical(geometry, lane, la, rel, role)
+                    used = own.get((role, bank, cycle))
+                    if used is not None and (used[0] or is_write or used[1] != row):
+                        raise ScheduleError("%s accesses bank %d twice in one cycle" % (instr.describe(), bank))
+                    own[(role, bank, cycle)] = (is_write, row)
+            table = location_extremes(ev)
+            for key, (w_last, r_first, r_last, w_first) in table.items():
+                if w_first is not None and r_last is not None and w_first <= r_last:
+                    raise ScheduleError("%s reads %s after writing it" % (instr.describe(), key))
+        edges = dependencies(instructions, events)
+        count = len(instructions)
+        preds = defaultdict(list)
+        succs = defaultdict(list)
+        for (i, j), distance in edges.items():
+            preds[j].append((i, distance))
+            succs[i].append((j, distance))
+
+        # priority: longest path to the end
+        priority = [0] * count
+        for i in reversed(range(count)):
+            tail = instructions[i].issue_cycles + 10
+            for j, distance in succs[i]:
+                tail = max(tail, distance + priority[j])
+            priority[i] = tail + self.bias.get(instructions[i].label, 0)
+
+        placed = {}
+        busy = defaultdict(list)
+        bank_use = {}
+        port_use = set()
+        remaining = set(range(count))
+        while remaining:
+            ready = [i for i in remaining if all(p in placed for p, _ in preds[i])]
+            i = max(ready, key=lambda x: (priority[x], -x))
+            instr, ev = instructions[i], events[i]
+            earliest = 0
+            for p, distance in preds[i]:
+                earliest = max(earliest, placed[p] + distance)
+            start = earliest
+            while not (self.unit_free(busy[instr.unit], start, instr.issue_cycles)
+                       and self.fits(ev, start, bank_use, port_use)):
+                start += 1
+                if start > 1023:
+                    raise ScheduleError("%s cannot be placed" % instr.describe())
+            placed[i] = start
+            instr.start = start
+            busy[instr.unit].append((start, start + instr.issue_cycles))
+            self.claim(ev, start, bank_use, port_use)
+            remaining.remove(i)
+        order = sorted(range(count), key=lambda x: (placed[x], x))
+        instructions[:] = [instructions[x] for x in order]
+        events = [events[x] for x in order]
+        return segment_length(instructions, events)
+
+    @staticmethod
+    def unit_free(spans, start, length):
+        for s0, e0 in spans:
+            if start < e0 and s0 < start + length:
+                return False
+        return True
+
+    def fits(self, ev, start, bank_use, port_use):
+        for cycle in ev.ports:
+            if start + cycle in port_use:
+                return False
+        for lane, la, rel, cycle, is_write in ev.banks:
+            for role in (0, 1):
+                bank, row = physical(self.geometry, lane, la, rel, role)
+                used = bank_use.get((role, bank, start + cycle))
+                if used is not None and (used[0] or is_write or used[1] != row):
+                    return False
+        return True
+
+    def claim(self, ev, start, bank_use, port_use):
+        for cycle in ev.ports:
+            port_use.add(start + cycle)
+        for lane, la, rel, cycle, is_write in ev.banks:
+            for role in (0, 1):
+                bank, row = physical(self.geometry, lane, la, rel, role)
+                bank_use[(role, bank, start + cycle)] = (is_write, row)
+
+
+def check(instructions, geometry, limit=None):
+    """Independent check of a timed segment; returns a list of violations."""
+    errors = []
+    events = [instruction_events(instr, geometry) for instr in instructions]
+    busy = defaultdict(list)
+    for index, instr in enumerate(instructions):
+        busy[instr.unit].append((instr.start, instr.start + instr.issue_cycles, index))
+    for unit, spans in busy.items():
+        spans.sort()
+        for (s0, e0, i0), (s1, e1, i1) in zip(spans, spans[1:]):
+            if s1 < e0:
+                errors.append("unit %d: %s overlaps %s" % (unit, instructions[i1].describe(), instructions[i0].describe()))
+    starts = [instr.start for instr in instructions]
+    if starts != sorted(starts):
+        errors.append("instructions are not in start order")
+
+    # every read sees the value of program order
+    accesses = defaultdict(list)
+    for index, (instr, ev) in enumerate(zip(instructions, events)):
+        for key, first, last in ev.reads:
+            accesses[key].append(("r", index, instr.start + first, instr.start + last))
+        for key, visible in ev.writes:
+            accesses[key].append(("w", index, instr.start + visible, None))
+    for key, items in accesses.items():
+        writes = [(i, vis) for kind, i, vis, _ in items if kind == "w"]
+        for kind, i, first, last in items:
+            if kind != "r":
+                continue
+            before = [vis for j, vis in writes if j < i]
+            if before and max(before) > first:
+                errors.append("%s reads %s at %d before its write is visible at %d"
+                              % (instructions[i].describe(), key, first, max(before)))
+            after = [vis for j, vis in writes if j >= i]
+            if after and min(after) <= last:
+                errors.append("%s reads %s until %d but a later write is visible at %d"
+                              % (instructions[i].describe(), key, last, min(after)))
+        ordered = sorted(writes)
+        for (i0, v0), (i1, v1) in zip(ordered, ordered[1:]):
+            if i0 != i1 and v1 <= v0:
+                errors.append("writes of %s land out of program order" % (key,))
+
+    # one access a bank cycle, and one scalar register write a cycle
+    for role in (0, 1):
+        use = defaultdict(list)
+        for index, (instr, ev) in enumerate(zip(instructions, events)):
+            for lane, la, rel, cycle, is_write in ev.banks:
+                bank, row = geometry.bank_row(lane, la, rel, role)
+                use[(bank, instr.start + cycle)].append((is_write, row, index))
+        for (bank, cycle), items in use.items():
+            if len(items) > 1:
+                rows = {row for _, row, _ in items}
+                if any(w for w, _, _ in items) or len(rows) > 1:
+                    errors.append("bank %d cycle %d (role %d): %d accesses" % (bank, cycle, role, len(items)))
+    ports = defaultdict(list)
+    for index, (instr, ev) in enumerate(zip(instructions, events)):
+        for cycle in ev.ports:
+            ports[instr.start + cycle].append(index)
+    for cycle, items in ports.items():
+        if len(items) > 1:
+            errors.append("cycle %d: %d scalar register writes" % (cycle, len(items)))
+
+    # rescue test boundary
+    checks = [i for i, instr in enumerate(instructions) if instr.unit == UNIT_SCALAR and instr.sop == SOP_CHK]
+    for c in checks:
+        t = instructions[c].start
+        for i, instr in enumerate(instructions):
+            if i < c and instr.start > t:
+                errors.append("%s starts after the rescue test" % instr.describe())
+            if i > c and instr.start < t + CHECK_GAP:
+                errors.append("%s starts within %d cycles of the rescue test" % (instr.describe(), CHECK_GAP))
+
+    for instr in instructions:
+        if not 0 <= instr.start < 1024:
+            errors.append("%s start out of range" % instr.describe())
+    length = segment_length(instructions, events)
+    if limit is not None and length > limit:
+        errors.append("segment length %d exceeds %d" % (length, limit))
+    return errors, length
+
+
+def merge_rows(instructions):
+    """Join back-to-back one-row instructions of one slot into one instruction.
+
+    Rows join when they follow each other without a gap and every address
+    stream advances by the same step from row to row, so the element timing
+    and the addresses are unchanged.
+    """
+    out = []
+    for instr in instructions:
+        previous = out[-1] if out else None
+        steps = join_steps(previous, instr) if previous is not None else None
+        if steps is None:
+            out.append(instr)
+            continue
+        for name, step in steps.items():
+            getattr(previous, name).so = step
+        previous.no += 1
+        previous.label = previous.label.split(" row")[0] + " rows"
+    return out
+
+
+def signed_step(a, b):
+    return (b - a + 512) % 1024 - 512
+
+
+def join_steps(first, second):
+    if not (first.is_vector and second.is_vector and first.unit == second.unit):
+        return None
+    if second.no != 1 or first.no >= 31 or second.start != first.start + first.issue_cycles:
+        return None
+    if any(getattr(first, name) != getattr(second, name) for name in FIELDS_COMPARED):
+        return None
+    steps = {}
+    for name in ("b", "c", "d"):
+        a, b = getattr(first, name), getattr(second, name)
+        if (a.sk, a.ext, a.rel) != (b.sk, b.ext, b.rel) or a.ext or b.so != 0:
+            return None
+        if first.no == 1:
+            if a.so != 0:
+                return None
+            step = signed_step(a.base, b.base)
+            if not -32 <= step <= 31:
+                return None
+        else:
+            step = a.so
+            if (a.base + step * first.no - b.base) % 1024 != 0:
+                return None
+        steps[name] = step
+    return steps
+
+
+FIELDS_COMPARED = ("nk", "each", "opa", "idx_a", "xs", "rfilt", "expo", "conj_a", "conj_b", "neg",
+                   "hold_b", "add_en", "dest", "sdst", "soff", "sadd", "ssign")
