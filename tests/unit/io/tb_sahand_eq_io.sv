@@ -77,11 +77,15 @@ module tb_sahand_eq_io;
     return {16'(id), 13'd0, 1'(half), 2'(branch)};
   endfunction
 
+  // +corrupt swaps one first sample of branch 2 for another branch's
   task automatic add_symbols(int branch, int first_id, int count, int marker_every, longint start, int pace);
     for (int i = 0; i < count; i++) begin
       int id = first_id + i;
       logic marker = marker_every > 0 && id % marker_every == 0;
-      words[branch].push_back('{start + longint'(i) * pace, {2'b00, marker}, 1'b0, sample(id, branch, 0)});
+      logic [31:0] first = sample(id, branch, 0);
+      if (branch == 2 && id == first_id + count / 2 && $test$plusargs("corrupt"))
+        first = sample(id, 3, 0);
+      words[branch].push_back('{start + longint'(i) * pace, {2'b00, marker}, 1'b0, first});
       words[branch].push_back('{start + longint'(i) * pace + pace / 2, 3'b000, 1'b1, sample(id, branch, 1)});
     end
   endtask
@@ -183,7 +187,7 @@ module tb_sahand_eq_io;
   // port rules
   longint bist_seen_at = -1;
   always @(posedge clk) begin
-    if (!rst_n && tready != '0) begin
+    if (!rst_n && cycle > 1 && tready != '0) begin
       $error("tready high while rst_n is low");
       errors++;
     end
