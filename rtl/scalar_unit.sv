@@ -1,0 +1,734 @@
+module scalar_unit
+  import eq_pkg::*;
+#(
+  parameter int LANES = 2,
+  parameter logic [23:0] GAMMA_DEFAULT = 24'h100000
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             issue,
+  input  instr_t           instr,
+  output logic             busy,
+  input  logic [1:0]       lane_valid,
+  input  logic [1:0][95:0] lane_acc,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  instr_t           lane_instr,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [4:0]       lane_row,
+  input  logic [1:0][3:0]  opv_read_index,
+  output logic [1:0][31:0] opv_read_data,
+  output logic             bank_request,
+  output logic             bank_write,
+  output logic             bank_lane,
+  output logic [9:0]       bank_address,
+  output logic [47:0]      bank_write_data,
+  input  logic             bank_read_valid,
+  input  logic [47:0]      bank_read_data,
+  output logic [3:0]       regressor_channel,
+  output logic             regressor_tail,
+  input  logic [31:0]      regressor_entry,
+  input  logic [23:0]      gamma_min,
+  input  logic [23:0]      gamma_max,
+  input  logic             rescue_enable,
+  input  logic             qam16,
+  output logic             rescue,
+  output logic             symbol_valid,
+  output logic [31:0]      symbol_soft,
+  output logic [7:0]       symbol_decision,
+  output logic [23:0]      gamma_value,
+  output logic [47:0]      decision_word
+);
+
+  // scalar registers and operand vectors
+  logic [31:0][47:0] scalar;
+  logic [1:0][8:0][31:0] operand;
+
+  for (genvar s = 0; s < 2; s++) begin : g_opv_read
+    assign opv_read_data[s] = opv_read_index[s] < 4'd9 ? operand[s][opv_read_index[s]] : 32'd0;
+  end
+
+  // element sequencing
+  instr_t     held;
+  logic       active;
+  logic [3:0] element;
+  logic [3:0] element_count;
+  /* verilator lint_off UNUSEDSIGNAL */
+  instr_t     current;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [3:0] index;
+  logic       element_valid;
+  logic [3:0] current_count;
+
+  assign current = issue ? instr : held;
+  assign index = issue ? 4'd0 : element;
+  assign element_valid = issue | active;
+  assign current_count = current.n == 4'd0 ? 4'd1 : current.n;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held <= '0;
+      active <= 1'b0;
+      element <= '0;
+      element_count <= '0;
+    end else if (issue) begin
+      held <= instr;
+      element <= 4'd1;
+      element_count <= current_count;
+      active <= current_count > 4'd1;
+    end else if (active) begin
+      element <= element + 4'd1;
+      active <= element + 4'd1 < element_count;
+    end
+  end
+
+  // operand reads, stage 0
+  logic [4:0]  read_a_address;
+  logic [4:0]  read_b_address;
+  logic [47:0] read_a;
+  logic [47:0] read_b;
+
+  always_comb begin
+    read_a_address = current.sa + (current.ia ? 5'(index) : 5'd0);
+    read_b_address = current.sb + (current.ib ? 5'(index) : 5'd0);
+    if (current.sop == SOP_STB) begin
+      read_a_address = current.sa + 5'(index);
+    end
+    if (current.sop == SOP_OPV) begin
+      read_b_address = read_a_address;
+    end
+  end
+
+  assign read_a = scalar[read_a_address];
+  assign read_b = scalar[read_b_address];
+
+  assign regressor_channel = index;
+  assign regressor_tail = current.ldsel == LDSEL_TAIL;
+
+  // stage 0 to 1
+  typedef struct packed {
+    logic       valid;
+    sop_t       sop;
+    logic       empty;
+    logic       first;
+    logic       last;
+    logic       write;
+    logic [4:0] dest;
+    logic [4:0] sc;
+    logic       conj_a;
+    logic       conj_b;
+    logic       neg;
+    logic [1:0] expo;
+    logic       opv_slot;
+    logic [3:0] opv_index;
+    logic       lane;
+    logic [9:0] address;
+  } control_t;
+
+  control_t    control_0;
+  control_t    control_1;
+  control_t    control_2;
+  /* verilator lint_off UNUSEDSIGNAL */
+  control_t    control_3;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [47:0] operand_a;
+  logic [47:0] operand_b;
+
+  always_comb begin
+    logic [4:0] vector_index;
+    control_0 = '0;
+    control_0.valid = element_valid;
+    control_0.sop = current.sop;
+    control_0.first = index == 4'd0;
+    control_0.last = index == current_count - 4'd1;
+    control_0.empty = current.n == 4'd0;
+    control_0.write = current.n != 4'd0 || current.sop inside {SOP_MAC, SOP_RECIP, SOP_CHK, SOP_SLICE};
+    control_0.dest = current.sd + (current.sop == SOP_MAC ? 5'd0 : 5'(index));
+    control_0.sc = current.sc;
+    control_0.conj_a = current.sconj_a;
+    control_0.conj_b = current.sconj_b;
+    control_0.neg = current.sneg;
+    control_0.expo = current.sexpo;
+    control_0.opv_slot = current.opv_slot;
+    vector_index = 5'(current.opv_index) + 5'(index);
+    control_0.opv_index = 4'(vector_index >= 5'd9 ? vector_index - 5'd9 : vector_index);
+    {control_0.lane, control_0.address} = channel_address(index, current.ldsel, current.lbase);
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      control_1 <= '0;
+      operand_a <= '0;
+      operand_b <= '0;
+    end else begin
+      control_1 <= control_0;
+      operand_a <= current.sop == SOP_LDR ? sample_to_word(regressor_entry) : read_a;
+      operand_b <= read_b;
+    end
+  end
+
+  // stage 1: conversions, adder, bank access, check
+  logic [31:0] converted_b;
+  logic [31:0] vector_value;
+  logic [47:0] result_1;
+
+  assign converted_b = {to_op16(operand_b[47:24], control_1.expo), to_op16(operand_b[23:0], control_1.expo)};
+
+  always_comb begin
+    logic [15:0] vector_real;
+    logic [15:0] vector_imag;
+    vector_real = converted_b[15:0];
+    vector_imag = control_1.conj_a ? negate_sample(converted_b[31:16]) : converted_b[31:16];
+    if (control_1.neg) begin
+      vector_real = negate_sample(vector_real);
+      vector_imag = negate_sample(vector_imag);
+    end
+    vector_value = {vector_imag, vector_real};
+  end
+
+  always_comb begin
+    case (control_1.sop)
+      SOP_ADD: result_1 = {add_word(operand_a[47:24], operand_b[47:24], 1'b0), add_word(operand_a[23:0], operand_b[23:0], 1'b0)};
+      SOP_SUB: result_1 = {add_word(operand_a[47:24], operand_b[47:24], 1'b1), add_word(operand_a[23:0], operand_b[23:0], 1'b1)};
+      SOP_REAL: result_1 = {24'd0, operand_a[23:0]};
+      SOP_OPV: result_1 = {16'd0, vector_value};
+      default: result_1 = operand_a;
+    endcase
+  end
+
+  assign bank_request = control_1.valid && control_1.write && (control_1.sop == SOP_LDB || control_1.sop == SOP_STB);
+  assign bank_write = control_1.sop == SOP_STB;
+  assign bank_lane = control_1.lane;
+  assign bank_address = control_1.address;
+  assign bank_write_data = operand_a;
+
+  // complex product, operand A from the OP16 conversion and operand B the W24 register
+  logic signed [39:0] product_rr;
+  logic signed [39:0] product_ii;
+  logic signed [39:0] product_ri;
+  logic signed [39:0] product_ir;
+
+  booth_multiplier #(.WIDTH_A(16), .WIDTH_B(24)) u_rr (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .a       (converted_b[15:0]),
+    .b       (operand_a[23:0]),
+    .one     (1'b0),
+    .negate  (control_1.neg),
+    .product (product_rr)
+  );
+
+  booth_multiplier #(.WIDTH_A(16), .WIDTH_B(24)) u_ii (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .a       (converted_b[31:16]),
+    .b       (operand_a[47:24]),
+    .one     (1'b0),
+    .negate  (control_1.neg ^ ~(control_1.conj_a ^ control_1.conj_b)),
+    .product (product_ii)
+  );
+
+  booth_multiplier #(.WIDTH_A(16), .WIDTH_B(24)) u_ri (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .a       (converted_b[15:0]),
+    .b       (operand_a[47:24]),
+    .one     (1'b0),
+    .negate  (control_1.neg ^ control_1.conj_a),
+    .product (product_ri)
+  );
+
+  booth_multiplier #(.WIDTH_A(16), .WIDTH_B(24)) u_ir (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .a       (converted_b[31:16]),
+    .b       (operand_a[23:0]),
+    .one     (1'b0),
+    .negate  (control_1.neg ^ control_1.conj_b),
+    .product (product_ir)
+  );
+
+  // rescue check; a saturated reciprocal is held until the next check
+  logic recip_done;
+  logic [23:0] recip_value;
+  logic recip_saturated;
+  logic saturation_seen;
+  logic check_fail;
+
+  assign check_fail = $signed(operand_a[23:0]) < $signed(gamma_min)
+                   || $signed(operand_a[23:0]) > $signed(gamma_max)
+                   || saturation_seen;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rescue <= 1'b0;
+      saturation_seen <= 1'b0;
+      gamma_value <= GAMMA_DEFAULT;
+    end else begin
+      rescue <= 1'b0;
+      if (control_1.valid && control_1.sop == SOP_CHK) begin
+        rescue <= rescue_enable && check_fail;
+        saturation_seen <= 1'b0;
+        if (!(rescue_enable && check_fail)) begin
+          gamma_value <= operand_a[23:0];
+        end
+      end
+      if (recip_done && recip_saturated) begin
+        saturation_seen <= 1'b1;
+      end
+    end
+  end
+
+  // stage 2: slicer
+  logic [47:0] result_2;
+  logic [47:0] error_2;
+  logic [47:0] slice_decision;
+  logic [47:0] slice_error;
+  logic [7:0]  slice_levels;
+  logic [31:0] slice_soft;
+  logic [31:0] slice_sample;
+  logic [47:0] result_1_q;
+
+  slicer u_slicer (
+    .qam16           (qam16),
+    .estimate        (result_1_q),
+    .decision        (slice_decision),
+    .error           (slice_error),
+    .levels          (slice_levels),
+    .estimate_sample (slice_soft),
+    .decision_sample (slice_sample)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      control_2 <= '0;
+      result_1_q <= '0;
+    end else begin
+      control_2 <= control_1;
+      result_1_q <= result_1;
+    end
+  end
+
+  // S[c] is read two cycles after issue, which no program can tell apart
+  // because a later write to it lands three cycles after its own issue at the earliest
+  logic [47:0] addend_c;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      control_3 <= '0;
+      result_2 <= '0;
+      error_2 <= '0;
+      addend_c <= '0;
+      symbol_valid <= 1'b0;
+      symbol_soft <= '0;
+      symbol_decision <= '0;
+      decision_word <= '0;
+    end else begin
+      control_3 <= control_2;
+      result_2 <= control_2.sop == SOP_SLICE ? slice_decision : result_1_q;
+      error_2 <= slice_error;
+      addend_c <= scalar[control_2.sc];
+      symbol_valid <= control_2.valid && control_2.sop == SOP_SLICE;
+      if (control_2.valid && control_2.sop == SOP_SLICE) begin
+        symbol_soft <= slice_soft;
+        symbol_decision <= slice_levels;
+        decision_word <= {16'd0, slice_sample};
+      end
+    end
+  end
+
+  // stage 3: accumulate and round products
+  logic [47:0] accumulator_real;
+  logic [47:0] accumulator_imag;
+  logic [47:0] start_real;
+  logic [47:0] start_imag;
+  logic [47:0] total_real;
+  logic [47:0] total_imag;
+
+  always_comb begin
+    if (control_3.sop == SOP_MAC && !control_3.first) begin
+      start_real = accumulator_real;
+      start_imag = accumulator_imag;
+    end else if (control_3.sop == SOP_MAC) begin
+      start_real = {{9{addend_c[23]}}, addend_c[23:0], 15'd0} | 48'h4000;
+      start_imag = {{9{addend_c[47]}}, addend_c[47:24], 15'd0} | 48'h4000;
+    end else begin
+      start_real = 48'h4000;
+      start_imag = 48'h4000;
+    end
+  end
+
+  // a MAC with no elements keeps only its addend
+  logic product_zero;
+
+  assign product_zero = control_3.empty;
+  assign total_real = add3(start_real, shift_product(product_rr, control_3.expo, product_zero),
+                           shift_product(product_ii, control_3.expo, product_zero));
+  assign total_imag = add3(start_imag, shift_product(product_ri, control_3.expo, product_zero),
+                           shift_product(product_ir, control_3.expo, product_zero));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      accumulator_real <= '0;
+      accumulator_imag <= '0;
+    end else if (control_3.valid && control_3.sop == SOP_MAC) begin
+      accumulator_real <= total_real;
+      accumulator_imag <= total_imag;
+    end
+  end
+
+  // reciprocal, started in the issue cycle so that its result is written ten cycles later
+  logic [10:1] recip_pending;
+  logic [4:0]  recip_dest [1:10];
+  logic        recip_start;
+
+  assign recip_start = element_valid && current.sop == SOP_RECIP;
+
+  recip_unit u_recip (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .start     (recip_start),
+    .x         (read_a[23:0]),
+    .done      (recip_done),
+    .y         (recip_value),
+    .saturated (recip_saturated)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      recip_pending <= '0;
+      for (int i = 1; i <= 10; i++) recip_dest[i] <= '0;
+    end else begin
+      recip_pending <= {recip_pending[9:1], recip_start};
+      recip_dest[1] <= control_0.dest;
+      for (int i = 2; i <= 10; i++) recip_dest[i] <= recip_dest[i - 1];
+    end
+  end
+
+  // bank loads: data arrives three cycles after the request and is written one cycle later
+  logic [3:1]  load_pending;
+  logic [4:0]  load_dest [1:3];
+  logic        load_valid;
+  logic [4:0]  load_dest_q;
+  logic [47:0] load_data;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      load_pending <= '0;
+      for (int i = 1; i <= 3; i++) load_dest[i] <= '0;
+      load_valid <= 1'b0;
+      load_dest_q <= '0;
+      load_data <= '0;
+    end else begin
+      load_pending <= {load_pending[2:1], bank_request && !bank_write};
+      load_dest[1] <= control_1.dest;
+      load_dest[2] <= load_dest[1];
+      load_dest[3] <= load_dest[2];
+      load_valid <= load_pending[3];
+      load_dest_q <= load_dest[3];
+      if (load_pending[3]) begin
+        load_data <= bank_read_data;
+      end
+    end
+  end
+
+  // combine path: register the lane results, add, then round and write
+  logic        combine_valid_1;
+  logic        combine_split_1;
+  logic [1:0]  combine_lanes_1;
+  logic [4:0]  combine_row_1;
+  logic [4:0]  combine_dest_1;
+  logic [3:0]  combine_offset_1;
+  logic [4:0]  combine_addend_1;
+  ssign_t      combine_sign_1;
+  logic [1:0][95:0] combine_acc_1;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      combine_valid_1 <= 1'b0;
+      combine_split_1 <= 1'b0;
+      combine_lanes_1 <= '0;
+      combine_row_1 <= '0;
+      combine_dest_1 <= '0;
+      combine_offset_1 <= '0;
+      combine_addend_1 <= '0;
+      combine_sign_1 <= SSIGN_NONE;
+      combine_acc_1 <= '0;
+    end else begin
+      combine_valid_1 <= |lane_valid && (lane_instr.dest == DEST_SUM || lane_instr.dest == DEST_SPLIT);
+      combine_split_1 <= lane_instr.dest == DEST_SPLIT;
+      combine_lanes_1 <= lane_valid & 2'((1 << LANES) - 1);
+      combine_row_1 <= lane_row;
+      combine_dest_1 <= lane_instr.sdst;
+      combine_offset_1 <= lane_instr.soff;
+      combine_addend_1 <= lane_instr.sadd;
+      combine_sign_1 <= lane_instr.ssign;
+      if (|lane_valid) begin
+        combine_acc_1 <= lane_acc;
+      end
+    end
+  end
+
+  logic [1:0][4:0]  combine_addend_index;
+  logic [1:0][4:0]  combine_dest_index;
+  logic [1:0][47:0] combine_addend_word;
+  logic [1:0]       combine_write;
+  logic [1:0][1:0][49:0] combine_sum;
+
+  always_comb begin
+    combine_addend_index[0] = combine_addend_1 + combine_row_1;
+    combine_addend_index[1] = combine_addend_1 + 5'(combine_offset_1) + combine_row_1;
+    combine_dest_index[0] = combine_dest_1 + combine_row_1;
+    combine_dest_index[1] = combine_dest_1 + 5'(combine_offset_1) + combine_row_1;
+    combine_write[0] = combine_valid_1 && (combine_split_1 ? combine_lanes_1[0] : 1'b1);
+    combine_write[1] = combine_valid_1 && combine_split_1 && combine_lanes_1[1];
+  end
+
+  for (genvar l = 0; l < 2; l++) begin : g_combine
+    assign combine_addend_word[l] = scalar[combine_addend_index[l]];
+
+    for (genvar part = 0; part < 2; part++) begin : g_part
+      logic [49:0] own;
+      logic [49:0] other;
+      logic [49:0] addend;
+      logic [49:0] constant;
+
+      assign own = combine_lanes_1[l] ? 50'($signed(combine_acc_1[l][48 * part +: 48])) : 50'd0;
+      assign other = (l == 0 && !combine_split_1 && combine_lanes_1[1]) ? 50'($signed(combine_acc_1[1][48 * part +: 48])) : 50'd0;
+
+      // subtracting the addend adds its complement and one
+      always_comb begin
+        logic [49:0] shifted;
+        shifted = {{11{combine_addend_word[l][24 * part + 23]}}, combine_addend_word[l][24 * part +: 24], 15'd0};
+        case (combine_sign_1)
+          SSIGN_PLUS: begin
+            addend = shifted;
+            constant = 50'h4000;
+          end
+          SSIGN_MINUS: begin
+            addend = ~shifted;
+            constant = 50'h4001;
+          end
+          default: begin
+            addend = '0;
+            constant = 50'h4000;
+          end
+        endcase
+      end
+
+      assign combine_sum[l][part] = add4(own, other, addend, constant);
+    end
+  end
+
+  logic [1:0]            combine_write_2;
+  logic [1:0][4:0]       combine_dest_2;
+  logic [1:0][1:0][34:0] combine_sum_2;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      combine_write_2 <= '0;
+      combine_dest_2 <= '0;
+      combine_sum_2 <= '0;
+    end else begin
+      combine_write_2 <= combine_write;
+      combine_dest_2 <= combine_dest_index;
+      for (int l = 0; l < 2; l++) begin
+        for (int part = 0; part < 2; part++) begin
+          combine_sum_2[l][part] <= combine_sum[l][part][49:15];
+        end
+      end
+    end
+  end
+
+  // register writes
+  logic        port_main;
+  logic [4:0]  port_main_dest;
+  logic [47:0] port_main_data;
+  logic        port_late;
+  logic [4:0]  port_late_dest;
+  logic [47:0] port_late_data;
+
+  always_comb begin
+    port_main_dest = control_3.dest;
+    if (control_3.sop == SOP_MUL || control_3.sop == SOP_MAC) begin
+      port_main_data = {narrow(total_imag[47:15]), narrow(total_real[47:15])};
+    end else begin
+      port_main_data = result_2;
+    end
+    case (control_3.sop)
+      SOP_MUL, SOP_ADD, SOP_SUB, SOP_REAL, SOP_LDR, SOP_SLICE: port_main = control_3.valid && control_3.write;
+      SOP_MAC: port_main = control_3.valid && control_3.last;
+      default: port_main = 1'b0;
+    endcase
+  end
+
+  always_comb begin
+    port_late = 1'b0;
+    port_late_dest = '0;
+    port_late_data = '0;
+    if (control_3.valid && control_3.sop == SOP_SLICE) begin
+      port_late = 1'b1;
+      port_late_dest = control_3.dest + 5'd1;
+      port_late_data = error_2;
+    end
+    if (recip_done) begin
+      port_late = 1'b1;
+      port_late_dest = recip_dest[10];
+      port_late_data = {24'd0, recip_value};
+    end
+    if (load_valid) begin
+      port_late = 1'b1;
+      port_late_dest = load_dest_q;
+      port_late_data = load_data;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      scalar <= '0;
+    end else begin
+      for (int r = 0; r < 32; r++) begin
+        if (port_main && port_main_dest == 5'(r)) begin
+          scalar[r] <= port_main_data;
+        end
+        if (port_late && port_late_dest == 5'(r)) begin
+          scalar[r] <= port_late_data;
+        end
+        for (int l = 0; l < 2; l++) begin
+          if (combine_write_2[l] && combine_dest_2[l] == 5'(r)) begin
+            scalar[r] <= {narrow_sum(combine_sum_2[l][1]), narrow_sum(combine_sum_2[l][0])};
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      operand <= '0;
+    end else if (control_3.valid && control_3.write && control_3.sop == SOP_OPV) begin
+      operand[control_3.opv_slot][control_3.opv_index] <= result_2[31:0];
+    end
+  end
+
+  assign busy = issue || active || control_1.valid || control_2.valid || control_3.valid || |recip_pending
+             || |load_pending || load_valid || combine_valid_1 || |combine_write_2;
+
+  // helpers
+  function automatic logic [47:0] sample_to_word(input logic [31:0] sample);
+    return {{3{sample[31]}}, sample[31:16], 5'd0, {3{sample[15]}}, sample[15:0], 5'd0};
+  endfunction
+
+  function automatic logic [15:0] to_op16(input logic [23:0] word, input logic [1:0] expo);
+    logic signed [24:0] rounded;
+    logic signed [24:0] shifted;
+    rounded = $signed({word[23], word}) + (25'sd16 <<< expo);
+    shifted = rounded >>> (5 + expo);
+    if (shifted > 25'sd32767) return 16'h7fff;
+    if (shifted < -25'sd32768) return 16'h8000;
+    return shifted[15:0];
+  endfunction
+
+  function automatic logic [15:0] negate_sample(input logic [15:0] sample);
+    return sample == 16'h8000 ? 16'h7fff : -sample;
+  endfunction
+
+  function automatic logic [23:0] add_word(input logic [23:0] x, input logic [23:0] y, input logic subtract);
+    logic signed [24:0] sum;
+    sum = subtract ? $signed({x[23], x}) - $signed({y[23], y}) : $signed({x[23], x}) + $signed({y[23], y});
+    if (sum > 25'sd8388607) return 24'h7fffff;
+    if (sum < -25'sd8388608) return 24'h800000;
+    return sum[23:0];
+  endfunction
+
+  // bits [49:15] of a rounded combine sum, saturated to W24
+  function automatic logic [23:0] narrow_sum(input logic [34:0] value);
+    if (value[34:23] != {12{value[23]}}) begin
+      return value[34] ? 24'h800000 : 24'h7fffff;
+    end
+    return value[23:0];
+  endfunction
+
+  // bits [47:15] of a rounded accumulator, saturated to W24
+  function automatic logic [23:0] narrow(input logic [47:15] value);
+    if (value[47:38] != {10{value[38]}}) begin
+      return value[47] ? 24'h800000 : 24'h7fffff;
+    end
+    return value[38:15];
+  endfunction
+
+  function automatic logic [47:0] shift_product(input logic [39:0] product, input logic [1:0] shift, input logic zero);
+    logic [47:0] wide;
+    wide = zero ? 48'd0 : {{8{product[39]}}, product};
+    return wide << shift;
+  endfunction
+
+  function automatic logic [47:0] add3(input logic [47:0] x, input logic [47:0] y, input logic [47:0] z);
+    logic [47:0] sum;
+    logic [46:0] carry;
+    sum = x ^ y ^ z;
+    carry = (x[46:0] & y[46:0]) | (x[46:0] & z[46:0]) | (y[46:0] & z[46:0]);
+    return sum + {carry, 1'b0};
+  endfunction
+
+  function automatic logic [49:0] add4(input logic [49:0] w, input logic [49:0] x, input logic [49:0] y, input logic [49:0] z);
+    logic [49:0] sum_1;
+    logic [48:0] carry_1;
+    logic [49:0] sum_2;
+    logic [48:0] carry_2;
+    sum_1 = w ^ x ^ y;
+    carry_1 = (w[48:0] & x[48:0]) | (w[48:0] & y[48:0]) | (x[48:0] & y[48:0]);
+    sum_2 = sum_1 ^ {carry_1, 1'b0} ^ z;
+    carry_2 = (sum_1[48:0] & {carry_1[47:0], 1'b0}) | (sum_1[48:0] & z[48:0]) | ({carry_1[47:0], 1'b0} & z[48:0]);
+    return sum_2 + {carry_2, 1'b0};
+  endfunction
+
+  // lane and lane address of a channel's head, tail or index word
+  function automatic logic [10:0] channel_address(input logic [3:0] channel, input ldsel_t select, input logic [9:0] base);
+    logic       lane;
+    logic [3:0] local_index;
+    logic [5:0] offset;
+    logic [3:0] length;
+    if (LANES == 1) begin
+      lane = 1'b0;
+      local_index = channel;
+    end else begin
+      lane = channel >= 4'd5;
+      local_index = channel >= 4'd5 ? channel - 4'd5 : channel;
+    end
+    length = channel == 4'd8 ? 4'd8 : 4'd4;
+    case (select)
+      LDSEL_HEAD: offset = 6'(local_index) * 6'd5;
+      LDSEL_TAIL: offset = 6'(local_index) * 6'd5 + 6'(length);
+      default: offset = 6'(local_index);
+    endcase
+    return {lane, base + 10'(offset)};
+  endfunction
+
+`ifndef SYNTHESIS
+  // program checks
+  always @(posedge clk) begin : program_checks
+    int writes [32];
+    begin
+      if (issue && active) begin
+        $error("scalar_unit: instruction issued while %0d elements of the last remain", element_count - element);
+      end
+      if (int'(control_3.valid && control_3.sop == SOP_SLICE) + int'(recip_done) + int'(load_valid) > 1) begin
+        $error("scalar_unit: slicer error, reciprocal and bank load written in one cycle");
+      end
+      if (load_pending[3] && !bank_read_valid) begin
+        $error("scalar_unit: bank load data missing three cycles after the request");
+      end
+      foreach (writes[r]) writes[r] = 0;
+      if (port_main) writes[port_main_dest]++;
+      if (port_late) writes[port_late_dest]++;
+      for (int l = 0; l < 2; l++) begin
+        if (combine_write_2[l]) writes[combine_dest_2[l]]++;
+      end
+      foreach (writes[r]) begin
+        if (writes[r] > 1) $error("scalar_unit: S%0d written twice in one cycle", r);
+      end
+    end
+  end
+`endif
+
+endmodule

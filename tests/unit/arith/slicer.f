@@ -1,0 +1,2 @@
+../../../rtl/slicer.sv
+tb_slicer.sv
