@@ -21,16 +21,23 @@ kit_cells="$cells/sg13g2_stdcell.v $cells/sg13g2_udp.v"
 
 io_units="$rtl/reset_ctrl.sv $rtl/clock_gate.sv $rtl/sram_1p_256x48.sv $rtl/sram_2p_256x32.sv $rtl/align_buffer.sv $rtl/branch_ingress.sv $rtl/align_reader.sv $rtl/action_queue.sv $rtl/config_parser.sv $rtl/out_formatter.sv $rtl/mbist_ctrl.sv"
 
+# the engine is every other source, packages first
 if [ -n "${ENGINE_FILES:-}" ]; then
   engine=$ENGINE_FILES
 else
-  engine="$rtl/eq_pkg.sv"
+  packages=""
+  modules=""
   for file in "$rtl"/*.sv; do
-    case " $io_units $rtl/sahand_eq.sv $rtl/eq_pkg.sv " in
-      *" $file "*) ;;
-      *) engine="$engine $file" ;;
+    case " $io_units $rtl/sahand_eq.sv " in
+      *" $file "*) continue ;;
     esac
+    if grep -q "^package" "$file"; then
+      packages="$packages $file"
+    else
+      modules="$modules $file"
+    fi
   done
+  engine="$packages $modules"
 fi
 
 mkdir -p "$build"
@@ -123,7 +130,7 @@ if unit tb_mbist_ctrl "$here/tb_mbist_ctrl.sv" $rtl/mbist_ctrl.sv $rtl/sram_1p_2
 fi
 
 if unit tb_sahand_eq_io "$here/tb_sahand_eq_io.sv" $io_units $rtl/sahand_eq.sv $engine $kit_sram $kit_cells; then
-  for test in basic long_packet backpressure realign bist reset; do
+  for test in basic long_packet backpressure realign bist reset paced; do
     run_test tb_sahand_eq_io "tb_sahand_eq_io_$test" "+test=$test"
   done
   run_failing tb_sahand_eq_io tb_sahand_eq_io_corrupt "misaligned on branch 2" +test=basic +corrupt

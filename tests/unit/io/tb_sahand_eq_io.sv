@@ -184,6 +184,20 @@ module tb_sahand_eq_io;
     end
   end
 
+  // cycles from the last second sample of a symbol to second_valid
+  longint last_second_at = 0;
+  int     worst_second_latency = 0;
+  logic   second_valid_before = 1'b0;
+
+  always @(posedge clk) begin
+    for (int b = 0; b < 4; b++)
+      if (tvalid[b] && tready[b] && tlast[b] && !tuser[b][1])
+        last_second_at = cycle;
+    if (dut.second_valid && !second_valid_before && cycle - last_second_at > worst_second_latency)
+      worst_second_latency = int'(cycle - last_second_at);
+    second_valid_before = dut.second_valid;
+  end
+
   // port rules
   longint bist_seen_at = -1;
   always @(posedge clk) begin
@@ -373,6 +387,16 @@ module tb_sahand_eq_io;
         wait_symbols(50, 400000);
         expect_true(actions.size() == 0, "status request after reset delivered, data word of the cut packet dropped");
         expect_true(symbols_taken - symbols_before == 50, $sformatf("50 symbols from id 1000 after reset, saw %0d", symbols_taken - symbols_before));
+      end
+
+      // one symbol a slot: the newest samples bypass the buffers
+      "paced": begin
+        for (int b = 0; b < 4; b++)
+          add_symbols(b, 0, 20, 100, 100 + 3 * b, 768);
+        wait_symbols(20, 40000);
+        $display("second_valid %0d cycles after the last second sample", worst_second_latency);
+        expect_true(symbols_taken == 20, "20 paced symbols");
+        expect_true(worst_second_latency == 2, "second samples staged in two cycles");
       end
 
       default: begin
