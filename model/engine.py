@@ -58,7 +58,8 @@ class Instr:
         self.c = Stream()
         self.d = Stream()
         self.label = label
-        self.after = ()
+        self.pad = 0
+        self.commit = False
         for name, value in fields.items():
             setattr(self, name, value)
 
@@ -146,7 +147,7 @@ class Geometry:
         if ldsel == LDSEL_HEAD:
             offset = head
         elif ldsel == LDSEL_TAIL:
-            offset = head + lane_map.lengths[local]
+            offset = head + lane_map.lengths[local] - 1
         else:
             offset = local
         return lane, (lbase + offset) % 1024

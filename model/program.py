@@ -14,7 +14,7 @@ SEGMENTS = ("EARLY", "FINAL", "RLS")
 NEW = 512
 
 # size of each state area of a lane, in words
-SIZES = dict(A=180, B=180, C=20, W=22, Q=45, BETA=45, GG=2, U=5, EB=5)
+SIZES = dict(A=180, B=180, C=21, W=20, Q=45, BETA=45, GG=2, U=5, EB=5)
 
 # scalar registers
 S_EF = 0
@@ -88,28 +88,31 @@ class Plan:
     """
 
     def __init__(self, **choices):
-        self.base = dict(B=421, A=90, C=512 + 270, W=291, Q=512 + 313, BETA=358, GG=403, U=405, EB=411,
-                         PART=512 + 405)
+        self.base = dict(A=1, B=181, C=361, W=382, Q=512 + 402, BETA=512 + 447, GG=492, U=494, EB=499,
+                         PART=512 + 494)
         self.base.update(choices.pop("base", {}))
-        self.slots = dict(A1=range(0, 20), A0=range(0), X0=range(0, 20), X1=range(0),
-                          G0=range(0, 10), G1=range(10, 20), B0=range(0, 10), B1=range(10, 20),
-                          Q=range(0), QS=range(0))
-        self.slots.update(choices.pop("slots", {}))
+        self.x_order = list(range(20))
+        self.gain_slots = [(row, 1) for row in reversed(range(20))]
+        self.b_slots = [(row, 0) for row in range(20)]
+        self.pad = dict(B0=1, B1=1, G0=0, G1=1, Q=1, BETA=0)
+        self.extra_bias = {"u store": 3000, "gain heads": 3000, "beta c_p": 300}
         self.beta_scale = "rls"
+        self.q_scale = "early"
+        self.early_split = 5
+        self.early_beta_slot = 1
         self.q_slot = 1
-        self.beta_slot = 1
-        self.beta_update_slot = 0
+        self.beta_slot = 0
+        self.beta_update_slot = 1
         self.w_slot = 0
         self.__dict__.update(choices)
 
     def cur(self, name):
+        if name == "C":
+            return (self.base[name] + 1) % 1024
         return self.base[name] % 1024
 
     def nxt(self, name):
-        return (self.base[name] + NEW) % 1024
-
-    def gain(self):
-        return (self.nxt("W") + 1) % 1024
+        return (self.cur(name) + NEW) % 1024
 
     def check_space(self):
         used = {}
@@ -140,21 +143,26 @@ def rank_one_rows(plan, slot, name, label, expo, rows, hold_base, neg=0, in_plac
 
 
 def early(plan):
+    split = plan.early_split
     program = [
-        s("lambda_inv vector", sop=SOP_OPV, n=9, sa=S_LAMBDA_INV, ia=0, sexpo=E_LAMBDA_INV, opv_slot=1),
-        v(UNIT_SLOT0, "forward sums 0-4", no=5, nk=20, opa=OPA_REG, idx_a=1, xs=1, conj_b=1,
+        opv("lambda_inv vector", S_LAMBDA_INV, E_LAMBDA_INV, 1, broadcast=True),
+        v(UNIT_SLOT0, "forward sums", no=split, nk=20, opa=OPA_REG, idx_a=1, xs=1, conj_b=1,
           b=stream(plan.cur("A"), so=1, sk=9), dest=DEST_SUM, sdst=S_EF),
-        v(UNIT_SLOT1, "forward sums 5-8", no=4, nk=20, opa=OPA_REG, idx_a=1, xs=1, conj_b=1,
-          b=stream(plan.cur("A") + 5, so=1, sk=9), dest=DEST_BANK, d=stream(plan.cur("PART"), so=1)),
+        v(UNIT_SLOT1, "forward partial sums", no=9 - split, nk=20, opa=OPA_REG, idx_a=1, xs=1, conj_b=1,
+          b=stream(plan.cur("A") + split, so=1, sk=9), dest=DEST_BANK, d=stream(plan.cur("PART"), so=1)),
         v(UNIT_SLOT0, "filter older taps", no=1, nk=20, opa=OPA_REG, idx_a=1, rfilt=RFILT_ALL, conj_b=1,
           b=stream(plan.cur("W"), sk=1), dest=DEST_SUM, sdst=S_EARLY),
-        scale_pass(plan, UNIT_SLOT1, "Q", "Q scale", E_LAMBDA_INV),
-        v(UNIT_SLOT0, "forward sums 5-8 combine", no=4, nk=1, opa=OPA_ONE,
-          b=stream(plan.cur("PART"), so=1), dest=DEST_SUM, sdst=S_EF + 5),
+        scale_pass(plan, UNIT_SLOT1, "Q", "Q scale", E_LAMBDA_INV) if plan.q_scale == "early" else None,
+        v(UNIT_SLOT0, "forward sums combine", no=9 - split, nk=1, opa=OPA_ONE,
+          b=stream(plan.cur("PART"), so=1), dest=DEST_SUM, sdst=S_EF + split),
+        opv("lambda vector", S_LAMBDA, E_LAMBDA, 1, broadcast=True),
     ]
+    program = [instr for instr in program if instr is not None]
+    if plan.q_scale != "early":
+        program = program[1:]
     if plan.beta_scale == "early":
-        program.insert(5, s("lambda vector", sop=SOP_OPV, n=9, sa=S_LAMBDA, ia=0, sexpo=E_LAMBDA, opv_slot=1))
-        program.insert(6, scale_pass(plan, UNIT_SLOT1, "BETA", "beta scale", E_LAMBDA))
+        program.insert(5, opv("lambda vector", S_LAMBDA, E_LAMBDA, plan.early_beta_slot, broadcast=True))
+        program.insert(6, scale_pass(plan, plan.early_beta_slot, "BETA", "beta scale", E_LAMBDA))
     return program
 
 
@@ -167,30 +175,39 @@ def final(plan):
 
 
 def gain_rows(plan, slot, rows, expo):
-    """Extended gain in tap layout: row i of c(n-1) - A u goes one word up."""
+    """Extended gain: row i of c(n-1) - A u goes to word i of the new c copy."""
     cur, nxt = plan.cur, plan.nxt
     return [v(slot, "extended gain row %d" % row, no=1, nk=9, opa=OPA_OPV, idx_a=1, expo=expo, neg=1,
               b=stream(cur("A") + 9 * row, sk=1), add_en=1, c=stream(cur("C") + row),
-              dest=DEST_BANK, d=stream(plan.gain() + row + 1)) for row in rows]
-
-
-def update_gain_rows(plan, slot, rows, expo):
-    cur, nxt = plan.cur, plan.nxt
-    return [v(slot, "gain row %d" % row, no=1, nk=9, opa=OPA_OPV, idx_a=1, expo=expo,
-              b=stream(cur("B") + 9 * row, sk=1), add_en=1, c=stream(plan.gain() + row),
               dest=DEST_BANK, d=stream(nxt("C") + row)) for row in rows]
 
 
-# tails early, row parity alternating so that lockstep rows never meet in a bank
-TAIL_FIRST = [3, 0, 7, 2, 11, 4, 15, 6, 19, 8, 1, 10, 5, 12, 9, 14, 13, 16, 17, 18]
+def update_gain_rows(plan, slot, rows, expo):
+    """Gain in place: word i - 1 holds c' of tap i until row i overwrites word i."""
+    nxt = plan.nxt
+    return [v(slot, "gain row %d" % row, no=1, nk=9, opa=OPA_OPV, idx_a=1, expo=expo,
+              b=stream(plan.cur("B") + 9 * row, sk=1), add_en=1, c=stream(nxt("C") + row - 1),
+              dest=DEST_BANK, d=stream(nxt("C") + row)) for row in rows]
 
 
 def bias(plan):
     out = {}
-    for position, row in enumerate(TAIL_FIRST):
-        out["extended gain row %d" % row] = 400 - 10 * position
-        out["A update row %d" % row] = 400 - 10 * position - 1
+    for position, row in enumerate(plan.x_order):
+        out["extended gain row %d" % row] = 10000 - 100 * position
+        out["A update row %d" % row] = 10000 - 100 * position - 1
+    out.update(plan.extra_bias)
     return out
+
+
+def opv(label, source, expo, slot, conj=0, n=9, broadcast=False):
+    return s(label, sop=SOP_OPV, n=n, sa=source, ia=0 if broadcast else 1, sexpo=expo, sconj_a=conj,
+             opv_slot=slot)
+
+
+def padded(instructions, pad):
+    for instr in instructions:
+        instr.pad = pad
+    return instructions
 
 
 def rls(plan):
@@ -198,69 +215,72 @@ def rls(plan):
     program = []
     add = program.append
 
+    # energy scaling, on the lambda vector loaded in EARLY
+    add(scale_pass(plan, UNIT_SLOT1, "BETA", "beta scale", E_LAMBDA))
+    if plan.q_scale != "early":
+        add(opv("lambda_inv vector", S_LAMBDA_INV, E_LAMBDA_INV, 1, broadcast=True))
+        add(scale_pass(plan, UNIT_SLOT1, "Q", "Q scale", E_LAMBDA_INV))
+
     # forward error
     add(s("xi", sop=SOP_LDR, n=9, ldsel=LDSEL_HEAD, sd=S_XI))
     add(s("e_f", sop=SOP_SUB, n=9, sa=S_XI, sb=S_EF, ia=1, ib=1, sd=S_EF))
-    add(s("e_f vector", sop=SOP_OPV, n=9, sa=S_EF, ia=1, sexpo=E_EF, opv_slot=0))
+    add(opv("e_f vector", S_EF, E_EF, 0))
     add(s("gamma(n-1)", sop=SOP_LDB, n=1, ldsel=LDSEL_INDEX, lbase=cur("GG") + 1, sd=S_GX))
     add(s("gamma e_f", sop=SOP_MUL, n=9, sa=S_EF, ia=1, sb=S_GX, ib=0, sexpo=E_GAMMA, sd=S_VEC))
-    add(s("gamma e_f vector", sop=SOP_OPV, n=9, sa=S_VEC, ia=1, sexpo=E_GEF, sconj_a=1, opv_slot=1))
+    add(opv("gamma e_f vector", S_VEC, E_GEF, 1, conj=1))
     add(v(UNIT_SLOT0, "u", no=5, nk=9, opa=OPA_OPV, idx_a=1, expo=E_EF,
           b=stream(cur("Q"), so=9, sk=1), dest=DEST_SPLIT, sdst=S_U, soff=5))
     add(s("g(n-1)", sop=SOP_LDB, n=1, ldsel=LDSEL_INDEX, lbase=cur("GG"), sd=S_OLD))
 
     # extended gain beside the forward predictor update
-    add(s("u vector", sop=SOP_OPV, n=9, sa=S_U, ia=1, sexpo=E_U, opv_slot=0))
-    for row in TAIL_FIRST:
+    add(opv("u vector", S_U, E_U, 0))
+    for row in plan.x_order:
         program.extend(gain_rows(plan, UNIT_SLOT0, [row], E_U))
         program.extend(rank_one_rows(plan, UNIT_SLOT1, "A", "A update", E_GEF, [row], cur("C")))
     add(s("g_x", sop=SOP_MAC, n=9, sa=S_U, ia=1, sb=S_EF, ib=1, sconj_b=1, sexpo=E_EF, sc=S_OLD, sd=S_GX))
     add(s("g_x real", sop=SOP_REAL, n=1, sa=S_GX, sd=S_GX))
     add(s("gamma_x", sop=SOP_RECIP, n=1, sa=S_GX, sd=S_T))
     add(s("u store", sop=SOP_STB, n=9, ldsel=LDSEL_INDEX, lbase=nxt("U"), sa=S_U))
-
-    # inverse forward energy
     add(s("gamma_x / lambda", sop=SOP_MUL, n=1, sa=S_T, sb=S_LAMBDA_INV, sexpo=E_LAMBDA_INV, sd=S_T))
     add(s("Q term", sop=SOP_MUL, n=9, sa=S_U, ia=1, sb=S_T, ib=0, sexpo=E_LAMBDA_INV, sd=S_EF))
-    add(s("Q term vector", sop=SOP_OPV, n=9, sa=S_EF, ia=1, sexpo=E_Q2, sconj_a=1, opv_slot=1))
-    program.extend(rank_one_rows(plan, UNIT_SLOT1, "Q", "Q update", E_Q2, range(5), nxt("U"), neg=1, in_place=True))
 
-    # backward error and conversion factor
-    add(s("c_p", sop=SOP_LDB, n=9, ldsel=LDSEL_TAIL, lbase=plan.gain(), sd=S_VEC))
-    add(s("gain heads", sop=SOP_STB, n=9, ldsel=LDSEL_HEAD, lbase=plan.gain(), sa=S_U))
-    add(s("c_p vector 0", sop=SOP_OPV, n=9, sa=S_VEC, ia=1, sexpo=E_CP, opv_slot=0))
+    # backward error and conversion factor beside the gain
+    add(s("c_p", sop=SOP_LDB, n=9, ldsel=LDSEL_TAIL, lbase=nxt("C"), sd=S_VEC))
+    add(s("gain heads", sop=SOP_STB, n=9, ldsel=LDSEL_HEAD, lbase=nxt("C") - 1, sa=S_U))
+    add(opv("c_p vector 0", S_VEC, E_CP, 0))
+    add(opv("Q term vector", S_EF, E_Q2, 1, conj=1))
     add(v(UNIT_SLOT0, "beta c_p", no=5, nk=9, opa=OPA_OPV, idx_a=1, expo=E_CP,
           b=stream(cur("BETA"), so=9, sk=1), dest=DEST_SPLIT, sdst=S_EF, soff=5))
-    add(s("c_p vector 1", sop=SOP_OPV, n=9, sa=S_VEC, ia=1, sexpo=E_CP, opv_slot=1))
-    for low, high in zip(range(0, 10), range(10, 20)):
-        program.extend(update_gain_rows(plan, UNIT_SLOT0, [low], E_CP))
-        program.extend(update_gain_rows(plan, UNIT_SLOT1, [high], E_CP))
+    program.extend(padded(rank_one_rows(plan, UNIT_SLOT1, "Q", "Q update", E_Q2, range(5), nxt("U"),
+                                        neg=1, in_place=True), plan.pad.get("Q", 0)))
+    add(opv("c_p vector 1", S_VEC, E_CP, 1))
+    for row, slot in plan.gain_slots:
+        program.extend(padded(update_gain_rows(plan, slot, [row], E_CP), plan.pad.get("G%d" % slot, 0)))
     add(s("e_b", sop=SOP_MUL, n=9, sa=S_EF, ia=1, sb=S_LAMBDA, ib=0, sexpo=E_LAMBDA, sd=S_EF))
     add(s("g", sop=SOP_MAC, n=9, sa=S_VEC, ia=1, sb=S_EF, ib=1, sconj_b=1, sneg=1, sexpo=E_EB,
           sc=S_GX, sd=S_GN))
     add(s("g real", sop=SOP_REAL, n=1, sa=S_GN, sd=S_GN))
     add(s("gamma", sop=SOP_RECIP, n=1, sa=S_GN, sd=S_GAMN))
     add(s("e_b store", sop=SOP_STB, n=9, ldsel=LDSEL_INDEX, lbase=nxt("EB"), sa=S_EF))
-    add(s("lambda vector", sop=SOP_OPV, n=9, sa=S_LAMBDA, ia=0, sexpo=E_LAMBDA, opv_slot=1))
-    add(scale_pass(plan, UNIT_SLOT1, "BETA", "beta scale", E_LAMBDA))
     add(s("rescue test", sop=SOP_CHK, n=1, sa=S_GAMN))
 
     # backward predictor, backward energy and weights
     add(s("gamma e_b", sop=SOP_MUL, n=9, sa=S_EF, ia=1, sb=S_GAMN, ib=0, sexpo=E_GAMMA, sd=S_VEC))
-    add(s("gamma e_b vector 0", sop=SOP_OPV, n=9, sa=S_VEC, ia=1, sexpo=E_GEB, sconj_a=1, opv_slot=0))
-    add(s("gamma e_b vector 1", sop=SOP_OPV, n=9, sa=S_VEC, ia=1, sexpo=E_GEB, sconj_a=1, opv_slot=1))
-    for low, high in zip(range(0, 10), range(10, 20)):
-        program.extend(rank_one_rows(plan, UNIT_SLOT0, "B", "B update", E_GEB, [low], nxt("C")))
-        program.extend(rank_one_rows(plan, UNIT_SLOT1, "B", "B update", E_GEB, [high], nxt("C")))
-    program.extend(rank_one_rows(plan, plan.beta_update_slot, "BETA", "beta update", E_GEB, range(5),
-                                 nxt("EB"), in_place=True))
+    slots_used = {slot for _, slot in plan.b_slots} | {plan.beta_update_slot}
+    for slot in sorted(slots_used):
+        add(opv("gamma e_b vector %d" % slot, S_VEC, E_GEB, slot, conj=1))
+    for row, slot in plan.b_slots:
+        program.extend(padded(rank_one_rows(plan, slot, "B", "B update", E_GEB, [row], nxt("C")),
+                              plan.pad.get("B%d" % slot, 0)))
+    program.extend(padded(rank_one_rows(plan, plan.beta_update_slot, "BETA", "beta update", E_GEB, range(5),
+                                        nxt("EB"), in_place=True), plan.pad.get("BETA", 0)))
     add(s("gamma e", sop=SOP_MUL, n=1, sa=S_ERR, sb=S_GAMN, sexpo=E_GAMMA, sd=S_ERR))
-    add(s("gamma e vector", sop=SOP_OPV, n=1, sa=S_ERR, sexpo=E_GE, sconj_a=1, opv_slot=plan.w_slot))
+    add(opv("gamma e vector", S_ERR, E_GE, plan.w_slot, conj=1, n=1))
     add(v(plan.w_slot, "weight update", no=20, nk=1, each=1, opa=OPA_OPV, idx_a=1, expo=E_GE, hold_b=1,
           b=stream(nxt("C"), so=1), add_en=1, c=stream(cur("W"), so=1),
           dest=DEST_BANK, d=stream(nxt("W"), so=1)))
     add(s("g, gamma store", sop=SOP_STB, n=2, ldsel=LDSEL_INDEX, lbase=nxt("GG"), sa=S_GN))
-    add(s("gamma readback", sop=SOP_REAL, n=1, sa=S_GAMN, sd=S_GAMMA))
+    add(s("gamma readback", sop=SOP_REAL, n=1, sa=S_GAMN, sd=S_GAMMA, commit=True))
     return program
 
 

@@ -163,18 +163,17 @@ def dependencies(instructions, events):
                     edges[(i, j)] = distance
     checks = [i for i, instr in enumerate(instructions) if instr.unit == UNIT_SCALAR and instr.sop == SOP_CHK]
     for c in checks:
-        for i in range(len(instructions)):
-            if i < c:
-                edges[(i, c)] = max(edges[(i, c)] or 0, 0)
-            elif i > c:
+        for i in range(c + 1, len(instructions)):
+            if instructions[i].commit:
                 edges[(c, i)] = max(edges[(c, i)] or 0, CHECK_GAP)
     return {key: value for key, value in edges.items() if value is not None}
 
 
 class Scheduler:
-    def __init__(self, geometry, bias=None):
+    def __init__(self, geometry, bias=None, noise=None):
         self.geometry = geometry
         self.bias = bias or {}
+        self.noise = noise
 
     def run(self, instructions):
         geometry = self.geometry
@@ -207,6 +206,8 @@ class Scheduler:
             for j, distance in succs[i]:
                 tail = max(tail, distance + priority[j])
             priority[i] = tail + self.bias.get(instructions[i].label, 0)
+            if self.noise is not None:
+                priority[i] += self.noise.uniform(0, 6)
 
         placed = {}
         busy = defaultdict(list)
@@ -221,20 +222,33 @@ class Scheduler:
             for p, distance in preds[i]:
                 earliest = max(earliest, placed[p] + distance)
             start = earliest
-            while not (self.unit_free(busy[instr.unit], start, instr.issue_cycles)
-                       and self.fits(ev, start, bank_use, port_use)):
+            is_check = instr.unit == UNIT_SCALAR and instr.sop == SOP_CHK
+            while not (self.unit_free(busy[instr.unit], start, instr.issue_cycles + instr.pad)
+                       and self.fits(ev, start, bank_use, port_use)
+                       and self.check_gap(start, is_check, placed, instructions)):
                 start += 1
                 if start > 1023:
                     raise ScheduleError("%s cannot be placed" % instr.describe())
             placed[i] = start
             instr.start = start
-            busy[instr.unit].append((start, start + instr.issue_cycles))
+            busy[instr.unit].append((start, start + instr.issue_cycles + instr.pad))
             self.claim(ev, start, bank_use, port_use)
             remaining.remove(i)
         order = sorted(range(count), key=lambda x: (placed[x], x))
         instructions[:] = [instructions[x] for x in order]
         events = [events[x] for x in order]
         return segment_length(instructions, events)
+
+    @staticmethod
+    def check_gap(start, is_check, placed, instructions):
+        """No instruction starts in the two cycles after the rescue test."""
+        for index, other in placed.items():
+            other_check = instructions[index].unit == UNIT_SCALAR and instructions[index].sop == SOP_CHK
+            if is_check and start < other < start + CHECK_GAP:
+                return False
+            if other_check and other < start < other + CHECK_GAP:
+                return False
+        return True
 
     @staticmethod
     def unit_free(spans, start, length):
@@ -330,10 +344,10 @@ def check(instructions, geometry, limit=None):
     for c in checks:
         t = instructions[c].start
         for i, instr in enumerate(instructions):
-            if i < c and instr.start > t:
-                errors.append("%s starts after the rescue test" % instr.describe())
-            if i > c and instr.start < t + CHECK_GAP:
+            if i != c and t < instr.start < t + CHECK_GAP:
                 errors.append("%s starts within %d cycles of the rescue test" % (instr.describe(), CHECK_GAP))
+            if instr.commit and i < c:
+                errors.append("%s commits state before the rescue test" % instr.describe())
 
     for instr in instructions:
         if not 0 <= instr.start < 1024:

@@ -5,26 +5,26 @@ package seq_program;
 
   localparam int PROGRAM_LANES = 2;
   localparam int EARLY_LENGTH = 139;
-  localparam int EARLY_COUNT = 7;
+  localparam int EARLY_COUNT = 8;
   localparam int FINAL_LENGTH = 16;
   localparam int FINAL_COUNT = 3;
-  localparam int RLS_LENGTH = 862;
-  localparam int RLS_COUNT = 112;
+  localparam int RLS_LENGTH = 658;
+  localparam int RLS_COUNT = 121;
 
   function automatic logic [9:0] segment_length(input segment_t segment);
     case (segment)
       SEG_EARLY: return 10'd139;
       SEG_FINAL: return 10'd16;
-      SEG_RLS: return 10'd862;
+      SEG_RLS: return 10'd658;
       default: return 10'd0;
     endcase
   endfunction
 
   function automatic logic [6:0] segment_count(input segment_t segment);
     case (segment)
-      SEG_EARLY: return 7'd7;
+      SEG_EARLY: return 7'd8;
       SEG_FINAL: return 7'd3;
-      SEG_RLS: return 7'd112;
+      SEG_RLS: return 7'd121;
       default: return 7'd0;
     endcase
   endfunction
@@ -45,7 +45,7 @@ package seq_program;
             word.sexpo = 2'd1;
             word.opv_slot = 1'd1;
           end
-          // forward sums 0-4
+          // forward sums
           7'd1: begin
             word.start = 10'd0;
             word.unit = UNIT_SLOT0;
@@ -55,12 +55,12 @@ package seq_program;
             word.idx_a = 1'd1;
             word.xs = 1'd1;
             word.conj_b = 1'd1;
-            word.b.base = 10'd90;
+            word.b.base = 10'd1;
             word.b.so = 6'sd1;
             word.b.sk = 6'sd9;
             word.b.rel = 1'b1;
           end
-          // forward sums 5-8
+          // forward partial sums
           7'd2: begin
             word.start = 10'd0;
             word.unit = UNIT_SLOT1;
@@ -69,11 +69,11 @@ package seq_program;
             word.idx_a = 1'd1;
             word.xs = 1'd1;
             word.conj_b = 1'd1;
-            word.b.base = 10'd95;
+            word.b.base = 10'd6;
             word.b.so = 6'sd1;
             word.b.sk = 6'sd9;
             word.b.rel = 1'b1;
-            word.d.base = 10'd917;
+            word.d.base = 10'd1006;
             word.d.so = 6'sd1;
             word.d.rel = 1'b1;
           end
@@ -87,11 +87,11 @@ package seq_program;
             word.each = 1'd1;
             word.idx_a = 1'd1;
             word.expo = 2'd1;
-            word.b.base = 10'd825;
+            word.b.base = 10'd914;
             word.b.so = 6'sd9;
             word.b.sk = 6'sd1;
             word.b.rel = 1'b1;
-            word.d.base = 10'd313;
+            word.d.base = 10'd402;
             word.d.so = 6'sd9;
             word.d.sk = 6'sd1;
             word.d.rel = 1'b1;
@@ -106,11 +106,11 @@ package seq_program;
             word.idx_a = 1'd1;
             word.conj_b = 1'd1;
             word.sdst = 5'd9;
-            word.b.base = 10'd291;
+            word.b.base = 10'd382;
             word.b.sk = 6'sd1;
             word.b.rel = 1'b1;
           end
-          // forward sums 5-8 combine
+          // forward sums combine
           7'd5: begin
             word.start = 10'd122;
             word.unit = UNIT_SLOT0;
@@ -119,12 +119,21 @@ package seq_program;
             word.no = 5'd4;
             word.nk = 5'd1;
             word.sdst = 5'd5;
-            word.b.base = 10'd917;
+            word.b.base = 10'd1006;
             word.b.so = 6'sd1;
             word.b.rel = 1'b1;
           end
-          // end
+          // lambda vector
           7'd6: begin
+            word.start = 10'd124;
+            word.unit = UNIT_SCALAR;
+            word.sop = SOP_OPV;
+            word.n = 4'd9;
+            word.sa = 5'd30;
+            word.opv_slot = 1'd1;
+          end
+          // end
+          7'd7: begin
             word.start = 10'd139;
             word.unit = UNIT_CONTROL;
             word.cop = COP_END;
@@ -147,7 +156,7 @@ package seq_program;
             word.conj_b = 1'd1;
             word.sdst = 5'd10;
             word.sadd = 5'd9;
-            word.b.base = 10'd291;
+            word.b.base = 10'd382;
             word.b.sk = 6'sd1;
             word.b.rel = 1'b1;
           end
@@ -171,8 +180,26 @@ package seq_program;
       end
       SEG_RLS: begin
         case (index)
-          // xi
+          // beta scale
           7'd0: begin
+            word.start = 10'd0;
+            word.unit = UNIT_SLOT1;
+            word.opa = OPA_OPV;
+            word.no = 5'd5;
+            word.nk = 5'd9;
+            word.each = 1'd1;
+            word.idx_a = 1'd1;
+            word.b.base = 10'd959;
+            word.b.so = 6'sd9;
+            word.b.sk = 6'sd1;
+            word.b.rel = 1'b1;
+            word.d.base = 10'd447;
+            word.d.so = 6'sd9;
+            word.d.sk = 6'sd1;
+            word.d.rel = 1'b1;
+          end
+          // xi
+          7'd1: begin
             word.start = 10'd0;
             word.unit = UNIT_SCALAR;
             word.sop = SOP_LDR;
@@ -180,7 +207,7 @@ package seq_program;
             word.sd = 5'd9;
           end
           // e_f
-          7'd1: begin
+          7'd2: begin
             word.start = 10'd9;
             word.unit = UNIT_SCALAR;
             word.sop = SOP_SUB;
@@ -190,17 +217,17 @@ package seq_program;
             word.ib = 1'd1;
           end
           // gamma(n-1)
-          7'd2: begin
+          7'd3: begin
             word.start = 10'd18;
             word.unit = UNIT_SCALAR;
             word.sop = SOP_LDB;
             word.ldsel = LDSEL_INDEX;
             word.n = 4'd1;
             word.sd = 5'd18;
-            word.lbase = 10'd404;
+            word.lbase = 10'd493;
           end
           // e_f vector
-          7'd3: begin
+          7'd4: begin
             word.start = 10'd19;
             word.unit = UNIT_SCALAR;
             word.sop = SOP_OPV;
@@ -209,7 +236,7 @@ package seq_program;
             word.sexpo = 2'd1;
           end
           // gamma e_f
-          7'd4: begin
+          7'd5: begin
             word.start = 10'd28;
             word.unit = UNIT_SCALAR;
             word.sop = SOP_MUL;
@@ -220,7 +247,7 @@ package seq_program;
             word.sexpo = 2'd1;
           end
           // u
-          7'd5: begin
+          7'd6: begin
             word.start = 10'd28;
             word.unit = UNIT_SLOT0;
             word.opa = OPA_OPV;
@@ -231,13 +258,13 @@ package seq_program;
             word.expo = 2'd1;
             word.sdst = 5'd9;
             word.soff = 4'd5;
-            word.b.base = 10'd825;
+            word.b.base = 10'd914;
             word.b.so = 6'sd9;
             word.b.sk = 6'sd1;
             word.b.rel = 1'b1;
           end
           // gamma e_f vector
-          7'd6: begin
+          7'd7: begin
             word.start = 10'd37;
             word.unit = UNIT_SCALAR;
             word.sop = SOP_OPV;
@@ -249,38 +276,41 @@ package seq_program;
             word.opv_slot = 1'd1;
           end
           // g(n-1)
-          7'd7: begin
-            word.start = 10'd46;
+          7'd8: begin
+            word.start = 10'd47;
             word.unit = UNIT_SCALAR;
             word.sop = SOP_LDB;
             word.ldsel = LDSEL_INDEX;
             word.n = 4'd1;
             word.sd = 5'd19;
-            word.lbase = 10'd403;
+            word.lbase = 10'd492;
           end
-          // A update row 3
-          7'd8: begin
-            word.start = 10'd75;
+          // A update rows
+          7'd9: begin
+            word.start = 10'd53;
             word.unit = UNIT_SLOT1;
             word.opa = OPA_OPV;
-            word.no = 5'd1;
+            word.no = 5'd3;
             word.nk = 5'd9;
             word.each = 1'd1;
             word.idx_a = 1'd1;
             word.expo = 2'd1;
             word.hold_b = 1'd1;
             word.add_en = 1'd1;
-            word.b.base = 10'd785;
+            word.b.base = 10'd362;
+            word.b.so = 6'sd1;
             word.b.rel = 1'b1;
-            word.c.base = 10'd117;
+            word.c.base = 10'd1;
+            word.c.so = 6'sd9;
             word.c.sk = 6'sd1;
             word.c.rel = 1'b1;
-            word.d.base = 10'd629;
+            word.d.base = 10'd513;
+            word.d.so = 6'sd9;
             word.d.sk = 6'sd1;
             word.d.rel = 1'b1;
           end
           // u vector
-          7'd9: begin
+          7'd10: begin
             word.start = 10'd77;
             word.unit = UNIT_SCALAR;
             word.sop = SOP_OPV;
@@ -290,7 +320,7 @@ package seq_program;
             word.sexpo = 2'd2;
           end
           // extended gain row 3
-          7'd10: begin
+          7'd11: begin
             word.start = 10'd80;
             word.unit = UNIT_SLOT0;
             word.opa = OPA_OPV;
@@ -300,16 +330,37 @@ package seq_program;
             word.expo = 2'd2;
             word.neg = 1'd1;
             word.add_en = 1'd1;
-            word.b.base = 10'd117;
+            word.b.base = 10'd28;
             word.b.sk = 6'sd1;
             word.b.rel = 1'b1;
-            word.c.base = 10'd785;
+            word.c.base = 10'd365;
             word.c.rel = 1'b1;
-            word.d.base = 10'd808;
+            word.d.base = 10'd877;
+            word.d.rel = 1'b1;
+          end
+          // A update row 3
+          7'd12: begin
+            word.start = 10'd80;
+            word.unit = UNIT_SLOT1;
+            word.opa = OPA_OPV;
+            word.no = 5'd1;
+            word.nk = 5'd9;
+            word.each = 1'd1;
+            word.idx_a = 1'd1;
+            word.expo = 2'd1;
+            word.hold_b = 1'd1;
+            word.add_en = 1'd1;
+            word.b.base = 10'd365;
+            word.b.rel = 1'b1;
+            word.c.base = 10'd28;
+            word.c.sk = 6'sd1;
+            word.c.rel = 1'b1;
+            word.d.base = 10'd540;
+            word.d.sk = 6'sd1;
             word.d.rel = 1'b1;
           end
           // g_x
-          7'd11: begin
+          7'd13: begin
             word.start = 10'd86;
             word.unit = UNIT_SCALAR;
             word.sop = SOP_MAC;
@@ -323,7 +374,7 @@ package seq_program;
             word.sexpo = 2'd1;
           end
           // extended gain row 7
-          7'd12: begin
+          7'd14: begin
             word.start = 10'd89;
             word.unit = UNIT_SLOT0;
             word.opa = OPA_OPV;
@@ -333,16 +384,16 @@ package seq_program;
             word.expo = 2'd2;
             word.neg = 1'd1;
             word.add_en = 1'd1;
-            word.b.base = 10'd153;
+            word.b.base = 10'd64;
             word.b.sk = 6'sd1;
             word.b.rel = 1'b1;
-            word.c.base = 10'd789;
+            word.c.base = 10'd369;
             word.c.rel = 1'b1;
-            word.d.base = 10'd812;
+            word.d.base = 10'd881;
             word.d.rel = 1'b1;
           end
           // A update row 7
-          7'd13: begin
+          7'd15: begin
             word.start = 10'd89;
             word.unit = UNIT_SLOT1;
             word.opa = OPA_OPV;
@@ -353,17 +404,17 @@ package seq_program;
             word.expo = 2'd1;
             word.hold_b = 1'd1;
             word.add_en = 1'd1;
-            word.b.base = 10'd789;
+            word.b.base = 10'd369;
             word.b.rel = 1'b1;
-            word.c.base = 10'd153;
+            word.c.base = 10'd64;
             word.c.sk = 6'sd1;
             word.c.rel = 1'b1;
-            word.d.base = 10'd665;
+            word.d.base = 10'd576;
             word.d.sk = 6'sd1;
             word.d.rel = 1'b1;
           end
           // g_x real
-          7'd14: begin
+          7'd16: begin
             word.start = 10'd97;
             word.unit = UNIT_SCALAR;
             word.sop = SOP_REAL;
@@ -371,8 +422,8 @@ package seq_program;
             word.sa = 5'd18;
             word.sd = 5'd18;
           end
-          // extended gain row 0
-          7'd15: begin
+          // extended gain row 11
+          7'd17: begin
             word.start = 10'd98;
             word.unit = UNIT_SLOT0;
             word.opa = OPA_OPV;
@@ -382,16 +433,16 @@ package seq_program;
             word.expo = 2'd2;
             word.neg = 1'd1;
             word.add_en = 1'd1;
-            word.b.base = 10'd90;
+            word.b.base = 10'd100;
             word.b.sk = 6'sd1;
             word.b.rel = 1'b1;
-            word.c.base = 10'd782;
+            word.c.base = 10'd373;
             word.c.rel = 1'b1;
-            word.d.base = 10'd805;
+            word.d.base = 10'd885;
             word.d.rel = 1'b1;
           end
-          // A update row 0
-          7'd16: begin
+          // A update row 11
+          7'd18: begin
             word.start = 10'd98;
             word.unit = UNIT_SLOT1;
             word.opa = OPA_OPV;
@@ -402,17 +453,17 @@ package seq_program;
             word.expo = 2'd1;
             word.hold_b = 1'd1;
             word.add_en = 1'd1;
-            word.b.base = 10'd782;
+            word.b.base = 10'd373;
             word.b.rel = 1'b1;
-            word.c.base = 10'd90;
+            word.c.base = 10'd100;
             word.c.sk = 6'sd1;
             word.c.rel = 1'b1;
-            word.d.base = 10'd602;
+            word.d.base = 10'd612;
             word.d.sk = 6'sd1;
             word.d.rel = 1'b1;
           end
           // gamma_x
-          7'd17: begin
+          7'd19: begin
             word.start = 10'd100;
             word.unit = UNIT_SCALAR;
             word.sop = SOP_RECIP;
@@ -420,8 +471,8 @@ package seq_program;
             word.sa = 5'd18;
             word.sd = 5'd19;
           end
-          // extended gain row 11
-          7'd18: begin
+          // extended gain row 15
+          7'd20: begin
             word.start = 10'd107;
             word.unit = UNIT_SLOT0;
             word.opa = OPA_OPV;
@@ -431,16 +482,16 @@ package seq_program;
             word.expo = 2'd2;
             word.neg = 1'd1;
             word.add_en = 1'd1;
-            word.b.base = 10'd189;
+            word.b.base = 10'd136;
             word.b.sk = 6'sd1;
             word.b.rel = 1'b1;
-            word.c.base = 10'd793;
+            word.c.base = 10'd377;
             word.c.rel = 1'b1;
-            word.d.base = 10'd816;
+            word.d.base = 10'd889;
             word.d.rel = 1'b1;
           end
-          // A update row 11
-          7'd19: begin
+          // A update row 15
+          7'd21: begin
             word.start = 10'd107;
             word.unit = UNIT_SLOT1;
             word.opa = OPA_OPV;
@@ -451,17 +502,17 @@ package seq_program;
             word.expo = 2'd1;
             word.hold_b = 1'd1;
             word.add_en = 1'd1;
-            word.b.base = 10'd793;
+            word.b.base = 10'd377;
             word.b.rel = 1'b1;
-            word.c.base = 10'd189;
+            word.c.base = 10'd136;
             word.c.sk = 6'sd1;
             word.c.rel = 1'b1;
-            word.d.base = 10'd701;
+            word.d.base = 10'd648;
             word.d.sk = 6'sd1;
             word.d.rel = 1'b1;
           end
           // gamma_x / lambda
-          7'd20: begin
+          7'd22: begin
             word.start = 10'd110;
             word.unit = UNIT_SCALAR;
             word.sop = SOP_MUL;
@@ -472,7 +523,7 @@ package seq_program;
             word.sexpo = 2'd1;
           end
           // Q term
-          7'd21: begin
+          7'd23: begin
             word.start = 10'd113;
             word.unit = UNIT_SCALAR;
             word.sop = SOP_MUL;
@@ -482,129 +533,9 @@ package seq_program;
             word.ia = 1'd1;
             word.sexpo = 2'd1;
           end
-          // extended gain row 2
-          7'd22: begin
-            word.start = 10'd116;
-            word.unit = UNIT_SLOT0;
-            word.opa = OPA_OPV;
-            word.no = 5'd1;
-            word.nk = 5'd9;
-            word.idx_a = 1'd1;
-            word.expo = 2'd2;
-            word.neg = 1'd1;
-            word.add_en = 1'd1;
-            word.b.base = 10'd108;
-            word.b.sk = 6'sd1;
-            word.b.rel = 1'b1;
-            word.c.base = 10'd784;
-            word.c.rel = 1'b1;
-            word.d.base = 10'd807;
-            word.d.rel = 1'b1;
-          end
-          // A update row 2
-          7'd23: begin
-            word.start = 10'd116;
-            word.unit = UNIT_SLOT1;
-            word.opa = OPA_OPV;
-            word.no = 5'd1;
-            word.nk = 5'd9;
-            word.each = 1'd1;
-            word.idx_a = 1'd1;
-            word.expo = 2'd1;
-            word.hold_b = 1'd1;
-            word.add_en = 1'd1;
-            word.b.base = 10'd784;
-            word.b.rel = 1'b1;
-            word.c.base = 10'd108;
-            word.c.sk = 6'sd1;
-            word.c.rel = 1'b1;
-            word.d.base = 10'd620;
-            word.d.sk = 6'sd1;
-            word.d.rel = 1'b1;
-          end
-          // extended gain row 15
-          7'd24: begin
-            word.start = 10'd125;
-            word.unit = UNIT_SLOT0;
-            word.opa = OPA_OPV;
-            word.no = 5'd1;
-            word.nk = 5'd9;
-            word.idx_a = 1'd1;
-            word.expo = 2'd2;
-            word.neg = 1'd1;
-            word.add_en = 1'd1;
-            word.b.base = 10'd225;
-            word.b.sk = 6'sd1;
-            word.b.rel = 1'b1;
-            word.c.base = 10'd797;
-            word.c.rel = 1'b1;
-            word.d.base = 10'd820;
-            word.d.rel = 1'b1;
-          end
-          // A update row 15
-          7'd25: begin
-            word.start = 10'd125;
-            word.unit = UNIT_SLOT1;
-            word.opa = OPA_OPV;
-            word.no = 5'd1;
-            word.nk = 5'd9;
-            word.each = 1'd1;
-            word.idx_a = 1'd1;
-            word.expo = 2'd1;
-            word.hold_b = 1'd1;
-            word.add_en = 1'd1;
-            word.b.base = 10'd797;
-            word.b.rel = 1'b1;
-            word.c.base = 10'd225;
-            word.c.sk = 6'sd1;
-            word.c.rel = 1'b1;
-            word.d.base = 10'd737;
-            word.d.sk = 6'sd1;
-            word.d.rel = 1'b1;
-          end
-          // extended gain row 4
-          7'd26: begin
-            word.start = 10'd134;
-            word.unit = UNIT_SLOT0;
-            word.opa = OPA_OPV;
-            word.no = 5'd1;
-            word.nk = 5'd9;
-            word.idx_a = 1'd1;
-            word.expo = 2'd2;
-            word.neg = 1'd1;
-            word.add_en = 1'd1;
-            word.b.base = 10'd126;
-            word.b.sk = 6'sd1;
-            word.b.rel = 1'b1;
-            word.c.base = 10'd786;
-            word.c.rel = 1'b1;
-            word.d.base = 10'd809;
-            word.d.rel = 1'b1;
-          end
-          // A update row 4
-          7'd27: begin
-            word.start = 10'd134;
-            word.unit = UNIT_SLOT1;
-            word.opa = OPA_OPV;
-            word.no = 5'd1;
-            word.nk = 5'd9;
-            word.each = 1'd1;
-            word.idx_a = 1'd1;
-            word.expo = 2'd1;
-            word.hold_b = 1'd1;
-            word.add_en = 1'd1;
-            word.b.base = 10'd786;
-            word.b.rel = 1'b1;
-            word.c.base = 10'd126;
-            word.c.sk = 6'sd1;
-            word.c.rel = 1'b1;
-            word.d.base = 10'd638;
-            word.d.sk = 6'sd1;
-            word.d.rel = 1'b1;
-          end
           // extended gain row 19
-          7'd28: begin
-            word.start = 10'd143;
+          7'd24: begin
+            word.start = 10'd116;
             word.unit = UNIT_SLOT0;
             word.opa = OPA_OPV;
             word.no = 5'd1;
@@ -613,17 +544,17 @@ package seq_program;
             word.expo = 2'd2;
             word.neg = 1'd1;
             word.add_en = 1'd1;
-            word.b.base = 10'd261;
+            word.b.base = 10'd172;
             word.b.sk = 6'sd1;
             word.b.rel = 1'b1;
-            word.c.base = 10'd801;
+            word.c.base = 10'd381;
             word.c.rel = 1'b1;
-            word.d.base = 10'd824;
+            word.d.base = 10'd893;
             word.d.rel = 1'b1;
           end
           // A update row 19
-          7'd29: begin
-            word.start = 10'd143;
+          7'd25: begin
+            word.start = 10'd116;
             word.unit = UNIT_SLOT1;
             word.opa = OPA_OPV;
             word.no = 5'd1;
@@ -633,18 +564,18 @@ package seq_program;
             word.expo = 2'd1;
             word.hold_b = 1'd1;
             word.add_en = 1'd1;
-            word.b.base = 10'd801;
+            word.b.base = 10'd381;
             word.b.rel = 1'b1;
-            word.c.base = 10'd261;
+            word.c.base = 10'd172;
             word.c.sk = 6'sd1;
             word.c.rel = 1'b1;
-            word.d.base = 10'd773;
+            word.d.base = 10'd684;
             word.d.sk = 6'sd1;
             word.d.rel = 1'b1;
           end
-          // extended gain row 6
-          7'd30: begin
-            word.start = 10'd152;
+          // extended gain row 0
+          7'd26: begin
+            word.start = 10'd125;
             word.unit = UNIT_SLOT0;
             word.opa = OPA_OPV;
             word.no = 5'd1;
@@ -653,78 +584,27 @@ package seq_program;
             word.expo = 2'd2;
             word.neg = 1'd1;
             word.add_en = 1'd1;
-            word.b.base = 10'd144;
+            word.b.base = 10'd1;
             word.b.sk = 6'sd1;
             word.b.rel = 1'b1;
-            word.c.base = 10'd788;
+            word.c.base = 10'd362;
             word.c.rel = 1'b1;
-            word.d.base = 10'd811;
+            word.d.base = 10'd874;
             word.d.rel = 1'b1;
           end
-          // A update row 6
-          7'd31: begin
-            word.start = 10'd152;
-            word.unit = UNIT_SLOT1;
-            word.opa = OPA_OPV;
-            word.no = 5'd1;
-            word.nk = 5'd9;
-            word.each = 1'd1;
-            word.idx_a = 1'd1;
-            word.expo = 2'd1;
-            word.hold_b = 1'd1;
-            word.add_en = 1'd1;
-            word.b.base = 10'd788;
-            word.b.rel = 1'b1;
-            word.c.base = 10'd144;
-            word.c.sk = 6'sd1;
-            word.c.rel = 1'b1;
-            word.d.base = 10'd656;
-            word.d.sk = 6'sd1;
-            word.d.rel = 1'b1;
-          end
-          // extended gain row 8
-          7'd32: begin
-            word.start = 10'd162;
-            word.unit = UNIT_SLOT0;
-            word.opa = OPA_OPV;
-            word.no = 5'd1;
-            word.nk = 5'd9;
-            word.idx_a = 1'd1;
-            word.expo = 2'd2;
-            word.neg = 1'd1;
-            word.add_en = 1'd1;
-            word.b.base = 10'd162;
-            word.b.sk = 6'sd1;
-            word.b.rel = 1'b1;
-            word.c.base = 10'd790;
-            word.c.rel = 1'b1;
-            word.d.base = 10'd813;
-            word.d.rel = 1'b1;
-          end
-          // A update row 8
-          7'd33: begin
-            word.start = 10'd162;
-            word.unit = UNIT_SLOT1;
-            word.opa = OPA_OPV;
-            word.no = 5'd1;
-            word.nk = 5'd9;
-            word.each = 1'd1;
-            word.idx_a = 1'd1;
-            word.expo = 2'd1;
-            word.hold_b = 1'd1;
-            word.add_en = 1'd1;
-            word.b.base = 10'd790;
-            word.b.rel = 1'b1;
-            word.c.base = 10'd162;
-            word.c.sk = 6'sd1;
-            word.c.rel = 1'b1;
-            word.d.base = 10'd674;
-            word.d.sk = 6'sd1;
-            word.d.rel = 1'b1;
+          // u store
+          7'd27: begin
+            word.start = 10'd130;
+            word.unit = UNIT_SCALAR;
+            word.sop = SOP_STB;
+            word.ldsel = LDSEL_INDEX;
+            word.n = 4'd9;
+            word.sa = 5'd9;
+            word.lbase = 10'd1006;
           end
           // extended gain row 1
-          7'd34: begin
-            word.start = 10'd171;
+          7'd28: begin
+            word.start = 10'd134;
             word.unit = UNIT_SLOT0;
             word.opa = OPA_OPV;
             word.no = 5'd1;
@@ -733,17 +613,74 @@ package seq_program;
             word.expo = 2'd2;
             word.neg = 1'd1;
             word.add_en = 1'd1;
-            word.b.base = 10'd99;
+            word.b.base = 10'd10;
             word.b.sk = 6'sd1;
             word.b.rel = 1'b1;
-            word.c.base = 10'd783;
+            word.c.base = 10'd363;
             word.c.rel = 1'b1;
-            word.d.base = 10'd806;
+            word.d.base = 10'd875;
             word.d.rel = 1'b1;
           end
-          // A update row 1
-          7'd35: begin
-            word.start = 10'd171;
+          // c_p
+          7'd29: begin
+            word.start = 10'd139;
+            word.unit = UNIT_SCALAR;
+            word.sop = SOP_LDB;
+            word.ldsel = LDSEL_TAIL;
+            word.n = 4'd9;
+            word.sd = 5'd19;
+            word.lbase = 10'd874;
+          end
+          // extended gain row 2
+          7'd30: begin
+            word.start = 10'd143;
+            word.unit = UNIT_SLOT0;
+            word.opa = OPA_OPV;
+            word.no = 5'd1;
+            word.nk = 5'd9;
+            word.idx_a = 1'd1;
+            word.expo = 2'd2;
+            word.neg = 1'd1;
+            word.add_en = 1'd1;
+            word.b.base = 10'd19;
+            word.b.sk = 6'sd1;
+            word.b.rel = 1'b1;
+            word.c.base = 10'd364;
+            word.c.rel = 1'b1;
+            word.d.base = 10'd876;
+            word.d.rel = 1'b1;
+          end
+          // gain heads
+          7'd31: begin
+            word.start = 10'd148;
+            word.unit = UNIT_SCALAR;
+            word.sop = SOP_STB;
+            word.n = 4'd9;
+            word.sa = 5'd9;
+            word.lbase = 10'd873;
+          end
+          // extended gain row 4
+          7'd32: begin
+            word.start = 10'd152;
+            word.unit = UNIT_SLOT0;
+            word.opa = OPA_OPV;
+            word.no = 5'd1;
+            word.nk = 5'd9;
+            word.idx_a = 1'd1;
+            word.expo = 2'd2;
+            word.neg = 1'd1;
+            word.add_en = 1'd1;
+            word.b.base = 10'd37;
+            word.b.sk = 6'sd1;
+            word.b.rel = 1'b1;
+            word.c.base = 10'd366;
+            word.c.rel = 1'b1;
+            word.d.base = 10'd878;
+            word.d.rel = 1'b1;
+          end
+          // A update row 4
+          7'd33: begin
+            word.start = 10'd152;
             word.unit = UNIT_SLOT1;
             word.opa = OPA_OPV;
             word.no = 5'd1;
@@ -753,58 +690,18 @@ package seq_program;
             word.expo = 2'd1;
             word.hold_b = 1'd1;
             word.add_en = 1'd1;
-            word.b.base = 10'd783;
+            word.b.base = 10'd366;
             word.b.rel = 1'b1;
-            word.c.base = 10'd99;
+            word.c.base = 10'd37;
             word.c.sk = 6'sd1;
             word.c.rel = 1'b1;
-            word.d.base = 10'd611;
-            word.d.sk = 6'sd1;
-            word.d.rel = 1'b1;
-          end
-          // extended gain row 10
-          7'd36: begin
-            word.start = 10'd180;
-            word.unit = UNIT_SLOT0;
-            word.opa = OPA_OPV;
-            word.no = 5'd1;
-            word.nk = 5'd9;
-            word.idx_a = 1'd1;
-            word.expo = 2'd2;
-            word.neg = 1'd1;
-            word.add_en = 1'd1;
-            word.b.base = 10'd180;
-            word.b.sk = 6'sd1;
-            word.b.rel = 1'b1;
-            word.c.base = 10'd792;
-            word.c.rel = 1'b1;
-            word.d.base = 10'd815;
-            word.d.rel = 1'b1;
-          end
-          // A update row 10
-          7'd37: begin
-            word.start = 10'd180;
-            word.unit = UNIT_SLOT1;
-            word.opa = OPA_OPV;
-            word.no = 5'd1;
-            word.nk = 5'd9;
-            word.each = 1'd1;
-            word.idx_a = 1'd1;
-            word.expo = 2'd1;
-            word.hold_b = 1'd1;
-            word.add_en = 1'd1;
-            word.b.base = 10'd792;
-            word.b.rel = 1'b1;
-            word.c.base = 10'd180;
-            word.c.sk = 6'sd1;
-            word.c.rel = 1'b1;
-            word.d.base = 10'd692;
+            word.d.base = 10'd549;
             word.d.sk = 6'sd1;
             word.d.rel = 1'b1;
           end
           // extended gain row 5
-          7'd38: begin
-            word.start = 10'd189;
+          7'd34: begin
+            word.start = 10'd161;
             word.unit = UNIT_SLOT0;
             word.opa = OPA_OPV;
             word.no = 5'd1;
@@ -813,17 +710,17 @@ package seq_program;
             word.expo = 2'd2;
             word.neg = 1'd1;
             word.add_en = 1'd1;
-            word.b.base = 10'd135;
+            word.b.base = 10'd46;
             word.b.sk = 6'sd1;
             word.b.rel = 1'b1;
-            word.c.base = 10'd787;
+            word.c.base = 10'd367;
             word.c.rel = 1'b1;
-            word.d.base = 10'd810;
+            word.d.base = 10'd879;
             word.d.rel = 1'b1;
           end
           // A update row 5
-          7'd39: begin
-            word.start = 10'd189;
+          7'd35: begin
+            word.start = 10'd161;
             word.unit = UNIT_SLOT1;
             word.opa = OPA_OPV;
             word.no = 5'd1;
@@ -833,18 +730,18 @@ package seq_program;
             word.expo = 2'd1;
             word.hold_b = 1'd1;
             word.add_en = 1'd1;
-            word.b.base = 10'd787;
+            word.b.base = 10'd367;
             word.b.rel = 1'b1;
-            word.c.base = 10'd135;
+            word.c.base = 10'd46;
             word.c.sk = 6'sd1;
             word.c.rel = 1'b1;
-            word.d.base = 10'd647;
+            word.d.base = 10'd558;
             word.d.sk = 6'sd1;
             word.d.rel = 1'b1;
           end
-          // extended gain row 12
-          7'd40: begin
-            word.start = 10'd198;
+          // extended gain row 6
+          7'd36: begin
+            word.start = 10'd170;
             word.unit = UNIT_SLOT0;
             word.opa = OPA_OPV;
             word.no = 5'd1;
@@ -853,17 +750,17 @@ package seq_program;
             word.expo = 2'd2;
             word.neg = 1'd1;
             word.add_en = 1'd1;
-            word.b.base = 10'd198;
+            word.b.base = 10'd55;
             word.b.sk = 6'sd1;
             word.b.rel = 1'b1;
-            word.c.base = 10'd794;
+            word.c.base = 10'd368;
             word.c.rel = 1'b1;
-            word.d.base = 10'd817;
+            word.d.base = 10'd880;
             word.d.rel = 1'b1;
           end
-          // A update row 12
-          7'd41: begin
-            word.start = 10'd198;
+          // A update row 6
+          7'd37: begin
+            word.start = 10'd170;
             word.unit = UNIT_SLOT1;
             word.opa = OPA_OPV;
             word.no = 5'd1;
@@ -873,18 +770,58 @@ package seq_program;
             word.expo = 2'd1;
             word.hold_b = 1'd1;
             word.add_en = 1'd1;
-            word.b.base = 10'd794;
+            word.b.base = 10'd368;
             word.b.rel = 1'b1;
-            word.c.base = 10'd198;
+            word.c.base = 10'd55;
             word.c.sk = 6'sd1;
             word.c.rel = 1'b1;
-            word.d.base = 10'd710;
+            word.d.base = 10'd567;
+            word.d.sk = 6'sd1;
+            word.d.rel = 1'b1;
+          end
+          // extended gain row 8
+          7'd38: begin
+            word.start = 10'd179;
+            word.unit = UNIT_SLOT0;
+            word.opa = OPA_OPV;
+            word.no = 5'd1;
+            word.nk = 5'd9;
+            word.idx_a = 1'd1;
+            word.expo = 2'd2;
+            word.neg = 1'd1;
+            word.add_en = 1'd1;
+            word.b.base = 10'd73;
+            word.b.sk = 6'sd1;
+            word.b.rel = 1'b1;
+            word.c.base = 10'd370;
+            word.c.rel = 1'b1;
+            word.d.base = 10'd882;
+            word.d.rel = 1'b1;
+          end
+          // A update row 8
+          7'd39: begin
+            word.start = 10'd179;
+            word.unit = UNIT_SLOT1;
+            word.opa = OPA_OPV;
+            word.no = 5'd1;
+            word.nk = 5'd9;
+            word.each = 1'd1;
+            word.idx_a = 1'd1;
+            word.expo = 2'd1;
+            word.hold_b = 1'd1;
+            word.add_en = 1'd1;
+            word.b.base = 10'd370;
+            word.b.rel = 1'b1;
+            word.c.base = 10'd73;
+            word.c.sk = 6'sd1;
+            word.c.rel = 1'b1;
+            word.d.base = 10'd585;
             word.d.sk = 6'sd1;
             word.d.rel = 1'b1;
           end
           // extended gain row 9
-          7'd42: begin
-            word.start = 10'd207;
+          7'd40: begin
+            word.start = 10'd188;
             word.unit = UNIT_SLOT0;
             word.opa = OPA_OPV;
             word.no = 5'd1;
@@ -893,17 +830,17 @@ package seq_program;
             word.expo = 2'd2;
             word.neg = 1'd1;
             word.add_en = 1'd1;
-            word.b.base = 10'd171;
+            word.b.base = 10'd82;
             word.b.sk = 6'sd1;
             word.b.rel = 1'b1;
-            word.c.base = 10'd791;
+            word.c.base = 10'd371;
             word.c.rel = 1'b1;
-            word.d.base = 10'd814;
+            word.d.base = 10'd883;
             word.d.rel = 1'b1;
           end
           // A update row 9
-          7'd43: begin
-            word.start = 10'd207;
+          7'd41: begin
+            word.start = 10'd188;
             word.unit = UNIT_SLOT1;
             word.opa = OPA_OPV;
             word.no = 5'd1;
@@ -913,18 +850,18 @@ package seq_program;
             word.expo = 2'd1;
             word.hold_b = 1'd1;
             word.add_en = 1'd1;
-            word.b.base = 10'd791;
+            word.b.base = 10'd371;
             word.b.rel = 1'b1;
-            word.c.base = 10'd171;
+            word.c.base = 10'd82;
             word.c.sk = 6'sd1;
             word.c.rel = 1'b1;
-            word.d.base = 10'd683;
+            word.d.base = 10'd594;
             word.d.sk = 6'sd1;
             word.d.rel = 1'b1;
           end
-          // extended gain row 14
-          7'd44: begin
-            word.start = 10'd216;
+          // extended gain row 10
+          7'd42: begin
+            word.start = 10'd197;
             word.unit = UNIT_SLOT0;
             word.opa = OPA_OPV;
             word.no = 5'd1;
@@ -933,17 +870,17 @@ package seq_program;
             word.expo = 2'd2;
             word.neg = 1'd1;
             word.add_en = 1'd1;
-            word.b.base = 10'd216;
+            word.b.base = 10'd91;
             word.b.sk = 6'sd1;
             word.b.rel = 1'b1;
-            word.c.base = 10'd796;
+            word.c.base = 10'd372;
             word.c.rel = 1'b1;
-            word.d.base = 10'd819;
+            word.d.base = 10'd884;
             word.d.rel = 1'b1;
           end
-          // A update row 14
-          7'd45: begin
-            word.start = 10'd216;
+          // A update row 10
+          7'd43: begin
+            word.start = 10'd197;
             word.unit = UNIT_SLOT1;
             word.opa = OPA_OPV;
             word.no = 5'd1;
@@ -953,18 +890,58 @@ package seq_program;
             word.expo = 2'd1;
             word.hold_b = 1'd1;
             word.add_en = 1'd1;
-            word.b.base = 10'd796;
+            word.b.base = 10'd372;
             word.b.rel = 1'b1;
-            word.c.base = 10'd216;
+            word.c.base = 10'd91;
             word.c.sk = 6'sd1;
             word.c.rel = 1'b1;
-            word.d.base = 10'd728;
+            word.d.base = 10'd603;
+            word.d.sk = 6'sd1;
+            word.d.rel = 1'b1;
+          end
+          // extended gain row 12
+          7'd44: begin
+            word.start = 10'd206;
+            word.unit = UNIT_SLOT0;
+            word.opa = OPA_OPV;
+            word.no = 5'd1;
+            word.nk = 5'd9;
+            word.idx_a = 1'd1;
+            word.expo = 2'd2;
+            word.neg = 1'd1;
+            word.add_en = 1'd1;
+            word.b.base = 10'd109;
+            word.b.sk = 6'sd1;
+            word.b.rel = 1'b1;
+            word.c.base = 10'd374;
+            word.c.rel = 1'b1;
+            word.d.base = 10'd886;
+            word.d.rel = 1'b1;
+          end
+          // A update row 12
+          7'd45: begin
+            word.start = 10'd206;
+            word.unit = UNIT_SLOT1;
+            word.opa = OPA_OPV;
+            word.no = 5'd1;
+            word.nk = 5'd9;
+            word.each = 1'd1;
+            word.idx_a = 1'd1;
+            word.expo = 2'd1;
+            word.hold_b = 1'd1;
+            word.add_en = 1'd1;
+            word.b.base = 10'd374;
+            word.b.rel = 1'b1;
+            word.c.base = 10'd109;
+            word.c.sk = 6'sd1;
+            word.c.rel = 1'b1;
+            word.d.base = 10'd621;
             word.d.sk = 6'sd1;
             word.d.rel = 1'b1;
           end
           // extended gain row 13
           7'd46: begin
-            word.start = 10'd225;
+            word.start = 10'd215;
             word.unit = UNIT_SLOT0;
             word.opa = OPA_OPV;
             word.no = 5'd1;
@@ -973,17 +950,17 @@ package seq_program;
             word.expo = 2'd2;
             word.neg = 1'd1;
             word.add_en = 1'd1;
-            word.b.base = 10'd207;
+            word.b.base = 10'd118;
             word.b.sk = 6'sd1;
             word.b.rel = 1'b1;
-            word.c.base = 10'd795;
+            word.c.base = 10'd375;
             word.c.rel = 1'b1;
-            word.d.base = 10'd818;
+            word.d.base = 10'd887;
             word.d.rel = 1'b1;
           end
           // A update row 13
           7'd47: begin
-            word.start = 10'd225;
+            word.start = 10'd215;
             word.unit = UNIT_SLOT1;
             word.opa = OPA_OPV;
             word.no = 5'd1;
@@ -993,18 +970,58 @@ package seq_program;
             word.expo = 2'd1;
             word.hold_b = 1'd1;
             word.add_en = 1'd1;
-            word.b.base = 10'd795;
+            word.b.base = 10'd375;
             word.b.rel = 1'b1;
-            word.c.base = 10'd207;
+            word.c.base = 10'd118;
             word.c.sk = 6'sd1;
             word.c.rel = 1'b1;
-            word.d.base = 10'd719;
+            word.d.base = 10'd630;
+            word.d.sk = 6'sd1;
+            word.d.rel = 1'b1;
+          end
+          // extended gain row 14
+          7'd48: begin
+            word.start = 10'd224;
+            word.unit = UNIT_SLOT0;
+            word.opa = OPA_OPV;
+            word.no = 5'd1;
+            word.nk = 5'd9;
+            word.idx_a = 1'd1;
+            word.expo = 2'd2;
+            word.neg = 1'd1;
+            word.add_en = 1'd1;
+            word.b.base = 10'd127;
+            word.b.sk = 6'sd1;
+            word.b.rel = 1'b1;
+            word.c.base = 10'd376;
+            word.c.rel = 1'b1;
+            word.d.base = 10'd888;
+            word.d.rel = 1'b1;
+          end
+          // A update row 14
+          7'd49: begin
+            word.start = 10'd224;
+            word.unit = UNIT_SLOT1;
+            word.opa = OPA_OPV;
+            word.no = 5'd1;
+            word.nk = 5'd9;
+            word.each = 1'd1;
+            word.idx_a = 1'd1;
+            word.expo = 2'd1;
+            word.hold_b = 1'd1;
+            word.add_en = 1'd1;
+            word.b.base = 10'd376;
+            word.b.rel = 1'b1;
+            word.c.base = 10'd127;
+            word.c.sk = 6'sd1;
+            word.c.rel = 1'b1;
+            word.d.base = 10'd639;
             word.d.sk = 6'sd1;
             word.d.rel = 1'b1;
           end
           // extended gain row 16
-          7'd48: begin
-            word.start = 10'd234;
+          7'd50: begin
+            word.start = 10'd233;
             word.unit = UNIT_SLOT0;
             word.opa = OPA_OPV;
             word.no = 5'd1;
@@ -1013,17 +1030,17 @@ package seq_program;
             word.expo = 2'd2;
             word.neg = 1'd1;
             word.add_en = 1'd1;
-            word.b.base = 10'd234;
+            word.b.base = 10'd145;
             word.b.sk = 6'sd1;
             word.b.rel = 1'b1;
-            word.c.base = 10'd798;
+            word.c.base = 10'd378;
             word.c.rel = 1'b1;
-            word.d.base = 10'd821;
+            word.d.base = 10'd890;
             word.d.rel = 1'b1;
           end
           // A update row 16
-          7'd49: begin
-            word.start = 10'd234;
+          7'd51: begin
+            word.start = 10'd233;
             word.unit = UNIT_SLOT1;
             word.opa = OPA_OPV;
             word.no = 5'd1;
@@ -1033,18 +1050,18 @@ package seq_program;
             word.expo = 2'd1;
             word.hold_b = 1'd1;
             word.add_en = 1'd1;
-            word.b.base = 10'd798;
+            word.b.base = 10'd378;
             word.b.rel = 1'b1;
-            word.c.base = 10'd234;
+            word.c.base = 10'd145;
             word.c.sk = 6'sd1;
             word.c.rel = 1'b1;
-            word.d.base = 10'd746;
+            word.d.base = 10'd657;
             word.d.sk = 6'sd1;
             word.d.rel = 1'b1;
           end
           // extended gain row 17
-          7'd50: begin
-            word.start = 10'd243;
+          7'd52: begin
+            word.start = 10'd242;
             word.unit = UNIT_SLOT0;
             word.opa = OPA_OPV;
             word.no = 5'd1;
@@ -1053,17 +1070,17 @@ package seq_program;
             word.expo = 2'd2;
             word.neg = 1'd1;
             word.add_en = 1'd1;
-            word.b.base = 10'd243;
+            word.b.base = 10'd154;
             word.b.sk = 6'sd1;
             word.b.rel = 1'b1;
-            word.c.base = 10'd799;
+            word.c.base = 10'd379;
             word.c.rel = 1'b1;
-            word.d.base = 10'd822;
+            word.d.base = 10'd891;
             word.d.rel = 1'b1;
           end
           // A update row 17
-          7'd51: begin
-            word.start = 10'd243;
+          7'd53: begin
+            word.start = 10'd242;
             word.unit = UNIT_SLOT1;
             word.opa = OPA_OPV;
             word.no = 5'd1;
@@ -1073,18 +1090,18 @@ package seq_program;
             word.expo = 2'd1;
             word.hold_b = 1'd1;
             word.add_en = 1'd1;
-            word.b.base = 10'd799;
+            word.b.base = 10'd379;
             word.b.rel = 1'b1;
-            word.c.base = 10'd243;
+            word.c.base = 10'd154;
             word.c.sk = 6'sd1;
             word.c.rel = 1'b1;
-            word.d.base = 10'd755;
+            word.d.base = 10'd666;
             word.d.sk = 6'sd1;
             word.d.rel = 1'b1;
           end
           // extended gain row 18
-          7'd52: begin
-            word.start = 10'd252;
+          7'd54: begin
+            word.start = 10'd251;
             word.unit = UNIT_SLOT0;
             word.opa = OPA_OPV;
             word.no = 5'd1;
@@ -1093,17 +1110,17 @@ package seq_program;
             word.expo = 2'd2;
             word.neg = 1'd1;
             word.add_en = 1'd1;
-            word.b.base = 10'd252;
+            word.b.base = 10'd163;
             word.b.sk = 6'sd1;
             word.b.rel = 1'b1;
-            word.c.base = 10'd800;
+            word.c.base = 10'd380;
             word.c.rel = 1'b1;
-            word.d.base = 10'd823;
+            word.d.base = 10'd892;
             word.d.rel = 1'b1;
           end
           // A update row 18
-          7'd53: begin
-            word.start = 10'd252;
+          7'd55: begin
+            word.start = 10'd251;
             word.unit = UNIT_SLOT1;
             word.opa = OPA_OPV;
             word.no = 5'd1;
@@ -1113,18 +1130,28 @@ package seq_program;
             word.expo = 2'd1;
             word.hold_b = 1'd1;
             word.add_en = 1'd1;
-            word.b.base = 10'd800;
+            word.b.base = 10'd380;
             word.b.rel = 1'b1;
-            word.c.base = 10'd252;
+            word.c.base = 10'd163;
             word.c.sk = 6'sd1;
             word.c.rel = 1'b1;
-            word.d.base = 10'd764;
+            word.d.base = 10'd675;
             word.d.sk = 6'sd1;
             word.d.rel = 1'b1;
           end
+          // c_p vector 0
+          7'd56: begin
+            word.start = 10'd252;
+            word.unit = UNIT_SCALAR;
+            word.sop = SOP_OPV;
+            word.n = 4'd9;
+            word.sa = 5'd19;
+            word.ia = 1'd1;
+            word.sexpo = 2'd2;
+          end
           // Q term vector
-          7'd54: begin
-            word.start = 10'd253;
+          7'd57: begin
+            word.start = 10'd261;
             word.unit = UNIT_SCALAR;
             word.sop = SOP_OPV;
             word.n = 4'd9;
@@ -1133,66 +1160,31 @@ package seq_program;
             word.sexpo = 2'd2;
             word.opv_slot = 1'd1;
           end
-          // c_p
-          7'd55: begin
-            word.start = 10'd268;
-            word.unit = UNIT_SCALAR;
-            word.sop = SOP_LDB;
-            word.ldsel = LDSEL_TAIL;
-            word.n = 4'd9;
-            word.sd = 5'd19;
-            word.lbase = 10'd804;
-          end
-          // c_p vector 0
-          7'd56: begin
-            word.start = 10'd277;
-            word.unit = UNIT_SCALAR;
-            word.sop = SOP_OPV;
-            word.n = 4'd9;
-            word.sa = 5'd19;
-            word.ia = 1'd1;
-            word.sexpo = 2'd2;
-          end
-          // gain row 1
-          7'd57: begin
-            word.start = 10'd280;
-            word.unit = UNIT_SLOT0;
+          // Q update row 0
+          7'd58: begin
+            word.start = 10'd264;
+            word.unit = UNIT_SLOT1;
             word.opa = OPA_OPV;
             word.no = 5'd1;
             word.nk = 5'd9;
+            word.each = 1'd1;
             word.idx_a = 1'd1;
             word.expo = 2'd2;
+            word.neg = 1'd1;
+            word.hold_b = 1'd1;
             word.add_en = 1'd1;
-            word.b.base = 10'd430;
-            word.b.sk = 6'sd1;
+            word.b.base = 10'd1006;
             word.b.rel = 1'b1;
-            word.c.base = 10'd805;
+            word.c.base = 10'd402;
+            word.c.sk = 6'sd1;
             word.c.rel = 1'b1;
-            word.d.base = 10'd271;
+            word.d.base = 10'd402;
+            word.d.sk = 6'sd1;
             word.d.rel = 1'b1;
           end
-          // u store
-          7'd58: begin
-            word.start = 10'd286;
-            word.unit = UNIT_SCALAR;
-            word.sop = SOP_STB;
-            word.ldsel = LDSEL_INDEX;
-            word.n = 4'd9;
-            word.sa = 5'd9;
-            word.lbase = 10'd917;
-          end
-          // gain heads
-          7'd59: begin
-            word.start = 10'd295;
-            word.unit = UNIT_SCALAR;
-            word.sop = SOP_STB;
-            word.n = 4'd9;
-            word.sa = 5'd9;
-            word.lbase = 10'd804;
-          end
           // beta c_p
-          7'd60: begin
-            word.start = 10'd295;
+          7'd59: begin
+            word.start = 10'd267;
             word.unit = UNIT_SLOT0;
             word.opa = OPA_OPV;
             word.dest = DEST_SPLIT;
@@ -1201,48 +1193,14 @@ package seq_program;
             word.idx_a = 1'd1;
             word.expo = 2'd2;
             word.soff = 4'd5;
-            word.b.base = 10'd358;
+            word.b.base = 10'd959;
             word.b.so = 6'sd9;
             word.b.sk = 6'sd1;
             word.b.rel = 1'b1;
           end
-          // Q update rows
-          7'd61: begin
-            word.start = 10'd333;
-            word.unit = UNIT_SLOT1;
-            word.opa = OPA_OPV;
-            word.no = 5'd2;
-            word.nk = 5'd9;
-            word.each = 1'd1;
-            word.idx_a = 1'd1;
-            word.expo = 2'd2;
-            word.neg = 1'd1;
-            word.hold_b = 1'd1;
-            word.add_en = 1'd1;
-            word.b.base = 10'd917;
-            word.b.so = 6'sd1;
-            word.b.rel = 1'b1;
-            word.c.base = 10'd313;
-            word.c.so = 6'sd9;
-            word.c.sk = 6'sd1;
-            word.c.rel = 1'b1;
-            word.d.base = 10'd313;
-            word.d.so = 6'sd9;
-            word.d.sk = 6'sd1;
-            word.d.rel = 1'b1;
-          end
-          // e_b
-          7'd62: begin
-            word.start = 10'd346;
-            word.unit = UNIT_SCALAR;
-            word.sop = SOP_MUL;
-            word.n = 4'd9;
-            word.sb = 5'd30;
-            word.ia = 1'd1;
-          end
-          // Q update row 2
-          7'd63: begin
-            word.start = 10'd351;
+          // Q update row 1
+          7'd60: begin
+            word.start = 10'd280;
             word.unit = UNIT_SLOT1;
             word.opa = OPA_OPV;
             word.no = 5'd1;
@@ -1253,18 +1211,93 @@ package seq_program;
             word.neg = 1'd1;
             word.hold_b = 1'd1;
             word.add_en = 1'd1;
-            word.b.base = 10'd919;
+            word.b.base = 10'd1007;
             word.b.rel = 1'b1;
-            word.c.base = 10'd331;
+            word.c.base = 10'd411;
             word.c.sk = 6'sd1;
             word.c.rel = 1'b1;
-            word.d.base = 10'd331;
+            word.d.base = 10'd411;
             word.d.sk = 6'sd1;
             word.d.rel = 1'b1;
           end
-          // g
+          // Q update row 2
+          7'd61: begin
+            word.start = 10'd291;
+            word.unit = UNIT_SLOT1;
+            word.opa = OPA_OPV;
+            word.no = 5'd1;
+            word.nk = 5'd9;
+            word.each = 1'd1;
+            word.idx_a = 1'd1;
+            word.expo = 2'd2;
+            word.neg = 1'd1;
+            word.hold_b = 1'd1;
+            word.add_en = 1'd1;
+            word.b.base = 10'd1008;
+            word.b.rel = 1'b1;
+            word.c.base = 10'd420;
+            word.c.sk = 6'sd1;
+            word.c.rel = 1'b1;
+            word.d.base = 10'd420;
+            word.d.sk = 6'sd1;
+            word.d.rel = 1'b1;
+          end
+          // Q update row 3
+          7'd62: begin
+            word.start = 10'd302;
+            word.unit = UNIT_SLOT1;
+            word.opa = OPA_OPV;
+            word.no = 5'd1;
+            word.nk = 5'd9;
+            word.each = 1'd1;
+            word.idx_a = 1'd1;
+            word.expo = 2'd2;
+            word.neg = 1'd1;
+            word.hold_b = 1'd1;
+            word.add_en = 1'd1;
+            word.b.base = 10'd1009;
+            word.b.rel = 1'b1;
+            word.c.base = 10'd429;
+            word.c.sk = 6'sd1;
+            word.c.rel = 1'b1;
+            word.d.base = 10'd429;
+            word.d.sk = 6'sd1;
+            word.d.rel = 1'b1;
+          end
+          // Q update row 4
+          7'd63: begin
+            word.start = 10'd313;
+            word.unit = UNIT_SLOT1;
+            word.opa = OPA_OPV;
+            word.no = 5'd1;
+            word.nk = 5'd9;
+            word.each = 1'd1;
+            word.idx_a = 1'd1;
+            word.expo = 2'd2;
+            word.neg = 1'd1;
+            word.hold_b = 1'd1;
+            word.add_en = 1'd1;
+            word.b.base = 10'd1010;
+            word.b.rel = 1'b1;
+            word.c.base = 10'd438;
+            word.c.sk = 6'sd1;
+            word.c.rel = 1'b1;
+            word.d.base = 10'd438;
+            word.d.sk = 6'sd1;
+            word.d.rel = 1'b1;
+          end
+          // e_b
           7'd64: begin
-            word.start = 10'd355;
+            word.start = 10'd318;
+            word.unit = UNIT_SCALAR;
+            word.sop = SOP_MUL;
+            word.n = 4'd9;
+            word.sb = 5'd30;
+            word.ia = 1'd1;
+          end
+          // g
+          7'd65: begin
+            word.start = 10'd327;
             word.unit = UNIT_SCALAR;
             word.sop = SOP_MAC;
             word.n = 4'd9;
@@ -1277,71 +1310,9 @@ package seq_program;
             word.sneg = 1'd1;
             word.sexpo = 2'd1;
           end
-          // Q update row 3
-          7'd65: begin
-            word.start = 10'd360;
-            word.unit = UNIT_SLOT1;
-            word.opa = OPA_OPV;
-            word.no = 5'd1;
-            word.nk = 5'd9;
-            word.each = 1'd1;
-            word.idx_a = 1'd1;
-            word.expo = 2'd2;
-            word.neg = 1'd1;
-            word.hold_b = 1'd1;
-            word.add_en = 1'd1;
-            word.b.base = 10'd920;
-            word.b.rel = 1'b1;
-            word.c.base = 10'd340;
-            word.c.sk = 6'sd1;
-            word.c.rel = 1'b1;
-            word.d.base = 10'd340;
-            word.d.sk = 6'sd1;
-            word.d.rel = 1'b1;
-          end
-          // g real
-          7'd66: begin
-            word.start = 10'd366;
-            word.unit = UNIT_SCALAR;
-            word.sop = SOP_REAL;
-            word.n = 4'd1;
-            word.sa = 5'd10;
-            word.sd = 5'd10;
-          end
-          // Q update row 4
-          7'd67: begin
-            word.start = 10'd369;
-            word.unit = UNIT_SLOT1;
-            word.opa = OPA_OPV;
-            word.no = 5'd1;
-            word.nk = 5'd9;
-            word.each = 1'd1;
-            word.idx_a = 1'd1;
-            word.expo = 2'd2;
-            word.neg = 1'd1;
-            word.hold_b = 1'd1;
-            word.add_en = 1'd1;
-            word.b.base = 10'd921;
-            word.b.rel = 1'b1;
-            word.c.base = 10'd349;
-            word.c.sk = 6'sd1;
-            word.c.rel = 1'b1;
-            word.d.base = 10'd349;
-            word.d.sk = 6'sd1;
-            word.d.rel = 1'b1;
-          end
-          // gamma
-          7'd68: begin
-            word.start = 10'd369;
-            word.unit = UNIT_SCALAR;
-            word.sop = SOP_RECIP;
-            word.n = 4'd1;
-            word.sa = 5'd10;
-            word.sd = 5'd11;
-          end
           // c_p vector 1
-          7'd69: begin
-            word.start = 10'd370;
+          7'd66: begin
+            word.start = 10'd336;
             word.unit = UNIT_SCALAR;
             word.sop = SOP_OPV;
             word.n = 4'd9;
@@ -1350,9 +1321,9 @@ package seq_program;
             word.sexpo = 2'd2;
             word.opv_slot = 1'd1;
           end
-          // gain row 10
-          7'd70: begin
-            word.start = 10'd379;
+          // gain row 19
+          7'd67: begin
+            word.start = 10'd339;
             word.unit = UNIT_SLOT1;
             word.opa = OPA_OPV;
             word.no = 5'd1;
@@ -1360,244 +1331,53 @@ package seq_program;
             word.idx_a = 1'd1;
             word.expo = 2'd2;
             word.add_en = 1'd1;
-            word.b.base = 10'd511;
+            word.b.base = 10'd352;
             word.b.sk = 6'sd1;
             word.b.rel = 1'b1;
-            word.c.base = 10'd814;
+            word.c.base = 10'd892;
             word.c.rel = 1'b1;
-            word.d.base = 10'd280;
+            word.d.base = 10'd893;
             word.d.rel = 1'b1;
           end
-          // gain row 0
-          7'd71: begin
-            word.start = 10'd381;
-            word.unit = UNIT_SLOT0;
-            word.opa = OPA_OPV;
-            word.no = 5'd1;
-            word.nk = 5'd9;
-            word.idx_a = 1'd1;
-            word.expo = 2'd2;
-            word.add_en = 1'd1;
-            word.b.base = 10'd421;
-            word.b.sk = 6'sd1;
-            word.b.rel = 1'b1;
-            word.c.base = 10'd804;
-            word.c.rel = 1'b1;
-            word.d.base = 10'd270;
-            word.d.rel = 1'b1;
-          end
-          // gain rows
-          7'd72: begin
-            word.start = 10'd388;
-            word.unit = UNIT_SLOT1;
-            word.opa = OPA_OPV;
-            word.no = 5'd9;
-            word.nk = 5'd9;
-            word.idx_a = 1'd1;
-            word.expo = 2'd2;
-            word.add_en = 1'd1;
-            word.b.base = 10'd520;
-            word.b.so = 6'sd9;
-            word.b.sk = 6'sd1;
-            word.b.rel = 1'b1;
-            word.c.base = 10'd815;
-            word.c.so = 6'sd1;
-            word.c.rel = 1'b1;
-            word.d.base = 10'd281;
-            word.d.so = 6'sd1;
-            word.d.rel = 1'b1;
-          end
-          // lambda vector
-          7'd73: begin
-            word.start = 10'd461;
+          // g real
+          7'd68: begin
+            word.start = 10'd345;
             word.unit = UNIT_SCALAR;
-            word.sop = SOP_OPV;
-            word.n = 4'd9;
-            word.sa = 5'd30;
-            word.opv_slot = 1'd1;
-          end
-          // beta scale
-          7'd74: begin
-            word.start = 10'd469;
-            word.unit = UNIT_SLOT1;
-            word.opa = OPA_OPV;
-            word.no = 5'd5;
-            word.nk = 5'd9;
-            word.each = 1'd1;
-            word.idx_a = 1'd1;
-            word.b.base = 10'd358;
-            word.b.so = 6'sd9;
-            word.b.sk = 6'sd1;
-            word.b.rel = 1'b1;
-            word.d.base = 10'd870;
-            word.d.so = 6'sd9;
-            word.d.sk = 6'sd1;
-            word.d.rel = 1'b1;
-          end
-          // gain row 2
-          7'd75: begin
-            word.start = 10'd477;
-            word.unit = UNIT_SLOT0;
-            word.opa = OPA_OPV;
-            word.no = 5'd1;
-            word.nk = 5'd9;
-            word.idx_a = 1'd1;
-            word.expo = 2'd2;
-            word.add_en = 1'd1;
-            word.b.base = 10'd439;
-            word.b.sk = 6'sd1;
-            word.b.rel = 1'b1;
-            word.c.base = 10'd806;
-            word.c.rel = 1'b1;
-            word.d.base = 10'd272;
-            word.d.rel = 1'b1;
-          end
-          // gain row 3
-          7'd76: begin
-            word.start = 10'd494;
-            word.unit = UNIT_SLOT0;
-            word.opa = OPA_OPV;
-            word.no = 5'd1;
-            word.nk = 5'd9;
-            word.idx_a = 1'd1;
-            word.expo = 2'd2;
-            word.add_en = 1'd1;
-            word.b.base = 10'd448;
-            word.b.sk = 6'sd1;
-            word.b.rel = 1'b1;
-            word.c.base = 10'd807;
-            word.c.rel = 1'b1;
-            word.d.base = 10'd273;
-            word.d.rel = 1'b1;
-          end
-          // gain row 4
-          7'd77: begin
-            word.start = 10'd511;
-            word.unit = UNIT_SLOT0;
-            word.opa = OPA_OPV;
-            word.no = 5'd1;
-            word.nk = 5'd9;
-            word.idx_a = 1'd1;
-            word.expo = 2'd2;
-            word.add_en = 1'd1;
-            word.b.base = 10'd457;
-            word.b.sk = 6'sd1;
-            word.b.rel = 1'b1;
-            word.c.base = 10'd808;
-            word.c.rel = 1'b1;
-            word.d.base = 10'd274;
-            word.d.rel = 1'b1;
-          end
-          // e_b store
-          7'd78: begin
-            word.start = 10'd516;
-            word.unit = UNIT_SCALAR;
-            word.sop = SOP_STB;
-            word.ldsel = LDSEL_INDEX;
-            word.n = 4'd9;
-            word.lbase = 10'd923;
-          end
-          // gain row 5
-          7'd79: begin
-            word.start = 10'd521;
-            word.unit = UNIT_SLOT0;
-            word.opa = OPA_OPV;
-            word.no = 5'd1;
-            word.nk = 5'd9;
-            word.idx_a = 1'd1;
-            word.expo = 2'd2;
-            word.add_en = 1'd1;
-            word.b.base = 10'd466;
-            word.b.sk = 6'sd1;
-            word.b.rel = 1'b1;
-            word.c.base = 10'd809;
-            word.c.rel = 1'b1;
-            word.d.base = 10'd275;
-            word.d.rel = 1'b1;
-          end
-          // gain row 6
-          7'd80: begin
-            word.start = 10'd531;
-            word.unit = UNIT_SLOT0;
-            word.opa = OPA_OPV;
-            word.no = 5'd1;
-            word.nk = 5'd9;
-            word.idx_a = 1'd1;
-            word.expo = 2'd2;
-            word.add_en = 1'd1;
-            word.b.base = 10'd475;
-            word.b.sk = 6'sd1;
-            word.b.rel = 1'b1;
-            word.c.base = 10'd810;
-            word.c.rel = 1'b1;
-            word.d.base = 10'd276;
-            word.d.rel = 1'b1;
-          end
-          // gain row 7
-          7'd81: begin
-            word.start = 10'd541;
-            word.unit = UNIT_SLOT0;
-            word.opa = OPA_OPV;
-            word.no = 5'd1;
-            word.nk = 5'd9;
-            word.idx_a = 1'd1;
-            word.expo = 2'd2;
-            word.add_en = 1'd1;
-            word.b.base = 10'd484;
-            word.b.sk = 6'sd1;
-            word.b.rel = 1'b1;
-            word.c.base = 10'd811;
-            word.c.rel = 1'b1;
-            word.d.base = 10'd277;
-            word.d.rel = 1'b1;
-          end
-          // gain row 8
-          7'd82: begin
-            word.start = 10'd551;
-            word.unit = UNIT_SLOT0;
-            word.opa = OPA_OPV;
-            word.no = 5'd1;
-            word.nk = 5'd9;
-            word.idx_a = 1'd1;
-            word.expo = 2'd2;
-            word.add_en = 1'd1;
-            word.b.base = 10'd493;
-            word.b.sk = 6'sd1;
-            word.b.rel = 1'b1;
-            word.c.base = 10'd812;
-            word.c.rel = 1'b1;
-            word.d.base = 10'd278;
-            word.d.rel = 1'b1;
-          end
-          // gain row 9
-          7'd83: begin
-            word.start = 10'd561;
-            word.unit = UNIT_SLOT0;
-            word.opa = OPA_OPV;
-            word.no = 5'd1;
-            word.nk = 5'd9;
-            word.idx_a = 1'd1;
-            word.expo = 2'd2;
-            word.add_en = 1'd1;
-            word.b.base = 10'd502;
-            word.b.sk = 6'sd1;
-            word.b.rel = 1'b1;
-            word.c.base = 10'd813;
-            word.c.rel = 1'b1;
-            word.d.base = 10'd279;
-            word.d.rel = 1'b1;
-          end
-          // rescue test
-          7'd84: begin
-            word.start = 10'd561;
-            word.unit = UNIT_SCALAR;
-            word.sop = SOP_CHK;
+            word.sop = SOP_REAL;
             word.n = 4'd1;
-            word.sa = 5'd11;
+            word.sa = 5'd10;
+            word.sd = 5'd10;
+          end
+          // gamma
+          7'd69: begin
+            word.start = 10'd348;
+            word.unit = UNIT_SCALAR;
+            word.sop = SOP_RECIP;
+            word.n = 4'd1;
+            word.sa = 5'd10;
+            word.sd = 5'd11;
+          end
+          // gain row 18
+          7'd70: begin
+            word.start = 10'd349;
+            word.unit = UNIT_SLOT1;
+            word.opa = OPA_OPV;
+            word.no = 5'd1;
+            word.nk = 5'd9;
+            word.idx_a = 1'd1;
+            word.expo = 2'd2;
+            word.add_en = 1'd1;
+            word.b.base = 10'd343;
+            word.b.sk = 6'sd1;
+            word.b.rel = 1'b1;
+            word.c.base = 10'd891;
+            word.c.rel = 1'b1;
+            word.d.base = 10'd892;
+            word.d.rel = 1'b1;
           end
           // gamma e_b
-          7'd85: begin
-            word.start = 10'd564;
+          7'd71: begin
+            word.start = 10'd358;
             word.unit = UNIT_SCALAR;
             word.sop = SOP_MUL;
             word.n = 4'd9;
@@ -1606,9 +1386,27 @@ package seq_program;
             word.ia = 1'd1;
             word.sexpo = 2'd1;
           end
+          // gain row 17
+          7'd72: begin
+            word.start = 10'd359;
+            word.unit = UNIT_SLOT1;
+            word.opa = OPA_OPV;
+            word.no = 5'd1;
+            word.nk = 5'd9;
+            word.idx_a = 1'd1;
+            word.expo = 2'd2;
+            word.add_en = 1'd1;
+            word.b.base = 10'd334;
+            word.b.sk = 6'sd1;
+            word.b.rel = 1'b1;
+            word.c.base = 10'd890;
+            word.c.rel = 1'b1;
+            word.d.base = 10'd891;
+            word.d.rel = 1'b1;
+          end
           // gamma e_b vector 0
-          7'd86: begin
-            word.start = 10'd573;
+          7'd73: begin
+            word.start = 10'd367;
             word.unit = UNIT_SCALAR;
             word.sop = SOP_OPV;
             word.n = 4'd9;
@@ -1617,9 +1415,38 @@ package seq_program;
             word.sconj_a = 1'd1;
             word.sexpo = 2'd1;
           end
-          // B update row 0
-          7'd87: begin
-            word.start = 10'd577;
+          // gain row 16
+          7'd74: begin
+            word.start = 10'd369;
+            word.unit = UNIT_SLOT1;
+            word.opa = OPA_OPV;
+            word.no = 5'd1;
+            word.nk = 5'd9;
+            word.idx_a = 1'd1;
+            word.expo = 2'd2;
+            word.add_en = 1'd1;
+            word.b.base = 10'd325;
+            word.b.sk = 6'sd1;
+            word.b.rel = 1'b1;
+            word.c.base = 10'd889;
+            word.c.rel = 1'b1;
+            word.d.base = 10'd890;
+            word.d.rel = 1'b1;
+          end
+          // gamma e
+          7'd75: begin
+            word.start = 10'd376;
+            word.unit = UNIT_SCALAR;
+            word.sop = SOP_MUL;
+            word.n = 4'd1;
+            word.sa = 5'd28;
+            word.sb = 5'd11;
+            word.sd = 5'd28;
+            word.sexpo = 2'd1;
+          end
+          // B update row 17
+          7'd76: begin
+            word.start = 10'd378;
             word.unit = UNIT_SLOT0;
             word.opa = OPA_OPV;
             word.no = 5'd1;
@@ -1629,29 +1456,678 @@ package seq_program;
             word.expo = 2'd1;
             word.hold_b = 1'd1;
             word.add_en = 1'd1;
-            word.b.base = 10'd270;
+            word.b.base = 10'd891;
             word.b.rel = 1'b1;
-            word.c.base = 10'd421;
+            word.c.base = 10'd334;
             word.c.sk = 6'sd1;
             word.c.rel = 1'b1;
-            word.d.base = 10'd933;
+            word.d.base = 10'd846;
             word.d.sk = 6'sd1;
             word.d.rel = 1'b1;
           end
-          // gamma e
-          7'd88: begin
-            word.start = 10'd582;
+          // gain row 15
+          7'd77: begin
+            word.start = 10'd379;
+            word.unit = UNIT_SLOT1;
+            word.opa = OPA_OPV;
+            word.no = 5'd1;
+            word.nk = 5'd9;
+            word.idx_a = 1'd1;
+            word.expo = 2'd2;
+            word.add_en = 1'd1;
+            word.b.base = 10'd316;
+            word.b.sk = 6'sd1;
+            word.b.rel = 1'b1;
+            word.c.base = 10'd888;
+            word.c.rel = 1'b1;
+            word.d.base = 10'd889;
+            word.d.rel = 1'b1;
+          end
+          // rescue test
+          7'd78: begin
+            word.start = 10'd379;
             word.unit = UNIT_SCALAR;
-            word.sop = SOP_MUL;
+            word.sop = SOP_CHK;
             word.n = 4'd1;
-            word.sa = 5'd28;
-            word.sb = 5'd11;
-            word.sd = 5'd28;
-            word.sexpo = 2'd1;
+            word.sa = 5'd11;
+          end
+          // gamma readback
+          7'd79: begin
+            word.start = 10'd382;
+            word.unit = UNIT_SCALAR;
+            word.sop = SOP_REAL;
+            word.n = 4'd1;
+            word.sa = 5'd11;
+            word.sd = 5'd29;
+          end
+          // g, gamma store
+          7'd80: begin
+            word.start = 10'd384;
+            word.unit = UNIT_SCALAR;
+            word.sop = SOP_STB;
+            word.ldsel = LDSEL_INDEX;
+            word.n = 4'd2;
+            word.sa = 5'd10;
+            word.lbase = 10'd1004;
+          end
+          // B update row 16
+          7'd81: begin
+            word.start = 10'd388;
+            word.unit = UNIT_SLOT0;
+            word.opa = OPA_OPV;
+            word.no = 5'd1;
+            word.nk = 5'd9;
+            word.each = 1'd1;
+            word.idx_a = 1'd1;
+            word.expo = 2'd1;
+            word.hold_b = 1'd1;
+            word.add_en = 1'd1;
+            word.b.base = 10'd890;
+            word.b.rel = 1'b1;
+            word.c.base = 10'd325;
+            word.c.sk = 6'sd1;
+            word.c.rel = 1'b1;
+            word.d.base = 10'd837;
+            word.d.sk = 6'sd1;
+            word.d.rel = 1'b1;
+          end
+          // gain row 14
+          7'd82: begin
+            word.start = 10'd389;
+            word.unit = UNIT_SLOT1;
+            word.opa = OPA_OPV;
+            word.no = 5'd1;
+            word.nk = 5'd9;
+            word.idx_a = 1'd1;
+            word.expo = 2'd2;
+            word.add_en = 1'd1;
+            word.b.base = 10'd307;
+            word.b.sk = 6'sd1;
+            word.b.rel = 1'b1;
+            word.c.base = 10'd887;
+            word.c.rel = 1'b1;
+            word.d.base = 10'd888;
+            word.d.rel = 1'b1;
+          end
+          // B update row 15
+          7'd83: begin
+            word.start = 10'd398;
+            word.unit = UNIT_SLOT0;
+            word.opa = OPA_OPV;
+            word.no = 5'd1;
+            word.nk = 5'd9;
+            word.each = 1'd1;
+            word.idx_a = 1'd1;
+            word.expo = 2'd1;
+            word.hold_b = 1'd1;
+            word.add_en = 1'd1;
+            word.b.base = 10'd889;
+            word.b.rel = 1'b1;
+            word.c.base = 10'd316;
+            word.c.sk = 6'sd1;
+            word.c.rel = 1'b1;
+            word.d.base = 10'd828;
+            word.d.sk = 6'sd1;
+            word.d.rel = 1'b1;
+          end
+          // gain row 13
+          7'd84: begin
+            word.start = 10'd399;
+            word.unit = UNIT_SLOT1;
+            word.opa = OPA_OPV;
+            word.no = 5'd1;
+            word.nk = 5'd9;
+            word.idx_a = 1'd1;
+            word.expo = 2'd2;
+            word.add_en = 1'd1;
+            word.b.base = 10'd298;
+            word.b.sk = 6'sd1;
+            word.b.rel = 1'b1;
+            word.c.base = 10'd886;
+            word.c.rel = 1'b1;
+            word.d.base = 10'd887;
+            word.d.rel = 1'b1;
+          end
+          // B update row 14
+          7'd85: begin
+            word.start = 10'd408;
+            word.unit = UNIT_SLOT0;
+            word.opa = OPA_OPV;
+            word.no = 5'd1;
+            word.nk = 5'd9;
+            word.each = 1'd1;
+            word.idx_a = 1'd1;
+            word.expo = 2'd1;
+            word.hold_b = 1'd1;
+            word.add_en = 1'd1;
+            word.b.base = 10'd888;
+            word.b.rel = 1'b1;
+            word.c.base = 10'd307;
+            word.c.sk = 6'sd1;
+            word.c.rel = 1'b1;
+            word.d.base = 10'd819;
+            word.d.sk = 6'sd1;
+            word.d.rel = 1'b1;
+          end
+          // gain row 12
+          7'd86: begin
+            word.start = 10'd409;
+            word.unit = UNIT_SLOT1;
+            word.opa = OPA_OPV;
+            word.no = 5'd1;
+            word.nk = 5'd9;
+            word.idx_a = 1'd1;
+            word.expo = 2'd2;
+            word.add_en = 1'd1;
+            word.b.base = 10'd289;
+            word.b.sk = 6'sd1;
+            word.b.rel = 1'b1;
+            word.c.base = 10'd885;
+            word.c.rel = 1'b1;
+            word.d.base = 10'd886;
+            word.d.rel = 1'b1;
+          end
+          // B update row 13
+          7'd87: begin
+            word.start = 10'd418;
+            word.unit = UNIT_SLOT0;
+            word.opa = OPA_OPV;
+            word.no = 5'd1;
+            word.nk = 5'd9;
+            word.each = 1'd1;
+            word.idx_a = 1'd1;
+            word.expo = 2'd1;
+            word.hold_b = 1'd1;
+            word.add_en = 1'd1;
+            word.b.base = 10'd887;
+            word.b.rel = 1'b1;
+            word.c.base = 10'd298;
+            word.c.sk = 6'sd1;
+            word.c.rel = 1'b1;
+            word.d.base = 10'd810;
+            word.d.sk = 6'sd1;
+            word.d.rel = 1'b1;
+          end
+          // gain row 11
+          7'd88: begin
+            word.start = 10'd419;
+            word.unit = UNIT_SLOT1;
+            word.opa = OPA_OPV;
+            word.no = 5'd1;
+            word.nk = 5'd9;
+            word.idx_a = 1'd1;
+            word.expo = 2'd2;
+            word.add_en = 1'd1;
+            word.b.base = 10'd280;
+            word.b.sk = 6'sd1;
+            word.b.rel = 1'b1;
+            word.c.base = 10'd884;
+            word.c.rel = 1'b1;
+            word.d.base = 10'd885;
+            word.d.rel = 1'b1;
+          end
+          // B update row 12
+          7'd89: begin
+            word.start = 10'd428;
+            word.unit = UNIT_SLOT0;
+            word.opa = OPA_OPV;
+            word.no = 5'd1;
+            word.nk = 5'd9;
+            word.each = 1'd1;
+            word.idx_a = 1'd1;
+            word.expo = 2'd1;
+            word.hold_b = 1'd1;
+            word.add_en = 1'd1;
+            word.b.base = 10'd886;
+            word.b.rel = 1'b1;
+            word.c.base = 10'd289;
+            word.c.sk = 6'sd1;
+            word.c.rel = 1'b1;
+            word.d.base = 10'd801;
+            word.d.sk = 6'sd1;
+            word.d.rel = 1'b1;
+          end
+          // gain row 10
+          7'd90: begin
+            word.start = 10'd429;
+            word.unit = UNIT_SLOT1;
+            word.opa = OPA_OPV;
+            word.no = 5'd1;
+            word.nk = 5'd9;
+            word.idx_a = 1'd1;
+            word.expo = 2'd2;
+            word.add_en = 1'd1;
+            word.b.base = 10'd271;
+            word.b.sk = 6'sd1;
+            word.b.rel = 1'b1;
+            word.c.base = 10'd883;
+            word.c.rel = 1'b1;
+            word.d.base = 10'd884;
+            word.d.rel = 1'b1;
+          end
+          // B update row 11
+          7'd91: begin
+            word.start = 10'd438;
+            word.unit = UNIT_SLOT0;
+            word.opa = OPA_OPV;
+            word.no = 5'd1;
+            word.nk = 5'd9;
+            word.each = 1'd1;
+            word.idx_a = 1'd1;
+            word.expo = 2'd1;
+            word.hold_b = 1'd1;
+            word.add_en = 1'd1;
+            word.b.base = 10'd885;
+            word.b.rel = 1'b1;
+            word.c.base = 10'd280;
+            word.c.sk = 6'sd1;
+            word.c.rel = 1'b1;
+            word.d.base = 10'd792;
+            word.d.sk = 6'sd1;
+            word.d.rel = 1'b1;
+          end
+          // gain row 9
+          7'd92: begin
+            word.start = 10'd439;
+            word.unit = UNIT_SLOT1;
+            word.opa = OPA_OPV;
+            word.no = 5'd1;
+            word.nk = 5'd9;
+            word.idx_a = 1'd1;
+            word.expo = 2'd2;
+            word.add_en = 1'd1;
+            word.b.base = 10'd262;
+            word.b.sk = 6'sd1;
+            word.b.rel = 1'b1;
+            word.c.base = 10'd882;
+            word.c.rel = 1'b1;
+            word.d.base = 10'd883;
+            word.d.rel = 1'b1;
+          end
+          // B update row 10
+          7'd93: begin
+            word.start = 10'd448;
+            word.unit = UNIT_SLOT0;
+            word.opa = OPA_OPV;
+            word.no = 5'd1;
+            word.nk = 5'd9;
+            word.each = 1'd1;
+            word.idx_a = 1'd1;
+            word.expo = 2'd1;
+            word.hold_b = 1'd1;
+            word.add_en = 1'd1;
+            word.b.base = 10'd884;
+            word.b.rel = 1'b1;
+            word.c.base = 10'd271;
+            word.c.sk = 6'sd1;
+            word.c.rel = 1'b1;
+            word.d.base = 10'd783;
+            word.d.sk = 6'sd1;
+            word.d.rel = 1'b1;
+          end
+          // gain row 8
+          7'd94: begin
+            word.start = 10'd449;
+            word.unit = UNIT_SLOT1;
+            word.opa = OPA_OPV;
+            word.no = 5'd1;
+            word.nk = 5'd9;
+            word.idx_a = 1'd1;
+            word.expo = 2'd2;
+            word.add_en = 1'd1;
+            word.b.base = 10'd253;
+            word.b.sk = 6'sd1;
+            word.b.rel = 1'b1;
+            word.c.base = 10'd881;
+            word.c.rel = 1'b1;
+            word.d.base = 10'd882;
+            word.d.rel = 1'b1;
+          end
+          // B update row 9
+          7'd95: begin
+            word.start = 10'd458;
+            word.unit = UNIT_SLOT0;
+            word.opa = OPA_OPV;
+            word.no = 5'd1;
+            word.nk = 5'd9;
+            word.each = 1'd1;
+            word.idx_a = 1'd1;
+            word.expo = 2'd1;
+            word.hold_b = 1'd1;
+            word.add_en = 1'd1;
+            word.b.base = 10'd883;
+            word.b.rel = 1'b1;
+            word.c.base = 10'd262;
+            word.c.sk = 6'sd1;
+            word.c.rel = 1'b1;
+            word.d.base = 10'd774;
+            word.d.sk = 6'sd1;
+            word.d.rel = 1'b1;
+          end
+          // gain row 7
+          7'd96: begin
+            word.start = 10'd459;
+            word.unit = UNIT_SLOT1;
+            word.opa = OPA_OPV;
+            word.no = 5'd1;
+            word.nk = 5'd9;
+            word.idx_a = 1'd1;
+            word.expo = 2'd2;
+            word.add_en = 1'd1;
+            word.b.base = 10'd244;
+            word.b.sk = 6'sd1;
+            word.b.rel = 1'b1;
+            word.c.base = 10'd880;
+            word.c.rel = 1'b1;
+            word.d.base = 10'd881;
+            word.d.rel = 1'b1;
+          end
+          // B update row 8
+          7'd97: begin
+            word.start = 10'd468;
+            word.unit = UNIT_SLOT0;
+            word.opa = OPA_OPV;
+            word.no = 5'd1;
+            word.nk = 5'd9;
+            word.each = 1'd1;
+            word.idx_a = 1'd1;
+            word.expo = 2'd1;
+            word.hold_b = 1'd1;
+            word.add_en = 1'd1;
+            word.b.base = 10'd882;
+            word.b.rel = 1'b1;
+            word.c.base = 10'd253;
+            word.c.sk = 6'sd1;
+            word.c.rel = 1'b1;
+            word.d.base = 10'd765;
+            word.d.sk = 6'sd1;
+            word.d.rel = 1'b1;
+          end
+          // gain row 6
+          7'd98: begin
+            word.start = 10'd469;
+            word.unit = UNIT_SLOT1;
+            word.opa = OPA_OPV;
+            word.no = 5'd1;
+            word.nk = 5'd9;
+            word.idx_a = 1'd1;
+            word.expo = 2'd2;
+            word.add_en = 1'd1;
+            word.b.base = 10'd235;
+            word.b.sk = 6'sd1;
+            word.b.rel = 1'b1;
+            word.c.base = 10'd879;
+            word.c.rel = 1'b1;
+            word.d.base = 10'd880;
+            word.d.rel = 1'b1;
+          end
+          // B update row 7
+          7'd99: begin
+            word.start = 10'd478;
+            word.unit = UNIT_SLOT0;
+            word.opa = OPA_OPV;
+            word.no = 5'd1;
+            word.nk = 5'd9;
+            word.each = 1'd1;
+            word.idx_a = 1'd1;
+            word.expo = 2'd1;
+            word.hold_b = 1'd1;
+            word.add_en = 1'd1;
+            word.b.base = 10'd881;
+            word.b.rel = 1'b1;
+            word.c.base = 10'd244;
+            word.c.sk = 6'sd1;
+            word.c.rel = 1'b1;
+            word.d.base = 10'd756;
+            word.d.sk = 6'sd1;
+            word.d.rel = 1'b1;
+          end
+          // gain row 5
+          7'd100: begin
+            word.start = 10'd479;
+            word.unit = UNIT_SLOT1;
+            word.opa = OPA_OPV;
+            word.no = 5'd1;
+            word.nk = 5'd9;
+            word.idx_a = 1'd1;
+            word.expo = 2'd2;
+            word.add_en = 1'd1;
+            word.b.base = 10'd226;
+            word.b.sk = 6'sd1;
+            word.b.rel = 1'b1;
+            word.c.base = 10'd878;
+            word.c.rel = 1'b1;
+            word.d.base = 10'd879;
+            word.d.rel = 1'b1;
+          end
+          // B update row 6
+          7'd101: begin
+            word.start = 10'd488;
+            word.unit = UNIT_SLOT0;
+            word.opa = OPA_OPV;
+            word.no = 5'd1;
+            word.nk = 5'd9;
+            word.each = 1'd1;
+            word.idx_a = 1'd1;
+            word.expo = 2'd1;
+            word.hold_b = 1'd1;
+            word.add_en = 1'd1;
+            word.b.base = 10'd880;
+            word.b.rel = 1'b1;
+            word.c.base = 10'd235;
+            word.c.sk = 6'sd1;
+            word.c.rel = 1'b1;
+            word.d.base = 10'd747;
+            word.d.sk = 6'sd1;
+            word.d.rel = 1'b1;
+          end
+          // gain row 4
+          7'd102: begin
+            word.start = 10'd489;
+            word.unit = UNIT_SLOT1;
+            word.opa = OPA_OPV;
+            word.no = 5'd1;
+            word.nk = 5'd9;
+            word.idx_a = 1'd1;
+            word.expo = 2'd2;
+            word.add_en = 1'd1;
+            word.b.base = 10'd217;
+            word.b.sk = 6'sd1;
+            word.b.rel = 1'b1;
+            word.c.base = 10'd877;
+            word.c.rel = 1'b1;
+            word.d.base = 10'd878;
+            word.d.rel = 1'b1;
+          end
+          // B update row 5
+          7'd103: begin
+            word.start = 10'd498;
+            word.unit = UNIT_SLOT0;
+            word.opa = OPA_OPV;
+            word.no = 5'd1;
+            word.nk = 5'd9;
+            word.each = 1'd1;
+            word.idx_a = 1'd1;
+            word.expo = 2'd1;
+            word.hold_b = 1'd1;
+            word.add_en = 1'd1;
+            word.b.base = 10'd879;
+            word.b.rel = 1'b1;
+            word.c.base = 10'd226;
+            word.c.sk = 6'sd1;
+            word.c.rel = 1'b1;
+            word.d.base = 10'd738;
+            word.d.sk = 6'sd1;
+            word.d.rel = 1'b1;
+          end
+          // gain row 3
+          7'd104: begin
+            word.start = 10'd499;
+            word.unit = UNIT_SLOT1;
+            word.opa = OPA_OPV;
+            word.no = 5'd1;
+            word.nk = 5'd9;
+            word.idx_a = 1'd1;
+            word.expo = 2'd2;
+            word.add_en = 1'd1;
+            word.b.base = 10'd208;
+            word.b.sk = 6'sd1;
+            word.b.rel = 1'b1;
+            word.c.base = 10'd876;
+            word.c.rel = 1'b1;
+            word.d.base = 10'd877;
+            word.d.rel = 1'b1;
+          end
+          // B update row 4
+          7'd105: begin
+            word.start = 10'd508;
+            word.unit = UNIT_SLOT0;
+            word.opa = OPA_OPV;
+            word.no = 5'd1;
+            word.nk = 5'd9;
+            word.each = 1'd1;
+            word.idx_a = 1'd1;
+            word.expo = 2'd1;
+            word.hold_b = 1'd1;
+            word.add_en = 1'd1;
+            word.b.base = 10'd878;
+            word.b.rel = 1'b1;
+            word.c.base = 10'd217;
+            word.c.sk = 6'sd1;
+            word.c.rel = 1'b1;
+            word.d.base = 10'd729;
+            word.d.sk = 6'sd1;
+            word.d.rel = 1'b1;
+          end
+          // gain row 2
+          7'd106: begin
+            word.start = 10'd509;
+            word.unit = UNIT_SLOT1;
+            word.opa = OPA_OPV;
+            word.no = 5'd1;
+            word.nk = 5'd9;
+            word.idx_a = 1'd1;
+            word.expo = 2'd2;
+            word.add_en = 1'd1;
+            word.b.base = 10'd199;
+            word.b.sk = 6'sd1;
+            word.b.rel = 1'b1;
+            word.c.base = 10'd875;
+            word.c.rel = 1'b1;
+            word.d.base = 10'd876;
+            word.d.rel = 1'b1;
+          end
+          // B update row 3
+          7'd107: begin
+            word.start = 10'd518;
+            word.unit = UNIT_SLOT0;
+            word.opa = OPA_OPV;
+            word.no = 5'd1;
+            word.nk = 5'd9;
+            word.each = 1'd1;
+            word.idx_a = 1'd1;
+            word.expo = 2'd1;
+            word.hold_b = 1'd1;
+            word.add_en = 1'd1;
+            word.b.base = 10'd877;
+            word.b.rel = 1'b1;
+            word.c.base = 10'd208;
+            word.c.sk = 6'sd1;
+            word.c.rel = 1'b1;
+            word.d.base = 10'd720;
+            word.d.sk = 6'sd1;
+            word.d.rel = 1'b1;
+          end
+          // gain row 1
+          7'd108: begin
+            word.start = 10'd519;
+            word.unit = UNIT_SLOT1;
+            word.opa = OPA_OPV;
+            word.no = 5'd1;
+            word.nk = 5'd9;
+            word.idx_a = 1'd1;
+            word.expo = 2'd2;
+            word.add_en = 1'd1;
+            word.b.base = 10'd190;
+            word.b.sk = 6'sd1;
+            word.b.rel = 1'b1;
+            word.c.base = 10'd874;
+            word.c.rel = 1'b1;
+            word.d.base = 10'd875;
+            word.d.rel = 1'b1;
+          end
+          // B update row 2
+          7'd109: begin
+            word.start = 10'd528;
+            word.unit = UNIT_SLOT0;
+            word.opa = OPA_OPV;
+            word.no = 5'd1;
+            word.nk = 5'd9;
+            word.each = 1'd1;
+            word.idx_a = 1'd1;
+            word.expo = 2'd1;
+            word.hold_b = 1'd1;
+            word.add_en = 1'd1;
+            word.b.base = 10'd876;
+            word.b.rel = 1'b1;
+            word.c.base = 10'd199;
+            word.c.sk = 6'sd1;
+            word.c.rel = 1'b1;
+            word.d.base = 10'd711;
+            word.d.sk = 6'sd1;
+            word.d.rel = 1'b1;
+          end
+          // gain row 0
+          7'd110: begin
+            word.start = 10'd529;
+            word.unit = UNIT_SLOT1;
+            word.opa = OPA_OPV;
+            word.no = 5'd1;
+            word.nk = 5'd9;
+            word.idx_a = 1'd1;
+            word.expo = 2'd2;
+            word.add_en = 1'd1;
+            word.b.base = 10'd181;
+            word.b.sk = 6'sd1;
+            word.b.rel = 1'b1;
+            word.c.base = 10'd873;
+            word.c.rel = 1'b1;
+            word.d.base = 10'd874;
+            word.d.rel = 1'b1;
+          end
+          // e_b store
+          7'd111: begin
+            word.start = 10'd538;
+            word.unit = UNIT_SCALAR;
+            word.sop = SOP_STB;
+            word.ldsel = LDSEL_INDEX;
+            word.n = 4'd9;
+            word.lbase = 10'd1011;
+          end
+          // B update row 0
+          7'd112: begin
+            word.start = 10'd545;
+            word.unit = UNIT_SLOT0;
+            word.opa = OPA_OPV;
+            word.no = 5'd1;
+            word.nk = 5'd9;
+            word.each = 1'd1;
+            word.idx_a = 1'd1;
+            word.expo = 2'd1;
+            word.hold_b = 1'd1;
+            word.add_en = 1'd1;
+            word.b.base = 10'd874;
+            word.b.rel = 1'b1;
+            word.c.base = 10'd181;
+            word.c.sk = 6'sd1;
+            word.c.rel = 1'b1;
+            word.d.base = 10'd693;
+            word.d.sk = 6'sd1;
+            word.d.rel = 1'b1;
           end
           // gamma e_b vector 1
-          7'd89: begin
-            word.start = 10'd583;
+          7'd113: begin
+            word.start = 10'd547;
             word.unit = UNIT_SCALAR;
             word.sop = SOP_OPV;
             word.n = 4'd9;
@@ -1662,8 +2138,8 @@ package seq_program;
             word.opv_slot = 1'd1;
           end
           // B update row 1
-          7'd90: begin
-            word.start = 10'd586;
+          7'd114: begin
+            word.start = 10'd555;
             word.unit = UNIT_SLOT0;
             word.opa = OPA_OPV;
             word.no = 5'd1;
@@ -1673,82 +2149,18 @@ package seq_program;
             word.expo = 2'd1;
             word.hold_b = 1'd1;
             word.add_en = 1'd1;
-            word.b.base = 10'd271;
+            word.b.base = 10'd875;
             word.b.rel = 1'b1;
-            word.c.base = 10'd430;
+            word.c.base = 10'd190;
             word.c.sk = 6'sd1;
             word.c.rel = 1'b1;
-            word.d.base = 10'd942;
+            word.d.base = 10'd702;
             word.d.sk = 6'sd1;
             word.d.rel = 1'b1;
           end
-          // gamma readback
-          7'd91: begin
-            word.start = 10'd592;
-            word.unit = UNIT_SCALAR;
-            word.sop = SOP_REAL;
-            word.n = 4'd1;
-            word.sa = 5'd11;
-            word.sd = 5'd29;
-          end
-          // g, gamma store
-          7'd92: begin
-            word.start = 10'd593;
-            word.unit = UNIT_SCALAR;
-            word.sop = SOP_STB;
-            word.ldsel = LDSEL_INDEX;
-            word.n = 4'd2;
-            word.sa = 5'd10;
-            word.lbase = 10'd915;
-          end
-          // B update rows
-          7'd93: begin
-            word.start = 10'd595;
-            word.unit = UNIT_SLOT0;
-            word.opa = OPA_OPV;
-            word.no = 5'd7;
-            word.nk = 5'd9;
-            word.each = 1'd1;
-            word.idx_a = 1'd1;
-            word.expo = 2'd1;
-            word.hold_b = 1'd1;
-            word.add_en = 1'd1;
-            word.b.base = 10'd272;
-            word.b.so = 6'sd1;
-            word.b.rel = 1'b1;
-            word.c.base = 10'd439;
-            word.c.so = 6'sd9;
-            word.c.sk = 6'sd1;
-            word.c.rel = 1'b1;
-            word.d.base = 10'd951;
-            word.d.so = 6'sd9;
-            word.d.sk = 6'sd1;
-            word.d.rel = 1'b1;
-          end
-          // B update row 11
-          7'd94: begin
-            word.start = 10'd652;
-            word.unit = UNIT_SLOT1;
-            word.opa = OPA_OPV;
-            word.no = 5'd1;
-            word.nk = 5'd9;
-            word.each = 1'd1;
-            word.idx_a = 1'd1;
-            word.expo = 2'd1;
-            word.hold_b = 1'd1;
-            word.add_en = 1'd1;
-            word.b.base = 10'd281;
-            word.b.rel = 1'b1;
-            word.c.base = 10'd520;
-            word.c.sk = 6'sd1;
-            word.c.rel = 1'b1;
-            word.d.base = 10'd8;
-            word.d.sk = 6'sd1;
-            word.d.rel = 1'b1;
-          end
-          // B update row 9
-          7'd95: begin
-            word.start = 10'd658;
+          // B update row 18
+          7'd115: begin
+            word.start = 10'd565;
             word.unit = UNIT_SLOT0;
             word.opa = OPA_OPV;
             word.no = 5'd1;
@@ -1758,18 +2170,18 @@ package seq_program;
             word.expo = 2'd1;
             word.hold_b = 1'd1;
             word.add_en = 1'd1;
-            word.b.base = 10'd279;
+            word.b.base = 10'd892;
             word.b.rel = 1'b1;
-            word.c.base = 10'd502;
+            word.c.base = 10'd343;
             word.c.sk = 6'sd1;
             word.c.rel = 1'b1;
-            word.d.base = 10'd1014;
+            word.d.base = 10'd855;
             word.d.sk = 6'sd1;
             word.d.rel = 1'b1;
           end
-          // beta update row 0
-          7'd96: begin
-            word.start = 10'd674;
+          // B update row 19
+          7'd116: begin
+            word.start = 10'd575;
             word.unit = UNIT_SLOT0;
             word.opa = OPA_OPV;
             word.no = 5'd1;
@@ -1779,112 +2191,29 @@ package seq_program;
             word.expo = 2'd1;
             word.hold_b = 1'd1;
             word.add_en = 1'd1;
-            word.b.base = 10'd923;
+            word.b.base = 10'd893;
             word.b.rel = 1'b1;
-            word.c.base = 10'd870;
+            word.c.base = 10'd352;
             word.c.sk = 6'sd1;
             word.c.rel = 1'b1;
-            word.d.base = 10'd870;
-            word.d.sk = 6'sd1;
-            word.d.rel = 1'b1;
-          end
-          // beta update row 1
-          7'd97: begin
-            word.start = 10'd690;
-            word.unit = UNIT_SLOT0;
-            word.opa = OPA_OPV;
-            word.no = 5'd1;
-            word.nk = 5'd9;
-            word.each = 1'd1;
-            word.idx_a = 1'd1;
-            word.expo = 2'd1;
-            word.hold_b = 1'd1;
-            word.add_en = 1'd1;
-            word.b.base = 10'd924;
-            word.b.rel = 1'b1;
-            word.c.base = 10'd879;
-            word.c.sk = 6'sd1;
-            word.c.rel = 1'b1;
-            word.d.base = 10'd879;
-            word.d.sk = 6'sd1;
-            word.d.rel = 1'b1;
-          end
-          // beta update row 2
-          7'd98: begin
-            word.start = 10'd706;
-            word.unit = UNIT_SLOT0;
-            word.opa = OPA_OPV;
-            word.no = 5'd1;
-            word.nk = 5'd9;
-            word.each = 1'd1;
-            word.idx_a = 1'd1;
-            word.expo = 2'd1;
-            word.hold_b = 1'd1;
-            word.add_en = 1'd1;
-            word.b.base = 10'd925;
-            word.b.rel = 1'b1;
-            word.c.base = 10'd888;
-            word.c.sk = 6'sd1;
-            word.c.rel = 1'b1;
-            word.d.base = 10'd888;
-            word.d.sk = 6'sd1;
-            word.d.rel = 1'b1;
-          end
-          // beta update row 3
-          7'd99: begin
-            word.start = 10'd722;
-            word.unit = UNIT_SLOT0;
-            word.opa = OPA_OPV;
-            word.no = 5'd1;
-            word.nk = 5'd9;
-            word.each = 1'd1;
-            word.idx_a = 1'd1;
-            word.expo = 2'd1;
-            word.hold_b = 1'd1;
-            word.add_en = 1'd1;
-            word.b.base = 10'd926;
-            word.b.rel = 1'b1;
-            word.c.base = 10'd897;
-            word.c.sk = 6'sd1;
-            word.c.rel = 1'b1;
-            word.d.base = 10'd897;
-            word.d.sk = 6'sd1;
-            word.d.rel = 1'b1;
-          end
-          // beta update row 4
-          7'd100: begin
-            word.start = 10'd738;
-            word.unit = UNIT_SLOT0;
-            word.opa = OPA_OPV;
-            word.no = 5'd1;
-            word.nk = 5'd9;
-            word.each = 1'd1;
-            word.idx_a = 1'd1;
-            word.expo = 2'd1;
-            word.hold_b = 1'd1;
-            word.add_en = 1'd1;
-            word.b.base = 10'd927;
-            word.b.rel = 1'b1;
-            word.c.base = 10'd906;
-            word.c.sk = 6'sd1;
-            word.c.rel = 1'b1;
-            word.d.base = 10'd906;
+            word.d.base = 10'd864;
             word.d.sk = 6'sd1;
             word.d.rel = 1'b1;
           end
           // gamma e vector
-          7'd101: begin
-            word.start = 10'd739;
+          7'd117: begin
+            word.start = 10'd576;
             word.unit = UNIT_SCALAR;
             word.sop = SOP_OPV;
             word.n = 4'd1;
             word.sa = 5'd28;
+            word.ia = 1'd1;
             word.sconj_a = 1'd1;
             word.sexpo = 2'd1;
           end
           // weight update
-          7'd102: begin
-            word.start = 10'd747;
+          7'd118: begin
+            word.start = 10'd585;
             word.unit = UNIT_SLOT0;
             word.opa = OPA_OPV;
             word.no = 5'd20;
@@ -1894,190 +2223,43 @@ package seq_program;
             word.expo = 2'd1;
             word.hold_b = 1'd1;
             word.add_en = 1'd1;
-            word.b.base = 10'd270;
+            word.b.base = 10'd874;
             word.b.so = 6'sd1;
             word.b.rel = 1'b1;
-            word.c.base = 10'd291;
+            word.c.base = 10'd382;
             word.c.so = 6'sd1;
             word.c.rel = 1'b1;
-            word.d.base = 10'd803;
+            word.d.base = 10'd894;
             word.d.so = 6'sd1;
             word.d.rel = 1'b1;
           end
-          // B update rows
-          7'd103: begin
-            word.start = 10'd767;
+          // beta update rows
+          7'd119: begin
+            word.start = 10'd606;
             word.unit = UNIT_SLOT1;
             word.opa = OPA_OPV;
-            word.no = 5'd2;
+            word.no = 5'd5;
             word.nk = 5'd9;
             word.each = 1'd1;
             word.idx_a = 1'd1;
             word.expo = 2'd1;
             word.hold_b = 1'd1;
             word.add_en = 1'd1;
-            word.b.base = 10'd280;
-            word.b.so = 6'sd2;
+            word.b.base = 10'd1011;
+            word.b.so = 6'sd1;
             word.b.rel = 1'b1;
-            word.c.base = 10'd511;
-            word.c.so = 6'sd18;
+            word.c.base = 10'd447;
+            word.c.so = 6'sd9;
             word.c.sk = 6'sd1;
             word.c.rel = 1'b1;
-            word.d.base = 10'd1023;
-            word.d.so = 6'sd18;
-            word.d.sk = 6'sd1;
-            word.d.rel = 1'b1;
-          end
-          // B update row 13
-          7'd104: begin
-            word.start = 10'd786;
-            word.unit = UNIT_SLOT1;
-            word.opa = OPA_OPV;
-            word.no = 5'd1;
-            word.nk = 5'd9;
-            word.each = 1'd1;
-            word.idx_a = 1'd1;
-            word.expo = 2'd1;
-            word.hold_b = 1'd1;
-            word.add_en = 1'd1;
-            word.b.base = 10'd283;
-            word.b.rel = 1'b1;
-            word.c.base = 10'd538;
-            word.c.sk = 6'sd1;
-            word.c.rel = 1'b1;
-            word.d.base = 10'd26;
-            word.d.sk = 6'sd1;
-            word.d.rel = 1'b1;
-          end
-          // B update row 14
-          7'd105: begin
-            word.start = 10'd796;
-            word.unit = UNIT_SLOT1;
-            word.opa = OPA_OPV;
-            word.no = 5'd1;
-            word.nk = 5'd9;
-            word.each = 1'd1;
-            word.idx_a = 1'd1;
-            word.expo = 2'd1;
-            word.hold_b = 1'd1;
-            word.add_en = 1'd1;
-            word.b.base = 10'd284;
-            word.b.rel = 1'b1;
-            word.c.base = 10'd547;
-            word.c.sk = 6'sd1;
-            word.c.rel = 1'b1;
-            word.d.base = 10'd35;
-            word.d.sk = 6'sd1;
-            word.d.rel = 1'b1;
-          end
-          // B update row 15
-          7'd106: begin
-            word.start = 10'd806;
-            word.unit = UNIT_SLOT1;
-            word.opa = OPA_OPV;
-            word.no = 5'd1;
-            word.nk = 5'd9;
-            word.each = 1'd1;
-            word.idx_a = 1'd1;
-            word.expo = 2'd1;
-            word.hold_b = 1'd1;
-            word.add_en = 1'd1;
-            word.b.base = 10'd285;
-            word.b.rel = 1'b1;
-            word.c.base = 10'd556;
-            word.c.sk = 6'sd1;
-            word.c.rel = 1'b1;
-            word.d.base = 10'd44;
-            word.d.sk = 6'sd1;
-            word.d.rel = 1'b1;
-          end
-          // B update row 16
-          7'd107: begin
-            word.start = 10'd816;
-            word.unit = UNIT_SLOT1;
-            word.opa = OPA_OPV;
-            word.no = 5'd1;
-            word.nk = 5'd9;
-            word.each = 1'd1;
-            word.idx_a = 1'd1;
-            word.expo = 2'd1;
-            word.hold_b = 1'd1;
-            word.add_en = 1'd1;
-            word.b.base = 10'd286;
-            word.b.rel = 1'b1;
-            word.c.base = 10'd565;
-            word.c.sk = 6'sd1;
-            word.c.rel = 1'b1;
-            word.d.base = 10'd53;
-            word.d.sk = 6'sd1;
-            word.d.rel = 1'b1;
-          end
-          // B update row 17
-          7'd108: begin
-            word.start = 10'd826;
-            word.unit = UNIT_SLOT1;
-            word.opa = OPA_OPV;
-            word.no = 5'd1;
-            word.nk = 5'd9;
-            word.each = 1'd1;
-            word.idx_a = 1'd1;
-            word.expo = 2'd1;
-            word.hold_b = 1'd1;
-            word.add_en = 1'd1;
-            word.b.base = 10'd287;
-            word.b.rel = 1'b1;
-            word.c.base = 10'd574;
-            word.c.sk = 6'sd1;
-            word.c.rel = 1'b1;
-            word.d.base = 10'd62;
-            word.d.sk = 6'sd1;
-            word.d.rel = 1'b1;
-          end
-          // B update row 18
-          7'd109: begin
-            word.start = 10'd836;
-            word.unit = UNIT_SLOT1;
-            word.opa = OPA_OPV;
-            word.no = 5'd1;
-            word.nk = 5'd9;
-            word.each = 1'd1;
-            word.idx_a = 1'd1;
-            word.expo = 2'd1;
-            word.hold_b = 1'd1;
-            word.add_en = 1'd1;
-            word.b.base = 10'd288;
-            word.b.rel = 1'b1;
-            word.c.base = 10'd583;
-            word.c.sk = 6'sd1;
-            word.c.rel = 1'b1;
-            word.d.base = 10'd71;
-            word.d.sk = 6'sd1;
-            word.d.rel = 1'b1;
-          end
-          // B update row 19
-          7'd110: begin
-            word.start = 10'd846;
-            word.unit = UNIT_SLOT1;
-            word.opa = OPA_OPV;
-            word.no = 5'd1;
-            word.nk = 5'd9;
-            word.each = 1'd1;
-            word.idx_a = 1'd1;
-            word.expo = 2'd1;
-            word.hold_b = 1'd1;
-            word.add_en = 1'd1;
-            word.b.base = 10'd289;
-            word.b.rel = 1'b1;
-            word.c.base = 10'd592;
-            word.c.sk = 6'sd1;
-            word.c.rel = 1'b1;
-            word.d.base = 10'd80;
+            word.d.base = 10'd447;
+            word.d.so = 6'sd9;
             word.d.sk = 6'sd1;
             word.d.rel = 1'b1;
           end
           // end
-          7'd111: begin
-            word.start = 10'd862;
+          7'd120: begin
+            word.start = 10'd658;
             word.unit = UNIT_CONTROL;
             word.cop = COP_END;
           end
