@@ -122,7 +122,15 @@ Within a lane, tap row i (0 to 19) is channel entry (c, d) in channel order;
 its extended row is ``ext(i) = i + c_local(i)``, where ``c_local`` is the
 channel's index within the lane (lane 0: ``i / 4``; lane 1: ``min(i / 4, 3)``).
 The extended row of (c, d) is ``offset(c) + d`` with offsets 0, 5, 10, 15, 20
-in lane 0 and 0, 5, 10, 15 in lane 1.
+in lane 0 and 0, 5, 10, 15 in lane 1. The tap index of the delay-0 entry of
+a channel is its head tap (0, 4, 8, 12, 16 in lane 0 and 0, 4, 8, 12 in
+lane 1), and the tap of its delay L-1 entry is its last tap.
+
+The regressor shifts once a symbol, before the EARLY segment. The heads of
+the first-sample channels and of the decision channel are loaded with the
+shift. The heads of the second-sample channels (0, 1, 5 and 6) read zero
+from the shift until the second samples are loaded, which happens before the
+FINAL segment starts.
 
 Recursion
 ---------
@@ -164,9 +172,20 @@ For symbol n, with the regressor entries already shifted:
 #. ``beta(n) = lambda beta(n-1) + gamma(n) e_b e_b^H``.
 #. Weight update ``w(n) = w(n-1) + c(n) (gamma(n) e)^H``.
 
-The multiply-accumulate count of a symbol, derived in the reference model, is
-about 2,300. Two lanes of two MAC units issue 4 a cycle, so the passes over A
-and B take about 90 or 180 cycles each.
+The recursion is the exponentially weighted least-squares solution with the
+initial correlation ``R(0) = delta diag(lambda^-d)``, where d is the delay of
+each tap. The initial state that makes this exact is ``A = B = 0``,
+``c = 0``, ``g = gamma = 1``, ``Q = (lambda delta)^-1 I`` and
+``beta = delta diag(lambda^-L)`` with L the length of each channel. The
+weights start from any chosen w(0). In double precision the recursion matches
+a direct RLS with an explicit inverse to within 2.2e-10 relative in the a
+priori errors, gains, conversion factor and weights over 300 symbols
+(``python3 model/check_ftf.py``).
+
+The program performs 1,219 multiply-accumulates a lane a symbol, 2,438 for
+both lanes. Two lanes of two MAC units issue 4 a cycle, so the MAC units
+alone need 610 cycles. The schedule is bounded by the bank accesses rather
+than the MAC units (see Symbol schedule).
 
 Rescue
 ------
@@ -175,10 +194,12 @@ State is kept as two copies, the old one read and the new one written
 during a symbol; the role bit ``r`` selects which copy is old and toggles at
 the end of every symbol that passes the rescue test. The old copy is the
 last-good snapshot. When rescue is enabled and gamma(n) lies outside
-[``GAMMA_MIN``, ``GAMMA_MAX``], or a reciprocal saturates, the rest of the
-symbol's program is skipped, ``r`` does not toggle, g and gamma keep their
-values of symbol n-1, and the rescue counter increments. The decision of
-symbol n has already been sent and is not affected.
+[``GAMMA_MIN``, ``GAMMA_MAX``], or a reciprocal of the symbol saturated, the
+rest of the symbol's program is skipped, ``r`` does not toggle, g and gamma
+keep their values of symbol n-1, and the rescue counter increments. The
+decision of symbol n has already been sent and is not affected. When
+adaptation is disabled (``CONTROL[1]`` low) the RLS segment is not run and
+``r`` does not toggle.
 
 Adaptation engine
 =================
@@ -199,11 +220,18 @@ Lane l              banks 4l to 4l+3, the regressor half of its channels,
 MAC unit            complex 16 x W24 product, two pipeline stages, ACC accumulator
 Vector slot s       drives MAC unit s of every lane in lockstep (s = 0, 1)
 Operand vector V_s  nine OP16 entries per slot, written by the scalar unit,
-                    read by slot s (broadcast to both lanes)
+                    read by slot s (broadcast to both lanes); the contents
+                    persist across segments
 Scalar registers    32 W24 registers ``S0`` to ``S31``, read and written by the
                     scalar unit, written by the combine path
 Scalar unit         one complex 16 x W24 multiplier, adder, the reciprocal unit
 =================== =================================================================
+
+Three scalar registers have a fixed use. ``S29`` holds the conversion factor
+of the last adapted symbol and is the ``GAMMA`` register. ``S30`` and
+``S31`` hold ``LAMBDA`` and ``LAMBDA_INV``; register writes of those indices
+write them, and a reset loads their defaults. The other registers reset to
+zero.
 
 Lane addresses
 --------------
@@ -212,7 +240,9 @@ Inside a lane, a state word has a 10-bit lane address ``la``. Its bank is
 ``4l + 2*(la[9] xor (rel and r)) + la[0]`` and its row is ``la[8:1]``, where
 ``rel`` is the stream's role-relative flag. Consecutive lane addresses
 therefore alternate between the two banks of a pair, and the two copies of a
-role-relative vector lie in opposite pairs.
+role-relative vector lie in opposite pairs. Address arithmetic is modulo
+1024, so the copy written is always at the address of the copy read plus 512,
+and a vector placed across address 512 has part of its words in each pair.
 
 Vector instructions
 -------------------
@@ -224,25 +254,35 @@ both lanes at once. For each element:
 * operand A (16-bit): ``REG`` (regressor entry at extended row
   ``ext(idx) + xs``, with idx = o or k and the delay shift xs = 0 for x(n)
   or 1 for x(n-1); the filter ``rfilt`` reads zero for entries at delay 0
-  (``NO_HEAD``) or for all other entries (``HEAD_ONLY``)), ``OPV`` (entry o or k of the slot's operand vector, with
-  its exponent), or ``ONE``; optionally conjugated;
+  (``NO_HEAD``) or for all other entries (``HEAD_ONLY``)), ``OPV`` (entry o
+  or k of the slot's operand vector, with its exponent), or ``ONE``;
+  optionally conjugated;
 * operand B (W24): the bank word at address stream B, optionally conjugated;
   with ``hold`` it is read only when k = 0 and kept for the rest of the row;
 * the product, optionally negated, is added to the accumulator.
 
+With ``ONE``, the operand A exponent and ``conj_a`` are ignored.
+
 Mode ``EACH`` starts every element from the addend (stream C, or zero) and
 writes every element's result. Mode ``ROW`` starts each row (each o) from the
-addend and writes or sends the result after k = NK-1.
+addend, read at k = 0, and writes or sends the result after k = NK-1.
 
 Each address stream (B, C, D) is ``base + so*O + sk*k`` (modulo 1024), where
-O is o or ``ext(o)``, with its own role-relative flag.
+O is o or ``ext(o)``, with its own role-relative flag. A stream is evaluated
+with the k of the element that uses it (C at k = 0 in ROW mode, D at
+k = NK-1). The generated program does not use ``ext``; the RTL still
+implements it.
 
 Destinations: ``BANK`` (ACC to W24, written at stream D) or ``SCALAR`` (the
 lane's ACC result is sent to the combine path). Only slot 0 sends to the
-combine path. The combine path either adds the two lanes' results
-(``SUM``) or takes each lane's own result (``SPLIT``, lane 0 to
-``S[dst + o]`` and lane 1 to ``S[dst + off + o]``), adds an optional scalar
-register addend with a sign, rounds to W24 and writes the scalar registers.
+combine path, and only in ROW mode. The combine path either adds the two
+lanes' results (``SUM``) or takes each lane's own result (``SPLIT``, lane 0
+to ``S[sdst + o]`` and lane 1 to ``S[sdst + soff + o]``), adds an optional
+scalar register addend with a sign (``S[sadd + o]``, and
+``S[sadd + soff + o]`` for lane 1 in SPLIT), rounds to W24 and writes the
+scalar registers. The sum of the two lanes and the addend (``w << 15``) is
+exact, and ACC to W24 is applied once to that sum, so a lane's partial sum
+is never saturated on its own.
 
 Instruction fields (the packed type ``instr_t`` of ``eq_pkg`` holds them by
 these names, with the scalar fields ``sop``, ``n``, ``sa``, ``sb``, ``sc``,
@@ -256,15 +296,16 @@ Field         Bits   Meaning
 start         10     slot cycle of dispatch, counted from the segment start
 unit          2      0: slot 0, 1: slot 1, 2: scalar unit, 3: control
 no, nk        5, 5   outer and inner counts (1 to 31)
-mode          1      EACH or ROW
+mode          1      EACH or ROW (field ``each``)
 opa           2      REG, OPV, ONE
 idx_a         1      operand A indexed by o (0) or k (1)
 xs            1      regressor delay shift
 rfilt         2      regressor filter: ALL, NO_HEAD, HEAD_ONLY
+expo          2      exponent of an OPV operand
 conj_a,conj_b 1, 1   conjugate operand A, operand B
 neg           1      negate the product
 hold_b        1      read operand B at k = 0 only
-addend        1      none or stream C
+addend        1      none or stream C (field ``add_en``)
 dest          2      BANK, SCALAR SUM, SCALAR SPLIT
 base, so, sk  10,6,6 per stream B, C and D (so and sk signed), with ext
               and rel flags
@@ -282,36 +323,72 @@ the bus register at the lane), has its product at t+5 and its accumulator
 result at t+6. A bank write of that result uses bank cycle t+7.
 A combine-path result for a row whose last element issued at t is written to
 the scalar registers at the end of cycle t+8 and can be read by the scalar
-unit from t+9. A single-port bank takes one access a bank cycle, read or
-write; two reads of the same word in the same cycle by the two slots count as
-one. The program table respects every one of these rules and the reference
-model checks them. A program never relies on a register or bank word keeping
-its old value inside the latency window of a pending write to it.
+unit from t+9; its addend register is read between t+6 and t+8. A single-port
+bank takes one access a bank cycle, read or write; two reads of the same word
+in the same cycle by the two slots count as one. A word written in bank
+cycle w can be read from bank cycle w+1. An operand vector entry or
+regressor entry used by an element issued at t may be read in any cycle
+from t to t+3, and the program changes none of them in that window. The
+program table respects every one of these rules and the reference model
+checks them. A program never relies on a register or bank word keeping its
+old value inside the latency window of a pending write to it.
 
 Scalar unit
 -----------
 
-The scalar unit executes one scalar instruction at a time, each over a vector
-of n = 1 to 9 elements, one element a cycle, with a latency of 3 cycles
-(reciprocal 10 cycles).
+The scalar unit issues one element a cycle. An instruction of n elements
+issues its elements in n consecutive cycles, and the next scalar instruction
+may issue in the cycle after its last element. Operands are read when their
+element issues. A result can be read by an element issuing three cycles
+after the element that produced it, with these exceptions: the single result
+of SMAC three cycles after its last element, SRECIP after 10 cycles, SLDB
+after 5 cycles, and an SSTB element writes its bank word in bank cycle t+2.
+The scalar registers take one write a cycle; a SPLIT row or a SLICE counts as
+one write.
 
 ============ ================================================================
 Operation    Definition (i = 0 .. n-1)
 ============ ================================================================
 SMUL         ``S[d+i] = W24(S[a+i*ia] x OP16(S[b+i*ib], e))`` with conjugate flags
-SMAC         ``S[d] = W24(S[c]<<15 + sum_i S[a+i] x OP16(S[b+i], e))``
-SADD, SSUB   ``S[d+i] = sat(S[a+i] +/- S[b+i], 24)``
-SREAL        ``S[d+i] = (Re S[a+i], 0)``
+SMAC         ``S[d] = W24(S[c]<<15 + sum_i S[a+i*ia] x OP16(S[b+i*ib], e))``
+SADD, SSUB   ``S[d+i] = sat(S[a+i*ia] +/- S[b+i*ib], 24)``
+SREAL        ``S[d+i] = (Re S[a+i*ia], 0)``
 SRECIP       ``S[d] = recip(Re S[a])``, real
-SOPV         ``V_s[j+i] = OP16(S[a+i], e)``, optionally conjugated or negated
+SOPV         ``V_s[j+i] = OP16(S[a+i*ia], e)``, optionally conjugated or negated
 SLDR         ``S[d+c] = S16 to W24 of the regressor head (delay 0) or tail
-             (delay L) of channel c``, for c = 0 .. 8
-SLDB, SSTB   load from or store to the bank word of channel c at ``la = base
-             + off_ext(c)`` in the channel's lane (head, tail or index c)
+             (delay L) of channel c``, for c = 0 .. n-1
+SLDB, SSTB   load ``S[d+c]`` from, or store ``S[a+c]`` to, the bank word of
+             channel c (c = 0 .. n-1) in the channel's lane
 SCHK         rescue test of ``S[a]`` against GAMMA_MIN and GAMMA_MAX
 SLICE        ``S[d] = decision(S[a])``, ``S[d+1] = S[d] - S[a]``, and the
              symbol beat is sent
 ============ ================================================================
+
+In SMUL and SMAC the W24 operand is ``S[a]`` and the OP16 operand is
+``S[b]``; ``sconj_a`` and ``sconj_b`` conjugate them and ``sneg`` negates the
+products. In SOPV the conjugation and negation are applied exactly to the
+W24 value before the OP16 conversion. SLDB and SSTB addresses are
+role-relative, at ``la = lbase + offset`` with the offset chosen by
+``ldsel``: HEAD, the channel's head tap; TAIL, the channel's last tap;
+INDEX, the channel's index within its lane.
+
+SLICE uses the order set in ``CONTROL[2]``. A decision level is ``+1`` or
+``-1`` for QPSK and ``-3``, ``-1``, ``+1`` or ``+3`` for 16-QAM, taken
+separately for I and Q. A value is positive when it is zero or above; a
+16-QAM value is ``+3`` from 663,168 (W24) upward and ``-3`` below -663,168.
+The decision word is the level times 23,170 (QPSK) or times 10,362 and
+31,086 for levels 1 and 3 (16-QAM), as S16, shifted to W24. The soft symbol
+of the beat is ``S[a]`` converted to S16 by ``sat((w + 2^4) >>> 5, 16)``.
+The decision, as S16, is the entry of the decision channel at the next
+shift.
+
+SCHK sets the rescue flag when rescue is enabled and the real part of
+``S[a]`` lies outside [``GAMMA_MIN``, ``GAMMA_MAX``], or when an SRECIP of
+the symbol saturated. When the flag is set, no instruction of the segment
+whose start is three or more cycles after the SCHK is dispatched, and
+instructions already dispatched complete. The program starts no instruction
+in the two cycles after an SCHK, and it writes nothing that outlives a
+rescued symbol before the SCHK.
 
 Reciprocal
 ----------
@@ -326,21 +403,25 @@ returns 2^23 - 1 and raises the saturation flag. Otherwise:
 #. If s >= 5: ``r = sat(y << (s - 5), 24)``; else
    ``r = (y + 2^(4-s)) >> (5 - s)``. A saturated result raises the flag.
 
-All shifts are on non-negative integers and truncate.
+All shifts are on non-negative integers and truncate. The result is within
+2 LSB of 2^40 / x wherever it does not saturate.
 
 Control and segments
 --------------------
 
 The program has three segments, each a list of instructions in start order
-with their start cycles counted from the segment's own start. The sequencer
-starts a segment only when the previous one has ended (all its instructions
-retired and pipelines drained) and its trigger holds.
+with their start cycles counted from the segment's own start. The last word
+of a segment is a control word ``COP_END`` whose start is the segment
+length: every write of the segment is visible by then. The sequencer starts a
+segment only when the previous one has ended and its trigger holds.
 
 ========= ===================================================== =================
 Segment   Trigger                                                Work
 ========= ===================================================== =================
 EARLY     previous RLS ended, first samples of symbol n staged  filter sum without
-          on all four branches, configuration queue drained     the four newest
+          on all four branches, configuration queue drained     the four newest,
+                                                                 forward sums,
+                                                                 Q scaling
 FINAL     second samples of symbol n present on all branches    newest samples,
                                                                  slicer, output
 RLS       FINAL ended                                            steps 2 to 13
@@ -348,13 +429,96 @@ RLS       FINAL ended                                            steps 2 to 13
 
 The regressor shifts, and the role bit toggles, between RLS(n-1) and EARLY(n).
 Configuration actions tagged for symbol n are applied in that gap, one per
-cycle, and while the engine is idle.
+cycle, and while the engine is idle. The saturation flag of the reciprocal
+is cleared when EARLY starts.
 
 State memory map
 ================
 
-The reference model generates the memory map and the default state written
-by the clear sequence; both are tabulated here from its output.
+Every lane has the same map. Each area below holds one copy of its vector;
+the table gives the lane address of the copy read in a symbol, and the copy
+written is 512 higher (modulo 1024). Both copies have the same default.
+
+======== ======== ===== =====================================================
+Area     Read at  Words Content
+======== ======== ===== =====================================================
+A        1        180   forward predictor, ``A[i, c]`` at ``la + 9i + c``
+B        181      180   backward predictor, same layout
+c        362      20    gain, tap i at ``la + i``; the word below
+                        (361 or 873) takes u of the lane's first channel
+w        382      20    weights, tap i at ``la + i``
+Q        914      45    row r (the lane's channel r) at ``la + 9r``, column c
+                        the channel number
+beta     959      45    same layout as Q
+g        492      2     g at 492 and gamma at 493, lane 0 only
+======== ======== ===== =====================================================
+
+Three areas are temporaries of one symbol, always in the copy written:
+u at 1006 (five words, by channel index within the lane), e_b at 1011 (five
+words) and, in EARLY, the partial forward sums of rows 5 to 8 at 1006. During
+RLS the new copy of c first receives the extended gain: row i of
+``c(n-1) - A u`` goes to word ``la + i`` of the new copy, the last tap of each
+channel holds ``c_p`` until it is loaded, and the head of each channel then
+takes u at the word below its head tap. The gain pass then runs from row 19
+down to row 0, reading word ``i - 1`` and writing c(n) to word i. Lane
+addresses 0, 504 to 511, 512 and 1016 to 1023 are free.
+
+The clear sequence writes these default words (bank, row) into both copies;
+every other word is zero. The values are W24 real.
+
+=============== ==================== =======================================
+Word            Value                Lanes and positions
+=============== ==================== =======================================
+Q diagonal      528,416 (0.50394)    ``(lambda delta)^-1``, row of channel c,
+                                     column c
+beta diagonal   2,163,988 (2.0637)   ``delta lambda^-4``, channels 0 to 7
+beta diagonal   2,232,955 (2.1295)   ``delta lambda^-8``, channel 8
+g, gamma        1,048,576 (1.0)      lane 0
+w               524,288 (0.5)        lane 0 tap 9 (branch 0 first sample,
+                                     delay 1)
+=============== ==================== =======================================
+
+The defaults use ``LAMBDA`` = 1,040,384 (1 - 2^-7, exact as OP16),
+``LAMBDA_INV`` = 1,056,832 (exact as OP16 with exponent 1), ``delta`` = 2.0,
+``GAMMA_MIN`` = 65,536 (1/16) and ``GAMMA_MAX`` = 1,064,960 (1 + 1/64).
+``delta`` was chosen so that g stays well inside the W24 range during the
+start-up transient at the representative signal level (RMS 0.25 per
+branch). The physical words are listed in ``rtl/state_defaults.sv``.
+
+Symbol schedule
+===============
+
+The program is generated by ``python3 model/gen_program.py`` and placed by
+the model's list scheduler, which honours every rule of the pipeline timing,
+the one-access-a-bank-cycle rule and the scalar unit's issue rule. An
+independent checker in the model verifies the placed program
+(``python3 model/selftest.py``). The segment lengths at two lanes are:
+
+========= ====== ============ =======================================================
+Segment   Cycles Instructions Main work, in order
+========= ====== ============ =======================================================
+EARLY     139    8            forward sums (slot 0, rows 0-4), forward partial sums
+                              (slot 1, rows 5-8) and Q scaling, filter sum, combine
+FINAL     16     3            newest five taps (cycles 0-4), SLICE at cycle 13
+RLS       658    121          beta scaling and Q e_f (0-77), extended gain and A
+                              update in lockstep (97-277), Q update and beta c_p,
+                              gain (slot 1, row 19 down to 0) with the B update
+                              trailing on slot 0, beta update, weight update
+Total     813
+========= ====== ============ =======================================================
+
+The instruction-by-instruction cycle table is the generated program itself
+(``rtl/seq_program.sv`` lists every instruction with its start cycle and a
+label). The total of 813 cycles exceeds the planned 740 and the 768-cycle
+slot at two lanes, so two lanes do not sustain one symbol a slot with this
+program. The schedule is bound by the bank accesses: the rank-one updates
+of A and B read and write a word for every element, and the two slots
+cannot both run such an update without meeting in a bank. A one-lane
+program is not generated.
+
+In the FINAL segment the last element issues at cycle 4, the combine result
+is in ``S10`` from cycle 13, and SLICE issues at cycle 13 with the symbol
+beat leaving the scalar unit three cycles later.
 
 Clocks, resets and modes
 ========================
