@@ -308,7 +308,7 @@ hold_b        1      read operand B at k = 0 only
 addend        1      none or stream C (field ``add_en``)
 dest          2      BANK, SCALAR SUM, SCALAR SPLIT
 base, so, sk  10,6,6 per stream B, C and D (so and sk signed), with ext
-              and rel flags
+                     and rel flags
 sdst, soff    5, 4   combine destination and lane 1 offset
 sadd, ssign   5, 2   combine addend register and sign (none, +, -)
 ============= ====== =======================================================
@@ -420,11 +420,11 @@ Segment   Trigger                                                Work
 ========= ===================================================== =================
 EARLY     previous RLS ended, first samples of symbol n staged  filter sum without
           on all four branches, configuration queue drained     the four newest,
-                                                                 forward sums,
-                                                                 Q scaling
+                                                                forward sums,
+                                                                Q scaling
 FINAL     second samples of symbol n present on all branches    newest samples,
-                                                                 slicer, output
-RLS       FINAL ended                                            steps 2 to 13
+                                                                slicer, output
+RLS       FINAL ended                                           steps 2 to 13
 ========= ===================================================== =================
 
 The regressor shifts, and the role bit toggles, between RLS(n-1) and EARLY(n).
