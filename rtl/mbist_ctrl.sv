@@ -221,7 +221,7 @@ module mbist_ctrl #(
         mismatch[k] <= check_data && bank_read_data[k] != {48{expected_data}};
       for (int k = 0; k < 4; k++)
         mismatch[8 + k] <= check_data && buffer_read_data[k] != {32{expected_data}};
-      if (state == IDLE || state == DRAIN)
+      if (state == IDLE || state == DRAIN || state == LEAVE || state == RELEASE)
         mbist_fail <= 1'b0;
       else if (|mismatch)
         mbist_fail <= 1'b1;

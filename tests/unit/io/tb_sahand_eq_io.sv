@@ -188,11 +188,20 @@ module tb_sahand_eq_io;
   longint last_second_at = 0;
   int     worst_second_latency = 0;
   logic   second_valid_before = 1'b0;
+  longint last_first_at = 0;
+  int     worst_first_latency = 0;
+  logic   first_valid_before = 1'b0;
 
   always @(posedge clk) begin
-    for (int b = 0; b < 4; b++)
+    for (int b = 0; b < 4; b++) begin
       if (tvalid[b] && tready[b] && tlast[b] && !tuser[b][1])
         last_second_at = cycle;
+      if (tvalid[b] && tready[b] && !tlast[b] && !tuser[b][1])
+        last_first_at = cycle;
+    end
+    if (dut.first_valid && !first_valid_before && cycle - last_first_at > worst_first_latency)
+      worst_first_latency = int'(cycle - last_first_at);
+    first_valid_before = dut.first_valid;
     if (dut.second_valid && !second_valid_before && cycle - last_second_at > worst_second_latency)
       worst_second_latency = int'(cycle - last_second_at);
     second_valid_before = dut.second_valid;
@@ -394,6 +403,7 @@ module tb_sahand_eq_io;
         for (int b = 0; b < 4; b++)
           add_symbols(b, 0, 20, 100, 100 + 3 * b, 768);
         wait_symbols(20, 40000);
+        $display("first_valid %0d cycles after the last first sample", worst_first_latency);
         $display("second_valid %0d cycles after the last second sample", worst_second_latency);
         expect_true(symbols_taken == 20, "20 paced symbols");
         expect_true(worst_second_latency == 2, "second samples staged in two cycles");
