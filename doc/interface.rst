@@ -4,7 +4,8 @@ Sahand-EQ interface
 
 This is the behaviour of ``sahand_eq`` at its ports and through its
 configuration and status registers. The algorithm and the internal engine are
-in *Sahand-EQ equalizer specification*.
+in *Sahand-EQ equalizer specification*. Every port is synchronous to the
+rising edge of ``clk``. Cycle counts below are counted in rising edges.
 
 Ports
 =====
@@ -35,7 +36,25 @@ Port                  Dir   Width Description
 ===================== ===== ===== ===========================================================
 
 A transfer takes place on a rising edge of ``clk`` where ``tvalid`` and
-``tready`` are both high.
+``tready`` are both high. Every ``tready`` comes straight from a register and
+never depends on ``tvalid``. The parameter ``LANES`` (1 or 2, default 2) sets
+the number of MAC lanes and is reported in the ``ID`` register.
+
+Reset
+=====
+
+The block is in reset from the first rising edge at which ``rst_n`` is sampled
+low up to and including the first edge at which it is sampled high again. A
+reset of one cycle is enough. In reset every ``tready`` and ``out_tvalid`` are
+low, ``mbist_done`` and ``mbist_fail`` are low, and a word presented at an edge
+that samples ``rst_n`` low is never taken. The first transfer can take place
+at the second rising edge after the edge that samples ``rst_n`` high, when
+``tready`` has risen.
+
+A reset aborts the symbol in progress, which then gives no symbol beat. It
+discards every stored sample, every configuration word and every queued
+action, restores the register defaults and the counters, and starts the clear
+sequence of the state memory. Symbol numbering starts again at 0.
 
 Samples
 =======
@@ -44,17 +63,65 @@ Each branch carries two samples a symbol. The sample with ``tlast`` high is
 the second sample of its symbol. The frame marker is set by the down-converter
 on the first sample of the same symbol on all four branches.
 
-``br{b}_tready`` is low while the block is in reset, while ``mbist_en`` is
-high, and while the branch's alignment buffer holds 127 or more symbols
-(branch 0 also while its configuration queue is full). It does not depend
-combinationally on ``tvalid``.
-
 After a reset, and after memory BIST, each branch drops samples until a first
-sample that carries the frame marker; that symbol is symbol 0 of every
-branch. The four branches must then deliver their frame markers within 64
-symbols of each other. A branch whose next frame marker arrives more than 64
-symbols before the others' is realigned: its stored samples are discarded and
-it searches for the next marker again.
+sample that carries the frame marker. That symbol is symbol 0 of the branch,
+and the branch is then locked. Symbol n of every branch is handed to the
+engine together, so the four branches must start on the same frame.
+
+A locked branch expects a first and a second sample in turn. A second sample
+where a first is expected, and a first sample where a second is expected, are
+dropped. Frame markers on a locked branch, and on second samples, are ignored.
+
+Configuration words on branch 0 are not samples. They may stand between the
+two samples of a symbol.
+
+Ready and backpressure
+----------------------
+
+Each branch has an alignment buffer of 128 symbols (256 words). Its
+``tready`` is low in the cycle after one of these held:
+
+* the block was in reset or ``mbist_en`` was high (see Memory BIST for the
+  exact cycles);
+* the branch held 254 or more words (127 symbols), counting the samples in
+  its buffer that the engine has not taken and the word in its input register;
+* on branch 0 only, the configuration queue held 7 or more actions, counting a
+  configuration word in the input register.
+
+With this one-cycle lag at most one more word arrives after the limit, so no
+sample and no configuration word is ever lost or overwritten. A full branch
+waits, with ``tready`` low, until the engine has taken the oldest symbol of
+all four branches. The other branches keep transferring until their own
+buffers fill. A configuration queue that is full also holds the samples of
+branch 0, because they share one stream.
+
+Realignment
+-----------
+
+The branches must deliver their first frame markers within 64 symbols of each
+other. A locked branch that receives the first sample of its symbol 65 while
+another branch is still waiting for its first frame marker is realigned. Its
+stored samples are discarded, and it drops samples again until a first sample
+with the frame marker, which becomes its new symbol 0. The sample that
+triggers the realignment is examined as the first sample of the search, so it
+is kept if it carries the marker. The test is made in the cycle the sample is
+in the input register, and a branch that locks in that same cycle still
+counts as waiting.
+
+After all four branches are locked, no realignment takes place until the next
+reset or memory BIST. A branch that slips later stays misaligned.
+
+Handover to the engine
+----------------------
+
+The first samples of symbol n are read from the four buffers as soon as all
+four branches hold them. The second samples follow: a second sample that is
+already in its buffer is read from it, and the second sample that arrives
+while the engine waits for it bypasses the buffer. The second samples of all
+four branches are presented to the engine in the second cycle after the edge
+that transfers the last of them (run ``tb_sahand_eq_io_paced`` of the io unit
+tests). The output register adds one cycle after the engine's symbol beat.
+Together these are the port share of the latency limit of the specification.
 
 Configuration packets
 =====================
@@ -62,8 +129,7 @@ Configuration packets
 A configuration word is a branch 0 transfer with ``br0_tuser[1]`` high. The
 first word of a packet has ``br0_tuser[2]`` high, and the last has
 ``br0_tlast`` high. Configuration words are not samples and do not advance the
-symbol count of branch 0. After a reset the parser drops configuration words
-until a first word.
+symbol count of branch 0.
 
 Header word:
 
@@ -71,21 +137,58 @@ Header word:
 Bits      Meaning
 ========= ===================================================================
 [31:28]   packet type: 1 register write, 2 state write, 3 status request
-[27:16]   reserved, zero
+[27:16]   reserved, ignored
 [15:0]    register index (type 1 and 3) or state address (type 2)
 ========= ===================================================================
 
 A register write is the header and one data word a register, written to
 consecutive registers from the index. A state write is the header and two data
-words a state word (I then Q, each in bits [23:0]), written to consecutive
-state addresses. The state address is ``{bank[2:0], row[7:0]}``. A status
-request is the header alone; it asks for one status beat of the register
-index.
+words a state word (I then Q, each in bits [23:0], bits [31:24] ignored),
+written to consecutive state addresses. The state address is
+``{bank[2:0], row[7:0]}`` in bits [10:0]. Addresses count modulo 2^16. A
+status request is the header alone; it asks for one status beat of the
+register index.
 
-Every action of a packet is tagged with the symbol number of the next sample
-on branch 0 and takes effect between the end of the adaptation of the
-previous symbol and the start of the filter of the tagged symbol. The
-configuration queue holds 8 actions.
+Parsing follows these rules:
+
+* After a reset or memory BIST, words are dropped until a first word.
+* A first word always starts a new packet. The packet it cuts short keeps the
+  actions it already made, and an I word without its Q word is dropped.
+* Words after the last word of a packet, and up to the next first word, are
+  dropped. So are the data words of a packet whose type is not 1, 2 or 3, and
+  any word after the header of a status request.
+* A header that is also the last word makes no action for types 1 and 2.
+
+Actions and tags
+----------------
+
+Each register, each complete state word and each status request becomes one
+action in the configuration queue, which holds 8 actions and keeps their
+order. An action is tagged with the symbol number of the next first sample
+that branch 0 has not yet delivered, taken when the word that completes the
+action is transferred. Before branch 0 is locked the tag is 0. A packet sent
+without samples between its words therefore has one tag.
+
+The engine applies the action at the head of the queue when its tag equals
+the number of the symbol the engine waits for, between the end of the
+adaptation of the previous symbol and the start of the filter of the tagged
+symbol, one action a cycle. The filter of symbol n does not start while the
+head action is tagged n. Until symbol 0 has started after a reset or memory
+BIST, the engine applies every action whatever its tag, but only after the
+clear sequence has ended. An action is in the queue in the cycle after the
+word that completes it is transferred, while first samples reach the engine
+five cycles after their transfer (run ``tb_sahand_eq_io_paced``). An action
+is therefore always queued before the first samples of the symbol it is
+tagged with.
+
+================ ================ ===================== ======================================
+Action kind      Address          Data (48 bits)        Effect
+================ ================ ===================== ======================================
+1 register write register index   data word in [31:0]   writes the register
+2 state write    state address    Q in [47:24], I in    writes one state word, to the bank and
+                                  [23:0]                row given, whatever the role bit
+3 status request register index   zero                  sends one status beat
+================ ================ ===================== ======================================
 
 Registers
 =========
@@ -100,10 +203,13 @@ Index Name          Access Default    Meaning
 0x03  GAMMA_MIN     rw     model      rescue lower bound on gamma, W24 real
 0x04  GAMMA_MAX     rw     model      rescue upper bound on gamma, W24 real
 0x10  ID            r      see below  [31:16] 0x5A45, [3:0] LANES
-0x11  SYMBOLS       r      0          symbols decided since reset
-0x12  RESCUES       r      0          rescues since reset
+0x11  SYMBOLS       r      0          symbols decided since reset or memory BIST
+0x12  RESCUES       r      0          rescues since reset or memory BIST
 0x13  GAMMA         r      model      conversion factor of the last symbol, W24
 ===== ============= ====== ========== ===========================================
+
+A write to a read-only or unlisted index is ignored. A status request for an
+unlisted index returns zero.
 
 Output stream
 =============
@@ -133,4 +239,91 @@ Bits      Meaning
 
 The status beats requested by the actions tagged for symbol n are sent in
 request order after the symbol beat of symbol n-1 and before the symbol beat
-of symbol n. At most one beat leaves a cycle.
+of symbol n. At most one beat leaves a cycle, and ``out_tvalid`` is low
+between beats. A status beat gives the register value after every action
+queued ahead of its request has been applied.
+
+Memory BIST
+===========
+
+Memory BIST runs a March C- test (up w0; up r0 w1; up r1 w0; down r0 w1;
+down r1 w0; up r0) on all twelve SRAMs in parallel through their BIST ports,
+at the functional clock. ``mbist_en`` must stay high until ``mbist_done``
+rises.
+
+==================================== ===============================================
+Step                                 Cycle, from the edge that samples ``mbist_en``
+                                     high
+==================================== ===============================================
+``tready`` low                       after the second edge; words transferred at
+                                     the first two edges are discarded with every
+                                     stored sample, word and action
+engine drains its symbol             2048 cycles, then the SRAMs are switched to
+                                     their BIST ports
+March C- on all twelve SRAMs         2560 accesses a SRAM
+``mbist_done`` high                  4614 cycles after the cycle in which
+                                     ``mbist_en`` rises (run ``tb_sahand_eq_io_bist``
+                                     of the io unit tests)
+==================================== ===============================================
+
+``mbist_fail`` is valid when ``mbist_done`` is high and is high if any read
+returned a value other than the one written. Both stay high until
+``mbist_en`` falls and are low outside memory BIST.
+
+When ``mbist_en`` falls, before or after ``mbist_done``, the test stops, the
+SRAMs return to their functional ports, and ``tready`` rises 7 cycles after
+the cycle in which ``mbist_en`` falls (same run). The block then continues as
+after a reset, except that the configuration registers keep their values. The
+clear sequence runs, symbol numbering, ``SYMBOLS`` and ``RESCUES`` start again
+at 0, and each branch waits for a frame marker. A reset during memory BIST
+aborts it, and while ``mbist_en`` is still high the test starts again after
+the reset.
+
+The SRAMs forbid any access in the cycle before and the cycle after their
+BIST enable changes. The controller leaves two idle cycles on each side of the
+change of ``bist_mode``. The engine takes no bank access while ``bist_mode`` is
+high, abandons the symbol it was working on, and drives no access to a macro
+in the first cycle in which ``bist_mode`` is low again.
+
+Requests that meet
+==================
+
+================================== ==============================================================
+Requests                           Outcome
+================================== ==============================================================
+State write action and the         Never in the same cycle. State writes are applied only between
+sequencer on one state bank        the adaptation of symbol n-1 and the filter of symbol n, or
+                                   before symbol 0, so symbol n reads the new word.
+State write action and the clear   The action waits until the clear sequence has ended, so the
+sequence                           written word is not overwritten by the default.
+Register write and the symbol in   The new value applies from the filter of the tagged symbol on.
+progress                           The symbol in progress keeps the old value.
+Two actions on one register or     Applied in queue order. The later one wins, and a status
+state address                      request between them returns the earlier value.
+Status beat and symbol beat        Status beats of the actions tagged n leave after the symbol beat
+                                   of n-1 and before that of n. If the engine offers both in one
+                                   cycle, the status beat leaves first and the symbol beat in the
+                                   next cycle. The order of beats is never changed otherwise.
+Reset in mid-packet                Words of the cut packet after the reset are dropped up to the
+                                   next first word. Queued actions are discarded.
+Reset in mid-symbol                The symbol gives no beat. Each branch restarts at its next
+                                   frame marker as symbol 0.
+Word at a full buffer              ``tready`` is low. The word waits at the port, and no stored
+                                   sample is overwritten. The engine goes on with the symbols that
+                                   all four buffers hold.
+Configuration queue full           ``br0_tready`` is low, which holds branch 0 samples too. The
+                                   engine drains the queue as the tags come due.
+Initial-state packet longer than   All actions carry tag 0. ``br0_tready`` falls while the queue is
+the queue, before any traffic      full. After the clear sequence the engine applies the actions
+                                   one a cycle, ``br0_tready`` rises again and the packet
+                                   completes. Nothing waits on samples, so it cannot hang.
+Memory BIST entry in mid-traffic   Stored samples, configuration words and actions are discarded.
+                                   The engine has 2048 cycles to finish its work before the SRAMs
+                                   change port.
+Memory BIST exit                   As after a reset, except that the configuration registers keep
+                                   their values.
+Frame marker more than 64 symbols  The early branch is realigned to its next frame marker (see
+before the others'                 Realignment). The others are not affected.
+Protocol errors on a branch        A second sample where a first is expected, or a first where a
+                                   second is expected, is dropped.
+================================== ==============================================================
