@@ -227,11 +227,12 @@ Scalar registers    32 W24 registers ``S0`` to ``S31``, read and written by the
 Scalar unit         one complex 16 x W24 multiplier, adder, the reciprocal unit
 =================== =================================================================
 
-Three scalar registers have a fixed use. ``S29`` holds the conversion factor
-of the last adapted symbol and is the ``GAMMA`` register. ``S30`` and
-``S31`` hold ``LAMBDA`` and ``LAMBDA_INV``; register writes of those indices
-write them, and a reset loads their defaults. The other registers reset to
-zero.
+Two scalar registers have a fixed use: ``S30`` and ``S31`` hold ``LAMBDA``
+and ``LAMBDA_INV``. Register writes of those indices write them before the
+filter of the tagged symbol, and a reset loads their defaults. The other
+registers reset to zero. The ``GAMMA`` register is kept beside the scalar
+unit. Every SCHK that does not raise the rescue flag loads it with the real
+part of ``S[a]``, and a reset sets it to 1.0 (1,048,576).
 
 Lane addresses
 --------------
@@ -383,8 +384,8 @@ The decision, as S16, is the entry of the decision channel at the next
 shift.
 
 SCHK sets the rescue flag when rescue is enabled and the real part of
-``S[a]`` lies outside [``GAMMA_MIN``, ``GAMMA_MAX``], or when an SRECIP of
-the symbol saturated. When the flag is set, no instruction of the segment
+``S[a]`` lies outside [``GAMMA_MIN``, ``GAMMA_MAX``], or when an SRECIP
+saturated since the previous SCHK. Every SCHK clears the saturation record. When the flag is set, no instruction of the segment
 whose start is three or more cycles after the SCHK is dispatched, and
 instructions already dispatched complete. The program starts no instruction
 in the two cycles after an SCHK, and it writes nothing that outlives a
@@ -429,8 +430,7 @@ RLS       FINAL ended                                           steps 2 to 13
 
 The regressor shifts, and the role bit toggles, between RLS(n-1) and EARLY(n).
 Configuration actions tagged for symbol n are applied in that gap, one per
-cycle, and while the engine is idle. The saturation flag of the reciprocal
-is cleared when EARLY starts.
+cycle, and while the engine is idle.
 
 State memory map
 ================
@@ -500,7 +500,7 @@ Segment   Cycles Instructions Main work, in order
 EARLY     139    8            forward sums (slot 0, rows 0-4), forward partial sums
                               (slot 1, rows 5-8) and Q scaling, filter sum, combine
 FINAL     16     3            newest five taps (cycles 0-4), SLICE at cycle 13
-RLS       658    121          beta scaling and Q e_f (0-77), extended gain and A
+RLS       658    120          beta scaling and Q e_f (0-77), extended gain and A
                               update in lockstep (97-277), Q update and beta c_p,
                               gain (slot 1, row 19 down to 0) with the B update
                               trailing on slot 0, beta update, weight update

@@ -177,6 +177,7 @@ class Machine:
         self.vectors = np.zeros((2, 9, 2), dtype=np.int64)
         self.role = 0
         self.recip_saturated = False
+        self.gamma_register = 1 << 20
         self.gamma_min = 0
         self.gamma_max = 0
         self.rescue_enable = True
@@ -385,7 +386,11 @@ class Machine:
         elif op == SOP_CHK:
             gamma = self.s(instr.sa)[0]
             outside = gamma < self.gamma_min or gamma > self.gamma_max or self.recip_saturated
-            return self.rescue_enable and outside
+            self.recip_saturated = False
+            rescued = self.rescue_enable and outside
+            if not rescued:
+                self.gamma_register = gamma
+            return rescued
         elif op == SOP_SLICE:
             y = self.s(instr.sa)
             levels, decision = slice_decision(y, self.qam16)

@@ -53,7 +53,6 @@ class Engine:
             entries[channel] = samples[branch][sample]
         entries[layout.DECISION_CHANNEL] = self.decision
         m.shift(entries, PENDING)
-        m.recip_saturated = False
         m.run_segment(self.segments["EARLY"])
         m.load_heads({channel: entries[channel] for channel in PENDING})
         m.run_segment(self.segments["FINAL"])

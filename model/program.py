@@ -30,7 +30,6 @@ S_GN = 10
 S_GAMN = 11
 S_DEC = 27
 S_ERR = 28
-S_GAMMA = 29
 S_LAMBDA = 30
 S_LAMBDA_INV = 31
 
@@ -280,7 +279,6 @@ def rls(plan):
           b=stream(nxt("C"), so=1), add_en=1, c=stream(cur("W"), so=1),
           dest=DEST_BANK, d=stream(nxt("W"), so=1)))
     add(s("g, gamma store", sop=SOP_STB, n=2, ldsel=LDSEL_INDEX, lbase=nxt("GG"), sa=S_GN))
-    add(s("gamma readback", sop=SOP_REAL, n=1, sa=S_GAMN, sd=S_GAMMA, commit=True))
     return program
 
 

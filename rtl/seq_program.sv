@@ -9,7 +9,7 @@ package seq_program;
   localparam int FINAL_LENGTH = 16;
   localparam int FINAL_COUNT = 3;
   localparam int RLS_LENGTH = 658;
-  localparam int RLS_COUNT = 121;
+  localparam int RLS_COUNT = 120;
 
   function automatic logic [9:0] segment_length(input segment_t segment);
     case (segment)
@@ -24,7 +24,7 @@ package seq_program;
     case (segment)
       SEG_EARLY: return 7'd8;
       SEG_FINAL: return 7'd3;
-      SEG_RLS: return 7'd121;
+      SEG_RLS: return 7'd120;
       default: return 7'd0;
     endcase
   endfunction
@@ -1465,8 +1465,18 @@ package seq_program;
             word.d.sk = 6'sd1;
             word.d.rel = 1'b1;
           end
-          // gain row 15
+          // g, gamma store
           7'd77: begin
+            word.start = 10'd378;
+            word.unit = UNIT_SCALAR;
+            word.sop = SOP_STB;
+            word.ldsel = LDSEL_INDEX;
+            word.n = 4'd2;
+            word.sa = 5'd10;
+            word.lbase = 10'd1004;
+          end
+          // gain row 15
+          7'd78: begin
             word.start = 10'd379;
             word.unit = UNIT_SLOT1;
             word.opa = OPA_OPV;
@@ -1484,34 +1494,15 @@ package seq_program;
             word.d.rel = 1'b1;
           end
           // rescue test
-          7'd78: begin
-            word.start = 10'd379;
+          7'd79: begin
+            word.start = 10'd380;
             word.unit = UNIT_SCALAR;
             word.sop = SOP_CHK;
             word.n = 4'd1;
             word.sa = 5'd11;
           end
-          // gamma readback
-          7'd79: begin
-            word.start = 10'd382;
-            word.unit = UNIT_SCALAR;
-            word.sop = SOP_REAL;
-            word.n = 4'd1;
-            word.sa = 5'd11;
-            word.sd = 5'd29;
-          end
-          // g, gamma store
-          7'd80: begin
-            word.start = 10'd384;
-            word.unit = UNIT_SCALAR;
-            word.sop = SOP_STB;
-            word.ldsel = LDSEL_INDEX;
-            word.n = 4'd2;
-            word.sa = 5'd10;
-            word.lbase = 10'd1004;
-          end
           // B update row 16
-          7'd81: begin
+          7'd80: begin
             word.start = 10'd388;
             word.unit = UNIT_SLOT0;
             word.opa = OPA_OPV;
@@ -1532,7 +1523,7 @@ package seq_program;
             word.d.rel = 1'b1;
           end
           // gain row 14
-          7'd82: begin
+          7'd81: begin
             word.start = 10'd389;
             word.unit = UNIT_SLOT1;
             word.opa = OPA_OPV;
@@ -1550,7 +1541,7 @@ package seq_program;
             word.d.rel = 1'b1;
           end
           // B update row 15
-          7'd83: begin
+          7'd82: begin
             word.start = 10'd398;
             word.unit = UNIT_SLOT0;
             word.opa = OPA_OPV;
@@ -1571,7 +1562,7 @@ package seq_program;
             word.d.rel = 1'b1;
           end
           // gain row 13
-          7'd84: begin
+          7'd83: begin
             word.start = 10'd399;
             word.unit = UNIT_SLOT1;
             word.opa = OPA_OPV;
@@ -1589,7 +1580,7 @@ package seq_program;
             word.d.rel = 1'b1;
           end
           // B update row 14
-          7'd85: begin
+          7'd84: begin
             word.start = 10'd408;
             word.unit = UNIT_SLOT0;
             word.opa = OPA_OPV;
@@ -1610,7 +1601,7 @@ package seq_program;
             word.d.rel = 1'b1;
           end
           // gain row 12
-          7'd86: begin
+          7'd85: begin
             word.start = 10'd409;
             word.unit = UNIT_SLOT1;
             word.opa = OPA_OPV;
@@ -1628,7 +1619,7 @@ package seq_program;
             word.d.rel = 1'b1;
           end
           // B update row 13
-          7'd87: begin
+          7'd86: begin
             word.start = 10'd418;
             word.unit = UNIT_SLOT0;
             word.opa = OPA_OPV;
@@ -1649,7 +1640,7 @@ package seq_program;
             word.d.rel = 1'b1;
           end
           // gain row 11
-          7'd88: begin
+          7'd87: begin
             word.start = 10'd419;
             word.unit = UNIT_SLOT1;
             word.opa = OPA_OPV;
@@ -1667,7 +1658,7 @@ package seq_program;
             word.d.rel = 1'b1;
           end
           // B update row 12
-          7'd89: begin
+          7'd88: begin
             word.start = 10'd428;
             word.unit = UNIT_SLOT0;
             word.opa = OPA_OPV;
@@ -1688,7 +1679,7 @@ package seq_program;
             word.d.rel = 1'b1;
           end
           // gain row 10
-          7'd90: begin
+          7'd89: begin
             word.start = 10'd429;
             word.unit = UNIT_SLOT1;
             word.opa = OPA_OPV;
@@ -1706,7 +1697,7 @@ package seq_program;
             word.d.rel = 1'b1;
           end
           // B update row 11
-          7'd91: begin
+          7'd90: begin
             word.start = 10'd438;
             word.unit = UNIT_SLOT0;
             word.opa = OPA_OPV;
@@ -1727,7 +1718,7 @@ package seq_program;
             word.d.rel = 1'b1;
           end
           // gain row 9
-          7'd92: begin
+          7'd91: begin
             word.start = 10'd439;
             word.unit = UNIT_SLOT1;
             word.opa = OPA_OPV;
@@ -1745,7 +1736,7 @@ package seq_program;
             word.d.rel = 1'b1;
           end
           // B update row 10
-          7'd93: begin
+          7'd92: begin
             word.start = 10'd448;
             word.unit = UNIT_SLOT0;
             word.opa = OPA_OPV;
@@ -1766,7 +1757,7 @@ package seq_program;
             word.d.rel = 1'b1;
           end
           // gain row 8
-          7'd94: begin
+          7'd93: begin
             word.start = 10'd449;
             word.unit = UNIT_SLOT1;
             word.opa = OPA_OPV;
@@ -1784,7 +1775,7 @@ package seq_program;
             word.d.rel = 1'b1;
           end
           // B update row 9
-          7'd95: begin
+          7'd94: begin
             word.start = 10'd458;
             word.unit = UNIT_SLOT0;
             word.opa = OPA_OPV;
@@ -1805,7 +1796,7 @@ package seq_program;
             word.d.rel = 1'b1;
           end
           // gain row 7
-          7'd96: begin
+          7'd95: begin
             word.start = 10'd459;
             word.unit = UNIT_SLOT1;
             word.opa = OPA_OPV;
@@ -1823,7 +1814,7 @@ package seq_program;
             word.d.rel = 1'b1;
           end
           // B update row 8
-          7'd97: begin
+          7'd96: begin
             word.start = 10'd468;
             word.unit = UNIT_SLOT0;
             word.opa = OPA_OPV;
@@ -1844,7 +1835,7 @@ package seq_program;
             word.d.rel = 1'b1;
           end
           // gain row 6
-          7'd98: begin
+          7'd97: begin
             word.start = 10'd469;
             word.unit = UNIT_SLOT1;
             word.opa = OPA_OPV;
@@ -1862,7 +1853,7 @@ package seq_program;
             word.d.rel = 1'b1;
           end
           // B update row 7
-          7'd99: begin
+          7'd98: begin
             word.start = 10'd478;
             word.unit = UNIT_SLOT0;
             word.opa = OPA_OPV;
@@ -1883,7 +1874,7 @@ package seq_program;
             word.d.rel = 1'b1;
           end
           // gain row 5
-          7'd100: begin
+          7'd99: begin
             word.start = 10'd479;
             word.unit = UNIT_SLOT1;
             word.opa = OPA_OPV;
@@ -1901,7 +1892,7 @@ package seq_program;
             word.d.rel = 1'b1;
           end
           // B update row 6
-          7'd101: begin
+          7'd100: begin
             word.start = 10'd488;
             word.unit = UNIT_SLOT0;
             word.opa = OPA_OPV;
@@ -1922,7 +1913,7 @@ package seq_program;
             word.d.rel = 1'b1;
           end
           // gain row 4
-          7'd102: begin
+          7'd101: begin
             word.start = 10'd489;
             word.unit = UNIT_SLOT1;
             word.opa = OPA_OPV;
@@ -1940,7 +1931,7 @@ package seq_program;
             word.d.rel = 1'b1;
           end
           // B update row 5
-          7'd103: begin
+          7'd102: begin
             word.start = 10'd498;
             word.unit = UNIT_SLOT0;
             word.opa = OPA_OPV;
@@ -1961,7 +1952,7 @@ package seq_program;
             word.d.rel = 1'b1;
           end
           // gain row 3
-          7'd104: begin
+          7'd103: begin
             word.start = 10'd499;
             word.unit = UNIT_SLOT1;
             word.opa = OPA_OPV;
@@ -1979,7 +1970,7 @@ package seq_program;
             word.d.rel = 1'b1;
           end
           // B update row 4
-          7'd105: begin
+          7'd104: begin
             word.start = 10'd508;
             word.unit = UNIT_SLOT0;
             word.opa = OPA_OPV;
@@ -2000,7 +1991,7 @@ package seq_program;
             word.d.rel = 1'b1;
           end
           // gain row 2
-          7'd106: begin
+          7'd105: begin
             word.start = 10'd509;
             word.unit = UNIT_SLOT1;
             word.opa = OPA_OPV;
@@ -2018,7 +2009,7 @@ package seq_program;
             word.d.rel = 1'b1;
           end
           // B update row 3
-          7'd107: begin
+          7'd106: begin
             word.start = 10'd518;
             word.unit = UNIT_SLOT0;
             word.opa = OPA_OPV;
@@ -2039,7 +2030,7 @@ package seq_program;
             word.d.rel = 1'b1;
           end
           // gain row 1
-          7'd108: begin
+          7'd107: begin
             word.start = 10'd519;
             word.unit = UNIT_SLOT1;
             word.opa = OPA_OPV;
@@ -2057,7 +2048,7 @@ package seq_program;
             word.d.rel = 1'b1;
           end
           // B update row 2
-          7'd109: begin
+          7'd108: begin
             word.start = 10'd528;
             word.unit = UNIT_SLOT0;
             word.opa = OPA_OPV;
@@ -2078,7 +2069,7 @@ package seq_program;
             word.d.rel = 1'b1;
           end
           // gain row 0
-          7'd110: begin
+          7'd109: begin
             word.start = 10'd529;
             word.unit = UNIT_SLOT1;
             word.opa = OPA_OPV;
@@ -2096,7 +2087,7 @@ package seq_program;
             word.d.rel = 1'b1;
           end
           // e_b store
-          7'd111: begin
+          7'd110: begin
             word.start = 10'd538;
             word.unit = UNIT_SCALAR;
             word.sop = SOP_STB;
@@ -2105,7 +2096,7 @@ package seq_program;
             word.lbase = 10'd1011;
           end
           // B update row 0
-          7'd112: begin
+          7'd111: begin
             word.start = 10'd545;
             word.unit = UNIT_SLOT0;
             word.opa = OPA_OPV;
@@ -2126,7 +2117,7 @@ package seq_program;
             word.d.rel = 1'b1;
           end
           // gamma e_b vector 1
-          7'd113: begin
+          7'd112: begin
             word.start = 10'd547;
             word.unit = UNIT_SCALAR;
             word.sop = SOP_OPV;
@@ -2138,7 +2129,7 @@ package seq_program;
             word.opv_slot = 1'd1;
           end
           // B update row 1
-          7'd114: begin
+          7'd113: begin
             word.start = 10'd555;
             word.unit = UNIT_SLOT0;
             word.opa = OPA_OPV;
@@ -2159,7 +2150,7 @@ package seq_program;
             word.d.rel = 1'b1;
           end
           // B update row 18
-          7'd115: begin
+          7'd114: begin
             word.start = 10'd565;
             word.unit = UNIT_SLOT0;
             word.opa = OPA_OPV;
@@ -2180,7 +2171,7 @@ package seq_program;
             word.d.rel = 1'b1;
           end
           // B update row 19
-          7'd116: begin
+          7'd115: begin
             word.start = 10'd575;
             word.unit = UNIT_SLOT0;
             word.opa = OPA_OPV;
@@ -2201,7 +2192,7 @@ package seq_program;
             word.d.rel = 1'b1;
           end
           // gamma e vector
-          7'd117: begin
+          7'd116: begin
             word.start = 10'd576;
             word.unit = UNIT_SCALAR;
             word.sop = SOP_OPV;
@@ -2212,7 +2203,7 @@ package seq_program;
             word.sexpo = 2'd1;
           end
           // weight update
-          7'd118: begin
+          7'd117: begin
             word.start = 10'd585;
             word.unit = UNIT_SLOT0;
             word.opa = OPA_OPV;
@@ -2234,7 +2225,7 @@ package seq_program;
             word.d.rel = 1'b1;
           end
           // beta update rows
-          7'd119: begin
+          7'd118: begin
             word.start = 10'd606;
             word.unit = UNIT_SLOT1;
             word.opa = OPA_OPV;
@@ -2258,7 +2249,7 @@ package seq_program;
             word.d.rel = 1'b1;
           end
           // end
-          7'd120: begin
+          7'd119: begin
             word.start = 10'd658;
             word.unit = UNIT_CONTROL;
             word.cop = COP_END;
