@@ -19,13 +19,14 @@ package bench_pkg;
 
   int errors = 0;
   string first_error = "";
+  int clock_cycle = 0;
 
   function automatic void bench_error(string message);
     errors++;
     if (errors == 1)
       first_error = message;
     if (errors <= MAX_ERRORS)
-      $display("ERROR %s", message);
+      $display("ERROR cycle %0d: %s", clock_cycle, message);
   endfunction
 
   function automatic bit file_exists(string path);

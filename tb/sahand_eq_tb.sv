@@ -76,21 +76,22 @@ module sahand_eq_tb;
   );
 
   // reset and memory BIST windows
-  // The reset is registered inside the block, so the first edge after rst_n is sampled low
-  // may still take a transfer. tready is checked from the second edge on.
+  // rst_n and mbist_en are taken as registered once inside the block, so the first edge after
+  // either is sampled active may still take a transfer. tready is checked from the second edge on.
   logic [1:0] reset_history = 2'b11;
-  logic       mbist_history = 1'b0;
+  logic [1:0] mbist_history = 2'b00;
   logic       reset_acted = 1'b0;
   logic       blocked;
   logic       active;
 
-  assign blocked = reset_history == 2'b00 || (mbist_en && mbist_history);
+  assign blocked = reset_history == 2'b00 || mbist_history == 2'b11;
   assign active = reset_acted || blocked;
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
+    clock_cycle <= cycle + 1;
     reset_history <= {reset_history[0], rst_n};
-    mbist_history <= mbist_en;
+    mbist_history <= {mbist_history[0], mbist_en};
     if (reset_history == 2'b00)
       reset_acted <= 1'b1;
   end

@@ -2,7 +2,8 @@
 # Builds the top-level testbench with Verilator and runs it once per test.
 #   tests/bench/run.sh [TEST ...]
 # Environment: CASES (default tests/cases), RTL (file list, default from the design's
-# file list or rtl/), BUILD (default build/bench).
+# file list or rtl/), BUILD (default build/bench), SEED (random start of every
+# register and memory instead of zeros).
 set -eu
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -14,6 +15,17 @@ period_ns=6.944
 threads=2
 all_tests="virus paced qam16 rescue late_config opposite_sums reset bist skew_realign status"
 tests=${*:-$all_tests}
+
+# kit models of the SRAM macros and the clock-gate cell
+if [ -z "${PDK_ROOT:-}" ] || [ ! -d "$PDK_ROOT/ihp-sg13g2" ]; then
+  echo "PDK_ROOT does not point at the IHP SG13G2 kit"
+  exit 1
+fi
+sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+kit="$sram/RM_IHPSG13_1P_256x48_c2_bm_bist.v $sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+     $sram/RM_IHPSG13_2P_256x32_c2_bm_bist.v $sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+     $cells/sg13g2_stdcell.v $cells/sg13g2_udp.v"
 
 # design sources, packages first
 if [ -z "${RTL:-}" ]; then
@@ -27,8 +39,9 @@ fi
 mkdir -p "$build"
 verilator --binary --timing -Wno-fatal --timescale 1ns/1ps \
   -j "$threads" --build-jobs "$threads" \
+  --x-assign unique --x-initial unique \
   --top-module sahand_eq_tb -Mdir "$build/obj" -o sahand_eq_tb \
-  $RTL $(cat tests/bench/bench.f) > "$build/build.log" 2>&1 || {
+  $kit $RTL $(cat tests/bench/bench.f) > "$build/build.log" 2>&1 || {
     grep -E '^%Error' "$build/build.log" | head -20
     echo "bench build failed, see $build/build.log"
     exit 1
@@ -39,7 +52,9 @@ printf '%-15s %-6s %8s %s\n' test result seconds figures
 for test in $tests; do
   log="$build/$test.log"
   start=$(date +%s.%N)
-  "$build/obj/sahand_eq_tb" +test="$test" +cases="$cases" +period_ns=$period_ns > "$log" 2>&1 || true
+  start_state=""
+  [ -z "${SEED:-}" ] || start_state="+verilator+rand+reset+2 +verilator+seed+$SEED"
+  "$build/obj/sahand_eq_tb" +test="$test" +cases="$cases" $start_state +period_ns=$period_ns > "$log" 2>&1 || true
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
 
   # the verdict is the last bench line before the simulator's own report
