@@ -66,8 +66,10 @@ signoff-early: $(FLOW_DIR)/8_detail_place.odb
 signoff-quick:
 	$(SIGNOFF) --only lock,design,bench
 
+# placed picture, drawn large so that the cells show, then reduced
 picture: $(FLOW_DIR)/8_detail_place.odb
 	QT_QPA_PLATFORM=offscreen $(picture_tool) flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1
+	convert $(FLOW_DIR)/placed.png -resize 1200x -colors 32 runs/placed.png
 
 ci: signoff-quick place equiv signoff-early check-floorplan
 

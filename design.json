@@ -20,6 +20,7 @@
     "rtl/lane_bus.sv",
     "rtl/vector_slot.sv",
     "rtl/recip_unit.sv",
+    "rtl/slicer.sv",
     "rtl/scalar_unit.sv",
     "rtl/instr_queue.sv",
     "rtl/sequencer.sv",

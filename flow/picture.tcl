@@ -12,7 +12,7 @@ foreach master {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist}
 read_def $::env(FLOW_DIR)/8_detail_place.def
 
 # cells and macros with the top straps, no signal detail
-save_image -width 1200 \
+save_image -width 2400 \
   -display_option {Layers/Metal1 false} -display_option {Layers/Metal2 false} -display_option {Layers/Metal3 false} \
   -display_option {Layers/Metal4 false} -display_option {Layers/Metal5 false} \
   $::env(FLOW_DIR)/placed.png
