@@ -170,22 +170,36 @@ proc reads_macro {iterm depth} {
   return 0
 }
 
-# The scan successor of a net: the one scan input or scan output port that it reaches through buffers.
-proc scan_successor {net} {
+# The scan successors of a net: the scan inputs and scan output ports that it reaches through buffers and
+# inverters, each with the number of inversions on the way. Repair may drive a scan input from an inverter
+# pair or from the flop's inverted output.
+proc scan_successors {net inverted} {
   set found {}
   foreach bterm [$net getBTerms] {
-    if {[string match scan_out* [$bterm getName]]} { lappend found $bterm }
+    if {[string match scan_out* [$bterm getName]]} { lappend found [list $bterm $inverted] }
   }
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
     if {[[$iterm getMTerm] getName] eq "SCD"} {
-      lappend found $iterm
-    } elseif {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
+      lappend found [list $iterm $inverted]
+    } elseif {[regexp {^sg13g2_(buf|dlygate4sd\d)_} $master]} {
       set out [$inst findITerm X]
-      if {[$out getNet] ne "NULL"} { lappend found {*}[scan_successor [$out getNet]] }
+      if {[$out getNet] ne "NULL"} { lappend found {*}[scan_successors [$out getNet] $inverted] }
+    } elseif {[string match sg13g2_inv_* $master]} {
+      set out [$inst findITerm Y]
+      if {[$out getNet] ne "NULL"} { lappend found {*}[scan_successors [$out getNet] [expr {!$inverted}]] }
     }
+  }
+  return $found
+}
+
+proc flop_successors {inst} {
+  set found {}
+  foreach {pin inverted} {Q 0 Q_N 1} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} { lappend found {*}[scan_successors [$iterm getNet] $inverted] }
   }
   return $found
 }
@@ -194,27 +208,29 @@ set flops 0
 foreach inst [$block getInsts] { if {[string match sg13g2_sdfrbp_* [[$inst getMaster] getName]]} { incr flops } }
 set chained 0
 set lengths {}
+set chain_inversions {}
 for {set chain 0} {$chain < 8} {incr chain} {
   set bterm [$block findBTerm "scan_in\[$chain\]"]
   if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} { fault "scan input $chain is missing or open"; continue }
-  set net [$bterm getNet]
+  set next [scan_successors [$bterm getNet] 0]
   set length 0
+  set inversions 0
   set last ""
   while 1 {
-    set next [scan_successor $net]
     if {[llength $next] != 1} { fault "chain $chain forks or breaks after [expr {$last eq "" ? "its input" : [$last getName]}]"; break }
-    set next [lindex $next 0]
-    if {[string match *dbBTerm* $next]} {
-      if {[$next getName] ne "scan_out\[$chain\]"} { fault "chain $chain ends on [$next getName]" }
+    lassign [lindex $next 0] sink inverted
+    incr inversions $inverted
+    if {[string match *dbBTerm* $sink]} {
+      if {[$sink getName] ne "scan_out\[$chain\]"} { fault "chain $chain ends on [$sink getName]" }
       if {$last ne "" && [reads_macro [$last findITerm D] 3]} { fault "chain $chain ends on [$last getName], which captures macro data" }
       break
     }
-    set last [$next getInst]
+    set last [$sink getInst]
     incr length
     if {$length > $flops} { fault "chain $chain loops"; break }
-    set net [[$last findITerm Q] getNet]
-    if {$net eq "NULL"} { fault "chain $chain stops at [$last getName]"; break }
+    set next [flop_successors $last]
   }
+  lappend chain_inversions $inversions
   lappend lengths $length
   incr chained $length
 }
@@ -223,8 +239,8 @@ if {[llength $lengths] == 8 && [tcl::mathfunc::max {*}$lengths] > 1.05 * [tcl::m
   fault "chain lengths $lengths are unbalanced"
 }
 
-puts [format "outline %.2f x %.2f um, placed utilization %.1f%%, centre gap %.1f um, chains %s" \
-  $width $height $utilization [expr {$gap_east - $gap_west}] $lengths]
+puts [format "outline %.2f x %.2f um, placed utilization %.1f%%, centre gap %.1f um, chains %s, inversions %s" \
+  $width $height $utilization [expr {$gap_east - $gap_west}] $lengths $chain_inversions]
 foreach text $faults { puts "FAULT $text" }
 if {[llength $faults]} { error "floorplan check: [llength $faults] faults" }
 puts "floorplan check passed"
