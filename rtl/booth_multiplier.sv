@@ -1,17 +1,19 @@
 module booth_multiplier #(
   parameter int WIDTH_A = 16,
-  parameter int WIDTH_B = 24
+  parameter int WIDTH_B = 24,
+  parameter int WIDTH = WIDTH_A + WIDTH_B
 ) (
-  input  logic                              clk,
-  input  logic                              rst_n,
-  input  logic signed [WIDTH_A-1:0]         a,
-  input  logic signed [WIDTH_B-1:0]         b,
-  input  logic                              one,
-  input  logic                              negate,
-  output logic signed [WIDTH_A+WIDTH_B-1:0] product
+  input  logic                      clk,
+  input  logic                      rst_n,
+  input  logic signed [WIDTH_A-1:0] a,
+  input  logic signed [WIDTH_B-1:0] b,
+  input  logic                      one,
+  input  logic                      negate,
+  output logic [WIDTH-1:0]          sum,
+  output logic [WIDTH-1:0]          carry,
+  output logic signed [WIDTH-1:0]   product
 );
 
-  localparam int WIDTH = WIDTH_A + WIDTH_B;
   localparam int DIGITS = WIDTH_A / 2;
   localparam int ROWS = DIGITS + 1;
 
@@ -37,7 +39,8 @@ module booth_multiplier #(
   endfunction
 
   // each row carries its sign as an inverted bit, so the rows sum to the
-  // product plus sum(2^(WIDTH_B + 2i)), which this constant takes back
+  // product plus sum(2^(WIDTH_B + 2i)), which this constant takes back modulo
+  // 2^WIDTH; a wide WIDTH lets the carry-save pair join a wider sum directly
   function automatic logic [WIDTH-1:0] sign_correction();
     logic [WIDTH-1:0] total;
     total = '0;
@@ -47,8 +50,8 @@ module booth_multiplier #(
     return total;
   endfunction
 
-  if (WIDTH_A % 2 != 0 || WIDTH_A - 2 >= WIDTH_B) begin : g_width_check
-    $error("booth_multiplier needs an even WIDTH_A below WIDTH_B + 2");
+  if (WIDTH_A % 2 != 0 || WIDTH_A - 2 >= WIDTH_B || WIDTH < WIDTH_A + WIDTH_B) begin : g_width_check
+    $error("booth_multiplier needs an even WIDTH_A below WIDTH_B + 2 and room for the product");
   end
 
   localparam int LEVELS = tree_levels();
@@ -123,13 +126,13 @@ module booth_multiplier #(
         logic [WIDTH-1:0] x;
         logic [WIDTH-1:0] y;
         logic [WIDTH-1:0] z;
-        logic [WIDTH-2:0] carry;
+        logic [WIDTH-2:0] majority;
         assign x = g_level[l - 1].row[3 * g];
         assign y = g_level[l - 1].row[3 * g + 1];
         assign z = g_level[l - 1].row[3 * g + 2];
-        assign carry = (x[WIDTH-2:0] & y[WIDTH-2:0]) | (x[WIDTH-2:0] & z[WIDTH-2:0]) | (y[WIDTH-2:0] & z[WIDTH-2:0]);
+        assign majority = (x[WIDTH-2:0] & y[WIDTH-2:0]) | (x[WIDTH-2:0] & z[WIDTH-2:0]) | (y[WIDTH-2:0] & z[WIDTH-2:0]);
         assign row[2 * g] = x ^ y ^ z;
-        assign row[2 * g + 1] = {carry, 1'b0};
+        assign row[2 * g + 1] = {majority, 1'b0};
       end
 
       for (genvar r = 3 * GROUPS; r < PREVIOUS; r++) begin : g_pass
@@ -139,16 +142,13 @@ module booth_multiplier #(
   end
 
   // stage 1: sum and carry
-  logic [WIDTH-1:0] sum_q;
-  logic [WIDTH-1:0] carry_q;
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      sum_q <= '0;
-      carry_q <= '0;
+      sum <= '0;
+      carry <= '0;
     end else begin
-      sum_q <= g_level[LEVELS].row[0];
-      carry_q <= g_level[LEVELS].row[1];
+      sum <= g_level[LEVELS].row[0];
+      carry <= g_level[LEVELS].row[1];
     end
   end
 
@@ -157,7 +157,7 @@ module booth_multiplier #(
     if (!rst_n) begin
       product <= '0;
     end else begin
-      product <= sum_q + carry_q;
+      product <= sum + carry;
     end
   end
 

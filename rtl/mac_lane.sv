@@ -57,6 +57,8 @@ module mac_lane
       .b       (b_real),
       .one     (one_a[s]),
       .negate  (negate_rr),
+      .sum     (),
+      .carry   (),
       .product (product_rr)
     );
 
@@ -67,6 +69,8 @@ module mac_lane
       .b       (b_imag),
       .one     (1'b0),
       .negate  (negate_ii),
+      .sum     (),
+      .carry   (),
       .product (product_ii)
     );
 
@@ -77,6 +81,8 @@ module mac_lane
       .b       (b_imag),
       .one     (one_a[s]),
       .negate  (negate_ri),
+      .sum     (),
+      .carry   (),
       .product (product_ri)
     );
 
@@ -87,6 +93,8 @@ module mac_lane
       .b       (b_real),
       .one     (1'b0),
       .negate  (negate_ir),
+      .sum     (),
+      .carry   (),
       .product (product_ir)
     );
 

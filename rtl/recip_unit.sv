@@ -19,9 +19,9 @@ module recip_unit (
   localparam logic [63:0][22:0] SEED = seed_table();
 
   // pipeline sidebands, index = register stage
-  logic [10:1] valid_q;
-  logic [9:1]  bad_q;
-  logic [4:0]  shift_q [1:9];
+  logic [9:1]  valid_q;
+  logic [8:1]  bad_q;
+  logic [4:0]  shift_q [1:8];
   logic [22:0] mantissa_q [1:5];
   logic [22:0] seed_q [2:3];
   logic [22:0] estimate_q [6:7];
@@ -53,6 +53,8 @@ module recip_unit (
     .b       ({1'b0, SEED[mantissa_q[1][21:16]]}),
     .one     (1'b0),
     .negate  (1'b0),
+    .sum     (),
+    .carry   (),
     .product (product_seed)
   );
 
@@ -71,6 +73,8 @@ module recip_unit (
     .b       ({1'b0, first_correction}),
     .one     (1'b0),
     .negate  (1'b0),
+    .sum     (),
+    .carry   (),
     .product (product_first)
   );
 
@@ -86,12 +90,16 @@ module recip_unit (
     .b       ({1'b0, product_first[44:22]}),
     .one     (1'b0),
     .negate  (1'b0),
+    .sum     (),
+    .carry   (),
     .product (product_estimate)
   );
 
-  // stages 8 and 9: y1 * (2^23 - t)
+  // stage 8: y1 * (2^23 - t) in carry-save form
   logic [22:0] second_correction;
   /* verilator lint_off UNUSEDSIGNAL */
+  logic [47:0] second_sum;
+  logic [47:0] second_carry;
   logic [47:0] product_second;
   /* verilator lint_on UNUSEDSIGNAL */
 
@@ -104,27 +112,29 @@ module recip_unit (
     .b       ({1'b0, second_correction}),
     .one     (1'b0),
     .negate  (1'b0),
+    .sum     (second_sum),
+    .carry   (second_carry),
     .product (product_second)
   );
 
-  // stage 10: denormalize, round and saturate
+  // stage 9: final add, denormalize, round and saturate
   logic [23:0] reciprocal;
   logic [23:0] result;
   logic        result_saturated;
 
-  assign reciprocal = product_second[45:22];
+  assign reciprocal = 24'((second_sum + second_carry) >> 22);
 
   always_comb begin
     result_saturated = 1'b0;
     result = '0;
-    if (bad_q[9]) begin
+    if (bad_q[8]) begin
       result = 24'h7fffff;
       result_saturated = 1'b1;
-    end else if (shift_q[9] > 5'd5 || (shift_q[9] == 5'd5 && reciprocal[23])) begin
+    end else if (shift_q[8] > 5'd5 || (shift_q[8] == 5'd5 && reciprocal[23])) begin
       result = 24'h7fffff;
       result_saturated = 1'b1;
     end else begin
-      case (shift_q[9])
+      case (shift_q[8])
         5'd0: result = 24'((25'(reciprocal) + 25'd16) >> 5);
         5'd1: result = 24'((25'(reciprocal) + 25'd8) >> 4);
         5'd2: result = 24'((25'(reciprocal) + 25'd4) >> 3);
@@ -140,7 +150,7 @@ module recip_unit (
     if (!rst_n) begin
       valid_q <= '0;
       bad_q <= '0;
-      for (int i = 1; i <= 9; i++) shift_q[i] <= '0;
+      for (int i = 1; i <= 8; i++) shift_q[i] <= '0;
       for (int i = 1; i <= 5; i++) mantissa_q[i] <= '0;
       seed_q[2] <= '0;
       seed_q[3] <= '0;
@@ -149,10 +159,10 @@ module recip_unit (
       y <= '0;
       saturated <= 1'b0;
     end else begin
-      valid_q <= {valid_q[9:1], start};
-      bad_q <= {bad_q[8:1], x[23] || x == 24'd0};
+      valid_q <= {valid_q[8:1], start};
+      bad_q <= {bad_q[7:1], x[23] || x == 24'd0};
       shift_q[1] <= leading_zeros;
-      for (int i = 2; i <= 9; i++) shift_q[i] <= shift_q[i - 1];
+      for (int i = 2; i <= 8; i++) shift_q[i] <= shift_q[i - 1];
       mantissa_q[1] <= normalized;
       for (int i = 2; i <= 5; i++) mantissa_q[i] <= mantissa_q[i - 1];
       seed_q[2] <= SEED[mantissa_q[1][21:16]];
@@ -164,6 +174,6 @@ module recip_unit (
     end
   end
 
-  assign done = valid_q[10];
+  assign done = valid_q[9];
 
 endmodule

@@ -126,9 +126,8 @@ module scalar_unit
 
   control_t    control_0;
   control_t    control_1;
-  control_t    control_2;
   /* verilator lint_off UNUSEDSIGNAL */
-  control_t    control_3;
+  control_t    control_2;
   /* verilator lint_on UNUSEDSIGNAL */
   logic [47:0] operand_a;
   logic [47:0] operand_b;
@@ -201,58 +200,58 @@ module scalar_unit
   assign bank_address = control_1.address;
   assign bank_write_data = operand_a;
 
-  // complex product, operand A from the OP16 conversion and operand B the W24 register
-  logic signed [39:0] product_rr;
-  logic signed [39:0] product_ii;
-  logic signed [39:0] product_ri;
-  logic signed [39:0] product_ir;
+  // S[c] of a MAC, read with its first element one cycle after issue
+  logic [47:0] addend_c;
 
-  booth_multiplier #(.WIDTH_A(16), .WIDTH_B(24)) u_rr (
-    .clk     (clk),
-    .rst_n   (rst_n),
-    .a       (converted_b[15:0]),
-    .b       (operand_a[23:0]),
-    .one     (1'b0),
-    .negate  (control_1.neg),
-    .product (product_rr)
-  );
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      addend_c <= '0;
+    end else if (control_1.first) begin
+      addend_c <= scalar[control_1.sc];
+    end
+  end
 
-  booth_multiplier #(.WIDTH_A(16), .WIDTH_B(24)) u_ii (
-    .clk     (clk),
-    .rst_n   (rst_n),
-    .a       (converted_b[31:16]),
-    .b       (operand_a[47:24]),
-    .one     (1'b0),
-    .negate  (control_1.neg ^ ~(control_1.conj_a ^ control_1.conj_b)),
-    .product (product_ii)
-  );
+  // complex product in carry-save form, operand A converted to OP16 and operand B the W24 register
+  logic [3:0][47:0] partial_sum;
+  logic [3:0][47:0] partial_carry;
+  logic [3:0]       partial_negate;
 
-  booth_multiplier #(.WIDTH_A(16), .WIDTH_B(24)) u_ri (
-    .clk     (clk),
-    .rst_n   (rst_n),
-    .a       (converted_b[15:0]),
-    .b       (operand_a[47:24]),
-    .one     (1'b0),
-    .negate  (control_1.neg ^ control_1.conj_a),
-    .product (product_ri)
-  );
+  assign partial_negate[0] = control_1.neg;
+  assign partial_negate[1] = control_1.neg ^ ~(control_1.conj_a ^ control_1.conj_b);
+  assign partial_negate[2] = control_1.neg ^ control_1.conj_a;
+  assign partial_negate[3] = control_1.neg ^ control_1.conj_b;
 
-  booth_multiplier #(.WIDTH_A(16), .WIDTH_B(24)) u_ir (
-    .clk     (clk),
-    .rst_n   (rst_n),
-    .a       (converted_b[31:16]),
-    .b       (operand_a[23:0]),
-    .one     (1'b0),
-    .negate  (control_1.neg ^ control_1.conj_b),
-    .product (product_ir)
-  );
+  // products: real x real, imag x imag, real x imag, imag x real
+  for (genvar p = 0; p < 4; p++) begin : g_product
+    logic [15:0] factor_a;
+    logic [23:0] factor_b;
+
+    assign factor_a = (p == 0 || p == 2) ? converted_b[15:0] : converted_b[31:16];
+    assign factor_b = (p == 0 || p == 3) ? operand_a[23:0] : operand_a[47:24];
+
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [47:0] product;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    booth_multiplier #(.WIDTH_A(16), .WIDTH_B(24), .WIDTH(48)) u_multiplier (
+      .clk     (clk),
+      .rst_n   (rst_n),
+      .a       (factor_a),
+      .b       (factor_b),
+      .one     (1'b0),
+      .negate  (partial_negate[p]),
+      .sum     (partial_sum[p]),
+      .carry   (partial_carry[p]),
+      .product (product)
+    );
+  end
 
   // rescue check; a saturated reciprocal is held until the next check
-  logic recip_done;
+  logic        recip_done;
   logic [23:0] recip_value;
-  logic recip_saturated;
-  logic saturation_seen;
-  logic check_fail;
+  logic        recip_saturated;
+  logic        saturation_seen;
+  logic        check_fail;
 
   assign check_fail = $signed(operand_a[23:0]) < $signed(gamma_min)
                    || $signed(operand_a[23:0]) > $signed(gamma_max)
@@ -278,15 +277,25 @@ module scalar_unit
     end
   end
 
+  // stage 1 to 2
+  logic [47:0] result_1_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      control_2 <= '0;
+      result_1_q <= '0;
+    end else begin
+      control_2 <= control_1;
+      result_1_q <= result_1;
+    end
+  end
+
   // stage 2: slicer
-  logic [47:0] result_2;
-  logic [47:0] error_2;
   logic [47:0] slice_decision;
   logic [47:0] slice_error;
   logic [7:0]  slice_levels;
   logic [31:0] slice_soft;
   logic [31:0] slice_sample;
-  logic [47:0] result_1_q;
 
   slicer u_slicer (
     .qam16           (qam16),
@@ -300,33 +309,11 @@ module scalar_unit
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      control_2 <= '0;
-      result_1_q <= '0;
-    end else begin
-      control_2 <= control_1;
-      result_1_q <= result_1;
-    end
-  end
-
-  // S[c] is read two cycles after issue, which no program can tell apart
-  // because a later write to it lands three cycles after its own issue at the earliest
-  logic [47:0] addend_c;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      control_3 <= '0;
-      result_2 <= '0;
-      error_2 <= '0;
-      addend_c <= '0;
       symbol_valid <= 1'b0;
       symbol_soft <= '0;
       symbol_decision <= '0;
       decision_word <= '0;
     end else begin
-      control_3 <= control_2;
-      result_2 <= control_2.sop == SOP_SLICE ? slice_decision : result_1_q;
-      error_2 <= slice_error;
-      addend_c <= scalar[control_2.sc];
       symbol_valid <= control_2.valid && control_2.sop == SOP_SLICE;
       if (control_2.valid && control_2.sop == SOP_SLICE) begin
         symbol_soft <= slice_soft;
@@ -336,21 +323,23 @@ module scalar_unit
     end
   end
 
-  // stage 3: accumulate and round products
+  // stage 2: accumulate and round products, the rounding constant entering with the start value
   logic [47:0] accumulator_real;
   logic [47:0] accumulator_imag;
   logic [47:0] start_real;
   logic [47:0] start_imag;
   logic [47:0] total_real;
   logic [47:0] total_imag;
+  logic [3:0][47:0] shifted_sum;
+  logic [3:0][47:0] shifted_carry;
 
   always_comb begin
-    if (control_3.sop == SOP_MAC && !control_3.first) begin
+    if (control_2.sop == SOP_MAC && !control_2.first) begin
       start_real = accumulator_real;
       start_imag = accumulator_imag;
-    end else if (control_3.sop == SOP_MAC) begin
-      start_real = {{9{addend_c[23]}}, addend_c[23:0], 15'd0} | 48'h4000;
-      start_imag = {{9{addend_c[47]}}, addend_c[47:24], 15'd0} | 48'h4000;
+    end else if (control_2.sop == SOP_MAC) begin
+      start_real = {{9{addend_c[23]}}, addend_c[23:0], 15'h4000};
+      start_imag = {{9{addend_c[47]}}, addend_c[47:24], 15'h4000};
     end else begin
       start_real = 48'h4000;
       start_imag = 48'h4000;
@@ -358,28 +347,30 @@ module scalar_unit
   end
 
   // a MAC with no elements keeps only its addend
-  logic product_zero;
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      shifted_sum[p] = control_2.empty ? 48'd0 : partial_sum[p] << control_2.expo;
+      shifted_carry[p] = control_2.empty ? 48'd0 : partial_carry[p] << control_2.expo;
+    end
+  end
 
-  assign product_zero = control_3.empty;
-  assign total_real = add3(start_real, shift_product(product_rr, control_3.expo, product_zero),
-                           shift_product(product_ii, control_3.expo, product_zero));
-  assign total_imag = add3(start_imag, shift_product(product_ri, control_3.expo, product_zero),
-                           shift_product(product_ir, control_3.expo, product_zero));
+  assign total_real = add5(start_real, shifted_sum[0], shifted_carry[0], shifted_sum[1], shifted_carry[1]);
+  assign total_imag = add5(start_imag, shifted_sum[2], shifted_carry[2], shifted_sum[3], shifted_carry[3]);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       accumulator_real <= '0;
       accumulator_imag <= '0;
-    end else if (control_3.valid && control_3.sop == SOP_MAC) begin
+    end else if (control_2.valid && control_2.sop == SOP_MAC) begin
       accumulator_real <= total_real;
       accumulator_imag <= total_imag;
     end
   end
 
-  // reciprocal, started in the issue cycle so that its result is written ten cycles later
-  logic [10:1] recip_pending;
-  logic [4:0]  recip_dest [1:10];
-  logic        recip_start;
+  // reciprocal, started in the issue cycle and written nine cycles later
+  logic [9:1] recip_pending;
+  logic [4:0] recip_dest [1:9];
+  logic       recip_start;
 
   assign recip_start = element_valid && current.sop == SOP_RECIP;
 
@@ -396,38 +387,27 @@ module scalar_unit
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       recip_pending <= '0;
-      for (int i = 1; i <= 10; i++) recip_dest[i] <= '0;
+      for (int i = 1; i <= 9; i++) recip_dest[i] <= '0;
     end else begin
-      recip_pending <= {recip_pending[9:1], recip_start};
+      recip_pending <= {recip_pending[8:1], recip_start};
       recip_dest[1] <= control_0.dest;
-      for (int i = 2; i <= 10; i++) recip_dest[i] <= recip_dest[i - 1];
+      for (int i = 2; i <= 9; i++) recip_dest[i] <= recip_dest[i - 1];
     end
   end
 
-  // bank loads: data arrives three cycles after the request and is written one cycle later
-  logic [3:1]  load_pending;
-  logic [4:0]  load_dest [1:3];
-  logic        load_valid;
-  logic [4:0]  load_dest_q;
-  logic [47:0] load_data;
+  // bank loads: the data arrives three cycles after the request and is written at once
+  logic [3:1] load_pending;
+  logic [4:0] load_dest [1:3];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       load_pending <= '0;
       for (int i = 1; i <= 3; i++) load_dest[i] <= '0;
-      load_valid <= 1'b0;
-      load_dest_q <= '0;
-      load_data <= '0;
     end else begin
       load_pending <= {load_pending[2:1], bank_request && !bank_write};
       load_dest[1] <= control_1.dest;
       load_dest[2] <= load_dest[1];
       load_dest[3] <= load_dest[2];
-      load_valid <= load_pending[3];
-      load_dest_q <= load_dest[3];
-      if (load_pending[3]) begin
-        load_data <= bank_read_data;
-      end
     end
   end
 
@@ -468,10 +448,10 @@ module scalar_unit
     end
   end
 
-  logic [1:0][4:0]  combine_addend_index;
-  logic [1:0][4:0]  combine_dest_index;
-  logic [1:0][47:0] combine_addend_word;
-  logic [1:0]       combine_write;
+  logic [1:0][4:0]       combine_addend_index;
+  logic [1:0][4:0]       combine_dest_index;
+  logic [1:0][47:0]      combine_addend_word;
+  logic [1:0]            combine_write;
   logic [1:0][1:0][49:0] combine_sum;
 
   always_comb begin
@@ -539,46 +519,60 @@ module scalar_unit
     end
   end
 
-  // register writes
+  // register writes: the program leaves at most one write event a cycle, so
+  // one port serves every result and a second only the slicer error and the
+  // lane 1 row of a split
   logic        port_main;
   logic [4:0]  port_main_dest;
   logic [47:0] port_main_data;
-  logic        port_late;
-  logic [4:0]  port_late_dest;
-  logic [47:0] port_late_data;
+  logic        port_second;
+  logic [4:0]  port_second_dest;
+  logic [47:0] port_second_data;
+  logic        stage_write;
 
   always_comb begin
-    port_main_dest = control_3.dest;
-    if (control_3.sop == SOP_MUL || control_3.sop == SOP_MAC) begin
-      port_main_data = {narrow(total_imag[47:15]), narrow(total_real[47:15])};
-    end else begin
-      port_main_data = result_2;
-    end
-    case (control_3.sop)
-      SOP_MUL, SOP_ADD, SOP_SUB, SOP_REAL, SOP_LDR, SOP_SLICE: port_main = control_3.valid && control_3.write;
-      SOP_MAC: port_main = control_3.valid && control_3.last;
-      default: port_main = 1'b0;
+    case (control_2.sop)
+      SOP_MUL, SOP_ADD, SOP_SUB, SOP_REAL, SOP_LDR, SOP_SLICE: stage_write = control_2.valid && control_2.write;
+      SOP_MAC: stage_write = control_2.valid && control_2.last;
+      default: stage_write = 1'b0;
     endcase
   end
 
   always_comb begin
-    port_late = 1'b0;
-    port_late_dest = '0;
-    port_late_data = '0;
-    if (control_3.valid && control_3.sop == SOP_SLICE) begin
-      port_late = 1'b1;
-      port_late_dest = control_3.dest + 5'd1;
-      port_late_data = error_2;
+    port_main = 1'b1;
+    port_main_dest = control_2.dest;
+    port_main_data = result_1_q;
+    if (stage_write && (control_2.sop == SOP_MUL || control_2.sop == SOP_MAC)) begin
+      port_main_data = {narrow(total_imag[47:15]), narrow(total_real[47:15])};
+    end else if (stage_write && control_2.sop == SOP_SLICE) begin
+      port_main_data = slice_decision;
+    end else if (stage_write) begin
+      port_main_data = result_1_q;
+    end else if (recip_done) begin
+      port_main_dest = recip_dest[9];
+      port_main_data = {24'd0, recip_value};
+    end else if (load_pending[3]) begin
+      port_main_dest = load_dest[3];
+      port_main_data = bank_read_data;
+    end else if (combine_write_2[0]) begin
+      port_main_dest = combine_dest_2[0];
+      port_main_data = {narrow_sum(combine_sum_2[0][1]), narrow_sum(combine_sum_2[0][0])};
+    end else begin
+      port_main = 1'b0;
     end
-    if (recip_done) begin
-      port_late = 1'b1;
-      port_late_dest = recip_dest[10];
-      port_late_data = {24'd0, recip_value};
-    end
-    if (load_valid) begin
-      port_late = 1'b1;
-      port_late_dest = load_dest_q;
-      port_late_data = load_data;
+  end
+
+  always_comb begin
+    port_second = 1'b1;
+    port_second_dest = control_2.dest + 5'd1;
+    port_second_data = slice_error;
+    if (stage_write && control_2.sop == SOP_SLICE) begin
+      port_second_data = slice_error;
+    end else if (combine_write_2[1]) begin
+      port_second_dest = combine_dest_2[1];
+      port_second_data = {narrow_sum(combine_sum_2[1][1]), narrow_sum(combine_sum_2[1][0])};
+    end else begin
+      port_second = 1'b0;
     end
   end
 
@@ -589,14 +583,8 @@ module scalar_unit
       for (int r = 0; r < 32; r++) begin
         if (port_main && port_main_dest == 5'(r)) begin
           scalar[r] <= port_main_data;
-        end
-        if (port_late && port_late_dest == 5'(r)) begin
-          scalar[r] <= port_late_data;
-        end
-        for (int l = 0; l < 2; l++) begin
-          if (combine_write_2[l] && combine_dest_2[l] == 5'(r)) begin
-            scalar[r] <= {narrow_sum(combine_sum_2[l][1]), narrow_sum(combine_sum_2[l][0])};
-          end
+        end else if (port_second && port_second_dest == 5'(r)) begin
+          scalar[r] <= port_second_data;
         end
       end
     end
@@ -605,13 +593,13 @@ module scalar_unit
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       operand <= '0;
-    end else if (control_3.valid && control_3.write && control_3.sop == SOP_OPV) begin
-      operand[control_3.opv_slot][control_3.opv_index] <= result_2[31:0];
+    end else if (control_2.valid && control_2.write && control_2.sop == SOP_OPV) begin
+      operand[control_2.opv_slot][control_2.opv_index] <= result_1_q[31:0];
     end
   end
 
-  assign busy = issue || active || control_1.valid || control_2.valid || control_3.valid || |recip_pending
-             || |load_pending || load_valid || combine_valid_1 || |combine_write_2;
+  assign busy = issue || active || control_1.valid || control_2.valid || |recip_pending
+             || |load_pending || combine_valid_1 || |combine_write_2;
 
   // helpers
   function automatic logic [47:0] sample_to_word(input logic [31:0] sample);
@@ -656,18 +644,21 @@ module scalar_unit
     return value[38:15];
   endfunction
 
-  function automatic logic [47:0] shift_product(input logic [39:0] product, input logic [1:0] shift, input logic zero);
-    logic [47:0] wide;
-    wide = zero ? 48'd0 : {{8{product[39]}}, product};
-    return wide << shift;
-  endfunction
-
-  function automatic logic [47:0] add3(input logic [47:0] x, input logic [47:0] y, input logic [47:0] z);
-    logic [47:0] sum;
-    logic [46:0] carry;
-    sum = x ^ y ^ z;
-    carry = (x[46:0] & y[46:0]) | (x[46:0] & z[46:0]) | (y[46:0] & z[46:0]);
-    return sum + {carry, 1'b0};
+  function automatic logic [47:0] add5(input logic [47:0] v, input logic [47:0] w, input logic [47:0] x,
+                                       input logic [47:0] y, input logic [47:0] z);
+    logic [47:0] sum_1;
+    logic [47:0] carry_1;
+    logic [47:0] sum_2;
+    logic [47:0] carry_2;
+    logic [47:0] sum_3;
+    logic [47:0] carry_3;
+    sum_1 = v ^ w ^ x;
+    carry_1 = ((v & w) | (v & x) | (w & x)) << 1;
+    sum_2 = sum_1 ^ carry_1 ^ y;
+    carry_2 = ((sum_1 & carry_1) | (sum_1 & y) | (carry_1 & y)) << 1;
+    sum_3 = sum_2 ^ carry_2 ^ z;
+    carry_3 = ((sum_2 & carry_2) | (sum_2 & z) | (carry_2 & z)) << 1;
+    return sum_3 + carry_3;
   endfunction
 
   function automatic logic [49:0] add4(input logic [49:0] w, input logic [49:0] x, input logic [49:0] y, input logic [49:0] z);
@@ -707,26 +698,19 @@ module scalar_unit
 `ifndef SYNTHESIS
   // program checks
   always @(posedge clk) begin : program_checks
-    int writes [32];
-    begin
-      if (issue && active) begin
-        $error("scalar_unit: instruction issued while %0d elements of the last remain", element_count - element);
-      end
-      if (int'(control_3.valid && control_3.sop == SOP_SLICE) + int'(recip_done) + int'(load_valid) > 1) begin
-        $error("scalar_unit: slicer error, reciprocal and bank load written in one cycle");
-      end
-      if (load_pending[3] && !bank_read_valid) begin
-        $error("scalar_unit: bank load data missing three cycles after the request");
-      end
-      foreach (writes[r]) writes[r] = 0;
-      if (port_main) writes[port_main_dest]++;
-      if (port_late) writes[port_late_dest]++;
-      for (int l = 0; l < 2; l++) begin
-        if (combine_write_2[l]) writes[combine_dest_2[l]]++;
-      end
-      foreach (writes[r]) begin
-        if (writes[r] > 1) $error("scalar_unit: S%0d written twice in one cycle", r);
-      end
+    int events;
+    if (issue && active) begin
+      $error("scalar_unit: instruction issued while %0d elements of the last remain", element_count - element);
+    end
+    events = int'(stage_write) + int'(recip_done) + int'(load_pending[3]) + int'(combine_write_2[0] || combine_write_2[1]);
+    if (events > 1) begin
+      $error("scalar_unit: %0d scalar register writes in one cycle", events);
+    end
+    if (combine_write_2[1] && stage_write && control_2.sop == SOP_SLICE) begin
+      $error("scalar_unit: slicer error and split row written in one cycle");
+    end
+    if (load_pending[3] && !bank_read_valid) begin
+      $error("scalar_unit: bank load data missing three cycles after the request");
     end
   end
 `endif

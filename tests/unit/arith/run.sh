@@ -13,7 +13,7 @@ for test in $tests; do
   work=$build/$test
   mkdir -p "$work"
 
-  if ! verilator --binary --timing --timescale 1ns/1ps -j 2 -Wall -Wno-DECLFILENAME \
+  if ! verilator --binary --timing --timescale 1ns/1ps -j 2 -Wall -Wno-DECLFILENAME -Wno-PINCONNECTEMPTY \
       --top-module "tb_$test" -F "tests/unit/arith/$test.f" -Mdir "$work" -o tb \
       > "$work/build.log" 2>&1; then
     echo "FAIL $test: build, see $work/build.log"

@@ -7,6 +7,7 @@ module tb_booth_multiplier;
   logic one;
   logic negate;
   logic signed [39:0] product;
+  logic signed [47:0] wide_product;
 
   booth_multiplier #(.WIDTH_A(16), .WIDTH_B(24)) dut (
     .clk     (clk),
@@ -15,10 +16,25 @@ module tb_booth_multiplier;
     .b       (b),
     .one     (one),
     .negate  (negate),
+    .sum     (),
+    .carry   (),
     .product (product)
   );
 
   initial clk = 1'b0;
+  // the same product in a 48-bit carry-save form
+  booth_multiplier #(.WIDTH_A(16), .WIDTH_B(24), .WIDTH(48)) dut_wide (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .a       (a),
+    .b       (b),
+    .one     (one),
+    .negate  (negate),
+    .sum     (),
+    .carry   (),
+    .product (wide_product)
+  );
+
   always #1 clk = ~clk;
 
   longint expected [$];
@@ -48,10 +64,10 @@ module tb_booth_multiplier;
   endtask
 
   task automatic compare(input longint value);
-    if (longint'(product) !== value) begin
+    if (longint'(product) !== value || longint'(wide_product) !== value) begin
       errors++;
       if (errors <= 10) begin
-        $display("MISMATCH product %0d expected %0d", product, value);
+        $display("MISMATCH product %0d and %0d expected %0d", product, wide_product, value);
       end
     end
     checked++;

@@ -81,7 +81,7 @@ module tb_recip_unit;
     x = gap ? 24'($urandom) : value;
     if (!gap) begin
       expected_t entry;
-      entry.cycle = cycle + 10;
+      entry.cycle = cycle + 9;
       entry.x = value;
       entry.result = use_answer ? answer : reference(value);
       if (use_answer && answer !== reference(value)) begin
@@ -137,7 +137,7 @@ module tb_recip_unit;
       end
     end
 
-    for (int i = 0; i < 12; i++) begin
+    for (int i = 0; i < 11; i++) begin
       issue('0, 1'b1, '0, 1'b0);
     end
 

@@ -92,7 +92,7 @@ module tb_scalar_unit;
   response_t   responses [$];
   longint      written_until [32];
   longint      read_until [32];
-  bit          late_port [longint];
+  bit          port_used [longint];
   longint      cycle = 0;
   longint      free_at = 0;
   longint      recip_until = -1;
@@ -241,8 +241,12 @@ module tb_scalar_unit;
     if (read_until[register % 32] < when) read_until[register % 32] = when;
   endtask
 
-  task automatic schedule_write(input int register, input longint landing, input logic [47:0] data);
+  // every write event takes the one register port of its cycle, except the
+  // second register of a slicer result or a split row
+  task automatic schedule_write(input int register, input longint landing, input logic [47:0] data,
+                                input bit paired = 1'b0);
     write_t entry;
+    if (!paired) port_used[landing] = 1'b1;
     entry.cycle = landing;
     entry.vector = 1'b0;
     entry.slot = 0;
@@ -328,14 +332,18 @@ module tb_scalar_unit;
       if (operation inside {SOP_MUL, SOP_MAC, SOP_ADD, SOP_SUB}) ok &= can_read(b, cycle + i);
     end
     if (operation inside {SOP_RECIP, SOP_CHK, SOP_SLICE}) ok &= can_read(word.sa, cycle);
-    if (operation == SOP_MAC) ok &= can_read(word.sc, cycle + 2);
+    if (operation == SOP_MAC) ok &= can_read(word.sc, cycle + 1);
     for (int i = 0; i < count; i++) begin
-      if (operation inside {SOP_MUL, SOP_ADD, SOP_SUB, SOP_REAL, SOP_LDR}) ok &= can_write(int'(word.sd) + i, cycle + i + 3);
-      if (operation == SOP_LDB) ok &= can_write(int'(word.sd) + i, cycle + i + 5);
+      if (operation inside {SOP_MUL, SOP_ADD, SOP_SUB, SOP_REAL, SOP_LDR}) begin
+        ok &= can_write(int'(word.sd) + i, cycle + i + 2) && !port_used.exists(cycle + i + 2);
+      end
+      if (operation == SOP_LDB) ok &= can_write(int'(word.sd) + i, cycle + i + 4) && !port_used.exists(cycle + i + 4);
     end
-    if (operation == SOP_MAC) ok &= can_write(word.sd, cycle + elements + 2);
-    if (operation == SOP_RECIP) ok &= can_write(word.sd, cycle + 10);
-    if (operation == SOP_SLICE) ok &= can_write(word.sd, cycle + 3) && can_write(int'(word.sd) + 1, cycle + 3);
+    if (operation == SOP_MAC) ok &= can_write(word.sd, cycle + elements + 1) && !port_used.exists(cycle + elements + 1);
+    if (operation == SOP_RECIP) ok &= can_write(word.sd, cycle + 9) && !port_used.exists(cycle + 9);
+    if (operation == SOP_SLICE) begin
+      ok &= can_write(word.sd, cycle + 2) && can_write(int'(word.sd) + 1, cycle + 2) && !port_used.exists(cycle + 2);
+    end
 
     // no register is both a source and a destination of one instruction
     for (int i = 0; i < count && ok; i++) begin
@@ -350,13 +358,8 @@ module tb_scalar_unit;
     end
     if (operation == SOP_SLICE && ((int'(word.sd) + 1) % 32 == int'(word.sa))) ok = 1'b0;
 
-    // the shared late write port, bank order and steady configuration inputs
-    if (operation == SOP_RECIP && late_port.exists(cycle + 10)) ok = 1'b0;
-    if (operation == SOP_SLICE && late_port.exists(cycle + 3)) ok = 1'b0;
-    if (operation == SOP_LDB) begin
-      for (int i = 0; i < count; i++) if (late_port.exists(cycle + i + 5)) ok = 1'b0;
-      if (store_until >= cycle) ok = 1'b0;
-    end
+    // bank order and steady configuration inputs
+    if (operation == SOP_LDB && store_until >= cycle) ok = 1'b0;
     if (operation == SOP_STB && load_until >= cycle) ok = 1'b0;
     if (operation == SOP_CHK && (recip_until >= cycle || check_until >= cycle)) ok = 1'b0;
     if (!ok) return;
@@ -372,7 +375,7 @@ module tb_scalar_unit;
         if (operation == SOP_MAC) begin
           total[0] = part24(reference_s[word.sc], 0) <<< 15;
           total[1] = part24(reference_s[word.sc], 1) <<< 15;
-          note_read(word.sc, cycle + 2);
+          note_read(word.sc, cycle + 1);
         end
         for (int i = 0; i < count; i++) begin
           longint a [2];
@@ -397,14 +400,14 @@ module tb_scalar_unit;
             product[1] = -product[1];
           end
           if (operation == SOP_MUL) begin
-            schedule_write(int'(word.sd) + i, cycle + i + 3, {acc_to_w24(product[1]), acc_to_w24(product[0])});
+            schedule_write(int'(word.sd) + i, cycle + i + 2, {acc_to_w24(product[1]), acc_to_w24(product[0])});
           end else begin
             total[0] += product[0];
             total[1] += product[1];
           end
         end
         if (operation == SOP_MAC) begin
-          schedule_write(word.sd, cycle + elements + 2, {acc_to_w24(total[1]), acc_to_w24(total[0])});
+          schedule_write(word.sd, cycle + elements + 1, {acc_to_w24(total[1]), acc_to_w24(total[0])});
         end
       end
 
@@ -425,7 +428,7 @@ module tb_scalar_unit;
             value = {sat24(part24(reference_s[ra], 1) + sign * part24(reference_s[rb], 1)),
                      sat24(part24(reference_s[ra], 0) + sign * part24(reference_s[rb], 0))};
           end
-          schedule_write(int'(word.sd) + i, cycle + i + 3, value);
+          schedule_write(int'(word.sd) + i, cycle + i + 2, value);
         end
       end
 
@@ -433,9 +436,8 @@ module tb_scalar_unit;
         logic [24:0] result;
         note_read(word.sa, cycle);
         result = recip(reference_s[word.sa][23:0]);
-        schedule_write(word.sd, cycle + 10, {24'd0, result[23:0]});
-        late_port[cycle + 10] = 1'b1;
-        recip_until = cycle + 10;
+        schedule_write(word.sd, cycle + 9, {24'd0, result[23:0]});
+        recip_until = cycle + 9;
         if (result[24]) saturation_seen = 1'b1;
       end
 
@@ -452,7 +454,7 @@ module tb_scalar_unit;
             value[0] = longint'($signed(sat16(-value[0])));
             value[1] = longint'($signed(sat16(-value[1])));
           end
-          schedule_vector(word.opv_slot, (int'(word.opv_index) + i) % 9, cycle + i + 3, {value[1][15:0], value[0][15:0]});
+          schedule_vector(word.opv_slot, (int'(word.opv_index) + i) % 9, cycle + i + 2, {value[1][15:0], value[0][15:0]});
         end
       end
 
@@ -460,7 +462,7 @@ module tb_scalar_unit;
         for (int i = 0; i < count; i++) begin
           logic [31:0] entry;
           entry = regressor_table[word.ldsel == LDSEL_TAIL][i];
-          schedule_write(int'(word.sd) + i, cycle + i + 3,
+          schedule_write(int'(word.sd) + i, cycle + i + 2,
                          {{3{entry[31]}}, entry[31:16], 5'd0, {3{entry[15]}}, entry[15:0], 5'd0});
         end
         regressor_until = cycle + count;
@@ -471,8 +473,7 @@ module tb_scalar_unit;
           logic [10:0] where;
           where = channel_address(i, word.ldsel, word.lbase);
           schedule_request(cycle + i + 1, 1'b0, where, '0);
-          schedule_write(int'(word.sd) + i, cycle + i + 5, memory[where[10]][where[9:0]]);
-          late_port[cycle + i + 5] = 1'b1;
+          schedule_write(int'(word.sd) + i, cycle + i + 4, memory[where[10]][where[9:0]]);
         end
         load_until = cycle + count + 4;
       end
@@ -522,9 +523,8 @@ module tb_scalar_unit;
         end
         beat.cycle = cycle + 3;
         beats.push_back(beat);
-        schedule_write(word.sd, cycle + 3, decision);
-        schedule_write(int'(word.sd) + 1, cycle + 3, difference);
-        late_port[cycle + 3] = 1'b1;
+        schedule_write(word.sd, cycle + 2, decision);
+        schedule_write(int'(word.sd) + 1, cycle + 2, difference, 1'b1);
         slice_until = cycle + 2;
       end
 
@@ -562,7 +562,7 @@ module tb_scalar_unit;
       for (int l = 0; l < 2; l++) begin
         if (l == 1 && !split) break;
         if (!lanes[l]) continue;
-        ok &= can_write(destination[l], cycle + 2);
+        ok &= can_write(destination[l], cycle + 2) && !port_used.exists(cycle + 2);
         if (sign != SSIGN_NONE) ok &= can_read(source[l], cycle + 1);
         if (sign != SSIGN_NONE && (source[0] == destination[l] || source[1] == destination[l])) ok = 1'b0;
       end
@@ -608,7 +608,7 @@ module tb_scalar_unit;
       if (l == 1 && !split) break;
       if (!lanes[l]) continue;
       if (sign != SSIGN_NONE) note_read(source[l], cycle + 1);
-      schedule_write(destination[l], cycle + 2, {acc_to_w24(total[l][1]), acc_to_w24(total[l][0])});
+      schedule_write(destination[l], cycle + 2, {acc_to_w24(total[l][1]), acc_to_w24(total[l][0])}, l == 1);
     end
   endtask
 
