@@ -71,7 +71,15 @@ picture: $(FLOW_DIR)/8_detail_place.odb
 	QT_QPA_PLATFORM=offscreen $(picture_tool) flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1
 	convert $(FLOW_DIR)/placed.png -resize 1200x -colors 32 runs/placed.png
 
-ci: signoff-quick place equiv signoff-early check-floorplan
+# Every step runs even after one fails, so that one CI run reports them all.
+CI_STEPS := signoff-quick place equiv signoff-early check-floorplan
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "ci step failed: $$step"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 clean:
 	rm -rf $(FLOW_DIR)
