@@ -258,7 +258,7 @@ module tb_branch_ingress;
     symbol(66, 1'b1);
     fork
       begin
-        int restarts = 0;
+        automatic int restarts = 0;
         repeat (400) begin
           @(posedge clk);
           if (restart)

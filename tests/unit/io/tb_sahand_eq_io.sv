@@ -69,8 +69,13 @@ module tb_sahand_eq_io;
   int          errors = 0;
   int          taken [4];
 
-  always @(posedge clk)
+  // edges counted for reading at negedges, free of races with the design
+  longint edges = 0;
+
+  always @(posedge clk) begin
     cycle <= cycle + 1;
+    edges++;
+  end
 
   // a sample carries its symbol id in Q and branch and half in I
   function automatic logic [31:0] sample(int id, int branch, int half);
@@ -140,7 +145,7 @@ module tb_sahand_eq_io;
 
   always @(posedge clk) begin
     if (dut.reset_n && dut.first_valid && dut.first_ready) begin
-      int id = int'(dut.first_samples[0][31:16]);
+      automatic int id = int'(dut.first_samples[0][31:16]);
       for (int b = 0; b < 4; b++)
         if (dut.first_samples[b] != sample(id, b, 0)) begin
           $error("first samples of id %0d misaligned on branch %0d: %h", id, b, dut.first_samples[b]);
@@ -163,7 +168,7 @@ module tb_sahand_eq_io;
       seconds_taken++;
     end
     if (dut.reset_n && dut.action_valid && dut.action_ready) begin
-      logic [81:0] got = {dut.action_kind, dut.action_address, dut.action_data, dut.action_symbol};
+      automatic logic [81:0] got = {dut.action_kind, dut.action_address, dut.action_data, dut.action_symbol};
       if (actions.size() == 0) begin
         $error("unexpected action %h", got);
         errors++;
@@ -346,25 +351,27 @@ module tb_sahand_eq_io;
         for (int b = 0; b < 4; b++)
           add_symbols(b, 0, 100, 50, 10, 8);
         wait_cycles(200);
-        mbist_en <= 1'b1;
-        t0 = cycle;
+        @(negedge clk);
+        mbist_en = 1'b1;
+        t0 = edges;
         wait_cycles(3);
         clear_words();
-        while (!mbist_done && cycle < t0 + 20000)
-          @(posedge clk);
+        while (!mbist_done && edges < t0 + 20000)
+          @(negedge clk);
         expect_true(mbist_done === 1'b1, "mbist_done");
         expect_true(mbist_fail === 1'b0, "mbist_fail low");
-        $display("mbist_done %0d cycles after mbist_en", cycle - t0);
+        $display("mbist_done after edge %0d of those sampling mbist_en high", edges - t0);
         symbols_before = symbols_taken;
         seconds_taken = 0;
         expect_id = -1;
-        mbist_en <= 1'b0;
-        t0 = cycle;
+        @(negedge clk);
+        mbist_en = 1'b0;
+        t0 = edges;
         for (int b = 0; b < 4; b++)
           add_symbols(b, 300, 100, 50, cycle + 1, 4);
-        while (tready != 4'hf && cycle < t0 + 100)
-          @(posedge clk);
-        $display("tready %0d cycles after mbist_en fell", cycle - t0);
+        while (tready != 4'hf && edges < t0 + 100)
+          @(negedge clk);
+        $display("tready high after edge %0d of those sampling mbist_en low", edges - t0);
         expect_true(mbist_done === 1'b0 && mbist_fail === 1'b0, "bist outputs low after bist");
         wait_symbols(100, 400000);
         expect_true(symbols_taken - symbols_before == 100, $sformatf("100 symbols after bist, saw %0d", symbols_taken - symbols_before));
@@ -393,6 +400,10 @@ module tb_sahand_eq_io;
           add_symbols(b, 1000, 50, 40, 0, 4);
         @(negedge clk);
         rst_n = 1'b1;
+        t0 = edges;
+        while (tready != 4'hf && edges < t0 + 20)
+          @(negedge clk);
+        expect_true(edges - t0 == 2, $sformatf("tready high after the second edge sampling rst_n high, saw edge %0d", edges - t0));
         wait_symbols(50, 400000);
         expect_true(actions.size() == 0, "status request after reset delivered, data word of the cut packet dropped");
         expect_true(symbols_taken - symbols_before == 50, $sformatf("50 symbols from id 1000 after reset, saw %0d", symbols_taken - symbols_before));
