@@ -252,8 +252,8 @@ at the functional clock. ``mbist_en`` must stay high until ``mbist_done``
 rises.
 
 ==================================== ===============================================
-Step                                 Cycle, from the edge that samples ``mbist_en``
-                                     high
+Step                                 Rising edges that sample ``mbist_en`` high,
+                                     counted from 1
 ==================================== ===============================================
 ``tready`` low                       after the second edge; words transferred at
                                      the first two edges are discarded with every
@@ -261,8 +261,7 @@ Step                                 Cycle, from the edge that samples ``mbist_e
 engine drains its symbol             2048 cycles, then the SRAMs are switched to
                                      their BIST ports
 March C- on all twelve SRAMs         2560 accesses a SRAM
-``mbist_done`` high                  4614 cycles after the cycle in which
-                                     ``mbist_en`` rises (run ``tb_sahand_eq_io_bist``
+``mbist_done`` high                  after edge 4614 (run ``tb_sahand_eq_io_bist``
                                      of the io unit tests)
 ==================================== ===============================================
 
@@ -271,8 +270,9 @@ returned a value other than the one written. Both stay high until
 ``mbist_en`` falls and are low outside memory BIST.
 
 When ``mbist_en`` falls, before or after ``mbist_done``, the test stops, the
-SRAMs return to their functional ports, and ``tready`` rises 7 cycles after
-the cycle in which ``mbist_en`` falls (same run). The block then continues as
+SRAMs return to their functional ports, and ``tready`` rises after the
+seventh edge that samples ``mbist_en`` low, so the first transfer can take
+place at the eighth (same run). The block then continues as
 after a reset, except that the configuration registers keep their values. The
 clear sequence runs, symbol numbering, ``SYMBOLS`` and ``RESCUES`` start again
 at 0, and each branch waits for a frame marker. A reset during memory BIST
