@@ -469,21 +469,24 @@ every other word is zero. The values are W24 real.
 =============== ==================== =======================================
 Word            Value                Lanes and positions
 =============== ==================== =======================================
-Q diagonal      528,416 (0.50394)    ``(lambda delta)^-1``, row of channel c,
+Q diagonal      264,208 (0.25197)    ``(lambda delta)^-1``, row of channel c,
                                      column c
-beta diagonal   2,163,988 (2.0637)   ``delta lambda^-4``, channels 0 to 7
-beta diagonal   2,232,955 (2.1295)   ``delta lambda^-8``, channel 8
+beta diagonal   4,327,977 (4.1275)   ``delta lambda^-4``, channels 0 to 7
+beta diagonal   4,465,909 (4.2590)   ``delta lambda^-8``, channel 8
 g, gamma        1,048,576 (1.0)      lane 0
 w               524,288 (0.5)        lane 0 tap 9 (branch 0 first sample,
                                      delay 1)
 =============== ==================== =======================================
 
 The defaults use ``LAMBDA`` = 1,040,384 (1 - 2^-7, exact as OP16),
-``LAMBDA_INV`` = 1,056,832 (exact as OP16 with exponent 1), ``delta`` = 2.0,
+``LAMBDA_INV`` = 1,056,832 (exact as OP16 with exponent 1), ``delta`` = 4.0,
 ``GAMMA_MIN`` = 65,536 (1/16) and ``GAMMA_MAX`` = 1,064,960 (1 + 1/64).
-``delta`` was chosen so that g stays well inside the W24 range during the
-start-up transient at the representative signal level (RMS 0.25 per
-branch). The physical words are listed in ``rtl/state_defaults.sv``.
+``delta`` keeps g inside the W24 range during the start-up transient. The
+decision channel alone adds about 8 to ``x^H x`` (QPSK or 16-QAM decisions of
+unit power), so g starts near ``1 + 11 / delta`` at the representative signal
+level (RMS 0.25 per branch). With ``delta`` = 2 one of six channels drove
+``g_x`` into saturation and diverged; with 4 the largest ``g_x`` over six
+channels and 150 symbols was 6.4. The physical words are listed in ``rtl/state_defaults.sv``.
 
 Symbol schedule
 ===============

@@ -48,7 +48,7 @@ E_LAMBDA_INV = 1
 
 # default configuration
 LAMBDA = 1 - 2 ** -7
-DELTA = 2.0
+DELTA = 4.0
 
 
 def w24(value):
@@ -295,8 +295,10 @@ def end_word(length):
 
 # default state
 
-def default_image(plan, lanes=2, weights=None, delta=DELTA, lam=LAMBDA):
+def default_image(plan, lanes=2, weights=None, delta=None, lam=None):
     """Words {(lane, la): (re, im)} of the copy read first; the other copy is equal."""
+    delta = DELTA if delta is None else delta
+    lam = LAMBDA if lam is None else lam
     geometry = Geometry(lanes)
     image = {}
     q0 = w24(1 / (lam * delta))
