@@ -63,6 +63,8 @@ module eq_core
   logic                        combine_valid;
   instr_t                      combine_instr;
   logic [4:0]                  combine_row;
+  logic                        combine_load;
+  logic [47:0]                 combine_value;
   logic                        scalar_bank_request;
   logic                        scalar_bank_write;
   logic                        scalar_bank_lane;
@@ -134,6 +136,8 @@ module eq_core
     .combine_valid          (combine_valid),
     .combine_instr          (combine_instr),
     .combine_row            (combine_row),
+    .combine_load           (combine_load),
+    .combine_value          (combine_value),
     .scalar_bank_request    (scalar_bank_request),
     .scalar_bank_write      (scalar_bank_write),
     .scalar_bank_lane       (scalar_bank_lane),
@@ -200,13 +204,17 @@ module eq_core
   logic [1:0]       lane_valid;
   logic [1:0][95:0] lane_acc;
 
+  // register loads enter as a lane 0 sum of W24 to ACC
   always_comb begin
     lane_valid = '0;
     lane_acc   = '0;
     for (int lane = 0; lane < LANES; lane++) begin
       lane_valid[lane] = combine_valid;
-      lane_acc[lane]   = result_acc[lane][0];
+      lane_acc[lane]   = combine_load ? '0 : result_acc[lane][0];
     end
+    if (combine_load)
+      lane_acc[0] = {{9{combine_value[47]}}, combine_value[47:24], 15'h0000,
+                     {9{combine_value[23]}}, combine_value[23:0], 15'h0000};
   end
 
   scalar_unit u_scalar (

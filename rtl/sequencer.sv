@@ -65,6 +65,8 @@ module sequencer
   output logic                          combine_valid,
   output instr_t                        combine_instr,
   output logic [4:0]                    combine_row,
+  output logic                          combine_load,
+  output logic [47:0]                   combine_value,
   input  logic                          scalar_bank_request,
   input  logic                          scalar_bank_write,
   input  logic                          scalar_bank_lane,
@@ -92,15 +94,18 @@ module sequencer
 );
 
   localparam logic signed [11:0] LEAD = 12'sd3;
-  localparam int DRAIN = 3;
   localparam int CHECK_WINDOW = 3;
   localparam logic [23:0] LANES_ID = 24'(LANES);
 
   // register defaults
-  localparam logic [23:0] LAMBDA_DEFAULT     = 24'h0fc000;
-  localparam logic [23:0] LAMBDA_INV_DEFAULT = 24'h104104;
+  localparam logic [23:0] LAMBDA_DEFAULT     = 24'h0fe000;
+  localparam logic [23:0] LAMBDA_INV_DEFAULT = 24'h102040;
   localparam logic [23:0] GAMMA_MIN_DEFAULT  = 24'h010000;
-  localparam logic [23:0] GAMMA_MAX_DEFAULT  = 24'h100000;
+  localparam logic [23:0] GAMMA_MAX_DEFAULT  = 24'h104000;
+
+  // scalar registers that hold the forgetting factor and its inverse
+  localparam logic [4:0] LAMBDA_REGISTER     = 5'd30;
+  localparam logic [4:0] LAMBDA_INV_REGISTER = 5'd31;
 
   // memory BIST entry and exit
   logic bist_mode_q;
@@ -145,53 +150,102 @@ module sequencer
   assign clear_busy = clearing | restart | bist_exit;
 
   // segment control
-  segment_t          segment;
-  logic              running;
-  logic              end_reached;
-  logic              aborting;
-  logic [DRAIN-1:0]  drain;
+  segment_t           segment;
+  segment_t           next_segment;
+  logic               running;
+  logic               aborting;
   logic signed [11:0] now;
-  logic              role;
-  logic              rescued;
-  logic              rescue_flag;
-  logic [15:0]       symbol;
-  logic              slots_busy;
-  logic              segment_done;
-  logic              primed;
-  logic              early_start;
-  logic              final_start;
-  logic              rls_start;
-  logic              segment_start;
-  logic              rescue_accept;
-  logic              check_resolve;
-  logic              action_due;
-  logic              idle_gap;
+  logic               role;
+  logic               rescued;
+  logic               rescue_flag;
+  logic [15:0]        symbol;
+  logic               slots_busy;
+  logic               primed;
+  logic               end_valid;
+  logic [9:0]         segment_length;
+  logic               near_end;
+  logic               all_dispatched;
+  logic               complete;
+  logic               next_ready;
+  logic               advance;
+  logic               finish;
+  logic               segment_start;
+  logic               rescue_accept;
+  logic               check_resolve;
+  logic               action_due;
+  logic               idle_gap;
+  logic               skip_rls;
+  logic               lambda_pending;
+  logic               lambda_inv_pending;
 
-  logic [2:0]        control_register;
-  logic [23:0]       lambda;
-  logic [23:0]       lambda_inv;
-  logic [31:0]       symbols_decided;
-  logic [31:0]       rescue_count;
+  logic [2:0]         control_register;
+  logic [23:0]        lambda;
+  logic [23:0]        lambda_inv;
+  logic [31:0]        symbols_decided;
+  logic [31:0]        rescue_count;
 
-  assign idle_gap     = ~running & (segment == SEG_EARLY) & ~clear_busy;
-  assign action_due   = action_valid & ($signed(action_symbol - symbol) <= 0);
-  assign early_start  = idle_gap & first_valid & ~action_due & primed;
-  assign final_start  = ~running & (segment == SEG_FINAL) & second_valid & primed;
-  assign rls_start    = ~running & (segment == SEG_RLS) & primed;
-  assign segment_start = early_start | final_start | rls_start;
-  assign segment_done = running & (end_reached | aborting) & ~slots_busy & ~scalar_busy & (drain == '0);
+  assign end_valid      = head_valid[UNIT_CONTROL] & (head_segment[UNIT_CONTROL] == segment)
+                          & (head_word[UNIT_CONTROL].cop == COP_END);
+  assign segment_length = head_word[UNIT_CONTROL].start;
+  assign skip_rls       = (segment == SEG_FINAL) & ~control_register[1];
 
-  assign first_ready           = early_start;
-  assign second_ready          = final_start;
-  assign regressor_shift       = early_start;
-  assign regressor_load_second = final_start;
+  always_comb begin
+    case (segment)
+      SEG_EARLY: next_segment = SEG_FINAL;
+      SEG_FINAL: next_segment = skip_rls ? SEG_EARLY : SEG_RLS;
+      default:   next_segment = SEG_EARLY;
+    endcase
+  end
+
+  // The next segment may start up to LEAD + 1 cycles before the end of the current one, once
+  // every instruction of the current one has been dispatched, so that its first element issues
+  // no earlier than the cycle after the current length.
+  assign all_dispatched = ~|(head_valid[2:0] & {head_segment[2] == segment, head_segment[1] == segment,
+                                                 head_segment[0] == segment});
+  assign near_end = running & ~aborting & end_valid & all_dispatched
+                    & (now + LEAD + 12'sd1 >= $signed({2'b00, segment_length}));
+  assign complete = running & ~slots_busy
+                    & (aborting ? ~scalar_busy : end_valid & (now >= $signed({2'b00, segment_length})));
+
+  assign idle_gap   = ~running & (segment == SEG_EARLY) & ~clear_busy;
+  assign action_due = action_valid & ($signed(action_symbol - symbol) <= 0);
+
+  // trigger of the segment that follows, seen from inside the current one or from idle
+  always_comb begin
+    next_ready = 1'b0;
+    if (running) begin
+      case (next_segment)
+        SEG_FINAL: next_ready = second_valid;
+        SEG_RLS:   next_ready = 1'b1;
+        default:   next_ready = (segment == SEG_RLS) & first_valid & ~action_valid
+                                & ~lambda_pending & ~lambda_inv_pending;
+      endcase
+      next_ready = next_ready & near_end & ~skip_rls;
+    end else if (!clear_busy) begin
+      case (segment)
+        SEG_FINAL: next_ready = second_valid;
+        SEG_RLS:   next_ready = 1'b1;
+        default:   next_ready = first_valid & ~action_due & ~lambda_pending & ~lambda_inv_pending;
+      endcase
+    end
+    next_ready = next_ready & primed;
+  end
+
+  assign advance       = running & next_ready;
+  assign segment_start = ~running & next_ready;
+  assign finish        = advance | (complete & ~next_ready);
+
+  // samples enter the regressor two cycles before the first issue of their segment
+  assign regressor_shift       = running & (segment == SEG_EARLY) & (now == -12'sd2);
+  assign regressor_load_second = running & (segment == SEG_FINAL) & (now == -12'sd2);
+  assign first_ready           = regressor_shift;
+  assign second_ready          = regressor_load_second;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       segment         <= SEG_EARLY;
       running         <= 1'b0;
       aborting        <= 1'b0;
-      drain           <= '0;
       now             <= '0;
       role            <= 1'b0;
       rescued         <= 1'b0;
@@ -202,7 +256,6 @@ module sequencer
       segment         <= SEG_EARLY;
       running         <= 1'b0;
       aborting        <= 1'b0;
-      drain           <= '0;
       now             <= '0;
       role            <= 1'b0;
       rescued         <= 1'b0;
@@ -210,22 +263,8 @@ module sequencer
       symbol          <= '0;
       rescue_count    <= '0;
     end else begin
-      if (segment_start) begin
-        running  <= 1'b1;
-        aborting <= 1'b0;
-        now      <= -LEAD;
-        if (early_start)
-          rescue_flag <= rescued;
-        if (early_start)
-          rescued <= 1'b0;
-      end else if (running) begin
+      if (running)
         now <= now + 12'sd1;
-      end
-
-      if (running && (slots_busy || scalar_busy))
-        drain <= '1;
-      else if (drain != '0)
-        drain <= drain - 1'b1;
 
       if (rescue_accept) begin
         aborting     <= 1'b1;
@@ -233,19 +272,28 @@ module sequencer
         rescue_count <= rescue_count + 32'd1;
       end
 
-      if (segment_done) begin
-        running  <= 1'b0;
+      if (finish) begin
+        running  <= advance;
         aborting <= 1'b0;
-        case (segment)
-          SEG_EARLY: segment <= SEG_FINAL;
-          SEG_FINAL: segment <= SEG_RLS;
-          default: begin
-            segment <= SEG_EARLY;
-            symbol  <= symbol + 16'd1;
-            if (!aborting && !rescue_accept)
-              role <= ~role;
-          end
-        endcase
+        segment  <= next_segment;
+        if (advance)
+          now <= -LEAD;
+        if (segment == SEG_RLS || (segment == SEG_FINAL && skip_rls))
+          symbol <= symbol + 16'd1;
+        if (segment == SEG_RLS && !aborting && !rescue_accept)
+          role <= ~role;
+        if (next_segment == SEG_EARLY && advance) begin
+          rescue_flag <= rescued | rescue_accept;
+          rescued     <= 1'b0;
+        end
+      end else if (segment_start) begin
+        running  <= 1'b1;
+        aborting <= 1'b0;
+        now      <= -LEAD;
+        if (segment == SEG_EARLY) begin
+          rescue_flag <= rescued;
+          rescued     <= 1'b0;
+        end
       end
     end
   end
@@ -264,7 +312,7 @@ module sequencer
   logic [3:0] queue_push;
 
   assign rom_word    = seq_program::program_word(fetch_segment, fetch_index);
-  assign fetch_flush = restart | rescue_accept;
+  assign fetch_flush = restart | rescue_accept | (finish & skip_rls);
   assign fetch_stall = fetch_valid & queue_full[fetch_word.unit];
   assign fetch_advance = ~fetch_stall;
 
@@ -301,7 +349,7 @@ module sequencer
   // a segment may start once its first words are queued or the queues are full
   segment_t pending_segment;
 
-  assign pending_segment = segment;
+  assign pending_segment = running ? next_segment : segment;
   assign primed = fetch_stall | (fetch_segment != pending_segment) | (fetch_index > 7'd4);
 
   always_comb begin
@@ -441,7 +489,7 @@ module sequencer
     end
   end
 
-  assign head_pop = head_due;
+  assign head_pop = {finish & end_valid, head_due[2:0]};
 
   // rescue test window
   logic [1:0] check_timer;
@@ -473,14 +521,6 @@ module sequencer
                                | (check_queued & (head_word[UNIT_SCALAR].start < head_word[slot].start));
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
-      end_reached <= 1'b0;
-    else if (restart || segment_start)
-      end_reached <= 1'b0;
-    else if (head_due[UNIT_CONTROL] && head_word[UNIT_CONTROL].cop == COP_END)
-      end_reached <= 1'b1;
-  end
 
   assign scalar_issue = head_due[UNIT_SCALAR];
   assign scalar_instr = head_word[UNIT_SCALAR];
@@ -544,33 +584,159 @@ module sequencer
     );
   end
 
-  assign slots_busy    = |slot_busy;
-  assign combine_valid = send_valid[0];
-  assign combine_instr = send_instr[0];
-  assign combine_row   = send_row[0];
+  assign slots_busy = |slot_busy;
 
-  // scalar unit bank port
-  logic [2:0]      scalar_bank;
-  logic [2:0][2:0] scalar_read_bank;
-  logic [2:0]      scalar_read_pending;
+  // scalar register loads through the combine path
+  logic        load_now;
+  logic [4:0]  load_register;
+  logic [23:0] load_value;
 
-  // scalar loads and stores address the role-relative copy
-  assign scalar_bank = {scalar_bank_lane, scalar_bank_address[9] ^ role, scalar_bank_address[0]};
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      scalar_read_pending <= '0;
-      scalar_read_bank    <= '0;
-    end else if (restart) begin
-      scalar_read_pending <= '0;
-    end else begin
-      scalar_read_pending <= {scalar_read_pending[1:0], scalar_bank_request & ~scalar_bank_write};
-      scalar_read_bank    <= {scalar_read_bank[1:0], scalar_bank};
+  always_comb begin
+    load_now      = 1'b0;
+    load_register = '0;
+    load_value    = '0;
+    if (clearing && clear_row < 8'd32) begin
+      load_now      = 1'b1;
+      load_register = clear_row[4:0];
+      if (clear_row[4:0] == LAMBDA_REGISTER)
+        load_value = lambda;
+      else if (clear_row[4:0] == LAMBDA_INV_REGISTER)
+        load_value = lambda_inv;
+    end else if (idle_gap && lambda_pending) begin
+      load_now      = 1'b1;
+      load_register = LAMBDA_REGISTER;
+      load_value    = lambda;
+    end else if (idle_gap && lambda_inv_pending) begin
+      load_now      = 1'b1;
+      load_register = LAMBDA_INV_REGISTER;
+      load_value    = lambda_inv;
     end
   end
 
-  assign scalar_bank_read_valid = scalar_read_pending[2];
-  assign scalar_bank_read_data  = bank_read_data[scalar_read_bank[2]];
+  always_comb begin
+    combine_valid = send_valid[0];
+    combine_instr = send_instr[0];
+    combine_row   = send_row[0];
+    combine_load  = load_now;
+    combine_value = {24'h000000, load_value};
+    if (load_now) begin
+      combine_valid       = 1'b1;
+      combine_instr       = '0;
+      combine_instr.dest  = DEST_SUM;
+      combine_instr.sdst  = load_register;
+      combine_instr.ssign = SSIGN_NONE;
+      combine_row         = '0;
+    end
+  end
+
+  // scalar loads and stores
+  // Loads read bank cycle s+i and stores write bank cycle s+i+2 of an instruction that starts
+  // at s, so the load addresses are issued from the queue head a cycle ahead of the instruction.
+  function automatic logic [3:0] channel_bank_address(input ldsel_t select, input logic [9:0] base,
+                                                      input logic [3:0] channel, input logic copy,
+                                                      output logic [7:0] row);
+    logic       lane;
+    logic [2:0] local_channel;
+    logic [9:0] offset;
+    logic [9:0] address;
+    lane          = channel > 4'd4;
+    local_channel = lane ? 3'(channel - 4'd5) : channel[2:0];
+    case (select)
+      LDSEL_TAIL:  offset = {5'd0, local_channel, 2'd0} + ((channel == 4'd8) ? 10'd7 : 10'd3);
+      LDSEL_INDEX: offset = 10'(local_channel);
+      default:     offset = {5'd0, local_channel, 2'd0};
+    endcase
+    address = base + offset;
+    row     = address[8:1];
+    return {1'b0, lane, address[9] ^ copy, address[0]};
+  endfunction
+
+  instr_t     scalar_head;
+  logic       load_start;
+  logic       store_start;
+  logic       load_active;
+  logic       store_active;
+  logic [3:0] load_index;
+  logic [3:0] store_index;
+  logic [3:0] load_count;
+  logic [3:0] store_count;
+  ldsel_t     load_select;
+  ldsel_t     store_select;
+  logic [9:0] load_base;
+  logic [9:0] store_base;
+  logic [3:0] load_bank;
+  logic [3:0] store_bank;
+  logic [7:0] load_row;
+  logic [7:0] store_row;
+
+  assign scalar_head = head_word[UNIT_SCALAR];
+  assign load_start  = running & ~aborting & ~rescue_accept & head_valid[UNIT_SCALAR]
+                       & (head_segment[UNIT_SCALAR] == segment) & (scalar_head.sop == SOP_LDB)
+                       & (now + 12'sd2 == $signed({2'b00, scalar_head.start}));
+  assign store_start = scalar_issue & (scalar_instr.sop == SOP_STB);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      load_active  <= 1'b0;
+      load_index   <= '0;
+      load_count   <= '0;
+      load_select  <= LDSEL_HEAD;
+      load_base    <= '0;
+      store_active <= 1'b0;
+      store_index  <= '0;
+      store_count  <= '0;
+      store_select <= LDSEL_HEAD;
+      store_base   <= '0;
+    end else if (restart || rescue_accept) begin
+      load_active  <= 1'b0;
+      store_active <= 1'b0;
+    end else begin
+      if (load_start) begin
+        load_active <= 1'b1;
+        load_index  <= '0;
+        load_count  <= scalar_head.n;
+        load_select <= scalar_head.ldsel;
+        load_base   <= scalar_head.lbase;
+      end else if (load_active) begin
+        load_index <= load_index + 4'd1;
+        if (load_index + 4'd1 >= load_count)
+          load_active <= 1'b0;
+      end
+      if (store_start) begin
+        store_active <= 1'b1;
+        store_index  <= '0;
+        store_count  <= scalar_instr.n;
+        store_select <= scalar_instr.ldsel;
+        store_base   <= scalar_instr.lbase;
+      end else if (store_active) begin
+        store_index <= store_index + 4'd1;
+        if (store_index + 4'd1 >= store_count)
+          store_active <= 1'b0;
+      end
+    end
+  end
+
+  assign load_bank  = channel_bank_address(load_select, load_base, load_index, role, load_row);
+  assign store_bank = channel_bank_address(store_select, store_base, store_index, role, store_row);
+
+  // load data returns three cycles after the request
+  logic [2:0]      load_pending;
+  logic [2:0][2:0] load_pending_bank;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      load_pending      <= '0;
+      load_pending_bank <= '0;
+    end else if (restart) begin
+      load_pending <= '0;
+    end else begin
+      load_pending      <= {load_pending[1:0], load_active};
+      load_pending_bank <= {load_pending_bank[1:0], load_bank[2:0]};
+    end
+  end
+
+  assign scalar_bank_read_valid = load_pending[2];
+  assign scalar_bank_read_data  = bank_read_data[load_pending_bank[2]];
 
   // configuration actions
   logic       apply_action;
@@ -579,6 +745,25 @@ module sequencer
   assign apply_action = idle_gap & action_due;
   assign action_ready = apply_action;
   assign state_action = apply_action & (action_kind == 2'd2);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lambda_pending     <= 1'b0;
+      lambda_inv_pending <= 1'b0;
+    end else if (restart) begin
+      lambda_pending     <= 1'b0;
+      lambda_inv_pending <= 1'b0;
+    end else begin
+      if (apply_action && action_kind == 2'd1 && action_address == 16'h0001)
+        lambda_pending <= 1'b1;
+      else if (load_now && !clearing && load_register == LAMBDA_REGISTER)
+        lambda_pending <= 1'b0;
+      if (apply_action && action_kind == 2'd1 && action_address == 16'h0002)
+        lambda_inv_pending <= 1'b1;
+      else if (load_now && !clearing && load_register == LAMBDA_INV_REGISTER)
+        lambda_inv_pending <= 1'b0;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -673,7 +858,7 @@ module sequencer
         bank_select[bank]     = 1'b1;
         bank_write[bank]      = 1'b1;
         bank_address[bank]    = clear_row;
-        bank_write_data[bank] = state_defaults::default_word(3'(bank), clear_row);
+        bank_write_data[bank] = state_defaults::state_default(3'(bank), clear_row);
       end else if (!restart) begin
         if (lane < LANES) begin
           for (int slot = 0; slot < 2; slot++) begin
@@ -693,11 +878,15 @@ module sequencer
             end
           end
         end
-        if (scalar_bank_request && scalar_bank == 3'(bank)) begin
+        if (load_active && load_bank[2:0] == 3'(bank)) begin
+          bank_select[bank]  = 1'b1;
+          bank_address[bank] = bank_address[bank] | load_row;
+        end
+        if (store_active && store_bank[2:0] == 3'(bank)) begin
           bank_select[bank]     = 1'b1;
-          bank_write[bank]      = bank_write[bank] | scalar_bank_write;
-          bank_address[bank]    = bank_address[bank] | scalar_bank_address[8:1];
-          bank_write_data[bank] = bank_write_data[bank] | (scalar_bank_write ? scalar_bank_write_data : 48'h0);
+          bank_write[bank]      = 1'b1;
+          bank_address[bank]    = bank_address[bank] | store_row;
+          bank_write_data[bank] = bank_write_data[bank] | scalar_bank_write_data;
         end
         if (state_action && action_address[10:8] == 3'(bank)) begin
           bank_select[bank]     = 1'b1;
@@ -713,11 +902,12 @@ module sequencer
   // program checks
   always_ff @(posedge clk) begin
     if (rst_n && !restart && !clearing) begin
-      for (int unit = 0; unit < 4; unit++)
+      for (int unit = 0; unit < 3; unit++)
         if (head_due[unit] && (now + ((unit < 2) ? LEAD : 12'sd0)) != $signed({2'b00, head_word[unit].start}))
           $error("sequencer: unit %0d dispatched late, start %0d", unit, head_word[unit].start);
-      if (segment_done && (head_valid[0] && head_segment[0] == segment))
-        $error("sequencer: slot 0 instruction left at segment end");
+      for (int unit = 0; unit < 3; unit++)
+        if (finish && !aborting && head_valid[unit] && head_segment[unit] == segment)
+          $error("sequencer: unit %0d instruction left at the end of segment %0d", unit, segment);
       if (send_valid[1])
         $error("sequencer: slot 1 result sent to the combine path");
     end
@@ -732,6 +922,8 @@ module sequencer
         int writes;
         logic [7:0] read_row;
         logic clash;
+        string users;
+        users  = "";
         lane   = bank / 4;
         reads  = 0;
         writes = 0;
@@ -740,34 +932,42 @@ module sequencer
         if (lane < LANES) begin
           for (int slot = 0; slot < 2; slot++) begin
             if (read_b[slot][lane] && bank_b[slot][lane] == 2'(bank % 4)) begin
+              users = $sformatf("%s slot%0d.B", users, slot);
               if (reads > 0 && read_row != row_b[slot][lane])
                 clash = 1'b1;
               read_row = row_b[slot][lane];
               reads++;
             end
             if (read_c[slot][lane] && bank_c[slot][lane] == 2'(bank % 4)) begin
+              users = $sformatf("%s slot%0d.C", users, slot);
               if (reads > 0 && read_row != row_c[slot][lane])
                 clash = 1'b1;
               read_row = row_c[slot][lane];
               reads++;
             end
-            if (write_valid[slot] && bank_d[slot][lane] == 2'(bank % 4))
+            if (write_valid[slot] && bank_d[slot][lane] == 2'(bank % 4)) begin
+              users = $sformatf("%s slot%0d.D", users, slot);
               writes++;
+            end
           end
         end
-        if (scalar_bank_request && scalar_bank == 3'(bank)) begin
-          if (scalar_bank_write)
-            writes++;
-          else begin
-            if (reads > 0 && read_row != scalar_bank_address[8:1])
-              clash = 1'b1;
-            reads++;
-          end
-        end
-        if (state_action && action_address[10:8] == 3'(bank))
+        if (store_active && store_bank[2:0] == 3'(bank)) begin
+          users = {users, " store"};
           writes++;
+        end
+        if (load_active && load_bank[2:0] == 3'(bank)) begin
+          users = {users, " load"};
+          if (reads > 0 && read_row != load_row)
+            clash = 1'b1;
+          reads++;
+        end
+        if (state_action && action_address[10:8] == 3'(bank)) begin
+          users = {users, " action"};
+          writes++;
+        end
         if (clash || writes > 1 || (writes > 0 && reads > 0))
-          $error("sequencer: bank %0d accessed twice in one cycle (%0d reads, %0d writes)", bank, reads, writes);
+          $error("sequencer: bank %0d accessed by%s in one cycle (segment %0d, issue cycle %0d)",
+                 bank, users, segment, now + 12'sd1);
       end
     end
   end

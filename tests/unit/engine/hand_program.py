@@ -24,6 +24,8 @@ def early():
               dest=DEST_SPLIT, sdst=20, soff=4, sadd=10, ssign=SSIGN_PLUS),
         Instr("update", start=30, unit=UNIT_SLOT1, no=2, nk=9, opa=OPA_OPV, idx_a=1, expo=1,
               conj_b=1, b=Stream(0x240, 16, 2), d=Stream(0x241, 2, 0)),
+        Instr("vector0", start=50, unit=UNIT_SCALAR, sop=SOP_OPV, n=8, sa=20, ia=1, opv_slot=0,
+              opv_index=1, sexpo=2, sneg=1),
         Instr("dot", start=60, unit=UNIT_SCALAR, sop=SOP_MAC, n=4, sa=20, sb=24, ia=1, ib=1, sc=4, sd=28,
               sexpo=2),
         Instr("store", start=75, unit=UNIT_SCALAR, sop=SOP_STB, n=9, sa=10, ldsel=LDSEL_INDEX,
@@ -60,6 +62,8 @@ def rls():
               b=Stream(0x201, 2, 0, rel=1), d=Stream(0x200, 2, 0, rel=1)),
         Instr("scale", start=65, unit=UNIT_SCALAR, sop=SOP_MUL, n=4, sa=12, sb=0, ia=1, ib=1,
               sd=16, sexpo=1),
+        Instr("forget", start=70, unit=UNIT_SCALAR, sop=SOP_MUL, n=2, sa=16, ia=1, sb=30, ib=1,
+              sd=24, sexpo=1),
         end(95),
     ]
 

@@ -69,7 +69,7 @@ def write_program(segments, path, header):
 
 def write_defaults(function, path, header):
     out = [header, "package state_defaults;", "",
-           "  function automatic logic [47:0] default_word(input logic [2:0] bank, input logic [7:0] row);",
+           "  function automatic logic [47:0] state_default(input logic [2:0] bank, input logic [7:0] row);",
            "    case ({bank, row})"]
     for bank in range(8):
         for row in range(256):

@@ -133,6 +133,9 @@ module tb_eq_core;
 `ifdef ENGINE_STAND_IN
     for (int index = 0; index < 32; index++)
       $fdisplay(file, "%012h", {24'(u_core.u_scalar.sim[index]), 24'(u_core.u_scalar.sre[index])});
+`else
+    for (int index = 0; index < 32; index++)
+      $fdisplay(file, "%012h", u_core.u_scalar.scalar[index]);
 `endif
     $fclose(file);
   endtask
