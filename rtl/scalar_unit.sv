@@ -170,18 +170,22 @@ module scalar_unit
   logic [31:0] vector_value;
   logic [47:0] result_1;
 
-  assign converted_b = {to_op16(operand_b[47:24], control_1.expo), to_op16(operand_b[23:0], control_1.expo)};
+  assign converted_b = {to_op16(sign_extend(operand_b[47:24]), control_1.expo),
+                        to_op16(sign_extend(operand_b[23:0]), control_1.expo)};
 
+  // operand vector entries take the sign changes exactly, before the conversion
   always_comb begin
-    logic [15:0] vector_real;
-    logic [15:0] vector_imag;
-    vector_real = converted_b[15:0];
-    vector_imag = control_1.conj_a ? negate_sample(converted_b[31:16]) : converted_b[31:16];
+    logic signed [24:0] vector_real;
+    logic signed [24:0] vector_imag;
+    vector_real = sign_extend(operand_b[23:0]);
+    vector_imag = sign_extend(operand_b[47:24]);
     if (control_1.neg) begin
-      vector_real = negate_sample(vector_real);
-      vector_imag = negate_sample(vector_imag);
+      vector_real = -vector_real;
     end
-    vector_value = {vector_imag, vector_real};
+    if (control_1.neg ^ control_1.conj_a) begin
+      vector_imag = -vector_imag;
+    end
+    vector_value = {to_op16(vector_imag, control_1.expo), to_op16(vector_real, control_1.expo)};
   end
 
   always_comb begin
@@ -194,8 +198,10 @@ module scalar_unit
     endcase
   end
 
-  assign bank_request = control_1.valid && control_1.write && (control_1.sop == SOP_LDB || control_1.sop == SOP_STB);
-  assign bank_write = control_1.sop == SOP_STB;
+  // the sequencer addresses the loads itself, ahead of their issue, and
+  // returns their data two cycles after issue; only stores leave here
+  assign bank_request = control_1.valid && control_1.write && control_1.sop == SOP_STB;
+  assign bank_write = 1'b1;
   assign bank_lane = control_1.lane;
   assign bank_address = control_1.address;
   assign bank_write_data = operand_a;
@@ -395,19 +401,29 @@ module scalar_unit
     end
   end
 
-  // bank loads: the data arrives three cycles after the request and is written at once
-  logic [3:1] load_pending;
-  logic [4:0] load_dest [1:3];
+  // bank loads: the data of an element issued at t arrives at t+2 and is written at the end of t+4
+  logic [4:2]  load_pending;
+  logic [4:0]  load_dest [3:4];
+  logic [2:1]  load_arrived;
+  logic [47:0] load_data [1:2];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       load_pending <= '0;
-      for (int i = 1; i <= 3; i++) load_dest[i] <= '0;
+      for (int i = 3; i <= 4; i++) load_dest[i] <= '0;
+      load_arrived <= '0;
+      for (int i = 1; i <= 2; i++) load_data[i] <= '0;
     end else begin
-      load_pending <= {load_pending[2:1], bank_request && !bank_write};
-      load_dest[1] <= control_1.dest;
-      load_dest[2] <= load_dest[1];
-      load_dest[3] <= load_dest[2];
+      load_pending <= {load_pending[3:2], control_1.valid && control_1.write && control_1.sop == SOP_LDB};
+      load_dest[3] <= control_2.dest;
+      load_dest[4] <= load_dest[3];
+      load_arrived <= {load_arrived[1], bank_read_valid};
+      if (bank_read_valid) begin
+        load_data[1] <= bank_read_data;
+      end
+      if (load_arrived[1]) begin
+        load_data[2] <= load_data[1];
+      end
     end
   end
 
@@ -551,9 +567,9 @@ module scalar_unit
     end else if (recip_done) begin
       port_main_dest = recip_dest[9];
       port_main_data = {24'd0, recip_value};
-    end else if (load_pending[3]) begin
-      port_main_dest = load_dest[3];
-      port_main_data = bank_read_data;
+    end else if (load_pending[4]) begin
+      port_main_dest = load_dest[4];
+      port_main_data = load_data[2];
     end else if (combine_write_2[0]) begin
       port_main_dest = combine_dest_2[0];
       port_main_data = {narrow_sum(combine_sum_2[0][1]), narrow_sum(combine_sum_2[0][0])};
@@ -599,25 +615,25 @@ module scalar_unit
   end
 
   assign busy = issue || active || control_1.valid || control_2.valid || |recip_pending
-             || |load_pending || combine_valid_1 || |combine_write_2;
+             || |load_pending || |load_arrived || combine_valid_1 || |combine_write_2;
 
   // helpers
   function automatic logic [47:0] sample_to_word(input logic [31:0] sample);
     return {{3{sample[31]}}, sample[31:16], 5'd0, {3{sample[15]}}, sample[15:0], 5'd0};
   endfunction
 
-  function automatic logic [15:0] to_op16(input logic [23:0] word, input logic [1:0] expo);
-    logic signed [24:0] rounded;
-    logic signed [24:0] shifted;
-    rounded = $signed({word[23], word}) + (25'sd16 <<< expo);
-    shifted = rounded >>> (5 + expo);
-    if (shifted > 25'sd32767) return 16'h7fff;
-    if (shifted < -25'sd32768) return 16'h8000;
-    return shifted[15:0];
+  function automatic logic signed [24:0] sign_extend(input logic [23:0] word);
+    return $signed({word[23], word});
   endfunction
 
-  function automatic logic [15:0] negate_sample(input logic [15:0] sample);
-    return sample == 16'h8000 ? 16'h7fff : -sample;
+  function automatic logic [15:0] to_op16(input logic signed [24:0] word, input logic [1:0] expo);
+    logic signed [25:0] rounded;
+    logic signed [25:0] shifted;
+    rounded = 26'(word) + (26'sd16 <<< expo);
+    shifted = rounded >>> (5 + expo);
+    if (shifted > 26'sd32767) return 16'h7fff;
+    if (shifted < -26'sd32768) return 16'h8000;
+    return shifted[15:0];
   endfunction
 
   function automatic logic [23:0] add_word(input logic [23:0] x, input logic [23:0] y, input logic subtract);
@@ -673,12 +689,12 @@ module scalar_unit
     return sum_2 + {carry_2, 1'b0};
   endfunction
 
-  // lane and lane address of a channel's head, tail or index word
+  // lane and lane address of a channel's head tap, last tap or index word
   function automatic logic [10:0] channel_address(input logic [3:0] channel, input ldsel_t select, input logic [9:0] base);
     logic       lane;
     logic [3:0] local_index;
+    logic [5:0] head;
     logic [5:0] offset;
-    logic [3:0] length;
     if (LANES == 1) begin
       lane = 1'b0;
       local_index = channel;
@@ -686,10 +702,10 @@ module scalar_unit
       lane = channel >= 4'd5;
       local_index = channel >= 4'd5 ? channel - 4'd5 : channel;
     end
-    length = channel == 4'd8 ? 4'd8 : 4'd4;
+    head = {local_index, 2'd0};
     case (select)
-      LDSEL_HEAD: offset = 6'(local_index) * 6'd5;
-      LDSEL_TAIL: offset = 6'(local_index) * 6'd5 + 6'(length);
+      LDSEL_HEAD: offset = head;
+      LDSEL_TAIL: offset = head + (channel == 4'd8 ? 6'd7 : 6'd3);
       default: offset = 6'(local_index);
     endcase
     return {lane, base + 10'(offset)};
@@ -702,15 +718,15 @@ module scalar_unit
     if (issue && active) begin
       $error("scalar_unit: instruction issued while %0d elements of the last remain", element_count - element);
     end
-    events = int'(stage_write) + int'(recip_done) + int'(load_pending[3]) + int'(combine_write_2[0] || combine_write_2[1]);
+    events = int'(stage_write) + int'(recip_done) + int'(load_pending[4]) + int'(combine_write_2[0] || combine_write_2[1]);
     if (events > 1) begin
       $error("scalar_unit: %0d scalar register writes in one cycle", events);
     end
     if (combine_write_2[1] && stage_write && control_2.sop == SOP_SLICE) begin
       $error("scalar_unit: slicer error and split row written in one cycle");
     end
-    if (load_pending[3] && !bank_read_valid) begin
-      $error("scalar_unit: bank load data missing three cycles after the request");
+    if (load_pending[4] != load_arrived[2]) begin
+      $error("scalar_unit: bank load data not two cycles after the load issued");
     end
   end
 `endif

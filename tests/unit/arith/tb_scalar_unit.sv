@@ -199,8 +199,8 @@ module tb_scalar_unit;
     local_index = channel >= 5 ? channel - 5 : channel;
     length = channel == 8 ? 8 : 4;
     case (select)
-      LDSEL_HEAD: offset = 5 * local_index;
-      LDSEL_TAIL: offset = 5 * local_index + length;
+      LDSEL_HEAD: offset = 4 * local_index;
+      LDSEL_TAIL: offset = 4 * local_index + length - 1;
       default: offset = local_index;
     endcase
     return {lane, 10'(int'(base) + offset)};
@@ -447,13 +447,15 @@ module tb_scalar_unit;
           longint value [2];
           ra = (int'(word.sa) + (word.ia ? i : 0)) % 32;
           note_read(ra, cycle + i);
-          value[0] = longint'($signed(w24_to_op16(part24(reference_s[ra], 0), word.sexpo)));
-          value[1] = longint'($signed(w24_to_op16(part24(reference_s[ra], 1), word.sexpo)));
-          if (word.sconj_a) value[1] = longint'($signed(sat16(-value[1])));
+          value[0] = part24(reference_s[ra], 0);
+          value[1] = part24(reference_s[ra], 1);
+          if (word.sconj_a) value[1] = -value[1];
           if (word.sneg) begin
-            value[0] = longint'($signed(sat16(-value[0])));
-            value[1] = longint'($signed(sat16(-value[1])));
+            value[0] = -value[0];
+            value[1] = -value[1];
           end
+          value[0] = longint'($signed(w24_to_op16(value[0], word.sexpo)));
+          value[1] = longint'($signed(w24_to_op16(value[1], word.sexpo)));
           schedule_vector(word.opv_slot, (int'(word.opv_index) + i) % 9, cycle + i + 2, {value[1][15:0], value[0][15:0]});
         end
       end
@@ -471,9 +473,12 @@ module tb_scalar_unit;
       SOP_LDB: begin
         for (int i = 0; i < count; i++) begin
           logic [10:0] where;
+          response_t response;
           where = channel_address(i, word.ldsel, word.lbase);
-          schedule_request(cycle + i + 1, 1'b0, where, '0);
-          schedule_write(int'(word.sd) + i, cycle + i + 4, memory[where[10]][where[9:0]]);
+          response.cycle = cycle + i + 2;
+          response.data = memory[where[10]][where[9:0]];
+          responses.push_back(response);
+          schedule_write(int'(word.sd) + i, cycle + i + 4, response.data);
         end
         load_until = cycle + count + 4;
       end
@@ -700,10 +705,8 @@ module tb_scalar_unit;
       memory[bank_lane][bank_address] = bank_write_data;
     end
     if (bank_request && !bank_write) begin
-      response_t response;
-      response.cycle = cycle + 3;
-      response.data = memory[bank_lane][bank_address];
-      responses.push_back(response);
+      errors++;
+      if (errors <= 20) $display("MISMATCH cycle %0d bank read requested", cycle);
     end
 
     pending = writes.size() > 0 || requests.size() > 0 || beats.size() > 0 || checks.size() > 0;
