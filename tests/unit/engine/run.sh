@@ -37,6 +37,11 @@ run --program hand --symbols 6 --seed 7 --gap 300 --name hand_paced
 # generated program
 run --program generated --symbols 12 --seed 1
 run --program generated --symbols 12 --seed 2 --rescue
+run --program generated --symbols 8 --seed 3 --qam16 --gap 200 --name generated_qam16_paced
+run --program generated --symbols 6 --seed 4 --no-adapt --name generated_no_adapt
+
+# registers, state writes and status beats between symbols
+run --program generated --symbols 10 --seed 5 --rescue --status --name generated_status
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

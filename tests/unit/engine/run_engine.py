@@ -19,6 +19,7 @@ THREADS = 2
 ENGINE_UNITS = ["eq_pkg", "booth_multiplier", "mac_lane", "recip_unit", "slicer", "scalar_unit",
                 "instr_queue", "vector_slot", "lane_bus", "regressor", "state_bank", "sequencer",
                 "eq_core", "clock_gate", "sram_1p_256x48"]
+WRITE, STATE, STATUS = 1, 2, 3
 CONTROL_RESCUE = 1
 CONTROL_ADAPT = 2
 CONTROL_QAM16 = 4
@@ -40,6 +41,8 @@ def parse():
                         metavar=("LAMBDA", "INVERSE"), help="forgetting factor registers to write")
     parser.add_argument("--no-adapt", action="store_true", help="clear the adaptation enable")
     parser.add_argument("--qam16", action="store_true")
+    parser.add_argument("--status", action="store_true",
+                        help="add register writes, state writes and status requests between symbols")
     parser.add_argument("--build", default=os.path.join(ROOT, "build", "unit_engine"))
     parser.add_argument("--name", default=None)
     return parser.parse_args()
@@ -62,7 +65,8 @@ def load_program(kind):
     import program
     plan, segments, lengths = equalizer.build_program(2)
     generated = {"seq_program.sv": gen_program.program_text(segments, lengths),
-                 "state_defaults.sv": gen_program.defaults_text(plan)}
+                 "state_defaults.sv": gen_program.defaults_text(plan),
+                 "built": (plan, segments, lengths)}
     return segments, program.defaults_function(plan, 2, program.DEFAULT_WEIGHTS), generated
 
 
@@ -101,6 +105,46 @@ def expected(segments, default_word, samples, registers):
             if not rescued:
                 machine.role ^= 1
     return machine, beats
+
+
+def status_actions(symbols):
+    """Tagged actions (tag, kind, address, data) of the status scenario."""
+    actions = [(0, STATUS, address, 0) for address in (0x00, 0x01, 0x02, 0x03, 0x04, 0x10, 0x11, 0x12, 0x13, 0x2A)]
+    middle = symbols // 2
+    actions += [
+        (2, STATUS, 0x11, 0),
+        (2, WRITE, 0x01, 0x0FC000),
+        (2, STATUS, 0x01, 0),
+        (2, STATE, 0x507, 0x00123400FEDCBA),
+        (middle, WRITE, 0x00, 0x7),
+        (middle, STATUS, 0x00, 0),
+        (middle, STATUS, 0x12, 0),
+        (middle, STATUS, 0x13, 0),
+        (middle + 1, WRITE, 0x02, 0xFF104000),
+        (middle + 1, WRITE, 0x00, 0x3),
+        (symbols, STATUS, 0x11, 0),
+        (symbols, STATUS, 0x12, 0),
+        (symbols, STATUS, 0x13, 0),
+    ]
+    return actions
+
+
+def block_expected(built, samples, actions):
+    """Beats and final state of the block-level model, in output order."""
+    import sahand_eq_model
+    model = sahand_eq_model.SahandEqModel(2, built=built)
+    pending = sorted(actions, key=lambda action: action[0])
+    beats = []
+    for number in range(len(samples) + 1):
+        while pending and pending[0][0] <= number:
+            beat = model.apply(pending.pop(0))
+            if beat is not None:
+                beats.append(beat)
+        if number < len(samples):
+            first, second = samples[number]
+            branches = [(first[branch], second[branch]) for branch in range(4)]
+            beats.append(model.symbol(number, branches))
+    return model.engine.machine, beats
 
 
 def sources(folder, kind):
@@ -181,6 +225,8 @@ def main():
         program_package.write_defaults(default_word, os.path.join(folder, "state_defaults.sv"), header)
     else:
         for file_name, text in generated.items():
+            if file_name == "built":
+                continue
             path = os.path.join(os.environ.get("ENGINE_PROGRAM", os.path.join(ROOT, "rtl")), file_name)
             if not os.path.exists(path) or open(path).read() != text:
                 stale.append(file_name)
@@ -198,18 +244,27 @@ def main():
     registers = dict(REGISTER_DEFAULTS)
     control = (0 if args.no_adapt else CONTROL_ADAPT) | (CONTROL_RESCUE if args.rescue else 0) \
         | (CONTROL_QAM16 if args.qam16 else 0)
-    actions = [(1, 0x00, control)]
+    actions = [(0, WRITE, 0x00, control)]
     if args.gamma:
-        actions += [(1, 0x03, args.gamma[0]), (1, 0x04, args.gamma[1])]
+        actions += [(0, WRITE, 0x03, args.gamma[0]), (0, WRITE, 0x04, args.gamma[1])]
     if args.lambdas:
-        actions += [(1, 0x01, args.lambdas[0]), (1, 0x02, args.lambdas[1])]
-    for kind, address, data in actions:
+        actions += [(0, WRITE, 0x01, args.lambdas[0]), (0, WRITE, 0x02, args.lambdas[1])]
+    for _, kind, address, data in actions:
         registers[address] = data
+    if args.status:
+        if args.program == "hand":
+            print("the status scenario needs the generated program")
+            print("0 passed, 1 failed")
+            return 1
+        actions += status_actions(args.symbols)
     with open(os.path.join(folder, "actions.hex"), "w") as handle:
-        for kind, address, data in actions:
-            handle.write("%021x\n" % ((0 << 66) | (kind << 64) | (address << 48) | data))
+        for tag, kind, address, data in actions:
+            handle.write("%021x\n" % ((tag << 66) | (kind << 64) | (address << 48) | (data & (2 ** 48 - 1))))
 
-    machine, beats = expected(segments, default_word, samples, registers)
+    if args.program == "hand":
+        machine, beats = expected(segments, default_word, samples, registers)
+    else:
+        machine, beats = block_expected(generated["built"], samples, actions)
 
     files, missing = sources(folder, args.program)
     if missing:
@@ -242,7 +297,7 @@ def main():
 
     want_banks = [arith.pack_w24((int(v[0]), int(v[1]))) for bank in machine.banks for v in bank]
     misses += compare("bank word", want_banks, words(os.path.join(folder, "rtl_banks.hex")), 12)
-    misses += compare("symbol beat", beats, words(os.path.join(folder, "rtl_symbols.hex")), 16)
+    misses += compare("output beat", beats, words(os.path.join(folder, "rtl_beats.hex")), 16)
     want_scalars = [arith.pack_w24((int(v[0]), int(v[1]))) for v in machine.scalar]
     misses += compare("scalar register", want_scalars, words(os.path.join(folder, "rtl_scalars.hex")), 12)
 

@@ -73,18 +73,17 @@ module tb_eq_core;
   int           gap;
   string        folder;
   int           output_file;
-  int           status_file;
   int           cycle;
 
   always_ff @(posedge clk)
     cycle <= cycle + 1;
 
-  // output beats
+  // output beats, in the order they leave
   always_ff @(posedge clk) begin
     if (symbol_valid)
       $fdisplay(output_file, "%016h", symbol_beat);
     if (status_valid)
-      $fdisplay(status_file, "%016h", status_beat);
+      $fdisplay(output_file, "%016h", status_beat);
     if (symbol_valid && status_valid)
       $error("symbol and status beats in one cycle");
   end
@@ -163,8 +162,7 @@ module tb_eq_core;
     $readmemh({folder, "/samples.hex"}, symbol_samples);
     if (action_count > 0)
       $readmemh({folder, "/actions.hex"}, actions);
-    output_file = $fopen({folder, "/rtl_symbols.hex"}, "w");
-    status_file = $fopen({folder, "/rtl_status.hex"}, "w");
+    output_file = $fopen({folder, "/rtl_beats.hex"}, "w");
 
     repeat (5) @(negedge clk);
     rst_n = 1'b1;
@@ -190,7 +188,6 @@ module tb_eq_core;
     dump_scalars({folder, "/rtl_scalars.hex"});
     dump_banks({folder, "/rtl_banks.hex"});
     $fclose(output_file);
-    $fclose(status_file);
     $finish;
   end
 
