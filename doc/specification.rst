@@ -110,8 +110,12 @@ taps after the last sample of a symbol.
 
 Each symbol, every channel takes one new entry at delay 0 and drops its
 oldest. The entries entering at symbol n form the vector xi(n) of nine
-entries (the eight samples of symbol n and the decision of symbol n-1), and
-the entries leaving form eta(n). The extended regressor holds, for each
+entries (the eight samples of symbol n and half the decision of symbol n-1),
+and the entries leaving form eta(n). The decision enters halved because the
+oldest decision cannot be predicted from the regressor, so the backward
+energy of the decision channel tends to the decision power divided by
+``1 - lambda``; halving divides it by four and also keeps the start-up value
+of g small. The extended regressor holds, for each
 channel c of length L, the entries at delays 0 to L, 49 entries in all. Its
 entries at delays 0 to L-1 are the regressor x(n) of the current symbol, and
 its entries at delays 1 to L are x(n-1). Lane 0 holds the 25 extended
@@ -181,6 +185,11 @@ weights start from any chosen w(0). In double precision the recursion matches
 a direct RLS with an explicit inverse to within 2.2e-10 relative in the a
 priori errors, gains, conversion factor and weights over 300 symbols
 (``python3 model/check_ftf.py``).
+
+The engine stores beta divided by 8, so that the backward energy of the
+decision channel (up to about 0.25 / (1 - lambda) = 32) stays inside the W24
+range. The pass that forms ``beta c_p`` restores the factor through its
+operand exponent, and the rank-one update of beta uses ``gamma e_b / 8``.
 
 The program performs 1,219 multiply-accumulates a lane a symbol, 2,438 for
 both lanes. Two lanes of two MAC units issue 4 a cycle, so the MAC units
@@ -380,8 +389,8 @@ separately for I and Q. A value is positive when it is zero or above; a
 The decision word is the level times 23,170 (QPSK) or times 10,362 and
 31,086 for levels 1 and 3 (16-QAM), as S16, shifted to W24. The soft symbol
 of the beat is ``S[a]`` converted to S16 by ``sat((w + 2^4) >>> 5, 16)``.
-The decision, as S16, is the entry of the decision channel at the next
-shift.
+Half the decision as S16 (shifted right by one, exact because every level is
+even) is the entry of the decision channel at the next shift.
 
 SCHK sets the rescue flag when rescue is enabled and the real part of
 ``S[a]`` lies outside [``GAMMA_MIN``, ``GAMMA_MAX``], or when an SRECIP
@@ -449,19 +458,20 @@ c        362      20    gain, tap i at ``la + i``; the word below
 w        382      20    weights, tap i at ``la + i``
 Q        914      45    row r (the lane's channel r) at ``la + 9r``, column c
                         the channel number
-beta     959      45    same layout as Q
-g        492      2     g at 492 and gamma at 493, lane 0 only
+beta     959      45    beta / 8, same layout as Q
+g        492      3     g at 492, gamma at 493 and the constant 1/8 at 494,
+                        lane 0 only
 ======== ======== ===== =====================================================
 
 Three areas are temporaries of one symbol, always in the copy written:
-u at 1006 (five words, by channel index within the lane), e_b at 1011 (five
-words) and, in EARLY, the partial forward sums of rows 5 to 8 at 1006. During
+u at 1007 (five words, by channel index within the lane), e_b at 1012 (five
+words) and, in EARLY, the partial forward sums of rows 5 to 8 at 1007. During
 RLS the new copy of c first receives the extended gain: row i of
 ``c(n-1) - A u`` goes to word ``la + i`` of the new copy, the last tap of each
 channel holds ``c_p`` until it is loaded, and the head of each channel then
 takes u at the word below its head tap. The gain pass then runs from row 19
 down to row 0, reading word ``i - 1`` and writing c(n) to word i. Lane
-addresses 0, 504 to 511, 512 and 1016 to 1023 are free.
+addresses 0, 505 to 511, 512 and 1017 to 1023 are free.
 
 The clear sequence writes these default words (bank, row) into both copies;
 every other word is zero. The values are W24 real.
@@ -471,9 +481,10 @@ Word            Value                Lanes and positions
 =============== ==================== =======================================
 Q diagonal      264,208 (0.25197)    ``(lambda delta)^-1``, row of channel c,
                                      column c
-beta diagonal   4,327,977 (4.1275)   ``delta lambda^-4``, channels 0 to 7
-beta diagonal   4,465,909 (4.2590)   ``delta lambda^-8``, channel 8
+beta diagonal   540,997 (0.51594)    ``delta lambda^-4 / 8``, channels 0 to 7
+beta diagonal   558,239 (0.53238)    ``delta lambda^-8 / 8``, channel 8
 g, gamma        1,048,576 (1.0)      lane 0
+constant        131,072 (0.125)      lane 0, after gamma
 w               524,288 (0.5)        lane 0 tap 9 (branch 0 first sample,
                                      delay 1)
 =============== ==================== =======================================
@@ -481,12 +492,12 @@ w               524,288 (0.5)        lane 0 tap 9 (branch 0 first sample,
 The defaults use ``LAMBDA`` = 1,040,384 (1 - 2^-7, exact as OP16),
 ``LAMBDA_INV`` = 1,056,832 (exact as OP16 with exponent 1), ``delta`` = 4.0,
 ``GAMMA_MIN`` = 65,536 (1/16) and ``GAMMA_MAX`` = 1,064,960 (1 + 1/64).
-``delta`` keeps g inside the W24 range during the start-up transient. The
-decision channel alone adds about 8 to ``x^H x`` (QPSK or 16-QAM decisions of
-unit power), so g starts near ``1 + 11 / delta`` at the representative signal
-level (RMS 0.25 per branch). With ``delta`` = 2 one of six channels drove
-``g_x`` into saturation and diverged; with 4 the largest ``g_x`` over six
-channels and 150 symbols was 6.4. The physical words are listed in ``rtl/state_defaults.sv``.
+``delta`` sets how far g rises in the start-up transient, where it is about
+``1 + x^H x / delta``. At the representative signal level (RMS 0.25 per
+branch) the samples add about 2.5 and the halved decisions 2 to ``x^H x``.
+Over six channel realizations of 150 symbols each the largest ``g_x`` was
+2.35 (``python3 model/convergence.py`` runs, see *Sahand-EQ adaptation
+convergence*). The physical words are listed in ``rtl/state_defaults.sv``.
 
 Symbol schedule
 ===============
@@ -498,21 +509,23 @@ independent checker in the model verifies the placed program
 (``python3 model/selftest.py``). The segment lengths at two lanes are:
 
 ========= ====== ============ =======================================================
-Segment   Cycles Instructions Main work, in order
+Segment   Cycles Instructions Main work (cycles)
 ========= ====== ============ =======================================================
-EARLY     139    8            forward sums (slot 0, rows 0-4), forward partial sums
-                              (slot 1, rows 5-8) and Q scaling, filter sum, combine
-FINAL     16     3            newest five taps (cycles 0-4), SLICE at cycle 13
-RLS       658    120          beta scaling and Q e_f (0-77), extended gain and A
-                              update in lockstep (97-277), Q update and beta c_p,
-                              gain (slot 1, row 19 down to 0) with the B update
-                              trailing on slot 0, beta update, weight update
-Total     813
+EARLY     133    8            forward sums of rows 0-4 on slot 0 (0-100), partial
+                              sums of rows 5-8 (0-80) and Q scaling (81-126) on
+                              slot 1, older filter taps (101-121), combine (121-125)
+FINAL     16     3            newest five taps (0-5), SLICE (13)
+RLS       666    121          beta scaling (0-45), Q e_f (28-73), extended gain and
+                              A update in lockstep (53-260), beta c_p (276-321) beside
+                              the Q update (277-330), gain from row 19 down (348-547)
+                              with the B update trailing (387-593), weight update
+                              (594-614), beta update (614-659)
+Total     815
 ========= ====== ============ =======================================================
 
 The instruction-by-instruction cycle table is the generated program itself
 (``rtl/seq_program.sv`` lists every instruction with its start cycle and a
-label). The total of 813 cycles exceeds the planned 740 and the 768-cycle
+label). The total of 815 cycles exceeds the planned 740 and the 768-cycle
 slot at two lanes, so two lanes do not sustain one symbol a slot with this
 program. The schedule is bound by the bank accesses: the rank-one updates
 of A and B read and write a word for every element, and the two slots

@@ -21,10 +21,24 @@ class Troposcatter:
         self.phase = self.rng.uniform(0, 2 * np.pi, size=(4, paths, self.oscillators))
         self.angle = self.rng.uniform(0, 2 * np.pi, size=(4, paths, self.oscillators))
         self.noise = 10 ** (-snr_db / 20)
-        self.level = level
+        self.energy = self.pulse_energy()
+        self.level = level / np.sqrt(self.energy)
         self.qam16 = qam16
         self.history = []
         self.n = 0
+        self.signal_power = 0.0
+        self.noise_power = 0.0
+
+    @staticmethod
+    def pulse(offset):
+        return np.sinc(offset - 1.0) * np.cos(np.pi * 0.35 * (offset - 1.0)) / max(1 - (0.7 * (offset - 1.0)) ** 2, 0.05)
+
+    def pulse_energy(self):
+        """Mean energy of one sample for unit path power and unit symbol power."""
+        energy = []
+        for phase in np.linspace(0, 1, 16, endpoint=False):
+            energy.append(sum(self.pulse(phase + lag) ** 2 for lag in range(-1, 9)))
+        return float(np.mean(energy))
 
     def symbols(self, count):
         if self.qam16:
@@ -51,9 +65,12 @@ class Troposcatter:
                 for path in range(self.paths):
                     for lag, past in enumerate(self.history):
                         offset = time + lag - self.delays[branch, path]
-                        value += gains[branch, path] * past * np.sinc(offset - 1.0) * np.cos(np.pi * 0.35 * (offset - 1.0)) / max(1 - (0.7 * (offset - 1.0)) ** 2, 0.05)
+                        value += gains[branch, path] * past * self.pulse(offset)
                 out[branch, sample] = self.level * value
-        out += self.level * self.noise * (self.rng.normal(size=(4, 2)) + 1j * self.rng.normal(size=(4, 2))) / np.sqrt(2)
+        noise = self.level * np.sqrt(self.energy) * self.noise * (self.rng.normal(size=(4, 2)) + 1j * self.rng.normal(size=(4, 2))) / np.sqrt(2)
+        self.signal_power += float(np.sum(np.abs(out) ** 2))
+        self.noise_power += float(np.sum(np.abs(noise) ** 2))
+        out += noise
         self.n += 1
         return out
 

@@ -34,6 +34,7 @@ class Engine:
         self.machine = Machine(self.geometry, program.defaults_function(self.plan, lanes, weights))
         self.reset_registers()
         self.decision = (0, 0)
+        self.feedback = (0, 0)
         self.rescues = 0
         self.adapt = True
 
@@ -51,13 +52,14 @@ class Engine:
         entries = {}
         for (branch, sample), channel in layout.SAMPLE_CHANNEL.items():
             entries[channel] = samples[branch][sample]
-        entries[layout.DECISION_CHANNEL] = self.decision
+        entries[layout.DECISION_CHANNEL] = self.feedback
         m.shift(entries, PENDING)
         m.run_segment(self.segments["EARLY"])
         m.load_heads({channel: entries[channel] for channel in PENDING})
         m.run_segment(self.segments["FINAL"])
         soft, levels, decision = m.beats[-1]
         self.decision = decision
+        self.feedback = (decision[0] >> 1, decision[1] >> 1)
         rescued = False
         if self.adapt:
             rescued = m.run_segment(self.segments["RLS"])

@@ -14,7 +14,7 @@ SEGMENTS = ("EARLY", "FINAL", "RLS")
 NEW = 512
 
 # size of each state area of a lane, in words
-SIZES = dict(A=180, B=180, C=21, W=20, Q=45, BETA=45, GG=2, U=5, EB=5)
+SIZES = dict(A=180, B=180, C=21, W=20, Q=45, BETA=45, GG=3, U=5, EB=5)
 
 # scalar registers
 S_EF = 0
@@ -30,21 +30,27 @@ S_GN = 10
 S_GAMN = 11
 S_DEC = 27
 S_ERR = 28
+S_EIGHTH = 29
 S_LAMBDA = 30
 S_LAMBDA_INV = 31
 
 # operand exponents
 E_EF = 1
 E_GEF = 1
-E_U = 2
-E_Q2 = 2
-E_CP = 2
+E_U = 0
+E_Q2 = 0
+E_CP = 0
 E_EB = 1
 E_GEB = 1
-E_GE = 1
+E_GE = 0
+E_BETA_TERM = 0
 E_GAMMA = 1
 E_LAMBDA = 0
 E_LAMBDA_INV = 1
+
+# beta is stored divided by BETA_SCALE; the beta c_p pass restores it with its exponent
+BETA_SHIFT = 3
+BETA_SCALE = 1 << BETA_SHIFT
 
 # default configuration
 LAMBDA = 1 - 2 ** -7
@@ -87,8 +93,8 @@ class Plan:
     """
 
     def __init__(self, **choices):
-        self.base = dict(A=1, B=181, C=361, W=382, Q=512 + 402, BETA=512 + 447, GG=492, U=494, EB=499,
-                         PART=512 + 494)
+        self.base = dict(A=1, B=181, C=361, W=382, Q=512 + 402, BETA=512 + 447, GG=492, U=495, EB=500,
+                         PART=512 + 495)
         self.base.update(choices.pop("base", {}))
         self.x_order = list(range(20))
         self.gain_slots = [(row, 1) for row in reversed(range(20))]
@@ -225,6 +231,7 @@ def rls(plan):
     add(s("e_f", sop=SOP_SUB, n=9, sa=S_XI, sb=S_EF, ia=1, ib=1, sd=S_EF))
     add(opv("e_f vector", S_EF, E_EF, 0))
     add(s("gamma(n-1)", sop=SOP_LDB, n=1, ldsel=LDSEL_INDEX, lbase=cur("GG") + 1, sd=S_GX))
+    add(s("beta scale constant", sop=SOP_LDB, n=1, ldsel=LDSEL_INDEX, lbase=cur("GG") + 2, sd=S_EIGHTH))
     add(s("gamma e_f", sop=SOP_MUL, n=9, sa=S_EF, ia=1, sb=S_GX, ib=0, sexpo=E_GAMMA, sd=S_VEC))
     add(opv("gamma e_f vector", S_VEC, E_GEF, 1, conj=1))
     add(v(UNIT_SLOT0, "u", no=5, nk=9, opa=OPA_OPV, idx_a=1, expo=E_EF,
@@ -248,7 +255,7 @@ def rls(plan):
     add(s("gain heads", sop=SOP_STB, n=9, ldsel=LDSEL_HEAD, lbase=nxt("C") - 1, sa=S_U))
     add(opv("c_p vector 0", S_VEC, E_CP, 0))
     add(opv("Q term vector", S_EF, E_Q2, 1, conj=1))
-    add(v(UNIT_SLOT0, "beta c_p", no=5, nk=9, opa=OPA_OPV, idx_a=1, expo=E_CP,
+    add(v(UNIT_SLOT0, "beta c_p", no=5, nk=9, opa=OPA_OPV, idx_a=1, expo=E_CP + BETA_SHIFT,
           b=stream(cur("BETA"), so=9, sk=1), dest=DEST_SPLIT, sdst=S_EF, soff=5))
     program.extend(padded(rank_one_rows(plan, UNIT_SLOT1, "Q", "Q update", E_Q2, range(5), nxt("U"),
                                         neg=1, in_place=True), plan.pad.get("Q", 0)))
@@ -265,13 +272,14 @@ def rls(plan):
 
     # backward predictor, backward energy and weights
     add(s("gamma e_b", sop=SOP_MUL, n=9, sa=S_EF, ia=1, sb=S_GAMN, ib=0, sexpo=E_GAMMA, sd=S_VEC))
-    slots_used = {slot for _, slot in plan.b_slots} | {plan.beta_update_slot}
-    for slot in sorted(slots_used):
+    for slot in sorted({slot for _, slot in plan.b_slots}):
         add(opv("gamma e_b vector %d" % slot, S_VEC, E_GEB, slot, conj=1))
     for row, slot in plan.b_slots:
         program.extend(padded(rank_one_rows(plan, slot, "B", "B update", E_GEB, [row], nxt("C")),
                               plan.pad.get("B%d" % slot, 0)))
-    program.extend(padded(rank_one_rows(plan, plan.beta_update_slot, "BETA", "beta update", E_GEB, range(5),
+    add(s("gamma e_b / 8", sop=SOP_MUL, n=9, sa=S_VEC, ia=1, sb=S_EIGHTH, ib=0, sexpo=0, sd=S_EF))
+    add(opv("beta term vector", S_EF, E_BETA_TERM, plan.beta_update_slot, conj=1))
+    program.extend(padded(rank_one_rows(plan, plan.beta_update_slot, "BETA", "beta update", E_BETA_TERM, range(5),
                                         nxt("EB"), in_place=True), plan.pad.get("BETA", 0)))
     add(s("gamma e", sop=SOP_MUL, n=1, sa=S_ERR, sb=S_GAMN, sexpo=E_GAMMA, sd=S_ERR))
     add(opv("gamma e vector", S_ERR, E_GE, plan.w_slot, conj=1, n=1))
@@ -305,11 +313,12 @@ def default_image(plan, lanes=2, weights=None, delta=None, lam=None):
     for lane, lane_map in enumerate(geometry.maps):
         for local, channel in enumerate(lane_map.channels):
             image[(lane, plan.cur("Q") + 9 * local + channel)] = (q0, 0)
-            beta0 = w24(delta * lam ** -layout.LENGTHS[channel])
+            beta0 = w24(delta * lam ** -layout.LENGTHS[channel] / BETA_SCALE)
             image[(lane, plan.cur("BETA") + 9 * local + channel)] = (beta0, 0)
     one = w24(1.0)
     image[(0, plan.cur("GG"))] = (one, 0)
     image[(0, plan.cur("GG") + 1)] = (one, 0)
+    image[(0, plan.cur("GG") + 2)] = (w24(1 / BETA_SCALE), 0)
     for (lane, tap), value in (weights or {}).items():
         image[(lane, plan.cur("W") + tap)] = value
     return image

@@ -4,18 +4,18 @@ package seq_program;
   import eq_pkg::*;
 
   localparam int PROGRAM_LANES = 2;
-  localparam int EARLY_LENGTH = 139;
+  localparam int EARLY_LENGTH = 133;
   localparam int EARLY_COUNT = 8;
   localparam int FINAL_LENGTH = 16;
   localparam int FINAL_COUNT = 3;
-  localparam int RLS_LENGTH = 658;
-  localparam int RLS_COUNT = 120;
+  localparam int RLS_LENGTH = 666;
+  localparam int RLS_COUNT = 121;
 
   function automatic logic [9:0] segment_length(input segment_t segment);
     case (segment)
-      SEG_EARLY: return 10'd139;
+      SEG_EARLY: return 10'd133;
       SEG_FINAL: return 10'd16;
-      SEG_RLS: return 10'd658;
+      SEG_RLS: return 10'd666;
       default: return 10'd0;
     endcase
   endfunction
@@ -24,7 +24,7 @@ package seq_program;
     case (segment)
       SEG_EARLY: return 7'd8;
       SEG_FINAL: return 7'd3;
-      SEG_RLS: return 7'd120;
+      SEG_RLS: return 7'd121;
       default: return 7'd0;
     endcase
   endfunction
@@ -73,13 +73,13 @@ package seq_program;
             word.b.so = 6'sd1;
             word.b.sk = 6'sd9;
             word.b.rel = 1'b1;
-            word.d.base = 10'd1006;
+            word.d.base = 10'd1007;
             word.d.so = 6'sd1;
             word.d.rel = 1'b1;
           end
           // Q scale
           7'd3: begin
-            word.start = 10'd87;
+            word.start = 10'd81;
             word.unit = UNIT_SLOT1;
             word.opa = OPA_OPV;
             word.no = 5'd5;
@@ -110,31 +110,31 @@ package seq_program;
             word.b.sk = 6'sd1;
             word.b.rel = 1'b1;
           end
-          // forward sums combine
-          7'd5: begin
-            word.start = 10'd122;
-            word.unit = UNIT_SLOT0;
-            word.opa = OPA_ONE;
-            word.dest = DEST_SUM;
-            word.no = 5'd4;
-            word.nk = 5'd1;
-            word.sdst = 5'd5;
-            word.b.base = 10'd1006;
-            word.b.so = 6'sd1;
-            word.b.rel = 1'b1;
-          end
           // lambda vector
-          7'd6: begin
-            word.start = 10'd124;
+          7'd5: begin
+            word.start = 10'd118;
             word.unit = UNIT_SCALAR;
             word.sop = SOP_OPV;
             word.n = 4'd9;
             word.sa = 5'd30;
             word.opv_slot = 1'd1;
           end
+          // forward sums combine
+          7'd6: begin
+            word.start = 10'd121;
+            word.unit = UNIT_SLOT0;
+            word.opa = OPA_ONE;
+            word.dest = DEST_SUM;
+            word.no = 5'd4;
+            word.nk = 5'd1;
+            word.sdst = 5'd5;
+            word.b.base = 10'd1007;
+            word.b.so = 6'sd1;
+            word.b.rel = 1'b1;
+          end
           // end
           7'd7: begin
-            word.start = 10'd139;
+            word.start = 10'd133;
             word.unit = UNIT_CONTROL;
             word.cop = COP_END;
           end
@@ -285,8 +285,18 @@ package seq_program;
             word.sd = 5'd19;
             word.lbase = 10'd492;
           end
-          // A update rows
+          // beta scale constant
           7'd9: begin
+            word.start = 10'd51;
+            word.unit = UNIT_SCALAR;
+            word.sop = SOP_LDB;
+            word.ldsel = LDSEL_INDEX;
+            word.n = 4'd1;
+            word.sd = 5'd29;
+            word.lbase = 10'd494;
+          end
+          // A update rows
+          7'd10: begin
             word.start = 10'd53;
             word.unit = UNIT_SLOT1;
             word.opa = OPA_OPV;
@@ -310,24 +320,22 @@ package seq_program;
             word.d.rel = 1'b1;
           end
           // u vector
-          7'd10: begin
+          7'd11: begin
             word.start = 10'd77;
             word.unit = UNIT_SCALAR;
             word.sop = SOP_OPV;
             word.n = 4'd9;
             word.sa = 5'd9;
             word.ia = 1'd1;
-            word.sexpo = 2'd2;
           end
           // extended gain row 3
-          7'd11: begin
+          7'd12: begin
             word.start = 10'd80;
             word.unit = UNIT_SLOT0;
             word.opa = OPA_OPV;
             word.no = 5'd1;
             word.nk = 5'd9;
             word.idx_a = 1'd1;
-            word.expo = 2'd2;
             word.neg = 1'd1;
             word.add_en = 1'd1;
             word.b.base = 10'd28;
@@ -339,7 +347,7 @@ package seq_program;
             word.d.rel = 1'b1;
           end
           // A update row 3
-          7'd12: begin
+          7'd13: begin
             word.start = 10'd80;
             word.unit = UNIT_SLOT1;
             word.opa = OPA_OPV;
@@ -360,7 +368,7 @@ package seq_program;
             word.d.rel = 1'b1;
           end
           // g_x
-          7'd13: begin
+          7'd14: begin
             word.start = 10'd86;
             word.unit = UNIT_SCALAR;
             word.sop = SOP_MAC;
@@ -374,14 +382,13 @@ package seq_program;
             word.sexpo = 2'd1;
           end
           // extended gain row 7
-          7'd14: begin
+          7'd15: begin
             word.start = 10'd89;
             word.unit = UNIT_SLOT0;
             word.opa = OPA_OPV;
             word.no = 5'd1;
             word.nk = 5'd9;
             word.idx_a = 1'd1;
-            word.expo = 2'd2;
             word.neg = 1'd1;
             word.add_en = 1'd1;
             word.b.base = 10'd64;
@@ -393,7 +400,7 @@ package seq_program;
             word.d.rel = 1'b1;
           end
           // A update row 7
-          7'd15: begin
+          7'd16: begin
             word.start = 10'd89;
             word.unit = UNIT_SLOT1;
             word.opa = OPA_OPV;
@@ -414,7 +421,7 @@ package seq_program;
             word.d.rel = 1'b1;
           end
           // g_x real
-          7'd16: begin
+          7'd17: begin
             word.start = 10'd97;
             word.unit = UNIT_SCALAR;
             word.sop = SOP_REAL;
@@ -423,14 +430,13 @@ package seq_program;
             word.sd = 5'd18;
           end
           // extended gain row 11
-          7'd17: begin
+          7'd18: begin
             word.start = 10'd98;
             word.unit = UNIT_SLOT0;
             word.opa = OPA_OPV;
             word.no = 5'd1;
             word.nk = 5'd9;
             word.idx_a = 1'd1;
-            word.expo = 2'd2;
             word.neg = 1'd1;
             word.add_en = 1'd1;
             word.b.base = 10'd100;
@@ -442,7 +448,7 @@ package seq_program;
             word.d.rel = 1'b1;
           end
           // A update row 11
-          7'd18: begin
+          7'd19: begin
             word.start = 10'd98;
             word.unit = UNIT_SLOT1;
             word.opa = OPA_OPV;
@@ -463,7 +469,7 @@ package seq_program;
             word.d.rel = 1'b1;
           end
           // gamma_x
-          7'd19: begin
+          7'd20: begin
             word.start = 10'd100;
             word.unit = UNIT_SCALAR;
             word.sop = SOP_RECIP;
@@ -472,14 +478,13 @@ package seq_program;
             word.sd = 5'd19;
           end
           // extended gain row 15
-          7'd20: begin
+          7'd21: begin
             word.start = 10'd107;
             word.unit = UNIT_SLOT0;
             word.opa = OPA_OPV;
             word.no = 5'd1;
             word.nk = 5'd9;
             word.idx_a = 1'd1;
-            word.expo = 2'd2;
             word.neg = 1'd1;
             word.add_en = 1'd1;
             word.b.base = 10'd136;
@@ -491,7 +496,7 @@ package seq_program;
             word.d.rel = 1'b1;
           end
           // A update row 15
-          7'd21: begin
+          7'd22: begin
             word.start = 10'd107;
             word.unit = UNIT_SLOT1;
             word.opa = OPA_OPV;
@@ -512,7 +517,7 @@ package seq_program;
             word.d.rel = 1'b1;
           end
           // gamma_x / lambda
-          7'd22: begin
+          7'd23: begin
             word.start = 10'd110;
             word.unit = UNIT_SCALAR;
             word.sop = SOP_MUL;
@@ -523,7 +528,7 @@ package seq_program;
             word.sexpo = 2'd1;
           end
           // Q term
-          7'd23: begin
+          7'd24: begin
             word.start = 10'd113;
             word.unit = UNIT_SCALAR;
             word.sop = SOP_MUL;
@@ -534,14 +539,13 @@ package seq_program;
             word.sexpo = 2'd1;
           end
           // extended gain row 19
-          7'd24: begin
+          7'd25: begin
             word.start = 10'd116;
             word.unit = UNIT_SLOT0;
             word.opa = OPA_OPV;
             word.no = 5'd1;
             word.nk = 5'd9;
             word.idx_a = 1'd1;
-            word.expo = 2'd2;
             word.neg = 1'd1;
             word.add_en = 1'd1;
             word.b.base = 10'd172;
@@ -553,7 +557,7 @@ package seq_program;
             word.d.rel = 1'b1;
           end
           // A update row 19
-          7'd25: begin
+          7'd26: begin
             word.start = 10'd116;
             word.unit = UNIT_SLOT1;
             word.opa = OPA_OPV;
@@ -574,14 +578,13 @@ package seq_program;
             word.d.rel = 1'b1;
           end
           // extended gain row 0
-          7'd26: begin
+          7'd27: begin
             word.start = 10'd125;
             word.unit = UNIT_SLOT0;
             word.opa = OPA_OPV;
             word.no = 5'd1;
             word.nk = 5'd9;
             word.idx_a = 1'd1;
-            word.expo = 2'd2;
             word.neg = 1'd1;
             word.add_en = 1'd1;
             word.b.base = 10'd1;
@@ -593,24 +596,23 @@ package seq_program;
             word.d.rel = 1'b1;
           end
           // u store
-          7'd27: begin
-            word.start = 10'd130;
+          7'd28: begin
+            word.start = 10'd131;
             word.unit = UNIT_SCALAR;
             word.sop = SOP_STB;
             word.ldsel = LDSEL_INDEX;
             word.n = 4'd9;
             word.sa = 5'd9;
-            word.lbase = 10'd1006;
+            word.lbase = 10'd1007;
           end
           // extended gain row 1
-          7'd28: begin
+          7'd29: begin
             word.start = 10'd134;
             word.unit = UNIT_SLOT0;
             word.opa = OPA_OPV;
             word.no = 5'd1;
             word.nk = 5'd9;
             word.idx_a = 1'd1;
-            word.expo = 2'd2;
             word.neg = 1'd1;
             word.add_en = 1'd1;
             word.b.base = 10'd10;
@@ -622,8 +624,8 @@ package seq_program;
             word.d.rel = 1'b1;
           end
           // c_p
-          7'd29: begin
-            word.start = 10'd139;
+          7'd30: begin
+            word.start = 10'd140;
             word.unit = UNIT_SCALAR;
             word.sop = SOP_LDB;
             word.ldsel = LDSEL_TAIL;
@@ -631,55 +633,29 @@ package seq_program;
             word.sd = 5'd19;
             word.lbase = 10'd874;
           end
-          // extended gain row 2
-          7'd30: begin
+          // extended gain rows
+          7'd31: begin
             word.start = 10'd143;
             word.unit = UNIT_SLOT0;
             word.opa = OPA_OPV;
-            word.no = 5'd1;
+            word.no = 5'd2;
             word.nk = 5'd9;
             word.idx_a = 1'd1;
-            word.expo = 2'd2;
             word.neg = 1'd1;
             word.add_en = 1'd1;
             word.b.base = 10'd19;
+            word.b.so = 6'sd18;
             word.b.sk = 6'sd1;
             word.b.rel = 1'b1;
             word.c.base = 10'd364;
+            word.c.so = 6'sd2;
             word.c.rel = 1'b1;
             word.d.base = 10'd876;
-            word.d.rel = 1'b1;
-          end
-          // gain heads
-          7'd31: begin
-            word.start = 10'd148;
-            word.unit = UNIT_SCALAR;
-            word.sop = SOP_STB;
-            word.n = 4'd9;
-            word.sa = 5'd9;
-            word.lbase = 10'd873;
-          end
-          // extended gain row 4
-          7'd32: begin
-            word.start = 10'd152;
-            word.unit = UNIT_SLOT0;
-            word.opa = OPA_OPV;
-            word.no = 5'd1;
-            word.nk = 5'd9;
-            word.idx_a = 1'd1;
-            word.expo = 2'd2;
-            word.neg = 1'd1;
-            word.add_en = 1'd1;
-            word.b.base = 10'd37;
-            word.b.sk = 6'sd1;
-            word.b.rel = 1'b1;
-            word.c.base = 10'd366;
-            word.c.rel = 1'b1;
-            word.d.base = 10'd878;
+            word.d.so = 6'sd2;
             word.d.rel = 1'b1;
           end
           // A update row 4
-          7'd33: begin
+          7'd32: begin
             word.start = 10'd152;
             word.unit = UNIT_SLOT1;
             word.opa = OPA_OPV;
@@ -700,14 +676,13 @@ package seq_program;
             word.d.rel = 1'b1;
           end
           // extended gain row 5
-          7'd34: begin
+          7'd33: begin
             word.start = 10'd161;
             word.unit = UNIT_SLOT0;
             word.opa = OPA_OPV;
             word.no = 5'd1;
             word.nk = 5'd9;
             word.idx_a = 1'd1;
-            word.expo = 2'd2;
             word.neg = 1'd1;
             word.add_en = 1'd1;
             word.b.base = 10'd46;
@@ -719,7 +694,7 @@ package seq_program;
             word.d.rel = 1'b1;
           end
           // A update row 5
-          7'd35: begin
+          7'd34: begin
             word.start = 10'd161;
             word.unit = UNIT_SLOT1;
             word.opa = OPA_OPV;
@@ -740,14 +715,13 @@ package seq_program;
             word.d.rel = 1'b1;
           end
           // extended gain row 6
-          7'd36: begin
+          7'd35: begin
             word.start = 10'd170;
             word.unit = UNIT_SLOT0;
             word.opa = OPA_OPV;
             word.no = 5'd1;
             word.nk = 5'd9;
             word.idx_a = 1'd1;
-            word.expo = 2'd2;
             word.neg = 1'd1;
             word.add_en = 1'd1;
             word.b.base = 10'd55;
@@ -759,7 +733,7 @@ package seq_program;
             word.d.rel = 1'b1;
           end
           // A update row 6
-          7'd37: begin
+          7'd36: begin
             word.start = 10'd170;
             word.unit = UNIT_SLOT1;
             word.opa = OPA_OPV;
@@ -780,14 +754,13 @@ package seq_program;
             word.d.rel = 1'b1;
           end
           // extended gain row 8
-          7'd38: begin
+          7'd37: begin
             word.start = 10'd179;
             word.unit = UNIT_SLOT0;
             word.opa = OPA_OPV;
             word.no = 5'd1;
             word.nk = 5'd9;
             word.idx_a = 1'd1;
-            word.expo = 2'd2;
             word.neg = 1'd1;
             word.add_en = 1'd1;
             word.b.base = 10'd73;
@@ -799,7 +772,7 @@ package seq_program;
             word.d.rel = 1'b1;
           end
           // A update row 8
-          7'd39: begin
+          7'd38: begin
             word.start = 10'd179;
             word.unit = UNIT_SLOT1;
             word.opa = OPA_OPV;
@@ -820,14 +793,13 @@ package seq_program;
             word.d.rel = 1'b1;
           end
           // extended gain row 9
-          7'd40: begin
+          7'd39: begin
             word.start = 10'd188;
             word.unit = UNIT_SLOT0;
             word.opa = OPA_OPV;
             word.no = 5'd1;
             word.nk = 5'd9;
             word.idx_a = 1'd1;
-            word.expo = 2'd2;
             word.neg = 1'd1;
             word.add_en = 1'd1;
             word.b.base = 10'd82;
@@ -839,7 +811,7 @@ package seq_program;
             word.d.rel = 1'b1;
           end
           // A update row 9
-          7'd41: begin
+          7'd40: begin
             word.start = 10'd188;
             word.unit = UNIT_SLOT1;
             word.opa = OPA_OPV;
@@ -860,14 +832,13 @@ package seq_program;
             word.d.rel = 1'b1;
           end
           // extended gain row 10
-          7'd42: begin
+          7'd41: begin
             word.start = 10'd197;
             word.unit = UNIT_SLOT0;
             word.opa = OPA_OPV;
             word.no = 5'd1;
             word.nk = 5'd9;
             word.idx_a = 1'd1;
-            word.expo = 2'd2;
             word.neg = 1'd1;
             word.add_en = 1'd1;
             word.b.base = 10'd91;
@@ -879,7 +850,7 @@ package seq_program;
             word.d.rel = 1'b1;
           end
           // A update row 10
-          7'd43: begin
+          7'd42: begin
             word.start = 10'd197;
             word.unit = UNIT_SLOT1;
             word.opa = OPA_OPV;
@@ -900,14 +871,13 @@ package seq_program;
             word.d.rel = 1'b1;
           end
           // extended gain row 12
-          7'd44: begin
+          7'd43: begin
             word.start = 10'd206;
             word.unit = UNIT_SLOT0;
             word.opa = OPA_OPV;
             word.no = 5'd1;
             word.nk = 5'd9;
             word.idx_a = 1'd1;
-            word.expo = 2'd2;
             word.neg = 1'd1;
             word.add_en = 1'd1;
             word.b.base = 10'd109;
@@ -919,7 +889,7 @@ package seq_program;
             word.d.rel = 1'b1;
           end
           // A update row 12
-          7'd45: begin
+          7'd44: begin
             word.start = 10'd206;
             word.unit = UNIT_SLOT1;
             word.opa = OPA_OPV;
@@ -940,14 +910,13 @@ package seq_program;
             word.d.rel = 1'b1;
           end
           // extended gain row 13
-          7'd46: begin
+          7'd45: begin
             word.start = 10'd215;
             word.unit = UNIT_SLOT0;
             word.opa = OPA_OPV;
             word.no = 5'd1;
             word.nk = 5'd9;
             word.idx_a = 1'd1;
-            word.expo = 2'd2;
             word.neg = 1'd1;
             word.add_en = 1'd1;
             word.b.base = 10'd118;
@@ -959,7 +928,7 @@ package seq_program;
             word.d.rel = 1'b1;
           end
           // A update row 13
-          7'd47: begin
+          7'd46: begin
             word.start = 10'd215;
             word.unit = UNIT_SLOT1;
             word.opa = OPA_OPV;
@@ -980,14 +949,13 @@ package seq_program;
             word.d.rel = 1'b1;
           end
           // extended gain row 14
-          7'd48: begin
+          7'd47: begin
             word.start = 10'd224;
             word.unit = UNIT_SLOT0;
             word.opa = OPA_OPV;
             word.no = 5'd1;
             word.nk = 5'd9;
             word.idx_a = 1'd1;
-            word.expo = 2'd2;
             word.neg = 1'd1;
             word.add_en = 1'd1;
             word.b.base = 10'd127;
@@ -999,7 +967,7 @@ package seq_program;
             word.d.rel = 1'b1;
           end
           // A update row 14
-          7'd49: begin
+          7'd48: begin
             word.start = 10'd224;
             word.unit = UNIT_SLOT1;
             word.opa = OPA_OPV;
@@ -1020,14 +988,13 @@ package seq_program;
             word.d.rel = 1'b1;
           end
           // extended gain row 16
-          7'd50: begin
+          7'd49: begin
             word.start = 10'd233;
             word.unit = UNIT_SLOT0;
             word.opa = OPA_OPV;
             word.no = 5'd1;
             word.nk = 5'd9;
             word.idx_a = 1'd1;
-            word.expo = 2'd2;
             word.neg = 1'd1;
             word.add_en = 1'd1;
             word.b.base = 10'd145;
@@ -1039,7 +1006,7 @@ package seq_program;
             word.d.rel = 1'b1;
           end
           // A update row 16
-          7'd51: begin
+          7'd50: begin
             word.start = 10'd233;
             word.unit = UNIT_SLOT1;
             word.opa = OPA_OPV;
@@ -1060,14 +1027,13 @@ package seq_program;
             word.d.rel = 1'b1;
           end
           // extended gain row 17
-          7'd52: begin
+          7'd51: begin
             word.start = 10'd242;
             word.unit = UNIT_SLOT0;
             word.opa = OPA_OPV;
             word.no = 5'd1;
             word.nk = 5'd9;
             word.idx_a = 1'd1;
-            word.expo = 2'd2;
             word.neg = 1'd1;
             word.add_en = 1'd1;
             word.b.base = 10'd154;
@@ -1079,7 +1045,7 @@ package seq_program;
             word.d.rel = 1'b1;
           end
           // A update row 17
-          7'd53: begin
+          7'd52: begin
             word.start = 10'd242;
             word.unit = UNIT_SLOT1;
             word.opa = OPA_OPV;
@@ -1100,14 +1066,13 @@ package seq_program;
             word.d.rel = 1'b1;
           end
           // extended gain row 18
-          7'd54: begin
+          7'd53: begin
             word.start = 10'd251;
             word.unit = UNIT_SLOT0;
             word.opa = OPA_OPV;
             word.no = 5'd1;
             word.nk = 5'd9;
             word.idx_a = 1'd1;
-            word.expo = 2'd2;
             word.neg = 1'd1;
             word.add_en = 1'd1;
             word.b.base = 10'd163;
@@ -1119,7 +1084,7 @@ package seq_program;
             word.d.rel = 1'b1;
           end
           // A update row 18
-          7'd55: begin
+          7'd54: begin
             word.start = 10'd251;
             word.unit = UNIT_SLOT1;
             word.opa = OPA_OPV;
@@ -1140,40 +1105,62 @@ package seq_program;
             word.d.rel = 1'b1;
           end
           // c_p vector 0
-          7'd56: begin
+          7'd55: begin
             word.start = 10'd252;
             word.unit = UNIT_SCALAR;
             word.sop = SOP_OPV;
             word.n = 4'd9;
             word.sa = 5'd19;
             word.ia = 1'd1;
-            word.sexpo = 2'd2;
+          end
+          // gain heads
+          7'd56: begin
+            word.start = 10'd265;
+            word.unit = UNIT_SCALAR;
+            word.sop = SOP_STB;
+            word.n = 4'd9;
+            word.sa = 5'd9;
+            word.lbase = 10'd873;
           end
           // Q term vector
           7'd57: begin
-            word.start = 10'd261;
+            word.start = 10'd274;
             word.unit = UNIT_SCALAR;
             word.sop = SOP_OPV;
             word.n = 4'd9;
             word.ia = 1'd1;
             word.sconj_a = 1'd1;
-            word.sexpo = 2'd2;
             word.opv_slot = 1'd1;
           end
-          // Q update row 0
+          // beta c_p
           7'd58: begin
-            word.start = 10'd264;
+            word.start = 10'd276;
+            word.unit = UNIT_SLOT0;
+            word.opa = OPA_OPV;
+            word.dest = DEST_SPLIT;
+            word.no = 5'd5;
+            word.nk = 5'd9;
+            word.idx_a = 1'd1;
+            word.expo = 2'd3;
+            word.soff = 4'd5;
+            word.b.base = 10'd959;
+            word.b.so = 6'sd9;
+            word.b.sk = 6'sd1;
+            word.b.rel = 1'b1;
+          end
+          // Q update row 0
+          7'd59: begin
+            word.start = 10'd277;
             word.unit = UNIT_SLOT1;
             word.opa = OPA_OPV;
             word.no = 5'd1;
             word.nk = 5'd9;
             word.each = 1'd1;
             word.idx_a = 1'd1;
-            word.expo = 2'd2;
             word.neg = 1'd1;
             word.hold_b = 1'd1;
             word.add_en = 1'd1;
-            word.b.base = 10'd1006;
+            word.b.base = 10'd1007;
             word.b.rel = 1'b1;
             word.c.base = 10'd402;
             word.c.sk = 6'sd1;
@@ -1182,36 +1169,19 @@ package seq_program;
             word.d.sk = 6'sd1;
             word.d.rel = 1'b1;
           end
-          // beta c_p
-          7'd59: begin
-            word.start = 10'd267;
-            word.unit = UNIT_SLOT0;
-            word.opa = OPA_OPV;
-            word.dest = DEST_SPLIT;
-            word.no = 5'd5;
-            word.nk = 5'd9;
-            word.idx_a = 1'd1;
-            word.expo = 2'd2;
-            word.soff = 4'd5;
-            word.b.base = 10'd959;
-            word.b.so = 6'sd9;
-            word.b.sk = 6'sd1;
-            word.b.rel = 1'b1;
-          end
           // Q update row 1
           7'd60: begin
-            word.start = 10'd280;
+            word.start = 10'd288;
             word.unit = UNIT_SLOT1;
             word.opa = OPA_OPV;
             word.no = 5'd1;
             word.nk = 5'd9;
             word.each = 1'd1;
             word.idx_a = 1'd1;
-            word.expo = 2'd2;
             word.neg = 1'd1;
             word.hold_b = 1'd1;
             word.add_en = 1'd1;
-            word.b.base = 10'd1007;
+            word.b.base = 10'd1008;
             word.b.rel = 1'b1;
             word.c.base = 10'd411;
             word.c.sk = 6'sd1;
@@ -1222,18 +1192,17 @@ package seq_program;
           end
           // Q update row 2
           7'd61: begin
-            word.start = 10'd291;
+            word.start = 10'd299;
             word.unit = UNIT_SLOT1;
             word.opa = OPA_OPV;
             word.no = 5'd1;
             word.nk = 5'd9;
             word.each = 1'd1;
             word.idx_a = 1'd1;
-            word.expo = 2'd2;
             word.neg = 1'd1;
             word.hold_b = 1'd1;
             word.add_en = 1'd1;
-            word.b.base = 10'd1008;
+            word.b.base = 10'd1009;
             word.b.rel = 1'b1;
             word.c.base = 10'd420;
             word.c.sk = 6'sd1;
@@ -1244,18 +1213,17 @@ package seq_program;
           end
           // Q update row 3
           7'd62: begin
-            word.start = 10'd302;
+            word.start = 10'd310;
             word.unit = UNIT_SLOT1;
             word.opa = OPA_OPV;
             word.no = 5'd1;
             word.nk = 5'd9;
             word.each = 1'd1;
             word.idx_a = 1'd1;
-            word.expo = 2'd2;
             word.neg = 1'd1;
             word.hold_b = 1'd1;
             word.add_en = 1'd1;
-            word.b.base = 10'd1009;
+            word.b.base = 10'd1010;
             word.b.rel = 1'b1;
             word.c.base = 10'd429;
             word.c.sk = 6'sd1;
@@ -1266,18 +1234,17 @@ package seq_program;
           end
           // Q update row 4
           7'd63: begin
-            word.start = 10'd313;
+            word.start = 10'd321;
             word.unit = UNIT_SLOT1;
             word.opa = OPA_OPV;
             word.no = 5'd1;
             word.nk = 5'd9;
             word.each = 1'd1;
             word.idx_a = 1'd1;
-            word.expo = 2'd2;
             word.neg = 1'd1;
             word.hold_b = 1'd1;
             word.add_en = 1'd1;
-            word.b.base = 10'd1010;
+            word.b.base = 10'd1011;
             word.b.rel = 1'b1;
             word.c.base = 10'd438;
             word.c.sk = 6'sd1;
@@ -1288,7 +1255,7 @@ package seq_program;
           end
           // e_b
           7'd64: begin
-            word.start = 10'd318;
+            word.start = 10'd327;
             word.unit = UNIT_SCALAR;
             word.sop = SOP_MUL;
             word.n = 4'd9;
@@ -1297,7 +1264,7 @@ package seq_program;
           end
           // g
           7'd65: begin
-            word.start = 10'd327;
+            word.start = 10'd336;
             word.unit = UNIT_SCALAR;
             word.sop = SOP_MAC;
             word.n = 4'd9;
@@ -1312,24 +1279,22 @@ package seq_program;
           end
           // c_p vector 1
           7'd66: begin
-            word.start = 10'd336;
+            word.start = 10'd345;
             word.unit = UNIT_SCALAR;
             word.sop = SOP_OPV;
             word.n = 4'd9;
             word.sa = 5'd19;
             word.ia = 1'd1;
-            word.sexpo = 2'd2;
             word.opv_slot = 1'd1;
           end
           // gain row 19
           7'd67: begin
-            word.start = 10'd339;
+            word.start = 10'd348;
             word.unit = UNIT_SLOT1;
             word.opa = OPA_OPV;
             word.no = 5'd1;
             word.nk = 5'd9;
             word.idx_a = 1'd1;
-            word.expo = 2'd2;
             word.add_en = 1'd1;
             word.b.base = 10'd352;
             word.b.sk = 6'sd1;
@@ -1341,7 +1306,7 @@ package seq_program;
           end
           // g real
           7'd68: begin
-            word.start = 10'd345;
+            word.start = 10'd354;
             word.unit = UNIT_SCALAR;
             word.sop = SOP_REAL;
             word.n = 4'd1;
@@ -1350,7 +1315,7 @@ package seq_program;
           end
           // gamma
           7'd69: begin
-            word.start = 10'd348;
+            word.start = 10'd357;
             word.unit = UNIT_SCALAR;
             word.sop = SOP_RECIP;
             word.n = 4'd1;
@@ -1359,13 +1324,12 @@ package seq_program;
           end
           // gain row 18
           7'd70: begin
-            word.start = 10'd349;
+            word.start = 10'd358;
             word.unit = UNIT_SLOT1;
             word.opa = OPA_OPV;
             word.no = 5'd1;
             word.nk = 5'd9;
             word.idx_a = 1'd1;
-            word.expo = 2'd2;
             word.add_en = 1'd1;
             word.b.base = 10'd343;
             word.b.sk = 6'sd1;
@@ -1377,7 +1341,7 @@ package seq_program;
           end
           // gamma e_b
           7'd71: begin
-            word.start = 10'd358;
+            word.start = 10'd367;
             word.unit = UNIT_SCALAR;
             word.sop = SOP_MUL;
             word.n = 4'd9;
@@ -1388,13 +1352,12 @@ package seq_program;
           end
           // gain row 17
           7'd72: begin
-            word.start = 10'd359;
+            word.start = 10'd368;
             word.unit = UNIT_SLOT1;
             word.opa = OPA_OPV;
             word.no = 5'd1;
             word.nk = 5'd9;
             word.idx_a = 1'd1;
-            word.expo = 2'd2;
             word.add_en = 1'd1;
             word.b.base = 10'd334;
             word.b.sk = 6'sd1;
@@ -1406,7 +1369,7 @@ package seq_program;
           end
           // gamma e_b vector 0
           7'd73: begin
-            word.start = 10'd367;
+            word.start = 10'd376;
             word.unit = UNIT_SCALAR;
             word.sop = SOP_OPV;
             word.n = 4'd9;
@@ -1417,13 +1380,12 @@ package seq_program;
           end
           // gain row 16
           7'd74: begin
-            word.start = 10'd369;
+            word.start = 10'd378;
             word.unit = UNIT_SLOT1;
             word.opa = OPA_OPV;
             word.no = 5'd1;
             word.nk = 5'd9;
             word.idx_a = 1'd1;
-            word.expo = 2'd2;
             word.add_en = 1'd1;
             word.b.base = 10'd325;
             word.b.sk = 6'sd1;
@@ -1435,7 +1397,7 @@ package seq_program;
           end
           // gamma e
           7'd75: begin
-            word.start = 10'd376;
+            word.start = 10'd385;
             word.unit = UNIT_SCALAR;
             word.sop = SOP_MUL;
             word.n = 4'd1;
@@ -1446,7 +1408,7 @@ package seq_program;
           end
           // B update row 17
           7'd76: begin
-            word.start = 10'd378;
+            word.start = 10'd387;
             word.unit = UNIT_SLOT0;
             word.opa = OPA_OPV;
             word.no = 5'd1;
@@ -1467,7 +1429,7 @@ package seq_program;
           end
           // g, gamma store
           7'd77: begin
-            word.start = 10'd378;
+            word.start = 10'd387;
             word.unit = UNIT_SCALAR;
             word.sop = SOP_STB;
             word.ldsel = LDSEL_INDEX;
@@ -1477,13 +1439,12 @@ package seq_program;
           end
           // gain row 15
           7'd78: begin
-            word.start = 10'd379;
+            word.start = 10'd388;
             word.unit = UNIT_SLOT1;
             word.opa = OPA_OPV;
             word.no = 5'd1;
             word.nk = 5'd9;
             word.idx_a = 1'd1;
-            word.expo = 2'd2;
             word.add_en = 1'd1;
             word.b.base = 10'd316;
             word.b.sk = 6'sd1;
@@ -1495,7 +1456,7 @@ package seq_program;
           end
           // rescue test
           7'd79: begin
-            word.start = 10'd380;
+            word.start = 10'd389;
             word.unit = UNIT_SCALAR;
             word.sop = SOP_CHK;
             word.n = 4'd1;
@@ -1503,7 +1464,7 @@ package seq_program;
           end
           // B update row 16
           7'd80: begin
-            word.start = 10'd388;
+            word.start = 10'd397;
             word.unit = UNIT_SLOT0;
             word.opa = OPA_OPV;
             word.no = 5'd1;
@@ -1524,13 +1485,12 @@ package seq_program;
           end
           // gain row 14
           7'd81: begin
-            word.start = 10'd389;
+            word.start = 10'd398;
             word.unit = UNIT_SLOT1;
             word.opa = OPA_OPV;
             word.no = 5'd1;
             word.nk = 5'd9;
             word.idx_a = 1'd1;
-            word.expo = 2'd2;
             word.add_en = 1'd1;
             word.b.base = 10'd307;
             word.b.sk = 6'sd1;
@@ -1542,7 +1502,7 @@ package seq_program;
           end
           // B update row 15
           7'd82: begin
-            word.start = 10'd398;
+            word.start = 10'd407;
             word.unit = UNIT_SLOT0;
             word.opa = OPA_OPV;
             word.no = 5'd1;
@@ -1563,13 +1523,12 @@ package seq_program;
           end
           // gain row 13
           7'd83: begin
-            word.start = 10'd399;
+            word.start = 10'd408;
             word.unit = UNIT_SLOT1;
             word.opa = OPA_OPV;
             word.no = 5'd1;
             word.nk = 5'd9;
             word.idx_a = 1'd1;
-            word.expo = 2'd2;
             word.add_en = 1'd1;
             word.b.base = 10'd298;
             word.b.sk = 6'sd1;
@@ -1581,7 +1540,7 @@ package seq_program;
           end
           // B update row 14
           7'd84: begin
-            word.start = 10'd408;
+            word.start = 10'd417;
             word.unit = UNIT_SLOT0;
             word.opa = OPA_OPV;
             word.no = 5'd1;
@@ -1602,13 +1561,12 @@ package seq_program;
           end
           // gain row 12
           7'd85: begin
-            word.start = 10'd409;
+            word.start = 10'd418;
             word.unit = UNIT_SLOT1;
             word.opa = OPA_OPV;
             word.no = 5'd1;
             word.nk = 5'd9;
             word.idx_a = 1'd1;
-            word.expo = 2'd2;
             word.add_en = 1'd1;
             word.b.base = 10'd289;
             word.b.sk = 6'sd1;
@@ -1620,7 +1578,7 @@ package seq_program;
           end
           // B update row 13
           7'd86: begin
-            word.start = 10'd418;
+            word.start = 10'd427;
             word.unit = UNIT_SLOT0;
             word.opa = OPA_OPV;
             word.no = 5'd1;
@@ -1641,13 +1599,12 @@ package seq_program;
           end
           // gain row 11
           7'd87: begin
-            word.start = 10'd419;
+            word.start = 10'd428;
             word.unit = UNIT_SLOT1;
             word.opa = OPA_OPV;
             word.no = 5'd1;
             word.nk = 5'd9;
             word.idx_a = 1'd1;
-            word.expo = 2'd2;
             word.add_en = 1'd1;
             word.b.base = 10'd280;
             word.b.sk = 6'sd1;
@@ -1659,7 +1616,7 @@ package seq_program;
           end
           // B update row 12
           7'd88: begin
-            word.start = 10'd428;
+            word.start = 10'd437;
             word.unit = UNIT_SLOT0;
             word.opa = OPA_OPV;
             word.no = 5'd1;
@@ -1680,13 +1637,12 @@ package seq_program;
           end
           // gain row 10
           7'd89: begin
-            word.start = 10'd429;
+            word.start = 10'd438;
             word.unit = UNIT_SLOT1;
             word.opa = OPA_OPV;
             word.no = 5'd1;
             word.nk = 5'd9;
             word.idx_a = 1'd1;
-            word.expo = 2'd2;
             word.add_en = 1'd1;
             word.b.base = 10'd271;
             word.b.sk = 6'sd1;
@@ -1698,7 +1654,7 @@ package seq_program;
           end
           // B update row 11
           7'd90: begin
-            word.start = 10'd438;
+            word.start = 10'd447;
             word.unit = UNIT_SLOT0;
             word.opa = OPA_OPV;
             word.no = 5'd1;
@@ -1719,13 +1675,12 @@ package seq_program;
           end
           // gain row 9
           7'd91: begin
-            word.start = 10'd439;
+            word.start = 10'd448;
             word.unit = UNIT_SLOT1;
             word.opa = OPA_OPV;
             word.no = 5'd1;
             word.nk = 5'd9;
             word.idx_a = 1'd1;
-            word.expo = 2'd2;
             word.add_en = 1'd1;
             word.b.base = 10'd262;
             word.b.sk = 6'sd1;
@@ -1737,7 +1692,7 @@ package seq_program;
           end
           // B update row 10
           7'd92: begin
-            word.start = 10'd448;
+            word.start = 10'd457;
             word.unit = UNIT_SLOT0;
             word.opa = OPA_OPV;
             word.no = 5'd1;
@@ -1758,13 +1713,12 @@ package seq_program;
           end
           // gain row 8
           7'd93: begin
-            word.start = 10'd449;
+            word.start = 10'd458;
             word.unit = UNIT_SLOT1;
             word.opa = OPA_OPV;
             word.no = 5'd1;
             word.nk = 5'd9;
             word.idx_a = 1'd1;
-            word.expo = 2'd2;
             word.add_en = 1'd1;
             word.b.base = 10'd253;
             word.b.sk = 6'sd1;
@@ -1776,7 +1730,7 @@ package seq_program;
           end
           // B update row 9
           7'd94: begin
-            word.start = 10'd458;
+            word.start = 10'd467;
             word.unit = UNIT_SLOT0;
             word.opa = OPA_OPV;
             word.no = 5'd1;
@@ -1797,13 +1751,12 @@ package seq_program;
           end
           // gain row 7
           7'd95: begin
-            word.start = 10'd459;
+            word.start = 10'd468;
             word.unit = UNIT_SLOT1;
             word.opa = OPA_OPV;
             word.no = 5'd1;
             word.nk = 5'd9;
             word.idx_a = 1'd1;
-            word.expo = 2'd2;
             word.add_en = 1'd1;
             word.b.base = 10'd244;
             word.b.sk = 6'sd1;
@@ -1815,7 +1768,7 @@ package seq_program;
           end
           // B update row 8
           7'd96: begin
-            word.start = 10'd468;
+            word.start = 10'd477;
             word.unit = UNIT_SLOT0;
             word.opa = OPA_OPV;
             word.no = 5'd1;
@@ -1836,13 +1789,12 @@ package seq_program;
           end
           // gain row 6
           7'd97: begin
-            word.start = 10'd469;
+            word.start = 10'd478;
             word.unit = UNIT_SLOT1;
             word.opa = OPA_OPV;
             word.no = 5'd1;
             word.nk = 5'd9;
             word.idx_a = 1'd1;
-            word.expo = 2'd2;
             word.add_en = 1'd1;
             word.b.base = 10'd235;
             word.b.sk = 6'sd1;
@@ -1854,7 +1806,7 @@ package seq_program;
           end
           // B update row 7
           7'd98: begin
-            word.start = 10'd478;
+            word.start = 10'd487;
             word.unit = UNIT_SLOT0;
             word.opa = OPA_OPV;
             word.no = 5'd1;
@@ -1875,13 +1827,12 @@ package seq_program;
           end
           // gain row 5
           7'd99: begin
-            word.start = 10'd479;
+            word.start = 10'd488;
             word.unit = UNIT_SLOT1;
             word.opa = OPA_OPV;
             word.no = 5'd1;
             word.nk = 5'd9;
             word.idx_a = 1'd1;
-            word.expo = 2'd2;
             word.add_en = 1'd1;
             word.b.base = 10'd226;
             word.b.sk = 6'sd1;
@@ -1893,7 +1844,7 @@ package seq_program;
           end
           // B update row 6
           7'd100: begin
-            word.start = 10'd488;
+            word.start = 10'd497;
             word.unit = UNIT_SLOT0;
             word.opa = OPA_OPV;
             word.no = 5'd1;
@@ -1914,13 +1865,12 @@ package seq_program;
           end
           // gain row 4
           7'd101: begin
-            word.start = 10'd489;
+            word.start = 10'd498;
             word.unit = UNIT_SLOT1;
             word.opa = OPA_OPV;
             word.no = 5'd1;
             word.nk = 5'd9;
             word.idx_a = 1'd1;
-            word.expo = 2'd2;
             word.add_en = 1'd1;
             word.b.base = 10'd217;
             word.b.sk = 6'sd1;
@@ -1932,7 +1882,7 @@ package seq_program;
           end
           // B update row 5
           7'd102: begin
-            word.start = 10'd498;
+            word.start = 10'd507;
             word.unit = UNIT_SLOT0;
             word.opa = OPA_OPV;
             word.no = 5'd1;
@@ -1953,13 +1903,12 @@ package seq_program;
           end
           // gain row 3
           7'd103: begin
-            word.start = 10'd499;
+            word.start = 10'd508;
             word.unit = UNIT_SLOT1;
             word.opa = OPA_OPV;
             word.no = 5'd1;
             word.nk = 5'd9;
             word.idx_a = 1'd1;
-            word.expo = 2'd2;
             word.add_en = 1'd1;
             word.b.base = 10'd208;
             word.b.sk = 6'sd1;
@@ -1971,7 +1920,7 @@ package seq_program;
           end
           // B update row 4
           7'd104: begin
-            word.start = 10'd508;
+            word.start = 10'd517;
             word.unit = UNIT_SLOT0;
             word.opa = OPA_OPV;
             word.no = 5'd1;
@@ -1992,13 +1941,12 @@ package seq_program;
           end
           // gain row 2
           7'd105: begin
-            word.start = 10'd509;
+            word.start = 10'd518;
             word.unit = UNIT_SLOT1;
             word.opa = OPA_OPV;
             word.no = 5'd1;
             word.nk = 5'd9;
             word.idx_a = 1'd1;
-            word.expo = 2'd2;
             word.add_en = 1'd1;
             word.b.base = 10'd199;
             word.b.sk = 6'sd1;
@@ -2010,7 +1958,7 @@ package seq_program;
           end
           // B update row 3
           7'd106: begin
-            word.start = 10'd518;
+            word.start = 10'd527;
             word.unit = UNIT_SLOT0;
             word.opa = OPA_OPV;
             word.no = 5'd1;
@@ -2031,13 +1979,12 @@ package seq_program;
           end
           // gain row 1
           7'd107: begin
-            word.start = 10'd519;
+            word.start = 10'd528;
             word.unit = UNIT_SLOT1;
             word.opa = OPA_OPV;
             word.no = 5'd1;
             word.nk = 5'd9;
             word.idx_a = 1'd1;
-            word.expo = 2'd2;
             word.add_en = 1'd1;
             word.b.base = 10'd190;
             word.b.sk = 6'sd1;
@@ -2047,9 +1994,18 @@ package seq_program;
             word.d.base = 10'd875;
             word.d.rel = 1'b1;
           end
-          // B update row 2
+          // e_b store
           7'd108: begin
-            word.start = 10'd528;
+            word.start = 10'd537;
+            word.unit = UNIT_SCALAR;
+            word.sop = SOP_STB;
+            word.ldsel = LDSEL_INDEX;
+            word.n = 4'd9;
+            word.lbase = 10'd1012;
+          end
+          // B update row 2
+          7'd109: begin
+            word.start = 10'd537;
             word.unit = UNIT_SLOT0;
             word.opa = OPA_OPV;
             word.no = 5'd1;
@@ -2069,14 +2025,13 @@ package seq_program;
             word.d.rel = 1'b1;
           end
           // gain row 0
-          7'd109: begin
-            word.start = 10'd529;
+          7'd110: begin
+            word.start = 10'd538;
             word.unit = UNIT_SLOT1;
             word.opa = OPA_OPV;
             word.no = 5'd1;
             word.nk = 5'd9;
             word.idx_a = 1'd1;
-            word.expo = 2'd2;
             word.add_en = 1'd1;
             word.b.base = 10'd181;
             word.b.sk = 6'sd1;
@@ -2086,18 +2041,19 @@ package seq_program;
             word.d.base = 10'd874;
             word.d.rel = 1'b1;
           end
-          // e_b store
-          7'd110: begin
-            word.start = 10'd538;
+          // gamma e_b / 8
+          7'd111: begin
+            word.start = 10'd546;
             word.unit = UNIT_SCALAR;
-            word.sop = SOP_STB;
-            word.ldsel = LDSEL_INDEX;
+            word.sop = SOP_MUL;
             word.n = 4'd9;
-            word.lbase = 10'd1011;
+            word.sa = 5'd19;
+            word.sb = 5'd29;
+            word.ia = 1'd1;
           end
           // B update row 0
-          7'd111: begin
-            word.start = 10'd545;
+          7'd112: begin
+            word.start = 10'd554;
             word.unit = UNIT_SLOT0;
             word.opa = OPA_OPV;
             word.no = 5'd1;
@@ -2116,21 +2072,19 @@ package seq_program;
             word.d.sk = 6'sd1;
             word.d.rel = 1'b1;
           end
-          // gamma e_b vector 1
-          7'd112: begin
-            word.start = 10'd547;
+          // beta term vector
+          7'd113: begin
+            word.start = 10'd555;
             word.unit = UNIT_SCALAR;
             word.sop = SOP_OPV;
             word.n = 4'd9;
-            word.sa = 5'd19;
             word.ia = 1'd1;
             word.sconj_a = 1'd1;
-            word.sexpo = 2'd1;
             word.opv_slot = 1'd1;
           end
           // B update row 1
-          7'd113: begin
-            word.start = 10'd555;
+          7'd114: begin
+            word.start = 10'd564;
             word.unit = UNIT_SLOT0;
             word.opa = OPA_OPV;
             word.no = 5'd1;
@@ -2150,8 +2104,8 @@ package seq_program;
             word.d.rel = 1'b1;
           end
           // B update row 18
-          7'd114: begin
-            word.start = 10'd565;
+          7'd115: begin
+            word.start = 10'd574;
             word.unit = UNIT_SLOT0;
             word.opa = OPA_OPV;
             word.no = 5'd1;
@@ -2171,8 +2125,8 @@ package seq_program;
             word.d.rel = 1'b1;
           end
           // B update row 19
-          7'd115: begin
-            word.start = 10'd575;
+          7'd116: begin
+            word.start = 10'd584;
             word.unit = UNIT_SLOT0;
             word.opa = OPA_OPV;
             word.no = 5'd1;
@@ -2192,26 +2146,24 @@ package seq_program;
             word.d.rel = 1'b1;
           end
           // gamma e vector
-          7'd116: begin
-            word.start = 10'd576;
+          7'd117: begin
+            word.start = 10'd585;
             word.unit = UNIT_SCALAR;
             word.sop = SOP_OPV;
             word.n = 4'd1;
             word.sa = 5'd28;
             word.ia = 1'd1;
             word.sconj_a = 1'd1;
-            word.sexpo = 2'd1;
           end
           // weight update
-          7'd117: begin
-            word.start = 10'd585;
+          7'd118: begin
+            word.start = 10'd594;
             word.unit = UNIT_SLOT0;
             word.opa = OPA_OPV;
             word.no = 5'd20;
             word.nk = 5'd1;
             word.each = 1'd1;
             word.idx_a = 1'd1;
-            word.expo = 2'd1;
             word.hold_b = 1'd1;
             word.add_en = 1'd1;
             word.b.base = 10'd874;
@@ -2225,18 +2177,17 @@ package seq_program;
             word.d.rel = 1'b1;
           end
           // beta update rows
-          7'd118: begin
-            word.start = 10'd606;
+          7'd119: begin
+            word.start = 10'd614;
             word.unit = UNIT_SLOT1;
             word.opa = OPA_OPV;
             word.no = 5'd5;
             word.nk = 5'd9;
             word.each = 1'd1;
             word.idx_a = 1'd1;
-            word.expo = 2'd1;
             word.hold_b = 1'd1;
             word.add_en = 1'd1;
-            word.b.base = 10'd1011;
+            word.b.base = 10'd1012;
             word.b.so = 6'sd1;
             word.b.rel = 1'b1;
             word.c.base = 10'd447;
@@ -2249,8 +2200,8 @@ package seq_program;
             word.d.rel = 1'b1;
           end
           // end
-          7'd119: begin
-            word.start = 10'd658;
+          7'd120: begin
+            word.start = 10'd666;
             word.unit = UNIT_CONTROL;
             word.cop = COP_END;
           end

@@ -107,7 +107,7 @@ def pretrained_weights(chan, count=300, delay=2, qam16=False):
         xi = np.zeros(layout.CHANNELS, complex)
         for (b, s), c in layout.SAMPLE_CHANNEL.items():
             xi[c] = complex(*channel.to_s16(x[b, s])) / 32768
-        xi[layout.DECISION_CHANNEL] = previous
+        xi[layout.DECISION_CHANNEL] = previous / 2
         ftf.shift(xi)
         desired = symbols[n - delay] if n >= delay else 0
         error = desired - ftf.filter()
@@ -172,7 +172,7 @@ def qam16():
 
 
 def rescue():
-    return representative(13, 30, extra=lambda s: s.packet(register_write(0x03, [program.w24(0.3)])))
+    return representative(13, 30, extra=lambda s: s.packet(register_write(0x03, [program.w24(0.61)])))
 
 
 def bist():
