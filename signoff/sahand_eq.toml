@@ -33,8 +33,8 @@ name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 # The chip feeds each rail at five points on the block's TopMetal1 straps, at x = (2i+1)W/10 on the
 # east-west centre line; the VSS strap of each pair lies 9 um east of the VDD strap.
 [power]
-sources.VDD = [["TopMetal1", 350.80, 438.48], ["TopMetal1", 1052.40, 438.48], ["TopMetal1", 1754.00, 438.48], ["TopMetal1", 2455.60, 438.48], ["TopMetal1", 3157.20, 438.48]]
-sources.VSS = [["TopMetal1", 359.80, 438.48], ["TopMetal1", 1061.40, 438.48], ["TopMetal1", 1763.00, 438.48], ["TopMetal1", 2464.60, 438.48], ["TopMetal1", 3166.20, 438.48]]
+sources.VDD = [["TopMetal1", 483.04, 604.80], ["TopMetal1", 1449.12, 604.80], ["TopMetal1", 2415.20, 604.80], ["TopMetal1", 3381.28, 604.80], ["TopMetal1", 4347.36, 604.80]]
+sources.VSS = [["TopMetal1", 492.04, 604.80], ["TopMetal1", 1458.12, 604.80], ["TopMetal1", 2424.20, 604.80], ["TopMetal1", 3390.28, 604.80], ["TopMetal1", 4356.36, 604.80]]
 
 # scan, added in the layout
 [[inserted]]
