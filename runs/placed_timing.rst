@@ -1,0 +1,102 @@
+============================
+Placed timing of the full RTL
+============================
+
+Run1's placed database (``build/run1/8_detail_place``, sources as in *First synthesis of the full
+RTL*, two lanes) was timed in each sign-off mode with that mode's constraints, at the slow corner
+for setup and at both corners for hold. The scan flops, the five clock gates, the 5% derates and the
+uncertainties are in. Clocks are ideal, since the flow has no clock tree step yet, and parasitics are
+estimated from placement. The placement step had already run setup repair with ideal clocks.
+
+Slack by mode
+=============
+
+======== ======== ========== ========= ========= =========================================
+Mode     WNS (ns) TNS (ns)   Hold (ns) Hold TNS  Failing setup endpoints
+======== ======== ========== ========= ========= =========================================
+func     -1.57    -998.79    -0.72     -259.44   2,252
+shift    31.49    0.00       -0.72     -259.44   none (40 ns period)
+capture  -1.57    -6534.54   -0.72     -259.44   12,468, mostly recovery from ``rst_n``
+mbist    -1.57    -998.79    -0.72     -259.44   2,252
+flow     -1.57    -7200.02   -0.72     not run   the flow's own set, with the test pins free
+======== ======== ========== ========= ========= =========================================
+
+Setup paths that the RTL must shorten
+=====================================
+
+The worst paths in ``func`` mode, grouped by start and end register (indices dropped)::
+
+  -1.57  21  u_eq_core.u_scalar.rescue -> u_eq_core.u_scalar.u_recip.mantissa_q[][]
+  -1.48 132  u_eq_core.u_scalar.combine_row_1[] -> u_eq_core.u_scalar.combine_sum_2[]
+  -1.43   2  u_eq_core.u_sequencer.u_scalar_queue.read_pointer[] -> u_eq_core.u_scalar.u_recip.mantissa_q[][]
+  -1.36  48  u_eq_core.u_scalar.rescue -> u_eq_core.u_scalar.operand_b[]
+  -1.35  25  u_eq_core.u_sequencer.u_scalar_queue.read_pointer[] -> u_eq_core.u_scalar.operand_a[]
+  -1.33   4  g_branch[].u_buffer.u_sram.u_macro -> u_mbist_ctrl.mismatch[]
+  -1.26   8  u_eq_core.g_bank[].u_bank.u_sram.u_macro -> u_mbist_ctrl.mismatch[]
+  -0.87  73  g_branch[].u_buffer.u_sram.u_macro -> u_align_reader.first_samples[]
+  -0.77 112  u_eq_core.g_bank[].u_bank.u_sram.u_macro -> u_eq_core.g_bank[].u_bank.read_data[]
+  -0.72 1484 u_eq_core.u_scalar.control_2[] -> u_eq_core.u_scalar.scalar[]
+  -0.63   3  u_mbist_ctrl.bist_mode -> u_eq_core.g_bank[].u_bank.select_q
+  -0.48   2  u_eq_core.g_lane[].u_lane.g_slot[].u_ir.sum[] -> ...u_ir.product[]
+  -0.47 127  u_mbist_ctrl.bist_mode -> u_eq_core.g_bank[].u_bank.write_data_q[]
+  -0.44  56  u_eq_core.u_scalar.operand_b[] -> u_eq_core.u_scalar.g_product[].u_multiplier.sum[]
+
+The columns are the worst slack in ns, the number of failing endpoints and the path.
+
+=================================== ==========================================================
+Path                                Cause and fix
+=================================== ==========================================================
+scalar unit operand and reciprocal  The rescue flag and the scalar queue's read pointer select
+inputs                              the operands of the multipliers and of the reciprocal in the
+                                    same cycle that they are decoded. The select needs its own
+                                    register stage, or the decoded selects must be registered.
+combine path                        ``combine_row_1`` to ``combine_sum_2`` is a full-width add and
+                                    round in one cycle.
+memory BIST compare                 ``mbist_ctrl`` compares the macros' read data straight from
+                                    the macro pins. With a clock-to-output of 5.3 ns at the slow
+                                    corner, the compare must follow a register at the macro.
+alignment and bank read data        The macro-to-register paths miss by up to 0.87 ns with ideal
+                                    clocks. The plan clocks the macros about 0.8 ns ahead of the
+                                    registers, which the flow has not built yet;
+                                    ``first_samples`` is also not a register at the macro edge.
+scalar register writes              ``control_2`` fans out to the write enables of 1,484 scalar
+                                    register bits across the scalar unit.
+bank selection in BIST              ``bist_mode`` reaches the bank registers through the BIST
+                                    multiplexers late.
+=================================== ==========================================================
+
+Recovery in scan capture
+========================
+
+In ``capture`` the reset pins follow ``rst_n`` directly, with the west-edge budget of 3.5 ns. The
+placed netlist drives 14,789 reset pins through a buffer tree that ``repair_design`` built for slew
+and fanout only, and recovery fails by up to 1.20 ns::
+
+  -1.20 432  rst_n -> u_eq_core.u_sequencer.u_slot1_queue.word[][]
+  -1.20 160  rst_n -> u_eq_core.g_lane[].u_lane.g_slot[].u_rr.carry[]
+  -1.13 188  rst_n -> u_eq_core.g_lane[].u_bus.opb[]
+
+In ``func`` and ``mbist`` the same pins are driven from ``u_reset_ctrl.rst_n_q`` with a whole cycle,
+and recovery passes with 2.26 ns to spare. The capture-mode tree must be built for timing once the
+clock tree exists; no exception is written for it.
+
+Hold at the macro inputs
+========================
+
+Every hold miss is at a macro input, as the design review expected for the macros' large input hold
+times at the slow corner::
+
+  -0.72 121  u_mbist_ctrl.bank_write_data[] -> ...u_sram.u_macro/A_BIST_DIN[]
+  -0.68 336  u_eq_core.g_bank[].u_bank.write_data_q[] -> ...u_sram.u_macro/A_DIN[]
+  -0.67 123  g_branch[].u_buffer.write_data_q[] -> ...u_sram.u_macro/A_DIN[]
+  -0.43  25  g_branch[].u_buffer.read_address_q[] -> ...u_sram.u_macro/B_ADDR[]
+
+The plan meets these with the early macro clock branch, so they are left to the clock tree step and
+are not repaired with delay cells here.
+
+Not checked
+===========
+
+No clock tree, so skew, latency and the early macro branch are not in these figures. No routing, so
+the parasitics are placement estimates. The hold misses of ``shift`` are the same 700 macro-input
+endpoints as in the other modes; scan-path hold is only meaningful once the tree is built.
