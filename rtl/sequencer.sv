@@ -102,6 +102,12 @@ module sequencer
   localparam logic [23:0] LAMBDA_INV_DEFAULT = 24'h102040;
   localparam logic [23:0] GAMMA_MIN_DEFAULT  = 24'h010000;
   localparam logic [23:0] GAMMA_MAX_DEFAULT  = 24'h104000;
+  localparam logic [23:0] GAMMA_DEFAULT      = 24'h100000;
+
+  // clear sequence rows of the scalar unit's own clearing
+  localparam logic [7:0] CLEAR_GAMMA_ROW   = 8'd40;
+  localparam logic [7:0] CLEAR_VECTOR_ROW  = 8'd56;
+  localparam logic [7:0] CLEAR_VECTOR1_ROW = 8'd66;
 
   // scalar registers that hold the forgetting factor and its inverse
   localparam logic [4:0] LAMBDA_REGISTER     = 5'd30;
@@ -497,7 +503,7 @@ module sequencer
   logic       check_queued;
   logic [1:0] slot_conditional;
 
-  assign check_issue   = scalar_issue & (scalar_instr.sop == SOP_CHK);
+  assign check_issue   = head_due[UNIT_SCALAR] & (head_word[UNIT_SCALAR].sop == SOP_CHK);
   assign rescue_accept = rescue & (check_timer != 2'd0) & running & ~aborting;
   assign check_resolve = (check_timer == 2'd1) & ~rescue_accept;
   assign check_queued  = head_valid[UNIT_SCALAR] & (head_segment[UNIT_SCALAR] == segment)
@@ -522,8 +528,35 @@ module sequencer
   end
 
 
-  assign scalar_issue = head_due[UNIT_SCALAR];
-  assign scalar_instr = head_word[UNIT_SCALAR];
+  // Memory BIST does not reset the scalar unit, so the clear sequence returns its gamma readback
+  // and operand vectors to their reset values with a rescue test of 1.0 and two vector loads.
+  instr_t clear_instr;
+  logic   clear_issue;
+
+  always_comb begin
+    clear_instr      = '0;
+    clear_instr.unit = UNIT_SCALAR;
+    clear_issue      = 1'b0;
+    if (clearing) begin
+      case (clear_row)
+        CLEAR_GAMMA_ROW: begin
+          clear_issue     = 1'b1;
+          clear_instr.sop = SOP_CHK;
+          clear_instr.n   = 4'd1;
+        end
+        CLEAR_VECTOR_ROW, CLEAR_VECTOR1_ROW: begin
+          clear_issue          = 1'b1;
+          clear_instr.sop      = SOP_OPV;
+          clear_instr.n        = 4'd9;
+          clear_instr.opv_slot = clear_row == CLEAR_VECTOR1_ROW;
+        end
+        default: ;
+      endcase
+    end
+  end
+
+  assign scalar_issue = head_due[UNIT_SCALAR] | clear_issue;
+  assign scalar_instr = clear_issue ? clear_instr : head_word[UNIT_SCALAR];
 
   // vector slots
   logic [1:0][LANES-1:0]       read_b;
@@ -602,6 +635,10 @@ module sequencer
         load_value = lambda;
       else if (clear_row[4:0] == LAMBDA_INV_REGISTER)
         load_value = lambda_inv;
+    end else if (clearing && (clear_row == CLEAR_GAMMA_ROW - 8'd4 || clear_row == CLEAR_GAMMA_ROW + 8'd4)) begin
+      load_now      = 1'b1;
+      load_register = '0;
+      load_value    = clear_row == CLEAR_GAMMA_ROW - 8'd4 ? GAMMA_DEFAULT : 24'h000000;
     end else if (idle_gap && lambda_pending) begin
       load_now      = 1'b1;
       load_register = LAMBDA_REGISTER;
@@ -772,12 +809,6 @@ module sequencer
       lambda_inv       <= LAMBDA_INV_DEFAULT;
       gamma_min        <= GAMMA_MIN_DEFAULT;
       gamma_max        <= GAMMA_MAX_DEFAULT;
-    end else if (restart) begin
-      control_register <= 3'b011;
-      lambda           <= LAMBDA_DEFAULT;
-      lambda_inv       <= LAMBDA_INV_DEFAULT;
-      gamma_min        <= GAMMA_MIN_DEFAULT;
-      gamma_max        <= GAMMA_MAX_DEFAULT;
     end else if (apply_action && action_kind == 2'd1) begin
       case (action_address)
         16'h0000: control_register <= action_data[2:0];
@@ -790,7 +821,8 @@ module sequencer
     end
   end
 
-  assign rescue_enable = control_register[0];
+  // the clear sequence runs its own rescue test with the check disabled
+  assign rescue_enable = control_register[0] & ~clearing;
   assign qam16         = control_register[2];
 
   // status beats

@@ -40,6 +40,14 @@ run --program generated --symbols 12 --seed 2 --rescue
 run --program generated --symbols 8 --seed 3 --qam16 --gap 200 --name generated_qam16_paced
 run --program generated --symbols 6 --seed 4 --no-adapt --name generated_no_adapt
 
+# reset and memory BIST in the middle of FINAL, RLS and EARLY, then the run from the start
+for kind in reset bist; do
+  for delay in 10 300 700; do
+    run --program generated --symbols 5 --seed 7 --rescue --interrupt "$kind" --interrupt-at 2 "$delay" \
+      --name "generated_${kind}_${delay}"
+  done
+done
+
 # registers, state writes and status beats between symbols
 run --program generated --symbols 10 --seed 5 --rescue --status --name generated_status
 

@@ -41,6 +41,10 @@ def parse():
                         metavar=("LAMBDA", "INVERSE"), help="forgetting factor registers to write")
     parser.add_argument("--no-adapt", action="store_true", help="clear the adaptation enable")
     parser.add_argument("--qam16", action="store_true")
+    parser.add_argument("--interrupt", choices=("reset", "bist"),
+                        help="cut the traffic short with a reset or memory BIST, then run it from the start")
+    parser.add_argument("--interrupt-at", type=int, nargs=2, default=(2, 100), metavar=("SYMBOL", "CYCLES"),
+                        help="symbol whose first samples are offered, and cycles until the interruption")
     parser.add_argument("--status", action="store_true",
                         help="add register writes, state writes and status requests between symbols")
     parser.add_argument("--build", default=os.path.join(ROOT, "build", "unit_engine"))
@@ -251,6 +255,9 @@ def main():
         actions += [(0, WRITE, 0x01, args.lambdas[0]), (0, WRITE, 0x02, args.lambdas[1])]
     for _, kind, address, data in actions:
         registers[address] = data
+    if args.interrupt:
+        actions += [(tag, STATUS, address, 0) for tag in (0, args.symbols)
+                    for address in (0x00, 0x01, 0x02, 0x03, 0x04, 0x11, 0x12, 0x13)]
     if args.status:
         if args.program == "hand":
             print("the status scenario needs the generated program")
@@ -278,7 +285,9 @@ def main():
         return 1
 
     run = subprocess.run([os.path.join(obj, "tb_eq_core"), "+case=" + folder,
-                          "+symbols=%d" % args.symbols, "+actions=%d" % len(actions), "+gap=%d" % args.gap],
+                          "+symbols=%d" % args.symbols, "+actions=%d" % len(actions), "+gap=%d" % args.gap]
+                         + (["+interrupt=" + args.interrupt, "+interrupt_symbol=%d" % args.interrupt_at[0],
+                             "+interrupt_delay=%d" % args.interrupt_at[1]] if args.interrupt else []),
                          stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
     with open(os.path.join(folder, "run.log"), "w") as handle:
         handle.write(run.stdout)
@@ -298,6 +307,11 @@ def main():
     want_banks = [arith.pack_w24((int(v[0]), int(v[1]))) for bank in machine.banks for v in bank]
     misses += compare("bank word", want_banks, words(os.path.join(folder, "rtl_banks.hex")), 12)
     misses += compare("output beat", beats, words(os.path.join(folder, "rtl_beats.hex")), 16)
+    if args.interrupt:
+        cleared = [0] * 30 + [arith.pack_w24((arith.wrap(registers[0x01], 24), 0)),
+                              arith.pack_w24((arith.wrap(registers[0x02], 24), 0))]
+        misses += compare("cleared scalar register", cleared,
+                          words(os.path.join(folder, "rtl_scalars_cleared.hex")), 12)
     want_scalars = [arith.pack_w24((int(v[0]), int(v[1]))) for v in machine.scalar]
     misses += compare("scalar register", want_scalars, words(os.path.join(folder, "rtl_scalars.hex")), 12)
 

@@ -74,6 +74,9 @@ module tb_eq_core;
   string        folder;
   int           output_file;
   int           cycle;
+  string        interrupt_kind;
+  int           interrupt_symbol;
+  int           interrupt_delay;
 
   always_ff @(posedge clk)
     cycle <= cycle + 1;
@@ -89,13 +92,7 @@ module tb_eq_core;
   end
 
   // configuration actions, in order, offered as soon as they exist
-  initial begin
-    action_valid   = 1'b0;
-    action_kind    = '0;
-    action_address = '0;
-    action_data    = '0;
-    action_symbol  = '0;
-    wait (rst_n);
+  task automatic drive_actions();
     @(negedge clk);
     for (int index = 0; index < action_count; index++) begin
       {action_symbol, action_kind, action_address, action_data} = actions[index];
@@ -104,7 +101,49 @@ module tb_eq_core;
       @(negedge clk);
     end
     action_valid = 1'b0;
-  end
+  endtask
+
+  task automatic drive_symbol(input int symbol);
+    repeat (gap) @(negedge clk);
+    first_samples = symbol_samples[symbol][127:0];
+    first_valid   = 1'b1;
+    do @(posedge clk); while (!first_ready);
+    @(negedge clk);
+    first_valid    = 1'b0;
+    second_samples = symbol_samples[symbol][255:128];
+    second_valid   = 1'b1;
+    do @(posedge clk); while (!second_ready);
+    @(negedge clk);
+    second_valid = 1'b0;
+  endtask
+
+  // reset or memory BIST in the middle of a symbol
+  task automatic interrupt(input string kind);
+    first_valid  = 1'b0;
+    second_valid = 1'b0;
+    action_valid = 1'b0;
+    if (kind == "reset") begin
+      rst_n = 1'b0;
+      repeat (3) @(negedge clk);
+      rst_n = 1'b1;
+    end else begin
+      bist_mode = 1'b1;
+      repeat (3) @(negedge clk);
+      if (u_core.bank_select != '0)
+        $error("bank access while bist_mode is high");
+      for (int row = 0; row < 256; row++) begin
+        bist_select     = 1'b1;
+        bist_write      = 1'b1;
+        bist_address    = 8'(row);
+        bist_write_data = {8{6'(row) ^ 6'h2a}};
+        @(negedge clk);
+      end
+      bist_select = 1'b0;
+      bist_write  = 1'b0;
+      repeat (3) @(negedge clk);
+      bist_mode = 1'b0;
+    end
+  endtask
 
   task automatic dump_banks(input string name);
     int file;
@@ -140,6 +179,11 @@ module tb_eq_core;
   endtask
 
   initial begin
+    action_valid    = 1'b0;
+    action_kind     = '0;
+    action_address  = '0;
+    action_data     = '0;
+    action_symbol   = '0;
     first_valid     = 1'b0;
     second_valid    = 1'b0;
     first_samples   = '0;
@@ -164,22 +208,45 @@ module tb_eq_core;
       $readmemh({folder, "/actions.hex"}, actions);
     output_file = $fopen({folder, "/rtl_beats.hex"}, "w");
 
+    if (!$value$plusargs("interrupt=%s", interrupt_kind))
+      interrupt_kind = "";
+    if (!$value$plusargs("interrupt_symbol=%d", interrupt_symbol))
+      interrupt_symbol = 2;
+    if (!$value$plusargs("interrupt_delay=%d", interrupt_delay))
+      interrupt_delay = 100;
+
     repeat (5) @(negedge clk);
     rst_n = 1'b1;
 
-    for (int symbol = 0; symbol < symbol_count; symbol++) begin
-      repeat (gap) @(negedge clk);
-      first_samples = symbol_samples[symbol][127:0];
-      first_valid   = 1'b1;
-      do @(posedge clk); while (!first_ready);
+    // traffic cut short by a reset or memory BIST, then the whole run from the start
+    if (interrupt_kind != "") begin
+      fork : interrupted
+        drive_actions();
+        begin
+          for (int symbol = 0; symbol < interrupt_symbol; symbol++)
+            drive_symbol(symbol);
+          first_samples = symbol_samples[interrupt_symbol][127:0];
+          first_valid   = 1'b1;
+          repeat (interrupt_delay) @(negedge clk);
+        end
+      join_any
+      disable interrupted;
+      interrupt(interrupt_kind);
       @(negedge clk);
-      first_valid    = 1'b0;
-      second_samples = symbol_samples[symbol][255:128];
-      second_valid   = 1'b1;
-      do @(posedge clk); while (!second_ready);
-      @(negedge clk);
-      second_valid = 1'b0;
+      wait (!clear_busy);
+      repeat (4) @(negedge clk);
+      dump_scalars({folder, "/rtl_scalars_cleared.hex"});
+      $fclose(output_file);
+      output_file = $fopen({folder, "/rtl_beats.hex"}, "w");
     end
+
+    // actions are queued ahead of the samples of the symbol they are tagged with
+    fork
+      drive_actions();
+    join_none
+    repeat (2) @(negedge clk);
+    for (int symbol = 0; symbol < symbol_count; symbol++)
+      drive_symbol(symbol);
 
     // let the last adaptation finish
     wait (u_core.u_sequencer.segment == SEG_EARLY && !u_core.u_sequencer.running);
