@@ -6,6 +6,7 @@ module axis_rules
   input logic        clk,
   input logic        active,
   input logic        blocked,
+  input logic        ready_due,
   input logic        restart,
   input logic [31:0] tdata,
   input logic        tvalid,
@@ -22,8 +23,10 @@ module axis_rules
     if (active && $isunknown(tready))
       bench_error($sformatf("br%0d_tready is unknown after reset", BRANCH));
 
-    if (blocked && tready !== 1'b0)
+    if (active && blocked && tready !== 1'b0)
       bench_error($sformatf("br%0d_tready is high in reset or memory BIST", BRANCH));
+    if (active && ready_due && tready !== 1'b1)
+      bench_error($sformatf("br%0d_tready is still low after reset or memory BIST", BRANCH));
 
     // a beat offered and refused must stay as it was
     if (held && !restarted && (tvalid !== 1'b1 || {tuser, tlast, tdata} !== held_beat))

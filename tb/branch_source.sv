@@ -8,25 +8,28 @@ module branch_source
   input  logic        restart,
   input  logic        paced,
   input  int          half_slot,
+  input  int          search_samples,
   input  int          late_symbol,
   input  int          late_cycles,
-  input  int          pause_after,
   output logic [31:0] tdata = '0,
   output logic        tvalid = 1'b0,
   output logic        tlast = 1'b0,
   output logic [2:0]  tuser = '0,
   input  logic        tready,
   output int          completed = 0,
-  output logic        paused = 1'b0,
+  output logic        in_packet = 1'b0,
   output logic        done
 );
 
   logic [35:0] beats [MAX_BEATS];
   int sample_number [MAX_BEATS];
   int symbol_number [MAX_BEATS];
+  int tag_number [MAX_BEATS];
   int count = 0;
   int index = 0;
   int elapsed = 0;
+  int bench_words = 0;
+  int lock_sample = 0;
 
   assign done = index >= count;
 
@@ -34,33 +37,52 @@ module branch_source
     return BRANCH == 0 && is_config(beats[i]);
   endfunction
 
-  // number samples and symbols from the first frame marker
+  // Symbol numbers follow the branch's frame search: lock on a first sample with the marker,
+  // then first and second samples in turn, dropping any out of turn. A configuration word
+  // takes the number of the next first sample as its tag, or 0 before the lock.
   function automatic void number_beats();
-    bit marker_seen = 0;
+    bit locked = 0;
+    bit second_due = 0;
     int samples = 0;
-    int symbols = 0;
+    int firsts = 0;
+    lock_sample = -1;
     for (int i = 0; i < count; i++) begin
       sample_number[i] = -1;
       symbol_number[i] = -1;
+      tag_number[i] = firsts;
       if (config_word(i))
         continue;
-      if (beats[i][33])
-        marker_seen = 1;
       sample_number[i] = samples;
-      samples++;
-      if (marker_seen) begin
-        symbol_number[i] = symbols;
-        if (is_last(beats[i]))
-          symbols++;
+      if (!locked) begin
+        if (beats[i][33] && !is_last(beats[i])) begin
+          locked = 1;
+          lock_sample = samples;
+          symbol_number[i] = firsts;
+          firsts++;
+          second_due = 1;
+        end
+      end else if (!second_due && !is_last(beats[i])) begin
+        symbol_number[i] = firsts;
+        firsts++;
+        second_due = 1;
+      end else if (second_due && is_last(beats[i])) begin
+        symbol_number[i] = firsts - 1;
+        second_due = 0;
       end
+      samples++;
     end
   endfunction
 
-  function automatic void load(string path, int expected);
+  function automatic void clear();
     for (int i = 0; i < MAX_BEATS; i++)
       beats[i] = BEAT_EMPTY;
-    $readmemh(path, beats);
     count = 0;
+    bench_words = 0;
+  endfunction
+
+  function automatic void load(string path, int expected);
+    clear();
+    $readmemh(path, beats);
     while (count < MAX_BEATS && beats[count] !== BEAT_EMPTY)
       count++;
     if (count != expected)
@@ -73,18 +95,19 @@ module branch_source
     number_beats();
   endfunction
 
-  // one status request of the ID register
-  function automatic void load_id_request();
-    for (int i = 0; i < MAX_BEATS; i++)
-      beats[i] = BEAT_EMPTY;
+  // the bench's own status request of the ID register, ahead of the case
+  function automatic void add_id_request();
+    for (int i = count; i > 0; i--)
+      beats[i] = beats[i - 1];
     beats[0] = {3'b110, 1'b1, 4'd3, 12'd0, 16'(REG_ID)};
-    count = 1;
+    count++;
+    bench_words++;
     number_beats();
   endfunction
 
-  // symbol whose first sample follows the first configuration packet after the frame marker
+  // symbol whose first sample follows the first configuration packet after symbol 0
   function automatic int first_packet_symbol();
-    for (int i = 0; i < count; i++)
+    for (int i = bench_words; i < count; i++)
       if (config_word(i) && beats[i][35])
         for (int j = i + 1; j < count; j++)
           if (!config_word(j)) begin
@@ -95,33 +118,38 @@ module branch_source
     return -1;
   endfunction
 
+  // Samples before the branches' common search prefix ends go out one a cycle, later ones
+  // at one symbol a slot.
   function automatic int due(int i);
+    int start;
     if (!paced || sample_number[i] < 0)
       return 0;
+    if (sample_number[i] < search_samples)
+      return sample_number[i];
+    start = search_samples + (sample_number[i] - search_samples) * half_slot;
     if (late_symbol >= 0 && symbol_number[i] == late_symbol)
-      return sample_number[i] * half_slot + late_cycles;
-    return sample_number[i] * half_slot;
+      return start + late_cycles;
+    return start;
   endfunction
 
   always @(posedge clk) begin
     automatic bit transfer = tvalid === 1'b1 && tready === 1'b1;
     automatic int next_index = restart ? 0 : index + int'(transfer);
     automatic int next_elapsed = restart ? 0 : elapsed + 1;
-    automatic bit next_paused = restart ? 1'b0 : paused;
 
-    if (transfer && !restart) begin
+    if (restart) begin
+      completed <= 0;
+      in_packet <= 1'b0;
+    end else if (transfer) begin
       if (!config_word(index) && is_last(beats[index]) && symbol_number[index] >= 0)
         completed <= symbol_number[index] + 1;
-      if (pause_after >= 0 && completed >= pause_after && config_word(index) && beats[index][35]
-          && !is_last(beats[index]))
-        next_paused = 1'b1;
+      if (config_word(index))
+        in_packet <= !is_last(beats[index]) && (beats[index][35] || in_packet);
     end
-    if (restart)
-      completed <= 0;
 
     // hold an offered beat until it is taken
     if (!(tvalid === 1'b1 && tready !== 1'b1) || restart) begin
-      if (enable && !next_paused && next_index < count && next_elapsed >= due(next_index)) begin
+      if (enable && next_index < count && next_elapsed >= due(next_index)) begin
         tvalid <= 1'b1;
         {tuser, tlast, tdata} <= beats[next_index];
       end else begin
@@ -132,7 +160,6 @@ module branch_source
 
     index <= next_index;
     elapsed <= next_elapsed;
-    paused <= next_paused;
   end
 
 endmodule

@@ -55,46 +55,21 @@ module output_checker
     return found;
   endfunction
 
-  // tag each status request with the symbol number of the next sample on branch 0
-  function automatic void tag_requests(string path, int beats);
-    bit marker_seen = 0;
-    int symbols = 0;
-    int requests = 0;
-    for (int i = 0; i < MAX_BEATS; i++)
-      branch0[i] = BEAT_EMPTY;
-    $readmemh(path, branch0);
-    for (int i = 0; i < beats && i < MAX_BEATS; i++) begin
-      if (is_status_request(branch0[i])) begin
-        if (requests < MAX_STATUS)
-          status_tag[requests] = symbols;
-        requests++;
-      end else if (!is_config(branch0[i])) begin
-        if (branch0[i][33])
-          marker_seen = 1;
-        if (marker_seen && is_last(branch0[i]))
-          symbols++;
-      end
-    end
-    if (requests != status_expected)
-      bench_error($sformatf("%s holds %0d status requests, expect_status.hex %0d beats", path, requests, status_expected));
+  function automatic void set_tag(int request, int symbol);
+    if (request < MAX_STATUS)
+      status_tag[request] = symbol;
   endfunction
 
-  function automatic void load(string folder, int symbols, int status, int branch0_beats);
+  function automatic void load(string folder, int symbols, int status);
     symbols_expected = read_table({folder, "/expect_symbols.hex"}, symbols, 1);
     status_expected = read_table({folder, "/expect_status.hex"}, status, 0);
-    tag_requests({folder, "/br0.hex"}, branch0_beats);
     symbols_seen = 0;
     status_seen = 0;
     symbols_complete = 0;
-    id_request = 0;
   endfunction
 
+  // the next status beat answers the bench's own ID request
   function automatic void expect_id();
-    symbols_expected = 0;
-    status_expected = 0;
-    symbols_seen = 0;
-    status_seen = 0;
-    symbols_complete = 0;
     id_request = 1;
     id_seen = 0;
   endfunction
@@ -120,10 +95,8 @@ module output_checker
 
   function automatic void symbol_beat(logic [63:0] beat);
     int latency;
-    if (id_request) begin
-      bench_error($sformatf("symbol beat %h before any sample was sent", beat));
-      return;
-    end
+    if (id_request)
+      bench_error($sformatf("symbol beat %h ahead of the answer to the ID request", beat));
     if (symbols_seen >= symbols_expected) begin
       bench_error($sformatf("symbol beat %0d (%h) beyond the %0d expected", symbols_seen, beat, symbols_expected));
     end else if (beat !== expect_symbols[symbols_seen]) begin
@@ -153,6 +126,7 @@ module output_checker
         bench_error($sformatf("status beat %h does not answer the ID request", beat));
       id_lanes = int'(beat[3:0]);
       id_seen = 1;
+      id_request = 0;
       return;
     end
     if (status_seen >= status_expected) begin
@@ -186,7 +160,7 @@ module output_checker
 
     if (active && $isunknown(out_tvalid))
       bench_error("out_tvalid is unknown after reset");
-    if (blocked && out_tvalid === 1'b1)
+    if (active && blocked && out_tvalid === 1'b1)
       bench_error($sformatf("output beat %h in reset or memory BIST", out_tdata));
 
     if (active && out_tvalid === 1'b1) begin

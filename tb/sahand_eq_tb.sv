@@ -3,7 +3,9 @@ module sahand_eq_tb;
 
   localparam int RESET_CYCLES = 16;
   localparam int ID_TIMEOUT = 4000;
-  localparam int MBIST_TIMEOUT = 200000;
+  localparam int MBIST_DONE = 4614;
+  localparam int MBIST_EXIT = 7;
+  localparam int SETTLED = 100000;
   localparam int DRAIN_CYCLES = 1600;
   localparam int LATE_CYCLES = 20;
   localparam int STEADY_SKIP = 4;
@@ -76,73 +78,101 @@ module sahand_eq_tb;
   );
 
   // reset and memory BIST windows
-  // rst_n and mbist_en are taken as registered once inside the block, so the first edge after
-  // either is sampled active may still take a transfer. tready is checked from the second edge on.
-  logic [1:0] reset_history = 2'b11;
-  logic [1:0] mbist_history = 2'b00;
-  logic       reset_acted = 1'b0;
-  logic       blocked;
-  logic       active;
+  // The counts hold the run of equal samples of rst_n and mbist_en up to the previous edge.
+  // tready and out_tvalid are checked low from the edge after rst_n is first sampled low to
+  // the edge after it is sampled high, and from the third edge that samples mbist_en high
+  // to the seventh that samples it low. Every tready must be high at the edge after either.
+  int   reset_low = 0;
+  int   reset_high = SETTLED;
+  int   mbist_high = 0;
+  int   mbist_low = SETTLED;
+  logic reset_acted = 1'b0;
+  logic blocked;
+  logic ready_due;
+  logic active;
 
-  assign blocked = reset_history == 2'b00 || mbist_history == 2'b11;
-  assign active = reset_acted || blocked;
+  assign blocked = reset_low > 0 || reset_high == 1 || mbist_high >= 2 || (mbist_low > 0 && mbist_low < MBIST_EXIT);
+  assign ready_due = reset_high == 2 || mbist_low == MBIST_EXIT;
+  assign active = reset_acted || reset_low >= 2;
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
     clock_cycle <= cycle + 1;
-    reset_history <= {reset_history[0], rst_n};
-    mbist_history <= {mbist_history[0], mbist_en};
-    if (reset_history == 2'b00)
+    if (rst_n === 1'b1) begin
+      reset_low <= 0;
+      reset_high <= reset_high < SETTLED ? reset_high + 1 : SETTLED;
+    end else begin
+      reset_low <= reset_low < SETTLED ? reset_low + 1 : SETTLED;
+      reset_high <= 0;
+    end
+    if (mbist_en === 1'b1) begin
+      mbist_high <= mbist_high < SETTLED ? mbist_high + 1 : SETTLED;
+      mbist_low <= 0;
+    end else begin
+      mbist_high <= 0;
+      mbist_low <= mbist_low < SETTLED ? mbist_low + 1 : SETTLED;
+    end
+    if (reset_low >= 2)
       reset_acted <= 1'b1;
   end
 
+  // memory BIST outputs
   always @(posedge clk)
-    if (active && $isunknown({mbist_done, mbist_fail}))
-      bench_error("mbist_done or mbist_fail is unknown after reset");
+    if (active) begin
+      if ($isunknown({mbist_done, mbist_fail}))
+        bench_error("mbist_done or mbist_fail is unknown after reset");
+      else if (mbist_fail)
+        bench_error("memory BIST reports a fault");
+      else if (mbist_done && (reset_low > 0 || mbist_low >= MBIST_EXIT))
+        bench_error("mbist_done is high outside memory BIST");
+      else if (mbist_high > 0 && mbist_done != (mbist_high >= MBIST_DONE))
+        bench_error($sformatf("mbist_done is %b at edge %0d of memory BIST, expected high from edge %0d",
+                              mbist_done, mbist_high + 1, MBIST_DONE + 1));
+    end
 
   // branch sources
   logic enable [4] = '{1'b0, 1'b0, 1'b0, 1'b0};
   logic restart = 1'b1;
   logic paced = 1'b0;
   int   half_slot = 384;
+  int   search_samples = 0;
   int   late_symbol = -1;
-  int   pause_after = -1;
   int   completed [4];
-  logic paused [4];
+  logic in_packet [4];
   logic done [4];
 
   branch_source #(.BRANCH(0)) source0 (
     .clk (clk), .enable (enable[0]), .restart (restart), .paced (paced), .half_slot (half_slot),
-    .late_symbol (late_symbol), .late_cycles (LATE_CYCLES), .pause_after (pause_after),
+    .search_samples (search_samples), .late_symbol (late_symbol), .late_cycles (LATE_CYCLES),
     .tdata (tdata[0]), .tvalid (tvalid[0]), .tlast (tlast[0]), .tuser (tuser[0]), .tready (tready[0]),
-    .completed (completed[0]), .paused (paused[0]), .done (done[0])
+    .completed (completed[0]), .in_packet (in_packet[0]), .done (done[0])
   );
 
   branch_source #(.BRANCH(1)) source1 (
     .clk (clk), .enable (enable[1]), .restart (restart), .paced (paced), .half_slot (half_slot),
-    .late_symbol (late_symbol), .late_cycles (LATE_CYCLES), .pause_after (-1),
+    .search_samples (search_samples), .late_symbol (late_symbol), .late_cycles (LATE_CYCLES),
     .tdata (tdata[1]), .tvalid (tvalid[1]), .tlast (tlast[1]), .tuser (tuser[1]), .tready (tready[1]),
-    .completed (completed[1]), .paused (paused[1]), .done (done[1])
+    .completed (completed[1]), .in_packet (in_packet[1]), .done (done[1])
   );
 
   branch_source #(.BRANCH(2)) source2 (
     .clk (clk), .enable (enable[2]), .restart (restart), .paced (paced), .half_slot (half_slot),
-    .late_symbol (late_symbol), .late_cycles (LATE_CYCLES), .pause_after (-1),
+    .search_samples (search_samples), .late_symbol (late_symbol), .late_cycles (LATE_CYCLES),
     .tdata (tdata[2]), .tvalid (tvalid[2]), .tlast (tlast[2]), .tuser (tuser[2]), .tready (tready[2]),
-    .completed (completed[2]), .paused (paused[2]), .done (done[2])
+    .completed (completed[2]), .in_packet (in_packet[2]), .done (done[2])
   );
 
   branch_source #(.BRANCH(3)) source3 (
     .clk (clk), .enable (enable[3]), .restart (restart), .paced (paced), .half_slot (half_slot),
-    .late_symbol (late_symbol), .late_cycles (LATE_CYCLES), .pause_after (-1),
+    .search_samples (search_samples), .late_symbol (late_symbol), .late_cycles (LATE_CYCLES),
     .tdata (tdata[3]), .tvalid (tvalid[3]), .tlast (tlast[3]), .tuser (tuser[3]), .tready (tready[3]),
-    .completed (completed[3]), .paused (paused[3]), .done (done[3])
+    .completed (completed[3]), .in_packet (in_packet[3]), .done (done[3])
   );
 
   // stream rules at the north edge
   for (genvar b = 0; b < 4; b++) begin : north
     axis_rules #(.BRANCH(b)) rules (
-      .clk (clk), .active (active), .blocked (blocked), .restart (restart),
+      .clk (clk), .active (active), .blocked (blocked), .ready_due (ready_due), .restart (restart),
       .tdata (tdata[b]), .tvalid (tvalid[b]), .tlast (tlast[b]), .tuser (tuser[b]), .tready (tready[b])
     );
   end
@@ -190,6 +220,7 @@ module sahand_eq_tb;
   logic [31:0] counts [8];
 
   function automatic void load_case(string folder);
+    int search;
     for (int i = 0; i < 8; i++)
       counts[i] = '1;
     if (!file_exists({folder, "/counts.hex"})) begin
@@ -211,7 +242,30 @@ module sahand_eq_tb;
     source1.load({folder, "/br1.hex"}, counts[1]);
     source2.load({folder, "/br2.hex"}, counts[2]);
     source3.load({folder, "/br3.hex"}, counts[3]);
-    monitor.load(folder, counts[4], counts[5], counts[0]);
+    monitor.load(folder, counts[4], counts[5]);
+
+    // search samples that every branch drops
+    search = source0.lock_sample;
+    if (source1.lock_sample < search)
+      search = source1.lock_sample;
+    if (source2.lock_sample < search)
+      search = source2.lock_sample;
+    if (source3.lock_sample < search)
+      search = source3.lock_sample;
+    search_samples = search > 0 ? search : 0;
+  endfunction
+
+  // tag each of the case's status requests for the ordering rule
+  function automatic void tag_status_requests();
+    int requests = 0;
+    for (int i = source0.bench_words; i < source0.count; i++)
+      if (is_status_request(source0.beats[i])) begin
+        monitor.set_tag(requests, source0.tag_number[i]);
+        requests++;
+      end
+    if (requests != monitor.status_expected)
+      bench_error($sformatf("branch 0 holds %0d status requests, expect_status.hex %0d beats",
+                            requests, monitor.status_expected));
   endfunction
 
   function automatic int longest_branch();
@@ -249,21 +303,6 @@ module sahand_eq_tb;
       enable[b] = value;
   endtask
 
-  // read LANES from the ID register and pace the branches by it
-  task automatic measure_slot();
-    int waited = 0;
-    while (!monitor.id_seen && waited < ID_TIMEOUT) begin
-      @(negedge clk);
-      waited++;
-    end
-    if (!monitor.id_seen)
-      abort("no status beat answered the ID request");
-    if (monitor.id_lanes < 1 || monitor.id_lanes > 2)
-      abort($sformatf("the ID register gives %0d lanes", monitor.id_lanes));
-    half_slot = SLOT_TIMES_LANES / monitor.id_lanes / 2;
-    $display("BENCH lanes %0d, symbol slot %0d cycles", monitor.id_lanes, 2 * half_slot);
-  endtask
-
   // stop once every beat is in, or when the output has been quiet for four slots after the input ended
   task automatic wait_for_end();
     int quiet = 0;
@@ -275,35 +314,54 @@ module sahand_eq_tb;
     end
     wait_cycles(DRAIN_CYCLES);
     monitor.check_counts();
+    if (monitor.id_request)
+      bench_error("no status beat answered the ID request");
   endtask
 
-  // always valid, for throughput and power
-  task automatic run_virus();
+  // every branch offers a beat in every cycle
+  task automatic run_unpaced(bit workload);
     load_case(case_folder);
+    source0.add_id_request();
+    monitor.expect_id();
+    tag_status_requests();
     set_enables(1'b1);
     wait_cycles(RESET_CYCLES);
     release_reset();
     set_deadline();
     wait_for_end();
-    if (monitor.case_lanes < 0)
-      bench_error("the case holds no status request of the ID register");
+    if (!workload)
+      return;
     if (monitor.symbols_seen < STEADY_SKIP + 2)
       bench_error("too few symbol beats to measure throughput");
     if (errors == 0) begin
       $display("FIGURE symbol_cycles %0.2f", monitor.symbol_interval(STEADY_SKIP));
-      $display("FIGURE lanes %0d", monitor.case_lanes);
+      $display("FIGURE lanes %0d", monitor.id_lanes);
     end
   endtask
 
   // from reset, through the ID request, to a loaded case at one symbol a slot
   task automatic start_paced(string folder);
-    source0.load_id_request();
+    int waited = 0;
+    source0.clear();
+    source0.add_id_request();
     monitor.expect_id();
     enable[0] = 1'b1;
     wait_cycles(RESET_CYCLES);
     release_reset();
-    measure_slot();
+
+    while (!monitor.id_seen && waited < ID_TIMEOUT) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (!monitor.id_seen)
+      abort("no status beat answered the ID request");
+    if (monitor.id_lanes < 1 || monitor.id_lanes > 2)
+      abort($sformatf("the ID register gives %0d lanes", monitor.id_lanes));
+    half_slot = SLOT_TIMES_LANES / monitor.id_lanes / 2;
+    $display("BENCH lanes %0d, symbol slot %0d cycles", monitor.id_lanes, 2 * half_slot);
+
     load_case(folder);
+    tag_status_requests();
     set_enables(1'b1);
     paced = 1'b1;
     restart_sources();
@@ -338,7 +396,7 @@ module sahand_eq_tb;
     report_latency();
   endtask
 
-  // reset in mid-traffic, with branch 0 stopped inside a configuration packet
+  // reset in mid-traffic, while branch 0 is inside a configuration packet
   task automatic run_reset();
     int reset_symbol;
     latency_enable = 1'b1;
@@ -346,23 +404,22 @@ module sahand_eq_tb;
     reset_symbol = counts[6];
     if (reset_symbol < 1)
       abort("before/counts.hex gives no symbol for the reset");
-    pause_after = reset_symbol;
 
-    while (monitor.symbols_seen < reset_symbol || !paused[0]) begin
-      if (done[0] && !paused[0])
-        abort($sformatf("branch 0 of before/ holds no configuration packet after symbol %0d", reset_symbol - 1));
+    while (monitor.symbols_seen < reset_symbol || !in_packet[0]) begin
+      if (done[0] && !in_packet[0])
+        abort($sformatf("branch 0 of before/ is in no configuration packet after symbol beat %0d", reset_symbol));
       @(negedge clk);
     end
     wait_cycles(3);
-    $display("BENCH reset at cycle %0d, after %0d symbol beats and %0d status beats, with a packet in flight",
+    $display("BENCH reset at cycle %0d, after %0d symbol beats and %0d status beats, in a configuration packet",
              cycle, monitor.symbols_seen, monitor.status_seen);
     rst_n = 1'b0;
 
     // sources keep a refused beat through the reset and change to after/ as it ends
     set_enables(1'b0);
     wait_cycles(RESET_CYCLES);
-    pause_after = -1;
     load_case({case_folder, "/after"});
+    tag_status_requests();
     set_enables(1'b1);
     release_reset();
     set_deadline();
@@ -374,28 +431,16 @@ module sahand_eq_tb;
   task automatic run_bist();
     int waited = 0;
     latency_enable = 1'b1;
-    source0.load_id_request();
-    monitor.expect_id();
-    enable[0] = 1'b1;
-    wait_cycles(RESET_CYCLES);
-    release_reset();
-    measure_slot();
-
-    load_case(case_folder);
-    set_enables(1'b1);
-    paced = 1'b1;
+    start_paced(case_folder);
     mbist_en = 1'b1;
     restart_sources();
-    deadline = cycle + MBIST_TIMEOUT + 1000;
-    while (mbist_done !== 1'b1 && waited < MBIST_TIMEOUT) begin
+    while (mbist_done !== 1'b1 && waited < 2 * MBIST_DONE) begin
       @(negedge clk);
       waited++;
     end
     if (mbist_done !== 1'b1)
-      abort($sformatf("mbist_done did not rise in %0d cycles", MBIST_TIMEOUT));
-    if (mbist_fail !== 1'b0)
-      bench_error("memory BIST reports a fault");
-    $display("BENCH memory BIST done in %0d cycles", waited);
+      abort($sformatf("mbist_done did not rise in %0d cycles", 2 * MBIST_DONE));
+    $display("BENCH memory BIST done after %0d cycles", waited);
 
     restart = 1'b1;
     @(negedge clk);
@@ -416,14 +461,11 @@ module sahand_eq_tb;
 
     case (test)
       "virus":
-        run_virus();
+        run_unpaced(1'b1);
+      "skew_realign":
+        run_unpaced(1'b0);
       "paced", "qam16", "rescue", "opposite_sums", "status":
         run_paced();
-      "skew_realign": begin
-        // symbol numbers restart on the realigned branch, so latency is not measured here
-        start_paced(case_folder);
-        wait_for_end();
-      end
       "late_config":
         run_late_config();
       "reset":
@@ -434,8 +476,7 @@ module sahand_eq_tb;
         abort($sformatf("unknown test '%s'", test));
     endcase
 
-    $display("BENCH %s: %0d symbol beats, %0d status beats, %0d input beats", test,
-             monitor.symbols_seen, monitor.status_seen, counts[0] + counts[1] + counts[2] + counts[3]);
+    $display("BENCH %s: %0d symbol beats, %0d status beats", test, monitor.symbols_seen, monitor.status_seen);
     finish_run();
   end
 
