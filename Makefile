@@ -9,7 +9,7 @@ RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.js
 FLOW_COMMON := flow/setup.tcl sdc/flow.sdc
 SIGNOFF := signoff run signoff/$(TOP).toml
 
-.PHONY: synth synth-one-lane floorplan place equiv check-floorplan picture signoff-early signoff-quick ci clean
+.PHONY: synth synth-one-lane floorplan place cts equiv check-floorplan picture signoff-early signoff-quick ci clean
 
 # synthesis
 synth: $(FLOW_DIR)/synth.v
@@ -52,6 +52,12 @@ $(FLOW_DIR)/7_scan_stitch.odb: $(FLOW_DIR)/6_global_place.odb flow/scan_stitch.t
 
 $(FLOW_DIR)/8_detail_place.odb: $(FLOW_DIR)/7_scan_stitch.odb flow/detail_place.tcl flow/check_stage.tcl $(FLOW_COMMON)
 	$(call layout,flow/detail_place.tcl,$(FLOW_DIR)/8_detail_place.log)
+
+# clock tree with setup and hold repair
+cts: $(FLOW_DIR)/9_clock_tree.odb
+
+$(FLOW_DIR)/9_clock_tree.odb: $(FLOW_DIR)/8_detail_place.odb flow/clock_tree.tcl flow/check_stage.tcl $(FLOW_COMMON)
+	$(call layout,flow/clock_tree.tcl,$(FLOW_DIR)/9_clock_tree.log)
 
 # checks of the placed design
 equiv: $(FLOW_DIR)/8_detail_place.odb

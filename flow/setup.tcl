@@ -50,9 +50,12 @@ proc finish_stage {name} {
 # cells kept out of repair
 set_dont_use {sg13g2_dfrbpq_* sg13g2_sdfrbpq_* sg13g2_sdfbbp_1 sg13g2_dlh* sg13g2_dll* sg13g2_sighold sg13g2_lgcp_1 sg13g2_ebufn_* sg13g2_einvn_*}
 
+# From the clock tree on, port budgets count from the tree's mean arrival, and clocks are propagated.
 proc load_stage {name} {
   global platform_dir
   read_layout $name
   source $platform_dir/setRC.tcl
+  if {[regexp {^(\d+)_} $name -> number] && $number >= 9} { set ::clock_tree_built 1 }
   read_sdc sdc/flow.sdc
+  if {[info exists ::clock_tree_built]} { set_propagated_clock [all_clocks] }
 }
