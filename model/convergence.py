@@ -48,12 +48,13 @@ def run(seed=3, symbols=600, block=25):
     ftf = FloatFtf(program.LAMBDA, program.DELTA, weights)
 
     sent = chan.symbols(symbols)
-    fixed_error, float_error, difference, decisions = [], [], [], []
+    fixed_error, float_error, difference, decisions, rescued = [], [], [], [], []
     previous = 0
     for n in range(symbols):
         x = chan.step(sent[n])
         samples = [(channel.to_s16(x[b, 0]), channel.to_s16(x[b, 1])) for b in range(4)]
-        soft, _, _ = engine.symbol(samples)
+        soft, _, was_rescued = engine.symbol(samples)
+        rescued.append(was_rescued)
         y = complex(*soft) / 32768
         decision = complex(*engine.decision) / 32768
 
@@ -82,8 +83,15 @@ def run(seed=3, symbols=600, block=25):
                 best = (wrong, delay, turn)
     snr = 10 * np.log10(chan.signal_power / chan.noise_power)
     level = np.sqrt(chan.signal_power / (8 * symbols))
+    wrong_by_range = []
+    _, delay, turn = best
+    for first in range(100, symbols, 500):
+        last = min(first + 500, symbols)
+        wrong = sum(abs(decisions[n] - 1j ** turn * sent[n - delay]) > 0.1 for n in range(first, last))
+        wrong_by_range.append((first, last, wrong, sum(rescued[first:last])))
     return dict(fixed=fixed_error, float=float_error, difference=difference, best=best, snr=snr,
-                level=level, rescues=engine.rescues, acc=engine.machine.max_acc / 2 ** 47, block=block)
+                level=level, rescues=engine.rescues, acc=engine.machine.max_acc / 2 ** 47, block=block,
+                first_rescue=rescued.index(True) if any(rescued) else None, ranges=wrong_by_range)
 
 
 def main():
@@ -101,7 +109,10 @@ def main():
     wrong, delay, turn = result["best"]
     print("decision errors after symbol 100: %d of %d (delay %d, rotation %d x 90 deg)"
           % (wrong, symbols - 100, delay, turn))
-    print("rescues %d, largest accumulator %.4f of range" % (result["rescues"], result["acc"]))
+    for first, last, wrong, rescues in result["ranges"]:
+        print("symbols %d-%d: %d decision errors, %d rescues" % (first, last - 1, wrong, rescues))
+    print("rescues %d, first at symbol %s, largest accumulator %.4f of range"
+          % (result["rescues"], result["first_rescue"], result["acc"]))
 
 
 if __name__ == "__main__":
