@@ -49,7 +49,7 @@ paths that the flow's own constraints keep free.
 Not checked
 ===========
 
-Only the flow's constraint set was timed on the tree, not each sign-off mode. The early arrival at
-banks 0 and 2 is only 0.38 to 0.5 ns at the slow corner; nothing holds the builder to the planned
-0.8 ns, so a later netlist may come out differently. Parasitics are placement estimates, and there
+Only the flow's constraint set was timed on the tree, not each sign-off mode. The latest macro clock
+pins are only 0.38 ns ahead of the mean register at the slow corner. Nothing holds the builder to the
+planned 0.8 ns, so a later netlist may come out differently. Parasitics are placement estimates, and there
 is no routing yet.
