@@ -6,11 +6,14 @@ The adaptation engine runs the multichannel a priori fast transversal filter
 of *Sahand-EQ equalizer specification*, section Adaptation algorithm, in the
 fixed-point formats of that document. This note shows the engine converging
 on a representative troposcatter channel, compares it with the same recursion
-in double precision, and records how long the recursion stays stable. Every
-figure comes from the reference model, from two named runs:
+in double precision, and records how long the recursion stays stable. The
+figures come from the reference model, from two named runs and from the
+check of the recursion against a direct RLS:
 
 * run A: ``python3 model/convergence.py 3 2000`` (channel seed 3);
-* run B: ``python3 model/convergence.py 18 2000`` (channel seed 18).
+* run B: ``python3 model/convergence.py 18 2000`` (channel seed 18);
+* the drift check: ``check_ftf.run(symbols=n, delta=4.0)`` of
+  ``model/check_ftf.py`` for n = 1,000, 2,000 and 3,000.
 
 Channel
 =======
@@ -73,8 +76,9 @@ Symbols (A)    Fixed (dB) Float (dB) Max ``|y - y_f|``
 ============== ========== ========== ===============
 
 The error falls from -4.6 dB to about -16 dB within 200 symbols. Up to
-symbol 700 the fixed-point and double-precision errors agree to 0.1 dB in
-every block, and the outputs differ by less than 2e-2. Run B behaves the same
+symbol 700 the fixed-point and double-precision errors agree to 0.2 dB in
+every block, and the outputs differ by less than 2e-2 except in block 50-74,
+where the largest difference is 0.12. Run B behaves the same
 way: -8.7 dB in the first block, -18 dB from symbol 200, and agreement to
 0.1 dB up to symbol 700.
 
@@ -91,8 +95,9 @@ First rescue    symbol 806               symbol 732
 
 Decision errors are counted against the transmitted symbols at the decision
 delay of the preamble. The largest accumulator value was 0.16 of the ACC
-range in run A and 0.04 in run B, and no W24 result saturated in the rank-one
-update of beta once beta was stored divided by 8.
+range in run A and 0.04 in run B. Saturating W24 results were counted in a
+separate 150-symbol run on channel seed 3: none occurred once beta was stored
+divided by 8, against 15 in the rank-one update of beta before.
 
 Long-run stability
 ==================
@@ -109,7 +114,7 @@ The drift is the known numerical instability of the unstabilized fast
 transversal filter, not a fault of the fixed-point program. In double
 precision the same recursion departs from a direct RLS with an explicit
 inverse by 3e-10 after 1,000 symbols, 5e-7 after 2,000 and 8e-4 after 3,000
-(``check_ftf.run`` of ``model/check_ftf.py`` with ``delta`` = 4), a growth of
+(the drift check above), a growth of
 about 1,000 times every 1,000 symbols, close to one e-fold per
 ``1 / (1 - lambda)`` = 128 symbols. Starting from W24 rounding errors near
 1e-6, the fixed-point engine reaches errors of order one after about 800
@@ -131,6 +136,8 @@ Only QPSK was run for this note; the 16-QAM cases of the testbench check
 bit-exactness only. No run covers a change of channel faster than the
 Doppler frequency above, a slicer decision delay other than two symbols, or
 a start from the default weights without a preamble. A decision-directed
-start from the default weights was tried once on run A's channel and settled
-on a solution whose small error came from the feedback taps reproducing past
-decisions, with decisions unrelated to the transmitted symbols.
+start from the default weights was tried once, on channel seed 3 of an
+earlier version of the channel model with samples about 2.3 times larger. It
+settled on a solution whose small error came from the feedback taps
+reproducing past decisions, with decisions unrelated to the transmitted
+symbols.
