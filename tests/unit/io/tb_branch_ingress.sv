@@ -95,6 +95,7 @@ module tb_branch_ingress;
 
   word_t words [$];
   int    transfers = 0;
+  int    restarts = 0;
   int    config_words = 0;
   logic  [15:0] tags [$];
 
@@ -216,10 +217,7 @@ module tb_branch_ingress;
       symbol(100 + i, 1'b0);
     drain(400);
     expect_equal(tready, 0, "not ready with a full buffer");
-    if (held_words < 9'd254 || held_words > 9'd256) begin
-      $display("ERROR %0d words held", held_words);
-      errors++;
-    end
+    expect_equal(held_words, 255, "words held at the limit, one more than 254");
     expect_equal(held_words, transfers, "every transfer stored");
     read_symbol(100);
     repeat (3) @(posedge clk);
@@ -253,23 +251,31 @@ module tb_branch_ingress;
 
     // realign: a branch more than 64 symbols ahead of one still searching
     others_locked = 1'b0;
-    for (int i = 1; i < 66; i++)
-      symbol(i, 1'b0);
-    symbol(66, 1'b1);
     fork
       begin
-        automatic int restarts = 0;
-        repeat (400) begin
+        repeat (800) begin
           @(posedge clk);
           if (restart)
             restarts++;
         end
-        expect_equal(restarts, 1, "one restart");
       end
-      drain(400);
-    join
-    expect_equal(locked, 1, "locked again on the next marker");
-    expect_equal(held_words, 2, "only the new symbol held");
+      begin
+        for (int i = 1; i < 65; i++)
+          symbol(i, 1'b0);
+        drain(400);
+        expect_equal(restarts, 0, "no restart up to symbol 64");
+        expect_equal(held_words, 130, "symbols 0 to 64 held");
+        symbol(65, 1'b0);
+        drain(20);
+        expect_equal(restarts, 1, "restart at the first sample of symbol 65");
+        expect_equal(locked, 0, "searching after the restart");
+        expect_equal(held_words, 0, "stored samples discarded");
+        symbol(66, 1'b1);
+        drain(20);
+        expect_equal(locked, 1, "locked again on the next marker");
+        expect_equal(held_words, 2, "only the new symbol held");
+      end
+    join_any
 
     if (errors == 0)
       $display("TEST PASS branch_ingress");

@@ -97,6 +97,12 @@ module tb_config_parser;
     expected.push_back(action(1, 4, 48'h0000_0000_0003, 6));
     compare("register write");
 
+    // reserved header bits are ignored
+    send(32'h1fff_0005, 1'b1, 1'b0, 7);
+    send(32'h0000_0042, 1'b0, 1'b1, 7);
+    expected.push_back(action(1, 5, 48'h42, 7));
+    compare("reserved bits");
+
     // state write: I then Q, high bits of each word ignored
     send(32'h2000_00ff, 1'b1, 1'b0, 9);
     send(32'hab12_3456, 1'b0, 1'b0, 9);
