@@ -1,6 +1,6 @@
-=========================
+============================
 Flow checks on faulty inputs
-=========================
+============================
 
 Each check that the flow adds was run once on a damaged copy of run1's placed database or of its
 constraints, and failed as it should. The damaged copies were made in scratch sessions and are not

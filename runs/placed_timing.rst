@@ -1,6 +1,6 @@
-============================
+=============================
 Placed timing of the full RTL
-============================
+=============================
 
 Run1's placed database (``build/run1/8_detail_place``, sources as in *First synthesis of the full
 RTL*, two lanes) was timed in each sign-off mode with that mode's constraints, at the slow corner
