@@ -34,7 +34,7 @@
   "reset": {"port": "rst_n", "active": "low", "sync": true},
   "bench": {
     "top": "sahand_eq_tb",
-    "files": ["tb/bench_pkg.sv", "tb/axis_rules.sv", "tb/branch_source.sv", "tb/output_checker.sv", "tb/sahand_eq_tb.sv"],
+    "files": ["tb/bench_pkg.sv", "tb/branch_source.sv", "tb/axis_rules.sv", "tb/output_checker.sv", "tb/sahand_eq_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
