@@ -37,9 +37,9 @@ module branch_source
     return BRANCH == 0 && is_config(beats[i]);
   endfunction
 
-  // Symbol numbers follow the branch's frame search: lock on a first sample with the marker,
-  // then first and second samples in turn, dropping any out of turn. A configuration word
-  // takes the number of the next first sample as its tag, or 0 before the lock.
+  // symbol numbers follow the frame search: lock on a first sample with the marker, then take
+  // first and second samples in turn and drop any out of turn. A configuration word is tagged
+  // with the number of the next first sample, or 0 before the lock.
   function automatic void number_beats();
     bit locked = 0;
     bit second_due = 0;
@@ -118,8 +118,8 @@ module branch_source
     return -1;
   endfunction
 
-  // Samples before the branches' common search prefix ends go out one a cycle, later ones
-  // at one symbol a slot.
+  // samples of the search prefix that all branches share go out one a cycle, later ones at
+  // one symbol a slot
   function automatic int due(int i);
     int start;
     if (!paced || sample_number[i] < 0)

@@ -78,7 +78,7 @@ module sahand_eq_tb;
   );
 
   // reset and memory BIST windows
-  // The counts hold the run of equal samples of rst_n and mbist_en up to the previous edge.
+  // the counts hold the run of equal samples of rst_n and mbist_en up to the previous edge.
   // tready and out_tvalid are checked low from the edge after rst_n is first sampled low to
   // the edge after it is sampled high, and from the third edge that samples mbist_en high
   // to the seventh that samples it low. Every tready must be high at the edge after either.
