@@ -210,6 +210,12 @@ decision of symbol n has already been sent and is not affected. When
 adaptation is disabled (``CONTROL[1]`` low) the RLS segment is not run and
 ``r`` does not toggle.
 
+The rescue keeps the state of symbol n-1, which does not stop the slow
+numerical drift of the recursion. In fixed point the drift reaches the rescue
+bounds after about 700 to 800 symbols, after which nearly every symbol is
+rescued and the adaptation stops (*Sahand-EQ adaptation convergence*, section
+Long-run stability).
+
 Adaptation engine
 =================
 

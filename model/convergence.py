@@ -3,6 +3,7 @@ import sys
 
 import numpy as np
 
+import arith
 import channel
 import equalizer
 import layout
@@ -39,7 +40,23 @@ def quantized(weights):
     return out
 
 
-def run(seed=3, symbols=600, block=25):
+def reload_predictors(engine):
+    """Write the default state into every bank word except the weights."""
+    m, plan = engine.machine, engine.plan
+    kept = {}
+    for lane in range(engine.geometry.lanes):
+        for copy in (0, program.NEW):
+            for tap in range(20):
+                la = (plan.cur("W") + copy + tap) % 1024
+                kept[(lane, la)] = tuple(int(v) for v in m.read_word(lane, la, 1))
+    for bank in range(8):
+        for row in range(256):
+            m.banks[bank, row] = arith.unpack_w24(m.defaults(bank, row))
+    for (lane, la), value in kept.items():
+        m.write_word(lane, la, 1, value)
+
+
+def run(seed=3, symbols=600, block=25, reload=False):
     chan = channel.Troposcatter(seed=seed)
     start = quantized(acquire(chan))
     chan.signal_power = chan.noise_power = 0.0
@@ -55,6 +72,8 @@ def run(seed=3, symbols=600, block=25):
         samples = [(channel.to_s16(x[b, 0]), channel.to_s16(x[b, 1])) for b in range(4)]
         soft, _, was_rescued = engine.symbol(samples)
         rescued.append(was_rescued)
+        if was_rescued and reload:
+            reload_predictors(engine)
         y = complex(*soft) / 32768
         decision = complex(*engine.decision) / 32768
 
@@ -97,9 +116,11 @@ def run(seed=3, symbols=600, block=25):
 def main():
     seed = int(sys.argv[1]) if len(sys.argv) > 1 else 3
     symbols = int(sys.argv[2]) if len(sys.argv) > 2 else 600
-    result = run(seed, symbols)
+    reload = len(sys.argv) > 3 and sys.argv[3] == "reload"
+    result = run(seed, symbols, reload=reload)
     block = result["block"]
-    print("seed %d, %d symbols, SNR per branch %.1f dB, signal RMS %.3f" % (seed, symbols, result["snr"], result["level"]))
+    print("seed %d, %d symbols, SNR per branch %.1f dB, signal RMS %.3f%s"
+          % (seed, symbols, result["snr"], result["level"], ", predictors reloaded on rescue" if reload else ""))
     print("%-12s %12s %12s %14s" % ("symbols", "fixed dB", "float dB", "max |y-y_f|"))
     for start in range(0, symbols, block):
         fixed = np.mean(result["fixed"][start:start + block])
