@@ -41,80 +41,48 @@ module recip_unit (
 
   assign normalized = x[22:0] << leading_zeros;
 
-  // stages 2 and 3: m * y0
+  // One multiplier serves the four products in turn, each taking its stages
+  // 1 and 2 of the multiplier: m * y0 in stages 2 and 3, y0 * (2^23 - t) in
+  // 4 and 5, m * y1 in 6 and 7, y1 * (2^23 - t) in 8, finished in stage 9.
+  // A second reciprocal may start 1, 3, 5 or 7 or more cycles after the
+  // first, never 2, 4 or 6.
+  logic [22:0] factor_a;
+  logic [22:0] factor_b;
+  logic [22:0] correction;
+  logic [47:0] product_sum;
+  logic [47:0] product_carry;
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [47:0] product_seed;
+  logic [47:0] product;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  booth_multiplier #(.WIDTH_A(24), .WIDTH_B(24)) u_first_product (
+  assign correction = 23'((24'd1 << 23) - {1'b0, product[45:23]});
+
+  always_comb begin
+    if (valid_q[1]) begin
+      factor_a = mantissa_q[1];
+      factor_b = SEED[mantissa_q[1][21:16]];
+    end else if (valid_q[3]) begin
+      factor_a = seed_q[3];
+      factor_b = correction;
+    end else if (valid_q[5]) begin
+      factor_a = mantissa_q[5];
+      factor_b = product[44:22];
+    end else begin
+      factor_a = estimate_q[7];
+      factor_b = correction;
+    end
+  end
+
+  booth_multiplier #(.WIDTH_A(24), .WIDTH_B(24)) u_multiplier (
     .clk     (clk),
     .rst_n   (rst_n),
-    .a       ({1'b0, mantissa_q[1]}),
-    .b       ({1'b0, SEED[mantissa_q[1][21:16]]}),
+    .a       ({1'b0, factor_a}),
+    .b       ({1'b0, factor_b}),
     .one     (1'b0),
     .negate  (1'b0),
-    .sum     (),
-    .carry   (),
-    .product (product_seed)
-  );
-
-  // stages 4 and 5: y0 * (2^23 - t)
-  logic [22:0] first_correction;
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [47:0] product_first;
-  /* verilator lint_on UNUSEDSIGNAL */
-
-  assign first_correction = 23'((24'd1 << 23) - {1'b0, product_seed[45:23]});
-
-  booth_multiplier #(.WIDTH_A(24), .WIDTH_B(24)) u_first_step (
-    .clk     (clk),
-    .rst_n   (rst_n),
-    .a       ({1'b0, seed_q[3]}),
-    .b       ({1'b0, first_correction}),
-    .one     (1'b0),
-    .negate  (1'b0),
-    .sum     (),
-    .carry   (),
-    .product (product_first)
-  );
-
-  // stages 6 and 7: m * y1
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [47:0] product_estimate;
-  /* verilator lint_on UNUSEDSIGNAL */
-
-  booth_multiplier #(.WIDTH_A(24), .WIDTH_B(24)) u_second_product (
-    .clk     (clk),
-    .rst_n   (rst_n),
-    .a       ({1'b0, mantissa_q[5]}),
-    .b       ({1'b0, product_first[44:22]}),
-    .one     (1'b0),
-    .negate  (1'b0),
-    .sum     (),
-    .carry   (),
-    .product (product_estimate)
-  );
-
-  // stage 8: y1 * (2^23 - t) in carry-save form
-  logic [22:0] second_correction;
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [47:0] second_sum;
-  logic [47:0] second_carry;
-  logic [47:0] product_second;
-  /* verilator lint_on UNUSEDSIGNAL */
-
-  assign second_correction = 23'((24'd1 << 23) - {1'b0, product_estimate[45:23]});
-
-  booth_multiplier #(.WIDTH_A(24), .WIDTH_B(24)) u_second_step (
-    .clk     (clk),
-    .rst_n   (rst_n),
-    .a       ({1'b0, estimate_q[7]}),
-    .b       ({1'b0, second_correction}),
-    .one     (1'b0),
-    .negate  (1'b0),
-    .sum     (second_sum),
-    .carry   (second_carry),
-    .product (product_second)
+    .sum     (product_sum),
+    .carry   (product_carry),
+    .product (product)
   );
 
   // stage 9: final add, denormalize, round and saturate
@@ -122,7 +90,7 @@ module recip_unit (
   logic [23:0] result;
   logic        result_saturated;
 
-  assign reciprocal = 24'((second_sum + second_carry) >> 22);
+  assign reciprocal = 24'((product_sum + product_carry) >> 22);
 
   always_comb begin
     result_saturated = 1'b0;
@@ -167,7 +135,7 @@ module recip_unit (
       for (int i = 2; i <= 5; i++) mantissa_q[i] <= mantissa_q[i - 1];
       seed_q[2] <= SEED[mantissa_q[1][21:16]];
       seed_q[3] <= seed_q[2];
-      estimate_q[6] <= product_first[44:22];
+      estimate_q[6] <= product[44:22];
       estimate_q[7] <= estimate_q[6];
       y <= result;
       saturated <= result_saturated;
@@ -175,5 +143,13 @@ module recip_unit (
   end
 
   assign done = valid_q[9];
+
+`ifndef SYNTHESIS
+  always @(posedge clk) begin
+    if (start && (valid_q[2] || valid_q[4] || valid_q[6])) begin
+      $error("recip_unit: started an even number of cycles below eight after the last start");
+    end
+  end
+`endif
 
 endmodule

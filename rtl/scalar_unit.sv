@@ -301,7 +301,9 @@ module scalar_unit
   logic [47:0] slice_error;
   logic [7:0]  slice_levels;
   logic [31:0] slice_soft;
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [31:0] slice_sample;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   slicer u_slicer (
     .qam16           (qam16),
@@ -324,7 +326,7 @@ module scalar_unit
       if (control_2.valid && control_2.sop == SOP_SLICE) begin
         symbol_soft <= slice_soft;
         symbol_decision <= slice_levels;
-        decision_word <= {16'd0, slice_sample};
+        decision_word <= {16'd0, feedback_sample(slice_sample[31:17]), feedback_sample(slice_sample[15:1])};
       end
     end
   end
@@ -620,6 +622,11 @@ module scalar_unit
   // helpers
   function automatic logic [47:0] sample_to_word(input logic [31:0] sample);
     return {{3{sample[31]}}, sample[31:16], 5'd0, {3{sample[15]}}, sample[15:0], 5'd0};
+  endfunction
+
+  // the decision channel takes half the decision, exact because every level is even
+  function automatic logic [15:0] feedback_sample(input logic [15:1] sample);
+    return {sample[15], sample[15:1]};
   endfunction
 
   function automatic logic signed [24:0] sign_extend(input logic [23:0] word);

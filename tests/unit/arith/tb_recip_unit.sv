@@ -72,12 +72,27 @@ module tb_recip_unit;
     end
   endtask
 
+  // starts 2, 4 and 6 cycles apart share the multiplier, so they wait
+  bit started [longint];
+
+  function automatic bit may_start();
+    return !started.exists(cycle - 2) && !started.exists(cycle - 4) && !started.exists(cycle - 6);
+  endfunction
+
   // the answer of a case comes from the vector file when there is one
   task automatic issue(input logic [23:0] value, input logic gap, input logic [24:0] answer, input logic use_answer);
     @(negedge clk);
     cycle++;
     check_outputs();
+    while (!gap && !may_start()) begin
+      start = 1'b0;
+      x = 24'($urandom);
+      @(negedge clk);
+      cycle++;
+      check_outputs();
+    end
     start = !gap;
+    if (!gap) started[cycle] = 1'b1;
     x = gap ? 24'($urandom) : value;
     if (!gap) begin
       expected_t entry;

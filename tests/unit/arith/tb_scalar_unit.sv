@@ -93,6 +93,7 @@ module tb_scalar_unit;
   longint      written_until [32];
   longint      read_until [32];
   bit          port_used [longint];
+  bit          recip_started [longint];
   longint      cycle = 0;
   longint      free_at = 0;
   longint      recip_until = -1;
@@ -362,6 +363,11 @@ module tb_scalar_unit;
     if (operation == SOP_LDB && store_until >= cycle) ok = 1'b0;
     if (operation == SOP_STB && load_until >= cycle) ok = 1'b0;
     if (operation == SOP_CHK && (recip_until >= cycle || check_until >= cycle)) ok = 1'b0;
+    if (operation == SOP_RECIP) begin
+      for (int gap = 2; gap <= 6; gap += 2) begin
+        if (recip_started.exists(cycle - gap)) ok = 1'b0;
+      end
+    end
     if (!ok) return;
 
     issued[operation]++;
@@ -437,6 +443,7 @@ module tb_scalar_unit;
         note_read(word.sa, cycle);
         result = recip(reference_s[word.sa][23:0]);
         schedule_write(word.sd, cycle + 9, {24'd0, result[23:0]});
+        recip_started[cycle] = 1'b1;
         recip_until = cycle + 9;
         if (result[24]) saturation_seen = 1'b1;
       end
@@ -678,7 +685,7 @@ module tb_scalar_unit;
     if (expect_symbol) begin
       beat_t beat;
       beat = beats.pop_front();
-      if (symbol_soft !== beat.estimate || symbol_decision !== beat.levels || decision_word !== {16'd0, beat.sample}) begin
+      if (symbol_soft !== beat.estimate || symbol_decision !== beat.levels || decision_word !== {16'd0, beat.sample[31], beat.sample[31:17], beat.sample[15], beat.sample[15:1]}) begin
         errors++;
         if (errors <= 20) $display("MISMATCH cycle %0d symbol %h %h %h expected %h %h %h", cycle, symbol_soft,
                                    symbol_decision, decision_word, beat.estimate, beat.levels, beat.sample);
