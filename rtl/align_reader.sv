@@ -32,6 +32,7 @@ module align_reader (
   logic [3:0] have_second_next;
   logic       first_take;
   logic       second_take;
+  logic       advance_next;
 
   // second samples are collected once the first read has left, and the newest
   // one is taken from the writer instead of the buffer
@@ -43,7 +44,8 @@ module align_reader (
 
   assign first_take  = first_valid && first_ready;
   assign second_take = second_valid && second_ready;
-  assign advance     = (first_taken || first_take) && (second_taken || second_take);
+  // the engine's takes are registered before they move the buffer pointers
+  assign advance_next = (first_taken || first_take) && (second_taken || second_take) && !advance;
 
   always_comb begin
     have_second_next = have_second | bypass | second_stage_2;
@@ -52,14 +54,17 @@ module align_reader (
   // read pipeline: request, macro access, data
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      advance        <= 1'b0;
       first_stage    <= '0;
       second_stage_1 <= '0;
       second_stage_2 <= '0;
     end else if (clear) begin
+      advance        <= 1'b0;
       first_stage    <= '0;
       second_stage_1 <= '0;
       second_stage_2 <= '0;
     end else begin
+      advance        <= advance_next;
       first_stage    <= {first_stage[0], read_first};
       second_stage_1 <= read_second;
       second_stage_2 <= second_stage_1;

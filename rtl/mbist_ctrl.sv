@@ -54,7 +54,8 @@ module mbist_ctrl #(
   logic                 access_value;
   logic                 check;
   logic                 expected;
-  logic [11:0]          mismatch;
+  logic [7:0][5:0]      bank_mismatch;
+  logic [3:0][3:0]      buffer_mismatch;
 
   // march c-: up w0, up r0 w1, up r1 w0, down r0 w1, down r1 w0, up r0
   always_comb begin
@@ -204,26 +205,29 @@ module mbist_ctrl #(
     end
   end
 
-  // one mismatch register a macro, so each compare stays beside its macro
+  // one mismatch register a byte, so each compare stays short and beside its macro
   logic       check_data;
   logic       expected_data;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      check_data    <= 1'b0;
-      expected_data <= 1'b0;
-      mismatch      <= '0;
-      mbist_fail    <= 1'b0;
+      check_data      <= 1'b0;
+      expected_data   <= 1'b0;
+      bank_mismatch   <= '0;
+      buffer_mismatch <= '0;
+      mbist_fail      <= 1'b0;
     end else begin
       check_data    <= check;
       expected_data <= expected;
       for (int k = 0; k < 8; k++)
-        mismatch[k] <= check_data && bank_read_data[k] != {48{expected_data}};
+        for (int j = 0; j < 6; j++)
+          bank_mismatch[k][j] <= check_data && bank_read_data[k][8*j +: 8] != {8{expected_data}};
       for (int k = 0; k < 4; k++)
-        mismatch[8 + k] <= check_data && buffer_read_data[k] != {32{expected_data}};
+        for (int j = 0; j < 4; j++)
+          buffer_mismatch[k][j] <= check_data && buffer_read_data[k][8*j +: 8] != {8{expected_data}};
       if (state == IDLE || state == DRAIN || state == LEAVE || state == RELEASE)
         mbist_fail <= 1'b0;
-      else if (|mismatch)
+      else if (|bank_mismatch || |buffer_mismatch)
         mbist_fail <= 1'b1;
     end
   end
