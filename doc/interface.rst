@@ -121,7 +121,8 @@ while the engine waits for it bypasses the buffer. The second samples of all
 four branches are presented to the engine in the second cycle after the edge
 that transfers the last of them (run ``tb_sahand_eq_io_paced`` of the io unit
 tests). The output register adds one cycle after the engine's symbol beat.
-Together these are the port share of the latency limit of the specification.
+Together these three cycles are the port share of the latency limit in
+*Sahand-EQ equalizer specification*.
 
 Configuration packets
 =====================
