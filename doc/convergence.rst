@@ -12,6 +12,7 @@ check of the recursion against a direct RLS:
 
 * run A: ``python3 model/convergence.py 3 2000`` (channel seed 3);
 * run B: ``python3 model/convergence.py 18 2000`` (channel seed 18);
+* runs C and D: the same with ``reload`` as a third argument (see below);
 * the drift check: ``check_ftf.run(symbols=n, delta=4.0)`` of
   ``model/check_ftf.py`` for n = 1,000, 2,000 and 3,000.
 
@@ -127,7 +128,28 @@ the fast transversal filter, which also computes the backward a priori error
 directly as ``eta(n) - B^H(n-1) x(n)`` (one more pass of 180
 multiply-accumulates a lane) and feeds the difference between the two forms
 back into the update, or a rescue that reloads the default predictor state
-while keeping the weights. Neither has been modelled or scheduled.
+while keeping the weights.
+
+The second option was modelled. With ``reload``, the script writes the
+default state into every bank word except the weights after each rescued
+symbol, as a clear sequence that skipped the weight rows would. Runs C and D
+repeat runs A and B with it:
+
+=============== ======================== ========================
+Symbols         Run C (seed 3)           Run D (seed 18)
+=============== ======================== ========================
+100-599         0 errors, 0 rescues      0 errors, 0 rescues
+600-1099        0 errors, 1 rescue       0 errors, 1 rescue
+1100-1599       0 errors, 1 rescue       0 errors, 1 rescue
+1600-1999       0 errors, 0 rescues      0 errors, 0 rescues
+Error, 1800-24  -15.0 dB                 -14.3 dB
+=============== ======================== ========================
+
+Each reload restarts the recursion, which then runs for several hundred
+symbols before it drifts out again, while the weights carry the equalizer
+through the restart. The model does not include the time such a partial
+clear would take in the engine (up to 256 cycles), the specification does
+not define it, and its schedule was not made.
 
 What was not run
 ================
