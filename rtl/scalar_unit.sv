@@ -81,20 +81,37 @@ module scalar_unit
     end
   end
 
-  // operand reads, stage 0
+  // operand reads, stage 0; the addresses of later elements are kept ready
+  // so that no adder lies between the issue and the register file
   logic [4:0]  read_a_address;
   logic [4:0]  read_b_address;
+  logic [4:0]  next_a_address;
+  logic [4:0]  next_b_address;
   logic [47:0] read_a;
   logic [47:0] read_b;
 
-  always_comb begin
-    read_a_address = current.sa + (current.ia ? 5'(index) : 5'd0);
-    read_b_address = current.sb + (current.ib ? 5'(index) : 5'd0);
-    if (current.sop == SOP_STB) begin
-      read_a_address = current.sa + 5'(index);
-    end
-    if (current.sop == SOP_OPV) begin
-      read_b_address = read_a_address;
+  function automatic logic [4:0] step_a(input sop_t sop, input logic ia);
+    return (ia || sop == SOP_STB) ? 5'd1 : 5'd0;
+  endfunction
+
+  function automatic logic [4:0] step_b(input sop_t sop, input logic ia, input logic ib);
+    if (sop == SOP_OPV) return step_a(sop, ia);
+    return ib ? 5'd1 : 5'd0;
+  endfunction
+
+  assign read_a_address = issue ? instr.sa : next_a_address;
+  assign read_b_address = issue ? (instr.sop == SOP_OPV ? instr.sa : instr.sb) : next_b_address;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      next_a_address <= '0;
+      next_b_address <= '0;
+    end else if (issue) begin
+      next_a_address <= instr.sa + step_a(instr.sop, instr.ia);
+      next_b_address <= (instr.sop == SOP_OPV ? instr.sa : instr.sb) + step_b(instr.sop, instr.ia, instr.ib);
+    end else if (active) begin
+      next_a_address <= next_a_address + step_a(held.sop, held.ia);
+      next_b_address <= next_b_address + step_b(held.sop, held.ia, held.ib);
     end
   end
 

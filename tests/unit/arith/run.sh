@@ -3,7 +3,7 @@ set -uo pipefail
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 build=$root/build/unit_arith
-tests=${*:-booth_multiplier mac_lane recip_unit slicer scalar_unit}
+tests=${*:-booth_multiplier mac_lane recip_unit slicer scalar_unit scalar_unit_one_lane}
 seed=${SEED:-1}
 passed=0
 failed=0
@@ -13,22 +13,29 @@ for test in $tests; do
   work=$build/$test
   mkdir -p "$work"
 
-  if ! verilator --binary --timing --timescale 1ns/1ps -j 2 -Wall -Wno-DECLFILENAME -Wno-PINCONNECTEMPTY \
-      --top-module "tb_$test" -F "tests/unit/arith/$test.f" -Mdir "$work" -o tb \
-      > "$work/build.log" 2>&1; then
-    echo "FAIL $test: build, see $work/build.log"
+  # testbench, its parameters and the model vectors it replays
+  unit=$test
+  parameters=
+  vectors=
+  case $test in
+    mac_lane) vectors=tests/cases/arith/mac.hex ;;
+    recip_unit) vectors=tests/cases/arith/recip.hex ;;
+    scalar_unit_one_lane)
+      unit=scalar_unit
+      parameters=-GLANES=1
+      ;;
+  esac
+
+  if [ -n "$vectors" ] && [ ! -s "$vectors" ]; then
+    echo "FAIL $test: $vectors missing"
     failed=$((failed + 1))
     continue
   fi
 
-  # model vectors, where the unit has them
-  case $test in
-    mac_lane) vectors=tests/cases/arith/mac.hex ;;
-    recip_unit) vectors=tests/cases/arith/recip.hex ;;
-    *) vectors= ;;
-  esac
-  if [ -n "$vectors" ] && [ ! -s "$vectors" ]; then
-    echo "FAIL $test: $vectors missing"
+  if ! verilator --binary --timing --timescale 1ns/1ps -j 2 -Wall -Wno-DECLFILENAME -Wno-PINCONNECTEMPTY \
+      --top-module "tb_$unit" $parameters -F "tests/unit/arith/$unit.f" -Mdir "$work" -o tb \
+      > "$work/build.log" 2>&1; then
+    echo "FAIL $test: build, see $work/build.log"
     failed=$((failed + 1))
     continue
   fi

@@ -1,6 +1,8 @@
 /* verilator lint_off WIDTHEXPAND */
 /* verilator lint_off WIDTHTRUNC */
-module tb_scalar_unit;
+module tb_scalar_unit #(
+  parameter int LANES = 2
+);
   import eq_pkg::*;
 
   logic             clk;
@@ -35,7 +37,7 @@ module tb_scalar_unit;
   logic [23:0]      gamma_value;
   logic [47:0]      decision_word;
 
-  scalar_unit dut (.*);
+  scalar_unit #(.LANES(LANES)) dut (.*);
 
   initial clk = 1'b0;
   always #1 clk = ~clk;
@@ -196,8 +198,8 @@ module tb_scalar_unit;
     int local_index;
     int offset;
     int length;
-    lane = channel >= 5;
-    local_index = channel >= 5 ? channel - 5 : channel;
+    lane = LANES == 2 && channel >= 5;
+    local_index = lane ? channel - 5 : channel;
     length = channel == 8 ? 8 : 4;
     case (select)
       LDSEL_HEAD: offset = 4 * local_index;
@@ -564,7 +566,7 @@ module tb_scalar_unit;
     sign = ssign_t'(pick(3));
     word.ssign = sign;
     row = $urandom % 9;
-    lanes = ($urandom % 4 == 0) ? 2'b01 : 2'b11;
+    lanes = ($urandom % 4 == 0 || LANES == 1) ? 2'b01 : 2'b11;
     for (int l = 0; l < 2; l++) begin
       destination[l] = (int'(word.sdst) + (l == 1 ? int'(word.soff) : 0) + row) % 32;
       source[l] = (int'(word.sadd) + (l == 1 ? int'(word.soff) : 0) + row) % 32;
@@ -816,7 +818,7 @@ module tb_scalar_unit;
     end
     $display("instructions by operation: %p", issued);
     if (errors == 0 && checked_writes > 0) begin
-      $display("PASS scalar_unit %0d writes, %0d combine rows, %0d instructions", checked_writes, combined,
+      $display("PASS scalar_unit, %0d lanes: %0d writes, %0d combine rows, %0d instructions", LANES, checked_writes, combined,
                issued.sum());
     end else begin
       $display("FAIL scalar_unit %0d errors", errors);
