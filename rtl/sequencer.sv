@@ -94,7 +94,7 @@ module sequencer
 );
 
   localparam logic signed [11:0] LEAD = 12'sd3;
-  localparam int CHECK_WINDOW = 3;
+  localparam int CHECK_WINDOW = 2;
   localparam logic [23:0] LANES_ID = 24'(LANES);
 
   // register defaults
@@ -118,6 +118,8 @@ module sequencer
   logic bist_mode_qq;
   logic bist_exit;
 
+  // bist_mode comes from the controller's register; the engine follows it one cycle later
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bist_mode_q  <= 1'b0;
@@ -128,8 +130,8 @@ module sequencer
     end
   end
 
-  // no functional access in the cycle after A_BIST_EN falls
-  assign restart   = bist_mode | bist_mode_q;
+  // no functional access in the two cycles after A_BIST_EN falls
+  assign restart   = bist_mode_q | bist_mode_qq;
   assign bist_exit = bist_mode_qq & ~bist_mode_q;
 
   // clear sequence
@@ -140,11 +142,11 @@ module sequencer
     if (!rst_n) begin
       clearing  <= 1'b1;
       clear_row <= '0;
-    end else if (restart) begin
-      clearing  <= 1'b0;
-      clear_row <= '0;
     end else if (bist_exit) begin
       clearing  <= 1'b1;
+      clear_row <= '0;
+    end else if (restart) begin
+      clearing  <= 1'b0;
       clear_row <= '0;
     end else if (clearing) begin
       clear_row <= clear_row + 8'd1;
@@ -153,7 +155,16 @@ module sequencer
     end
   end
 
-  assign clear_busy = clearing | restart | bist_exit;
+  assign clear_busy = clearing | restart | bist_mode;
+
+  // unit queue heads
+  instr_t             head_word [4];
+  segment_t           head_segment [4];
+  logic [3:0]         head_valid;
+  logic [3:0]         head_due;
+  logic [3:0]         head_pop;
+  logic [1:0]         slot_final;
+  logic [1:0]         slot_busy;
 
   // segment control
   segment_t           segment;
@@ -305,6 +316,12 @@ module sequencer
   end
 
   // program fetch
+  logic       load_push;
+  logic       load_full;
+  logic       load_head_valid;
+  instr_t     load_head_word;
+  segment_t   load_head_segment;
+  logic       load_start;
   segment_t   fetch_segment;
   logic [6:0] fetch_index;
   logic       fetch_valid;
@@ -319,7 +336,8 @@ module sequencer
 
   assign rom_word    = seq_program::program_word(fetch_segment, fetch_index);
   assign fetch_flush = restart | rescue_accept | (finish & skip_rls);
-  assign fetch_stall = fetch_valid & queue_full[fetch_word.unit];
+  assign fetch_stall = fetch_valid & (queue_full[fetch_word.unit]
+                                      | (fetch_word.unit == UNIT_SCALAR & fetch_word.sop == SOP_LDB & load_full));
   assign fetch_advance = ~fetch_stall;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -421,14 +439,6 @@ module sequencer
     return result;
   endfunction
 
-  instr_t   head_word [4];
-  segment_t head_segment [4];
-  logic [3:0] head_valid;
-  logic [3:0] head_due;
-  logic [3:0] head_pop;
-  logic [1:0] slot_final;
-  logic [1:0] slot_busy;
-
   instr_queue #(.DEPTH(4)) u_slot0_queue (
     .clk          (clk),
     .rst_n        (rst_n),
@@ -485,11 +495,28 @@ module sequencer
     .head_segment (head_segment[UNIT_CONTROL])
   );
 
+  // addresses of the scalar loads, which leave two cycles ahead of their instruction
+  assign load_push = queue_push[UNIT_SCALAR] & (fetch_word.sop == SOP_LDB);
+
+  instr_queue #(.DEPTH(2)) u_load_queue (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .flush        (fetch_flush),
+    .push         (load_push),
+    .push_word    (scalar_fields(fetch_word)),
+    .push_segment (fetch_word_segment),
+    .full         (load_full),
+    .pop          (load_start),
+    .head_valid   (load_head_valid),
+    .head_word    (load_head_word),
+    .head_segment (load_head_segment)
+  );
+
   // dispatch
   always_comb begin
     for (int unit = 0; unit < 4; unit++) begin
       logic signed [11:0] due_cycle;
-      due_cycle = now + ((unit < 2) ? LEAD : 12'sd0);
+      due_cycle = now + ((unit < 2) ? LEAD : (unit == 2) ? 12'sd1 : 12'sd0);
       head_due[unit] = running & ~aborting & ~rescue_accept & head_valid[unit] & (head_segment[unit] == segment)
                        & (due_cycle >= $signed({2'b00, head_word[unit].start}));
     end
@@ -500,10 +527,12 @@ module sequencer
   // rescue test window
   logic [1:0] check_timer;
   logic       check_issue;
+  logic       check_next;
   logic       check_queued;
   logic [1:0] slot_conditional;
 
-  assign check_issue   = head_due[UNIT_SCALAR] & (head_word[UNIT_SCALAR].sop == SOP_CHK);
+  assign check_issue   = scalar_issue & (scalar_instr.sop == SOP_CHK) & running;
+  assign check_next    = head_due[UNIT_SCALAR] & (head_word[UNIT_SCALAR].sop == SOP_CHK);
   assign rescue_accept = rescue & (check_timer != 2'd0) & running & ~aborting;
   assign check_resolve = (check_timer == 2'd1) & ~rescue_accept;
   assign check_queued  = head_valid[UNIT_SCALAR] & (head_segment[UNIT_SCALAR] == segment)
@@ -523,7 +552,7 @@ module sequencer
   // vector instructions that follow an open rescue test may still be dropped
   always_comb begin
     for (int slot = 0; slot < 2; slot++)
-      slot_conditional[slot] = (check_timer != 2'd0) | check_issue
+      slot_conditional[slot] = (check_timer != 2'd0) | check_issue | check_next
                                | (check_queued & (head_word[UNIT_SCALAR].start < head_word[slot].start));
   end
 
@@ -555,8 +584,17 @@ module sequencer
     end
   end
 
-  assign scalar_issue = head_due[UNIT_SCALAR] | clear_issue;
-  assign scalar_instr = clear_issue ? clear_instr : head_word[UNIT_SCALAR];
+  // scalar instructions leave from registers, taken from the queue a cycle ahead of their start
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      scalar_issue <= 1'b0;
+      scalar_instr <= '0;
+    end else begin
+      scalar_issue <= head_due[UNIT_SCALAR] | clear_issue;
+      if (head_due[UNIT_SCALAR] || clear_issue)
+        scalar_instr <= clear_issue ? clear_instr : head_word[UNIT_SCALAR];
+    end
+  end
 
   // vector slots
   logic [1:0][LANES-1:0]       read_b;
@@ -669,9 +707,14 @@ module sequencer
   // scalar loads and stores
   // Loads read bank cycle s+i and stores write bank cycle s+i+2 of an instruction that starts
   // at s, so the load addresses are issued from the queue head a cycle ahead of the instruction.
-  function automatic logic [3:0] channel_bank_address(input ldsel_t select, input logic [9:0] base,
-                                                      input logic [3:0] channel, input logic copy,
-                                                      output logic [7:0] row);
+  typedef struct packed {
+    logic [2:0] bank;
+    logic [7:0] row;
+  } bank_word_t;
+
+  function automatic bank_word_t channel_bank_address(input ldsel_t select, input logic [9:0] base,
+                                                      input logic [3:0] channel, input logic copy);
+    bank_word_t word;
     logic       lane;
     logic [2:0] local_channel;
     logic [9:0] offset;
@@ -683,13 +726,13 @@ module sequencer
       LDSEL_INDEX: offset = 10'(local_channel);
       default:     offset = {5'd0, local_channel, 2'd0};
     endcase
-    address = base + offset;
-    row     = address[8:1];
-    return {1'b0, lane, address[9] ^ copy, address[0]};
+    address   = base + offset;
+    word.row  = address[8:1];
+    word.bank = {lane, address[9] ^ copy, address[0]};
+    return word;
   endfunction
 
   instr_t     scalar_head;
-  logic       load_start;
   logic       store_start;
   logic       load_active;
   logic       store_active;
@@ -701,15 +744,18 @@ module sequencer
   ldsel_t     store_select;
   logic [9:0] load_base;
   logic [9:0] store_base;
-  logic [3:0] load_bank;
-  logic [3:0] store_bank;
+  logic       load_copy;
+  logic       store_copy;
+  bank_word_t load_word;
+  bank_word_t store_word;
+  logic [2:0] load_bank;
+  logic [2:0] store_bank;
   logic [7:0] load_row;
   logic [7:0] store_row;
 
-  assign scalar_head = head_word[UNIT_SCALAR];
-  assign load_start  = running & ~aborting & ~rescue_accept & head_valid[UNIT_SCALAR]
-                       & (head_segment[UNIT_SCALAR] == segment) & (scalar_head.sop == SOP_LDB)
-                       & (now + 12'sd2 == $signed({2'b00, scalar_head.start}));
+  assign scalar_head = load_head_word;
+  assign load_start  = running & ~aborting & ~rescue_accept & load_head_valid & (load_head_segment == segment)
+                       & (now + 12'sd2 >= $signed({2'b00, scalar_head.start}));
   assign store_start = scalar_issue & (scalar_instr.sop == SOP_STB);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -719,6 +765,8 @@ module sequencer
       load_count   <= '0;
       load_select  <= LDSEL_HEAD;
       load_base    <= '0;
+      load_copy    <= 1'b0;
+      store_copy   <= 1'b0;
       store_active <= 1'b0;
       store_index  <= '0;
       store_count  <= '0;
@@ -734,6 +782,7 @@ module sequencer
         load_count  <= scalar_head.n;
         load_select <= scalar_head.ldsel;
         load_base   <= scalar_head.lbase;
+        load_copy   <= role;
       end else if (load_active) begin
         load_index <= load_index + 4'd1;
         if (load_index + 4'd1 >= load_count)
@@ -745,6 +794,7 @@ module sequencer
         store_count  <= scalar_instr.n;
         store_select <= scalar_instr.ldsel;
         store_base   <= scalar_instr.lbase;
+        store_copy   <= role;
       end else if (store_active) begin
         store_index <= store_index + 4'd1;
         if (store_index + 4'd1 >= store_count)
@@ -753,8 +803,12 @@ module sequencer
     end
   end
 
-  assign load_bank  = channel_bank_address(load_select, load_base, load_index, role, load_row);
-  assign store_bank = channel_bank_address(store_select, store_base, store_index, role, store_row);
+  assign load_word  = channel_bank_address(load_select, load_base, load_index, load_copy);
+  assign store_word = channel_bank_address(store_select, store_base, store_index, store_copy);
+  assign load_bank  = load_word.bank;
+  assign store_bank = store_word.bank;
+  assign load_row   = load_word.row;
+  assign store_row  = store_word.row;
 
   // load data returns three cycles after the request
   logic [2:0]      load_pending;
@@ -768,7 +822,7 @@ module sequencer
       load_pending <= '0;
     end else begin
       load_pending      <= {load_pending[1:0], load_active};
-      load_pending_bank <= {load_pending_bank[1:0], load_bank[2:0]};
+      load_pending_bank <= {load_pending_bank[1:0], load_bank};
     end
   end
 
@@ -910,11 +964,11 @@ module sequencer
             end
           end
         end
-        if (load_active && load_bank[2:0] == 3'(bank)) begin
+        if (load_active && load_bank == 3'(bank)) begin
           bank_select[bank]  = 1'b1;
           bank_address[bank] = bank_address[bank] | load_row;
         end
-        if (store_active && store_bank[2:0] == 3'(bank)) begin
+        if (store_active && store_bank == 3'(bank)) begin
           bank_select[bank]     = 1'b1;
           bank_write[bank]      = 1'b1;
           bank_address[bank]    = bank_address[bank] | store_row;
@@ -935,13 +989,15 @@ module sequencer
   always_ff @(posedge clk) begin
     if (rst_n && !restart && !clearing) begin
       for (int unit = 0; unit < 3; unit++)
-        if (head_due[unit] && (now + ((unit < 2) ? LEAD : 12'sd0)) != $signed({2'b00, head_word[unit].start}))
+        if (head_due[unit] && (now + ((unit < 2) ? LEAD : 12'sd1)) != $signed({2'b00, head_word[unit].start}))
           $error("sequencer: unit %0d dispatched late, start %0d", unit, head_word[unit].start);
       for (int unit = 0; unit < 3; unit++)
         if (finish && !aborting && head_valid[unit] && head_segment[unit] == segment)
           $error("sequencer: unit %0d instruction left at the end of segment %0d", unit, segment);
       if (send_valid[1])
         $error("sequencer: slot 1 result sent to the combine path");
+      if (rescue && running && check_timer == 2'd0)
+        $error("sequencer: rescue flag outside the two cycles after a rescue test");
     end
   end
 
@@ -983,11 +1039,11 @@ module sequencer
             end
           end
         end
-        if (store_active && store_bank[2:0] == 3'(bank)) begin
+        if (store_active && store_bank == 3'(bank)) begin
           users = {users, " store"};
           writes++;
         end
-        if (load_active && load_bank[2:0] == 3'(bank)) begin
+        if (load_active && load_bank == 3'(bank)) begin
           users = {users, " load"};
           if (reads > 0 && read_row != load_row)
             clash = 1'b1;

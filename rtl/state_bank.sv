@@ -18,7 +18,6 @@ module state_bank (
   logic        write_q;
   logic [7:0]  address_q;
   logic [47:0] write_data_q;
-  logic        read_pending;
   logic [47:0] macro_data;
 
   // address and data registers at the macro pins
@@ -52,16 +51,12 @@ module state_bank (
 
   assign bist_read_data = macro_data;
 
-  // read data register
+  // read data register; the macro output only changes on a read, so the register loads every cycle
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      read_pending <= 1'b0;
-      read_data    <= '0;
-    end else begin
-      read_pending <= select_q & ~write_q & ~bist_mode;
-      if (read_pending)
-        read_data <= macro_data;
-    end
+    if (!rst_n)
+      read_data <= '0;
+    else
+      read_data <= macro_data;
   end
 
 endmodule

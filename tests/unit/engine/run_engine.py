@@ -102,7 +102,7 @@ def expected(segments, default_word, samples, registers):
             level_bits = ((levels[1] & 0xF) << 4) | (levels[0] & 0xF)
             beats.append((flags << 56) | ((number & 0xFF) << 48) | (level_bits << 32)
                          | arith.pack_s16(soft))
-            decision = chosen
+            decision = (chosen[0] >> 1, chosen[1] >> 1)
         rescued = False
         if control & CONTROL_ADAPT:
             rescued = machine.run_segment(segments["RLS"])
@@ -152,7 +152,7 @@ def block_expected(built, samples, actions):
 
 
 def sources(folder, kind):
-    rtl = os.path.join(ROOT, "rtl")
+    rtl = os.environ.get("ENGINE_RTL", os.path.join(ROOT, "rtl"))
     files = [os.path.join(rtl, "eq_pkg.sv")]
     if kind == "hand":
         files += [os.path.join(folder, "seq_program.sv"), os.path.join(folder, "state_defaults.sv")]
