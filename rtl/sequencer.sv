@@ -439,7 +439,7 @@ module sequencer
     return result;
   endfunction
 
-  instr_queue #(.DEPTH(4)) u_slot0_queue (
+  instr_queue #(.DEPTH(2)) u_slot0_queue (
     .clk          (clk),
     .rst_n        (rst_n),
     .flush        (fetch_flush),
@@ -453,7 +453,7 @@ module sequencer
     .head_segment (head_segment[UNIT_SLOT0])
   );
 
-  instr_queue #(.DEPTH(4)) u_slot1_queue (
+  instr_queue #(.DEPTH(2)) u_slot1_queue (
     .clk          (clk),
     .rst_n        (rst_n),
     .flush        (fetch_flush),
@@ -467,7 +467,7 @@ module sequencer
     .head_segment (head_segment[UNIT_SLOT1])
   );
 
-  instr_queue #(.DEPTH(4)) u_scalar_queue (
+  instr_queue #(.DEPTH(2)) u_scalar_queue (
     .clk          (clk),
     .rst_n        (rst_n),
     .flush        (fetch_flush),
