@@ -27,36 +27,18 @@ foreach inst [$block getInsts] {
 }
 set scan_area [expr {$cell_area + $flops * $scan_growth}]
 
-# 4:1 outline at the starting utilization
-set utilization 0.52
-set core_area [expr {($scan_area + $macro_area) / $utilization}]
-set width [expr {sqrt(4.0 * $core_area)}]
-
-# The macro rows set a floor: row M needs its two bank pairs centred on the second and fourth supply taps
-# with a 200 um gap between them, and the height must hold the three rows, the lane band and the north band.
-set align [$db findMaster RM_IHPSG13_2P_256x32_c2_bm_bist]
-set bank [$db findMaster RM_IHPSG13_1P_256x48_c2_bm_bist]
-set align_width [expr {double([$align getWidth]) / $dbu}]
-set align_height [expr {double([$align getHeight]) / $dbu}]
-set bank_width [expr {double([$bank getWidth]) / $dbu}]
-set bank_height [expr {double([$bank getHeight]) / $dbu}]
-set pair_gap 10.0
-set centre_gap 200.0
-set channel 100.0
-set lane_band 300.0
-set north_band 130.0
-set width [expr {max($width, (2 * $bank_width + $pair_gap + $centre_gap) / 0.4, 4 * ($align_width + $channel))}]
-set width [expr {max($width, 4 * ($align_height + 2 * $bank_height + $lane_band + $north_band))}]
-
-# whole sites and rows, 4:1
-set site_width 0.48
-set row_height 3.78
-set width [expr {ceil($width / $site_width) * $site_width}]
-set height [expr {ceil($width / 4 / $row_height) * $row_height}]
+# outline
+# The core is held at the 4:1 size that the first synthesis of the full RTL gave at 52% (run1), so that
+# the macro rows, pins and supply taps stay put while the RTL changes. It is derived again, and the
+# power sources of the sign-off configuration with it, when the starting utilization leaves 45 to 55%.
+set width 4830.24
+set height 1209.60
+set utilization [expr {($scan_area + $macro_area) / ($width * $height)}]
 initialize_floorplan -die_area "0 0 $width $height" -core_area "0 0 $width $height" -site CoreSite
 
 puts [format "outline %.2f x %.2f um, cells after scan %.0f um2 (%d flops), macros %.0f um2, utilization %.1f%%" \
-  $width $height $scan_area $flops $macro_area [expr {100.0 * ($scan_area + $macro_area) / ($width * $height)}]]
+  $width $height $scan_area $flops $macro_area [expr {100.0 * $utilization}]]
+if {$utilization < 0.45 || $utilization > 0.55} { error "starting utilization is outside 45 to 55%: derive the outline again" }
 
 # tracks
 # The kit's own track offsets miss the cells' pin grid; these pitches follow the cells.

@@ -70,6 +70,11 @@ lanes. With the macros the core is 5.83 mm2, a 4:1 outline of 4,830.24 x 1,209.6
 outline with room to spare: the centre gap of rows M and S is 729 um (at least 200 um), and the channel
 west of each alignment buffer is 505 um (at least 100 um).
 
+The next commit of the RTL already moved the outline by 10 um, and with it the TopMetal1 straps under
+the supply taps, so that the floorplan check failed on the power sources. The floorplan step now holds
+the core at run1's 4,830.24 x 1,209.60 um, prints the starting utilization of each new netlist (52.1%
+for that commit) and stops when it leaves 45 to 55%.
+
 Not done
 ========
 
