@@ -3,7 +3,7 @@
 module tb_sahand_eq_io;
 
   logic        clk = 1'b0;
-  logic        rst_n = 1'b0;
+  logic        rst_n = 1'b1;
   logic        test_mode = 1'b0;
   logic        scan_en = 1'b0;
   logic [7:0]  scan_in = '0;
@@ -21,6 +21,9 @@ module tb_sahand_eq_io;
   logic [3:0][2:0]  tuser;
 
   always #5 clk = ~clk;
+
+  // an edge on rst_n, so the asynchronous clears act before the first clock edge
+  initial #1 rst_n = 1'b0;
 
   sahand_eq dut (
     .clk        (clk),
@@ -219,8 +222,8 @@ module tb_sahand_eq_io;
       $error("tready high while rst_n is low");
       errors++;
     end
-    if ($isunknown(out_tvalid) && dut.reset_n) begin
-      $error("out_tvalid unknown");
+    if ($isunknown({out_tvalid, tready, mbist_done, mbist_fail}) && cycle > 1) begin
+      $error("control output unknown");
       errors++;
     end
     if (scan_out != '0) begin
