@@ -95,14 +95,21 @@ module regressor (
     endcase
   endfunction
 
+  // rows past the end read zero
   always_comb begin
     for (int slot = 0; slot < 2; slot++) begin
       read_data[0][slot] = '0;
-      if (read_row[0][slot] < 6'(LOW_ENTRIES) && keep_entry(low_head(read_row[0][slot]), read_filter[0][slot]))
-        read_data[0][slot] = low_entry[read_row[0][slot][4:0]];
       read_data[1][slot] = '0;
-      if (read_row[1][slot] < 6'(HIGH_ENTRIES) && keep_entry(high_head(read_row[1][slot]), read_filter[1][slot]))
-        read_data[1][slot] = high_entry[read_row[1][slot][4:0]];
+      for (int row = 0; row < LOW_ENTRIES; row++)
+        if (read_row[0][slot] == 6'(row))
+          read_data[0][slot] = low_entry[row];
+      for (int row = 0; row < HIGH_ENTRIES; row++)
+        if (read_row[1][slot] == 6'(row))
+          read_data[1][slot] = high_entry[row];
+      if (!keep_entry(low_head(read_row[0][slot]), read_filter[0][slot]))
+        read_data[0][slot] = '0;
+      if (!keep_entry(high_head(read_row[1][slot]), read_filter[1][slot]))
+        read_data[1][slot] = '0;
     end
   end
 
