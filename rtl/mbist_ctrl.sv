@@ -54,6 +54,7 @@ module mbist_ctrl #(
   logic                 access_value;
   logic                 check;
   logic                 expected;
+  logic                 data_value;
   logic [7:0][5:0]      bank_mismatch;
   logic [3:0][3:0]      buffer_mismatch;
 
@@ -184,26 +185,28 @@ module mbist_ctrl #(
       bank_select       <= 1'b0;
       bank_write        <= 1'b0;
       bank_address      <= '0;
-      bank_write_data   <= '0;
+      data_value        <= 1'b0;
       buffer_write      <= 1'b0;
       buffer_read       <= 1'b0;
       buffer_address    <= '0;
-      buffer_write_data <= '0;
       check             <= 1'b0;
       expected          <= 1'b0;
     end else begin
       bank_select       <= access;
       bank_write        <= access && access_write;
       bank_address      <= address;
-      bank_write_data   <= {48{access_value}};
+      data_value        <= access_value;
       buffer_write      <= access && access_write;
       buffer_read       <= access && !access_write;
       buffer_address    <= address;
-      buffer_write_data <= {32{access_value}};
       check             <= access && !access_write;
       expected          <= access_value;
     end
   end
+
+  // the solid backgrounds need one data register for all bits
+  assign bank_write_data   = {48{data_value}};
+  assign buffer_write_data = {32{data_value}};
 
   // one mismatch register a byte, so each compare stays short and beside its macro
   logic       check_data;

@@ -9,25 +9,25 @@ module out_formatter (
   output logic        out_tvalid
 );
 
-  // two beats in one cycle leave in two cycles, the status beat first
-  logic [1:0][63:0] waiting;
-  logic [1:0]       waiting_count;
+  // beats that meet in one cycle leave one a cycle, the status beat first
+  logic        waiting_valid;
+  logic [63:0] waiting_beat;
 
-  logic [3:0][63:0] line;
-  logic [2:0]       line_count;
+  logic        send_valid;
+  logic [63:0] send_beat;
+  logic        keep_valid;
+  logic [63:0] keep_beat;
 
   always_comb begin
-    line       = '0;
-    line_count = {1'b0, waiting_count};
-    line[0]    = waiting[0];
-    line[1]    = waiting[1];
-    if (status_valid) begin
-      line[line_count] = status_beat;
-      line_count       = line_count + 3'd1;
-    end
-    if (symbol_valid) begin
-      line[line_count] = symbol_beat;
-      line_count       = line_count + 3'd1;
+    send_valid = 1'b1;
+    send_beat  = waiting_beat;
+    keep_valid = status_valid || symbol_valid;
+    keep_beat  = status_valid ? status_beat : symbol_beat;
+    if (!waiting_valid) begin
+      send_valid = status_valid || symbol_valid;
+      send_beat  = status_valid ? status_beat : symbol_beat;
+      keep_valid = status_valid && symbol_valid;
+      keep_beat  = symbol_beat;
     end
   end
 
@@ -35,21 +35,21 @@ module out_formatter (
     if (!rst_n) begin
       out_tvalid    <= 1'b0;
       out_tdata     <= '0;
-      waiting       <= '0;
-      waiting_count <= '0;
+      waiting_valid <= 1'b0;
+      waiting_beat  <= '0;
     end else begin
-      out_tvalid    <= line_count != 3'd0;
-      out_tdata     <= line[0];
-      waiting[0]    <= line[1];
-      waiting[1]    <= line[2];
-      waiting_count <= line_count == 3'd0 ? 2'd0 : line_count[1:0] - 2'd1;
+      out_tvalid    <= send_valid;
+      out_tdata     <= send_beat;
+      waiting_valid <= keep_valid;
+      waiting_beat  <= keep_beat;
     end
   end
 
 `ifndef SYNTHESIS
+  // one beat waits at most, as symbol beats are hundreds of cycles apart
   always_ff @(posedge clk) begin
-    if (rst_n && line_count > 3'd3)
-      $error("out_formatter: more than two beats waiting");
+    if (rst_n && waiting_valid && status_valid && symbol_valid)
+      $error("out_formatter: more than one beat waiting");
   end
 `endif
 

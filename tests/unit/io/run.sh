@@ -120,7 +120,7 @@ fi
 
 if unit tb_out_formatter "$here/tb_out_formatter.sv" $rtl/out_formatter.sv; then
   run_test tb_out_formatter tb_out_formatter
-  run_failing tb_out_formatter tb_out_formatter_overflow "more than two beats waiting" +overflow
+  run_failing tb_out_formatter tb_out_formatter_overflow "more than one beat waiting" +overflow
 fi
 
 if unit tb_mbist_ctrl "$here/tb_mbist_ctrl.sv" $rtl/mbist_ctrl.sv $rtl/sram_1p_256x48.sv $rtl/sram_2p_256x32.sv $rtl/align_buffer.sv $kit_sram; then

@@ -75,7 +75,6 @@ module tb_out_formatter;
     if ($test$plusargs("overflow")) begin
       offer(1'b1, 1'b1);
       offer(1'b1, 1'b1);
-      offer(1'b1, 1'b1);
     end
     offer(1'b0, 1'b0);
     repeat (5) @(negedge clk);
