@@ -196,6 +196,31 @@ module tb_mbist_ctrl;
       errors++;
     end
 
+    // a reset in the middle of the march, with mbist_en still high, starts the test again
+    @(negedge clk);
+    mbist_en = 1'b1;
+    repeat (DRAIN + 800) @(posedge clk);
+    @(negedge clk);
+    rst_n = 1'b0;
+    #1;
+    if (bist_mode || quiesce || bank_select) begin
+      $display("ERROR reset did not stop the test");
+      errors++;
+    end
+    @(negedge clk);
+    rst_n = 1'b1;
+    writes = 0;
+    reads = 0;
+    cycles = 0;
+    while (!mbist_done && cycles < 10000) begin
+      @(posedge clk);
+      cycles++;
+    end
+    if (!mbist_done || writes != 5 * 256 || reads != 5 * 256 || mbist_fail !== expect_fail) begin
+      $display("ERROR test after a reset: done %b, %0d writes, %0d reads, fail %b", mbist_done, writes, reads, mbist_fail);
+      errors++;
+    end
+
     if (errors == 0)
       $display("TEST PASS mbist_ctrl");
     else
