@@ -57,7 +57,7 @@ module config_parser (
     end
   end
 
-  // packet state; words outside a packet wait for a first word
+  // packet state, waiting for a first word outside a packet
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       kind      <= KIND_NONE;

@@ -75,6 +75,7 @@ module sahand_eq #(
   logic [7:0]            buffer_bist_address;
   logic [31:0]           buffer_bist_write_data;
   logic                  buffer_bist_read;
+  logic [3:0][31:0]      buffer_read_data;
 
   mbist_ctrl u_mbist_ctrl (
     .clk               (clk),
@@ -109,7 +110,6 @@ module sahand_eq #(
   logic                  read_first;
   logic [3:0]            read_second;
   logic                  advance;
-  logic [3:0][31:0]      buffer_read_data;
 
   logic                  config_valid;
   logic [31:0]           config_data;

@@ -1,6 +1,5 @@
 #!/usr/bin/env bash
-# Unit tests of the input, output, memory wrapper and BIST units, in Verilator.
-# ENGINE_FILES replaces the engine's sources in the top-level test.
+# ENGINE_FILES, when set, replaces the engine's sources in the top-level test.
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
