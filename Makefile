@@ -9,7 +9,7 @@ RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.js
 FLOW_COMMON := flow/setup.tcl sdc/flow.sdc
 SIGNOFF := signoff run signoff/$(TOP).toml
 
-.PHONY: synth synth-one-lane floorplan place cts global-route equiv check-floorplan picture signoff-early signoff-quick ci clean
+.PHONY: synth synth-one-lane floorplan place cts global-route route equiv check-floorplan picture signoff-early signoff-quick ci clean
 
 # synthesis
 synth: $(FLOW_DIR)/synth.v
@@ -64,6 +64,12 @@ global-route: $(FLOW_DIR)/10_global_route.odb
 
 $(FLOW_DIR)/10_global_route.odb: $(FLOW_DIR)/9_clock_tree.odb flow/global_route.tcl flow/check_stage.tcl $(FLOW_COMMON)
 	$(call layout,flow/global_route.tcl,$(FLOW_DIR)/10_global_route.log)
+
+# detailed routing and fill
+route: $(FLOW_DIR)/final.def
+
+$(FLOW_DIR)/final.def: $(FLOW_DIR)/10_global_route.odb flow/detail_route.tcl $(FLOW_COMMON)
+	$(call layout,flow/detail_route.tcl,$(FLOW_DIR)/11_detail_route.log)
 
 # checks of the placed design
 equiv: $(FLOW_DIR)/8_detail_place.odb

@@ -15,11 +15,7 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # core grid
-# TopMetal1 straps stand at a pitch of W/40, so that every eighth VDD strap is centred on a supply tap at
-# x = (2i+1)W/10; the VSS strap of each pair lies one strap width and spacing east of it.
-set top_width 6.0
-set top_spacing 3.0
-set top_pitch [expr {round($width / 40 * 100) / 100.0}]
+set top_pitch [top_pitch $width]
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1 -starts_with POWER
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 # The offset places the centre of the first strap of the pair.

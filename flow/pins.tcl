@@ -31,6 +31,16 @@ set_io_pin_constraint -pin_names [get_ports out_*] -region bottom:[expr {$gap_we
 # clock, reset, test and BIST at the west end
 set_io_pin_constraint -pin_names [get_ports {clk rst_n test_mode scan_en scan_in scan_out mbist_en mbist_done mbist_fail}] -region left:*
 
-place_pins -hor_layers Metal3 -ver_layers Metal2
+# Pins on the north and south edges keep clear of the stacked vias that the grid will put under each
+# TopMetal1 pair, since the pins are placed before the grid exists.
+set width [microns [[$block getCoreArea] xMax]]
+set pitch [top_pitch $width]
+set excluded {}
+for {set strap 1} {$strap * $pitch < $width} {incr strap} {
+  set west [expr {$strap * $pitch - $top_width / 2 - 2}]
+  set east [expr {$strap * $pitch + $top_width * 1.5 + $top_spacing + 2}]
+  lappend excluded -exclude top:$west-$east -exclude bottom:$west-$east
+}
+place_pins -hor_layers Metal3 -ver_layers Metal2 {*}$excluded
 
 finish_stage 3_pins

@@ -33,6 +33,13 @@ proc read_layout {name} {
   }
 }
 
+# supply straps
+# TopMetal1 pairs stand at a pitch of W/40, so that every eighth VDD strap is centred on a supply tap at
+# x = (2i+1)W/10; the VSS strap of each pair lies one strap width and spacing east of it.
+set top_width 6.0
+set top_spacing 3.0
+proc top_pitch {width} { expr {round($width / 40 * 100) / 100.0} }
+
 # A macro's branch or bank number is the first generate index in its instance path.
 proc macro_index {inst} {
   set name [$inst getName]

@@ -1,10 +1,14 @@
 include = "signoff/sahand_eq.limits.toml"
 design = "design.json"
 
+# another build folder: -D flow_dir=build/NAME
+[vars]
+flow_dir = "build/flow"
+
 [files]
-synth = "build/flow/synth.v"
-def = "build/flow/final.def"
-gds = "build/flow/final.gds"
+synth = "$flow_dir/synth.v"
+def = "$flow_dir/final.def"
+gds = "$flow_dir/final.gds"
 
 # modes, each with its own case analysis
 [[mode]]
