@@ -2,6 +2,7 @@ module scalar_unit
   import eq_pkg::*;
 #(
   parameter int LANES = 2,
+  parameter int ISSUE_LEAD = 0,
   parameter logic [23:0] GAMMA_DEFAULT = 24'h100000
 ) (
   input  logic             clk,
@@ -47,6 +48,29 @@ module scalar_unit
     assign opv_read_data[s] = opv_read_index[s] < 4'd9 ? operand[s][opv_read_index[s]] : 32'd0;
   end
 
+  // With ISSUE_LEAD = 1 the sequencer dispatches an instruction one cycle
+  // before its start and the unit registers it, so that the dispatch logic
+  // and the register file read are in different cycles.
+  logic   start_issue;
+  instr_t start_instr;
+
+  if (ISSUE_LEAD == 1) begin : g_issue_register
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        start_issue <= 1'b0;
+        start_instr <= '0;
+      end else begin
+        start_issue <= issue;
+        if (issue) begin
+          start_instr <= instr;
+        end
+      end
+    end
+  end else begin : g_issue_direct
+    assign start_issue = issue;
+    assign start_instr = instr;
+  end
+
   // element sequencing
   instr_t     held;
   logic       active;
@@ -59,9 +83,9 @@ module scalar_unit
   logic       element_valid;
   logic [3:0] current_count;
 
-  assign current = issue ? instr : held;
-  assign index = issue ? 4'd0 : element;
-  assign element_valid = issue | active;
+  assign current = start_issue ? start_instr : held;
+  assign index = start_issue ? 4'd0 : element;
+  assign element_valid = start_issue | active;
   assign current_count = current.n == 4'd0 ? 4'd1 : current.n;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -70,8 +94,8 @@ module scalar_unit
       active <= 1'b0;
       element <= '0;
       element_count <= '0;
-    end else if (issue) begin
-      held <= instr;
+    end else if (start_issue) begin
+      held <= start_instr;
       element <= 4'd1;
       element_count <= current_count;
       active <= current_count > 4'd1;
@@ -99,16 +123,16 @@ module scalar_unit
     return ib ? 5'd1 : 5'd0;
   endfunction
 
-  assign read_a_address = issue ? instr.sa : next_a_address;
-  assign read_b_address = issue ? (instr.sop == SOP_OPV ? instr.sa : instr.sb) : next_b_address;
+  assign read_a_address = start_issue ? start_instr.sa : next_a_address;
+  assign read_b_address = start_issue ? (start_instr.sop == SOP_OPV ? start_instr.sa : start_instr.sb) : next_b_address;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       next_a_address <= '0;
       next_b_address <= '0;
-    end else if (issue) begin
-      next_a_address <= instr.sa + step_a(instr.sop, instr.ia);
-      next_b_address <= (instr.sop == SOP_OPV ? instr.sa : instr.sb) + step_b(instr.sop, instr.ia, instr.ib);
+    end else if (start_issue) begin
+      next_a_address <= start_instr.sa + step_a(start_instr.sop, start_instr.ia);
+      next_b_address <= (start_instr.sop == SOP_OPV ? start_instr.sa : start_instr.sb) + step_b(start_instr.sop, start_instr.ia, start_instr.ib);
     end else if (active) begin
       next_a_address <= next_a_address + step_a(held.sop, held.ia);
       next_b_address <= next_b_address + step_b(held.sop, held.ia, held.ib);
@@ -247,16 +271,17 @@ module scalar_unit
   // products: real x real, imag x imag, real x imag, imag x real
   for (genvar p = 0; p < 4; p++) begin : g_product
     logic [15:0] factor_a;
-    logic [23:0] factor_b;
+    logic [26:0] factor_b;
 
     assign factor_a = (p == 0 || p == 2) ? converted_b[15:0] : converted_b[31:16];
-    assign factor_b = (p == 0 || p == 3) ? operand_a[23:0] : operand_a[47:24];
+    // the product shift goes on the W24 operand, ahead of the multiplier
+    assign factor_b = 27'($signed((p == 0 || p == 3) ? operand_a[23:0] : operand_a[47:24])) << control_1.expo;
 
     /* verilator lint_off UNUSEDSIGNAL */
     logic [47:0] product;
     /* verilator lint_on UNUSEDSIGNAL */
 
-    booth_multiplier #(.WIDTH_A(16), .WIDTH_B(24), .WIDTH(48)) u_multiplier (
+    booth_multiplier #(.WIDTH_A(16), .WIDTH_B(27), .WIDTH(48)) u_multiplier (
       .clk     (clk),
       .rst_n   (rst_n),
       .a       (factor_a),
@@ -355,8 +380,8 @@ module scalar_unit
   logic [47:0] start_imag;
   logic [47:0] total_real;
   logic [47:0] total_imag;
-  logic [3:0][47:0] shifted_sum;
-  logic [3:0][47:0] shifted_carry;
+  logic [3:0][47:0] product_sum;
+  logic [3:0][47:0] product_carry;
 
   always_comb begin
     if (control_2.sop == SOP_MAC && !control_2.first) begin
@@ -374,13 +399,13 @@ module scalar_unit
   // a MAC with no elements keeps only its addend
   always_comb begin
     for (int p = 0; p < 4; p++) begin
-      shifted_sum[p] = control_2.empty ? 48'd0 : partial_sum[p] << control_2.expo;
-      shifted_carry[p] = control_2.empty ? 48'd0 : partial_carry[p] << control_2.expo;
+      product_sum[p] = control_2.empty ? 48'd0 : partial_sum[p];
+      product_carry[p] = control_2.empty ? 48'd0 : partial_carry[p];
     end
   end
 
-  assign total_real = add5(start_real, shifted_sum[0], shifted_carry[0], shifted_sum[1], shifted_carry[1]);
-  assign total_imag = add5(start_imag, shifted_sum[2], shifted_carry[2], shifted_sum[3], shifted_carry[3]);
+  assign total_real = add5(start_real, product_sum[0], product_carry[0], product_sum[1], product_carry[1]);
+  assign total_imag = add5(start_imag, product_sum[2], product_carry[2], product_sum[3], product_carry[3]);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -446,61 +471,54 @@ module scalar_unit
     end
   end
 
-  // combine path: register the lane results, add, then round and write
-  logic        combine_valid_1;
-  logic        combine_split_1;
-  logic [1:0]  combine_lanes_1;
-  logic [4:0]  combine_row_1;
-  logic [4:0]  combine_dest_1;
-  logic [3:0]  combine_offset_1;
-  logic [4:0]  combine_addend_1;
-  ssign_t      combine_sign_1;
+  // combine path: register the lane results with their addend registers, add, then round and write
+  logic [1:0][4:0]  lane_addend_index;
+  logic [1:0][4:0]  lane_dest_index;
+  logic             combine_valid_1;
+  logic             combine_split_1;
+  logic [1:0]       combine_lanes_1;
+  ssign_t           combine_sign_1;
+  logic [1:0][4:0]  combine_dest_1;
+  logic [1:0][47:0] combine_addend_1;
   logic [1:0][95:0] combine_acc_1;
+
+  always_comb begin
+    lane_addend_index[0] = lane_instr.sadd + lane_row;
+    lane_addend_index[1] = lane_instr.sadd + 5'(lane_instr.soff) + lane_row;
+    lane_dest_index[0] = lane_instr.sdst + lane_row;
+    lane_dest_index[1] = lane_instr.sdst + 5'(lane_instr.soff) + lane_row;
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       combine_valid_1 <= 1'b0;
       combine_split_1 <= 1'b0;
       combine_lanes_1 <= '0;
-      combine_row_1 <= '0;
-      combine_dest_1 <= '0;
-      combine_offset_1 <= '0;
-      combine_addend_1 <= '0;
       combine_sign_1 <= SSIGN_NONE;
+      combine_dest_1 <= '0;
+      combine_addend_1 <= '0;
       combine_acc_1 <= '0;
     end else begin
       combine_valid_1 <= |lane_valid && (lane_instr.dest == DEST_SUM || lane_instr.dest == DEST_SPLIT);
       combine_split_1 <= lane_instr.dest == DEST_SPLIT;
       combine_lanes_1 <= lane_valid & 2'((1 << LANES) - 1);
-      combine_row_1 <= lane_row;
-      combine_dest_1 <= lane_instr.sdst;
-      combine_offset_1 <= lane_instr.soff;
-      combine_addend_1 <= lane_instr.sadd;
       combine_sign_1 <= lane_instr.ssign;
+      combine_dest_1 <= lane_dest_index;
       if (|lane_valid) begin
         combine_acc_1 <= lane_acc;
+        combine_addend_1[0] <= scalar[lane_addend_index[0]];
+        combine_addend_1[1] <= scalar[lane_addend_index[1]];
       end
     end
   end
 
-  logic [1:0][4:0]       combine_addend_index;
-  logic [1:0][4:0]       combine_dest_index;
-  logic [1:0][47:0]      combine_addend_word;
   logic [1:0]            combine_write;
   logic [1:0][1:0][49:0] combine_sum;
 
-  always_comb begin
-    combine_addend_index[0] = combine_addend_1 + combine_row_1;
-    combine_addend_index[1] = combine_addend_1 + 5'(combine_offset_1) + combine_row_1;
-    combine_dest_index[0] = combine_dest_1 + combine_row_1;
-    combine_dest_index[1] = combine_dest_1 + 5'(combine_offset_1) + combine_row_1;
-    combine_write[0] = combine_valid_1 && (combine_split_1 ? combine_lanes_1[0] : 1'b1);
-    combine_write[1] = combine_valid_1 && combine_split_1 && combine_lanes_1[1];
-  end
+  assign combine_write[0] = combine_valid_1 && (combine_split_1 ? combine_lanes_1[0] : 1'b1);
+  assign combine_write[1] = combine_valid_1 && combine_split_1 && combine_lanes_1[1];
 
   for (genvar l = 0; l < 2; l++) begin : g_combine
-    assign combine_addend_word[l] = scalar[combine_addend_index[l]];
-
     for (genvar part = 0; part < 2; part++) begin : g_part
       logic [49:0] own;
       logic [49:0] other;
@@ -513,7 +531,7 @@ module scalar_unit
       // subtracting the addend adds its complement and one
       always_comb begin
         logic [49:0] shifted;
-        shifted = {{11{combine_addend_word[l][24 * part + 23]}}, combine_addend_word[l][24 * part +: 24], 15'd0};
+        shifted = {{11{combine_addend_1[l][24 * part + 23]}}, combine_addend_1[l][24 * part +: 24], 15'd0};
         case (combine_sign_1)
           SSIGN_PLUS: begin
             addend = shifted;
@@ -545,7 +563,7 @@ module scalar_unit
       combine_sum_2 <= '0;
     end else begin
       combine_write_2 <= combine_write;
-      combine_dest_2 <= combine_dest_index;
+      combine_dest_2 <= combine_dest_1;
       for (int l = 0; l < 2; l++) begin
         for (int part = 0; part < 2; part++) begin
           combine_sum_2[l][part] <= combine_sum[l][part][49:15];
@@ -633,7 +651,7 @@ module scalar_unit
     end
   end
 
-  assign busy = issue || active || control_1.valid || control_2.valid || |recip_pending
+  assign busy = issue || start_issue || active || control_1.valid || control_2.valid || |recip_pending
              || |load_pending || |load_arrived || combine_valid_1 || |combine_write_2;
 
   // helpers
@@ -739,7 +757,7 @@ module scalar_unit
   // program checks
   always @(posedge clk) begin : program_checks
     int events;
-    if (issue && active) begin
+    if (start_issue && active) begin
       $error("scalar_unit: instruction issued while %0d elements of the last remain", element_count - element);
     end
     events = int'(stage_write) + int'(recip_done) + int'(load_pending[4]) + int'(combine_write_2[0] || combine_write_2[1]);

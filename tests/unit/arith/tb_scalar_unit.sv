@@ -1,7 +1,8 @@
 /* verilator lint_off WIDTHEXPAND */
 /* verilator lint_off WIDTHTRUNC */
 module tb_scalar_unit #(
-  parameter int LANES = 2
+  parameter int LANES = 2,
+  parameter int ISSUE_LEAD = 0
 );
   import eq_pkg::*;
 
@@ -37,7 +38,7 @@ module tb_scalar_unit #(
   logic [23:0]      gamma_value;
   logic [47:0]      decision_word;
 
-  scalar_unit #(.LANES(LANES)) dut (.*);
+  scalar_unit #(.LANES(LANES), .ISSUE_LEAD(ISSUE_LEAD)) dut (.*);
 
   initial clk = 1'b0;
   always #1 clk = ~clk;
@@ -286,6 +287,8 @@ module tb_scalar_unit #(
     int     count;
     int     elements;
     bit     ok;
+    longint start;
+    start = cycle + ISSUE_LEAD;
     word = '0;
     word.unit = UNIT_SCALAR;
     case (choice)
@@ -331,21 +334,21 @@ module tb_scalar_unit #(
       a = int'(word.sa) + (word.ia ? i : 0);
       b = int'(word.sb) + (word.ib ? i : 0);
       if (operation == SOP_STB) a = int'(word.sa) + i;
-      if (operation inside {SOP_MUL, SOP_MAC, SOP_ADD, SOP_SUB, SOP_REAL, SOP_OPV, SOP_STB}) ok &= can_read(a, cycle + i);
-      if (operation inside {SOP_MUL, SOP_MAC, SOP_ADD, SOP_SUB}) ok &= can_read(b, cycle + i);
+      if (operation inside {SOP_MUL, SOP_MAC, SOP_ADD, SOP_SUB, SOP_REAL, SOP_OPV, SOP_STB}) ok &= can_read(a, start + i);
+      if (operation inside {SOP_MUL, SOP_MAC, SOP_ADD, SOP_SUB}) ok &= can_read(b, start + i);
     end
-    if (operation inside {SOP_RECIP, SOP_CHK, SOP_SLICE}) ok &= can_read(word.sa, cycle);
-    if (operation == SOP_MAC) ok &= can_read(word.sc, cycle + 1);
+    if (operation inside {SOP_RECIP, SOP_CHK, SOP_SLICE}) ok &= can_read(word.sa, start);
+    if (operation == SOP_MAC) ok &= can_read(word.sc, start + 1);
     for (int i = 0; i < count; i++) begin
       if (operation inside {SOP_MUL, SOP_ADD, SOP_SUB, SOP_REAL, SOP_LDR}) begin
-        ok &= can_write(int'(word.sd) + i, cycle + i + 2) && !port_used.exists(cycle + i + 2);
+        ok &= can_write(int'(word.sd) + i, start + i + 2) && !port_used.exists(start + i + 2);
       end
-      if (operation == SOP_LDB) ok &= can_write(int'(word.sd) + i, cycle + i + 4) && !port_used.exists(cycle + i + 4);
+      if (operation == SOP_LDB) ok &= can_write(int'(word.sd) + i, start + i + 4) && !port_used.exists(start + i + 4);
     end
-    if (operation == SOP_MAC) ok &= can_write(word.sd, cycle + elements + 1) && !port_used.exists(cycle + elements + 1);
-    if (operation == SOP_RECIP) ok &= can_write(word.sd, cycle + 9) && !port_used.exists(cycle + 9);
+    if (operation == SOP_MAC) ok &= can_write(word.sd, start + elements + 1) && !port_used.exists(start + elements + 1);
+    if (operation == SOP_RECIP) ok &= can_write(word.sd, start + 9) && !port_used.exists(start + 9);
     if (operation == SOP_SLICE) begin
-      ok &= can_write(word.sd, cycle + 2) && can_write(int'(word.sd) + 1, cycle + 2) && !port_used.exists(cycle + 2);
+      ok &= can_write(word.sd, start + 2) && can_write(int'(word.sd) + 1, start + 2) && !port_used.exists(start + 2);
     end
 
     // no register is both a source and a destination of one instruction
@@ -362,12 +365,12 @@ module tb_scalar_unit #(
     if (operation == SOP_SLICE && ((int'(word.sd) + 1) % 32 == int'(word.sa))) ok = 1'b0;
 
     // bank order and steady configuration inputs
-    if (operation == SOP_LDB && store_until >= cycle) ok = 1'b0;
-    if (operation == SOP_STB && load_until >= cycle) ok = 1'b0;
-    if (operation == SOP_CHK && (recip_until >= cycle || check_until >= cycle)) ok = 1'b0;
+    if (operation == SOP_LDB && store_until >= start) ok = 1'b0;
+    if (operation == SOP_STB && load_until >= start) ok = 1'b0;
+    if (operation == SOP_CHK && (recip_until >= start || check_until >= start)) ok = 1'b0;
     if (operation == SOP_RECIP) begin
       for (int gap = 2; gap <= 6; gap += 2) begin
-        if (recip_started.exists(cycle - gap)) ok = 1'b0;
+        if (recip_started.exists(start - gap)) ok = 1'b0;
       end
     end
     if (!ok) return;
@@ -375,7 +378,7 @@ module tb_scalar_unit #(
     issued[operation]++;
     issue = 1'b1;
     instr = word;
-    free_at = cycle + elements;
+    free_at = start + elements;
 
     case (operation)
       SOP_MUL, SOP_MAC: begin
@@ -383,7 +386,7 @@ module tb_scalar_unit #(
         if (operation == SOP_MAC) begin
           total[0] = part24(reference_s[word.sc], 0) <<< 15;
           total[1] = part24(reference_s[word.sc], 1) <<< 15;
-          note_read(word.sc, cycle + 1);
+          note_read(word.sc, start + 1);
         end
         for (int i = 0; i < count; i++) begin
           longint a [2];
@@ -393,8 +396,8 @@ module tb_scalar_unit #(
           int rb;
           ra = (int'(word.sa) + (word.ia ? i : 0)) % 32;
           rb = (int'(word.sb) + (word.ib ? i : 0)) % 32;
-          note_read(ra, cycle + i);
-          note_read(rb, cycle + i);
+          note_read(ra, start + i);
+          note_read(rb, start + i);
           a[0] = part24(reference_s[ra], 0);
           a[1] = part24(reference_s[ra], 1);
           b[0] = longint'($signed(w24_to_op16(part24(reference_s[rb], 0), word.sexpo)));
@@ -408,14 +411,14 @@ module tb_scalar_unit #(
             product[1] = -product[1];
           end
           if (operation == SOP_MUL) begin
-            schedule_write(int'(word.sd) + i, cycle + i + 2, {acc_to_w24(product[1]), acc_to_w24(product[0])});
+            schedule_write(int'(word.sd) + i, start + i + 2, {acc_to_w24(product[1]), acc_to_w24(product[0])});
           end else begin
             total[0] += product[0];
             total[1] += product[1];
           end
         end
         if (operation == SOP_MAC) begin
-          schedule_write(word.sd, cycle + elements + 1, {acc_to_w24(total[1]), acc_to_w24(total[0])});
+          schedule_write(word.sd, start + elements + 1, {acc_to_w24(total[1]), acc_to_w24(total[0])});
         end
       end
 
@@ -428,25 +431,25 @@ module tb_scalar_unit #(
           ra = (int'(word.sa) + (word.ia ? i : 0)) % 32;
           rb = (int'(word.sb) + (word.ib ? i : 0)) % 32;
           sign = operation == SOP_ADD ? 1 : -1;
-          note_read(ra, cycle + i);
-          note_read(rb, cycle + i);
+          note_read(ra, start + i);
+          note_read(rb, start + i);
           if (operation == SOP_REAL) begin
             value = {24'd0, reference_s[ra][23:0]};
           end else begin
             value = {sat24(part24(reference_s[ra], 1) + sign * part24(reference_s[rb], 1)),
                      sat24(part24(reference_s[ra], 0) + sign * part24(reference_s[rb], 0))};
           end
-          schedule_write(int'(word.sd) + i, cycle + i + 2, value);
+          schedule_write(int'(word.sd) + i, start + i + 2, value);
         end
       end
 
       SOP_RECIP: begin
         logic [24:0] result;
-        note_read(word.sa, cycle);
+        note_read(word.sa, start);
         result = recip(reference_s[word.sa][23:0]);
-        schedule_write(word.sd, cycle + 9, {24'd0, result[23:0]});
-        recip_started[cycle] = 1'b1;
-        recip_until = cycle + 9;
+        schedule_write(word.sd, start + 9, {24'd0, result[23:0]});
+        recip_started[start] = 1'b1;
+        recip_until = start + 9;
         if (result[24]) saturation_seen = 1'b1;
       end
 
@@ -455,7 +458,7 @@ module tb_scalar_unit #(
           int ra;
           longint value [2];
           ra = (int'(word.sa) + (word.ia ? i : 0)) % 32;
-          note_read(ra, cycle + i);
+          note_read(ra, start + i);
           value[0] = part24(reference_s[ra], 0);
           value[1] = part24(reference_s[ra], 1);
           if (word.sconj_a) value[1] = -value[1];
@@ -465,7 +468,7 @@ module tb_scalar_unit #(
           end
           value[0] = longint'($signed(w24_to_op16(value[0], word.sexpo)));
           value[1] = longint'($signed(w24_to_op16(value[1], word.sexpo)));
-          schedule_vector(word.opv_slot, (int'(word.opv_index) + i) % 9, cycle + i + 2, {value[1][15:0], value[0][15:0]});
+          schedule_vector(word.opv_slot, (int'(word.opv_index) + i) % 9, start + i + 2, {value[1][15:0], value[0][15:0]});
         end
       end
 
@@ -473,10 +476,10 @@ module tb_scalar_unit #(
         for (int i = 0; i < count; i++) begin
           logic [31:0] entry;
           entry = regressor_table[word.ldsel == LDSEL_TAIL][i];
-          schedule_write(int'(word.sd) + i, cycle + i + 2,
+          schedule_write(int'(word.sd) + i, start + i + 2,
                          {{3{entry[31]}}, entry[31:16], 5'd0, {3{entry[15]}}, entry[15:0], 5'd0});
         end
-        regressor_until = cycle + count;
+        regressor_until = start + count;
       end
 
       SOP_LDB: begin
@@ -484,12 +487,12 @@ module tb_scalar_unit #(
           logic [10:0] where;
           response_t response;
           where = channel_address(i, word.ldsel, word.lbase);
-          response.cycle = cycle + i + 2;
+          response.cycle = start + i + 2;
           response.data = memory[where[10]][where[9:0]];
           responses.push_back(response);
-          schedule_write(int'(word.sd) + i, cycle + i + 4, response.data);
+          schedule_write(int'(word.sd) + i, start + i + 4, response.data);
         end
-        load_until = cycle + count + 4;
+        load_until = start + count + 4;
       end
 
       SOP_STB: begin
@@ -497,33 +500,33 @@ module tb_scalar_unit #(
           int ra;
           logic [10:0] where;
           ra = (int'(word.sa) + i) % 32;
-          note_read(ra, cycle + i);
+          note_read(ra, start + i);
           where = channel_address(i, word.ldsel, word.lbase);
-          schedule_request(cycle + i + 1, 1'b1, where, reference_s[ra]);
+          schedule_request(start + i + 1, 1'b1, where, reference_s[ra]);
         end
-        store_until = cycle + count + 1;
+        store_until = start + count + 1;
       end
 
       SOP_CHK: begin
         check_t entry;
         longint gamma;
         logic outside;
-        note_read(word.sa, cycle);
+        note_read(word.sa, start);
         gamma = part24(reference_s[word.sa], 0);
         outside = gamma < longint'($signed(gamma_min)) || gamma > longint'($signed(gamma_max)) || saturation_seen;
-        entry.cycle = cycle + 2;
+        entry.cycle = start + 2;
         entry.fail = rescue_enable && outside;
         entry.gamma = entry.fail ? reference_gamma : reference_s[word.sa][23:0];
         checks.push_back(entry);
         saturation_seen = 1'b0;
-        check_until = cycle + 2;
+        check_until = start + 2;
       end
 
       SOP_SLICE: begin
         beat_t beat;
         logic [47:0] decision;
         logic [47:0] difference;
-        note_read(word.sa, cycle);
+        note_read(word.sa, start);
         for (int part = 0; part < 2; part++) begin
           int level;
           longint sample;
@@ -535,11 +538,11 @@ module tb_scalar_unit #(
           decision[24 * part +: 24] = 24'(sample <<< 5);
           difference[24 * part +: 24] = sat24((sample <<< 5) - part24(reference_s[word.sa], part));
         end
-        beat.cycle = cycle + 3;
+        beat.cycle = start + 3;
         beats.push_back(beat);
-        schedule_write(word.sd, cycle + 2, decision);
-        schedule_write(int'(word.sd) + 1, cycle + 2, difference, 1'b1);
-        slice_until = cycle + 2;
+        schedule_write(word.sd, start + 2, decision);
+        schedule_write(int'(word.sd) + 1, start + 2, difference, 1'b1);
+        slice_until = start + 2;
       end
 
       default: ;
@@ -793,7 +796,7 @@ module tb_scalar_unit #(
       if (i < count) begin
         if (i < 200 || $urandom % 3 == 0) try_combine();
         // several operand draws for one operation, so that long vectors get through
-        if (i >= 200 && cycle >= free_at && $urandom % 2 == 0) begin
+        if (i >= 200 && cycle + ISSUE_LEAD >= free_at && $urandom % 2 == 0) begin
           int choice;
           choice = pick(12);
           for (int attempt = 0; attempt < 8 && !issue; attempt++) try_issue(choice);
@@ -818,7 +821,8 @@ module tb_scalar_unit #(
     end
     $display("instructions by operation: %p", issued);
     if (errors == 0 && checked_writes > 0) begin
-      $display("PASS scalar_unit, %0d lanes: %0d writes, %0d combine rows, %0d instructions", LANES, checked_writes, combined,
+      $display("PASS scalar_unit, %0d lanes, issue lead %0d: %0d writes, %0d combine rows, %0d instructions", LANES,
+               ISSUE_LEAD, checked_writes, combined,
                issued.sum());
     end else begin
       $display("FAIL scalar_unit %0d errors", errors);
