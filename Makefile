@@ -3,13 +3,14 @@ include tools/tools.mk
 export PDK_ROOT ?= /opt/pdk
 export FLOW_HOME ?= /opt/orfs/flow
 export FLOW_DIR := build/flow
+PYTHON_EXE ?= python3
 
 TOP := sahand_eq
 RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 FLOW_COMMON := flow/setup.tcl sdc/flow.sdc
 SIGNOFF := signoff run signoff/$(TOP).toml
 
-.PHONY: synth synth-one-lane floorplan place cts global-route route equiv check-floorplan picture signoff-early signoff-quick ci clean
+.PHONY: synth synth-one-lane floorplan place cts global-route route gds equiv check-floorplan picture signoff-early signoff-quick ci clean
 
 # synthesis
 synth: $(FLOW_DIR)/synth.v
@@ -70,6 +71,12 @@ route: $(FLOW_DIR)/final.def
 
 $(FLOW_DIR)/final.def: $(FLOW_DIR)/10_global_route.odb flow/detail_route.tcl $(FLOW_COMMON)
 	$(call layout,flow/detail_route.tcl,$(FLOW_DIR)/11_detail_route.log)
+
+# GDS of the routed design with the drawn cells and macros
+gds: $(FLOW_DIR)/final.gds
+
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def flow/merge_gds.py
+	$(PYTHON_EXE) flow/merge_gds.py > $(FLOW_DIR)/merge_gds.log 2>&1
 
 # checks of the placed design
 equiv: $(FLOW_DIR)/8_detail_place.odb
