@@ -41,10 +41,10 @@ module recip_unit (
 
   assign normalized = x[22:0] << leading_zeros;
 
-  // One multiplier serves the four products in turn, each taking its stages
+  // one multiplier serves the four products in turn, each taking its stages
   // 1 and 2 of the multiplier: m * y0 in stages 2 and 3, y0 * (2^23 - t) in
   // 4 and 5, m * y1 in 6 and 7, y1 * (2^23 - t) in 8, finished in stage 9.
-  // A second reciprocal may start 1, 3, 5 or 7 or more cycles after the
+  // a second reciprocal may start 1, 3, 5 or 7 or more cycles after the
   // first, never 2, 4 or 6.
   logic [22:0] factor_a;
   logic [22:0] factor_b;

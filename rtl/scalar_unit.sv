@@ -48,7 +48,7 @@ module scalar_unit
     assign opv_read_data[s] = opv_read_index[s] < 4'd9 ? operand[s][opv_read_index[s]] : 32'd0;
   end
 
-  // With ISSUE_LEAD = 1 the sequencer dispatches an instruction one cycle
+  // with ISSUE_LEAD = 1 the sequencer dispatches an instruction one cycle
   // before its start and the unit registers it, so that the dispatch logic
   // and the register file read are in different cycles.
   logic   start_issue;
