@@ -9,6 +9,7 @@ module branch_source
   input  logic        paced,
   input  int          half_slot,
   input  int          search_samples,
+  input  logic        hold,
   input  int          late_symbol,
   input  int          late_cycles,
   output logic [31:0] tdata = '0,
@@ -30,6 +31,8 @@ module branch_source
   int elapsed = 0;
   int bench_words = 0;
   int lock_sample = 0;
+  int first_sample = 0;
+  bit leading_packet = 0;
 
   assign done = index >= count;
 
@@ -46,7 +49,13 @@ module branch_source
     int samples = 0;
     int firsts = 0;
     lock_sample = -1;
+    first_sample = count;
+    leading_packet = 0;
     for (int i = 0; i < count; i++) begin
+      if (config_word(i) && i < first_sample && i >= bench_words && beats[i][35])
+        leading_packet = 1;
+      if (!config_word(i) && i < first_sample)
+        first_sample = i;
       sample_number[i] = -1;
       symbol_number[i] = -1;
       tag_number[i] = firsts;
@@ -135,7 +144,7 @@ module branch_source
   always @(posedge clk) begin
     automatic bit transfer = tvalid === 1'b1 && tready === 1'b1;
     automatic int next_index = restart ? 0 : index + int'(transfer);
-    automatic int next_elapsed = restart ? 0 : elapsed + 1;
+    automatic int next_elapsed = restart || hold ? 0 : elapsed + 1;
 
     if (restart) begin
       completed <= 0;
@@ -149,7 +158,7 @@ module branch_source
 
     // hold an offered beat until it is taken
     if (!(tvalid === 1'b1 && tready !== 1'b1) || restart) begin
-      if (enable && next_index < count && next_elapsed >= due(next_index)) begin
+      if (enable && next_index < count && next_elapsed >= due(next_index) && !(hold && sample_number[next_index] >= 0)) begin
         tvalid <= 1'b1;
         {tuser, tlast, tdata} <= beats[next_index];
       end else begin

@@ -26,6 +26,7 @@ module output_checker
   int symbols_complete = 0;
   int worst_latency = -1;
   int latency_count = 0;
+  int latency_misses = 0;
 
   // status beats of the bench's own ID request
   bit id_request = 0;
@@ -113,8 +114,12 @@ module output_checker
         latency_count++;
         if (latency > worst_latency)
           worst_latency = latency;
-        if (latency > LATENCY_LIMIT)
-          bench_error($sformatf("symbol beat %0d took %0d cycles, limit %0d", symbols_seen, latency, LATENCY_LIMIT));
+        // only the first miss is an error, so that a slow design still runs to the end
+        if (latency > LATENCY_LIMIT) begin
+          if (latency_misses == 0)
+            bench_error($sformatf("symbol beat %0d took %0d cycles, limit %0d", symbols_seen, latency, LATENCY_LIMIT));
+          latency_misses++;
+        end
       end
     end
     symbols_seen++;

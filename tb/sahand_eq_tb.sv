@@ -136,6 +136,7 @@ module sahand_eq_tb;
   logic paced = 1'b0;
   int   half_slot = 384;
   int   search_samples = 0;
+  logic hold;
   int   late_symbol = -1;
   int   completed [4];
   logic in_packet [4];
@@ -143,31 +144,35 @@ module sahand_eq_tb;
 
   branch_source #(.BRANCH(0)) source0 (
     .clk (clk), .enable (enable[0]), .restart (restart), .paced (paced), .half_slot (half_slot),
-    .search_samples (search_samples), .late_symbol (late_symbol), .late_cycles (LATE_CYCLES),
-    .tdata (tdata[0]), .tvalid (tvalid[0]), .tlast (tlast[0]), .tuser (tuser[0]), .tready (tready[0]),
+    .search_samples (search_samples), .hold (hold), .late_symbol (late_symbol),
+    .late_cycles (LATE_CYCLES), .tdata (tdata[0]), .tvalid (tvalid[0]), .tlast (tlast[0]), .tuser (tuser[0]), .tready (tready[0]),
     .completed (completed[0]), .in_packet (in_packet[0]), .done (done[0])
   );
 
   branch_source #(.BRANCH(1)) source1 (
     .clk (clk), .enable (enable[1]), .restart (restart), .paced (paced), .half_slot (half_slot),
-    .search_samples (search_samples), .late_symbol (late_symbol), .late_cycles (LATE_CYCLES),
-    .tdata (tdata[1]), .tvalid (tvalid[1]), .tlast (tlast[1]), .tuser (tuser[1]), .tready (tready[1]),
+    .search_samples (search_samples), .hold (hold), .late_symbol (late_symbol),
+    .late_cycles (LATE_CYCLES), .tdata (tdata[1]), .tvalid (tvalid[1]), .tlast (tlast[1]), .tuser (tuser[1]), .tready (tready[1]),
     .completed (completed[1]), .in_packet (in_packet[1]), .done (done[1])
   );
 
   branch_source #(.BRANCH(2)) source2 (
     .clk (clk), .enable (enable[2]), .restart (restart), .paced (paced), .half_slot (half_slot),
-    .search_samples (search_samples), .late_symbol (late_symbol), .late_cycles (LATE_CYCLES),
-    .tdata (tdata[2]), .tvalid (tvalid[2]), .tlast (tlast[2]), .tuser (tuser[2]), .tready (tready[2]),
+    .search_samples (search_samples), .hold (hold), .late_symbol (late_symbol),
+    .late_cycles (LATE_CYCLES), .tdata (tdata[2]), .tvalid (tvalid[2]), .tlast (tlast[2]), .tuser (tuser[2]), .tready (tready[2]),
     .completed (completed[2]), .in_packet (in_packet[2]), .done (done[2])
   );
 
   branch_source #(.BRANCH(3)) source3 (
     .clk (clk), .enable (enable[3]), .restart (restart), .paced (paced), .half_slot (half_slot),
-    .search_samples (search_samples), .late_symbol (late_symbol), .late_cycles (LATE_CYCLES),
-    .tdata (tdata[3]), .tvalid (tvalid[3]), .tlast (tlast[3]), .tuser (tuser[3]), .tready (tready[3]),
+    .search_samples (search_samples), .hold (hold), .late_symbol (late_symbol),
+    .late_cycles (LATE_CYCLES), .tdata (tdata[3]), .tvalid (tvalid[3]), .tlast (tlast[3]), .tuser (tuser[3]), .tready (tready[3]),
     .completed (completed[3]), .in_packet (in_packet[3]), .done (done[3])
   );
+
+  // An initial configuration packet ahead of the first sample on branch 0 is taken before the
+  // slots start, so that it cannot push the first sample of symbol 0 onto its second.
+  assign hold = paced && source0.leading_packet && source0.index < source0.first_sample;
 
   // stream rules at the north edge
   for (genvar b = 0; b < 4; b++) begin : north
@@ -373,6 +378,8 @@ module sahand_eq_tb;
       bench_error("no symbol latency was measured");
     else
       $display("FIGURE latency_cycles %0d", monitor.worst_latency);
+    if (monitor.latency_misses > 0)
+      $display("BENCH %0d of %0d symbols over the latency limit", monitor.latency_misses, monitor.latency_count);
   endtask
 
   task automatic run_paced();
