@@ -553,17 +553,14 @@ module scalar_unit
   end
 
   logic [1:0]            combine_write_2;
-  logic [1:0][4:0]       combine_dest_2;
   logic [1:0][1:0][34:0] combine_sum_2;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       combine_write_2 <= '0;
-      combine_dest_2 <= '0;
       combine_sum_2 <= '0;
     end else begin
       combine_write_2 <= combine_write;
-      combine_dest_2 <= combine_dest_1;
       for (int l = 0; l < 2; l++) begin
         for (int part = 0; part < 2; part++) begin
           combine_sum_2[l][part] <= combine_sum[l][part][49:15];
@@ -575,25 +572,23 @@ module scalar_unit
   // register writes: the program leaves at most one write event a cycle, so
   // one port serves every result and a second only the slicer error and the
   // lane 1 row of a split
-  logic        port_main;
-  logic [4:0]  port_main_dest;
   logic [47:0] port_main_data;
-  logic        port_second;
-  logic [4:0]  port_second_dest;
   logic [47:0] port_second_data;
   logic        stage_write;
+  logic        stage_write_next;
 
-  always_comb begin
-    case (control_2.sop)
-      SOP_MUL, SOP_ADD, SOP_SUB, SOP_REAL, SOP_LDR, SOP_SLICE: stage_write = control_2.valid && control_2.write;
-      SOP_MAC: stage_write = control_2.valid && control_2.last;
-      default: stage_write = 1'b0;
+  function automatic logic writes_at_end(input sop_t sop, input logic valid, input logic write, input logic last);
+    case (sop)
+      SOP_MUL, SOP_ADD, SOP_SUB, SOP_REAL, SOP_LDR, SOP_SLICE: return valid && write;
+      SOP_MAC: return valid && last;
+      default: return 1'b0;
     endcase
-  end
+  endfunction
+
+  assign stage_write = writes_at_end(control_2.sop, control_2.valid, control_2.write, control_2.last);
+  assign stage_write_next = writes_at_end(control_1.sop, control_1.valid, control_1.write, control_1.last);
 
   always_comb begin
-    port_main = 1'b1;
-    port_main_dest = control_2.dest;
     port_main_data = result_1_q;
     if (stage_write && (control_2.sop == SOP_MUL || control_2.sop == SOP_MAC)) begin
       port_main_data = {narrow(total_imag[47:15]), narrow(total_real[47:15])};
@@ -602,30 +597,47 @@ module scalar_unit
     end else if (stage_write) begin
       port_main_data = result_1_q;
     end else if (recip_done) begin
-      port_main_dest = recip_dest[9];
       port_main_data = {24'd0, recip_value};
     end else if (load_pending[4]) begin
-      port_main_dest = load_dest[4];
       port_main_data = load_data[2];
     end else if (combine_write_2[0]) begin
-      port_main_dest = combine_dest_2[0];
       port_main_data = {narrow_sum(combine_sum_2[0][1]), narrow_sum(combine_sum_2[0][0])};
-    end else begin
-      port_main = 1'b0;
     end
   end
 
   always_comb begin
-    port_second = 1'b1;
-    port_second_dest = control_2.dest + 5'd1;
     port_second_data = slice_error;
-    if (stage_write && control_2.sop == SOP_SLICE) begin
-      port_second_data = slice_error;
-    end else if (combine_write_2[1]) begin
-      port_second_dest = combine_dest_2[1];
+    if (!(stage_write && control_2.sop == SOP_SLICE)) begin
       port_second_data = {narrow_sum(combine_sum_2[1][1]), narrow_sum(combine_sum_2[1][0])};
+    end
+  end
+
+  // the registers written in the next cycle, decoded a cycle early so that
+  // the write enables of the 32 registers come straight from flip-flops
+  logic [31:0] main_select;
+  logic [31:0] second_select;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      main_select <= '0;
+      second_select <= '0;
     end else begin
-      port_second = 1'b0;
+      main_select <= '0;
+      second_select <= '0;
+      if (stage_write_next) begin
+        main_select <= 32'd1 << control_1.dest;
+      end else if (recip_pending[8]) begin
+        main_select <= 32'd1 << recip_dest[8];
+      end else if (load_pending[3]) begin
+        main_select <= 32'd1 << load_dest[3];
+      end else if (combine_write[0]) begin
+        main_select <= 32'd1 << combine_dest_1[0];
+      end
+      if (stage_write_next && control_1.sop == SOP_SLICE) begin
+        second_select <= 32'd1 << (control_1.dest + 5'd1);
+      end else if (combine_write[1]) begin
+        second_select <= 32'd1 << combine_dest_1[1];
+      end
     end
   end
 
@@ -634,9 +646,9 @@ module scalar_unit
       scalar <= '0;
     end else begin
       for (int r = 0; r < 32; r++) begin
-        if (port_main && port_main_dest == 5'(r)) begin
+        if (main_select[r]) begin
           scalar[r] <= port_main_data;
-        end else if (port_second && port_second_dest == 5'(r)) begin
+        end else if (second_select[r]) begin
           scalar[r] <= port_second_data;
         end
       end
