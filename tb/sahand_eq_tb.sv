@@ -420,14 +420,11 @@ module sahand_eq_tb;
     wait_cycles(3);
     $display("BENCH reset at cycle %0d, after %0d symbol beats and %0d status beats, in a configuration packet",
              cycle, monitor.symbols_seen, monitor.status_seen);
-    rst_n = 1'b0;
 
-    // sources keep a refused beat through the reset and change to after/ as it ends
-    set_enables(1'b0);
-    wait_cycles(RESET_CYCLES);
+    // one cycle of reset, the shortest the block must accept, with after/ offered from it on
+    rst_n = 1'b0;
     load_case({case_folder, "/after"});
     tag_status_requests();
-    set_enables(1'b1);
     release_reset();
     set_deadline();
     wait_for_end();
