@@ -36,12 +36,17 @@ if [ -z "${RTL:-}" ]; then
   fi
 fi
 
+# one file list for any simulator, from the repository root
 mkdir -p "$build"
+for file in $kit $RTL $(cat tests/bench/bench.f); do
+  echo "$file"
+done > "$build/sahand_eq_tb.f"
+
 verilator --binary --timing -Wno-fatal --timescale 1ns/1ps \
   -j "$threads" --build-jobs "$threads" \
   --x-assign unique --x-initial unique \
   --top-module sahand_eq_tb -Mdir "$build/obj" -o sahand_eq_tb \
-  $kit $RTL $(cat tests/bench/bench.f) > "$build/build.log" 2>&1 || {
+  -f "$build/sahand_eq_tb.f" > "$build/build.log" 2>&1 || {
     grep -E '^%Error' "$build/build.log" | head -20
     echo "bench build failed, see $build/build.log"
     exit 1
