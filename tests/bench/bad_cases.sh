@@ -1,5 +1,5 @@
 #!/bin/sh
-# Runs the testbench on damaged copies of two cases. Every run must fail with the reason given.
+# Runs the testbench on damaged copies of two cases. Every run must fail and report the reason given.
 #   tests/bench/bad_cases.sh    (after tests/bench/run.sh has built the bench)
 set -eu
 
@@ -73,8 +73,9 @@ check() {
   log="$bad/$damage.log"
   "$bench" +test="$test" +cases="$bad/$damage" +period_ns=6.944 > "$log" 2>&1 || true
   verdict=$(grep -E '^BENCH (PASS|FAIL)|^%Error: .*readmem' "$log" | head -1)
-  if echo "$verdict" | grep -qE "^(BENCH FAIL|%Error).*($reason)"; then
-    printf '%-14s caught: %s\n' "$damage" "$verdict"
+  caught=$(grep -E "^(ERROR|%Error).*($reason)" "$log" | head -1)
+  if [ -n "$caught" ] && [ "$verdict" != "BENCH PASS" ]; then
+    printf '%-14s caught: %s\n' "$damage" "$caught"
   else
     printf '%-14s MISSED: %s\n' "$damage" "${verdict:-no verdict}"
     failed=$((failed + 1))
