@@ -312,10 +312,16 @@ module sahand_eq_tb;
   task automatic wait_for_end();
     int quiet = 0;
     int beats = 0;
+    int stalled = 0;
+    int moves = 0;
     while (!(done[0] && done[1] && done[2] && done[3]) || (!monitor.all_seen() && quiet < 8 * half_slot)) begin
       @(negedge clk);
       quiet = monitor.symbols_seen + monitor.status_seen == beats ? quiet + 1 : 0;
       beats = monitor.symbols_seen + monitor.status_seen;
+      stalled = source0.index + source1.index + source2.index + source3.index + beats == moves ? stalled + 1 : 0;
+      moves = source0.index + source1.index + source2.index + source3.index + beats;
+      if (stalled > 16 * half_slot)
+        abort($sformatf("no transfer and no output beat for %0d cycles", stalled));
     end
     wait_cycles(DRAIN_CYCLES);
     monitor.check_counts();
