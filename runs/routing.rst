@@ -31,5 +31,5 @@ setup TNS after global route    -3859.02       -2972.08
 =============================== ============== ==============
 
 Overflow counts tracks above the capacity left after the 0.3 adjustment; no edge is over its full
-capacity in either run. The detailed route of run1b took 30 s of wall time on 8 threads, and placed
+capacity in either run. The detailed route of run1b took 34 s of wall time on 8 threads, and placed
 214,307 fill cells after it (fill only, no decap).
