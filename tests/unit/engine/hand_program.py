@@ -68,8 +68,16 @@ def rls():
     ]
 
 
-def segments():
-    return {"EARLY": early(), "FINAL": final(), "RLS": rls()}
+def segments(fault=None):
+    """The hand program, or a copy with one scheduling fault the RTL checks must report."""
+    program = {"EARLY": early(), "FINAL": final(), "RLS": rls()}
+    if fault == "bank":
+        program["EARLY"].insert(1, Instr("clash", start=0, unit=UNIT_SLOT1, no=1, nk=2, opa=OPA_ONE,
+                                         b=Stream(0x40, 0, 2), d=Stream(0x241, 0, 0)))
+    elif fault == "overlap":
+        program["FINAL"].insert(1, Instr("overlap", start=10, unit=UNIT_SLOT0, no=1, nk=4, opa=OPA_ONE,
+                                         b=Stream(0x241, 0, 0), d=Stream(0x243, 0, 0)))
+    return program
 
 
 def default_word(bank, row):

@@ -19,6 +19,23 @@ run() {
   grep -v -E '^[0-9]+ passed, [0-9]+ failed$' "$build/last.log"
 }
 
+# a run that must fail with the given message in its log
+refuse() {
+  local message=$1
+  shift
+  python3 "$here/run_engine.py" --build "$build" "$@" > "$build/last.log" 2>&1
+  local status=$?
+  local name
+  name=$(sed -n 's/^\([a-z0-9_]*\): .*symbols.*/\1/p' "$build/last.log" | tail -1)
+  if [ "$status" -ne 0 ] && grep -q "$message" "$build/$name/run.log"; then
+    passed=$((passed + 1))
+    echo "$name: refused as expected ($message)"
+  else
+    failed=$((failed + 1))
+    echo "$name: the fault was not reported"
+  fi
+}
+
 mkdir -p "$build"
 
 # hand program, adaptation every symbol
@@ -50,6 +67,11 @@ done
 
 # registers, state writes and status beats between symbols
 run --program generated --symbols 10 --seed 5 --rescue --status --name generated_status
+
+# the program checks of the RTL fire on a faulty program
+refuse "accessed by" --program hand --symbols 2 --seed 1 --fault bank --name fault_bank
+refuse "dispatched before the previous one ended" --program hand --symbols 2 --seed 1 --fault overlap \
+  --name fault_overlap
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
