@@ -15,6 +15,8 @@
     "rtl/align_reader.sv",
     "rtl/regressor.sv",
     "rtl/state_bank.sv",
+    "rtl/booth_rows.sv",
+    "rtl/carry_save_tree.sv",
     "rtl/booth_multiplier.sv",
     "rtl/mac_lane.sv",
     "rtl/lane_bus.sv",

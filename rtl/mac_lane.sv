@@ -20,6 +20,11 @@ module mac_lane
   output logic [1:0][47:0] result_word
 );
 
+  // Two 16 x 24 products and an addend shifted by 15 stay below 2^40 in magnitude,
+  // so one 41-bit carry-save sum holds each part exactly.
+  localparam int WIDTH = 41;
+  localparam int ROWS = 9;
+
   for (genvar s = 0; s < 2; s++) begin : g_slot
 
     // operands
@@ -27,11 +32,13 @@ module mac_lane
     logic signed [15:0] a_imag;
     logic signed [23:0] b_real;
     logic signed [23:0] b_imag;
+    logic [1:0]         shift;
 
     assign a_real = opa[s][15:0];
     assign a_imag = one_a[s] ? 16'sd0 : opa[s][31:16];
     assign b_real = opb[s][23:0];
     assign b_imag = opb[s][47:24];
+    assign shift = one_a[s] ? 2'd0 : expo[s];
 
     // product signs after conjugation and negation
     logic negate_rr;
@@ -44,113 +51,139 @@ module mac_lane
     assign negate_ri = neg[s] ^ conj_b[s];
     assign negate_ir = neg[s] ^ conj_a[s];
 
-    // real products, two stages
-    logic signed [39:0] product_rr;
-    logic signed [39:0] product_ii;
-    logic signed [39:0] product_ri;
-    logic signed [39:0] product_ir;
+    // partial products of the four real products
+    logic [ROWS-1:0][WIDTH-1:0] rows_rr;
+    logic [ROWS-1:0][WIDTH-1:0] rows_ii;
+    logic [ROWS-1:0][WIDTH-1:0] rows_ri;
+    logic [ROWS-1:0][WIDTH-1:0] rows_ir;
 
-    booth_multiplier #(.WIDTH_A(16), .WIDTH_B(24)) u_rr (
-      .clk     (clk),
-      .rst_n   (rst_n),
-      .a       (a_real),
-      .b       (b_real),
-      .one     (one_a[s]),
-      .negate  (negate_rr),
-      .sum     (),
-      .carry   (),
-      .product (product_rr)
+    booth_rows #(.WIDTH_A(16), .WIDTH_B(24), .WIDTH(WIDTH)) u_rows_rr (
+      .a      (a_real),
+      .b      (b_real),
+      .one    (one_a[s]),
+      .negate (negate_rr),
+      .rows   (rows_rr)
     );
 
-    booth_multiplier #(.WIDTH_A(16), .WIDTH_B(24)) u_ii (
-      .clk     (clk),
-      .rst_n   (rst_n),
-      .a       (a_imag),
-      .b       (b_imag),
-      .one     (1'b0),
-      .negate  (negate_ii),
-      .sum     (),
-      .carry   (),
-      .product (product_ii)
+    booth_rows #(.WIDTH_A(16), .WIDTH_B(24), .WIDTH(WIDTH)) u_rows_ii (
+      .a      (a_imag),
+      .b      (b_imag),
+      .one    (1'b0),
+      .negate (negate_ii),
+      .rows   (rows_ii)
     );
 
-    booth_multiplier #(.WIDTH_A(16), .WIDTH_B(24)) u_ri (
-      .clk     (clk),
-      .rst_n   (rst_n),
-      .a       (a_real),
-      .b       (b_imag),
-      .one     (one_a[s]),
-      .negate  (negate_ri),
-      .sum     (),
-      .carry   (),
-      .product (product_ri)
+    booth_rows #(.WIDTH_A(16), .WIDTH_B(24), .WIDTH(WIDTH)) u_rows_ri (
+      .a      (a_real),
+      .b      (b_imag),
+      .one    (one_a[s]),
+      .negate (negate_ri),
+      .rows   (rows_ri)
     );
 
-    booth_multiplier #(.WIDTH_A(16), .WIDTH_B(24)) u_ir (
-      .clk     (clk),
-      .rst_n   (rst_n),
-      .a       (a_imag),
-      .b       (b_real),
-      .one     (1'b0),
-      .negate  (negate_ir),
-      .sum     (),
-      .carry   (),
-      .product (product_ir)
+    booth_rows #(.WIDTH_A(16), .WIDTH_B(24), .WIDTH(WIDTH)) u_rows_ir (
+      .a      (a_imag),
+      .b      (b_real),
+      .one    (1'b0),
+      .negate (negate_ir),
+      .rows   (rows_ir)
     );
 
-    // control and addend alongside the multiplier stages
-    logic [1:0]  valid_q;
-    logic [1:0]  first_q;
-    logic [1:0]  last_q;
-    logic [1:0]  add_q;
-    logic [1:0]  expo_q [2];
-    logic [47:0] addend_q [2];
+    // The addend joins the products ahead of the exponent shift, so it enters
+    // shifted by 15 - e and the later shift by e restores it exactly.
+    logic [WIDTH-1:0] addend_real;
+    logic [WIDTH-1:0] addend_imag;
+
+    always_comb begin
+      addend_real = '0;
+      addend_imag = '0;
+      if (first[s] && add_en[s]) begin
+        addend_real = WIDTH'($signed(addend[s][23:0])) << (5'd15 - 5'(shift));
+        addend_imag = WIDTH'($signed(addend[s][47:24])) << (5'd15 - 5'(shift));
+      end
+    end
+
+    // stage 1: each part reduced to one carry-save pair
+    logic [WIDTH-1:0] tree_sum_real;
+    logic [WIDTH-1:0] tree_carry_real;
+    logic [WIDTH-1:0] tree_sum_imag;
+    logic [WIDTH-1:0] tree_carry_imag;
+
+    carry_save_tree #(.ROWS(2 * ROWS + 1), .WIDTH(WIDTH)) u_tree_real (
+      .rows  ({addend_real, rows_ii, rows_rr}),
+      .sum   (tree_sum_real),
+      .carry (tree_carry_real)
+    );
+
+    carry_save_tree #(.ROWS(2 * ROWS + 1), .WIDTH(WIDTH)) u_tree_imag (
+      .rows  ({addend_imag, rows_ir, rows_ri}),
+      .sum   (tree_sum_imag),
+      .carry (tree_carry_imag)
+    );
+
+    logic [WIDTH-1:0] sum_real;
+    logic [WIDTH-1:0] carry_real;
+    logic [WIDTH-1:0] sum_imag;
+    logic [WIDTH-1:0] carry_imag;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        sum_real <= '0;
+        carry_real <= '0;
+        sum_imag <= '0;
+        carry_imag <= '0;
+      end else begin
+        sum_real <= tree_sum_real;
+        carry_real <= tree_carry_real;
+        sum_imag <= tree_sum_imag;
+        carry_imag <= tree_carry_imag;
+      end
+    end
+
+    // stage 2: carry-propagate add
+    logic [WIDTH-1:0] product_real;
+    logic [WIDTH-1:0] product_imag;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        product_real <= '0;
+        product_imag <= '0;
+      end else begin
+        product_real <= sum_real + carry_real;
+        product_imag <= sum_imag + carry_imag;
+      end
+    end
+
+    // control alongside the multiplier stages
+    logic [1:0] valid_q;
+    logic [1:0] first_q;
+    logic [1:0] last_q;
+    logic [1:0] shift_q [2];
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         valid_q <= '0;
         first_q <= '0;
         last_q <= '0;
-        add_q <= '0;
-        expo_q[0] <= '0;
-        expo_q[1] <= '0;
-        addend_q[0] <= '0;
-        addend_q[1] <= '0;
+        shift_q[0] <= '0;
+        shift_q[1] <= '0;
       end else begin
         valid_q <= {valid_q[0], valid[s]};
         first_q <= {first_q[0], first[s]};
         last_q <= {last_q[0], last[s]};
-        add_q <= {add_q[0], add_en[s]};
-        expo_q[0] <= one_a[s] ? 2'd0 : expo[s];
-        expo_q[1] <= expo_q[0];
-        addend_q[0] <= addend[s];
-        addend_q[1] <= addend_q[0];
+        shift_q[0] <= shift;
+        shift_q[1] <= shift_q[0];
       end
     end
 
-    // accumulate
+    // stage 3: accumulate
     logic [47:0] acc_real;
     logic [47:0] acc_imag;
-    logic [47:0] start_real;
-    logic [47:0] start_imag;
     logic [47:0] next_real;
     logic [47:0] next_imag;
 
-    always_comb begin
-      if (!first_q[1]) begin
-        start_real = acc_real;
-        start_imag = acc_imag;
-      end else if (add_q[1]) begin
-        start_real = {{9{addend_q[1][23]}}, addend_q[1][23:0], 15'd0};
-        start_imag = {{9{addend_q[1][47]}}, addend_q[1][47:24], 15'd0};
-      end else begin
-        start_real = '0;
-        start_imag = '0;
-      end
-    end
-
-    assign next_real = add3(start_real, shift_product(product_rr, expo_q[1]), shift_product(product_ii, expo_q[1]));
-    assign next_imag = add3(start_imag, shift_product(product_ri, expo_q[1]), shift_product(product_ir, expo_q[1]));
+    assign next_real = (first_q[1] ? 48'd0 : acc_real) + shift_product(product_real, shift_q[1]);
+    assign next_imag = (first_q[1] ? 48'd0 : acc_imag) + shift_product(product_imag, shift_q[1]);
 
     logic done;
 
@@ -173,19 +206,10 @@ module mac_lane
     assign result_word[s] = {round_word(acc_imag[47:14]), round_word(acc_real[47:14])};
   end
 
-  function automatic logic [47:0] shift_product(input logic [39:0] product, input logic [1:0] shift);
+  function automatic logic [47:0] shift_product(input logic [WIDTH-1:0] product, input logic [1:0] shift);
     logic [47:0] wide;
-    wide = {{8{product[39]}}, product};
+    wide = 48'($signed(product));
     return wide << shift;
-  endfunction
-
-  // one carry-save level ahead of the accumulator adder
-  function automatic logic [47:0] add3(input logic [47:0] x, input logic [47:0] y, input logic [47:0] z);
-    logic [47:0] sum;
-    logic [46:0] carry;
-    sum = x ^ y ^ z;
-    carry = (x[46:0] & y[46:0]) | (x[46:0] & z[46:0]) | (y[46:0] & z[46:0]);
-    return sum + {carry, 1'b0};
   endfunction
 
   // acc to w24: round half up at bit 14, then saturate

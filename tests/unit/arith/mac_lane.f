@@ -1,4 +1,5 @@
 ../../../rtl/eq_pkg.sv
-../../../rtl/booth_multiplier.sv
+../../../rtl/booth_rows.sv
+../../../rtl/carry_save_tree.sv
 ../../../rtl/mac_lane.sv
 tb_mac_lane.sv

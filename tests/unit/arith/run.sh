@@ -2,7 +2,7 @@
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
-build=$root/build/unit_arith
+build=${BUILD:-$root/build/unit_arith}
 tests=${*:-booth_multiplier mac_lane recip_unit slicer scalar_unit scalar_unit_one_lane scalar_unit_issue_lead}
 seed=${SEED:-1}
 passed=0

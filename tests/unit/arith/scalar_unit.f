@@ -1,4 +1,6 @@
 ../../../rtl/eq_pkg.sv
+../../../rtl/booth_rows.sv
+../../../rtl/carry_save_tree.sv
 ../../../rtl/booth_multiplier.sv
 ../../../rtl/recip_unit.sv
 ../../../rtl/slicer.sv

@@ -16,9 +16,10 @@ import layout
 import program_package
 
 THREADS = 2
-ENGINE_UNITS = ["eq_pkg", "booth_multiplier", "mac_lane", "recip_unit", "slicer", "scalar_unit",
-                "instr_queue", "vector_slot", "lane_bus", "regressor", "state_bank", "sequencer",
-                "eq_core", "clock_gate", "sram_1p_256x48"]
+ENGINE_UNITS = ["booth_multiplier", "mac_lane", "recip_unit", "slicer", "scalar_unit", "instr_queue",
+                "vector_slot", "lane_bus", "regressor", "state_bank", "sequencer", "eq_core", "clock_gate",
+                "sram_1p_256x48"]
+PACKAGES = ["eq_pkg", "seq_program", "state_defaults"]
 WRITE, STATE, STATUS = 1, 2, 3
 CONTROL_RESCUE = 1
 CONTROL_ADAPT = 2
@@ -164,15 +165,14 @@ def sources(folder, kind):
                   os.path.join(program_folder, "state_defaults.sv")]
     stand_ins = [os.path.abspath(path) for path in os.environ.get("ENGINE_STAND_INS", "").split()]
     replaced = [os.path.basename(path)[:-3] for path in stand_ins]
-    missing = []
-    for unit in ENGINE_UNITS[1:]:
-        path = os.path.join(rtl, unit + ".sv")
-        if unit in replaced or (unit in ("recip_unit", "slicer") and "scalar_unit" in replaced):
-            continue
-        if os.path.exists(path):
-            files.append(path)
-        elif unit not in ("recip_unit", "slicer") or "scalar_unit" not in replaced:
-            missing.append(unit)
+    missing = [unit for unit in ENGINE_UNITS
+               if unit not in replaced and not os.path.exists(os.path.join(rtl, unit + ".sv"))]
+
+    # every other module of the RTL, so that helpers of the units come along
+    for name in sorted(os.listdir(rtl)):
+        unit = name[:-3]
+        if name.endswith(".sv") and unit not in PACKAGES and unit not in replaced:
+            files.append(os.path.join(rtl, name))
     files += stand_ins
     kit = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref")
     files += [os.path.join(kit, "sg13g2_sram", "verilog", "RM_IHPSG13_1P_256x48_c2_bm_bist.v"),
