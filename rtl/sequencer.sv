@@ -190,6 +190,7 @@ module sequencer
   logic               rescue_accept;
   logic               check_resolve;
   logic               action_due;
+  logic               action_next;
   logic               idle_gap;
   logic               skip_rls;
   logic               lambda_pending;
@@ -225,7 +226,8 @@ module sequencer
                     & (aborting ? ~scalar_busy : end_valid & (now >= $signed({2'b00, segment_length})));
 
   assign idle_gap   = ~running & (segment == SEG_EARLY) & ~clear_busy;
-  assign action_due = action_valid & ($signed(action_symbol - symbol) <= 0);
+  assign action_due  = action_valid & ($signed(action_symbol - symbol) <= 0);
+  assign action_next = action_valid & ($signed(action_symbol - symbol) <= 1);
 
   // trigger of the segment that follows, seen from inside the current one or from idle
   always_comb begin
@@ -234,7 +236,7 @@ module sequencer
       case (next_segment)
         SEG_FINAL: next_ready = second_valid;
         SEG_RLS:   next_ready = 1'b1;
-        default:   next_ready = (segment == SEG_RLS) & first_valid & ~action_valid
+        default:   next_ready = (segment == SEG_RLS) & first_valid & ~action_next
                                 & ~lambda_pending & ~lambda_inv_pending;
       endcase
       next_ready = next_ready & near_end & ~skip_rls;
