@@ -9,5 +9,7 @@ filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement -verbose
 
+source flow/check_stage.tcl
+
 finish_stage 11_detail_route
 write_def $build/final.def
