@@ -14,7 +14,6 @@ module output_checker
 
   logic [63:0] expect_symbols [MAX_SYMBOLS];
   logic [63:0] expect_status [MAX_STATUS];
-  logic [35:0] branch0 [MAX_BEATS];
   int status_tag [MAX_STATUS];
   int symbol_cycle [MAX_SYMBOLS];
   int complete_cycle [MAX_SYMBOLS];
@@ -32,21 +31,20 @@ module output_checker
   bit id_request = 0;
   bit id_seen = 0;
   int id_lanes = 0;
-  int case_lanes = -1;
 
   function automatic int read_table(string path, int expected, bit symbols);
     int found = 0;
     if (symbols) begin
       for (int i = 0; i < MAX_SYMBOLS; i++)
         expect_symbols[i] = OUT_EMPTY;
-      if (expected > 0)
+      if (file_exists(path))
         $readmemh(path, expect_symbols);
       while (found < MAX_SYMBOLS && expect_symbols[found] !== OUT_EMPTY)
         found++;
     end else begin
       for (int i = 0; i < MAX_STATUS; i++)
         expect_status[i] = OUT_EMPTY;
-      if (expected > 0)
+      if (file_exists(path))
         $readmemh(path, expect_status);
       while (found < MAX_STATUS && expect_status[found] !== OUT_EMPTY)
         found++;
@@ -127,7 +125,7 @@ module output_checker
 
   function automatic void status_beat(logic [63:0] beat);
     if (id_request) begin
-      if (id_seen || beat[63:60] != TAG_STATUS || beat[59:48] != REG_ID || beat[31:16] != ID_MAGIC)
+      if (beat[63:60] !== TAG_STATUS || beat[59:48] !== REG_ID || beat[31:16] !== ID_MAGIC)
         bench_error($sformatf("status beat %h does not answer the ID request", beat));
       id_lanes = int'(beat[3:0]);
       id_seen = 1;
@@ -143,8 +141,6 @@ module output_checker
         bench_error($sformatf("status beat %0d for symbol %0d came after %0d symbol beats",
                               status_seen, status_tag[status_seen], symbols_seen));
     end
-    if (beat[63:60] == TAG_STATUS && beat[59:48] == REG_ID)
-      case_lanes = int'(beat[3:0]);
     status_seen++;
   endfunction
 
