@@ -42,10 +42,6 @@ package bench_pkg;
     return beat[34];
   endfunction
 
-  function automatic bit is_marker(logic [35:0] beat);
-    return beat[33] && !beat[34];
-  endfunction
-
   function automatic bit is_last(logic [35:0] beat);
     return beat[32];
   endfunction
