@@ -326,39 +326,26 @@ module sequencer
   logic       load_start;
   segment_t   fetch_segment;
   logic [6:0] fetch_index;
-  logic       fetch_valid;
-  instr_t     fetch_word;
-  segment_t   fetch_word_segment;
   instr_t     rom_word;
-  logic       fetch_advance;
   logic       fetch_stall;
   logic       fetch_flush;
   logic [3:0] queue_full;
   logic [3:0] queue_push;
 
+  // the program words go from the table straight into the unit queues
   assign rom_word    = seq_program::program_word(fetch_segment, fetch_index);
   assign fetch_flush = restart | rescue_accept | (finish & skip_rls);
-  assign fetch_stall = fetch_valid & (queue_full[fetch_word.unit]
-                                      | (fetch_word.unit == UNIT_SCALAR & fetch_word.sop == SOP_LDB & load_full));
-  assign fetch_advance = ~fetch_stall;
+  assign fetch_stall = queue_full[rom_word.unit]
+                       | ((rom_word.unit == UNIT_SCALAR) & (rom_word.sop == SOP_LDB) & load_full);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      fetch_segment      <= SEG_EARLY;
-      fetch_index        <= '0;
-      fetch_valid        <= 1'b0;
-      fetch_word         <= '0;
-      fetch_word_segment <= SEG_EARLY;
+      fetch_segment <= SEG_EARLY;
+      fetch_index   <= '0;
     end else if (fetch_flush) begin
-      fetch_segment      <= SEG_EARLY;
-      fetch_index        <= '0;
-      fetch_valid        <= 1'b0;
-      fetch_word         <= '0;
-      fetch_word_segment <= SEG_EARLY;
-    end else if (fetch_advance) begin
-      fetch_valid        <= 1'b1;
-      fetch_word         <= rom_word;
-      fetch_word_segment <= fetch_segment;
+      fetch_segment <= SEG_EARLY;
+      fetch_index   <= '0;
+    end else if (!fetch_stall) begin
       if (rom_word.unit == UNIT_CONTROL && rom_word.cop == COP_END) begin
         fetch_index <= '0;
         case (fetch_segment)
@@ -380,8 +367,8 @@ module sequencer
 
   always_comb begin
     queue_push = '0;
-    if (fetch_valid && !fetch_stall)
-      queue_push[fetch_word.unit] = 1'b1;
+    if (!fetch_stall && !fetch_flush)
+      queue_push[rom_word.unit] = 1'b1;
   end
 
   // unit queues
@@ -446,8 +433,8 @@ module sequencer
     .rst_n        (rst_n),
     .flush        (fetch_flush),
     .push         (queue_push[UNIT_SLOT0]),
-    .push_word    (vector_fields(fetch_word)),
-    .push_segment (fetch_word_segment),
+    .push_word    (vector_fields(rom_word)),
+    .push_segment (fetch_segment),
     .full         (queue_full[UNIT_SLOT0]),
     .pop          (head_pop[UNIT_SLOT0]),
     .head_valid   (head_valid[UNIT_SLOT0]),
@@ -460,8 +447,8 @@ module sequencer
     .rst_n        (rst_n),
     .flush        (fetch_flush),
     .push         (queue_push[UNIT_SLOT1]),
-    .push_word    (vector_fields(fetch_word)),
-    .push_segment (fetch_word_segment),
+    .push_word    (vector_fields(rom_word)),
+    .push_segment (fetch_segment),
     .full         (queue_full[UNIT_SLOT1]),
     .pop          (head_pop[UNIT_SLOT1]),
     .head_valid   (head_valid[UNIT_SLOT1]),
@@ -474,8 +461,8 @@ module sequencer
     .rst_n        (rst_n),
     .flush        (fetch_flush),
     .push         (queue_push[UNIT_SCALAR]),
-    .push_word    (scalar_fields(fetch_word)),
-    .push_segment (fetch_word_segment),
+    .push_word    (scalar_fields(rom_word)),
+    .push_segment (fetch_segment),
     .full         (queue_full[UNIT_SCALAR]),
     .pop          (head_pop[UNIT_SCALAR]),
     .head_valid   (head_valid[UNIT_SCALAR]),
@@ -488,8 +475,8 @@ module sequencer
     .rst_n        (rst_n),
     .flush        (fetch_flush),
     .push         (queue_push[UNIT_CONTROL]),
-    .push_word    (control_fields(fetch_word)),
-    .push_segment (fetch_word_segment),
+    .push_word    (control_fields(rom_word)),
+    .push_segment (fetch_segment),
     .full         (queue_full[UNIT_CONTROL]),
     .pop          (head_pop[UNIT_CONTROL]),
     .head_valid   (head_valid[UNIT_CONTROL]),
@@ -498,15 +485,15 @@ module sequencer
   );
 
   // addresses of the scalar loads, which leave two cycles ahead of their instruction
-  assign load_push = queue_push[UNIT_SCALAR] & (fetch_word.sop == SOP_LDB);
+  assign load_push = queue_push[UNIT_SCALAR] & (rom_word.sop == SOP_LDB);
 
   instr_queue #(.DEPTH(2)) u_load_queue (
     .clk          (clk),
     .rst_n        (rst_n),
     .flush        (fetch_flush),
     .push         (load_push),
-    .push_word    (scalar_fields(fetch_word)),
-    .push_segment (fetch_word_segment),
+    .push_word    (scalar_fields(rom_word)),
+    .push_segment (fetch_segment),
     .full         (load_full),
     .pop          (load_start),
     .head_valid   (load_head_valid),
