@@ -239,7 +239,7 @@ module sequencer
         default:   next_ready = (segment == SEG_RLS) & first_valid & ~action_next
                                 & ~lambda_pending & ~lambda_inv_pending;
       endcase
-      next_ready = next_ready & near_end & ~skip_rls;
+      next_ready = next_ready & near_end & ~skip_rls & ~rescue_accept;
     end else if (!clear_busy) begin
       case (segment)
         SEG_FINAL: next_ready = second_valid;
@@ -302,7 +302,7 @@ module sequencer
         if (segment == SEG_RLS && !aborting && !rescue_accept)
           role <= ~role;
         if (next_segment == SEG_EARLY && advance) begin
-          rescue_flag <= rescued | rescue_accept;
+          rescue_flag <= rescued;
           rescued     <= 1'b0;
         end
       end else if (segment_start) begin
