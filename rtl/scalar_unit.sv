@@ -247,16 +247,9 @@ module scalar_unit
   assign bank_address = control_1.address;
   assign bank_write_data = operand_a;
 
-  // S[c] of a MAC, read with its first element one cycle after issue
-  logic [47:0] addend_c;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      addend_c <= '0;
-    end else if (control_1.first) begin
-      addend_c <= scalar[control_1.sc];
-    end
-  end
+  // S[c] of a MAC, read with its first element one cycle after issue through
+  // the port of the lane 1 combine addend (see the combine path)
+  logic [47:0] shared_addend;
 
   // complex product in carry-save form, operand A converted to OP16 and operand B the W24 register
   logic [3:0][47:0] partial_sum;
@@ -388,8 +381,8 @@ module scalar_unit
       start_real = accumulator_real;
       start_imag = accumulator_imag;
     end else if (control_2.sop == SOP_MAC) begin
-      start_real = {{9{addend_c[23]}}, addend_c[23:0], 15'h4000};
-      start_imag = {{9{addend_c[47]}}, addend_c[47:24], 15'h4000};
+      start_real = {{9{shared_addend[23]}}, shared_addend[23:0], 15'h4000};
+      start_imag = {{9{shared_addend[47]}}, shared_addend[47:24], 15'h4000};
     end else begin
       start_real = 48'h4000;
       start_imag = 48'h4000;
@@ -462,12 +455,8 @@ module scalar_unit
       load_dest[3] <= control_2.dest;
       load_dest[4] <= load_dest[3];
       load_arrived <= {load_arrived[1], bank_read_valid};
-      if (bank_read_valid) begin
-        load_data[1] <= bank_read_data;
-      end
-      if (load_arrived[1]) begin
-        load_data[2] <= load_data[1];
-      end
+      load_data[1] <= bank_read_data;
+      load_data[2] <= load_data[1];
     end
   end
 
@@ -479,8 +468,10 @@ module scalar_unit
   logic [1:0]       combine_lanes_1;
   ssign_t           combine_sign_1;
   logic [1:0][4:0]  combine_dest_1;
-  logic [1:0][47:0] combine_addend_1;
+  logic [47:0]      combine_addend_1;
   logic [1:0][95:0] combine_acc_1;
+  logic             split_addend;
+  logic [4:0]       shared_index;
 
   always_comb begin
     lane_addend_index[0] = lane_instr.sadd + lane_row;
@@ -488,6 +479,12 @@ module scalar_unit
     lane_dest_index[0] = lane_instr.sdst + lane_row;
     lane_dest_index[1] = lane_instr.sdst + 5'(lane_instr.soff) + lane_row;
   end
+
+  // The lane 1 addend of a split row and S[c] of a MAC share one register read
+  // port. The program never issues a MAC five cycles after the last element of
+  // a split row with an addend, and the program checks report it if one does.
+  assign split_addend = lane_valid[1] && LANES > 1 && lane_instr.dest == DEST_SPLIT && lane_instr.ssign != SSIGN_NONE;
+  assign shared_index = split_addend ? lane_addend_index[1] : control_1.sc;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -498,22 +495,24 @@ module scalar_unit
       combine_dest_1 <= '0;
       combine_addend_1 <= '0;
       combine_acc_1 <= '0;
+      shared_addend <= '0;
     end else begin
       combine_valid_1 <= |lane_valid && (lane_instr.dest == DEST_SUM || lane_instr.dest == DEST_SPLIT);
       combine_split_1 <= lane_instr.dest == DEST_SPLIT;
       combine_lanes_1 <= lane_valid & 2'((1 << LANES) - 1);
       combine_sign_1 <= lane_instr.ssign;
       combine_dest_1 <= lane_dest_index;
-      if (|lane_valid) begin
-        combine_acc_1 <= lane_acc;
-        combine_addend_1[0] <= scalar[lane_addend_index[0]];
-        combine_addend_1[1] <= scalar[lane_addend_index[1]];
-      end
+      combine_acc_1 <= lane_acc;
+      combine_addend_1 <= scalar[lane_addend_index[0]];
+      shared_addend <= scalar[shared_index];
     end
   end
 
   logic [1:0]            combine_write;
   logic [1:0][1:0][49:0] combine_sum;
+  logic [1:0][47:0]      combine_addend;
+
+  assign combine_addend = {shared_addend, combine_addend_1};
 
   assign combine_write[0] = combine_valid_1 && (combine_split_1 ? combine_lanes_1[0] : 1'b1);
   assign combine_write[1] = combine_valid_1 && combine_split_1 && combine_lanes_1[1];
@@ -531,7 +530,7 @@ module scalar_unit
       // subtracting the addend adds its complement and one
       always_comb begin
         logic [49:0] shifted;
-        shifted = {{11{combine_addend_1[l][24 * part + 23]}}, combine_addend_1[l][24 * part +: 24], 15'd0};
+        shifted = {{11{combine_addend[l][24 * part + 23]}}, combine_addend[l][24 * part +: 24], 15'd0};
         case (combine_sign_1)
           SSIGN_PLUS: begin
             addend = shifted;
@@ -781,6 +780,9 @@ module scalar_unit
     end
     if (load_pending[4] != load_arrived[2]) begin
       $error("scalar_unit: bank load data not two cycles after the load issued");
+    end
+    if (split_addend && control_1.valid && control_1.first && control_1.sop == SOP_MAC) begin
+      $error("scalar_unit: MAC addend read in the cycle of a split row's lane 1 addend");
     end
   end
 `endif

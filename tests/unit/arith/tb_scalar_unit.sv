@@ -96,6 +96,7 @@ module tb_scalar_unit #(
   longint      written_until [32];
   longint      read_until [32];
   bit          port_used [longint];
+  bit          mac_addend_read [longint];
   bit          recip_started [longint];
   longint      cycle = 0;
   longint      free_at = 0;
@@ -378,6 +379,7 @@ module tb_scalar_unit #(
     issued[operation]++;
     issue = 1'b1;
     instr = word;
+    if (operation == SOP_MAC) mac_addend_read[start + 1] = 1'b1;
     free_at = start + elements;
 
     case (operation)
@@ -584,6 +586,9 @@ module tb_scalar_unit #(
         if (sign != SSIGN_NONE && (source[0] == destination[l] || source[1] == destination[l])) ok = 1'b0;
       end
     end
+
+    // the lane 1 addend of a split row takes the read port of a MAC's S[c]
+    if (word.dest == DEST_SPLIT && sign != SSIGN_NONE && lanes[1] && mac_addend_read.exists(cycle)) ok = 1'b0;
     if (!ok) return;
 
     lane_valid = lanes;
