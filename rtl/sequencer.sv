@@ -113,12 +113,10 @@ module sequencer
   localparam logic [4:0] LAMBDA_REGISTER     = 5'd30;
   localparam logic [4:0] LAMBDA_INV_REGISTER = 5'd31;
 
-  // memory BIST entry and exit
+  // memory BIST entry and exit, one cycle behind the controller's register
   logic bist_mode_q;
   logic bist_mode_qq;
   logic bist_exit;
-
-  // bist_mode comes from the controller's register; the engine follows it one cycle later
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -987,6 +985,11 @@ module sequencer
         $error("sequencer: slot 1 result sent to the combine path");
       if (rescue && running && check_timer == 2'd0)
         $error("sequencer: rescue flag outside the two cycles after a rescue test");
+      if (store_active != scalar_bank_request)
+        $error("sequencer: the scalar unit's store request is out of step");
+      else if (store_active && ({scalar_bank_lane, scalar_bank_address[9] ^ store_copy, scalar_bank_address[0]} != store_bank
+                                || scalar_bank_address[8:1] != store_row || !scalar_bank_write))
+        $error("sequencer: the scalar unit stores to another word");
     end
   end
 
