@@ -1,7 +1,6 @@
-import math
-
 import arith
 import layout
+import schedule
 from engine import (
     COP_END, DEST_BANK, DEST_SPLIT, DEST_SUM, LDSEL_HEAD, LDSEL_INDEX, LDSEL_TAIL,
     OPA_ONE, OPA_OPV, OPA_REG, RFILT_ALL, RFILT_HEAD_ONLY, SOP_ADD, SOP_CHK, SOP_LDB,
@@ -14,25 +13,24 @@ SEGMENTS = ("EARLY", "FINAL", "RLS")
 NEW = 512
 
 # size of each state area of a lane, in words
-SIZES = dict(A=180, B=180, C=21, W=20, Q=45, BETA=45, GG=3, U=5, EB=5)
+SIZES = dict(A=180, B=180, C=21, W=20, Q=45, BETA=45, GG=3, U=5, EB=5, BC=5)
 
 # scalar registers
 S_EF = 0
-S_XI = 9
-S_U = 9
-S_GX = 18
-S_OLD = 19
-S_T = 19
-S_VEC = 19
 S_EARLY = 9
 S_Y = 10
-S_GN = 10
-S_GAMN = 11
 S_DEC = 27
 S_ERR = 28
-S_EIGHTH = 29
 S_LAMBDA = 30
 S_LAMBDA_INV = 31
+
+# register blocks of the RLS segment; a SPLIT pass also writes the register
+# after its nine results (lane 1 has no fifth channel)
+R_LOW = 0
+R_MID = 9
+R_HIGH = 18
+R_SPARE = 27
+R_ENERGY = 29
 
 # operand exponents
 E_EF = 1
@@ -85,7 +83,7 @@ def stream(base, so=0, sk=0, ext=0, rel=1):
 
 
 class Plan:
-    """Memory map and slot assignment of the program.
+    """Memory map and pass arrangement of the program.
 
     base[name] is the lane address of the copy read in the current symbol; the
     copy written is at base + 512 (modulo 1024), so a vector that crosses
@@ -93,23 +91,31 @@ class Plan:
     """
 
     def __init__(self, **choices):
-        self.base = dict(A=1, B=181, C=361, W=382, Q=512 + 402, BETA=512 + 447, GG=492, U=495, EB=500,
-                         PART=512 + 495)
+        self.base = dict(A=1, C=181, B=202, W=382, Q=402, BETA=447, GG=NEW + 497, U=NEW + 500, EB=NEW + 492,
+                         BC=NEW + 505)
         self.base.update(choices.pop("base", {}))
-        self.x_order = list(range(20))
-        self.gain_slots = [(row, 1) for row in reversed(range(20))]
-        self.b_slots = [(row, 0) for row in range(20)]
-        self.pad = dict(B0=1, B1=1, G0=0, G1=1, Q=1, BETA=0)
-        self.extra_bias = {"u store": 3000, "gain heads": 3000, "beta c_p": 300}
-        self.beta_scale = "rls"
-        self.q_scale = "early"
-        self.early_split = 5
-        self.early_beta_slot = 1
-        self.q_slot = 1
-        self.beta_slot = 0
-        self.beta_update_slot = 1
-        self.w_slot = 0
+        self.base["PART"] = self.base["U"] % NEW + NEW
+        # row order, seed and noise come from a search with search_schedule.py and decide only the placement
+        self.tail_rows = [3, 7, 11, 15, 19, 18]
+        self.other_rows = [14, 2, 4, 1, 5, 10, 9, 6, 17, 0, 16, 12, 8, 13]
+        self.gain_rows = list(reversed(range(20)))
+        self.b_rows = list(reversed(range(20)))
+        self.pad = dict(X=0, G=0, B=0, Q=0, BETA=0)
+        self.bias = {}
+        self.order_weight = 1000
+        self.seed = 65777
+        self.noise = 1000
+        self.bcp_slot = 1
+        self.early_u_store = False
+        self.beta_update_slot = 0
+        self.w_slot = 1
         self.__dict__.update(choices)
+
+    def check_rows(self):
+        for rows in (self.tail_rows + self.other_rows, self.gain_rows, self.b_rows):
+            if sorted(rows) != list(range(20)):
+                return "rows %s are not a permutation of the 20 taps" % rows
+        return None
 
     def cur(self, name):
         if name == "C":
@@ -148,8 +154,8 @@ def rank_one_rows(plan, slot, name, label, expo, rows, hold_base, neg=0, in_plac
 
 
 def early(plan):
-    split = plan.early_split
-    program = [
+    split = 5
+    return [
         opv("lambda_inv vector", S_LAMBDA_INV, E_LAMBDA_INV, 1, broadcast=True),
         v(UNIT_SLOT0, "forward sums", no=split, nk=20, opa=OPA_REG, idx_a=1, xs=1, conj_b=1,
           b=stream(plan.cur("A"), so=1, sk=9), dest=DEST_SUM, sdst=S_EF),
@@ -157,24 +163,20 @@ def early(plan):
           b=stream(plan.cur("A") + split, so=1, sk=9), dest=DEST_BANK, d=stream(plan.cur("PART"), so=1)),
         v(UNIT_SLOT0, "filter older taps", no=1, nk=20, opa=OPA_REG, idx_a=1, rfilt=RFILT_ALL, conj_b=1,
           b=stream(plan.cur("W"), sk=1), dest=DEST_SUM, sdst=S_EARLY),
-        scale_pass(plan, UNIT_SLOT1, "Q", "Q scale", E_LAMBDA_INV) if plan.q_scale == "early" else None,
+        scale_pass(plan, UNIT_SLOT1, "Q", "Q scale", E_LAMBDA_INV),
         v(UNIT_SLOT0, "forward sums combine", no=9 - split, nk=1, opa=OPA_ONE,
           b=stream(plan.cur("PART"), so=1), dest=DEST_SUM, sdst=S_EF + split),
         opv("lambda vector", S_LAMBDA, E_LAMBDA, 1, broadcast=True),
+        s("gamma(n-1)", sop=SOP_LDB, n=1, ldsel=LDSEL_INDEX, lbase=plan.cur("GG") + 1, sd=R_ENERGY),
     ]
-    program = [instr for instr in program if instr is not None]
-    if plan.q_scale != "early":
-        program = program[1:]
-    if plan.beta_scale == "early":
-        program.insert(5, opv("lambda vector", S_LAMBDA, E_LAMBDA, plan.early_beta_slot, broadcast=True))
-        program.insert(6, scale_pass(plan, plan.early_beta_slot, "BETA", "beta scale", E_LAMBDA))
-    return program
 
 
 def final(plan):
+    # xi is loaded here, where the scalar unit waits for the filter, to shorten the RLS segment
     return [
         v(UNIT_SLOT0, "filter newest taps", no=1, nk=5, opa=OPA_REG, idx_a=1, rfilt=RFILT_HEAD_ONLY, conj_b=1,
           b=stream(plan.cur("W"), sk=1), dest=DEST_SUM, sdst=S_Y, sadd=S_EARLY, ssign=SSIGN_PLUS),
+        s("xi", sop=SOP_LDR, n=9, ldsel=LDSEL_HEAD, sd=R_HIGH),
         s("slice", sop=SOP_SLICE, n=1, sa=S_Y, sd=S_DEC),
     ]
 
@@ -196,12 +198,7 @@ def update_gain_rows(plan, slot, rows, expo):
 
 
 def bias(plan):
-    out = {}
-    for position, row in enumerate(plan.x_order):
-        out["extended gain row %d" % row] = 10000 - 100 * position
-        out["A update row %d" % row] = 10000 - 100 * position - 1
-    out.update(plan.extra_bias)
-    return out
+    return schedule.Priorities(plan.bias, plan.order_weight, plan.seed, plan.noise)
 
 
 def opv(label, source, expo, slot, conj=0, n=9, broadcast=False):
@@ -217,76 +214,99 @@ def padded(instructions, pad):
 
 def rls(plan):
     cur, nxt = plan.cur, plan.nxt
+    pad = plan.pad
     program = []
     add = program.append
 
+    def gain_and_forward(rows):
+        for row in rows:
+            program.extend(padded(gain_rows(plan, UNIT_SLOT0, [row], E_U), pad["X"]))
+            program.extend(padded(rank_one_rows(plan, UNIT_SLOT1, "A", "A update", E_GEF, [row], cur("C")),
+                                  pad["X"]))
+            program[-1].after = program[-2].label
+
+    # forward error and u
+    add(s("e_f", sop=SOP_SUB, n=9, sa=R_HIGH, sb=S_EF, ia=1, ib=1, sd=S_EF))
+    add(opv("e_f vector", S_EF, E_EF, 0))
+    add(v(UNIT_SLOT0, "u", no=5, nk=9, opa=OPA_OPV, idx_a=1, expo=E_EF,
+          b=stream(cur("Q"), so=9, sk=1), dest=DEST_SPLIT, sdst=R_HIGH, soff=5))
+
     # energy scaling, on the lambda vector loaded in EARLY
     add(scale_pass(plan, UNIT_SLOT1, "BETA", "beta scale", E_LAMBDA))
-    if plan.q_scale != "early":
-        add(opv("lambda_inv vector", S_LAMBDA_INV, E_LAMBDA_INV, 1, broadcast=True))
-        add(scale_pass(plan, UNIT_SLOT1, "Q", "Q scale", E_LAMBDA_INV))
 
-    # forward error
-    add(s("xi", sop=SOP_LDR, n=9, ldsel=LDSEL_HEAD, sd=S_XI))
-    add(s("e_f", sop=SOP_SUB, n=9, sa=S_XI, sb=S_EF, ia=1, ib=1, sd=S_EF))
-    add(opv("e_f vector", S_EF, E_EF, 0))
-    add(s("gamma(n-1)", sop=SOP_LDB, n=1, ldsel=LDSEL_INDEX, lbase=cur("GG") + 1, sd=S_GX))
-    add(s("beta scale constant", sop=SOP_LDB, n=1, ldsel=LDSEL_INDEX, lbase=cur("GG") + 2, sd=S_EIGHTH))
-    add(s("gamma e_f", sop=SOP_MUL, n=9, sa=S_EF, ia=1, sb=S_GX, ib=0, sexpo=E_GAMMA, sd=S_VEC))
-    add(opv("gamma e_f vector", S_VEC, E_GEF, 1, conj=1))
-    add(v(UNIT_SLOT0, "u", no=5, nk=9, opa=OPA_OPV, idx_a=1, expo=E_EF,
-          b=stream(cur("Q"), so=9, sk=1), dest=DEST_SPLIT, sdst=S_U, soff=5))
-    add(s("g(n-1)", sop=SOP_LDB, n=1, ldsel=LDSEL_INDEX, lbase=cur("GG"), sd=S_OLD))
+    # gamma(n-1) e_f in two parts, which fit between the register writes of u
+    add(s("gamma e_f", sop=SOP_MUL, n=5, sa=S_EF, ia=1, sb=R_ENERGY, ib=0, sexpo=E_GAMMA, sd=R_MID))
+    add(s("gamma e_f upper", sop=SOP_MUL, n=4, sa=S_EF + 5, ia=1, sb=R_ENERGY, ib=0, sexpo=E_GAMMA,
+          sd=R_MID + 5))
+    add(opv("gamma e_f vector", R_MID, E_GEF, 1, conj=1))
+    add(s("g(n-1)", sop=SOP_LDB, n=1, ldsel=LDSEL_INDEX, lbase=cur("GG"), sd=R_ENERGY))
 
-    # extended gain beside the forward predictor update
-    add(opv("u vector", S_U, E_U, 0))
-    for row in plan.x_order:
-        program.extend(gain_rows(plan, UNIT_SLOT0, [row], E_U))
-        program.extend(rank_one_rows(plan, UNIT_SLOT1, "A", "A update", E_GEF, [row], cur("C")))
-    add(s("g_x", sop=SOP_MAC, n=9, sa=S_U, ia=1, sb=S_EF, ib=1, sconj_b=1, sexpo=E_EF, sc=S_OLD, sd=S_GX))
-    add(s("g_x real", sop=SOP_REAL, n=1, sa=S_GX, sd=S_GX))
-    add(s("gamma_x", sop=SOP_RECIP, n=1, sa=S_GX, sd=S_T))
-    add(s("u store", sop=SOP_STB, n=9, ldsel=LDSEL_INDEX, lbase=nxt("U"), sa=S_U))
-    add(s("gamma_x / lambda", sop=SOP_MUL, n=1, sa=S_T, sb=S_LAMBDA_INV, sexpo=E_LAMBDA_INV, sd=S_T))
-    add(s("Q term", sop=SOP_MUL, n=9, sa=S_U, ia=1, sb=S_T, ib=0, sexpo=E_LAMBDA_INV, sd=S_EF))
+    # extended gain and forward update of the last taps, so that c_p is ready early
+    add(opv("u vector", R_HIGH, E_U, 0))
+    u_store = s("u store", sop=SOP_STB, n=9, ldsel=LDSEL_INDEX, lbase=nxt("U"), sa=R_HIGH)
+    if plan.early_u_store:
+        add(u_store)
+    gain_and_forward(plan.tail_rows)
+    if not plan.early_u_store:
+        add(u_store)
 
-    # backward error and conversion factor beside the gain
-    add(s("c_p", sop=SOP_LDB, n=9, ldsel=LDSEL_TAIL, lbase=nxt("C"), sd=S_VEC))
-    add(s("gain heads", sop=SOP_STB, n=9, ldsel=LDSEL_HEAD, lbase=nxt("C") - 1, sa=S_U))
-    add(opv("c_p vector 0", S_VEC, E_CP, 0))
-    add(opv("Q term vector", S_EF, E_Q2, 1, conj=1))
-    add(v(UNIT_SLOT0, "beta c_p", no=5, nk=9, opa=OPA_OPV, idx_a=1, expo=E_CP + BETA_SHIFT,
-          b=stream(cur("BETA"), so=9, sk=1), dest=DEST_SPLIT, sdst=S_EF, soff=5))
-    program.extend(padded(rank_one_rows(plan, UNIT_SLOT1, "Q", "Q update", E_Q2, range(5), nxt("U"),
-                                        neg=1, in_place=True), plan.pad.get("Q", 0)))
-    add(opv("c_p vector 1", S_VEC, E_CP, 1))
-    for row, slot in plan.gain_slots:
-        program.extend(padded(update_gain_rows(plan, slot, [row], E_CP), plan.pad.get("G%d" % slot, 0)))
-    add(s("e_b", sop=SOP_MUL, n=9, sa=S_EF, ia=1, sb=S_LAMBDA, ib=0, sexpo=E_LAMBDA, sd=S_EF))
-    add(s("g", sop=SOP_MAC, n=9, sa=S_VEC, ia=1, sb=S_EF, ib=1, sconj_b=1, sneg=1, sexpo=E_EB,
-          sc=S_GX, sd=S_GN))
-    add(s("g real", sop=SOP_REAL, n=1, sa=S_GN, sd=S_GN))
-    add(s("gamma", sop=SOP_RECIP, n=1, sa=S_GN, sd=S_GAMN))
-    add(s("e_b store", sop=SOP_STB, n=9, ldsel=LDSEL_INDEX, lbase=nxt("EB"), sa=S_EF))
-    add(s("rescue test", sop=SOP_CHK, n=1, sa=S_GAMN))
+    # conversion factor of the forward step
+    add(s("g_x", sop=SOP_MAC, n=9, sa=R_HIGH, ia=1, sb=S_EF, ib=1, sconj_b=1, sexpo=E_EF, sc=R_ENERGY,
+          sd=R_ENERGY))
+    add(s("g_x real", sop=SOP_REAL, n=1, sa=R_ENERGY, sd=R_ENERGY))
+    add(s("gamma_x", sop=SOP_RECIP, n=1, sa=R_ENERGY, sd=R_SPARE))
+    add(s("gamma_x / lambda", sop=SOP_MUL, n=1, sa=R_SPARE, sb=S_LAMBDA_INV, sexpo=E_LAMBDA_INV, sd=R_SPARE))
+    add(s("Q term", sop=SOP_MUL, n=9, sa=R_HIGH, ia=1, sb=R_SPARE, ib=0, sexpo=E_LAMBDA_INV, sd=R_LOW))
 
-    # backward predictor, backward energy and weights
-    add(s("gamma e_b", sop=SOP_MUL, n=9, sa=S_EF, ia=1, sb=S_GAMN, ib=0, sexpo=E_GAMMA, sd=S_VEC))
-    for slot in sorted({slot for _, slot in plan.b_slots}):
-        add(opv("gamma e_b vector %d" % slot, S_VEC, E_GEB, slot, conj=1))
-    for row, slot in plan.b_slots:
-        program.extend(padded(rank_one_rows(plan, slot, "B", "B update", E_GEB, [row], nxt("C")),
-                              plan.pad.get("B%d" % slot, 0)))
-    add(s("gamma e_b / 8", sop=SOP_MUL, n=9, sa=S_VEC, ia=1, sb=S_EIGHTH, ib=0, sexpo=0, sd=S_EF))
-    add(opv("beta term vector", S_EF, E_BETA_TERM, plan.beta_update_slot, conj=1))
-    program.extend(padded(rank_one_rows(plan, plan.beta_update_slot, "BETA", "beta update", E_BETA_TERM, range(5),
-                                        nxt("EB"), in_place=True), plan.pad.get("BETA", 0)))
-    add(s("gamma e", sop=SOP_MUL, n=1, sa=S_ERR, sb=S_GAMN, sexpo=E_GAMMA, sd=S_ERR))
+    # backward error beside the Q update; beta c_p goes to the bank, as the registers are full
+    add(opv("Q term vector", R_LOW, E_Q2, 1 - plan.bcp_slot, conj=1))
+    add(s("c_p", sop=SOP_LDB, n=9, ldsel=LDSEL_TAIL, lbase=nxt("C"), sd=R_LOW))
+    add(opv("c_p vector", R_LOW, E_CP, plan.bcp_slot))
+    program.extend(padded(rank_one_rows(plan, 1 - plan.bcp_slot, "Q", "Q update", E_Q2, range(5), nxt("U"),
+                                        neg=1, in_place=True), pad["Q"]))
+    add(v(plan.bcp_slot, "beta c_p", no=5, nk=9, opa=OPA_OPV, idx_a=1, expo=E_CP + BETA_SHIFT,
+          b=stream(cur("BETA"), so=9, sk=1), dest=DEST_BANK, d=stream(nxt("BC"), so=1)))
+
+    # rest of the extended gain and forward update
+    add(opv("gamma e_f vector again", R_MID, E_GEF, 1, conj=1))
+    add(s("beta c_p load", sop=SOP_LDB, n=9, ldsel=LDSEL_INDEX, lbase=nxt("BC"), sd=R_MID))
+    add(opv("u vector again", R_HIGH, E_U, 0))
+    gain_and_forward(plan.other_rows)
+
+    # conversion factor and rescue test
+    add(s("e_b", sop=SOP_MUL, n=9, sa=R_MID, ia=1, sb=S_LAMBDA, ib=0, sexpo=E_LAMBDA, sd=R_MID))
+    add(s("g", sop=SOP_MAC, n=9, sa=R_LOW, ia=1, sb=R_MID, ib=1, sconj_b=1, sneg=1, sexpo=E_EB,
+          sc=R_ENERGY, sd=R_ENERGY))
+    add(s("g real", sop=SOP_REAL, n=1, sa=R_ENERGY, sd=R_ENERGY))
+    add(s("gamma", sop=SOP_RECIP, n=1, sa=R_ENERGY, sd=R_SPARE))
+    add(s("g store", sop=SOP_STB, n=1, ldsel=LDSEL_INDEX, lbase=nxt("GG"), sa=R_ENERGY))
+    add(s("gamma store", sop=SOP_STB, n=1, ldsel=LDSEL_INDEX, lbase=nxt("GG") + 1, sa=R_SPARE))
+    add(s("rescue test", sop=SOP_CHK, n=1, sa=R_SPARE))
+    add(s("gamma e_b", sop=SOP_MUL, n=9, sa=R_MID, ia=1, sb=R_SPARE, ib=0, sexpo=E_GAMMA, sd=R_HIGH))
+
+    # gain, with the backward update trailing it on the other slot
+    add(s("beta scale constant", sop=SOP_LDB, n=1, ldsel=LDSEL_INDEX, lbase=cur("GG") + 2, sd=R_ENERGY))
+    add(opv("c_p vector again", R_LOW, E_CP, 0))
+    add(opv("gamma e_b vector", R_HIGH, E_GEB, 1, conj=1))
+    add(s("u for gain heads", sop=SOP_LDB, n=9, ldsel=LDSEL_INDEX, lbase=nxt("U"), sd=R_LOW))
+    add(s("gain heads", sop=SOP_STB, n=9, ldsel=LDSEL_HEAD, lbase=nxt("C") - 1, sa=R_LOW))
+    for row in plan.gain_rows:
+        program.extend(padded(update_gain_rows(plan, UNIT_SLOT0, [row], E_CP), pad["G"]))
+    for row in plan.b_rows:
+        program.extend(padded(rank_one_rows(plan, UNIT_SLOT1, "B", "B update", E_GEB, [row], nxt("C")),
+                              pad["B"]))
+
+    # backward energy and weights
+    add(s("e_b store", sop=SOP_STB, n=9, ldsel=LDSEL_INDEX, lbase=nxt("EB"), sa=R_MID))
+    add(s("gamma e_b / 8", sop=SOP_MUL, n=9, sa=R_HIGH, ia=1, sb=R_ENERGY, ib=0, sexpo=0, sd=R_HIGH))
+    add(opv("beta term vector", R_HIGH, E_BETA_TERM, plan.beta_update_slot, conj=1))
+    program.extend(padded(rank_one_rows(plan, plan.beta_update_slot, "BETA", "beta update", E_BETA_TERM,
+                                        range(5), nxt("EB"), in_place=True), pad["BETA"]))
+    add(s("gamma e", sop=SOP_MUL, n=1, sa=S_ERR, sb=R_SPARE, sexpo=E_GAMMA, sd=S_ERR))
     add(opv("gamma e vector", S_ERR, E_GE, plan.w_slot, conj=1, n=1))
     add(v(plan.w_slot, "weight update", no=20, nk=1, each=1, opa=OPA_OPV, idx_a=1, expo=E_GE, hold_b=1,
           b=stream(nxt("C"), so=1), add_en=1, c=stream(cur("W"), so=1),
           dest=DEST_BANK, d=stream(nxt("W"), so=1)))
-    add(s("g, gamma store", sop=SOP_STB, n=2, ldsel=LDSEL_INDEX, lbase=nxt("GG"), sa=S_GN))
     return program
 
 
@@ -294,7 +314,10 @@ def segments(lanes=2, plan=None):
     if lanes != 2:
         raise NotImplementedError("only the two-lane program is generated")
     plan = plan or Plan()
-    return {"EARLY": early(plan), "FINAL": final(plan), "RLS": rls(plan)}
+    program = {"EARLY": early(plan), "FINAL": final(plan), "RLS": rls(plan)}
+    for instr in program["RLS"]:
+        instr.in_order = True
+    return program
 
 
 def end_word(length):

@@ -1,3 +1,4 @@
+import random
 from collections import defaultdict
 
 from engine import (
@@ -6,6 +7,10 @@ from engine import (
     SOP_MAC, SOP_OPV, SOP_RECIP, SOP_SLICE, SOP_STB, SSIGN_NONE, STORE_WRITE, UNIT_SCALAR,
     DEST_SPLIT, element_addresses,
 )
+
+
+# the sequencer indexes a segment with 7 bits, its end word included
+MAX_WORDS = 127
 
 
 class ScheduleError(Exception):
@@ -166,14 +171,35 @@ def dependencies(instructions, events):
         for i in range(c + 1, len(instructions)):
             if instructions[i].commit:
                 edges[(c, i)] = max(edges[(c, i)] or 0, CHECK_GAP)
+    labels = {instr.label: index for index, instr in enumerate(instructions)}
+    for j, instr in enumerate(instructions):
+        partner = getattr(instr, "after", None)
+        if partner is not None and labels.get(partner, j) < j:
+            i = labels[partner]
+            edges[(i, j)] = max(edges[(i, j)] or 0, 0)
     return {key: value for key, value in edges.items() if value is not None}
+
+
+class Priorities(dict):
+    """Priority bias by label, with the weight of program order and an optional random perturbation."""
+
+    def __init__(self, bias=None, order_weight=0, seed=0, noise_scale=0):
+        super().__init__(bias or {})
+        self.order_weight = order_weight
+        self.seed = seed
+        self.noise_scale = noise_scale
 
 
 class Scheduler:
     def __init__(self, geometry, bias=None, noise=None):
         self.geometry = geometry
-        self.bias = bias or {}
+        self.bias = bias if bias is not None else {}
         self.noise = noise
+        self.noise_scale = 6
+        self.order_weight = getattr(self.bias, "order_weight", 0)
+        if getattr(self.bias, "seed", 0):
+            self.noise = random.Random(self.bias.seed)
+            self.noise_scale = self.bias.noise_scale
 
     def run(self, instructions):
         geometry = self.geometry
@@ -207,7 +233,10 @@ class Scheduler:
                 tail = max(tail, distance + priority[j])
             priority[i] = tail + self.bias.get(instructions[i].label, 0)
             if self.noise is not None:
-                priority[i] += self.noise.uniform(0, 6)
+                priority[i] += self.noise.uniform(0, self.noise_scale)
+        for i in range(count):
+            if getattr(instructions[i], "in_order", False):
+                priority[i] += self.order_weight * (count - i)
 
         placed = {}
         busy = defaultdict(list)
@@ -352,6 +381,8 @@ def check(instructions, geometry, limit=None):
     for instr in instructions:
         if not 0 <= instr.start < 1024:
             errors.append("%s start out of range" % instr.describe())
+    if len(instructions) + 1 > MAX_WORDS:
+        errors.append("%d words with the end word, over %d" % (len(instructions) + 1, MAX_WORDS))
     length = segment_length(instructions, events)
     if limit is not None and length > limit:
         errors.append("segment length %d exceeds %d" % (length, limit))

@@ -1,99 +1,129 @@
 #!/usr/bin/env python3
 import json
+import pathlib
 import random
 import sys
+import time
 from multiprocessing import Pool
 
-import program
-import schedule
-from engine import Geometry
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 
-PATTERNS = {
-    "halves": lambda: [(row, 0 if row < 10 else 1) for row in range(20)],
-    "halves_interleaved": lambda: [pair for low in range(10) for pair in ((low, 0), (low + 10, 1))],
-    "alternate": lambda: [(row, row % 2) for row in range(20)],
-    "slot1": lambda: [(row, 1) for row in range(20)],
-    "slot0": lambda: [(row, 0) for row in range(20)],
-    "split12": lambda: [pair for low in range(12) for pair in ((low, 0),)] + [(row, 1) for row in range(12, 20)],
-    "split8": lambda: [(row, 0) for row in range(8)] + [(row, 1) for row in range(8, 20)],
-    "high_first": lambda: [(row, 1) for row in range(10, 20)] + [(row, 0) for row in range(10)],
-    "high_first_12": lambda: [(row, 1) for row in range(12, 20)] + [(row, 0) for row in range(12)],
-    "high_first_8": lambda: [(row, 1) for row in range(8, 20)] + [(row, 0) for row in range(8)],
-    "down_halves": lambda: [pair for low in reversed(range(10)) for pair in ((low + 10, 1), (low, 0))],
-    "down_alternate": lambda: [(row, row % 2) for row in reversed(range(20))],
-    "down_slot1": lambda: [(row, 1) for row in reversed(range(20))],
-    "down_slot0": lambda: [(row, 0) for row in reversed(range(20))],
-}
-ORDERS = {
-    "natural": list(range(20)),
-    "tails": [3, 0, 7, 2, 11, 4, 15, 6, 19, 8, 1, 10, 5, 12, 9, 14, 13, 16, 17, 18],
-}
+import program  # noqa: E402
+import schedule  # noqa: E402
+from engine import Geometry  # noqa: E402
+
+THREADS = 2
+TAILS = [3, 7, 11, 15, 19]
+FLIPPABLE = ("B", "C", "Q", "BETA", "U", "EB", "BC", "GG")
 
 
-def make_plan(choice):
-    plan = program.Plan()
-    plan.x_order = list(ORDERS[choice["order"]])
-    plan.gain_slots = PATTERNS[choice["gain"]]()
-    plan.b_slots = PATTERNS[choice["b"]]()
-    plan.pad = dict(choice["pad"])
-    for name, flip in choice.get("flip", {}).items():
-        if flip:
-            plan.base[name] = (plan.base[name] + 512) % 1024
-    if choice.get("flip", {}).get("U"):
-        plan.base["PART"] = (plan.base["PART"] + 512) % 1024
-    for name in ("early_split", "beta_scale", "q_scale", "early_beta_slot", "q_slot", "beta_slot", "beta_update_slot", "w_slot"):
-        setattr(plan, name, choice[name])
-    for label, value in choice.get("bias", {}).items():
-        plan.extra_bias[label] = value
-    return plan
-
-
-def evaluate(choice):
+def evaluate(choices):
     geometry = Geometry(2)
-    plan = make_plan(choice)
-    segments = program.segments(2, plan)
-    rng = random.Random(choice["seed"]) if choice["seed"] else None
-    total = 0
-    lengths = {}
     try:
+        plan = program.Plan(**json.loads(json.dumps(choices)))
+        problem = plan.check_space() or plan.check_rows()
+        if problem:
+            return None, choices, problem
+        segments = program.segments(2, plan)
+        lengths = {}
         for name in program.SEGMENTS:
-            lengths[name] = schedule.Scheduler(geometry, program.bias(plan), rng).run(segments[name])
-            total += lengths[name]
+            lengths[name] = schedule.Scheduler(geometry, program.bias(plan)).run(segments[name])
+            words = len(schedule.merge_rows(segments[name])) + 1
+            if words > schedule.MAX_WORDS:
+                return None, choices, "%s has %d words" % (name, words)
     except schedule.ScheduleError as error:
-        return None, choice, str(error)
-    return total, choice, lengths
+        return None, choices, str(error)
+    return sum(lengths.values()), choices, lengths
 
 
-def random_choice(rng):
-    return dict(
-        order="natural",
-        gain=rng.choice(["down_slot1", "down_slot1", "down_halves"]),
-        b=rng.choice(["down_slot0", "down_slot0", "slot0"]),
-        flip={name: rng.random() < 0.15 for name in ("Q", "BETA", "W", "U", "EB", "GG")},
-        bias={label: rng.choice([0, 0, 300, 3000]) for label in ("u store", "gain heads", "beta c_p",
-                                                                  "Q term vector", "c_p")},
-        pad={name: rng.choice([0, 1, 1]) for name in ("B0", "B1", "G0", "G1", "Q", "BETA")},
-        beta_scale="rls",
-        q_scale=rng.choice(["early", "rls"]),
-        early_split=rng.choice([4, 5]),
-        early_beta_slot=rng.choice([0, 1]),
-        q_slot=1,
-        beta_slot=rng.choice([0, 1]),
-        beta_update_slot=rng.choice([0, 1]),
-        w_slot=rng.choice([0, 1]),
-        seed=rng.choice([0, rng.randrange(1, 10 ** 6), rng.randrange(1, 10 ** 6)]),
-    )
+def defaults():
+    plan = program.Plan()
+    base = dict(plan.base)
+    base.pop("PART")
+    return dict(base=base, pad=dict(plan.pad), tail_rows=plan.tail_rows, other_rows=plan.other_rows, seed=plan.seed,
+                noise=plan.noise, bcp_slot=plan.bcp_slot, early_u_store=plan.early_u_store,
+                beta_update_slot=plan.beta_update_slot, w_slot=plan.w_slot)
+
+
+def candidate(rng):
+    base = dict(program.Plan().base)
+    base.pop("PART")
+    for name in FLIPPABLE:
+        if rng.random() < 0.15:
+            base[name] = (base[name] + program.NEW) % 1024
+    if rng.random() < 0.5:
+        order = rng.sample(["GG", "U", "EB", "BC"], 4)
+        position = 492
+        for name in order:
+            high = base[name] // program.NEW
+            base[name] = position + program.NEW * high
+            position += program.SIZES[name]
+    pad = {name: rng.choice([0, 0, 0, 0, 1]) for name in ("X", "G", "B", "Q", "BETA")}
+    extra = rng.choice([0, 0, 1, 2])
+    others = [row for row in range(20) if row not in TAILS]
+    picks = rng.sample(others, extra)
+    rest = [row for row in others if row not in picks]
+    rest.sort(reverse=rng.random() < 0.7)
+    choice = dict(base=base, pad=pad, beta_update_slot=rng.choice([0, 1]), w_slot=rng.choice([0, 1]),
+                  bcp_slot=rng.choice([0, 1, 1]), tail_rows=TAILS + picks, other_rows=rest,
+                  early_u_store=rng.random() < 0.7)
+    if rng.random() < 0.6:
+        choice.update(seed=rng.randrange(1, 10 ** 6), noise=rng.choice([300, 1000, 2000, 4000]))
+    return choice
+
+
+def mutate(rng, choice):
+    out = json.loads(json.dumps(choice))
+    kind = rng.randrange(5)
+    if kind == 0:
+        out["seed"] = rng.randrange(1, 10 ** 6)
+        out["noise"] = rng.choice([300, 600, 1000, 1500, 2000])
+    elif kind == 1:
+        name = rng.choice(FLIPPABLE)
+        out["base"][name] = (out["base"][name] + program.NEW) % 1024
+    elif kind == 2:
+        rows = out["other_rows"]
+        i = rng.randrange(len(rows) - 1)
+        rows[i], rows[i + 1] = rows[i + 1], rows[i]
+    elif kind == 3:
+        name = rng.choice(list(out["pad"]))
+        out["pad"][name] = 1 - out["pad"][name]
+    else:
+        out["early_u_store"] = not out.get("early_u_store", True)
+    return out
+
+
+def refine(start, seconds, rng):
+    best_total, _, _ = evaluate(start)
+    best = start
+    deadline = time.time() + seconds
+    with Pool(THREADS) as pool:
+        while time.time() < deadline:
+            choices = [mutate(rng, best) for _ in range(20)]
+            for total, choice, lengths in pool.map(evaluate, choices, chunksize=2):
+                if total is not None and total <= best_total:
+                    best_total, best = total, choice
+    return best_total, best
 
 
 def main():
-    count = int(sys.argv[1]) if len(sys.argv) > 1 else 100
-    rng = random.Random(int(sys.argv[2]) if len(sys.argv) > 2 else 7)
-    choices = [random_choice(rng) for _ in range(count)]
-    with Pool(2) as pool:
-        results = pool.map(evaluate, choices, chunksize=4)
-    good = sorted((r for r in results if r[0] is not None), key=lambda r: r[0])
-    print("valid %d of %d" % (len(good), count))
-    for total, choice, lengths in good[:5]:
+    if len(sys.argv) > 3 and sys.argv[1] == "refine":
+        start = json.load(open(sys.argv[2])) if sys.argv[2] != "-" else defaults()
+        total, choice = refine(start, float(sys.argv[3]), random.Random(int(sys.argv[4]) if len(sys.argv) > 4 else 1))
+        print(total, json.dumps(choice))
+        return
+    seconds = float(sys.argv[1]) if len(sys.argv) > 1 else 60
+    rng = random.Random(int(sys.argv[2]) if len(sys.argv) > 2 else 1)
+    best = []
+    deadline = time.time() + seconds
+    with Pool(THREADS) as pool:
+        while time.time() < deadline:
+            choices = [candidate(rng) for _ in range(40)]
+            results = pool.map(evaluate, choices, chunksize=4)
+            best += [r for r in results if r[0] is not None]
+            best.sort(key=lambda r: r[0])
+            best = best[:5]
+    for total, choice, lengths in best:
         print(total, lengths, json.dumps(choice))
 
 

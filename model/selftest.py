@@ -7,6 +7,7 @@ HERE = pathlib.Path(__file__).resolve().parent
 sys.path.insert(0, str(HERE))
 
 import check_ftf  # noqa: E402
+import engine  # noqa: E402
 import equalizer  # noqa: E402
 import gen_program  # noqa: E402
 import program  # noqa: E402
@@ -41,6 +42,16 @@ def main():
     print("checker on a moved instruction: %d violations" % len(errors))
     if not errors:
         failures.append("checker accepted a broken schedule")
+
+    # the checker must reject a segment with more words than the sequencer can index
+    crowded = copy.deepcopy(segments["RLS"])
+    while len(crowded) + 1 <= schedule.MAX_WORDS:
+        crowded.append(engine.Instr(unit=engine.UNIT_CONTROL, cop=engine.COP_NOP, start=crowded[-1].start,
+                                    label="spare"))
+    errors, _ = schedule.check(crowded, geometry)
+    print("checker on %d words: %d violations" % (len(crowded) + 1, len(errors)))
+    if not any("words" in error for error in errors):
+        failures.append("checker accepted a segment of %d words" % (len(crowded) + 1))
 
     # generated files are current
     root = HERE.parent

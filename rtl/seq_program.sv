@@ -5,26 +5,26 @@ package seq_program;
 
   localparam int PROGRAM_LANES = 2;
   localparam int EARLY_LENGTH = 133;
-  localparam int EARLY_COUNT = 8;
+  localparam int EARLY_COUNT = 9;
   localparam int FINAL_LENGTH = 16;
-  localparam int FINAL_COUNT = 3;
-  localparam int RLS_LENGTH = 666;
-  localparam int RLS_COUNT = 121;
+  localparam int FINAL_COUNT = 4;
+  localparam int RLS_LENGTH = 605;
+  localparam int RLS_COUNT = 124;
 
   function automatic logic [9:0] segment_length(input segment_t segment);
     case (segment)
       SEG_EARLY: return 10'd133;
       SEG_FINAL: return 10'd16;
-      SEG_RLS: return 10'd666;
+      SEG_RLS: return 10'd605;
       default: return 10'd0;
     endcase
   endfunction
 
   function automatic logic [6:0] segment_count(input segment_t segment);
     case (segment)
-      SEG_EARLY: return 7'd8;
-      SEG_FINAL: return 7'd3;
-      SEG_RLS: return 7'd121;
+      SEG_EARLY: return 7'd9;
+      SEG_FINAL: return 7'd4;
+      SEG_RLS: return 7'd124;
       default: return 7'd0;
     endcase
   endfunction
@@ -73,13 +73,23 @@ package seq_program;
             word.b.so = 6'sd1;
             word.b.sk = 6'sd9;
             word.b.rel = 1'b1;
-            word.d.base = 10'd1007;
+            word.d.base = 10'd1012;
             word.d.so = 6'sd1;
             word.d.rel = 1'b1;
           end
-          // Q scale
+          // gamma(n-1)
           7'd3: begin
-            word.start = 10'd81;
+            word.start = 10'd9;
+            word.unit = UNIT_SCALAR;
+            word.sop = SOP_LDB;
+            word.ldsel = LDSEL_INDEX;
+            word.n = 4'd1;
+            word.sd = 5'd29;
+            word.lbase = 10'd1010;
+          end
+          // Q scale
+          7'd4: begin
+            word.start = 10'd80;
             word.unit = UNIT_SLOT1;
             word.opa = OPA_OPV;
             word.no = 5'd5;
@@ -87,18 +97,31 @@ package seq_program;
             word.each = 1'd1;
             word.idx_a = 1'd1;
             word.expo = 2'd1;
-            word.b.base = 10'd914;
+            word.b.base = 10'd402;
             word.b.so = 6'sd9;
             word.b.sk = 6'sd1;
             word.b.rel = 1'b1;
-            word.d.base = 10'd402;
+            word.d.base = 10'd914;
             word.d.so = 6'sd9;
             word.d.sk = 6'sd1;
             word.d.rel = 1'b1;
           end
+          // forward sums combine
+          7'd5: begin
+            word.start = 10'd100;
+            word.unit = UNIT_SLOT0;
+            word.opa = OPA_ONE;
+            word.dest = DEST_SUM;
+            word.no = 5'd4;
+            word.nk = 5'd1;
+            word.sdst = 5'd5;
+            word.b.base = 10'd1012;
+            word.b.so = 6'sd1;
+            word.b.rel = 1'b1;
+          end
           // filter older taps
-          7'd4: begin
-            word.start = 10'd101;
+          7'd6: begin
+            word.start = 10'd105;
             word.unit = UNIT_SLOT0;
             word.dest = DEST_SUM;
             word.no = 5'd1;
@@ -111,29 +134,16 @@ package seq_program;
             word.b.rel = 1'b1;
           end
           // lambda vector
-          7'd5: begin
-            word.start = 10'd118;
+          7'd7: begin
+            word.start = 10'd117;
             word.unit = UNIT_SCALAR;
             word.sop = SOP_OPV;
             word.n = 4'd9;
             word.sa = 5'd30;
             word.opv_slot = 1'd1;
           end
-          // forward sums combine
-          7'd6: begin
-            word.start = 10'd121;
-            word.unit = UNIT_SLOT0;
-            word.opa = OPA_ONE;
-            word.dest = DEST_SUM;
-            word.no = 5'd4;
-            word.nk = 5'd1;
-            word.sdst = 5'd5;
-            word.b.base = 10'd1007;
-            word.b.so = 6'sd1;
-            word.b.rel = 1'b1;
-          end
           // end
-          7'd7: begin
+          7'd8: begin
             word.start = 10'd133;
             word.unit = UNIT_CONTROL;
             word.cop = COP_END;
@@ -160,8 +170,16 @@ package seq_program;
             word.b.sk = 6'sd1;
             word.b.rel = 1'b1;
           end
-          // slice
+          // xi
           7'd1: begin
+            word.start = 10'd0;
+            word.unit = UNIT_SCALAR;
+            word.sop = SOP_LDR;
+            word.n = 4'd9;
+            word.sd = 5'd18;
+          end
+          // slice
+          7'd2: begin
             word.start = 10'd13;
             word.unit = UNIT_SCALAR;
             word.sop = SOP_SLICE;
@@ -170,7 +188,7 @@ package seq_program;
             word.sd = 5'd27;
           end
           // end
-          7'd2: begin
+          7'd3: begin
             word.start = 10'd16;
             word.unit = UNIT_CONTROL;
             word.cop = COP_END;
@@ -180,8 +198,18 @@ package seq_program;
       end
       SEG_RLS: begin
         case (index)
-          // beta scale
+          // e_f
           7'd0: begin
+            word.start = 10'd0;
+            word.unit = UNIT_SCALAR;
+            word.sop = SOP_SUB;
+            word.n = 4'd9;
+            word.sa = 5'd18;
+            word.ia = 1'd1;
+            word.ib = 1'd1;
+          end
+          // beta scale
+          7'd1: begin
             word.start = 10'd0;
             word.unit = UNIT_SLOT1;
             word.opa = OPA_OPV;
@@ -189,66 +217,27 @@ package seq_program;
             word.nk = 5'd9;
             word.each = 1'd1;
             word.idx_a = 1'd1;
-            word.b.base = 10'd959;
+            word.b.base = 10'd447;
             word.b.so = 6'sd9;
             word.b.sk = 6'sd1;
             word.b.rel = 1'b1;
-            word.d.base = 10'd447;
+            word.d.base = 10'd959;
             word.d.so = 6'sd9;
             word.d.sk = 6'sd1;
             word.d.rel = 1'b1;
           end
-          // xi
-          7'd1: begin
-            word.start = 10'd0;
-            word.unit = UNIT_SCALAR;
-            word.sop = SOP_LDR;
-            word.n = 4'd9;
-            word.sd = 5'd9;
-          end
-          // e_f
+          // e_f vector
           7'd2: begin
             word.start = 10'd9;
-            word.unit = UNIT_SCALAR;
-            word.sop = SOP_SUB;
-            word.n = 4'd9;
-            word.sa = 5'd9;
-            word.ia = 1'd1;
-            word.ib = 1'd1;
-          end
-          // gamma(n-1)
-          7'd3: begin
-            word.start = 10'd18;
-            word.unit = UNIT_SCALAR;
-            word.sop = SOP_LDB;
-            word.ldsel = LDSEL_INDEX;
-            word.n = 4'd1;
-            word.sd = 5'd18;
-            word.lbase = 10'd493;
-          end
-          // e_f vector
-          7'd4: begin
-            word.start = 10'd19;
             word.unit = UNIT_SCALAR;
             word.sop = SOP_OPV;
             word.n = 4'd9;
             word.ia = 1'd1;
             word.sexpo = 2'd1;
           end
-          // gamma e_f
-          7'd5: begin
-            word.start = 10'd28;
-            word.unit = UNIT_SCALAR;
-            word.sop = SOP_MUL;
-            word.n = 4'd9;
-            word.sb = 5'd18;
-            word.sd = 5'd19;
-            word.ia = 1'd1;
-            word.sexpo = 2'd1;
-          end
           // u
-          7'd6: begin
-            word.start = 10'd28;
+          7'd3: begin
+            word.start = 10'd12;
             word.unit = UNIT_SLOT0;
             word.opa = OPA_OPV;
             word.dest = DEST_SPLIT;
@@ -256,12 +245,45 @@ package seq_program;
             word.nk = 5'd9;
             word.idx_a = 1'd1;
             word.expo = 2'd1;
-            word.sdst = 5'd9;
+            word.sdst = 5'd18;
             word.soff = 4'd5;
-            word.b.base = 10'd914;
+            word.b.base = 10'd402;
             word.b.so = 6'sd9;
             word.b.sk = 6'sd1;
             word.b.rel = 1'b1;
+          end
+          // gamma e_f
+          7'd4: begin
+            word.start = 10'd18;
+            word.unit = UNIT_SCALAR;
+            word.sop = SOP_MUL;
+            word.n = 4'd5;
+            word.sb = 5'd29;
+            word.sd = 5'd9;
+            word.ia = 1'd1;
+            word.sexpo = 2'd1;
+          end
+          // gamma e_f upper
+          7'd5: begin
+            word.start = 10'd27;
+            word.unit = UNIT_SCALAR;
+            word.sop = SOP_MUL;
+            word.n = 4'd4;
+            word.sa = 5'd5;
+            word.sb = 5'd29;
+            word.sd = 5'd14;
+            word.ia = 1'd1;
+            word.sexpo = 2'd1;
+          end
+          // g(n-1)
+          7'd6: begin
+            word.start = 10'd32;
+            word.unit = UNIT_SCALAR;
+            word.sop = SOP_LDB;
+            word.ldsel = LDSEL_INDEX;
+            word.n = 4'd1;
+            word.sd = 5'd29;
+            word.lbase = 10'd1009;
           end
           // gamma e_f vector
           7'd7: begin
@@ -269,68 +291,24 @@ package seq_program;
             word.unit = UNIT_SCALAR;
             word.sop = SOP_OPV;
             word.n = 4'd9;
-            word.sa = 5'd19;
+            word.sa = 5'd9;
             word.ia = 1'd1;
             word.sconj_a = 1'd1;
             word.sexpo = 2'd1;
             word.opv_slot = 1'd1;
           end
-          // g(n-1)
-          7'd8: begin
-            word.start = 10'd47;
-            word.unit = UNIT_SCALAR;
-            word.sop = SOP_LDB;
-            word.ldsel = LDSEL_INDEX;
-            word.n = 4'd1;
-            word.sd = 5'd19;
-            word.lbase = 10'd492;
-          end
-          // beta scale constant
-          7'd9: begin
-            word.start = 10'd51;
-            word.unit = UNIT_SCALAR;
-            word.sop = SOP_LDB;
-            word.ldsel = LDSEL_INDEX;
-            word.n = 4'd1;
-            word.sd = 5'd29;
-            word.lbase = 10'd494;
-          end
-          // A update rows
-          7'd10: begin
-            word.start = 10'd53;
-            word.unit = UNIT_SLOT1;
-            word.opa = OPA_OPV;
-            word.no = 5'd3;
-            word.nk = 5'd9;
-            word.each = 1'd1;
-            word.idx_a = 1'd1;
-            word.expo = 2'd1;
-            word.hold_b = 1'd1;
-            word.add_en = 1'd1;
-            word.b.base = 10'd362;
-            word.b.so = 6'sd1;
-            word.b.rel = 1'b1;
-            word.c.base = 10'd1;
-            word.c.so = 6'sd9;
-            word.c.sk = 6'sd1;
-            word.c.rel = 1'b1;
-            word.d.base = 10'd513;
-            word.d.so = 6'sd9;
-            word.d.sk = 6'sd1;
-            word.d.rel = 1'b1;
-          end
           // u vector
-          7'd11: begin
-            word.start = 10'd77;
+          7'd8: begin
+            word.start = 10'd61;
             word.unit = UNIT_SCALAR;
             word.sop = SOP_OPV;
             word.n = 4'd9;
-            word.sa = 5'd9;
+            word.sa = 5'd18;
             word.ia = 1'd1;
           end
           // extended gain row 3
-          7'd12: begin
-            word.start = 10'd80;
+          7'd9: begin
+            word.start = 10'd64;
             word.unit = UNIT_SLOT0;
             word.opa = OPA_OPV;
             word.no = 5'd1;
@@ -341,14 +319,14 @@ package seq_program;
             word.b.base = 10'd28;
             word.b.sk = 6'sd1;
             word.b.rel = 1'b1;
-            word.c.base = 10'd365;
+            word.c.base = 10'd185;
             word.c.rel = 1'b1;
-            word.d.base = 10'd877;
+            word.d.base = 10'd697;
             word.d.rel = 1'b1;
           end
           // A update row 3
-          7'd13: begin
-            word.start = 10'd80;
+          7'd10: begin
+            word.start = 10'd64;
             word.unit = UNIT_SLOT1;
             word.opa = OPA_OPV;
             word.no = 5'd1;
@@ -358,7 +336,7 @@ package seq_program;
             word.expo = 2'd1;
             word.hold_b = 1'd1;
             word.add_en = 1'd1;
-            word.b.base = 10'd365;
+            word.b.base = 10'd185;
             word.b.rel = 1'b1;
             word.c.base = 10'd28;
             word.c.sk = 6'sd1;
@@ -368,22 +346,22 @@ package seq_program;
             word.d.rel = 1'b1;
           end
           // g_x
-          7'd14: begin
-            word.start = 10'd86;
+          7'd11: begin
+            word.start = 10'd70;
             word.unit = UNIT_SCALAR;
             word.sop = SOP_MAC;
             word.n = 4'd9;
-            word.sa = 5'd9;
-            word.sc = 5'd19;
-            word.sd = 5'd18;
+            word.sa = 5'd18;
+            word.sc = 5'd29;
+            word.sd = 5'd29;
             word.ia = 1'd1;
             word.ib = 1'd1;
             word.sconj_b = 1'd1;
             word.sexpo = 2'd1;
           end
           // extended gain row 7
-          7'd15: begin
-            word.start = 10'd89;
+          7'd12: begin
+            word.start = 10'd73;
             word.unit = UNIT_SLOT0;
             word.opa = OPA_OPV;
             word.no = 5'd1;
@@ -394,14 +372,14 @@ package seq_program;
             word.b.base = 10'd64;
             word.b.sk = 6'sd1;
             word.b.rel = 1'b1;
-            word.c.base = 10'd369;
+            word.c.base = 10'd189;
             word.c.rel = 1'b1;
-            word.d.base = 10'd881;
+            word.d.base = 10'd701;
             word.d.rel = 1'b1;
           end
           // A update row 7
-          7'd16: begin
-            word.start = 10'd89;
+          7'd13: begin
+            word.start = 10'd73;
             word.unit = UNIT_SLOT1;
             word.opa = OPA_OPV;
             word.no = 5'd1;
@@ -411,7 +389,7 @@ package seq_program;
             word.expo = 2'd1;
             word.hold_b = 1'd1;
             word.add_en = 1'd1;
-            word.b.base = 10'd369;
+            word.b.base = 10'd189;
             word.b.rel = 1'b1;
             word.c.base = 10'd64;
             word.c.sk = 6'sd1;
@@ -421,17 +399,17 @@ package seq_program;
             word.d.rel = 1'b1;
           end
           // g_x real
-          7'd17: begin
-            word.start = 10'd97;
+          7'd14: begin
+            word.start = 10'd81;
             word.unit = UNIT_SCALAR;
             word.sop = SOP_REAL;
             word.n = 4'd1;
-            word.sa = 5'd18;
-            word.sd = 5'd18;
+            word.sa = 5'd29;
+            word.sd = 5'd29;
           end
           // extended gain row 11
-          7'd18: begin
-            word.start = 10'd98;
+          7'd15: begin
+            word.start = 10'd82;
             word.unit = UNIT_SLOT0;
             word.opa = OPA_OPV;
             word.no = 5'd1;
@@ -442,14 +420,14 @@ package seq_program;
             word.b.base = 10'd100;
             word.b.sk = 6'sd1;
             word.b.rel = 1'b1;
-            word.c.base = 10'd373;
+            word.c.base = 10'd193;
             word.c.rel = 1'b1;
-            word.d.base = 10'd885;
+            word.d.base = 10'd705;
             word.d.rel = 1'b1;
           end
           // A update row 11
-          7'd19: begin
-            word.start = 10'd98;
+          7'd16: begin
+            word.start = 10'd82;
             word.unit = UNIT_SLOT1;
             word.opa = OPA_OPV;
             word.no = 5'd1;
@@ -459,7 +437,7 @@ package seq_program;
             word.expo = 2'd1;
             word.hold_b = 1'd1;
             word.add_en = 1'd1;
-            word.b.base = 10'd373;
+            word.b.base = 10'd193;
             word.b.rel = 1'b1;
             word.c.base = 10'd100;
             word.c.sk = 6'sd1;
@@ -469,17 +447,17 @@ package seq_program;
             word.d.rel = 1'b1;
           end
           // gamma_x
-          7'd20: begin
-            word.start = 10'd100;
+          7'd17: begin
+            word.start = 10'd84;
             word.unit = UNIT_SCALAR;
             word.sop = SOP_RECIP;
             word.n = 4'd1;
-            word.sa = 5'd18;
-            word.sd = 5'd19;
+            word.sa = 5'd29;
+            word.sd = 5'd27;
           end
           // extended gain row 15
-          7'd21: begin
-            word.start = 10'd107;
+          7'd18: begin
+            word.start = 10'd91;
             word.unit = UNIT_SLOT0;
             word.opa = OPA_OPV;
             word.no = 5'd1;
@@ -490,14 +468,14 @@ package seq_program;
             word.b.base = 10'd136;
             word.b.sk = 6'sd1;
             word.b.rel = 1'b1;
-            word.c.base = 10'd377;
+            word.c.base = 10'd197;
             word.c.rel = 1'b1;
-            word.d.base = 10'd889;
+            word.d.base = 10'd709;
             word.d.rel = 1'b1;
           end
           // A update row 15
-          7'd22: begin
-            word.start = 10'd107;
+          7'd19: begin
+            word.start = 10'd91;
             word.unit = UNIT_SLOT1;
             word.opa = OPA_OPV;
             word.no = 5'd1;
@@ -507,7 +485,7 @@ package seq_program;
             word.expo = 2'd1;
             word.hold_b = 1'd1;
             word.add_en = 1'd1;
-            word.b.base = 10'd377;
+            word.b.base = 10'd197;
             word.b.rel = 1'b1;
             word.c.base = 10'd136;
             word.c.sk = 6'sd1;
@@ -517,30 +495,30 @@ package seq_program;
             word.d.rel = 1'b1;
           end
           // gamma_x / lambda
-          7'd23: begin
-            word.start = 10'd110;
+          7'd20: begin
+            word.start = 10'd94;
             word.unit = UNIT_SCALAR;
             word.sop = SOP_MUL;
             word.n = 4'd1;
-            word.sa = 5'd19;
+            word.sa = 5'd27;
             word.sb = 5'd31;
-            word.sd = 5'd19;
+            word.sd = 5'd27;
             word.sexpo = 2'd1;
           end
           // Q term
-          7'd24: begin
-            word.start = 10'd113;
+          7'd21: begin
+            word.start = 10'd97;
             word.unit = UNIT_SCALAR;
             word.sop = SOP_MUL;
             word.n = 4'd9;
-            word.sa = 5'd9;
-            word.sb = 5'd19;
+            word.sa = 5'd18;
+            word.sb = 5'd27;
             word.ia = 1'd1;
             word.sexpo = 2'd1;
           end
           // extended gain row 19
-          7'd25: begin
-            word.start = 10'd116;
+          7'd22: begin
+            word.start = 10'd100;
             word.unit = UNIT_SLOT0;
             word.opa = OPA_OPV;
             word.no = 5'd1;
@@ -551,14 +529,14 @@ package seq_program;
             word.b.base = 10'd172;
             word.b.sk = 6'sd1;
             word.b.rel = 1'b1;
-            word.c.base = 10'd381;
+            word.c.base = 10'd201;
             word.c.rel = 1'b1;
-            word.d.base = 10'd893;
+            word.d.base = 10'd713;
             word.d.rel = 1'b1;
           end
           // A update row 19
-          7'd26: begin
-            word.start = 10'd116;
+          7'd23: begin
+            word.start = 10'd100;
             word.unit = UNIT_SLOT1;
             word.opa = OPA_OPV;
             word.no = 5'd1;
@@ -568,7 +546,7 @@ package seq_program;
             word.expo = 2'd1;
             word.hold_b = 1'd1;
             word.add_en = 1'd1;
-            word.b.base = 10'd381;
+            word.b.base = 10'd201;
             word.b.rel = 1'b1;
             word.c.base = 10'd172;
             word.c.sk = 6'sd1;
@@ -577,497 +555,9 @@ package seq_program;
             word.d.sk = 6'sd1;
             word.d.rel = 1'b1;
           end
-          // extended gain row 0
-          7'd27: begin
-            word.start = 10'd125;
-            word.unit = UNIT_SLOT0;
-            word.opa = OPA_OPV;
-            word.no = 5'd1;
-            word.nk = 5'd9;
-            word.idx_a = 1'd1;
-            word.neg = 1'd1;
-            word.add_en = 1'd1;
-            word.b.base = 10'd1;
-            word.b.sk = 6'sd1;
-            word.b.rel = 1'b1;
-            word.c.base = 10'd362;
-            word.c.rel = 1'b1;
-            word.d.base = 10'd874;
-            word.d.rel = 1'b1;
-          end
-          // u store
-          7'd28: begin
-            word.start = 10'd131;
-            word.unit = UNIT_SCALAR;
-            word.sop = SOP_STB;
-            word.ldsel = LDSEL_INDEX;
-            word.n = 4'd9;
-            word.sa = 5'd9;
-            word.lbase = 10'd1007;
-          end
-          // extended gain row 1
-          7'd29: begin
-            word.start = 10'd134;
-            word.unit = UNIT_SLOT0;
-            word.opa = OPA_OPV;
-            word.no = 5'd1;
-            word.nk = 5'd9;
-            word.idx_a = 1'd1;
-            word.neg = 1'd1;
-            word.add_en = 1'd1;
-            word.b.base = 10'd10;
-            word.b.sk = 6'sd1;
-            word.b.rel = 1'b1;
-            word.c.base = 10'd363;
-            word.c.rel = 1'b1;
-            word.d.base = 10'd875;
-            word.d.rel = 1'b1;
-          end
-          // c_p
-          7'd30: begin
-            word.start = 10'd140;
-            word.unit = UNIT_SCALAR;
-            word.sop = SOP_LDB;
-            word.ldsel = LDSEL_TAIL;
-            word.n = 4'd9;
-            word.sd = 5'd19;
-            word.lbase = 10'd874;
-          end
-          // extended gain rows
-          7'd31: begin
-            word.start = 10'd143;
-            word.unit = UNIT_SLOT0;
-            word.opa = OPA_OPV;
-            word.no = 5'd2;
-            word.nk = 5'd9;
-            word.idx_a = 1'd1;
-            word.neg = 1'd1;
-            word.add_en = 1'd1;
-            word.b.base = 10'd19;
-            word.b.so = 6'sd18;
-            word.b.sk = 6'sd1;
-            word.b.rel = 1'b1;
-            word.c.base = 10'd364;
-            word.c.so = 6'sd2;
-            word.c.rel = 1'b1;
-            word.d.base = 10'd876;
-            word.d.so = 6'sd2;
-            word.d.rel = 1'b1;
-          end
-          // A update row 4
-          7'd32: begin
-            word.start = 10'd152;
-            word.unit = UNIT_SLOT1;
-            word.opa = OPA_OPV;
-            word.no = 5'd1;
-            word.nk = 5'd9;
-            word.each = 1'd1;
-            word.idx_a = 1'd1;
-            word.expo = 2'd1;
-            word.hold_b = 1'd1;
-            word.add_en = 1'd1;
-            word.b.base = 10'd366;
-            word.b.rel = 1'b1;
-            word.c.base = 10'd37;
-            word.c.sk = 6'sd1;
-            word.c.rel = 1'b1;
-            word.d.base = 10'd549;
-            word.d.sk = 6'sd1;
-            word.d.rel = 1'b1;
-          end
-          // extended gain row 5
-          7'd33: begin
-            word.start = 10'd161;
-            word.unit = UNIT_SLOT0;
-            word.opa = OPA_OPV;
-            word.no = 5'd1;
-            word.nk = 5'd9;
-            word.idx_a = 1'd1;
-            word.neg = 1'd1;
-            word.add_en = 1'd1;
-            word.b.base = 10'd46;
-            word.b.sk = 6'sd1;
-            word.b.rel = 1'b1;
-            word.c.base = 10'd367;
-            word.c.rel = 1'b1;
-            word.d.base = 10'd879;
-            word.d.rel = 1'b1;
-          end
-          // A update row 5
-          7'd34: begin
-            word.start = 10'd161;
-            word.unit = UNIT_SLOT1;
-            word.opa = OPA_OPV;
-            word.no = 5'd1;
-            word.nk = 5'd9;
-            word.each = 1'd1;
-            word.idx_a = 1'd1;
-            word.expo = 2'd1;
-            word.hold_b = 1'd1;
-            word.add_en = 1'd1;
-            word.b.base = 10'd367;
-            word.b.rel = 1'b1;
-            word.c.base = 10'd46;
-            word.c.sk = 6'sd1;
-            word.c.rel = 1'b1;
-            word.d.base = 10'd558;
-            word.d.sk = 6'sd1;
-            word.d.rel = 1'b1;
-          end
-          // extended gain row 6
-          7'd35: begin
-            word.start = 10'd170;
-            word.unit = UNIT_SLOT0;
-            word.opa = OPA_OPV;
-            word.no = 5'd1;
-            word.nk = 5'd9;
-            word.idx_a = 1'd1;
-            word.neg = 1'd1;
-            word.add_en = 1'd1;
-            word.b.base = 10'd55;
-            word.b.sk = 6'sd1;
-            word.b.rel = 1'b1;
-            word.c.base = 10'd368;
-            word.c.rel = 1'b1;
-            word.d.base = 10'd880;
-            word.d.rel = 1'b1;
-          end
-          // A update row 6
-          7'd36: begin
-            word.start = 10'd170;
-            word.unit = UNIT_SLOT1;
-            word.opa = OPA_OPV;
-            word.no = 5'd1;
-            word.nk = 5'd9;
-            word.each = 1'd1;
-            word.idx_a = 1'd1;
-            word.expo = 2'd1;
-            word.hold_b = 1'd1;
-            word.add_en = 1'd1;
-            word.b.base = 10'd368;
-            word.b.rel = 1'b1;
-            word.c.base = 10'd55;
-            word.c.sk = 6'sd1;
-            word.c.rel = 1'b1;
-            word.d.base = 10'd567;
-            word.d.sk = 6'sd1;
-            word.d.rel = 1'b1;
-          end
-          // extended gain row 8
-          7'd37: begin
-            word.start = 10'd179;
-            word.unit = UNIT_SLOT0;
-            word.opa = OPA_OPV;
-            word.no = 5'd1;
-            word.nk = 5'd9;
-            word.idx_a = 1'd1;
-            word.neg = 1'd1;
-            word.add_en = 1'd1;
-            word.b.base = 10'd73;
-            word.b.sk = 6'sd1;
-            word.b.rel = 1'b1;
-            word.c.base = 10'd370;
-            word.c.rel = 1'b1;
-            word.d.base = 10'd882;
-            word.d.rel = 1'b1;
-          end
-          // A update row 8
-          7'd38: begin
-            word.start = 10'd179;
-            word.unit = UNIT_SLOT1;
-            word.opa = OPA_OPV;
-            word.no = 5'd1;
-            word.nk = 5'd9;
-            word.each = 1'd1;
-            word.idx_a = 1'd1;
-            word.expo = 2'd1;
-            word.hold_b = 1'd1;
-            word.add_en = 1'd1;
-            word.b.base = 10'd370;
-            word.b.rel = 1'b1;
-            word.c.base = 10'd73;
-            word.c.sk = 6'sd1;
-            word.c.rel = 1'b1;
-            word.d.base = 10'd585;
-            word.d.sk = 6'sd1;
-            word.d.rel = 1'b1;
-          end
-          // extended gain row 9
-          7'd39: begin
-            word.start = 10'd188;
-            word.unit = UNIT_SLOT0;
-            word.opa = OPA_OPV;
-            word.no = 5'd1;
-            word.nk = 5'd9;
-            word.idx_a = 1'd1;
-            word.neg = 1'd1;
-            word.add_en = 1'd1;
-            word.b.base = 10'd82;
-            word.b.sk = 6'sd1;
-            word.b.rel = 1'b1;
-            word.c.base = 10'd371;
-            word.c.rel = 1'b1;
-            word.d.base = 10'd883;
-            word.d.rel = 1'b1;
-          end
-          // A update row 9
-          7'd40: begin
-            word.start = 10'd188;
-            word.unit = UNIT_SLOT1;
-            word.opa = OPA_OPV;
-            word.no = 5'd1;
-            word.nk = 5'd9;
-            word.each = 1'd1;
-            word.idx_a = 1'd1;
-            word.expo = 2'd1;
-            word.hold_b = 1'd1;
-            word.add_en = 1'd1;
-            word.b.base = 10'd371;
-            word.b.rel = 1'b1;
-            word.c.base = 10'd82;
-            word.c.sk = 6'sd1;
-            word.c.rel = 1'b1;
-            word.d.base = 10'd594;
-            word.d.sk = 6'sd1;
-            word.d.rel = 1'b1;
-          end
-          // extended gain row 10
-          7'd41: begin
-            word.start = 10'd197;
-            word.unit = UNIT_SLOT0;
-            word.opa = OPA_OPV;
-            word.no = 5'd1;
-            word.nk = 5'd9;
-            word.idx_a = 1'd1;
-            word.neg = 1'd1;
-            word.add_en = 1'd1;
-            word.b.base = 10'd91;
-            word.b.sk = 6'sd1;
-            word.b.rel = 1'b1;
-            word.c.base = 10'd372;
-            word.c.rel = 1'b1;
-            word.d.base = 10'd884;
-            word.d.rel = 1'b1;
-          end
-          // A update row 10
-          7'd42: begin
-            word.start = 10'd197;
-            word.unit = UNIT_SLOT1;
-            word.opa = OPA_OPV;
-            word.no = 5'd1;
-            word.nk = 5'd9;
-            word.each = 1'd1;
-            word.idx_a = 1'd1;
-            word.expo = 2'd1;
-            word.hold_b = 1'd1;
-            word.add_en = 1'd1;
-            word.b.base = 10'd372;
-            word.b.rel = 1'b1;
-            word.c.base = 10'd91;
-            word.c.sk = 6'sd1;
-            word.c.rel = 1'b1;
-            word.d.base = 10'd603;
-            word.d.sk = 6'sd1;
-            word.d.rel = 1'b1;
-          end
-          // extended gain row 12
-          7'd43: begin
-            word.start = 10'd206;
-            word.unit = UNIT_SLOT0;
-            word.opa = OPA_OPV;
-            word.no = 5'd1;
-            word.nk = 5'd9;
-            word.idx_a = 1'd1;
-            word.neg = 1'd1;
-            word.add_en = 1'd1;
-            word.b.base = 10'd109;
-            word.b.sk = 6'sd1;
-            word.b.rel = 1'b1;
-            word.c.base = 10'd374;
-            word.c.rel = 1'b1;
-            word.d.base = 10'd886;
-            word.d.rel = 1'b1;
-          end
-          // A update row 12
-          7'd44: begin
-            word.start = 10'd206;
-            word.unit = UNIT_SLOT1;
-            word.opa = OPA_OPV;
-            word.no = 5'd1;
-            word.nk = 5'd9;
-            word.each = 1'd1;
-            word.idx_a = 1'd1;
-            word.expo = 2'd1;
-            word.hold_b = 1'd1;
-            word.add_en = 1'd1;
-            word.b.base = 10'd374;
-            word.b.rel = 1'b1;
-            word.c.base = 10'd109;
-            word.c.sk = 6'sd1;
-            word.c.rel = 1'b1;
-            word.d.base = 10'd621;
-            word.d.sk = 6'sd1;
-            word.d.rel = 1'b1;
-          end
-          // extended gain row 13
-          7'd45: begin
-            word.start = 10'd215;
-            word.unit = UNIT_SLOT0;
-            word.opa = OPA_OPV;
-            word.no = 5'd1;
-            word.nk = 5'd9;
-            word.idx_a = 1'd1;
-            word.neg = 1'd1;
-            word.add_en = 1'd1;
-            word.b.base = 10'd118;
-            word.b.sk = 6'sd1;
-            word.b.rel = 1'b1;
-            word.c.base = 10'd375;
-            word.c.rel = 1'b1;
-            word.d.base = 10'd887;
-            word.d.rel = 1'b1;
-          end
-          // A update row 13
-          7'd46: begin
-            word.start = 10'd215;
-            word.unit = UNIT_SLOT1;
-            word.opa = OPA_OPV;
-            word.no = 5'd1;
-            word.nk = 5'd9;
-            word.each = 1'd1;
-            word.idx_a = 1'd1;
-            word.expo = 2'd1;
-            word.hold_b = 1'd1;
-            word.add_en = 1'd1;
-            word.b.base = 10'd375;
-            word.b.rel = 1'b1;
-            word.c.base = 10'd118;
-            word.c.sk = 6'sd1;
-            word.c.rel = 1'b1;
-            word.d.base = 10'd630;
-            word.d.sk = 6'sd1;
-            word.d.rel = 1'b1;
-          end
-          // extended gain row 14
-          7'd47: begin
-            word.start = 10'd224;
-            word.unit = UNIT_SLOT0;
-            word.opa = OPA_OPV;
-            word.no = 5'd1;
-            word.nk = 5'd9;
-            word.idx_a = 1'd1;
-            word.neg = 1'd1;
-            word.add_en = 1'd1;
-            word.b.base = 10'd127;
-            word.b.sk = 6'sd1;
-            word.b.rel = 1'b1;
-            word.c.base = 10'd376;
-            word.c.rel = 1'b1;
-            word.d.base = 10'd888;
-            word.d.rel = 1'b1;
-          end
-          // A update row 14
-          7'd48: begin
-            word.start = 10'd224;
-            word.unit = UNIT_SLOT1;
-            word.opa = OPA_OPV;
-            word.no = 5'd1;
-            word.nk = 5'd9;
-            word.each = 1'd1;
-            word.idx_a = 1'd1;
-            word.expo = 2'd1;
-            word.hold_b = 1'd1;
-            word.add_en = 1'd1;
-            word.b.base = 10'd376;
-            word.b.rel = 1'b1;
-            word.c.base = 10'd127;
-            word.c.sk = 6'sd1;
-            word.c.rel = 1'b1;
-            word.d.base = 10'd639;
-            word.d.sk = 6'sd1;
-            word.d.rel = 1'b1;
-          end
-          // extended gain row 16
-          7'd49: begin
-            word.start = 10'd233;
-            word.unit = UNIT_SLOT0;
-            word.opa = OPA_OPV;
-            word.no = 5'd1;
-            word.nk = 5'd9;
-            word.idx_a = 1'd1;
-            word.neg = 1'd1;
-            word.add_en = 1'd1;
-            word.b.base = 10'd145;
-            word.b.sk = 6'sd1;
-            word.b.rel = 1'b1;
-            word.c.base = 10'd378;
-            word.c.rel = 1'b1;
-            word.d.base = 10'd890;
-            word.d.rel = 1'b1;
-          end
-          // A update row 16
-          7'd50: begin
-            word.start = 10'd233;
-            word.unit = UNIT_SLOT1;
-            word.opa = OPA_OPV;
-            word.no = 5'd1;
-            word.nk = 5'd9;
-            word.each = 1'd1;
-            word.idx_a = 1'd1;
-            word.expo = 2'd1;
-            word.hold_b = 1'd1;
-            word.add_en = 1'd1;
-            word.b.base = 10'd378;
-            word.b.rel = 1'b1;
-            word.c.base = 10'd145;
-            word.c.sk = 6'sd1;
-            word.c.rel = 1'b1;
-            word.d.base = 10'd657;
-            word.d.sk = 6'sd1;
-            word.d.rel = 1'b1;
-          end
-          // extended gain row 17
-          7'd51: begin
-            word.start = 10'd242;
-            word.unit = UNIT_SLOT0;
-            word.opa = OPA_OPV;
-            word.no = 5'd1;
-            word.nk = 5'd9;
-            word.idx_a = 1'd1;
-            word.neg = 1'd1;
-            word.add_en = 1'd1;
-            word.b.base = 10'd154;
-            word.b.sk = 6'sd1;
-            word.b.rel = 1'b1;
-            word.c.base = 10'd379;
-            word.c.rel = 1'b1;
-            word.d.base = 10'd891;
-            word.d.rel = 1'b1;
-          end
-          // A update row 17
-          7'd52: begin
-            word.start = 10'd242;
-            word.unit = UNIT_SLOT1;
-            word.opa = OPA_OPV;
-            word.no = 5'd1;
-            word.nk = 5'd9;
-            word.each = 1'd1;
-            word.idx_a = 1'd1;
-            word.expo = 2'd1;
-            word.hold_b = 1'd1;
-            word.add_en = 1'd1;
-            word.b.base = 10'd379;
-            word.b.rel = 1'b1;
-            word.c.base = 10'd154;
-            word.c.sk = 6'sd1;
-            word.c.rel = 1'b1;
-            word.d.base = 10'd666;
-            word.d.sk = 6'sd1;
-            word.d.rel = 1'b1;
-          end
           // extended gain row 18
-          7'd53: begin
-            word.start = 10'd251;
+          7'd24: begin
+            word.start = 10'd109;
             word.unit = UNIT_SLOT0;
             word.opa = OPA_OPV;
             word.no = 5'd1;
@@ -1078,14 +568,14 @@ package seq_program;
             word.b.base = 10'd163;
             word.b.sk = 6'sd1;
             word.b.rel = 1'b1;
-            word.c.base = 10'd380;
+            word.c.base = 10'd200;
             word.c.rel = 1'b1;
-            word.d.base = 10'd892;
+            word.d.base = 10'd712;
             word.d.rel = 1'b1;
           end
           // A update row 18
-          7'd54: begin
-            word.start = 10'd251;
+          7'd25: begin
+            word.start = 10'd109;
             word.unit = UNIT_SLOT1;
             word.opa = OPA_OPV;
             word.no = 5'd1;
@@ -1095,7 +585,7 @@ package seq_program;
             word.expo = 2'd1;
             word.hold_b = 1'd1;
             word.add_en = 1'd1;
-            word.b.base = 10'd380;
+            word.b.base = 10'd200;
             word.b.rel = 1'b1;
             word.c.base = 10'd163;
             word.c.sk = 6'sd1;
@@ -1104,52 +594,612 @@ package seq_program;
             word.d.sk = 6'sd1;
             word.d.rel = 1'b1;
           end
-          // c_p vector 0
-          7'd55: begin
-            word.start = 10'd252;
-            word.unit = UNIT_SCALAR;
-            word.sop = SOP_OPV;
-            word.n = 4'd9;
-            word.sa = 5'd19;
-            word.ia = 1'd1;
-          end
-          // gain heads
-          7'd56: begin
-            word.start = 10'd265;
+          // u store
+          7'd26: begin
+            word.start = 10'd111;
             word.unit = UNIT_SCALAR;
             word.sop = SOP_STB;
+            word.ldsel = LDSEL_INDEX;
             word.n = 4'd9;
-            word.sa = 5'd9;
-            word.lbase = 10'd873;
+            word.sa = 5'd18;
+            word.lbase = 10'd500;
           end
           // Q term vector
-          7'd57: begin
-            word.start = 10'd274;
+          7'd27: begin
+            word.start = 10'd120;
             word.unit = UNIT_SCALAR;
             word.sop = SOP_OPV;
             word.n = 4'd9;
             word.ia = 1'd1;
             word.sconj_a = 1'd1;
+          end
+          // c_p
+          7'd28: begin
+            word.start = 10'd129;
+            word.unit = UNIT_SCALAR;
+            word.sop = SOP_LDB;
+            word.ldsel = LDSEL_TAIL;
+            word.n = 4'd9;
+            word.lbase = 10'd694;
+          end
+          // Q update row 0
+          7'd29: begin
+            word.start = 10'd137;
+            word.unit = UNIT_SLOT0;
+            word.opa = OPA_OPV;
+            word.no = 5'd1;
+            word.nk = 5'd9;
+            word.each = 1'd1;
+            word.idx_a = 1'd1;
+            word.neg = 1'd1;
+            word.hold_b = 1'd1;
+            word.add_en = 1'd1;
+            word.b.base = 10'd500;
+            word.b.rel = 1'b1;
+            word.c.base = 10'd914;
+            word.c.sk = 6'sd1;
+            word.c.rel = 1'b1;
+            word.d.base = 10'd914;
+            word.d.sk = 6'sd1;
+            word.d.rel = 1'b1;
+          end
+          // c_p vector
+          7'd30: begin
+            word.start = 10'd138;
+            word.unit = UNIT_SCALAR;
+            word.sop = SOP_OPV;
+            word.n = 4'd9;
+            word.ia = 1'd1;
             word.opv_slot = 1'd1;
           end
           // beta c_p
-          7'd58: begin
-            word.start = 10'd276;
-            word.unit = UNIT_SLOT0;
+          7'd31: begin
+            word.start = 10'd141;
+            word.unit = UNIT_SLOT1;
             word.opa = OPA_OPV;
-            word.dest = DEST_SPLIT;
             word.no = 5'd5;
             word.nk = 5'd9;
             word.idx_a = 1'd1;
             word.expo = 2'd3;
-            word.soff = 4'd5;
-            word.b.base = 10'd959;
+            word.b.base = 10'd447;
             word.b.so = 6'sd9;
             word.b.sk = 6'sd1;
             word.b.rel = 1'b1;
+            word.d.base = 10'd505;
+            word.d.so = 6'sd1;
+            word.d.rel = 1'b1;
           end
-          // Q update row 0
+          // Q update rows
+          7'd32: begin
+            word.start = 10'd146;
+            word.unit = UNIT_SLOT0;
+            word.opa = OPA_OPV;
+            word.no = 5'd4;
+            word.nk = 5'd9;
+            word.each = 1'd1;
+            word.idx_a = 1'd1;
+            word.neg = 1'd1;
+            word.hold_b = 1'd1;
+            word.add_en = 1'd1;
+            word.b.base = 10'd501;
+            word.b.so = 6'sd1;
+            word.b.rel = 1'b1;
+            word.c.base = 10'd923;
+            word.c.so = 6'sd9;
+            word.c.sk = 6'sd1;
+            word.c.rel = 1'b1;
+            word.d.base = 10'd923;
+            word.d.so = 6'sd9;
+            word.d.sk = 6'sd1;
+            word.d.rel = 1'b1;
+          end
+          // gamma e_f vector again
+          7'd33: begin
+            word.start = 10'd178;
+            word.unit = UNIT_SCALAR;
+            word.sop = SOP_OPV;
+            word.n = 4'd9;
+            word.sa = 5'd9;
+            word.ia = 1'd1;
+            word.sconj_a = 1'd1;
+            word.sexpo = 2'd1;
+            word.opv_slot = 1'd1;
+          end
+          // u vector again
+          7'd34: begin
+            word.start = 10'd187;
+            word.unit = UNIT_SCALAR;
+            word.sop = SOP_OPV;
+            word.n = 4'd9;
+            word.sa = 5'd18;
+            word.ia = 1'd1;
+          end
+          // extended gain row 14
+          7'd35: begin
+            word.start = 10'd191;
+            word.unit = UNIT_SLOT0;
+            word.opa = OPA_OPV;
+            word.no = 5'd1;
+            word.nk = 5'd9;
+            word.idx_a = 1'd1;
+            word.neg = 1'd1;
+            word.add_en = 1'd1;
+            word.b.base = 10'd127;
+            word.b.sk = 6'sd1;
+            word.b.rel = 1'b1;
+            word.c.base = 10'd196;
+            word.c.rel = 1'b1;
+            word.d.base = 10'd708;
+            word.d.rel = 1'b1;
+          end
+          // A update row 14
+          7'd36: begin
+            word.start = 10'd191;
+            word.unit = UNIT_SLOT1;
+            word.opa = OPA_OPV;
+            word.no = 5'd1;
+            word.nk = 5'd9;
+            word.each = 1'd1;
+            word.idx_a = 1'd1;
+            word.expo = 2'd1;
+            word.hold_b = 1'd1;
+            word.add_en = 1'd1;
+            word.b.base = 10'd196;
+            word.b.rel = 1'b1;
+            word.c.base = 10'd127;
+            word.c.sk = 6'sd1;
+            word.c.rel = 1'b1;
+            word.d.base = 10'd639;
+            word.d.sk = 6'sd1;
+            word.d.rel = 1'b1;
+          end
+          // beta c_p load
+          7'd37: begin
+            word.start = 10'd196;
+            word.unit = UNIT_SCALAR;
+            word.sop = SOP_LDB;
+            word.ldsel = LDSEL_INDEX;
+            word.n = 4'd9;
+            word.sd = 5'd9;
+            word.lbase = 10'd505;
+          end
+          // extended gain row 2
+          7'd38: begin
+            word.start = 10'd205;
+            word.unit = UNIT_SLOT0;
+            word.opa = OPA_OPV;
+            word.no = 5'd1;
+            word.nk = 5'd9;
+            word.idx_a = 1'd1;
+            word.neg = 1'd1;
+            word.add_en = 1'd1;
+            word.b.base = 10'd19;
+            word.b.sk = 6'sd1;
+            word.b.rel = 1'b1;
+            word.c.base = 10'd184;
+            word.c.rel = 1'b1;
+            word.d.base = 10'd696;
+            word.d.rel = 1'b1;
+          end
+          // A update row 2
+          7'd39: begin
+            word.start = 10'd205;
+            word.unit = UNIT_SLOT1;
+            word.opa = OPA_OPV;
+            word.no = 5'd1;
+            word.nk = 5'd9;
+            word.each = 1'd1;
+            word.idx_a = 1'd1;
+            word.expo = 2'd1;
+            word.hold_b = 1'd1;
+            word.add_en = 1'd1;
+            word.b.base = 10'd184;
+            word.b.rel = 1'b1;
+            word.c.base = 10'd19;
+            word.c.sk = 6'sd1;
+            word.c.rel = 1'b1;
+            word.d.base = 10'd531;
+            word.d.sk = 6'sd1;
+            word.d.rel = 1'b1;
+          end
+          // e_b
+          7'd40: begin
+            word.start = 10'd207;
+            word.unit = UNIT_SCALAR;
+            word.sop = SOP_MUL;
+            word.n = 4'd9;
+            word.sa = 5'd9;
+            word.sb = 5'd30;
+            word.sd = 5'd9;
+            word.ia = 1'd1;
+          end
+          // extended gain row 4
+          7'd41: begin
+            word.start = 10'd214;
+            word.unit = UNIT_SLOT0;
+            word.opa = OPA_OPV;
+            word.no = 5'd1;
+            word.nk = 5'd9;
+            word.idx_a = 1'd1;
+            word.neg = 1'd1;
+            word.add_en = 1'd1;
+            word.b.base = 10'd37;
+            word.b.sk = 6'sd1;
+            word.b.rel = 1'b1;
+            word.c.base = 10'd186;
+            word.c.rel = 1'b1;
+            word.d.base = 10'd698;
+            word.d.rel = 1'b1;
+          end
+          // A update row 4
+          7'd42: begin
+            word.start = 10'd214;
+            word.unit = UNIT_SLOT1;
+            word.opa = OPA_OPV;
+            word.no = 5'd1;
+            word.nk = 5'd9;
+            word.each = 1'd1;
+            word.idx_a = 1'd1;
+            word.expo = 2'd1;
+            word.hold_b = 1'd1;
+            word.add_en = 1'd1;
+            word.b.base = 10'd186;
+            word.b.rel = 1'b1;
+            word.c.base = 10'd37;
+            word.c.sk = 6'sd1;
+            word.c.rel = 1'b1;
+            word.d.base = 10'd549;
+            word.d.sk = 6'sd1;
+            word.d.rel = 1'b1;
+          end
+          // g
+          7'd43: begin
+            word.start = 10'd216;
+            word.unit = UNIT_SCALAR;
+            word.sop = SOP_MAC;
+            word.n = 4'd9;
+            word.sb = 5'd9;
+            word.sc = 5'd29;
+            word.sd = 5'd29;
+            word.ia = 1'd1;
+            word.ib = 1'd1;
+            word.sconj_b = 1'd1;
+            word.sneg = 1'd1;
+            word.sexpo = 2'd1;
+          end
+          // extended gain row 1
+          7'd44: begin
+            word.start = 10'd223;
+            word.unit = UNIT_SLOT0;
+            word.opa = OPA_OPV;
+            word.no = 5'd1;
+            word.nk = 5'd9;
+            word.idx_a = 1'd1;
+            word.neg = 1'd1;
+            word.add_en = 1'd1;
+            word.b.base = 10'd10;
+            word.b.sk = 6'sd1;
+            word.b.rel = 1'b1;
+            word.c.base = 10'd183;
+            word.c.rel = 1'b1;
+            word.d.base = 10'd695;
+            word.d.rel = 1'b1;
+          end
+          // A update row 1
+          7'd45: begin
+            word.start = 10'd223;
+            word.unit = UNIT_SLOT1;
+            word.opa = OPA_OPV;
+            word.no = 5'd1;
+            word.nk = 5'd9;
+            word.each = 1'd1;
+            word.idx_a = 1'd1;
+            word.expo = 2'd1;
+            word.hold_b = 1'd1;
+            word.add_en = 1'd1;
+            word.b.base = 10'd183;
+            word.b.rel = 1'b1;
+            word.c.base = 10'd10;
+            word.c.sk = 6'sd1;
+            word.c.rel = 1'b1;
+            word.d.base = 10'd522;
+            word.d.sk = 6'sd1;
+            word.d.rel = 1'b1;
+          end
+          // g real
+          7'd46: begin
+            word.start = 10'd227;
+            word.unit = UNIT_SCALAR;
+            word.sop = SOP_REAL;
+            word.n = 4'd1;
+            word.sa = 5'd29;
+            word.sd = 5'd29;
+          end
+          // gamma
+          7'd47: begin
+            word.start = 10'd230;
+            word.unit = UNIT_SCALAR;
+            word.sop = SOP_RECIP;
+            word.n = 4'd1;
+            word.sa = 5'd29;
+            word.sd = 5'd27;
+          end
+          // extended gain row 5
+          7'd48: begin
+            word.start = 10'd232;
+            word.unit = UNIT_SLOT0;
+            word.opa = OPA_OPV;
+            word.no = 5'd1;
+            word.nk = 5'd9;
+            word.idx_a = 1'd1;
+            word.neg = 1'd1;
+            word.add_en = 1'd1;
+            word.b.base = 10'd46;
+            word.b.sk = 6'sd1;
+            word.b.rel = 1'b1;
+            word.c.base = 10'd187;
+            word.c.rel = 1'b1;
+            word.d.base = 10'd699;
+            word.d.rel = 1'b1;
+          end
+          // A update row 5
+          7'd49: begin
+            word.start = 10'd232;
+            word.unit = UNIT_SLOT1;
+            word.opa = OPA_OPV;
+            word.no = 5'd1;
+            word.nk = 5'd9;
+            word.each = 1'd1;
+            word.idx_a = 1'd1;
+            word.expo = 2'd1;
+            word.hold_b = 1'd1;
+            word.add_en = 1'd1;
+            word.b.base = 10'd187;
+            word.b.rel = 1'b1;
+            word.c.base = 10'd46;
+            word.c.sk = 6'sd1;
+            word.c.rel = 1'b1;
+            word.d.base = 10'd558;
+            word.d.sk = 6'sd1;
+            word.d.rel = 1'b1;
+          end
+          // g store
+          7'd50: begin
+            word.start = 10'd232;
+            word.unit = UNIT_SCALAR;
+            word.sop = SOP_STB;
+            word.ldsel = LDSEL_INDEX;
+            word.n = 4'd1;
+            word.sa = 5'd29;
+            word.lbase = 10'd497;
+          end
+          // beta scale constant
+          7'd51: begin
+            word.start = 10'd234;
+            word.unit = UNIT_SCALAR;
+            word.sop = SOP_LDB;
+            word.ldsel = LDSEL_INDEX;
+            word.n = 4'd1;
+            word.sd = 5'd29;
+            word.lbase = 10'd1011;
+          end
+          // gamma e
+          7'd52: begin
+            word.start = 10'd240;
+            word.unit = UNIT_SCALAR;
+            word.sop = SOP_MUL;
+            word.n = 4'd1;
+            word.sa = 5'd28;
+            word.sb = 5'd27;
+            word.sd = 5'd28;
+            word.sexpo = 2'd1;
+          end
+          // extended gain row 10
+          7'd53: begin
+            word.start = 10'd241;
+            word.unit = UNIT_SLOT0;
+            word.opa = OPA_OPV;
+            word.no = 5'd1;
+            word.nk = 5'd9;
+            word.idx_a = 1'd1;
+            word.neg = 1'd1;
+            word.add_en = 1'd1;
+            word.b.base = 10'd91;
+            word.b.sk = 6'sd1;
+            word.b.rel = 1'b1;
+            word.c.base = 10'd192;
+            word.c.rel = 1'b1;
+            word.d.base = 10'd704;
+            word.d.rel = 1'b1;
+          end
+          // A update row 10
+          7'd54: begin
+            word.start = 10'd241;
+            word.unit = UNIT_SLOT1;
+            word.opa = OPA_OPV;
+            word.no = 5'd1;
+            word.nk = 5'd9;
+            word.each = 1'd1;
+            word.idx_a = 1'd1;
+            word.expo = 2'd1;
+            word.hold_b = 1'd1;
+            word.add_en = 1'd1;
+            word.b.base = 10'd192;
+            word.b.rel = 1'b1;
+            word.c.base = 10'd91;
+            word.c.sk = 6'sd1;
+            word.c.rel = 1'b1;
+            word.d.base = 10'd603;
+            word.d.sk = 6'sd1;
+            word.d.rel = 1'b1;
+          end
+          // gamma store
+          7'd55: begin
+            word.start = 10'd241;
+            word.unit = UNIT_SCALAR;
+            word.sop = SOP_STB;
+            word.ldsel = LDSEL_INDEX;
+            word.n = 4'd1;
+            word.sa = 5'd27;
+            word.lbase = 10'd498;
+          end
+          // gamma e_b
+          7'd56: begin
+            word.start = 10'd242;
+            word.unit = UNIT_SCALAR;
+            word.sop = SOP_MUL;
+            word.n = 4'd9;
+            word.sa = 5'd9;
+            word.sb = 5'd27;
+            word.sd = 5'd18;
+            word.ia = 1'd1;
+            word.sexpo = 2'd1;
+          end
+          // extended gain row 9
+          7'd57: begin
+            word.start = 10'd250;
+            word.unit = UNIT_SLOT0;
+            word.opa = OPA_OPV;
+            word.no = 5'd1;
+            word.nk = 5'd9;
+            word.idx_a = 1'd1;
+            word.neg = 1'd1;
+            word.add_en = 1'd1;
+            word.b.base = 10'd82;
+            word.b.sk = 6'sd1;
+            word.b.rel = 1'b1;
+            word.c.base = 10'd191;
+            word.c.rel = 1'b1;
+            word.d.base = 10'd703;
+            word.d.rel = 1'b1;
+          end
+          // A update row 9
+          7'd58: begin
+            word.start = 10'd250;
+            word.unit = UNIT_SLOT1;
+            word.opa = OPA_OPV;
+            word.no = 5'd1;
+            word.nk = 5'd9;
+            word.each = 1'd1;
+            word.idx_a = 1'd1;
+            word.expo = 2'd1;
+            word.hold_b = 1'd1;
+            word.add_en = 1'd1;
+            word.b.base = 10'd191;
+            word.b.rel = 1'b1;
+            word.c.base = 10'd82;
+            word.c.sk = 6'sd1;
+            word.c.rel = 1'b1;
+            word.d.base = 10'd594;
+            word.d.sk = 6'sd1;
+            word.d.rel = 1'b1;
+          end
+          // rescue test
           7'd59: begin
+            word.start = 10'd251;
+            word.unit = UNIT_SCALAR;
+            word.sop = SOP_CHK;
+            word.n = 4'd1;
+            word.sa = 5'd27;
+          end
+          // extended gain row 6
+          7'd60: begin
+            word.start = 10'd259;
+            word.unit = UNIT_SLOT0;
+            word.opa = OPA_OPV;
+            word.no = 5'd1;
+            word.nk = 5'd9;
+            word.idx_a = 1'd1;
+            word.neg = 1'd1;
+            word.add_en = 1'd1;
+            word.b.base = 10'd55;
+            word.b.sk = 6'sd1;
+            word.b.rel = 1'b1;
+            word.c.base = 10'd188;
+            word.c.rel = 1'b1;
+            word.d.base = 10'd700;
+            word.d.rel = 1'b1;
+          end
+          // A update row 6
+          7'd61: begin
+            word.start = 10'd259;
+            word.unit = UNIT_SLOT1;
+            word.opa = OPA_OPV;
+            word.no = 5'd1;
+            word.nk = 5'd9;
+            word.each = 1'd1;
+            word.idx_a = 1'd1;
+            word.expo = 2'd1;
+            word.hold_b = 1'd1;
+            word.add_en = 1'd1;
+            word.b.base = 10'd188;
+            word.b.rel = 1'b1;
+            word.c.base = 10'd55;
+            word.c.sk = 6'sd1;
+            word.c.rel = 1'b1;
+            word.d.base = 10'd567;
+            word.d.sk = 6'sd1;
+            word.d.rel = 1'b1;
+          end
+          // extended gain row 17
+          7'd62: begin
+            word.start = 10'd268;
+            word.unit = UNIT_SLOT0;
+            word.opa = OPA_OPV;
+            word.no = 5'd1;
+            word.nk = 5'd9;
+            word.idx_a = 1'd1;
+            word.neg = 1'd1;
+            word.add_en = 1'd1;
+            word.b.base = 10'd154;
+            word.b.sk = 6'sd1;
+            word.b.rel = 1'b1;
+            word.c.base = 10'd199;
+            word.c.rel = 1'b1;
+            word.d.base = 10'd711;
+            word.d.rel = 1'b1;
+          end
+          // A update row 17
+          7'd63: begin
+            word.start = 10'd268;
+            word.unit = UNIT_SLOT1;
+            word.opa = OPA_OPV;
+            word.no = 5'd1;
+            word.nk = 5'd9;
+            word.each = 1'd1;
+            word.idx_a = 1'd1;
+            word.expo = 2'd1;
+            word.hold_b = 1'd1;
+            word.add_en = 1'd1;
+            word.b.base = 10'd199;
+            word.b.rel = 1'b1;
+            word.c.base = 10'd154;
+            word.c.sk = 6'sd1;
+            word.c.rel = 1'b1;
+            word.d.base = 10'd666;
+            word.d.sk = 6'sd1;
+            word.d.rel = 1'b1;
+          end
+          // extended gain row 0
+          7'd64: begin
+            word.start = 10'd277;
+            word.unit = UNIT_SLOT0;
+            word.opa = OPA_OPV;
+            word.no = 5'd1;
+            word.nk = 5'd9;
+            word.idx_a = 1'd1;
+            word.neg = 1'd1;
+            word.add_en = 1'd1;
+            word.b.base = 10'd1;
+            word.b.sk = 6'sd1;
+            word.b.rel = 1'b1;
+            word.c.base = 10'd182;
+            word.c.rel = 1'b1;
+            word.d.base = 10'd694;
+            word.d.rel = 1'b1;
+          end
+          // A update row 0
+          7'd65: begin
             word.start = 10'd277;
             word.unit = UNIT_SLOT1;
             word.opa = OPA_OPV;
@@ -1157,259 +1207,412 @@ package seq_program;
             word.nk = 5'd9;
             word.each = 1'd1;
             word.idx_a = 1'd1;
-            word.neg = 1'd1;
+            word.expo = 2'd1;
             word.hold_b = 1'd1;
             word.add_en = 1'd1;
-            word.b.base = 10'd1007;
+            word.b.base = 10'd182;
             word.b.rel = 1'b1;
-            word.c.base = 10'd402;
+            word.c.base = 10'd1;
             word.c.sk = 6'sd1;
             word.c.rel = 1'b1;
-            word.d.base = 10'd402;
+            word.d.base = 10'd513;
             word.d.sk = 6'sd1;
             word.d.rel = 1'b1;
           end
-          // Q update row 1
-          7'd60: begin
-            word.start = 10'd288;
-            word.unit = UNIT_SLOT1;
-            word.opa = OPA_OPV;
-            word.no = 5'd1;
-            word.nk = 5'd9;
-            word.each = 1'd1;
-            word.idx_a = 1'd1;
-            word.neg = 1'd1;
-            word.hold_b = 1'd1;
-            word.add_en = 1'd1;
-            word.b.base = 10'd1008;
-            word.b.rel = 1'b1;
-            word.c.base = 10'd411;
-            word.c.sk = 6'sd1;
-            word.c.rel = 1'b1;
-            word.d.base = 10'd411;
-            word.d.sk = 6'sd1;
-            word.d.rel = 1'b1;
-          end
-          // Q update row 2
-          7'd61: begin
-            word.start = 10'd299;
-            word.unit = UNIT_SLOT1;
-            word.opa = OPA_OPV;
-            word.no = 5'd1;
-            word.nk = 5'd9;
-            word.each = 1'd1;
-            word.idx_a = 1'd1;
-            word.neg = 1'd1;
-            word.hold_b = 1'd1;
-            word.add_en = 1'd1;
-            word.b.base = 10'd1009;
-            word.b.rel = 1'b1;
-            word.c.base = 10'd420;
-            word.c.sk = 6'sd1;
-            word.c.rel = 1'b1;
-            word.d.base = 10'd420;
-            word.d.sk = 6'sd1;
-            word.d.rel = 1'b1;
-          end
-          // Q update row 3
-          7'd62: begin
-            word.start = 10'd310;
-            word.unit = UNIT_SLOT1;
-            word.opa = OPA_OPV;
-            word.no = 5'd1;
-            word.nk = 5'd9;
-            word.each = 1'd1;
-            word.idx_a = 1'd1;
-            word.neg = 1'd1;
-            word.hold_b = 1'd1;
-            word.add_en = 1'd1;
-            word.b.base = 10'd1010;
-            word.b.rel = 1'b1;
-            word.c.base = 10'd429;
-            word.c.sk = 6'sd1;
-            word.c.rel = 1'b1;
-            word.d.base = 10'd429;
-            word.d.sk = 6'sd1;
-            word.d.rel = 1'b1;
-          end
-          // Q update row 4
-          7'd63: begin
-            word.start = 10'd321;
-            word.unit = UNIT_SLOT1;
-            word.opa = OPA_OPV;
-            word.no = 5'd1;
-            word.nk = 5'd9;
-            word.each = 1'd1;
-            word.idx_a = 1'd1;
-            word.neg = 1'd1;
-            word.hold_b = 1'd1;
-            word.add_en = 1'd1;
-            word.b.base = 10'd1011;
-            word.b.rel = 1'b1;
-            word.c.base = 10'd438;
-            word.c.sk = 6'sd1;
-            word.c.rel = 1'b1;
-            word.d.base = 10'd438;
-            word.d.sk = 6'sd1;
-            word.d.rel = 1'b1;
-          end
-          // e_b
-          7'd64: begin
-            word.start = 10'd327;
-            word.unit = UNIT_SCALAR;
-            word.sop = SOP_MUL;
-            word.n = 4'd9;
-            word.sb = 5'd30;
-            word.ia = 1'd1;
-          end
-          // g
-          7'd65: begin
-            word.start = 10'd336;
-            word.unit = UNIT_SCALAR;
-            word.sop = SOP_MAC;
-            word.n = 4'd9;
-            word.sa = 5'd19;
-            word.sc = 5'd18;
-            word.sd = 5'd10;
-            word.ia = 1'd1;
-            word.ib = 1'd1;
-            word.sconj_b = 1'd1;
-            word.sneg = 1'd1;
-            word.sexpo = 2'd1;
-          end
-          // c_p vector 1
+          // extended gain row 16
           7'd66: begin
-            word.start = 10'd345;
+            word.start = 10'd286;
+            word.unit = UNIT_SLOT0;
+            word.opa = OPA_OPV;
+            word.no = 5'd1;
+            word.nk = 5'd9;
+            word.idx_a = 1'd1;
+            word.neg = 1'd1;
+            word.add_en = 1'd1;
+            word.b.base = 10'd145;
+            word.b.sk = 6'sd1;
+            word.b.rel = 1'b1;
+            word.c.base = 10'd198;
+            word.c.rel = 1'b1;
+            word.d.base = 10'd710;
+            word.d.rel = 1'b1;
+          end
+          // A update row 16
+          7'd67: begin
+            word.start = 10'd286;
+            word.unit = UNIT_SLOT1;
+            word.opa = OPA_OPV;
+            word.no = 5'd1;
+            word.nk = 5'd9;
+            word.each = 1'd1;
+            word.idx_a = 1'd1;
+            word.expo = 2'd1;
+            word.hold_b = 1'd1;
+            word.add_en = 1'd1;
+            word.b.base = 10'd198;
+            word.b.rel = 1'b1;
+            word.c.base = 10'd145;
+            word.c.sk = 6'sd1;
+            word.c.rel = 1'b1;
+            word.d.base = 10'd657;
+            word.d.sk = 6'sd1;
+            word.d.rel = 1'b1;
+          end
+          // extended gain row 12
+          7'd68: begin
+            word.start = 10'd295;
+            word.unit = UNIT_SLOT0;
+            word.opa = OPA_OPV;
+            word.no = 5'd1;
+            word.nk = 5'd9;
+            word.idx_a = 1'd1;
+            word.neg = 1'd1;
+            word.add_en = 1'd1;
+            word.b.base = 10'd109;
+            word.b.sk = 6'sd1;
+            word.b.rel = 1'b1;
+            word.c.base = 10'd194;
+            word.c.rel = 1'b1;
+            word.d.base = 10'd706;
+            word.d.rel = 1'b1;
+          end
+          // A update row 12
+          7'd69: begin
+            word.start = 10'd295;
+            word.unit = UNIT_SLOT1;
+            word.opa = OPA_OPV;
+            word.no = 5'd1;
+            word.nk = 5'd9;
+            word.each = 1'd1;
+            word.idx_a = 1'd1;
+            word.expo = 2'd1;
+            word.hold_b = 1'd1;
+            word.add_en = 1'd1;
+            word.b.base = 10'd194;
+            word.b.rel = 1'b1;
+            word.c.base = 10'd109;
+            word.c.sk = 6'sd1;
+            word.c.rel = 1'b1;
+            word.d.base = 10'd621;
+            word.d.sk = 6'sd1;
+            word.d.rel = 1'b1;
+          end
+          // extended gain row 8
+          7'd70: begin
+            word.start = 10'd304;
+            word.unit = UNIT_SLOT0;
+            word.opa = OPA_OPV;
+            word.no = 5'd1;
+            word.nk = 5'd9;
+            word.idx_a = 1'd1;
+            word.neg = 1'd1;
+            word.add_en = 1'd1;
+            word.b.base = 10'd73;
+            word.b.sk = 6'sd1;
+            word.b.rel = 1'b1;
+            word.c.base = 10'd190;
+            word.c.rel = 1'b1;
+            word.d.base = 10'd702;
+            word.d.rel = 1'b1;
+          end
+          // A update row 8
+          7'd71: begin
+            word.start = 10'd304;
+            word.unit = UNIT_SLOT1;
+            word.opa = OPA_OPV;
+            word.no = 5'd1;
+            word.nk = 5'd9;
+            word.each = 1'd1;
+            word.idx_a = 1'd1;
+            word.expo = 2'd1;
+            word.hold_b = 1'd1;
+            word.add_en = 1'd1;
+            word.b.base = 10'd190;
+            word.b.rel = 1'b1;
+            word.c.base = 10'd73;
+            word.c.sk = 6'sd1;
+            word.c.rel = 1'b1;
+            word.d.base = 10'd585;
+            word.d.sk = 6'sd1;
+            word.d.rel = 1'b1;
+          end
+          // extended gain row 13
+          7'd72: begin
+            word.start = 10'd313;
+            word.unit = UNIT_SLOT0;
+            word.opa = OPA_OPV;
+            word.no = 5'd1;
+            word.nk = 5'd9;
+            word.idx_a = 1'd1;
+            word.neg = 1'd1;
+            word.add_en = 1'd1;
+            word.b.base = 10'd118;
+            word.b.sk = 6'sd1;
+            word.b.rel = 1'b1;
+            word.c.base = 10'd195;
+            word.c.rel = 1'b1;
+            word.d.base = 10'd707;
+            word.d.rel = 1'b1;
+          end
+          // A update row 13
+          7'd73: begin
+            word.start = 10'd313;
+            word.unit = UNIT_SLOT1;
+            word.opa = OPA_OPV;
+            word.no = 5'd1;
+            word.nk = 5'd9;
+            word.each = 1'd1;
+            word.idx_a = 1'd1;
+            word.expo = 2'd1;
+            word.hold_b = 1'd1;
+            word.add_en = 1'd1;
+            word.b.base = 10'd195;
+            word.b.rel = 1'b1;
+            word.c.base = 10'd118;
+            word.c.sk = 6'sd1;
+            word.c.rel = 1'b1;
+            word.d.base = 10'd630;
+            word.d.sk = 6'sd1;
+            word.d.rel = 1'b1;
+          end
+          // c_p vector again
+          7'd74: begin
+            word.start = 10'd314;
             word.unit = UNIT_SCALAR;
             word.sop = SOP_OPV;
             word.n = 4'd9;
-            word.sa = 5'd19;
             word.ia = 1'd1;
-            word.opv_slot = 1'd1;
+          end
+          // u for gain heads
+          7'd75: begin
+            word.start = 10'd323;
+            word.unit = UNIT_SCALAR;
+            word.sop = SOP_LDB;
+            word.ldsel = LDSEL_INDEX;
+            word.n = 4'd9;
+            word.lbase = 10'd500;
           end
           // gain row 19
-          7'd67: begin
-            word.start = 10'd348;
-            word.unit = UNIT_SLOT1;
+          7'd76: begin
+            word.start = 10'd330;
+            word.unit = UNIT_SLOT0;
             word.opa = OPA_OPV;
             word.no = 5'd1;
             word.nk = 5'd9;
             word.idx_a = 1'd1;
             word.add_en = 1'd1;
-            word.b.base = 10'd352;
+            word.b.base = 10'd373;
             word.b.sk = 6'sd1;
             word.b.rel = 1'b1;
-            word.c.base = 10'd892;
+            word.c.base = 10'd712;
             word.c.rel = 1'b1;
-            word.d.base = 10'd893;
+            word.d.base = 10'd713;
             word.d.rel = 1'b1;
           end
-          // g real
-          7'd68: begin
-            word.start = 10'd354;
+          // gain heads
+          7'd77: begin
+            word.start = 10'd332;
             word.unit = UNIT_SCALAR;
-            word.sop = SOP_REAL;
-            word.n = 4'd1;
-            word.sa = 5'd10;
-            word.sd = 5'd10;
-          end
-          // gamma
-          7'd69: begin
-            word.start = 10'd357;
-            word.unit = UNIT_SCALAR;
-            word.sop = SOP_RECIP;
-            word.n = 4'd1;
-            word.sa = 5'd10;
-            word.sd = 5'd11;
-          end
-          // gain row 18
-          7'd70: begin
-            word.start = 10'd358;
-            word.unit = UNIT_SLOT1;
-            word.opa = OPA_OPV;
-            word.no = 5'd1;
-            word.nk = 5'd9;
-            word.idx_a = 1'd1;
-            word.add_en = 1'd1;
-            word.b.base = 10'd343;
-            word.b.sk = 6'sd1;
-            word.b.rel = 1'b1;
-            word.c.base = 10'd891;
-            word.c.rel = 1'b1;
-            word.d.base = 10'd892;
-            word.d.rel = 1'b1;
-          end
-          // gamma e_b
-          7'd71: begin
-            word.start = 10'd367;
-            word.unit = UNIT_SCALAR;
-            word.sop = SOP_MUL;
+            word.sop = SOP_STB;
             word.n = 4'd9;
-            word.sb = 5'd11;
-            word.sd = 5'd19;
-            word.ia = 1'd1;
-            word.sexpo = 2'd1;
+            word.lbase = 10'd693;
           end
-          // gain row 17
-          7'd72: begin
-            word.start = 10'd368;
-            word.unit = UNIT_SLOT1;
-            word.opa = OPA_OPV;
-            word.no = 5'd1;
-            word.nk = 5'd9;
-            word.idx_a = 1'd1;
-            word.add_en = 1'd1;
-            word.b.base = 10'd334;
-            word.b.sk = 6'sd1;
-            word.b.rel = 1'b1;
-            word.c.base = 10'd890;
-            word.c.rel = 1'b1;
-            word.d.base = 10'd891;
-            word.d.rel = 1'b1;
-          end
-          // gamma e_b vector 0
-          7'd73: begin
-            word.start = 10'd376;
+          // gamma e_b vector
+          7'd78: begin
+            word.start = 10'd341;
             word.unit = UNIT_SCALAR;
             word.sop = SOP_OPV;
             word.n = 4'd9;
-            word.sa = 5'd19;
+            word.sa = 5'd18;
             word.ia = 1'd1;
             word.sconj_a = 1'd1;
             word.sexpo = 2'd1;
+            word.opv_slot = 1'd1;
+          end
+          // gain row 18
+          7'd79: begin
+            word.start = 10'd343;
+            word.unit = UNIT_SLOT0;
+            word.opa = OPA_OPV;
+            word.no = 5'd1;
+            word.nk = 5'd9;
+            word.idx_a = 1'd1;
+            word.add_en = 1'd1;
+            word.b.base = 10'd364;
+            word.b.sk = 6'sd1;
+            word.b.rel = 1'b1;
+            word.c.base = 10'd711;
+            word.c.rel = 1'b1;
+            word.d.base = 10'd712;
+            word.d.rel = 1'b1;
+          end
+          // B update row 19
+          7'd80: begin
+            word.start = 10'd347;
+            word.unit = UNIT_SLOT1;
+            word.opa = OPA_OPV;
+            word.no = 5'd1;
+            word.nk = 5'd9;
+            word.each = 1'd1;
+            word.idx_a = 1'd1;
+            word.expo = 2'd1;
+            word.hold_b = 1'd1;
+            word.add_en = 1'd1;
+            word.b.base = 10'd713;
+            word.b.rel = 1'b1;
+            word.c.base = 10'd373;
+            word.c.sk = 6'sd1;
+            word.c.rel = 1'b1;
+            word.d.base = 10'd885;
+            word.d.sk = 6'sd1;
+            word.d.rel = 1'b1;
+          end
+          // gamma e_b / 8
+          7'd81: begin
+            word.start = 10'd350;
+            word.unit = UNIT_SCALAR;
+            word.sop = SOP_MUL;
+            word.n = 4'd9;
+            word.sa = 5'd18;
+            word.sb = 5'd29;
+            word.sd = 5'd18;
+            word.ia = 1'd1;
+          end
+          // gain row 17
+          7'd82: begin
+            word.start = 10'd352;
+            word.unit = UNIT_SLOT0;
+            word.opa = OPA_OPV;
+            word.no = 5'd1;
+            word.nk = 5'd9;
+            word.idx_a = 1'd1;
+            word.add_en = 1'd1;
+            word.b.base = 10'd355;
+            word.b.sk = 6'sd1;
+            word.b.rel = 1'b1;
+            word.c.base = 10'd710;
+            word.c.rel = 1'b1;
+            word.d.base = 10'd711;
+            word.d.rel = 1'b1;
+          end
+          // B update row 18
+          7'd83: begin
+            word.start = 10'd360;
+            word.unit = UNIT_SLOT1;
+            word.opa = OPA_OPV;
+            word.no = 5'd1;
+            word.nk = 5'd9;
+            word.each = 1'd1;
+            word.idx_a = 1'd1;
+            word.expo = 2'd1;
+            word.hold_b = 1'd1;
+            word.add_en = 1'd1;
+            word.b.base = 10'd712;
+            word.b.rel = 1'b1;
+            word.c.base = 10'd364;
+            word.c.sk = 6'sd1;
+            word.c.rel = 1'b1;
+            word.d.base = 10'd876;
+            word.d.sk = 6'sd1;
+            word.d.rel = 1'b1;
           end
           // gain row 16
-          7'd74: begin
+          7'd84: begin
+            word.start = 10'd361;
+            word.unit = UNIT_SLOT0;
+            word.opa = OPA_OPV;
+            word.no = 5'd1;
+            word.nk = 5'd9;
+            word.idx_a = 1'd1;
+            word.add_en = 1'd1;
+            word.b.base = 10'd346;
+            word.b.sk = 6'sd1;
+            word.b.rel = 1'b1;
+            word.c.base = 10'd709;
+            word.c.rel = 1'b1;
+            word.d.base = 10'd710;
+            word.d.rel = 1'b1;
+          end
+          // B update row 17
+          7'd85: begin
+            word.start = 10'd369;
+            word.unit = UNIT_SLOT1;
+            word.opa = OPA_OPV;
+            word.no = 5'd1;
+            word.nk = 5'd9;
+            word.each = 1'd1;
+            word.idx_a = 1'd1;
+            word.expo = 2'd1;
+            word.hold_b = 1'd1;
+            word.add_en = 1'd1;
+            word.b.base = 10'd711;
+            word.b.rel = 1'b1;
+            word.c.base = 10'd355;
+            word.c.sk = 6'sd1;
+            word.c.rel = 1'b1;
+            word.d.base = 10'd867;
+            word.d.sk = 6'sd1;
+            word.d.rel = 1'b1;
+          end
+          // gain row 15
+          7'd86: begin
+            word.start = 10'd370;
+            word.unit = UNIT_SLOT0;
+            word.opa = OPA_OPV;
+            word.no = 5'd1;
+            word.nk = 5'd9;
+            word.idx_a = 1'd1;
+            word.add_en = 1'd1;
+            word.b.base = 10'd337;
+            word.b.sk = 6'sd1;
+            word.b.rel = 1'b1;
+            word.c.base = 10'd708;
+            word.c.rel = 1'b1;
+            word.d.base = 10'd709;
+            word.d.rel = 1'b1;
+          end
+          // B update row 16
+          7'd87: begin
             word.start = 10'd378;
             word.unit = UNIT_SLOT1;
             word.opa = OPA_OPV;
             word.no = 5'd1;
             word.nk = 5'd9;
+            word.each = 1'd1;
             word.idx_a = 1'd1;
+            word.expo = 2'd1;
+            word.hold_b = 1'd1;
             word.add_en = 1'd1;
-            word.b.base = 10'd325;
-            word.b.sk = 6'sd1;
+            word.b.base = 10'd710;
             word.b.rel = 1'b1;
-            word.c.base = 10'd889;
+            word.c.base = 10'd346;
+            word.c.sk = 6'sd1;
             word.c.rel = 1'b1;
-            word.d.base = 10'd890;
+            word.d.base = 10'd858;
+            word.d.sk = 6'sd1;
             word.d.rel = 1'b1;
           end
-          // gamma e
-          7'd75: begin
-            word.start = 10'd385;
-            word.unit = UNIT_SCALAR;
-            word.sop = SOP_MUL;
-            word.n = 4'd1;
-            word.sa = 5'd28;
-            word.sb = 5'd11;
-            word.sd = 5'd28;
-            word.sexpo = 2'd1;
-          end
-          // B update row 17
-          7'd76: begin
-            word.start = 10'd387;
+          // gain row 14
+          7'd88: begin
+            word.start = 10'd379;
             word.unit = UNIT_SLOT0;
+            word.opa = OPA_OPV;
+            word.no = 5'd1;
+            word.nk = 5'd9;
+            word.idx_a = 1'd1;
+            word.add_en = 1'd1;
+            word.b.base = 10'd328;
+            word.b.sk = 6'sd1;
+            word.b.rel = 1'b1;
+            word.c.base = 10'd707;
+            word.c.rel = 1'b1;
+            word.d.base = 10'd708;
+            word.d.rel = 1'b1;
+          end
+          // B update row 15
+          7'd89: begin
+            word.start = 10'd387;
+            word.unit = UNIT_SLOT1;
             word.opa = OPA_OPV;
             word.no = 5'd1;
             word.nk = 5'd9;
@@ -1418,168 +1621,74 @@ package seq_program;
             word.expo = 2'd1;
             word.hold_b = 1'd1;
             word.add_en = 1'd1;
-            word.b.base = 10'd891;
+            word.b.base = 10'd709;
             word.b.rel = 1'b1;
-            word.c.base = 10'd334;
+            word.c.base = 10'd337;
             word.c.sk = 6'sd1;
             word.c.rel = 1'b1;
-            word.d.base = 10'd846;
+            word.d.base = 10'd849;
             word.d.sk = 6'sd1;
             word.d.rel = 1'b1;
           end
-          // g, gamma store
-          7'd77: begin
-            word.start = 10'd387;
-            word.unit = UNIT_SCALAR;
-            word.sop = SOP_STB;
-            word.ldsel = LDSEL_INDEX;
-            word.n = 4'd2;
-            word.sa = 5'd10;
-            word.lbase = 10'd1004;
-          end
-          // gain row 15
-          7'd78: begin
+          // gain row 13
+          7'd90: begin
             word.start = 10'd388;
-            word.unit = UNIT_SLOT1;
+            word.unit = UNIT_SLOT0;
             word.opa = OPA_OPV;
             word.no = 5'd1;
             word.nk = 5'd9;
             word.idx_a = 1'd1;
             word.add_en = 1'd1;
-            word.b.base = 10'd316;
+            word.b.base = 10'd319;
             word.b.sk = 6'sd1;
             word.b.rel = 1'b1;
-            word.c.base = 10'd888;
+            word.c.base = 10'd706;
             word.c.rel = 1'b1;
-            word.d.base = 10'd889;
+            word.d.base = 10'd707;
             word.d.rel = 1'b1;
           end
-          // rescue test
-          7'd79: begin
-            word.start = 10'd389;
-            word.unit = UNIT_SCALAR;
-            word.sop = SOP_CHK;
-            word.n = 4'd1;
-            word.sa = 5'd11;
+          // B update row 14
+          7'd91: begin
+            word.start = 10'd396;
+            word.unit = UNIT_SLOT1;
+            word.opa = OPA_OPV;
+            word.no = 5'd1;
+            word.nk = 5'd9;
+            word.each = 1'd1;
+            word.idx_a = 1'd1;
+            word.expo = 2'd1;
+            word.hold_b = 1'd1;
+            word.add_en = 1'd1;
+            word.b.base = 10'd708;
+            word.b.rel = 1'b1;
+            word.c.base = 10'd328;
+            word.c.sk = 6'sd1;
+            word.c.rel = 1'b1;
+            word.d.base = 10'd840;
+            word.d.sk = 6'sd1;
+            word.d.rel = 1'b1;
           end
-          // B update row 16
-          7'd80: begin
+          // gain row 12
+          7'd92: begin
             word.start = 10'd397;
             word.unit = UNIT_SLOT0;
             word.opa = OPA_OPV;
             word.no = 5'd1;
             word.nk = 5'd9;
-            word.each = 1'd1;
-            word.idx_a = 1'd1;
-            word.expo = 2'd1;
-            word.hold_b = 1'd1;
-            word.add_en = 1'd1;
-            word.b.base = 10'd890;
-            word.b.rel = 1'b1;
-            word.c.base = 10'd325;
-            word.c.sk = 6'sd1;
-            word.c.rel = 1'b1;
-            word.d.base = 10'd837;
-            word.d.sk = 6'sd1;
-            word.d.rel = 1'b1;
-          end
-          // gain row 14
-          7'd81: begin
-            word.start = 10'd398;
-            word.unit = UNIT_SLOT1;
-            word.opa = OPA_OPV;
-            word.no = 5'd1;
-            word.nk = 5'd9;
             word.idx_a = 1'd1;
             word.add_en = 1'd1;
-            word.b.base = 10'd307;
+            word.b.base = 10'd310;
             word.b.sk = 6'sd1;
             word.b.rel = 1'b1;
-            word.c.base = 10'd887;
+            word.c.base = 10'd705;
             word.c.rel = 1'b1;
-            word.d.base = 10'd888;
-            word.d.rel = 1'b1;
-          end
-          // B update row 15
-          7'd82: begin
-            word.start = 10'd407;
-            word.unit = UNIT_SLOT0;
-            word.opa = OPA_OPV;
-            word.no = 5'd1;
-            word.nk = 5'd9;
-            word.each = 1'd1;
-            word.idx_a = 1'd1;
-            word.expo = 2'd1;
-            word.hold_b = 1'd1;
-            word.add_en = 1'd1;
-            word.b.base = 10'd889;
-            word.b.rel = 1'b1;
-            word.c.base = 10'd316;
-            word.c.sk = 6'sd1;
-            word.c.rel = 1'b1;
-            word.d.base = 10'd828;
-            word.d.sk = 6'sd1;
-            word.d.rel = 1'b1;
-          end
-          // gain row 13
-          7'd83: begin
-            word.start = 10'd408;
-            word.unit = UNIT_SLOT1;
-            word.opa = OPA_OPV;
-            word.no = 5'd1;
-            word.nk = 5'd9;
-            word.idx_a = 1'd1;
-            word.add_en = 1'd1;
-            word.b.base = 10'd298;
-            word.b.sk = 6'sd1;
-            word.b.rel = 1'b1;
-            word.c.base = 10'd886;
-            word.c.rel = 1'b1;
-            word.d.base = 10'd887;
-            word.d.rel = 1'b1;
-          end
-          // B update row 14
-          7'd84: begin
-            word.start = 10'd417;
-            word.unit = UNIT_SLOT0;
-            word.opa = OPA_OPV;
-            word.no = 5'd1;
-            word.nk = 5'd9;
-            word.each = 1'd1;
-            word.idx_a = 1'd1;
-            word.expo = 2'd1;
-            word.hold_b = 1'd1;
-            word.add_en = 1'd1;
-            word.b.base = 10'd888;
-            word.b.rel = 1'b1;
-            word.c.base = 10'd307;
-            word.c.sk = 6'sd1;
-            word.c.rel = 1'b1;
-            word.d.base = 10'd819;
-            word.d.sk = 6'sd1;
-            word.d.rel = 1'b1;
-          end
-          // gain row 12
-          7'd85: begin
-            word.start = 10'd418;
-            word.unit = UNIT_SLOT1;
-            word.opa = OPA_OPV;
-            word.no = 5'd1;
-            word.nk = 5'd9;
-            word.idx_a = 1'd1;
-            word.add_en = 1'd1;
-            word.b.base = 10'd289;
-            word.b.sk = 6'sd1;
-            word.b.rel = 1'b1;
-            word.c.base = 10'd885;
-            word.c.rel = 1'b1;
-            word.d.base = 10'd886;
+            word.d.base = 10'd706;
             word.d.rel = 1'b1;
           end
           // B update row 13
-          7'd86: begin
-            word.start = 10'd427;
-            word.unit = UNIT_SLOT0;
+          7'd93: begin
+            word.start = 10'd405;
+            word.unit = UNIT_SLOT1;
             word.opa = OPA_OPV;
             word.no = 5'd1;
             word.nk = 5'd9;
@@ -1588,36 +1697,36 @@ package seq_program;
             word.expo = 2'd1;
             word.hold_b = 1'd1;
             word.add_en = 1'd1;
-            word.b.base = 10'd887;
+            word.b.base = 10'd707;
             word.b.rel = 1'b1;
-            word.c.base = 10'd298;
+            word.c.base = 10'd319;
             word.c.sk = 6'sd1;
             word.c.rel = 1'b1;
-            word.d.base = 10'd810;
+            word.d.base = 10'd831;
             word.d.sk = 6'sd1;
             word.d.rel = 1'b1;
           end
           // gain row 11
-          7'd87: begin
-            word.start = 10'd428;
-            word.unit = UNIT_SLOT1;
+          7'd94: begin
+            word.start = 10'd406;
+            word.unit = UNIT_SLOT0;
             word.opa = OPA_OPV;
             word.no = 5'd1;
             word.nk = 5'd9;
             word.idx_a = 1'd1;
             word.add_en = 1'd1;
-            word.b.base = 10'd280;
+            word.b.base = 10'd301;
             word.b.sk = 6'sd1;
             word.b.rel = 1'b1;
-            word.c.base = 10'd884;
+            word.c.base = 10'd704;
             word.c.rel = 1'b1;
-            word.d.base = 10'd885;
+            word.d.base = 10'd705;
             word.d.rel = 1'b1;
           end
           // B update row 12
-          7'd88: begin
-            word.start = 10'd437;
-            word.unit = UNIT_SLOT0;
+          7'd95: begin
+            word.start = 10'd414;
+            word.unit = UNIT_SLOT1;
             word.opa = OPA_OPV;
             word.no = 5'd1;
             word.nk = 5'd9;
@@ -1626,36 +1735,36 @@ package seq_program;
             word.expo = 2'd1;
             word.hold_b = 1'd1;
             word.add_en = 1'd1;
-            word.b.base = 10'd886;
+            word.b.base = 10'd706;
             word.b.rel = 1'b1;
-            word.c.base = 10'd289;
+            word.c.base = 10'd310;
             word.c.sk = 6'sd1;
             word.c.rel = 1'b1;
-            word.d.base = 10'd801;
+            word.d.base = 10'd822;
             word.d.sk = 6'sd1;
             word.d.rel = 1'b1;
           end
           // gain row 10
-          7'd89: begin
-            word.start = 10'd438;
-            word.unit = UNIT_SLOT1;
+          7'd96: begin
+            word.start = 10'd415;
+            word.unit = UNIT_SLOT0;
             word.opa = OPA_OPV;
             word.no = 5'd1;
             word.nk = 5'd9;
             word.idx_a = 1'd1;
             word.add_en = 1'd1;
-            word.b.base = 10'd271;
+            word.b.base = 10'd292;
             word.b.sk = 6'sd1;
             word.b.rel = 1'b1;
-            word.c.base = 10'd883;
+            word.c.base = 10'd703;
             word.c.rel = 1'b1;
-            word.d.base = 10'd884;
+            word.d.base = 10'd704;
             word.d.rel = 1'b1;
           end
           // B update row 11
-          7'd90: begin
-            word.start = 10'd447;
-            word.unit = UNIT_SLOT0;
+          7'd97: begin
+            word.start = 10'd423;
+            word.unit = UNIT_SLOT1;
             word.opa = OPA_OPV;
             word.no = 5'd1;
             word.nk = 5'd9;
@@ -1664,36 +1773,36 @@ package seq_program;
             word.expo = 2'd1;
             word.hold_b = 1'd1;
             word.add_en = 1'd1;
-            word.b.base = 10'd885;
+            word.b.base = 10'd705;
             word.b.rel = 1'b1;
-            word.c.base = 10'd280;
+            word.c.base = 10'd301;
             word.c.sk = 6'sd1;
             word.c.rel = 1'b1;
-            word.d.base = 10'd792;
+            word.d.base = 10'd813;
             word.d.sk = 6'sd1;
             word.d.rel = 1'b1;
           end
           // gain row 9
-          7'd91: begin
-            word.start = 10'd448;
-            word.unit = UNIT_SLOT1;
+          7'd98: begin
+            word.start = 10'd424;
+            word.unit = UNIT_SLOT0;
             word.opa = OPA_OPV;
             word.no = 5'd1;
             word.nk = 5'd9;
             word.idx_a = 1'd1;
             word.add_en = 1'd1;
-            word.b.base = 10'd262;
+            word.b.base = 10'd283;
             word.b.sk = 6'sd1;
             word.b.rel = 1'b1;
-            word.c.base = 10'd882;
+            word.c.base = 10'd702;
             word.c.rel = 1'b1;
-            word.d.base = 10'd883;
+            word.d.base = 10'd703;
             word.d.rel = 1'b1;
           end
           // B update row 10
-          7'd92: begin
-            word.start = 10'd457;
-            word.unit = UNIT_SLOT0;
+          7'd99: begin
+            word.start = 10'd432;
+            word.unit = UNIT_SLOT1;
             word.opa = OPA_OPV;
             word.no = 5'd1;
             word.nk = 5'd9;
@@ -1702,36 +1811,36 @@ package seq_program;
             word.expo = 2'd1;
             word.hold_b = 1'd1;
             word.add_en = 1'd1;
-            word.b.base = 10'd884;
+            word.b.base = 10'd704;
             word.b.rel = 1'b1;
-            word.c.base = 10'd271;
+            word.c.base = 10'd292;
             word.c.sk = 6'sd1;
             word.c.rel = 1'b1;
-            word.d.base = 10'd783;
+            word.d.base = 10'd804;
             word.d.sk = 6'sd1;
             word.d.rel = 1'b1;
           end
           // gain row 8
-          7'd93: begin
-            word.start = 10'd458;
-            word.unit = UNIT_SLOT1;
+          7'd100: begin
+            word.start = 10'd433;
+            word.unit = UNIT_SLOT0;
             word.opa = OPA_OPV;
             word.no = 5'd1;
             word.nk = 5'd9;
             word.idx_a = 1'd1;
             word.add_en = 1'd1;
-            word.b.base = 10'd253;
+            word.b.base = 10'd274;
             word.b.sk = 6'sd1;
             word.b.rel = 1'b1;
-            word.c.base = 10'd881;
+            word.c.base = 10'd701;
             word.c.rel = 1'b1;
-            word.d.base = 10'd882;
+            word.d.base = 10'd702;
             word.d.rel = 1'b1;
           end
           // B update row 9
-          7'd94: begin
-            word.start = 10'd467;
-            word.unit = UNIT_SLOT0;
+          7'd101: begin
+            word.start = 10'd441;
+            word.unit = UNIT_SLOT1;
             word.opa = OPA_OPV;
             word.no = 5'd1;
             word.nk = 5'd9;
@@ -1740,36 +1849,150 @@ package seq_program;
             word.expo = 2'd1;
             word.hold_b = 1'd1;
             word.add_en = 1'd1;
-            word.b.base = 10'd883;
+            word.b.base = 10'd703;
             word.b.rel = 1'b1;
-            word.c.base = 10'd262;
+            word.c.base = 10'd283;
             word.c.sk = 6'sd1;
             word.c.rel = 1'b1;
-            word.d.base = 10'd774;
+            word.d.base = 10'd795;
             word.d.sk = 6'sd1;
             word.d.rel = 1'b1;
           end
           // gain row 7
-          7'd95: begin
+          7'd102: begin
+            word.start = 10'd442;
+            word.unit = UNIT_SLOT0;
+            word.opa = OPA_OPV;
+            word.no = 5'd1;
+            word.nk = 5'd9;
+            word.idx_a = 1'd1;
+            word.add_en = 1'd1;
+            word.b.base = 10'd265;
+            word.b.sk = 6'sd1;
+            word.b.rel = 1'b1;
+            word.c.base = 10'd700;
+            word.c.rel = 1'b1;
+            word.d.base = 10'd701;
+            word.d.rel = 1'b1;
+          end
+          // B update row 8
+          7'd103: begin
+            word.start = 10'd450;
+            word.unit = UNIT_SLOT1;
+            word.opa = OPA_OPV;
+            word.no = 5'd1;
+            word.nk = 5'd9;
+            word.each = 1'd1;
+            word.idx_a = 1'd1;
+            word.expo = 2'd1;
+            word.hold_b = 1'd1;
+            word.add_en = 1'd1;
+            word.b.base = 10'd702;
+            word.b.rel = 1'b1;
+            word.c.base = 10'd274;
+            word.c.sk = 6'sd1;
+            word.c.rel = 1'b1;
+            word.d.base = 10'd786;
+            word.d.sk = 6'sd1;
+            word.d.rel = 1'b1;
+          end
+          // gain row 6
+          7'd104: begin
+            word.start = 10'd451;
+            word.unit = UNIT_SLOT0;
+            word.opa = OPA_OPV;
+            word.no = 5'd1;
+            word.nk = 5'd9;
+            word.idx_a = 1'd1;
+            word.add_en = 1'd1;
+            word.b.base = 10'd256;
+            word.b.sk = 6'sd1;
+            word.b.rel = 1'b1;
+            word.c.base = 10'd699;
+            word.c.rel = 1'b1;
+            word.d.base = 10'd700;
+            word.d.rel = 1'b1;
+          end
+          // B update row 7
+          7'd105: begin
+            word.start = 10'd459;
+            word.unit = UNIT_SLOT1;
+            word.opa = OPA_OPV;
+            word.no = 5'd1;
+            word.nk = 5'd9;
+            word.each = 1'd1;
+            word.idx_a = 1'd1;
+            word.expo = 2'd1;
+            word.hold_b = 1'd1;
+            word.add_en = 1'd1;
+            word.b.base = 10'd701;
+            word.b.rel = 1'b1;
+            word.c.base = 10'd265;
+            word.c.sk = 6'sd1;
+            word.c.rel = 1'b1;
+            word.d.base = 10'd777;
+            word.d.sk = 6'sd1;
+            word.d.rel = 1'b1;
+          end
+          // gain row 5
+          7'd106: begin
+            word.start = 10'd460;
+            word.unit = UNIT_SLOT0;
+            word.opa = OPA_OPV;
+            word.no = 5'd1;
+            word.nk = 5'd9;
+            word.idx_a = 1'd1;
+            word.add_en = 1'd1;
+            word.b.base = 10'd247;
+            word.b.sk = 6'sd1;
+            word.b.rel = 1'b1;
+            word.c.base = 10'd698;
+            word.c.rel = 1'b1;
+            word.d.base = 10'd699;
+            word.d.rel = 1'b1;
+          end
+          // B update row 6
+          7'd107: begin
             word.start = 10'd468;
             word.unit = UNIT_SLOT1;
             word.opa = OPA_OPV;
             word.no = 5'd1;
             word.nk = 5'd9;
+            word.each = 1'd1;
             word.idx_a = 1'd1;
+            word.expo = 2'd1;
+            word.hold_b = 1'd1;
             word.add_en = 1'd1;
-            word.b.base = 10'd244;
-            word.b.sk = 6'sd1;
+            word.b.base = 10'd700;
             word.b.rel = 1'b1;
-            word.c.base = 10'd880;
+            word.c.base = 10'd256;
+            word.c.sk = 6'sd1;
             word.c.rel = 1'b1;
-            word.d.base = 10'd881;
+            word.d.base = 10'd768;
+            word.d.sk = 6'sd1;
             word.d.rel = 1'b1;
           end
-          // B update row 8
-          7'd96: begin
-            word.start = 10'd477;
+          // gain row 4
+          7'd108: begin
+            word.start = 10'd469;
             word.unit = UNIT_SLOT0;
+            word.opa = OPA_OPV;
+            word.no = 5'd1;
+            word.nk = 5'd9;
+            word.idx_a = 1'd1;
+            word.add_en = 1'd1;
+            word.b.base = 10'd238;
+            word.b.sk = 6'sd1;
+            word.b.rel = 1'b1;
+            word.c.base = 10'd697;
+            word.c.rel = 1'b1;
+            word.d.base = 10'd698;
+            word.d.rel = 1'b1;
+          end
+          // B update row 5
+          7'd109: begin
+            word.start = 10'd477;
+            word.unit = UNIT_SLOT1;
             word.opa = OPA_OPV;
             word.no = 5'd1;
             word.nk = 5'd9;
@@ -1778,188 +2001,74 @@ package seq_program;
             word.expo = 2'd1;
             word.hold_b = 1'd1;
             word.add_en = 1'd1;
-            word.b.base = 10'd882;
+            word.b.base = 10'd699;
             word.b.rel = 1'b1;
-            word.c.base = 10'd253;
+            word.c.base = 10'd247;
             word.c.sk = 6'sd1;
             word.c.rel = 1'b1;
-            word.d.base = 10'd765;
+            word.d.base = 10'd759;
             word.d.sk = 6'sd1;
             word.d.rel = 1'b1;
           end
-          // gain row 6
-          7'd97: begin
+          // gain row 3
+          7'd110: begin
             word.start = 10'd478;
-            word.unit = UNIT_SLOT1;
+            word.unit = UNIT_SLOT0;
             word.opa = OPA_OPV;
             word.no = 5'd1;
             word.nk = 5'd9;
             word.idx_a = 1'd1;
             word.add_en = 1'd1;
-            word.b.base = 10'd235;
+            word.b.base = 10'd229;
             word.b.sk = 6'sd1;
             word.b.rel = 1'b1;
-            word.c.base = 10'd879;
+            word.c.base = 10'd696;
             word.c.rel = 1'b1;
-            word.d.base = 10'd880;
+            word.d.base = 10'd697;
             word.d.rel = 1'b1;
           end
-          // B update row 7
-          7'd98: begin
+          // B update row 4
+          7'd111: begin
+            word.start = 10'd486;
+            word.unit = UNIT_SLOT1;
+            word.opa = OPA_OPV;
+            word.no = 5'd1;
+            word.nk = 5'd9;
+            word.each = 1'd1;
+            word.idx_a = 1'd1;
+            word.expo = 2'd1;
+            word.hold_b = 1'd1;
+            word.add_en = 1'd1;
+            word.b.base = 10'd698;
+            word.b.rel = 1'b1;
+            word.c.base = 10'd238;
+            word.c.sk = 6'sd1;
+            word.c.rel = 1'b1;
+            word.d.base = 10'd750;
+            word.d.sk = 6'sd1;
+            word.d.rel = 1'b1;
+          end
+          // gain row 2
+          7'd112: begin
             word.start = 10'd487;
             word.unit = UNIT_SLOT0;
             word.opa = OPA_OPV;
             word.no = 5'd1;
             word.nk = 5'd9;
-            word.each = 1'd1;
-            word.idx_a = 1'd1;
-            word.expo = 2'd1;
-            word.hold_b = 1'd1;
-            word.add_en = 1'd1;
-            word.b.base = 10'd881;
-            word.b.rel = 1'b1;
-            word.c.base = 10'd244;
-            word.c.sk = 6'sd1;
-            word.c.rel = 1'b1;
-            word.d.base = 10'd756;
-            word.d.sk = 6'sd1;
-            word.d.rel = 1'b1;
-          end
-          // gain row 5
-          7'd99: begin
-            word.start = 10'd488;
-            word.unit = UNIT_SLOT1;
-            word.opa = OPA_OPV;
-            word.no = 5'd1;
-            word.nk = 5'd9;
             word.idx_a = 1'd1;
             word.add_en = 1'd1;
-            word.b.base = 10'd226;
+            word.b.base = 10'd220;
             word.b.sk = 6'sd1;
             word.b.rel = 1'b1;
-            word.c.base = 10'd878;
+            word.c.base = 10'd695;
             word.c.rel = 1'b1;
-            word.d.base = 10'd879;
-            word.d.rel = 1'b1;
-          end
-          // B update row 6
-          7'd100: begin
-            word.start = 10'd497;
-            word.unit = UNIT_SLOT0;
-            word.opa = OPA_OPV;
-            word.no = 5'd1;
-            word.nk = 5'd9;
-            word.each = 1'd1;
-            word.idx_a = 1'd1;
-            word.expo = 2'd1;
-            word.hold_b = 1'd1;
-            word.add_en = 1'd1;
-            word.b.base = 10'd880;
-            word.b.rel = 1'b1;
-            word.c.base = 10'd235;
-            word.c.sk = 6'sd1;
-            word.c.rel = 1'b1;
-            word.d.base = 10'd747;
-            word.d.sk = 6'sd1;
-            word.d.rel = 1'b1;
-          end
-          // gain row 4
-          7'd101: begin
-            word.start = 10'd498;
-            word.unit = UNIT_SLOT1;
-            word.opa = OPA_OPV;
-            word.no = 5'd1;
-            word.nk = 5'd9;
-            word.idx_a = 1'd1;
-            word.add_en = 1'd1;
-            word.b.base = 10'd217;
-            word.b.sk = 6'sd1;
-            word.b.rel = 1'b1;
-            word.c.base = 10'd877;
-            word.c.rel = 1'b1;
-            word.d.base = 10'd878;
-            word.d.rel = 1'b1;
-          end
-          // B update row 5
-          7'd102: begin
-            word.start = 10'd507;
-            word.unit = UNIT_SLOT0;
-            word.opa = OPA_OPV;
-            word.no = 5'd1;
-            word.nk = 5'd9;
-            word.each = 1'd1;
-            word.idx_a = 1'd1;
-            word.expo = 2'd1;
-            word.hold_b = 1'd1;
-            word.add_en = 1'd1;
-            word.b.base = 10'd879;
-            word.b.rel = 1'b1;
-            word.c.base = 10'd226;
-            word.c.sk = 6'sd1;
-            word.c.rel = 1'b1;
-            word.d.base = 10'd738;
-            word.d.sk = 6'sd1;
-            word.d.rel = 1'b1;
-          end
-          // gain row 3
-          7'd103: begin
-            word.start = 10'd508;
-            word.unit = UNIT_SLOT1;
-            word.opa = OPA_OPV;
-            word.no = 5'd1;
-            word.nk = 5'd9;
-            word.idx_a = 1'd1;
-            word.add_en = 1'd1;
-            word.b.base = 10'd208;
-            word.b.sk = 6'sd1;
-            word.b.rel = 1'b1;
-            word.c.base = 10'd876;
-            word.c.rel = 1'b1;
-            word.d.base = 10'd877;
-            word.d.rel = 1'b1;
-          end
-          // B update row 4
-          7'd104: begin
-            word.start = 10'd517;
-            word.unit = UNIT_SLOT0;
-            word.opa = OPA_OPV;
-            word.no = 5'd1;
-            word.nk = 5'd9;
-            word.each = 1'd1;
-            word.idx_a = 1'd1;
-            word.expo = 2'd1;
-            word.hold_b = 1'd1;
-            word.add_en = 1'd1;
-            word.b.base = 10'd878;
-            word.b.rel = 1'b1;
-            word.c.base = 10'd217;
-            word.c.sk = 6'sd1;
-            word.c.rel = 1'b1;
-            word.d.base = 10'd729;
-            word.d.sk = 6'sd1;
-            word.d.rel = 1'b1;
-          end
-          // gain row 2
-          7'd105: begin
-            word.start = 10'd518;
-            word.unit = UNIT_SLOT1;
-            word.opa = OPA_OPV;
-            word.no = 5'd1;
-            word.nk = 5'd9;
-            word.idx_a = 1'd1;
-            word.add_en = 1'd1;
-            word.b.base = 10'd199;
-            word.b.sk = 6'sd1;
-            word.b.rel = 1'b1;
-            word.c.base = 10'd875;
-            word.c.rel = 1'b1;
-            word.d.base = 10'd876;
+            word.d.base = 10'd696;
             word.d.rel = 1'b1;
           end
           // B update row 3
-          7'd106: begin
-            word.start = 10'd527;
-            word.unit = UNIT_SLOT0;
+          7'd113: begin
+            word.start = 10'd495;
+            word.unit = UNIT_SLOT1;
             word.opa = OPA_OPV;
             word.no = 5'd1;
             word.nk = 5'd9;
@@ -1968,45 +2077,36 @@ package seq_program;
             word.expo = 2'd1;
             word.hold_b = 1'd1;
             word.add_en = 1'd1;
-            word.b.base = 10'd877;
+            word.b.base = 10'd697;
             word.b.rel = 1'b1;
-            word.c.base = 10'd208;
+            word.c.base = 10'd229;
             word.c.sk = 6'sd1;
             word.c.rel = 1'b1;
-            word.d.base = 10'd720;
+            word.d.base = 10'd741;
             word.d.sk = 6'sd1;
             word.d.rel = 1'b1;
           end
           // gain row 1
-          7'd107: begin
-            word.start = 10'd528;
-            word.unit = UNIT_SLOT1;
+          7'd114: begin
+            word.start = 10'd496;
+            word.unit = UNIT_SLOT0;
             word.opa = OPA_OPV;
             word.no = 5'd1;
             word.nk = 5'd9;
             word.idx_a = 1'd1;
             word.add_en = 1'd1;
-            word.b.base = 10'd190;
+            word.b.base = 10'd211;
             word.b.sk = 6'sd1;
             word.b.rel = 1'b1;
-            word.c.base = 10'd874;
+            word.c.base = 10'd694;
             word.c.rel = 1'b1;
-            word.d.base = 10'd875;
+            word.d.base = 10'd695;
             word.d.rel = 1'b1;
           end
-          // e_b store
-          7'd108: begin
-            word.start = 10'd537;
-            word.unit = UNIT_SCALAR;
-            word.sop = SOP_STB;
-            word.ldsel = LDSEL_INDEX;
-            word.n = 4'd9;
-            word.lbase = 10'd1012;
-          end
           // B update row 2
-          7'd109: begin
-            word.start = 10'd537;
-            word.unit = UNIT_SLOT0;
+          7'd115: begin
+            word.start = 10'd504;
+            word.unit = UNIT_SLOT1;
             word.opa = OPA_OPV;
             word.no = 5'd1;
             word.nk = 5'd9;
@@ -2015,150 +2115,114 @@ package seq_program;
             word.expo = 2'd1;
             word.hold_b = 1'd1;
             word.add_en = 1'd1;
-            word.b.base = 10'd876;
+            word.b.base = 10'd696;
             word.b.rel = 1'b1;
-            word.c.base = 10'd199;
+            word.c.base = 10'd220;
             word.c.sk = 6'sd1;
             word.c.rel = 1'b1;
-            word.d.base = 10'd711;
+            word.d.base = 10'd732;
             word.d.sk = 6'sd1;
             word.d.rel = 1'b1;
           end
           // gain row 0
-          7'd110: begin
-            word.start = 10'd538;
-            word.unit = UNIT_SLOT1;
-            word.opa = OPA_OPV;
-            word.no = 5'd1;
-            word.nk = 5'd9;
-            word.idx_a = 1'd1;
-            word.add_en = 1'd1;
-            word.b.base = 10'd181;
-            word.b.sk = 6'sd1;
-            word.b.rel = 1'b1;
-            word.c.base = 10'd873;
-            word.c.rel = 1'b1;
-            word.d.base = 10'd874;
-            word.d.rel = 1'b1;
-          end
-          // gamma e_b / 8
-          7'd111: begin
-            word.start = 10'd546;
-            word.unit = UNIT_SCALAR;
-            word.sop = SOP_MUL;
-            word.n = 4'd9;
-            word.sa = 5'd19;
-            word.sb = 5'd29;
-            word.ia = 1'd1;
-          end
-          // B update row 0
-          7'd112: begin
-            word.start = 10'd554;
+          7'd116: begin
+            word.start = 10'd505;
             word.unit = UNIT_SLOT0;
             word.opa = OPA_OPV;
             word.no = 5'd1;
             word.nk = 5'd9;
-            word.each = 1'd1;
             word.idx_a = 1'd1;
-            word.expo = 2'd1;
-            word.hold_b = 1'd1;
             word.add_en = 1'd1;
-            word.b.base = 10'd874;
+            word.b.base = 10'd202;
+            word.b.sk = 6'sd1;
             word.b.rel = 1'b1;
-            word.c.base = 10'd181;
-            word.c.sk = 6'sd1;
+            word.c.base = 10'd693;
             word.c.rel = 1'b1;
-            word.d.base = 10'd693;
-            word.d.sk = 6'sd1;
+            word.d.base = 10'd694;
             word.d.rel = 1'b1;
           end
           // beta term vector
-          7'd113: begin
-            word.start = 10'd555;
+          7'd117: begin
+            word.start = 10'd506;
             word.unit = UNIT_SCALAR;
             word.sop = SOP_OPV;
             word.n = 4'd9;
+            word.sa = 5'd18;
             word.ia = 1'd1;
             word.sconj_a = 1'd1;
-            word.opv_slot = 1'd1;
           end
-          // B update row 1
-          7'd114: begin
-            word.start = 10'd564;
-            word.unit = UNIT_SLOT0;
+          // B update rows
+          7'd118: begin
+            word.start = 10'd513;
+            word.unit = UNIT_SLOT1;
             word.opa = OPA_OPV;
-            word.no = 5'd1;
+            word.no = 5'd2;
             word.nk = 5'd9;
             word.each = 1'd1;
             word.idx_a = 1'd1;
             word.expo = 2'd1;
             word.hold_b = 1'd1;
             word.add_en = 1'd1;
-            word.b.base = 10'd875;
+            word.b.base = 10'd695;
+            word.b.so = -6'sd1;
             word.b.rel = 1'b1;
-            word.c.base = 10'd190;
+            word.c.base = 10'd211;
+            word.c.so = -6'sd9;
             word.c.sk = 6'sd1;
             word.c.rel = 1'b1;
-            word.d.base = 10'd702;
-            word.d.sk = 6'sd1;
-            word.d.rel = 1'b1;
-          end
-          // B update row 18
-          7'd115: begin
-            word.start = 10'd574;
-            word.unit = UNIT_SLOT0;
-            word.opa = OPA_OPV;
-            word.no = 5'd1;
-            word.nk = 5'd9;
-            word.each = 1'd1;
-            word.idx_a = 1'd1;
-            word.expo = 2'd1;
-            word.hold_b = 1'd1;
-            word.add_en = 1'd1;
-            word.b.base = 10'd892;
-            word.b.rel = 1'b1;
-            word.c.base = 10'd343;
-            word.c.sk = 6'sd1;
-            word.c.rel = 1'b1;
-            word.d.base = 10'd855;
-            word.d.sk = 6'sd1;
-            word.d.rel = 1'b1;
-          end
-          // B update row 19
-          7'd116: begin
-            word.start = 10'd584;
-            word.unit = UNIT_SLOT0;
-            word.opa = OPA_OPV;
-            word.no = 5'd1;
-            word.nk = 5'd9;
-            word.each = 1'd1;
-            word.idx_a = 1'd1;
-            word.expo = 2'd1;
-            word.hold_b = 1'd1;
-            word.add_en = 1'd1;
-            word.b.base = 10'd893;
-            word.b.rel = 1'b1;
-            word.c.base = 10'd352;
-            word.c.sk = 6'sd1;
-            word.c.rel = 1'b1;
-            word.d.base = 10'd864;
+            word.d.base = 10'd723;
+            word.d.so = -6'sd9;
             word.d.sk = 6'sd1;
             word.d.rel = 1'b1;
           end
           // gamma e vector
-          7'd117: begin
-            word.start = 10'd585;
+          7'd119: begin
+            word.start = 10'd523;
             word.unit = UNIT_SCALAR;
             word.sop = SOP_OPV;
             word.n = 4'd1;
             word.sa = 5'd28;
             word.ia = 1'd1;
             word.sconj_a = 1'd1;
+            word.opv_slot = 1'd1;
+          end
+          // e_b store
+          7'd120: begin
+            word.start = 10'd525;
+            word.unit = UNIT_SCALAR;
+            word.sop = SOP_STB;
+            word.ldsel = LDSEL_INDEX;
+            word.n = 4'd9;
+            word.sa = 5'd9;
+            word.lbase = 10'd492;
+          end
+          // beta update rows
+          7'd121: begin
+            word.start = 10'd533;
+            word.unit = UNIT_SLOT0;
+            word.opa = OPA_OPV;
+            word.no = 5'd5;
+            word.nk = 5'd9;
+            word.each = 1'd1;
+            word.idx_a = 1'd1;
+            word.hold_b = 1'd1;
+            word.add_en = 1'd1;
+            word.b.base = 10'd492;
+            word.b.so = 6'sd1;
+            word.b.rel = 1'b1;
+            word.c.base = 10'd959;
+            word.c.so = 6'sd9;
+            word.c.sk = 6'sd1;
+            word.c.rel = 1'b1;
+            word.d.base = 10'd959;
+            word.d.so = 6'sd9;
+            word.d.sk = 6'sd1;
+            word.d.rel = 1'b1;
           end
           // weight update
-          7'd118: begin
-            word.start = 10'd594;
-            word.unit = UNIT_SLOT0;
+          7'd122: begin
+            word.start = 10'd578;
+            word.unit = UNIT_SLOT1;
             word.opa = OPA_OPV;
             word.no = 5'd20;
             word.nk = 5'd1;
@@ -2166,7 +2230,7 @@ package seq_program;
             word.idx_a = 1'd1;
             word.hold_b = 1'd1;
             word.add_en = 1'd1;
-            word.b.base = 10'd874;
+            word.b.base = 10'd694;
             word.b.so = 6'sd1;
             word.b.rel = 1'b1;
             word.c.base = 10'd382;
@@ -2176,32 +2240,9 @@ package seq_program;
             word.d.so = 6'sd1;
             word.d.rel = 1'b1;
           end
-          // beta update rows
-          7'd119: begin
-            word.start = 10'd614;
-            word.unit = UNIT_SLOT1;
-            word.opa = OPA_OPV;
-            word.no = 5'd5;
-            word.nk = 5'd9;
-            word.each = 1'd1;
-            word.idx_a = 1'd1;
-            word.hold_b = 1'd1;
-            word.add_en = 1'd1;
-            word.b.base = 10'd1012;
-            word.b.so = 6'sd1;
-            word.b.rel = 1'b1;
-            word.c.base = 10'd447;
-            word.c.so = 6'sd9;
-            word.c.sk = 6'sd1;
-            word.c.rel = 1'b1;
-            word.d.base = 10'd447;
-            word.d.so = 6'sd9;
-            word.d.sk = 6'sd1;
-            word.d.rel = 1'b1;
-          end
           // end
-          7'd120: begin
-            word.start = 10'd666;
+          7'd123: begin
+            word.start = 10'd605;
             word.unit = UNIT_CONTROL;
             word.cop = COP_END;
           end
