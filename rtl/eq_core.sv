@@ -355,6 +355,7 @@ module eq_core
     state_bank u_bank (
       .clk             (clk),
       .rst_n           (rst_n),
+      .scan_enable     (scan_enable),
       .select          (bank_select[bank]),
       .write           (bank_write[bank]),
       .address         (bank_address[bank]),

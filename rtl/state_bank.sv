@@ -1,6 +1,7 @@
 module state_bank (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_enable,
   input  logic        select,
   input  logic        write,
   input  logic [7:0]  address,
@@ -16,20 +17,39 @@ module state_bank (
 
   logic        select_q;
   logic        write_q;
+  logic        read_pending;
   logic [7:0]  address_q;
   logic [47:0] write_data_q;
   logic [47:0] macro_data;
+  logic        access_clk;
+  logic        read_clk;
 
   // address and data registers at the macro pins
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       select_q     <= 1'b0;
       write_q      <= 1'b0;
-      address_q    <= '0;
-      write_data_q <= '0;
+      read_pending <= 1'b0;
     end else begin
       select_q     <= select;
       write_q      <= write;
+      read_pending <= select_q & ~write_q & ~bist_mode;
+    end
+  end
+
+  // the address and data pins hold still between accesses
+  clock_gate u_access_gate (
+    .clk         (clk),
+    .enable      (select),
+    .test_enable (scan_enable),
+    .gated_clk   (access_clk)
+  );
+
+  always_ff @(posedge access_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      address_q    <= '0;
+      write_data_q <= '0;
+    end else begin
       address_q    <= address;
       write_data_q <= write_data;
     end
@@ -51,8 +71,15 @@ module state_bank (
 
   assign bist_read_data = macro_data;
 
-  // read data register; the macro output only changes on a read, so the register loads every cycle
-  always_ff @(posedge clk or negedge rst_n) begin
+  // read data register, clocked only when the macro output carries a read
+  clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_pending),
+    .test_enable (scan_enable),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge rst_n) begin
     if (!rst_n)
       read_data <= '0;
     else
