@@ -113,6 +113,7 @@ module scalar_unit
   logic [4:0]  next_b_address;
   logic [47:0] read_a;
   logic [47:0] read_b;
+  logic [4:0]  port_b_address;
 
   function automatic logic [4:0] step_a(input sop_t sop, input logic ia);
     return (ia || sop == SOP_STB) ? 5'd1 : 5'd0;
@@ -139,8 +140,23 @@ module scalar_unit
     end
   end
 
+  // A combine row with an addend reads the lane 0 addend through port B in the
+  // cycle its lane results arrive. The program issues no element that reads
+  // S[b] in that cycle, and the program checks report it if one does.
+  logic            combine_addend_read;
+  logic [1:0][4:0] lane_addend_index;
+
+  always_comb begin
+    lane_addend_index[0] = lane_instr.sadd + lane_row;
+    lane_addend_index[1] = lane_instr.sadd + 5'(lane_instr.soff) + lane_row;
+  end
+
+  assign combine_addend_read = |lane_valid && (lane_instr.dest == DEST_SUM || lane_instr.dest == DEST_SPLIT)
+                            && lane_instr.ssign != SSIGN_NONE;
+  assign port_b_address = combine_addend_read ? lane_addend_index[0] : read_b_address;
+
   assign read_a = scalar[read_a_address];
-  assign read_b = scalar[read_b_address];
+  assign read_b = scalar[port_b_address];
 
   assign regressor_channel = index;
   assign regressor_tail = current.ldsel == LDSEL_TAIL;
@@ -461,7 +477,6 @@ module scalar_unit
   end
 
   // combine path: register the lane results with their addend registers, add, then round and write
-  logic [1:0][4:0]  lane_addend_index;
   logic [1:0][4:0]  lane_dest_index;
   logic             combine_valid_1;
   logic             combine_split_1;
@@ -474,8 +489,6 @@ module scalar_unit
   logic [4:0]       shared_index;
 
   always_comb begin
-    lane_addend_index[0] = lane_instr.sadd + lane_row;
-    lane_addend_index[1] = lane_instr.sadd + 5'(lane_instr.soff) + lane_row;
     lane_dest_index[0] = lane_instr.sdst + lane_row;
     lane_dest_index[1] = lane_instr.sdst + 5'(lane_instr.soff) + lane_row;
   end
@@ -503,7 +516,7 @@ module scalar_unit
       combine_sign_1 <= lane_instr.ssign;
       combine_dest_1 <= lane_dest_index;
       combine_acc_1 <= lane_acc;
-      combine_addend_1 <= scalar[lane_addend_index[0]];
+      combine_addend_1 <= read_b;
       shared_addend <= scalar[shared_index];
     end
   end
@@ -780,6 +793,9 @@ module scalar_unit
     end
     if (load_pending[4] != load_arrived[2]) begin
       $error("scalar_unit: bank load data not two cycles after the load issued");
+    end
+    if (combine_addend_read && element_valid && current.sop inside {SOP_MUL, SOP_MAC, SOP_ADD, SOP_SUB, SOP_OPV}) begin
+      $error("scalar_unit: operand B read in the cycle of a combine addend");
     end
     if (split_addend && control_1.valid && control_1.first && control_1.sop == SOP_MAC) begin
       $error("scalar_unit: MAC addend read in the cycle of a split row's lane 1 addend");
