@@ -9,8 +9,10 @@ set_global_routing_layer_adjustment Metal2-Metal5 0.3
 global_route -congestion_report_file $build/10_congestion.rpt
 
 # repair on global-route parasitics
+# Extracted wires load more than the global routes, so slew and capacitance keep a fifth in hand.
 estimate_parasitics -global_routing
 global_route -start_incremental
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer"
 repair_timing -hold -hold_margin 0.1
 detailed_placement
