@@ -524,9 +524,14 @@ the model's list scheduler, which honours every rule of the pipeline timing,
 the one-access-a-bank-cycle rule and the scalar unit's issue rule. The RLS
 segment is placed close to the order in which the program lists it, each
 instruction at the first cycle that meets every rule. An independent checker
-in the model verifies the placed program (``python3 model/selftest.py``),
-including the limit of 127 words a segment, end word included, that the
-sequencer's 7-bit word index sets. The segment lengths at two lanes are:
+in the model verifies the placed program (``python3 model/selftest.py``).
+Besides those rules it holds each segment to 127 words, end word included,
+which the sequencer's 7-bit word index sets, and it replays the program
+fetch: one word a cycle in program order into a queue of two words a unit
+(and two load addresses), each word due three cycles before its start on a
+slot, one cycle before on the scalar unit and two before for a load's
+address, with the first word taken as fetched nine cycles before the segment
+starts. The segment lengths at two lanes, as the self-test prints them, are:
 
 ========= ====== ===== ========================================================
 Segment   Cycles Words Main work (cycles)

@@ -109,6 +109,7 @@ class Plan:
         self.early_u_store = False
         self.beta_update_slot = 0
         self.w_slot = 1
+        self.keep_u = False
         self.__dict__.update(choices)
 
     def check_rows(self):
@@ -282,14 +283,23 @@ def rls(plan):
     add(s("g store", sop=SOP_STB, n=1, ldsel=LDSEL_INDEX, lbase=nxt("GG"), sa=R_ENERGY))
     add(s("gamma store", sop=SOP_STB, n=1, ldsel=LDSEL_INDEX, lbase=nxt("GG") + 1, sa=R_SPARE))
     add(s("rescue test", sop=SOP_CHK, n=1, sa=R_SPARE))
-    add(s("gamma e_b", sop=SOP_MUL, n=9, sa=R_MID, ia=1, sb=R_SPARE, ib=0, sexpo=E_GAMMA, sd=R_HIGH))
+    gamma_eb = R_LOW if plan.keep_u else R_HIGH
+    gamma_eb_product = s("gamma e_b", sop=SOP_MUL, n=9, sa=R_MID, ia=1, sb=R_SPARE, ib=0, sexpo=E_GAMMA,
+                         sd=gamma_eb)
+    if not plan.keep_u:
+        add(gamma_eb_product)
 
     # gain, with the backward update trailing it on the other slot
     add(s("beta scale constant", sop=SOP_LDB, n=1, ldsel=LDSEL_INDEX, lbase=cur("GG") + 2, sd=R_ENERGY))
     add(opv("c_p vector again", R_LOW, E_CP, 0))
-    add(opv("gamma e_b vector", R_HIGH, E_GEB, 1, conj=1))
-    add(s("u for gain heads", sop=SOP_LDB, n=9, ldsel=LDSEL_INDEX, lbase=nxt("U"), sd=R_LOW))
-    add(s("gain heads", sop=SOP_STB, n=9, ldsel=LDSEL_HEAD, lbase=nxt("C") - 1, sa=R_LOW))
+    if plan.keep_u:
+        add(gamma_eb_product)
+    add(opv("gamma e_b vector", gamma_eb, E_GEB, 1, conj=1))
+    if plan.keep_u:
+        add(s("gain heads", sop=SOP_STB, n=9, ldsel=LDSEL_HEAD, lbase=nxt("C") - 1, sa=R_HIGH))
+    else:
+        add(s("u for gain heads", sop=SOP_LDB, n=9, ldsel=LDSEL_INDEX, lbase=nxt("U"), sd=R_LOW))
+        add(s("gain heads", sop=SOP_STB, n=9, ldsel=LDSEL_HEAD, lbase=nxt("C") - 1, sa=R_LOW))
     for row in plan.gain_rows:
         program.extend(padded(update_gain_rows(plan, UNIT_SLOT0, [row], E_CP), pad["G"]))
     for row in plan.b_rows:
@@ -298,8 +308,8 @@ def rls(plan):
 
     # backward energy and weights
     add(s("e_b store", sop=SOP_STB, n=9, ldsel=LDSEL_INDEX, lbase=nxt("EB"), sa=R_MID))
-    add(s("gamma e_b / 8", sop=SOP_MUL, n=9, sa=R_HIGH, ia=1, sb=R_ENERGY, ib=0, sexpo=0, sd=R_HIGH))
-    add(opv("beta term vector", R_HIGH, E_BETA_TERM, plan.beta_update_slot, conj=1))
+    add(s("gamma e_b / 8", sop=SOP_MUL, n=9, sa=gamma_eb, ia=1, sb=R_ENERGY, ib=0, sexpo=0, sd=gamma_eb))
+    add(opv("beta term vector", gamma_eb, E_BETA_TERM, plan.beta_update_slot, conj=1))
     program.extend(padded(rank_one_rows(plan, plan.beta_update_slot, "BETA", "beta update", E_BETA_TERM,
                                         range(5), nxt("EB"), in_place=True), pad["BETA"]))
     add(s("gamma e", sop=SOP_MUL, n=1, sa=S_ERR, sb=R_SPARE, sexpo=E_GAMMA, sd=S_ERR))

@@ -12,6 +12,14 @@ from engine import (
 # the sequencer indexes a segment with 7 bits, its end word included
 MAX_WORDS = 127
 
+# program fetch: queue depth, dispatch lead before the start cycle, and how
+# early the first word of a segment is taken to be fetched
+QUEUE_DEPTH = 2
+VECTOR_DISPATCH = 3
+SCALAR_DISPATCH = 1
+LOAD_DISPATCH = 2
+FETCH_AHEAD = 9
+
 
 class ScheduleError(Exception):
     pass
@@ -383,10 +391,50 @@ def check(instructions, geometry, limit=None):
             errors.append("%s start out of range" % instr.describe())
     if len(instructions) + 1 > MAX_WORDS:
         errors.append("%d words with the end word, over %d" % (len(instructions) + 1, MAX_WORDS))
+    errors += late_words(instructions)
     length = segment_length(instructions, events)
     if limit is not None and length > limit:
         errors.append("segment length %d exceeds %d" % (length, limit))
     return errors, length
+
+
+def late_words(instructions, first_fetch=-FETCH_AHEAD):
+    """Words that would reach their unit's queue after their dispatch cycle.
+
+    The sequencer fetches one word a cycle in program order into a queue of
+    QUEUE_DEPTH words a unit, and a load also needs room in the load address
+    queue. A full queue stops the fetch of every later word.
+    """
+    def dispatch(instr):
+        return instr.start - (VECTOR_DISPATCH if instr.is_vector else SCALAR_DISPATCH)
+
+    def is_load(instr):
+        return instr.unit == UNIT_SCALAR and instr.sop == SOP_LDB
+
+    errors = []
+    queues = defaultdict(list)
+    loads = []
+    pending = list(instructions)
+    fetched = None
+    cycle = first_fetch
+    while pending or fetched is not None:
+        for unit in queues:
+            queues[unit] = [instr for instr in queues[unit] if dispatch(instr) >= cycle]
+        loads = [instr for instr in loads if instr.start - LOAD_DISPATCH >= cycle]
+        if fetched is not None:
+            full = len(queues[fetched.unit]) >= QUEUE_DEPTH or (is_load(fetched) and len(loads) >= QUEUE_DEPTH)
+            if not full:
+                if cycle + 1 > dispatch(fetched):
+                    errors.append("%s reaches its queue at %d, after its dispatch at %d"
+                                  % (fetched.describe(), cycle + 1, dispatch(fetched)))
+                queues[fetched.unit].append(fetched)
+                if is_load(fetched):
+                    loads.append(fetched)
+                fetched = None
+        if fetched is None and pending:
+            fetched = pending.pop(0)
+        cycle += 1
+    return errors
 
 
 def merge_rows(instructions):

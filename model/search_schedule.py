@@ -28,9 +28,9 @@ def evaluate(choices):
         lengths = {}
         for name in program.SEGMENTS:
             lengths[name] = schedule.Scheduler(geometry, program.bias(plan)).run(segments[name])
-            words = len(schedule.merge_rows(segments[name])) + 1
-            if words > schedule.MAX_WORDS:
-                return None, choices, "%s has %d words" % (name, words)
+            errors, _ = schedule.check(schedule.merge_rows(segments[name]), geometry)
+            if errors:
+                return None, choices, "%s: %s" % (name, errors[0])
     except schedule.ScheduleError as error:
         return None, choices, str(error)
     return sum(lengths.values()), choices, lengths
@@ -42,7 +42,7 @@ def defaults():
     base.pop("PART")
     return dict(base=base, pad=dict(plan.pad), tail_rows=plan.tail_rows, other_rows=plan.other_rows, seed=plan.seed,
                 noise=plan.noise, bcp_slot=plan.bcp_slot, early_u_store=plan.early_u_store,
-                beta_update_slot=plan.beta_update_slot, w_slot=plan.w_slot)
+                beta_update_slot=plan.beta_update_slot, w_slot=plan.w_slot, keep_u=plan.keep_u)
 
 
 def candidate(rng):
@@ -74,7 +74,7 @@ def candidate(rng):
 
 def mutate(rng, choice):
     out = json.loads(json.dumps(choice))
-    kind = rng.randrange(5)
+    kind = rng.randrange(6)
     if kind == 0:
         out["seed"] = rng.randrange(1, 10 ** 6)
         out["noise"] = rng.choice([300, 600, 1000, 1500, 2000])
@@ -88,8 +88,10 @@ def mutate(rng, choice):
     elif kind == 3:
         name = rng.choice(list(out["pad"]))
         out["pad"][name] = 1 - out["pad"][name]
-    else:
+    elif kind == 4:
         out["early_u_store"] = not out.get("early_u_store", True)
+    else:
+        out["keep_u"] = not out.get("keep_u", False)
     return out
 
 

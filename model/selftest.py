@@ -53,6 +53,16 @@ def main():
     if not any("words" in error for error in errors):
         failures.append("checker accepted a segment of %d words" % (len(crowded) + 1))
 
+    # the checker must reject words that the fetch cannot queue in time
+    crowded = [engine.Instr(unit=engine.UNIT_SCALAR, sop=engine.SOP_REAL, n=1, sa=20 + i, sd=20 + i, start=30 + i,
+                            label="real %d" % i) for i in range(3)]
+    crowded += [engine.Instr(unit=slot, no=1, nk=1, opa=engine.OPA_ONE, b=engine.Stream(600 + 2 * slot, rel=1),
+                             start=32, label="row") for slot in (0, 1)]
+    errors = schedule.late_words(crowded, first_fetch=28)
+    print("checker on late words: %d violations" % len(errors))
+    if not errors:
+        failures.append("checker accepted words that reach their queue late")
+
     # generated files are current
     root = HERE.parent
     expected = {
