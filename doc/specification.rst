@@ -26,7 +26,7 @@ Item                         Value
 ============================ =====================================================
 Clock ``clk``                144 MHz (6.944 ns) in ``func``, ``capture`` and
                              ``mbist``; 25 MHz (40 ns) in ``shift``
-Lanes (``LANES``)            2 (1 is supported by the same RTL and program)
+Lanes (``LANES``)            2 (a one-lane build is not yet built)
 Symbol slot                  1536 / ``LANES`` cycles (768 at two lanes)
 Symbol rate                  187.5 ksym/s at two lanes
 Coefficients                 4 branches x 8 feedforward taps (T/2) + 8 feedback
@@ -414,7 +414,8 @@ returns 2^23 - 1 and raises the saturation flag. Otherwise:
 
 #. Shift left by s (0 to 22) so that ``m = x << s`` has bit 22 set.
 #. Seed ``y0 = T[(m >> 16) & 63]`` with
-   ``T[i] = round(2^30 / (129 + 2i))`` (units of 2^-23).
+   ``T[i] = round(2^30 / (129 + 2i))`` (units of 2^-22, so that y
+   approximates ``2^45 / m``).
 #. Two Newton steps: ``t = (m * y) >> 23``, ``y = (y * (2^23 - t)) >> 22``.
 #. If s >= 5: ``r = sat(y << (s - 5), 24)``; else
    ``r = (y + 2^(4-s)) >> (5 - s)``. A saturated result raises the flag.
@@ -437,9 +438,11 @@ Segment   Trigger                                                Work
 EARLY     previous RLS ended, first samples of symbol n staged  filter sum without
           on all four branches, configuration queue drained     the four newest,
                                                                 forward sums,
-                                                                Q scaling
+                                                                Q scaling,
+                                                                gamma(n-1)
 FINAL     second samples of symbol n present on all branches    newest samples,
-                                                                slicer, output
+                                                                xi(n), slicer,
+                                                                output
 RLS       FINAL ended                                           steps 2 to 13
 ========= ===================================================== =================
 
@@ -595,7 +598,8 @@ beat leaving the scalar unit three cycles later.
 Clocks, resets and modes
 ========================
 
-One clock, ``clk``, enters at the west end.
+One clock, ``clk``, enters at the west end. There is no asynchronous input
+and no clock-domain crossing.
 
 ======== =========== ========= ========= =========
 Mode     test_mode   scan_en   mbist_en  Period
@@ -612,12 +616,133 @@ drives them directly. A reset aborts the current symbol, clears every stream
 and queue, restores the configuration defaults and starts the clear
 sequence.
 
+The tree is built from the root at the west end along the lane band. The
+macros' clock pins hang on their own branch, which reaches them earlier than
+the register leaves: the SRAMs' input hold times at the slow corner are
+0.85 ns on address and about 1.05 ns on data, with negative setup times, and
+their clock-to-output is 5.3 ns. The early branch meets the input hold
+without delay cells and widens the read path from the macro to its data
+register. The plan is 0.8 ns of lead at the slow corner; the first tree gave
+0.38 to 0.80 ns (*Runs*, Clock tree of the full RTL), and the hold still
+missed was repaired with buffers. Clock gates are ``sg13g2_slgcp_1`` behind
+``clock_gate``, with ``scan_en`` as their test enable.
+
 The clear sequence writes the default state into all eight state banks in
 parallel, row 0 to 255, in 256 cycles, after every reset and every exit from
 memory BIST. The branches accept samples during it, and the engine starts no
 segment until it has ended.
 
-Floorplan and power grid
-========================
+Floorplan
+=========
 
-To be completed from the first synthesis.
+The block is a 4:1 rectangle with its long edges against the down-converter
+(north) and the decoder (south). The die and the core are the same
+rectangle, since the block has no ring of its own.
+
+Outline
+-------
+
+The outline is sized at 52% starting utilization, counting the standard
+cells after scan and the macros over the core. The first synthesis of the
+full RTL (run1, *Runs*) gave these figures:
+
+=================================== ==================
+Figure                              Value
+=================================== ==================
+standard cells after scan           2,080,859 um2
+flip-flops (each grows 16.33 um2)   14,789
+macros                              951,866 um2
+core at 52%                         5.83 mm2
+outline (width x height)            4,830.24 x 1,209.60 um
+starting utilization                51.9%
+=================================== ==================
+
+The height is a whole number of 3.78 um rows. The floorplan step holds this
+outline while the RTL changes, so that the macro rows, pins and supply taps
+stay put, and it stops when the starting utilization leaves 45 to 55%. The
+outline is fixed at RTL freeze from the frozen design's area.
+
+Macro rows
+----------
+
+Every macro has its pins on one long edge, and blocks Metal1 to Metal4. The
+macros stand in three rows with a 20 um halo around each.
+
+====== =============================== ======= ===================================================
+Row    Macros                          Orient  Position
+====== =============================== ======= ===================================================
+A      alignment buffers 0 to 3        R0      flush with the north edge, pins facing south;
+                                               buffer b ends at x = (b+1) W/4, so a 505 um
+                                               channel lies west of each
+M      state banks 0, 1 (west), 4, 5   R0      bottom at y = 703.08 um, pins facing south
+       (east)
+S      state banks 2, 3 (west), 6, 7   MX      flush with the south edge, pins facing north
+       (east)
+====== =============================== ======= ===================================================
+
+The bank pairs of rows M and S are centred on the second and fourth supply
+taps (x = 0.3 W and 0.7 W), 10 um apart, so each lane sits between its four
+banks. Between the pairs, rows M and S leave a centre gap of 729 um that
+carries the buses between the bands and the south output pins. The north
+band between rows A and M is 250 um high and holds the ingress, the
+configuration parser and the alignment reader; the lane band between rows S
+and M is 584 um high and holds the lanes, the scalar unit, the sequencer and
+the regressor.
+
+Pins
+----
+
+======================= ====== ===================================================
+Ports                   Edge   Place
+======================= ====== ===================================================
+``br{b}_*``             north  an 80 um span ending 10 um west of buffer b
+``out_*``               south  the centre gap of rows M and S, 30 um inside it
+``clk``, ``rst_n``,     west   anywhere along the edge
+test, scan and BIST
+======================= ====== ===================================================
+
+Pins on the north and south edges keep clear of the stacked vias under each
+TopMetal1 pair, because the pins are placed before the grid exists. Signal
+pins use Metal2 (north and south) and Metal3 (west).
+
+Power grid
+==========
+
+The supply nets are ``VDD`` and ``VSS``; the macros' ``VDD!`` and
+``VDDARRAY!`` join ``VDD`` and ``VSS!`` joins ``VSS``.
+
+========== ========= ================================================================
+Layer      Direction Straps
+========== ========= ================================================================
+Metal1     E-W       cell rails, 0.44 um
+Metal5     E-W       over each macro only, 2.0 um wide at a 12 um pitch, crossing the
+                     macro's Metal4 supply pins
+TopMetal1  N-S       VDD and VSS pairs over the full height, 6.0 um wide, 3.0 um apart,
+                     at a pitch of W/40 (120.76 um)
+TopMetal2  none      the chip's
+========== ========= ================================================================
+
+Metal5 straps are kept out of the standard-cell rows, where they would lie
+over rails of the other net and block the stacked vias from the rails to
+TopMetal1. The chip feeds each rail at five taps on TopMetal1, at
+x = (2i+1) W/10 for i = 0 to 4 on the east-west centre line, and these are
+the sign-off's power sources.
+
+The static drop must stay within 24 mV at 1.25 times the power of the
+power-virus workload. Static drop is linear in the current, so the limit is
+19.2 mV (1.6% of 1.2 V) at the workload's own power, which is how the
+sign-off states it.
+
+Design for test
+===============
+
+Every flip-flop becomes an ``sg13g2_sdfrbp_1`` after the floorplan and before
+the power grid. After the first global placement the flops are stitched into
+eight chains by location, each chain taking one east-west band of the core,
+from ``scan_in[k]`` to ``scan_out[k]``. A flop that captures SRAM read data
+has no scan path through the macro, so it never ends a chain. ``scan_en``
+drives the scan enables through a buffer tree of its own and is the test
+enable of every clock gate. In ``test_mode`` the reset pin drives the
+flip-flops' resets directly. Memory BIST runs a March C- test of all twelve
+SRAMs through their BIST ports when ``mbist_en`` is high (*Sahand-EQ
+interface*, section Memory BIST).
