@@ -6,8 +6,7 @@ The plan of the block was read against its requirements before design work,
 and again later, by readers who had no part in it. Each finding below is a
 concrete case that breaks the plan, with its severity, the fix now in the
 design (or the reason for none) and the test or run that covers it. The
-state of each test is given in the last column as of the commit named in
-the README.
+findings whose fix does not yet hold are listed after the table.
 
 Findings
 ========
@@ -136,4 +135,26 @@ Findings
      - medium
      - ``br0_tready`` is low while the queue is full, and the engine applies
        queued actions whenever it is idle between symbols.
-     - ``+test=status`` sends a long packet before traffic.
+     - ``+test=paced`` and the other channel cases send 80 one-word state
+       writes before the first sample, ten times the queue depth.
+
+Open findings
+=============
+
+R3 and S1 are met for throughput but not for margin. The generated program
+takes 754 cycles (EARLY 133, FINAL 16, RLS 605), inside the 768-cycle slot
+but over the planned 740, so only 14 cycles of slack absorb a late symbol.
+``+test=late_config``, which delivers one symbol 20 cycles late together with
+a configuration packet, measures 42 cycles of latency against the limit of
+33 and fails. The schedule is bound by bank accesses: the rank-one updates of
+A, B, Q and beta read and write a word every cycle, and the passes that could
+overlap meet in a bank.
+
+R6 holds only in part. The first clock tree reached the macros 0.38 to
+0.80 ns ahead of the registers at the slow corner, not the planned 0.8 ns
+everywhere, and hold repair added 998 buffers at the macro inputs.
+
+R10 is open. The first synthesis gave 124,456 cells at two lanes, nearly
+four times the planned 32,000, and more than the sign-off size limit. The
+multipliers (24 radix-4 Booth arrays, since the kit has no full-adder cell)
+and the scalar register file hold most of it.
