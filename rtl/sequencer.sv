@@ -189,6 +189,8 @@ module sequencer
   logic               check_resolve;
   logic               action_due;
   logic               action_next;
+  logic               action_window;
+  logic               late_window;
   logic               idle_gap;
   logic               skip_rls;
   logic               lambda_pending;
@@ -664,11 +666,11 @@ module sequencer
       load_now      = 1'b1;
       load_register = '0;
       load_value    = clear_row == CLEAR_GAMMA_ROW - 8'd4 ? GAMMA_DEFAULT : 24'h000000;
-    end else if (idle_gap && lambda_pending) begin
+    end else if ((idle_gap || late_window) && lambda_pending) begin
       load_now      = 1'b1;
       load_register = LAMBDA_REGISTER;
       load_value    = lambda;
-    end else if (idle_gap && lambda_inv_pending) begin
+    end else if ((idle_gap || late_window) && lambda_inv_pending) begin
       load_now      = 1'b1;
       load_register = LAMBDA_INV_REGISTER;
       load_value    = lambda_inv;
@@ -820,7 +822,12 @@ module sequencer
   logic       apply_action;
   logic       state_action;
 
-  assign apply_action = idle_gap & action_due;
+  // Actions for the next symbol are also taken in the last cycles of the adaptation, once all of
+  // it has been dispatched; a state write waits until the adaptation's last bank write has passed.
+  assign action_window = running & (segment == SEG_RLS) & near_end;
+  assign late_window   = action_window & (now + 12'sd1 >= $signed({2'b00, segment_length}));
+  assign apply_action  = (idle_gap & action_due)
+                         | (action_window & action_next & ((action_kind != 2'd2) | late_window));
   assign action_ready = apply_action;
   assign state_action = apply_action & (action_kind == 2'd2);
 
@@ -983,6 +990,8 @@ module sequencer
           $error("sequencer: unit %0d instruction left at the end of segment %0d", unit, segment);
       if (send_valid[1])
         $error("sequencer: slot 1 result sent to the combine path");
+      if (load_now && send_valid[0])
+        $error("sequencer: register load and lane result on the combine path in one cycle");
       if (rescue && running && check_timer == 2'd0)
         $error("sequencer: rescue flag outside the two cycles after a rescue test");
       if (store_active != scalar_bank_request)
