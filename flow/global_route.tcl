@@ -9,12 +9,14 @@ set_global_routing_layer_adjustment Metal2-Metal5 0.3
 global_route -congestion_report_file $build/10_congestion.rpt
 
 # repair on global-route parasitics
-# Extracted wires load more than the global routes, so slew and capacitance keep a fifth in hand.
+# Extracted wires load more than the global routes, so slew and capacitance keep a fifth in hand,
+# again after timing repair, which resizes and adds cells.
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer"
 repair_timing -hold -hold_margin 0.1
+repair_design -slew_margin 20 -cap_margin 20
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/10_congestion_incremental.rpt
 check_placement -verbose
