@@ -41,8 +41,8 @@ class Stream:
     def __init__(self, base=0, so=0, sk=0, ext=0, rel=0):
         self.base, self.so, self.sk, self.ext, self.rel = base, so, sk, ext, rel
 
-    def address(self, o_value, k):
-        return (self.base + self.so * o_value + self.sk * k) % 1024
+    def address(self, o_value, k, space=1024):
+        return (self.base + self.so * o_value + self.sk * k) % space
 
 
 class Instr:
@@ -58,6 +58,7 @@ class Instr:
         self.c = Stream()
         self.d = Stream()
         self.label = label
+        self.xoff = 0
         self.pad = 0
         self.commit = False
         for name, value in fields.items():
@@ -86,8 +87,9 @@ class Instr:
 class LaneMap:
     """Channel layout of one lane: extended rows and tap rows."""
 
-    def __init__(self, channels):
+    def __init__(self, channels, space=1024):
         self.channels = channels
+        self.space = space
         self.lengths = [layout.LENGTHS[c] for c in channels]
         self.offsets = []
         self.ext = []
@@ -130,7 +132,13 @@ class LaneMap:
 class Geometry:
     def __init__(self, lanes=2):
         self.lanes = lanes
-        self.maps = [LaneMap(channels) for channels in layout.LANE_CHANNELS[lanes]]
+
+        # one lane: 11-bit lane addresses, 6-bit counts, 11-bit start cycles
+        self.space = 2048 if lanes == 1 else 1024
+        self.count_max = 63 if lanes == 1 else 31
+        self.start_limit = 2048 if lanes == 1 else 1024
+
+        self.maps = [LaneMap(channels, self.space) for channels in layout.LANE_CHANNELS[lanes]]
         self.channel_lane = {}
         for lane, lane_map in enumerate(self.maps):
             for local, channel in enumerate(lane_map.channels):
@@ -138,7 +146,8 @@ class Geometry:
 
     def bank_row(self, lane, la, rel, role):
         pair = ((la >> 9) & 1) ^ (rel & role)
-        return 4 * lane + 2 * pair + (la & 1), (la >> 1) & 0xFF
+        group = (la >> 10) & 1 if self.lanes == 1 else lane
+        return 4 * group + 2 * pair + (la & 1), (la >> 1) & 0xFF
 
     def channel_address(self, channel, ldsel, lbase):
         lane, local = self.channel_lane[channel]
@@ -150,7 +159,7 @@ class Geometry:
             offset = head + lane_map.lengths[local] - 1
         else:
             offset = local
-        return lane, (lbase + offset) % 1024
+        return lane, (lbase + offset) % self.space
 
 
 def element_addresses(instr, lane_map):
@@ -161,7 +170,7 @@ def element_addresses(instr, lane_map):
             values = []
             for stream in (instr.b, instr.c, instr.d):
                 o_value = lane_map.ext_of(o) if stream.ext else o
-                values.append(stream.address(o_value, k))
+                values.append(stream.address(o_value, k, lane_map.space))
             out.append((o, k, values[0], values[1], values[2]))
     return out
 
@@ -241,7 +250,7 @@ class Machine:
             for index, (o, k, b_address, c_address, _) in enumerate(elements):
                 idx = k if instr.idx_a else o
                 if instr.opa == OPA_REG:
-                    row = lane_map.ext_of(idx) + instr.xs
+                    row = lane_map.ext_of(idx + instr.xoff) + instr.xs
                     head = lane_map.delay_of_ext[row] == 0
                     if (instr.rfilt == RFILT_NO_HEAD and head) or (instr.rfilt == RFILT_HEAD_ONLY and not head):
                         a[index] = 0

@@ -10,13 +10,14 @@ PENDING = {channel for (branch, sample), channel in layout.SAMPLE_CHANNEL.items(
 
 
 def build_program(lanes=2, plan=None):
-    plan = plan or program.Plan()
+    plan = plan or program.new_plan(lanes)
     geometry = Geometry(lanes)
     segments = program.segments(lanes, plan)
     lengths = {}
     for name in program.SEGMENTS:
         lengths[name] = schedule.Scheduler(geometry, program.bias(plan)).run(segments[name])
-        segments[name] = schedule.merge_rows(segments[name])
+        segments[name] = schedule.merge_rows(segments[name], geometry.space, geometry.count_max,
+                                             across=lanes == 1)
         errors, length = schedule.check(segments[name], geometry)
         if length != lengths[name]:
             raise schedule.ScheduleError("%s: merged length %d differs" % (name, length))
@@ -72,10 +73,11 @@ class Engine:
     def weights(self):
         """Current weights as a 40-entry complex array in channel order."""
         m = self.machine
-        out = []
-        for lane in range(self.geometry.lanes):
-            for tap in range(20):
-                la = (self.plan.cur("W") + tap) % 1024
+        out = {}
+        for lane, lane_map in enumerate(self.geometry.maps):
+            for tap in range(lane_map.taps):
+                la = (self.plan.cur("W") + tap) % self.geometry.space
                 value = m.read_word(lane, la, 1)
-                out.append(complex(int(value[0]), int(value[1])) / (1 << 20))
-        return np.array(out)
+                key = (lane_map.channels[lane_map.local_of_tap(tap)], lane_map.delay_of_tap(tap))
+                out[key] = complex(int(value[0]), int(value[1])) / (1 << 20)
+        return np.array([out[key] for key in layout.taps()])

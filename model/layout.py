@@ -10,7 +10,10 @@ SAMPLE_CHANNEL = {
 }
 DECISION_CHANNEL = 8
 
-LANE_CHANNELS = {2: ((0, 1, 2, 3, 4), (5, 6, 7, 8)), 1: (tuple(range(9)),)}
+# At one lane the two-lane halves stay contiguous, so that a partial sum over
+# either half is one regressor range, and the second-sample heads are taps 12
+# to 24.
+LANE_CHANNELS = {2: ((0, 1, 2, 3, 4), (5, 6, 7, 8)), 1: ((2, 3, 4, 0, 1, 5, 6, 7, 8),)}
 
 
 def taps(lengths=LENGTHS):

@@ -320,9 +320,17 @@ def rls(plan):
     return program
 
 
+def new_plan(lanes=2):
+    if lanes == 1:
+        import onelane
+        return onelane.Plan()
+    return Plan()
+
+
 def segments(lanes=2, plan=None):
-    if lanes != 2:
-        raise NotImplementedError("only the two-lane program is generated")
+    if lanes == 1:
+        import onelane
+        return onelane.segments(plan)
     plan = plan or Plan()
     program = {"EARLY": early(plan), "FINAL": final(plan), "RLS": rls(plan)}
     for instr in program["RLS"]:
@@ -358,6 +366,10 @@ def default_image(plan, lanes=2, weights=None, delta=None, lam=None):
 
 
 def physical_defaults(plan, lanes=2, weights=None):
+    """Bank words of the clear sequence; weights are keyed by two-lane (lane, tap) at either lane count."""
+    if lanes == 1:
+        import onelane
+        return onelane.physical_defaults(plan, onelane.weights_from_two_lane(weights or {}))
     geometry = Geometry(lanes)
     words = {}
     for (lane, la), value in default_image(plan, lanes, weights).items():

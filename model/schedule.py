@@ -264,7 +264,7 @@ class Scheduler:
                        and self.fits(ev, start, bank_use, port_use)
                        and self.check_gap(start, is_check, placed, instructions)):
                 start += 1
-                if start > 1023:
+                if start >= geometry.start_limit:
                     raise ScheduleError("%s cannot be placed" % instr.describe())
             placed[i] = start
             instr.start = start
@@ -387,8 +387,7 @@ def check(instructions, geometry, limit=None):
                 errors.append("%s commits state before the rescue test" % instr.describe())
 
     for instr in instructions:
-        if not 0 <= instr.start < 1024:
-            errors.append("%s start out of range" % instr.describe())
+        errors += field_errors(instr, geometry)
     if len(instructions) + 1 > MAX_WORDS:
         errors.append("%d words with the end word, over %d" % (len(instructions) + 1, MAX_WORDS))
     errors += late_words(instructions)
@@ -396,6 +395,30 @@ def check(instructions, geometry, limit=None):
     if limit is not None and length > limit:
         errors.append("segment length %d exceeds %d" % (length, limit))
     return errors, length
+
+
+def field_errors(instr, geometry):
+    """Fields that do not fit the instruction word of the geometry."""
+    errors = []
+    if not 0 <= instr.start < geometry.start_limit:
+        errors.append("%s start out of range" % instr.describe())
+    if instr.is_vector:
+        for name in ("no", "nk"):
+            if not 1 <= getattr(instr, name) <= geometry.count_max:
+                errors.append("%s: %s out of range" % (instr.describe(), name))
+        if not 0 <= instr.xoff <= geometry.count_max:
+            errors.append("%s: regressor offset out of range" % instr.describe())
+        if instr.xoff and geometry.lanes != 1:
+            errors.append("%s: regressor offset at two lanes" % instr.describe())
+        for name in ("b", "c", "d"):
+            stream = getattr(instr, name)
+            if not 0 <= stream.base < geometry.space:
+                errors.append("%s: %s base out of range" % (instr.describe(), name))
+            if not (-32 <= stream.so <= 31 and -32 <= stream.sk <= 31):
+                errors.append("%s: %s step out of range" % (instr.describe(), name))
+    elif instr.unit == UNIT_SCALAR and not 0 <= instr.lbase < geometry.space:
+        errors.append("%s: load base out of range" % instr.describe())
+    return errors
 
 
 def late_words(instructions, first_fetch=-FETCH_AHEAD):
@@ -437,17 +460,21 @@ def late_words(instructions, first_fetch=-FETCH_AHEAD):
     return errors
 
 
-def merge_rows(instructions):
+def merge_rows(instructions, space=1024, count_max=31, across=False):
     """Join back-to-back one-row instructions of one slot into one instruction.
 
     Rows join when they follow each other without a gap and every address
     stream advances by the same step from row to row, so the element timing
-    and the addresses are unchanged.
+    and the addresses are unchanged. With across, a row also joins the last
+    instruction of its slot when words of other units lie between them; the
+    checker then holds the joined program to program order.
     """
     out = []
     for instr in instructions:
         previous = out[-1] if out else None
-        steps = join_steps(previous, instr) if previous is not None else None
+        if across and instr.is_vector:
+            previous = next((word for word in reversed(out) if word.unit == instr.unit), None)
+        steps = join_steps(previous, instr, space, count_max) if previous is not None else None
         if steps is None:
             out.append(instr)
             continue
@@ -458,14 +485,14 @@ def merge_rows(instructions):
     return out
 
 
-def signed_step(a, b):
-    return (b - a + 512) % 1024 - 512
+def signed_step(a, b, space=1024):
+    return (b - a + space // 2) % space - space // 2
 
 
-def join_steps(first, second):
+def join_steps(first, second, space=1024, count_max=31):
     if not (first.is_vector and second.is_vector and first.unit == second.unit):
         return None
-    if second.no != 1 or first.no >= 31 or second.start != first.start + first.issue_cycles:
+    if second.no != 1 or first.no >= count_max or second.start != first.start + first.issue_cycles:
         return None
     if any(getattr(first, name) != getattr(second, name) for name in FIELDS_COMPARED):
         return None
@@ -477,16 +504,16 @@ def join_steps(first, second):
         if first.no == 1:
             if a.so != 0:
                 return None
-            step = signed_step(a.base, b.base)
+            step = signed_step(a.base, b.base, space)
             if not -32 <= step <= 31:
                 return None
         else:
             step = a.so
-            if (a.base + step * first.no - b.base) % 1024 != 0:
+            if (a.base + step * first.no - b.base) % space != 0:
                 return None
         steps[name] = step
     return steps
 
 
-FIELDS_COMPARED = ("nk", "each", "opa", "idx_a", "xs", "rfilt", "expo", "conj_a", "conj_b", "neg",
+FIELDS_COMPARED = ("nk", "each", "opa", "idx_a", "xs", "xoff", "rfilt", "expo", "conj_a", "conj_b", "neg",
                    "hold_b", "add_en", "dest", "sdst", "soff", "sadd", "ssign")
