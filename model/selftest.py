@@ -6,15 +6,89 @@ import sys
 HERE = pathlib.Path(__file__).resolve().parent
 sys.path.insert(0, str(HERE))
 
+import numpy as np  # noqa: E402
+
 import check_ftf  # noqa: E402
 import engine  # noqa: E402
 import equalizer  # noqa: E402
 import gen_program  # noqa: E402
+import onelane  # noqa: E402
 import program  # noqa: E402
 import schedule  # noqa: E402
 from engine import Geometry  # noqa: E402
 
 LIMIT = 740
+ONE_LANE_LIMIT = 1400
+
+
+def engine_beats(lanes, built, symbols=40, seed=7):
+    rng = np.random.default_rng(seed)
+    engine_model = equalizer.Engine(lanes, built=built)
+    beats = []
+    for _ in range(symbols):
+        values = np.clip(np.round(rng.normal(0, 0.25 * 32768, size=(4, 2, 2))), -32768, 32767).astype(int)
+        samples = [tuple((int(values[b, s, 0]), int(values[b, s, 1])) for s in range(2)) for b in range(4)]
+        beats.append(engine_model.symbol(samples))
+    return beats
+
+
+def one_lane_checks(failures, two_built):
+    geometry = Geometry(1)
+    plan, segments, lengths = equalizer.build_program(1)
+
+    # schedule rules at the one-lane geometry
+    for name in program.SEGMENTS:
+        errors, length = schedule.check(segments[name], geometry)
+        print("one lane schedule %-5s %4d cycles, %d instructions, %d violations"
+              % (name, length, len(segments[name]) + 1, len(errors)))
+        if errors:
+            failures.append("one lane %s: %s" % (name, errors[0]))
+    total = sum(lengths.values())
+    print("one lane schedule total %d cycles (limit %d)" % (total, ONE_LANE_LIMIT))
+    if total > ONE_LANE_LIMIT:
+        failures.append("one-lane schedule total %d exceeds %d" % (total, ONE_LANE_LIMIT))
+
+    # memory map, and a map with c moved onto A
+    problem = plan.check_space()
+    if problem:
+        failures.append("one-lane memory map: %s" % problem)
+    bad = onelane.Plan(base={"C": plan.base["A"] + 100})
+    print("map check on overlapping areas: %s" % bad.check_space())
+    if bad.check_space() is None:
+        failures.append("map check accepted overlapping areas")
+
+    # the checker must reject a moved instruction and fields that do not fit
+    broken = copy.deepcopy(segments["RLS"])
+    target = next(i for i, instr in enumerate(broken) if instr.label.startswith("gain"))
+    broken[target].start -= 1
+    errors, _ = schedule.check(broken, geometry)
+    print("one lane checker on a moved instruction: %d violations" % len(errors))
+    if not errors:
+        failures.append("checker accepted a broken one-lane schedule")
+    wide = copy.deepcopy(segments["EARLY"])
+    errors, _ = schedule.check(wide, Geometry(2))
+    print("two-lane checker on the one-lane EARLY: %d violations" % len(errors))
+    if not any("out of range" in error for error in errors):
+        failures.append("two-lane checker accepted 40-element rows and 11-bit bases")
+
+    # the one-lane engine gives the two-lane beats
+    two = engine_beats(2, two_built)
+    one = engine_beats(1, (plan, segments, lengths))
+    same = sum(a == b for a, b in zip(one, two))
+    print("one lane against two lanes: %d of %d beats equal, %d rescues" % (same, len(two), sum(b[2] for b in two)))
+    if one != two:
+        failures.append("one-lane beats differ from two-lane beats")
+
+    # the comparison must see a one-lane program that rounds the forward sums once
+    faulty = copy.deepcopy(segments)
+    for instr in faulty["EARLY"]:
+        if instr.label.startswith("forward partial sum") and instr.xoff:
+            instr.xoff = 0
+    mutated = engine_beats(1, (plan, faulty, lengths))
+    print("one lane with the upper partial sums on the lower taps: %d of %d beats equal"
+          % (sum(a == b for a, b in zip(mutated, two)), len(two)))
+    if mutated == two:
+        failures.append("beat comparison missed a faulty one-lane program")
 
 
 def main():
@@ -75,6 +149,8 @@ def main():
         print("%s %s" % (path.relative_to(root), state))
         if current != text:
             failures.append("%s is stale" % path.name)
+
+    one_lane_checks(failures, (plan, segments, lengths))
 
     if check_ftf.main() != 0:
         failures.append("FTF check")
