@@ -241,14 +241,17 @@ def rls(plan):
     add(s("gamma store", sop=SOP_STB, n=1, ldsel=LDSEL_INDEX, lbase=index_base(nxt("GG") + 1), sa=R_SPARE))
     add(s("rescue test", sop=SOP_CHK, n=1, sa=R_SPARE))
     add(s("gamma e_b", sop=SOP_MUL, n=9, sa=R_MID, ia=1, sb=R_SPARE, ib=0, sexpo=E_GAMMA, sd=R_HIGH))
+    add(s("e_b store", sop=SOP_STB, n=9, ldsel=LDSEL_INDEX, lbase=nxt("EB"), sa=R_MID))
+
+    # u for the heads of the gain, which can be stored only when the A update has ended
+    add(s("u for gain heads", sop=SOP_LDB, n=9, ldsel=LDSEL_INDEX, lbase=nxt("U"), sd=R_MID))
 
     # gain, with the backward update trailing it on the other slot
     add(s("beta scale constant", sop=SOP_LDB, n=1, ldsel=LDSEL_INDEX, lbase=index_base(cur("GG") + 2),
           sd=R_ENERGY))
     add(opv("c_p vector again", R_LOW, E_CP, 0))
+    add(s("gain heads", sop=SOP_STB, n=9, ldsel=LDSEL_HEAD, lbase=nxt("C") - 1, sa=R_MID))
     add(opv("gamma e_b vector", R_HIGH, E_GEB, 1, conj=1))
-    add(s("u for gain heads", sop=SOP_LDB, n=9, ldsel=LDSEL_INDEX, lbase=nxt("U"), sd=R_LOW))
-    add(s("gain heads", sop=SOP_STB, n=9, ldsel=LDSEL_HEAD, lbase=nxt("C") - 1, sa=R_LOW))
     for row in plan.gain_rows:
         program_words.extend(padded(update_gain_rows(plan, UNIT_SLOT0, [row], E_CP), pad["G"]))
     for row in plan.b_rows:
@@ -256,7 +259,6 @@ def rls(plan):
                                     pad["B"]))
 
     # backward energy and weights side by side, in different bank groups
-    add(s("e_b store", sop=SOP_STB, n=9, ldsel=LDSEL_INDEX, lbase=nxt("EB"), sa=R_MID))
     add(s("gamma e_b / 8", sop=SOP_MUL, n=9, sa=R_HIGH, ia=1, sb=R_ENERGY, ib=0, sexpo=0, sd=R_HIGH))
     add(opv("beta term vector", R_HIGH, E_BETA_TERM, 0, conj=1))
     program_words.extend(padded(rank_one_rows(plan, UNIT_SLOT0, "BETA", "beta update", E_BETA_TERM,
