@@ -249,6 +249,14 @@ registers reset to zero. The ``GAMMA`` register is kept beside the scalar
 unit. Every SCHK that does not raise the rescue flag loads it with the real
 part of ``S[a]``, and a reset sets it to 1.0 (1,048,576).
 
+In the one-lane variant, lane 0 owns all eight banks, the whole extended
+regressor (nine channels, 40 taps, 49 extended rows) and MAC units 0 and 1,
+and both vector slots drive its units. Its channels are held in the order 2,
+3, 4, 0, 1, 5, 6, 7, 8. The channels of each two-lane lane then stay together
+(taps 0 to 19 and 20 to 39), and the heads of the second-sample channels are
+taps 12, 16, 20 and 24. The combine path has one lane: SUM is lane 0's result
+plus the addend, and SPLIT is not used.
+
 Lane addresses
 --------------
 
@@ -259,6 +267,28 @@ therefore alternate between the two banks of a pair, and the two copies of a
 role-relative vector lie in opposite pairs. Address arithmetic is modulo
 1024, so the copy written is always at the address of the copy read plus 512,
 and a vector placed across address 512 has part of its words in each pair.
+
+In the one-lane variant the lane address has 11 bits. The bank is
+``4*la[10] + 2*(la[9] xor (rel and r)) + la[0]`` and the row is ``la[8:1]``,
+so each half of the address space is one group of four banks laid out like a
+two-lane lane. Stream arithmetic is modulo 2048. The copy written is at the
+address of the copy read xor 512, which keeps both copies in one group, so a
+one-lane area never crosses a multiple of 512. These instruction fields
+differ from two lanes:
+
+============= ========= ========= ==============================================
+Field         Two lanes One lane  Reason
+============= ========= ========= ==============================================
+start         10        11        the RLS segment may grow to the 1,536-cycle
+                                  slot
+no, nk        5         6         a regressor dot product has 40 elements
+base, lbase   10        11        11-bit lane addresses
+xoff          none      6         regressor offset
+============= ========= ========= ==============================================
+
+With ``xoff``, operand A ``REG`` reads extended row ``ext(idx + xoff) + xs``,
+so that a pass can start at any tap. The one-lane program uses it for the
+partial forward sums over taps 20 to 39 and for the newest filter taps.
 
 Vector instructions
 -------------------
@@ -519,6 +549,60 @@ Over six channel realizations of 150 symbols each the largest ``g_x`` was
 2.35 (``python3 model/convergence.py`` runs, see *Sahand-EQ adaptation
 convergence*). The physical words are listed in ``rtl/state_defaults.sv``.
 
+One-lane map
+------------
+
+At one lane each area holds all 40 taps or all nine channels, and the two
+copies lie in the two pairs of one bank group. The table gives the lane
+address of the copy read; the copy written is that address xor 512.
+
+======== ======== ========== ===== ==============================================
+Area     Read at  Written at Words Content
+======== ======== ========== ===== ==============================================
+A        1        513        360   ``A[i, c]`` at ``la + 9i + c``, i the
+                                   one-lane tap
+c        362      874        41    tap i at ``la + i``; the word below (361 or
+                                   873) takes u of channel 2
+beta     914      402        81    beta / 8, row r (the channel at index r)
+                                   at ``la + 9r``, column c the channel number
+B        1024     1536       360   same layout as A
+Q        1384     1896       81    same layout as beta
+w        1465     1977       40    tap i at ``la + i``
+g        1505     2017       3     g, gamma and the constant 1/8
+======== ======== ========== ===== ==============================================
+
+Group 0 (banks 0 to 3, ``la[10]`` low) holds A, c and beta, and group 1
+holds B, Q, w and g. The temporaries are written at 1508 (u), 2029 (e_b)
+and 1526 (the results of ``beta c_p``), nine words each in channel index
+order. The forward partial sums of EARLY go to 995, eight words: the sums
+over taps 0 to 19 of rows 5 to 8, then those over taps 20 to 39. The map
+uses 1,994 of the 2,048 words. Lane addresses 0, 483 to 512, 1003 to 1023,
+1535 and 2047 are free.
+
+The groups separate the passes that run side by side:
+
+* The extended gain and the A update use group 0 only, so the loads and
+  stores of the scalar unit, whose temporaries are in group 1, find free
+  bank cycles while they run.
+* The gain and the B update read and write B in group 1 and c in group 0.
+* The read copy of beta is in the upper pair and that of c in the lower
+  pair. The beta update, which reads and writes the new copy of beta in
+  every cycle, and the weight update, which reads the new copy of c in every
+  cycle, then use different pairs of group 0 and run side by side, while
+  the weight update's own w accesses are in group 1.
+* The Q update reads and writes the new copy of Q in every cycle, and the
+  new copy of u, which it reads once a row, is in the other pair of group 1.
+* The partial sums are written to the pair of group 0 that the forward sums
+  do not read, and away from the Q scaling in group 1.
+* A starts at an odd address and c at an even one, for the same reason as
+  at two lanes.
+
+The clear sequence writes the defaults of the two-lane table at the one-lane
+positions: the diagonals of Q and beta, g, gamma and the constant at 1505 to
+1507, and the weight of 0.5 at tap 1 (1466), which is again branch 0's first
+sample at delay 1. ``python3 model/gen_program.py --one-lane`` writes the
+physical words, with the one-lane program, to ``build/onelane``.
+
 Symbol schedule
 ===============
 
@@ -556,7 +640,7 @@ Total     754
 
 The instruction-by-instruction cycle table is the generated program itself
 (``rtl/seq_program.sv`` lists every instruction with its start cycle and a
-label). A one-lane program is not generated.
+label). The one-lane program is described under One-lane schedule.
 
 The arrangement follows from the bank accesses of the passes:
 
@@ -594,6 +678,71 @@ and loads back the ``beta c_p`` results one after the other.
 In the FINAL segment the last element issues at cycle 4, the combine result
 is in ``S10`` from cycle 13, and SLICE issues at cycle 13 with the symbol
 beat leaving the scalar unit three cycles later.
+
+One-lane schedule
+-----------------
+
+The one-lane program is placed by the same scheduler and held by the same
+checker to the one-lane geometry, with every other rule as at two lanes. It
+performs 2,387 multiply-accumulates a symbol, 51 fewer than both lanes
+together because no pass covers the empty fifth channel of lane 1, so the
+two MAC units need at least 1,194 cycles. The segment lengths, as
+``python3 model/selftest.py`` prints them, are:
+
+========= ====== ===== ========================================================
+Segment   Cycles Words Main work (cycles)
+========= ====== ===== ========================================================
+EARLY     256    16    forward sums of rows 0-4 on slot 0 (0-200), partial
+                       sums of rows 5-8 on slot 1 (0-160), Q scaling
+                       (160-241), older filter taps (200-240), combine
+                       (240-248)
+FINAL     24     4     newest taps 12-24 (0-13), load of xi (0-9), SLICE (21)
+RLS       1012   58    beta scaling (0-81) beside u (12-93); extended gain and
+                       A update in lockstep on the odd rows (96-276); Q update
+                       (276-357) beside beta c_p (295-376); extended gain and
+                       A update of the even rows (357-556); gain from row 39
+                       down (563-923) with the B update behind it (580-940);
+                       beta update (924-1005) beside the weight update
+                       (940-980)
+Total     1292
+========= ====== ===== ========================================================
+
+The total is within the planned 1,400 cycles and leaves 244 cycles of the
+1,536-cycle slot to absorb a late symbol. FINAL is 8 cycles longer than at
+two lanes, because the four newest samples are taps 12 to 24 of one
+13-element row, so the latency from the last sample to the decision beat is
+8 cycles longer too.
+
+The arrangement differs from two lanes in these points:
+
+* Rows 5 to 8 of the forward sums keep the rounding of two lanes. Each half
+  (taps 0 to 19 and 20 to 39) is rounded to W24 on its own and the combine
+  adds the two halves, as it adds the two lanes' partial sums. The two
+  halves of a row follow each other on slot 1, so the bank parity of slot 1
+  changes at the same cycles as that of the forward sums on slot 0, and the
+  two slots never read one bank of A together.
+* The odd rows of the extended gain hold every last tap, so they run first
+  and ``c_p`` can be loaded when they end. Rows that follow each other with
+  a step of 2 form one instruction.
+* u is formed on slot 0 in three passes, one for each run of consecutive
+  channel numbers in the lane (channels 2 to 4, 0 to 1 and 5 to 8), so that
+  the combine path writes it in channel order.
+* The beta update and the weight update run side by side, since their bank
+  accesses fall into different pairs (see State memory map).
+* u for the gain heads is loaded while the A update runs and stored as soon
+  as its writes have ended, so the gain starts 7 cycles after the extended
+  gain.
+* Rows of one slot are joined into one instruction also when words of other
+  units lie between them. The checker holds the joined program to program
+  order.
+
+The one-lane engine gives the same symbol beats as the two-lane engine on
+every block-level case, and the same status beats except the ``ID``
+read-back, which reports the lane count (``python3 model/onelane_cases.py``,
+which writes the one-lane case files to ``build/onelane/cases``). The state
+write of reset/before is not consecutive at one lane, so its one-lane file
+sends one packet a word. Those packets complete later, so that case is
+compared with its words applied at their two-lane tags.
 
 Clocks, resets and modes
 ========================
