@@ -103,20 +103,35 @@ module mac_lane
       end
     end
 
-    // stage 1: each part reduced to one carry-save pair
+    // stage 1: each part reduced to one carry-save pair; rows of the same span
+    // go side by side, which leaves fewer half adders in the tree
+    logic [2*ROWS:0][WIDTH-1:0] rows_real;
+    logic [2*ROWS:0][WIDTH-1:0] rows_imag;
+
+    always_comb begin
+      for (int i = 0; i < ROWS; i++) begin
+        rows_real[2 * i] = rows_rr[i];
+        rows_real[2 * i + 1] = rows_ii[i];
+        rows_imag[2 * i] = rows_ri[i];
+        rows_imag[2 * i + 1] = rows_ir[i];
+      end
+      rows_real[2 * ROWS] = addend_real;
+      rows_imag[2 * ROWS] = addend_imag;
+    end
+
     logic [WIDTH-1:0] tree_sum_real;
     logic [WIDTH-1:0] tree_carry_real;
     logic [WIDTH-1:0] tree_sum_imag;
     logic [WIDTH-1:0] tree_carry_imag;
 
     carry_save_tree #(.ROWS(2 * ROWS + 1), .WIDTH(WIDTH)) u_tree_real (
-      .rows  ({addend_real, rows_ii, rows_rr}),
+      .rows  (rows_real),
       .sum   (tree_sum_real),
       .carry (tree_carry_real)
     );
 
     carry_save_tree #(.ROWS(2 * ROWS + 1), .WIDTH(WIDTH)) u_tree_imag (
-      .rows  ({addend_imag, rows_ir, rows_ri}),
+      .rows  (rows_imag),
       .sum   (tree_sum_imag),
       .carry (tree_carry_imag)
     );
