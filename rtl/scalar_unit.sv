@@ -267,10 +267,11 @@ module scalar_unit
   // the port of the lane 1 combine addend (see the combine path)
   logic [47:0] shared_addend;
 
-  // complex product in carry-save form, operand A converted to OP16 and operand B the W24 register
-  logic [3:0][47:0] partial_sum;
-  logic [3:0][47:0] partial_carry;
+  // complex product, operand A converted to OP16 and operand B the W24 register,
+  // each part summed as one carry-save pair
   logic [3:0]       partial_negate;
+  logic [1:0][47:0] partial_sum;
+  logic [1:0][47:0] partial_carry;
 
   assign partial_negate[0] = control_1.neg;
   assign partial_negate[1] = control_1.neg ^ ~(control_1.conj_a ^ control_1.conj_b);
@@ -278,6 +279,8 @@ module scalar_unit
   assign partial_negate[3] = control_1.neg ^ control_1.conj_b;
 
   // products: real x real, imag x imag, real x imag, imag x real
+  logic [3:0][8:0][47:0] product_rows;
+
   for (genvar p = 0; p < 4; p++) begin : g_product
     logic [15:0] factor_a;
     logic [26:0] factor_b;
@@ -286,21 +289,43 @@ module scalar_unit
     // the product shift goes on the W24 operand, ahead of the multiplier
     assign factor_b = 27'($signed((p == 0 || p == 3) ? operand_a[23:0] : operand_a[47:24])) << control_1.expo;
 
-    /* verilator lint_off UNUSEDSIGNAL */
-    logic [47:0] product;
-    /* verilator lint_on UNUSEDSIGNAL */
-
-    booth_multiplier #(.WIDTH_A(16), .WIDTH_B(27), .WIDTH(48)) u_multiplier (
-      .clk     (clk),
-      .rst_n   (rst_n),
-      .a       (factor_a),
-      .b       (factor_b),
-      .one     (1'b0),
-      .negate  (partial_negate[p]),
-      .sum     (partial_sum[p]),
-      .carry   (partial_carry[p]),
-      .product (product)
+    booth_rows #(.WIDTH_A(16), .WIDTH_B(27), .WIDTH(48)) u_rows (
+      .a      (factor_a),
+      .b      (factor_b),
+      .one    (1'b0),
+      .negate (partial_negate[p]),
+      .rows   (product_rows[p])
     );
+  end
+
+  // rows of the same span side by side, which leaves fewer half adders
+  for (genvar part = 0; part < 2; part++) begin : g_part_tree
+    logic [17:0][47:0] rows;
+    logic [47:0]       tree_sum;
+    logic [47:0]       tree_carry;
+
+    always_comb begin
+      for (int i = 0; i < 9; i++) begin
+        rows[2 * i] = product_rows[2 * part][i];
+        rows[2 * i + 1] = product_rows[2 * part + 1][i];
+      end
+    end
+
+    carry_save_tree #(.ROWS(18), .WIDTH(48)) u_tree (
+      .rows  (rows),
+      .sum   (tree_sum),
+      .carry (tree_carry)
+    );
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        partial_sum[part] <= '0;
+        partial_carry[part] <= '0;
+      end else begin
+        partial_sum[part] <= tree_sum;
+        partial_carry[part] <= tree_carry;
+      end
+    end
   end
 
   // rescue check; a saturated reciprocal is held until the next check
@@ -389,8 +414,8 @@ module scalar_unit
   logic [47:0] start_imag;
   logic [47:0] total_real;
   logic [47:0] total_imag;
-  logic [3:0][47:0] product_sum;
-  logic [3:0][47:0] product_carry;
+  logic [1:0][47:0] product_sum;
+  logic [1:0][47:0] product_carry;
 
   always_comb begin
     if (control_2.sop == SOP_MAC && !control_2.first) begin
@@ -407,14 +432,14 @@ module scalar_unit
 
   // a MAC with no elements keeps only its addend
   always_comb begin
-    for (int p = 0; p < 4; p++) begin
-      product_sum[p] = control_2.empty ? 48'd0 : partial_sum[p];
-      product_carry[p] = control_2.empty ? 48'd0 : partial_carry[p];
+    for (int part = 0; part < 2; part++) begin
+      product_sum[part] = control_2.empty ? 48'd0 : partial_sum[part];
+      product_carry[part] = control_2.empty ? 48'd0 : partial_carry[part];
     end
   end
 
-  assign total_real = add5(start_real, product_sum[0], product_carry[0], product_sum[1], product_carry[1]);
-  assign total_imag = add5(start_imag, product_sum[2], product_carry[2], product_sum[3], product_carry[3]);
+  assign total_real = add3(start_real, product_sum[0], product_carry[0]);
+  assign total_imag = add3(start_imag, product_sum[1], product_carry[1]);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -726,21 +751,12 @@ module scalar_unit
     return value[38:15];
   endfunction
 
-  function automatic logic [47:0] add5(input logic [47:0] v, input logic [47:0] w, input logic [47:0] x,
-                                       input logic [47:0] y, input logic [47:0] z);
-    logic [47:0] sum_1;
-    logic [47:0] carry_1;
-    logic [47:0] sum_2;
-    logic [47:0] carry_2;
-    logic [47:0] sum_3;
-    logic [47:0] carry_3;
-    sum_1 = v ^ w ^ x;
-    carry_1 = ((v & w) | (v & x) | (w & x)) << 1;
-    sum_2 = sum_1 ^ carry_1 ^ y;
-    carry_2 = ((sum_1 & carry_1) | (sum_1 & y) | (carry_1 & y)) << 1;
-    sum_3 = sum_2 ^ carry_2 ^ z;
-    carry_3 = ((sum_2 & carry_2) | (sum_2 & z) | (carry_2 & z)) << 1;
-    return sum_3 + carry_3;
+  function automatic logic [47:0] add3(input logic [47:0] x, input logic [47:0] y, input logic [47:0] z);
+    logic [47:0] sum;
+    logic [46:0] carry;
+    sum = x ^ y ^ z;
+    carry = (x[46:0] & y[46:0]) | (x[46:0] & z[46:0]) | (y[46:0] & z[46:0]);
+    return sum + {carry, 1'b0};
   endfunction
 
   function automatic logic [49:0] add4(input logic [49:0] w, input logic [49:0] x, input logic [49:0] y, input logic [49:0] z);
