@@ -22,15 +22,18 @@ EQUIV_STAGE=$stage EQUIV_NETLIST=$work/net/net.v \
 tools/check_log.sh "$work/net.log"
 cp -r "$FLOW_DIR/stages" "$work/stages"
 
+# The macros are taken from their Liberty views on both sides rather than from the reference's box file,
+# so that synthesis's intermediate netlists, which name the macros, can be read as hints; without them
+# the proof of the vector slots' address arithmetic ran out of time.
 # control_rule is off because the test_mode mux in front of the flops' reset pins is read as a clear that
 # may pulse; glitches on clocks and resets are therefore not checked here.
 cat > "$work/job.yaml" <<JOB
 input_paths:
-  - ['ref/ref.v', 'ref/ref.v.boxes']
-  - ['net/net.v', 'ref/ref.v.boxes']
+  - ['ref/ref.v']
+  - ['net/net.v']
 verilog_design1_top: 'sahand_eq'
 verilog_design2_top: 'sahand_eq'
-liberty_files: ['$lib_dir/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib']
+liberty_files: ['$lib_dir/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib', '$lib_dir/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib', '$lib_dir/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_slow_1p08V_125C.lib']
 mode: replace
 golden_x: free
 coarse_cells: true
