@@ -94,6 +94,20 @@ times at the slow corner::
 The plan meets these with the early macro clock branch, so they are left to the clock tree step and
 are not repaired with delay cells here.
 
+Later commit
+============
+
+Run2 is the CI flow on a clean clone of commit ``7d91d3e``, whose RTL synthesizes to 103,857 cells
+with 12,455 registers. Its placed slack in the flow's own constraint set is -0.91 ns (TNS -740.29 ns).
+The scalar unit's paths are gone from the worst list, and the macro read paths now lead::
+
+  -0.91   6  g_branch[].u_buffer.u_sram.u_macro/B_DOUT[] -> u_mbist_ctrl.buffer_mismatch[]
+  -0.81  23  u_eq_core.g_bank[].u_bank.u_sram.u_macro/A_DOUT[] -> u_mbist_ctrl.bank_mismatch[]
+  -0.65  11  g_branch[].u_buffer.u_sram.u_macro/B_DOUT[] -> u_align_reader.first_samples[]
+  -0.57   3  test_mode -> g_branch[].u_buffer.read_address_q[]
+
+The memory BIST still compares the macros' read data without a register after the macro.
+
 Not checked
 ===========
 
