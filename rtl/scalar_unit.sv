@@ -391,21 +391,26 @@ module scalar_unit
     .decision_sample (slice_sample)
   );
 
+  // the feedback decision keeps only the bits that are not copies or zero
+  logic [1:0][14:0] feedback_q;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       symbol_valid <= 1'b0;
       symbol_soft <= '0;
       symbol_decision <= '0;
-      decision_word <= '0;
+      feedback_q <= '0;
     end else begin
       symbol_valid <= control_2.valid && control_2.sop == SOP_SLICE;
       if (control_2.valid && control_2.sop == SOP_SLICE) begin
         symbol_soft <= slice_soft;
         symbol_decision <= slice_levels;
-        decision_word <= {16'd0, feedback_sample(slice_sample[31:17]), feedback_sample(slice_sample[15:1])};
+        feedback_q <= {slice_sample[31:17], slice_sample[15:1]};
       end
     end
   end
+
+  assign decision_word = {16'd0, feedback_sample(feedback_q[1]), feedback_sample(feedback_q[0])};
 
   // stage 2: accumulate and round products, the rounding constant entering with the start value
   logic [47:0] accumulator_real;

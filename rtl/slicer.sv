@@ -21,7 +21,10 @@ module slicer #(
     logic signed [15:0] sample;
     logic signed [23:0] word;
     logic signed [24:0] difference;
-    logic signed [19:0] rounded;
+    logic signed [18:0] truncated;
+    logic [15:0]        incremented;
+    logic               high;
+    logic               low;
 
     assign value = estimate[24 * part +: 24];
 
@@ -46,25 +49,31 @@ module slicer #(
 
     assign word = {{3{sample[15]}}, sample, 5'd0};
     assign difference = 25'(word) - 25'(value);
-    assign rounded = 20'((25'(value) + 25'sd16) >>> 5);
+
+    // The soft sample adds bit 4 to the bits above it. The carry into each kept
+    // bit is an AND of the bits below it rather than a ripple, because the
+    // rippled increment was the longest path from the estimate register.
+    assign truncated = value[23:5];
+    assign incremented[0] = truncated[0] ^ value[4];
+
+    for (genvar i = 1; i < 16; i++) begin : g_increment
+      assign incremented[i] = truncated[i] ^ (value[4] & (&truncated[i-1:0]));
+    end
+
+    assign high = !truncated[18] && (|truncated[17:15] || (value[4] && &truncated[14:0]));
+    assign low = truncated[18] && !(&truncated[17:15]);
 
     assign decision[24 * part +: 24] = word;
     assign error[24 * part +: 24] = saturate_word(difference);
     assign levels[4 * part +: 4] = level;
     assign decision_sample[16 * part +: 16] = sample;
-    assign estimate_sample[16 * part +: 16] = saturate_sample(rounded);
+    assign estimate_sample[16 * part +: 16] = high ? 16'h7fff : (low ? 16'h8000 : incremented);
   end
 
   function automatic logic [23:0] saturate_word(input logic signed [24:0] x);
     if (x > 25'sd8388607) return 24'h7fffff;
     if (x < -25'sd8388608) return 24'h800000;
     return x[23:0];
-  endfunction
-
-  function automatic logic [15:0] saturate_sample(input logic signed [19:0] x);
-    if (x > 20'sd32767) return 16'h7fff;
-    if (x < -20'sd32768) return 16'h8000;
-    return x[15:0];
   endfunction
 
 endmodule
