@@ -283,13 +283,12 @@ module scalar_unit
 
   for (genvar p = 0; p < 4; p++) begin : g_product
     logic [15:0] factor_a;
-    logic [26:0] factor_b;
+    logic [23:0] factor_b;
 
     assign factor_a = (p == 0 || p == 2) ? converted_b[15:0] : converted_b[31:16];
-    // the product shift goes on the W24 operand, ahead of the multiplier
-    assign factor_b = 27'($signed((p == 0 || p == 3) ? operand_a[23:0] : operand_a[47:24])) << control_1.expo;
+    assign factor_b = (p == 0 || p == 3) ? operand_a[23:0] : operand_a[47:24];
 
-    booth_rows #(.WIDTH_A(16), .WIDTH_B(27), .WIDTH(48)) u_rows (
+    booth_rows #(.WIDTH_A(16), .WIDTH_B(24), .WIDTH(48)) u_rows (
       .a      (factor_a),
       .b      (factor_b),
       .one    (1'b0),
@@ -435,11 +434,12 @@ module scalar_unit
     end
   end
 
-  // a MAC with no elements keeps only its addend
+  // a MAC with no elements keeps only its addend; the product shift applies to
+  // both halves of the carry-save pair
   always_comb begin
     for (int part = 0; part < 2; part++) begin
-      product_sum[part] = control_2.empty ? 48'd0 : partial_sum[part];
-      product_carry[part] = control_2.empty ? 48'd0 : partial_carry[part];
+      product_sum[part] = control_2.empty ? 48'd0 : partial_sum[part] << control_2.expo;
+      product_carry[part] = control_2.empty ? 48'd0 : partial_carry[part] << control_2.expo;
     end
   end
 
