@@ -20,7 +20,7 @@ module mac_lane
   output logic [1:0][47:0] result_word
 );
 
-  // Two 16 x 24 products and an addend shifted by 15 stay below 2^40 in magnitude,
+  // two 16 x 24 products and an addend shifted by 15 stay below 2^40 in magnitude,
   // so one 41-bit carry-save sum holds each part exactly.
   localparam int WIDTH = 41;
   localparam int ROWS = 9;
@@ -89,7 +89,7 @@ module mac_lane
       .rows   (rows_ir)
     );
 
-    // The addend joins the products ahead of the exponent shift, so it enters
+    // the addend joins the products ahead of the exponent shift, so it enters
     // shifted by 15 - e and the later shift by e restores it exactly.
     logic [WIDTH-1:0] addend_real;
     logic [WIDTH-1:0] addend_imag;

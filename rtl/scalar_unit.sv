@@ -140,7 +140,7 @@ module scalar_unit
     end
   end
 
-  // A combine row with an addend reads the lane 0 addend through port B in the
+  // a combine row with an addend reads the lane 0 addend through port B in the
   // cycle its lane results arrive. The program issues no element that reads
   // S[b] in that cycle, and the program checks report it if one does.
   logic            combine_addend_read;
@@ -523,7 +523,7 @@ module scalar_unit
     lane_dest_index[1] = lane_instr.sdst + 5'(lane_instr.soff) + lane_row;
   end
 
-  // The lane 1 addend of a split row and S[c] of a MAC share one register read
+  // the lane 1 addend of a split row and S[c] of a MAC share one register read
   // port. The program never issues a MAC five cycles after the last element of
   // a split row with an addend, and the program checks report it if one does.
   assign split_addend = lane_valid[1] && LANES > 1 && lane_instr.dest == DEST_SPLIT && lane_instr.ssign != SSIGN_NONE;

@@ -50,7 +50,7 @@ module slicer #(
     assign word = {{3{sample[15]}}, sample, 5'd0};
     assign difference = 25'(word) - 25'(value);
 
-    // The soft sample adds bit 4 to the bits above it. The carry into each kept
+    // the soft sample adds bit 4 to the bits above it. The carry into each kept
     // bit is an AND of the bits below it rather than a ripple, because the
     // rippled increment was the longest path from the estimate register.
     assign truncated = value[23:5];
