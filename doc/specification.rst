@@ -779,7 +779,10 @@ missed was repaired with buffers. Clock gates are ``sg13g2_slgcp_1`` behind
 The clear sequence writes the default state into all eight state banks in
 parallel, row 0 to 255, in 256 cycles, after every reset and every exit from
 memory BIST. The branches accept samples during it, and the engine starts no
-segment until it has ended.
+segment until it has ended. Because memory BIST resets nothing outside the
+macros, the clear sequence also zeroes ``S0`` to ``S29``, loads ``S30`` and
+``S31`` with ``LAMBDA`` and ``LAMBDA_INV``, sets the ``GAMMA`` register to
+1.0 and clears both operand vectors.
 
 Floorplan
 =========
