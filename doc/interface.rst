@@ -115,12 +115,16 @@ Handover to the engine
 ----------------------
 
 The first samples of symbol n are read from the four buffers as soon as all
-four branches hold them. The second samples follow: a second sample that is
-already in its buffer is read from it, and the second sample that arrives
-while the engine waits for it bypasses the buffer. The second samples of all
-four branches are presented to the engine in the second cycle after the edge
-that transfers the last of them (run ``tb_sahand_eq_io_paced`` of the io unit
-tests). The output register adds one cycle after the engine's symbol beat.
+four branches hold them, and are presented to the engine in the sixth cycle
+after the edge that transfers the last of them. A buffer read takes this long
+because the address, the macro output and the read data are each registered
+at the macro. The second samples follow: a second sample that is already in
+its buffer is read from it, and the second sample that arrives while the
+engine waits for it bypasses the buffer. The second samples of all four
+branches are presented to the engine in the second cycle after the edge that
+transfers the last of them. Run ``tb_sahand_eq_io_paced`` of the io unit tests
+checks both figures. The output register adds one cycle after the engine's
+symbol beat.
 Together these three cycles are the port share of the latency limit in
 *Sahand-EQ equalizer specification*.
 
@@ -178,9 +182,8 @@ head action is tagged n. Until symbol 0 has started after a reset or memory
 BIST, the engine applies every action whatever its tag, but only after the
 clear sequence has ended. An action is in the queue in the cycle after the
 word that completes it is transferred, while first samples reach the engine
-five cycles after their transfer (run ``tb_sahand_eq_io_paced``). An action
-is therefore always queued before the first samples of the symbol it is
-tagged with.
+later (see Handover to the engine). An action is therefore always queued
+before the first samples of the symbol it is tagged with.
 
 ================ ================ ===================== ======================================
 Action kind      Address          Data (48 bits)        Effect

@@ -1,6 +1,7 @@
 module align_buffer (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_enable,
   input  logic        clear,
   input  logic        write_first,
   input  logic        write_second,
@@ -34,6 +35,9 @@ module align_buffer (
   logic [31:0] write_data_q;
   logic        read_q;
   logic [7:0]  read_address_q;
+  logic        read_pending;
+  logic [31:0] macro_data;
+  logic        read_clk;
 
   assign read_pointer_next = advance ? read_pointer + 8'd1 : read_pointer;
   assign write_symbol      = restart ? read_pointer_next : write_pointer;
@@ -76,12 +80,14 @@ module align_buffer (
       write_data_q    <= '0;
       read_q          <= 1'b0;
       read_address_q  <= '0;
+      read_pending    <= 1'b0;
     end else begin
       write_q         <= !clear && (write_first || write_second);
       write_address_q <= {write_symbol[6:0], write_second};
       write_data_q    <= write_data;
       read_q          <= !clear && (read_first || read_second);
       read_address_q  <= {read_pointer[6:0], read_second && !read_first};
+      read_pending    <= read_q || bist_read;
     end
   end
 
@@ -92,7 +98,7 @@ module align_buffer (
     .write_data         (write_data_q),
     .read               (read_q),
     .read_address       (read_address_q),
-    .read_data          (read_data),
+    .read_data          (macro_data),
     .bist_mode          (bist_mode),
     .bist_write         (bist_write),
     .bist_write_address (bist_write_address),
@@ -100,5 +106,20 @@ module align_buffer (
     .bist_read          (bist_read),
     .bist_read_address  (bist_read_address)
   );
+
+  // data register at the macro pins, clocked only after a read
+  clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_pending),
+    .test_enable (scan_enable),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge rst_n) begin
+    if (!rst_n)
+      read_data <= '0;
+    else
+      read_data <= macro_data;
+  end
 
 endmodule

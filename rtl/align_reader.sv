@@ -20,12 +20,13 @@ module align_reader (
 );
 
   logic       first_issued;
-  logic [1:0] first_stage;
+  logic [2:0] first_stage;
   logic       first_taken;
   logic [3:0] have_second;
   logic [3:0] second_pending;
   logic [3:0] second_stage_1;
   logic [3:0] second_stage_2;
+  logic [3:0] second_stage_3;
   logic       second_taken;
 
   logic [3:0] bypass;
@@ -48,26 +49,29 @@ module align_reader (
   assign advance_next = (first_taken || first_take) && (second_taken || second_take) && !advance;
 
   always_comb begin
-    have_second_next = have_second | bypass | second_stage_2;
+    have_second_next = have_second | bypass | second_stage_3;
   end
 
-  // read pipeline: request, macro access, data
+  // read pipeline: pin register, macro output, data register
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       advance        <= 1'b0;
       first_stage    <= '0;
       second_stage_1 <= '0;
       second_stage_2 <= '0;
+      second_stage_3 <= '0;
     end else if (clear) begin
       advance        <= 1'b0;
       first_stage    <= '0;
       second_stage_1 <= '0;
       second_stage_2 <= '0;
+      second_stage_3 <= '0;
     end else begin
       advance        <= advance_next;
-      first_stage    <= {first_stage[0], read_first};
+      first_stage    <= {first_stage[1:0], read_first};
       second_stage_1 <= read_second;
       second_stage_2 <= second_stage_1;
+      second_stage_3 <= second_stage_2;
     end
   end
 
@@ -92,14 +96,14 @@ module align_reader (
     end else begin
       if (read_first)
         first_issued <= 1'b1;
-      if (first_stage[1])
+      if (first_stage[2])
         first_valid <= 1'b1;
       else if (first_take)
         first_valid <= 1'b0;
       if (first_take)
         first_taken <= 1'b1;
       have_second    <= have_second_next;
-      second_pending <= (second_pending | read_second) & ~second_stage_2;
+      second_pending <= (second_pending | read_second) & ~second_stage_3;
       second_valid   <= &have_second_next && !second_taken && !second_take;
       if (second_take)
         second_taken <= 1'b1;
@@ -112,12 +116,12 @@ module align_reader (
       first_samples  <= '0;
       second_samples <= '0;
     end else begin
-      if (first_stage[1])
+      if (first_stage[2])
         first_samples <= read_data;
       for (int b = 0; b < 4; b++) begin
         if (bypass[b])
           second_samples[b] <= write_data[b];
-        else if (second_stage_2[b])
+        else if (second_stage_3[b])
           second_samples[b] <= read_data[b];
       end
     end

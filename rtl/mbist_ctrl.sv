@@ -3,6 +3,7 @@ module mbist_ctrl #(
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_enable,
   input  logic                  mbist_en,
   output logic                  quiesce,
   output logic                  mbist_done,
@@ -104,15 +105,15 @@ module mbist_ctrl #(
             wait_count <= '0;
           end
         end
+        // the macros see two idle edges after bist_mode changes, as on leaving
         ENTER: begin
-          wait_count  <= wait_count + 1'b1;
           element     <= '0;
           address     <= '0;
           write_phase <= 1'b0;
           if (!enable) begin
             state      <= LEAVE;
             wait_count <= '0;
-          end else if (wait_count == WAIT_BITS'(1))
+          end else
             state <= MARCH;
         end
         MARCH: begin
@@ -136,12 +137,13 @@ module mbist_ctrl #(
             end
           end
         end
+        // the last read reaches mbist_fail four edges after its access register
         FINISH: begin
           wait_count <= wait_count + 1'b1;
           if (!enable) begin
             state      <= LEAVE;
             wait_count <= '0;
-          end else if (wait_count == WAIT_BITS'(2)) begin
+          end else if (wait_count == WAIT_BITS'(3)) begin
             state      <= DONE;
             mbist_done <= 1'b1;
           end
@@ -208,26 +210,59 @@ module mbist_ctrl #(
   assign bank_write_data   = {48{data_value}};
   assign buffer_write_data = {32{data_value}};
 
-  // one mismatch register a byte, so each compare stays short and beside its macro
-  logic       check_data;
-  logic       expected_data;
+  // read check pipeline: macro output, data register
+  logic             check_data;
+  logic             expected_data;
+  logic             check_register;
+  logic             expected_register;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      check_data      <= 1'b0;
-      expected_data   <= 1'b0;
+      check_data        <= 1'b0;
+      expected_data     <= 1'b0;
+      check_register    <= 1'b0;
+      expected_register <= 1'b0;
+    end else begin
+      check_data        <= check;
+      expected_data     <= expected;
+      check_register    <= check_data;
+      expected_register <= expected_data;
+    end
+  end
+
+  // bank read data registers, to be placed at the bank pins; the buffers hold their own
+  logic [7:0][47:0] bank_read_q;
+  logic [7:0]       bank_read_clk;
+
+  for (genvar k = 0; k < 8; k++) begin : g_bank_read
+    clock_gate u_read_gate (
+      .clk         (clk),
+      .enable      (check_data),
+      .test_enable (scan_enable),
+      .gated_clk   (bank_read_clk[k])
+    );
+
+    always_ff @(posedge bank_read_clk[k] or negedge rst_n) begin
+      if (!rst_n)
+        bank_read_q[k] <= '0;
+      else
+        bank_read_q[k] <= bank_read_data[k];
+    end
+  end
+
+  // one mismatch register a byte, so each compare stays short and beside its macro
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       bank_mismatch   <= '0;
       buffer_mismatch <= '0;
       mbist_fail      <= 1'b0;
     end else begin
-      check_data    <= check;
-      expected_data <= expected;
       for (int k = 0; k < 8; k++)
         for (int j = 0; j < 6; j++)
-          bank_mismatch[k][j] <= check_data && bank_read_data[k][8*j +: 8] != {8{expected_data}};
+          bank_mismatch[k][j] <= check_register && bank_read_q[k][8*j +: 8] != {8{expected_register}};
       for (int k = 0; k < 4; k++)
         for (int j = 0; j < 4; j++)
-          buffer_mismatch[k][j] <= check_data && buffer_read_data[k][8*j +: 8] != {8{expected_data}};
+          buffer_mismatch[k][j] <= check_register && buffer_read_data[k][8*j +: 8] != {8{expected_register}};
       if (state == IDLE || state == DRAIN || state == LEAVE || state == RELEASE)
         mbist_fail <= 1'b0;
       else if (|bank_mismatch || |buffer_mismatch)

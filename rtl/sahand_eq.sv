@@ -80,6 +80,7 @@ module sahand_eq #(
   mbist_ctrl u_mbist_ctrl (
     .clk               (clk),
     .rst_n             (reset_n),
+    .scan_enable       (scan_en),
     .mbist_en          (mbist_en),
     .quiesce           (quiesce),
     .mbist_done        (mbist_done),
@@ -161,6 +162,7 @@ module sahand_eq #(
     align_buffer u_buffer (
       .clk                (clk),
       .rst_n              (reset_n),
+      .scan_enable        (scan_en),
       .clear              (quiesce),
       .write_first        (write_first[b]),
       .write_second       (write_second[b]),

@@ -108,7 +108,7 @@ if unit tb_sram "$here/tb_sram.sv" $rtl/sram_1p_256x48.sv $rtl/sram_2p_256x32.sv
   run_test tb_sram tb_sram
 fi
 
-if unit tb_branch_ingress "$here/tb_branch_ingress.sv" $rtl/branch_ingress.sv $rtl/align_buffer.sv $rtl/sram_2p_256x32.sv $kit_sram; then
+if unit tb_branch_ingress "$here/tb_branch_ingress.sv" $rtl/branch_ingress.sv $rtl/align_buffer.sv $rtl/sram_2p_256x32.sv $rtl/clock_gate.sv $kit_sram $kit_cells; then
   run_test tb_branch_ingress tb_branch_ingress
 fi
 
@@ -122,10 +122,12 @@ if unit tb_out_formatter "$here/tb_out_formatter.sv" $rtl/out_formatter.sv; then
   run_failing tb_out_formatter tb_out_formatter_overflow "more than one beat waiting" +overflow
 fi
 
-if unit tb_mbist_ctrl "$here/tb_mbist_ctrl.sv" $rtl/mbist_ctrl.sv $rtl/sram_1p_256x48.sv $rtl/sram_2p_256x32.sv $rtl/align_buffer.sv $kit_sram; then
+if unit tb_mbist_ctrl "$here/tb_mbist_ctrl.sv" $rtl/mbist_ctrl.sv $rtl/sram_1p_256x48.sv $rtl/sram_2p_256x32.sv $rtl/align_buffer.sv $rtl/clock_gate.sv $kit_sram $kit_cells; then
   run_test tb_mbist_ctrl tb_mbist_ctrl
   run_test tb_mbist_ctrl tb_mbist_ctrl_fault_bank +fault_bank
   run_test tb_mbist_ctrl tb_mbist_ctrl_fault_buffer +fault_buffer
+  run_test tb_mbist_ctrl tb_mbist_ctrl_fault_last_bank +fault_last_bank
+  run_test tb_mbist_ctrl tb_mbist_ctrl_fault_last_buffer +fault_last_buffer
 fi
 
 if unit tb_sahand_eq_io "$here/tb_sahand_eq_io.sv" $io_units $rtl/sahand_eq.sv $engine $kit_sram $kit_cells; then

@@ -65,6 +65,7 @@ module tb_branch_ingress;
   align_buffer buffer (
     .clk                (clk),
     .rst_n              (rst_n),
+    .scan_enable        (1'b0),
     .clear              (clear),
     .write_first        (write_first),
     .write_second       (write_second),
@@ -172,6 +173,7 @@ module tb_branch_ingress;
     read_second = 1'b1;
     @(negedge clk);
     read_second = 1'b0;
+    @(negedge clk);
     expect_equal(int'(read_data), int'({16'(id), 16'h0000}), "first sample read back");
     @(negedge clk);
     expect_equal(int'(read_data), int'({16'(id), 16'h0001}), "second sample read back");

@@ -33,6 +33,7 @@ module tb_mbist_ctrl;
   ) dut (
     .clk               (clk),
     .rst_n             (rst_n),
+    .scan_enable       (1'b0),
     .mbist_en          (mbist_en),
     .quiesce           (quiesce),
     .mbist_done        (mbist_done),
@@ -70,6 +71,7 @@ module tb_mbist_ctrl;
     align_buffer u_buffer (
       .clk                (clk),
       .rst_n              (rst_n),
+      .scan_enable        (1'b0),
       .clear              (quiesce),
       .write_first        (1'b0),
       .write_second       (1'b0),
@@ -135,7 +137,26 @@ module tb_mbist_ctrl;
     end
     if ($test$plusargs("fault_buffer")) begin
       wait (bist_mode);
-      force g_buffer[2].u_buffer.read_data[30] = 1'b0;
+      force g_buffer[2].u_buffer.u_sram.read_data[30] = 1'b0;
+    end
+  end
+
+  // a fault seen only by the last read, which must still reach mbist_fail by mbist_done
+  initial begin
+    if ($test$plusargs("fault_last_bank") || $test$plusargs("fault_last_buffer")) begin
+      forever begin
+        wait (reads == 5 * 256);
+        @(negedge clk);
+        if ($test$plusargs("fault_last_bank"))
+          force g_bank[2].u_sram.read_data[40] = 1'b1;
+        else
+          force g_buffer[1].u_buffer.u_sram.read_data[5] = 1'b1;
+        wait (mbist_done);
+        @(negedge clk);
+        release g_bank[2].u_sram.read_data[40];
+        release g_buffer[1].u_buffer.u_sram.read_data[5];
+        wait (reads != 5 * 256);
+      end
     end
   end
 
@@ -143,7 +164,8 @@ module tb_mbist_ctrl;
   logic expect_fail;
 
   initial begin
-    expect_fail = $test$plusargs("fault_bank") || $test$plusargs("fault_buffer");
+    expect_fail = $test$plusargs("fault_bank") || $test$plusargs("fault_buffer")
+                  || $test$plusargs("fault_last_bank") || $test$plusargs("fault_last_buffer");
     repeat (2) @(posedge clk);
     rst_n <= 1'b1;
     repeat (4) @(posedge clk);

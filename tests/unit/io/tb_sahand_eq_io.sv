@@ -364,6 +364,7 @@ module tb_sahand_eq_io;
         expect_true(mbist_done === 1'b1, "mbist_done");
         expect_true(mbist_fail === 1'b0, "mbist_fail low");
         $display("mbist_done after edge %0d of those sampling mbist_en high", edges - t0);
+        expect_true(edges - t0 == 4614, "mbist_done after edge 4614");
         symbols_before = symbols_taken;
         seconds_taken = 0;
         expect_id = -1;
@@ -420,6 +421,7 @@ module tb_sahand_eq_io;
         $display("first_valid %0d cycles after the last first sample", worst_first_latency);
         $display("second_valid %0d cycles after the last second sample", worst_second_latency);
         expect_true(symbols_taken == 20, "20 paced symbols");
+        expect_true(worst_first_latency == 6, "first samples staged in six cycles");
         expect_true(worst_second_latency == 2, "second samples staged in two cycles");
       end
 
