@@ -77,8 +77,30 @@ and fanout only, and recovery fails by up to 1.20 ns::
   -1.13 188  rst_n -> u_eq_core.g_lane[].u_bus.opb[]
 
 In ``func`` and ``mbist`` the same pins are driven from ``u_reset_ctrl.rst_n_q`` with a whole cycle,
-and recovery passes with 2.26 ns to spare. The capture-mode tree must be built for timing once the
-clock tree exists; no exception is written for it.
+and recovery passes with 2.26 ns to spare.
+
+In scan capture the tester holds ``rst_n`` inactive, so these paths never switch in that mode, and
+the reset's own recovery and removal are timed in ``func`` and ``mbist`` through the registered reset.
+The capture constraints therefore hold ``rst_n`` at 1 by case analysis, with that reason beside it.
+Run2's placed database was timed in capture before and after, with ``flow/mode_timing.tcl`` (slow
+corner, ideal clocks, placement parasitics):
+
+============================= ============= ============
+Capture, run2 placed          Before        After
+============================= ============= ============
+Failing recovery endpoints    8,360         0
+Worst setup or recovery (ns)  -1.82         -1.82
+Setup TNS (ns)                -4550.45      -910.45
+Failing setup endpoints       2,289         2,289
+============================= ============= ============
+
+The worst path is the same register path before and after, so WNS does not move. The sign-off
+early check on run2's placed DEF (``build/flow2/early_capture``) passes its exceptions and
+constrained groups with the new line::
+
+  PASS  exceptions   3 of 3 items passed
+  PASS  constrained  33 of 33 items passed
+  held: 0 resets or [[inserted]] enables keep one value in every mode
 
 Hold at the macro inputs
 ========================

@@ -16,6 +16,9 @@ set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 # scan capture: memory BIST is off
 set_case_analysis 0 [get_ports mbist_en]
+# scan capture: the tester holds rst_n inactive, and the reset pins follow it in this mode. The reset's own
+# recovery and removal paths are timed in func and mbist through the registered reset.
+set_case_analysis 1 [get_ports rst_n]
 
 # drivers and loads
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
