@@ -8,14 +8,29 @@ PYTHON_EXE ?= python3
 TOP := sahand_eq
 RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 FLOW_COMMON := flow/setup.tcl sdc/flow.sdc
-SIGNOFF := signoff run signoff/$(TOP).toml
+MODES := func shift capture mbist
+SIGNOFF := signoff run signoff/$(TOP).toml -j 8 -D flow_dir=$(FLOW_DIR)
 
-.PHONY: synth synth-one-lane floorplan place cts global-route route gds equiv check-floorplan picture signoff-early signoff-quick ci clean
+.DELETE_ON_ERROR:
+.PHONY: synth synth-one-lane floorplan place cts global-route route gds equiv check-floorplan mode-timing picture \
+  signoff-early signoff-quick ci clean
+
+# stage stamps
+# A stage's output depends on its stamp, which holds the content hashes of the stage's inputs: sources,
+# scripts, constraints and the previous stage's output and stamp. The stamp is rewritten only when a hash
+# changes, so new file dates (a fresh clone, a restored cache) redo nothing. It is hashed while make
+# expands the recipe, on a line marked +, so that make -n hashes too and lists only the stages that would run.
+stamp = +$(shell flow/stamp.sh $@ $(filter-out FORCE,$^) || echo exit 1)
+
+FORCE:
 
 # synthesis
 synth: $(FLOW_DIR)/synth.v
 
-$(FLOW_DIR)/synth.v: $(RTL) sdc/flow.sdc tools/synth.tcl
+$(FLOW_DIR)/synth.stamp: $(RTL) design.json sdc/flow.sdc tools/synth.tcl FORCE
+	$(stamp)
+
+$(FLOW_DIR)/synth.v: $(FLOW_DIR)/synth.stamp
 	mkdir -p $(FLOW_DIR)
 	$(call synthesize,$(TOP),$(FLOW_DIR),$(RTL))
 
@@ -27,55 +42,97 @@ synth-one-lane: $(RTL) sdc/flow.sdc tools/synth.tcl
 # floorplan, macros, pins, scan swap and power grid
 floorplan: $(FLOW_DIR)/5_pdn.odb
 
-$(FLOW_DIR)/1_floorplan.odb: $(FLOW_DIR)/synth.v flow/floorplan.tcl $(FLOW_COMMON)
+$(FLOW_DIR)/1_floorplan.stamp: $(FLOW_DIR)/synth.v $(FLOW_DIR)/synth.stamp flow/floorplan.tcl $(FLOW_COMMON) FORCE
+	$(stamp)
+
+$(FLOW_DIR)/1_floorplan.odb: $(FLOW_DIR)/1_floorplan.stamp
 	$(call layout,flow/floorplan.tcl,$(FLOW_DIR)/1_floorplan.log)
 
-$(FLOW_DIR)/2_macros.odb: $(FLOW_DIR)/1_floorplan.odb flow/macros.tcl $(FLOW_COMMON)
+$(FLOW_DIR)/2_macros.stamp: $(FLOW_DIR)/1_floorplan.odb $(FLOW_DIR)/1_floorplan.stamp flow/macros.tcl $(FLOW_COMMON) FORCE
+	$(stamp)
+
+$(FLOW_DIR)/2_macros.odb: $(FLOW_DIR)/2_macros.stamp
 	$(call layout,flow/macros.tcl,$(FLOW_DIR)/2_macros.log)
 
-$(FLOW_DIR)/3_pins.odb: $(FLOW_DIR)/2_macros.odb flow/pins.tcl $(FLOW_COMMON)
+$(FLOW_DIR)/3_pins.stamp: $(FLOW_DIR)/2_macros.odb $(FLOW_DIR)/2_macros.stamp flow/pins.tcl $(FLOW_COMMON) FORCE
+	$(stamp)
+
+$(FLOW_DIR)/3_pins.odb: $(FLOW_DIR)/3_pins.stamp
 	$(call layout,flow/pins.tcl,$(FLOW_DIR)/3_pins.log)
 
-$(FLOW_DIR)/4_scan_swap.odb: $(FLOW_DIR)/3_pins.odb flow/scan_swap.tcl $(FLOW_COMMON)
+$(FLOW_DIR)/4_scan_swap.stamp: $(FLOW_DIR)/3_pins.odb $(FLOW_DIR)/3_pins.stamp flow/scan_swap.tcl $(FLOW_COMMON) FORCE
+	$(stamp)
+
+$(FLOW_DIR)/4_scan_swap.odb: $(FLOW_DIR)/4_scan_swap.stamp
 	$(call layout,flow/scan_swap.tcl,$(FLOW_DIR)/4_scan_swap.log)
 
-$(FLOW_DIR)/5_pdn.odb: $(FLOW_DIR)/4_scan_swap.odb flow/pdn.tcl $(FLOW_COMMON)
+$(FLOW_DIR)/5_pdn.stamp: $(FLOW_DIR)/4_scan_swap.odb $(FLOW_DIR)/4_scan_swap.stamp flow/pdn.tcl $(FLOW_COMMON) FORCE
+	$(stamp)
+
+$(FLOW_DIR)/5_pdn.odb: $(FLOW_DIR)/5_pdn.stamp
 	$(call layout,flow/pdn.tcl,$(FLOW_DIR)/5_pdn.log)
 
 # global placement, scan stitching and detailed placement
 place: $(FLOW_DIR)/8_detail_place.odb
 
-$(FLOW_DIR)/6_global_place.odb: $(FLOW_DIR)/5_pdn.odb flow/global_place.tcl $(FLOW_COMMON)
+$(FLOW_DIR)/6_global_place.stamp: $(FLOW_DIR)/5_pdn.odb $(FLOW_DIR)/5_pdn.stamp flow/global_place.tcl flow/check_stage.tcl \
+    $(FLOW_COMMON) FORCE
+	$(stamp)
+
+$(FLOW_DIR)/6_global_place.odb: $(FLOW_DIR)/6_global_place.stamp
 	$(call layout,flow/global_place.tcl,$(FLOW_DIR)/6_global_place.log)
 
-$(FLOW_DIR)/7_scan_stitch.odb: $(FLOW_DIR)/6_global_place.odb flow/scan_stitch.tcl $(FLOW_COMMON)
+$(FLOW_DIR)/7_scan_stitch.stamp: $(FLOW_DIR)/6_global_place.odb $(FLOW_DIR)/6_global_place.stamp flow/scan_stitch.tcl \
+    $(FLOW_COMMON) FORCE
+	$(stamp)
+
+$(FLOW_DIR)/7_scan_stitch.odb: $(FLOW_DIR)/7_scan_stitch.stamp
 	$(call layout,flow/scan_stitch.tcl,$(FLOW_DIR)/7_scan_stitch.log)
 
-$(FLOW_DIR)/8_detail_place.odb: $(FLOW_DIR)/7_scan_stitch.odb flow/detail_place.tcl flow/check_stage.tcl $(FLOW_COMMON)
+$(FLOW_DIR)/8_detail_place.stamp: $(FLOW_DIR)/7_scan_stitch.odb $(FLOW_DIR)/7_scan_stitch.stamp flow/detail_place.tcl \
+    flow/check_stage.tcl $(FLOW_COMMON) FORCE
+	$(stamp)
+
+$(FLOW_DIR)/8_detail_place.odb: $(FLOW_DIR)/8_detail_place.stamp
 	$(call layout,flow/detail_place.tcl,$(FLOW_DIR)/8_detail_place.log)
 
 # clock tree with setup and hold repair
 cts: $(FLOW_DIR)/9_clock_tree.odb
 
-$(FLOW_DIR)/9_clock_tree.odb: $(FLOW_DIR)/8_detail_place.odb flow/clock_tree.tcl flow/check_stage.tcl $(FLOW_COMMON)
+$(FLOW_DIR)/9_clock_tree.stamp: $(FLOW_DIR)/8_detail_place.odb $(FLOW_DIR)/8_detail_place.stamp flow/clock_tree.tcl \
+    flow/check_stage.tcl $(FLOW_COMMON) FORCE
+	$(stamp)
+
+$(FLOW_DIR)/9_clock_tree.odb: $(FLOW_DIR)/9_clock_tree.stamp
 	$(call layout,flow/clock_tree.tcl,$(FLOW_DIR)/9_clock_tree.log)
 
 # global routing with repair on its parasitics
 global-route: $(FLOW_DIR)/10_global_route.odb
 
-$(FLOW_DIR)/10_global_route.odb: $(FLOW_DIR)/9_clock_tree.odb flow/global_route.tcl flow/check_stage.tcl $(FLOW_COMMON)
+$(FLOW_DIR)/10_global_route.stamp: $(FLOW_DIR)/9_clock_tree.odb $(FLOW_DIR)/9_clock_tree.stamp flow/global_route.tcl \
+    flow/check_stage.tcl $(FLOW_COMMON) FORCE
+	$(stamp)
+
+$(FLOW_DIR)/10_global_route.odb: $(FLOW_DIR)/10_global_route.stamp
 	$(call layout,flow/global_route.tcl,$(FLOW_DIR)/10_global_route.log)
 
 # detailed routing and fill
 route: $(FLOW_DIR)/final.def
 
-$(FLOW_DIR)/final.def: $(FLOW_DIR)/10_global_route.odb flow/detail_route.tcl $(FLOW_COMMON)
+$(FLOW_DIR)/11_detail_route.stamp: $(FLOW_DIR)/10_global_route.odb $(FLOW_DIR)/10_global_route.stamp \
+    flow/detail_route.tcl flow/check_stage.tcl $(FLOW_COMMON) FORCE
+	$(stamp)
+
+$(FLOW_DIR)/final.def: $(FLOW_DIR)/11_detail_route.stamp
 	$(call layout,flow/detail_route.tcl,$(FLOW_DIR)/11_detail_route.log)
 
 # GDS of the routed design with the drawn cells and macros
 gds: $(FLOW_DIR)/final.gds
 
-$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def flow/merge_gds.py
+$(FLOW_DIR)/gds.stamp: $(FLOW_DIR)/final.def $(FLOW_DIR)/11_detail_route.stamp flow/merge_gds.py FORCE
+	$(stamp)
+
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/gds.stamp
 	$(PYTHON_EXE) flow/merge_gds.py > $(FLOW_DIR)/merge_gds.log 2>&1
 
 # checks of the placed design
@@ -90,6 +147,15 @@ signoff-early: $(FLOW_DIR)/8_detail_place.odb
 
 signoff-quick:
 	$(SIGNOFF) --only lock,design,bench
+
+# placed and clock-tree timing in every sign-off mode, reports in timing/
+mode-timing: $(FLOW_DIR)/8_detail_place.odb $(FLOW_DIR)/9_clock_tree.odb
+	mkdir -p $(FLOW_DIR)/timing
+	for stage in 8_detail_place 9_clock_tree; do \
+	  for mode in $(MODES); do \
+	    TIMING_STAGE=$$stage TIMING_MODE=$$mode $(call layout,flow/mode_timing.tcl,$(FLOW_DIR)/timing/$$stage.$$mode.log) || exit 1; \
+	  done; \
+	done
 
 # placed picture, drawn large so that the cells show, then reduced
 picture: $(FLOW_DIR)/8_detail_place.odb

@@ -61,3 +61,30 @@ Chain    Flops          Inversions
 
 No chain ends on a flop that loads macro read data through three gates or fewer. The stitcher and
 the check use the same rule, so the rule itself is not checked independently.
+
+Stages rebuilt by content
+=========================
+
+Every stage of the Makefile depends on a stamp that holds the SHA-256 of each of its inputs: the
+sources, the stage's script and those it sources, the flow's constraints, and the previous stage's
+output and stamp. ``flow/stamp.sh`` rewrites the stamp only when a hash differs, so a new date alone
+redoes nothing, and a failed stage leaves no output behind (``.DELETE_ON_ERROR``).
+
+The check was made in ``build/flow2/stampdemo``, a copy of the working tree with run2's synthesized
+netlist and placed stage databases in its ``build/flow``. A first ``make -n place`` wrote the stamps,
+and the databases were then touched in stage order to stand in for a finished build.
+
+====================================== ============================================================
+Action                                 ``make -n place``
+====================================== ============================================================
+nothing changed                        ``Nothing to be done for 'place'.``
+every tracked source touched           ``Nothing to be done for 'place'.``
+the same, with the previous Makefile   synthesis and all eight layout stages
+a blank line added to                  ``flow/scan_stitch.tcl`` and ``flow/detail_place.tcl`` only
+``flow/scan_stitch.tcl``
+``flow/pins.tcl`` removed              ``No rule to make target 'flow/pins.tcl'``, exit 2
+====================================== ============================================================
+
+The stamp records the inputs last seen, not those that the output was built from. A script that is
+changed and then restored before a build therefore redoes its stage once more. A restored cache must
+keep the relative dates of a stage's stamp and output, as ``tar`` and ``cp -p`` do.
