@@ -392,6 +392,14 @@ after 5 cycles, and an SSTB element writes its bank word in bank cycle t+2.
 The scalar registers take one write a cycle; a SPLIT row or a SLICE counts as
 one write.
 
+Two read ports of the scalar registers are shared between the scalar unit
+and the combine path, which adds two rules for the program. A combine row
+with an addend sign must not arrive (six cycles after its last element) in a
+cycle in which an SMUL, SMAC, SADD, SSUB or SOPV element issues. A SPLIT row
+with an addend sign and a lane 1 result must not arrive in the cycle after an
+SMAC issues. The RTL reports a break of either rule in simulation; the
+reference model's checker does not yet test them.
+
 ============ ================================================================
 Operation    Definition (i = 0 .. n-1)
 ============ ================================================================
