@@ -10,17 +10,19 @@ RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.js
 FLOW_COMMON := flow/setup.tcl sdc/flow.sdc
 MODES := func shift capture mbist
 SIGNOFF := signoff run signoff/$(TOP).toml -j 8 -D flow_dir=$(FLOW_DIR)
+HANDOFF_DIR := build/handoff
 
 .DELETE_ON_ERROR:
 .PHONY: synth synth-one-lane floorplan place cts global-route route gds equiv check-floorplan mode-timing picture \
-  signoff-early signoff-quick ci clean
+  signoff signoff-early signoff-quick handoff ci clean
 
 # stage stamps
 # A stage's output depends on its stamp, which holds the content hashes of the stage's inputs: sources,
 # scripts, constraints and the previous stage's output and stamp. The stamp is rewritten only when a hash
 # changes, so new file dates (a fresh clone, a restored cache) redo nothing. It is hashed while make
 # expands the recipe, on a line marked +, so that make -n hashes too and lists only the stages that would run.
-stamp = +$(shell flow/stamp.sh $@ $(filter-out FORCE,$^) || echo exit 1)
+dry_run = $(findstring n,$(firstword -$(MAKEFLAGS)))
+stamp = +$(shell flow/stamp.sh $(if $(dry_run),-n) $@ $(filter-out FORCE,$^) || echo exit 1)
 
 FORCE:
 
@@ -147,6 +149,25 @@ signoff-early: $(FLOW_DIR)/8_detail_place.odb
 
 signoff-quick:
 	$(SIGNOFF) --only lock,design,bench
+
+# whole sign-off of the routed design and its GDS, then the project's own floorplan and scan check on the
+# routed database; the check runs even when sign-off fails
+signoff: $(FLOW_DIR)/final.gds
+	status=0; \
+	$(SIGNOFF) || status=1; \
+	CHECK_STAGE=11_detail_route $(call layout,scripts/check_floorplan.tcl,$(FLOW_DIR)/check_floorplan_routed.log) || status=1; \
+	exit $$status
+
+# hand-off views: the merged GDS, the abstract LEF, Liberty in functional mode and SPEF for each corner,
+# each corner in a session of its own, the routed netlist without fill, and the SDC of each mode
+handoff: $(FLOW_DIR)/final.gds
+	rm -rf $(HANDOFF_DIR)
+	mkdir -p $(HANDOFF_DIR)
+	cp $(FLOW_DIR)/final.gds $(HANDOFF_DIR)/$(TOP).gds
+	for corner in slow fast; do \
+	  HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) $(call layout,flow/handoff.tcl,$(HANDOFF_DIR)/$$corner.log) || exit 1; \
+	done
+	for mode in $(MODES); do cp sdc/$$mode.sdc $(HANDOFF_DIR)/$(TOP).$$mode.sdc; done
 
 # placed and clock-tree timing in every sign-off mode, reports in timing/
 mode-timing: $(FLOW_DIR)/8_detail_place.odb $(FLOW_DIR)/9_clock_tree.odb

@@ -83,8 +83,27 @@ the same, with the previous Makefile   synthesis and all eight layout stages
 a blank line added to                  ``flow/scan_stitch.tcl`` and ``flow/detail_place.tcl`` only
 ``flow/scan_stitch.tcl``
 ``flow/pins.tcl`` removed              ``No rule to make target 'flow/pins.tcl'``, exit 2
+``5_pdn.odb`` removed                  power grid to detailed placement
 ====================================== ============================================================
+
+Under ``make -n`` an input that an earlier stage would build may not exist yet, and the stamp then
+records it as missing. In a real run a missing input fails the stamp.
 
 The stamp records the inputs last seen, not those that the output was built from. A script that is
 changed and then restored before a build therefore redoes its stage once more. A restored cache must
 keep the relative dates of a stage's stamp and output, as ``tar`` and ``cp -p`` do.
+
+Floorplan check on the routed database
+======================================
+
+``make signoff`` runs the floorplan and scan check on the routed database after the sign-off command.
+Run on run1's routed database, the check first failed on fill cells, which it counted as placed
+area::
+
+  FAULT placed utilization 95.4% is over 60%
+
+Fill cells are now left out of the utilization and the keep-out test, and the same database passes::
+
+  outline 4830.24 x 1209.60 um, placed utilization 57.7%, centre gap 729.3 um, chains 1848 1849 1848
+  1849 1849 1848 1849 1849, inversions 0 0 0 0 0 0 0 0
+  floorplan check passed

@@ -72,6 +72,8 @@ set cell_area 0.0
 set intruders 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} continue
+  # fill cells of the routed database are not counted
+  if {[[$inst getMaster] getType] eq "CORE_SPACER"} continue
   lassign [box_um [$inst getBBox]] x0 y0 x1 y1
   set cell_area [expr {$cell_area + ($x1 - $x0) * ($y1 - $y0)}]
   foreach macro $macro_boxes {
