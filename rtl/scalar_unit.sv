@@ -800,25 +800,26 @@ module scalar_unit
 
 `ifndef SYNTHESIS
   // program checks
+  // checked out of reset only, since the registers start random
   always @(posedge clk) begin : program_checks
     int events;
-    if (start_issue && active) begin
+    if (rst_n && start_issue && active) begin
       $error("scalar_unit: instruction issued while %0d elements of the last remain", element_count - element);
     end
     events = int'(stage_write) + int'(recip_done) + int'(load_pending[4]) + int'(combine_write_2[0] || combine_write_2[1]);
-    if (events > 1) begin
+    if (rst_n && events > 1) begin
       $error("scalar_unit: %0d scalar register writes in one cycle", events);
     end
-    if (combine_write_2[1] && stage_write && control_2.sop == SOP_SLICE) begin
+    if (rst_n && combine_write_2[1] && stage_write && control_2.sop == SOP_SLICE) begin
       $error("scalar_unit: slicer error and split row written in one cycle");
     end
-    if (load_pending[4] != load_arrived[2]) begin
+    if (rst_n && load_pending[4] != load_arrived[2]) begin
       $error("scalar_unit: bank load data not two cycles after the load issued");
     end
-    if (combine_addend_read && element_valid && current.sop inside {SOP_MUL, SOP_MAC, SOP_ADD, SOP_SUB, SOP_OPV}) begin
+    if (rst_n && combine_addend_read && element_valid && current.sop inside {SOP_MUL, SOP_MAC, SOP_ADD, SOP_SUB, SOP_OPV}) begin
       $error("scalar_unit: operand B read in the cycle of a combine addend");
     end
-    if (split_addend && control_1.valid && control_1.first && control_1.sop == SOP_MAC) begin
+    if (rst_n && split_addend && control_1.valid && control_1.first && control_1.sop == SOP_MAC) begin
       $error("scalar_unit: MAC addend read in the cycle of a split row's lane 1 addend");
     end
   end
