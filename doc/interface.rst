@@ -174,13 +174,14 @@ that branch 0 has not yet delivered, taken when the word that completes the
 action is transferred. Before branch 0 is locked the tag is 0. A packet sent
 without samples between its words therefore has one tag.
 
-The engine applies the action at the head of the queue when its tag equals
-the number of the symbol the engine waits for, between the end of the
+The engine applies the action at the head of the queue when its tag is at
+most the number of the symbol the engine waits for, between the end of the
 adaptation of the previous symbol and the start of the filter of the tagged
 symbol, one action a cycle. The filter of symbol n does not start while the
-head action is tagged n. Until symbol 0 has started after a reset or memory
-BIST, the engine applies every action whatever its tag, but only after the
-clear sequence has ended. An action is in the queue in the cycle after the
+head action is tagged n or less. After a reset or memory BIST the engine
+waits for symbol 0, so actions tagged 0 are applied before it, and none is
+applied before the clear sequence has ended. An action tagged 1 or later
+that arrives before symbol 0 has started therefore waits in the queue. An action is in the queue in the cycle after the
 word that completes it is transferred, while first samples reach the engine
 later (see Handover to the engine). An action is therefore always queued
 before the first samples of the symbol it is tagged with.
