@@ -138,6 +138,18 @@ Findings
      - ``+test=paced`` and the other channel cases send 80 one-word state
        writes before the first sample, ten times the queue depth.
 
+   * - S5
+     - A packet of more than eight actions between the first and the second
+       sample of a symbol fills the queue with actions tagged for the next
+       symbol. ``br0_tready`` falls, branch 0's second sample never arrives,
+       the symbol's adaptation never ends, and the queue never drains.
+     - medium
+     - None yet. The interface limits such a packet to the free queue
+       entries. A fix would let actions that touch no state of the symbol in
+       progress (status requests, registers read only at the next filter)
+       apply at once, or tag a packet by the next sample of either kind.
+     - No test yet.
+
 Open findings
 =============
 

@@ -317,7 +317,13 @@ Word at a full buffer              ``tready`` is low. The word waits at the port
                                    sample is overwritten. The engine goes on with the symbols that
                                    all four buffers hold.
 Configuration queue full           ``br0_tready`` is low, which holds branch 0 samples too. The
-                                   engine drains the queue as the tags come due.
+                                   engine drains the queue as the tags come due. A packet placed
+                                   between the first and the second sample of a symbol is tagged
+                                   for the next symbol, whose actions wait for the end of the
+                                   current symbol's adaptation, which in turn waits for branch 0's
+                                   second sample. Such a packet must therefore carry at most 8
+                                   actions, less those already queued; a longer one stops the
+                                   block until a reset.
 Initial-state packet longer than   All actions carry tag 0. ``br0_tready`` falls while the queue is
 the queue, before any traffic      full. After the clear sequence the engine applies the actions
                                    one a cycle, ``br0_tready`` rises again and the packet
