@@ -13,7 +13,9 @@ module instr_queue
   input  logic     pop,
   output logic     head_valid,
   output instr_t   head_word,
-  output segment_t head_segment
+  output segment_t head_segment,
+  output logic     behind_valid,
+  output segment_t behind_segment
 );
 
   localparam int POINTER_BITS = $clog2(DEPTH);
@@ -28,6 +30,10 @@ module instr_queue
   assign head_valid   = count != '0;
   assign head_word    = word[read_pointer];
   assign head_segment = segment[read_pointer];
+
+  // the word after the head
+  assign behind_valid   = count > (POINTER_BITS + 1)'(1);
+  assign behind_segment = segment[read_pointer + 1'b1];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -161,6 +161,8 @@ module sequencer
   logic [3:0]         head_valid;
   logic [3:0]         head_due;
   logic [3:0]         head_pop;
+  logic [3:0]         head_behind_valid;
+  segment_t           head_behind_segment [4];
   logic [1:0]         slot_final;
   logic [1:0]         slot_busy;
 
@@ -179,6 +181,8 @@ module sequencer
   logic               end_valid;
   logic [9:0]         segment_length;
   logic               near_end;
+  logic [2:0]         unit_waiting;
+  logic               last_dispatch;
   logic               all_dispatched;
   logic               complete;
   logic               next_ready;
@@ -191,6 +195,8 @@ module sequencer
   logic               action_next;
   logic               action_window;
   logic               late_window;
+  logic               drained;
+  logic               lambda_window;
   logic               idle_gap;
   logic               skip_rls;
   logic               lambda_pending;
@@ -222,6 +228,17 @@ module sequencer
                                                  head_segment[0] == segment});
   assign near_end = running & ~aborting & end_valid & all_dispatched
                     & (now + LEAD + 12'sd1 >= $signed({2'b00, segment_length}));
+
+  // The advance may also come in the cycle of the last dispatch, because that word leaves its
+  // queue in the same cycle. A word of the segment queued behind it still holds the advance.
+  always_comb begin
+    for (int unit = 0; unit < 3; unit++)
+      unit_waiting[unit] = head_valid[unit] & (head_segment[unit] == segment)
+                           & (~head_due[unit] | (head_behind_valid[unit] & (head_behind_segment[unit] == segment)));
+  end
+
+  assign last_dispatch = running & ~aborting & end_valid & ~|unit_waiting
+                         & (now + LEAD + 12'sd1 >= $signed({2'b00, segment_length}));
   assign complete = running & ~slots_busy
                     & (aborting ? ~scalar_busy : end_valid & (now >= $signed({2'b00, segment_length})));
 
@@ -239,7 +256,7 @@ module sequencer
         default:   next_ready = (segment == SEG_RLS) & first_valid & ~action_next
                                 & ~lambda_pending & ~lambda_inv_pending;
       endcase
-      next_ready = next_ready & near_end & ~skip_rls & ~rescue_accept;
+      next_ready = next_ready & last_dispatch & ~skip_rls & ~rescue_accept;
     end else if (!clear_busy) begin
       case (segment)
         SEG_FINAL: next_ready = second_valid;
@@ -429,76 +446,86 @@ module sequencer
   endfunction
 
   instr_queue #(.DEPTH(2)) u_slot0_queue (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .flush        (fetch_flush),
-    .push         (queue_push[UNIT_SLOT0]),
-    .push_word    (vector_fields(rom_word)),
-    .push_segment (fetch_segment),
-    .full         (queue_full[UNIT_SLOT0]),
-    .pop          (head_pop[UNIT_SLOT0]),
-    .head_valid   (head_valid[UNIT_SLOT0]),
-    .head_word    (head_word[UNIT_SLOT0]),
-    .head_segment (head_segment[UNIT_SLOT0])
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .flush          (fetch_flush),
+    .push           (queue_push[UNIT_SLOT0]),
+    .push_word      (vector_fields(rom_word)),
+    .push_segment   (fetch_segment),
+    .full           (queue_full[UNIT_SLOT0]),
+    .pop            (head_pop[UNIT_SLOT0]),
+    .head_valid     (head_valid[UNIT_SLOT0]),
+    .head_word      (head_word[UNIT_SLOT0]),
+    .head_segment   (head_segment[UNIT_SLOT0]),
+    .behind_valid   (head_behind_valid[UNIT_SLOT0]),
+    .behind_segment (head_behind_segment[UNIT_SLOT0])
   );
 
   instr_queue #(.DEPTH(2)) u_slot1_queue (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .flush        (fetch_flush),
-    .push         (queue_push[UNIT_SLOT1]),
-    .push_word    (vector_fields(rom_word)),
-    .push_segment (fetch_segment),
-    .full         (queue_full[UNIT_SLOT1]),
-    .pop          (head_pop[UNIT_SLOT1]),
-    .head_valid   (head_valid[UNIT_SLOT1]),
-    .head_word    (head_word[UNIT_SLOT1]),
-    .head_segment (head_segment[UNIT_SLOT1])
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .flush          (fetch_flush),
+    .push           (queue_push[UNIT_SLOT1]),
+    .push_word      (vector_fields(rom_word)),
+    .push_segment   (fetch_segment),
+    .full           (queue_full[UNIT_SLOT1]),
+    .pop            (head_pop[UNIT_SLOT1]),
+    .head_valid     (head_valid[UNIT_SLOT1]),
+    .head_word      (head_word[UNIT_SLOT1]),
+    .head_segment   (head_segment[UNIT_SLOT1]),
+    .behind_valid   (head_behind_valid[UNIT_SLOT1]),
+    .behind_segment (head_behind_segment[UNIT_SLOT1])
   );
 
   instr_queue #(.DEPTH(2)) u_scalar_queue (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .flush        (fetch_flush),
-    .push         (queue_push[UNIT_SCALAR]),
-    .push_word    (scalar_fields(rom_word)),
-    .push_segment (fetch_segment),
-    .full         (queue_full[UNIT_SCALAR]),
-    .pop          (head_pop[UNIT_SCALAR]),
-    .head_valid   (head_valid[UNIT_SCALAR]),
-    .head_word    (head_word[UNIT_SCALAR]),
-    .head_segment (head_segment[UNIT_SCALAR])
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .flush          (fetch_flush),
+    .push           (queue_push[UNIT_SCALAR]),
+    .push_word      (scalar_fields(rom_word)),
+    .push_segment   (fetch_segment),
+    .full           (queue_full[UNIT_SCALAR]),
+    .pop            (head_pop[UNIT_SCALAR]),
+    .head_valid     (head_valid[UNIT_SCALAR]),
+    .head_word      (head_word[UNIT_SCALAR]),
+    .head_segment   (head_segment[UNIT_SCALAR]),
+    .behind_valid   (head_behind_valid[UNIT_SCALAR]),
+    .behind_segment (head_behind_segment[UNIT_SCALAR])
   );
 
   instr_queue #(.DEPTH(2)) u_control_queue (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .flush        (fetch_flush),
-    .push         (queue_push[UNIT_CONTROL]),
-    .push_word    (control_fields(rom_word)),
-    .push_segment (fetch_segment),
-    .full         (queue_full[UNIT_CONTROL]),
-    .pop          (head_pop[UNIT_CONTROL]),
-    .head_valid   (head_valid[UNIT_CONTROL]),
-    .head_word    (head_word[UNIT_CONTROL]),
-    .head_segment (head_segment[UNIT_CONTROL])
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .flush          (fetch_flush),
+    .push           (queue_push[UNIT_CONTROL]),
+    .push_word      (control_fields(rom_word)),
+    .push_segment   (fetch_segment),
+    .full           (queue_full[UNIT_CONTROL]),
+    .pop            (head_pop[UNIT_CONTROL]),
+    .head_valid     (head_valid[UNIT_CONTROL]),
+    .head_word      (head_word[UNIT_CONTROL]),
+    .head_segment   (head_segment[UNIT_CONTROL]),
+    .behind_valid   (head_behind_valid[UNIT_CONTROL]),
+    .behind_segment (head_behind_segment[UNIT_CONTROL])
   );
 
   // addresses of the scalar loads, which leave two cycles ahead of their instruction
   assign load_push = queue_push[UNIT_SCALAR] & (rom_word.sop == SOP_LDB);
 
   instr_queue #(.DEPTH(2)) u_load_queue (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .flush        (fetch_flush),
-    .push         (load_push),
-    .push_word    (scalar_fields(rom_word)),
-    .push_segment (fetch_segment),
-    .full         (load_full),
-    .pop          (load_start),
-    .head_valid   (load_head_valid),
-    .head_word    (load_head_word),
-    .head_segment (load_head_segment)
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .flush          (fetch_flush),
+    .push           (load_push),
+    .push_word      (scalar_fields(rom_word)),
+    .push_segment   (fetch_segment),
+    .full           (load_full),
+    .pop            (load_start),
+    .head_valid     (load_head_valid),
+    .head_word      (load_head_word),
+    .head_segment   (load_head_segment),
+    .behind_valid   (),
+    .behind_segment ()
   );
 
   // dispatch
@@ -647,6 +674,9 @@ module sequencer
   assign slots_busy = |slot_busy;
 
   // scalar register loads through the combine path
+  // In the drained adaptation a lane result sent to the combine path goes first.
+  assign lambda_window = idle_gap | late_window | (drained & ~send_valid[0]);
+
   logic        load_now;
   logic [4:0]  load_register;
   logic [23:0] load_value;
@@ -666,11 +696,11 @@ module sequencer
       load_now      = 1'b1;
       load_register = '0;
       load_value    = clear_row == CLEAR_GAMMA_ROW - 8'd4 ? GAMMA_DEFAULT : 24'h000000;
-    end else if ((idle_gap || late_window) && lambda_pending) begin
+    end else if (lambda_window && lambda_pending) begin
       load_now      = 1'b1;
       load_register = LAMBDA_REGISTER;
       load_value    = lambda;
-    end else if ((idle_gap || late_window) && lambda_inv_pending) begin
+    end else if (lambda_window && lambda_inv_pending) begin
       load_now      = 1'b1;
       load_register = LAMBDA_INV_REGISTER;
       load_value    = lambda_inv;
@@ -822,9 +852,13 @@ module sequencer
   logic       apply_action;
   logic       state_action;
 
-  // Actions for the next symbol are also taken in the last cycles of the adaptation, once all of
-  // it has been dispatched; a state write waits until the adaptation's last bank write has passed.
-  assign action_window = running & (segment == SEG_RLS) & near_end;
+  // Actions for the next symbol are also taken in the adaptation once all of it has been
+  // dispatched. Register writes and status requests wait until its rescue test has resolved and
+  // the scalar unit is idle, since nothing left of the adaptation reads a register after that. A
+  // state write waits until the adaptation's last bank write has passed.
+  assign drained       = running & (segment == SEG_RLS) & ~aborting & end_valid & all_dispatched
+                         & ~scalar_busy & (check_timer == 2'd0);
+  assign action_window = running & (segment == SEG_RLS) & (near_end | drained);
   assign late_window   = action_window & (now + 12'sd1 >= $signed({2'b00, segment_length}));
   assign apply_action  = (idle_gap & action_due)
                          | (action_window & action_next & ((action_kind != 2'd2) | late_window));
@@ -986,7 +1020,7 @@ module sequencer
         if (head_due[unit] && (now + ((unit < 2) ? LEAD : 12'sd1)) != $signed({2'b00, head_word[unit].start}))
           $error("sequencer: unit %0d dispatched late, start %0d", unit, head_word[unit].start);
       for (int unit = 0; unit < 3; unit++)
-        if (finish && !aborting && head_valid[unit] && head_segment[unit] == segment)
+        if (finish && !aborting && unit_waiting[unit])
           $error("sequencer: unit %0d instruction left at the end of segment %0d", unit, segment);
       if (send_valid[1])
         $error("sequencer: slot 1 result sent to the combine path");
