@@ -687,6 +687,55 @@ In the FINAL segment the last element issues at cycle 4, the combine result
 is in ``S10`` from cycle 13, and SLICE issues at cycle 13 with the symbol
 beat leaving the scalar unit three cycles later.
 
+Segment handover
+----------------
+
+A segment whose trigger holds while the previous segment runs starts in
+that segment's last dispatch cycle, but no earlier than four cycles before
+its end, so its cycle 0 is the previous segment's length. The three
+segments of a symbol then follow each other without a gap, and the input
+always valid gives one symbol beat every 754 cycles (``symbol_cycles`` of
+the bench run virus). A segment whose trigger comes while the engine is
+idle dispatches its first words in the cycle after the trigger and issues
+its first element three cycles later. Samples enter the regressor two
+cycles before the first issue.
+
+Configuration actions tagged for the next symbol are applied one a cycle
+once the RLS segment has dispatched all of its words, its rescue test has
+resolved and the scalar unit is idle. With the present program that is from
+about cycle 576 of 605. New ``LAMBDA`` and ``LAMBDA_INV`` values are then
+loaded into ``S30`` and ``S31`` through the combine path in a cycle that no
+lane result uses, so a packet of register writes and status requests
+delays nothing. State writes wait until the last cycle of the RLS segment,
+after its last bank write, and then delay the next EARLY segment by at
+least 5 cycles. When the RLS segment is rescued or skipped, the actions are applied
+while the engine is idle, as before symbol 0.
+
+Latency
+-------
+
+The latency at two lanes, counted as the testbench counts it, is made up
+as follows:
+
+====================================================== ======
+Step                                                   Cycles
+====================================================== ======
+last sample taken to FINAL cycle 0                     6
+FINAL cycle 0 to SLICE                                 13
+SLICE to the symbol beat on ``out_tdata``              5
+Total                                                  24
+====================================================== ======
+
+This holds while the EARLY segment has ended when the second samples
+arrive. A symbol whose samples arrive d cycles late starts its FINAL segment
+d cycles late. That segment, its RLS segment and the next EARLY segment take
+754 cycles, 14 fewer than the slot, so the next symbol's FINAL segment waits
+max(0, d - 14) cycles and its latency is 24 + max(0, d - 14). The limit of
+33 cycles is therefore met for a symbol up to 23 cycles late, unless state
+writes are pending. The bench runs paced and late_config (one symbol 20
+cycles late, ahead of a packet of two register writes and two status
+requests) give 24 and 30 cycles.
+
 One-lane schedule
 -----------------
 
