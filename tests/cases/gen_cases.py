@@ -172,7 +172,19 @@ def qam16():
 
 
 def rescue():
-    return representative(13, 30, extra=lambda s: s.packet(register_write(0x03, [program.w24(0.61)])))
+    chan = channel.Troposcatter(seed=13)
+    weights = pretrained_weights(chan)
+    streams = Streams()
+    for packet in weight_packets(weights):
+        streams.packet(packet)
+    streams.packet(register_write(0x03, [program.w24(0.61)]))
+    for n, symbol in enumerate(chan.symbols(30)):
+        # rescue count and gamma read back after each rescue test
+        if n > 0:
+            streams.packet(status_request(0x12))
+            streams.packet(status_request(0x13))
+        streams.symbol(channel_samples(chan, symbol), marker=(n == 0))
+    return streams
 
 
 def bist():
