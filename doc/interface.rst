@@ -175,14 +175,16 @@ action is transferred. Before branch 0 is locked the tag is 0. A packet sent
 without samples between its words therefore has one tag.
 
 The engine applies the action at the head of the queue when its tag is at
-most the number of the symbol the engine waits for, between the end of the
-adaptation of the previous symbol and the start of the filter of the tagged
-symbol, one action a cycle. The filter of symbol n does not start while the
+most the number of the symbol the engine waits for, after the rescue test of
+the previous symbol's adaptation and before the start of the filter of the
+tagged symbol, one action a cycle. A state write waits for the last cycle of
+that adaptation. The filter of symbol n does not start while the
 head action is tagged n or less. After a reset or memory BIST the engine
 waits for symbol 0, so actions tagged 0 are applied before it, and none is
 applied before the clear sequence has ended. An action tagged 1 or later
-that arrives before symbol 0 has started therefore waits in the queue. An action is in the queue in the cycle after the
-word that completes it is transferred, while first samples reach the engine
+that arrives before symbol 0 has started therefore waits in the queue.
+
+An action is in the queue in the cycle after the word that completes it is transferred, while first samples reach the engine
 later (see Handover to the engine). An action is therefore always queued
 before the first samples of the symbol it is tagged with.
 

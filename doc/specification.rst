@@ -485,8 +485,11 @@ RLS       FINAL ended                                           steps 2 to 13
 ========= ===================================================== =================
 
 The regressor shifts, and the role bit toggles, between RLS(n-1) and EARLY(n).
-Configuration actions tagged for symbol n are applied in that gap, one per
-cycle, and while the engine is idle.
+Configuration actions tagged for symbol n are applied one a cycle while the
+engine is idle, or in the last cycles of RLS(n-1): register writes and status
+requests once every word of the segment has been dispatched, its rescue test
+has resolved and the scalar unit is idle, and state writes in its last cycle
+(see Symbol schedule, Segment handover).
 
 State memory map
 ================
