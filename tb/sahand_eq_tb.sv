@@ -5,6 +5,7 @@ module sahand_eq_tb;
   localparam int ID_TIMEOUT = 4000;
   localparam int MBIST_DONE = 4614;
   localparam int MBIST_EXIT = 7;
+  localparam int MBIST_ABORT = 2047;
   localparam int SETTLED = 100000;
   localparam int DRAIN_CYCLES = 1600;
   localparam int LATE_CYCLES = 20;
@@ -437,11 +438,23 @@ module sahand_eq_tb;
     report_latency();
   endtask
 
-  // memory BIST, then traffic in the first cycle after it
+  // memory BIST stopped as its march begins, then a full one, then traffic in the first cycle after it
   task automatic run_bist();
     int waited = 0;
     latency_enable = 1'b1;
     start_paced(case_folder);
+
+    // mbist_en is sampled high at 2048 edges, so it falls as the SRAMs change to their BIST ports.
+    // tready must still wait the seven edges that it waits after mbist_done.
+    mbist_en = 1'b1;
+    restart_sources();
+    wait_cycles(MBIST_ABORT);
+    set_enables(1'b0);
+    mbist_en = 1'b0;
+    wait_cycles(2 * MBIST_EXIT);
+    $display("BENCH memory BIST stopped after %0d cycles", MBIST_ABORT + 1);
+
+    set_enables(1'b1);
     mbist_en = 1'b1;
     restart_sources();
     while (mbist_done !== 1'b1 && waited < 2 * MBIST_DONE) begin
@@ -474,7 +487,7 @@ module sahand_eq_tb;
         run_unpaced(1'b1);
       "skew_realign":
         run_unpaced(1'b0);
-      "paced", "qam16", "rescue", "opposite_sums", "status":
+      "paced", "qam16", "rescue", "opposite_sums", "status", "reciprocal":
         run_paced();
       "late_config":
         run_late_config();

@@ -13,7 +13,7 @@ build=${BUILD:-build/bench}
 cases=${CASES:-tests/cases}
 period_ns=6.944
 threads=2
-all_tests="virus paced qam16 rescue late_config opposite_sums reset bist skew_realign status"
+all_tests="virus paced qam16 rescue late_config opposite_sums reset bist skew_realign status reciprocal"
 tests=${*:-$all_tests}
 
 # kit models of the SRAM macros and the clock-gate cell
