@@ -10,7 +10,6 @@ from gen_cases import GEOMETRY, OUT, PLAN, SEARCH_SYMBOLS, Streams, register_wri
 import arith
 import program
 
-REG_CONTROL = 0x00
 REG_GAMMA_MAX = 0x04
 REG_GAMMA = 0x13
 W24_MAX = (1 << 23) - 1
