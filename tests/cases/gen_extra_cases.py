@@ -75,8 +75,8 @@ def reciprocal():
 
     streams = Streams()
     streams.packet(register_write(REG_GAMMA_MAX, [W24_MAX]))
-    streams.packet(q_diagonal_zero(8)[0])
-    streams.packet(q_diagonal_zero(8)[1])
+    for packet in q_diagonal_zero(8):
+        streams.packet(packet)
     streams.search(SEARCH_SYMBOLS, rng)
     silent = [((0, 0), (0, 0))] * 4
     for n in range(LEAD_SYMBOLS + len(values) + 2):
