@@ -279,7 +279,10 @@ returned a value other than the one written. Both stay high until
 When ``mbist_en`` falls, before or after ``mbist_done``, the test stops, the
 SRAMs return to their functional ports, and ``tready`` rises after the
 seventh edge that samples ``mbist_en`` low, so the first transfer can take
-place at the eighth (same run). The block then continues as
+place at the eighth (same run). When ``mbist_en`` falls during the drain,
+before the SRAMs have changed port, the two idle cycles around the port
+change are not needed: ``tready`` rises after the fifth edge that samples
+``mbist_en`` low, and the first transfer can take place at the sixth. The block then continues as
 after a reset, except that the configuration registers keep their values. The
 clear sequence runs, symbol numbering, ``SYMBOLS`` and ``RESCUES`` start again
 at 0, and each branch waits for a frame marker. A reset during memory BIST
