@@ -15,7 +15,7 @@ def lef_of(master):
 # routed design, with the platform's layer map
 options = db.LoadLayoutOptions()
 lefdef = options.lefdef_config
-lefdef.map_files = [os.path.join(platform, "sg13g2.map")]
+lefdef.map_file = os.path.join(platform, "sg13g2.map")
 lefdef.lef_files = [os.path.join(platform, "lef", "sg13g2_tech.lef"),
                     os.path.join(platform, "lef", "sg13g2_stdcell.lef")] + [lef_of(m) for m in macros]
 lefdef.read_lef_with_def = False
@@ -44,6 +44,11 @@ for library in libraries:
 empty = [layout.cell(index).name for index in top.each_child_cell() if layout.cell(index).is_empty()]
 if empty:
     raise SystemExit("no drawn layout for " + ", ".join(sorted(empty)))
+
+# library cells that the design does not place would be extra top cells
+for cell in layout.top_cells():
+    if cell.cell_index() != top.cell_index():
+        layout.prune_cell(cell.cell_index(), -1)
 
 layout.write(os.path.join(build, "final.gds"), db.SaveLayoutOptions())
 print("wrote " + os.path.join(build, "final.gds"))
