@@ -130,9 +130,67 @@ The scalar unit's paths are gone from the worst list, and the macro read paths n
 
 The memory BIST still compares the macros' read data without a register after the macro.
 
+Run3: placed and clock-tree timing by mode
+==========================================
+
+Run3 is the flow on a clean clone of commit ``28f3db9`` (103,440 cells, 13,122 registers after
+synthesis), built by ``make cts mode-timing`` into ``build/run3``. ``flow/mode_timing.tcl`` timed the
+placed and the clock-tree databases in each sign-off mode with that mode's constraints, setup at the
+slow corner and hold at both, on placement parasitics. Clocks are ideal on the placed database and
+propagated on the clock-tree database, where the port budgets count from the tree's mean arrival.
+
+========== ======== ======== ========= ======= ========== ========== ======== ==========
+Database   Mode     WNS (ns) TNS (ns)  Failing Hold slow  Hold fast  Failing  Recovery
+                                       setup   (ns)       (ns)       hold     failing
+========== ======== ======== ========= ======= ========== ========== ======== ==========
+placed     func     -0.59    -27.27    175     -0.71      -0.29      607      0
+placed     shift    32.47    0.00      0       -0.71      -0.29      607      0
+placed     capture  -0.59    -27.27    175     -0.71      -0.29      607      0
+placed     mbist    -0.59    -27.27    175     -0.71      -0.29      607      0
+clock tree func     -0.79    -75.30    252     0.14       0.065      0        0
+clock tree shift    32.27    0.00      0       0.14       0.065      0        0
+clock tree capture  -0.79    -75.30    252     0.14       0.065      0        0
+clock tree mbist    -0.79    -75.30    252     0.14       0.065      0        0
+========== ======== ======== ========= ======= ========== ========== ======== ==========
+
+Failing hold counts the endpoints at the fast corner on the placed database (601 at the slow
+corner). Capture recovery, which failed on run1 and run2, is gone with ``rst_n`` held inactive in
+that mode. The flow's own constraint set, with the test pins free, gives -0.79 ns and a TNS of
+-1442.32 ns on the clock-tree database, because it also times the test paths at 6.944 ns.
+
+The worst setup paths on the clock-tree database in ``func``, among the 30 worst, grouped by start
+and end register (indices dropped)::
+
+  -0.79   8  u_eq_core.u_scalar.u_recip.u_multiplier.sum[] -> u_eq_core.u_scalar.u_recip.y[]
+  -0.62   1  u_eq_core.u_scalar.operand_b[] -> u_eq_core.u_scalar.partial_carry[]
+  -0.58   2  u_eq_core.u_scalar.operand_b[] -> u_eq_core.u_scalar.partial_sum[]
+  -0.56  12  u_eq_core.u_sequencer.scalar_issue -> u_eq_core.u_scalar.u_recip.mantissa_q[][]
+  -0.54   4  u_eq_core.u_scalar.combine_valid_1 -> u_eq_core.u_scalar.operand_b[]
+  -0.53   3  u_eq_core.u_scalar.combine_valid_1 -> u_eq_core.u_scalar.combine_addend_1[]
+
+All of them lie in the scalar unit and its reciprocal: the multiplier's carry-save output into the
+Newton step's ``y`` register, the operand registers into the partial products, and the issue flag
+into the reciprocal's mantissa select. On the placed database the same groups lead at -0.59 ns. The
+macro read paths, which led on run2, no longer appear among the 30 worst now that read data is
+registered at the macro.
+
+Hold on the placed database fails only at the state banks' data inputs (worst -0.71 ns,
+``write_data_q`` to ``A_DIN``), as expected before the early macro branch exists. With the clock
+tree and its hold repair, the worst hold is 0.14 ns at the slow corner on those same inputs and
+0.065 ns at the fast corner from the north data ports into the ingress input registers.
+
+``func``, ``capture`` and ``mbist`` give the same figures to the last digit. Their case analysis
+reaches only the logic between the mode pins and the first register that samples them (for example
+``u_eq_core.u_sequencer.bist_mode_q``), so all three time the same register-to-register paths.
+A path that starts at such a register is therefore timed in every mode, even where the mode holds it
+constant. The sign-off run of ``acbbf37`` reports its worst setup path from ``bist_mode_q`` into the
+scalar unit in all three modes.
+
 Not checked
 ===========
 
-No clock tree, so skew, latency and the early macro branch are not in these figures. No routing, so
-the parasitics are placement estimates. The hold misses of ``shift`` are the same 700 macro-input
-endpoints as in the other modes; scan-path hold is only meaningful once the tree is built.
+Run1's figures have no clock tree, so skew, latency and the early macro branch are not in them, and
+the hold misses of its ``shift`` mode are the same 700 macro-input endpoints as in the other modes.
+Neither run1 nor run3 is routed here, so every parasitic is a placement estimate, and run3's
+clock-tree database is timed before the repair on global routes. Routed timing is sign-off's, in
+*Sign-off checks on the routed layout*.

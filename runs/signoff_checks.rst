@@ -76,3 +76,85 @@ the workload fails on the netlist as it does on the RTL::
 The drop on the grid at the five supply taps is therefore not yet known. ``drc`` and ``lvs`` were not run: the merged GDS is 180 MB, and the kit's decks were
 not started in this session. The bench fails on the RTL, so ``bench``, ``gatesim``, ``coverage``,
 ``mutants`` and ``goals`` cannot pass and were not run here.
+
+Whole run
+=========
+
+``make signoff`` was run once on a clean clone of commit ``acbbf37`` (``build/flow2/clone``, run
+signoff1 in *Runs*). It rebuilt the design from synthesis to the merged GDS in its own ``build/flow``
+and started the whole sign-off run. The run was stopped during ``drc`` after 52 minutes, so it gave
+no verdict and no ``report.json``. The lines below are from its log.
+
+============= ==========================================================================================
+Check         Result
+============= ==========================================================================================
+lock          not applicable in the clone, which has no locked copy beside it
+design        pass
+bench         open: ``test=late_config``, symbol beat 10 took 38 cycles against 33
+coverage      open: not measured, the coverage runs stop at the failing ``late_config`` run
+size          pass; the pending row was removed
+placement     pass
+mutants       open: not measured, the run without a mutant fails ``late_config``
+structure     pass
+grid          pass
+antenna       pass
+crossings     pass; the shift mode was not searched
+equiv         pass, with ``scan_en`` held at 0 and the scan outputs not compared
+macros        pass
+parasitics    pass
+electrical    pass
+slack         open: setup -1.16 ns in func, capture and mbist, 1,218 of 27,540 endpoints; hold,
+              recovery and removal met in every mode at both corners
+corners       pass
+gatesim       open: ``late_config`` fails on both netlists from every start; the other 18 items pass
+power         pass; the pending row was removed
+exceptions    pass
+constrained   pass
+clocks        pass
+sdc           pass
+ir            pass, worst static drop 13.2 mV on VDD and 13.5 mV on VSS, against 19.2 mV; the pending
+              row was removed
+routing       pass
+lvs           fail: 2,185,316 shapes of the database missing from the GDS, 133,797 opens, 236 ports
+              without a label; see below
+rtl           open: ``design.json`` states a synchronous reset, but ``rst_n`` clears ``reset_ctrl``'s
+              register asynchronously; the comparison itself passes
+drc           stopped, see below
+============= ==========================================================================================
+
+The worst setup path::
+
+  fail setup/func/slow_1p08V_125C: -1.1558 ns (at least 0), u_eq_core.u_sequencer.bist_mode_q$_DFF_PP0_/Q
+       to u_eq_core.u_scalar.shared_addend[40]$_DFF_PP0_/D; 1218 of 27540 endpoints miss, by 383.3 ns in all
+
+Capture recovery, at -1.09 ns on run1b, no longer fails. ``bist_mode_q`` is constant in ``func`` and
+``capture``, but case analysis does not pass through the register (see *Placed timing of the full
+RTL*, section Run3).
+
+GDS merge
+---------
+
+The LVS failures came from the merged GDS. The merge script had set the DEF reader's layer map under
+an option name that the reader does not have, and the reader had silently ignored it. The routed
+shapes were therefore numbered by the order of the LEF layers (7/0, 9/0, 11/0 and so on) rather than
+by the kit's layer map, and some fell on device layers::
+
+  fail devices: 1 devices or device layers are drawn outside the netlist's cells: layer 14/0 over a
+       cell at (118.09, 3.78)
+
+The GDS also had 25 top cells, one for every library cell that the design does not place. With the
+map applied and the unplaced cells pruned, the routed shapes lie on Metal1 (8/0) to TopMetal1
+(126/0) with their pin labels, and the GDS has one top cell. The check was run again on that GDS
+alone (``signoff run ... --only lvs``, 23 minutes), and every item of it passes.
+
+DRC was running on the faulty GDS and was stopped, since its result would not describe the layout.
+The kit's deck has not yet been run on a correct GDS.
+
+The floorplan and scan check that ``make signoff`` runs after the command passed on signoff1's
+routed database (placed utilization 51.1% without fill, eight chains of 1,640 or 1,641 flops, no
+inversions). ``make handoff`` then wrote the hand-off views of signoff1 into its ``build/handoff``
+in 50 s: the GDS with the corrected map, the LEF abstract, Liberty and SPEF for the slow and fast
+corners, the routed netlist and the four mode SDCs. Its SPEF comes from the kit's maximum and minimum
+RC rules, while sign-off scales the nominal rules by 1.12 and 0.88, so the two do not agree exactly.
+The mode SDCs read sign-off's ``sdc.tcl`` for the mean clock arrival, which the receiving flow must
+also have.
