@@ -5,7 +5,8 @@ module sahand_eq_tb;
   localparam int ID_TIMEOUT = 4000;
   localparam int MBIST_DONE = 4614;
   localparam int MBIST_EXIT = 7;
-  localparam int MBIST_ABORT = 2047;
+  localparam int MBIST_DRAIN = 2048;
+  localparam int MBIST_DRAIN_EXIT = 5;
   localparam int SETTLED = 100000;
   localparam int DRAIN_CYCLES = 1600;
   localparam int LATE_CYCLES = 20;
@@ -82,18 +83,20 @@ module sahand_eq_tb;
   // the counts hold the run of equal samples of rst_n and mbist_en up to the previous edge.
   // tready and out_tvalid are checked low from the edge after rst_n is first sampled low to
   // the edge after it is sampled high, and from the third edge that samples mbist_en high
-  // to the seventh that samples it low. Every tready must be high at the edge after either.
+  // to the seventh that samples it low, or the fifth when it fell during the drain. Every
+  // tready must be high at the edge after either.
   int   reset_low = 0;
   int   reset_high = SETTLED;
   int   mbist_high = 0;
   int   mbist_low = SETTLED;
+  int   mbist_exit = MBIST_EXIT;
   logic reset_acted = 1'b0;
   logic blocked;
   logic ready_due;
   logic active;
 
-  assign blocked = reset_low > 0 || reset_high == 1 || mbist_high >= 2 || (mbist_low > 0 && mbist_low < MBIST_EXIT);
-  assign ready_due = reset_high == 2 || mbist_low == MBIST_EXIT;
+  assign blocked = reset_low > 0 || reset_high == 1 || mbist_high >= 2 || (mbist_low > 0 && mbist_low < mbist_exit);
+  assign ready_due = reset_high == 2 || mbist_low == mbist_exit;
   assign active = reset_acted || reset_low >= 2;
 
   always @(posedge clk) begin
@@ -112,6 +115,8 @@ module sahand_eq_tb;
     end else begin
       mbist_high <= 0;
       mbist_low <= mbist_low < SETTLED ? mbist_low + 1 : SETTLED;
+      if (mbist_high > 0)
+        mbist_exit <= mbist_high < MBIST_DRAIN ? MBIST_DRAIN_EXIT : MBIST_EXIT;
     end
     if (reset_low >= 2)
       reset_acted <= 1'b1;
@@ -438,21 +443,28 @@ module sahand_eq_tb;
     report_latency();
   endtask
 
-  // memory BIST stopped as its march begins, then a full one, then traffic in the first cycle after it
+  // memory BIST left after the given number of edges, with no new beats offered
+  task automatic stop_bist(int edges);
+    set_enables(1'b1);
+    mbist_en = 1'b1;
+    restart_sources();
+    wait_cycles(edges - 1);
+    set_enables(1'b0);
+    mbist_en = 1'b0;
+    wait_cycles(2 * MBIST_EXIT);
+    $display("BENCH memory BIST stopped after %0d cycles", edges);
+  endtask
+
+  // memory BIST stopped in its drain and as its march begins, then a full one, then traffic in
+  // the first cycle after it
   task automatic run_bist();
     int waited = 0;
     latency_enable = 1'b1;
     start_paced(case_folder);
 
-    // mbist_en is sampled high at 2048 edges, so it falls as the SRAMs change to their BIST ports.
-    // tready must still wait the seven edges that it waits after mbist_done.
-    mbist_en = 1'b1;
-    restart_sources();
-    wait_cycles(MBIST_ABORT);
-    set_enables(1'b0);
-    mbist_en = 1'b0;
-    wait_cycles(2 * MBIST_EXIT);
-    $display("BENCH memory BIST stopped after %0d cycles", MBIST_ABORT + 1);
+    // the second stop falls at the edge that changes the SRAMs to their BIST ports
+    stop_bist(MBIST_DRAIN / 2);
+    stop_bist(MBIST_DRAIN);
 
     set_enables(1'b1);
     mbist_en = 1'b1;
