@@ -7,12 +7,9 @@ module reset_ctrl (
 
   logic rst_n_q;
 
-  // the pin clears the register at once and its release is taken at the next edge
-  always_ff @(posedge clk or negedge rst_n_pin) begin
-    if (!rst_n_pin)
-      rst_n_q <= 1'b0;
-    else
-      rst_n_q <= 1'b1;
+  // the reset pin is synchronous, so it is sampled like data
+  always_ff @(posedge clk) begin
+    rst_n_q <= rst_n_pin;
   end
 
   // scan shift and capture control the resets from the pin

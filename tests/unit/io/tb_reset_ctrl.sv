@@ -34,9 +34,11 @@ module tb_reset_ctrl;
     @(posedge clk);
     #1 expect_level(1'b1, "released after the edge");
 
-    // assertion clears at once
+    // assertion is also taken at the next edge, since the pin is synchronous
     @(negedge clk) rst_n_pin = 1'b0;
-    #1 expect_level(1'b0, "asserted without an edge");
+    #1 expect_level(1'b1, "assertion before the edge");
+    @(posedge clk);
+    #1 expect_level(1'b0, "asserted after the edge");
     @(negedge clk) rst_n_pin = 1'b1;
     @(posedge clk);
     #1 expect_level(1'b1, "released again");

@@ -217,9 +217,11 @@ module tb_sahand_eq_io;
 
   // port rules
   longint bist_seen_at = -1;
+  logic rst_n_sampled = 1'b1;
   always @(posedge clk) begin
-    if (!rst_n && cycle > 1 && tready != '0) begin
-      $error("tready high while rst_n is low");
+    rst_n_sampled <= rst_n;
+    if (!rst_n && !rst_n_sampled && cycle > 1 && tready != '0) begin
+      $error("tready high after an edge that sampled rst_n low");
       errors++;
     end
     if ($isunknown({out_tvalid, tready, mbist_done, mbist_fail}) && cycle > 1) begin
