@@ -255,8 +255,8 @@ Memory BIST
 
 Memory BIST runs a March C- test (up w0; up r0 w1; up r1 w0; down r0 w1;
 down r1 w0; up r0) on all twelve SRAMs in parallel through their BIST ports,
-at the functional clock. ``mbist_en`` must stay high until ``mbist_done``
-rises.
+at the functional clock. A complete test needs ``mbist_en`` high until
+``mbist_done`` rises; stopping it earlier is described below.
 
 ==================================== ===============================================
 Step                                 Rising edges that sample ``mbist_en`` high,
