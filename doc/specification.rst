@@ -819,9 +819,11 @@ capture  1           0         0         6.944 ns
 mbist    0           0         1         6.944 ns
 ======== =========== ========= ========= =========
 
-``rst_n`` is synchronous and active low. It is registered in ``reset_ctrl``,
-whose output drives the reset pins of the flip-flops; in ``test_mode`` the pin
-drives them directly. A reset aborts the current symbol, clears every stream
+``rst_n`` is synchronous and active low. It is sampled by a register in
+``reset_ctrl``, whose output drives the reset pins of the flip-flops; in
+``test_mode`` the pin drives them directly. In scan capture the tester holds
+``rst_n`` inactive, so the capture constraints hold it at 1; the reset paths
+are timed in ``func`` and ``mbist`` through the register. A reset aborts the current symbol, clears every stream
 and queue, restores the configuration defaults and starts the clear
 sequence.
 
