@@ -153,20 +153,23 @@ Findings
 Open findings
 =============
 
-R3 and S1 are met for throughput but not for margin. The generated program
-takes 754 cycles (EARLY 133, FINAL 16, RLS 605), inside the 768-cycle slot
-but over the planned 740, so only 14 cycles of slack absorb a late symbol.
-``+test=late_config``, which delivers one symbol 20 cycles late together with
-a configuration packet, measures 42 cycles of latency against the limit of
-33 and fails. The schedule is bound by bank accesses: the rank-one updates of
-A, B, Q and beta read and write a word every cycle, and the passes that could
-overlap meet in a bank.
+R3 and S1 are met for throughput but not for the planned margin. The
+generated program takes 754 cycles (EARLY 133, FINAL 16, RLS 605), inside the
+768-cycle slot but over the planned 740, so 14 cycles of slack absorb a late
+symbol. With the segments handed over without a gap, a symbol d cycles late
+gives a latency of 24 + max(0, d - 14) cycles, so up to 23 cycles late meets
+the limit of 33. ``+test=late_config`` (20 cycles late, with a packet of four
+actions) measures 30 and passes. The schedule is bound by bank accesses: the
+rank-one updates of A, B, Q and beta read and write a word every cycle, and
+the passes that could overlap meet in a bank. The one-lane program of the
+reference model takes 1,292 of its 1,536 cycles.
 
 R6 holds only in part. The first clock tree reached the macros 0.38 to
 0.80 ns ahead of the registers at the slow corner, not the planned 0.8 ns
 everywhere, and hold repair added 998 buffers at the macro inputs.
 
 R10 is open. The first synthesis gave 124,456 cells at two lanes, nearly
-four times the planned 32,000, and more than the sign-off size limit. The
+four times the planned 32,000, and more than the sign-off size limit; the
+current RTL gives about 103,000 and passed the size check. The
 multipliers (24 radix-4 Booth arrays, since the kit has no full-adder cell)
 and the scalar register file hold most of it.

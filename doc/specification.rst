@@ -26,7 +26,8 @@ Item                         Value
 ============================ =====================================================
 Clock ``clk``                144 MHz (6.944 ns) in ``func``, ``capture`` and
                              ``mbist``; 25 MHz (40 ns) in ``shift``
-Lanes (``LANES``)            2 (a one-lane build is not yet built)
+Lanes (``LANES``)            2 (the one-lane build is in the reference model
+                             only)
 Symbol slot                  1536 / ``LANES`` cycles (768 at two lanes)
 Symbol rate                  187.5 ksym/s at two lanes
 Coefficients                 4 branches x 8 feedforward taps (T/2) + 8 feedback
