@@ -8,7 +8,6 @@ module sahand_eq_tb;
   localparam int MBIST_DRAIN = 2048;
   localparam int MBIST_DRAIN_EXIT = 5;
   localparam int SETTLED = 100000;
-  localparam int DRAIN_CYCLES = 1600;
   localparam int LATE_CYCLES = 20;
   localparam int STEADY_SKIP = 4;
 
@@ -140,7 +139,7 @@ module sahand_eq_tb;
   logic enable [4] = '{1'b0, 1'b0, 1'b0, 1'b0};
   logic restart = 1'b1;
   logic paced = 1'b0;
-  int   half_slot = 384;
+  int   half_slot = SLOT_TIMES_LANES / 2;
   int   search_samples = 0;
   logic hold;
   int   late_symbol = -1;
@@ -329,7 +328,8 @@ module sahand_eq_tb;
       if (stalled > 16 * half_slot)
         abort($sformatf("no transfer and no output beat for %0d cycles", stalled));
     end
-    wait_cycles(DRAIN_CYCLES);
+    // two more slots, so that a late extra beat is still seen
+    wait_cycles(4 * half_slot);
     monitor.check_counts();
     if (monitor.id_request)
       bench_error("no status beat answered the ID request");
@@ -344,6 +344,7 @@ module sahand_eq_tb;
     set_enables(1'b1);
     wait_cycles(RESET_CYCLES);
     release_reset();
+    learn_lanes();
     set_deadline();
     wait_for_end();
     if (!workload)
@@ -356,16 +357,9 @@ module sahand_eq_tb;
     end
   endtask
 
-  // from reset, through the ID request, to a loaded case at one symbol a slot
-  task automatic start_paced(string folder);
+  // the slot, and with it every time-out, follows the lane count in the answer to the ID request
+  task automatic learn_lanes();
     int waited = 0;
-    source0.clear();
-    source0.add_id_request();
-    monitor.expect_id();
-    enable[0] = 1'b1;
-    wait_cycles(RESET_CYCLES);
-    release_reset();
-
     while (!monitor.id_seen && waited < ID_TIMEOUT) begin
       @(negedge clk);
       waited++;
@@ -376,6 +370,17 @@ module sahand_eq_tb;
       abort($sformatf("the ID register gives %0d lanes", monitor.id_lanes));
     half_slot = SLOT_TIMES_LANES / monitor.id_lanes / 2;
     $display("BENCH lanes %0d, symbol slot %0d cycles", monitor.id_lanes, 2 * half_slot);
+  endtask
+
+  // from reset, through the ID request, to a loaded case at one symbol a slot
+  task automatic start_paced(string folder);
+    source0.clear();
+    source0.add_id_request();
+    monitor.expect_id();
+    enable[0] = 1'b1;
+    wait_cycles(RESET_CYCLES);
+    release_reset();
+    learn_lanes();
 
     load_case(folder);
     tag_status_requests();
