@@ -148,7 +148,7 @@ signoff-early: $(FLOW_DIR)/8_detail_place.odb
 	$(SIGNOFF) --early $(FLOW_DIR)/8_detail_place.def
 
 signoff-quick:
-	$(SIGNOFF) --only lock,design,bench,mutants
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants
 
 # whole sign-off of the routed design and its GDS, then the project's own floorplan and scan check on the
 # routed database; the check runs even when sign-off fails

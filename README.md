@@ -95,7 +95,7 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs the sign-off command's lock, design, bench and mutants checks, the
+It runs the sign-off command's lock, design, bench, coverage and mutants checks, the
 layout flow through detailed placement, equivalence of the placed netlist
 with the RTL, the sign-off's early constraint check on the placed design,
 and the floorplan and scan check. `make signoff` rebuilds the design to GDS
