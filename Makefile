@@ -13,7 +13,7 @@ SIGNOFF := signoff run signoff/$(TOP).toml -j 8 -D flow_dir=$(FLOW_DIR)
 HANDOFF_DIR := build/handoff
 
 .DELETE_ON_ERROR:
-.PHONY: synth synth-one-lane floorplan place cts global-route route gds equiv check-floorplan mode-timing picture \
+.PHONY: synth synth-one-lane floorplan place cts global-route route eco gds equiv check-floorplan mode-timing picture \
   signoff signoff-early signoff-quick handoff ci clean
 
 # stage stamps
@@ -118,20 +118,30 @@ $(FLOW_DIR)/10_global_route.stamp: $(FLOW_DIR)/9_clock_tree.odb $(FLOW_DIR)/9_cl
 $(FLOW_DIR)/10_global_route.odb: $(FLOW_DIR)/10_global_route.stamp
 	$(call layout,flow/global_route.tcl,$(FLOW_DIR)/10_global_route.log)
 
-# detailed routing and fill
-route: $(FLOW_DIR)/final.def
+# detailed routing
+route: $(FLOW_DIR)/11_detail_route.odb
 
 $(FLOW_DIR)/11_detail_route.stamp: $(FLOW_DIR)/10_global_route.odb $(FLOW_DIR)/10_global_route.stamp \
     flow/detail_route.tcl flow/check_stage.tcl $(FLOW_COMMON) FORCE
 	$(stamp)
 
-$(FLOW_DIR)/final.def: $(FLOW_DIR)/11_detail_route.stamp
+$(FLOW_DIR)/11_detail_route.odb: $(FLOW_DIR)/11_detail_route.stamp
 	$(call layout,flow/detail_route.tcl,$(FLOW_DIR)/11_detail_route.log)
+
+# timing repair on extracted wires, then fill
+eco: $(FLOW_DIR)/final.def
+
+$(FLOW_DIR)/12_eco.stamp: $(FLOW_DIR)/11_detail_route.odb $(FLOW_DIR)/11_detail_route.stamp flow/eco.tcl \
+    flow/check_stage.tcl $(FLOW_COMMON) FORCE
+	$(stamp)
+
+$(FLOW_DIR)/final.def: $(FLOW_DIR)/12_eco.stamp
+	$(call layout,flow/eco.tcl,$(FLOW_DIR)/12_eco.log)
 
 # GDS of the routed design with the drawn cells and macros
 gds: $(FLOW_DIR)/final.gds
 
-$(FLOW_DIR)/gds.stamp: $(FLOW_DIR)/final.def $(FLOW_DIR)/11_detail_route.stamp flow/merge_gds.py FORCE
+$(FLOW_DIR)/gds.stamp: $(FLOW_DIR)/final.def $(FLOW_DIR)/12_eco.stamp flow/merge_gds.py FORCE
 	$(stamp)
 
 $(FLOW_DIR)/final.gds: $(FLOW_DIR)/gds.stamp
@@ -155,7 +165,7 @@ signoff-quick:
 signoff: $(FLOW_DIR)/final.gds
 	status=0; \
 	$(SIGNOFF) || status=1; \
-	CHECK_STAGE=11_detail_route $(call layout,scripts/check_floorplan.tcl,$(FLOW_DIR)/check_floorplan_routed.log) || status=1; \
+	CHECK_STAGE=12_eco $(call layout,scripts/check_floorplan.tcl,$(FLOW_DIR)/check_floorplan_routed.log) || status=1; \
 	exit $$status
 
 # hand-off views: the merged GDS, the abstract LEF, Liberty in functional mode and SPEF for each corner,

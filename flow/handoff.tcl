@@ -2,7 +2,7 @@ source flow/setup.tcl
 set corner $::env(HANDOFF_CORNER)
 set handoff $::env(HANDOFF_DIR)
 
-read_layout 11_detail_route
+read_layout 12_eco
 set ::clock_tree_built 1
 read_sdc sdc/func.sdc
 set_propagated_clock [all_clocks]

@@ -1,0 +1,31 @@
+source flow/setup.tcl
+load_stage 11_detail_route
+
+# timing repair on extracted wires
+# The kit's pattern rules are nominal, and sign-off takes the slow corner's wire capacitance 12% above
+# them, so setup is repaired with 0.1 ns in hand. Each round routes and extracts the touched nets again.
+set rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+repair_routed_timing -setup_margin 0.1 -hold_margin 0.05 -extract_args [list -ext_model_file $rules] \
+  -route_args [list -output_drc $build/12_eco_drc.rpt]
+
+# fill
+# Only fill cells: the kit's decap cells break a Metal1 rule beside some cells.
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement -verbose
+
+# timing on the final wires
+extract_parasitics -ext_model_file $rules
+set report $build/12_eco.timing.rpt
+report_worst_slack -max > $report
+report_tns -max >> $report
+report_worst_slack -min >> $report
+report_tns -min >> $report
+report_checks -path_delay max -group_path_count 40 -endpoint_path_count 1 -format summary >> $report
+report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -format summary >> $report
+report_design_area >> $report
+
+source flow/check_stage.tcl
+
+finish_stage 12_eco
+write_def $build/final.def
