@@ -13,7 +13,7 @@ SIGNOFF := signoff run signoff/$(TOP).toml -j 8 -D flow_dir=$(FLOW_DIR)
 HANDOFF_DIR := build/handoff
 
 .DELETE_ON_ERROR:
-.PHONY: synth synth-one-lane floorplan place cts global-route route gds equiv check-floorplan mode-timing picture \
+.PHONY: synth floorplan place cts global-route route gds equiv check-floorplan mode-timing picture \
   signoff signoff-early signoff-quick handoff ci clean
 
 # stage stamps
@@ -35,11 +35,6 @@ $(FLOW_DIR)/synth.stamp: $(RTL) design.json sdc/flow.sdc tools/synth.tcl FORCE
 $(FLOW_DIR)/synth.v: $(FLOW_DIR)/synth.stamp
 	mkdir -p $(FLOW_DIR)
 	$(call synthesize,$(TOP),$(FLOW_DIR),$(RTL))
-
-# trial at one lane, for the size comparison
-synth-one-lane: $(RTL) sdc/flow.sdc tools/synth.tcl
-	mkdir -p $(FLOW_DIR)/one_lane
-	LANES=1 $(call synthesize,$(TOP),$(FLOW_DIR)/one_lane,$(RTL))
 
 # floorplan, macros, pins, scan swap and power grid
 floorplan: $(FLOW_DIR)/5_pdn.odb

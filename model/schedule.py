@@ -425,8 +425,10 @@ def late_words(instructions, first_fetch=-FETCH_AHEAD):
     """Words that would reach their unit's queue after their dispatch cycle.
 
     The sequencer fetches one word a cycle in program order into a queue of
-    QUEUE_DEPTH words a unit, and a load also needs room in the load address
-    queue. A full queue stops the fetch of every later word.
+    QUEUE_DEPTH words a unit. A load also enters the load address queue, as
+    soon as that has room and even while its unit queue is full, and must be
+    there LOAD_DISPATCH cycles before its start. A word that cannot enter its
+    queue stops the fetch of every later word.
     """
     def dispatch(instr):
         return instr.start - (VECTOR_DISPATCH if instr.is_vector else SCALAR_DISPATCH)
@@ -439,21 +441,26 @@ def late_words(instructions, first_fetch=-FETCH_AHEAD):
     loads = []
     pending = list(instructions)
     fetched = None
+    load_queued = False
     cycle = first_fetch
     while pending or fetched is not None:
         for unit in queues:
             queues[unit] = [instr for instr in queues[unit] if dispatch(instr) >= cycle]
         loads = [instr for instr in loads if instr.start - LOAD_DISPATCH >= cycle]
         if fetched is not None:
-            full = len(queues[fetched.unit]) >= QUEUE_DEPTH or (is_load(fetched) and len(loads) >= QUEUE_DEPTH)
-            if not full:
+            if is_load(fetched) and not load_queued and len(loads) < QUEUE_DEPTH:
+                if cycle + 1 > fetched.start - LOAD_DISPATCH:
+                    errors.append("%s reaches the load queue at %d, after its address leaves at %d"
+                                  % (fetched.describe(), cycle + 1, fetched.start - LOAD_DISPATCH))
+                loads.append(fetched)
+                load_queued = True
+            if (load_queued or not is_load(fetched)) and len(queues[fetched.unit]) < QUEUE_DEPTH:
                 if cycle + 1 > dispatch(fetched):
                     errors.append("%s reaches its queue at %d, after its dispatch at %d"
                                   % (fetched.describe(), cycle + 1, dispatch(fetched)))
                 queues[fetched.unit].append(fetched)
-                if is_load(fetched):
-                    loads.append(fetched)
                 fetched = None
+                load_queued = False
         if fetched is None and pending:
             fetched = pending.pop(0)
         cycle += 1

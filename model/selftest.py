@@ -17,7 +17,7 @@ import program  # noqa: E402
 import schedule  # noqa: E402
 from engine import Geometry  # noqa: E402
 
-LIMIT = 740
+TWO_LANE_PLAN = 740
 ONE_LANE_LIMIT = 1400
 
 
@@ -35,6 +35,7 @@ def engine_beats(lanes, built, symbols=40, seed=7):
 def one_lane_checks(failures, two_built):
     geometry = Geometry(1)
     plan, segments, lengths = equalizer.build_program(1)
+    root = HERE.parent
 
     # schedule rules at the one-lane geometry
     for name in program.SEGMENTS:
@@ -44,9 +45,21 @@ def one_lane_checks(failures, two_built):
         if errors:
             failures.append("one lane %s: %s" % (name, errors[0]))
     total = sum(lengths.values())
-    print("one lane schedule total %d cycles (limit %d)" % (total, ONE_LANE_LIMIT))
+    print("one lane schedule total %d cycles (limit %d, slot 1536)" % (total, ONE_LANE_LIMIT))
     if total > ONE_LANE_LIMIT:
         failures.append("one-lane schedule total %d exceeds %d" % (total, ONE_LANE_LIMIT))
+
+    # the RTL holds the one-lane program
+    expected = {
+        root / "rtl" / "seq_program.sv": gen_program.program_text(segments, lengths, 1),
+        root / "rtl" / "state_defaults.sv": gen_program.defaults_text(plan, 1),
+    }
+    for path, text in expected.items():
+        current = path.read_text() if path.exists() else ""
+        state = "current" if current == text else "STALE"
+        print("%s %s" % (path.relative_to(root), state))
+        if current != text:
+            failures.append("%s is stale" % path.name)
 
     # memory map, and a map with c moved onto A
     problem = plan.check_space()
@@ -103,10 +116,11 @@ def main():
               % (name, length, len(segments[name]) + 1, len(errors)))
         if errors:
             failures.append("%s: %s" % (name, errors[0]))
+    # the built design has one lane, so the two-lane total is reported against its plan and not judged
     total = sum(lengths.values())
-    print("schedule total %d cycles (limit %d)" % (total, LIMIT))
-    if total > LIMIT:
-        failures.append("schedule total %d exceeds %d" % (total, LIMIT))
+    state = "within" if total <= TWO_LANE_PLAN else "over"
+    print("schedule total %d cycles, %s the two-lane plan of %d (not judged at one lane)"
+          % (total, state, TWO_LANE_PLAN))
 
     # the checker must reject a program with one start moved a cycle early
     broken = copy.deepcopy(segments["RLS"])
@@ -137,18 +151,14 @@ def main():
     if not errors:
         failures.append("checker accepted words that reach their queue late")
 
-    # generated files are current
-    root = HERE.parent
-    expected = {
-        root / "rtl" / "seq_program.sv": gen_program.program_text(segments, lengths),
-        root / "rtl" / "state_defaults.sv": gen_program.defaults_text(plan),
-    }
-    for path, text in expected.items():
-        current = path.read_text() if path.exists() else ""
-        state = "current" if current == text else "STALE"
-        print("%s %s" % (path.relative_to(root), state))
-        if current != text:
-            failures.append("%s is stale" % path.name)
+    # and a load fetched behind a full vector queue, whose address word is then a cycle late
+    crowded = [engine.Instr(unit=engine.UNIT_SLOT0, no=1, nk=1, opa=engine.OPA_ONE, b=engine.Stream(600, rel=1),
+                            start=start, label="row") for start in (50, 60, 70)]
+    crowded.append(engine.Instr(unit=engine.UNIT_SCALAR, sop=engine.SOP_LDB, n=1, sd=20, start=51, label="load"))
+    errors = schedule.late_words(crowded, first_fetch=40)
+    print("checker on a late load address: %d violations" % len(errors))
+    if not any("load queue" in error for error in errors):
+        failures.append("checker accepted a load address that reaches its queue late")
 
     one_lane_checks(failures, (plan, segments, lengths))
 

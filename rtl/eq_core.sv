@@ -1,7 +1,7 @@
 module eq_core
   import eq_pkg::*;
 #(
-  parameter int LANES = 2
+  parameter int LANES = 1
 ) (
   input  logic               clk,
   input  logic               rst_n,
@@ -39,10 +39,10 @@ module eq_core
   logic [1:0]                  operand_valid;
   logic [1:0]                  load_b;
   logic [1:0]                  load_c;
-  logic [1:0][LANES-1:0][1:0]  source_b;
-  logic [1:0][LANES-1:0][1:0]  source_c;
+  logic [1:0][2:0]             source_b;
+  logic [1:0][2:0]             source_c;
   opa_t [1:0]                  opa_select;
-  logic [1:0][LANES-1:0][5:0]  regressor_row;
+  logic [1:0][5:0]             regressor_row;
   rfilt_t [1:0]                regressor_filter;
   logic [1:0][3:0]             opv_index;
   logic [1:0]                  first;
@@ -53,9 +53,9 @@ module eq_core
   logic [1:0]                  conj_b;
   logic [1:0]                  neg;
   logic [1:0]                  pipe_active;
-  logic [LANES-1:0][1:0][47:0] result_word;
-  logic [LANES-1:0][1:0][95:0] result_acc;
-  logic [LANES-1:0][1:0]       result_valid;
+  logic [1:0][47:0]            result_word;
+  logic [1:0][95:0]            result_acc;
+  logic [1:0]                  result_valid;
 
   logic                        scalar_issue;
   instr_t                      scalar_instr;
@@ -67,8 +67,6 @@ module eq_core
   logic [47:0]                 combine_value;
   logic                        scalar_bank_request;
   logic                        scalar_bank_write;
-  logic                        scalar_bank_lane;
-  logic [9:0]                  scalar_bank_address;
   logic [47:0]                 scalar_bank_write_data;
   logic                        scalar_bank_read_valid;
   logic [47:0]                 scalar_bank_read_data;
@@ -140,8 +138,6 @@ module eq_core
     .combine_value          (combine_value),
     .scalar_bank_request    (scalar_bank_request),
     .scalar_bank_write      (scalar_bank_write),
-    .scalar_bank_lane       (scalar_bank_lane),
-    .scalar_bank_address    (scalar_bank_address),
     .scalar_bank_write_data (scalar_bank_write_data),
     .scalar_bank_read_valid (scalar_bank_read_valid),
     .scalar_bank_read_data  (scalar_bank_read_data),
@@ -163,23 +159,10 @@ module eq_core
   );
 
   // regressor
-  logic [1:0][1:0][5:0]  regressor_read_row;
-  logic [1:0][1:0][1:0]  regressor_read_filter;
-  logic [1:0][1:0][31:0] regressor_read_data;
-  logic [3:0]            regressor_channel;
-  logic                  regressor_tail;
-  logic [31:0]           regressor_entry;
-
-  always_comb begin
-    regressor_read_row    = '0;
-    regressor_read_filter = '0;
-    for (int lane = 0; lane < LANES; lane++) begin
-      for (int slot = 0; slot < 2; slot++) begin
-        regressor_read_row[lane][slot]    = regressor_row[slot][lane];
-        regressor_read_filter[lane][slot] = regressor_filter[slot];
-      end
-    end
-  end
+  logic [1:0][31:0] regressor_read_data;
+  logic [3:0]       regressor_channel;
+  logic             regressor_tail;
+  logic [31:0]      regressor_entry;
 
   regressor u_regressor (
     .clk            (clk),
@@ -191,8 +174,8 @@ module eq_core
     .decision       (decision),
     .load_second    (regressor_load_second),
     .second_samples (second_samples),
-    .read_row       (regressor_read_row),
-    .read_filter    (regressor_read_filter),
+    .read_row       (regressor_row),
+    .read_filter    (regressor_filter),
     .read_data      (regressor_read_data),
     .load_channel   (regressor_channel),
     .load_tail      (regressor_tail),
@@ -204,20 +187,21 @@ module eq_core
   logic [1:0]       lane_valid;
   logic [1:0][95:0] lane_acc;
 
-  // register loads enter as a lane 0 sum of W24 to ACC
+  // Slot 0 results and register loads enter on the scalar unit's lane 0 input, as W24
+  // to ACC for a load. Its lane 1 input is held idle.
   always_comb begin
-    lane_valid = '0;
-    lane_acc   = '0;
-    for (int lane = 0; lane < LANES; lane++) begin
-      lane_valid[lane] = combine_valid;
-      lane_acc[lane]   = combine_load ? '0 : result_acc[lane][0];
-    end
+    lane_valid    = '0;
+    lane_acc      = '0;
+    lane_valid[0] = combine_valid;
+    lane_acc[0]   = result_acc[0];
     if (combine_load)
       lane_acc[0] = {{9{combine_value[47]}}, combine_value[47:24], 15'h0000,
                      {9{combine_value[23]}}, combine_value[23:0], 15'h0000};
   end
 
-  scalar_unit u_scalar (
+  scalar_unit #(
+    .LANES (LANES)
+  ) u_scalar (
     .clk               (clk),
     .rst_n             (rst_n),
     .issue             (scalar_issue),
@@ -231,8 +215,8 @@ module eq_core
     .opv_read_data     (opv_read_data),
     .bank_request      (scalar_bank_request),
     .bank_write        (scalar_bank_write),
-    .bank_lane         (scalar_bank_lane),
-    .bank_address      (scalar_bank_address),
+    .bank_lane         (),
+    .bank_address      (),
     .bank_write_data   (scalar_bank_write_data),
     .bank_read_valid   (scalar_bank_read_valid),
     .bank_read_data    (scalar_bank_read_data),
@@ -251,7 +235,7 @@ module eq_core
     .decision_word     (decision_word)
   );
 
-  // lanes
+  // lane
   logic lane_enable;
   logic lane_enable_q;
 
@@ -265,90 +249,81 @@ module eq_core
   // keep the lane clock one cycle past the last result so that its valid flags return low
   assign lane_enable = (|pipe_active) | lane_enable_q | restart;
 
-  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
-    logic [1:0]       valid;
-    logic [1:0][31:0] opa;
-    logic [1:0][1:0]  lane_expo;
-    logic [1:0]       one_a;
-    logic [1:0]       lane_conj_a;
-    logic [1:0]       lane_conj_b;
-    logic [1:0]       lane_neg;
-    logic [1:0][47:0] opb;
-    logic [1:0]       lane_first;
-    logic [1:0]       lane_last;
-    logic [1:0]       lane_add_en;
-    logic [1:0][47:0] addend;
-    logic [1:0][1:0]  lane_source_b;
-    logic [1:0][1:0]  lane_source_c;
-    logic [3:0][47:0] lane_bank_data;
-    logic             gated_clk;
+  logic [1:0]       valid;
+  logic [1:0][31:0] opa;
+  logic [1:0][1:0]  lane_expo;
+  logic [1:0]       one_a;
+  logic [1:0]       lane_conj_a;
+  logic [1:0]       lane_conj_b;
+  logic [1:0]       lane_neg;
+  logic [1:0][47:0] opb;
+  logic [1:0]       lane_first;
+  logic [1:0]       lane_last;
+  logic [1:0]       lane_add_en;
+  logic [1:0][47:0] addend;
+  logic             gated_clk;
 
-    assign lane_source_b  = {source_b[1][lane], source_b[0][lane]};
-    assign lane_source_c  = {source_c[1][lane], source_c[0][lane]};
-    assign lane_bank_data = bank_read_data[4 * lane +: 4];
+  lane_bus u_bus (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .scan_enable    (scan_enable),
+    .clear          (restart),
+    .operand_valid  (operand_valid),
+    .load_b         (load_b),
+    .load_c         (load_c),
+    .source_b       (source_b),
+    .source_c       (source_c),
+    .opa_select     (opa_select),
+    .regressor_data (regressor_read_data),
+    .opv_data       (opv_read_data),
+    .first_in       (first),
+    .last_in        (last),
+    .add_en_in      (add_en),
+    .expo_in        (expo),
+    .conj_a_in      (conj_a),
+    .conj_b_in      (conj_b),
+    .neg_in         (neg),
+    .bank_data      (bank_read_data),
+    .valid          (valid),
+    .opa            (opa),
+    .expo           (lane_expo),
+    .one_a          (one_a),
+    .conj_a         (lane_conj_a),
+    .conj_b         (lane_conj_b),
+    .neg            (lane_neg),
+    .opb            (opb),
+    .first          (lane_first),
+    .last           (lane_last),
+    .add_en         (lane_add_en),
+    .addend         (addend)
+  );
 
-    lane_bus u_bus (
-      .clk            (clk),
-      .rst_n          (rst_n),
-      .scan_enable    (scan_enable),
-      .clear          (restart),
-      .operand_valid  (operand_valid),
-      .load_b         (load_b),
-      .load_c         (load_c),
-      .source_b       (lane_source_b),
-      .source_c       (lane_source_c),
-      .opa_select     (opa_select),
-      .regressor_data (regressor_read_data[lane]),
-      .opv_data       (opv_read_data),
-      .first_in       (first),
-      .last_in        (last),
-      .add_en_in      (add_en),
-      .expo_in        (expo),
-      .conj_a_in      (conj_a),
-      .conj_b_in      (conj_b),
-      .neg_in         (neg),
-      .bank_data      (lane_bank_data),
-      .valid          (valid),
-      .opa            (opa),
-      .expo           (lane_expo),
-      .one_a          (one_a),
-      .conj_a         (lane_conj_a),
-      .conj_b         (lane_conj_b),
-      .neg            (lane_neg),
-      .opb            (opb),
-      .first          (lane_first),
-      .last           (lane_last),
-      .add_en         (lane_add_en),
-      .addend         (addend)
-    );
+  clock_gate u_gate (
+    .clk         (clk),
+    .enable      (lane_enable),
+    .test_enable (scan_enable),
+    .gated_clk   (gated_clk)
+  );
 
-    clock_gate u_gate (
-      .clk         (clk),
-      .enable      (lane_enable),
-      .test_enable (scan_enable),
-      .gated_clk   (gated_clk)
-    );
-
-    mac_lane u_lane (
-      .clk          (gated_clk),
-      .rst_n        (rst_n),
-      .valid        (valid),
-      .opa          (opa),
-      .expo         (lane_expo),
-      .one_a        (one_a),
-      .conj_a       (lane_conj_a),
-      .conj_b       (lane_conj_b),
-      .neg          (lane_neg),
-      .opb          (opb),
-      .first        (lane_first),
-      .last         (lane_last),
-      .add_en       (lane_add_en),
-      .addend       (addend),
-      .result_valid (result_valid[lane]),
-      .result_acc   (result_acc[lane]),
-      .result_word  (result_word[lane])
-    );
-  end
+  mac_lane u_lane (
+    .clk          (gated_clk),
+    .rst_n        (rst_n),
+    .valid        (valid),
+    .opa          (opa),
+    .expo         (lane_expo),
+    .one_a        (one_a),
+    .conj_a       (lane_conj_a),
+    .conj_b       (lane_conj_b),
+    .neg          (lane_neg),
+    .opb          (opb),
+    .first        (lane_first),
+    .last         (lane_last),
+    .add_en       (lane_add_en),
+    .addend       (addend),
+    .result_valid (result_valid),
+    .result_acc   (result_acc),
+    .result_word  (result_word)
+  );
 
   // state banks
   for (genvar bank = 0; bank < 8; bank++) begin : g_bank

@@ -66,9 +66,9 @@ package eq_pkg;
     COP_END = 2'd1
   } cop_t;
 
-  // address stream: base + so * O + sk * k, modulo 1024
+  // address stream: base + so * O + sk * k, modulo 2048
   typedef struct packed {
-    logic [9:0]        base;
+    logic [10:0]       base;
     logic signed [5:0] so;
     logic signed [5:0] sk;
     logic              ext;
@@ -76,52 +76,53 @@ package eq_pkg;
   } stream_t;
 
   typedef struct packed {
-    logic [9:0] start;
-    unit_t      unit;
+    logic [10:0] start;
+    unit_t       unit;
 
     // vector instruction
-    logic [4:0] no;
-    logic [4:0] nk;
-    logic       each;
-    opa_t       opa;
-    logic       idx_a;
-    logic       xs;
-    rfilt_t     rfilt;
-    logic [1:0] expo;
-    logic       conj_a;
-    logic       conj_b;
-    logic       neg;
-    logic       hold_b;
-    logic       add_en;
-    dest_t      dest;
-    stream_t    b;
-    stream_t    c;
-    stream_t    d;
-    logic [4:0] sdst;
-    logic [3:0] soff;
-    logic [4:0] sadd;
-    ssign_t     ssign;
+    logic [5:0]  no;
+    logic [5:0]  nk;
+    logic        each;
+    opa_t        opa;
+    logic        idx_a;
+    logic        xs;
+    logic [5:0]  xoff;
+    rfilt_t      rfilt;
+    logic [1:0]  expo;
+    logic        conj_a;
+    logic        conj_b;
+    logic        neg;
+    logic        hold_b;
+    logic        add_en;
+    dest_t       dest;
+    stream_t     b;
+    stream_t     c;
+    stream_t     d;
+    logic [4:0]  sdst;
+    logic [3:0]  soff;
+    logic [4:0]  sadd;
+    ssign_t      ssign;
 
     // scalar instruction
-    sop_t       sop;
-    logic [3:0] n;
-    logic [4:0] sa;
-    logic [4:0] sb;
-    logic [4:0] sc;
-    logic [4:0] sd;
-    logic       ia;
-    logic       ib;
-    logic       sconj_a;
-    logic       sconj_b;
-    logic       sneg;
-    logic [1:0] sexpo;
-    logic       opv_slot;
-    logic [3:0] opv_index;
-    ldsel_t     ldsel;
-    logic [9:0] lbase;
+    sop_t        sop;
+    logic [3:0]  n;
+    logic [4:0]  sa;
+    logic [4:0]  sb;
+    logic [4:0]  sc;
+    logic [4:0]  sd;
+    logic        ia;
+    logic        ib;
+    logic        sconj_a;
+    logic        sconj_b;
+    logic        sneg;
+    logic [1:0]  sexpo;
+    logic        opv_slot;
+    logic [3:0]  opv_index;
+    ldsel_t      ldsel;
+    logic [10:0] lbase;
 
     // control instruction
-    cop_t       cop;
+    cop_t        cop;
   } instr_t;
 
   typedef enum logic [1:0] {

@@ -10,8 +10,8 @@ module lane_bus
   input  logic [1:0]       operand_valid,
   input  logic [1:0]       load_b,
   input  logic [1:0]       load_c,
-  input  logic [1:0][1:0]  source_b,
-  input  logic [1:0][1:0]  source_c,
+  input  logic [1:0][2:0]  source_b,
+  input  logic [1:0][2:0]  source_c,
   input  opa_t [1:0]       opa_select,
   input  logic [1:0][31:0] regressor_data,
   input  logic [1:0][31:0] opv_data,
@@ -22,7 +22,7 @@ module lane_bus
   input  logic [1:0]       conj_a_in,
   input  logic [1:0]       conj_b_in,
   input  logic [1:0]       neg_in,
-  input  logic [3:0][47:0] bank_data,
+  input  logic [7:0][47:0] bank_data,
 
   // to the lane, cycle t+3
   output logic [1:0]       valid,

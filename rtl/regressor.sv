@@ -8,9 +8,9 @@ module regressor (
   input  logic [31:0]          decision,
   input  logic                 load_second,
   input  logic [3:0][31:0]     second_samples,
-  input  logic [1:0][1:0][5:0] read_row,
-  input  logic [1:0][1:0][1:0] read_filter,
-  output logic [1:0][1:0][31:0] read_data,
+  input  logic [1:0][5:0]      read_row,
+  input  logic [1:0][1:0]      read_filter,
+  output logic [1:0][31:0]     read_data,
   input  logic [3:0]           load_channel,
   input  logic                 load_tail,
   output logic [31:0]          load_data
@@ -18,11 +18,21 @@ module regressor (
 
   import eq_pkg::*;
 
-  localparam int LOW_ENTRIES = 25;
-  localparam int HIGH_ENTRIES = 24;
+  localparam int ENTRIES = 49;
 
-  logic [31:0] low_entry [LOW_ENTRIES];
-  logic [31:0] high_entry [HIGH_ENTRIES];
+  // Channels are held in the order 2, 3, 4, 0, 1, 5, 6, 7, 8, five entries each and nine for
+  // the decisions, so that both halves of the filter are one range of rows.
+  localparam int HEAD_CH2 = 0;
+  localparam int HEAD_CH3 = 5;
+  localparam int HEAD_CH4 = 10;
+  localparam int HEAD_CH0 = 15;
+  localparam int HEAD_CH1 = 20;
+  localparam int HEAD_CH5 = 25;
+  localparam int HEAD_CH6 = 30;
+  localparam int HEAD_CH7 = 35;
+  localparam int HEAD_CH8 = 40;
+
+  logic [31:0] entry [ENTRIES];
   logic        gated_clk;
 
   // the entries change only at a symbol boundary
@@ -33,58 +43,43 @@ module regressor (
     .gated_clk   (gated_clk)
   );
 
-  // lane 0: channels 0 to 4, four taps each, second samples first
-  always_ff @(posedge gated_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int row = 0; row < LOW_ENTRIES; row++)
-        low_entry[row] <= '0;
-    end else if (clear) begin
-      for (int row = 0; row < LOW_ENTRIES; row++)
-        low_entry[row] <= '0;
-    end else if (shift) begin
-      for (int row = 1; row < LOW_ENTRIES; row++)
-        if (row % 5 != 0)
-          low_entry[row] <= low_entry[row - 1];
-      low_entry[0]  <= '0;
-      low_entry[5]  <= '0;
-      low_entry[10] <= first_samples[0];
-      low_entry[15] <= first_samples[1];
-      low_entry[20] <= first_samples[2];
-    end else if (load_second) begin
-      low_entry[0]  <= second_samples[0];
-      low_entry[5]  <= second_samples[1];
-    end
-  end
+  function automatic logic is_head(input int row);
+    return row % 5 == 0 && row <= HEAD_CH8;
+  endfunction
 
-  // lane 1: channels 5 to 7 with four taps, channel 8 with eight
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int row = 0; row < HIGH_ENTRIES; row++)
-        high_entry[row] <= '0;
+      for (int row = 0; row < ENTRIES; row++)
+        entry[row] <= '0;
     end else if (clear) begin
-      for (int row = 0; row < HIGH_ENTRIES; row++)
-        high_entry[row] <= '0;
+      for (int row = 0; row < ENTRIES; row++)
+        entry[row] <= '0;
     end else if (shift) begin
-      for (int row = 1; row < HIGH_ENTRIES; row++)
-        if (row != 5 && row != 10 && row != 15)
-          high_entry[row] <= high_entry[row - 1];
-      high_entry[0]  <= '0;
-      high_entry[5]  <= '0;
-      high_entry[10] <= first_samples[3];
-      high_entry[15] <= decision;
+      for (int row = 1; row < ENTRIES; row++)
+        if (!is_head(row))
+          entry[row] <= entry[row - 1];
+      entry[HEAD_CH2] <= first_samples[0];
+      entry[HEAD_CH3] <= first_samples[1];
+      entry[HEAD_CH4] <= first_samples[2];
+      entry[HEAD_CH0] <= '0;
+      entry[HEAD_CH1] <= '0;
+      entry[HEAD_CH5] <= '0;
+      entry[HEAD_CH6] <= '0;
+      entry[HEAD_CH7] <= first_samples[3];
+      entry[HEAD_CH8] <= decision;
     end else if (load_second) begin
-      high_entry[0]  <= second_samples[2];
-      high_entry[5]  <= second_samples[3];
+      entry[HEAD_CH0] <= second_samples[0];
+      entry[HEAD_CH1] <= second_samples[1];
+      entry[HEAD_CH5] <= second_samples[2];
+      entry[HEAD_CH6] <= second_samples[3];
     end
   end
 
   // slot read ports
-  function automatic logic low_head(input logic [5:0] row);
-    return row == 0 || row == 5 || row == 10 || row == 15 || row == 20;
-  endfunction
-
-  function automatic logic high_head(input logic [5:0] row);
-    return row == 0 || row == 5 || row == 10 || row == 15;
+  function automatic logic head_row(input logic [5:0] row);
+    return row == 6'(HEAD_CH2) || row == 6'(HEAD_CH3) || row == 6'(HEAD_CH4) || row == 6'(HEAD_CH0)
+           || row == 6'(HEAD_CH1) || row == 6'(HEAD_CH5) || row == 6'(HEAD_CH6) || row == 6'(HEAD_CH7)
+           || row == 6'(HEAD_CH8);
   endfunction
 
   function automatic logic keep_entry(input logic head, input logic [1:0] filter);
@@ -98,42 +93,36 @@ module regressor (
   // rows past the end read zero
   always_comb begin
     for (int slot = 0; slot < 2; slot++) begin
-      read_data[0][slot] = '0;
-      read_data[1][slot] = '0;
-      for (int row = 0; row < LOW_ENTRIES; row++)
-        if (read_row[0][slot] == 6'(row))
-          read_data[0][slot] = low_entry[row];
-      for (int row = 0; row < HIGH_ENTRIES; row++)
-        if (read_row[1][slot] == 6'(row))
-          read_data[1][slot] = high_entry[row];
-      if (!keep_entry(low_head(read_row[0][slot]), read_filter[0][slot]))
-        read_data[0][slot] = '0;
-      if (!keep_entry(high_head(read_row[1][slot]), read_filter[1][slot]))
-        read_data[1][slot] = '0;
+      read_data[slot] = '0;
+      for (int row = 0; row < ENTRIES; row++)
+        if (read_row[slot] == 6'(row))
+          read_data[slot] = entry[row];
+      if (!keep_entry(head_row(read_row[slot]), read_filter[slot]))
+        read_data[slot] = '0;
     end
   end
 
   // head and tail of a channel for the scalar unit
   always_comb begin
     case ({load_tail, load_channel})
-      5'h00: load_data = low_entry[0];
-      5'h01: load_data = low_entry[5];
-      5'h02: load_data = low_entry[10];
-      5'h03: load_data = low_entry[15];
-      5'h04: load_data = low_entry[20];
-      5'h05: load_data = high_entry[0];
-      5'h06: load_data = high_entry[5];
-      5'h07: load_data = high_entry[10];
-      5'h08: load_data = high_entry[15];
-      5'h10: load_data = low_entry[4];
-      5'h11: load_data = low_entry[9];
-      5'h12: load_data = low_entry[14];
-      5'h13: load_data = low_entry[19];
-      5'h14: load_data = low_entry[24];
-      5'h15: load_data = high_entry[4];
-      5'h16: load_data = high_entry[9];
-      5'h17: load_data = high_entry[14];
-      5'h18: load_data = high_entry[23];
+      5'h00: load_data = entry[HEAD_CH0];
+      5'h01: load_data = entry[HEAD_CH1];
+      5'h02: load_data = entry[HEAD_CH2];
+      5'h03: load_data = entry[HEAD_CH3];
+      5'h04: load_data = entry[HEAD_CH4];
+      5'h05: load_data = entry[HEAD_CH5];
+      5'h06: load_data = entry[HEAD_CH6];
+      5'h07: load_data = entry[HEAD_CH7];
+      5'h08: load_data = entry[HEAD_CH8];
+      5'h10: load_data = entry[HEAD_CH0 + 4];
+      5'h11: load_data = entry[HEAD_CH1 + 4];
+      5'h12: load_data = entry[HEAD_CH2 + 4];
+      5'h13: load_data = entry[HEAD_CH3 + 4];
+      5'h14: load_data = entry[HEAD_CH4 + 4];
+      5'h15: load_data = entry[HEAD_CH5 + 4];
+      5'h16: load_data = entry[HEAD_CH6 + 4];
+      5'h17: load_data = entry[HEAD_CH7 + 4];
+      5'h18: load_data = entry[HEAD_CH8 + 8];
       default: load_data = '0;
     endcase
   end

@@ -3,28 +3,28 @@ package seq_program;
 
   import eq_pkg::*;
 
-  localparam int PROGRAM_LANES = 2;
-  localparam int EARLY_LENGTH = 133;
-  localparam int EARLY_COUNT = 9;
-  localparam int FINAL_LENGTH = 16;
+  localparam int PROGRAM_LANES = 1;
+  localparam int EARLY_LENGTH = 256;
+  localparam int EARLY_COUNT = 16;
+  localparam int FINAL_LENGTH = 24;
   localparam int FINAL_COUNT = 4;
-  localparam int RLS_LENGTH = 605;
-  localparam int RLS_COUNT = 124;
+  localparam int RLS_LENGTH = 1012;
+  localparam int RLS_COUNT = 58;
 
-  function automatic logic [9:0] segment_length(input segment_t segment);
+  function automatic logic [10:0] segment_length(input segment_t segment);
     case (segment)
-      SEG_EARLY: return 10'd133;
-      SEG_FINAL: return 10'd16;
-      SEG_RLS: return 10'd605;
-      default: return 10'd0;
+      SEG_EARLY: return 11'd256;
+      SEG_FINAL: return 11'd24;
+      SEG_RLS: return 11'd1012;
+      default: return 11'd0;
     endcase
   endfunction
 
   function automatic logic [6:0] segment_count(input segment_t segment);
     case (segment)
-      SEG_EARLY: return 7'd9;
+      SEG_EARLY: return 7'd16;
       SEG_FINAL: return 7'd4;
-      SEG_RLS: return 7'd124;
+      SEG_RLS: return 7'd58;
       default: return 7'd0;
     endcase
   endfunction
@@ -37,7 +37,7 @@ package seq_program;
         case (index)
           // lambda_inv vector
           7'd0: begin
-            word.start = 10'd0;
+            word.start = 11'd0;
             word.unit = UNIT_SCALAR;
             word.sop = SOP_OPV;
             word.n = 4'd9;
@@ -47,104 +47,212 @@ package seq_program;
           end
           // forward sums
           7'd1: begin
-            word.start = 10'd0;
+            word.start = 11'd0;
             word.unit = UNIT_SLOT0;
             word.dest = DEST_SUM;
-            word.no = 5'd5;
-            word.nk = 5'd20;
+            word.no = 6'd5;
+            word.nk = 6'd40;
             word.idx_a = 1'd1;
             word.xs = 1'd1;
             word.conj_b = 1'd1;
-            word.b.base = 10'd1;
+            word.b.base = 11'd1;
             word.b.so = 6'sd1;
             word.b.sk = 6'sd9;
             word.b.rel = 1'b1;
           end
-          // forward partial sums
+          // forward partial sum 5.0
           7'd2: begin
-            word.start = 10'd0;
+            word.start = 11'd0;
             word.unit = UNIT_SLOT1;
-            word.no = 5'd4;
-            word.nk = 5'd20;
+            word.no = 6'd1;
+            word.nk = 6'd20;
             word.idx_a = 1'd1;
             word.xs = 1'd1;
             word.conj_b = 1'd1;
-            word.b.base = 10'd6;
-            word.b.so = 6'sd1;
+            word.b.base = 11'd6;
             word.b.sk = 6'sd9;
             word.b.rel = 1'b1;
-            word.d.base = 10'd1012;
-            word.d.so = 6'sd1;
+            word.d.base = 11'd995;
             word.d.rel = 1'b1;
           end
           // gamma(n-1)
           7'd3: begin
-            word.start = 10'd9;
+            word.start = 11'd9;
             word.unit = UNIT_SCALAR;
             word.sop = SOP_LDB;
             word.ldsel = LDSEL_INDEX;
             word.n = 4'd1;
             word.sd = 5'd29;
-            word.lbase = 10'd1010;
+            word.lbase = 11'd1503;
+          end
+          // forward partial sum 5.1
+          7'd4: begin
+            word.start = 11'd20;
+            word.unit = UNIT_SLOT1;
+            word.no = 6'd1;
+            word.nk = 6'd20;
+            word.idx_a = 1'd1;
+            word.xs = 1'd1;
+            word.conj_b = 1'd1;
+            word.xoff = 6'd20;
+            word.b.base = 11'd186;
+            word.b.sk = 6'sd9;
+            word.b.rel = 1'b1;
+            word.d.base = 11'd999;
+            word.d.rel = 1'b1;
+          end
+          // forward partial sum 6.0
+          7'd5: begin
+            word.start = 11'd40;
+            word.unit = UNIT_SLOT1;
+            word.no = 6'd1;
+            word.nk = 6'd20;
+            word.idx_a = 1'd1;
+            word.xs = 1'd1;
+            word.conj_b = 1'd1;
+            word.b.base = 11'd7;
+            word.b.sk = 6'sd9;
+            word.b.rel = 1'b1;
+            word.d.base = 11'd996;
+            word.d.rel = 1'b1;
+          end
+          // forward partial sum 6.1
+          7'd6: begin
+            word.start = 11'd60;
+            word.unit = UNIT_SLOT1;
+            word.no = 6'd1;
+            word.nk = 6'd20;
+            word.idx_a = 1'd1;
+            word.xs = 1'd1;
+            word.conj_b = 1'd1;
+            word.xoff = 6'd20;
+            word.b.base = 11'd187;
+            word.b.sk = 6'sd9;
+            word.b.rel = 1'b1;
+            word.d.base = 11'd1000;
+            word.d.rel = 1'b1;
+          end
+          // forward partial sum 7.0
+          7'd7: begin
+            word.start = 11'd80;
+            word.unit = UNIT_SLOT1;
+            word.no = 6'd1;
+            word.nk = 6'd20;
+            word.idx_a = 1'd1;
+            word.xs = 1'd1;
+            word.conj_b = 1'd1;
+            word.b.base = 11'd8;
+            word.b.sk = 6'sd9;
+            word.b.rel = 1'b1;
+            word.d.base = 11'd997;
+            word.d.rel = 1'b1;
+          end
+          // forward partial sum 7.1
+          7'd8: begin
+            word.start = 11'd100;
+            word.unit = UNIT_SLOT1;
+            word.no = 6'd1;
+            word.nk = 6'd20;
+            word.idx_a = 1'd1;
+            word.xs = 1'd1;
+            word.conj_b = 1'd1;
+            word.xoff = 6'd20;
+            word.b.base = 11'd188;
+            word.b.sk = 6'sd9;
+            word.b.rel = 1'b1;
+            word.d.base = 11'd1001;
+            word.d.rel = 1'b1;
+          end
+          // forward partial sum 8.0
+          7'd9: begin
+            word.start = 11'd120;
+            word.unit = UNIT_SLOT1;
+            word.no = 6'd1;
+            word.nk = 6'd20;
+            word.idx_a = 1'd1;
+            word.xs = 1'd1;
+            word.conj_b = 1'd1;
+            word.b.base = 11'd9;
+            word.b.sk = 6'sd9;
+            word.b.rel = 1'b1;
+            word.d.base = 11'd998;
+            word.d.rel = 1'b1;
+          end
+          // forward partial sum 8.1
+          7'd10: begin
+            word.start = 11'd140;
+            word.unit = UNIT_SLOT1;
+            word.no = 6'd1;
+            word.nk = 6'd20;
+            word.idx_a = 1'd1;
+            word.xs = 1'd1;
+            word.conj_b = 1'd1;
+            word.xoff = 6'd20;
+            word.b.base = 11'd189;
+            word.b.sk = 6'sd9;
+            word.b.rel = 1'b1;
+            word.d.base = 11'd1002;
+            word.d.rel = 1'b1;
           end
           // Q scale
-          7'd4: begin
-            word.start = 10'd80;
+          7'd11: begin
+            word.start = 11'd160;
             word.unit = UNIT_SLOT1;
             word.opa = OPA_OPV;
-            word.no = 5'd5;
-            word.nk = 5'd9;
+            word.no = 6'd9;
+            word.nk = 6'd9;
             word.each = 1'd1;
             word.idx_a = 1'd1;
             word.expo = 2'd1;
-            word.b.base = 10'd402;
+            word.b.base = 11'd1384;
             word.b.so = 6'sd9;
             word.b.sk = 6'sd1;
             word.b.rel = 1'b1;
-            word.d.base = 10'd914;
+            word.d.base = 11'd1896;
             word.d.so = 6'sd9;
             word.d.sk = 6'sd1;
             word.d.rel = 1'b1;
           end
-          // forward sums combine
-          7'd5: begin
-            word.start = 10'd100;
-            word.unit = UNIT_SLOT0;
-            word.opa = OPA_ONE;
-            word.dest = DEST_SUM;
-            word.no = 5'd4;
-            word.nk = 5'd1;
-            word.sdst = 5'd5;
-            word.b.base = 10'd1012;
-            word.b.so = 6'sd1;
-            word.b.rel = 1'b1;
-          end
           // filter older taps
-          7'd6: begin
-            word.start = 10'd105;
+          7'd12: begin
+            word.start = 11'd200;
             word.unit = UNIT_SLOT0;
             word.dest = DEST_SUM;
-            word.no = 5'd1;
-            word.nk = 5'd20;
+            word.no = 6'd1;
+            word.nk = 6'd40;
             word.idx_a = 1'd1;
             word.conj_b = 1'd1;
             word.sdst = 5'd9;
-            word.b.base = 10'd382;
+            word.b.base = 11'd1465;
             word.b.sk = 6'sd1;
             word.b.rel = 1'b1;
           end
           // lambda vector
-          7'd7: begin
-            word.start = 10'd117;
+          7'd13: begin
+            word.start = 11'd233;
             word.unit = UNIT_SCALAR;
             word.sop = SOP_OPV;
             word.n = 4'd9;
             word.sa = 5'd30;
             word.opv_slot = 1'd1;
           end
+          // forward sums combine
+          7'd14: begin
+            word.start = 11'd240;
+            word.unit = UNIT_SLOT0;
+            word.opa = OPA_ONE;
+            word.dest = DEST_SUM;
+            word.no = 6'd4;
+            word.nk = 6'd2;
+            word.sdst = 5'd5;
+            word.b.base = 11'd995;
+            word.b.so = 6'sd1;
+            word.b.sk = 6'sd4;
+            word.b.rel = 1'b1;
+          end
           // end
-          7'd8: begin
-            word.start = 10'd133;
+          7'd15: begin
+            word.start = 11'd256;
             word.unit = UNIT_CONTROL;
             word.cop = COP_END;
           end
@@ -155,24 +263,25 @@ package seq_program;
         case (index)
           // filter newest taps
           7'd0: begin
-            word.start = 10'd0;
+            word.start = 11'd0;
             word.unit = UNIT_SLOT0;
             word.rfilt = RFILT_HEAD_ONLY;
             word.dest = DEST_SUM;
             word.ssign = SSIGN_PLUS;
-            word.no = 5'd1;
-            word.nk = 5'd5;
+            word.no = 6'd1;
+            word.nk = 6'd13;
             word.idx_a = 1'd1;
             word.conj_b = 1'd1;
             word.sdst = 5'd10;
             word.sadd = 5'd9;
-            word.b.base = 10'd382;
+            word.xoff = 6'd12;
+            word.b.base = 11'd1477;
             word.b.sk = 6'sd1;
             word.b.rel = 1'b1;
           end
           // xi
           7'd1: begin
-            word.start = 10'd0;
+            word.start = 11'd0;
             word.unit = UNIT_SCALAR;
             word.sop = SOP_LDR;
             word.n = 4'd9;
@@ -180,7 +289,7 @@ package seq_program;
           end
           // slice
           7'd2: begin
-            word.start = 10'd13;
+            word.start = 11'd21;
             word.unit = UNIT_SCALAR;
             word.sop = SOP_SLICE;
             word.n = 4'd1;
@@ -189,7 +298,7 @@ package seq_program;
           end
           // end
           7'd3: begin
-            word.start = 10'd16;
+            word.start = 11'd24;
             word.unit = UNIT_CONTROL;
             word.cop = COP_END;
           end
@@ -200,7 +309,7 @@ package seq_program;
         case (index)
           // e_f
           7'd0: begin
-            word.start = 10'd0;
+            word.start = 11'd0;
             word.unit = UNIT_SCALAR;
             word.sop = SOP_SUB;
             word.n = 4'd9;
@@ -210,84 +319,127 @@ package seq_program;
           end
           // beta scale
           7'd1: begin
-            word.start = 10'd0;
+            word.start = 11'd0;
             word.unit = UNIT_SLOT1;
             word.opa = OPA_OPV;
-            word.no = 5'd5;
-            word.nk = 5'd9;
+            word.no = 6'd9;
+            word.nk = 6'd9;
             word.each = 1'd1;
             word.idx_a = 1'd1;
-            word.b.base = 10'd447;
+            word.b.base = 11'd914;
             word.b.so = 6'sd9;
             word.b.sk = 6'sd1;
             word.b.rel = 1'b1;
-            word.d.base = 10'd959;
+            word.d.base = 11'd402;
             word.d.so = 6'sd9;
             word.d.sk = 6'sd1;
             word.d.rel = 1'b1;
           end
           // e_f vector
           7'd2: begin
-            word.start = 10'd9;
+            word.start = 11'd9;
             word.unit = UNIT_SCALAR;
             word.sop = SOP_OPV;
             word.n = 4'd9;
             word.ia = 1'd1;
             word.sexpo = 2'd1;
           end
-          // u
+          // u rows 0
           7'd3: begin
-            word.start = 10'd12;
+            word.start = 11'd12;
             word.unit = UNIT_SLOT0;
             word.opa = OPA_OPV;
-            word.dest = DEST_SPLIT;
-            word.no = 5'd5;
-            word.nk = 5'd9;
+            word.dest = DEST_SUM;
+            word.no = 6'd3;
+            word.nk = 6'd9;
             word.idx_a = 1'd1;
             word.expo = 2'd1;
-            word.sdst = 5'd18;
-            word.soff = 4'd5;
-            word.b.base = 10'd402;
+            word.sdst = 5'd20;
+            word.b.base = 11'd1384;
             word.b.so = 6'sd9;
             word.b.sk = 6'sd1;
             word.b.rel = 1'b1;
           end
-          // gamma e_f
+          // gamma e_f 0
           7'd4: begin
-            word.start = 10'd18;
+            word.start = 11'd18;
             word.unit = UNIT_SCALAR;
             word.sop = SOP_MUL;
-            word.n = 4'd5;
+            word.n = 4'd4;
             word.sb = 5'd29;
             word.sd = 5'd9;
             word.ia = 1'd1;
             word.sexpo = 2'd1;
           end
-          // gamma e_f upper
+          // gamma e_f 4
           7'd5: begin
-            word.start = 10'd27;
+            word.start = 11'd22;
             word.unit = UNIT_SCALAR;
             word.sop = SOP_MUL;
             word.n = 4'd4;
-            word.sa = 5'd5;
+            word.sa = 5'd4;
             word.sb = 5'd29;
-            word.sd = 5'd14;
+            word.sd = 5'd13;
+            word.ia = 1'd1;
+            word.sexpo = 2'd1;
+          end
+          // gamma e_f 8
+          7'd6: begin
+            word.start = 11'd27;
+            word.unit = UNIT_SCALAR;
+            word.sop = SOP_MUL;
+            word.n = 4'd1;
+            word.sa = 5'd8;
+            word.sb = 5'd29;
+            word.sd = 5'd17;
             word.ia = 1'd1;
             word.sexpo = 2'd1;
           end
           // g(n-1)
-          7'd6: begin
-            word.start = 10'd32;
+          7'd7: begin
+            word.start = 11'd28;
             word.unit = UNIT_SCALAR;
             word.sop = SOP_LDB;
             word.ldsel = LDSEL_INDEX;
             word.n = 4'd1;
             word.sd = 5'd29;
-            word.lbase = 10'd1009;
+            word.lbase = 11'd1502;
+          end
+          // u rows 3
+          7'd8: begin
+            word.start = 11'd39;
+            word.unit = UNIT_SLOT0;
+            word.opa = OPA_OPV;
+            word.dest = DEST_SUM;
+            word.no = 6'd2;
+            word.nk = 6'd9;
+            word.idx_a = 1'd1;
+            word.expo = 2'd1;
+            word.sdst = 5'd18;
+            word.b.base = 11'd1411;
+            word.b.so = 6'sd9;
+            word.b.sk = 6'sd1;
+            word.b.rel = 1'b1;
+          end
+          // u rows 5
+          7'd9: begin
+            word.start = 11'd57;
+            word.unit = UNIT_SLOT0;
+            word.opa = OPA_OPV;
+            word.dest = DEST_SUM;
+            word.no = 6'd4;
+            word.nk = 6'd9;
+            word.idx_a = 1'd1;
+            word.expo = 2'd1;
+            word.sdst = 5'd23;
+            word.b.base = 11'd1429;
+            word.b.so = 6'sd9;
+            word.b.sk = 6'sd1;
+            word.b.rel = 1'b1;
           end
           // gamma e_f vector
-          7'd7: begin
-            word.start = 10'd37;
+          7'd10: begin
+            word.start = 11'd73;
             word.unit = UNIT_SCALAR;
             word.sop = SOP_OPV;
             word.n = 4'd9;
@@ -298,56 +450,72 @@ package seq_program;
             word.opv_slot = 1'd1;
           end
           // u vector
-          7'd8: begin
-            word.start = 10'd61;
+          7'd11: begin
+            word.start = 11'd93;
             word.unit = UNIT_SCALAR;
             word.sop = SOP_OPV;
             word.n = 4'd9;
             word.sa = 5'd18;
             word.ia = 1'd1;
           end
-          // extended gain row 3
-          7'd9: begin
-            word.start = 10'd64;
+          // extended gain rows
+          7'd12: begin
+            word.start = 11'd96;
             word.unit = UNIT_SLOT0;
             word.opa = OPA_OPV;
-            word.no = 5'd1;
-            word.nk = 5'd9;
+            word.no = 6'd17;
+            word.nk = 6'd9;
             word.idx_a = 1'd1;
             word.neg = 1'd1;
             word.add_en = 1'd1;
-            word.b.base = 10'd28;
+            word.b.base = 11'd10;
+            word.b.so = 6'sd18;
             word.b.sk = 6'sd1;
             word.b.rel = 1'b1;
-            word.c.base = 10'd185;
+            word.c.base = 11'd363;
+            word.c.so = 6'sd2;
             word.c.rel = 1'b1;
-            word.d.base = 10'd697;
+            word.d.base = 11'd875;
+            word.d.so = 6'sd2;
             word.d.rel = 1'b1;
           end
-          // A update row 3
-          7'd10: begin
-            word.start = 10'd64;
+          // A update rows
+          7'd13: begin
+            word.start = 11'd96;
             word.unit = UNIT_SLOT1;
             word.opa = OPA_OPV;
-            word.no = 5'd1;
-            word.nk = 5'd9;
+            word.no = 6'd17;
+            word.nk = 6'd9;
             word.each = 1'd1;
             word.idx_a = 1'd1;
             word.expo = 2'd1;
             word.hold_b = 1'd1;
             word.add_en = 1'd1;
-            word.b.base = 10'd185;
+            word.b.base = 11'd363;
+            word.b.so = 6'sd2;
             word.b.rel = 1'b1;
-            word.c.base = 10'd28;
+            word.c.base = 11'd10;
+            word.c.so = 6'sd18;
             word.c.sk = 6'sd1;
             word.c.rel = 1'b1;
-            word.d.base = 10'd540;
+            word.d.base = 11'd522;
+            word.d.so = 6'sd18;
             word.d.sk = 6'sd1;
             word.d.rel = 1'b1;
           end
+          // u store
+          7'd14: begin
+            word.start = 11'd102;
+            word.unit = UNIT_SCALAR;
+            word.sop = SOP_STB;
+            word.ldsel = LDSEL_INDEX;
+            word.n = 4'd9;
+            word.sa = 5'd18;
+            word.lbase = 11'd1508;
+          end
           // g_x
-          7'd11: begin
-            word.start = 10'd70;
+          7'd15: begin
+            word.start = 11'd111;
             word.unit = UNIT_SCALAR;
             word.sop = SOP_MAC;
             word.n = 4'd9;
@@ -359,144 +527,27 @@ package seq_program;
             word.sconj_b = 1'd1;
             word.sexpo = 2'd1;
           end
-          // extended gain row 7
-          7'd12: begin
-            word.start = 10'd73;
-            word.unit = UNIT_SLOT0;
-            word.opa = OPA_OPV;
-            word.no = 5'd1;
-            word.nk = 5'd9;
-            word.idx_a = 1'd1;
-            word.neg = 1'd1;
-            word.add_en = 1'd1;
-            word.b.base = 10'd64;
-            word.b.sk = 6'sd1;
-            word.b.rel = 1'b1;
-            word.c.base = 10'd189;
-            word.c.rel = 1'b1;
-            word.d.base = 10'd701;
-            word.d.rel = 1'b1;
-          end
-          // A update row 7
-          7'd13: begin
-            word.start = 10'd73;
-            word.unit = UNIT_SLOT1;
-            word.opa = OPA_OPV;
-            word.no = 5'd1;
-            word.nk = 5'd9;
-            word.each = 1'd1;
-            word.idx_a = 1'd1;
-            word.expo = 2'd1;
-            word.hold_b = 1'd1;
-            word.add_en = 1'd1;
-            word.b.base = 10'd189;
-            word.b.rel = 1'b1;
-            word.c.base = 10'd64;
-            word.c.sk = 6'sd1;
-            word.c.rel = 1'b1;
-            word.d.base = 10'd576;
-            word.d.sk = 6'sd1;
-            word.d.rel = 1'b1;
-          end
           // g_x real
-          7'd14: begin
-            word.start = 10'd81;
+          7'd16: begin
+            word.start = 11'd122;
             word.unit = UNIT_SCALAR;
             word.sop = SOP_REAL;
             word.n = 4'd1;
             word.sa = 5'd29;
             word.sd = 5'd29;
           end
-          // extended gain row 11
-          7'd15: begin
-            word.start = 10'd82;
-            word.unit = UNIT_SLOT0;
-            word.opa = OPA_OPV;
-            word.no = 5'd1;
-            word.nk = 5'd9;
-            word.idx_a = 1'd1;
-            word.neg = 1'd1;
-            word.add_en = 1'd1;
-            word.b.base = 10'd100;
-            word.b.sk = 6'sd1;
-            word.b.rel = 1'b1;
-            word.c.base = 10'd193;
-            word.c.rel = 1'b1;
-            word.d.base = 10'd705;
-            word.d.rel = 1'b1;
-          end
-          // A update row 11
-          7'd16: begin
-            word.start = 10'd82;
-            word.unit = UNIT_SLOT1;
-            word.opa = OPA_OPV;
-            word.no = 5'd1;
-            word.nk = 5'd9;
-            word.each = 1'd1;
-            word.idx_a = 1'd1;
-            word.expo = 2'd1;
-            word.hold_b = 1'd1;
-            word.add_en = 1'd1;
-            word.b.base = 10'd193;
-            word.b.rel = 1'b1;
-            word.c.base = 10'd100;
-            word.c.sk = 6'sd1;
-            word.c.rel = 1'b1;
-            word.d.base = 10'd612;
-            word.d.sk = 6'sd1;
-            word.d.rel = 1'b1;
-          end
           // gamma_x
           7'd17: begin
-            word.start = 10'd84;
+            word.start = 11'd125;
             word.unit = UNIT_SCALAR;
             word.sop = SOP_RECIP;
             word.n = 4'd1;
             word.sa = 5'd29;
             word.sd = 5'd27;
           end
-          // extended gain row 15
-          7'd18: begin
-            word.start = 10'd91;
-            word.unit = UNIT_SLOT0;
-            word.opa = OPA_OPV;
-            word.no = 5'd1;
-            word.nk = 5'd9;
-            word.idx_a = 1'd1;
-            word.neg = 1'd1;
-            word.add_en = 1'd1;
-            word.b.base = 10'd136;
-            word.b.sk = 6'sd1;
-            word.b.rel = 1'b1;
-            word.c.base = 10'd197;
-            word.c.rel = 1'b1;
-            word.d.base = 10'd709;
-            word.d.rel = 1'b1;
-          end
-          // A update row 15
-          7'd19: begin
-            word.start = 10'd91;
-            word.unit = UNIT_SLOT1;
-            word.opa = OPA_OPV;
-            word.no = 5'd1;
-            word.nk = 5'd9;
-            word.each = 1'd1;
-            word.idx_a = 1'd1;
-            word.expo = 2'd1;
-            word.hold_b = 1'd1;
-            word.add_en = 1'd1;
-            word.b.base = 10'd197;
-            word.b.rel = 1'b1;
-            word.c.base = 10'd136;
-            word.c.sk = 6'sd1;
-            word.c.rel = 1'b1;
-            word.d.base = 10'd648;
-            word.d.sk = 6'sd1;
-            word.d.rel = 1'b1;
-          end
           // gamma_x / lambda
-          7'd20: begin
-            word.start = 10'd94;
+          7'd18: begin
+            word.start = 11'd135;
             word.unit = UNIT_SCALAR;
             word.sop = SOP_MUL;
             word.n = 4'd1;
@@ -506,8 +557,8 @@ package seq_program;
             word.sexpo = 2'd1;
           end
           // Q term
-          7'd21: begin
-            word.start = 10'd97;
+          7'd19: begin
+            word.start = 11'd138;
             word.unit = UNIT_SCALAR;
             word.sop = SOP_MUL;
             word.n = 4'd9;
@@ -516,136 +567,135 @@ package seq_program;
             word.ia = 1'd1;
             word.sexpo = 2'd1;
           end
-          // extended gain row 19
+          // extended gain row 39
+          7'd20: begin
+            word.start = 11'd249;
+            word.unit = UNIT_SLOT0;
+            word.opa = OPA_OPV;
+            word.no = 6'd1;
+            word.nk = 6'd9;
+            word.idx_a = 1'd1;
+            word.neg = 1'd1;
+            word.add_en = 1'd1;
+            word.b.base = 11'd352;
+            word.b.sk = 6'sd1;
+            word.b.rel = 1'b1;
+            word.c.base = 11'd401;
+            word.c.rel = 1'b1;
+            word.d.base = 11'd913;
+            word.d.rel = 1'b1;
+          end
+          // A update row 39
+          7'd21: begin
+            word.start = 11'd249;
+            word.unit = UNIT_SLOT1;
+            word.opa = OPA_OPV;
+            word.no = 6'd1;
+            word.nk = 6'd9;
+            word.each = 1'd1;
+            word.idx_a = 1'd1;
+            word.expo = 2'd1;
+            word.hold_b = 1'd1;
+            word.add_en = 1'd1;
+            word.b.base = 11'd401;
+            word.b.rel = 1'b1;
+            word.c.base = 11'd352;
+            word.c.sk = 6'sd1;
+            word.c.rel = 1'b1;
+            word.d.base = 11'd864;
+            word.d.sk = 6'sd1;
+            word.d.rel = 1'b1;
+          end
+          // extended gain rows
           7'd22: begin
-            word.start = 10'd100;
+            word.start = 11'd258;
             word.unit = UNIT_SLOT0;
             word.opa = OPA_OPV;
-            word.no = 5'd1;
-            word.nk = 5'd9;
+            word.no = 6'd2;
+            word.nk = 6'd9;
             word.idx_a = 1'd1;
             word.neg = 1'd1;
             word.add_en = 1'd1;
-            word.b.base = 10'd172;
+            word.b.base = 11'd316;
+            word.b.so = 6'sd18;
             word.b.sk = 6'sd1;
             word.b.rel = 1'b1;
-            word.c.base = 10'd201;
+            word.c.base = 11'd397;
+            word.c.so = 6'sd2;
             word.c.rel = 1'b1;
-            word.d.base = 10'd713;
+            word.d.base = 11'd909;
+            word.d.so = 6'sd2;
             word.d.rel = 1'b1;
           end
-          // A update row 19
+          // A update rows
           7'd23: begin
-            word.start = 10'd100;
+            word.start = 11'd258;
             word.unit = UNIT_SLOT1;
             word.opa = OPA_OPV;
-            word.no = 5'd1;
-            word.nk = 5'd9;
+            word.no = 6'd2;
+            word.nk = 6'd9;
             word.each = 1'd1;
             word.idx_a = 1'd1;
             word.expo = 2'd1;
             word.hold_b = 1'd1;
             word.add_en = 1'd1;
-            word.b.base = 10'd201;
+            word.b.base = 11'd397;
+            word.b.so = 6'sd2;
             word.b.rel = 1'b1;
-            word.c.base = 10'd172;
+            word.c.base = 11'd316;
+            word.c.so = 6'sd18;
             word.c.sk = 6'sd1;
             word.c.rel = 1'b1;
-            word.d.base = 10'd684;
+            word.d.base = 11'd828;
+            word.d.so = 6'sd18;
             word.d.sk = 6'sd1;
             word.d.rel = 1'b1;
-          end
-          // extended gain row 18
-          7'd24: begin
-            word.start = 10'd109;
-            word.unit = UNIT_SLOT0;
-            word.opa = OPA_OPV;
-            word.no = 5'd1;
-            word.nk = 5'd9;
-            word.idx_a = 1'd1;
-            word.neg = 1'd1;
-            word.add_en = 1'd1;
-            word.b.base = 10'd163;
-            word.b.sk = 6'sd1;
-            word.b.rel = 1'b1;
-            word.c.base = 10'd200;
-            word.c.rel = 1'b1;
-            word.d.base = 10'd712;
-            word.d.rel = 1'b1;
-          end
-          // A update row 18
-          7'd25: begin
-            word.start = 10'd109;
-            word.unit = UNIT_SLOT1;
-            word.opa = OPA_OPV;
-            word.no = 5'd1;
-            word.nk = 5'd9;
-            word.each = 1'd1;
-            word.idx_a = 1'd1;
-            word.expo = 2'd1;
-            word.hold_b = 1'd1;
-            word.add_en = 1'd1;
-            word.b.base = 10'd200;
-            word.b.rel = 1'b1;
-            word.c.base = 10'd163;
-            word.c.sk = 6'sd1;
-            word.c.rel = 1'b1;
-            word.d.base = 10'd675;
-            word.d.sk = 6'sd1;
-            word.d.rel = 1'b1;
-          end
-          // u store
-          7'd26: begin
-            word.start = 10'd111;
-            word.unit = UNIT_SCALAR;
-            word.sop = SOP_STB;
-            word.ldsel = LDSEL_INDEX;
-            word.n = 4'd9;
-            word.sa = 5'd18;
-            word.lbase = 10'd500;
           end
           // Q term vector
-          7'd27: begin
-            word.start = 10'd120;
+          7'd24: begin
+            word.start = 11'd268;
             word.unit = UNIT_SCALAR;
             word.sop = SOP_OPV;
             word.n = 4'd9;
             word.ia = 1'd1;
             word.sconj_a = 1'd1;
           end
-          // c_p
-          7'd28: begin
-            word.start = 10'd129;
-            word.unit = UNIT_SCALAR;
-            word.sop = SOP_LDB;
-            word.ldsel = LDSEL_TAIL;
-            word.n = 4'd9;
-            word.lbase = 10'd694;
-          end
-          // Q update row 0
-          7'd29: begin
-            word.start = 10'd137;
+          // Q update rows
+          7'd25: begin
+            word.start = 11'd276;
             word.unit = UNIT_SLOT0;
             word.opa = OPA_OPV;
-            word.no = 5'd1;
-            word.nk = 5'd9;
+            word.no = 6'd9;
+            word.nk = 6'd9;
             word.each = 1'd1;
             word.idx_a = 1'd1;
             word.neg = 1'd1;
             word.hold_b = 1'd1;
             word.add_en = 1'd1;
-            word.b.base = 10'd500;
+            word.b.base = 11'd1508;
+            word.b.so = 6'sd1;
             word.b.rel = 1'b1;
-            word.c.base = 10'd914;
+            word.c.base = 11'd1896;
+            word.c.so = 6'sd9;
             word.c.sk = 6'sd1;
             word.c.rel = 1'b1;
-            word.d.base = 10'd914;
+            word.d.base = 11'd1896;
+            word.d.so = 6'sd9;
             word.d.sk = 6'sd1;
             word.d.rel = 1'b1;
           end
+          // c_p
+          7'd26: begin
+            word.start = 11'd283;
+            word.unit = UNIT_SCALAR;
+            word.sop = SOP_LDB;
+            word.ldsel = LDSEL_TAIL;
+            word.n = 4'd9;
+            word.lbase = 11'd874;
+          end
           // c_p vector
-          7'd30: begin
-            word.start = 10'd138;
+          7'd27: begin
+            word.start = 11'd292;
             word.unit = UNIT_SCALAR;
             word.sop = SOP_OPV;
             word.n = 4'd9;
@@ -653,49 +703,55 @@ package seq_program;
             word.opv_slot = 1'd1;
           end
           // beta c_p
-          7'd31: begin
-            word.start = 10'd141;
+          7'd28: begin
+            word.start = 11'd295;
             word.unit = UNIT_SLOT1;
             word.opa = OPA_OPV;
-            word.no = 5'd5;
-            word.nk = 5'd9;
+            word.no = 6'd9;
+            word.nk = 6'd9;
             word.idx_a = 1'd1;
             word.expo = 2'd3;
-            word.b.base = 10'd447;
+            word.b.base = 11'd914;
             word.b.so = 6'sd9;
             word.b.sk = 6'sd1;
             word.b.rel = 1'b1;
-            word.d.base = 10'd505;
+            word.d.base = 11'd1526;
             word.d.so = 6'sd1;
             word.d.rel = 1'b1;
           end
-          // Q update rows
-          7'd32: begin
-            word.start = 10'd146;
+          // u vector again
+          7'd29: begin
+            word.start = 11'd349;
+            word.unit = UNIT_SCALAR;
+            word.sop = SOP_OPV;
+            word.n = 4'd9;
+            word.sa = 5'd18;
+            word.ia = 1'd1;
+          end
+          // extended gain rows
+          7'd30: begin
+            word.start = 11'd357;
             word.unit = UNIT_SLOT0;
             word.opa = OPA_OPV;
-            word.no = 5'd4;
-            word.nk = 5'd9;
-            word.each = 1'd1;
+            word.no = 6'd2;
+            word.nk = 6'd9;
             word.idx_a = 1'd1;
             word.neg = 1'd1;
-            word.hold_b = 1'd1;
             word.add_en = 1'd1;
-            word.b.base = 10'd501;
-            word.b.so = 6'sd1;
+            word.b.base = 11'd1;
+            word.b.so = 6'sd18;
+            word.b.sk = 6'sd1;
             word.b.rel = 1'b1;
-            word.c.base = 10'd923;
-            word.c.so = 6'sd9;
-            word.c.sk = 6'sd1;
+            word.c.base = 11'd362;
+            word.c.so = 6'sd2;
             word.c.rel = 1'b1;
-            word.d.base = 10'd923;
-            word.d.so = 6'sd9;
-            word.d.sk = 6'sd1;
+            word.d.base = 11'd874;
+            word.d.so = 6'sd2;
             word.d.rel = 1'b1;
           end
           // gamma e_f vector again
-          7'd33: begin
-            word.start = 10'd178;
+          7'd31: begin
+            word.start = 11'd368;
             word.unit = UNIT_SCALAR;
             word.sop = SOP_OPV;
             word.n = 4'd9;
@@ -705,106 +761,43 @@ package seq_program;
             word.sexpo = 2'd1;
             word.opv_slot = 1'd1;
           end
-          // u vector again
-          7'd34: begin
-            word.start = 10'd187;
-            word.unit = UNIT_SCALAR;
-            word.sop = SOP_OPV;
-            word.n = 4'd9;
-            word.sa = 5'd18;
-            word.ia = 1'd1;
-          end
-          // extended gain row 14
-          7'd35: begin
-            word.start = 10'd191;
-            word.unit = UNIT_SLOT0;
-            word.opa = OPA_OPV;
-            word.no = 5'd1;
-            word.nk = 5'd9;
-            word.idx_a = 1'd1;
-            word.neg = 1'd1;
-            word.add_en = 1'd1;
-            word.b.base = 10'd127;
-            word.b.sk = 6'sd1;
-            word.b.rel = 1'b1;
-            word.c.base = 10'd196;
-            word.c.rel = 1'b1;
-            word.d.base = 10'd708;
-            word.d.rel = 1'b1;
-          end
-          // A update row 14
-          7'd36: begin
-            word.start = 10'd191;
+          // A update rows
+          7'd32: begin
+            word.start = 11'd376;
             word.unit = UNIT_SLOT1;
             word.opa = OPA_OPV;
-            word.no = 5'd1;
-            word.nk = 5'd9;
+            word.no = 6'd20;
+            word.nk = 6'd9;
             word.each = 1'd1;
             word.idx_a = 1'd1;
             word.expo = 2'd1;
             word.hold_b = 1'd1;
             word.add_en = 1'd1;
-            word.b.base = 10'd196;
+            word.b.base = 11'd362;
+            word.b.so = 6'sd2;
             word.b.rel = 1'b1;
-            word.c.base = 10'd127;
+            word.c.base = 11'd1;
+            word.c.so = 6'sd18;
             word.c.sk = 6'sd1;
             word.c.rel = 1'b1;
-            word.d.base = 10'd639;
+            word.d.base = 11'd513;
+            word.d.so = 6'sd18;
             word.d.sk = 6'sd1;
             word.d.rel = 1'b1;
           end
           // beta c_p load
-          7'd37: begin
-            word.start = 10'd196;
+          7'd33: begin
+            word.start = 11'd377;
             word.unit = UNIT_SCALAR;
             word.sop = SOP_LDB;
             word.ldsel = LDSEL_INDEX;
             word.n = 4'd9;
             word.sd = 5'd9;
-            word.lbase = 10'd505;
-          end
-          // extended gain row 2
-          7'd38: begin
-            word.start = 10'd205;
-            word.unit = UNIT_SLOT0;
-            word.opa = OPA_OPV;
-            word.no = 5'd1;
-            word.nk = 5'd9;
-            word.idx_a = 1'd1;
-            word.neg = 1'd1;
-            word.add_en = 1'd1;
-            word.b.base = 10'd19;
-            word.b.sk = 6'sd1;
-            word.b.rel = 1'b1;
-            word.c.base = 10'd184;
-            word.c.rel = 1'b1;
-            word.d.base = 10'd696;
-            word.d.rel = 1'b1;
-          end
-          // A update row 2
-          7'd39: begin
-            word.start = 10'd205;
-            word.unit = UNIT_SLOT1;
-            word.opa = OPA_OPV;
-            word.no = 5'd1;
-            word.nk = 5'd9;
-            word.each = 1'd1;
-            word.idx_a = 1'd1;
-            word.expo = 2'd1;
-            word.hold_b = 1'd1;
-            word.add_en = 1'd1;
-            word.b.base = 10'd184;
-            word.b.rel = 1'b1;
-            word.c.base = 10'd19;
-            word.c.sk = 6'sd1;
-            word.c.rel = 1'b1;
-            word.d.base = 10'd531;
-            word.d.sk = 6'sd1;
-            word.d.rel = 1'b1;
+            word.lbase = 11'd1526;
           end
           // e_b
-          7'd40: begin
-            word.start = 10'd207;
+          7'd34: begin
+            word.start = 11'd388;
             word.unit = UNIT_SCALAR;
             word.sop = SOP_MUL;
             word.n = 4'd9;
@@ -813,48 +806,30 @@ package seq_program;
             word.sd = 5'd9;
             word.ia = 1'd1;
           end
-          // extended gain row 4
-          7'd41: begin
-            word.start = 10'd214;
+          // extended gain rows
+          7'd35: begin
+            word.start = 11'd394;
             word.unit = UNIT_SLOT0;
             word.opa = OPA_OPV;
-            word.no = 5'd1;
-            word.nk = 5'd9;
+            word.no = 6'd18;
+            word.nk = 6'd9;
             word.idx_a = 1'd1;
             word.neg = 1'd1;
             word.add_en = 1'd1;
-            word.b.base = 10'd37;
+            word.b.base = 11'd37;
+            word.b.so = 6'sd18;
             word.b.sk = 6'sd1;
             word.b.rel = 1'b1;
-            word.c.base = 10'd186;
+            word.c.base = 11'd366;
+            word.c.so = 6'sd2;
             word.c.rel = 1'b1;
-            word.d.base = 10'd698;
-            word.d.rel = 1'b1;
-          end
-          // A update row 4
-          7'd42: begin
-            word.start = 10'd214;
-            word.unit = UNIT_SLOT1;
-            word.opa = OPA_OPV;
-            word.no = 5'd1;
-            word.nk = 5'd9;
-            word.each = 1'd1;
-            word.idx_a = 1'd1;
-            word.expo = 2'd1;
-            word.hold_b = 1'd1;
-            word.add_en = 1'd1;
-            word.b.base = 10'd186;
-            word.b.rel = 1'b1;
-            word.c.base = 10'd37;
-            word.c.sk = 6'sd1;
-            word.c.rel = 1'b1;
-            word.d.base = 10'd549;
-            word.d.sk = 6'sd1;
+            word.d.base = 11'd878;
+            word.d.so = 6'sd2;
             word.d.rel = 1'b1;
           end
           // g
-          7'd43: begin
-            word.start = 10'd216;
+          7'd36: begin
+            word.start = 11'd397;
             word.unit = UNIT_SCALAR;
             word.sop = SOP_MAC;
             word.n = 4'd9;
@@ -867,48 +842,9 @@ package seq_program;
             word.sneg = 1'd1;
             word.sexpo = 2'd1;
           end
-          // extended gain row 1
-          7'd44: begin
-            word.start = 10'd223;
-            word.unit = UNIT_SLOT0;
-            word.opa = OPA_OPV;
-            word.no = 5'd1;
-            word.nk = 5'd9;
-            word.idx_a = 1'd1;
-            word.neg = 1'd1;
-            word.add_en = 1'd1;
-            word.b.base = 10'd10;
-            word.b.sk = 6'sd1;
-            word.b.rel = 1'b1;
-            word.c.base = 10'd183;
-            word.c.rel = 1'b1;
-            word.d.base = 10'd695;
-            word.d.rel = 1'b1;
-          end
-          // A update row 1
-          7'd45: begin
-            word.start = 10'd223;
-            word.unit = UNIT_SLOT1;
-            word.opa = OPA_OPV;
-            word.no = 5'd1;
-            word.nk = 5'd9;
-            word.each = 1'd1;
-            word.idx_a = 1'd1;
-            word.expo = 2'd1;
-            word.hold_b = 1'd1;
-            word.add_en = 1'd1;
-            word.b.base = 10'd183;
-            word.b.rel = 1'b1;
-            word.c.base = 10'd10;
-            word.c.sk = 6'sd1;
-            word.c.rel = 1'b1;
-            word.d.base = 10'd522;
-            word.d.sk = 6'sd1;
-            word.d.rel = 1'b1;
-          end
           // g real
-          7'd46: begin
-            word.start = 10'd227;
+          7'd37: begin
+            word.start = 11'd408;
             word.unit = UNIT_SCALAR;
             word.sop = SOP_REAL;
             word.n = 4'd1;
@@ -916,76 +852,87 @@ package seq_program;
             word.sd = 5'd29;
           end
           // gamma
-          7'd47: begin
-            word.start = 10'd230;
+          7'd38: begin
+            word.start = 11'd411;
             word.unit = UNIT_SCALAR;
             word.sop = SOP_RECIP;
             word.n = 4'd1;
             word.sa = 5'd29;
             word.sd = 5'd27;
           end
-          // extended gain row 5
-          7'd48: begin
-            word.start = 10'd232;
-            word.unit = UNIT_SLOT0;
-            word.opa = OPA_OPV;
-            word.no = 5'd1;
-            word.nk = 5'd9;
-            word.idx_a = 1'd1;
-            word.neg = 1'd1;
-            word.add_en = 1'd1;
-            word.b.base = 10'd46;
-            word.b.sk = 6'sd1;
-            word.b.rel = 1'b1;
-            word.c.base = 10'd187;
-            word.c.rel = 1'b1;
-            word.d.base = 10'd699;
-            word.d.rel = 1'b1;
-          end
-          // A update row 5
-          7'd49: begin
-            word.start = 10'd232;
-            word.unit = UNIT_SLOT1;
-            word.opa = OPA_OPV;
-            word.no = 5'd1;
-            word.nk = 5'd9;
-            word.each = 1'd1;
-            word.idx_a = 1'd1;
-            word.expo = 2'd1;
-            word.hold_b = 1'd1;
-            word.add_en = 1'd1;
-            word.b.base = 10'd187;
-            word.b.rel = 1'b1;
-            word.c.base = 10'd46;
-            word.c.sk = 6'sd1;
-            word.c.rel = 1'b1;
-            word.d.base = 10'd558;
-            word.d.sk = 6'sd1;
-            word.d.rel = 1'b1;
-          end
           // g store
-          7'd50: begin
-            word.start = 10'd232;
+          7'd39: begin
+            word.start = 11'd412;
             word.unit = UNIT_SCALAR;
             word.sop = SOP_STB;
             word.ldsel = LDSEL_INDEX;
             word.n = 4'd1;
             word.sa = 5'd29;
-            word.lbase = 10'd497;
+            word.lbase = 11'd2014;
           end
           // beta scale constant
-          7'd51: begin
-            word.start = 10'd234;
+          7'd40: begin
+            word.start = 11'd413;
             word.unit = UNIT_SCALAR;
             word.sop = SOP_LDB;
             word.ldsel = LDSEL_INDEX;
             word.n = 4'd1;
             word.sd = 5'd29;
-            word.lbase = 10'd1011;
+            word.lbase = 11'd1504;
+          end
+          // gamma store
+          7'd41: begin
+            word.start = 11'd421;
+            word.unit = UNIT_SCALAR;
+            word.sop = SOP_STB;
+            word.ldsel = LDSEL_INDEX;
+            word.n = 4'd1;
+            word.sa = 5'd27;
+            word.lbase = 11'd2015;
+          end
+          // rescue test
+          7'd42: begin
+            word.start = 11'd422;
+            word.unit = UNIT_SCALAR;
+            word.sop = SOP_CHK;
+            word.n = 4'd1;
+            word.sa = 5'd27;
+          end
+          // gamma e_b
+          7'd43: begin
+            word.start = 11'd425;
+            word.unit = UNIT_SCALAR;
+            word.sop = SOP_MUL;
+            word.n = 4'd9;
+            word.sa = 5'd9;
+            word.sb = 5'd27;
+            word.sd = 5'd18;
+            word.ia = 1'd1;
+            word.sexpo = 2'd1;
+          end
+          // e_b store
+          7'd44: begin
+            word.start = 11'd434;
+            word.unit = UNIT_SCALAR;
+            word.sop = SOP_STB;
+            word.ldsel = LDSEL_INDEX;
+            word.n = 4'd9;
+            word.sa = 5'd9;
+            word.lbase = 11'd2029;
+          end
+          // u for gain heads
+          7'd45: begin
+            word.start = 11'd443;
+            word.unit = UNIT_SCALAR;
+            word.sop = SOP_LDB;
+            word.ldsel = LDSEL_INDEX;
+            word.n = 4'd9;
+            word.sd = 5'd9;
+            word.lbase = 11'd1508;
           end
           // gamma e
-          7'd52: begin
-            word.start = 10'd240;
+          7'd46: begin
+            word.start = 11'd454;
             word.unit = UNIT_SCALAR;
             word.sop = SOP_MUL;
             word.n = 4'd1;
@@ -994,432 +941,46 @@ package seq_program;
             word.sd = 5'd28;
             word.sexpo = 2'd1;
           end
-          // extended gain row 10
-          7'd53: begin
-            word.start = 10'd241;
-            word.unit = UNIT_SLOT0;
-            word.opa = OPA_OPV;
-            word.no = 5'd1;
-            word.nk = 5'd9;
-            word.idx_a = 1'd1;
-            word.neg = 1'd1;
-            word.add_en = 1'd1;
-            word.b.base = 10'd91;
-            word.b.sk = 6'sd1;
-            word.b.rel = 1'b1;
-            word.c.base = 10'd192;
-            word.c.rel = 1'b1;
-            word.d.base = 10'd704;
-            word.d.rel = 1'b1;
-          end
-          // A update row 10
-          7'd54: begin
-            word.start = 10'd241;
-            word.unit = UNIT_SLOT1;
-            word.opa = OPA_OPV;
-            word.no = 5'd1;
-            word.nk = 5'd9;
-            word.each = 1'd1;
-            word.idx_a = 1'd1;
-            word.expo = 2'd1;
-            word.hold_b = 1'd1;
-            word.add_en = 1'd1;
-            word.b.base = 10'd192;
-            word.b.rel = 1'b1;
-            word.c.base = 10'd91;
-            word.c.sk = 6'sd1;
-            word.c.rel = 1'b1;
-            word.d.base = 10'd603;
-            word.d.sk = 6'sd1;
-            word.d.rel = 1'b1;
-          end
-          // gamma store
-          7'd55: begin
-            word.start = 10'd241;
-            word.unit = UNIT_SCALAR;
-            word.sop = SOP_STB;
-            word.ldsel = LDSEL_INDEX;
-            word.n = 4'd1;
-            word.sa = 5'd27;
-            word.lbase = 10'd498;
-          end
-          // gamma e_b
-          7'd56: begin
-            word.start = 10'd242;
-            word.unit = UNIT_SCALAR;
-            word.sop = SOP_MUL;
-            word.n = 4'd9;
-            word.sa = 5'd9;
-            word.sb = 5'd27;
-            word.sd = 5'd18;
-            word.ia = 1'd1;
-            word.sexpo = 2'd1;
-          end
-          // extended gain row 9
-          7'd57: begin
-            word.start = 10'd250;
-            word.unit = UNIT_SLOT0;
-            word.opa = OPA_OPV;
-            word.no = 5'd1;
-            word.nk = 5'd9;
-            word.idx_a = 1'd1;
-            word.neg = 1'd1;
-            word.add_en = 1'd1;
-            word.b.base = 10'd82;
-            word.b.sk = 6'sd1;
-            word.b.rel = 1'b1;
-            word.c.base = 10'd191;
-            word.c.rel = 1'b1;
-            word.d.base = 10'd703;
-            word.d.rel = 1'b1;
-          end
-          // A update row 9
-          7'd58: begin
-            word.start = 10'd250;
-            word.unit = UNIT_SLOT1;
-            word.opa = OPA_OPV;
-            word.no = 5'd1;
-            word.nk = 5'd9;
-            word.each = 1'd1;
-            word.idx_a = 1'd1;
-            word.expo = 2'd1;
-            word.hold_b = 1'd1;
-            word.add_en = 1'd1;
-            word.b.base = 10'd191;
-            word.b.rel = 1'b1;
-            word.c.base = 10'd82;
-            word.c.sk = 6'sd1;
-            word.c.rel = 1'b1;
-            word.d.base = 10'd594;
-            word.d.sk = 6'sd1;
-            word.d.rel = 1'b1;
-          end
-          // rescue test
-          7'd59: begin
-            word.start = 10'd251;
-            word.unit = UNIT_SCALAR;
-            word.sop = SOP_CHK;
-            word.n = 4'd1;
-            word.sa = 5'd27;
-          end
-          // extended gain row 6
-          7'd60: begin
-            word.start = 10'd259;
-            word.unit = UNIT_SLOT0;
-            word.opa = OPA_OPV;
-            word.no = 5'd1;
-            word.nk = 5'd9;
-            word.idx_a = 1'd1;
-            word.neg = 1'd1;
-            word.add_en = 1'd1;
-            word.b.base = 10'd55;
-            word.b.sk = 6'sd1;
-            word.b.rel = 1'b1;
-            word.c.base = 10'd188;
-            word.c.rel = 1'b1;
-            word.d.base = 10'd700;
-            word.d.rel = 1'b1;
-          end
-          // A update row 6
-          7'd61: begin
-            word.start = 10'd259;
-            word.unit = UNIT_SLOT1;
-            word.opa = OPA_OPV;
-            word.no = 5'd1;
-            word.nk = 5'd9;
-            word.each = 1'd1;
-            word.idx_a = 1'd1;
-            word.expo = 2'd1;
-            word.hold_b = 1'd1;
-            word.add_en = 1'd1;
-            word.b.base = 10'd188;
-            word.b.rel = 1'b1;
-            word.c.base = 10'd55;
-            word.c.sk = 6'sd1;
-            word.c.rel = 1'b1;
-            word.d.base = 10'd567;
-            word.d.sk = 6'sd1;
-            word.d.rel = 1'b1;
-          end
-          // extended gain row 17
-          7'd62: begin
-            word.start = 10'd268;
-            word.unit = UNIT_SLOT0;
-            word.opa = OPA_OPV;
-            word.no = 5'd1;
-            word.nk = 5'd9;
-            word.idx_a = 1'd1;
-            word.neg = 1'd1;
-            word.add_en = 1'd1;
-            word.b.base = 10'd154;
-            word.b.sk = 6'sd1;
-            word.b.rel = 1'b1;
-            word.c.base = 10'd199;
-            word.c.rel = 1'b1;
-            word.d.base = 10'd711;
-            word.d.rel = 1'b1;
-          end
-          // A update row 17
-          7'd63: begin
-            word.start = 10'd268;
-            word.unit = UNIT_SLOT1;
-            word.opa = OPA_OPV;
-            word.no = 5'd1;
-            word.nk = 5'd9;
-            word.each = 1'd1;
-            word.idx_a = 1'd1;
-            word.expo = 2'd1;
-            word.hold_b = 1'd1;
-            word.add_en = 1'd1;
-            word.b.base = 10'd199;
-            word.b.rel = 1'b1;
-            word.c.base = 10'd154;
-            word.c.sk = 6'sd1;
-            word.c.rel = 1'b1;
-            word.d.base = 10'd666;
-            word.d.sk = 6'sd1;
-            word.d.rel = 1'b1;
-          end
-          // extended gain row 0
-          7'd64: begin
-            word.start = 10'd277;
-            word.unit = UNIT_SLOT0;
-            word.opa = OPA_OPV;
-            word.no = 5'd1;
-            word.nk = 5'd9;
-            word.idx_a = 1'd1;
-            word.neg = 1'd1;
-            word.add_en = 1'd1;
-            word.b.base = 10'd1;
-            word.b.sk = 6'sd1;
-            word.b.rel = 1'b1;
-            word.c.base = 10'd182;
-            word.c.rel = 1'b1;
-            word.d.base = 10'd694;
-            word.d.rel = 1'b1;
-          end
-          // A update row 0
-          7'd65: begin
-            word.start = 10'd277;
-            word.unit = UNIT_SLOT1;
-            word.opa = OPA_OPV;
-            word.no = 5'd1;
-            word.nk = 5'd9;
-            word.each = 1'd1;
-            word.idx_a = 1'd1;
-            word.expo = 2'd1;
-            word.hold_b = 1'd1;
-            word.add_en = 1'd1;
-            word.b.base = 10'd182;
-            word.b.rel = 1'b1;
-            word.c.base = 10'd1;
-            word.c.sk = 6'sd1;
-            word.c.rel = 1'b1;
-            word.d.base = 10'd513;
-            word.d.sk = 6'sd1;
-            word.d.rel = 1'b1;
-          end
-          // extended gain row 16
-          7'd66: begin
-            word.start = 10'd286;
-            word.unit = UNIT_SLOT0;
-            word.opa = OPA_OPV;
-            word.no = 5'd1;
-            word.nk = 5'd9;
-            word.idx_a = 1'd1;
-            word.neg = 1'd1;
-            word.add_en = 1'd1;
-            word.b.base = 10'd145;
-            word.b.sk = 6'sd1;
-            word.b.rel = 1'b1;
-            word.c.base = 10'd198;
-            word.c.rel = 1'b1;
-            word.d.base = 10'd710;
-            word.d.rel = 1'b1;
-          end
-          // A update row 16
-          7'd67: begin
-            word.start = 10'd286;
-            word.unit = UNIT_SLOT1;
-            word.opa = OPA_OPV;
-            word.no = 5'd1;
-            word.nk = 5'd9;
-            word.each = 1'd1;
-            word.idx_a = 1'd1;
-            word.expo = 2'd1;
-            word.hold_b = 1'd1;
-            word.add_en = 1'd1;
-            word.b.base = 10'd198;
-            word.b.rel = 1'b1;
-            word.c.base = 10'd145;
-            word.c.sk = 6'sd1;
-            word.c.rel = 1'b1;
-            word.d.base = 10'd657;
-            word.d.sk = 6'sd1;
-            word.d.rel = 1'b1;
-          end
-          // extended gain row 12
-          7'd68: begin
-            word.start = 10'd295;
-            word.unit = UNIT_SLOT0;
-            word.opa = OPA_OPV;
-            word.no = 5'd1;
-            word.nk = 5'd9;
-            word.idx_a = 1'd1;
-            word.neg = 1'd1;
-            word.add_en = 1'd1;
-            word.b.base = 10'd109;
-            word.b.sk = 6'sd1;
-            word.b.rel = 1'b1;
-            word.c.base = 10'd194;
-            word.c.rel = 1'b1;
-            word.d.base = 10'd706;
-            word.d.rel = 1'b1;
-          end
-          // A update row 12
-          7'd69: begin
-            word.start = 10'd295;
-            word.unit = UNIT_SLOT1;
-            word.opa = OPA_OPV;
-            word.no = 5'd1;
-            word.nk = 5'd9;
-            word.each = 1'd1;
-            word.idx_a = 1'd1;
-            word.expo = 2'd1;
-            word.hold_b = 1'd1;
-            word.add_en = 1'd1;
-            word.b.base = 10'd194;
-            word.b.rel = 1'b1;
-            word.c.base = 10'd109;
-            word.c.sk = 6'sd1;
-            word.c.rel = 1'b1;
-            word.d.base = 10'd621;
-            word.d.sk = 6'sd1;
-            word.d.rel = 1'b1;
-          end
-          // extended gain row 8
-          7'd70: begin
-            word.start = 10'd304;
-            word.unit = UNIT_SLOT0;
-            word.opa = OPA_OPV;
-            word.no = 5'd1;
-            word.nk = 5'd9;
-            word.idx_a = 1'd1;
-            word.neg = 1'd1;
-            word.add_en = 1'd1;
-            word.b.base = 10'd73;
-            word.b.sk = 6'sd1;
-            word.b.rel = 1'b1;
-            word.c.base = 10'd190;
-            word.c.rel = 1'b1;
-            word.d.base = 10'd702;
-            word.d.rel = 1'b1;
-          end
-          // A update row 8
-          7'd71: begin
-            word.start = 10'd304;
-            word.unit = UNIT_SLOT1;
-            word.opa = OPA_OPV;
-            word.no = 5'd1;
-            word.nk = 5'd9;
-            word.each = 1'd1;
-            word.idx_a = 1'd1;
-            word.expo = 2'd1;
-            word.hold_b = 1'd1;
-            word.add_en = 1'd1;
-            word.b.base = 10'd190;
-            word.b.rel = 1'b1;
-            word.c.base = 10'd73;
-            word.c.sk = 6'sd1;
-            word.c.rel = 1'b1;
-            word.d.base = 10'd585;
-            word.d.sk = 6'sd1;
-            word.d.rel = 1'b1;
-          end
-          // extended gain row 13
-          7'd72: begin
-            word.start = 10'd313;
-            word.unit = UNIT_SLOT0;
-            word.opa = OPA_OPV;
-            word.no = 5'd1;
-            word.nk = 5'd9;
-            word.idx_a = 1'd1;
-            word.neg = 1'd1;
-            word.add_en = 1'd1;
-            word.b.base = 10'd118;
-            word.b.sk = 6'sd1;
-            word.b.rel = 1'b1;
-            word.c.base = 10'd195;
-            word.c.rel = 1'b1;
-            word.d.base = 10'd707;
-            word.d.rel = 1'b1;
-          end
-          // A update row 13
-          7'd73: begin
-            word.start = 10'd313;
-            word.unit = UNIT_SLOT1;
-            word.opa = OPA_OPV;
-            word.no = 5'd1;
-            word.nk = 5'd9;
-            word.each = 1'd1;
-            word.idx_a = 1'd1;
-            word.expo = 2'd1;
-            word.hold_b = 1'd1;
-            word.add_en = 1'd1;
-            word.b.base = 10'd195;
-            word.b.rel = 1'b1;
-            word.c.base = 10'd118;
-            word.c.sk = 6'sd1;
-            word.c.rel = 1'b1;
-            word.d.base = 10'd630;
-            word.d.sk = 6'sd1;
-            word.d.rel = 1'b1;
-          end
           // c_p vector again
-          7'd74: begin
-            word.start = 10'd314;
+          7'd47: begin
+            word.start = 11'd548;
             word.unit = UNIT_SCALAR;
             word.sop = SOP_OPV;
             word.n = 4'd9;
             word.ia = 1'd1;
           end
-          // u for gain heads
-          7'd75: begin
-            word.start = 10'd323;
-            word.unit = UNIT_SCALAR;
-            word.sop = SOP_LDB;
-            word.ldsel = LDSEL_INDEX;
-            word.n = 4'd9;
-            word.lbase = 10'd500;
-          end
-          // gain row 19
-          7'd76: begin
-            word.start = 10'd330;
-            word.unit = UNIT_SLOT0;
-            word.opa = OPA_OPV;
-            word.no = 5'd1;
-            word.nk = 5'd9;
-            word.idx_a = 1'd1;
-            word.add_en = 1'd1;
-            word.b.base = 10'd373;
-            word.b.sk = 6'sd1;
-            word.b.rel = 1'b1;
-            word.c.base = 10'd712;
-            word.c.rel = 1'b1;
-            word.d.base = 10'd713;
-            word.d.rel = 1'b1;
-          end
           // gain heads
-          7'd77: begin
-            word.start = 10'd332;
+          7'd48: begin
+            word.start = 11'd561;
             word.unit = UNIT_SCALAR;
             word.sop = SOP_STB;
             word.n = 4'd9;
-            word.lbase = 10'd693;
+            word.sa = 5'd9;
+            word.lbase = 11'd873;
+          end
+          // gain rows
+          7'd49: begin
+            word.start = 11'd563;
+            word.unit = UNIT_SLOT0;
+            word.opa = OPA_OPV;
+            word.no = 6'd40;
+            word.nk = 6'd9;
+            word.idx_a = 1'd1;
+            word.add_en = 1'd1;
+            word.b.base = 11'd1375;
+            word.b.so = -6'sd9;
+            word.b.sk = 6'sd1;
+            word.b.rel = 1'b1;
+            word.c.base = 11'd912;
+            word.c.so = -6'sd1;
+            word.c.rel = 1'b1;
+            word.d.base = 11'd913;
+            word.d.so = -6'sd1;
+            word.d.rel = 1'b1;
           end
           // gamma e_b vector
-          7'd78: begin
-            word.start = 10'd341;
+          7'd50: begin
+            word.start = 11'd570;
             word.unit = UNIT_SCALAR;
             word.sop = SOP_OPV;
             word.n = 4'd9;
@@ -1429,47 +990,9 @@ package seq_program;
             word.sexpo = 2'd1;
             word.opv_slot = 1'd1;
           end
-          // gain row 18
-          7'd79: begin
-            word.start = 10'd343;
-            word.unit = UNIT_SLOT0;
-            word.opa = OPA_OPV;
-            word.no = 5'd1;
-            word.nk = 5'd9;
-            word.idx_a = 1'd1;
-            word.add_en = 1'd1;
-            word.b.base = 10'd364;
-            word.b.sk = 6'sd1;
-            word.b.rel = 1'b1;
-            word.c.base = 10'd711;
-            word.c.rel = 1'b1;
-            word.d.base = 10'd712;
-            word.d.rel = 1'b1;
-          end
-          // B update row 19
-          7'd80: begin
-            word.start = 10'd347;
-            word.unit = UNIT_SLOT1;
-            word.opa = OPA_OPV;
-            word.no = 5'd1;
-            word.nk = 5'd9;
-            word.each = 1'd1;
-            word.idx_a = 1'd1;
-            word.expo = 2'd1;
-            word.hold_b = 1'd1;
-            word.add_en = 1'd1;
-            word.b.base = 10'd713;
-            word.b.rel = 1'b1;
-            word.c.base = 10'd373;
-            word.c.sk = 6'sd1;
-            word.c.rel = 1'b1;
-            word.d.base = 10'd885;
-            word.d.sk = 6'sd1;
-            word.d.rel = 1'b1;
-          end
           // gamma e_b / 8
-          7'd81: begin
-            word.start = 10'd350;
+          7'd51: begin
+            word.start = 11'd579;
             word.unit = UNIT_SCALAR;
             word.sop = SOP_MUL;
             word.n = 4'd9;
@@ -1478,672 +1001,33 @@ package seq_program;
             word.sd = 5'd18;
             word.ia = 1'd1;
           end
-          // gain row 17
-          7'd82: begin
-            word.start = 10'd352;
-            word.unit = UNIT_SLOT0;
-            word.opa = OPA_OPV;
-            word.no = 5'd1;
-            word.nk = 5'd9;
-            word.idx_a = 1'd1;
-            word.add_en = 1'd1;
-            word.b.base = 10'd355;
-            word.b.sk = 6'sd1;
-            word.b.rel = 1'b1;
-            word.c.base = 10'd710;
-            word.c.rel = 1'b1;
-            word.d.base = 10'd711;
-            word.d.rel = 1'b1;
-          end
-          // B update row 18
-          7'd83: begin
-            word.start = 10'd360;
+          // B update rows
+          7'd52: begin
+            word.start = 11'd580;
             word.unit = UNIT_SLOT1;
             word.opa = OPA_OPV;
-            word.no = 5'd1;
-            word.nk = 5'd9;
+            word.no = 6'd40;
+            word.nk = 6'd9;
             word.each = 1'd1;
             word.idx_a = 1'd1;
             word.expo = 2'd1;
             word.hold_b = 1'd1;
             word.add_en = 1'd1;
-            word.b.base = 10'd712;
+            word.b.base = 11'd913;
+            word.b.so = -6'sd1;
             word.b.rel = 1'b1;
-            word.c.base = 10'd364;
+            word.c.base = 11'd1375;
+            word.c.so = -6'sd9;
             word.c.sk = 6'sd1;
             word.c.rel = 1'b1;
-            word.d.base = 10'd876;
+            word.d.base = 11'd1887;
+            word.d.so = -6'sd9;
             word.d.sk = 6'sd1;
-            word.d.rel = 1'b1;
-          end
-          // gain row 16
-          7'd84: begin
-            word.start = 10'd361;
-            word.unit = UNIT_SLOT0;
-            word.opa = OPA_OPV;
-            word.no = 5'd1;
-            word.nk = 5'd9;
-            word.idx_a = 1'd1;
-            word.add_en = 1'd1;
-            word.b.base = 10'd346;
-            word.b.sk = 6'sd1;
-            word.b.rel = 1'b1;
-            word.c.base = 10'd709;
-            word.c.rel = 1'b1;
-            word.d.base = 10'd710;
-            word.d.rel = 1'b1;
-          end
-          // B update row 17
-          7'd85: begin
-            word.start = 10'd369;
-            word.unit = UNIT_SLOT1;
-            word.opa = OPA_OPV;
-            word.no = 5'd1;
-            word.nk = 5'd9;
-            word.each = 1'd1;
-            word.idx_a = 1'd1;
-            word.expo = 2'd1;
-            word.hold_b = 1'd1;
-            word.add_en = 1'd1;
-            word.b.base = 10'd711;
-            word.b.rel = 1'b1;
-            word.c.base = 10'd355;
-            word.c.sk = 6'sd1;
-            word.c.rel = 1'b1;
-            word.d.base = 10'd867;
-            word.d.sk = 6'sd1;
-            word.d.rel = 1'b1;
-          end
-          // gain row 15
-          7'd86: begin
-            word.start = 10'd370;
-            word.unit = UNIT_SLOT0;
-            word.opa = OPA_OPV;
-            word.no = 5'd1;
-            word.nk = 5'd9;
-            word.idx_a = 1'd1;
-            word.add_en = 1'd1;
-            word.b.base = 10'd337;
-            word.b.sk = 6'sd1;
-            word.b.rel = 1'b1;
-            word.c.base = 10'd708;
-            word.c.rel = 1'b1;
-            word.d.base = 10'd709;
-            word.d.rel = 1'b1;
-          end
-          // B update row 16
-          7'd87: begin
-            word.start = 10'd378;
-            word.unit = UNIT_SLOT1;
-            word.opa = OPA_OPV;
-            word.no = 5'd1;
-            word.nk = 5'd9;
-            word.each = 1'd1;
-            word.idx_a = 1'd1;
-            word.expo = 2'd1;
-            word.hold_b = 1'd1;
-            word.add_en = 1'd1;
-            word.b.base = 10'd710;
-            word.b.rel = 1'b1;
-            word.c.base = 10'd346;
-            word.c.sk = 6'sd1;
-            word.c.rel = 1'b1;
-            word.d.base = 10'd858;
-            word.d.sk = 6'sd1;
-            word.d.rel = 1'b1;
-          end
-          // gain row 14
-          7'd88: begin
-            word.start = 10'd379;
-            word.unit = UNIT_SLOT0;
-            word.opa = OPA_OPV;
-            word.no = 5'd1;
-            word.nk = 5'd9;
-            word.idx_a = 1'd1;
-            word.add_en = 1'd1;
-            word.b.base = 10'd328;
-            word.b.sk = 6'sd1;
-            word.b.rel = 1'b1;
-            word.c.base = 10'd707;
-            word.c.rel = 1'b1;
-            word.d.base = 10'd708;
-            word.d.rel = 1'b1;
-          end
-          // B update row 15
-          7'd89: begin
-            word.start = 10'd387;
-            word.unit = UNIT_SLOT1;
-            word.opa = OPA_OPV;
-            word.no = 5'd1;
-            word.nk = 5'd9;
-            word.each = 1'd1;
-            word.idx_a = 1'd1;
-            word.expo = 2'd1;
-            word.hold_b = 1'd1;
-            word.add_en = 1'd1;
-            word.b.base = 10'd709;
-            word.b.rel = 1'b1;
-            word.c.base = 10'd337;
-            word.c.sk = 6'sd1;
-            word.c.rel = 1'b1;
-            word.d.base = 10'd849;
-            word.d.sk = 6'sd1;
-            word.d.rel = 1'b1;
-          end
-          // gain row 13
-          7'd90: begin
-            word.start = 10'd388;
-            word.unit = UNIT_SLOT0;
-            word.opa = OPA_OPV;
-            word.no = 5'd1;
-            word.nk = 5'd9;
-            word.idx_a = 1'd1;
-            word.add_en = 1'd1;
-            word.b.base = 10'd319;
-            word.b.sk = 6'sd1;
-            word.b.rel = 1'b1;
-            word.c.base = 10'd706;
-            word.c.rel = 1'b1;
-            word.d.base = 10'd707;
-            word.d.rel = 1'b1;
-          end
-          // B update row 14
-          7'd91: begin
-            word.start = 10'd396;
-            word.unit = UNIT_SLOT1;
-            word.opa = OPA_OPV;
-            word.no = 5'd1;
-            word.nk = 5'd9;
-            word.each = 1'd1;
-            word.idx_a = 1'd1;
-            word.expo = 2'd1;
-            word.hold_b = 1'd1;
-            word.add_en = 1'd1;
-            word.b.base = 10'd708;
-            word.b.rel = 1'b1;
-            word.c.base = 10'd328;
-            word.c.sk = 6'sd1;
-            word.c.rel = 1'b1;
-            word.d.base = 10'd840;
-            word.d.sk = 6'sd1;
-            word.d.rel = 1'b1;
-          end
-          // gain row 12
-          7'd92: begin
-            word.start = 10'd397;
-            word.unit = UNIT_SLOT0;
-            word.opa = OPA_OPV;
-            word.no = 5'd1;
-            word.nk = 5'd9;
-            word.idx_a = 1'd1;
-            word.add_en = 1'd1;
-            word.b.base = 10'd310;
-            word.b.sk = 6'sd1;
-            word.b.rel = 1'b1;
-            word.c.base = 10'd705;
-            word.c.rel = 1'b1;
-            word.d.base = 10'd706;
-            word.d.rel = 1'b1;
-          end
-          // B update row 13
-          7'd93: begin
-            word.start = 10'd405;
-            word.unit = UNIT_SLOT1;
-            word.opa = OPA_OPV;
-            word.no = 5'd1;
-            word.nk = 5'd9;
-            word.each = 1'd1;
-            word.idx_a = 1'd1;
-            word.expo = 2'd1;
-            word.hold_b = 1'd1;
-            word.add_en = 1'd1;
-            word.b.base = 10'd707;
-            word.b.rel = 1'b1;
-            word.c.base = 10'd319;
-            word.c.sk = 6'sd1;
-            word.c.rel = 1'b1;
-            word.d.base = 10'd831;
-            word.d.sk = 6'sd1;
-            word.d.rel = 1'b1;
-          end
-          // gain row 11
-          7'd94: begin
-            word.start = 10'd406;
-            word.unit = UNIT_SLOT0;
-            word.opa = OPA_OPV;
-            word.no = 5'd1;
-            word.nk = 5'd9;
-            word.idx_a = 1'd1;
-            word.add_en = 1'd1;
-            word.b.base = 10'd301;
-            word.b.sk = 6'sd1;
-            word.b.rel = 1'b1;
-            word.c.base = 10'd704;
-            word.c.rel = 1'b1;
-            word.d.base = 10'd705;
-            word.d.rel = 1'b1;
-          end
-          // B update row 12
-          7'd95: begin
-            word.start = 10'd414;
-            word.unit = UNIT_SLOT1;
-            word.opa = OPA_OPV;
-            word.no = 5'd1;
-            word.nk = 5'd9;
-            word.each = 1'd1;
-            word.idx_a = 1'd1;
-            word.expo = 2'd1;
-            word.hold_b = 1'd1;
-            word.add_en = 1'd1;
-            word.b.base = 10'd706;
-            word.b.rel = 1'b1;
-            word.c.base = 10'd310;
-            word.c.sk = 6'sd1;
-            word.c.rel = 1'b1;
-            word.d.base = 10'd822;
-            word.d.sk = 6'sd1;
-            word.d.rel = 1'b1;
-          end
-          // gain row 10
-          7'd96: begin
-            word.start = 10'd415;
-            word.unit = UNIT_SLOT0;
-            word.opa = OPA_OPV;
-            word.no = 5'd1;
-            word.nk = 5'd9;
-            word.idx_a = 1'd1;
-            word.add_en = 1'd1;
-            word.b.base = 10'd292;
-            word.b.sk = 6'sd1;
-            word.b.rel = 1'b1;
-            word.c.base = 10'd703;
-            word.c.rel = 1'b1;
-            word.d.base = 10'd704;
-            word.d.rel = 1'b1;
-          end
-          // B update row 11
-          7'd97: begin
-            word.start = 10'd423;
-            word.unit = UNIT_SLOT1;
-            word.opa = OPA_OPV;
-            word.no = 5'd1;
-            word.nk = 5'd9;
-            word.each = 1'd1;
-            word.idx_a = 1'd1;
-            word.expo = 2'd1;
-            word.hold_b = 1'd1;
-            word.add_en = 1'd1;
-            word.b.base = 10'd705;
-            word.b.rel = 1'b1;
-            word.c.base = 10'd301;
-            word.c.sk = 6'sd1;
-            word.c.rel = 1'b1;
-            word.d.base = 10'd813;
-            word.d.sk = 6'sd1;
-            word.d.rel = 1'b1;
-          end
-          // gain row 9
-          7'd98: begin
-            word.start = 10'd424;
-            word.unit = UNIT_SLOT0;
-            word.opa = OPA_OPV;
-            word.no = 5'd1;
-            word.nk = 5'd9;
-            word.idx_a = 1'd1;
-            word.add_en = 1'd1;
-            word.b.base = 10'd283;
-            word.b.sk = 6'sd1;
-            word.b.rel = 1'b1;
-            word.c.base = 10'd702;
-            word.c.rel = 1'b1;
-            word.d.base = 10'd703;
-            word.d.rel = 1'b1;
-          end
-          // B update row 10
-          7'd99: begin
-            word.start = 10'd432;
-            word.unit = UNIT_SLOT1;
-            word.opa = OPA_OPV;
-            word.no = 5'd1;
-            word.nk = 5'd9;
-            word.each = 1'd1;
-            word.idx_a = 1'd1;
-            word.expo = 2'd1;
-            word.hold_b = 1'd1;
-            word.add_en = 1'd1;
-            word.b.base = 10'd704;
-            word.b.rel = 1'b1;
-            word.c.base = 10'd292;
-            word.c.sk = 6'sd1;
-            word.c.rel = 1'b1;
-            word.d.base = 10'd804;
-            word.d.sk = 6'sd1;
-            word.d.rel = 1'b1;
-          end
-          // gain row 8
-          7'd100: begin
-            word.start = 10'd433;
-            word.unit = UNIT_SLOT0;
-            word.opa = OPA_OPV;
-            word.no = 5'd1;
-            word.nk = 5'd9;
-            word.idx_a = 1'd1;
-            word.add_en = 1'd1;
-            word.b.base = 10'd274;
-            word.b.sk = 6'sd1;
-            word.b.rel = 1'b1;
-            word.c.base = 10'd701;
-            word.c.rel = 1'b1;
-            word.d.base = 10'd702;
-            word.d.rel = 1'b1;
-          end
-          // B update row 9
-          7'd101: begin
-            word.start = 10'd441;
-            word.unit = UNIT_SLOT1;
-            word.opa = OPA_OPV;
-            word.no = 5'd1;
-            word.nk = 5'd9;
-            word.each = 1'd1;
-            word.idx_a = 1'd1;
-            word.expo = 2'd1;
-            word.hold_b = 1'd1;
-            word.add_en = 1'd1;
-            word.b.base = 10'd703;
-            word.b.rel = 1'b1;
-            word.c.base = 10'd283;
-            word.c.sk = 6'sd1;
-            word.c.rel = 1'b1;
-            word.d.base = 10'd795;
-            word.d.sk = 6'sd1;
-            word.d.rel = 1'b1;
-          end
-          // gain row 7
-          7'd102: begin
-            word.start = 10'd442;
-            word.unit = UNIT_SLOT0;
-            word.opa = OPA_OPV;
-            word.no = 5'd1;
-            word.nk = 5'd9;
-            word.idx_a = 1'd1;
-            word.add_en = 1'd1;
-            word.b.base = 10'd265;
-            word.b.sk = 6'sd1;
-            word.b.rel = 1'b1;
-            word.c.base = 10'd700;
-            word.c.rel = 1'b1;
-            word.d.base = 10'd701;
-            word.d.rel = 1'b1;
-          end
-          // B update row 8
-          7'd103: begin
-            word.start = 10'd450;
-            word.unit = UNIT_SLOT1;
-            word.opa = OPA_OPV;
-            word.no = 5'd1;
-            word.nk = 5'd9;
-            word.each = 1'd1;
-            word.idx_a = 1'd1;
-            word.expo = 2'd1;
-            word.hold_b = 1'd1;
-            word.add_en = 1'd1;
-            word.b.base = 10'd702;
-            word.b.rel = 1'b1;
-            word.c.base = 10'd274;
-            word.c.sk = 6'sd1;
-            word.c.rel = 1'b1;
-            word.d.base = 10'd786;
-            word.d.sk = 6'sd1;
-            word.d.rel = 1'b1;
-          end
-          // gain row 6
-          7'd104: begin
-            word.start = 10'd451;
-            word.unit = UNIT_SLOT0;
-            word.opa = OPA_OPV;
-            word.no = 5'd1;
-            word.nk = 5'd9;
-            word.idx_a = 1'd1;
-            word.add_en = 1'd1;
-            word.b.base = 10'd256;
-            word.b.sk = 6'sd1;
-            word.b.rel = 1'b1;
-            word.c.base = 10'd699;
-            word.c.rel = 1'b1;
-            word.d.base = 10'd700;
-            word.d.rel = 1'b1;
-          end
-          // B update row 7
-          7'd105: begin
-            word.start = 10'd459;
-            word.unit = UNIT_SLOT1;
-            word.opa = OPA_OPV;
-            word.no = 5'd1;
-            word.nk = 5'd9;
-            word.each = 1'd1;
-            word.idx_a = 1'd1;
-            word.expo = 2'd1;
-            word.hold_b = 1'd1;
-            word.add_en = 1'd1;
-            word.b.base = 10'd701;
-            word.b.rel = 1'b1;
-            word.c.base = 10'd265;
-            word.c.sk = 6'sd1;
-            word.c.rel = 1'b1;
-            word.d.base = 10'd777;
-            word.d.sk = 6'sd1;
-            word.d.rel = 1'b1;
-          end
-          // gain row 5
-          7'd106: begin
-            word.start = 10'd460;
-            word.unit = UNIT_SLOT0;
-            word.opa = OPA_OPV;
-            word.no = 5'd1;
-            word.nk = 5'd9;
-            word.idx_a = 1'd1;
-            word.add_en = 1'd1;
-            word.b.base = 10'd247;
-            word.b.sk = 6'sd1;
-            word.b.rel = 1'b1;
-            word.c.base = 10'd698;
-            word.c.rel = 1'b1;
-            word.d.base = 10'd699;
-            word.d.rel = 1'b1;
-          end
-          // B update row 6
-          7'd107: begin
-            word.start = 10'd468;
-            word.unit = UNIT_SLOT1;
-            word.opa = OPA_OPV;
-            word.no = 5'd1;
-            word.nk = 5'd9;
-            word.each = 1'd1;
-            word.idx_a = 1'd1;
-            word.expo = 2'd1;
-            word.hold_b = 1'd1;
-            word.add_en = 1'd1;
-            word.b.base = 10'd700;
-            word.b.rel = 1'b1;
-            word.c.base = 10'd256;
-            word.c.sk = 6'sd1;
-            word.c.rel = 1'b1;
-            word.d.base = 10'd768;
-            word.d.sk = 6'sd1;
-            word.d.rel = 1'b1;
-          end
-          // gain row 4
-          7'd108: begin
-            word.start = 10'd469;
-            word.unit = UNIT_SLOT0;
-            word.opa = OPA_OPV;
-            word.no = 5'd1;
-            word.nk = 5'd9;
-            word.idx_a = 1'd1;
-            word.add_en = 1'd1;
-            word.b.base = 10'd238;
-            word.b.sk = 6'sd1;
-            word.b.rel = 1'b1;
-            word.c.base = 10'd697;
-            word.c.rel = 1'b1;
-            word.d.base = 10'd698;
-            word.d.rel = 1'b1;
-          end
-          // B update row 5
-          7'd109: begin
-            word.start = 10'd477;
-            word.unit = UNIT_SLOT1;
-            word.opa = OPA_OPV;
-            word.no = 5'd1;
-            word.nk = 5'd9;
-            word.each = 1'd1;
-            word.idx_a = 1'd1;
-            word.expo = 2'd1;
-            word.hold_b = 1'd1;
-            word.add_en = 1'd1;
-            word.b.base = 10'd699;
-            word.b.rel = 1'b1;
-            word.c.base = 10'd247;
-            word.c.sk = 6'sd1;
-            word.c.rel = 1'b1;
-            word.d.base = 10'd759;
-            word.d.sk = 6'sd1;
-            word.d.rel = 1'b1;
-          end
-          // gain row 3
-          7'd110: begin
-            word.start = 10'd478;
-            word.unit = UNIT_SLOT0;
-            word.opa = OPA_OPV;
-            word.no = 5'd1;
-            word.nk = 5'd9;
-            word.idx_a = 1'd1;
-            word.add_en = 1'd1;
-            word.b.base = 10'd229;
-            word.b.sk = 6'sd1;
-            word.b.rel = 1'b1;
-            word.c.base = 10'd696;
-            word.c.rel = 1'b1;
-            word.d.base = 10'd697;
-            word.d.rel = 1'b1;
-          end
-          // B update row 4
-          7'd111: begin
-            word.start = 10'd486;
-            word.unit = UNIT_SLOT1;
-            word.opa = OPA_OPV;
-            word.no = 5'd1;
-            word.nk = 5'd9;
-            word.each = 1'd1;
-            word.idx_a = 1'd1;
-            word.expo = 2'd1;
-            word.hold_b = 1'd1;
-            word.add_en = 1'd1;
-            word.b.base = 10'd698;
-            word.b.rel = 1'b1;
-            word.c.base = 10'd238;
-            word.c.sk = 6'sd1;
-            word.c.rel = 1'b1;
-            word.d.base = 10'd750;
-            word.d.sk = 6'sd1;
-            word.d.rel = 1'b1;
-          end
-          // gain row 2
-          7'd112: begin
-            word.start = 10'd487;
-            word.unit = UNIT_SLOT0;
-            word.opa = OPA_OPV;
-            word.no = 5'd1;
-            word.nk = 5'd9;
-            word.idx_a = 1'd1;
-            word.add_en = 1'd1;
-            word.b.base = 10'd220;
-            word.b.sk = 6'sd1;
-            word.b.rel = 1'b1;
-            word.c.base = 10'd695;
-            word.c.rel = 1'b1;
-            word.d.base = 10'd696;
-            word.d.rel = 1'b1;
-          end
-          // B update row 3
-          7'd113: begin
-            word.start = 10'd495;
-            word.unit = UNIT_SLOT1;
-            word.opa = OPA_OPV;
-            word.no = 5'd1;
-            word.nk = 5'd9;
-            word.each = 1'd1;
-            word.idx_a = 1'd1;
-            word.expo = 2'd1;
-            word.hold_b = 1'd1;
-            word.add_en = 1'd1;
-            word.b.base = 10'd697;
-            word.b.rel = 1'b1;
-            word.c.base = 10'd229;
-            word.c.sk = 6'sd1;
-            word.c.rel = 1'b1;
-            word.d.base = 10'd741;
-            word.d.sk = 6'sd1;
-            word.d.rel = 1'b1;
-          end
-          // gain row 1
-          7'd114: begin
-            word.start = 10'd496;
-            word.unit = UNIT_SLOT0;
-            word.opa = OPA_OPV;
-            word.no = 5'd1;
-            word.nk = 5'd9;
-            word.idx_a = 1'd1;
-            word.add_en = 1'd1;
-            word.b.base = 10'd211;
-            word.b.sk = 6'sd1;
-            word.b.rel = 1'b1;
-            word.c.base = 10'd694;
-            word.c.rel = 1'b1;
-            word.d.base = 10'd695;
-            word.d.rel = 1'b1;
-          end
-          // B update row 2
-          7'd115: begin
-            word.start = 10'd504;
-            word.unit = UNIT_SLOT1;
-            word.opa = OPA_OPV;
-            word.no = 5'd1;
-            word.nk = 5'd9;
-            word.each = 1'd1;
-            word.idx_a = 1'd1;
-            word.expo = 2'd1;
-            word.hold_b = 1'd1;
-            word.add_en = 1'd1;
-            word.b.base = 10'd696;
-            word.b.rel = 1'b1;
-            word.c.base = 10'd220;
-            word.c.sk = 6'sd1;
-            word.c.rel = 1'b1;
-            word.d.base = 10'd732;
-            word.d.sk = 6'sd1;
-            word.d.rel = 1'b1;
-          end
-          // gain row 0
-          7'd116: begin
-            word.start = 10'd505;
-            word.unit = UNIT_SLOT0;
-            word.opa = OPA_OPV;
-            word.no = 5'd1;
-            word.nk = 5'd9;
-            word.idx_a = 1'd1;
-            word.add_en = 1'd1;
-            word.b.base = 10'd202;
-            word.b.sk = 6'sd1;
-            word.b.rel = 1'b1;
-            word.c.base = 10'd693;
-            word.c.rel = 1'b1;
-            word.d.base = 10'd694;
             word.d.rel = 1'b1;
           end
           // beta term vector
-          7'd117: begin
-            word.start = 10'd506;
+          7'd53: begin
+            word.start = 11'd915;
             word.unit = UNIT_SCALAR;
             word.sop = SOP_OPV;
             word.n = 4'd9;
@@ -2151,33 +1035,32 @@ package seq_program;
             word.ia = 1'd1;
             word.sconj_a = 1'd1;
           end
-          // B update rows
-          7'd118: begin
-            word.start = 10'd513;
-            word.unit = UNIT_SLOT1;
+          // beta update rows
+          7'd54: begin
+            word.start = 11'd924;
+            word.unit = UNIT_SLOT0;
             word.opa = OPA_OPV;
-            word.no = 5'd2;
-            word.nk = 5'd9;
+            word.no = 6'd9;
+            word.nk = 6'd9;
             word.each = 1'd1;
             word.idx_a = 1'd1;
-            word.expo = 2'd1;
             word.hold_b = 1'd1;
             word.add_en = 1'd1;
-            word.b.base = 10'd695;
-            word.b.so = -6'sd1;
+            word.b.base = 11'd2029;
+            word.b.so = 6'sd1;
             word.b.rel = 1'b1;
-            word.c.base = 10'd211;
-            word.c.so = -6'sd9;
+            word.c.base = 11'd402;
+            word.c.so = 6'sd9;
             word.c.sk = 6'sd1;
             word.c.rel = 1'b1;
-            word.d.base = 10'd723;
-            word.d.so = -6'sd9;
+            word.d.base = 11'd402;
+            word.d.so = 6'sd9;
             word.d.sk = 6'sd1;
             word.d.rel = 1'b1;
           end
           // gamma e vector
-          7'd119: begin
-            word.start = 10'd523;
+          7'd55: begin
+            word.start = 11'd932;
             word.unit = UNIT_SCALAR;
             word.sop = SOP_OPV;
             word.n = 4'd1;
@@ -2186,63 +1069,30 @@ package seq_program;
             word.sconj_a = 1'd1;
             word.opv_slot = 1'd1;
           end
-          // e_b store
-          7'd120: begin
-            word.start = 10'd525;
-            word.unit = UNIT_SCALAR;
-            word.sop = SOP_STB;
-            word.ldsel = LDSEL_INDEX;
-            word.n = 4'd9;
-            word.sa = 5'd9;
-            word.lbase = 10'd492;
-          end
-          // beta update rows
-          7'd121: begin
-            word.start = 10'd533;
-            word.unit = UNIT_SLOT0;
-            word.opa = OPA_OPV;
-            word.no = 5'd5;
-            word.nk = 5'd9;
-            word.each = 1'd1;
-            word.idx_a = 1'd1;
-            word.hold_b = 1'd1;
-            word.add_en = 1'd1;
-            word.b.base = 10'd492;
-            word.b.so = 6'sd1;
-            word.b.rel = 1'b1;
-            word.c.base = 10'd959;
-            word.c.so = 6'sd9;
-            word.c.sk = 6'sd1;
-            word.c.rel = 1'b1;
-            word.d.base = 10'd959;
-            word.d.so = 6'sd9;
-            word.d.sk = 6'sd1;
-            word.d.rel = 1'b1;
-          end
           // weight update
-          7'd122: begin
-            word.start = 10'd578;
+          7'd56: begin
+            word.start = 11'd940;
             word.unit = UNIT_SLOT1;
             word.opa = OPA_OPV;
-            word.no = 5'd20;
-            word.nk = 5'd1;
+            word.no = 6'd40;
+            word.nk = 6'd1;
             word.each = 1'd1;
             word.idx_a = 1'd1;
             word.hold_b = 1'd1;
             word.add_en = 1'd1;
-            word.b.base = 10'd694;
+            word.b.base = 11'd874;
             word.b.so = 6'sd1;
             word.b.rel = 1'b1;
-            word.c.base = 10'd382;
+            word.c.base = 11'd1465;
             word.c.so = 6'sd1;
             word.c.rel = 1'b1;
-            word.d.base = 10'd894;
+            word.d.base = 11'd1977;
             word.d.so = 6'sd1;
             word.d.rel = 1'b1;
           end
           // end
-          7'd123: begin
-            word.start = 10'd605;
+          7'd57: begin
+            word.start = 11'd1012;
             word.unit = UNIT_CONTROL;
             word.cop = COP_END;
           end

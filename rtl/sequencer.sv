@@ -1,7 +1,7 @@
 module sequencer
   import eq_pkg::*;
 #(
-  parameter int LANES = 2
+  parameter int LANES = 1
 ) (
   input  logic                          clk,
   input  logic                          rst_n,
@@ -36,14 +36,14 @@ module sequencer
   output logic                          regressor_load_second,
   output logic [31:0]                   decision,
 
-  // slots at cycle t+2, towards the lane buses
+  // slots at cycle t+2, towards the lane bus
   output logic [1:0]                    operand_valid,
   output logic [1:0]                    load_b,
   output logic [1:0]                    load_c,
-  output logic [1:0][LANES-1:0][1:0]    source_b,
-  output logic [1:0][LANES-1:0][1:0]    source_c,
+  output logic [1:0][2:0]               source_b,
+  output logic [1:0][2:0]               source_c,
   output opa_t [1:0]                    opa_select,
-  output logic [1:0][LANES-1:0][5:0]    regressor_row,
+  output logic [1:0][5:0]               regressor_row,
   output rfilt_t [1:0]                  regressor_filter,
   output logic [1:0][3:0]               opv_index,
   output logic [1:0]                    first,
@@ -56,7 +56,7 @@ module sequencer
   output logic [1:0]                    pipe_active,
 
   // lane results at cycle t+6
-  input  logic [LANES-1:0][1:0][47:0]   result_word,
+  input  logic [1:0][47:0]              result_word,
 
   // scalar unit
   output logic                          scalar_issue,
@@ -69,8 +69,6 @@ module sequencer
   output logic [47:0]                   combine_value,
   input  logic                          scalar_bank_request,
   input  logic                          scalar_bank_write,
-  input  logic                          scalar_bank_lane,
-  input  logic [9:0]                    scalar_bank_address,
   input  logic [47:0]                   scalar_bank_write_data,
   output logic                          scalar_bank_read_valid,
   output logic [47:0]                   scalar_bank_read_data,
@@ -179,7 +177,7 @@ module sequencer
   logic               slots_busy;
   logic               primed;
   logic               end_valid;
-  logic [9:0]         segment_length;
+  logic [10:0]        segment_length;
   logic               near_end;
   logic [2:0]         unit_waiting;
   logic               last_dispatch;
@@ -227,7 +225,7 @@ module sequencer
   assign all_dispatched = ~|(head_valid[2:0] & {head_segment[2] == segment, head_segment[1] == segment,
                                                  head_segment[0] == segment});
   assign near_end = running & ~aborting & end_valid & all_dispatched
-                    & (now + LEAD + 12'sd1 >= $signed({2'b00, segment_length}));
+                    & (now + LEAD + 12'sd1 >= $signed({1'b0, segment_length}));
 
   // The advance may also come in the cycle of the last dispatch, because that word leaves its
   // queue in the same cycle. A word of the segment queued behind it still holds the advance.
@@ -238,9 +236,9 @@ module sequencer
   end
 
   assign last_dispatch = running & ~aborting & end_valid & ~|unit_waiting
-                         & (now + LEAD + 12'sd1 >= $signed({2'b00, segment_length}));
+                         & (now + LEAD + 12'sd1 >= $signed({1'b0, segment_length}));
   assign complete = running & ~slots_busy
-                    & (aborting ? ~scalar_busy : end_valid & (now >= $signed({2'b00, segment_length})));
+                    & (aborting ? ~scalar_busy : end_valid & (now >= $signed({1'b0, segment_length})));
 
   assign idle_gap   = ~running & (segment == SEG_EARLY) & ~clear_busy;
   assign action_due  = action_valid & ($signed(action_symbol - symbol) <= 0);
@@ -335,6 +333,8 @@ module sequencer
   end
 
   // program fetch
+  logic       rom_load;
+  logic       load_queued;
   logic       load_push;
   logic       load_full;
   logic       load_head_valid;
@@ -352,8 +352,21 @@ module sequencer
   // the program words go from the table straight into the unit queues
   assign rom_word    = seq_program::program_word(fetch_segment, fetch_index);
   assign fetch_flush = restart | rescue_accept | (finish & skip_rls);
-  assign fetch_stall = queue_full[rom_word.unit]
-                       | ((rom_word.unit == UNIT_SCALAR) & (rom_word.sop == SOP_LDB) & load_full);
+  assign rom_load    = (rom_word.unit == UNIT_SCALAR) & (rom_word.sop == SOP_LDB);
+  assign fetch_stall = queue_full[rom_word.unit] | (rom_load & ~load_queued & load_full);
+
+  // A load's address word enters the load queue as soon as that has room, even while the
+  // scalar queue is full, because the address is needed two cycles before the instruction.
+  assign load_push = rom_load & ~load_queued & ~load_full & ~fetch_flush;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      load_queued <= 1'b0;
+    else if (fetch_flush)
+      load_queued <= 1'b0;
+    else
+      load_queued <= fetch_stall & (load_queued | load_push);
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -510,8 +523,6 @@ module sequencer
   );
 
   // addresses of the scalar loads, which leave two cycles ahead of their instruction
-  assign load_push = queue_push[UNIT_SCALAR] & (rom_word.sop == SOP_LDB);
-
   instr_queue #(.DEPTH(2)) u_load_queue (
     .clk            (clk),
     .rst_n          (rst_n),
@@ -534,7 +545,7 @@ module sequencer
       logic signed [11:0] due_cycle;
       due_cycle = now + ((unit < 2) ? LEAD : (unit == 2) ? 12'sd1 : 12'sd0);
       head_due[unit] = running & ~aborting & ~rescue_accept & head_valid[unit] & (head_segment[unit] == segment)
-                       & (due_cycle >= $signed({2'b00, head_word[unit].start}));
+                       & (due_cycle >= $signed({1'b0, head_word[unit].start}));
     end
   end
 
@@ -613,21 +624,21 @@ module sequencer
   end
 
   // vector slots
-  logic [1:0][LANES-1:0]       read_b;
-  logic [1:0][LANES-1:0]       read_c;
-  logic [1:0][LANES-1:0][1:0]  bank_b;
-  logic [1:0][LANES-1:0][1:0]  bank_c;
-  logic [1:0][LANES-1:0][7:0]  row_b;
-  logic [1:0][LANES-1:0][7:0]  row_c;
-  logic [1:0]                  write_valid;
-  logic [1:0][LANES-1:0][1:0]  bank_d;
-  logic [1:0][LANES-1:0][7:0]  row_d;
-  logic [1:0]                  send_valid;
-  instr_t [1:0]                send_instr;
-  logic [1:0][4:0]             send_row;
+  logic [1:0]      read_b;
+  logic [1:0]      read_c;
+  logic [1:0][2:0] bank_b;
+  logic [1:0][2:0] bank_c;
+  logic [1:0][7:0] row_b;
+  logic [1:0][7:0] row_c;
+  logic [1:0]      write_valid;
+  logic [1:0][2:0] bank_d;
+  logic [1:0][7:0] row_d;
+  logic [1:0]      send_valid;
+  instr_t [1:0]    send_instr;
+  logic [1:0][4:0] send_row;
 
   for (genvar slot = 0; slot < 2; slot++) begin : g_slot
-    vector_slot #(.LANES(LANES)) u_slot (
+    vector_slot u_slot (
       .clk              (clk),
       .rst_n            (rst_n),
       .clear            (restart),
@@ -731,23 +742,33 @@ module sequencer
     logic [7:0] row;
   } bank_word_t;
 
-  function automatic bank_word_t channel_bank_address(input ldsel_t select, input logic [9:0] base,
+  // channels are laid out in the order 2, 3, 4, 0, 1, 5, 6, 7, 8, four taps each and eight for the decisions
+  function automatic logic [3:0] channel_position(input logic [3:0] channel);
+    case (channel)
+      4'd0:    return 4'd3;
+      4'd1:    return 4'd4;
+      4'd2:    return 4'd0;
+      4'd3:    return 4'd1;
+      4'd4:    return 4'd2;
+      default: return channel;
+    endcase
+  endfunction
+
+  function automatic bank_word_t channel_bank_address(input ldsel_t select, input logic [10:0] base,
                                                       input logic [3:0] channel, input logic copy);
-    bank_word_t word;
-    logic       lane;
-    logic [2:0] local_channel;
-    logic [9:0] offset;
-    logic [9:0] address;
-    lane          = channel > 4'd4;
-    local_channel = lane ? 3'(channel - 4'd5) : channel[2:0];
+    bank_word_t  word;
+    logic [3:0]  position;
+    logic [10:0] offset;
+    logic [10:0] address;
+    position = channel_position(channel);
     case (select)
-      LDSEL_TAIL:  offset = {5'd0, local_channel, 2'd0} + ((channel == 4'd8) ? 10'd7 : 10'd3);
-      LDSEL_INDEX: offset = 10'(local_channel);
-      default:     offset = {5'd0, local_channel, 2'd0};
+      LDSEL_TAIL:  offset = {5'd0, position, 2'd0} + ((channel == 4'd8) ? 11'd7 : 11'd3);
+      LDSEL_INDEX: offset = 11'(position);
+      default:     offset = {5'd0, position, 2'd0};
     endcase
     address   = base + offset;
     word.row  = address[8:1];
-    word.bank = {lane, address[9] ^ copy, address[0]};
+    word.bank = {address[10], address[9] ^ copy, address[0]};
     return word;
   endfunction
 
@@ -761,8 +782,8 @@ module sequencer
   logic [3:0] store_count;
   ldsel_t     load_select;
   ldsel_t     store_select;
-  logic [9:0] load_base;
-  logic [9:0] store_base;
+  logic [10:0] load_base;
+  logic [10:0] store_base;
   logic       load_copy;
   logic       store_copy;
   bank_word_t load_word;
@@ -774,7 +795,7 @@ module sequencer
 
   assign scalar_head = load_head_word;
   assign load_start  = running & ~aborting & ~rescue_accept & load_head_valid & (load_head_segment == segment)
-                       & (now + 12'sd2 >= $signed({2'b00, scalar_head.start}));
+                       & (now + 12'sd2 >= $signed({1'b0, scalar_head.start}));
   assign store_start = scalar_issue & (scalar_instr.sop == SOP_STB);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -859,7 +880,7 @@ module sequencer
   assign drained       = running & (segment == SEG_RLS) & ~aborting & end_valid & all_dispatched
                          & ~scalar_busy & (check_timer == 2'd0);
   assign action_window = running & (segment == SEG_RLS) & (near_end | drained);
-  assign late_window   = action_window & (now + 12'sd1 >= $signed({2'b00, segment_length}));
+  assign late_window   = action_window & (now + 12'sd1 >= $signed({1'b0, segment_length}));
   assign apply_action  = (idle_gap & action_due)
                          | (action_window & action_next & ((action_kind != 2'd2) | late_window));
   assign action_ready = apply_action;
@@ -960,10 +981,6 @@ module sequencer
   // bank ports
   always_comb begin
     for (int bank = 0; bank < 8; bank++) begin
-      int lane;
-      logic [1:0] local_bank;
-      lane = bank / 4;
-      local_bank = 2'(bank % 4);
       bank_select[bank]     = 1'b0;
       bank_write[bank]      = 1'b0;
       bank_address[bank]    = '0;
@@ -974,22 +991,20 @@ module sequencer
         bank_address[bank]    = clear_row;
         bank_write_data[bank] = state_defaults::state_default(3'(bank), clear_row);
       end else if (!restart) begin
-        if (lane < LANES) begin
-          for (int slot = 0; slot < 2; slot++) begin
-            if (read_b[slot][lane] && bank_b[slot][lane] == local_bank) begin
-              bank_select[bank]  = 1'b1;
-              bank_address[bank] = bank_address[bank] | row_b[slot][lane];
-            end
-            if (read_c[slot][lane] && bank_c[slot][lane] == local_bank) begin
-              bank_select[bank]  = 1'b1;
-              bank_address[bank] = bank_address[bank] | row_c[slot][lane];
-            end
-            if (write_valid[slot] && bank_d[slot][lane] == local_bank) begin
-              bank_select[bank]     = 1'b1;
-              bank_write[bank]      = 1'b1;
-              bank_address[bank]    = bank_address[bank] | row_d[slot][lane];
-              bank_write_data[bank] = bank_write_data[bank] | result_word[lane][slot];
-            end
+        for (int slot = 0; slot < 2; slot++) begin
+          if (read_b[slot] && bank_b[slot] == 3'(bank)) begin
+            bank_select[bank]  = 1'b1;
+            bank_address[bank] = bank_address[bank] | row_b[slot];
+          end
+          if (read_c[slot] && bank_c[slot] == 3'(bank)) begin
+            bank_select[bank]  = 1'b1;
+            bank_address[bank] = bank_address[bank] | row_c[slot];
+          end
+          if (write_valid[slot] && bank_d[slot] == 3'(bank)) begin
+            bank_select[bank]     = 1'b1;
+            bank_write[bank]      = 1'b1;
+            bank_address[bank]    = bank_address[bank] | row_d[slot];
+            bank_write_data[bank] = bank_write_data[bank] | result_word[slot];
           end
         end
         if (load_active && load_bank == 3'(bank)) begin
@@ -1013,11 +1028,17 @@ module sequencer
   end
 
 `ifndef SYNTHESIS
+  // the program is generated for one lane count
+  initial begin
+    if (LANES != seq_program::PROGRAM_LANES)
+      $error("sequencer: %0d lanes, but the program is for %0d", LANES, seq_program::PROGRAM_LANES);
+  end
+
   // program checks
   always_ff @(posedge clk) begin
     if (rst_n && !restart && !clearing) begin
       for (int unit = 0; unit < 3; unit++)
-        if (head_due[unit] && (now + ((unit < 2) ? LEAD : 12'sd1)) != $signed({2'b00, head_word[unit].start}))
+        if (head_due[unit] && (now + ((unit < 2) ? LEAD : 12'sd1)) != $signed({1'b0, head_word[unit].start}))
           $error("sequencer: unit %0d dispatched late, start %0d", unit, head_word[unit].start);
       for (int unit = 0; unit < 3; unit++)
         if (finish && !aborting && unit_waiting[unit])
@@ -1030,9 +1051,8 @@ module sequencer
         $error("sequencer: rescue flag outside the two cycles after a rescue test");
       if (store_active != scalar_bank_request)
         $error("sequencer: the scalar unit's store request is out of step");
-      else if (store_active && ({scalar_bank_lane, scalar_bank_address[9] ^ store_copy, scalar_bank_address[0]} != store_bank
-                                || scalar_bank_address[8:1] != store_row || !scalar_bank_write))
-        $error("sequencer: the scalar unit stores to another word");
+      else if (store_active && !scalar_bank_write)
+        $error("sequencer: the scalar unit's store request is not a write");
     end
   end
 
@@ -1040,38 +1060,34 @@ module sequencer
   always_ff @(posedge clk) begin
     if (rst_n && !restart && !clearing) begin
       for (int bank = 0; bank < 8; bank++) begin
-        int lane;
         int reads;
         int writes;
         logic [7:0] read_row;
         logic clash;
         string users;
         users  = "";
-        lane   = bank / 4;
         reads  = 0;
         writes = 0;
         clash  = 1'b0;
         read_row = '0;
-        if (lane < LANES) begin
-          for (int slot = 0; slot < 2; slot++) begin
-            if (read_b[slot][lane] && bank_b[slot][lane] == 2'(bank % 4)) begin
-              users = $sformatf("%s slot%0d.B", users, slot);
-              if (reads > 0 && read_row != row_b[slot][lane])
-                clash = 1'b1;
-              read_row = row_b[slot][lane];
-              reads++;
-            end
-            if (read_c[slot][lane] && bank_c[slot][lane] == 2'(bank % 4)) begin
-              users = $sformatf("%s slot%0d.C", users, slot);
-              if (reads > 0 && read_row != row_c[slot][lane])
-                clash = 1'b1;
-              read_row = row_c[slot][lane];
-              reads++;
-            end
-            if (write_valid[slot] && bank_d[slot][lane] == 2'(bank % 4)) begin
-              users = $sformatf("%s slot%0d.D", users, slot);
-              writes++;
-            end
+        for (int slot = 0; slot < 2; slot++) begin
+          if (read_b[slot] && bank_b[slot] == 3'(bank)) begin
+            users = $sformatf("%s slot%0d.B", users, slot);
+            if (reads > 0 && read_row != row_b[slot])
+              clash = 1'b1;
+            read_row = row_b[slot];
+            reads++;
+          end
+          if (read_c[slot] && bank_c[slot] == 3'(bank)) begin
+            users = $sformatf("%s slot%0d.C", users, slot);
+            if (reads > 0 && read_row != row_c[slot])
+              clash = 1'b1;
+            read_row = row_c[slot];
+            reads++;
+          end
+          if (write_valid[slot] && bank_d[slot] == 3'(bank)) begin
+            users = $sformatf("%s slot%0d.D", users, slot);
+            writes++;
           end
         end
         if (store_active && store_bank == 3'(bank)) begin

@@ -1,8 +1,6 @@
 module vector_slot
   import eq_pkg::*;
-#(
-  parameter int LANES = 2
-) (
+(
   input  logic                        clk,
   input  logic                        rst_n,
   input  logic                        clear,
@@ -17,21 +15,21 @@ module vector_slot
   output logic                        pipe_active,
 
   // bank reads in cycle t-1
-  output logic [LANES-1:0]            read_b,
-  output logic [LANES-1:0]            read_c,
-  output logic [LANES-1:0][1:0]       bank_b,
-  output logic [LANES-1:0][1:0]       bank_c,
-  output logic [LANES-1:0][7:0]       row_b,
-  output logic [LANES-1:0][7:0]       row_c,
+  output logic                        read_b,
+  output logic                        read_c,
+  output logic [2:0]                  bank_b,
+  output logic [2:0]                  bank_c,
+  output logic [7:0]                  row_b,
+  output logic [7:0]                  row_c,
 
   // operand selection in cycle t+2
   output logic                        operand_valid,
   output logic                        load_b,
   output logic                        load_c,
-  output logic [LANES-1:0][1:0]       source_b,
-  output logic [LANES-1:0][1:0]       source_c,
+  output logic [2:0]                  source_b,
+  output logic [2:0]                  source_c,
   output opa_t                        opa_select,
-  output logic [LANES-1:0][5:0]       regressor_row,
+  output logic [5:0]                  regressor_row,
   output rfilt_t                      regressor_filter,
   output logic [3:0]                  opv_index,
   output logic                        first,
@@ -44,8 +42,8 @@ module vector_slot
 
   // results in cycle t+6
   output logic                        write_valid,
-  output logic [LANES-1:0][1:0]       bank_d,
-  output logic [LANES-1:0][7:0]       row_d,
+  output logic [2:0]                  bank_d,
+  output logic [7:0]                  row_d,
   output logic                        send_valid,
   output instr_t                      send_instr,
   output logic [4:0]                  send_row
@@ -60,7 +58,7 @@ module vector_slot
     logic                  read_c;
     logic                  write_d;
     logic                  send;
-    logic [4:0]            o;
+    logic [5:0]            o;
     logic [3:0]            opv_index;
     opa_t                  opa;
     rfilt_t                rfilt;
@@ -69,13 +67,13 @@ module vector_slot
     logic                  conj_b;
     logic                  neg;
     logic                  add_en;
-    logic [LANES-1:0][5:0] regressor_row;
-    logic [LANES-1:0][1:0] bank_b;
-    logic [LANES-1:0][1:0] bank_c;
-    logic [LANES-1:0][1:0] bank_d;
-    logic [LANES-1:0][7:0] row_b;
-    logic [LANES-1:0][7:0] row_c;
-    logic [LANES-1:0][7:0] row_d;
+    logic [5:0]            regressor_row;
+    logic [2:0]            bank_b;
+    logic [2:0]            bank_c;
+    logic [2:0]            bank_d;
+    logic [7:0]            row_b;
+    logic [7:0]            row_c;
+    logic [7:0]            row_d;
     dest_t                 dest;
     logic [4:0]            sdst;
     logic [3:0]            soff;
@@ -88,9 +86,9 @@ module vector_slot
     logic                  conditional;
     logic                  write_d;
     logic                  send;
-    logic [4:0]            o;
-    logic [LANES-1:0][1:0] bank_d;
-    logic [LANES-1:0][7:0] row_d;
+    logic [5:0]            o;
+    logic [2:0]            bank_d;
+    logic [7:0]            row_d;
     dest_t                 dest;
     logic [4:0]            sdst;
     logic [3:0]            soff;
@@ -98,38 +96,37 @@ module vector_slot
     ssign_t                ssign;
   } result_t;
 
-  // extended row of a tap row in each lane; past the last tap the row steps over every channel
-  function automatic logic [5:0] extended(input int lane, input logic [4:0] index);
-    logic [2:0] channel;
-    channel = 3'(index >> 2);
-    if (index >= 5'd20)
-      channel = lane == 0 ? 3'd5 : 3'd4;
-    else if (lane == 1 && channel > 3'd3)
-      channel = 3'd3;
-    return 6'(index) + 6'(channel);
+  // extended row of a tap row: channels of four taps, then the eight feedback taps, then
+  // every channel once past the last tap
+  function automatic logic [5:0] extended(input logic [5:0] index);
+    if (index >= 6'd40)
+      return index + 6'd9;
+    if (index >= 6'd32)
+      return index + 6'd8;
+    return index + 6'(index[5:2]);
   endfunction
 
-  function automatic logic [9:0] stream_address(input stream_t stream, input int lane,
-                                                input logic [4:0] o, input logic [4:0] k);
+  function automatic logic [10:0] stream_address(input stream_t stream, input logic [5:0] o, input logic [5:0] k);
     logic [5:0] outer;
-    outer = stream.ext ? extended(lane, o) : 6'(o);
-    return stream.base + 10'($signed(stream.so) * $signed({1'b0, outer})) + 10'($signed(stream.sk) * $signed({1'b0, k}));
+    outer = stream.ext ? extended(o) : o;
+    return stream.base + 11'($signed(stream.so) * $signed({1'b0, outer})) + 11'($signed(stream.sk) * $signed({1'b0, k}));
   endfunction
 
-  function automatic logic [1:0] bank_of(input logic [9:0] address, input logic relative, input logic copy);
-    return {address[9] ^ (relative & copy), address[0]};
+  // bank group from the top address bit, ping-pong pair, then row parity
+  function automatic logic [2:0] bank_of(input logic [10:0] address, input logic relative, input logic copy);
+    return {address[10], address[9] ^ (relative & copy), address[0]};
   endfunction
 
   // element counters
   instr_t     current;
   logic       active;
   logic       current_conditional;
-  logic [4:0] o;
-  logic [4:0] k;
+  logic [5:0] o;
+  logic [5:0] k;
   logic       row_end;
 
-  assign row_end = k == current.nk - 5'd1;
-  assign final_element = active & row_end & (o == current.no - 5'd1);
+  assign row_end = k == current.nk - 6'd1;
+  assign final_element = active & row_end & (o == current.no - 6'd1);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -157,30 +154,33 @@ module vector_slot
         o      <= '0;
         k      <= '0;
       end else if (row_end) begin
-        o <= o + 5'd1;
+        o <= o + 6'd1;
         k <= '0;
       end else begin
-        k <= k + 5'd1;
+        k <= k + 6'd1;
       end
     end
   end
 
   // element issue, cycle t-2
-  element_t   issue;
-  logic [4:0] index_a;
-  logic [9:0] address_b;
-  logic [9:0] address_c;
-  logic [9:0] address_d;
+  element_t    issue;
+  logic [5:0]  index_a;
+  logic [10:0] address_b;
+  logic [10:0] address_c;
+  logic [10:0] address_d;
 
-  assign index_a = current.idx_a ? k : o;
+  assign index_a   = current.idx_a ? k : o;
+  assign address_b = stream_address(current.b, o, k);
+  assign address_c = stream_address(current.c, o, k);
+  assign address_d = stream_address(current.d, o, k);
 
   always_comb begin
     issue           = '0;
     issue.valid       = active;
     issue.conditional = current_conditional;
-    issue.first     = current.each | (k == 5'd0);
+    issue.first     = current.each | (k == 6'd0);
     issue.last      = current.each | row_end;
-    issue.read_b    = active & (~current.hold_b | (k == 5'd0));
+    issue.read_b    = active & (~current.hold_b | (k == 6'd0));
     issue.read_c    = active & current.add_en & issue.first;
     issue.write_d   = active & (current.each | (current.dest == DEST_BANK)) & issue.last;
     issue.send      = active & ~current.each & (current.dest != DEST_BANK) & issue.last;
@@ -198,18 +198,13 @@ module vector_slot
     issue.soff      = current.soff;
     issue.sadd      = current.sadd;
     issue.ssign     = current.ssign;
-    for (int lane = 0; lane < LANES; lane++) begin
-      address_b = stream_address(current.b, lane, o, k);
-      address_c = stream_address(current.c, lane, o, k);
-      address_d = stream_address(current.d, lane, o, k);
-      issue.regressor_row[lane] = extended(lane, index_a) + 6'(current.xs);
-      issue.bank_b[lane] = bank_of(address_b, current.b.rel, role);
-      issue.bank_c[lane] = bank_of(address_c, current.c.rel, role);
-      issue.bank_d[lane] = bank_of(address_d, current.d.rel, role);
-      issue.row_b[lane]  = address_b[8:1];
-      issue.row_c[lane]  = address_c[8:1];
-      issue.row_d[lane]  = address_d[8:1];
-    end
+    issue.regressor_row = extended(index_a + current.xoff) + 6'(current.xs);
+    issue.bank_b    = bank_of(address_b, current.b.rel, role);
+    issue.bank_c    = bank_of(address_c, current.c.rel, role);
+    issue.bank_d    = bank_of(address_d, current.d.rel, role);
+    issue.row_b     = address_b[8:1];
+    issue.row_c     = address_c[8:1];
+    issue.row_d     = address_d[8:1];
   end
 
   // elements after a failed rescue test are dropped, those after a passed one become final
@@ -250,16 +245,12 @@ module vector_slot
     end
   end
 
-  always_comb begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      read_b[lane] = stage[0].read_b;
-      read_c[lane] = stage[0].read_c;
-      bank_b[lane] = stage[0].bank_b[lane];
-      bank_c[lane] = stage[0].bank_c[lane];
-      row_b[lane]  = stage[0].row_b[lane];
-      row_c[lane]  = stage[0].row_c[lane];
-    end
-  end
+  assign read_b = stage[0].read_b;
+  assign read_c = stage[0].read_c;
+  assign bank_b = stage[0].bank_b;
+  assign bank_c = stage[0].bank_c;
+  assign row_b  = stage[0].row_b;
+  assign row_c  = stage[0].row_c;
 
   assign operand_valid    = stage[3].valid;
   assign load_b           = stage[3].read_b;
@@ -315,7 +306,7 @@ module vector_slot
   assign bank_d      = result[3].bank_d;
   assign row_d       = result[3].row_d;
   assign send_valid  = result[3].send;
-  assign send_row    = result[3].o;
+  assign send_row    = result[3].o[4:0];
 
   always_comb begin
     send_instr       = '0;

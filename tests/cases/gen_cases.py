@@ -12,15 +12,17 @@ import arith  # noqa: E402
 import channel  # noqa: E402
 import equalizer  # noqa: E402
 import layout  # noqa: E402
+import onelane  # noqa: E402
 import program  # noqa: E402
 from engine import Geometry  # noqa: E402
 from ftf_float import FloatFtf  # noqa: E402
 from sahand_eq_model import SahandEqModel  # noqa: E402
 
 OUT = ROOT / "tests" / "cases"
-BUILT = equalizer.build_program(2)
+LANES = 1
+BUILT = equalizer.build_program(LANES)
 PLAN = BUILT[0]
-GEOMETRY = Geometry(2)
+GEOMETRY = Geometry(LANES)
 
 CONFIG = 0b010
 FIRST = 0b100
@@ -82,17 +84,27 @@ def state_write(address, words):
     return out
 
 
+def copy_address(la, copy):
+    """Bank word of a lane address in the copy read first (0) or the other copy (1)."""
+    if copy:
+        la ^= onelane.QUARTER
+    bank, row = GEOMETRY.bank_row(0, la, 1, 0)
+    return (bank << 8) | row
+
+
 def weight_packets(weights):
-    """State writes of 40 weights into both copies; weights[lane * 20 + tap] complex."""
+    """State writes of 40 weights into both copies; weights[20 * half + tap] complex, in channel order.
+
+    The packets keep the order of the two halves of the filter, half by half and copy by copy.
+    """
     packets = []
-    for lane in range(2):
-        for copy in (0, program.NEW):
+    for half in range(2):
+        for copy in range(2):
             for tap in range(20):
-                la = (PLAN.cur("W") + copy + tap) % 1024
-                bank, row = GEOMETRY.bank_row(lane, la, 1, 0)
-                value = weights[lane * 20 + tap]
+                la = PLAN.cur("W") + onelane.lane_tap((half, tap))
+                value = weights[half * 20 + tap]
                 word = (arith.sat(int(round(value.real * 2 ** 20)), 24), arith.sat(int(round(value.imag * 2 ** 20)), 24))
-                packets.append(state_write((bank << 8) | row, [word]))
+                packets.append(state_write(copy_address(la, copy), [word]))
     return packets
 
 
@@ -123,7 +135,7 @@ def channel_samples(chan, symbol):
 
 def write_case(folder, streams, reset_after=0):
     folder.mkdir(parents=True, exist_ok=True)
-    symbols, status = SahandEqModel(built=BUILT).run(streams.branches)
+    symbols, status = SahandEqModel(LANES, built=BUILT).run(streams.branches)
     for b in range(4):
         (folder / ("br%d.hex" % b)).write_text("".join("%09x\n" % ((tuser << 33) | (tlast << 32) | data)
                                                      for tuser, tlast, data in streams.branches[b]))
@@ -268,19 +280,46 @@ def skew_realign():
     return streams
 
 
+def interrupted_packets(first_symbol):
+    """Transfers of the reset case's state writes, by the symbol they precede.
+
+    Twelve forward-predictor words, every other one from tap 7 column 7 of the first half of
+    the filter, go out at three transfers a symbol. Words at consecutive bank addresses share a
+    packet, and every word keeps the symbol that it has in one packet of twelve.
+    """
+    words = [(1000 * k, -1000 * k) for k in range(12)]
+    addresses = []
+    for index in range(len(words)):
+        tap, column = divmod(70 + 2 * index, 9)
+        addresses.append(copy_address(PLAN.cur("A") + 9 * onelane.lane_tap((0, tap)) + column, 0))
+    runs = []
+    for index, address in enumerate(addresses):
+        if runs and address == addresses[index - 1] + 1:
+            runs[-1].append(index)
+        else:
+            runs.append([index])
+    chunks = {}
+    for run in runs:
+        header = state_write(addresses[run[0]], [])[0]
+        chunks.setdefault(first_symbol + (1 + 2 * run[0]) // 3, []).append((header[0], 0, header[1]))
+        for index in run:
+            real, imag = words[index]
+            last = 1 if index == run[-1] else 0
+            chunks.setdefault(first_symbol + (1 + 2 * index) // 3, []).append((CONFIG, 0, real & 0xFFFFFF))
+            chunks.setdefault(first_symbol + (2 + 2 * index) // 3, []).append((CONFIG, last, imag & 0xFFFFFF))
+    return chunks
+
+
 def reset_case():
     rng = np.random.default_rng(119)
     chan = channel.Troposcatter(seed=19)
     before = Streams()
     for b, count in {0: 0, 1: 3, 2: 5, 3: 1}.items():
         before.search(count, rng, branches=[b])
-    words = state_write(0x0123, [(1000 * k, -1000 * k) for k in range(12)])
+    chunks = interrupted_packets(7)
     for n, symbol in enumerate(chan.symbols(16)):
-        if 7 <= n < 16:
-            chunk = words[3 * (n - 7):3 * (n - 6)]
-            for index, (tuser, data) in enumerate(chunk):
-                last = 1 if 3 * (n - 7) + index == len(words) - 1 else 0
-                before.branches[0].append(transfer(tuser, last, data))
+        for tuser, last, data in chunks.get(n, []):
+            before.branches[0].append(transfer(tuser, last, data))
         before.symbol(channel_samples(chan, symbol), marker=(n == 0))
 
     after = Streams()

@@ -5,10 +5,11 @@ import sys
 
 import numpy as np
 
-from gen_cases import GEOMETRY, OUT, PLAN, SEARCH_SYMBOLS, Streams, register_write, state_write, status_request, write_case
+from gen_cases import (OUT, PLAN, SEARCH_SYMBOLS, Streams, copy_address, register_write, state_write, status_request,
+                       write_case)
 
 import arith
-import program
+import onelane
 
 REG_GAMMA_MAX = 0x04
 REG_GAMMA = 0x13
@@ -17,21 +18,16 @@ NEWTON_MARGIN = 1 << 15
 LEAD_SYMBOLS = 3
 
 
-def both_copies(lane, la, word):
-    packets = []
-    for copy in (0, program.NEW):
-        bank, row = GEOMETRY.bank_row(lane, (la + copy) % 1024, 1, 0)
-        packets.append(state_write((bank << 8) | row, [word]))
-    return packets
+def both_copies(la, word):
+    return [state_write(copy_address(la, copy), [word]) for copy in range(2)]
 
 
 def g_write(value):
-    return both_copies(0, PLAN.cur("GG"), (value, 0))
+    return both_copies(PLAN.cur("GG"), (value, 0))
 
 
 def q_diagonal_zero(channel):
-    lane, local = GEOMETRY.channel_lane[channel]
-    return both_copies(lane, PLAN.cur("Q") + 9 * local + channel, (0, 0))
+    return both_copies(PLAN.cur("Q") + 9 * onelane.local(channel) + channel, (0, 0))
 
 
 def near_truncation(value, bits):

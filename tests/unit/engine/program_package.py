@@ -4,12 +4,12 @@ SEGMENT_NAMES = ("EARLY", "FINAL", "RLS")
 ENUM_FIELDS = {"unit": "unit_t", "opa": "opa_t", "rfilt": "rfilt_t", "dest": "dest_t",
                "ssign": "ssign_t", "sop": "sop_t", "ldsel": "ldsel_t", "cop": "cop_t"}
 SIGNED_FIELDS = ("so", "sk")
-WIDTHS = {"start": 10, "unit": 2, "no": 5, "nk": 5, "each": 1, "opa": 2, "idx_a": 1, "xs": 1,
+WIDTHS = {"start": 11, "unit": 2, "no": 6, "nk": 6, "each": 1, "opa": 2, "idx_a": 1, "xs": 1, "xoff": 6,
           "rfilt": 2, "expo": 2, "conj_a": 1, "conj_b": 1, "neg": 1, "hold_b": 1, "add_en": 1,
           "dest": 2, "sdst": 5, "soff": 4, "sadd": 5, "ssign": 2, "sop": 4, "n": 4, "sa": 5,
           "sb": 5, "sc": 5, "sd": 5, "ia": 1, "ib": 1, "sconj_a": 1, "sconj_b": 1, "sneg": 1,
-          "sexpo": 2, "opv_slot": 1, "opv_index": 4, "ldsel": 2, "lbase": 10, "cop": 2,
-          "base": 10, "so": 6, "sk": 6, "ext": 1, "rel": 1}
+          "sexpo": 2, "opv_slot": 1, "opv_index": 4, "ldsel": 2, "lbase": 11, "cop": 2,
+          "base": 11, "so": 6, "sk": 6, "ext": 1, "rel": 1}
 
 
 def check_field(instr, name, value):
@@ -24,7 +24,7 @@ def check_field(instr, name, value):
 
 def instruction_lines(instr):
     lines = []
-    for name in Instr.FIELDS:
+    for name in Instr.FIELDS + ("xoff",):
         value = getattr(instr, name)
         check_field(instr, name, value)
         if not value:
@@ -48,7 +48,7 @@ def instruction_lines(instr):
 
 
 def write_program(segments, path, header):
-    out = [header, "package seq_program;", "", "  import eq_pkg::*;", "",
+    out = [header, "package seq_program;", "", "  import eq_pkg::*;", "", "  localparam int PROGRAM_LANES = 1;", "",
            "  function automatic instr_t program_word(input segment_t segment, input logic [6:0] index);",
            "    instr_t word;", "    word = '0;", "    case (segment)"]
     for number, name in enumerate(SEGMENT_NAMES):

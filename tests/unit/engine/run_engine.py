@@ -70,15 +70,15 @@ def load_program(kind, fault=None):
     import equalizer
     import gen_program
     import program
-    plan, segments, lengths = equalizer.build_program(2)
-    generated = {"seq_program.sv": gen_program.program_text(segments, lengths),
-                 "state_defaults.sv": gen_program.defaults_text(plan),
+    plan, segments, lengths = equalizer.build_program(1)
+    generated = {"seq_program.sv": gen_program.program_text(segments, lengths, 1),
+                 "state_defaults.sv": gen_program.defaults_text(plan, 1),
                  "built": (plan, segments, lengths)}
-    return segments, program.defaults_function(plan, 2, program.DEFAULT_WEIGHTS), generated
+    return segments, program.defaults_function(plan, 1, program.DEFAULT_WEIGHTS), generated
 
 
 def expected(segments, default_word, samples, registers):
-    machine = engine.Machine(engine.Geometry(2), default_word)
+    machine = engine.Machine(engine.Geometry(1), default_word)
     machine.scalar[:] = 0
     machine.scalar[LAMBDA_REGISTER] = (registers[0x01], 0)
     machine.scalar[LAMBDA_INV_REGISTER] = (registers[0x02], 0)
@@ -139,7 +139,7 @@ def status_actions(symbols):
 def block_expected(built, samples, actions):
     """Beats and final state of the block-level model, in output order."""
     import sahand_eq_model
-    model = sahand_eq_model.SahandEqModel(2, built=built)
+    model = sahand_eq_model.SahandEqModel(1, built=built)
     pending = sorted(actions, key=lambda action: action[0])
     beats = []
     for number in range(len(samples) + 1):

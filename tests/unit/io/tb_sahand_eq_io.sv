@@ -418,7 +418,7 @@ module tb_sahand_eq_io;
       // one symbol a slot: the newest samples bypass the buffers
       "paced": begin
         for (int b = 0; b < 4; b++)
-          add_symbols(b, 0, 20, 100, 100 + 3 * b, 768);
+          add_symbols(b, 0, 20, 100, 100 + 3 * b, 1536);
         wait_symbols(20, 40000);
         $display("first_valid %0d cycles after the last first sample", worst_first_latency);
         $display("second_valid %0d cycles after the last second sample", worst_second_latency);
