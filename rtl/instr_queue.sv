@@ -18,22 +18,27 @@ module instr_queue
   output segment_t behind_segment
 );
 
-  localparam int POINTER_BITS = $clog2(DEPTH);
+  localparam int COUNT_BITS = $clog2(DEPTH + 1);
 
+  // Entry 0 is the head. A pop shifts every entry down by one, so the head word
+  // leaves from a register and not through a read-pointer multiplexer.
   instr_t   word [DEPTH];
   segment_t segment [DEPTH];
-  logic [POINTER_BITS-1:0] read_pointer;
-  logic [POINTER_BITS-1:0] write_pointer;
-  logic [POINTER_BITS:0]   count;
+  logic [COUNT_BITS-1:0] count;
+  logic                  push_taken;
+  logic                  pop_taken;
+  logic [COUNT_BITS-1:0] kept;
 
-  assign full         = count == (POINTER_BITS + 1)'(DEPTH);
-  assign head_valid   = count != '0;
-  assign head_word    = word[read_pointer];
-  assign head_segment = segment[read_pointer];
+  assign full           = count == COUNT_BITS'(DEPTH);
+  assign head_valid     = count != '0;
+  assign head_word      = word[0];
+  assign head_segment   = segment[0];
+  assign behind_valid   = count > COUNT_BITS'(1);
+  assign behind_segment = segment[1];
 
-  // the word after the head
-  assign behind_valid   = count > (POINTER_BITS + 1)'(1);
-  assign behind_segment = segment[read_pointer + 1'b1];
+  assign push_taken = push & ~full;
+  assign pop_taken  = pop & head_valid;
+  assign kept       = count - COUNT_BITS'(pop_taken);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -41,22 +46,20 @@ module instr_queue
         word[index]    <= '0;
         segment[index] <= SEG_EARLY;
       end
-      read_pointer  <= '0;
-      write_pointer <= '0;
-      count         <= '0;
+      count <= '0;
     end else if (flush) begin
-      read_pointer  <= '0;
-      write_pointer <= '0;
-      count         <= '0;
+      count <= '0;
     end else begin
-      if (push && !full) begin
-        word[write_pointer]    <= push_word;
-        segment[write_pointer] <= push_segment;
-        write_pointer          <= write_pointer + 1'b1;
+      for (int index = 0; index < DEPTH; index++) begin
+        if (push_taken && COUNT_BITS'(index) == kept) begin
+          word[index]    <= push_word;
+          segment[index] <= push_segment;
+        end else if (pop_taken) begin
+          word[index]    <= word[(index + 1) % DEPTH];
+          segment[index] <= segment[(index + 1) % DEPTH];
+        end
       end
-      if (pop && head_valid)
-        read_pointer <= read_pointer + 1'b1;
-      count <= count + (POINTER_BITS + 1)'(push && !full) - (POINTER_BITS + 1)'(pop && head_valid);
+      count <= kept + COUNT_BITS'(push_taken);
     end
   end
 

@@ -38,6 +38,32 @@ refuse() {
 
 mkdir -p "$build"
 
+# instruction queue against a first-in first-out reference, and the reference made to take a
+# push while full, which the comparison must report
+queue=$build/instr_queue
+if verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -j 2 --build-jobs 2 \
+    --top-module tb_instr_queue -Mdir "$queue" -o tb "$root/rtl/eq_pkg.sv" "$root/rtl/instr_queue.sv" \
+    "$here/tb_instr_queue.sv" > "$build/instr_queue_build.log" 2>&1; then
+  "$queue/tb" > "$build/instr_queue.log" 2>&1
+  if grep -q '^PASS instr_queue' "$build/instr_queue.log"; then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+  fi
+  grep -E '^(PASS|FAIL) instr_queue' "$build/instr_queue.log" || echo "instr_queue: no verdict"
+  "$queue/tb" +fault > "$build/instr_queue_fault.log" 2>&1
+  if grep -q '^FAIL instr_queue' "$build/instr_queue_fault.log"; then
+    passed=$((passed + 1))
+    echo "instr_queue_fault: refused as expected (mismatches)"
+  else
+    failed=$((failed + 1))
+    echo "instr_queue_fault: the fault was not reported"
+  fi
+else
+  failed=$((failed + 2))
+  echo "instr_queue: build failed, see $build/instr_queue_build.log"
+fi
+
 # hand program, adaptation every symbol
 for seed in 1 2 3; do
   run --program hand --symbols 10 --seed "$seed"
