@@ -153,16 +153,17 @@ Findings
 Open findings
 =============
 
-R3 and S1 are met for throughput but not for the planned margin. The
-generated program takes 754 cycles (EARLY 133, FINAL 16, RLS 605), inside the
-768-cycle slot but over the planned 740, so 14 cycles of slack absorb a late
-symbol. With the segments handed over without a gap, a symbol d cycles late
-gives a latency of 24 + max(0, d - 14) cycles, so up to 23 cycles late meets
-the limit of 33. ``+test=late_config`` (20 cycles late, with a packet of four
-actions) measures 30 and passes. The schedule is bound by bank accesses: the
-rank-one updates of A, B, Q and beta read and write a word every cycle, and
-the passes that could overlap meet in a bank. The one-lane program of the
-reference model takes 1,292 of its 1,536 cycles.
+R3 and S1 are met at one lane, the lane count now built. The generated
+program takes 1,292 cycles (EARLY 256, FINAL 24, RLS 1,012) of the
+1,536-cycle slot, so 244 cycles of slack absorb a late symbol. Its latency is
+32 cycles, one below the limit of 33, because the newest samples are read in
+one 13-element row. With the segments handed over without a gap, a symbol d
+cycles late gives 32 + max(0, d - 244) cycles. ``+test=late_config`` (20
+cycles late, with a packet of four actions) measures 32 and passes. The
+two-lane program, which the model still checks, takes 754 cycles against the
+planned 740 and leaves 14 cycles of slack. Both schedules are bound by bank
+accesses: the rank-one updates of A, B, Q and beta read and write a word
+every cycle, and the passes that could overlap meet in a bank.
 
 R6 holds only in part. The first clock tree reached the macros 0.38 to
 0.80 ns ahead of the registers at the slow corner, not the planned 0.8 ns

@@ -37,8 +37,9 @@ Port                  Dir   Width Description
 
 A transfer takes place on a rising edge of ``clk`` where ``tvalid`` and
 ``tready`` are both high. Every ``tready`` comes straight from a register and
-never depends on ``tvalid``. The parameter ``LANES`` (1 or 2, default 2) sets
-the number of MAC lanes and is reported in the ``ID`` register.
+never depends on ``tvalid``. The parameter ``LANES`` (default 1) is the
+number of MAC lanes. It must equal the lane count of the generated program,
+which is one, and it is reported in the ``ID`` register.
 
 Reset
 =====

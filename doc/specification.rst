@@ -26,14 +26,15 @@ Item                         Value
 ============================ =====================================================
 Clock ``clk``                144 MHz (6.944 ns) in ``func``, ``capture`` and
                              ``mbist``; 25 MHz (40 ns) in ``shift``
-Lanes (``LANES``)            2 (the one-lane build is in the reference model
-                             only)
-Symbol slot                  1536 / ``LANES`` cycles (768 at two lanes)
-Symbol rate                  187.5 ksym/s at two lanes
+Lanes (``LANES``)            1 (the reference model also keeps and checks a
+                             two-lane program)
+Symbol slot                  1536 / ``LANES`` cycles (1,536 at one lane)
+Symbol rate                  93.75 ksym/s at one lane (187.5 at two)
 Coefficients                 4 branches x 8 feedforward taps (T/2) + 8 feedback
                              taps = 40 complex
 Prediction channels          9 (eight feedforward phases and the feedback line)
 MAC units                    two complex 16 x 24 multiply-accumulate units a lane
+Schedule                     1,292 cycles a symbol at one lane (754 at two)
 Latency                      at most 33 cycles, last sample to decision beat
 SRAMs                        4 x RM_IHPSG13_2P_256x32_c2_bm_bist (alignment),
                              8 x RM_IHPSG13_1P_256x48_c2_bm_bist (state)
@@ -91,23 +92,25 @@ Regressor
 The regressor is arranged as nine prediction channels. Channel numbers, their
 source and their length are:
 
-======= ====================================== ====== =====
-Channel Source                                 Length Lane
-======= ====================================== ====== =====
-0       branch 0, second sample of a symbol    4      0
-1       branch 1, second sample                4      0
-2       branch 0, first sample                 4      0
-3       branch 1, first sample                 4      0
-4       branch 2, first sample                 4      0
-5       branch 2, second sample                4      1
-6       branch 3, second sample                4      1
-7       branch 3, first sample                 4      1
-8       past decisions                         8      1
-======= ====================================== ====== =====
+======= ====================================== ====== ===== ===========
+Channel Source                                 Length Index Two lanes
+======= ====================================== ====== ===== ===========
+0       branch 0, second sample of a symbol    4      3     lane 0, 0
+1       branch 1, second sample                4      4     lane 0, 1
+2       branch 0, first sample                 4      0     lane 0, 2
+3       branch 1, first sample                 4      1     lane 0, 3
+4       branch 2, first sample                 4      2     lane 0, 4
+5       branch 2, second sample                4      5     lane 1, 0
+6       branch 3, second sample                4      6     lane 1, 1
+7       branch 3, first sample                 4      7     lane 1, 2
+8       past decisions                         8      8     lane 1, 3
+======= ====================================== ====== ===== ===========
 
-The second-sample channels come first in each lane, so their newest entries
-are taps 0 and 4 of both lanes and the last step of the filter reads five
-taps after the last sample of a symbol.
+The regressor holds the channels in the order of their index. Channels 0 to
+4 then take taps 0 to 19 and channels 5 to 8 taps 20 to 39, the two halves
+that the lanes of a two-lane build hold, and the newest entries of the
+second-sample channels are taps 12, 16, 20 and 24, so the last step of the
+filter reads one row of 13 taps after the last sample of a symbol.
 
 Each symbol, every channel takes one new entry at delay 0 and drops its
 oldest. The entries entering at symbol n form the vector xi(n) of nine
@@ -119,17 +122,20 @@ energy of the decision channel tends to the decision power divided by
 of g small. The extended regressor holds, for each
 channel c of length L, the entries at delays 0 to L, 49 entries in all. Its
 entries at delays 0 to L-1 are the regressor x(n) of the current symbol, and
-its entries at delays 1 to L are x(n-1). Lane 0 holds the 25 extended
-entries of channels 0 to 4 and lane 1 the 24 of channels 5 to 8, so each lane
-owns 20 taps and every shift stays inside one lane.
+its entries at delays 1 to L are x(n-1).
 
-Within a lane, tap row i (0 to 19) is channel entry (c, d) in channel order;
-its extended row is ``ext(i) = i + c_local(i)``, where ``c_local`` is the
-channel's index within the lane (lane 0: ``i / 4``; lane 1: ``min(i / 4, 3)``).
-The extended row of (c, d) is ``offset(c) + d`` with offsets 0, 5, 10, 15, 20
-in lane 0 and 0, 5, 10, 15 in lane 1. The tap index of the delay-0 entry of
-a channel is its head tap (0, 4, 8, 12, 16 in lane 0 and 0, 4, 8, 12 in
-lane 1), and the tap of its delay L-1 entry is its last tap.
+Tap row i (0 to 39) is channel entry (c, d) in index order. Its extended row
+is ``ext(i) = i + min(i / 4, 8)``, and ``i + 9`` past the last tap. The
+extended row of (c, d) is ``5 * index(c) + d``. The tap of the delay-0 entry
+of a channel is its head tap (``4 * index(c)``), and the tap of its delay
+L-1 entry is its last tap.
+
+At two lanes, lane 0 holds the 25 extended entries of channels 0 to 4 and
+lane 1 the 24 of channels 5 to 8, each in channel order, so each lane owns 20
+taps and every shift stays inside one lane. Within a lane the extended row
+is ``ext(i) = i + c_local(i)``, where ``c_local`` is the channel's index
+within the lane (lane 0: ``i / 4``; lane 1: ``min(i / 4, 3)``), and the head
+taps are 0 and 4 of both lanes for the second-sample channels.
 
 The regressor shifts once a symbol, before the EARLY segment. The heads of
 the first-sample channels and of the decision channel are loaded with the
@@ -192,10 +198,12 @@ decision channel (up to about 0.25 / (1 - lambda) = 32) stays inside the W24
 range. The pass that forms ``beta c_p`` restores the factor through its
 operand exponent, and the rank-one update of beta uses ``gamma e_b / 8``.
 
-The program performs 1,219 multiply-accumulates a lane a symbol, 2,438 for
-both lanes. Two lanes of two MAC units issue 4 a cycle, so the MAC units
-alone need 610 cycles. The schedule is bounded by the bank accesses rather
-than the MAC units (see Symbol schedule).
+The one-lane program performs 2,387 multiply-accumulates a symbol. Its two
+MAC units issue 2 a cycle, so they alone need 1,194 cycles. The two-lane
+program performs 1,219 a lane, 51 more in all because its passes also cover
+the empty fifth channel of lane 1, and its four MAC units need 610 cycles.
+Both schedules are bounded by the bank accesses rather than the MAC units
+(see Symbol schedule).
 
 Rescue
 ------
@@ -231,13 +239,12 @@ Resources
 =================== =================================================================
 Resource            Description
 =================== =================================================================
-Lane l              banks 4l to 4l+3, the regressor half of its channels,
-                    MAC units 0 and 1
+Lane                banks 0 to 7, the whole extended regressor, MAC units 0
+                    and 1
 MAC unit            complex 16 x W24 product, two pipeline stages, ACC accumulator
-Vector slot s       drives MAC unit s of every lane in lockstep (s = 0, 1)
+Vector slot s       drives MAC unit s (s = 0, 1)
 Operand vector V_s  nine OP16 entries per slot, written by the scalar unit,
-                    read by slot s (broadcast to both lanes); the contents
-                    persist across segments
+                    read by slot s; the contents persist across segments
 Scalar registers    32 W24 registers ``S0`` to ``S31``, read and written by the
                     scalar unit, written by the combine path
 Scalar unit         one complex 16 x W24 multiplier, adder, the reciprocal unit
@@ -250,57 +257,48 @@ registers reset to zero. The ``GAMMA`` register is kept beside the scalar
 unit. Every SCHK that does not raise the rescue flag loads it with the real
 part of ``S[a]``, and a reset sets it to 1.0 (1,048,576).
 
-In the one-lane variant, lane 0 owns all eight banks, the whole extended
-regressor (nine channels, 40 taps, 49 extended rows) and MAC units 0 and 1,
-and both vector slots drive its units. Its channels are held in the order 2,
-3, 4, 0, 1, 5, 6, 7, 8. The channels of each two-lane lane then stay together
-(taps 0 to 19 and 20 to 39), and the heads of the second-sample channels are
-taps 12, 16, 20 and 24. The combine path has one lane: SUM is lane 0's result
-plus the addend, and SPLIT is not used.
+At two lanes, lane l owns banks 4l to 4l+3, the regressor half of its
+channels and its own MAC units 0 and 1. Each slot then drives its MAC unit
+in both lanes in lockstep, with the operand vector broadcast to both.
 
 Lane addresses
 --------------
 
-Inside a lane, a state word has a 10-bit lane address ``la``. Its bank is
-``4l + 2*(la[9] xor (rel and r)) + la[0]`` and its row is ``la[8:1]``, where
-``rel`` is the stream's role-relative flag. Consecutive lane addresses
-therefore alternate between the two banks of a pair, and the two copies of a
-role-relative vector lie in opposite pairs. Address arithmetic is modulo
-1024, so the copy written is always at the address of the copy read plus 512,
-and a vector placed across address 512 has part of its words in each pair.
+A state word has an 11-bit lane address ``la``. Its bank is
+``4*la[10] + 2*(la[9] xor (rel and r)) + la[0]`` and its row is
+``la[8:1]``, where ``rel`` is the stream's role-relative flag. Each half of
+the address space is therefore one group of four banks, consecutive lane
+addresses alternate between the two banks of a pair, and the two copies of a
+role-relative vector lie in the two pairs of one group. Address arithmetic
+is modulo 2048. The copy written is at the address of the copy read xor 512,
+so an area never crosses a multiple of 512.
 
-In the one-lane variant the lane address has 11 bits. The bank is
-``4*la[10] + 2*(la[9] xor (rel and r)) + la[0]`` and the row is ``la[8:1]``,
-so each half of the address space is one group of four banks laid out like a
-two-lane lane. Stream arithmetic is modulo 2048. The copy written is at the
-address of the copy read xor 512, which keeps both copies in one group, so a
-one-lane area never crosses a multiple of 512. These instruction fields
-differ from two lanes:
+At two lanes the lane address has 10 bits and the bank is
+``4l + 2*(la[9] xor (rel and r)) + la[0]`` for lane l. Address arithmetic is
+modulo 1024 there, the copy written is at the address read plus 512, and a
+vector placed across address 512 has part of its words in each pair. The
+two-lane program fits narrower fields:
 
 ============= ========= ========= ==============================================
-Field         Two lanes One lane  Reason
+Field         One lane  Two lanes Reason
 ============= ========= ========= ==============================================
-start         10        11        the RLS segment may grow to the 1,536-cycle
+start         11        10        the RLS segment may grow to the 1,536-cycle
                                   slot
-no, nk        5         6         a regressor dot product has 40 elements
-base, lbase   10        11        11-bit lane addresses
-xoff          none      6         regressor offset
+no, nk        6         5         a regressor dot product has 40 elements
+base, lbase   11        10        11-bit lane addresses
+xoff          6         unused    regressor offset
 ============= ========= ========= ==============================================
-
-With ``xoff``, operand A ``REG`` reads extended row ``ext(idx + xoff) + xs``,
-so that a pass can start at any tap. The one-lane program uses it for the
-partial forward sums over taps 20 to 39 and for the newest filter taps.
 
 Vector instructions
 -------------------
 
 A vector instruction runs on one slot. It walks an outer index o from 0 to
-NO-1 and an inner index k from 0 to NK-1, one element a cycle, o-major, in
-both lanes at once. For each element:
+NO-1 and an inner index k from 0 to NK-1, one element a cycle, o-major (at
+two lanes, in both lanes at once). For each element:
 
 * operand A (16-bit): ``REG`` (regressor entry at extended row
-  ``ext(idx) + xs``, with idx = o or k and the delay shift xs = 0 for x(n)
-  or 1 for x(n-1); the filter ``rfilt`` reads zero for entries at delay 0
+  ``ext(idx + xoff) + xs``, with idx = o or k, the regressor offset xoff and
+  the delay shift xs = 0 for x(n) or 1 for x(n-1); the filter ``rfilt`` reads zero for entries at delay 0
   (``NO_HEAD``) or for all other entries (``HEAD_ONLY``)), ``OPV`` (entry o
   or k of the slot's operand vector, with its exponent), or ``ONE``;
   optionally conjugated;
@@ -314,49 +312,54 @@ Mode ``EACH`` starts every element from the addend (stream C, or zero) and
 writes every element's result. Mode ``ROW`` starts each row (each o) from the
 addend, read at k = 0, and writes or sends the result after k = NK-1.
 
-Each address stream (B, C, D) is ``base + so*O + sk*k`` (modulo 1024), where
+Each address stream (B, C, D) is ``base + so*O + sk*k`` (modulo 2048), where
 O is o or ``ext(o)``, with its own role-relative flag. A stream is evaluated
 with the k of the element that uses it (C at k = 0 in ROW mode, D at
 k = NK-1). The generated program does not use ``ext``; the RTL still
 implements it.
 
+The regressor offset xoff lets a pass start at any tap. The program uses
+it for the forward partial sums over taps 20 to 39 and for the newest filter
+taps.
+
 Destinations: ``BANK`` (ACC to W24, written at stream D) or ``SCALAR`` (the
-lane's ACC result is sent to the combine path). Only slot 0 sends to the
-combine path, and only in ROW mode. The combine path either adds the two
-lanes' results (``SUM``) or takes each lane's own result (``SPLIT``, lane 0
-to ``S[sdst + o]`` and lane 1 to ``S[sdst + soff + o]``), adds an optional
-scalar register addend with a sign (``S[sadd + o]``, and
-``S[sadd + soff + o]`` for lane 1 in SPLIT), rounds to W24 and writes the
-scalar registers. The sum of the two lanes and the addend (``w << 15``) is
-exact, and ACC to W24 is applied once to that sum, so a lane's partial sum
-is never saturated on its own.
+ACC result is sent to the combine path). Only slot 0 sends to the combine
+path, and only in ROW mode. The combine path adds an optional scalar
+register addend with a sign (``S[sadd + o]``) to the result, rounds to W24
+and writes ``S[sdst + o]`` (``SUM``). The sum of the result and the addend
+(``w << 15``) is exact, and ACC to W24 is applied once to that sum, so a
+partial sum is never saturated on its own. At two lanes ``SUM`` adds the two
+lanes' results, and ``SPLIT`` takes each lane's own result, lane 0 to
+``S[sdst + o]`` and lane 1 to ``S[sdst + soff + o]``, with lane 1's addend
+at ``S[sadd + soff + o]``. The one-lane program does not use ``SPLIT``.
 
 Instruction fields (the packed type ``instr_t`` of ``eq_pkg`` holds them by
 these names, with the scalar fields ``sop``, ``n``, ``sa``, ``sb``, ``sc``,
 ``sd``, ``ia``, ``ib``, ``sconj_a``, ``sconj_b``, ``sneg``, ``sexpo``,
-``opv_slot``, ``opv_index``, ``ldsel``, ``lbase`` and the control field
-``cop``):
+``opv_slot``, ``opv_index``, ``ldsel``, ``lbase`` (11 bits) and the control
+field ``cop``):
 
 ============= ====== =======================================================
 Field         Bits   Meaning
 ============= ====== =======================================================
-start         10     slot cycle of dispatch, counted from the segment start
+start         11     slot cycle of dispatch, counted from the segment start
 unit          2      0: slot 0, 1: slot 1, 2: scalar unit, 3: control
-no, nk        5, 5   outer and inner counts (1 to 31)
+no, nk        6, 6   outer and inner counts (1 to 63)
 mode          1      EACH or ROW (field ``each``)
 opa           2      REG, OPV, ONE
 idx_a         1      operand A indexed by o (0) or k (1)
 xs            1      regressor delay shift
+xoff          6      regressor offset
 rfilt         2      regressor filter: ALL, NO_HEAD, HEAD_ONLY
 expo          2      exponent of an OPV operand
 conj_a,conj_b 1, 1   conjugate operand A, operand B
 neg           1      negate the product
 hold_b        1      read operand B at k = 0 only
 addend        1      none or stream C (field ``add_en``)
-dest          2      BANK, SCALAR SUM, SCALAR SPLIT
-base, so, sk  10,6,6 per stream B, C and D (so and sk signed), with ext
+dest          2      BANK, SCALAR SUM, SCALAR SPLIT (two lanes only)
+base, so, sk  11,6,6 per stream B, C and D (so and sk signed), with ext
                      and rel flags
-sdst, soff    5, 4   combine destination and lane 1 offset
+sdst, soff    5, 4   combine destination and lane 1 offset (two lanes only)
 sadd, ssign   5, 2   combine addend register and sign (none, +, -)
 ============= ====== =======================================================
 
@@ -396,9 +399,9 @@ one write.
 Two read ports of the scalar registers are shared between the scalar unit
 and the combine path, which adds two rules for the program. A combine row
 with an addend sign must not arrive (six cycles after its last element) in a
-cycle in which an SMUL, SMAC, SADD, SSUB or SOPV element issues. A SPLIT row
-with an addend sign and a lane 1 result must not arrive in the cycle after an
-SMAC issues. The RTL reports a break of either rule in simulation; the
+cycle in which an SMUL, SMAC, SADD, SSUB or SOPV element issues. At two
+lanes, a SPLIT row with an addend sign and a lane 1 result must also not
+arrive in the cycle after an SMAC issues. The RTL reports a break of either rule in simulation; the
 reference model's checker does not yet test them.
 
 ============ ================================================================
@@ -413,7 +416,7 @@ SOPV         ``V_s[j+i] = OP16(S[a+i*ia], e)``, optionally conjugated or negated
 SLDR         ``S[d+c] = S16 to W24 of the regressor head (delay 0) or tail
              (delay L) of channel c``, for c = 0 .. n-1
 SLDB, SSTB   load ``S[d+c]`` from, or store ``S[a+c]`` to, the bank word of
-             channel c (c = 0 .. n-1) in the channel's lane
+             channel c (c = 0 .. n-1)
 SCHK         rescue test of ``S[a]`` against GAMMA_MIN and GAMMA_MAX
 SLICE        ``S[d] = decision(S[a])``, ``S[d+1] = S[d] - S[a]``, and the
              symbol beat is sent
@@ -425,7 +428,8 @@ products. In SOPV the conjugation and negation are applied exactly to the
 W24 value before the OP16 conversion. SLDB and SSTB addresses are
 role-relative, at ``la = lbase + offset`` with the offset chosen by
 ``ldsel``: HEAD, the channel's head tap; TAIL, the channel's last tap;
-INDEX, the channel's index within its lane.
+INDEX, the channel's index (at two lanes, in the channel's lane and at its
+index within that lane).
 
 SLICE uses the order set in ``CONTROL[2]``. A decision level is ``+1`` or
 ``-1`` for QPSK and ``-3``, ``-1``, ``+1`` or ``+3`` for 16-QAM, taken
@@ -495,9 +499,90 @@ has resolved and the scalar unit is idle, and state writes in its last cycle
 State memory map
 ================
 
-Every lane has the same map. Each area below holds one copy of its vector;
-the table gives the lane address of the copy read in a symbol, and the copy
-written is 512 higher (modulo 1024). Both copies have the same default.
+Each area below holds one copy of its vector, all 40 taps or all nine
+channels, and the two copies lie in the two pairs of one bank group. The
+table gives the lane address of the copy read in a symbol; the copy written
+is that address xor 512. Both copies have the same default.
+
+======== ======== ========== ===== ==============================================
+Area     Read at  Written at Words Content
+======== ======== ========== ===== ==============================================
+A        1        513        360   forward predictor, ``A[i, c]`` at
+                                   ``la + 9i + c``
+c        362      874        41    gain, tap i at ``la + i``; the word below
+                                   (361 or 873) takes u of channel 2
+beta     914      402        81    beta / 8, row r (the channel at index r)
+                                   at ``la + 9r``, column c the channel number
+B        1024     1536       360   backward predictor, same layout as A
+Q        1384     1896       81    same layout as beta
+w        1465     1977       40    weights, tap i at ``la + i``
+g        1505     2017       3     g, gamma and the constant 1/8
+======== ======== ========== ===== ==============================================
+
+Group 0 (banks 0 to 3, ``la[10]`` low) holds A, c and beta, and group 1
+holds B, Q, w and g. The temporaries are written at 1508 (u), 2029 (e_b)
+and 1526 (the results of ``beta c_p``), nine words each in channel index
+order. The forward partial sums of EARLY go to 995, eight words: the sums
+over taps 0 to 19 of rows 5 to 8, then those over taps 20 to 39. The map
+uses 1,994 of the 2,048 words. Lane addresses 0, 483 to 512, 1003 to 1023,
+1535 and 2047 are free.
+
+During RLS the new copy of c first receives the extended gain: row i of
+``c(n-1) - A u`` goes to word ``la + i`` of the new copy, the last tap of each
+channel holds ``c_p`` until it is loaded, and the head of each channel then
+takes u at the word below its head tap. The gain pass then runs from row 39
+down to row 0, reading word ``i - 1`` and writing c(n) to word i.
+
+The groups separate the passes that run side by side:
+
+* The extended gain and the A update use group 0 only, so the loads and
+  stores of the scalar unit, whose temporaries are in group 1, find free
+  bank cycles while they run.
+* The gain and the B update read and write B in group 1 and c in group 0.
+* The read copy of beta is in the upper pair and that of c in the lower
+  pair. The beta update, which reads and writes the new copy of beta in
+  every cycle, and the weight update, which reads the new copy of c in every
+  cycle, then use different pairs of group 0 and run side by side, while
+  the weight update's own w accesses are in group 1.
+* The Q update reads and writes the new copy of Q in every cycle, and the
+  new copy of u, which it reads once a row, is in the other pair of group 1.
+* The partial sums are written to the pair of group 0 that the forward sums
+  do not read, and away from the Q scaling in group 1.
+* A starts at an odd address and c at an even one, so the first element of
+  an extended gain row, which reads ``A[i, 0]`` and ``c(n-1)[i]`` in one
+  pair, never reads one bank twice.
+
+The clear sequence writes these default words into both copies; every other
+word is zero. The values are W24 real.
+
+=============== ==================== =======================================
+Word            Value                Position
+=============== ==================== =======================================
+Q diagonal      264,208 (0.25197)    ``(lambda delta)^-1``, row of channel c,
+                                     column c
+beta diagonal   540,997 (0.51594)    ``delta lambda^-4 / 8``, channels 0 to 7
+beta diagonal   558,239 (0.53238)    ``delta lambda^-8 / 8``, channel 8
+g, gamma        1,048,576 (1.0)      1505 and 1506
+constant        131,072 (0.125)      1507
+w               524,288 (0.5)        tap 1 (1466), branch 0 first sample at
+                                     delay 1
+=============== ==================== =======================================
+
+The defaults use ``LAMBDA`` = 1,040,384 (1 - 2^-7, exact as OP16),
+``LAMBDA_INV`` = 1,056,832 (exact as OP16 with exponent 1), ``delta`` = 4.0,
+``GAMMA_MIN`` = 65,536 (1/16) and ``GAMMA_MAX`` = 1,064,960 (1 + 1/64).
+``delta`` sets how far g rises in the start-up transient, where it is about
+``1 + x^H x / delta``. At the representative signal level (RMS 0.25 per
+branch) the samples add about 2.5 and the halved decisions 2 to ``x^H x``.
+Over six channel realizations of 150 symbols each the largest ``g_x`` was
+2.35 (``python3 model/convergence.py`` runs, see *Sahand-EQ adaptation
+convergence*). The physical words are listed in ``rtl/state_defaults.sv``.
+
+Two-lane map
+------------
+
+At two lanes every lane has the same map. The copy written is 512 higher
+than the copy read (modulo 1024).
 
 ======== ======== ===== =====================================================
 Area     Read at  Words Content
@@ -518,102 +603,21 @@ Three areas are temporaries of one symbol in the copy written, five words
 each, one word a channel by its index within the lane: e_b at 492, u at 500
 and the results of the ``beta c_p`` pass at 505. In EARLY the partial forward
 sums of rows 5 to 8 go to 1012, the copy of the u area that no pass reads.
-During RLS the new copy of c first receives the extended gain: row i of
-``c(n-1) - A u`` goes to word ``la + i`` of the new copy, the last tap of each
-channel holds ``c_p`` until it is loaded, and the head of each channel then
-takes u at the word below its head tap. The gain pass then runs from row 19
-down to row 0, reading word ``i - 1`` and writing c(n) to word i. Lane
-addresses 0, 510, 511, 512, 1022 and 1023 are free.
+The new copy of c is used as at one lane, with the gain pass running from
+row 19 down. Lane addresses 0, 510, 511, 512, 1022 and 1023 are free.
 
 The addresses keep passes that run side by side out of each other's banks.
-A starts at an odd address and c at an even one, so the first element of an
-extended gain row, which reads ``A[i, 0]`` and ``c(n-1)[i]`` in one pair,
-never reads one bank twice. B starts at an even address, like c, so that the
+A starts at an odd address and c at an even one, as at one lane. B starts at an even address, like c, so that the
 read of ``c(n)[i]`` in the first element of a B update row falls in the bank
 of its pair that the write of the row before leaves free. The copies of A,
 B, c, Q and beta read in a symbol share one pair, so the Q update and the
 beta update, which read and write their own new copy in every cycle, use the
 other pair while ``beta c_p`` works only in the first.
 
-The clear sequence writes these default words (bank, row) into both copies;
-every other word is zero. The values are W24 real.
-
-=============== ==================== =======================================
-Word            Value                Lanes and positions
-=============== ==================== =======================================
-Q diagonal      264,208 (0.25197)    ``(lambda delta)^-1``, row of channel c,
-                                     column c
-beta diagonal   540,997 (0.51594)    ``delta lambda^-4 / 8``, channels 0 to 7
-beta diagonal   558,239 (0.53238)    ``delta lambda^-8 / 8``, channel 8
-g, gamma        1,048,576 (1.0)      lane 0
-constant        131,072 (0.125)      lane 0, after gamma
-w               524,288 (0.5)        lane 0 tap 9 (branch 0 first sample,
-                                     delay 1)
-=============== ==================== =======================================
-
-The defaults use ``LAMBDA`` = 1,040,384 (1 - 2^-7, exact as OP16),
-``LAMBDA_INV`` = 1,056,832 (exact as OP16 with exponent 1), ``delta`` = 4.0,
-``GAMMA_MIN`` = 65,536 (1/16) and ``GAMMA_MAX`` = 1,064,960 (1 + 1/64).
-``delta`` sets how far g rises in the start-up transient, where it is about
-``1 + x^H x / delta``. At the representative signal level (RMS 0.25 per
-branch) the samples add about 2.5 and the halved decisions 2 to ``x^H x``.
-Over six channel realizations of 150 symbols each the largest ``g_x`` was
-2.35 (``python3 model/convergence.py`` runs, see *Sahand-EQ adaptation
-convergence*). The physical words are listed in ``rtl/state_defaults.sv``.
-
-One-lane map
-------------
-
-At one lane each area holds all 40 taps or all nine channels, and the two
-copies lie in the two pairs of one bank group. The table gives the lane
-address of the copy read; the copy written is that address xor 512.
-
-======== ======== ========== ===== ==============================================
-Area     Read at  Written at Words Content
-======== ======== ========== ===== ==============================================
-A        1        513        360   ``A[i, c]`` at ``la + 9i + c``, i the
-                                   one-lane tap
-c        362      874        41    tap i at ``la + i``; the word below (361 or
-                                   873) takes u of channel 2
-beta     914      402        81    beta / 8, row r (the channel at index r)
-                                   at ``la + 9r``, column c the channel number
-B        1024     1536       360   same layout as A
-Q        1384     1896       81    same layout as beta
-w        1465     1977       40    tap i at ``la + i``
-g        1505     2017       3     g, gamma and the constant 1/8
-======== ======== ========== ===== ==============================================
-
-Group 0 (banks 0 to 3, ``la[10]`` low) holds A, c and beta, and group 1
-holds B, Q, w and g. The temporaries are written at 1508 (u), 2029 (e_b)
-and 1526 (the results of ``beta c_p``), nine words each in channel index
-order. The forward partial sums of EARLY go to 995, eight words: the sums
-over taps 0 to 19 of rows 5 to 8, then those over taps 20 to 39. The map
-uses 1,994 of the 2,048 words. Lane addresses 0, 483 to 512, 1003 to 1023,
-1535 and 2047 are free.
-
-The groups separate the passes that run side by side:
-
-* The extended gain and the A update use group 0 only, so the loads and
-  stores of the scalar unit, whose temporaries are in group 1, find free
-  bank cycles while they run.
-* The gain and the B update read and write B in group 1 and c in group 0.
-* The read copy of beta is in the upper pair and that of c in the lower
-  pair. The beta update, which reads and writes the new copy of beta in
-  every cycle, and the weight update, which reads the new copy of c in every
-  cycle, then use different pairs of group 0 and run side by side, while
-  the weight update's own w accesses are in group 1.
-* The Q update reads and writes the new copy of Q in every cycle, and the
-  new copy of u, which it reads once a row, is in the other pair of group 1.
-* The partial sums are written to the pair of group 0 that the forward sums
-  do not read, and away from the Q scaling in group 1.
-* A starts at an odd address and c at an even one, for the same reason as
-  at two lanes.
-
-The clear sequence writes the defaults of the two-lane table at the one-lane
-positions: the diagonals of Q and beta, g, gamma and the constant at 1505 to
-1507, and the weight of 0.5 at tap 1 (1466), which is again branch 0's first
-sample at delay 1. ``python3 model/gen_program.py --one-lane`` writes the
-physical words, with the one-lane program, to ``build/onelane``.
+The two-lane defaults are the same words at the positions of this map: the
+g words in lane 0 only, and the weight of 0.5 at lane 0 tap 9.
+``python3 model/gen_program.py --two-lane`` writes the two-lane program and
+its physical default words to ``build/twolane``.
 
 Symbol schedule
 ===============
@@ -626,11 +630,134 @@ instruction at the first cycle that meets every rule. An independent checker
 in the model verifies the placed program (``python3 model/selftest.py``).
 Besides those rules it holds each segment to 127 words, end word included,
 which the sequencer's 7-bit word index sets, and it replays the program
-fetch: one word a cycle in program order into a queue of two words a unit
-(and two load addresses), each word due three cycles before its start on a
-slot, one cycle before on the scalar unit and two before for a load's
-address, with the first word taken as fetched nine cycles before the segment
-starts. The segment lengths at two lanes, as the self-test prints them, are:
+fetch: one word a cycle in program order into a queue of two words a unit,
+each word due three cycles before its start on a slot and one cycle before
+on the scalar unit, with the first word taken as fetched nine cycles before
+the segment starts. A load's address word also enters a queue of two load
+addresses, as soon as that has room and even while the scalar queue is
+full, and is due two cycles before the load's start. A word that cannot
+enter its queue stops the fetch.
+
+The segment lengths, as the self-test prints them, are:
+
+========= ====== ===== ========================================================
+Segment   Cycles Words Main work (cycles)
+========= ====== ===== ========================================================
+EARLY     256    16    forward sums of rows 0-4 on slot 0 (0-200), partial
+                       sums of rows 5-8 on slot 1 (0-160), Q scaling
+                       (160-241), older filter taps (200-240), combine
+                       (240-248)
+FINAL     24     4     newest taps 12-24 (0-13), load of xi (0-9), SLICE (21)
+RLS       1012   58    beta scaling (0-81) beside u (12-93); extended gain and
+                       A update in lockstep on the odd rows (96-276); Q update
+                       (276-357) beside beta c_p (295-376); extended gain and
+                       A update of the even rows (357-556); gain from row 39
+                       down (563-923) with the B update behind it (580-940);
+                       beta update (924-1005) beside the weight update
+                       (940-980)
+Total     1292
+========= ====== ===== ========================================================
+
+The instruction-by-instruction cycle table is the generated program itself
+(``rtl/seq_program.sv`` lists every instruction with its start cycle and a
+label).
+
+The total is within the planned 1,400 cycles and leaves 244 cycles of the
+1,536-cycle slot to absorb a late symbol. The arrangement follows from the
+bank accesses of the passes:
+
+* xi is loaded in FINAL and gamma(n-1) in EARLY, where the scalar unit is
+  idle, so that u starts at cycle 12.
+* Rows 5 to 8 of the forward sums keep the rounding of two lanes. Each half
+  (taps 0 to 19 and 20 to 39) is rounded to W24 on its own and the combine
+  adds the two halves, as it adds the two lanes' partial sums at two lanes.
+  The two halves of a row follow each other on slot 1, so the bank parity of
+  slot 1 changes at the same cycles as that of the forward sums on slot 0,
+  and the two slots never read one bank of A together.
+* u is formed on slot 0 in three passes, one for each run of consecutive
+  channel numbers in the regressor order (channels 2 to 4, 0 to 1 and 5 to
+  8), so that the combine path writes it in channel order.
+* The extended gain and the A update run in lockstep on the two slots, so the
+  word of A that both read is one bank access. The odd rows hold every last
+  tap, so they run first and ``c_p`` can be loaded when they end. Rows that
+  follow each other with a step of 2 form one instruction.
+* The Q update and ``beta c_p`` then run side by side. Both need a new operand
+  vector, so the extended gain and the A update stop for them. ``beta c_p``
+  writes its results to the bank, because u, ``c_p`` and gamma e_f fill the
+  scalar registers until the extended gain resumes.
+* u for the gain heads is loaded while the A update runs and stored as soon
+  as its writes have ended, so the gain starts 7 cycles after the extended
+  gain.
+* The gain runs from row 39 down, and the B update follows on the other
+  slot.
+* The beta update and the weight update run side by side, since their bank
+  accesses fall into different pairs (see State memory map).
+* Rows of one slot are joined into one instruction also when words of other
+  units lie between them. The checker holds the joined program to program
+  order.
+
+In the FINAL segment the last element issues at cycle 12, the combine result
+is in ``S10`` from cycle 21, and SLICE issues at cycle 21 with the symbol
+beat leaving the scalar unit three cycles later. FINAL is 8 cycles longer
+than at two lanes, because the four newest samples are taps 12 to 24 of one
+13-element row.
+
+Segment handover
+----------------
+
+A segment whose trigger holds while the previous segment runs starts in
+that segment's last dispatch cycle, but no earlier than four cycles before
+its end, so its cycle 0 is the previous segment's length. The three
+segments of a symbol then follow each other without a gap, and the input
+always valid gives one symbol beat every 1,292 cycles (``symbol_cycles`` of
+the bench run virus). A segment whose trigger comes while the engine is
+idle dispatches its first words in the cycle after the trigger and issues
+its first element three cycles later. Samples enter the regressor two
+cycles before the first issue.
+
+Configuration actions tagged for the next symbol are applied one a cycle
+once the RLS segment has dispatched all of its words, its rescue test has
+resolved and the scalar unit is idle. With the present program that is from
+cycle 938 of 1,012, the cycle after the dispatch of its last word, the
+weight update, which starts at 940. New ``LAMBDA`` and ``LAMBDA_INV`` values
+are then loaded into ``S30`` and ``S31`` through the combine path in a cycle
+that no lane result uses, so a packet of register writes and status
+requests delays nothing. State writes wait until the last cycle of the RLS
+segment, after its last bank write, and then delay the next EARLY segment
+by at least 5 cycles. When the RLS segment is rescued or skipped, the
+actions are applied while the engine is idle, as before symbol 0.
+
+Latency
+-------
+
+The latency, counted as the testbench counts it, is made up as follows:
+
+====================================================== ======
+Step                                                   Cycles
+====================================================== ======
+last sample taken to FINAL cycle 0                     6
+FINAL cycle 0 to SLICE                                 21
+SLICE to the symbol beat on ``out_tdata``              5
+Total                                                  32
+====================================================== ======
+
+This holds while the EARLY segment has ended when the second samples
+arrive. A symbol whose samples arrive d cycles late starts its FINAL segment
+d cycles late. That segment, its RLS segment and the next EARLY segment take
+1,292 cycles, 244 fewer than the slot, so the next symbol's FINAL segment
+waits max(0, d - 244) cycles and its latency is 32 + max(0, d - 244). The
+limit of 33 cycles is therefore met for a symbol up to 245 cycles late,
+unless state writes are pending. One more cycle in FINAL or in the output
+path would exceed it. The bench runs paced and late_config (one symbol 20
+cycles late, ahead of a packet of two register writes and two status
+requests) give 32 cycles each.
+
+Two-lane schedule
+-----------------
+
+The model keeps the two-lane program and holds it to the same checker at
+the two-lane geometry. Its segment lengths, as the self-test prints them,
+are:
 
 ========= ====== ===== ========================================================
 Segment   Cycles Words Main work (cycles)
@@ -650,11 +777,7 @@ RLS       605    124   beta scaling (0-45) beside u (12-57); extended gain and
 Total     754
 ========= ====== ===== ========================================================
 
-The instruction-by-instruction cycle table is the generated program itself
-(``rtl/seq_program.sv`` lists every instruction with its start cycle and a
-label). The one-lane program is described under One-lane schedule.
-
-The arrangement follows from the bank accesses of the passes:
+Its arrangement follows from the bank accesses of the passes:
 
 * xi is loaded in FINAL and gamma(n-1) in EARLY, where the scalar unit is
   idle, so that u starts at cycle 12.
@@ -687,123 +810,13 @@ all. The remaining 45 cycles are losses of the placement, 28 of them around
 the Q update, where the scalar unit loads ``c_p``, reloads the operand vectors
 and loads back the ``beta c_p`` results one after the other.
 
-In the FINAL segment the last element issues at cycle 4, the combine result
-is in ``S10`` from cycle 13, and SLICE issues at cycle 13 with the symbol
-beat leaving the scalar unit three cycles later.
+At two lanes FINAL reaches SLICE at cycle 13, so the latency is 24 cycles,
+and with 14 cycles of slack it is ``24 + max(0, d - 14)`` for a symbol d
+cycles late. The bench runs paced and late_config gave 24 and 30 cycles on
+the two-lane RTL (commit f955954).
 
-Segment handover
-----------------
-
-A segment whose trigger holds while the previous segment runs starts in
-that segment's last dispatch cycle, but no earlier than four cycles before
-its end, so its cycle 0 is the previous segment's length. The three
-segments of a symbol then follow each other without a gap, and the input
-always valid gives one symbol beat every 754 cycles (``symbol_cycles`` of
-the bench run virus). A segment whose trigger comes while the engine is
-idle dispatches its first words in the cycle after the trigger and issues
-its first element three cycles later. Samples enter the regressor two
-cycles before the first issue.
-
-Configuration actions tagged for the next symbol are applied one a cycle
-once the RLS segment has dispatched all of its words, its rescue test has
-resolved and the scalar unit is idle. With the present program that is from
-about cycle 576 of 605. New ``LAMBDA`` and ``LAMBDA_INV`` values are then
-loaded into ``S30`` and ``S31`` through the combine path in a cycle that no
-lane result uses, so a packet of register writes and status requests
-delays nothing. State writes wait until the last cycle of the RLS segment,
-after its last bank write, and then delay the next EARLY segment by at
-least 5 cycles. When the RLS segment is rescued or skipped, the actions are applied
-while the engine is idle, as before symbol 0.
-
-Latency
--------
-
-The latency at two lanes, counted as the testbench counts it, is made up
-as follows:
-
-====================================================== ======
-Step                                                   Cycles
-====================================================== ======
-last sample taken to FINAL cycle 0                     6
-FINAL cycle 0 to SLICE                                 13
-SLICE to the symbol beat on ``out_tdata``              5
-Total                                                  24
-====================================================== ======
-
-This holds while the EARLY segment has ended when the second samples
-arrive. A symbol whose samples arrive d cycles late starts its FINAL segment
-d cycles late. That segment, its RLS segment and the next EARLY segment take
-754 cycles, 14 fewer than the slot, so the next symbol's FINAL segment waits
-max(0, d - 14) cycles and its latency is 24 + max(0, d - 14). The limit of
-33 cycles is therefore met for a symbol up to 23 cycles late, unless state
-writes are pending. The bench runs paced and late_config (one symbol 20
-cycles late, ahead of a packet of two register writes and two status
-requests) give 24 and 30 cycles.
-
-One-lane schedule
------------------
-
-The one-lane program is placed by the same scheduler and held by the same
-checker to the one-lane geometry, with every other rule as at two lanes. It
-performs 2,387 multiply-accumulates a symbol, 51 fewer than both lanes
-together because no pass covers the empty fifth channel of lane 1, so the
-two MAC units need at least 1,194 cycles. The segment lengths, as
-``python3 model/selftest.py`` prints them, are:
-
-========= ====== ===== ========================================================
-Segment   Cycles Words Main work (cycles)
-========= ====== ===== ========================================================
-EARLY     256    16    forward sums of rows 0-4 on slot 0 (0-200), partial
-                       sums of rows 5-8 on slot 1 (0-160), Q scaling
-                       (160-241), older filter taps (200-240), combine
-                       (240-248)
-FINAL     24     4     newest taps 12-24 (0-13), load of xi (0-9), SLICE (21)
-RLS       1012   58    beta scaling (0-81) beside u (12-93); extended gain and
-                       A update in lockstep on the odd rows (96-276); Q update
-                       (276-357) beside beta c_p (295-376); extended gain and
-                       A update of the even rows (357-556); gain from row 39
-                       down (563-923) with the B update behind it (580-940);
-                       beta update (924-1005) beside the weight update
-                       (940-980)
-Total     1292
-========= ====== ===== ========================================================
-
-The total is within the planned 1,400 cycles and leaves 244 cycles of the
-1,536-cycle slot to absorb a late symbol. FINAL is 8 cycles longer than at
-two lanes, because the four newest samples are taps 12 to 24 of one
-13-element row, so the latency from the last sample to the decision beat is
-8 cycles longer too.
-
-The arrangement differs from two lanes in these points:
-
-* Rows 5 to 8 of the forward sums keep the rounding of two lanes. Each half
-  (taps 0 to 19 and 20 to 39) is rounded to W24 on its own and the combine
-  adds the two halves, as it adds the two lanes' partial sums. The two
-  halves of a row follow each other on slot 1, so the bank parity of slot 1
-  changes at the same cycles as that of the forward sums on slot 0, and the
-  two slots never read one bank of A together.
-* The odd rows of the extended gain hold every last tap, so they run first
-  and ``c_p`` can be loaded when they end. Rows that follow each other with
-  a step of 2 form one instruction.
-* u is formed on slot 0 in three passes, one for each run of consecutive
-  channel numbers in the lane (channels 2 to 4, 0 to 1 and 5 to 8), so that
-  the combine path writes it in channel order.
-* The beta update and the weight update run side by side, since their bank
-  accesses fall into different pairs (see State memory map).
-* u for the gain heads is loaded while the A update runs and stored as soon
-  as its writes have ended, so the gain starts 7 cycles after the extended
-  gain.
-* Rows of one slot are joined into one instruction also when words of other
-  units lie between them. The checker holds the joined program to program
-  order.
-
-The one-lane engine gives the same symbol beats as the two-lane engine on
-every block-level case, and the same status beats except the ``ID``
-read-back, which reports the lane count (``python3 model/onelane_cases.py``,
-which writes the one-lane case files to ``build/onelane/cases``). The state
-write of reset/before is not consecutive at one lane, so its one-lane file
-sends one packet a word. Those packets complete later, so that case is
-compared with its words applied at their two-lane tags.
+The model's self-test runs the one-lane and the two-lane engines on the same
+40 symbols of random samples and finds every symbol beat equal.
 
 Clocks, resets and modes
 ========================

@@ -12,7 +12,10 @@ decisions and status to the decoder. It is one flat block in IHP SG13G2 at
 
 The block is **not signed off**. Each row of the table below names the run
 and commit its figure comes from, and every open item stands in
-`signoff/pending` with its figure.
+`signoff/pending` with its figure. The RTL has one lane from `b255b09`; the
+clock, hold, size, outline and IR figures come from layout runs of the
+earlier two-lane RTL, and the one-lane RTL has not yet been through the
+layout flow.
 
 ## Targets and results
 
@@ -20,9 +23,9 @@ and commit its figure comes from, and every open item stands in
 |---|---|---|---|
 | Clock | 144 MHz (6.944 ns) at 1.08 V, 125 C, 5% OCV, 0.2 ns setup uncertainty | placed WNS -0.58 ns, clock tree -0.79 ns (scalar unit and reciprocal) | run3, `28f3db9` |
 | Hold | 0.05 ns uncertainty, slow and fast corners | met after the clock tree (0.14 ns slow, 0.065 ns fast) | run3, `28f3db9` |
-| Throughput | `symbol_cycles * lanes` at most 1536 | 754 x 2 = 1508 | bench `+test=virus`, `f955954` |
-| Latency | at most 33 cycles, last sample to decision | 24 paced, 30 with a symbol 20 cycles late | bench `+test=paced`, `+test=late_config`, `f955954` |
-| Symbol schedule | 740 cycles planned, inside the 768-cycle slot | 754 | `python3 model/selftest.py`, `56e78d7` |
+| Throughput | `symbol_cycles * lanes` at most 1536 | 1292 x 1 = 1292 | bench `+test=virus`, `2cc550b` |
+| Latency | at most 33 cycles, last sample to decision | 32 paced, 32 with a symbol 20 cycles late | bench `+test=paced`, `+test=late_config`, `2cc550b` |
+| Symbol schedule | 1,400 cycles planned at one lane, inside the 1,536-cycle slot | 1,292 | `python3 model/selftest.py`, `2cc550b` |
 | Size | about 32,000 cells; sign-off at most 96,000 without buffers and ties | 103,440 cells after synthesis; the size check passed at `acbbf37` | run3, signoff1 |
 | Outline | 4:1 at 52% starting utilization | 4,830.24 x 1,209.60 um at 51.9% | run1, first synthesis |
 | Layers | Metal1 to Metal5 signals, Metal5 and TopMetal1 grid | held by `scripts/check_floorplan.tcl` | `make ci` |
@@ -35,32 +38,33 @@ and commit its figure comes from, and every open item stands in
 Closed, on the current commit:
 
 * The specification, the interface and the review table.
-* A bit-exact reference model, the two-lane program (754 cycles) and its
-  schedule checker, and a one-lane program (1,292 of 1,536 cycles) in the
-  model only.
-* The whole RTL at full size: four branches, 40 complex coefficients, two
-  lanes of two MAC units, the reciprocal and scalar units, the sequencer,
+* A bit-exact reference model, its schedule checker, the one-lane program
+  (1,292 of 1,536 cycles) that the RTL runs, and the two-lane program (754
+  of 768 cycles), which the model keeps and checks.
+* The whole RTL at full size: four branches, 40 complex coefficients, one
+  lane of two MAC units, the reciprocal and scalar units, the sequencer,
   memory BIST and twelve SRAMs.
 * The top-level testbench: all eleven runs pass on the RTL in Verilator, with
-  every beat compared to the model. The sign-off command's `design`,
-  `bench` and `coverage` checks pass, and the mutation check passes for
-  control logic (19 of 20).
+  every beat compared to the model. At `2cc550b` the sign-off command's
+  `design`, `bench` and `coverage` checks pass, and its mutation check
+  passes for control logic (18 of 20).
 * Constraints for the four modes, the flow through detailed routing and
   GDS, and CI (`make ci`).
 
-Open, each with its figure in `signoff/pending`:
+Open, each with its figure in `signoff/pending` except the first two, which
+came with the one-lane RTL. The rows there for the lane count and the
+schedule still describe the two-lane RTL.
 
+* The one-lane RTL has not been synthesized or placed, so size and timing
+  are known only for the two-lane RTL.
+* The latency is 32 cycles at one lane, one cycle inside the limit of 33.
 * Setup timing misses by 0.58 ns after placement and 0.79 ns after the clock
   tree, in the scalar unit and its reciprocal. The placed target is -0.35 ns.
 * The synthesized size, 103,440 cells, is three times the planned 32,000;
   the sign-off size check (96,000 without buffers and ties) passed at
   `acbbf37` with little to spare.
-* The lane count. By the rule of the first synthesis one lane is nearer the
-  planned size, and its program fits the slot with room to spare, but the
-  one-lane engine is not built in the RTL. The design stays at two lanes.
-* The schedule's 740-cycle plan (754 reached after two attempts).
-* Mutants: 24 of 30 caught over all modules (26 needed); control logic
-  passes with 19 of 20.
+* Mutants: 24 of 30 caught over all modules at `2cc550b` (26 needed);
+  control logic passes with 18 of 20.
 * The adaptation drifts out of the rescue range after about 800 symbols in
   fixed point, and the specified rescue does not recover from it
   (*Sahand-EQ adaptation convergence*).
