@@ -25,7 +25,7 @@ def main():
     limit = int(sys.argv[3]) if len(sys.argv) > 3 else 4
     out.mkdir(parents=True, exist_ok=True)
     streams = [read_stream(case / ("br%d.hex" % b)) for b in range(4)]
-    model = sahand_eq_model.SahandEqModel()
+    model = sahand_eq_model.SahandEqModel(1)
     machine = model.engine.machine
     names = {id(seg): name for name, seg in model.engine.segments.items()}
     count = {"symbol": 0}

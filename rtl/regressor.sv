@@ -22,15 +22,15 @@ module regressor (
 
   // Channels are held in the order 2, 3, 4, 0, 1, 5, 6, 7, 8, five entries each and nine for
   // the decisions, so that both halves of the filter are one range of rows.
-  localparam int HEAD_CH2 = 0;
-  localparam int HEAD_CH3 = 5;
-  localparam int HEAD_CH4 = 10;
-  localparam int HEAD_CH0 = 15;
-  localparam int HEAD_CH1 = 20;
-  localparam int HEAD_CH5 = 25;
-  localparam int HEAD_CH6 = 30;
-  localparam int HEAD_CH7 = 35;
-  localparam int HEAD_CH8 = 40;
+  localparam int HEAD_CHANNEL_2 = 0;
+  localparam int HEAD_CHANNEL_3 = 5;
+  localparam int HEAD_CHANNEL_4 = 10;
+  localparam int HEAD_CHANNEL_0 = 15;
+  localparam int HEAD_CHANNEL_1 = 20;
+  localparam int HEAD_CHANNEL_5 = 25;
+  localparam int HEAD_CHANNEL_6 = 30;
+  localparam int HEAD_CHANNEL_7 = 35;
+  localparam int HEAD_CHANNEL_8 = 40;
 
   logic [31:0] entry [ENTRIES];
   logic        gated_clk;
@@ -43,8 +43,8 @@ module regressor (
     .gated_clk   (gated_clk)
   );
 
-  function automatic logic is_head(input int row);
-    return row % 5 == 0 && row <= HEAD_CH8;
+  function automatic logic head_row(input logic [5:0] row);
+    return row <= 6'(HEAD_CHANNEL_8) && row % 6'd5 == 6'd0;
   endfunction
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
@@ -56,32 +56,26 @@ module regressor (
         entry[row] <= '0;
     end else if (shift) begin
       for (int row = 1; row < ENTRIES; row++)
-        if (!is_head(row))
+        if (!head_row(6'(row)))
           entry[row] <= entry[row - 1];
-      entry[HEAD_CH2] <= first_samples[0];
-      entry[HEAD_CH3] <= first_samples[1];
-      entry[HEAD_CH4] <= first_samples[2];
-      entry[HEAD_CH0] <= '0;
-      entry[HEAD_CH1] <= '0;
-      entry[HEAD_CH5] <= '0;
-      entry[HEAD_CH6] <= '0;
-      entry[HEAD_CH7] <= first_samples[3];
-      entry[HEAD_CH8] <= decision;
+      entry[HEAD_CHANNEL_2] <= first_samples[0];
+      entry[HEAD_CHANNEL_3] <= first_samples[1];
+      entry[HEAD_CHANNEL_4] <= first_samples[2];
+      entry[HEAD_CHANNEL_0] <= '0;
+      entry[HEAD_CHANNEL_1] <= '0;
+      entry[HEAD_CHANNEL_5] <= '0;
+      entry[HEAD_CHANNEL_6] <= '0;
+      entry[HEAD_CHANNEL_7] <= first_samples[3];
+      entry[HEAD_CHANNEL_8] <= decision;
     end else if (load_second) begin
-      entry[HEAD_CH0] <= second_samples[0];
-      entry[HEAD_CH1] <= second_samples[1];
-      entry[HEAD_CH5] <= second_samples[2];
-      entry[HEAD_CH6] <= second_samples[3];
+      entry[HEAD_CHANNEL_0] <= second_samples[0];
+      entry[HEAD_CHANNEL_1] <= second_samples[1];
+      entry[HEAD_CHANNEL_5] <= second_samples[2];
+      entry[HEAD_CHANNEL_6] <= second_samples[3];
     end
   end
 
   // slot read ports
-  function automatic logic head_row(input logic [5:0] row);
-    return row == 6'(HEAD_CH2) || row == 6'(HEAD_CH3) || row == 6'(HEAD_CH4) || row == 6'(HEAD_CH0)
-           || row == 6'(HEAD_CH1) || row == 6'(HEAD_CH5) || row == 6'(HEAD_CH6) || row == 6'(HEAD_CH7)
-           || row == 6'(HEAD_CH8);
-  endfunction
-
   function automatic logic keep_entry(input logic head, input logic [1:0] filter);
     case (filter)
       RFILT_NO_HEAD:   return ~head;
@@ -105,24 +99,24 @@ module regressor (
   // head and tail of a channel for the scalar unit
   always_comb begin
     case ({load_tail, load_channel})
-      5'h00: load_data = entry[HEAD_CH0];
-      5'h01: load_data = entry[HEAD_CH1];
-      5'h02: load_data = entry[HEAD_CH2];
-      5'h03: load_data = entry[HEAD_CH3];
-      5'h04: load_data = entry[HEAD_CH4];
-      5'h05: load_data = entry[HEAD_CH5];
-      5'h06: load_data = entry[HEAD_CH6];
-      5'h07: load_data = entry[HEAD_CH7];
-      5'h08: load_data = entry[HEAD_CH8];
-      5'h10: load_data = entry[HEAD_CH0 + 4];
-      5'h11: load_data = entry[HEAD_CH1 + 4];
-      5'h12: load_data = entry[HEAD_CH2 + 4];
-      5'h13: load_data = entry[HEAD_CH3 + 4];
-      5'h14: load_data = entry[HEAD_CH4 + 4];
-      5'h15: load_data = entry[HEAD_CH5 + 4];
-      5'h16: load_data = entry[HEAD_CH6 + 4];
-      5'h17: load_data = entry[HEAD_CH7 + 4];
-      5'h18: load_data = entry[HEAD_CH8 + 8];
+      5'h00: load_data = entry[HEAD_CHANNEL_0];
+      5'h01: load_data = entry[HEAD_CHANNEL_1];
+      5'h02: load_data = entry[HEAD_CHANNEL_2];
+      5'h03: load_data = entry[HEAD_CHANNEL_3];
+      5'h04: load_data = entry[HEAD_CHANNEL_4];
+      5'h05: load_data = entry[HEAD_CHANNEL_5];
+      5'h06: load_data = entry[HEAD_CHANNEL_6];
+      5'h07: load_data = entry[HEAD_CHANNEL_7];
+      5'h08: load_data = entry[HEAD_CHANNEL_8];
+      5'h10: load_data = entry[HEAD_CHANNEL_0 + 4];
+      5'h11: load_data = entry[HEAD_CHANNEL_1 + 4];
+      5'h12: load_data = entry[HEAD_CHANNEL_2 + 4];
+      5'h13: load_data = entry[HEAD_CHANNEL_3 + 4];
+      5'h14: load_data = entry[HEAD_CHANNEL_4 + 4];
+      5'h15: load_data = entry[HEAD_CHANNEL_5 + 4];
+      5'h16: load_data = entry[HEAD_CHANNEL_6 + 4];
+      5'h17: load_data = entry[HEAD_CHANNEL_7 + 4];
+      5'h18: load_data = entry[HEAD_CHANNEL_8 + 8];
       default: load_data = '0;
     endcase
   end
