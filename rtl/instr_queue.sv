@@ -13,6 +13,7 @@ module instr_queue
   input  logic     pop,
   output logic     head_valid,
   output instr_t   head_word,
+  output instr_t   next_head_word,
   output segment_t head_segment,
   output logic     behind_valid,
   output segment_t behind_segment
@@ -39,6 +40,15 @@ module instr_queue
   assign push_taken = push & ~full;
   assign pop_taken  = pop & head_valid;
   assign kept       = count - COUNT_BITS'(pop_taken);
+
+  // the head word of the next cycle, for comparisons that are registered ahead
+  always_comb begin
+    next_head_word = word[0];
+    if (!flush && push_taken && kept == '0)
+      next_head_word = push_word;
+    else if (!flush && pop_taken)
+      next_head_word = word[1];
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

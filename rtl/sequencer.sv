@@ -170,6 +170,7 @@ module sequencer
   logic               running;
   logic               aborting;
   logic signed [11:0] now;
+  logic signed [11:0] now_next;
   logic               role;
   logic               rescued;
   logic               rescue_flag;
@@ -178,6 +179,10 @@ module sequencer
   logic               primed;
   logic               end_valid;
   logic [10:0]        segment_length;
+  instr_t             control_next_head;
+  logic               end_near;
+  logic               end_close;
+  logic               end_reached;
   logic               near_end;
   logic [2:0]         unit_waiting;
   logic               last_dispatch;
@@ -224,8 +229,7 @@ module sequencer
   // no earlier than the cycle after the current length.
   assign all_dispatched = ~|(head_valid[2:0] & {head_segment[2] == segment, head_segment[1] == segment,
                                                  head_segment[0] == segment});
-  assign near_end = running & ~aborting & end_valid & all_dispatched
-                    & (now + LEAD + 12'sd1 >= $signed({1'b0, segment_length}));
+  assign near_end = running & ~aborting & end_valid & all_dispatched & end_near;
 
   // The advance may also come in the cycle of the last dispatch, because that word leaves its
   // queue in the same cycle. A word of the segment queued behind it still holds the advance.
@@ -235,10 +239,8 @@ module sequencer
                            & (~head_due[unit] | (head_behind_valid[unit] & (head_behind_segment[unit] == segment)));
   end
 
-  assign last_dispatch = running & ~aborting & end_valid & ~|unit_waiting
-                         & (now + LEAD + 12'sd1 >= $signed({1'b0, segment_length}));
-  assign complete = running & ~slots_busy
-                    & (aborting ? ~scalar_busy : end_valid & (now >= $signed({1'b0, segment_length})));
+  assign last_dispatch = running & ~aborting & end_valid & ~|unit_waiting & end_near;
+  assign complete      = running & ~slots_busy & (aborting ? ~scalar_busy : end_valid & end_reached);
 
   assign idle_gap   = ~running & (segment == SEG_EARLY) & ~clear_busy;
   assign action_due  = action_valid & ($signed(action_symbol - symbol) <= 0);
@@ -280,7 +282,6 @@ module sequencer
       segment         <= SEG_EARLY;
       running         <= 1'b0;
       aborting        <= 1'b0;
-      now             <= '0;
       role            <= 1'b0;
       rescued         <= 1'b0;
       rescue_flag     <= 1'b0;
@@ -290,16 +291,12 @@ module sequencer
       segment         <= SEG_EARLY;
       running         <= 1'b0;
       aborting        <= 1'b0;
-      now             <= '0;
       role            <= 1'b0;
       rescued         <= 1'b0;
       rescue_flag     <= 1'b0;
       symbol          <= '0;
       rescue_count    <= '0;
     end else begin
-      if (running)
-        now <= now + 12'sd1;
-
       if (rescue_accept) begin
         aborting     <= 1'b1;
         rescued      <= 1'b1;
@@ -310,8 +307,6 @@ module sequencer
         running  <= advance;
         aborting <= 1'b0;
         segment  <= next_segment;
-        if (advance)
-          now <= -LEAD;
         if (segment == SEG_RLS || (segment == SEG_FINAL && skip_rls))
           symbol <= symbol + 16'd1;
         if (segment == SEG_RLS && !aborting && !rescue_accept)
@@ -323,12 +318,39 @@ module sequencer
       end else if (segment_start) begin
         running  <= 1'b1;
         aborting <= 1'b0;
-        now      <= -LEAD;
         if (segment == SEG_EARLY) begin
           rescue_flag <= rescued;
           rescued     <= 1'b0;
         end
       end
+    end
+  end
+
+  // segment cycle
+  always_comb begin
+    now_next = now;
+    if (restart)
+      now_next = '0;
+    else if (advance || segment_start)
+      now_next = -LEAD;
+    else if (running)
+      now_next = now + 12'sd1;
+  end
+
+  // The comparisons of the segment cycle with the segment length are registered a cycle
+  // ahead, from the next cycle and the control queue's next head, to keep the adders off the
+  // paths from the segment end to the dispatch, the actions and the scalar unit.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      now         <= '0;
+      end_near    <= 1'b1;
+      end_close   <= 1'b1;
+      end_reached <= 1'b1;
+    end else begin
+      now         <= now_next;
+      end_near    <= now_next + LEAD + 12'sd1 >= $signed({1'b0, control_next_head.start});
+      end_close   <= now_next + 12'sd1 >= $signed({1'b0, control_next_head.start});
+      end_reached <= now_next >= $signed({1'b0, control_next_head.start});
     end
   end
 
@@ -469,6 +491,7 @@ module sequencer
     .pop            (head_pop[UNIT_SLOT0]),
     .head_valid     (head_valid[UNIT_SLOT0]),
     .head_word      (head_word[UNIT_SLOT0]),
+    .next_head_word (),
     .head_segment   (head_segment[UNIT_SLOT0]),
     .behind_valid   (head_behind_valid[UNIT_SLOT0]),
     .behind_segment (head_behind_segment[UNIT_SLOT0])
@@ -485,6 +508,7 @@ module sequencer
     .pop            (head_pop[UNIT_SLOT1]),
     .head_valid     (head_valid[UNIT_SLOT1]),
     .head_word      (head_word[UNIT_SLOT1]),
+    .next_head_word (),
     .head_segment   (head_segment[UNIT_SLOT1]),
     .behind_valid   (head_behind_valid[UNIT_SLOT1]),
     .behind_segment (head_behind_segment[UNIT_SLOT1])
@@ -501,6 +525,7 @@ module sequencer
     .pop            (head_pop[UNIT_SCALAR]),
     .head_valid     (head_valid[UNIT_SCALAR]),
     .head_word      (head_word[UNIT_SCALAR]),
+    .next_head_word (),
     .head_segment   (head_segment[UNIT_SCALAR]),
     .behind_valid   (head_behind_valid[UNIT_SCALAR]),
     .behind_segment (head_behind_segment[UNIT_SCALAR])
@@ -517,6 +542,7 @@ module sequencer
     .pop            (head_pop[UNIT_CONTROL]),
     .head_valid     (head_valid[UNIT_CONTROL]),
     .head_word      (head_word[UNIT_CONTROL]),
+    .next_head_word (control_next_head),
     .head_segment   (head_segment[UNIT_CONTROL]),
     .behind_valid   (head_behind_valid[UNIT_CONTROL]),
     .behind_segment (head_behind_segment[UNIT_CONTROL])
@@ -534,6 +560,7 @@ module sequencer
     .pop            (load_start),
     .head_valid     (load_head_valid),
     .head_word      (load_head_word),
+    .next_head_word (),
     .head_segment   (load_head_segment),
     .behind_valid   (),
     .behind_segment ()
@@ -880,7 +907,7 @@ module sequencer
   assign drained       = running & (segment == SEG_RLS) & ~aborting & end_valid & all_dispatched
                          & ~scalar_busy & (check_timer == 2'd0);
   assign action_window = running & (segment == SEG_RLS) & (near_end | drained);
-  assign late_window   = action_window & (now + 12'sd1 >= $signed({1'b0, segment_length}));
+  assign late_window   = action_window & end_close;
   assign apply_action  = (idle_gap & action_due)
                          | (action_window & action_next & ((action_kind != 2'd2) | late_window));
   assign action_ready = apply_action;
@@ -1032,6 +1059,18 @@ module sequencer
   initial begin
     if (LANES != seq_program::PROGRAM_LANES)
       $error("sequencer: %0d lanes, but the program is for %0d", LANES, seq_program::PROGRAM_LANES);
+  end
+
+  // registered segment-end comparisons against their definition
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      if (end_near != (now + LEAD + 12'sd1 >= $signed({1'b0, segment_length})))
+        $error("sequencer: registered comparison now + %0d >= length is wrong", LEAD + 12'sd1);
+      if (end_close != (now + 12'sd1 >= $signed({1'b0, segment_length})))
+        $error("sequencer: registered comparison now + 1 >= length is wrong");
+      if (end_reached != (now >= $signed({1'b0, segment_length})))
+        $error("sequencer: registered comparison now >= length is wrong");
+    end
   end
 
   // program checks

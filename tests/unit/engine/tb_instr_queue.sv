@@ -18,6 +18,8 @@ module tb_instr_queue;
   logic     pop;
   logic     head_valid;
   instr_t   head_word;
+  instr_t   next_head_word;
+  instr_t   promised_head;
   segment_t head_segment;
   logic     behind_valid;
   segment_t behind_segment;
@@ -35,6 +37,7 @@ module tb_instr_queue;
     .pop            (pop),
     .head_valid     (head_valid),
     .head_word      (head_word),
+    .next_head_word (next_head_word),
     .head_segment   (head_segment),
     .behind_valid   (behind_valid),
     .behind_segment (behind_segment)
@@ -92,6 +95,8 @@ module tb_instr_queue;
       end
       if (model_word.size() > 1)
         expect_equal("behind_segment", WORD_BITS'(behind_segment), WORD_BITS'(model_segment[1]));
+      if (cycle > 0)
+        expect_equal("head_word against the last cycle's next_head_word", head_word, promised_head);
 
       flush        = ($urandom % 64) == 0;
       push         = ($urandom % 4) != 0;
@@ -99,6 +104,7 @@ module tb_instr_queue;
       push_word    = random_word();
       push_segment = segment_t'($urandom % 3);
 
+      #1 promised_head = next_head_word;
       @(posedge clk);
       if (flush) begin
         model_word.delete();
