@@ -716,43 +716,45 @@ module sequencer
   assign lambda_window = idle_gap | late_window | (drained & ~send_valid[0]);
 
   logic        load_now;
+  logic        clear_load;
   logic [4:0]  load_register;
   logic [23:0] load_value;
 
+  assign clear_load = clearing & ((clear_row < 8'd32) | (clear_row == CLEAR_GAMMA_ROW - 8'd4)
+                                  | (clear_row == CLEAR_GAMMA_ROW + 8'd4));
+  assign load_now   = clear_load | (lambda_window & (lambda_pending | lambda_inv_pending));
+
+  // The register and value of a load do not depend on the load window, so that the window
+  // logic reaches the scalar unit only through the valid and load flags.
   always_comb begin
-    load_now      = 1'b0;
-    load_register = '0;
-    load_value    = '0;
-    if (clearing && clear_row < 8'd32) begin
-      load_now      = 1'b1;
+    if (clear_load && clear_row < 8'd32) begin
       load_register = clear_row[4:0];
+      load_value    = '0;
       if (clear_row[4:0] == LAMBDA_REGISTER)
         load_value = lambda;
       else if (clear_row[4:0] == LAMBDA_INV_REGISTER)
         load_value = lambda_inv;
-    end else if (clearing && (clear_row == CLEAR_GAMMA_ROW - 8'd4 || clear_row == CLEAR_GAMMA_ROW + 8'd4)) begin
-      load_now      = 1'b1;
+    end else if (clear_load) begin
       load_register = '0;
       load_value    = clear_row == CLEAR_GAMMA_ROW - 8'd4 ? GAMMA_DEFAULT : 24'h000000;
-    end else if (lambda_window && lambda_pending) begin
-      load_now      = 1'b1;
+    end else if (lambda_pending) begin
       load_register = LAMBDA_REGISTER;
       load_value    = lambda;
-    end else if (lambda_window && lambda_inv_pending) begin
-      load_now      = 1'b1;
+    end else begin
       load_register = LAMBDA_INV_REGISTER;
       load_value    = lambda_inv;
     end
   end
 
+  // A lane result and a load never meet on the combine path, so the word follows the lane
+  // result's registered flag and carries the load whenever no result is sent.
   always_comb begin
-    combine_valid = send_valid[0];
+    combine_valid = send_valid[0] | load_now;
     combine_instr = send_instr[0];
     combine_row   = send_row[0];
     combine_load  = load_now;
     combine_value = {24'h000000, load_value};
-    if (load_now) begin
-      combine_valid       = 1'b1;
+    if (!send_valid[0]) begin
       combine_instr       = '0;
       combine_instr.dest  = DEST_SUM;
       combine_instr.sdst  = load_register;
