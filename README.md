@@ -23,9 +23,9 @@ layout flow.
 |---|---|---|---|
 | Clock | 144 MHz (6.944 ns) at 1.08 V, 125 C, 5% OCV, 0.2 ns setup uncertainty | placed WNS -0.58 ns, clock tree -0.79 ns (scalar unit and reciprocal) | run3, `28f3db9` |
 | Hold | 0.05 ns uncertainty, slow and fast corners | met after the clock tree (0.14 ns slow, 0.065 ns fast) | run3, `28f3db9` |
-| Throughput | `symbol_cycles * lanes` at most 1536 | 1292 x 1 = 1292 | bench `+test=virus`, `2cc550b` |
-| Latency | at most 33 cycles, last sample to decision | 32 paced, 32 with a symbol 20 cycles late | bench `+test=paced`, `+test=late_config`, `2cc550b` |
-| Symbol schedule | 1,400 cycles planned at one lane, inside the 1,536-cycle slot | 1,292 | `python3 model/selftest.py`, `2cc550b` |
+| Throughput | `symbol_cycles * lanes` at most 1536 | 1292 x 1 = 1292 | bench `+test=virus`, `dedd1a4` |
+| Latency | at most 33 cycles, last sample to decision | 32 paced, 32 with a symbol 20 cycles late | bench `+test=paced`, `+test=late_config`, `dedd1a4` |
+| Symbol schedule | 1,400 cycles planned at one lane, inside the 1,536-cycle slot | 1,292 | `python3 model/selftest.py`, `dedd1a4` |
 | Size | about 32,000 cells; sign-off at most 96,000 without buffers and ties | 103,440 cells after synthesis; the size check passed at `acbbf37` | run3, signoff1 |
 | Outline | 4:1 at 52% starting utilization | 4,830.24 x 1,209.60 um at 51.9% | run1, first synthesis |
 | Layers | Metal1 to Metal5 signals, Metal5 and TopMetal1 grid | held by `scripts/check_floorplan.tcl` | `make ci` |
@@ -45,7 +45,7 @@ Closed, on the current commit:
   lane of two MAC units, the reciprocal and scalar units, the sequencer,
   memory BIST and twelve SRAMs.
 * The top-level testbench: all eleven runs pass on the RTL in Verilator, with
-  every beat compared to the model. At `2cc550b` the sign-off command's
+  every beat compared to the model. At `dedd1a4` the sign-off command's
   `design`, `bench` and `coverage` checks pass, and its mutation check
   passes for control logic (18 of 20).
 * Constraints for the four modes, the flow through detailed routing and
@@ -63,7 +63,7 @@ schedule still describe the two-lane RTL.
 * The synthesized size, 103,440 cells, is three times the planned 32,000;
   the sign-off size check (96,000 without buffers and ties) passed at
   `acbbf37` with little to spare.
-* Mutants: 24 of 30 caught over all modules at `2cc550b` (26 needed);
+* Mutants: 24 of 30 caught over all modules at `dedd1a4` (26 needed);
   control logic passes with 18 of 20.
 * The adaptation drifts out of the rescue range after about 800 symbols in
   fixed point, and the specified rescue does not recover from it
