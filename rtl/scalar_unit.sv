@@ -801,6 +801,7 @@ module scalar_unit
 `ifndef SYNTHESIS
   // program checks
   // checked out of reset only, since the registers start random
+  /* verilator lint_off SYNCASYNCNET */
   always @(posedge clk) begin : program_checks
     int events;
     if (rst_n && start_issue && active) begin
@@ -823,6 +824,7 @@ module scalar_unit
       $error("scalar_unit: MAC addend read in the cycle of a split row's lane 1 addend");
     end
   end
+  /* verilator lint_on SYNCASYNCNET */
 `endif
 
 endmodule
