@@ -27,19 +27,28 @@ module recip_unit (
   logic [22:0] estimate_q [6:7];
 
   // stage 1: normalize
+  // the mantissa is an AND-OR of the 23 shifts, selected by the one-hot leading
+  // one, so that the shift does not wait for the encoded count
+  logic [22:0] leading_one;
   logic [4:0]  leading_zeros;
   logic [22:0] normalized;
 
   always_comb begin
-    leading_zeros = 5'd0;
     for (int i = 0; i <= 22; i++) begin
-      if (x[i]) begin
-        leading_zeros = 5'(22 - i);
-      end
+      leading_one[i] = x[i] && (x[22:0] >> (i + 1)) == 23'd0;
     end
   end
 
-  assign normalized = x[22:0] << leading_zeros;
+  always_comb begin
+    leading_zeros = 5'd0;
+    normalized = '0;
+    for (int i = 0; i <= 22; i++) begin
+      if (leading_one[i]) begin
+        leading_zeros = leading_zeros | 5'(22 - i);
+        normalized = normalized | (x[22:0] << (22 - i));
+      end
+    end
+  end
 
   // one multiplier serves the four products in turn, each taking its stages
   // 1 and 2 of the multiplier: m * y0 in stages 2 and 3, y0 * (2^23 - t) in
@@ -86,29 +95,46 @@ module recip_unit (
   );
 
   // stage 9: final add, denormalize, round and saturate
-  logic [23:0] reciprocal;
+  // the rounding constant of a shift below 5 joins the product's carry-save
+  // pair, so that one carry-propagate add rounds. The product is below 2^46,
+  // so no carry out of bit 46 is lost.
+  logic [47:0] round_constant;
+  logic [47:0] round_sum;
+  logic [46:0] round_carry;
+  logic [47:0] rounded;
   logic [23:0] result;
   logic        result_saturated;
 
-  assign reciprocal = 24'((product_sum + product_carry) >> 22);
+  always_comb begin
+    case (shift_q[8])
+      5'd0: round_constant = 48'd1 << 26;
+      5'd1: round_constant = 48'd1 << 25;
+      5'd2: round_constant = 48'd1 << 24;
+      5'd3: round_constant = 48'd1 << 23;
+      5'd4: round_constant = 48'd1 << 22;
+      default: round_constant = '0;
+    endcase
+  end
+
+  assign round_sum = product_sum ^ product_carry ^ round_constant;
+  assign round_carry = (product_sum[46:0] & product_carry[46:0]) | (product_sum[46:0] & round_constant[46:0])
+                     | (product_carry[46:0] & round_constant[46:0]);
+  assign rounded = round_sum + {round_carry, 1'b0};
 
   always_comb begin
     result_saturated = 1'b0;
     result = '0;
-    if (bad_q[8]) begin
-      result = 24'h7fffff;
-      result_saturated = 1'b1;
-    end else if (shift_q[8] > 5'd5 || (shift_q[8] == 5'd5 && reciprocal[23])) begin
+    if (bad_q[8] || shift_q[8] > 5'd5 || (shift_q[8] == 5'd5 && rounded[45])) begin
       result = 24'h7fffff;
       result_saturated = 1'b1;
     end else begin
       case (shift_q[8])
-        5'd0: result = 24'((25'(reciprocal) + 25'd16) >> 5);
-        5'd1: result = 24'((25'(reciprocal) + 25'd8) >> 4);
-        5'd2: result = 24'((25'(reciprocal) + 25'd4) >> 3);
-        5'd3: result = 24'((25'(reciprocal) + 25'd2) >> 2);
-        5'd4: result = 24'((25'(reciprocal) + 25'd1) >> 1);
-        default: result = reciprocal;
+        5'd0: result = 24'(rounded >> 27);
+        5'd1: result = 24'(rounded >> 26);
+        5'd2: result = 24'(rounded >> 25);
+        5'd3: result = 24'(rounded >> 24);
+        5'd4: result = 24'(rounded >> 23);
+        default: result = rounded[45:22];
       endcase
     end
   end
