@@ -18,13 +18,14 @@ module action_queue #(
   logic [DEPTH-1:0][WIDTH-1:0] entries;
   logic [INDEX-1:0]            write_index;
   logic [INDEX-1:0]            read_index;
+  logic [INDEX-1:0]            read_next;
   logic                        do_push;
   logic                        do_pop;
 
   assign head_valid = count != '0;
-  assign head_data  = entries[read_index];
   assign do_pop     = pop && head_valid;
   assign do_push    = push && (count != DEPTH[INDEX:0] || do_pop);
+  assign read_next  = read_index + 1'b1;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -39,7 +40,7 @@ module action_queue #(
       if (do_push)
         write_index <= write_index + 1'b1;
       if (do_pop)
-        read_index <= read_index + 1'b1;
+        read_index <= read_next;
       count <= count + {{INDEX{1'b0}}, do_push} - {{INDEX{1'b0}}, do_pop};
     end
   end
@@ -49,6 +50,35 @@ module action_queue #(
       entries <= '0;
     else if (do_push)
       entries[write_index] <= push_data;
+  end
+
+  // head register
+  // head_data is kept equal to the entry at the read index, also when the queue
+  // is empty, so that the sequencer decodes the head from flip-flops. Its next
+  // value is read at register-driven indices, and pop selects last.
+  logic             write_at_read;
+  logic             write_at_next;
+  logic             write_at_first;
+  logic [WIDTH-1:0] stay_data;
+  logic [WIDTH-1:0] next_data;
+  logic [WIDTH-1:0] first_data;
+
+  assign write_at_read  = do_push && write_index == read_index;
+  assign write_at_next  = do_push && write_index == read_next;
+  assign write_at_first = do_push && write_index == '0;
+  assign stay_data      = write_at_read ? push_data : head_data;
+  assign next_data      = write_at_next ? push_data : entries[read_next];
+  assign first_data     = write_at_first ? push_data : entries[0];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      head_data <= '0;
+    else if (clear)
+      head_data <= first_data;
+    else if (do_pop)
+      head_data <= next_data;
+    else
+      head_data <= stay_data;
   end
 
 `ifndef SYNTHESIS

@@ -112,6 +112,11 @@ if unit tb_branch_ingress "$here/tb_branch_ingress.sv" $rtl/branch_ingress.sv $r
   run_test tb_branch_ingress tb_branch_ingress
 fi
 
+if unit tb_action_queue "$here/tb_action_queue.sv" $rtl/action_queue.sv; then
+  run_test tb_action_queue tb_action_queue
+  run_failing tb_action_queue tb_action_queue_corrupt "head mismatch" +corrupt
+fi
+
 if unit tb_config_parser "$here/tb_config_parser.sv" $rtl/config_parser.sv $rtl/action_queue.sv; then
   run_test tb_config_parser tb_config_parser
   run_failing tb_config_parser tb_config_parser_overflow "push into a full queue" +overflow
