@@ -113,7 +113,6 @@ module scalar_unit
   logic [4:0]  next_b_address;
   logic [47:0] read_a;
   logic [47:0] read_b;
-  logic [4:0]  port_b_address;
 
   function automatic logic [4:0] step_a(input sop_t sop, input logic ia);
     return (ia || sop == SOP_STB) ? 5'd1 : 5'd0;
@@ -140,23 +139,19 @@ module scalar_unit
     end
   end
 
-  // a combine row with an addend reads the lane 0 addend through port B in the
-  // cycle its lane results arrive. The program issues no element that reads
-  // S[b] in that cycle, and the program checks report it if one does.
-  logic            combine_addend_read;
+  // the lane 0 addend of a combine row has a read port of its own, so that the
+  // late lane controls select no operand of the issue
   logic [1:0][4:0] lane_addend_index;
+  logic [47:0]     lane_addend;
 
   always_comb begin
     lane_addend_index[0] = lane_instr.sadd + lane_row;
     lane_addend_index[1] = lane_instr.sadd + 5'(lane_instr.soff) + lane_row;
   end
 
-  assign combine_addend_read = |lane_valid && (lane_instr.dest == DEST_SUM || lane_instr.dest == DEST_SPLIT)
-                            && lane_instr.ssign != SSIGN_NONE;
-  assign port_b_address = combine_addend_read ? lane_addend_index[0] : read_b_address;
-
   assign read_a = scalar[read_a_address];
-  assign read_b = scalar[port_b_address];
+  assign read_b = scalar[read_b_address];
+  assign lane_addend = scalar[lane_addend_index[0]];
 
   assign regressor_channel = index;
   assign regressor_tail = current.ldsel == LDSEL_TAIL;
@@ -463,11 +458,17 @@ module scalar_unit
 
   assign recip_start = element_valid && current.sop == SOP_RECIP;
 
+  // a reciprocal has one element, so its operand has a read port of its own,
+  // addressed by the instruction alone
+  logic [23:0] recip_operand;
+
+  assign recip_operand = scalar[start_instr.sa][23:0];
+
   recip_unit u_recip (
     .clk       (clk),
     .rst_n     (rst_n),
     .start     (recip_start),
-    .x         (read_a[23:0]),
+    .x         (recip_operand),
     .done      (recip_done),
     .y         (recip_value),
     .saturated (recip_saturated)
@@ -546,7 +547,7 @@ module scalar_unit
       combine_sign_1 <= lane_instr.ssign;
       combine_dest_1 <= lane_dest_index;
       combine_acc_1 <= lane_acc;
-      combine_addend_1 <= read_b;
+      combine_addend_1 <= lane_addend;
       shared_addend <= scalar[shared_index];
     end
   end
@@ -804,6 +805,9 @@ module scalar_unit
   /* verilator lint_off SYNCASYNCNET */
   always @(posedge clk) begin : program_checks
     int events;
+    if (rst_n && start_issue && start_instr.sop == SOP_RECIP && start_instr.n > 4'd1) begin
+      $error("scalar_unit: reciprocal issued with %0d elements", start_instr.n);
+    end
     if (rst_n && start_issue && active) begin
       $error("scalar_unit: instruction issued while %0d elements of the last remain", element_count - element);
     end
@@ -816,9 +820,6 @@ module scalar_unit
     end
     if (rst_n && load_pending[4] != load_arrived[2]) begin
       $error("scalar_unit: bank load data not two cycles after the load issued");
-    end
-    if (rst_n && combine_addend_read && element_valid && current.sop inside {SOP_MUL, SOP_MAC, SOP_ADD, SOP_SUB, SOP_OPV}) begin
-      $error("scalar_unit: operand B read in the cycle of a combine addend");
     end
     if (rst_n && split_addend && control_1.valid && control_1.first && control_1.sop == SOP_MAC) begin
       $error("scalar_unit: MAC addend read in the cycle of a split row's lane 1 addend");
