@@ -183,6 +183,7 @@ module scalar_unit
   /* verilator lint_on UNUSEDSIGNAL */
   logic [47:0] operand_a;
   logic [47:0] operand_b;
+  logic [1:0][3:0] convert_shift;
 
   always_comb begin
     logic [4:0] vector_index;
@@ -210,10 +211,12 @@ module scalar_unit
       control_1 <= '0;
       operand_a <= '0;
       operand_b <= '0;
+      convert_shift <= '0;
     end else begin
       control_1 <= control_0;
       operand_a <= current.sop == SOP_LDR ? sample_to_word(regressor_entry) : read_a;
       operand_b <= read_b;
+      convert_shift <= {2{4'd1 << control_0.expo}};
     end
   end
 
@@ -222,8 +225,10 @@ module scalar_unit
   logic [31:0] vector_value;
   logic [47:0] result_1;
 
-  assign converted_b = {to_op16(sign_extend(operand_b[47:24]), control_1.expo),
-                        to_op16(sign_extend(operand_b[23:0]), control_1.expo)};
+  // the OP16 conversions take the exponent as one-hot copies, one per part, so
+  // their shift is an AND-OR straight from flip-flops
+  assign converted_b = {to_op16(sign_extend(operand_b[47:24]), convert_shift[1]),
+                        to_op16(sign_extend(operand_b[23:0]), convert_shift[0])};
 
   // operand vector entries take the sign changes exactly, before the conversion
   always_comb begin
@@ -237,7 +242,7 @@ module scalar_unit
     if (control_1.neg ^ control_1.conj_a) begin
       vector_imag = -vector_imag;
     end
-    vector_value = {to_op16(vector_imag, control_1.expo), to_op16(vector_real, control_1.expo)};
+    vector_value = {to_op16(vector_imag, convert_shift[1]), to_op16(vector_real, convert_shift[0])};
   end
 
   always_comb begin
@@ -512,7 +517,8 @@ module scalar_unit
   logic             combine_valid_1;
   logic             combine_split_1;
   logic [1:0]       combine_lanes_1;
-  ssign_t           combine_sign_1;
+  logic [1:0][1:0]  combine_use_1;
+  logic [1:0][1:0]  combine_invert_1;
   logic [1:0][4:0]  combine_dest_1;
   logic [47:0]      combine_addend_1;
   logic [1:0][95:0] combine_acc_1;
@@ -535,7 +541,8 @@ module scalar_unit
       combine_valid_1 <= 1'b0;
       combine_split_1 <= 1'b0;
       combine_lanes_1 <= '0;
-      combine_sign_1 <= SSIGN_NONE;
+      combine_use_1 <= '0;
+      combine_invert_1 <= '0;
       combine_dest_1 <= '0;
       combine_addend_1 <= '0;
       combine_acc_1 <= '0;
@@ -544,7 +551,8 @@ module scalar_unit
       combine_valid_1 <= |lane_valid && (lane_instr.dest == DEST_SUM || lane_instr.dest == DEST_SPLIT);
       combine_split_1 <= lane_instr.dest == DEST_SPLIT;
       combine_lanes_1 <= lane_valid & 2'((1 << LANES) - 1);
-      combine_sign_1 <= lane_instr.ssign;
+      combine_use_1 <= {4{lane_instr.ssign == SSIGN_PLUS || lane_instr.ssign == SSIGN_MINUS}};
+      combine_invert_1 <= {4{lane_instr.ssign == SSIGN_MINUS}};
       combine_dest_1 <= lane_dest_index;
       combine_acc_1 <= lane_acc;
       combine_addend_1 <= lane_addend;
@@ -571,24 +579,13 @@ module scalar_unit
       assign own = combine_lanes_1[l] ? 50'($signed(combine_acc_1[l][48 * part +: 48])) : 50'd0;
       assign other = (l == 0 && !combine_split_1 && combine_lanes_1[1]) ? 50'($signed(combine_acc_1[1][48 * part +: 48])) : 50'd0;
 
-      // subtracting the addend adds its complement and one
+      // subtracting the addend adds its complement and one. The sign is decoded
+      // into a pair of flags for each lane and part, to keep their fanout small.
       always_comb begin
         logic [49:0] shifted;
         shifted = {{11{combine_addend[l][24 * part + 23]}}, combine_addend[l][24 * part +: 24], 15'd0};
-        case (combine_sign_1)
-          SSIGN_PLUS: begin
-            addend = shifted;
-            constant = 50'h4000;
-          end
-          SSIGN_MINUS: begin
-            addend = ~shifted;
-            constant = 50'h4001;
-          end
-          default: begin
-            addend = '0;
-            constant = 50'h4000;
-          end
-        endcase
+        addend = (shifted & {50{combine_use_1[l][part]}}) ^ {50{combine_invert_1[l][part]}};
+        constant = {35'd0, 15'h4000 | 15'(combine_invert_1[l][part])};
       end
 
       assign combine_sum[l][part] = add4(own, other, addend, constant);
@@ -723,14 +720,22 @@ module scalar_unit
     return $signed({word[23], word});
   endfunction
 
-  function automatic logic [15:0] to_op16(input logic signed [24:0] word, input logic [1:0] expo);
-    logic signed [25:0] rounded;
-    logic signed [25:0] shifted;
-    rounded = 26'(word) + (26'sd16 <<< expo);
-    shifted = rounded >>> (5 + expo);
-    if (shifted > 26'sd32767) return 16'h7fff;
-    if (shifted < -26'sd32768) return 16'h8000;
-    return shifted[15:0];
+  // round half up at bit 4 + expo and saturate to OP16, the exponent one-hot.
+  // The word is shifted first, so the rounding carry runs through 16 bits and
+  // the saturation test does not wait for it.
+  function automatic logic [15:0] to_op16(input logic signed [24:0] word, input logic [3:0] shift);
+    logic signed [20:0] scaled;
+    logic [15:0]        rounded;
+    scaled = '0;
+    for (int expo = 0; expo < 4; expo++) begin
+      if (shift[expo]) begin
+        scaled = scaled | 21'(word >>> (4 + expo));
+      end
+    end
+    rounded = scaled[16:1] + 16'(scaled[0]);
+    if (scaled > 21'sd65534) return 16'h7fff;
+    if (scaled < -21'sd65537) return 16'h8000;
+    return rounded;
   endfunction
 
   function automatic logic [23:0] add_word(input logic [23:0] x, input logic [23:0] y, input logic subtract);
