@@ -359,15 +359,26 @@ module scalar_unit
   end
 
   // stage 1 to 2
-  logic [47:0] result_1_q;
+  // the accumulator's start and product shift are decoded here, one copy per
+  // part, so that stage 2 begins its adds from flip-flops
+  logic [47:0]     result_1_q;
+  logic [1:0]      start_accumulate;
+  logic [1:0]      start_addend;
+  logic [1:0][3:0] product_shift;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       control_2 <= '0;
       result_1_q <= '0;
+      start_accumulate <= '0;
+      start_addend <= '0;
+      product_shift <= '0;
     end else begin
       control_2 <= control_1;
       result_1_q <= result_1;
+      start_accumulate <= {2{control_1.sop == SOP_MAC && !control_1.first}};
+      start_addend <= {2{control_1.sop == SOP_MAC && control_1.first}};
+      product_shift <= {2{control_1.empty ? 4'd0 : 4'd1 << control_1.expo}};
     end
   end
 
@@ -422,24 +433,32 @@ module scalar_unit
   logic [1:0][47:0] product_carry;
 
   always_comb begin
-    if (control_2.sop == SOP_MAC && !control_2.first) begin
+    start_real = 48'h4000;
+    start_imag = 48'h4000;
+    if (start_accumulate[0]) begin
       start_real = accumulator_real;
-      start_imag = accumulator_imag;
-    end else if (control_2.sop == SOP_MAC) begin
+    end else if (start_addend[0]) begin
       start_real = {{9{shared_addend[23]}}, shared_addend[23:0], 15'h4000};
+    end
+    if (start_accumulate[1]) begin
+      start_imag = accumulator_imag;
+    end else if (start_addend[1]) begin
       start_imag = {{9{shared_addend[47]}}, shared_addend[47:24], 15'h4000};
-    end else begin
-      start_real = 48'h4000;
-      start_imag = 48'h4000;
     end
   end
 
-  // a MAC with no elements keeps only its addend; the product shift applies to
-  // both halves of the carry-save pair
+  // a MAC with no elements keeps only its addend, its shift being all zero; the
+  // product shift applies to both halves of the carry-save pair
   always_comb begin
     for (int part = 0; part < 2; part++) begin
-      product_sum[part] = control_2.empty ? 48'd0 : partial_sum[part] << control_2.expo;
-      product_carry[part] = control_2.empty ? 48'd0 : partial_carry[part] << control_2.expo;
+      product_sum[part] = '0;
+      product_carry[part] = '0;
+      for (int expo = 0; expo < 4; expo++) begin
+        if (product_shift[part][expo]) begin
+          product_sum[part] = product_sum[part] | (partial_sum[part] << expo);
+          product_carry[part] = product_carry[part] | (partial_carry[part] << expo);
+        end
+      end
     end
   end
 
@@ -628,56 +647,74 @@ module scalar_unit
   assign stage_write = writes_at_end(control_2.sop, control_2.valid, control_2.write, control_2.last);
   assign stage_write_next = writes_at_end(control_1.sop, control_1.valid, control_1.write, control_1.last);
 
-  always_comb begin
-    port_main_data = result_1_q;
-    if (stage_write && (control_2.sop == SOP_MUL || control_2.sop == SOP_MAC)) begin
-      port_main_data = {narrow(total_imag[47:15]), narrow(total_real[47:15])};
-    end else if (stage_write && control_2.sop == SOP_SLICE) begin
-      port_main_data = slice_decision;
-    end else if (stage_write) begin
-      port_main_data = result_1_q;
-    end else if (recip_done) begin
-      port_main_data = {24'd0, recip_value};
-    end else if (load_pending[4]) begin
-      port_main_data = load_data[2];
-    end else if (combine_write_2[0]) begin
-      port_main_data = {narrow_sum(combine_sum_2[0][1]), narrow_sum(combine_sum_2[0][0])};
-    end
-  end
+  // the registers written in the next cycle and the source of each port are
+  // decoded a cycle early, so that the write enables of the 32 registers and
+  // the port selects come straight from flip-flops
+  typedef enum logic [2:0] {
+    SOURCE_PRODUCT  = 3'd0,
+    SOURCE_DECISION = 3'd1,
+    SOURCE_RESULT   = 3'd2,
+    SOURCE_RECIP    = 3'd3,
+    SOURCE_LOAD     = 3'd4,
+    SOURCE_COMBINE  = 3'd5
+  } source_t;
 
-  always_comb begin
-    port_second_data = slice_error;
-    if (!(stage_write && control_2.sop == SOP_SLICE)) begin
-      port_second_data = {narrow_sum(combine_sum_2[1][1]), narrow_sum(combine_sum_2[1][0])};
-    end
-  end
-
-  // the registers written in the next cycle, decoded a cycle early so that
-  // the write enables of the 32 registers come straight from flip-flops
   logic [31:0] main_select;
   logic [31:0] second_select;
+  logic [5:0]  main_source;
+  logic        second_from_slice;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       main_select <= '0;
       second_select <= '0;
+      main_source <= '0;
+      second_from_slice <= 1'b0;
     end else begin
       main_select <= '0;
       second_select <= '0;
+      main_source <= '0;
       if (stage_write_next) begin
         main_select <= 32'd1 << control_1.dest;
+        if (control_1.sop == SOP_MUL || control_1.sop == SOP_MAC) begin
+          main_source <= 6'd1 << SOURCE_PRODUCT;
+        end else if (control_1.sop == SOP_SLICE) begin
+          main_source <= 6'd1 << SOURCE_DECISION;
+        end else begin
+          main_source <= 6'd1 << SOURCE_RESULT;
+        end
       end else if (recip_pending[8]) begin
         main_select <= 32'd1 << recip_dest[8];
+        main_source <= 6'd1 << SOURCE_RECIP;
       end else if (load_pending[3]) begin
         main_select <= 32'd1 << load_dest[3];
+        main_source <= 6'd1 << SOURCE_LOAD;
       end else if (combine_write[0]) begin
         main_select <= 32'd1 << combine_dest_1[0];
+        main_source <= 6'd1 << SOURCE_COMBINE;
       end
+      second_from_slice <= stage_write_next && control_1.sop == SOP_SLICE;
       if (stage_write_next && control_1.sop == SOP_SLICE) begin
         second_select <= 32'd1 << (control_1.dest + 5'd1);
       end else if (combine_write[1]) begin
         second_select <= 32'd1 << combine_dest_1[1];
       end
+    end
+  end
+
+  always_comb begin
+    port_main_data = ({48{main_source[SOURCE_PRODUCT]}} & {narrow(total_imag[47:15]), narrow(total_real[47:15])})
+                   | ({48{main_source[SOURCE_DECISION]}} & slice_decision)
+                   | ({48{main_source[SOURCE_RESULT]}} & result_1_q)
+                   | ({48{main_source[SOURCE_RECIP]}} & {24'd0, recip_value})
+                   | ({48{main_source[SOURCE_LOAD]}} & load_data[2])
+                   | ({48{main_source[SOURCE_COMBINE]}} & {narrow_sum(combine_sum_2[0][1]), narrow_sum(combine_sum_2[0][0])});
+  end
+
+  always_comb begin
+    port_second_data = slice_error;
+    if (!second_from_slice) begin
+      port_second_data = {narrow_sum(combine_sum_2[1][1]), narrow_sum(combine_sum_2[1][0])};
     end
   end
 
