@@ -740,8 +740,38 @@ module scalar_unit
     end
   end
 
-  assign busy = issue || start_issue || active || control_1.valid || control_2.valid || |recip_pending
-             || |load_pending || |load_arrived || combine_valid_1 || |combine_write_2;
+  // busy is the issue input or a register, so the sequencer's stall decision
+  // starts from a flip-flop. The register holds the OR of the next values of
+  // the pipeline's valid flags, and the checks below compare the two.
+  logic busy_q;
+  logic active_next;
+  logic busy_next;
+
+  always_comb begin
+    active_next = active;
+    if (start_issue) begin
+      active_next = current_count > 4'd1;
+    end else if (active) begin
+      active_next = element + 4'd1 < element_count;
+    end
+  end
+
+  assign busy_next = (ISSUE_LEAD == 1 && issue) || active_next || element_valid || control_1.valid
+                  || |recip_pending[8:1] || recip_start
+                  || |load_pending[3:2] || (control_1.valid && control_1.write && control_1.sop == SOP_LDB)
+                  || load_arrived[1] || bank_read_valid
+                  || (|lane_valid && (lane_instr.dest == DEST_SUM || lane_instr.dest == DEST_SPLIT))
+                  || |combine_write;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      busy_q <= 1'b0;
+    end else begin
+      busy_q <= busy_next;
+    end
+  end
+
+  assign busy = issue || busy_q;
 
   // helpers
   function automatic logic [47:0] sample_to_word(input logic [31:0] sample);
@@ -865,6 +895,10 @@ module scalar_unit
     end
     if (rst_n && split_addend && control_1.valid && control_1.first && control_1.sop == SOP_MAC) begin
       $error("scalar_unit: MAC addend read in the cycle of a split row's lane 1 addend");
+    end
+    if (rst_n && busy_q != ((ISSUE_LEAD == 1 && start_issue) || active || control_1.valid || control_2.valid || |recip_pending
+                            || |load_pending || |load_arrived || combine_valid_1 || |combine_write_2)) begin
+      $error("scalar_unit: busy register differs from the pipeline's valid flags");
     end
   end
   /* verilator lint_on SYNCASYNCNET */
