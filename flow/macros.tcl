@@ -36,24 +36,36 @@ dict for {branch inst} $align {
   place_macro -macro_name [$inst getName] -location "$x $y" -orientation R0 -exact
 }
 
-# rows M and S: bank pairs centred on the second and fourth supply taps
-# Rows M and S stand one above the other, so each lane sits between its four banks. Row S is mirrored so
-# that its pins face the lane band and it lies flush with the south edge.
+# rows M and S: the single lane's eight banks around the centre tap
+# Rows M and S stand one above the other, with the lane between them at the centre, where it reads banks
+# 1, 3, 4 and 6 across the gap and 0, 2, 5 and 7 one bank further out. Row S is mirrored so that its pins
+# face the lane band and it lies flush with the south edge. The centre gap carries the buses between the
+# bands and the south output pins.
 set banks [macros_by_index RM_IHPSG13_1P_* 8]
 lassign [size_of [dict get $banks 0]] bank_width bank_height
 lassign [size_of [dict get $align 0]] align_width align_height
 set pair_gap 10.0
+set centre_gap 200.0
 set free [expr {$height - $align_height - 2 * $bank_height}]
 set row_m [snap [expr {$bank_height + 0.7 * $free}] 3.78]
-foreach {bank tap column row} {
-  0 0.3 0 M   1 0.3 1 M   2 0.3 0 S   3 0.3 1 S
-  4 0.7 0 M   5 0.7 1 M   6 0.7 0 S   7 0.7 1 S
-} {
-  set x [snap [expr {$tap * $width - $bank_width - $pair_gap / 2 + $column * ($bank_width + $pair_gap)}] 0.48]
-  if {$row eq "M"} {
-    place_macro -macro_name [[dict get $banks $bank] getName] -location "$x $row_m" -orientation R0 -exact
+set west_end [expr {$width / 2 - $centre_gap / 2 - 2 * $bank_width - $pair_gap}]
+set east_start [expr {$width / 2 + $centre_gap / 2}]
+foreach {bank x row} [list \
+  0 $west_end M   1 [expr {$west_end + $bank_width + $pair_gap}] M \
+  2 $west_end S   3 [expr {$west_end + $bank_width + $pair_gap}] S \
+  4 $east_start M   5 [expr {$east_start + $bank_width + $pair_gap}] M \
+  6 $east_start S   7 [expr {$east_start + $bank_width + $pair_gap}] S] {
+  set name [[dict get $banks $bank] getName]
+  # west banks round west and east banks east, to keep the full centre gap
+  if {$bank < 4} {
+    set x [snap $x 0.48]
   } else {
-    place_macro -macro_name [[dict get $banks $bank] getName] -location "$x 0" -orientation MX -exact
+    set x [expr {ceil($x / 0.48 - 1e-9) * 0.48}]
+  }
+  if {$row eq "M"} {
+    place_macro -macro_name $name -location "$x $row_m" -orientation R0 -exact
+  } else {
+    place_macro -macro_name $name -location "$x 0" -orientation MX -exact
   }
 }
 
