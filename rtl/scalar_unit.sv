@@ -113,7 +113,6 @@ module scalar_unit
   logic [4:0]  next_b_address;
   logic [47:0] read_a;
   logic [47:0] read_b;
-  logic [4:0]  port_b_address;
 
   function automatic logic [4:0] step_a(input sop_t sop, input logic ia);
     return (ia || sop == SOP_STB) ? 5'd1 : 5'd0;
@@ -140,23 +139,19 @@ module scalar_unit
     end
   end
 
-  // a combine row with an addend reads the lane 0 addend through port B in the
-  // cycle its lane results arrive. The program issues no element that reads
-  // S[b] in that cycle, and the program checks report it if one does.
-  logic            combine_addend_read;
+  // the lane 0 addend of a combine row has a read port of its own, so that the
+  // late lane controls select no operand of the issue
   logic [1:0][4:0] lane_addend_index;
+  logic [47:0]     lane_addend;
 
   always_comb begin
     lane_addend_index[0] = lane_instr.sadd + lane_row;
     lane_addend_index[1] = lane_instr.sadd + 5'(lane_instr.soff) + lane_row;
   end
 
-  assign combine_addend_read = |lane_valid && (lane_instr.dest == DEST_SUM || lane_instr.dest == DEST_SPLIT)
-                            && lane_instr.ssign != SSIGN_NONE;
-  assign port_b_address = combine_addend_read ? lane_addend_index[0] : read_b_address;
-
   assign read_a = scalar[read_a_address];
-  assign read_b = scalar[port_b_address];
+  assign read_b = scalar[read_b_address];
+  assign lane_addend = scalar[lane_addend_index[0]];
 
   assign regressor_channel = index;
   assign regressor_tail = current.ldsel == LDSEL_TAIL;
@@ -188,6 +183,7 @@ module scalar_unit
   /* verilator lint_on UNUSEDSIGNAL */
   logic [47:0] operand_a;
   logic [47:0] operand_b;
+  logic [1:0][3:0] convert_shift;
 
   always_comb begin
     logic [4:0] vector_index;
@@ -215,10 +211,12 @@ module scalar_unit
       control_1 <= '0;
       operand_a <= '0;
       operand_b <= '0;
+      convert_shift <= '0;
     end else begin
       control_1 <= control_0;
       operand_a <= current.sop == SOP_LDR ? sample_to_word(regressor_entry) : read_a;
       operand_b <= read_b;
+      convert_shift <= {2{4'd1 << control_0.expo}};
     end
   end
 
@@ -227,8 +225,10 @@ module scalar_unit
   logic [31:0] vector_value;
   logic [47:0] result_1;
 
-  assign converted_b = {to_op16(sign_extend(operand_b[47:24]), control_1.expo),
-                        to_op16(sign_extend(operand_b[23:0]), control_1.expo)};
+  // the OP16 conversions take the exponent as one-hot copies, one per part, so
+  // their shift is an AND-OR straight from flip-flops
+  assign converted_b = {to_op16(sign_extend(operand_b[47:24]), convert_shift[1]),
+                        to_op16(sign_extend(operand_b[23:0]), convert_shift[0])};
 
   // operand vector entries take the sign changes exactly, before the conversion
   always_comb begin
@@ -242,7 +242,7 @@ module scalar_unit
     if (control_1.neg ^ control_1.conj_a) begin
       vector_imag = -vector_imag;
     end
-    vector_value = {to_op16(vector_imag, control_1.expo), to_op16(vector_real, control_1.expo)};
+    vector_value = {to_op16(vector_imag, convert_shift[1]), to_op16(vector_real, convert_shift[0])};
   end
 
   always_comb begin
@@ -359,15 +359,26 @@ module scalar_unit
   end
 
   // stage 1 to 2
-  logic [47:0] result_1_q;
+  // the accumulator's start and product shift are decoded here, one copy per
+  // part, so that stage 2 begins its adds from flip-flops
+  logic [47:0]     result_1_q;
+  logic [1:0]      start_accumulate;
+  logic [1:0]      start_addend;
+  logic [1:0][3:0] product_shift;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       control_2 <= '0;
       result_1_q <= '0;
+      start_accumulate <= '0;
+      start_addend <= '0;
+      product_shift <= '0;
     end else begin
       control_2 <= control_1;
       result_1_q <= result_1;
+      start_accumulate <= {2{control_1.sop == SOP_MAC && !control_1.first}};
+      start_addend <= {2{control_1.sop == SOP_MAC && control_1.first}};
+      product_shift <= {2{control_1.empty ? 4'd0 : 4'd1 << control_1.expo}};
     end
   end
 
@@ -422,24 +433,32 @@ module scalar_unit
   logic [1:0][47:0] product_carry;
 
   always_comb begin
-    if (control_2.sop == SOP_MAC && !control_2.first) begin
+    start_real = 48'h4000;
+    start_imag = 48'h4000;
+    if (start_accumulate[0]) begin
       start_real = accumulator_real;
-      start_imag = accumulator_imag;
-    end else if (control_2.sop == SOP_MAC) begin
+    end else if (start_addend[0]) begin
       start_real = {{9{shared_addend[23]}}, shared_addend[23:0], 15'h4000};
+    end
+    if (start_accumulate[1]) begin
+      start_imag = accumulator_imag;
+    end else if (start_addend[1]) begin
       start_imag = {{9{shared_addend[47]}}, shared_addend[47:24], 15'h4000};
-    end else begin
-      start_real = 48'h4000;
-      start_imag = 48'h4000;
     end
   end
 
-  // a MAC with no elements keeps only its addend; the product shift applies to
-  // both halves of the carry-save pair
+  // a MAC with no elements keeps only its addend, its shift being all zero; the
+  // product shift applies to both halves of the carry-save pair
   always_comb begin
     for (int part = 0; part < 2; part++) begin
-      product_sum[part] = control_2.empty ? 48'd0 : partial_sum[part] << control_2.expo;
-      product_carry[part] = control_2.empty ? 48'd0 : partial_carry[part] << control_2.expo;
+      product_sum[part] = '0;
+      product_carry[part] = '0;
+      for (int expo = 0; expo < 4; expo++) begin
+        if (product_shift[part][expo]) begin
+          product_sum[part] = product_sum[part] | (partial_sum[part] << expo);
+          product_carry[part] = product_carry[part] | (partial_carry[part] << expo);
+        end
+      end
     end
   end
 
@@ -463,11 +482,17 @@ module scalar_unit
 
   assign recip_start = element_valid && current.sop == SOP_RECIP;
 
+  // a reciprocal has one element, so its operand has a read port of its own,
+  // addressed by the instruction alone
+  logic [23:0] recip_operand;
+
+  assign recip_operand = scalar[start_instr.sa][23:0];
+
   recip_unit u_recip (
     .clk       (clk),
     .rst_n     (rst_n),
     .start     (recip_start),
-    .x         (read_a[23:0]),
+    .x         (recip_operand),
     .done      (recip_done),
     .y         (recip_value),
     .saturated (recip_saturated)
@@ -511,7 +536,8 @@ module scalar_unit
   logic             combine_valid_1;
   logic             combine_split_1;
   logic [1:0]       combine_lanes_1;
-  ssign_t           combine_sign_1;
+  logic [1:0][1:0]  combine_use_1;
+  logic [1:0][1:0]  combine_invert_1;
   logic [1:0][4:0]  combine_dest_1;
   logic [47:0]      combine_addend_1;
   logic [1:0][95:0] combine_acc_1;
@@ -534,7 +560,8 @@ module scalar_unit
       combine_valid_1 <= 1'b0;
       combine_split_1 <= 1'b0;
       combine_lanes_1 <= '0;
-      combine_sign_1 <= SSIGN_NONE;
+      combine_use_1 <= '0;
+      combine_invert_1 <= '0;
       combine_dest_1 <= '0;
       combine_addend_1 <= '0;
       combine_acc_1 <= '0;
@@ -543,10 +570,11 @@ module scalar_unit
       combine_valid_1 <= |lane_valid && (lane_instr.dest == DEST_SUM || lane_instr.dest == DEST_SPLIT);
       combine_split_1 <= lane_instr.dest == DEST_SPLIT;
       combine_lanes_1 <= lane_valid & 2'((1 << LANES) - 1);
-      combine_sign_1 <= lane_instr.ssign;
+      combine_use_1 <= {4{lane_instr.ssign == SSIGN_PLUS || lane_instr.ssign == SSIGN_MINUS}};
+      combine_invert_1 <= {4{lane_instr.ssign == SSIGN_MINUS}};
       combine_dest_1 <= lane_dest_index;
       combine_acc_1 <= lane_acc;
-      combine_addend_1 <= read_b;
+      combine_addend_1 <= lane_addend;
       shared_addend <= scalar[shared_index];
     end
   end
@@ -570,24 +598,13 @@ module scalar_unit
       assign own = combine_lanes_1[l] ? 50'($signed(combine_acc_1[l][48 * part +: 48])) : 50'd0;
       assign other = (l == 0 && !combine_split_1 && combine_lanes_1[1]) ? 50'($signed(combine_acc_1[1][48 * part +: 48])) : 50'd0;
 
-      // subtracting the addend adds its complement and one
+      // subtracting the addend adds its complement and one. The sign is decoded
+      // into a pair of flags for each lane and part, to keep their fanout small.
       always_comb begin
         logic [49:0] shifted;
         shifted = {{11{combine_addend[l][24 * part + 23]}}, combine_addend[l][24 * part +: 24], 15'd0};
-        case (combine_sign_1)
-          SSIGN_PLUS: begin
-            addend = shifted;
-            constant = 50'h4000;
-          end
-          SSIGN_MINUS: begin
-            addend = ~shifted;
-            constant = 50'h4001;
-          end
-          default: begin
-            addend = '0;
-            constant = 50'h4000;
-          end
-        endcase
+        addend = (shifted & {50{combine_use_1[l][part]}}) ^ {50{combine_invert_1[l][part]}};
+        constant = {35'd0, 15'h4000 | 15'(combine_invert_1[l][part])};
       end
 
       assign combine_sum[l][part] = add4(own, other, addend, constant);
@@ -630,56 +647,74 @@ module scalar_unit
   assign stage_write = writes_at_end(control_2.sop, control_2.valid, control_2.write, control_2.last);
   assign stage_write_next = writes_at_end(control_1.sop, control_1.valid, control_1.write, control_1.last);
 
-  always_comb begin
-    port_main_data = result_1_q;
-    if (stage_write && (control_2.sop == SOP_MUL || control_2.sop == SOP_MAC)) begin
-      port_main_data = {narrow(total_imag[47:15]), narrow(total_real[47:15])};
-    end else if (stage_write && control_2.sop == SOP_SLICE) begin
-      port_main_data = slice_decision;
-    end else if (stage_write) begin
-      port_main_data = result_1_q;
-    end else if (recip_done) begin
-      port_main_data = {24'd0, recip_value};
-    end else if (load_pending[4]) begin
-      port_main_data = load_data[2];
-    end else if (combine_write_2[0]) begin
-      port_main_data = {narrow_sum(combine_sum_2[0][1]), narrow_sum(combine_sum_2[0][0])};
-    end
-  end
+  // the registers written in the next cycle and the source of each port are
+  // decoded a cycle early, so that the write enables of the 32 registers and
+  // the port selects come straight from flip-flops
+  typedef enum logic [2:0] {
+    SOURCE_PRODUCT  = 3'd0,
+    SOURCE_DECISION = 3'd1,
+    SOURCE_RESULT   = 3'd2,
+    SOURCE_RECIP    = 3'd3,
+    SOURCE_LOAD     = 3'd4,
+    SOURCE_COMBINE  = 3'd5
+  } source_t;
 
-  always_comb begin
-    port_second_data = slice_error;
-    if (!(stage_write && control_2.sop == SOP_SLICE)) begin
-      port_second_data = {narrow_sum(combine_sum_2[1][1]), narrow_sum(combine_sum_2[1][0])};
-    end
-  end
-
-  // the registers written in the next cycle, decoded a cycle early so that
-  // the write enables of the 32 registers come straight from flip-flops
   logic [31:0] main_select;
   logic [31:0] second_select;
+  logic [5:0]  main_source;
+  logic        second_from_slice;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       main_select <= '0;
       second_select <= '0;
+      main_source <= '0;
+      second_from_slice <= 1'b0;
     end else begin
       main_select <= '0;
       second_select <= '0;
+      main_source <= '0;
       if (stage_write_next) begin
         main_select <= 32'd1 << control_1.dest;
+        if (control_1.sop == SOP_MUL || control_1.sop == SOP_MAC) begin
+          main_source <= 6'd1 << SOURCE_PRODUCT;
+        end else if (control_1.sop == SOP_SLICE) begin
+          main_source <= 6'd1 << SOURCE_DECISION;
+        end else begin
+          main_source <= 6'd1 << SOURCE_RESULT;
+        end
       end else if (recip_pending[8]) begin
         main_select <= 32'd1 << recip_dest[8];
+        main_source <= 6'd1 << SOURCE_RECIP;
       end else if (load_pending[3]) begin
         main_select <= 32'd1 << load_dest[3];
+        main_source <= 6'd1 << SOURCE_LOAD;
       end else if (combine_write[0]) begin
         main_select <= 32'd1 << combine_dest_1[0];
+        main_source <= 6'd1 << SOURCE_COMBINE;
       end
+      second_from_slice <= stage_write_next && control_1.sop == SOP_SLICE;
       if (stage_write_next && control_1.sop == SOP_SLICE) begin
         second_select <= 32'd1 << (control_1.dest + 5'd1);
       end else if (combine_write[1]) begin
         second_select <= 32'd1 << combine_dest_1[1];
       end
+    end
+  end
+
+  always_comb begin
+    port_main_data = ({48{main_source[SOURCE_PRODUCT]}} & {narrow(total_imag[47:15]), narrow(total_real[47:15])})
+                   | ({48{main_source[SOURCE_DECISION]}} & slice_decision)
+                   | ({48{main_source[SOURCE_RESULT]}} & result_1_q)
+                   | ({48{main_source[SOURCE_RECIP]}} & {24'd0, recip_value})
+                   | ({48{main_source[SOURCE_LOAD]}} & load_data[2])
+                   | ({48{main_source[SOURCE_COMBINE]}} & {narrow_sum(combine_sum_2[0][1]), narrow_sum(combine_sum_2[0][0])});
+  end
+
+  always_comb begin
+    port_second_data = slice_error;
+    if (!second_from_slice) begin
+      port_second_data = {narrow_sum(combine_sum_2[1][1]), narrow_sum(combine_sum_2[1][0])};
     end
   end
 
@@ -705,8 +740,38 @@ module scalar_unit
     end
   end
 
-  assign busy = issue || start_issue || active || control_1.valid || control_2.valid || |recip_pending
-             || |load_pending || |load_arrived || combine_valid_1 || |combine_write_2;
+  // busy is the issue input or a register, so the sequencer's stall decision
+  // starts from a flip-flop. The register holds the OR of the next values of
+  // the pipeline's valid flags, and the checks below compare the two.
+  logic busy_q;
+  logic active_next;
+  logic busy_next;
+
+  always_comb begin
+    active_next = active;
+    if (start_issue) begin
+      active_next = current_count > 4'd1;
+    end else if (active) begin
+      active_next = element + 4'd1 < element_count;
+    end
+  end
+
+  assign busy_next = (ISSUE_LEAD == 1 && issue) || active_next || element_valid || control_1.valid
+                  || |recip_pending[8:1] || recip_start
+                  || |load_pending[3:2] || (control_1.valid && control_1.write && control_1.sop == SOP_LDB)
+                  || load_arrived[1] || bank_read_valid
+                  || (|lane_valid && (lane_instr.dest == DEST_SUM || lane_instr.dest == DEST_SPLIT))
+                  || |combine_write;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      busy_q <= 1'b0;
+    end else begin
+      busy_q <= busy_next;
+    end
+  end
+
+  assign busy = issue || busy_q;
 
   // helpers
   function automatic logic [47:0] sample_to_word(input logic [31:0] sample);
@@ -722,14 +787,22 @@ module scalar_unit
     return $signed({word[23], word});
   endfunction
 
-  function automatic logic [15:0] to_op16(input logic signed [24:0] word, input logic [1:0] expo);
-    logic signed [25:0] rounded;
-    logic signed [25:0] shifted;
-    rounded = 26'(word) + (26'sd16 <<< expo);
-    shifted = rounded >>> (5 + expo);
-    if (shifted > 26'sd32767) return 16'h7fff;
-    if (shifted < -26'sd32768) return 16'h8000;
-    return shifted[15:0];
+  // round half up at bit 4 + expo and saturate to OP16, the exponent one-hot.
+  // The word is shifted first, so the rounding carry runs through 16 bits and
+  // the saturation test does not wait for it.
+  function automatic logic [15:0] to_op16(input logic signed [24:0] word, input logic [3:0] shift);
+    logic signed [20:0] scaled;
+    logic [15:0]        rounded;
+    scaled = '0;
+    for (int expo = 0; expo < 4; expo++) begin
+      if (shift[expo]) begin
+        scaled = scaled | 21'(word >>> (4 + expo));
+      end
+    end
+    rounded = scaled[16:1] + 16'(scaled[0]);
+    if (scaled > 21'sd65534) return 16'h7fff;
+    if (scaled < -21'sd65537) return 16'h8000;
+    return rounded;
   endfunction
 
   function automatic logic [23:0] add_word(input logic [23:0] x, input logic [23:0] y, input logic subtract);
@@ -801,8 +874,12 @@ module scalar_unit
 `ifndef SYNTHESIS
   // program checks
   // checked out of reset only, since the registers start random
+  /* verilator lint_off SYNCASYNCNET */
   always @(posedge clk) begin : program_checks
     int events;
+    if (rst_n && start_issue && start_instr.sop == SOP_RECIP && start_instr.n > 4'd1) begin
+      $error("scalar_unit: reciprocal issued with %0d elements", start_instr.n);
+    end
     if (rst_n && start_issue && active) begin
       $error("scalar_unit: instruction issued while %0d elements of the last remain", element_count - element);
     end
@@ -816,13 +893,15 @@ module scalar_unit
     if (rst_n && load_pending[4] != load_arrived[2]) begin
       $error("scalar_unit: bank load data not two cycles after the load issued");
     end
-    if (rst_n && combine_addend_read && element_valid && current.sop inside {SOP_MUL, SOP_MAC, SOP_ADD, SOP_SUB, SOP_OPV}) begin
-      $error("scalar_unit: operand B read in the cycle of a combine addend");
-    end
     if (rst_n && split_addend && control_1.valid && control_1.first && control_1.sop == SOP_MAC) begin
       $error("scalar_unit: MAC addend read in the cycle of a split row's lane 1 addend");
     end
+    if (rst_n && busy_q != ((ISSUE_LEAD == 1 && start_issue) || active || control_1.valid || control_2.valid || |recip_pending
+                            || |load_pending || |load_arrived || combine_valid_1 || |combine_write_2)) begin
+      $error("scalar_unit: busy register differs from the pipeline's valid flags");
+    end
   end
+  /* verilator lint_on SYNCASYNCNET */
 `endif
 
 endmodule
