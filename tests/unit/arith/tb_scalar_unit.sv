@@ -97,8 +97,6 @@ module tb_scalar_unit #(
   longint      read_until [32];
   bit          port_used [longint];
   bit          mac_addend_read [longint];
-  bit          port_b_read [longint];
-  bit          combine_addend_at [longint];
   bit          recip_started [longint];
   longint      cycle = 0;
   longint      free_at = 0;
@@ -366,7 +364,6 @@ module tb_scalar_unit #(
       end
     end
     if (operation == SOP_SLICE && ((int'(word.sd) + 1) % 32 == int'(word.sa))) ok = 1'b0;
-    if (operation inside {SOP_MUL, SOP_MAC, SOP_ADD, SOP_SUB, SOP_OPV} && combine_addend_at.exists(start)) ok = 1'b0;
 
     // bank order and steady configuration inputs
     if (operation == SOP_LDB && store_until >= start) ok = 1'b0;
@@ -383,9 +380,6 @@ module tb_scalar_unit #(
     issue = 1'b1;
     instr = word;
     if (operation == SOP_MAC) mac_addend_read[start + 1] = 1'b1;
-    if (operation inside {SOP_MUL, SOP_MAC, SOP_ADD, SOP_SUB, SOP_OPV}) begin
-      for (int i = 0; i < elements; i++) port_b_read[start + i] = 1'b1;
-    end
     free_at = start + elements;
 
     case (operation)
@@ -593,9 +587,7 @@ module tb_scalar_unit #(
       end
     end
 
-    // the lane 0 addend takes read port B, and the lane 1 addend of a split
-    // row the read port of a MAC's S[c]
-    if (word.dest != DEST_BANK && sign != SSIGN_NONE && port_b_read.exists(cycle)) ok = 1'b0;
+    // the lane 1 addend of a split row takes the read port of a MAC's S[c]
     if (word.dest == DEST_SPLIT && sign != SSIGN_NONE && lanes[1] && mac_addend_read.exists(cycle)) ok = 1'b0;
     if (!ok) return;
 
@@ -621,7 +613,6 @@ module tb_scalar_unit #(
     end
     if (word.dest == DEST_BANK) return;
     combined++;
-    if (sign != SSIGN_NONE) combine_addend_at[cycle] = 1'b1;
 
     for (int part = 0; part < 2; part++) begin
       for (int l = 0; l < 2; l++) begin
