@@ -3,7 +3,6 @@ module mbist_ctrl #(
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
-  input  logic                  scan_enable,
   input  logic                  mbist_en,
   output logic                  quiesce,
   output logic                  mbist_done,
@@ -230,26 +229,6 @@ module mbist_ctrl #(
     end
   end
 
-  // bank read data registers, to be placed at the bank pins; the buffers hold their own
-  logic [7:0][47:0] bank_read_q;
-  logic [7:0]       bank_read_clk;
-
-  for (genvar k = 0; k < 8; k++) begin : g_bank_read
-    clock_gate u_read_gate (
-      .clk         (clk),
-      .enable      (check_data),
-      .test_enable (scan_enable),
-      .gated_clk   (bank_read_clk[k])
-    );
-
-    always_ff @(posedge bank_read_clk[k] or negedge rst_n) begin
-      if (!rst_n)
-        bank_read_q[k] <= '0;
-      else
-        bank_read_q[k] <= bank_read_data[k];
-    end
-  end
-
   // one mismatch register a byte, so each compare stays short and beside its macro
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -259,7 +238,7 @@ module mbist_ctrl #(
     end else begin
       for (int k = 0; k < 8; k++)
         for (int j = 0; j < 6; j++)
-          bank_mismatch[k][j] <= check_register && bank_read_q[k][8*j +: 8] != {8{expected_register}};
+          bank_mismatch[k][j] <= check_register && bank_read_data[k][8*j +: 8] != {8{expected_register}};
       for (int k = 0; k < 4; k++)
         for (int j = 0; j < 4; j++)
           buffer_mismatch[k][j] <= check_register && buffer_read_data[k][8*j +: 8] != {8{expected_register}};

@@ -80,7 +80,6 @@ module sahand_eq #(
   mbist_ctrl u_mbist_ctrl (
     .clk               (clk),
     .rst_n             (reset_n),
-    .scan_enable       (scan_en),
     .mbist_en          (mbist_en),
     .quiesce           (quiesce),
     .mbist_done        (mbist_done),

@@ -33,7 +33,7 @@ module state_bank (
     end else begin
       select_q     <= select;
       write_q      <= write;
-      read_pending <= select_q & ~write_q & ~bist_mode;
+      read_pending <= bist_mode ? bist_select & ~bist_write : select_q & ~write_q;
     end
   end
 
@@ -69,9 +69,8 @@ module state_bank (
     .bist_write_data (bist_write_data)
   );
 
-  assign bist_read_data = macro_data;
-
   // read data register, clocked only when the macro output carries a read
+  // Memory BIST reads land here too, so that the BIST compare needs no second load on the macro outputs.
   clock_gate u_read_gate (
     .clk         (clk),
     .enable      (read_pending),
@@ -85,5 +84,7 @@ module state_bank (
     else
       read_data <= macro_data;
   end
+
+  assign bist_read_data = read_data;
 
 endmodule

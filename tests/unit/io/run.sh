@@ -127,7 +127,7 @@ if unit tb_out_formatter "$here/tb_out_formatter.sv" $rtl/out_formatter.sv; then
   run_failing tb_out_formatter tb_out_formatter_overflow "more than one beat waiting" +overflow
 fi
 
-if unit tb_mbist_ctrl "$here/tb_mbist_ctrl.sv" $rtl/mbist_ctrl.sv $rtl/sram_1p_256x48.sv $rtl/sram_2p_256x32.sv $rtl/align_buffer.sv $rtl/clock_gate.sv $kit_sram $kit_cells; then
+if unit tb_mbist_ctrl "$here/tb_mbist_ctrl.sv" $rtl/mbist_ctrl.sv $rtl/state_bank.sv $rtl/sram_1p_256x48.sv $rtl/sram_2p_256x32.sv $rtl/align_buffer.sv $rtl/clock_gate.sv $kit_sram $kit_cells; then
   run_test tb_mbist_ctrl tb_mbist_ctrl
   run_test tb_mbist_ctrl tb_mbist_ctrl_fault_bank +fault_bank
   run_test tb_mbist_ctrl tb_mbist_ctrl_fault_buffer +fault_buffer

@@ -33,7 +33,6 @@ module tb_mbist_ctrl;
   ) dut (
     .clk               (clk),
     .rst_n             (rst_n),
-    .scan_enable       (1'b0),
     .mbist_en          (mbist_en),
     .quiesce           (quiesce),
     .mbist_done        (mbist_done),
@@ -52,18 +51,21 @@ module tb_mbist_ctrl;
   );
 
   for (genvar k = 0; k < 8; k++) begin : g_bank
-    sram_1p_256x48 u_sram (
+    state_bank u_bank (
       .clk             (clk),
+      .rst_n           (rst_n),
+      .scan_enable     (1'b0),
       .select          (1'b0),
       .write           (1'b0),
       .address         (8'd0),
       .write_data      (48'd0),
-      .read_data       (bank_read_data[k]),
+      .read_data       (),
       .bist_mode       (bist_mode),
       .bist_select     (bank_select),
       .bist_write      (bank_write),
       .bist_address    (bank_address),
-      .bist_write_data (bank_write_data)
+      .bist_write_data (bank_write_data),
+      .bist_read_data  (bank_read_data[k])
     );
   end
 
@@ -133,7 +135,7 @@ module tb_mbist_ctrl;
   initial begin
     if ($test$plusargs("fault_bank")) begin
       wait (bist_mode);
-      force g_bank[5].u_sram.read_data[17] = 1'b1;
+      force g_bank[5].u_bank.u_sram.read_data[17] = 1'b1;
     end
     if ($test$plusargs("fault_buffer")) begin
       wait (bist_mode);
@@ -148,12 +150,12 @@ module tb_mbist_ctrl;
         wait (reads == 5 * 256);
         @(negedge clk);
         if ($test$plusargs("fault_last_bank"))
-          force g_bank[2].u_sram.read_data[40] = 1'b1;
+          force g_bank[2].u_bank.u_sram.read_data[40] = 1'b1;
         else
           force g_buffer[1].u_buffer.u_sram.read_data[5] = 1'b1;
         wait (mbist_done);
         @(negedge clk);
-        release g_bank[2].u_sram.read_data[40];
+        release g_bank[2].u_bank.u_sram.read_data[40];
         release g_buffer[1].u_buffer.u_sram.read_data[5];
         wait (reads != 5 * 256);
       end
