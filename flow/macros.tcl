@@ -45,7 +45,7 @@ set banks [macros_by_index RM_IHPSG13_1P_* 8]
 lassign [size_of [dict get $banks 0]] bank_width bank_height
 lassign [size_of [dict get $align 0]] align_width align_height
 set pair_gap 10.0
-set centre_gap 200.0
+set centre_gap 400.0
 set free [expr {$height - $align_height - 2 * $bank_height}]
 set row_m [snap [expr {$bank_height + 0.7 * $free}] 3.78]
 set west_end [expr {$width / 2 - $centre_gap / 2 - 2 * $bank_width - $pair_gap}]
