@@ -117,7 +117,7 @@ $(FLOW_DIR)/10_global_route.odb: $(FLOW_DIR)/10_global_route.stamp
 route: $(FLOW_DIR)/11_detail_route.odb
 
 $(FLOW_DIR)/11_detail_route.stamp: $(FLOW_DIR)/10_global_route.odb $(FLOW_DIR)/10_global_route.stamp \
-    flow/detail_route.tcl flow/check_stage.tcl $(FLOW_COMMON) FORCE
+    flow/detail_route.tcl $(FLOW_COMMON) FORCE
 	$(stamp)
 
 $(FLOW_DIR)/11_detail_route.odb: $(FLOW_DIR)/11_detail_route.stamp

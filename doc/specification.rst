@@ -871,24 +871,24 @@ Outline
 -------
 
 The outline is sized at 52% starting utilization, counting the standard
-cells after scan and the macros over the core. The first synthesis of the
-full RTL (run1, *Runs*) gave these figures:
+cells after scan and the macros over the core. It was fixed at RTL freeze
+from the synthesis of the one-lane RTL (commit ``0c00fa7``, *Runs*):
 
 =================================== ==================
 Figure                              Value
 =================================== ==================
-standard cells after scan           2,080,859 um2
-flip-flops (each grows 16.33 um2)   14,789
+standard cells after scan           1,519,050 um2
+flip-flops                          11,763
 macros                              951,866 um2
-core at 52%                         5.83 mm2
-outline (width x height)            4,830.24 x 1,209.60 um
-starting utilization                51.9%
+core at 52%                         4.75 mm2
+outline (width x height)            4,354.56 x 1,088.64 um
+outline area                        4,740,548 um2
+starting utilization                52.1%
 =================================== ==================
 
-The height is a whole number of 3.78 um rows. The floorplan step holds this
-outline while the RTL changes, so that the macro rows, pins and supply taps
-stay put, and it stops when the starting utilization leaves 45 to 55%. The
-outline is fixed at RTL freeze from the frozen design's area.
+The height is 288 rows of 3.78 um and the width a whole number of 0.48 um
+sites. The floorplan step stops when a netlist's starting utilization leaves
+45 to 55%.
 
 Macro rows
 ----------
@@ -900,22 +900,26 @@ macros stand in three rows with a 20 um halo around each.
 Row    Macros                          Orient  Position
 ====== =============================== ======= ===================================================
 A      alignment buffers 0 to 3        R0      flush with the north edge, pins facing south;
-                                               buffer b ends at x = (b+1) W/4, so a 505 um
+                                               buffer b ends at x = (b+1) W/4, so a 386 um
                                                channel lies west of each
-M      state banks 0, 1 (west), 4, 5   R0      bottom at y = 703.08 um, pins facing south
+M      state banks 0, 1 (west), 4, 5   R0      bottom at y = 616.14 um, pins facing south
        (east)
 S      state banks 2, 3 (west), 6, 7   MX      flush with the south edge, pins facing north
        (east)
 ====== =============================== ======= ===================================================
 
-The bank pairs of rows M and S are centred on the second and fourth supply
-taps (x = 0.3 W and 0.7 W), 10 um apart, so each lane sits between its four
-banks. Between the pairs, rows M and S leave a centre gap of 729 um that
-carries the buses between the bands and the south output pins. The north
-band between rows A and M is 250 um high and holds the ingress, the
-configuration parser and the alignment reader; the lane band between rows S
-and M is 584 um high and holds the lanes, the scalar unit, the sequencer and
-the regressor.
+The single lane reads all eight banks, so rows M and S stand around the
+centre supply tap (x = 0.5 W), banks 1, 3, 4 and 6 on either side of a
+400 um centre gap and banks 0, 2, 5 and 7 one bank further out, 10 um from
+their neighbours. The rows run from x = 774 um to 3,581 um. The centre gap
+carries the buses between the north band and the lane band and the south
+output pins. A first layout with a 200 um gap left 3,324 tracks of global
+routing over the adjusted capacity, most of them in the gap, against 1,435
+with 400 um (*Runs*). The north band between rows A and M is 217 um high and
+holds the ingress, the configuration parser and the alignment reader; the
+lane band between rows S and M is 497 um high and holds the lane, the scalar
+unit, the sequencer and the regressor. The ends of the die beside rows M and
+S take the logic that the bands cannot hold.
 
 Pins
 ----
@@ -946,7 +950,7 @@ Metal1     E-W       cell rails, 0.44 um
 Metal5     E-W       over each macro only, 2.0 um wide at a 12 um pitch, crossing the
                      macro's Metal4 supply pins
 TopMetal1  N-S       VDD and VSS pairs over the full height, 6.0 um wide, 3.0 um apart,
-                     at a pitch of W/40 (120.76 um)
+                     at a pitch of W/40 (108.86 um)
 TopMetal2  none      the chip's
 ========== ========= ================================================================
 

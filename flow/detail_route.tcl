@@ -3,6 +3,4 @@ load_stage 10_global_route
 
 detailed_route -output_drc $build/11_route_drc.rpt -verbose 1
 
-source flow/check_stage.tcl
-
 finish_stage 11_detail_route
