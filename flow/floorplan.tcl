@@ -28,11 +28,11 @@ foreach inst [$block getInsts] {
 set scan_area [expr {$cell_area + $flops * $scan_growth}]
 
 # outline
-# The core is held at the 4:1 size that the first synthesis of the full RTL gave at 52% (run1), so that
-# the macro rows, pins and supply taps stay put while the RTL changes. It is derived again, and the
-# power sources of the sign-off configuration with it, when the starting utilization leaves 45 to 55%.
-set width 4830.24
-set height 1209.60
+# Fixed at RTL freeze from the one-lane synthesis: 1,519,050 um2 of cells after scan and 951,866 um2 of
+# macros at 52% give 4,751,800 um2 of core, which as a 4:1 rectangle of whole rows (288 rows of 3.78 um)
+# and sites is 4,354.56 x 1,088.64 um. A later netlist that leaves 45 to 55% stops here.
+set width 4354.56
+set height 1088.64
 set utilization [expr {($scan_area + $macro_area) / ($width * $height)}]
 initialize_floorplan -die_area "0 0 $width $height" -core_area "0 0 $width $height" -site CoreSite
 

@@ -37,8 +37,8 @@ name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 # The chip feeds each rail at five points on the block's TopMetal1 straps, at x = (2i+1)W/10 on the
 # east-west centre line; the VSS strap of each pair lies 9 um east of the VDD strap.
 [power]
-sources.VDD = [["TopMetal1", 483.04, 604.80], ["TopMetal1", 1449.12, 604.80], ["TopMetal1", 2415.20, 604.80], ["TopMetal1", 3381.28, 604.80], ["TopMetal1", 4347.36, 604.80]]
-sources.VSS = [["TopMetal1", 492.04, 604.80], ["TopMetal1", 1458.12, 604.80], ["TopMetal1", 2424.20, 604.80], ["TopMetal1", 3390.28, 604.80], ["TopMetal1", 4356.36, 604.80]]
+sources.VDD = [["TopMetal1", 435.44, 544.32], ["TopMetal1", 1306.32, 544.32], ["TopMetal1", 2177.20, 544.32], ["TopMetal1", 3048.08, 544.32], ["TopMetal1", 3918.96, 544.32]]
+sources.VSS = [["TopMetal1", 444.44, 544.32], ["TopMetal1", 1315.32, 544.32], ["TopMetal1", 2186.20, 544.32], ["TopMetal1", 3057.08, 544.32], ["TopMetal1", 3927.96, 544.32]]
 
 # scan, added in the layout
 [[inserted]]
