@@ -8,7 +8,7 @@ module sahand_eq_tb;
   localparam int MBIST_DRAIN = 2048;
   localparam int MBIST_DRAIN_EXIT = 5;
   localparam int SETTLED = 100000;
-  localparam int LATE_CYCLES = 20;
+  localparam int LATE_CYCLES = 230;
   localparam int STEADY_SKIP = 4;
 
   real period_ns = 6.944;
