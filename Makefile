@@ -14,7 +14,7 @@ HANDOFF_DIR := build/handoff
 
 .DELETE_ON_ERROR:
 .PHONY: synth synth-one-lane floorplan place cts global-route route gds equiv check-floorplan mode-timing picture \
-  signoff signoff-early signoff-quick handoff ci clean
+  signoff signoff-early signoff-quick handoff ci clean scan-sim own-checks own-checks-faults
 
 # stage stamps
 # A stage's output depends on its stamp, which holds the content hashes of the stage's inputs: sources,
@@ -149,6 +149,36 @@ signoff-early: $(FLOW_DIR)/8_detail_place.odb
 
 signoff-quick:
 	$(SIGNOFF) --only lock,design,bench,mutants
+
+# the project's own checks of a layout, each taking its netlist or DEF by path so that any stage or
+# build can be checked: make own-checks NETLIST=build/flow/8_detail_place.v LAYOUT=build/flow/8_detail_place.def
+NETLIST ?= $(FLOW_DIR)/11_detail_route.v
+LAYOUT ?= $(FLOW_DIR)/final.def
+OWN_DIR := build/own
+
+scan-sim:
+	scripts/netlist_sim.sh scan $(NETLIST)
+
+# Every check runs even after one fails, as in ci.
+OWN_CHECKS := scan-sim
+own-checks:
+	@passed=0; failed=0; \
+	for check in $(OWN_CHECKS); do \
+	  if $(MAKE) --no-print-directory $$check; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "own check failed: $$check"; fi; \
+	done; \
+	echo "own checks: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# each netlist check on a copy of the netlist with one connection cut, where it must fail: the scan input
+# of the last flop of chain 3, the data input of the reset register, the BIST data of state bank 2
+STITCH_LOG ?= $(dir $(NETLIST))7_scan_stitch.log
+FAULT_DIR := $(OWN_DIR)/faults
+
+own-checks-faults:
+	mkdir -p $(FAULT_DIR)
+	python3 tests/netlist/break_netlist.py $(NETLIST) $(FAULT_DIR)/scan.v \
+	  "$$(sed -n 's/^chain 3: .* last //p' $(STITCH_LOG))" SCD 0
+	! STITCH_LOG=$(STITCH_LOG) BUILD=$(FAULT_DIR) scripts/netlist_sim.sh scan $(FAULT_DIR)/scan.v
 
 # whole sign-off of the routed design and its GDS, then the project's own floorplan and scan check on the
 # routed database; the check runs even when sign-off fails

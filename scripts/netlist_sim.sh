@@ -1,0 +1,66 @@
+#!/bin/sh
+# Simulations of a layout's netlist, run from the repository root.
+#   scripts/netlist_sim.sh scan NETLIST
+# BUILD sets the work folder (default build/netlist) and SIM_SECONDS the time-out of each run.
+set -eu
+check=${1:-}
+netlist=${2:-}
+build=${BUILD:-build/netlist}/$check
+seconds=${SIM_SECONDS:-900}
+
+fail() {
+  echo "$check: FAIL $*"
+  exit 1
+}
+
+case $check in
+  scan) ;;
+  *) echo "usage: scripts/netlist_sim.sh scan NETLIST"; exit 1 ;;
+esac
+[ -f "$netlist" ] || fail "no netlist $netlist"
+[ -d "${PDK_ROOT:-}/ihp-sg13g2" ] || fail "PDK_ROOT does not point at the IHP SG13G2 kit"
+rm -rf "$build"
+mkdir -p "$build"
+
+# kit models and the netlist
+sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+single_port=$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+file_list() {
+  printf '%s\n' "$cells/sg13g2_udp.v" "$cells/sg13g2_stdcell.v" "$single_port" \
+    "$sram/RM_IHPSG13_1P_256x48_c2_bm_bist.v" "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
+    "$sram/RM_IHPSG13_2P_256x32_c2_bm_bist.v" "$netlist" "$@"
+}
+
+# A run passes on a clean exit with the testbench's own pass line and no fail line.
+run() {
+  name=$1
+  word=$2
+  tops=$3
+  shift 3
+  status=0
+  tools/simulate.sh "$build/$name.log" "$tops" "$seconds" "$build/$name.f" "$@" || status=$?
+  grep -E "^(chain|edge|stuck-at|$word) " "$build/$name.log" | head -30 || true
+  if [ $status -ne 0 ]; then
+    echo "$check: run $name ended with status $status, see $build/$name.log"
+    return 1
+  fi
+  if ! grep -q "^$word PASS" "$build/$name.log" || grep -q "^$word FAIL" "$build/$name.log"; then
+    echo "$check: run $name did not pass, see $build/$name.log"
+    return 1
+  fi
+}
+
+case $check in
+  scan)
+    # chain lengths as the stitching step recorded them
+    stitch_log=${STITCH_LOG:-$(dirname "$netlist")/7_scan_stitch.log}
+    [ -f "$stitch_log" ] || fail "no stitching log $stitch_log"
+    lengths=$(sed -n 's/^chain \([0-9]*\): \([0-9]*\) flops.*/+length\1=\2/p' "$stitch_log")
+    [ "$(echo "$lengths" | grep -c length)" -eq 8 ] || fail "$stitch_log does not record eight chains"
+    file_list tests/netlist/scan_shift_tb.sv > "$build/scan.f"
+    run scan SCAN scan_shift_tb $lengths || fail "scan shift"
+    ;;
+
+esac
+echo "$check: PASS"
