@@ -14,7 +14,7 @@ HANDOFF_DIR := build/handoff
 
 .DELETE_ON_ERROR:
 .PHONY: synth synth-one-lane floorplan place cts global-route route gds equiv check-floorplan mode-timing picture \
-  signoff signoff-early signoff-quick handoff ci clean scan-sim own-checks own-checks-faults
+  signoff signoff-early signoff-quick handoff ci clean scan-sim reset-sim own-checks own-checks-faults
 
 # stage stamps
 # A stage's output depends on its stamp, which holds the content hashes of the stage's inputs: sources,
@@ -159,8 +159,11 @@ OWN_DIR := build/own
 scan-sim:
 	scripts/netlist_sim.sh scan $(NETLIST)
 
+reset-sim:
+	scripts/netlist_sim.sh reset $(NETLIST)
+
 # Every check runs even after one fails, as in ci.
-OWN_CHECKS := scan-sim
+OWN_CHECKS := scan-sim reset-sim
 own-checks:
 	@passed=0; failed=0; \
 	for check in $(OWN_CHECKS); do \
@@ -179,6 +182,8 @@ own-checks-faults:
 	python3 tests/netlist/break_netlist.py $(NETLIST) $(FAULT_DIR)/scan.v \
 	  "$$(sed -n 's/^chain 3: .* last //p' $(STITCH_LOG))" SCD 0
 	! STITCH_LOG=$(STITCH_LOG) BUILD=$(FAULT_DIR) scripts/netlist_sim.sh scan $(FAULT_DIR)/scan.v
+	python3 tests/netlist/break_netlist.py $(NETLIST) $(FAULT_DIR)/reset.v 'u_reset_ctrl.rst_n_q$$_DFF_P_' D 1
+	! BUILD=$(FAULT_DIR) scripts/netlist_sim.sh reset $(FAULT_DIR)/reset.v
 
 # whole sign-off of the routed design and its GDS, then the project's own floorplan and scan check on the
 # routed database; the check runs even when sign-off fails

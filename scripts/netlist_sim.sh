@@ -1,6 +1,6 @@
 #!/bin/sh
 # Simulations of a layout's netlist, run from the repository root.
-#   scripts/netlist_sim.sh scan NETLIST
+#   scripts/netlist_sim.sh scan|reset NETLIST
 # BUILD sets the work folder (default build/netlist) and SIM_SECONDS the time-out of each run.
 set -eu
 check=${1:-}
@@ -14,8 +14,8 @@ fail() {
 }
 
 case $check in
-  scan) ;;
-  *) echo "usage: scripts/netlist_sim.sh scan NETLIST"; exit 1 ;;
+  scan|reset) ;;
+  *) echo "usage: scripts/netlist_sim.sh scan|reset NETLIST"; exit 1 ;;
 esac
 [ -f "$netlist" ] || fail "no netlist $netlist"
 [ -d "${PDK_ROOT:-}/ihp-sg13g2" ] || fail "PDK_ROOT does not point at the IHP SG13G2 kit"
@@ -60,6 +60,11 @@ case $check in
     [ "$(echo "$lengths" | grep -c length)" -eq 8 ] || fail "$stitch_log does not record eight chains"
     file_list tests/netlist/scan_shift_tb.sv > "$build/scan.f"
     run scan SCAN scan_shift_tb $lengths || fail "scan shift"
+    ;;
+
+  reset)
+    file_list tests/netlist/reset_tb.sv > "$build/reset.f"
+    run reset RESET reset_tb || fail "four-state reset"
     ;;
 
 esac
