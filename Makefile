@@ -14,7 +14,7 @@ HANDOFF_DIR := build/handoff
 
 .DELETE_ON_ERROR:
 .PHONY: synth synth-one-lane floorplan place cts global-route route gds equiv check-floorplan mode-timing picture \
-  signoff signoff-early signoff-quick handoff ci clean scan-sim reset-sim own-checks own-checks-faults
+  signoff signoff-early signoff-quick handoff ci clean scan-sim reset-sim mbist-sim own-checks own-checks-faults
 
 # stage stamps
 # A stage's output depends on its stamp, which holds the content hashes of the stage's inputs: sources,
@@ -162,8 +162,11 @@ scan-sim:
 reset-sim:
 	scripts/netlist_sim.sh reset $(NETLIST)
 
+mbist-sim:
+	scripts/netlist_sim.sh mbist $(NETLIST)
+
 # Every check runs even after one fails, as in ci.
-OWN_CHECKS := scan-sim reset-sim
+OWN_CHECKS := scan-sim reset-sim mbist-sim
 own-checks:
 	@passed=0; failed=0; \
 	for check in $(OWN_CHECKS); do \
@@ -184,6 +187,8 @@ own-checks-faults:
 	! STITCH_LOG=$(STITCH_LOG) BUILD=$(FAULT_DIR) scripts/netlist_sim.sh scan $(FAULT_DIR)/scan.v
 	python3 tests/netlist/break_netlist.py $(NETLIST) $(FAULT_DIR)/reset.v 'u_reset_ctrl.rst_n_q$$_DFF_P_' D 1
 	! BUILD=$(FAULT_DIR) scripts/netlist_sim.sh reset $(FAULT_DIR)/reset.v
+	python3 tests/netlist/break_netlist.py $(NETLIST) $(FAULT_DIR)/mbist.v 'u_eq_core.g_bank[2].u_bank.u_sram.u_macro' A_BIST_DIN 0
+	! BUILD=$(FAULT_DIR) scripts/netlist_sim.sh mbist $(FAULT_DIR)/mbist.v
 
 # whole sign-off of the routed design and its GDS, then the project's own floorplan and scan check on the
 # routed database; the check runs even when sign-off fails

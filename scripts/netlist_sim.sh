@@ -1,6 +1,6 @@
 #!/bin/sh
 # Simulations of a layout's netlist, run from the repository root.
-#   scripts/netlist_sim.sh scan|reset NETLIST
+#   scripts/netlist_sim.sh scan|reset|mbist NETLIST
 # BUILD sets the work folder (default build/netlist) and SIM_SECONDS the time-out of each run.
 set -eu
 check=${1:-}
@@ -14,8 +14,8 @@ fail() {
 }
 
 case $check in
-  scan|reset) ;;
-  *) echo "usage: scripts/netlist_sim.sh scan|reset NETLIST"; exit 1 ;;
+  scan|reset|mbist) ;;
+  *) echo "usage: scripts/netlist_sim.sh scan|reset|mbist NETLIST"; exit 1 ;;
 esac
 [ -f "$netlist" ] || fail "no netlist $netlist"
 [ -d "${PDK_ROOT:-}/ihp-sg13g2" ] || fail "PDK_ROOT does not point at the IHP SG13G2 kit"
@@ -65,6 +65,24 @@ case $check in
   reset)
     file_list tests/netlist/reset_tb.sv > "$build/reset.f"
     run reset RESET reset_tb || fail "four-state reset"
+    ;;
+
+  mbist)
+    # mbist_done rises after this edge of memory BIST (Sahand-EQ interface, Memory BIST)
+    done_edge=4614
+    file_list tests/netlist/mbist_tb.sv > "$build/good.f"
+    run good MBIST mbist_tb +done_edge=$done_edge || fail "memory BIST with the kit's models"
+
+    # Bit 30 of word 77 of state bank 5 is stuck at 1 in a copy of the kit's single-port model. The copy
+    # must take the change exactly once, and the fault must reach exactly one macro.
+    fault_model=$build/single_port_stuck.sv
+    python3 tests/netlist/stuck_at.py "$single_port" "$fault_model" || fail "the single-port model could not be patched"
+    single_port=$fault_model
+    file_list tests/netlist/mbist_tb.sv > "$build/fault.f"
+    run fault MBIST mbist_tb +done_edge=$done_edge +expect_fail \
+      "+stuck_macro=mbist_tb.dut.u_eq_core.g_bank[5].u_bank.u_sram.u_macro.i_SRAM_1P_behavioral_bm_bist" \
+      +stuck_word=77 +stuck_bit=30 +stuck_value=1 || fail "memory BIST with a stuck-at bit"
+    [ "$(grep -c '^stuck-at fault in ' "$build/fault.log")" -eq 1 ] || fail "the stuck-at fault did not reach exactly one macro"
     ;;
 
 esac
