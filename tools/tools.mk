@@ -2,7 +2,8 @@
 synthesize = gatesyn tools/synth.tcl $(1) $(2) $(3) > $(2)/synth.log 2>&1 && tools/check_log.sh $(2)/synth.log
 
 # layout step: $(call layout,script,log)
-layout = laypnr -threads 8 -no_splash -exit $(1) > $(2) 2>&1 && tools/check_log.sh $(2)
+THREADS ?= 8
+layout = laypnr -threads $(THREADS) -no_splash -exit $(1) > $(2) 2>&1 && tools/check_log.sh $(2)
 
 # openroad itself, for pictures from DEF
 picture_tool = openroad -threads 8 -no_splash -exit
