@@ -14,7 +14,7 @@ HANDOFF_DIR := build/handoff
 
 .DELETE_ON_ERROR:
 .PHONY: synth synth-one-lane floorplan place cts global-route route gds equiv check-floorplan mode-timing picture \
-  signoff signoff-early signoff-quick handoff ci clean scan-sim reset-sim mbist-sim own-checks own-checks-faults
+  signoff signoff-early signoff-quick handoff ci clean scan-sim reset-sim mbist-sim utilization own-checks own-checks-faults
 
 # stage stamps
 # A stage's output depends on its stamp, which holds the content hashes of the stage's inputs: sources,
@@ -165,8 +165,15 @@ reset-sim:
 mbist-sim:
 	scripts/netlist_sim.sh mbist $(NETLIST)
 
+utilization:
+	mkdir -p $(OWN_DIR)
+	status=0; \
+	CHECK_LAYOUT=$(LAYOUT) $(call layout,scripts/check_utilization.tcl,$(OWN_DIR)/utilization.log) || status=1; \
+	sed -n '/^utilization by class/,/^utilization:/p; /^FAULT/p' $(OWN_DIR)/utilization.log; \
+	exit $$status
+
 # Every check runs even after one fails, as in ci.
-OWN_CHECKS := scan-sim reset-sim mbist-sim
+OWN_CHECKS := scan-sim reset-sim mbist-sim utilization
 own-checks:
 	@passed=0; failed=0; \
 	for check in $(OWN_CHECKS); do \
@@ -175,8 +182,9 @@ own-checks:
 	echo "own checks: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# each netlist check on a copy of the netlist with one connection cut, where it must fail: the scan input
-# of the last flop of chain 3, the data input of the reset register, the BIST data of state bank 2
+# each own check on a broken copy of its input, where it must fail: the scan input of the last flop of
+# chain 3, the data input of the reset register and the BIST data of state bank 2 cut in the netlist, and
+# the rows above 1,000 um taken out of the DEF
 STITCH_LOG ?= $(dir $(NETLIST))7_scan_stitch.log
 FAULT_DIR := $(OWN_DIR)/faults
 
@@ -189,6 +197,8 @@ own-checks-faults:
 	! BUILD=$(FAULT_DIR) scripts/netlist_sim.sh reset $(FAULT_DIR)/reset.v
 	python3 tests/netlist/break_netlist.py $(NETLIST) $(FAULT_DIR)/mbist.v 'u_eq_core.g_bank[2].u_bank.u_sram.u_macro' A_BIST_DIN 0
 	! BUILD=$(FAULT_DIR) scripts/netlist_sim.sh mbist $(FAULT_DIR)/mbist.v
+	python3 tests/netlist/cut_rows.py $(LAYOUT) $(FAULT_DIR)/rows.def 1000
+	! $(MAKE) --no-print-directory utilization LAYOUT=$(FAULT_DIR)/rows.def OWN_DIR=$(FAULT_DIR)
 
 # whole sign-off of the routed design and its GDS, then the project's own floorplan and scan check on the
 # routed database; the check runs even when sign-off fails

@@ -68,14 +68,12 @@ if {$gap_east - $gap_west < 200.0 - $slack} { fault [format "centre gap is %.1f 
 
 # keep-outs
 set macro_boxes [lmap inst [concat [dict values $align] [dict values $banks]] { box_um [$inst getBBox] }]
-set cell_area 0.0
 set intruders 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} continue
   # fill cells of the routed database are not counted
   if {[[$inst getMaster] getType] eq "CORE_SPACER"} continue
   lassign [box_um [$inst getBBox]] x0 y0 x1 y1
-  set cell_area [expr {$cell_area + ($x1 - $x0) * ($y1 - $y0)}]
   foreach macro $macro_boxes {
     lassign $macro m0 n0 m1 n1
     if {$x1 > $m0 - $halo + $slack && $x0 < $m1 + $halo - $slack && $y1 > $n0 - $halo + $slack && $y0 < $n1 + $halo - $slack} {
@@ -87,9 +85,7 @@ foreach inst [$block getInsts] {
 if {$intruders > 5} { fault "$intruders cells in all lie inside macro keep-outs" }
 
 # utilization
-set macro_area [tcl::mathop::+ {*}[lmap box $macro_boxes { lassign $box m0 n0 m1 n1; expr {($m1 - $m0) * ($n1 - $n0)} }]]
-set utilization [expr {100.0 * ($cell_area + $macro_area) / ($width * $height)}]
-if {$utilization > 60.0} { fault [format "placed utilization %.1f%% is over 60%%" $utilization] }
+source scripts/check_utilization.tcl
 
 # pin sides
 proc pin_box {bterm} {
