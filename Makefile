@@ -14,7 +14,7 @@ HANDOFF_DIR := build/handoff
 
 .DELETE_ON_ERROR:
 .PHONY: synth synth-one-lane floorplan place cts global-route route gds equiv check-floorplan mode-timing picture \
-  signoff signoff-early signoff-quick handoff ci clean scan-sim reset-sim mbist-sim utilization own-checks own-checks-faults
+  signoff signoff-early signoff-quick handoff ci clean scan-sim reset-sim mbist-sim utilization ir-report ir-analysis ir-table own-checks own-checks-faults
 
 # stage stamps
 # A stage's output depends on its stamp, which holds the content hashes of the stage's inputs: sources,
@@ -172,8 +172,30 @@ utilization:
 	sed -n '/^utilization by class/,/^utilization:/p; /^FAULT/p' $(OWN_DIR)/utilization.log; \
 	exit $$status
 
+# static IR drop per rail at the power-virus workload, from the activity of NETLIST, which must be the
+# netlist of LAYOUT; IR_DIR keeps the report, so that a run before and one after a change can be compared
+IR_DIR ?= $(OWN_DIR)/ir
+IR_ACTIVITY ?= build/netlist/activity/virus.vcd
+
+ir-report:
+	BUILD=build/netlist scripts/netlist_sim.sh activity $(NETLIST)
+	$(MAKE) --no-print-directory ir-analysis IR_ACTIVITY=build/netlist/activity/virus.vcd
+
+ir-analysis:
+	mkdir -p $(IR_DIR)
+	rm -f $(IR_DIR)/ir_report.txt
+	status=0; \
+	IR_LAYOUT=$(LAYOUT) IR_ACTIVITY=$(IR_ACTIVITY) IR_DIR=$(IR_DIR) \
+	  $(call layout,scripts/ir_report.tcl,$(IR_DIR)/ir_report.log) || status=1; \
+	cat $(IR_DIR)/ir_report.txt 2> /dev/null || echo "no IR report"; \
+	exit $$status
+
+# two IR reports side by side: make ir-table BEFORE=build/own/ir_placed AFTER=build/own/ir
+ir-table:
+	python3 scripts/ir_table.py $(BEFORE) $(AFTER)
+
 # Every check runs even after one fails, as in ci.
-OWN_CHECKS := scan-sim reset-sim mbist-sim utilization
+OWN_CHECKS := scan-sim reset-sim mbist-sim utilization ir-report
 own-checks:
 	@passed=0; failed=0; \
 	for check in $(OWN_CHECKS); do \
@@ -183,8 +205,9 @@ own-checks:
 	test $$failed -eq 0
 
 # each own check on a broken copy of its input, where it must fail: the scan input of the last flop of
-# chain 3, the data input of the reset register and the BIST data of state bank 2 cut in the netlist, and
-# the rows above 1,000 um taken out of the DEF
+# chain 3, the data input of the reset register and the BIST data of state bank 2 cut in the netlist, the
+# rows above 1,000 um taken out of the DEF, and a later end time stamped on the activity dump of the last
+# make ir-report
 STITCH_LOG ?= $(dir $(NETLIST))7_scan_stitch.log
 FAULT_DIR := $(OWN_DIR)/faults
 
@@ -199,6 +222,10 @@ own-checks-faults:
 	! BUILD=$(FAULT_DIR) scripts/netlist_sim.sh mbist $(FAULT_DIR)/mbist.v
 	python3 tests/netlist/cut_rows.py $(LAYOUT) $(FAULT_DIR)/rows.def 1000
 	! $(MAKE) --no-print-directory utilization LAYOUT=$(FAULT_DIR)/rows.def OWN_DIR=$(FAULT_DIR)
+	test -s $(IR_ACTIVITY)
+	{ cat $(IR_ACTIVITY); echo '#999999999999'; } > $(FAULT_DIR)/virus.vcd
+	! $(MAKE) --no-print-directory ir-analysis IR_ACTIVITY=$(FAULT_DIR)/virus.vcd IR_DIR=$(FAULT_DIR)/ir
+	rm $(FAULT_DIR)/virus.vcd
 
 # whole sign-off of the routed design and its GDS, then the project's own floorplan and scan check on the
 # routed database; the check runs even when sign-off fails

@@ -1,6 +1,6 @@
 #!/bin/sh
 # Simulations of a layout's netlist, run from the repository root.
-#   scripts/netlist_sim.sh scan|reset|mbist NETLIST
+#   scripts/netlist_sim.sh scan|reset|mbist|activity NETLIST
 # BUILD sets the work folder (default build/netlist) and SIM_SECONDS the time-out of each run.
 set -eu
 check=${1:-}
@@ -14,8 +14,8 @@ fail() {
 }
 
 case $check in
-  scan|reset|mbist) ;;
-  *) echo "usage: scripts/netlist_sim.sh scan|reset|mbist NETLIST"; exit 1 ;;
+  scan|reset|mbist|activity) ;;
+  *) echo "usage: scripts/netlist_sim.sh scan|reset|mbist|activity NETLIST"; exit 1 ;;
 esac
 [ -f "$netlist" ] || fail "no netlist $netlist"
 [ -d "${PDK_ROOT:-}/ihp-sg13g2" ] || fail "PDK_ROOT does not point at the IHP SG13G2 kit"
@@ -83,6 +83,18 @@ case $check in
       "+stuck_macro=mbist_tb.dut.u_eq_core.g_bank[5].u_bank.u_sram.u_macro.i_SRAM_1P_behavioral_bm_bist" \
       +stuck_word=77 +stuck_bit=30 +stuck_value=1 || fail "memory BIST with a stuck-at bit"
     [ "$(grep -c '^stuck-at fault in ' "$build/fault.log")" -eq 1 ] || fail "the stuck-at fault did not reach exactly one macro"
+    ;;
+
+  activity)
+    # Power-virus run of the testbench on the netlist. The dump covers 1,508 cycles from cycle 15,000, two
+    # symbols at two lanes in the steady state. It is cut at its end marker, because the simulator stamps
+    # the end of the run after it and the power would be averaged over that time too.
+    file_list $(cat tests/bench/bench.f) tests/netlist/activity_window.sv > "$build/activity.f"
+    run activity BENCH "sahand_eq_tb activity_window" +test=virus +cases=tests/cases +period_ns=6.944 \
+      +dump_file="$build/virus.vcd" +dump_from_cycle=15000 +dump_cycles=1508 || fail "power-virus run"
+    end=$(grep -b -m1 '^\$dumpoff' "$build/virus.vcd" | cut -d: -f1)
+    [ -n "$end" ] || fail "the activity dump has no end marker"
+    truncate -s "$end" "$build/virus.vcd"
     ;;
 
 esac

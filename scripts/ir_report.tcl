@@ -1,0 +1,171 @@
+set lib_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set layout $::env(IR_LAYOUT)
+set activity $::env(IR_ACTIVITY)
+set report_dir $::env(IR_DIR)
+foreach file [list $layout $activity signoff/sahand_eq.toml] {
+  if {![file exists $file]} { error "IR report: no $file" }
+}
+file mkdir $report_dir
+set faults {}
+
+# typical corner
+set macro_masters {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist}
+read_liberty $lib_dir/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+foreach master $macro_masters {
+  read_liberty $lib_dir/sg13g2_sram/lib/${master}_typ_1p20V_25C.lib
+}
+
+# layout, on the LEF views that the flow builds on
+read_lef $platform_dir/lef/sg13g2_tech.lef
+read_lef $platform_dir/lef/sg13g2_stdcell.lef
+foreach master $macro_masters {
+  if {[file exists $platform_dir/lef/$master.lef]} {
+    read_lef $platform_dir/lef/$master.lef
+  } else {
+    read_lef $lib_dir/sg13g2_sram/lef/$master.lef
+  }
+}
+if {[file extension $layout] eq ".odb"} { read_db $layout } else { read_def $layout }
+read_sdc sdc/flow.sdc
+
+# wire estimates for the switching power
+# The platform's layer RC also overwrites the technology's sheet and via resistances, ten times the
+# kit's on Metal1, which the grid analysis would then use. The kit's values are put back once the wires
+# are estimated. Wires are estimated from the placement on every stage, so that placed and routed runs
+# compare.
+set kit_resistance {}
+foreach layer [[[ord::get_db] getTech] getLayers] { lappend kit_resistance $layer [$layer getResistance] }
+source $platform_dir/setRC.tcl
+estimate_parasitics -placement
+foreach {layer resistance} $kit_resistance { $layer setResistance $resistance }
+
+# power of the virus workload
+read_vcd -scope sahand_eq_tb/dut $activity
+report_activity_annotation > $report_dir/annotation.rpt
+set pins 0
+set unannotated 0
+foreach line [split [string trim [read [open $report_dir/annotation.rpt]]] \n] {
+  if {![regexp {^\s*(\S+)\s+(\d+)\s*$} $line -> source number]} { error "IR report: unread annotation line '$line'" }
+  incr pins $number
+  if {$source eq "unannotated"} { set unannotated $number }
+}
+if {$pins == 0 || $unannotated > 0.05 * $pins} { lappend faults "the activity dump covers [expr {$pins - $unannotated}] of $pins pins" }
+
+report_power > $report_dir/power.rpt
+set power_mw ""
+foreach line [split [read [open $report_dir/power.rpt]] \n] {
+  if {[regexp {^Total\s+\S+\s+\S+\s+\S+\s+(\S+)} $line -> watts]} { set power_mw [expr {$watts * 1000.0}] }
+}
+if {$power_mw eq "" || $power_mw <= 0} { error "IR report: no total power in $report_dir/power.rpt" }
+
+# limits
+# The specification's 24 mV at 1.25 times the workload's power is 19.2 mV at its own power, since the
+# static drop is linear in the current. A hot spot is a 50 um tile whose worst pin drops more than 75%
+# of the limit and more than every other tile within 250 um.
+set limit_mv 19.2
+set scale 1.25
+set hot_mv [expr {0.75 * $limit_mv}]
+set tile 50.0
+set radius 5
+
+# supply taps of the sign-off configuration
+set config [read [open signoff/sahand_eq.toml]]
+
+set summary [open $report_dir/ir_summary.csv w]
+puts $summary "layout,rail,power_mw,worst_mv,worst_mv_at_1.25,limit_mv,x_um,y_um,instance,hot_area_um2,hot_spots"
+set spots_file [open $report_dir/ir_hot_spots.csv w]
+puts $spots_file "layout,rail,spot,drop_mv,drop_mv_at_1.25,x_um,y_um,instance"
+set lines {}
+
+foreach {net volts} {VDD 1.2 VSS 0.0} {
+  if {![regexp "sources\\.$net = (\\\[\[^\n\]*)" $config -> points]} { error "IR report: no sources for $net" }
+  set points [regexp -all -inline {\["TopMetal1", ([0-9.]+), ([0-9.]+)\]} $points]
+  if {[llength $points] != 15} { error "IR report: [expr {[llength $points] / 3}] sources for $net, not 5" }
+  # each source covers the width of its TopMetal1 strap
+  set vsrc [open $report_dir/$net.vsrc w]
+  foreach {match x y} $points { puts $vsrc "$x, $y, 6.0, $volts" }
+  close $vsrc
+
+  set_pdnsim_net_voltage -net $net -voltage $volts
+  analyze_power_grid -net $net -vsrc $report_dir/$net.vsrc -voltage_file $report_dir/$net.voltage.csv \
+    -error_file $report_dir/$net.errors
+
+  # worst pin, overall and per tile
+  set in [open $report_dir/$net.voltage.csv]
+  gets $in header
+  if {$header ne "Instance,Terminal,Layer,X location,Y location,Voltage"} { error "IR report: unread header '$header'" }
+  array unset tiles
+  set worst {-1}
+  set count 0
+  while {[gets $in line] >= 0} {
+    set fields [split $line ,]
+    lassign $fields instance terminal layer x y voltage
+    if {[llength $fields] != 6 || ![string is double -strict $x] || ![string is double -strict $y] ||
+        ![string is double -strict $voltage]} {
+      error "IR report: unread line '$line' in $net.voltage.csv"
+    }
+    set instance [string map {\\ ""} $instance]
+    set drop [expr {abs($voltage - $volts) * 1000.0}]
+    set key "[expr {int($x / $tile)}] [expr {int($y / $tile)}]"
+    if {![info exists tiles($key)] || $drop > [lindex $tiles($key) 0]} { set tiles($key) [list $drop $x $y $instance] }
+    if {$drop > [lindex $worst 0]} { set worst [list $drop $x $y $instance] }
+    incr count
+  }
+  close $in
+  if {$count == 0} { error "IR report: no pins in $net.voltage.csv" }
+
+  # hot spots
+  set spots {}
+  set hot_tiles 0
+  foreach key [array names tiles] {
+    lassign $key column row
+    set drop [lindex $tiles($key) 0]
+    if {$drop <= $hot_mv} continue
+    incr hot_tiles
+    set peak 1
+    for {set i [expr {$column - $radius}]} {$i <= $column + $radius && $peak} {incr i} {
+      for {set j [expr {$row - $radius}]} {$j <= $row + $radius} {incr j} {
+        if {![info exists tiles($i\ $j)] || "$i $j" eq $key} continue
+        set other [lindex $tiles($i\ $j) 0]
+        if {$other > $drop || ($other == $drop && [list $i $j] < [list $column $row])} { set peak 0; break }
+      }
+    }
+    if {$peak} { lappend spots $tiles($key) }
+  }
+  set spots [lsort -real -decreasing -index 0 $spots]
+
+  lassign $worst drop x y instance
+  puts $summary [join [list $layout $net [format %.1f $power_mw] [format %.2f $drop] [format %.2f [expr {$drop * $scale}]] \
+    $limit_mv [format %.1f $x] [format %.1f $y] $instance [expr {round($hot_tiles * $tile * $tile)}] [llength $spots]] ,]
+  lappend lines [format "%-4s %9.2f %12.2f %9.1f %9.1f %9.1f %12.0f %6d  %s" $net $drop [expr {$drop * $scale}] $limit_mv $x $y \
+    [expr {$hot_tiles * $tile * $tile}] [llength $spots] $instance]
+  if {$drop > $limit_mv} {
+    lappend faults [format "%s drops %.2f mV, over %.1f mV (%.2f mV at 1.25 times the power, over 24 mV)" $net $drop $limit_mv \
+      [expr {$drop * $scale}]]
+  }
+  set number 0
+  foreach spot $spots {
+    lassign $spot drop x y instance
+    incr number
+    puts $spots_file [join [list $layout $net $number [format %.2f $drop] [format %.2f [expr {$drop * $scale}]] \
+      [format %.1f $x] [format %.1f $y] $instance] ,]
+    lappend lines [format "  hot spot %s %d: %.2f mV (%.2f mV at 1.25 times) at x %.1f y %.1f um, %s" $net $number $drop \
+      [expr {$drop * $scale}] $x $y $instance]
+  }
+}
+close $summary
+close $spots_file
+
+# report
+set report [open $report_dir/ir_report.txt w]
+foreach channel [list stdout $report] {
+  puts $channel "IR drop of $layout at the power-virus workload, [format %.1f $power_mw] mW, typical corner"
+  puts $channel [format "%-4s %9s %12s %9s %9s %9s %12s %6s  %s" rail "worst mV" "at 1.25 mV" "limit mV" "x um" "y um" \
+    "hot um2" spots cell]
+  foreach line $lines { puts $channel $line }
+  foreach text $faults { puts $channel "FAULT $text" }
+}
+close $report
+if {[llength $faults]} { error "IR report: [llength $faults] faults" }
+puts "IR report passed"
