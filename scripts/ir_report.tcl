@@ -69,6 +69,11 @@ set hot_mv [expr {0.75 * $limit_mv}]
 set tile 50.0
 set radius 5
 
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_SPACER"} { set fill([$inst getName]) 1 }
+}
+
 # supply taps of the sign-off configuration
 set config [read [open signoff/sahand_eq.toml]]
 
@@ -92,6 +97,7 @@ foreach {net volts} {VDD 1.2 VSS 0.0} {
     -error_file $report_dir/$net.errors
 
   # worst pin, overall and per tile
+  # Fill cells draw no current, so their pins are left out.
   set in [open $report_dir/$net.voltage.csv]
   gets $in header
   if {$header ne "Instance,Terminal,Layer,X location,Y location,Voltage"} { error "IR report: unread header '$header'" }
@@ -105,6 +111,7 @@ foreach {net volts} {VDD 1.2 VSS 0.0} {
         ![string is double -strict $voltage]} {
       error "IR report: unread line '$line' in $net.voltage.csv"
     }
+    if {[info exists fill($instance)]} continue
     set instance [string map {\\ ""} $instance]
     set drop [expr {abs($voltage - $volts) * 1000.0}]
     set key "[expr {int($x / $tile)}] [expr {int($y / $tile)}]"

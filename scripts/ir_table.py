@@ -1,9 +1,10 @@
 #!/usr/bin/env python3
-"""Tabulate two IR reports side by side, as reStructuredText.
+"""Tabulate two IR reports side by side, as reStructuredText, each run named by its folder.
 
     scripts/ir_table.py BEFORE_DIR AFTER_DIR
 """
 import csv
+import os
 import sys
 
 
@@ -29,11 +30,11 @@ def table(rows):
 def main():
     if len(sys.argv) != 3:
         sys.exit(__doc__.strip())
-    before, after = read(sys.argv[1]), read(sys.argv[2])
+    runs = [(os.path.basename(os.path.normpath(folder)), read(folder)) for folder in sys.argv[1:]]
 
     rows = [["Rail", "Run", "Power mW", "Worst mV", "At 1.25 mV", "Worst at (um)", "Hot spots"]]
     for rail in ("VDD", "VSS"):
-        for name, (rails, spots) in (("before", before), ("after", after)):
+        for name, (rails, spots) in runs:
             row = rails[rail]
             rows.append([rail, name, row["power_mw"], row["worst_mv"], row["worst_mv_at_1.25"],
                          f"{row['x_um']}, {row['y_um']}", row["hot_spots"]])
@@ -42,7 +43,7 @@ def main():
 
     rows = [["Rail", "Run", "Spot", "Drop mV", "At (um)", "Cell"]]
     for rail in ("VDD", "VSS"):
-        for name, (rails, spots) in (("before", before), ("after", after)):
+        for name, (rails, spots) in runs:
             for spot in spots:
                 if spot["rail"] == rail:
                     rows.append([rail, name, spot["spot"], spot["drop_mv"], f"{spot['x_um']}, {spot['y_um']}",
