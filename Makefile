@@ -13,8 +13,9 @@ SIGNOFF := signoff run signoff/$(TOP).toml -j 8 -D flow_dir=$(FLOW_DIR)
 HANDOFF_DIR := build/handoff
 
 .DELETE_ON_ERROR:
-.PHONY: synth synth-one-lane floorplan place cts global-route route gds equiv check-floorplan mode-timing picture \
-  signoff signoff-early signoff-quick handoff ci clean scan-sim reset-sim mbist-sim utilization ir-report ir-analysis ir-table own-checks own-checks-faults
+.PHONY: synth floorplan place cts global-route route eco gds equiv check-floorplan mode-timing picture \
+  signoff signoff-early signoff-quick handoff ci clean scan-sim reset-sim mbist-sim utilization ir-report ir-analysis \
+  ir-table own-checks own-checks-faults
 
 # stage stamps
 # A stage's output depends on its stamp, which holds the content hashes of the stage's inputs: sources,
@@ -35,11 +36,6 @@ $(FLOW_DIR)/synth.stamp: $(RTL) design.json sdc/flow.sdc tools/synth.tcl FORCE
 $(FLOW_DIR)/synth.v: $(FLOW_DIR)/synth.stamp
 	mkdir -p $(FLOW_DIR)
 	$(call synthesize,$(TOP),$(FLOW_DIR),$(RTL))
-
-# trial at one lane, for the size comparison
-synth-one-lane: $(RTL) sdc/flow.sdc tools/synth.tcl
-	mkdir -p $(FLOW_DIR)/one_lane
-	LANES=1 $(call synthesize,$(TOP),$(FLOW_DIR)/one_lane,$(RTL))
 
 # floorplan, macros, pins, scan swap and power grid
 floorplan: $(FLOW_DIR)/5_pdn.odb
@@ -118,20 +114,30 @@ $(FLOW_DIR)/10_global_route.stamp: $(FLOW_DIR)/9_clock_tree.odb $(FLOW_DIR)/9_cl
 $(FLOW_DIR)/10_global_route.odb: $(FLOW_DIR)/10_global_route.stamp
 	$(call layout,flow/global_route.tcl,$(FLOW_DIR)/10_global_route.log)
 
-# detailed routing and fill
-route: $(FLOW_DIR)/final.def
+# detailed routing
+route: $(FLOW_DIR)/11_detail_route.odb
 
 $(FLOW_DIR)/11_detail_route.stamp: $(FLOW_DIR)/10_global_route.odb $(FLOW_DIR)/10_global_route.stamp \
     flow/detail_route.tcl flow/check_stage.tcl $(FLOW_COMMON) FORCE
 	$(stamp)
 
-$(FLOW_DIR)/final.def: $(FLOW_DIR)/11_detail_route.stamp
+$(FLOW_DIR)/11_detail_route.odb: $(FLOW_DIR)/11_detail_route.stamp
 	$(call layout,flow/detail_route.tcl,$(FLOW_DIR)/11_detail_route.log)
+
+# timing repair on extracted wires, then fill
+eco: $(FLOW_DIR)/final.def
+
+$(FLOW_DIR)/12_eco.stamp: $(FLOW_DIR)/11_detail_route.odb $(FLOW_DIR)/11_detail_route.stamp flow/eco.tcl \
+    flow/check_stage.tcl $(FLOW_COMMON) FORCE
+	$(stamp)
+
+$(FLOW_DIR)/final.def: $(FLOW_DIR)/12_eco.stamp
+	$(call layout,flow/eco.tcl,$(FLOW_DIR)/12_eco.log)
 
 # GDS of the routed design with the drawn cells and macros
 gds: $(FLOW_DIR)/final.gds
 
-$(FLOW_DIR)/gds.stamp: $(FLOW_DIR)/final.def $(FLOW_DIR)/11_detail_route.stamp flow/merge_gds.py FORCE
+$(FLOW_DIR)/gds.stamp: $(FLOW_DIR)/final.def $(FLOW_DIR)/12_eco.stamp flow/merge_gds.py FORCE
 	$(stamp)
 
 $(FLOW_DIR)/final.gds: $(FLOW_DIR)/gds.stamp
@@ -148,11 +154,11 @@ signoff-early: $(FLOW_DIR)/8_detail_place.odb
 	$(SIGNOFF) --early $(FLOW_DIR)/8_detail_place.def
 
 signoff-quick:
-	$(SIGNOFF) --only lock,design,bench,mutants
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants
 
 # the project's own checks of a layout, each taking its netlist or DEF by path so that any stage or
 # build can be checked: make own-checks NETLIST=build/flow/8_detail_place.v LAYOUT=build/flow/8_detail_place.def
-NETLIST ?= $(FLOW_DIR)/11_detail_route.v
+NETLIST ?= $(FLOW_DIR)/12_eco.v
 LAYOUT ?= $(FLOW_DIR)/final.def
 OWN_DIR := build/own
 
@@ -232,7 +238,7 @@ own-checks-faults:
 signoff: $(FLOW_DIR)/final.gds
 	status=0; \
 	$(SIGNOFF) || status=1; \
-	CHECK_STAGE=11_detail_route $(call layout,scripts/check_floorplan.tcl,$(FLOW_DIR)/check_floorplan_routed.log) || status=1; \
+	CHECK_STAGE=12_eco $(call layout,scripts/check_floorplan.tcl,$(FLOW_DIR)/check_floorplan_routed.log) || status=1; \
 	exit $$status
 
 # hand-off views: the merged GDS, the abstract LEF, Liberty in functional mode and SPEF for each corner,

@@ -1,7 +1,7 @@
 module sequencer
   import eq_pkg::*;
 #(
-  parameter int LANES = 2
+  parameter int LANES = 1
 ) (
   input  logic                          clk,
   input  logic                          rst_n,
@@ -36,14 +36,14 @@ module sequencer
   output logic                          regressor_load_second,
   output logic [31:0]                   decision,
 
-  // slots at cycle t+2, towards the lane buses
+  // slots at cycle t+2, towards the lane bus
   output logic [1:0]                    operand_valid,
   output logic [1:0]                    load_b,
   output logic [1:0]                    load_c,
-  output logic [1:0][LANES-1:0][1:0]    source_b,
-  output logic [1:0][LANES-1:0][1:0]    source_c,
+  output logic [1:0][2:0]               source_b,
+  output logic [1:0][2:0]               source_c,
   output opa_t [1:0]                    opa_select,
-  output logic [1:0][LANES-1:0][5:0]    regressor_row,
+  output logic [1:0][5:0]               regressor_row,
   output rfilt_t [1:0]                  regressor_filter,
   output logic [1:0][3:0]               opv_index,
   output logic [1:0]                    first,
@@ -56,7 +56,7 @@ module sequencer
   output logic [1:0]                    pipe_active,
 
   // lane results at cycle t+6
-  input  logic [LANES-1:0][1:0][47:0]   result_word,
+  input  logic [1:0][47:0]              result_word,
 
   // scalar unit
   output logic                          scalar_issue,
@@ -69,8 +69,6 @@ module sequencer
   output logic [47:0]                   combine_value,
   input  logic                          scalar_bank_request,
   input  logic                          scalar_bank_write,
-  input  logic                          scalar_bank_lane,
-  input  logic [9:0]                    scalar_bank_address,
   input  logic [47:0]                   scalar_bank_write_data,
   output logic                          scalar_bank_read_valid,
   output logic [47:0]                   scalar_bank_read_data,
@@ -172,6 +170,7 @@ module sequencer
   logic               running;
   logic               aborting;
   logic signed [11:0] now;
+  logic signed [11:0] now_next;
   logic               role;
   logic               rescued;
   logic               rescue_flag;
@@ -179,7 +178,11 @@ module sequencer
   logic               slots_busy;
   logic               primed;
   logic               end_valid;
-  logic [9:0]         segment_length;
+  logic [10:0]        segment_length;
+  instr_t             control_next_head;
+  logic               end_near;
+  logic               end_close;
+  logic               end_reached;
   logic               near_end;
   logic [2:0]         unit_waiting;
   logic               last_dispatch;
@@ -226,8 +229,7 @@ module sequencer
   // no earlier than the cycle after the current length.
   assign all_dispatched = ~|(head_valid[2:0] & {head_segment[2] == segment, head_segment[1] == segment,
                                                  head_segment[0] == segment});
-  assign near_end = running & ~aborting & end_valid & all_dispatched
-                    & (now + LEAD + 12'sd1 >= $signed({2'b00, segment_length}));
+  assign near_end = running & ~aborting & end_valid & all_dispatched & end_near;
 
   // The advance may also come in the cycle of the last dispatch, because that word leaves its
   // queue in the same cycle. A word of the segment queued behind it still holds the advance.
@@ -237,10 +239,8 @@ module sequencer
                            & (~head_due[unit] | (head_behind_valid[unit] & (head_behind_segment[unit] == segment)));
   end
 
-  assign last_dispatch = running & ~aborting & end_valid & ~|unit_waiting
-                         & (now + LEAD + 12'sd1 >= $signed({2'b00, segment_length}));
-  assign complete = running & ~slots_busy
-                    & (aborting ? ~scalar_busy : end_valid & (now >= $signed({2'b00, segment_length})));
+  assign last_dispatch = running & ~aborting & end_valid & ~|unit_waiting & end_near;
+  assign complete      = running & ~slots_busy & (aborting ? ~scalar_busy : end_valid & end_reached);
 
   assign idle_gap   = ~running & (segment == SEG_EARLY) & ~clear_busy;
   assign action_due  = action_valid & ($signed(action_symbol - symbol) <= 0);
@@ -282,7 +282,6 @@ module sequencer
       segment         <= SEG_EARLY;
       running         <= 1'b0;
       aborting        <= 1'b0;
-      now             <= '0;
       role            <= 1'b0;
       rescued         <= 1'b0;
       rescue_flag     <= 1'b0;
@@ -292,16 +291,12 @@ module sequencer
       segment         <= SEG_EARLY;
       running         <= 1'b0;
       aborting        <= 1'b0;
-      now             <= '0;
       role            <= 1'b0;
       rescued         <= 1'b0;
       rescue_flag     <= 1'b0;
       symbol          <= '0;
       rescue_count    <= '0;
     end else begin
-      if (running)
-        now <= now + 12'sd1;
-
       if (rescue_accept) begin
         aborting     <= 1'b1;
         rescued      <= 1'b1;
@@ -312,8 +307,6 @@ module sequencer
         running  <= advance;
         aborting <= 1'b0;
         segment  <= next_segment;
-        if (advance)
-          now <= -LEAD;
         if (segment == SEG_RLS || (segment == SEG_FINAL && skip_rls))
           symbol <= symbol + 16'd1;
         if (segment == SEG_RLS && !aborting && !rescue_accept)
@@ -325,7 +318,6 @@ module sequencer
       end else if (segment_start) begin
         running  <= 1'b1;
         aborting <= 1'b0;
-        now      <= -LEAD;
         if (segment == SEG_EARLY) begin
           rescue_flag <= rescued;
           rescued     <= 1'b0;
@@ -334,7 +326,37 @@ module sequencer
     end
   end
 
+  // segment cycle
+  always_comb begin
+    now_next = now;
+    if (restart)
+      now_next = '0;
+    else if (advance || segment_start)
+      now_next = -LEAD;
+    else if (running)
+      now_next = now + 12'sd1;
+  end
+
+  // The comparisons of the segment cycle with the segment length are registered a cycle
+  // ahead, from the next cycle and the control queue's next head, to keep the adders off the
+  // paths from the segment end to the dispatch, the actions and the scalar unit.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      now         <= '0;
+      end_near    <= 1'b1;
+      end_close   <= 1'b1;
+      end_reached <= 1'b1;
+    end else begin
+      now         <= now_next;
+      end_near    <= now_next + LEAD + 12'sd1 >= $signed({1'b0, control_next_head.start});
+      end_close   <= now_next + 12'sd1 >= $signed({1'b0, control_next_head.start});
+      end_reached <= now_next >= $signed({1'b0, control_next_head.start});
+    end
+  end
+
   // program fetch
+  logic       rom_load;
+  logic       load_queued;
   logic       load_push;
   logic       load_full;
   logic       load_head_valid;
@@ -352,8 +374,21 @@ module sequencer
   // the program words go from the table straight into the unit queues
   assign rom_word    = seq_program::program_word(fetch_segment, fetch_index);
   assign fetch_flush = restart | rescue_accept | (finish & skip_rls);
-  assign fetch_stall = queue_full[rom_word.unit]
-                       | ((rom_word.unit == UNIT_SCALAR) & (rom_word.sop == SOP_LDB) & load_full);
+  assign rom_load    = (rom_word.unit == UNIT_SCALAR) & (rom_word.sop == SOP_LDB);
+  assign fetch_stall = queue_full[rom_word.unit] | (rom_load & ~load_queued & load_full);
+
+  // A load's address word enters the load queue as soon as that has room, even while the
+  // scalar queue is full, because the address is needed two cycles before the instruction.
+  assign load_push = rom_load & ~load_queued & ~load_full & ~fetch_flush;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      load_queued <= 1'b0;
+    else if (fetch_flush)
+      load_queued <= 1'b0;
+    else
+      load_queued <= fetch_stall & (load_queued | load_push);
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -456,6 +491,7 @@ module sequencer
     .pop            (head_pop[UNIT_SLOT0]),
     .head_valid     (head_valid[UNIT_SLOT0]),
     .head_word      (head_word[UNIT_SLOT0]),
+    .next_head_word (),
     .head_segment   (head_segment[UNIT_SLOT0]),
     .behind_valid   (head_behind_valid[UNIT_SLOT0]),
     .behind_segment (head_behind_segment[UNIT_SLOT0])
@@ -472,6 +508,7 @@ module sequencer
     .pop            (head_pop[UNIT_SLOT1]),
     .head_valid     (head_valid[UNIT_SLOT1]),
     .head_word      (head_word[UNIT_SLOT1]),
+    .next_head_word (),
     .head_segment   (head_segment[UNIT_SLOT1]),
     .behind_valid   (head_behind_valid[UNIT_SLOT1]),
     .behind_segment (head_behind_segment[UNIT_SLOT1])
@@ -488,6 +525,7 @@ module sequencer
     .pop            (head_pop[UNIT_SCALAR]),
     .head_valid     (head_valid[UNIT_SCALAR]),
     .head_word      (head_word[UNIT_SCALAR]),
+    .next_head_word (),
     .head_segment   (head_segment[UNIT_SCALAR]),
     .behind_valid   (head_behind_valid[UNIT_SCALAR]),
     .behind_segment (head_behind_segment[UNIT_SCALAR])
@@ -504,14 +542,13 @@ module sequencer
     .pop            (head_pop[UNIT_CONTROL]),
     .head_valid     (head_valid[UNIT_CONTROL]),
     .head_word      (head_word[UNIT_CONTROL]),
+    .next_head_word (control_next_head),
     .head_segment   (head_segment[UNIT_CONTROL]),
     .behind_valid   (head_behind_valid[UNIT_CONTROL]),
     .behind_segment (head_behind_segment[UNIT_CONTROL])
   );
 
   // addresses of the scalar loads, which leave two cycles ahead of their instruction
-  assign load_push = queue_push[UNIT_SCALAR] & (rom_word.sop == SOP_LDB);
-
   instr_queue #(.DEPTH(2)) u_load_queue (
     .clk            (clk),
     .rst_n          (rst_n),
@@ -523,6 +560,7 @@ module sequencer
     .pop            (load_start),
     .head_valid     (load_head_valid),
     .head_word      (load_head_word),
+    .next_head_word (),
     .head_segment   (load_head_segment),
     .behind_valid   (),
     .behind_segment ()
@@ -534,7 +572,7 @@ module sequencer
       logic signed [11:0] due_cycle;
       due_cycle = now + ((unit < 2) ? LEAD : (unit == 2) ? 12'sd1 : 12'sd0);
       head_due[unit] = running & ~aborting & ~rescue_accept & head_valid[unit] & (head_segment[unit] == segment)
-                       & (due_cycle >= $signed({2'b00, head_word[unit].start}));
+                       & (due_cycle >= $signed({1'b0, head_word[unit].start}));
     end
   end
 
@@ -613,21 +651,21 @@ module sequencer
   end
 
   // vector slots
-  logic [1:0][LANES-1:0]       read_b;
-  logic [1:0][LANES-1:0]       read_c;
-  logic [1:0][LANES-1:0][1:0]  bank_b;
-  logic [1:0][LANES-1:0][1:0]  bank_c;
-  logic [1:0][LANES-1:0][7:0]  row_b;
-  logic [1:0][LANES-1:0][7:0]  row_c;
-  logic [1:0]                  write_valid;
-  logic [1:0][LANES-1:0][1:0]  bank_d;
-  logic [1:0][LANES-1:0][7:0]  row_d;
-  logic [1:0]                  send_valid;
-  instr_t [1:0]                send_instr;
-  logic [1:0][4:0]             send_row;
+  logic [1:0]      read_b;
+  logic [1:0]      read_c;
+  logic [1:0][2:0] bank_b;
+  logic [1:0][2:0] bank_c;
+  logic [1:0][7:0] row_b;
+  logic [1:0][7:0] row_c;
+  logic [1:0]      write_valid;
+  logic [1:0][2:0] bank_d;
+  logic [1:0][7:0] row_d;
+  logic [1:0]      send_valid;
+  instr_t [1:0]    send_instr;
+  logic [1:0][4:0] send_row;
 
   for (genvar slot = 0; slot < 2; slot++) begin : g_slot
-    vector_slot #(.LANES(LANES)) u_slot (
+    vector_slot u_slot (
       .clk              (clk),
       .rst_n            (rst_n),
       .clear            (restart),
@@ -678,43 +716,45 @@ module sequencer
   assign lambda_window = idle_gap | late_window | (drained & ~send_valid[0]);
 
   logic        load_now;
+  logic        clear_load;
   logic [4:0]  load_register;
   logic [23:0] load_value;
 
+  assign clear_load = clearing & ((clear_row < 8'd32) | (clear_row == CLEAR_GAMMA_ROW - 8'd4)
+                                  | (clear_row == CLEAR_GAMMA_ROW + 8'd4));
+  assign load_now   = clear_load | (lambda_window & (lambda_pending | lambda_inv_pending));
+
+  // The register and value of a load do not depend on the load window, so that the window
+  // logic reaches the scalar unit only through the valid and load flags.
   always_comb begin
-    load_now      = 1'b0;
-    load_register = '0;
-    load_value    = '0;
-    if (clearing && clear_row < 8'd32) begin
-      load_now      = 1'b1;
+    if (clear_load && clear_row < 8'd32) begin
       load_register = clear_row[4:0];
+      load_value    = '0;
       if (clear_row[4:0] == LAMBDA_REGISTER)
         load_value = lambda;
       else if (clear_row[4:0] == LAMBDA_INV_REGISTER)
         load_value = lambda_inv;
-    end else if (clearing && (clear_row == CLEAR_GAMMA_ROW - 8'd4 || clear_row == CLEAR_GAMMA_ROW + 8'd4)) begin
-      load_now      = 1'b1;
+    end else if (clear_load) begin
       load_register = '0;
       load_value    = clear_row == CLEAR_GAMMA_ROW - 8'd4 ? GAMMA_DEFAULT : 24'h000000;
-    end else if (lambda_window && lambda_pending) begin
-      load_now      = 1'b1;
+    end else if (lambda_pending) begin
       load_register = LAMBDA_REGISTER;
       load_value    = lambda;
-    end else if (lambda_window && lambda_inv_pending) begin
-      load_now      = 1'b1;
+    end else begin
       load_register = LAMBDA_INV_REGISTER;
       load_value    = lambda_inv;
     end
   end
 
+  // A lane result and a load never meet on the combine path, so the word follows the lane
+  // result's registered flag and carries the load whenever no result is sent.
   always_comb begin
-    combine_valid = send_valid[0];
+    combine_valid = send_valid[0] | load_now;
     combine_instr = send_instr[0];
     combine_row   = send_row[0];
     combine_load  = load_now;
     combine_value = {24'h000000, load_value};
-    if (load_now) begin
-      combine_valid       = 1'b1;
+    if (!send_valid[0]) begin
       combine_instr       = '0;
       combine_instr.dest  = DEST_SUM;
       combine_instr.sdst  = load_register;
@@ -731,23 +771,33 @@ module sequencer
     logic [7:0] row;
   } bank_word_t;
 
-  function automatic bank_word_t channel_bank_address(input ldsel_t select, input logic [9:0] base,
+  // channels are laid out in the order 2, 3, 4, 0, 1, 5, 6, 7, 8, four taps each and eight for the decisions
+  function automatic logic [3:0] channel_position(input logic [3:0] channel);
+    case (channel)
+      4'd0:    return 4'd3;
+      4'd1:    return 4'd4;
+      4'd2:    return 4'd0;
+      4'd3:    return 4'd1;
+      4'd4:    return 4'd2;
+      default: return channel;
+    endcase
+  endfunction
+
+  function automatic bank_word_t channel_bank_address(input ldsel_t select, input logic [10:0] base,
                                                       input logic [3:0] channel, input logic copy);
-    bank_word_t word;
-    logic       lane;
-    logic [2:0] local_channel;
-    logic [9:0] offset;
-    logic [9:0] address;
-    lane          = channel > 4'd4;
-    local_channel = lane ? 3'(channel - 4'd5) : channel[2:0];
+    bank_word_t  word;
+    logic [3:0]  position;
+    logic [10:0] offset;
+    logic [10:0] address;
+    position = channel_position(channel);
     case (select)
-      LDSEL_TAIL:  offset = {5'd0, local_channel, 2'd0} + ((channel == 4'd8) ? 10'd7 : 10'd3);
-      LDSEL_INDEX: offset = 10'(local_channel);
-      default:     offset = {5'd0, local_channel, 2'd0};
+      LDSEL_TAIL:  offset = {5'd0, position, 2'd0} + ((channel == 4'd8) ? 11'd7 : 11'd3);
+      LDSEL_INDEX: offset = 11'(position);
+      default:     offset = {5'd0, position, 2'd0};
     endcase
     address   = base + offset;
     word.row  = address[8:1];
-    word.bank = {lane, address[9] ^ copy, address[0]};
+    word.bank = {address[10], address[9] ^ copy, address[0]};
     return word;
   endfunction
 
@@ -761,8 +811,8 @@ module sequencer
   logic [3:0] store_count;
   ldsel_t     load_select;
   ldsel_t     store_select;
-  logic [9:0] load_base;
-  logic [9:0] store_base;
+  logic [10:0] load_base;
+  logic [10:0] store_base;
   logic       load_copy;
   logic       store_copy;
   bank_word_t load_word;
@@ -774,7 +824,7 @@ module sequencer
 
   assign scalar_head = load_head_word;
   assign load_start  = running & ~aborting & ~rescue_accept & load_head_valid & (load_head_segment == segment)
-                       & (now + 12'sd2 >= $signed({2'b00, scalar_head.start}));
+                       & (now + 12'sd2 >= $signed({1'b0, scalar_head.start}));
   assign store_start = scalar_issue & (scalar_instr.sop == SOP_STB);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -859,7 +909,7 @@ module sequencer
   assign drained       = running & (segment == SEG_RLS) & ~aborting & end_valid & all_dispatched
                          & ~scalar_busy & (check_timer == 2'd0);
   assign action_window = running & (segment == SEG_RLS) & (near_end | drained);
-  assign late_window   = action_window & (now + 12'sd1 >= $signed({2'b00, segment_length}));
+  assign late_window   = action_window & end_close;
   assign apply_action  = (idle_gap & action_due)
                          | (action_window & action_next & ((action_kind != 2'd2) | late_window));
   assign action_ready = apply_action;
@@ -960,10 +1010,6 @@ module sequencer
   // bank ports
   always_comb begin
     for (int bank = 0; bank < 8; bank++) begin
-      int lane;
-      logic [1:0] local_bank;
-      lane = bank / 4;
-      local_bank = 2'(bank % 4);
       bank_select[bank]     = 1'b0;
       bank_write[bank]      = 1'b0;
       bank_address[bank]    = '0;
@@ -974,22 +1020,20 @@ module sequencer
         bank_address[bank]    = clear_row;
         bank_write_data[bank] = state_defaults::state_default(3'(bank), clear_row);
       end else if (!restart) begin
-        if (lane < LANES) begin
-          for (int slot = 0; slot < 2; slot++) begin
-            if (read_b[slot][lane] && bank_b[slot][lane] == local_bank) begin
-              bank_select[bank]  = 1'b1;
-              bank_address[bank] = bank_address[bank] | row_b[slot][lane];
-            end
-            if (read_c[slot][lane] && bank_c[slot][lane] == local_bank) begin
-              bank_select[bank]  = 1'b1;
-              bank_address[bank] = bank_address[bank] | row_c[slot][lane];
-            end
-            if (write_valid[slot] && bank_d[slot][lane] == local_bank) begin
-              bank_select[bank]     = 1'b1;
-              bank_write[bank]      = 1'b1;
-              bank_address[bank]    = bank_address[bank] | row_d[slot][lane];
-              bank_write_data[bank] = bank_write_data[bank] | result_word[lane][slot];
-            end
+        for (int slot = 0; slot < 2; slot++) begin
+          if (read_b[slot] && bank_b[slot] == 3'(bank)) begin
+            bank_select[bank]  = 1'b1;
+            bank_address[bank] = bank_address[bank] | row_b[slot];
+          end
+          if (read_c[slot] && bank_c[slot] == 3'(bank)) begin
+            bank_select[bank]  = 1'b1;
+            bank_address[bank] = bank_address[bank] | row_c[slot];
+          end
+          if (write_valid[slot] && bank_d[slot] == 3'(bank)) begin
+            bank_select[bank]     = 1'b1;
+            bank_write[bank]      = 1'b1;
+            bank_address[bank]    = bank_address[bank] | row_d[slot];
+            bank_write_data[bank] = bank_write_data[bank] | result_word[slot];
           end
         end
         if (load_active && load_bank == 3'(bank)) begin
@@ -1013,11 +1057,29 @@ module sequencer
   end
 
 `ifndef SYNTHESIS
+  // the program is generated for one lane count
+  initial begin
+    if (LANES != seq_program::PROGRAM_LANES)
+      $error("sequencer: %0d lanes, but the program is for %0d", LANES, seq_program::PROGRAM_LANES);
+  end
+
+  // registered segment-end comparisons against their definition
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      if (end_near != (now + LEAD + 12'sd1 >= $signed({1'b0, segment_length})))
+        $error("sequencer: registered comparison now + %0d >= length is wrong", LEAD + 12'sd1);
+      if (end_close != (now + 12'sd1 >= $signed({1'b0, segment_length})))
+        $error("sequencer: registered comparison now + 1 >= length is wrong");
+      if (end_reached != (now >= $signed({1'b0, segment_length})))
+        $error("sequencer: registered comparison now >= length is wrong");
+    end
+  end
+
   // program checks
   always_ff @(posedge clk) begin
     if (rst_n && !restart && !clearing) begin
       for (int unit = 0; unit < 3; unit++)
-        if (head_due[unit] && (now + ((unit < 2) ? LEAD : 12'sd1)) != $signed({2'b00, head_word[unit].start}))
+        if (head_due[unit] && (now + ((unit < 2) ? LEAD : 12'sd1)) != $signed({1'b0, head_word[unit].start}))
           $error("sequencer: unit %0d dispatched late, start %0d", unit, head_word[unit].start);
       for (int unit = 0; unit < 3; unit++)
         if (finish && !aborting && unit_waiting[unit])
@@ -1030,9 +1092,8 @@ module sequencer
         $error("sequencer: rescue flag outside the two cycles after a rescue test");
       if (store_active != scalar_bank_request)
         $error("sequencer: the scalar unit's store request is out of step");
-      else if (store_active && ({scalar_bank_lane, scalar_bank_address[9] ^ store_copy, scalar_bank_address[0]} != store_bank
-                                || scalar_bank_address[8:1] != store_row || !scalar_bank_write))
-        $error("sequencer: the scalar unit stores to another word");
+      else if (store_active && !scalar_bank_write)
+        $error("sequencer: the scalar unit's store request is not a write");
     end
   end
 
@@ -1040,38 +1101,34 @@ module sequencer
   always_ff @(posedge clk) begin
     if (rst_n && !restart && !clearing) begin
       for (int bank = 0; bank < 8; bank++) begin
-        int lane;
         int reads;
         int writes;
         logic [7:0] read_row;
         logic clash;
         string users;
         users  = "";
-        lane   = bank / 4;
         reads  = 0;
         writes = 0;
         clash  = 1'b0;
         read_row = '0;
-        if (lane < LANES) begin
-          for (int slot = 0; slot < 2; slot++) begin
-            if (read_b[slot][lane] && bank_b[slot][lane] == 2'(bank % 4)) begin
-              users = $sformatf("%s slot%0d.B", users, slot);
-              if (reads > 0 && read_row != row_b[slot][lane])
-                clash = 1'b1;
-              read_row = row_b[slot][lane];
-              reads++;
-            end
-            if (read_c[slot][lane] && bank_c[slot][lane] == 2'(bank % 4)) begin
-              users = $sformatf("%s slot%0d.C", users, slot);
-              if (reads > 0 && read_row != row_c[slot][lane])
-                clash = 1'b1;
-              read_row = row_c[slot][lane];
-              reads++;
-            end
-            if (write_valid[slot] && bank_d[slot][lane] == 2'(bank % 4)) begin
-              users = $sformatf("%s slot%0d.D", users, slot);
-              writes++;
-            end
+        for (int slot = 0; slot < 2; slot++) begin
+          if (read_b[slot] && bank_b[slot] == 3'(bank)) begin
+            users = $sformatf("%s slot%0d.B", users, slot);
+            if (reads > 0 && read_row != row_b[slot])
+              clash = 1'b1;
+            read_row = row_b[slot];
+            reads++;
+          end
+          if (read_c[slot] && bank_c[slot] == 3'(bank)) begin
+            users = $sformatf("%s slot%0d.C", users, slot);
+            if (reads > 0 && read_row != row_c[slot])
+              clash = 1'b1;
+            read_row = row_c[slot];
+            reads++;
+          end
+          if (write_valid[slot] && bank_d[slot] == 3'(bank)) begin
+            users = $sformatf("%s slot%0d.D", users, slot);
+            writes++;
           end
         end
         if (store_active && store_bank == 3'(bank)) begin
