@@ -19,8 +19,9 @@ def main():
     matches = list(header.finditer(text))
     if len(matches) != 1:
         sys.exit(f"instance {name} found {len(matches)} times in {source}")
+    # the connection list runs to the instance's closing parenthesis, kept so that its last pin can match
     start = matches[0].end()
-    end = text.index(");", start)
+    end = text.index(");", start) + 1
 
     connection = re.compile(r"\.(" + re.escape(pin) + r")\((.*?)\)(?=\s*[,)])", re.S)
     body, count = connection.subn(lambda match: f".{match.group(1)}(1'b{value})", text[start:end], count=1)
