@@ -70,8 +70,10 @@ schedule still describe the two-lane RTL.
   (*Sahand-EQ adaptation convergence*).
 * No whole sign-off run has finished. The first (signoff1, commit `acbbf37`)
   was stopped in DRC; its setup slack was -1.16 ns after routing. Gate-level
-  simulation, power, IR and LVS have not run on a layout of the current RTL,
-  and the project's own scan, reset, BIST and IR scripts are not written.
+  simulation, power, IR and LVS have not run on a layout of the current RTL
+  through the sign-off command. The project's own scan, reset and BIST
+  simulations and IR report pass on the one-lane placed layout, and its
+  utilization check fails there at 56.6% (`tests/netlist/README.rst`).
 * A configuration packet of more than eight actions between the two samples
   of a symbol stops the block (*Sahand-EQ design review*, S5).
 * The RTL is not frozen. The outline is held at the size of the first
@@ -86,6 +88,7 @@ schedule still describe the two-lane RTL.
 | `doc/design_review.rst` | review findings with their fixes and tests |
 | `doc/convergence.rst` | adaptation on a representative channel, fixed point against double precision |
 | `runs/runs.rst` | table of layout runs and the records of runs that decided something |
+| `tests/netlist/README.rst` | the netlist simulations, utilization and IR checks, how each was seen to fail, and their results |
 | `tools/README.rst` | the tools, their versions and which one runs each step |
 
 ## Building and testing
@@ -115,6 +118,7 @@ Other entry points:
 | `python3 model/gen_program.py` | regenerates the sequencer program and the default state |
 | `python3 tests/cases/gen_cases.py`, `python3 tests/cases/gen_extra_cases.py` | regenerate the testbench's case files |
 | `make synth`, `make place`, `make route`, `make gds` | the layout flow by stage, in `build/flow` |
+| `make own-checks [NETLIST=... LAYOUT=...]` | scan shift, four-state reset and memory BIST simulations of a layout's netlist, its utilization, and its IR drop and hot spots at the power-virus workload (`tests/netlist/README.rst`) |
 
 `build/` is a link to a cache folder outside the checkout, made by hand; a
 clean checkout builds into a plain `build/` folder.
