@@ -175,7 +175,11 @@ utilization:
 	mkdir -p $(OWN_DIR)
 	status=0; \
 	CHECK_LAYOUT=$(LAYOUT) $(call layout,scripts/check_utilization.tcl,$(OWN_DIR)/utilization.log) || status=1; \
-	sed -n '/^utilization by class/,/^utilization:/p; /^FAULT/p' $(OWN_DIR)/utilization.log; \
+	if grep -q '^utilization:' $(OWN_DIR)/utilization.log; then \
+	  sed -n '/^utilization by class/,/^utilization:/p; /^FAULT/p' $(OWN_DIR)/utilization.log; \
+	else \
+	  tail -3 $(OWN_DIR)/utilization.log; \
+	fi; \
 	exit $$status
 
 # static IR drop per rail at the power-virus workload, from the activity of NETLIST, which must be the
@@ -193,7 +197,7 @@ ir-analysis:
 	status=0; \
 	IR_LAYOUT=$(LAYOUT) IR_ACTIVITY=$(IR_ACTIVITY) IR_DIR=$(IR_DIR) \
 	  $(call layout,scripts/ir_report.tcl,$(IR_DIR)/ir_report.log) || status=1; \
-	cat $(IR_DIR)/ir_report.txt 2> /dev/null || echo "no IR report"; \
+	cat $(IR_DIR)/ir_report.txt 2> /dev/null || tail -3 $(IR_DIR)/ir_report.log; \
 	exit $$status
 
 # two IR reports side by side: make ir-table BEFORE=build/own/ir_placed AFTER=build/own/ir
