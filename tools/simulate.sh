@@ -2,7 +2,7 @@
 # Runs a testbench on a netlist in the four-state simulator and exits non-zero on an error, a failed
 # assertion, a crash or a time-out.
 #   tools/simulate.sh LOG "TOP ..." SECONDS FILELIST [PLUSARGS ...]
-# Cells and macros run from the kit's models without their timing blocks; FUNCTIONAL selects the
+# Cells and macros run from the kit's models without their timing blocks, and FUNCTIONAL selects the
 # macros' plain model.
 set -u
 log=$1
