@@ -20,7 +20,7 @@ set core [$block getCoreArea]
 set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
 
 # area by class
-# The kit has no tap cell, so the tap class is empty on this design; fill comes with routing and is
+# The kit has no tap cell, so the tap class is empty on this design. Fill comes with routing and is
 # left out of the utilization.
 set classes {cells taps macros fill}
 foreach class $classes {

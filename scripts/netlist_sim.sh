@@ -68,7 +68,7 @@ case $check in
     ;;
 
   mbist)
-    # mbist_done rises after this edge of memory BIST (Sahand-EQ interface, Memory BIST)
+    # edge of memory BIST after which mbist_done rises
     done_edge=4614
     file_list tests/netlist/mbist_tb.sv > "$build/good.f"
     run good MBIST mbist_tb +done_edge=$done_edge || fail "memory BIST with the kit's models"

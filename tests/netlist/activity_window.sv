@@ -1,6 +1,5 @@
 `timescale 1ns/1ps
 
-// Dumps the design's activity over a window of the power-virus run, for power and IR analysis.
 module activity_window;
   string file_name;
   int from_cycle;

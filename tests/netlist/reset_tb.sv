@@ -2,7 +2,7 @@
 
 module reset_tb;
   localparam real Period = 6.944;
-  // the shortest reset that the interface allows
+  // a reset of one cycle, the shortest allowed
   localparam int ResetEdges = 1;
   localparam int AfterEdges = 1000;
 

@@ -8,8 +8,8 @@ module scan_shift_tb;
   logic [Chains-1:0] scan_in = '0;
   wire [Chains-1:0] scan_out;
 
-  // rst_n stays high: in test_mode it drives the flop resets directly, and the
-  // flops must keep their unknown start so that each chain's length shows
+  // rst_n stays high, because in test_mode it drives the flop resets directly
+  // and the flops must keep their unknown start, which shows each chain's length
   sahand_eq dut (
     .clk(clk), .rst_n(1'b1), .test_mode(1'b1), .scan_en(1'b1), .mbist_en(1'b0),
     .scan_in(scan_in), .scan_out(scan_out),
