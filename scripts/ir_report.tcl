@@ -3,7 +3,7 @@ set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set layout $::env(IR_LAYOUT)
 set activity $::env(IR_ACTIVITY)
 set report_dir $::env(IR_DIR)
-foreach file [list $layout $activity signoff/sahand_eq.toml] {
+foreach file [list $layout $activity] {
   if {![file exists $file]} { error "IR report: no $file" }
 }
 file mkdir $report_dir
@@ -74,8 +74,33 @@ foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] eq "CORE_SPACER"} { set fill([$inst getName]) 1 }
 }
 
-# supply taps of the sign-off configuration
-set config [read [open signoff/sahand_eq.toml]]
+# supply taps
+# The chip taps each rail at x = (2i+1)W/10 on the east-west centre line, so each source is put on the
+# TopMetal1 strap of its net nearest that point, found in the layout itself. The floorplan check holds
+# the sign-off configuration's sources to the same points.
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set width [expr {double([$core dx]) / $dbu}]
+set centre_line [expr {([$core yMin] + [$core yMax]) / 2.0 / $dbu}]
+foreach net {VDD VSS} {
+  set straps {}
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia] || [[$wire getTechLayer] getName] ne "TopMetal1"} continue
+      if {[$wire yMin] / double($dbu) > $centre_line || [$wire yMax] / double($dbu) < $centre_line} continue
+      lappend straps [expr {([$wire xMin] + [$wire xMax]) / 2.0 / $dbu}]
+    }
+  }
+  if {![llength $straps]} { error "IR report: $net has no TopMetal1 strap across the centre line" }
+  set taps($net) {}
+  for {set tap 0} {$tap < 5} {incr tap} {
+    set target [expr {(2 * $tap + 1) * $width / 10}]
+    set nearest [lindex [lsort -real -command [list apply {{target a b} {
+      expr {abs($a - $target) < abs($b - $target) ? -1 : 1}
+    }} $target] $straps] 0]
+    lappend taps($net) $nearest
+  }
+}
 
 set summary [open $report_dir/ir_summary.csv w]
 puts $summary "layout,rail,power_mw,worst_mv,worst_mv_at_1.25,limit_mv,x_um,y_um,instance,hot_area_um2,hot_spots"
@@ -84,12 +109,9 @@ puts $spots_file "layout,rail,spot,drop_mv,drop_mv_at_1.25,x_um,y_um,instance"
 set lines {}
 
 foreach {net volts} {VDD 1.2 VSS 0.0} {
-  if {![regexp "sources\\.$net = (\\\[\[^\n\]*)" $config -> points]} { error "IR report: no sources for $net" }
-  set points [regexp -all -inline {\["TopMetal1", ([0-9.]+), ([0-9.]+)\]} $points]
-  if {[llength $points] != 15} { error "IR report: [expr {[llength $points] / 3}] sources for $net, not 5" }
-  # each source covers the width of its TopMetal1 strap
+  # each source covers the width of its strap
   set vsrc [open $report_dir/$net.vsrc w]
-  foreach {match x y} $points { puts $vsrc "$x, $y, 6.0, $volts" }
+  foreach x $taps($net) { puts $vsrc [format "%.2f, %.2f, 6.0, %s" $x $centre_line $volts] }
   close $vsrc
 
   set_pdnsim_net_voltage -net $net -voltage $volts
@@ -168,6 +190,9 @@ close $spots_file
 set report [open $report_dir/ir_report.txt w]
 foreach channel [list stdout $report] {
   puts $channel "IR drop of $layout at the power-virus workload, [format %.1f $power_mw] mW, typical corner"
+  foreach net {VDD VSS} {
+    puts $channel "sources of $net at y [format %.2f $centre_line] um, x [join [lmap x $taps($net) { format %.2f $x }] {, }] um"
+  }
   puts $channel [format "%-4s %9s %12s %9s %9s %9s %12s %6s  %s" rail "worst mV" "at 1.25 mV" "limit mV" "x um" "y um" \
     "hot um2" spots cell]
   foreach line $lines { puts $channel $line }
