@@ -86,12 +86,13 @@ case $check in
     ;;
 
   activity)
-    # Power-virus run of the testbench on the netlist. The dump covers 1,508 cycles from cycle 15,000, two
-    # symbols at two lanes in the steady state. It is cut at its end marker, because the simulator stamps
-    # the end of the run after it and the power would be averaged over that time too.
+    # Power-virus run of the testbench on the netlist. The dump covers two symbols in the steady state,
+    # from the 20th symbol beat of 40 to the 22nd. It is cut at its end marker, because the simulator
+    # stamps the end of the run after it and the power would be averaged over that time too.
     file_list $(cat tests/bench/bench.f) tests/netlist/activity_window.sv > "$build/activity.f"
     run activity BENCH "sahand_eq_tb activity_window" +test=virus +cases=tests/cases +period_ns=6.944 \
-      +dump_file="$build/virus.vcd" +dump_from_cycle=15000 +dump_cycles=1508 || fail "power-virus run"
+      +dump_file="$build/virus.vcd" +dump_from_beat=20 +dump_beats=2 || fail "power-virus run"
+    grep '^activity dumped' "$build/activity.log" || fail "the activity window did not close"
     end=$(grep -b -m1 '^\$dumpoff' "$build/virus.vcd" | cut -d: -f1)
     [ -n "$end" ] || fail "the activity dump has no end marker"
     truncate -s "$end" "$build/virus.vcd"
