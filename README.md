@@ -72,8 +72,10 @@ schedule still describe the two-lane RTL.
   was stopped in DRC; its setup slack was -1.16 ns after routing. Gate-level
   simulation, power, IR and LVS have not run on a layout of the current RTL
   through the sign-off command. The project's own scan, reset and BIST
-  simulations and IR report pass on the one-lane placed layout, and its
-  utilization check fails there at 56.6% (`tests/netlist/README.rst`).
+  simulations and IR report pass on the one-lane placed and routed layouts
+  (10.22 mV on VDD and 10.64 mV on VSS at 83.8 mW, routed), and its
+  utilization check fails on both, at 56.6% and 56.4%
+  (`tests/netlist/README.rst`).
 * A configuration packet of more than eight actions between the two samples
   of a symbol stops the block (*Sahand-EQ design review*, S5).
 * The RTL is not frozen. The outline is held at the size of the first
