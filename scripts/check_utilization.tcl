@@ -54,10 +54,11 @@ foreach {class label} {cells "standard cells" taps taps macros macros fill "fill
 }
 puts [format "  %-16s %8s %12.0f %7.1f%%" total "" $used $utilization]
 
-# The outline was sized at 52% starting utilization and is derived again when that leaves 45 to 55%.
-# Cells that placement and repair add count here too.
-if {$utilization < 45.0 || $utilization > 55.0} {
-  lappend faults [format "utilization %.1f%% is outside 45 to 55%% around the planned 52%%" $utilization]
+# The starting utilization of 52% is held by the floorplan step, on the synthesized netlist after scan,
+# which stops outside 45 to 55%. The placed design also carries the repair buffers, the clock tree and
+# hold cells, and is held to 60% so that the bands stay routable.
+if {$utilization > 60.0} {
+  lappend faults [format "placed utilization %.1f%% is over 60%%" $utilization]
 }
 puts [format "utilization: %.1f%% against the planned 52%% (%+.1f points)" $utilization [expr {$utilization - 52.0}]]
 
