@@ -98,6 +98,7 @@ $(FLOW_DIR)/8_detail_place.odb: $(FLOW_DIR)/8_detail_place.stamp
 cts: $(FLOW_DIR)/9_clock_tree.odb
 
 $(FLOW_DIR)/9_clock_tree.stamp: $(FLOW_DIR)/8_detail_place.odb $(FLOW_DIR)/8_detail_place.stamp flow/clock_tree.tcl \
+    flow/macro_clock.tcl flow/clock_report.tcl \
     flow/check_stage.tcl $(FLOW_COMMON) FORCE
 	$(stamp)
 
@@ -128,6 +129,7 @@ $(FLOW_DIR)/11_detail_route.odb: $(FLOW_DIR)/11_detail_route.stamp
 eco: $(FLOW_DIR)/final.def
 
 $(FLOW_DIR)/12_eco.stamp: $(FLOW_DIR)/11_detail_route.odb $(FLOW_DIR)/11_detail_route.stamp flow/eco.tcl \
+    flow/clock_report.tcl \
     flow/check_stage.tcl $(FLOW_COMMON) FORCE
 	$(stamp)
 

@@ -1,9 +1,8 @@
 source flow/setup.tcl
 load_stage 8_detail_place
 
-# One tree for registers, clock gates and macros. Its builder clusters the macros' clock pins apart and
-# reaches them about 0.8 ns before the mean register, as the plan wants for macro input hold; the
-# figures are in the run record.
+# One tree for registers, clock gates and macros; the macros' pins are then moved earlier where the
+# builder left them late.
 estimate_parasitics -placement
 clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -sink_clustering_size 8
 
@@ -11,6 +10,8 @@ clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_
 set ::clock_tree_built 1
 read_sdc sdc/flow.sdc
 set_propagated_clock [all_clocks]
+
+source flow/macro_clock.tcl
 
 # timing repair on the tree
 # The macros' input hold grows at the slow corner, so hold is repaired with 0.1 ns to spare.
@@ -30,6 +31,9 @@ report_tns -min >> $report
 report_checks -path_delay max -group_path_count 40 -endpoint_path_count 1 -format summary >> $report
 report_checks -path_delay min -group_path_count 40 -endpoint_path_count 1 -format summary >> $report
 report_design_area >> $report
+
+set clock_report_stage 9_clock_tree
+source flow/clock_report.tcl
 
 source flow/check_stage.tcl
 

@@ -24,6 +24,8 @@ report_tns -min >> $report
 report_checks -path_delay max -group_path_count 40 -endpoint_path_count 1 -format summary >> $report
 report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -format summary >> $report
 report_design_area >> $report
+set clock_report_stage 12_eco
+source flow/clock_report.tcl
 
 source flow/check_stage.tcl
 
