@@ -33,7 +33,7 @@ module state_bank (
     end else begin
       select_q     <= select;
       write_q      <= write;
-      read_pending <= bist_mode ? bist_select & ~bist_write : select_q & ~write_q;
+      read_pending <= (select_q & ~write_q) | (bist_select & ~bist_write);
     end
   end
 
@@ -71,6 +71,7 @@ module state_bank (
 
   // read data register, clocked only when the macro output carries a read
   // Memory BIST reads land here too, so that the BIST compare needs no second load on the macro outputs.
+  // The engine is quiet in memory BIST and the BIST port idle outside it, so the two reads never meet.
   clock_gate u_read_gate (
     .clk         (clk),
     .enable      (read_pending),
