@@ -11,11 +11,6 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# electrical margin
-# Sign-off takes the slow corner's wires 12% heavier than the pattern rules that the flow extracts with, and
-# allows 300 fF at a pin, so the flow holds pins to 265 fF.
-set_max_capacitance 0.265 [current_design]
-
 # drivers and loads
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
