@@ -239,11 +239,13 @@ own-checks-faults:
 	! $(MAKE) --no-print-directory ir-analysis IR_ACTIVITY=$(FAULT_DIR)/virus.vcd IR_DIR=$(FAULT_DIR)/ir
 	rm $(FAULT_DIR)/virus.vcd
 
-# whole sign-off of the routed design and its GDS, then the project's own floorplan and scan check on the
-# routed database; the check runs even when sign-off fails
+# whole sign-off of the routed design and its GDS, then the project's own checks on the final netlist and
+# layout and the floorplan and scan check on the routed database; each runs even when one before fails.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 signoff: $(FLOW_DIR)/final.gds
 	status=0; \
-	$(SIGNOFF) || status=1; \
+	$(SIGNOFF) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
 	CHECK_STAGE=12_eco $(call layout,scripts/check_floorplan.tcl,$(FLOW_DIR)/check_floorplan_routed.log) || status=1; \
 	exit $$status
 

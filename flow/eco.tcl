@@ -1,6 +1,12 @@
 source flow/setup.tcl
 load_stage 11_detail_route
 
+# electrical margin
+# Sign-off reads the slow corner's wires 12% heavier than this extraction and allows 300 fF at a pin, so the
+# repair holds pins to 265 fF. Set for the whole flow, the tighter limit doubled the buffers of global
+# routing and its congestion.
+set_max_capacitance 0.265 [current_design]
+
 # timing repair on extracted wires
 # The kit's pattern rules are nominal, and sign-off takes the slow corner's wire capacitance 12% above
 # them, so setup is repaired with 0.1 ns in hand. Each round routes and extracts the touched nets again.
