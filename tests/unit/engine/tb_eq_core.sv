@@ -150,14 +150,15 @@ module tb_eq_core;
     logic [47:0] words [8][256];
     bist_mode = 1'b1;
     repeat (4) @(negedge clk);
-    for (int row = 0; row < 256; row++) begin
-      bist_select  = 1'b1;
+    // a row's data leaves the bank's read register one cycle after the next row is addressed
+    for (int row = 0; row <= 256; row++) begin
+      bist_select  = row < 256;
       bist_address = 8'(row);
       @(negedge clk);
-      for (int bank = 0; bank < 8; bank++)
-        words[bank][row] = bist_read_data[bank];
+      if (row > 0)
+        for (int bank = 0; bank < 8; bank++)
+          words[bank][row - 1] = bist_read_data[bank];
     end
-    bist_select = 1'b0;
     file = $fopen(name, "w");
     for (int bank = 0; bank < 8; bank++)
       for (int row = 0; row < 256; row++)
