@@ -200,17 +200,24 @@ module mac_lane
     assign next_real = (first_q[1] ? 48'd0 : acc_real) + shift_product(product_real, shift_q[1]);
     assign next_imag = (first_q[1] ? 48'd0 : acc_imag) + shift_product(product_imag, shift_q[1]);
 
-    logic done;
+    // The bank word is rounded and saturated from the new sum and leaves from its own
+    // register, because it crosses the block to the far banks with no logic after it.
+    logic        done;
+    logic [47:0] word;
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         acc_real <= '0;
         acc_imag <= '0;
+        word <= '0;
         done <= 1'b0;
       end else begin
         if (valid_q[1]) begin
           acc_real <= next_real;
           acc_imag <= next_imag;
+        end
+        if (valid_q[1] && last_q[1]) begin
+          word <= {round_word(next_imag[47:14]), round_word(next_real[47:14])};
         end
         done <= valid_q[1] & last_q[1];
       end
@@ -218,7 +225,7 @@ module mac_lane
 
     assign result_valid[s] = done;
     assign result_acc[s] = {acc_imag, acc_real};
-    assign result_word[s] = {round_word(acc_imag[47:14]), round_word(acc_real[47:14])};
+    assign result_word[s] = word;
   end
 
   function automatic logic [47:0] shift_product(input logic [WIDTH-1:0] product, input logic [1:0] shift);

@@ -1008,17 +1008,24 @@ module sequencer
   end
 
   // bank ports
+  // The lane words join the other write data last, through one AND-OR, because they come
+  // straight from the lane's registers across the block.
+  logic [7:0][47:0] other_write_data;
+  logic [1:0][7:0]  lane_write;
+
   always_comb begin
     for (int bank = 0; bank < 8; bank++) begin
-      bank_select[bank]     = 1'b0;
-      bank_write[bank]      = 1'b0;
-      bank_address[bank]    = '0;
-      bank_write_data[bank] = '0;
+      bank_select[bank]      = 1'b0;
+      bank_write[bank]       = 1'b0;
+      bank_address[bank]     = '0;
+      other_write_data[bank] = '0;
+      lane_write[0][bank]    = 1'b0;
+      lane_write[1][bank]    = 1'b0;
       if (clearing) begin
-        bank_select[bank]     = 1'b1;
-        bank_write[bank]      = 1'b1;
-        bank_address[bank]    = clear_row;
-        bank_write_data[bank] = state_defaults::state_default(3'(bank), clear_row);
+        bank_select[bank]      = 1'b1;
+        bank_write[bank]       = 1'b1;
+        bank_address[bank]     = clear_row;
+        other_write_data[bank] = state_defaults::state_default(3'(bank), clear_row);
       end else if (!restart) begin
         for (int slot = 0; slot < 2; slot++) begin
           if (read_b[slot] && bank_b[slot] == 3'(bank)) begin
@@ -1030,10 +1037,10 @@ module sequencer
             bank_address[bank] = bank_address[bank] | row_c[slot];
           end
           if (write_valid[slot] && bank_d[slot] == 3'(bank)) begin
-            bank_select[bank]     = 1'b1;
-            bank_write[bank]      = 1'b1;
-            bank_address[bank]    = bank_address[bank] | row_d[slot];
-            bank_write_data[bank] = bank_write_data[bank] | result_word[slot];
+            bank_select[bank]      = 1'b1;
+            bank_write[bank]       = 1'b1;
+            bank_address[bank]     = bank_address[bank] | row_d[slot];
+            lane_write[slot][bank] = 1'b1;
           end
         end
         if (load_active && load_bank == 3'(bank)) begin
@@ -1043,16 +1050,18 @@ module sequencer
         if (store_active && store_bank == 3'(bank)) begin
           bank_select[bank]     = 1'b1;
           bank_write[bank]      = 1'b1;
-          bank_address[bank]    = bank_address[bank] | store_row;
-          bank_write_data[bank] = bank_write_data[bank] | scalar_bank_write_data;
+          bank_address[bank]     = bank_address[bank] | store_row;
+          other_write_data[bank] = other_write_data[bank] | scalar_bank_write_data;
         end
         if (state_action && action_address[10:8] == 3'(bank)) begin
-          bank_select[bank]     = 1'b1;
-          bank_write[bank]      = 1'b1;
-          bank_address[bank]    = bank_address[bank] | action_address[7:0];
-          bank_write_data[bank] = bank_write_data[bank] | action_data;
+          bank_select[bank]      = 1'b1;
+          bank_write[bank]       = 1'b1;
+          bank_address[bank]     = bank_address[bank] | action_address[7:0];
+          other_write_data[bank] = other_write_data[bank] | action_data;
         end
       end
+      bank_write_data[bank] = other_write_data[bank] | ({48{lane_write[0][bank]}} & result_word[0])
+                              | ({48{lane_write[1][bank]}} & result_word[1]);
     end
   end
 
