@@ -215,8 +215,6 @@ module eq_core
     .opv_read_data     (opv_read_data),
     .bank_request      (scalar_bank_request),
     .bank_write        (scalar_bank_write),
-    .bank_lane         (),
-    .bank_address      (),
     .bank_write_data   (scalar_bank_write_data),
     .bank_read_valid   (scalar_bank_read_valid),
     .bank_read_data    (scalar_bank_read_data),

@@ -20,8 +20,6 @@ module scalar_unit
   output logic [1:0][31:0] opv_read_data,
   output logic             bank_request,
   output logic             bank_write,
-  output logic             bank_lane,
-  output logic [9:0]       bank_address,
   output logic [47:0]      bank_write_data,
   input  logic             bank_read_valid,
   input  logic [47:0]      bank_read_data,
@@ -172,8 +170,6 @@ module scalar_unit
     logic [1:0] expo;
     logic       opv_slot;
     logic [3:0] opv_index;
-    logic       lane;
-    logic [9:0] address;
   } control_t;
 
   control_t    control_0;
@@ -203,7 +199,6 @@ module scalar_unit
     control_0.opv_slot = current.opv_slot;
     vector_index = 5'(current.opv_index) + 5'(index);
     control_0.opv_index = 4'(vector_index >= 5'd9 ? vector_index - 5'd9 : vector_index);
-    {control_0.lane, control_0.address} = channel_address(index, current.ldsel, current.lbase);
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -255,12 +250,10 @@ module scalar_unit
     endcase
   end
 
-  // the sequencer addresses the loads itself, ahead of their issue, and
-  // returns their data two cycles after issue; only stores leave here
+  // The sequencer addresses loads and stores itself, from the same instruction, and
+  // returns load data two cycles after issue; only the store data leaves here.
   assign bank_request = control_1.valid && control_1.write && control_1.sop == SOP_STB;
   assign bank_write = 1'b1;
-  assign bank_lane = control_1.lane;
-  assign bank_address = control_1.address;
   assign bank_write_data = operand_a;
 
   // S[c] of a MAC, read with its first element one cycle after issue through
@@ -847,28 +840,6 @@ module scalar_unit
     sum_2 = sum_1 ^ {carry_1, 1'b0} ^ z;
     carry_2 = (sum_1[48:0] & {carry_1[47:0], 1'b0}) | (sum_1[48:0] & z[48:0]) | ({carry_1[47:0], 1'b0} & z[48:0]);
     return sum_2 + {carry_2, 1'b0};
-  endfunction
-
-  // lane and lane address of a channel's head tap, last tap or index word
-  function automatic logic [10:0] channel_address(input logic [3:0] channel, input ldsel_t select, input logic [9:0] base);
-    logic       lane;
-    logic [3:0] local_index;
-    logic [5:0] head;
-    logic [5:0] offset;
-    if (LANES == 1) begin
-      lane = 1'b0;
-      local_index = channel;
-    end else begin
-      lane = channel >= 4'd5;
-      local_index = channel >= 4'd5 ? channel - 4'd5 : channel;
-    end
-    head = {local_index, 2'd0};
-    case (select)
-      LDSEL_HEAD: offset = head;
-      LDSEL_TAIL: offset = head + (channel == 4'd8 ? 6'd7 : 6'd3);
-      default: offset = 6'(local_index);
-    endcase
-    return {lane, base + 10'(offset)};
   endfunction
 
 `ifndef SYNTHESIS

@@ -19,8 +19,6 @@ module tb_scalar_unit #(
   logic [1:0][31:0] opv_read_data;
   logic             bank_request;
   logic             bank_write;
-  logic             bank_lane;
-  logic [9:0]       bank_address;
   logic [47:0]      bank_write_data;
   logic             bank_read_valid;
   logic [47:0]      bank_read_data;
@@ -710,16 +708,14 @@ module tb_scalar_unit #(
     if (expect_request) begin
       request_t entry;
       entry = requests.pop_front();
-      if (bank_write !== entry.write || bank_lane !== entry.lane || bank_address !== entry.address
-          || (entry.write && bank_write_data !== entry.data)) begin
+      if (bank_write !== entry.write || (entry.write && bank_write_data !== entry.data)) begin
         errors++;
-        if (errors <= 20) $display("MISMATCH cycle %0d bank request %b %b %h %h expected %b %b %h %h", cycle,
-                                   bank_write, bank_lane, bank_address, bank_write_data,
-                                   entry.write, entry.lane, entry.address, entry.data);
+        if (errors <= 20) $display("MISMATCH cycle %0d bank request %b %h expected %b %h", cycle,
+                                   bank_write, bank_write_data, entry.write, entry.data);
       end
-    end
-    if (bank_request && bank_write) begin
-      memory[bank_lane][bank_address] = bank_write_data;
+      if (bank_write) begin
+        memory[entry.lane][entry.address] = bank_write_data;
+      end
     end
     if (bank_request && !bank_write) begin
       errors++;
