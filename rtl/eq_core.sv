@@ -58,6 +58,7 @@ module eq_core
   logic [1:0]                  result_valid;
 
   logic                        scalar_issue;
+  logic                        scalar_cancel;
   instr_t                      scalar_instr;
   logic                        scalar_busy;
   logic                        combine_valid;
@@ -129,6 +130,7 @@ module eq_core
     .pipe_active            (pipe_active),
     .result_word            (result_word),
     .scalar_issue           (scalar_issue),
+    .scalar_cancel          (scalar_cancel),
     .scalar_instr           (scalar_instr),
     .scalar_busy            (scalar_busy),
     .combine_valid          (combine_valid),
@@ -200,11 +202,13 @@ module eq_core
   end
 
   scalar_unit #(
-    .LANES (LANES)
+    .LANES      (LANES),
+    .ISSUE_LEAD (1)
   ) u_scalar (
     .clk               (clk),
     .rst_n             (rst_n),
     .issue             (scalar_issue),
+    .cancel            (scalar_cancel),
     .instr             (scalar_instr),
     .busy              (scalar_busy),
     .lane_valid        (lane_valid),

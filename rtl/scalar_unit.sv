@@ -8,6 +8,7 @@ module scalar_unit
   input  logic             clk,
   input  logic             rst_n,
   input  logic             issue,
+  input  logic             cancel,
   input  instr_t           instr,
   output logic             busy,
   input  logic [1:0]       lane_valid,
@@ -48,7 +49,8 @@ module scalar_unit
 
   // with ISSUE_LEAD = 1 the sequencer dispatches an instruction one cycle
   // before its start and the unit registers it, so that the dispatch logic
-  // and the register file read are in different cycles.
+  // and the register file read are in different cycles. An issue with cancel
+  // high is dropped.
   logic   start_issue;
   instr_t start_instr;
 
@@ -58,14 +60,14 @@ module scalar_unit
         start_issue <= 1'b0;
         start_instr <= '0;
       end else begin
-        start_issue <= issue;
+        start_issue <= issue & ~cancel;
         if (issue) begin
           start_instr <= instr;
         end
       end
     end
   end else begin : g_issue_direct
-    assign start_issue = issue;
+    assign start_issue = issue & ~cancel;
     assign start_instr = instr;
   end
 
@@ -749,7 +751,7 @@ module scalar_unit
     end
   end
 
-  assign busy_next = (ISSUE_LEAD == 1 && issue) || active_next || element_valid || control_1.valid
+  assign busy_next = (ISSUE_LEAD == 1 && issue && !cancel) || active_next || element_valid || control_1.valid
                   || |recip_pending[8:1] || recip_start
                   || |load_pending[3:2] || (control_1.valid && control_1.write && control_1.sop == SOP_LDB)
                   || load_arrived[1] || bank_read_valid

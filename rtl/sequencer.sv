@@ -60,6 +60,7 @@ module sequencer
 
   // scalar unit
   output logic                          scalar_issue,
+  output logic                          scalar_cancel,
   output instr_t                        scalar_instr,
   input  logic                          scalar_busy,
   output logic                          combine_valid,
@@ -92,6 +93,7 @@ module sequencer
 );
 
   localparam logic signed [11:0] LEAD = 12'sd3;
+  localparam logic signed [11:0] SCALAR_LEAD = 12'sd2;
   localparam int CHECK_WINDOW = 2;
   localparam logic [23:0] LANES_ID = 24'(LANES);
 
@@ -570,13 +572,21 @@ module sequencer
   always_comb begin
     for (int unit = 0; unit < 4; unit++) begin
       logic signed [11:0] due_cycle;
-      due_cycle = now + ((unit < 2) ? LEAD : (unit == 2) ? 12'sd1 : 12'sd0);
+      due_cycle = now + ((unit < 2) ? LEAD : (unit == 2) ? SCALAR_LEAD : 12'sd0);
       head_due[unit] = running & ~aborting & ~rescue_accept & head_valid[unit] & (head_segment[unit] == segment)
                        & (due_cycle >= $signed({1'b0, head_word[unit].start}));
     end
   end
 
   assign head_pop = {finish & end_valid, head_due[2:0]};
+
+  // scalar dispatch and start
+  logic        scalar_queued;
+  logic        scalar_start;
+  sop_t        scalar_start_sop;
+  logic [3:0]  scalar_start_count;
+  ldsel_t      scalar_start_select;
+  logic [10:0] scalar_start_base;
 
   // rescue test window
   logic [1:0] check_timer;
@@ -585,8 +595,8 @@ module sequencer
   logic       check_queued;
   logic [1:0] slot_conditional;
 
-  assign check_issue   = scalar_issue & (scalar_instr.sop == SOP_CHK) & running;
-  assign check_next    = head_due[UNIT_SCALAR] & (head_word[UNIT_SCALAR].sop == SOP_CHK);
+  assign check_issue   = scalar_start & (scalar_start_sop == SOP_CHK) & running;
+  assign check_next    = scalar_issue & scalar_queued & ~scalar_cancel & (scalar_instr.sop == SOP_CHK);
   assign rescue_accept = rescue & (check_timer != 2'd0) & running & ~aborting;
   assign check_resolve = (check_timer == 2'd1) & ~rescue_accept;
   assign check_queued  = head_valid[UNIT_SCALAR] & (head_segment[UNIT_SCALAR] == segment)
@@ -613,6 +623,7 @@ module sequencer
 
   // Memory BIST does not reset the scalar unit, so the clear sequence returns its gamma readback
   // and operand vectors to their reset values with a rescue test of 1.0 and two vector loads.
+  // These are dispatched a row ahead, as the program's are, so that they start on their rows.
   instr_t clear_instr;
   logic   clear_issue;
 
@@ -622,31 +633,57 @@ module sequencer
     clear_issue      = 1'b0;
     if (clearing) begin
       case (clear_row)
-        CLEAR_GAMMA_ROW: begin
+        CLEAR_GAMMA_ROW - 8'd1: begin
           clear_issue     = 1'b1;
           clear_instr.sop = SOP_CHK;
           clear_instr.n   = 4'd1;
         end
-        CLEAR_VECTOR_ROW, CLEAR_VECTOR1_ROW: begin
+        CLEAR_VECTOR_ROW - 8'd1, CLEAR_VECTOR1_ROW - 8'd1: begin
           clear_issue          = 1'b1;
           clear_instr.sop      = SOP_OPV;
           clear_instr.n        = 4'd9;
-          clear_instr.opv_slot = clear_row == CLEAR_VECTOR1_ROW;
+          clear_instr.opv_slot = clear_row == CLEAR_VECTOR1_ROW - 8'd1;
         end
         default: ;
       endcase
     end
   end
 
-  // scalar instructions leave from registers, taken from the queue a cycle ahead of their start
+  // Scalar instructions leave from registers two cycles ahead of their start, and the scalar unit
+  // registers them again, which keeps the dispatch logic and the long wires off its register file
+  // read. A program instruction is cancelled in the cycle before its start under the conditions
+  // that would have held back its dispatch a cycle later (a rescue or an abort).
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      scalar_issue <= 1'b0;
-      scalar_instr <= '0;
+      scalar_issue  <= 1'b0;
+      scalar_queued <= 1'b0;
+      scalar_instr  <= '0;
     end else begin
-      scalar_issue <= head_due[UNIT_SCALAR] | clear_issue;
+      scalar_issue  <= head_due[UNIT_SCALAR] | clear_issue;
+      scalar_queued <= head_due[UNIT_SCALAR];
       if (head_due[UNIT_SCALAR] || clear_issue)
         scalar_instr <= clear_issue ? clear_instr : head_word[UNIT_SCALAR];
+    end
+  end
+
+  assign scalar_cancel = scalar_queued & ~(running & ~aborting & ~rescue_accept);
+
+  // the start of an instruction in the unit, for the rescue test window and the stores
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      scalar_start        <= 1'b0;
+      scalar_start_sop    <= SOP_NOP;
+      scalar_start_count  <= '0;
+      scalar_start_select <= LDSEL_HEAD;
+      scalar_start_base   <= '0;
+    end else begin
+      scalar_start <= scalar_issue & ~scalar_cancel;
+      if (scalar_issue) begin
+        scalar_start_sop    <= scalar_instr.sop;
+        scalar_start_count  <= scalar_instr.n;
+        scalar_start_select <= scalar_instr.ldsel;
+        scalar_start_base   <= scalar_instr.lbase;
+      end
     end
   end
 
@@ -825,7 +862,7 @@ module sequencer
   assign scalar_head = load_head_word;
   assign load_start  = running & ~aborting & ~rescue_accept & load_head_valid & (load_head_segment == segment)
                        & (now + 12'sd2 >= $signed({1'b0, scalar_head.start}));
-  assign store_start = scalar_issue & (scalar_instr.sop == SOP_STB);
+  assign store_start = scalar_start & (scalar_start_sop == SOP_STB);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -860,9 +897,9 @@ module sequencer
       if (store_start) begin
         store_active <= 1'b1;
         store_index  <= '0;
-        store_count  <= scalar_instr.n;
-        store_select <= scalar_instr.ldsel;
-        store_base   <= scalar_instr.lbase;
+        store_count  <= scalar_start_count;
+        store_select <= scalar_start_select;
+        store_base   <= scalar_start_base;
         store_copy   <= role;
       end else if (store_active) begin
         store_index <= store_index + 4'd1;
@@ -1088,7 +1125,7 @@ module sequencer
   always_ff @(posedge clk) begin
     if (rst_n && !restart && !clearing) begin
       for (int unit = 0; unit < 3; unit++)
-        if (head_due[unit] && (now + ((unit < 2) ? LEAD : 12'sd1)) != $signed({1'b0, head_word[unit].start}))
+        if (head_due[unit] && (now + ((unit < 2) ? LEAD : SCALAR_LEAD)) != $signed({1'b0, head_word[unit].start}))
           $error("sequencer: unit %0d dispatched late, start %0d", unit, head_word[unit].start);
       for (int unit = 0; unit < 3; unit++)
         if (finish && !aborting && unit_waiting[unit])

@@ -9,6 +9,7 @@ module tb_scalar_unit #(
   logic             clk;
   logic             rst_n;
   logic             issue;
+  logic             cancel;
   instr_t           instr;
   logic             busy;
   logic [1:0]       lane_valid;
@@ -107,6 +108,7 @@ module tb_scalar_unit #(
   int          errors = 0;
   int          issued [16];
   int          combined = 0;
+  int          cancelled = 0;
   int          checked_writes = 0;
 
   // specification arithmetic
@@ -749,6 +751,7 @@ module tb_scalar_unit #(
     void'($urandom(seed));
     rst_n = 1'b0;
     issue = 1'b0;
+    cancel = 1'b0;
     instr = '0;
     lane_valid = '0;
     lane_acc = '0;
@@ -778,6 +781,7 @@ module tb_scalar_unit #(
       cycle++;
       check_cycle();
       issue = 1'b0;
+      cancel = 1'b0;
       instr = '0;
       lane_valid = '0;
       lane_instr = '0;
@@ -802,6 +806,20 @@ module tb_scalar_unit #(
           choice = pick(12);
           for (int attempt = 0; attempt < 8 && !issue; attempt++) try_issue(choice);
         end
+
+        // a cancelled issue, also while the unit is busy, must leave no trace
+        if (i >= 200 && !issue && $urandom % 16 == 0) begin
+          issue = 1'b1;
+          cancel = 1'b1;
+          instr.unit = UNIT_SCALAR;
+          instr.sop = sop_t'(1 + pick(12));
+          instr.n = 4'(pick(10));
+          instr.sa = 5'($urandom);
+          instr.sb = 5'($urandom);
+          instr.sc = 5'($urandom);
+          instr.sd = 5'($urandom);
+          cancelled++;
+        end
       end
     end
 
@@ -822,9 +840,8 @@ module tb_scalar_unit #(
     end
     $display("instructions by operation: %p", issued);
     if (errors == 0 && checked_writes > 0) begin
-      $display("PASS scalar_unit, %0d lanes, issue lead %0d: %0d writes, %0d combine rows, %0d instructions", LANES,
-               ISSUE_LEAD, checked_writes, combined,
-               issued.sum());
+      $display("PASS scalar_unit, %0d lanes, issue lead %0d: %0d writes, %0d combine rows, %0d instructions, %0d cancelled",
+               LANES, ISSUE_LEAD, checked_writes, combined, issued.sum(), cancelled);
     end else begin
       $display("FAIL scalar_unit %0d errors", errors);
     end
