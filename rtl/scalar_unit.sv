@@ -181,6 +181,7 @@ module scalar_unit
   /* verilator lint_on UNUSEDSIGNAL */
   logic [47:0] operand_a;
   logic [47:0] operand_b;
+  logic [31:0] converted_b;
   logic [1:0][3:0] convert_shift;
 
   always_comb begin
@@ -208,24 +209,24 @@ module scalar_unit
       control_1 <= '0;
       operand_a <= '0;
       operand_b <= '0;
+      converted_b <= '0;
       convert_shift <= '0;
     end else begin
       control_1 <= control_0;
       operand_a <= current.sop == SOP_LDR ? sample_to_word(regressor_entry) : read_a;
       operand_b <= read_b;
+      converted_b <= {to_op16(sign_extend(read_b[47:24]), 4'd1 << control_0.expo),
+                      to_op16(sign_extend(read_b[23:0]), 4'd1 << control_0.expo)};
       convert_shift <= {2{4'd1 << control_0.expo}};
     end
   end
 
   // stage 1: conversions, adder, bank access, check
-  logic [31:0] converted_b;
+  // The product's OP16 operand is converted in stage 0, after the register read, so that
+  // stage 1 holds only the multiplier. The vector entries are converted here, and take the
+  // exponent as one-hot copies, one per part, so that their shift is an AND-OR from flip-flops.
   logic [31:0] vector_value;
   logic [47:0] result_1;
-
-  // the OP16 conversions take the exponent as one-hot copies, one per part, so
-  // their shift is an AND-OR straight from flip-flops
-  assign converted_b = {to_op16(sign_extend(operand_b[47:24]), convert_shift[1]),
-                        to_op16(sign_extend(operand_b[23:0]), convert_shift[0])};
 
   // operand vector entries take the sign changes exactly, before the conversion
   always_comb begin
@@ -538,6 +539,7 @@ module scalar_unit
   logic [1:0][95:0] combine_acc_1;
   logic             split_addend;
   logic [4:0]       shared_index;
+  logic [1:0]       combine_lanes;
 
   always_comb begin
     lane_dest_index[0] = lane_instr.sdst + lane_row;
@@ -549,6 +551,10 @@ module scalar_unit
   // a split row with an addend, and the program checks report it if one does.
   assign split_addend = lane_valid[1] && LANES > 1 && lane_instr.dest == DEST_SPLIT && lane_instr.ssign != SSIGN_NONE;
   assign shared_index = split_addend ? lane_addend_index[1] : control_1.sc;
+
+  // a lane's result is registered as zero when it does not take part, so that the sum
+  // starts from the flip-flops alone
+  assign combine_lanes = lane_valid & 2'((1 << LANES) - 1);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -564,11 +570,13 @@ module scalar_unit
     end else begin
       combine_valid_1 <= |lane_valid && (lane_instr.dest == DEST_SUM || lane_instr.dest == DEST_SPLIT);
       combine_split_1 <= lane_instr.dest == DEST_SPLIT;
-      combine_lanes_1 <= lane_valid & 2'((1 << LANES) - 1);
+      combine_lanes_1 <= combine_lanes;
       combine_use_1 <= {4{lane_instr.ssign == SSIGN_PLUS || lane_instr.ssign == SSIGN_MINUS}};
       combine_invert_1 <= {4{lane_instr.ssign == SSIGN_MINUS}};
       combine_dest_1 <= lane_dest_index;
-      combine_acc_1 <= lane_acc;
+      for (int l = 0; l < 2; l++) begin
+        combine_acc_1[l] <= combine_lanes[l] ? lane_acc[l] : '0;
+      end
       combine_addend_1 <= lane_addend;
       shared_addend <= scalar[shared_index];
     end
@@ -590,8 +598,8 @@ module scalar_unit
       logic [49:0] addend;
       logic [49:0] constant;
 
-      assign own = combine_lanes_1[l] ? 50'($signed(combine_acc_1[l][48 * part +: 48])) : 50'd0;
-      assign other = (l == 0 && !combine_split_1 && combine_lanes_1[1]) ? 50'($signed(combine_acc_1[1][48 * part +: 48])) : 50'd0;
+      assign own = 50'($signed(combine_acc_1[l][48 * part +: 48]));
+      assign other = (l == 0 && !combine_split_1) ? 50'($signed(combine_acc_1[1][48 * part +: 48])) : 50'd0;
 
       // subtracting the addend adds its complement and one. The sign is decoded
       // into a pair of flags for each lane and part, to keep their fanout small.
