@@ -23,6 +23,7 @@ module mac_lane
   // two 16 x 24 products and an addend shifted by 15 stay below 2^40 in magnitude,
   // so one 41-bit carry-save sum holds each part exactly.
   localparam int WIDTH = 41;
+  localparam int SHIFTED = WIDTH + 3;
   localparam int ROWS = 9;
 
   for (genvar s = 0; s < 2; s++) begin : g_slot
@@ -155,39 +156,38 @@ module mac_lane
       end
     end
 
-    // stage 2: carry-propagate add
-    logic [WIDTH-1:0] product_real;
-    logic [WIDTH-1:0] product_imag;
-
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        product_real <= '0;
-        product_imag <= '0;
-      end else begin
-        product_real <= sum_real + carry_real;
-        product_imag <= sum_imag + carry_imag;
-      end
-    end
-
     // control alongside the multiplier stages
     logic [1:0] valid_q;
     logic [1:0] first_q;
     logic [1:0] last_q;
-    logic [1:0] shift_q [2];
+    logic [1:0] shift_q;
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         valid_q <= '0;
         first_q <= '0;
         last_q <= '0;
-        shift_q[0] <= '0;
-        shift_q[1] <= '0;
+        shift_q <= '0;
       end else begin
         valid_q <= {valid_q[0], valid[s]};
         first_q <= {first_q[0], first[s]};
         last_q <= {last_q[0], last[s]};
-        shift_q[0] <= shift;
-        shift_q[1] <= shift_q[0];
+        shift_q <= shift;
+      end
+    end
+
+    // stage 2: carry-propagate add, then the exponent shift, which keeps the shift
+    // and its wide select out of the accumulate stage
+    logic [SHIFTED-1:0] product_real;
+    logic [SHIFTED-1:0] product_imag;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        product_real <= '0;
+        product_imag <= '0;
+      end else begin
+        product_real <= shift_product(sum_real + carry_real, shift_q);
+        product_imag <= shift_product(sum_imag + carry_imag, shift_q);
       end
     end
 
@@ -197,8 +197,8 @@ module mac_lane
     logic [47:0] next_real;
     logic [47:0] next_imag;
 
-    assign next_real = (first_q[1] ? 48'd0 : acc_real) + shift_product(product_real, shift_q[1]);
-    assign next_imag = (first_q[1] ? 48'd0 : acc_imag) + shift_product(product_imag, shift_q[1]);
+    assign next_real = (first_q[1] ? 48'd0 : acc_real) + 48'($signed(product_real));
+    assign next_imag = (first_q[1] ? 48'd0 : acc_imag) + 48'($signed(product_imag));
 
     // The bank word is rounded and saturated from the new sum and leaves from its own
     // register, because it crosses the block to the far banks with no logic after it.
@@ -228,9 +228,9 @@ module mac_lane
     assign result_word[s] = word;
   end
 
-  function automatic logic [47:0] shift_product(input logic [WIDTH-1:0] product, input logic [1:0] shift);
-    logic [47:0] wide;
-    wide = 48'($signed(product));
+  function automatic logic [SHIFTED-1:0] shift_product(input logic [WIDTH-1:0] product, input logic [1:0] shift);
+    logic [SHIFTED-1:0] wide;
+    wide = SHIFTED'($signed(product));
     return wide << shift;
   endfunction
 
