@@ -803,6 +803,8 @@ module sequencer
   // scalar loads and stores
   // Loads read bank cycle s+i and stores write bank cycle s+i+2 of an instruction that starts
   // at s, so the load addresses are issued from the queue head a cycle ahead of the instruction.
+  // Each element's bank and row are registered with the previous element, to keep the address
+  // adder off the paths to the far banks.
   typedef struct packed {
     logic [2:0] bank;
     logic [7:0] row;
@@ -872,7 +874,9 @@ module sequencer
       load_select  <= LDSEL_HEAD;
       load_base    <= '0;
       load_copy    <= 1'b0;
+      load_word    <= '0;
       store_copy   <= 1'b0;
+      store_word   <= '0;
       store_active <= 1'b0;
       store_index  <= '0;
       store_count  <= '0;
@@ -889,8 +893,10 @@ module sequencer
         load_select <= scalar_head.ldsel;
         load_base   <= scalar_head.lbase;
         load_copy   <= role;
+        load_word   <= channel_bank_address(scalar_head.ldsel, scalar_head.lbase, 4'd0, role);
       end else if (load_active) begin
         load_index <= load_index + 4'd1;
+        load_word  <= channel_bank_address(load_select, load_base, load_index + 4'd1, load_copy);
         if (load_index + 4'd1 >= load_count)
           load_active <= 1'b0;
       end
@@ -901,16 +907,16 @@ module sequencer
         store_select <= scalar_start_select;
         store_base   <= scalar_start_base;
         store_copy   <= role;
+        store_word   <= channel_bank_address(scalar_start_select, scalar_start_base, 4'd0, role);
       end else if (store_active) begin
         store_index <= store_index + 4'd1;
+        store_word  <= channel_bank_address(store_select, store_base, store_index + 4'd1, store_copy);
         if (store_index + 4'd1 >= store_count)
           store_active <= 1'b0;
       end
     end
   end
 
-  assign load_word  = channel_bank_address(load_select, load_base, load_index, load_copy);
-  assign store_word = channel_bank_address(store_select, store_base, store_index, store_copy);
   assign load_bank  = load_word.bank;
   assign store_bank = store_word.bank;
   assign load_row   = load_word.row;
