@@ -16,7 +16,7 @@ MAX_WORDS = 127
 # early the first word of a segment is taken to be fetched
 QUEUE_DEPTH = 2
 VECTOR_DISPATCH = 3
-SCALAR_DISPATCH = 1
+SCALAR_DISPATCH = 2
 LOAD_DISPATCH = 2
 FETCH_AHEAD = 9
 
