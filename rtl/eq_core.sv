@@ -202,8 +202,7 @@ module eq_core
   end
 
   scalar_unit #(
-    .LANES      (LANES),
-    .ISSUE_LEAD (1)
+    .LANES (LANES)
   ) u_scalar (
     .clk               (clk),
     .rst_n             (rst_n),

@@ -2,7 +2,6 @@ module scalar_unit
   import eq_pkg::*;
 #(
   parameter int LANES = 2,
-  parameter int ISSUE_LEAD = 0,
   parameter logic [23:0] GAMMA_DEFAULT = 24'h100000
 ) (
   input  logic             clk,
@@ -47,28 +46,22 @@ module scalar_unit
     assign opv_read_data[s] = opv_read_index[s] < 4'd9 ? operand[s][opv_read_index[s]] : 32'd0;
   end
 
-  // with ISSUE_LEAD = 1 the sequencer dispatches an instruction one cycle
-  // before its start and the unit registers it, so that the dispatch logic
-  // and the register file read are in different cycles. An issue with cancel
-  // high is dropped.
+  // The sequencer issues an instruction one cycle before its start and the unit
+  // registers it, so that the dispatch logic and the register file read are in
+  // different cycles. An issue with cancel high is dropped.
   logic   start_issue;
   instr_t start_instr;
 
-  if (ISSUE_LEAD == 1) begin : g_issue_register
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        start_issue <= 1'b0;
-        start_instr <= '0;
-      end else begin
-        start_issue <= issue & ~cancel;
-        if (issue) begin
-          start_instr <= instr;
-        end
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      start_issue <= 1'b0;
+      start_instr <= '0;
+    end else begin
+      start_issue <= issue & ~cancel;
+      if (issue) begin
+        start_instr <= instr;
       end
     end
-  end else begin : g_issue_direct
-    assign start_issue = issue & ~cancel;
-    assign start_instr = instr;
   end
 
   // element sequencing
@@ -105,12 +98,11 @@ module scalar_unit
     end
   end
 
-  // operand reads, stage 0; the addresses of later elements are kept ready
-  // so that no adder lies between the issue and the register file
+  // operand reads, stage 0; the read addresses are registers, loaded from the
+  // issue for the first element and stepped for the later ones, so that the
+  // register file read starts from flip-flops
   logic [4:0]  read_a_address;
   logic [4:0]  read_b_address;
-  logic [4:0]  next_a_address;
-  logic [4:0]  next_b_address;
   logic [47:0] read_a;
   logic [47:0] read_b;
 
@@ -123,19 +115,19 @@ module scalar_unit
     return ib ? 5'd1 : 5'd0;
   endfunction
 
-  assign read_a_address = start_issue ? start_instr.sa : next_a_address;
-  assign read_b_address = start_issue ? (start_instr.sop == SOP_OPV ? start_instr.sa : start_instr.sb) : next_b_address;
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      next_a_address <= '0;
-      next_b_address <= '0;
+      read_a_address <= '0;
+      read_b_address <= '0;
+    end else if (issue && !cancel) begin
+      read_a_address <= instr.sa;
+      read_b_address <= instr.sop == SOP_OPV ? instr.sa : instr.sb;
     end else if (start_issue) begin
-      next_a_address <= start_instr.sa + step_a(start_instr.sop, start_instr.ia);
-      next_b_address <= (start_instr.sop == SOP_OPV ? start_instr.sa : start_instr.sb) + step_b(start_instr.sop, start_instr.ia, start_instr.ib);
+      read_a_address <= read_a_address + step_a(start_instr.sop, start_instr.ia);
+      read_b_address <= read_b_address + step_b(start_instr.sop, start_instr.ia, start_instr.ib);
     end else if (active) begin
-      next_a_address <= next_a_address + step_a(held.sop, held.ia);
-      next_b_address <= next_b_address + step_b(held.sop, held.ia, held.ib);
+      read_a_address <= read_a_address + step_a(held.sop, held.ia);
+      read_b_address <= read_b_address + step_b(held.sop, held.ia, held.ib);
     end
   end
 
@@ -759,7 +751,7 @@ module scalar_unit
     end
   end
 
-  assign busy_next = (ISSUE_LEAD == 1 && issue && !cancel) || active_next || element_valid || control_1.valid
+  assign busy_next = (issue && !cancel) || active_next || element_valid || control_1.valid
                   || |recip_pending[8:1] || recip_start
                   || |load_pending[3:2] || (control_1.valid && control_1.write && control_1.sop == SOP_LDB)
                   || load_arrived[1] || bank_read_valid
@@ -877,7 +869,7 @@ module scalar_unit
     if (rst_n && split_addend && control_1.valid && control_1.first && control_1.sop == SOP_MAC) begin
       $error("scalar_unit: MAC addend read in the cycle of a split row's lane 1 addend");
     end
-    if (rst_n && busy_q != ((ISSUE_LEAD == 1 && start_issue) || active || control_1.valid || control_2.valid || |recip_pending
+    if (rst_n && busy_q != (start_issue || active || control_1.valid || control_2.valid || |recip_pending
                             || |load_pending || |load_arrived || combine_valid_1 || |combine_write_2)) begin
       $error("scalar_unit: busy register differs from the pipeline's valid flags");
     end

@@ -3,7 +3,7 @@ set -uo pipefail
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 build=${BUILD:-$root/build/unit_arith}
-tests=${*:-booth_multiplier mac_lane recip_unit slicer scalar_unit scalar_unit_one_lane scalar_unit_issue_lead}
+tests=${*:-booth_multiplier mac_lane recip_unit slicer scalar_unit scalar_unit_one_lane}
 seed=${SEED:-1}
 passed=0
 failed=0
@@ -23,10 +23,6 @@ for test in $tests; do
     scalar_unit_one_lane)
       unit=scalar_unit
       parameters=-GLANES=1
-      ;;
-    scalar_unit_issue_lead)
-      unit=scalar_unit
-      parameters=-GISSUE_LEAD=1
       ;;
   esac
 

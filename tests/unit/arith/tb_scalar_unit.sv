@@ -1,10 +1,12 @@
 /* verilator lint_off WIDTHEXPAND */
 /* verilator lint_off WIDTHTRUNC */
 module tb_scalar_unit #(
-  parameter int LANES = 2,
-  parameter int ISSUE_LEAD = 0
+  parameter int LANES = 2
 );
   import eq_pkg::*;
+
+  // an instruction starts in the cycle after its issue
+  localparam int ISSUE_LEAD = 1;
 
   logic             clk;
   logic             rst_n;
@@ -37,7 +39,7 @@ module tb_scalar_unit #(
   logic [23:0]      gamma_value;
   logic [47:0]      decision_word;
 
-  scalar_unit #(.LANES(LANES), .ISSUE_LEAD(ISSUE_LEAD)) dut (.*);
+  scalar_unit #(.LANES(LANES)) dut (.*);
 
   initial clk = 1'b0;
   always #1 clk = ~clk;
@@ -840,8 +842,8 @@ module tb_scalar_unit #(
     end
     $display("instructions by operation: %p", issued);
     if (errors == 0 && checked_writes > 0) begin
-      $display("PASS scalar_unit, %0d lanes, issue lead %0d: %0d writes, %0d combine rows, %0d instructions, %0d cancelled",
-               LANES, ISSUE_LEAD, checked_writes, combined, issued.sum(), cancelled);
+      $display("PASS scalar_unit, %0d lanes: %0d writes, %0d combine rows, %0d instructions, %0d cancelled",
+               LANES, checked_writes, combined, issued.sum(), cancelled);
     end else begin
       $display("FAIL scalar_unit %0d errors", errors);
     end
