@@ -58,6 +58,7 @@ module eq_core
   logic [1:0]                  result_valid;
 
   logic                        scalar_issue;
+  logic                        scalar_cancel;
   instr_t                      scalar_instr;
   logic                        scalar_busy;
   logic                        combine_valid;
@@ -129,6 +130,7 @@ module eq_core
     .pipe_active            (pipe_active),
     .result_word            (result_word),
     .scalar_issue           (scalar_issue),
+    .scalar_cancel          (scalar_cancel),
     .scalar_instr           (scalar_instr),
     .scalar_busy            (scalar_busy),
     .combine_valid          (combine_valid),
@@ -205,6 +207,7 @@ module eq_core
     .clk               (clk),
     .rst_n             (rst_n),
     .issue             (scalar_issue),
+    .cancel            (scalar_cancel),
     .instr             (scalar_instr),
     .busy              (scalar_busy),
     .lane_valid        (lane_valid),
@@ -215,8 +218,6 @@ module eq_core
     .opv_read_data     (opv_read_data),
     .bank_request      (scalar_bank_request),
     .bank_write        (scalar_bank_write),
-    .bank_lane         (),
-    .bank_address      (),
     .bank_write_data   (scalar_bank_write_data),
     .bank_read_valid   (scalar_bank_read_valid),
     .bank_read_data    (scalar_bank_read_data),

@@ -2,12 +2,12 @@ module scalar_unit
   import eq_pkg::*;
 #(
   parameter int LANES = 2,
-  parameter int ISSUE_LEAD = 0,
   parameter logic [23:0] GAMMA_DEFAULT = 24'h100000
 ) (
   input  logic             clk,
   input  logic             rst_n,
   input  logic             issue,
+  input  logic             cancel,
   input  instr_t           instr,
   output logic             busy,
   input  logic [1:0]       lane_valid,
@@ -20,8 +20,6 @@ module scalar_unit
   output logic [1:0][31:0] opv_read_data,
   output logic             bank_request,
   output logic             bank_write,
-  output logic             bank_lane,
-  output logic [9:0]       bank_address,
   output logic [47:0]      bank_write_data,
   input  logic             bank_read_valid,
   input  logic [47:0]      bank_read_data,
@@ -48,27 +46,22 @@ module scalar_unit
     assign opv_read_data[s] = opv_read_index[s] < 4'd9 ? operand[s][opv_read_index[s]] : 32'd0;
   end
 
-  // with ISSUE_LEAD = 1 the sequencer dispatches an instruction one cycle
-  // before its start and the unit registers it, so that the dispatch logic
-  // and the register file read are in different cycles.
+  // The sequencer issues an instruction one cycle before its start and the unit
+  // registers it, so that the dispatch logic and the register file read are in
+  // different cycles. An issue with cancel high is dropped.
   logic   start_issue;
   instr_t start_instr;
 
-  if (ISSUE_LEAD == 1) begin : g_issue_register
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        start_issue <= 1'b0;
-        start_instr <= '0;
-      end else begin
-        start_issue <= issue;
-        if (issue) begin
-          start_instr <= instr;
-        end
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      start_issue <= 1'b0;
+      start_instr <= '0;
+    end else begin
+      start_issue <= issue & ~cancel;
+      if (issue) begin
+        start_instr <= instr;
       end
     end
-  end else begin : g_issue_direct
-    assign start_issue = issue;
-    assign start_instr = instr;
   end
 
   // element sequencing
@@ -105,12 +98,11 @@ module scalar_unit
     end
   end
 
-  // operand reads, stage 0; the addresses of later elements are kept ready
-  // so that no adder lies between the issue and the register file
+  // operand reads, stage 0; the read addresses are registers, loaded from the
+  // issue for the first element and stepped for the later ones, so that the
+  // register file read starts from flip-flops
   logic [4:0]  read_a_address;
   logic [4:0]  read_b_address;
-  logic [4:0]  next_a_address;
-  logic [4:0]  next_b_address;
   logic [47:0] read_a;
   logic [47:0] read_b;
 
@@ -123,19 +115,19 @@ module scalar_unit
     return ib ? 5'd1 : 5'd0;
   endfunction
 
-  assign read_a_address = start_issue ? start_instr.sa : next_a_address;
-  assign read_b_address = start_issue ? (start_instr.sop == SOP_OPV ? start_instr.sa : start_instr.sb) : next_b_address;
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      next_a_address <= '0;
-      next_b_address <= '0;
+      read_a_address <= '0;
+      read_b_address <= '0;
+    end else if (issue && !cancel) begin
+      read_a_address <= instr.sa;
+      read_b_address <= instr.sop == SOP_OPV ? instr.sa : instr.sb;
     end else if (start_issue) begin
-      next_a_address <= start_instr.sa + step_a(start_instr.sop, start_instr.ia);
-      next_b_address <= (start_instr.sop == SOP_OPV ? start_instr.sa : start_instr.sb) + step_b(start_instr.sop, start_instr.ia, start_instr.ib);
+      read_a_address <= read_a_address + step_a(start_instr.sop, start_instr.ia);
+      read_b_address <= read_b_address + step_b(start_instr.sop, start_instr.ia, start_instr.ib);
     end else if (active) begin
-      next_a_address <= next_a_address + step_a(held.sop, held.ia);
-      next_b_address <= next_b_address + step_b(held.sop, held.ia, held.ib);
+      read_a_address <= read_a_address + step_a(held.sop, held.ia);
+      read_b_address <= read_b_address + step_b(held.sop, held.ia, held.ib);
     end
   end
 
@@ -172,8 +164,6 @@ module scalar_unit
     logic [1:0] expo;
     logic       opv_slot;
     logic [3:0] opv_index;
-    logic       lane;
-    logic [9:0] address;
   } control_t;
 
   control_t    control_0;
@@ -183,6 +173,7 @@ module scalar_unit
   /* verilator lint_on UNUSEDSIGNAL */
   logic [47:0] operand_a;
   logic [47:0] operand_b;
+  logic [31:0] converted_b;
   logic [1:0][3:0] convert_shift;
 
   always_comb begin
@@ -203,7 +194,6 @@ module scalar_unit
     control_0.opv_slot = current.opv_slot;
     vector_index = 5'(current.opv_index) + 5'(index);
     control_0.opv_index = 4'(vector_index >= 5'd9 ? vector_index - 5'd9 : vector_index);
-    {control_0.lane, control_0.address} = channel_address(index, current.ldsel, current.lbase);
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -211,24 +201,24 @@ module scalar_unit
       control_1 <= '0;
       operand_a <= '0;
       operand_b <= '0;
+      converted_b <= '0;
       convert_shift <= '0;
     end else begin
       control_1 <= control_0;
       operand_a <= current.sop == SOP_LDR ? sample_to_word(regressor_entry) : read_a;
       operand_b <= read_b;
+      converted_b <= {to_op16(sign_extend(read_b[47:24]), 4'd1 << control_0.expo),
+                      to_op16(sign_extend(read_b[23:0]), 4'd1 << control_0.expo)};
       convert_shift <= {2{4'd1 << control_0.expo}};
     end
   end
 
   // stage 1: conversions, adder, bank access, check
-  logic [31:0] converted_b;
+  // The product's OP16 operand is converted in stage 0, after the register read, so that
+  // stage 1 holds only the multiplier. The vector entries are converted here, and take the
+  // exponent as one-hot copies, one per part, so that their shift is an AND-OR from flip-flops.
   logic [31:0] vector_value;
   logic [47:0] result_1;
-
-  // the OP16 conversions take the exponent as one-hot copies, one per part, so
-  // their shift is an AND-OR straight from flip-flops
-  assign converted_b = {to_op16(sign_extend(operand_b[47:24]), convert_shift[1]),
-                        to_op16(sign_extend(operand_b[23:0]), convert_shift[0])};
 
   // operand vector entries take the sign changes exactly, before the conversion
   always_comb begin
@@ -255,12 +245,10 @@ module scalar_unit
     endcase
   end
 
-  // the sequencer addresses the loads itself, ahead of their issue, and
-  // returns their data two cycles after issue; only stores leave here
+  // The sequencer addresses loads and stores itself, from the same instruction, and
+  // returns load data two cycles after issue; only the store data leaves here.
   assign bank_request = control_1.valid && control_1.write && control_1.sop == SOP_STB;
   assign bank_write = 1'b1;
-  assign bank_lane = control_1.lane;
-  assign bank_address = control_1.address;
   assign bank_write_data = operand_a;
 
   // S[c] of a MAC, read with its first element one cycle after issue through
@@ -543,6 +531,7 @@ module scalar_unit
   logic [1:0][95:0] combine_acc_1;
   logic             split_addend;
   logic [4:0]       shared_index;
+  logic [1:0]       combine_lanes;
 
   always_comb begin
     lane_dest_index[0] = lane_instr.sdst + lane_row;
@@ -554,6 +543,10 @@ module scalar_unit
   // a split row with an addend, and the program checks report it if one does.
   assign split_addend = lane_valid[1] && LANES > 1 && lane_instr.dest == DEST_SPLIT && lane_instr.ssign != SSIGN_NONE;
   assign shared_index = split_addend ? lane_addend_index[1] : control_1.sc;
+
+  // a lane's result is registered as zero when it does not take part, so that the sum
+  // starts from the flip-flops alone
+  assign combine_lanes = lane_valid & 2'((1 << LANES) - 1);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -569,11 +562,13 @@ module scalar_unit
     end else begin
       combine_valid_1 <= |lane_valid && (lane_instr.dest == DEST_SUM || lane_instr.dest == DEST_SPLIT);
       combine_split_1 <= lane_instr.dest == DEST_SPLIT;
-      combine_lanes_1 <= lane_valid & 2'((1 << LANES) - 1);
+      combine_lanes_1 <= combine_lanes;
       combine_use_1 <= {4{lane_instr.ssign == SSIGN_PLUS || lane_instr.ssign == SSIGN_MINUS}};
       combine_invert_1 <= {4{lane_instr.ssign == SSIGN_MINUS}};
       combine_dest_1 <= lane_dest_index;
-      combine_acc_1 <= lane_acc;
+      for (int l = 0; l < 2; l++) begin
+        combine_acc_1[l] <= combine_lanes[l] ? lane_acc[l] : '0;
+      end
       combine_addend_1 <= lane_addend;
       shared_addend <= scalar[shared_index];
     end
@@ -595,8 +590,8 @@ module scalar_unit
       logic [49:0] addend;
       logic [49:0] constant;
 
-      assign own = combine_lanes_1[l] ? 50'($signed(combine_acc_1[l][48 * part +: 48])) : 50'd0;
-      assign other = (l == 0 && !combine_split_1 && combine_lanes_1[1]) ? 50'($signed(combine_acc_1[1][48 * part +: 48])) : 50'd0;
+      assign own = 50'($signed(combine_acc_1[l][48 * part +: 48]));
+      assign other = (l == 0 && !combine_split_1) ? 50'($signed(combine_acc_1[1][48 * part +: 48])) : 50'd0;
 
       // subtracting the addend adds its complement and one. The sign is decoded
       // into a pair of flags for each lane and part, to keep their fanout small.
@@ -756,7 +751,7 @@ module scalar_unit
     end
   end
 
-  assign busy_next = (ISSUE_LEAD == 1 && issue) || active_next || element_valid || control_1.valid
+  assign busy_next = (issue && !cancel) || active_next || element_valid || control_1.valid
                   || |recip_pending[8:1] || recip_start
                   || |load_pending[3:2] || (control_1.valid && control_1.write && control_1.sop == SOP_LDB)
                   || load_arrived[1] || bank_read_valid
@@ -849,28 +844,6 @@ module scalar_unit
     return sum_2 + {carry_2, 1'b0};
   endfunction
 
-  // lane and lane address of a channel's head tap, last tap or index word
-  function automatic logic [10:0] channel_address(input logic [3:0] channel, input ldsel_t select, input logic [9:0] base);
-    logic       lane;
-    logic [3:0] local_index;
-    logic [5:0] head;
-    logic [5:0] offset;
-    if (LANES == 1) begin
-      lane = 1'b0;
-      local_index = channel;
-    end else begin
-      lane = channel >= 4'd5;
-      local_index = channel >= 4'd5 ? channel - 4'd5 : channel;
-    end
-    head = {local_index, 2'd0};
-    case (select)
-      LDSEL_HEAD: offset = head;
-      LDSEL_TAIL: offset = head + (channel == 4'd8 ? 6'd7 : 6'd3);
-      default: offset = 6'(local_index);
-    endcase
-    return {lane, base + 10'(offset)};
-  endfunction
-
 `ifndef SYNTHESIS
   // program checks
   // checked out of reset only, since the registers start random
@@ -896,7 +869,7 @@ module scalar_unit
     if (rst_n && split_addend && control_1.valid && control_1.first && control_1.sop == SOP_MAC) begin
       $error("scalar_unit: MAC addend read in the cycle of a split row's lane 1 addend");
     end
-    if (rst_n && busy_q != ((ISSUE_LEAD == 1 && start_issue) || active || control_1.valid || control_2.valid || |recip_pending
+    if (rst_n && busy_q != (start_issue || active || control_1.valid || control_2.valid || |recip_pending
                             || |load_pending || |load_arrived || combine_valid_1 || |combine_write_2)) begin
       $error("scalar_unit: busy register differs from the pipeline's valid flags");
     end

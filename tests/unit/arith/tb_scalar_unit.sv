@@ -1,14 +1,17 @@
 /* verilator lint_off WIDTHEXPAND */
 /* verilator lint_off WIDTHTRUNC */
 module tb_scalar_unit #(
-  parameter int LANES = 2,
-  parameter int ISSUE_LEAD = 0
+  parameter int LANES = 2
 );
   import eq_pkg::*;
+
+  // an instruction starts in the cycle after its issue
+  localparam int ISSUE_LEAD = 1;
 
   logic             clk;
   logic             rst_n;
   logic             issue;
+  logic             cancel;
   instr_t           instr;
   logic             busy;
   logic [1:0]       lane_valid;
@@ -19,8 +22,6 @@ module tb_scalar_unit #(
   logic [1:0][31:0] opv_read_data;
   logic             bank_request;
   logic             bank_write;
-  logic             bank_lane;
-  logic [9:0]       bank_address;
   logic [47:0]      bank_write_data;
   logic             bank_read_valid;
   logic [47:0]      bank_read_data;
@@ -38,7 +39,7 @@ module tb_scalar_unit #(
   logic [23:0]      gamma_value;
   logic [47:0]      decision_word;
 
-  scalar_unit #(.LANES(LANES), .ISSUE_LEAD(ISSUE_LEAD)) dut (.*);
+  scalar_unit #(.LANES(LANES)) dut (.*);
 
   initial clk = 1'b0;
   always #1 clk = ~clk;
@@ -109,6 +110,7 @@ module tb_scalar_unit #(
   int          errors = 0;
   int          issued [16];
   int          combined = 0;
+  int          cancelled = 0;
   int          checked_writes = 0;
 
   // specification arithmetic
@@ -710,16 +712,14 @@ module tb_scalar_unit #(
     if (expect_request) begin
       request_t entry;
       entry = requests.pop_front();
-      if (bank_write !== entry.write || bank_lane !== entry.lane || bank_address !== entry.address
-          || (entry.write && bank_write_data !== entry.data)) begin
+      if (bank_write !== entry.write || (entry.write && bank_write_data !== entry.data)) begin
         errors++;
-        if (errors <= 20) $display("MISMATCH cycle %0d bank request %b %b %h %h expected %b %b %h %h", cycle,
-                                   bank_write, bank_lane, bank_address, bank_write_data,
-                                   entry.write, entry.lane, entry.address, entry.data);
+        if (errors <= 20) $display("MISMATCH cycle %0d bank request %b %h expected %b %h", cycle,
+                                   bank_write, bank_write_data, entry.write, entry.data);
       end
-    end
-    if (bank_request && bank_write) begin
-      memory[bank_lane][bank_address] = bank_write_data;
+      if (bank_write) begin
+        memory[entry.lane][entry.address] = bank_write_data;
+      end
     end
     if (bank_request && !bank_write) begin
       errors++;
@@ -753,6 +753,7 @@ module tb_scalar_unit #(
     void'($urandom(seed));
     rst_n = 1'b0;
     issue = 1'b0;
+    cancel = 1'b0;
     instr = '0;
     lane_valid = '0;
     lane_acc = '0;
@@ -782,6 +783,7 @@ module tb_scalar_unit #(
       cycle++;
       check_cycle();
       issue = 1'b0;
+      cancel = 1'b0;
       instr = '0;
       lane_valid = '0;
       lane_instr = '0;
@@ -806,6 +808,20 @@ module tb_scalar_unit #(
           choice = pick(12);
           for (int attempt = 0; attempt < 8 && !issue; attempt++) try_issue(choice);
         end
+
+        // a cancelled issue, also while the unit is busy, must leave no trace
+        if (i >= 200 && !issue && $urandom % 16 == 0) begin
+          issue = 1'b1;
+          cancel = 1'b1;
+          instr.unit = UNIT_SCALAR;
+          instr.sop = sop_t'(1 + pick(12));
+          instr.n = 4'(pick(10));
+          instr.sa = 5'($urandom);
+          instr.sb = 5'($urandom);
+          instr.sc = 5'($urandom);
+          instr.sd = 5'($urandom);
+          cancelled++;
+        end
       end
     end
 
@@ -826,9 +842,8 @@ module tb_scalar_unit #(
     end
     $display("instructions by operation: %p", issued);
     if (errors == 0 && checked_writes > 0) begin
-      $display("PASS scalar_unit, %0d lanes, issue lead %0d: %0d writes, %0d combine rows, %0d instructions", LANES,
-               ISSUE_LEAD, checked_writes, combined,
-               issued.sum());
+      $display("PASS scalar_unit, %0d lanes: %0d writes, %0d combine rows, %0d instructions, %0d cancelled",
+               LANES, checked_writes, combined, issued.sum(), cancelled);
     end else begin
       $display("FAIL scalar_unit %0d errors", errors);
     end
