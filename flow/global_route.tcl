@@ -2,10 +2,13 @@ source flow/setup.tcl
 load_stage 9_clock_tree
 
 # routing layers
-# Metal1 is left to the cells' pins and TopMetal2 to the chip. The adjustment keeps three tenths of each
-# layer's tracks back for detailed routing, which on this kit shortened detailed routing.
+# Metal1 is left to the cells' pins and TopMetal2 to the chip. The adjustment keeps three tenths of the
+# tracks of Metal2 to Metal4 back for detailed routing, which on this kit shortened detailed routing.
+# Metal5 keeps only a tenth back: it carries no cell pins, and in the lane band, where the eight banks'
+# buses run east-west beside the scalar unit, it is the second horizontal layer after Metal3.
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-set_global_routing_layer_adjustment Metal2-Metal5 0.3
+set_global_routing_layer_adjustment Metal2-Metal4 0.3
+set_global_routing_layer_adjustment Metal5 0.1
 global_route -congestion_report_file $build/10_congestion.rpt
 
 # repair on global-route parasitics
