@@ -2,16 +2,17 @@ source flow/setup.tcl
 load_stage 11_detail_route
 
 # electrical margin
-# Sign-off reads the slow corner's wires 12% heavier than this extraction and allows 300 fF at a pin, so the
-# repair holds pins to 265 fF. Set for the whole flow, the tighter limit doubled the buffers of global
-# routing and its congestion.
+# Sign-off reads the slow corner's wires 12% heavier than this extraction and allows 300 fF at a pin and
+# the library's 2.507 ns of slew, so the repair holds pins to 265 fF and 2.2 ns. Set for the whole flow,
+# the tighter capacitance doubled the buffers of global routing and its congestion.
 set_max_capacitance 0.265 [current_design]
+set_max_transition 2.2 [current_design]
 
 # timing repair on extracted wires
 # The kit's pattern rules are nominal, and sign-off takes the slow corner's wire capacitance 12% above
-# them, so setup is repaired with 0.1 ns in hand. Each round routes and extracts the touched nets again.
+# them; its setup came out 0.09 ns below this extraction's, so setup is repaired with 0.2 ns in hand. Each round routes and extracts the touched nets again.
 set rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-repair_routed_timing -setup_margin 0.1 -hold_margin 0.05 -extract_args [list -ext_model_file $rules] \
+repair_routed_timing -setup_margin 0.2 -hold_margin 0.05 -extract_args [list -ext_model_file $rules] \
   -route_args [list -output_drc $build/12_eco_drc.rpt]
 
 # fill
