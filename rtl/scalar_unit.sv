@@ -98,36 +98,49 @@ module scalar_unit
     end
   end
 
-  // operand reads, stage 0; the read addresses are registers, loaded from the
-  // issue for the first element and stepped for the later ones, so that the
-  // register file read starts from flip-flops
-  logic [4:0]  read_a_address;
-  logic [4:0]  read_b_address;
+  // operand reads, stage 0; each read port is selected by a one-hot register,
+  // loaded from the issue for the first element and rotated for the later ones,
+  // so that the register file read is an AND-OR straight from flip-flops
+  logic [31:0] read_a_select;
+  logic [31:0] read_b_select;
   logic [47:0] read_a;
   logic [47:0] read_b;
 
-  function automatic logic [4:0] step_a(input sop_t sop, input logic ia);
-    return (ia || sop == SOP_STB) ? 5'd1 : 5'd0;
+  function automatic logic step_a(input sop_t sop, input logic ia);
+    return ia || sop == SOP_STB;
   endfunction
 
-  function automatic logic [4:0] step_b(input sop_t sop, input logic ia, input logic ib);
+  function automatic logic step_b(input sop_t sop, input logic ia, input logic ib);
     if (sop == SOP_OPV) return step_a(sop, ia);
-    return ib ? 5'd1 : 5'd0;
+    return ib;
+  endfunction
+
+  function automatic logic [31:0] advance(input logic [31:0] select, input logic step);
+    return step ? {select[30:0], select[31]} : select;
   endfunction
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      read_a_address <= '0;
-      read_b_address <= '0;
+      read_a_select <= 32'd1;
+      read_b_select <= 32'd1;
     end else if (issue && !cancel) begin
-      read_a_address <= instr.sa;
-      read_b_address <= instr.sop == SOP_OPV ? instr.sa : instr.sb;
+      read_a_select <= 32'd1 << instr.sa;
+      read_b_select <= 32'd1 << (instr.sop == SOP_OPV ? instr.sa : instr.sb);
     end else if (start_issue) begin
-      read_a_address <= read_a_address + step_a(start_instr.sop, start_instr.ia);
-      read_b_address <= read_b_address + step_b(start_instr.sop, start_instr.ia, start_instr.ib);
+      read_a_select <= advance(read_a_select, step_a(start_instr.sop, start_instr.ia));
+      read_b_select <= advance(read_b_select, step_b(start_instr.sop, start_instr.ia, start_instr.ib));
     end else if (active) begin
-      read_a_address <= read_a_address + step_a(held.sop, held.ia);
-      read_b_address <= read_b_address + step_b(held.sop, held.ia, held.ib);
+      read_a_select <= advance(read_a_select, step_a(held.sop, held.ia));
+      read_b_select <= advance(read_b_select, step_b(held.sop, held.ia, held.ib));
+    end
+  end
+
+  always_comb begin
+    read_a = '0;
+    read_b = '0;
+    for (int r = 0; r < 32; r++) begin
+      read_a = read_a | ({48{read_a_select[r]}} & scalar[r]);
+      read_b = read_b | ({48{read_b_select[r]}} & scalar[r]);
     end
   end
 
@@ -141,8 +154,6 @@ module scalar_unit
     lane_addend_index[1] = lane_instr.sadd + 5'(lane_instr.soff) + lane_row;
   end
 
-  assign read_a = scalar[read_a_address];
-  assign read_b = scalar[read_b_address];
   assign lane_addend = scalar[lane_addend_index[0]];
 
   assign regressor_channel = index;
@@ -470,17 +481,12 @@ module scalar_unit
 
   assign recip_start = element_valid && current.sop == SOP_RECIP;
 
-  // a reciprocal has one element, so its operand has a read port of its own,
-  // addressed by the instruction alone
-  logic [23:0] recip_operand;
-
-  assign recip_operand = scalar[start_instr.sa][23:0];
-
+  // a reciprocal has one element, whose operand A read is its input
   recip_unit u_recip (
     .clk       (clk),
     .rst_n     (rst_n),
     .start     (recip_start),
-    .x         (recip_operand),
+    .x         (read_a[23:0]),
     .done      (recip_done),
     .y         (recip_value),
     .saturated (recip_saturated)
