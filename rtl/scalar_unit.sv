@@ -11,8 +11,8 @@ module scalar_unit
   input  instr_t           instr,
   output logic             busy,
   input  logic [1:0]       lane_valid,
-  input  logic [1:0][95:0] lane_acc,
   /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [1:0][95:0] lane_acc,
   input  instr_t           lane_instr,
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic [4:0]       lane_row,
@@ -526,18 +526,14 @@ module scalar_unit
   end
 
   // combine path: register the lane results with their addend registers, add, then round and write
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [1:0][4:0]  lane_dest_index;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic             combine_valid_1;
   logic             combine_split_1;
-  logic [1:0]       combine_lanes_1;
-  logic [1:0][1:0]  combine_use_1;
-  logic [1:0][1:0]  combine_invert_1;
-  logic [1:0][4:0]  combine_dest_1;
   logic [47:0]      combine_addend_1;
-  logic [1:0][95:0] combine_acc_1;
   logic             split_addend;
   logic [4:0]       shared_index;
-  logic [1:0]       combine_lanes;
 
   always_comb begin
     lane_dest_index[0] = lane_instr.sdst + lane_row;
@@ -550,39 +546,31 @@ module scalar_unit
   assign split_addend = lane_valid[1] && LANES > 1 && lane_instr.dest == DEST_SPLIT && lane_instr.ssign != SSIGN_NONE;
   assign shared_index = split_addend ? lane_addend_index[1] : control_1.sc;
 
-  // a lane's result is registered as zero when it does not take part, so that the sum
-  // starts from the flip-flops alone
-  assign combine_lanes = lane_valid & 2'((1 << LANES) - 1);
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       combine_valid_1 <= 1'b0;
       combine_split_1 <= 1'b0;
-      combine_lanes_1 <= '0;
-      combine_use_1 <= '0;
-      combine_invert_1 <= '0;
-      combine_dest_1 <= '0;
       combine_addend_1 <= '0;
-      combine_acc_1 <= '0;
       shared_addend <= '0;
     end else begin
       combine_valid_1 <= |lane_valid && (lane_instr.dest == DEST_SUM || lane_instr.dest == DEST_SPLIT);
       combine_split_1 <= lane_instr.dest == DEST_SPLIT;
-      combine_lanes_1 <= combine_lanes;
-      combine_use_1 <= {4{lane_instr.ssign == SSIGN_PLUS || lane_instr.ssign == SSIGN_MINUS}};
-      combine_invert_1 <= {4{lane_instr.ssign == SSIGN_MINUS}};
-      combine_dest_1 <= lane_dest_index;
-      for (int l = 0; l < 2; l++) begin
-        combine_acc_1[l] <= combine_lanes[l] ? lane_acc[l] : '0;
-      end
       combine_addend_1 <= lane_addend;
       shared_addend <= scalar[shared_index];
     end
   end
 
+  // one set of combine registers and adders for each lane that is built; the
+  // terms of an absent lane are zero
+  logic [1:0]            combine_lanes_1;
+  logic [95:0]           second_acc_1;
+  logic [1:0][4:0]       combine_dest_1;
   logic [1:0]            combine_write;
-  logic [1:0][1:0][49:0] combine_sum;
+  logic [1:0]            combine_write_2;
+  logic [1:0][1:0][34:0] combine_sum_2;
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [1:0][47:0]      combine_addend;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   assign combine_addend = {shared_addend, combine_addend_1};
 
@@ -590,42 +578,82 @@ module scalar_unit
   assign combine_write[1] = combine_valid_1 && combine_split_1 && combine_lanes_1[1];
 
   for (genvar l = 0; l < 2; l++) begin : g_combine
-    for (genvar part = 0; part < 2; part++) begin : g_part
-      logic [49:0] own;
-      logic [49:0] other;
-      logic [49:0] addend;
-      logic [49:0] constant;
+    if (l < LANES) begin : g_lane
+      logic             lane_q;
+      logic [1:0]       use_q;
+      logic [1:0]       invert_q;
+      logic [4:0]       dest_q;
+      logic [95:0]      acc_q;
+      logic             write_q;
+      logic [1:0][34:0] sum_q;
+      logic [1:0][49:0] sum;
 
-      assign own = 50'($signed(combine_acc_1[l][48 * part +: 48]));
-      assign other = (l == 0 && !combine_split_1) ? 50'($signed(combine_acc_1[1][48 * part +: 48])) : 50'd0;
-
-      // subtracting the addend adds its complement and one. The sign is decoded
-      // into a pair of flags for each lane and part, to keep their fanout small.
-      always_comb begin
-        logic [49:0] shifted;
-        shifted = {{11{combine_addend[l][24 * part + 23]}}, combine_addend[l][24 * part +: 24], 15'd0};
-        addend = (shifted & {50{combine_use_1[l][part]}}) ^ {50{combine_invert_1[l][part]}};
-        constant = {35'd0, 15'h4000 | 15'(combine_invert_1[l][part])};
-      end
-
-      assign combine_sum[l][part] = add4(own, other, addend, constant);
-    end
-  end
-
-  logic [1:0]            combine_write_2;
-  logic [1:0][1:0][34:0] combine_sum_2;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      combine_write_2 <= '0;
-      combine_sum_2 <= '0;
-    end else begin
-      combine_write_2 <= combine_write;
-      for (int l = 0; l < 2; l++) begin
-        for (int part = 0; part < 2; part++) begin
-          combine_sum_2[l][part] <= combine_sum[l][part][49:15];
+      // the result is registered as zero when the lane does not take part, so that
+      // the sum starts from the flip-flops alone
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          lane_q <= 1'b0;
+          use_q <= '0;
+          invert_q <= '0;
+          dest_q <= '0;
+          acc_q <= '0;
+        end else begin
+          lane_q <= lane_valid[l];
+          use_q <= {2{lane_instr.ssign == SSIGN_PLUS || lane_instr.ssign == SSIGN_MINUS}};
+          invert_q <= {2{lane_instr.ssign == SSIGN_MINUS}};
+          dest_q <= lane_dest_index[l];
+          acc_q <= lane_valid[l] ? lane_acc[l] : '0;
         end
       end
+
+      assign combine_lanes_1[l] = lane_q;
+      assign combine_dest_1[l] = dest_q;
+
+      if (l == 1) begin : g_second
+        assign second_acc_1 = acc_q;
+      end
+
+      for (genvar part = 0; part < 2; part++) begin : g_part
+        logic [49:0] own;
+        logic [49:0] other;
+        logic [49:0] addend;
+        logic [49:0] constant;
+
+        assign own = 50'($signed(acc_q[48 * part +: 48]));
+        assign other = (l == 0 && !combine_split_1) ? 50'($signed(second_acc_1[48 * part +: 48])) : 50'd0;
+
+        // subtracting the addend adds its complement and one. The sign is decoded
+        // into a pair of flags for each lane and part, to keep their fanout small.
+        always_comb begin
+          logic [49:0] shifted;
+          shifted = {{11{combine_addend[l][24 * part + 23]}}, combine_addend[l][24 * part +: 24], 15'd0};
+          addend = (shifted & {50{use_q[part]}}) ^ {50{invert_q[part]}};
+          constant = {35'd0, 15'h4000 | 15'(invert_q[part])};
+        end
+
+        assign sum[part] = add4(own, other, addend, constant);
+      end
+
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          write_q <= 1'b0;
+          sum_q <= '0;
+        end else begin
+          write_q <= combine_write[l];
+          for (int part = 0; part < 2; part++) begin
+            sum_q[part] <= sum[part][49:15];
+          end
+        end
+      end
+
+      assign combine_write_2[l] = write_q;
+      assign combine_sum_2[l] = sum_q;
+    end else begin : g_absent
+      assign combine_lanes_1[l] = 1'b0;
+      assign combine_dest_1[l] = '0;
+      assign second_acc_1 = '0;
+      assign combine_write_2[l] = 1'b0;
+      assign combine_sum_2[l] = '0;
     end
   end
 
