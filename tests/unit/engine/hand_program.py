@@ -60,7 +60,7 @@ def rls():
               d=Stream(0x001, 2, 0, rel=1)),
         Instr("swap", start=55, unit=UNIT_SLOT1, no=8, nk=1, each=1, opa=OPA_ONE, neg=1,
               b=Stream(0x201, 2, 0, rel=1), d=Stream(0x200, 2, 0, rel=1)),
-        Instr("scale", start=65, unit=UNIT_SCALAR, sop=SOP_MUL, n=4, sa=12, sb=0, ia=1, ib=1,
+        Instr("scale", start=53, unit=UNIT_SCALAR, sop=SOP_MUL, n=4, sa=12, sb=0, ia=1, ib=1,
               sd=16, sexpo=1),
         Instr("forget", start=70, unit=UNIT_SCALAR, sop=SOP_MUL, n=2, sa=16, ia=1, sb=30, ib=1,
               sd=24, sexpo=1),
