@@ -649,10 +649,10 @@ module sequencer
     end
   end
 
-  // Scalar instructions leave from registers two cycles ahead of their start, and the scalar unit
-  // registers them again, which keeps the dispatch logic and the long wires off its register file
-  // read. A program instruction is cancelled in the cycle before its start under the conditions
-  // that would have held back its dispatch a cycle later (a rescue or an abort).
+  // Scalar instructions are taken from the queue two cycles ahead of their start and registered
+  // here and again in the scalar unit, which keeps the dispatch logic and the long wires off its
+  // register file read. A program instruction is cancelled in the cycle before its start under the
+  // conditions that would have held back its dispatch a cycle later (a rescue or an abort).
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       scalar_issue  <= 1'b0;
