@@ -154,11 +154,12 @@ Open findings
 =============
 
 R3 and S1 are met at one lane, the lane count now built. The generated
-program takes 1,292 cycles (EARLY 256, FINAL 24, RLS 1,012) of the
-1,536-cycle slot, so 244 cycles of slack absorb a late symbol. Its latency is
+program takes 1,292 cycles (EARLY 256, FINAL 24, RLS 1,012), and a symbol
+1,294 cycles of the 1,536-cycle slot, so 242 cycles of slack absorb a late
+symbol. Its latency is
 32 cycles, one below the limit of 33, because the newest samples are read in
 one 13-element row. With the segments handed over without a gap, a symbol d
-cycles late gives 32 + max(0, d - 244) cycles. ``+test=late_config`` (20
+cycles late gives 32 + max(0, d - 242) cycles. ``+test=late_config`` (230
 cycles late, with a packet of four actions) measures 32 and passes. The
 two-lane program, which the model still checks, takes 754 cycles against the
 planned 740 and leaves 14 cycles of slack. Both schedules are bound by bank

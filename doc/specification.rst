@@ -34,7 +34,7 @@ Coefficients                 4 branches x 8 feedforward taps (T/2) + 8 feedback
                              taps = 40 complex
 Prediction channels          9 (eight feedforward phases and the feedback line)
 MAC units                    two complex 16 x 24 multiply-accumulate units a lane
-Schedule                     1,292 cycles a symbol at one lane (754 at two)
+Schedule                     1,294 cycles a symbol at one lane, from a 1,292-cycle program (754 at two)
 Latency                      at most 33 cycles, last sample to decision beat
 SRAMs                        4 x RM_IHPSG13_2P_256x32_c2_bm_bist (alignment),
                              8 x RM_IHPSG13_1P_256x48_c2_bm_bist (state)
@@ -631,8 +631,8 @@ in the model verifies the placed program (``python3 model/selftest.py``).
 Besides those rules it holds each segment to 127 words, end word included,
 which the sequencer's 7-bit word index sets, and it replays the program
 fetch: one word a cycle in program order into a queue of two words a unit,
-each word due three cycles before its start on a slot and one cycle before
-on the scalar unit, with the first word taken as fetched nine cycles before
+each word due three cycles before its start on a slot and two cycles before
+on the scalar unit, which registers it again, with the first word taken as fetched nine cycles before
 the segment starts. A load's address word also enters a queue of two load
 addresses, as soon as that has room and even while the scalar queue is
 full, and is due two cycles before the load's start. A word that cannot
@@ -662,8 +662,9 @@ The instruction-by-instruction cycle table is the generated program itself
 (``rtl/seq_program.sv`` lists every instruction with its start cycle and a
 label).
 
-The total is within the planned 1,400 cycles and leaves 244 cycles of the
-1,536-cycle slot to absorb a late symbol. The arrangement follows from the
+The total is within the planned 1,400 cycles. With the two cycles of the
+RLS handover (Segment handover) a symbol takes 1,294 cycles, which leaves 242
+cycles of the 1,536-cycle slot to absorb a late symbol. The arrangement follows from the
 bank accesses of the passes:
 
 * xi is loaded in FINAL and gamma(n-1) in EARLY, where the scalar unit is
@@ -708,9 +709,10 @@ Segment handover
 A segment whose trigger holds while the previous segment runs starts in
 that segment's last dispatch cycle, but no earlier than four cycles before
 its end, so its cycle 0 is the previous segment's length. The three
-segments of a symbol then follow each other without a gap, and the input
-always valid gives one symbol beat every 1,292 cycles (``symbol_cycles`` of
-the bench run virus). A segment whose trigger comes while the engine is
+segments of a symbol then follow each other without a gap, except that the
+RLS segment starts only once its first program words are queued, two cycles
+after the end of FINAL. The input always valid therefore gives one symbol
+beat every 1,294 cycles (``symbol_cycles`` of the bench run virus). A segment whose trigger comes while the engine is
 idle dispatches its first words in the cycle after the trigger and issues
 its first element three cycles later. Samples enter the regressor two
 cycles before the first issue.
@@ -744,13 +746,14 @@ Total                                                  32
 This holds while the EARLY segment has ended when the second samples
 arrive. A symbol whose samples arrive d cycles late starts its FINAL segment
 d cycles late. That segment, its RLS segment and the next EARLY segment take
-1,292 cycles, 244 fewer than the slot, so the next symbol's FINAL segment
-waits max(0, d - 244) cycles and its latency is 32 + max(0, d - 244). The
-limit of 33 cycles is therefore met for a symbol up to 245 cycles late,
+1,294 cycles, 242 fewer than the slot, so the next symbol's FINAL segment
+waits max(0, d - 242) cycles and its latency is 32 + max(0, d - 242). The
+limit of 33 cycles is therefore met for a symbol up to 243 cycles late,
 unless state writes are pending. One more cycle in FINAL or in the output
-path would exceed it. The bench runs paced and late_config (one symbol 20
+path would exceed it. The bench runs paced and late_config (one symbol 230
 cycles late, ahead of a packet of two register writes and two status
-requests) give 32 cycles each.
+requests) give 32 cycles each; with the symbol 300 cycles late, late_config
+measures 88 cycles and fails.
 
 Two-lane schedule
 -----------------
