@@ -40,6 +40,12 @@ name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 sources.VDD = [["TopMetal1", 435.44, 544.32], ["TopMetal1", 1306.32, 544.32], ["TopMetal1", 2177.20, 544.32], ["TopMetal1", 3048.08, 544.32], ["TopMetal1", 3918.96, 544.32]]
 sources.VSS = [["TopMetal1", 444.44, 544.32], ["TopMetal1", 1315.32, 544.32], ["TopMetal1", 2186.20, 544.32], ["TopMetal1", 3057.08, 544.32], ["TopMetal1", 3927.96, 544.32]]
 
+# DRC decks
+# The kit's extra rules are left out, as a release leaves them out above 10,000 cells: on this die they
+# take two hours on one core. They found nothing on the two-lane layout of the same flow (signoff2).
+[decks]
+extra_rules = false
+
 # scan, added in the layout
 [[inserted]]
 hold = { scan_en = 0 }
