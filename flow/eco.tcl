@@ -15,6 +15,14 @@ set rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patter
 repair_routed_timing -setup_margin 0.2 -hold_margin 0.05 -extract_args [list -ext_model_file $rules] \
   -route_args [list -output_drc $build/12_eco_drc.rpt]
 
+# antennas
+# The detailed router repairs antennas against the kit's ratios with nothing in hand, and sign-off read one
+# Metal3 net into a bank's address pin at 208 against 200. On global routes the repair leaves to the
+# detailed router all that bridges can cure, so it runs here, on the routed wires, with 15% in hand.
+repair_antennas sg13g2_antennanp -ratio_margin 15
+detailed_route -output_drc $build/12_eco_drc.rpt -verbose 1
+check_antennas
+
 # fill
 # Only fill cells: the kit's decap cells break a Metal1 rule beside some cells.
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

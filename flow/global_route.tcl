@@ -22,12 +22,6 @@ repair_timing -hold -hold_margin 0.1
 repair_design -slew_margin 20 -cap_margin 20
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/10_congestion_incremental.rpt
-
-# antennas
-# The detailed router repairs antennas against the kit's ratios with nothing in hand, and sign-off then read
-# a Metal3 net into a bank's address pin at 208 against 200. Diodes are placed here, on the global routes,
-# against ratios 30% below the kit's.
-repair_antennas sg13g2_antennanp -ratio_margin 30
 check_placement -verbose
 estimate_parasitics -global_routing
 
