@@ -12,25 +12,55 @@ global routing after it. Area is the cell and macro area after the stage, from t
 SRAM timing rests on the kit's Liberty views of the macros, which come from the memory compiler and
 not from extraction. Figures on SRAM paths are therefore estimates.
 
-============ ============================ ======= ================ ======== ========= ========= ========= ======= ============
-Run          Sources                      LANES   Stage reached    WNS (ns) TNS (ns)  Hold (ns) Overflow  DRC     Area (um2)
-============ ============================ ======= ================ ======== ========= ========= ========= ======= ============
-run1         ``f2d1dfd``, see record      2       detailed place   -1.57    -7200.02  -0.72     0.0998    not run 3,292,157
-run1         ``f2d1dfd``, see record      2       clock tree       -1.76    -6864.67  0.10      0.0998    not run 3,351,406
-run1         ``f2d1dfd``, see record      2       global route     -1.37    -3859.02  0.10      762 [#]_  not run 3,392,477
-run1b        as run1, new pins            2       detailed place   -1.65    -5422.67  -0.69     0.0995    not run 3,292,021
-run1b        as run1, new pins            2       clock tree       -1.88    -6699.01  0.10      0.0995    not run 3,351,546
-run1b        as run1, new pins            2       global route     -1.44    -2972.08  0.10      250 [#]_  not run 3,363,795
-run1b        as run1, new pins            2       detailed route   not run  not run   not run   250       0 [#]_  3,363,795
-run2         ``7d91d3e``, CI clone        2       detailed place   -0.91    -740.29   -0.67     0.0986    not run 2,849,077
-signoff1     ``acbbf37``, clean clone     2       detailed place   -0.96    -2830.83  -0.70     0.0996    not run 2,920,506
-signoff1     ``acbbf37``, clean clone     2       clock tree       -0.71    -1417.90  0.09      0.0996    not run 2,976,761
-signoff1     ``acbbf37``, clean clone     2       global route     -0.80    -100.98   0.10      336 [#]_  not run 2,986,688
-signoff1     ``acbbf37``, clean clone     2       detailed route   [#]_     record    record    336       0       2,986,688
-run3         ``28f3db9``, clean clone     2       detailed place   -0.58    -188.50   -0.71     0.0986    not run 2,921,088
-run3         ``28f3db9``, clean clone     2       clock tree       -0.79    -1442.32  0.10      0.0986    not run 2,989,979
-run1         ``f2d1dfd``, see record      1       synthesis        not run  not run   not run   not run   not run 2,465,230 [#]_
-============ ============================ ======= ================ ======== ========= ========= ========= ======= ============
+======== ============================ ===== ============== ========== ======== ========= ========== ======= ==============
+Run      Sources                      LANES Stage reached  WNS (ns)   TNS (ns) Hold (ns) Overflow   DRC     Area (um2)
+======== ============================ ===== ============== ========== ======== ========= ========== ======= ==============
+run1     ``f2d1dfd``, see record      2     detailed place -1.57      -7200.02 -0.72     0.0998     not run 3,292,157
+run1     ``f2d1dfd``, see record      2     clock tree     -1.76      -6864.67 0.10      0.0998     not run 3,351,406
+run1     ``f2d1dfd``, see record      2     global route   -1.37      -3859.02 0.10      762 [#]_   not run 3,392,477
+run1b    as run1, new pins            2     detailed place -1.65      -5422.67 -0.69     0.0995     not run 3,292,021
+run1b    as run1, new pins            2     clock tree     -1.88      -6699.01 0.10      0.0995     not run 3,351,546
+run1b    as run1, new pins            2     global route   -1.44      -2972.08 0.10      250 [#]_   not run 3,363,795
+run1b    as run1, new pins            2     detailed route not run    not run  not run   250        0 [#]_  3,363,795
+run2     ``7d91d3e``, CI clone        2     detailed place -0.91      -740.29  -0.67     0.0986     not run 2,849,077
+signoff1 ``acbbf37``, clean clone     2     detailed place -0.96      -2830.83 -0.70     0.0996     not run 2,920,506
+signoff1 ``acbbf37``, clean clone     2     clock tree     -0.71      -1417.90 0.09      0.0996     not run 2,976,761
+signoff1 ``acbbf37``, clean clone     2     global route   -0.80      -100.98  0.10      336 [#]_   not run 2,986,688
+signoff1 ``acbbf37``, clean clone     2     detailed route [#]_       record   record    336        0       2,986,688
+run3     ``28f3db9``, clean clone     2     detailed place -0.58      -188.50  -0.71     0.0986     not run 2,921,088
+run3     ``28f3db9``, clean clone     2     clock tree     -0.79      -1442.32 0.10      0.0986     not run 2,989,979
+run1     ``f2d1dfd``, see record      1     synthesis      not run    not run  not run   not run    not run 2,465,230 [#]_
+signoff2 ``4c01666``, rebuilt         2     detailed place -0.86      -985.59  -0.65     not kept   not run not kept
+signoff2 ``4c01666``, rebuilt         2     clock tree     -1.05      -1903.30 0.04      not kept   not run not kept
+signoff2 ``4c01666``, rebuilt         2     global route   -0.46      -239.80  0.10      2,036 [#]_ not run not kept
+signoff2 ``4c01666``, rebuilt         2     detailed route -0.66 [#]_ record   record    2,036      0       not kept
+run4a    ``769731c``                  1     detailed place -0.45      -561.90  -0.71     not kept   not run not kept
+run4a    ``769731c``                  1     global route   -2.79      -1331.98 -0.93     3,324 [#]_ not run 2,762,943
+run4b    timing-driven placement      1     detailed place -0.06      -1.22    -0.70     not kept   not run not kept
+run4b    timing-driven placement      1     global route   -0.90      -478.81  -0.01     4,937 [#]_ not run not kept
+run4c    400 um centre gap            1     global route   -0.30      -158.89  -0.02     1,435      not run not kept
+run4d    ``986672f``                  1     global route   -0.73      -68.82   0.01      not kept   not run not kept
+run4d    ``986672f``                  1     repair stage   -1.16      -175.08  0.07      not kept   0       not kept
+run4e    lane band region             1     detailed place -2.07      -4097.24 -0.62     failed     not run not kept
+run4f    ``bbff81a``                  1     global route   -0.10      -1.78    0.09      not kept   not run not kept
+run4f    ``bbff81a``                  1     repair stage   0.04 [#]_  0.00     0.09      not kept   0       not kept
+run4g    ``e5f25b1``                  1     global route   -2.03      -1565.69 -0.37     12,166     not run 2,682,264
+run4g    ``e5f25b1``                  1     repair stage   -1.53      -1965.96 0.05      12,166     0       2,696,845
+run4h    ``c52dfae``                  1     global route   -1.59      -1574.49 0.09      5,025      not run 2,682,264
+run4h    ``c52dfae``                  1     repair stage   -1.71      -1927.96 0.08      5,025      0       2,696,845
+run4i    scalar unit region           1     detailed place -1.45      -2453.84 -0.60     failed     not run not kept
+run4j    ``b68df1b``                  1     global route   -1.01      -865.98  0.08      2,750      not run not kept
+run4j    ``b68df1b``                  1     repair stage   -1.16      -387.46  0.05      2,750      0       not kept
+run4k    placement density 0.75       1     global route   -1.05      -2674.33 -0.07     3,943      not run not kept
+run4k    placement density 0.75       1     repair stage   -1.17      -2942.11 0.10      3,943      0       not kept
+run4l    ``a9b24c9``                  1     global route   -0.22      -21.02   0.09      124        not run not kept
+run4l    ``a9b24c9``                  1     repair stage   -0.02 [#]_ -0.54    0.10      124        0       not kept
+run4m    ``32632d2``, RTL ``b68df1b`` 1     repair stage   0.03 [#]_  0.00     0.10      124        0       not kept
+signoff3 ``c245008``, RTL ``bfcf651`` 1     detailed place -0.09      -0.09    -0.70     not kept   not run 2,552,226
+signoff3 ``c245008``, RTL ``bfcf651`` 1     clock tree     -0.25      -282.37  0.10      not kept   not run 2,603,180
+signoff3 ``c245008``, RTL ``bfcf651`` 1     global route   -0.20      -4.96    0.05      193        not run 2,601,625
+signoff3 ``c245008``, RTL ``bfcf651`` 1     repair stage   0.14 [#]_  0.00     0.08      193        0       2,625,049
+======== ============================ ===== ============== ========== ======== ========= ========== ======= ==============
 
 .. [#] Tracks over the capacity left after a 0.3 adjustment on Metal2 to Metal5, on 748 gcell edges,
    all of which still have free tracks; no edge is over its full capacity.
@@ -40,6 +70,18 @@ run1         ``f2d1dfd``, see record      1       synthesis        not run  not 
 .. [#] Timing of the routed layout is sign-off's, in *Sign-off checks on the routed layout*, section
    Whole run. The router's own DRC count is 0.
 .. [#] Synthesized area with macros, before scan and layout.
+.. [#] The incremental global router's own overflow figure, which counts otherwise than the tracks over
+   the adjusted capacity given for later runs.
+.. [#] Sign-off's setup slack on extracted parasitics (*Sign-off checks on the routed layout*, signoff2).
+.. [#] Tracks over the capacity left after the adjustment, as the global router reports it. From run4a
+   on, every such edge still has free tracks, so no edge is over its full capacity.
+.. [#] As for signoff2, the incremental router's own figure.
+.. [#] The repair stage's own extraction; sign-off read -0.38 ns on two endpoints (*Closing the one-lane
+   layout*).
+.. [#] Sign-off read -0.11 ns on six endpoints, and two pins over the slew limit.
+.. [#] Sign-off read +0.003 ns setup and +0.061 ns hold, with every electrical check passing.
+.. [#] Sign-off read +0.025 ns setup and +0.094 ns hold; the whole run is in *Sign-off checks on the
+   routed layout*.
 
 Records
 =======
@@ -51,7 +93,10 @@ Records
 * *Flow checks on faulty inputs*: each check of the flow seen to fail once.
 * *Clock tree of the full RTL*: how early the macros are clocked, and hold after repair.
 * *Routing of the full RTL*: the shorts at the south pins, and run1b, routed after the fix.
-* *Sign-off checks on the routed layout*: each check group's result on run1b and run1c, and the
-  first whole run (``make signoff``, signoff1).
+* *Sign-off checks on the routed layout*: each check group's result on run1b and run1c, the first
+  whole run (``make signoff``, signoff1), the whole run of the rebuilt two-lane layout (signoff2) and
+  the whole run of the frozen one-lane RTL (signoff3).
+* *Closing the one-lane layout*: run4a to run4m and signoff3, from the one-lane RTL's first layout to
+  setup met at sign-off, with the cause and fix of each step.
 
-The placed picture (``placed.png``) is generated by ``make picture`` from run3's placed DEF.
+The placed picture (``placed.png``) is generated by ``make picture`` from signoff3's placed DEF.
