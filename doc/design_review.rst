@@ -69,8 +69,9 @@ Findings
      - The SRAM clock pins hang on an early branch of the tree, about 0.8 ns
        ahead of the register leaves; otherwise delay cells, counted in the
        area before the outline is frozen.
-     - Placed and routed timing on every SRAM pin at the slow and fast
-       corners (not yet run).
+     - Sign-off's setup and hold on every SRAM pin at the slow and fast
+       corners, and the macro clock offsets after routing (*Closing the
+       one-lane layout*).
    * - R7
      - The regressor shift drops the nine entries that the forward prediction
        and the backward error still read.
@@ -166,12 +167,15 @@ planned 740 and leaves 14 cycles of slack. Both schedules are bound by bank
 accesses: the rank-one updates of A, B, Q and beta read and write a word
 every cycle, and the passes that could overlap meet in a bank.
 
-R6 holds only in part. The first clock tree reached the macros 0.38 to
-0.80 ns ahead of the registers at the slow corner, not the planned 0.8 ns
-everywhere, and hold repair added 998 buffers at the macro inputs.
+R6 is met by a step of the clock tree script. The tree builder alone left
+the eastern banks between 0.05 ns behind and 0.31 ns ahead of the
+registers at the slow corner. Each macro clock pin under 0.6 ns ahead is
+now fed by a buffer of its own from an earlier tree net, and after routing
+every macro clock pin is 0.75 to 1.00 ns ahead of the registers' mean.
+Hold repair at the clock tree added 643 buffers.
 
 R10 is open. The first synthesis gave 124,456 cells at two lanes, nearly
-four times the planned 32,000, and more than the sign-off size limit; the
-current RTL gives about 103,000 and passed the size check. The
-multipliers (24 radix-4 Booth arrays, since the kit has no full-adder cell)
-and the scalar register file hold most of it.
+four times the planned 32,000, and more than the sign-off size limit. The
+one-lane RTL, frozen at ``bfcf651``, gives 82,447 cells and passes the size
+check (at most 96,000). The multipliers (radix-4 Booth arrays, since the
+kit has no full-adder cell) and the scalar register file hold most of it.

@@ -890,8 +890,10 @@ starting utilization                52.1%
 =================================== ==================
 
 The height is 288 rows of 3.78 um and the width a whole number of 0.48 um
-sites. The floorplan step stops when a netlist's starting utilization leaves
-45 to 55%.
+sites. The RTL timing changes that followed, up to the freeze at ``bfcf651``,
+shrank the cells after scan to 1,473,456 um2 (11,413 flip-flops), so the
+frozen design starts at 51.2% in this outline. The floorplan step stops when
+a netlist's starting utilization leaves 45 to 55%.
 
 Macro rows
 ----------
