@@ -158,3 +158,67 @@ corners, the routed netlist and the four mode SDCs. Its SPEF comes from the kit'
 RC rules, while sign-off scales the nominal rules by 1.12 and 0.88, so the two do not agree exactly.
 The mode SDCs read sign-off's ``sdc.tcl`` for the mean clock arrival, which the receiving flow must
 also have.
+
+Whole run of the two-lane layout (signoff2)
+===========================================
+
+The layout of ``4c01666`` (two lanes) was rebuilt from a clean build folder and given to the command
+whole, from a copy of the sources, so that the lock was not compared. It took 2 h 1 min, most of it
+the kit's extra DRC rules on one core.
+
+======================= ==============================================================================
+Check                   Result
+======================= ==============================================================================
+size                    fail: 98,613 cells, buffers and ties aside (at most 96,000)
+slack                   setup -0.66 ns in func, capture and mbist, 214 of 27,541 endpoints, the
+                        sequencer's slot stage into the lane's operand bus behind a hold buffer
+gatesim, rtl            pass, so their pending rows were stale
+drc                     pass, 0 markers, with the kit's extra rules
+lvs, ir, power, routing pass; IR 16.6 mV worst
+mutants                 24 of 30 over all modules (open)
+all others              pass
+======================= ==============================================================================
+
+Whole run of the frozen one-lane RTL (signoff3, signoff4)
+=========================================================
+
+Signoff3 was ``make signoff SIGNOFF_FLAGS=--record`` on the layout of ``c245008`` (frozen RTL
+``bfcf651``, run4m's flow without the antenna step). Its antenna check failed on one net::
+
+  fail nets: 1 nets break an antenna rule: net29200 on Metal3 at
+       u_eq_core.g_bank[4].u_bank.u_sram.u_macro/A_ADDR[2] (ratio 207.57, at most 200.00)
+
+and the run was stopped once the repair stage had its antenna step (*Closing the one-lane layout*).
+Its slack, electrical, equiv, crossings and grid checks had passed, and so had the clocks check except
+for the clock slew below.
+
+Signoff4 is the same command on the layout of ``8b07e1d`` (same RTL, antenna repair in the repair
+stage). It took 25 minutes, with the kit's extra DRC rules left out, and its verdict is::
+
+  SIGNOFF FAIL sahand_eq (not signed off): 27 passed; failed: clocks; open: mutants; not applicable:
+  frozen, rebuilt, levels, faults, record
+
+=================== ===================================================================================
+Check               Result
+=================== ===================================================================================
+slack               pass in all four modes and three corners: setup +0.025 ns, hold +0.094 ns
+electrical          pass
+clocks              fail: clock slew 186.93 ps at the typical corner (at most 150) on 3 of 11,413
+                    register clock pins, a lane leaf net with registers on both sides of row M
+size                pass: 76,739 cells, buffers and ties aside (at most 96,000); 82,447 after synthesis
+power               104.6 mW on test=virus (internal 75.8, switching 28.8), typical corner
+ir                  pass: 8.75 mV on VDD, 9.17 mV on VSS (at most 19.2 mV, 1.6%)
+drc                 pass: 0 markers, 590 rules; the extra rules left out
+lvs, antenna        pass
+gatesim, rtl, equiv pass
+coverage            pass: 98.7% of lines, 97.4% of branches
+mutants             open: 24 of 30 over all modules (at least 26), 17 of 20 in control logic
+record              not compared: 16 figures written to ``runs/signoff.csv``
+=================== ===================================================================================
+
+``make signoff`` then ran the project's own checks on the final netlist and layout, all five passing
+(``tests/netlist/README.rst``): the scan shift through all eight chains, the four-state reset, the
+memory BIST with good models and with a stuck-at bit, utilization (55.4% placed, without fill), and
+the IR report (12.02 mV on VDD and 12.49 mV on VSS at the virus power, no hot spot). The floorplan and
+scan check passed on the routed database: eight chains of 1,426 or 1,427 flops, no inversions, a
+centre gap of 400.5 um.

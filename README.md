@@ -10,76 +10,85 @@ decisions and status to the decoder. It is one flat block in IHP SG13G2 at
 
 ![Placed layout](runs/placed.png)
 
-The block is **not signed off**. Each row of the table below names the run
-and commit its figure comes from, and every open item stands in
-`signoff/pending` with its figure. The RTL has one lane from `b255b09`; the
-clock, hold, size, outline and IR figures come from layout runs of the
-earlier two-lane RTL, and the one-lane RTL has not yet been through the
-layout flow.
+The block is **not signed off**. The last whole sign-off run (signoff4,
+`make signoff` on the routed layout of `8b07e1d`) ends in `SIGNOFF FAIL`:
+27 checks pass, the clock slew check fails on three register clock pins,
+and the mutants check is open. Every open item stands in `signoff/pending`
+with its figure.
+
+The RTL is frozen at `bfcf651`. Later RTL changes need a reason from a
+report, a review or a failing test. The outline is fixed at 4,354.56 x
+1,088.64 um (4.74 mm2), derived at 52% starting utilization from the
+synthesis of the one-lane RTL; the frozen design starts at 51.2%.
 
 ## Targets and results
 
+Figures come from the whole sign-off run signoff4 (`make signoff`, layout
+and sources at `8b07e1d`, frozen RTL `bfcf651`) unless the row says
+otherwise.
+
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Clock | 144 MHz (6.944 ns) at 1.08 V, 125 C, 5% OCV, 0.2 ns setup uncertainty | placed WNS -0.58 ns, clock tree -0.79 ns (scalar unit and reciprocal) | run3, `28f3db9` |
-| Hold | 0.05 ns uncertainty, slow and fast corners | met after the clock tree (0.14 ns slow, 0.065 ns fast) | run3, `28f3db9` |
-| Throughput | `symbol_cycles * lanes` at most 1536 | 1292 x 1 = 1292 | bench `+test=virus`, `dedd1a4` |
-| Latency | at most 33 cycles, last sample to decision | 32 paced, 32 with a symbol 20 cycles late | bench `+test=paced`, `+test=late_config`, `dedd1a4` |
-| Symbol schedule | 1,400 cycles planned at one lane, inside the 1,536-cycle slot | 1,292 | `python3 model/selftest.py`, `dedd1a4` |
-| Size | about 32,000 cells; sign-off at most 96,000 without buffers and ties | 103,440 cells after synthesis; the size check passed at `acbbf37` | run3, signoff1 |
-| Outline | 4:1 at 52% starting utilization | 4,830.24 x 1,209.60 um at 51.9% | run1, first synthesis |
-| Layers | Metal1 to Metal5 signals, Metal5 and TopMetal1 grid | held by `scripts/check_floorplan.tcl` | `make ci` |
-| IR drop | 24 mV at 1.25 x virus power (19.2 mV at 1 x) | 13.2 mV on VDD, 13.5 mV on VSS at 1 x | signoff1, `acbbf37` |
-| DRC, LVS | clean | LVS clean after the GDS merge fix; DRC not yet run on a correct GDS | signoff1 |
-| Sign-off | `SIGNOFF PASS` | not reached | see below |
+| Clock | 144 MHz (6.944 ns) at 1.08 V, 125 C, 5% OCV, 0.2 ns setup uncertainty | setup met in func, capture, mbist and shift, worst slack +0.025 ns | signoff4 |
+| Hold | 0.05 ns uncertainty, slow and fast corners | met, worst slack +0.094 ns | signoff4 |
+| Macro clocks | about 0.8 ns ahead of the registers (design review R6) | 0.75 to 1.00 ns ahead after routing | `build/flow/12_eco.clocks.rpt`, signoff4 layout |
+| Throughput | `symbol_cycles * lanes` at most 1536 | 1294 x 1 = 1294 | bench `+test=virus`, signoff4 |
+| Latency | at most 33 cycles, last sample to decision | 32 paced, 32 with a symbol 230 cycles late | bench `+test=paced`, `+test=late_config`, signoff4 |
+| Symbol schedule | 1,400 cycles planned at one lane, inside the 1,536-cycle slot | 1,292-cycle program, 242 cycles of slack | `python3 model/selftest.py`, `bfcf651` |
+| Lane count | the one nearer 32,000 cells at the first synthesis | one lane (100,448 cells against 124,456 at two) | run1, first synthesis |
+| Size | about 32,000 cells; sign-off at most 96,000 without buffers and ties | 82,447 cells after synthesis, size check passes | signoff4 |
+| Outline | 4:1 at 52% starting utilization | 4,354.56 x 1,088.64 um, 51.2% at the frozen RTL; 55% after routing | signoff4 layout |
+| Layers | Metal1 to Metal5 signals, Metal5 and TopMetal1 grid | held by `scripts/check_floorplan.tcl` | `make ci`, `make signoff` |
+| Power | virus workload, typical corner | 104.6 mW | signoff4 |
+| IR drop | 24 mV at 1.25 x virus power (19.2 mV at 1 x) | 8.75 mV on VDD, 9.17 mV on VSS at 1 x; own report 12.0 and 12.5 mV, no hot spot | signoff4, `make own-checks` |
+| Clock slew | 150 ps at register clock pins | 186.9 ps on 3 of 11,413 pins (typical corner) | signoff4 |
+| DRC, LVS, antennas | clean | clean (the kit's extra DRC rules left out, as at a release) | signoff4 |
+| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | 98.7% and 97.4%; 24 of 30 and 17 of 20 | signoff4 |
+| Own checks | scan shift, four-state reset, memory BIST, utilization, IR | all five pass on the final netlist and layout | signoff4, `make own-checks` |
+| Sign-off | `SIGNOFF PASS` | `SIGNOFF FAIL` (27 passed, clocks failed, mutants open) | signoff4 |
 
 ## What is closed and what is open
 
-Closed, on the current commit:
+Closed:
 
 * The specification, the interface and the review table.
 * A bit-exact reference model, its schedule checker, the one-lane program
   (1,292 of 1,536 cycles) that the RTL runs, and the two-lane program (754
   of 768 cycles), which the model keeps and checks.
-* The whole RTL at full size: four branches, 40 complex coefficients, one
-  lane of two MAC units, the reciprocal and scalar units, the sequencer,
-  memory BIST and twelve SRAMs.
-* The top-level testbench: all eleven runs pass on the RTL in Verilator, with
-  every beat compared to the model. At `dedd1a4` the sign-off command's
-  `design`, `bench` and `coverage` checks pass, and its mutation check
-  passes for control logic (18 of 20).
-* Constraints for the four modes, the flow through detailed routing and
-  GDS, and CI (`make ci`).
+* The whole RTL at full size and one lane: four branches, 40 complex
+  coefficients, one lane of two MAC units, the reciprocal and scalar units,
+  the sequencer, memory BIST and twelve SRAMs. It is frozen at `bfcf651`.
+* The top-level testbench: all eleven runs pass on the RTL in Verilator and
+  on the synthesized and final netlists, every beat compared to the model.
+  Coverage and mutants run in CI.
+* Constraints for the four modes, the flow from synthesis to a routed and
+  repaired layout and GDS, the hand-off views (`make handoff`), and CI
+  (`make ci`, 5 of 5 steps passed on a clean clone of `c245008` in 9 min 37 s).
+* The project's own scan shift, four-state reset and memory BIST
+  simulations of the final netlist, its utilization check and the per-rail
+  IR report with hot spots (`tests/netlist/README.rst`).
+* Setup and hold in every mode at the slow, typical and fast corners with
+  extracted parasitics and 5% OCV, electrical limits, port budgets, power,
+  IR, DRC, LVS, antennas, routing, the grid, equivalence, crossings and the
+  bench on RTL and netlists all pass in the sign-off command (signoff4).
 
-Open, each with its figure in `signoff/pending` except the first two, which
-came with the one-lane RTL. The rows there for the lane count and the
-schedule still describe the two-lane RTL.
+Open, each with its figure in `signoff/pending`:
 
-* The one-lane RTL has not been synthesized or placed, so size and timing
-  are known only for the two-lane RTL.
-* The latency is 32 cycles at one lane, one cycle inside the limit of 33.
-* Setup timing misses by 0.58 ns after placement and 0.79 ns after the clock
-  tree, in the scalar unit and its reciprocal. The placed target is -0.35 ns.
-* The synthesized size, 103,440 cells, is three times the planned 32,000;
-  the sign-off size check (96,000 without buffers and ties) passed at
-  `acbbf37` with little to spare.
-* Mutants: 24 of 30 caught over all modules at `dedd1a4` (26 needed);
-  control logic passes with 18 of 20.
+* Mutants: 24 of 30 caught over all modules (26 needed); control logic
+  passes with 17 of 20. The six survivors change no output under any input
+  that the block accepts (`tests/bench/README.rst`, Mutants).
+* The synthesized size, 82,447 cells, is 2.6 times the planned 32,000.
 * The adaptation drifts out of the rescue range after about 800 symbols in
   fixed point, and the specified rescue does not recover from it
   (*Sahand-EQ adaptation convergence*).
-* No whole sign-off run has finished. The first (signoff1, commit `acbbf37`)
-  was stopped in DRC; its setup slack was -1.16 ns after routing. Gate-level
-  simulation, power, IR and LVS have not run on a layout of the current RTL
-  through the sign-off command. The project's own scan, reset and BIST
-  simulations and IR report pass on the one-lane placed and routed layouts
-  (10.22 mV on VDD and 10.64 mV on VSS at 83.8 mW, routed), and its
-  utilization check fails on both, at 56.6% and 56.4%
-  (`tests/netlist/README.rst`).
+* Adaptation from the default weights can lock onto a wrong solution; no
+  training mode is specified, and the cases load trained weights.
 * A configuration packet of more than eight actions between the two samples
   of a symbol stops the block (*Sahand-EQ design review*, S5).
-* The RTL is not frozen. The outline is held at the size of the first
-  synthesis until it is.
+* The latency is 32 cycles at one lane, one cycle inside the limit of 33.
+* Clock slew: three register clock pins of one lane leaf net, which reaches
+  registers on both sides of row M, read 186.9 ps at the typical corner
+  against 150 ps.
 
 ## Documents
 
@@ -108,7 +117,9 @@ It runs the sign-off command's lock, design, bench, coverage and mutants checks,
 layout flow through detailed placement, equivalence of the placed netlist
 with the RTL, the sign-off's early constraint check on the placed design,
 and the floorplan and scan check. `make signoff` rebuilds the design to GDS
-and runs the whole sign-off, and `make handoff` writes the hand-off views
+and runs the whole sign-off, the project's own checks and the floorplan
+check on the routed design (`SIGNOFF_FLAGS=--record` renews
+`runs/signoff.csv`), and `make handoff` writes the hand-off views
 (GDS, LEF, Liberty, netlist, SPEF and the mode SDCs) into `build/handoff`.
 Other entry points:
 
