@@ -4,7 +4,11 @@ load_stage 8_detail_place
 # One tree for registers, clock gates and macros; the macros' pins are then moved earlier where the
 # builder left them late.
 estimate_parasitics -placement
-clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -sink_clustering_size 8
+# Leaf clusters span at most 120 um, less than row M with its halos, so that no leaf net reaches registers
+# on both sides of a macro row: one such net ran 1.5 mm round a bank and sign-off read its clock slew at
+# 187 ps at the typical corner against 150.
+clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -sink_clustering_size 8 \
+  -sink_clustering_max_diameter 120
 
 # port budgets against the tree
 set ::clock_tree_built 1
