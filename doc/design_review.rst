@@ -171,8 +171,8 @@ R6 is met by a step of the clock tree script. The tree builder alone left
 the eastern banks between 0.05 ns behind and 0.31 ns ahead of the
 registers at the slow corner. Each macro clock pin under 0.6 ns ahead is
 now fed by a buffer of its own from an earlier tree net, and after routing
-every macro clock pin is 0.75 to 1.00 ns ahead of the registers' mean.
-Hold repair at the clock tree added 643 buffers.
+every macro clock pin is 0.75 to 1.06 ns ahead of the registers' mean
+(signoff5). Hold repair at the clock tree added 701 buffers.
 
 R10 is open. The first synthesis gave 124,456 cells at two lanes, nearly
 four times the planned 32,000, and more than the sign-off size limit. The

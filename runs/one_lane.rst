@@ -32,6 +32,9 @@ run4k     placement density 0.75                                 -0.10     -1.05
 run4l     Metal5 adjustment 0.1 (``a9b24c9``)                    -0.10     -0.22     -0.02     124
 run4m     repair stage with 0.2 ns and 2.2 ns of slew in hand    -0.10     -0.22     +0.03     124
 signoff3  one-hot scalar register reads (RTL ``bfcf651``)        -0.09     -0.20     +0.14     193
+signoff4  antenna repair in the repair stage                     -0.09     -0.20     +0.14     193
+run4n     routed clock tree evened out to 165 ps (not kept)      -0.09     -0.20     +0.10     193
+signoff5  leaf clusters of the tree at most 120 um               -0.09     +0.08     +0.10     638
 ========= ====================================================== ========= ========= ========= ==========
 
 Congestion is the global router's count of tracks over the capacity left after the layer adjustment;
@@ -59,9 +62,9 @@ instead of three tenths (run4l): congestion fell from 3,943 to 124 tracks and ro
 Clock tree. The tree builder left the eastern banks' clock pins 0.05 ns behind to 0.31 ns ahead of the
 registers' mean at the slow corner, against the 0.8 ns of the plan (design review R6). The clock tree
 step now gives each macro clock pin under 0.6 ns ahead a buffer of its own, fed from the nearest tree
-net early enough (``flow/macro_clock.tcl``). In signoff3 four banks were moved, and after routing every
-macro clock pin is 0.75 to 1.00 ns ahead of the registers' mean of 2.167 ns
-(``build/flow/12_eco.clocks.rpt``). The clock tree stage added 643 hold buffers.
+net early enough (``flow/macro_clock.tcl``). In signoff5 four banks were moved, and after routing every
+macro clock pin is 0.75 to 1.06 ns ahead of the registers' mean of 2.114 ns
+(``build/flow/12_eco.clocks.rpt``). The clock tree stage added 701 hold buffers.
 
 RTL. Sign-off on run4f found two endpoints at -0.38 ns from ``bist_mode``, which crossed from
 ``mbist_ctrl`` at the west end into every bank's ``read_pending``; the bank now loads its read data
@@ -84,6 +87,16 @@ routes with a margin found nothing, since it leaves to the detailed router all t
 so the repair stage now repairs the routed wires against ratios 15% below the kit's (76 nets) and
 routes them again. Setup and hold in the stage's own extraction did not move (+0.14 and +0.08 ns).
 
+Clock slew. Signoff4 found three register clock pins at 186.9 ps of clock slew at the typical corner
+against 150: one leaf net of the lane had its buffer in the lane band and three of its seven
+registers north of row M, and its wire ran 1.5 mm round bank 0 (run4n's report of the net). The
+router's tree repair on the routed database (``repair_clock_tree``, after the timing repair) brought
+the slow corner's worst clock slew from 213 to 149 ps but cost setup, and sign-off then read
+-0.106 ns on the OR of the BIST mismatch flags into ``mbist_fail`` (run4n, not kept). The cause lies in the tree: its leaf clusters were free to span row M. With the
+clusters held to 120 um (``-sink_clustering_max_diameter``), less than row M and its two halos, no leaf
+net crosses a macro row, and the same placement routed to +0.10 ns in the repair stage's extraction
+and passed sign-off's clocks, slack, electrical and antenna checks (run4o, kept as signoff5).
+
 Sign-off timing
 ===============
 
@@ -98,6 +111,9 @@ run4l    -0.106        met          6 endpoints, scalar issue to ``operand_a``; 
                                     2.59 ns of slew
 run4m    +0.003        +0.061       none
 signoff3 +0.025        +0.094       none; 82,447 cells after synthesis
+signoff4 +0.025        +0.094       none; clock slew 186.9 ps on three pins
+run4n    -0.106        met          1 endpoint, the BIST mismatch OR into ``mbist_fail``
+signoff5 +0.043        +0.080       none; clock slew within 150 ps
 ======== ============= ============ ========================================================
 
 Not checked

@@ -179,8 +179,8 @@ mutants                 24 of 30 over all modules (open)
 all others              pass
 ======================= ==============================================================================
 
-Whole run of the frozen one-lane RTL (signoff3, signoff4)
-=========================================================
+Whole runs of the frozen one-lane RTL (signoff3 to signoff5)
+============================================================
 
 Signoff3 was ``make signoff SIGNOFF_FLAGS=--record`` on the layout of ``c245008`` (frozen RTL
 ``bfcf651``, run4m's flow without the antenna step). Its antenna check failed on one net::
@@ -222,3 +222,30 @@ memory BIST with good models and with a stuck-at bit, utilization (55.4% placed,
 the IR report (12.02 mV on VDD and 12.49 mV on VSS at the virus power, no hot spot). The floorplan and
 scan check passed on the routed database: eight chains of 1,426 or 1,427 flops, no inversions, a
 centre gap of 400.5 um.
+
+Signoff5 is the same command on the layout of ``eb312a1``, whose clock tree keeps its leaf clusters
+within 120 um (*Closing the one-lane layout*). It took 27 minutes, and its verdict is::
+
+  SIGNOFF OPEN sahand_eq (not signed off): 28 passed; open: mutants; not applicable: frozen,
+  rebuilt, levels, faults, record
+
+=================== ===================================================================================
+Check               Result
+=================== ===================================================================================
+slack               pass in all four modes and three corners: setup +0.043 ns, hold +0.080 ns
+clocks              pass, clock slew at every register clock pin within 150 ps
+electrical, size    pass: 76,739 cells, buffers and ties aside; 82,447 after synthesis
+power               103.8 mW on test=virus, typical corner
+ir                  pass: 9.04 mV on VDD, 9.98 mV on VSS (at most 19.2 mV, 1.6%)
+drc, lvs, antenna   pass; the kit's extra DRC rules left out
+gatesim, rtl, equiv pass
+coverage            pass: 98.7% of lines, 97.4% of branches
+mutants             open: 24 of 30 over all modules (at least 26), 16 of 20 in control logic
+record              not compared: 16 figures written to ``runs/signoff.csv``, which holds this run's
+=================== ===================================================================================
+
+The project's own checks then passed on the final netlist and layout, all five: the scan shift
+through all eight chains, the four-state reset, the memory BIST with good models and with a stuck-at
+bit, utilization (55.4% placed, without fill) and the IR report (12.01 mV on VDD and 12.42 mV on VSS
+at 83.7 mW, no hot spot). The floorplan and scan check passed on the routed database: eight chains of
+1,426 or 1,427 flops, no inversions, a centre gap of 400.5 um.

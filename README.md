@@ -10,11 +10,10 @@ decisions and status to the decoder. It is one flat block in IHP SG13G2 at
 
 ![Placed layout](runs/placed.png)
 
-The block is **not signed off**. The last whole sign-off run (signoff4,
-`make signoff` on the routed layout of `8b07e1d`) ends in `SIGNOFF FAIL`:
-27 checks pass, the clock slew check fails on three register clock pins,
-and the mutants check is open. Every open item stands in `signoff/pending`
-with its figure.
+The block is **not signed off**. The last whole sign-off run (signoff5,
+`make signoff` on the routed layout of `eb312a1`) ends in `SIGNOFF OPEN`:
+28 checks pass, and the mutants check, on the pending list, is open. Every
+open item stands in `signoff/pending` with its figure.
 
 The RTL is frozen at `bfcf651`. Later RTL changes need a reason from a
 report, a review or a failing test. The outline is fixed at 4,354.56 x
@@ -23,29 +22,29 @@ synthesis of the one-lane RTL; the frozen design starts at 51.2%.
 
 ## Targets and results
 
-Figures come from the whole sign-off run signoff4 (`make signoff`, layout
-and sources at `8b07e1d`, frozen RTL `bfcf651`) unless the row says
+Figures come from the whole sign-off run signoff5 (`make signoff`, layout
+and sources at `eb312a1`, frozen RTL `bfcf651`) unless the row says
 otherwise.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Clock | 144 MHz (6.944 ns) at 1.08 V, 125 C, 5% OCV, 0.2 ns setup uncertainty | setup met in func, capture, mbist and shift, worst slack +0.025 ns | signoff4 |
-| Hold | 0.05 ns uncertainty, slow and fast corners | met, worst slack +0.094 ns | signoff4 |
-| Macro clocks | about 0.8 ns ahead of the registers (design review R6) | 0.75 to 1.00 ns ahead after routing | `build/flow/12_eco.clocks.rpt`, signoff4 layout |
-| Throughput | `symbol_cycles * lanes` at most 1536 | 1294 x 1 = 1294 | bench `+test=virus`, signoff4 |
-| Latency | at most 33 cycles, last sample to decision | 32 paced, 32 with a symbol 230 cycles late | bench `+test=paced`, `+test=late_config`, signoff4 |
+| Clock | 144 MHz (6.944 ns) at 1.08 V, 125 C, 5% OCV, 0.2 ns setup uncertainty | setup met in func, capture, mbist and shift, worst slack +0.043 ns | signoff5 |
+| Hold | 0.05 ns uncertainty, slow and fast corners | met, worst slack +0.080 ns | signoff5 |
+| Macro clocks | about 0.8 ns ahead of the registers (design review R6) | 0.75 to 1.06 ns ahead after routing | `build/flow/12_eco.clocks.rpt`, signoff5 layout |
+| Throughput | `symbol_cycles * lanes` at most 1536 | 1294 x 1 = 1294 | bench `+test=virus`, signoff5 |
+| Latency | at most 33 cycles, last sample to decision | 32 paced, 32 with a symbol 230 cycles late | bench `+test=paced`, `+test=late_config`, signoff5 |
 | Symbol schedule | 1,400 cycles planned at one lane, inside the 1,536-cycle slot | 1,292-cycle program, 242 cycles of slack | `python3 model/selftest.py`, `bfcf651` |
 | Lane count | the one nearer 32,000 cells at the first synthesis | one lane (100,448 cells against 124,456 at two) | run1, first synthesis |
-| Size | about 32,000 cells; sign-off at most 96,000 without buffers and ties | 82,447 cells after synthesis, size check passes | signoff4 |
-| Outline | 4:1 at 52% starting utilization | 4,354.56 x 1,088.64 um, 51.2% at the frozen RTL; 55% after routing | signoff4 layout |
+| Size | about 32,000 cells; sign-off at most 96,000 without buffers and ties | 82,447 cells after synthesis, size check passes | signoff5 |
+| Outline | 4:1 at 52% starting utilization | 4,354.56 x 1,088.64 um, 51.2% at the frozen RTL; 55.4% after routing | signoff5 layout |
 | Layers | Metal1 to Metal5 signals, Metal5 and TopMetal1 grid | held by `scripts/check_floorplan.tcl` | `make ci`, `make signoff` |
-| Power | virus workload, typical corner | 104.6 mW | signoff4 |
-| IR drop | 24 mV at 1.25 x virus power (19.2 mV at 1 x) | 8.75 mV on VDD, 9.17 mV on VSS at 1 x; own report 12.0 and 12.5 mV, no hot spot | signoff4, `make own-checks` |
-| Clock slew | 150 ps at register clock pins | 186.9 ps on 3 of 11,413 pins (typical corner) | signoff4 |
-| DRC, LVS, antennas | clean | clean (the kit's extra DRC rules left out, as at a release) | signoff4 |
-| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | 98.7% and 97.4%; 24 of 30 and 17 of 20 | signoff4 |
-| Own checks | scan shift, four-state reset, memory BIST, utilization, IR | all five pass on the final netlist and layout | signoff4, `make own-checks` |
-| Sign-off | `SIGNOFF PASS` | `SIGNOFF FAIL` (27 passed, clocks failed, mutants open) | signoff4 |
+| Power | virus workload, typical corner | 103.8 mW | signoff5 |
+| IR drop | 24 mV at 1.25 x virus power (19.2 mV at 1 x) | 9.04 mV on VDD, 9.98 mV on VSS at 1 x; own report 12.0 and 12.4 mV (15.0 and 15.5 mV at 1.25 x), no hot spot | signoff5, `make own-checks` |
+| Clock slew | 150 ps at register clock pins | within the limit on every pin | signoff5 |
+| DRC, LVS, antennas | clean | clean (the kit's extra DRC rules left out, as at a release) | signoff5 |
+| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | 98.7% and 97.4%; 24 of 30 and 16 of 20 | signoff5 |
+| Own checks | scan shift, four-state reset, memory BIST, utilization, IR | all five pass on the final netlist and layout | `make signoff` after signoff5 |
+| Sign-off | `SIGNOFF PASS` | `SIGNOFF OPEN` (28 passed, mutants open) | signoff5 |
 
 ## What is closed and what is open
 
@@ -70,12 +69,12 @@ Closed:
 * Setup and hold in every mode at the slow, typical and fast corners with
   extracted parasitics and 5% OCV, electrical limits, port budgets, power,
   IR, DRC, LVS, antennas, routing, the grid, equivalence, crossings and the
-  bench on RTL and netlists all pass in the sign-off command (signoff4).
+  bench on RTL and netlists all pass in the sign-off command (signoff5).
 
 Open, each with its figure in `signoff/pending`:
 
 * Mutants: 24 of 30 caught over all modules (26 needed); control logic
-  passes with 17 of 20. The six survivors change no output under any input
+  passes with 16 of 20. The six survivors change no output under any input
   that the block accepts (`tests/bench/README.rst`, Mutants).
 * The synthesized size, 82,447 cells, is 2.6 times the planned 32,000.
 * The adaptation drifts out of the rescue range after about 800 symbols in
@@ -86,9 +85,6 @@ Open, each with its figure in `signoff/pending`:
 * A configuration packet of more than eight actions between the two samples
   of a symbol stops the block (*Sahand-EQ design review*, S5).
 * The latency is 32 cycles at one lane, one cycle inside the limit of 33.
-* Clock slew: three register clock pins of one lane leaf net, which reaches
-  registers on both sides of row M, read 186.9 ps at the typical corner
-  against 150 ps.
 
 ## Documents
 
