@@ -62,7 +62,7 @@ Closed:
   Coverage and mutants run in CI.
 * Constraints for the four modes, the flow from synthesis to a routed and
   repaired layout and GDS, the hand-off views (`make handoff`), and CI
-  (`make ci`, 5 of 5 steps passed on a clean clone of `c245008` in 9 min 37 s).
+  (`make ci`, 5 of 5 steps passed on a clean clone of `eb312a1` in 9 min 35 s).
 * The project's own scan shift, four-state reset and memory BIST
   simulations of the final netlist, its utilization check and the per-rail
   IR report with hot spots (`tests/netlist/README.rst`).
@@ -84,7 +84,10 @@ Open, each with its figure in `signoff/pending`:
   training mode is specified, and the cases load trained weights.
 * A configuration packet of more than eight actions between the two samples
   of a symbol stops the block (*Sahand-EQ design review*, S5).
-* The latency is 32 cycles at one lane, one cycle inside the limit of 33.
+The latency is met with one cycle to spare (32 against 33), since the
+newest samples are read in one 13-element row at one lane. The kit's extra
+DRC rules were not run on the final layout; they found nothing on the
+two-lane layout of the same flow (signoff2).
 
 ## Documents
 
