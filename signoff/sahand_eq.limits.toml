@@ -69,3 +69,9 @@ max = 1536
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 33
+
+# outline, fixed at RTL freeze: a 4:1 rectangle at 52% starting utilization, 4,354.56 x 1,088.64 um
+[[goal]]
+figure = "die_area_um2"
+min = 4740000
+max = 4741000
