@@ -25,6 +25,12 @@ class Troposcatter:
         self.level = level / np.sqrt(self.energy)
         self.qam16 = qam16
         self.history = []
+        self.shape = np.zeros((4, 2, paths, 8))
+        for branch in range(4):
+            for sample in range(2):
+                for path in range(paths):
+                    for lag in range(8):
+                        self.shape[branch, sample, path, lag] = self.pulse(sample * 0.5 + lag - self.delays[branch, path])
         self.n = 0
         self.signal_power = 0.0
         self.noise_power = 0.0
@@ -64,8 +70,7 @@ class Troposcatter:
                 value = 0
                 for path in range(self.paths):
                     for lag, past in enumerate(self.history):
-                        offset = time + lag - self.delays[branch, path]
-                        value += gains[branch, path] * past * self.pulse(offset)
+                        value += gains[branch, path] * past * self.shape[branch, sample, path, lag]
                 out[branch, sample] = self.level * value
         noise = self.level * np.sqrt(self.energy) * self.noise * (self.rng.normal(size=(4, 2)) + 1j * self.rng.normal(size=(4, 2))) / np.sqrt(2)
         self.signal_power += float(np.sum(np.abs(out) ** 2))

@@ -193,6 +193,7 @@ class Machine:
         self.qam16 = False
         self.beats = []
         self.max_acc = 0
+        self.plans = {}
 
     def clear(self):
         for bank in range(8):
@@ -239,52 +240,90 @@ class Machine:
     def run_vector(self, instr):
         slot = instr.unit
         results = []
-        writes = []
+        write_index, write_value = [], []
         for lane, lane_map in enumerate(self.geometry.maps):
-            elements = element_addresses(instr, lane_map)
-            count = len(elements)
-            a = np.zeros((count, 2), dtype=np.int64)
-            b = np.zeros((count, 2), dtype=np.int64)
-            addend = np.zeros((count, 2), dtype=np.int64)
-            held = None
-            for index, (o, k, b_address, c_address, _) in enumerate(elements):
-                idx = k if instr.idx_a else o
-                if instr.opa == OPA_REG:
-                    row = lane_map.ext_of(idx + instr.xoff) + instr.xs
-                    head = lane_map.delay_of_ext[row] == 0
-                    if (instr.rfilt == RFILT_NO_HEAD and head) or (instr.rfilt == RFILT_HEAD_ONLY and not head):
-                        a[index] = 0
-                    else:
-                        a[index] = self.regressor[lane][row]
-                elif instr.opa == OPA_OPV:
-                    a[index] = self.vectors[slot, idx]
-                if not instr.hold_b or k == 0:
-                    held = self.read_word(lane, b_address, instr.b.rel)
-                b[index] = held
-                if instr.add_en and (instr.each or k == 0):
-                    addend[index] = self.read_word(lane, c_address, instr.c.rel)
+            plan = self.vector_plan(instr, lane, lane_map)
+            if instr.opa == OPA_REG:
+                a = self.regressor[lane][plan["a_rows"]] * plan["a_keep"][:, None]
+            elif instr.opa == OPA_OPV:
+                a = self.vectors[slot][plan["a_index"]]
+            else:
+                a = np.zeros((plan["count"], 2), dtype=np.int64)
+            b = self.banks[plan["b_bank"], plan["b_row"]]
+            addend = np.zeros((plan["count"], 2), dtype=np.int64)
+            if plan["c_used"] is not None:
+                addend[plan["c_used"]] = self.banks[plan["c_bank"], plan["c_row"]]
             product = self.products(instr, a, b)
             acc = addend << 15
             if instr.each:
                 acc = acc + product
-                for part in (acc[:, 0], acc[:, 1]):
-                    self.note_acc(part)
-                for index, (o, k, _, _, d_address) in enumerate(elements):
-                    writes.append((lane, d_address, acc[index]))
+                self.note_acc(acc)
+                write_index.append(plan["d_write"])
+                write_value.append(acc)
             else:
-                rows = acc.reshape(instr.no, instr.nk, 2)[:, 0, :] + product.reshape(instr.no, instr.nk, 2).sum(axis=1)
-                partial = np.cumsum(product.reshape(instr.no, instr.nk, 2), axis=1) + acc.reshape(instr.no, instr.nk, 2)[:, :1, :]
-                self.note_acc(partial)
+                shaped = product.reshape(instr.no, instr.nk, 2)
+                start = acc.reshape(instr.no, instr.nk, 2)[:, :1, :]
+                rows = start[:, 0, :] + shaped.sum(axis=1)
+                self.note_acc(np.cumsum(shaped, axis=1) + start)
                 results.append(rows)
                 if instr.dest == DEST_BANK:
-                    for o in range(instr.no):
-                        d_address = elements[o * instr.nk + instr.nk - 1][4]
-                        writes.append((lane, d_address, rows[o]))
-        for lane, la, value in writes:
-            word = (arith.acc_to_w24(int(value[0])), arith.acc_to_w24(int(value[1])))
-            self.write_word(lane, la, instr.d.rel, word)
+                    write_index.append(plan["d_write"])
+                    write_value.append(rows)
+        flat = self.banks.reshape(-1, 2)
+        for (index, keep), value in zip(write_index, write_value):
+            flat[index] = np.clip((value[keep] + (1 << 14)) >> 15, -(1 << 23), (1 << 23) - 1)
         if not instr.each and instr.dest in (DEST_SUM, DEST_SPLIT):
             self.combine(instr, results)
+
+    def vector_plan(self, instr, lane, lane_map):
+        """Index arrays of one instruction in one lane, cached by its fields and the role."""
+        key = (lane, self.role, instr.no, instr.nk, instr.each, instr.opa, instr.idx_a, instr.xs,
+               instr.xoff, instr.rfilt, instr.hold_b, instr.add_en, instr.dest,
+               tuple((st.base, st.so, st.sk, st.ext, st.rel) for st in (instr.b, instr.c, instr.d)))
+        plan = self.plans.get(key)
+        if plan is not None:
+            return plan
+        elements = element_addresses(instr, lane_map)
+        count = len(elements)
+        a_rows, a_keep, a_index = [], [], []
+        b_bank, b_row, c_used, c_bank, c_row, d_flat = [], [], [], [], [], []
+        held = None
+        for index, (o, k, b_address, c_address, d_address) in enumerate(elements):
+            idx = k if instr.idx_a else o
+            row = lane_map.ext_of(idx + instr.xoff) + instr.xs if instr.opa == OPA_REG else 0
+            a_rows.append(row)
+            head = instr.opa == OPA_REG and lane_map.delay_of_ext[row] == 0
+            drop = (instr.rfilt == RFILT_NO_HEAD and head) or (instr.rfilt == RFILT_HEAD_ONLY and not head)
+            a_keep.append(0 if drop else 1)
+            a_index.append(idx)
+            if not instr.hold_b or k == 0:
+                held = self.geometry.bank_row(lane, b_address, instr.b.rel, self.role)
+            b_bank.append(held[0])
+            b_row.append(held[1])
+            if instr.add_en and (instr.each or k == 0):
+                bank, row_c = self.geometry.bank_row(lane, c_address, instr.c.rel, self.role)
+                c_used.append(index)
+                c_bank.append(bank)
+                c_row.append(row_c)
+            if instr.each or k == instr.nk - 1:
+                bank, row_d = self.geometry.bank_row(lane, d_address, instr.d.rel, self.role)
+                d_flat.append(bank * 256 + row_d)
+        plan = dict(count=count, a_rows=np.array(a_rows, dtype=np.intp),
+                    a_keep=np.array(a_keep, dtype=np.int64), a_index=np.array(a_index, dtype=np.intp),
+                    b_bank=np.array(b_bank, dtype=np.intp), b_row=np.array(b_row, dtype=np.intp),
+                    c_used=np.array(c_used, dtype=np.intp) if c_used else None,
+                    c_bank=np.array(c_bank, dtype=np.intp), c_row=np.array(c_row, dtype=np.intp),
+                    d_write=self.last_writes(d_flat))
+        self.plans[key] = plan
+        return plan
+
+    @staticmethod
+    def last_writes(flat):
+        """Words written and the element that writes each last, as in program order."""
+        index = np.array(flat, dtype=np.intp)
+        _, last = np.unique(index[::-1], return_index=True)
+        keep = np.sort(len(index) - 1 - last)
+        return index[keep], keep
 
     def note_acc(self, values):
         peak = int(np.max(np.abs(values))) if np.size(values) else 0
@@ -294,21 +333,23 @@ class Machine:
 
     @staticmethod
     def products(instr, a, b):
-        a_re, a_im = a[:, 0].copy(), a[:, 1].copy()
-        b_re, b_im = b[:, 0].copy(), b[:, 1].copy()
+        a_re, a_im = a[:, 0], a[:, 1]
+        b_re, b_im = b[:, 0], b[:, 1]
         if instr.conj_b:
             b_im = -b_im
+        out = np.empty_like(b)
         if instr.opa == OPA_ONE:
-            p_re, p_im = b_re << 15, b_im << 15
+            out[:, 0] = b_re << 15
+            out[:, 1] = b_im << 15
         else:
             if instr.conj_a:
                 a_im = -a_im
             shift = instr.expo if instr.opa == OPA_OPV else 0
-            p_re = (a_re * b_re - a_im * b_im) << shift
-            p_im = (a_re * b_im + a_im * b_re) << shift
+            out[:, 0] = (a_re * b_re - a_im * b_im) << shift
+            out[:, 1] = (a_re * b_im + a_im * b_re) << shift
         if instr.neg:
-            p_re, p_im = -p_re, -p_im
-        return np.stack([p_re, p_im], axis=1)
+            np.negative(out, out=out)
+        return out
 
     def combine(self, instr, results):
         sign = {SSIGN_NONE: 0, SSIGN_PLUS: 1, SSIGN_MINUS: -1}[instr.ssign]
