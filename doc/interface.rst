@@ -213,11 +213,56 @@ Index Name          Access Default    Meaning
 0x10  ID            r      see below  [31:16] 0x5A45, [3:0] LANES
 0x11  SYMBOLS       r      0          symbols decided since reset or memory BIST
 0x12  RESCUES       r      0          rescues since reset or memory BIST
-0x13  GAMMA         r      model      conversion factor of the last symbol, W24
+0x13  GAMMA         r      model      conversion factor of the last symbol that
+                                      passed the rescue test, W24
 ===== ============= ====== ========== ===========================================
 
 A write to a read-only or unlisted index is ignored. A status request for an
 unlisted index returns zero.
+
+Rescue
+======
+
+While rescue and adaptation are enabled (``CONTROL[0]`` and ``CONTROL[1]``
+high, the default), the engine tests the conversion factor of every symbol
+it adapts. A symbol whose conversion factor lies outside [``GAMMA_MIN``,
+``GAMMA_MAX``], or whose adaptation saturated a reciprocal, is rescued. Its
+weight update is skipped, and every state word except the weights is
+rewritten with its default, the value that the clear sequence writes after a
+reset. The equalizer then goes on adapting from that state with the weights
+it had before the rescued symbol. *Sahand-EQ equalizer specification*,
+section Rescue, defines the test and the restore.
+
+A host sees a rescue of symbol n as follows:
+
+* ``RESCUES`` increments. It counts from 0 after a reset or memory BIST and
+  wraps at 2^32.
+* The symbol beat of symbol n+1 has flag [1] set (``out_tdata[57]``). The
+  beat of symbol n is not affected.
+* ``GAMMA`` keeps the conversion factor of the last symbol that passed the
+  test.
+* The output of symbol n+1 uses the weights of symbol n-1.
+* The symbol takes no longer than one that is not rescued, so the rescue
+  adds no latency and needs no slack.
+
+The weights are the state addresses below. A rescue leaves them as they are,
+and a state write to them is kept until the weight update overwrites it. A
+state write to any other address lasts until the next rescue, reset or
+memory BIST, which write the default. The defaults are fixed in the design
+and cannot be configured.
+
+============== ===============
+Banks          Rows
+============== ===============
+4 and 6        221 to 240
+5 and 7        220 to 239
+============== ===============
+
+``GAMMA_MIN``, ``GAMMA_MAX`` and the rescue enable are registers, written by
+register-write packets, and apply from the test of the symbol their action
+is tagged with. With rescue disabled no symbol is rescued, and in long runs
+the adaptation drifts until the equalizer fails. With adaptation disabled no
+test is made.
 
 Output stream
 =============
@@ -307,6 +352,12 @@ sequencer on one state bank        the adaptation of symbol n-1 and the filter o
                                    before symbol 0, so symbol n reads the new word.
 State write action and the clear   The action waits until the clear sequence has ended, so the
 sequence                           written word is not overwritten by the default.
+State write action and a rescue    Actions tagged n+1 are applied after the restore of a rescued
+                                   symbol n has ended, so their words are kept. A state write
+                                   applied before the rescue is overwritten by the default unless
+                                   it wrote a weight.
+Status request and a rescue        A request tagged n+1 returns ``RESCUES`` and ``GAMMA`` after the
+                                   rescue of symbol n.
 Register write and the symbol in   The new value applies from the filter of the tagged symbol on.
 progress                           The symbol in progress keeps the old value.
 Two actions on one register or     Applied in queue order. The later one wins, and a status
@@ -339,6 +390,9 @@ Memory BIST entry in mid-traffic   Stored samples, configuration words and actio
                                    change port.
 Memory BIST exit                   As after a reset, except that the configuration registers keep
                                    their values.
+Reset or memory BIST during the    A reset abandons the restore. Memory BIST entry lets it end within
+restore after a rescue             the drain. The clear sequence that follows either writes the
+                                   default into every state word, weights included.
 Frame marker more than 64 symbols  The early branch is realigned to its next frame marker (see
 before the others'                 Realignment). The others are not affected.
 Protocol errors on a branch        A second sample where a first is expected, or a first where a

@@ -208,22 +208,87 @@ Both schedules are bounded by the bank accesses rather than the MAC units
 Rescue
 ------
 
-State is kept as two copies, the old one read and the new one written
-during a symbol; the role bit ``r`` selects which copy is old and toggles at
-the end of every symbol that passes the rescue test. The old copy is the
-last-good snapshot. When rescue is enabled and gamma(n) lies outside
-[``GAMMA_MIN``, ``GAMMA_MAX``], or a reciprocal of the symbol saturated, the
-rest of the symbol's program is skipped, ``r`` does not toggle, g and gamma
-keep their values of symbol n-1, and the rescue counter increments. The
-decision of symbol n has already been sent and is not affected. When
-adaptation is disabled (``CONTROL[1]`` low) the RLS segment is not run and
-``r`` does not toggle.
+The a priori fast transversal filter is not numerically stable. In fixed
+point the rounding errors of the predictors grow by about one e-fold every
+``1 / (1 - lambda)`` = 128 symbols, and after a few hundred symbols the
+conversion factor leaves the range that an exact recursion keeps it in. The
+rescue detects this and restarts the recursion from the initial state, while
+the weights, which do not drift, carry the equalizer through the restart.
 
-The rescue keeps the state of symbol n-1, which does not stop the slow
-numerical drift of the recursion. In fixed point the drift reaches the rescue
-bounds after about 700 to 800 symbols, after which nearly every symbol is
-rescued and the adaptation stops (*Sahand-EQ adaptation convergence*, section
-Long-run stability).
+State is kept as two copies, the old one read and the new one written during
+a symbol. The role bit ``r`` selects which copy is old and toggles at the end
+of every symbol that passes the rescue test.
+
+The rescue test is the SCHK of the RLS segment, on gamma(n). It fails when
+rescue is enabled (``CONTROL[0]`` high) and gamma(n) lies outside
+[``GAMMA_MIN``, ``GAMMA_MAX``], or when a reciprocal of the symbol saturated.
+A failed test is a rescue, and it has these effects:
+
+#. The rest of the symbol's RLS segment is skipped. Instructions already
+   dispatched complete. The weight update comes after the test and does not
+   run, so the weights keep their values of symbol n-1.
+#. ``r`` does not toggle.
+#. Once the last of those instructions has written its result, the restore
+   writes the initial state into every state word except the weights, in
+   both copies. It writes the eight banks in parallel, one row a cycle from
+   row 0 to row 255, and leaves the 80 weight words (both copies of w)
+   untouched, so it takes 256 cycles.
+#. ``RESCUES`` increments, and the beat of symbol n+1 carries the rescue
+   flag.
+
+After the restore A, B and c are zero, Q, beta, g, gamma and the constant
+1/8 hold their defaults (see State memory map), and the temporaries are
+zero. Symbol n+1 therefore runs exactly as the first symbol after a clear
+sequence, with the weights w(n-1) and the regressor as it stands. The
+restore changes nothing else: the ``GAMMA`` register keeps the conversion
+factor of the last symbol that passed the test, and the scalar registers,
+operand vectors, configuration registers and counters keep their values. No
+symbol reads a scalar register or an operand vector entry that an earlier
+symbol wrote, except ``S30`` and ``S31``, so nothing in the scalar unit
+needs restoring. The decision and the beat of symbol n have already left and
+are not affected.
+
+The initial state is the fixed default table that the clear sequence also
+writes (``rtl/state_defaults.sv``, generated with the program). It cannot be
+configured. A state write changes the live word only, and a rescue
+overwrites every word that is not a weight.
+
+With the present program the SCHK issues at RLS cycle 422 and the last
+instruction dispatched before it (an A update pass) writes its last word in
+bank cycle 562. The restore then runs to about cycle 820, so a rescued
+symbol leaves the engine idle earlier than the 1,012 cycles of a full RLS
+segment and never uses the slack of the slot. Every state word is written
+before the next EARLY segment reads it.
+
+Special cases:
+
+* Rescue in the first symbol after a reset or after memory BIST. The state
+  already holds the initial state, and the restore writes the same words
+  again. Weights written by state writes before symbol 0 are kept.
+* Two rescues in a row. Each one restores the same initial state, over
+  whatever the failed symbol wrote to the new copy before its test, and
+  keeps the weights of the last symbol that passed. When every symbol fails (a
+  ``GAMMA_MIN`` above the conversion factor that the initial state gives,
+  for example) the recursion restarts every symbol and the weights stay
+  frozen. ``RESCUES`` counts every rescue.
+* Rescue while configuration actions are pending. Actions tagged for symbol
+  n+1 are applied only after the restore has ended (see Segment handover),
+  so a state write tagged n+1 survives into symbol n+1 whatever word it
+  writes. A state write applied before the rescue (tagged n or earlier)
+  survives only if it wrote a weight. A status request for ``RESCUES`` or
+  ``GAMMA`` tagged n+1 returns the values after the rescue.
+* Rescue disabled (``CONTROL[0]`` low). The test never fails, a saturated
+  reciprocal is ignored, the role toggles every symbol and the drift is not
+  stopped.
+* Adaptation disabled (``CONTROL[1]`` low). The RLS segment is not run, so
+  there is no test, no rescue and no toggle of ``r``.
+* Reset or memory BIST during the restore. A reset aborts the restore and
+  starts the clear sequence, which writes the defaults into every word,
+  weights included. Memory BIST lets the engine drain for 2048 cycles, in
+  which the restore ends, and its exit also starts the clear sequence.
+
+*Sahand-EQ adaptation convergence* gives the long runs that show the
+equalizer adapting with this rescue.
 
 Adaptation engine
 =================
@@ -444,10 +509,11 @@ even) is the entry of the decision channel at the next shift.
 SCHK sets the rescue flag when rescue is enabled and the real part of
 ``S[a]`` lies outside [``GAMMA_MIN``, ``GAMMA_MAX``], or when an SRECIP
 saturated since the previous SCHK. Every SCHK clears the saturation record. When the flag is set, no instruction of the segment
-whose start is three or more cycles after the SCHK is dispatched, and
-instructions already dispatched complete. The program starts no instruction
-in the two cycles after an SCHK, and it writes nothing that outlives a
-rescued symbol before the SCHK.
+whose start is three or more cycles after the SCHK is dispatched,
+instructions already dispatched complete, and the restore follows them (see
+Rescue). The program starts no instruction in the two cycles after an SCHK,
+and it writes no weight before the SCHK, so nothing it writes before the
+test outlives a rescued symbol.
 
 Reciprocal
 ----------
@@ -553,15 +619,16 @@ The groups separate the passes that run side by side:
   pair, never reads one bank twice.
 
 The clear sequence writes these default words into both copies; every other
-word is zero. The values are W24 real.
+word is zero. The restore after a rescue writes the same words except the
+weights. The values are W24 real.
 
 =============== ==================== =======================================
 Word            Value                Position
 =============== ==================== =======================================
-Q diagonal      264,208 (0.25197)    ``(lambda delta)^-1``, row of channel c,
+Q diagonal      1,056,833 (1.00787)  ``(lambda delta)^-1``, row of channel c,
                                      column c
-beta diagonal   540,997 (0.51594)    ``delta lambda^-4 / 8``, channels 0 to 7
-beta diagonal   558,239 (0.53238)    ``delta lambda^-8 / 8``, channel 8
+beta diagonal   135,249 (0.12898)    ``delta lambda^-4 / 8``, channels 0 to 7
+beta diagonal   139,560 (0.13309)    ``delta lambda^-8 / 8``, channel 8
 g, gamma        1,048,576 (1.0)      1505 and 1506
 constant        131,072 (0.125)      1507
 w               524,288 (0.5)        tap 1 (1466), branch 0 first sample at
@@ -569,14 +636,18 @@ w               524,288 (0.5)        tap 1 (1466), branch 0 first sample at
 =============== ==================== =======================================
 
 The defaults use ``LAMBDA`` = 1,040,384 (1 - 2^-7, exact as OP16),
-``LAMBDA_INV`` = 1,056,832 (exact as OP16 with exponent 1), ``delta`` = 4.0,
+``LAMBDA_INV`` = 1,056,832 (exact as OP16 with exponent 1), ``delta`` = 1.0,
 ``GAMMA_MIN`` = 65,536 (1/16) and ``GAMMA_MAX`` = 1,064,960 (1 + 1/64).
-``delta`` sets how far g rises in the start-up transient, where it is about
-``1 + x^H x / delta``. At the representative signal level (RMS 0.25 per
-branch) the samples add about 2.5 and the halved decisions 2 to ``x^H x``.
-Over six channel realizations of 150 symbols each the largest ``g_x`` was
-2.35 (``python3 model/convergence.py`` runs, see *Sahand-EQ adaptation
-convergence*). The physical words are listed in ``rtl/state_defaults.sv``.
+``delta`` sets how far g rises in the transient after a clear or a restore,
+where it is about ``1 + x^H x / delta``. At the representative signal level
+(RMS 0.25 per branch) the samples add about 2.5 and the halved decisions 2
+to ``x^H x``, so g rises to about 5.5 and gamma falls to about 0.18, above
+``GAMMA_MIN``. A larger ``delta`` ties the weights more tightly to their
+values at the restart, and each restore then costs adaptation: with
+``delta`` = 4 the 16-QAM run of *Sahand-EQ adaptation convergence*, cut to
+4,000 symbols, read 1.44 dB above the direct RLS in its worst block, against
+0.74 dB with ``delta`` = 1. The physical words are listed in
+``rtl/state_defaults.sv``.
 
 Two-lane map
 ------------
@@ -726,8 +797,9 @@ are then loaded into ``S30`` and ``S31`` through the combine path in a cycle
 that no lane result uses, so a packet of register writes and status
 requests delays nothing. State writes wait until the last cycle of the RLS
 segment, after its last bank write, and then delay the next EARLY segment
-by at least 5 cycles. When the RLS segment is rescued or skipped, the
-actions are applied while the engine is idle, as before symbol 0.
+by at least 5 cycles. When the RLS segment is skipped, the actions are
+applied while the engine is idle, as before symbol 0. When it is rescued,
+they are applied while the engine is idle after the restore has ended.
 
 Latency
 -------
@@ -861,7 +933,9 @@ memory BIST. The branches accept samples during it, and the engine starts no
 segment until it has ended. Because memory BIST resets nothing outside the
 macros, the clear sequence also zeroes ``S0`` to ``S29``, loads ``S30`` and
 ``S31`` with ``LAMBDA`` and ``LAMBDA_INV``, sets the ``GAMMA`` register to
-1.0 and clears both operand vectors.
+1.0 and clears both operand vectors. The restore after a rescue uses the
+same row counter and write path, but does not write the weights and leaves
+the scalar unit alone (see Rescue).
 
 Floorplan
 =========

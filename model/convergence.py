@@ -1,32 +1,39 @@
 #!/usr/bin/env python3
+import argparse
 import sys
 
 import numpy as np
 
-import arith
 import channel
 import equalizer
 import layout
 import program
-from ftf_float import FloatFtf
+from ftf_float import DirectRls, FloatFtf
 
 
-PREAMBLE = 48
+PREAMBLE = 200
 DELAY = 2
+BLOCK = 500
+MARGIN_DB = 1.0
 
 
-def acquire(chan):
-    """Weights from a double-precision RLS on a short preamble of known symbols."""
+def regressor_entries(samples, previous):
+    xi = np.zeros(layout.CHANNELS, complex)
+    for (b, s), c in layout.SAMPLE_CHANNEL.items():
+        xi[c] = complex(*samples[b][s]) / 32768
+    xi[layout.DECISION_CHANNEL] = previous / 2
+    return xi
+
+
+def acquire(chan, preamble=PREAMBLE):
+    """Weights from a double-precision RLS on a preamble of known symbols."""
     ftf = FloatFtf(program.LAMBDA, program.DELTA)
-    known = chan.symbols(PREAMBLE)
+    known = chan.symbols(preamble)
     previous = 0
-    for n in range(PREAMBLE):
+    for n in range(preamble):
         x = chan.step(known[n])
-        xi = np.zeros(layout.CHANNELS, complex)
-        for (b, s), c in layout.SAMPLE_CHANNEL.items():
-            xi[c] = complex(*channel.to_s16(x[b, s])) / 32768
-        xi[layout.DECISION_CHANNEL] = previous / 2
-        ftf.shift(xi)
+        samples = [(channel.to_s16(x[b, 0]), channel.to_s16(x[b, 1])) for b in range(4)]
+        ftf.shift(regressor_entries(samples, previous))
         desired = known[n - DELAY] if n >= DELAY else 0
         ftf.update(desired - ftf.filter())
         previous = desired
@@ -40,101 +47,81 @@ def quantized(weights):
     return out
 
 
-def reload_predictors(engine):
-    """Write the default state into every bank word except the weights."""
-    m, plan = engine.machine, engine.plan
-    kept = {}
-    for lane in range(engine.geometry.lanes):
-        for copy in (0, program.NEW):
-            for tap in range(20):
-                la = (plan.cur("W") + copy + tap) % 1024
-                kept[(lane, la)] = tuple(int(v) for v in m.read_word(lane, la, 1))
-    for bank in range(8):
-        for row in range(256):
-            m.banks[bank, row] = arith.unpack_w24(m.defaults(bank, row))
-    for (lane, la), value in kept.items():
-        m.write_word(lane, la, 1, value)
-
-
-def run(seed=3, symbols=600, block=25, reload=False):
-    chan = channel.Troposcatter(seed=seed)
-    start = quantized(acquire(chan))
+def run(seed=3, symbols=2000, qam16=False, snr_db=15.0, rescue=True, preamble=PREAMBLE):
+    chan = channel.Troposcatter(seed=seed, snr_db=snr_db, qam16=qam16)
+    start = quantized(acquire(chan, preamble))
     chan.signal_power = chan.noise_power = 0.0
-    engine = equalizer.Engine(weights=start)
+    engine = equalizer.Engine(lanes=1, weights=start)
+    engine.machine.qam16 = qam16
+    engine.machine.rescue_enable = rescue
     weights = np.array([complex(*start[(i // 20, i % 20)]) / 2 ** 20 for i in range(layout.TAPS)])
-    ftf = FloatFtf(program.LAMBDA, program.DELTA, weights)
+
+    # direct RLS on the engine's regressor and decisions
+    rls = DirectRls(program.LAMBDA, program.DELTA, weights)
+    taps = FloatFtf(program.LAMBDA, program.DELTA)
 
     sent = chan.symbols(symbols)
-    fixed_error, float_error, difference, decisions, rescued = [], [], [], [], []
+    fixed_error, rls_error, wrong, rescued, gamma = [], [], [], [], []
     previous = 0
     for n in range(symbols):
         x = chan.step(sent[n])
         samples = [(channel.to_s16(x[b, 0]), channel.to_s16(x[b, 1])) for b in range(4)]
         soft, _, was_rescued = engine.symbol(samples)
         rescued.append(was_rescued)
-        if was_rescued and reload:
-            reload_predictors(engine)
+        gamma.append(engine.machine.gamma_register / 2 ** 20)
         y = complex(*soft) / 32768
         decision = complex(*engine.decision) / 32768
 
-        # float recursion on the same regressor and decisions
-        xi = np.zeros(layout.CHANNELS, complex)
-        for (b, s), c in layout.SAMPLE_CHANNEL.items():
-            xi[c] = complex(*samples[b][s]) / 32768
-        xi[layout.DECISION_CHANNEL] = previous / 2
-        ftf.shift(xi)
-        y_float = ftf.filter()
-        ftf.update(decision - y_float)
+        taps.shift(regressor_entries(samples, previous))
+        y_rls, _ = rls.step(taps.regressor(), decision)
         previous = decision
 
         fixed_error.append(abs(decision - y) ** 2)
-        float_error.append(abs(decision - y_float) ** 2)
-        difference.append(abs(y - y_float))
-        decisions.append(decision)
+        rls_error.append(abs(decision - y_rls) ** 2)
+        wrong.append(n >= DELAY and abs(decision - sent[n - DELAY]) > 0.1)
 
-    # decision delay and rotation against the sent symbols
-    best = None
-    for delay in range(6):
-        for turn in range(4):
-            rotation = 1j ** turn
-            wrong = sum(abs(decisions[n] - rotation * sent[n - delay]) > 0.1 for n in range(100, symbols))
-            if best is None or wrong < best[0]:
-                best = (wrong, delay, turn)
-    snr = 10 * np.log10(chan.signal_power / chan.noise_power)
-    level = np.sqrt(chan.signal_power / (8 * symbols))
-    wrong_by_range = []
-    _, delay, turn = best
-    for first in range(100, symbols, 500):
-        last = min(first + 500, symbols)
-        wrong = sum(abs(decisions[n] - 1j ** turn * sent[n - delay]) > 0.1 for n in range(first, last))
-        wrong_by_range.append((first, last, wrong, sum(rescued[first:last])))
-    return dict(fixed=fixed_error, float=float_error, difference=difference, best=best, snr=snr,
-                level=level, rescues=engine.rescues, acc=engine.machine.max_acc / 2 ** 47, block=block,
-                first_rescue=rescued.index(True) if any(rescued) else None, ranges=wrong_by_range)
+    blocks = []
+    for first in range(0, symbols, BLOCK):
+        last = min(first + BLOCK, symbols)
+        fixed = 10 * np.log10(np.mean(fixed_error[first:last]))
+        direct = 10 * np.log10(np.mean(rls_error[first:last]))
+        blocks.append((first, last, fixed, direct, sum(rescued[first:last]), sum(wrong[first:last])))
+    rescue_at = [n for n, flag in enumerate(rescued) if flag]
+    return dict(blocks=blocks, rescues=rescue_at, errors=sum(wrong), acc=engine.machine.max_acc / 2 ** 47,
+                gamma=min(gamma),
+                snr=10 * np.log10(chan.signal_power / chan.noise_power),
+                level=np.sqrt(chan.signal_power / (8 * symbols)))
 
 
 def main():
-    seed = int(sys.argv[1]) if len(sys.argv) > 1 else 3
-    symbols = int(sys.argv[2]) if len(sys.argv) > 2 else 600
-    reload = len(sys.argv) > 3 and sys.argv[3] == "reload"
-    result = run(seed, symbols, reload=reload)
-    block = result["block"]
-    print("seed %d, %d symbols, SNR per branch %.1f dB, signal RMS %.3f%s"
-          % (seed, symbols, result["snr"], result["level"], ", predictors reloaded on rescue" if reload else ""))
-    print("%-12s %12s %12s %14s" % ("symbols", "fixed dB", "float dB", "max |y-y_f|"))
-    for start in range(0, symbols, block):
-        fixed = np.mean(result["fixed"][start:start + block])
-        flt = np.mean(result["float"][start:start + block])
-        diff = np.max(result["difference"][start:start + block])
-        print("%4d-%-7d %12.1f %12.1f %14.2e" % (start, start + block - 1, 10 * np.log10(fixed), 10 * np.log10(flt), diff))
-    wrong, delay, turn = result["best"]
-    print("decision errors after symbol 100: %d of %d (delay %d, rotation %d x 90 deg)"
-          % (wrong, symbols - 100, delay, turn))
-    for first, last, wrong, rescues in result["ranges"]:
-        print("symbols %d-%d: %d decision errors, %d rescues" % (first, last - 1, wrong, rescues))
-    print("rescues %d, first at symbol %s, largest accumulator %.4f of range"
-          % (result["rescues"], result["first_rescue"], result["acc"]))
+    parser = argparse.ArgumentParser()
+    parser.add_argument("seed", type=int, nargs="?", default=3)
+    parser.add_argument("symbols", type=int, nargs="?", default=2000)
+    parser.add_argument("--qam16", action="store_true")
+    parser.add_argument("--snr", type=float, default=15.0, help="SNR per branch for unit path power, dB")
+    parser.add_argument("--preamble", type=int, default=PREAMBLE)
+    parser.add_argument("--no-rescue", action="store_true")
+    args = parser.parse_args()
+
+    result = run(args.seed, args.symbols, args.qam16, args.snr, not args.no_rescue, args.preamble)
+    print("seed %d, %d symbols %s, SNR per branch %.1f dB, signal RMS %.3f, rescue %s"
+          % (args.seed, args.symbols, "16-QAM" if args.qam16 else "QPSK", result["snr"], result["level"],
+             "disabled" if args.no_rescue else "enabled"))
+    print("%-12s %10s %10s %8s %8s %8s" % ("symbols", "engine dB", "RLS dB", "diff dB", "rescues", "errors"))
+    worst = 0.0
+    for first, last, fixed, direct, rescues, wrong in result["blocks"]:
+        worst = max(worst, fixed - direct)
+        print("%5d-%-6d %10.2f %10.2f %8.2f %8d %8d" % (first, last - 1, fixed, direct, fixed - direct, rescues, wrong))
+    rescues = result["rescues"]
+    gaps = np.diff(rescues) if len(rescues) > 1 else []
+    print("rescues %d, first at symbol %s, shortest gap %s, largest accumulator %.4f of range"
+          % (len(rescues), rescues[0] if rescues else None, min(gaps) if len(gaps) else None, result["acc"]))
+    print("smallest conversion factor passing the rescue test %.3f" % result["gamma"])
+    print("decision errors after the preamble: %d" % result["errors"])
+    passed = result["errors"] == 0 and worst <= MARGIN_DB
+    print("worst block %.2f dB above the direct RLS (limit %.1f dB): %s" % (worst, MARGIN_DB, "PASS" if passed else "FAIL"))
+    return 0 if passed else 1
 
 
 if __name__ == "__main__":
-    main()
+    sys.exit(main())

@@ -176,10 +176,11 @@ def element_addresses(instr, lane_map):
 
 
 class Machine:
-    def __init__(self, geometry, defaults):
+    def __init__(self, geometry, defaults, kept=frozenset()):
         self.geometry = geometry
         self.banks = np.zeros((8, 256, 2), dtype=np.int64)
         self.defaults = defaults
+        self.kept = kept
         self.clear()
         self.regressor = [np.zeros((m.rows, 2), dtype=np.int64) for m in geometry.maps]
         self.scalar = np.zeros((32, 2), dtype=np.int64)
@@ -200,6 +201,13 @@ class Machine:
             for row in range(256):
                 self.banks[bank, row] = arith.unpack_w24(self.defaults(bank, row))
         self.role = 0
+
+    def restore(self):
+        """Rescue: the default state in every bank word except the weights, the role unchanged."""
+        for bank in range(8):
+            for row in range(256):
+                if (bank, row) not in self.kept:
+                    self.banks[bank, row] = arith.unpack_w24(self.defaults(bank, row))
 
     # regressor
 

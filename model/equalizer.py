@@ -32,7 +32,8 @@ class Engine:
     def __init__(self, lanes=2, weights=program.DEFAULT_WEIGHTS, built=None):
         self.plan, self.segments, self.lengths = built or build_program(lanes)
         self.geometry = Geometry(lanes)
-        self.machine = Machine(self.geometry, program.defaults_function(self.plan, lanes, weights))
+        self.machine = Machine(self.geometry, program.defaults_function(self.plan, lanes, weights),
+                               program.weight_words(self.plan, lanes))
         self.reset_registers()
         self.decision = (0, 0)
         self.feedback = (0, 0)
@@ -66,6 +67,7 @@ class Engine:
             rescued = m.run_segment(self.segments["RLS"])
             if rescued:
                 self.rescues += 1
+                m.restore()
             else:
                 m.role ^= 1
         return soft, levels, rescued

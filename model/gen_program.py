@@ -156,7 +156,20 @@ def defaults_text(plan, lanes=1):
            "    case ({bank, row})"]
     for (bank, row), word in sorted(words.items()):
         out.append("      {3'd%d, 8'd%d}: return 48'h%012x;" % (bank, row, word))
-    out += ["      default: return 48'h0;", "    endcase", "  endfunction", "", "endpackage"]
+    out += ["      default: return 48'h0;", "    endcase", "  endfunction", ""]
+    out += ["  function automatic logic weight_word(input logic [2:0] bank, input logic [7:0] row);",
+            "    return"]
+    runs = []
+    for bank, row in sorted(program.weight_words(plan, lanes)):
+        if runs and runs[-1][0] == bank and runs[-1][2] == row - 1:
+            runs[-1][2] = row
+        else:
+            runs.append([bank, row, row])
+    for index, (bank, first, last) in enumerate(runs):
+        end = ";" if index == len(runs) - 1 else ""
+        lead = "      " if index == 0 else "    | "
+        out.append("%s(bank == 3'd%d && row >= 8'd%d && row <= 8'd%d)%s" % (lead, bank, first, last, end))
+    out += ["  endfunction", "", "endpackage"]
     return "\n".join(out) + "\n"
 
 

@@ -52,7 +52,7 @@ BETA_SCALE = 1 << BETA_SHIFT
 
 # default configuration
 LAMBDA = 1 - 2 ** -7
-DELTA = 4.0
+DELTA = 1.0
 
 
 def w24(value):
@@ -377,6 +377,19 @@ def physical_defaults(plan, lanes=2, weights=None):
             bank, row = geometry.bank_row(lane, (la + copy) % 1024, 1, 0)
             words[(bank, row)] = arith.pack_w24(value)
     return words
+
+
+def weight_words(plan, lanes=2):
+    """Bank words of both copies of the weights, which a rescue keeps."""
+    geometry = Geometry(lanes)
+    space = geometry.space
+    words = set()
+    for lane, lane_map in enumerate(geometry.maps):
+        for tap in range(lane_map.taps):
+            la = (plan.cur("W") + tap) % space
+            for address in (la, la ^ NEW if lanes == 1 else (la + NEW) % space):
+                words.add(geometry.bank_row(lane, address, 1, 0))
+    return frozenset(words)
 
 
 DEFAULT_WEIGHTS = {(0, 8 + 1): (w24(0.5), 0)}
