@@ -132,24 +132,34 @@ module sequencer
   assign restart   = bist_mode_q | bist_mode_qq;
   assign bist_exit = bist_mode_qq & ~bist_mode_q;
 
-  // clear sequence
+  // clear sequence, and the restore after a rescue, which passes over the weights
   logic       clearing;
+  logic       restoring;
+  logic       restore_start;
   logic [7:0] clear_row;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       clearing  <= 1'b1;
+      restoring <= 1'b0;
       clear_row <= '0;
     end else if (bist_exit) begin
       clearing  <= 1'b1;
+      restoring <= 1'b0;
       clear_row <= '0;
     end else if (restart) begin
       clearing  <= 1'b0;
+      restoring <= 1'b0;
       clear_row <= '0;
-    end else if (clearing) begin
+    end else if (restore_start) begin
+      restoring <= 1'b1;
+      clear_row <= '0;
+    end else if (clearing || restoring) begin
       clear_row <= clear_row + 8'd1;
-      if (clear_row == 8'hff)
-        clearing <= 1'b0;
+      if (clear_row == 8'hff) begin
+        clearing  <= 1'b0;
+        restoring <= 1'b0;
+      end
     end
   end
 
@@ -244,7 +254,7 @@ module sequencer
   assign last_dispatch = running & ~aborting & end_valid & ~|unit_waiting & end_near;
   assign complete      = running & ~slots_busy & (aborting ? ~scalar_busy : end_valid & end_reached);
 
-  assign idle_gap   = ~running & (segment == SEG_EARLY) & ~clear_busy;
+  assign idle_gap   = ~running & (segment == SEG_EARLY) & ~clear_busy & ~restoring;
   assign action_due  = action_valid & ($signed(action_symbol - symbol) <= 0);
   assign action_next = action_valid & ($signed(action_symbol - symbol) <= 1);
 
@@ -259,7 +269,7 @@ module sequencer
                                 & ~lambda_pending & ~lambda_inv_pending;
       endcase
       next_ready = next_ready & last_dispatch & ~skip_rls & ~rescue_accept;
-    end else if (!clear_busy) begin
+    end else if (!clear_busy && !restoring) begin
       case (segment)
         SEG_FINAL: next_ready = second_valid;
         SEG_RLS:   next_ready = 1'b1;
@@ -272,6 +282,7 @@ module sequencer
   assign advance       = running & next_ready;
   assign segment_start = ~running & next_ready;
   assign finish        = advance | (complete & ~next_ready);
+  assign restore_start = finish & aborting & (segment == SEG_RLS);
 
   // samples enter the regressor two cycles before the first issue of their segment
   assign regressor_shift       = running & (segment == SEG_EARLY) & (now == -12'sd2);
@@ -1064,9 +1075,9 @@ module sequencer
       other_write_data[bank] = '0;
       lane_write[0][bank]    = 1'b0;
       lane_write[1][bank]    = 1'b0;
-      if (clearing) begin
-        bank_select[bank]      = 1'b1;
-        bank_write[bank]       = 1'b1;
+      if (clearing || restoring) begin
+        bank_select[bank]      = clearing | ~state_defaults::weight_word(3'(bank), clear_row);
+        bank_write[bank]       = clearing | ~state_defaults::weight_word(3'(bank), clear_row);
         bank_address[bank]     = clear_row;
         other_write_data[bank] = state_defaults::state_default(3'(bank), clear_row);
       end else if (!restart) begin
@@ -1195,6 +1206,10 @@ module sequencer
         end
         if (state_action && action_address[10:8] == 3'(bank)) begin
           users = {users, " action"};
+          writes++;
+        end
+        if (restoring && !state_defaults::weight_word(3'(bank), clear_row)) begin
+          users = {users, " restore"};
           writes++;
         end
         if (clash || writes > 1 || (writes > 0 && reads > 0))

@@ -67,7 +67,7 @@ def write_program(segments, path, header):
         handle.write("\n".join(out))
 
 
-def write_defaults(function, path, header):
+def write_defaults(function, path, header, kept=()):
     out = [header, "package state_defaults;", "",
            "  function automatic logic [47:0] state_default(input logic [2:0] bank, input logic [7:0] row);",
            "    case ({bank, row})"]
@@ -76,6 +76,11 @@ def write_defaults(function, path, header):
             word = function(bank, row)
             if word:
                 out.append("      11'h%03x: return 48'h%012x;" % ((bank << 8) | row, word))
-    out += ["      default: return 48'h0;", "    endcase", "  endfunction", "", "endpackage", ""]
+    out += ["      default: return 48'h0;", "    endcase", "  endfunction", ""]
+    out += ["  function automatic logic weight_word(input logic [2:0] bank, input logic [7:0] row);",
+            "    case ({bank, row})"]
+    for bank, row in sorted(kept):
+        out.append("      11'h%03x: return 1'b1;" % ((bank << 8) | row))
+    out += ["      default: return 1'b0;", "    endcase", "  endfunction", "", "endpackage", ""]
     with open(path, "w") as handle:
         handle.write("\n".join(out))

@@ -77,8 +77,12 @@ def load_program(kind, fault=None):
     return segments, program.defaults_function(plan, 1, program.DEFAULT_WEIGHTS), generated
 
 
+# words that the hand program's restore keeps, in two banks that it reads and writes
+HAND_KEPT = frozenset([(0, row) for row in range(4)] + [(5, row) for row in range(0x80, 0x88)])
+
+
 def expected(segments, default_word, samples, registers):
-    machine = engine.Machine(engine.Geometry(1), default_word)
+    machine = engine.Machine(engine.Geometry(1), default_word, HAND_KEPT)
     machine.scalar[:] = 0
     machine.scalar[LAMBDA_REGISTER] = (registers[0x01], 0)
     machine.scalar[LAMBDA_INV_REGISTER] = (registers[0x02], 0)
@@ -109,7 +113,9 @@ def expected(segments, default_word, samples, registers):
         rescued = False
         if control & CONTROL_ADAPT:
             rescued = machine.run_segment(segments["RLS"])
-            if not rescued:
+            if rescued:
+                machine.restore()
+            else:
                 machine.role ^= 1
     return machine, beats
 
@@ -228,7 +234,8 @@ def main():
     stale = []
     if args.program == "hand":
         program_package.write_program(segments, os.path.join(folder, "seq_program.sv"), header)
-        program_package.write_defaults(default_word, os.path.join(folder, "state_defaults.sv"), header)
+        program_package.write_defaults(default_word, os.path.join(folder, "state_defaults.sv"), header,
+                                       HAND_KEPT)
     else:
         for file_name, text in generated.items():
             if file_name == "built":

@@ -250,7 +250,7 @@ module tb_eq_core;
       drive_symbol(symbol);
 
     // let the last adaptation finish
-    wait (u_core.u_sequencer.segment == SEG_EARLY && !u_core.u_sequencer.running);
+    wait (u_core.u_sequencer.segment == SEG_EARLY && !u_core.u_sequencer.running && !u_core.u_sequencer.restoring);
     repeat (20) @(negedge clk);
     $display("engine: %0d symbols in %0d cycles", symbol_count, cycle);
     dump_scalars({folder, "/rtl_scalars.hex"});
