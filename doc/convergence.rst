@@ -4,17 +4,23 @@ Sahand-EQ adaptation convergence
 
 The adaptation engine runs the multichannel a priori fast transversal filter
 of *Sahand-EQ equalizer specification*, section Adaptation algorithm, in the
-fixed-point formats of that document. This note shows the engine converging
-on a representative troposcatter channel, compares it with the same recursion
-in double precision, and records how long the recursion stays stable. The
-figures come from the reference model, from two named runs and from the
-check of the recursion against a direct RLS:
+fixed-point formats of that document. The recursion is not numerically
+stable, and the rescue of that specification (section Rescue) restarts it
+from the initial state while keeping the weights. This note shows the
+equalizer adapting over 20,000 symbols with that rescue, against a direct
+RLS in double precision on the same samples. The figures come from the
+reference model, in these runs:
 
-* run A: ``python3 model/convergence.py 3 2000`` (channel seed 3);
-* run B: ``python3 model/convergence.py 18 2000`` (channel seed 18);
-* runs C and D: the same with ``reload`` as a third argument (see below);
+* run A: ``python3 model/convergence.py 3 20000`` (QPSK, channel seed 3);
+* run B: ``python3 model/convergence.py 18 20000`` (QPSK, channel seed 18);
+* run C: ``python3 model/convergence.py 12 20000 --qam16 --snr 25``
+  (16-QAM, channel seed 12);
+* run D: ``python3 model/convergence.py 12 20000 --qam16 --snr 30``;
 * the drift check: ``check_ftf.run(symbols=n, delta=4.0)`` of
   ``model/check_ftf.py`` for n = 1,000, 2,000 and 3,000.
+
+A run takes about five minutes on one thread. Rescue is enabled with the
+default bounds in runs A to D.
 
 Channel
 =======
@@ -26,140 +32,164 @@ one symbol. The fading of each path is the sum of eight oscillators with a
 Doppler frequency of 2e-4 of the symbol rate (37.5 Hz at 187.5 ksym/s). The
 pulse is a raised cosine with roll-off 0.35, sampled twice a symbol. The
 signal is scaled to an RMS of 0.25 a branch for unit path power, and white
-noise is added at 15 dB below that level, so the SNR of a realization varies
-with its fading.
+noise is added at 15 dB below that level (``--snr`` sets another level), so
+the SNR of a realization varies with its fading.
 
-================= ============ ============
-Run               A            B
-================= ============ ============
-Channel seed      3            18
-Symbols           2000 QPSK    2000 QPSK
-SNR per branch    14.5 dB      16.7 dB
-Signal RMS        0.236        0.304
-================= ============ ============
+================= ============ ============ ============ ============
+Run               A            B            C            D
+================= ============ ============ ============ ============
+Channel seed      3            18           12           12
+Symbols           20,000       20,000       20,000       20,000
+Modulation        QPSK         QPSK         16-QAM       16-QAM
+SNR per branch    14.5 dB      15.5 dB      24.7 dB      29.7 dB
+Signal RMS        0.236        0.265        0.241        0.241
+================= ============ ============ ============ ============
 
 Setup
 =====
 
-The equalizer starts as after a reset, with the default state of the
-specification (``lambda`` = 1 - 2^-7, ``delta`` = 4), except for the weights.
-The weights are acquired on a 48-symbol preamble of known symbols by an RLS
-in double precision with a decision delay of two symbols, then loaded into
-the weight area as W24, as a host would do with state writes. After the
-preamble the equalizer runs decision-directed. The double-precision
-reference is the same recursion fed with the same samples and the fixed-point
-engine's decisions, so the two can be compared symbol by symbol. Rescue is
-enabled with the default bounds.
+The weights are acquired on a preamble of 200 known symbols by an RLS in
+double precision with a decision delay of two symbols, then loaded into the
+weight area as W24, as a host would do with state writes. The equalizer
+starts from the default state of the specification (``lambda`` = 1 - 2^-7,
+``delta`` = 1) with those weights and an empty regressor, and runs
+decision-directed from the first symbol after the preamble.
+
+The reference is an exponentially weighted RLS with an explicit inverse
+(``DirectRls`` of ``model/ftf_float.py``), with the same ``lambda``,
+``delta`` and starting weights. It is fed the engine's regressor, that is the
+same samples and the engine's own decisions in the decision channel, and the
+engine's decisions as its desired signal, so the two see exactly the same
+data. It is never restarted. The error ``|d - y|^2`` of both is averaged over
+blocks of 500 symbols. Decision errors are counted against the transmitted
+symbols at the preamble's decision delay, from the first symbol after the
+preamble.
+
+A run meets the goal when it makes no decision error and every block of the
+engine is within 1 dB of the direct RLS.
 
 Results
 =======
 
-The mean squared error ``|d - y|^2`` is averaged over blocks of 25 symbols.
-The last column is the largest difference between the fixed-point and the
-double-precision filter output in the block.
+========================== ========== ========== ========== ==========
+Run                        A          B          C          D
+========================== ========== ========== ========== ==========
+Rescues                    39         43         50         55
+First rescue (symbol)      579        397        391        351
+Shortest gap (symbols)     348        292        344        325
+Decision errors            0          0          29         42
+Worst block above the RLS  0.14 dB    0.16 dB    1.13 dB    3.42 dB
+Goal                       met        met        missed     missed
+========================== ========== ========== ========== ==========
 
-============== ========== ========== ===============
-Symbols (A)    Fixed (dB) Float (dB) Max ``|y - y_f|``
-============== ========== ========== ===============
-0-24           -4.6       -4.6       3.8e-05
-50-74          -8.7       -8.5       1.2e-01
-100-124        -12.4      -12.4      1.3e-04
-200-224        -14.8      -14.8      4.2e-04
-300-324        -16.5      -16.5      4.3e-04
-500-524        -16.2      -16.2      3.2e-03
-700-724        -17.1      -17.0      1.6e-02
-800-824        -16.1      -16.4      6.3e-02
-1000-1024      -15.2      -15.7      1.8e-01
-1200-1224      -12.3      -16.0      3.0e-01
-1400-1424      -10.9      -16.3      4.0e-01
-1600-1624      -6.3       0.9        2.5e+00
-1900-1924      -7.9       -2.5       1.8e+00
-============== ========== ========== ===============
+The engine restarts about once every 400 to 500 symbols and each restart
+passes unseen in the QPSK runs: in runs A and B no block is more than
+0.16 dB above the direct RLS, and most blocks are below it. The largest
+accumulator value was 0.0017 of the ACC range in runs A and B and 0.0020 in
+runs C and D. The smallest conversion factor that passed the rescue test was
+0.176 in run C.
 
-The error falls from -4.6 dB to about -16 dB within 200 symbols. Up to
-symbol 700 the fixed-point and double-precision errors agree to 0.2 dB in
-every block, and the outputs differ by less than 2e-2 except in block 50-74,
-where the largest difference is 0.12. Run B behaves the same
-way: -8.7 dB in the first block, -18 dB from symbol 200, and agreement to
-0.1 dB up to symbol 700.
+The 16-QAM runs miss the goal. In run C all 29 decision errors fall in
+symbols 0 to 499, the start from the preamble's weights with an empty
+regressor and a cold recursion, and none follows. Three blocks of run C are
+above the 1 dB margin (1.12, 1.02 and 1.13 dB, marked below). At the higher
+SNR of run D the engine lies 1.2 to 3.4 dB above the direct RLS in almost
+every block, and besides 27 errors in the first block it makes 15 in block
+4000-4499. A restart throws away the correlation that the recursion has
+gathered, and the cost of that grows as the noise falls: the rescue keeps
+the equalizer adapting at every SNR run here, but above about 25 dB it does
+not keep it within 1 dB of an RLS that never restarts.
 
-=============== ======================== ========================
-Symbols         Run A                    Run B
-=============== ======================== ========================
-100-599         0 decision errors,       0 decision errors,
-                0 rescues                0 rescues
-600-1099        0 errors, 291 rescues    0 errors, 365 rescues
-1100-1599       0 errors, 500 rescues    27 errors, 497 rescues
-1600-1999       293 errors, 393 rescues  232 errors, 400 rescues
-First rescue    symbol 806               symbol 732
-=============== ======================== ========================
+The table gives the mean error of the engine and of the direct RLS in each
+block; a block more than 1 dB above the RLS is marked with an asterisk.
 
-Decision errors are counted against the transmitted symbols at the decision
-delay of the preamble. The largest accumulator value was 0.16 of the ACC
-range in run A and 0.04 in run B. Saturating W24 results were counted in a
-separate 150-symbol run on channel seed 3: none occurred once beta was stored
-divided by 8, against 15 in the rank-one update of beta before.
+=========== =============== =============== =============== ===============
+Symbols     Run A           Run B           Run C           Run D
+=========== =============== =============== =============== ===============
+0-499        -15.3  -14.9    -17.7  -17.6    -17.2  -16.2    -17.9  -16.7
+500-999      -16.7  -16.7    -18.0  -17.9    -24.2  -24.8    -27.1  -29.0*
+1000-1499    -16.1  -16.0    -16.9  -16.8    -22.5  -23.2    -24.9  -27.5*
+1500-1999    -15.0  -14.8    -15.1  -15.1    -22.0  -22.5    -24.8  -26.8*
+2000-2499    -14.3  -14.3    -14.7  -14.6    -22.3  -22.6    -25.0  -26.9*
+2500-2999    -13.4  -13.3    -16.2  -15.8    -23.6  -23.6    -26.2  -27.8*
+3000-3499    -13.2  -13.1    -17.3  -17.1    -24.7  -25.2    -27.3  -29.2*
+3500-3999    -13.2  -13.1    -16.6  -16.6    -25.4  -26.2    -26.7  -30.1*
+4000-4499    -13.5  -13.4    -15.0  -15.1    -24.5  -25.5    -21.4  -20.6
+4500-4999    -13.9  -13.9    -14.3  -14.2    -24.5  -25.0    -26.0  -28.7*
+5000-5499    -14.3  -14.2    -15.5  -15.4    -23.4  -24.2    -25.6  -28.6*
+5500-5999    -14.9  -14.8    -17.8  -17.4    -23.4  -23.6    -26.1  -28.0*
+6000-6499    -14.9  -14.9    -18.9  -19.1    -23.4  -23.8    -25.8  -28.1*
+6500-6999    -15.5  -15.5    -19.4  -19.2    -23.6  -24.1    -26.1  -28.2*
+7000-7499    -16.0  -16.0    -16.9  -16.6    -24.3  -24.9    -27.2  -28.7*
+7500-7999    -16.5  -16.4    -15.4  -15.2    -23.0  -24.1*   -25.9  -27.9*
+8000-8499    -16.4  -16.6    -14.4  -14.3    -21.7  -22.7*   -24.6  -26.8*
+8500-8999    -15.3  -15.3    -16.1  -15.8    -21.5  -22.1    -24.1  -26.4*
+9000-9499    -14.2  -14.3    -17.2  -17.2    -21.5  -21.8    -24.3  -26.0*
+9500-9999    -13.9  -13.7    -17.6  -17.7    -22.7  -22.8    -24.7  -26.9*
+10000-10499  -14.7  -14.6    -16.8  -16.9    -23.6  -24.3    -25.8  -28.1*
+10500-10999  -15.9  -15.8    -16.5  -16.6    -23.9  -25.0*   -25.5  -28.8*
+11000-11499  -16.5  -16.6    -16.5  -16.7    -23.4  -24.2    -25.1  -28.2*
+11500-11999  -16.0  -16.1    -16.5  -16.5    -23.6  -23.8    -26.1  -28.1*
+12000-12499  -14.9  -14.9    -15.4  -15.4    -24.4  -24.5    -27.1  -28.8*
+12500-12999  -14.6  -14.7    -14.8  -14.7    -25.3  -25.5    -27.9  -29.7*
+13000-13499  -15.3  -15.2    -15.2  -14.9    -26.1  -26.5    -28.2  -30.4*
+13500-13999  -16.3  -16.3    -15.7  -15.8    -26.1  -26.6    -28.4  -30.7*
+14000-14499  -16.8  -16.8    -16.8  -16.8    -25.8  -26.2    -28.9  -30.5*
+14500-14999  -16.3  -16.1    -17.1  -17.1    -25.2  -25.3    -28.4  -29.5*
+15000-15499  -13.8  -13.7    -16.5  -16.6    -25.2  -25.2    -28.9  -29.3
+15500-15999  -12.2  -12.3    -16.4  -16.4    -24.9  -24.8    -28.1  -28.8
+16000-16499  -13.4  -13.2    -17.1  -17.2    -24.1  -24.6    -26.7  -28.4*
+16500-16999  -14.5  -14.3    -17.9  -18.0    -23.1  -23.6    -26.0  -27.4*
+17000-17499  -14.3  -14.3    -19.0  -18.9    -22.2  -22.6    -25.0  -26.8*
+17500-17999  -12.8  -12.7    -19.4  -19.0    -22.6  -22.6    -25.7  -26.9*
+18000-18499  -11.3  -11.1    -18.8  -18.3    -23.6  -23.6    -26.3  -27.8*
+18500-18999  -12.4  -12.2    -17.5  -17.2    -24.3  -24.8    -26.7  -28.8*
+19000-19499  -14.3  -14.1    -15.1  -14.7    -24.1  -24.7    -26.8  -28.7*
+19500-19999  -15.5  -15.3    -11.8  -11.6    -24.1  -24.4    -26.5  -28.4*
+=========== =============== =============== =============== ===============
+
+Run D is above the margin in 36 of its 40 blocks, run C in 3, runs A and B
+in none.
 
 Long-run stability
 ==================
 
-The recursion is not stable over long runs. The fixed-point output starts to
-depart from the double-precision output after about 700 symbols, the
-conversion factor then leaves its range, and from about symbol 1100 nearly
-every symbol is rescued. A rescue keeps the state of the previous symbol, but
-that state has already drifted, so the adaptation stops rather than
-recovering. The weights hold their last values, and decision errors follow
-once the channel has moved.
+The drift that the rescue answers is the known numerical instability of the
+unstabilized fast transversal filter, not a fault of the fixed-point program.
+In double precision the same recursion departs from a direct RLS with an
+explicit inverse by 3e-10 after 1,000 symbols, 5e-7 after 2,000 and 8e-4
+after 3,000 (the drift check above), a growth of about 1,000 times every
+1,000 symbols, close to one e-fold per ``1 / (1 - lambda)`` = 128 symbols.
+Starting from W24 rounding errors near 1e-6, the fixed-point engine leaves
+the rescue bounds after 300 to 600 symbols, which sets the rescue rate of
+runs A to D.
 
-The drift is the known numerical instability of the unstabilized fast
-transversal filter, not a fault of the fixed-point program. In double
-precision the same recursion departs from a direct RLS with an explicit
-inverse by 3e-10 after 1,000 symbols, 5e-7 after 2,000 and 8e-4 after 3,000
-(the drift check above), a growth of
-about 1,000 times every 1,000 symbols, close to one e-fold per
-``1 / (1 - lambda)`` = 128 symbols. Starting from W24 rounding errors near
-1e-6, the fixed-point engine reaches errors of order one after about 800
-symbols, which is what runs A and B show.
+An earlier rescue kept the state of the previous symbol. That state had
+already drifted, so from about symbol 1,100 nearly every symbol was rescued,
+the adaptation stopped and decision errors followed (2,000-symbol runs on
+seeds 3 and 18 of an earlier model, first rescue at symbols 806 and 732). A
+restart from the initial state removes the drift, because the predictors
+start again from exact values, and the weights are the only part of the
+state that carries the equalization.
 
-At 187.5 ksym/s, 800 symbols are 4.3 ms. The rescue as specified therefore
-does not keep the equalizer adapting in service. Keeping it stable needs a
-change to the recursion or to the rescue, for example the stabilized form of
-the fast transversal filter, which also computes the backward a priori error
-directly as ``eta(n) - B^H(n-1) x(n)`` (one more pass of 180
-multiply-accumulates a lane) and feeds the difference between the two forms
-back into the update, or a rescue that reloads the default predictor state
-while keeping the weights.
-
-The second option was modelled. With ``reload``, the script writes the
-default state into every bank word except the weights after each rescued
-symbol, as a clear sequence that skipped the weight rows would. Runs C and D
-repeat runs A and B with it:
-
-=============== ======================== ========================
-Symbols         Run C (seed 3)           Run D (seed 18)
-=============== ======================== ========================
-100-599         0 errors, 0 rescues      0 errors, 0 rescues
-600-1099        0 errors, 1 rescue       0 errors, 1 rescue
-1100-1599       0 errors, 1 rescue       0 errors, 1 rescue
-1600-1999       0 errors, 0 rescues      0 errors, 0 rescues
-Error, 1800-24  -15.0 dB                 -14.3 dB
-=============== ======================== ========================
-
-Each reload restarts the recursion, which then runs for several hundred
-symbols before it drifts out again, while the weights carry the equalizer
-through the restart. The model does not include the time such a partial
-clear would take in the engine (up to 256 cycles), the specification does
-not define it, and its schedule was not made.
+The initial state uses ``delta`` = 1 rather than the earlier 4. With
+``delta`` = 4 each restart ties the weights to their values at the restart
+for longer, and 4,000 symbols of run C read 1.44 dB above the direct RLS in
+their worst block, against 0.74 dB with ``delta`` = 1 (``python3
+model/convergence.py 12 4000 --qam16 --snr 25``, with ``DELTA`` set to 4.0
+in ``model/program.py`` for the first figure). ``delta`` = 0.5 lowers the
+conversion factor after a restart so far that the recursion restarted every
+few tens of symbols and the equalizer lost lock in the same 4,000 symbols.
 
 What was not run
 ================
 
-Only QPSK was run for this note; the 16-QAM cases of the testbench check
-bit-exactness only. No run covers a change of channel faster than the
-Doppler frequency above, a slicer decision delay other than two symbols, or
-a start from the default weights without a preamble. A decision-directed
-start from the default weights was tried once, on channel seed 3 of an
-earlier version of the channel model with samples about 2.3 times larger. It
-settled on a solution whose small error came from the feedback taps
-reproducing past decisions, with decisions unrelated to the transmitted
-symbols.
+No run covers a change of channel faster than the Doppler frequency above, a
+decision delay other than two symbols, or a start from the default weights
+without a preamble. A decision-directed start from the default weights was
+tried once, on channel seed 3 of an earlier version of the channel model with
+samples about 2.3 times larger. It settled on a solution whose small error
+came from the feedback taps reproducing past decisions, with decisions
+unrelated to the transmitted symbols. Runs with rescue disabled were not
+repeated with the present model. The start-up errors of runs C and D, in the
+first block, were not located more closely than that block.

@@ -179,3 +179,8 @@ four times the planned 32,000, and more than the sign-off size limit. The
 one-lane RTL, frozen at ``bfcf651``, gives 82,447 cells and passes the size
 check (at most 96,000). The multipliers (radix-4 Booth arrays, since the
 kit has no full-adder cell) and the scalar register file hold most of it.
+
+The rescue now restarts the recursion from the initial state and keeps the
+weights (*Sahand-EQ equalizer specification*, section Rescue), which S2's
+fix did not foresee. It has not yet been reviewed. In *Sahand-EQ adaptation
+convergence* the QPSK runs meet their goal and the 16-QAM runs miss it.

@@ -87,7 +87,8 @@ def run(seed=3, symbols=2000, qam16=False, snr_db=15.0, rescue=True, preamble=PR
         direct = 10 * np.log10(np.mean(rls_error[first:last]))
         blocks.append((first, last, fixed, direct, sum(rescued[first:last]), sum(wrong[first:last])))
     rescue_at = [n for n, flag in enumerate(rescued) if flag]
-    return dict(blocks=blocks, rescues=rescue_at, errors=sum(wrong), acc=engine.machine.max_acc / 2 ** 47,
+    wrong_at = [n for n, flag in enumerate(wrong) if flag]
+    return dict(blocks=blocks, rescues=rescue_at, errors=len(wrong_at), wrong_at=wrong_at, acc=engine.machine.max_acc / 2 ** 47,
                 gamma=min(gamma),
                 snr=10 * np.log10(chan.signal_power / chan.noise_power),
                 level=np.sqrt(chan.signal_power / (8 * symbols)))
@@ -117,7 +118,8 @@ def main():
     print("rescues %d, first at symbol %s, shortest gap %s, largest accumulator %.4f of range"
           % (len(rescues), rescues[0] if rescues else None, min(gaps) if len(gaps) else None, result["acc"]))
     print("smallest conversion factor passing the rescue test %.3f" % result["gamma"])
-    print("decision errors after the preamble: %d" % result["errors"])
+    wrong_at = result["wrong_at"]
+    print("decision errors after the preamble: %d%s" % (result["errors"], ", symbols %d to %d" % (wrong_at[0], wrong_at[-1]) if wrong_at else ""))
     passed = result["errors"] == 0 and worst <= MARGIN_DB
     print("worst block %.2f dB above the direct RLS (limit %.1f dB): %s" % (worst, MARGIN_DB, "PASS" if passed else "FAIL"))
     return 0 if passed else 1
