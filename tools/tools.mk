@@ -10,3 +10,6 @@ picture_tool = openroad -threads 8 -no_splash -exit
 
 # equivalence of a layout stage with the RTL: $(call equivalence,stage,sources)
 equivalence = tools/equiv.sh $(1) $(2)
+
+# openroad's extraction for the hand-off SPEF, the one that sign-off makes: $(call extraction,script,log)
+extraction = openroad -threads $(THREADS) -no_splash -exit $(1) > $(2) 2>&1 && tools/check_log.sh $(2)
