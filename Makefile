@@ -249,16 +249,36 @@ signoff: $(FLOW_DIR)/final.gds
 	CHECK_STAGE=12_eco $(call layout,scripts/check_floorplan.tcl,$(FLOW_DIR)/check_floorplan_routed.log) || status=1; \
 	exit $$status
 
-# hand-off views: the merged GDS, the abstract LEF, Liberty in functional mode and SPEF for each corner,
-# each corner in a session of its own, the routed netlist without fill, and the SDC of each mode
+# hand-off views, from the signed-off routed database: the merged GDS; SPEF at each corner from the extraction
+# that sign-off makes; the abstract LEF and the routed netlist without fill; Liberty in functional mode at the
+# slow and fast corners, each corner in a session of its own; each mode's SDC as the timer read it and its
+# timing at every corner; the IR report per rail; the scan shift and memory BIST simulations of the handed-off
+# netlist; and a manifest held to the sign-off run
+HANDOFF_CORNERS := slow typ fast
+SIGNOFF_REPORT ?= build/signoff/$(TOP)/report.json
+SIGNOFF_RUN ?= signoff5
+
 handoff: $(FLOW_DIR)/final.gds
 	rm -rf $(HANDOFF_DIR)
-	mkdir -p $(HANDOFF_DIR)
+	mkdir -p $(HANDOFF_DIR)/work $(HANDOFF_DIR)/ir
 	cp $(FLOW_DIR)/final.gds $(HANDOFF_DIR)/$(TOP).gds
+	HANDOFF_DIR=$(HANDOFF_DIR) $(call extraction,flow/handoff_spef.tcl,$(HANDOFF_DIR)/work/spef.log)
 	for corner in slow fast; do \
-	  HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) $(call layout,flow/handoff.tcl,$(HANDOFF_DIR)/$$corner.log) || exit 1; \
+	  HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) \
+	    $(call layout,flow/handoff.tcl,$(HANDOFF_DIR)/work/$$corner.log) || exit 1; \
 	done
-	for mode in $(MODES); do cp sdc/$$mode.sdc $(HANDOFF_DIR)/$(TOP).$$mode.sdc; done
+	for corner in $(HANDOFF_CORNERS); do \
+	  for mode in $(MODES); do \
+	    HANDOFF_CORNER=$$corner HANDOFF_MODE=$$mode HANDOFF_DIR=$(HANDOFF_DIR) \
+	      $(call layout,flow/handoff.tcl,$(HANDOFF_DIR)/work/$$mode.$$corner.log) || exit 1; \
+	  done; \
+	done
+	STITCH_LOG=$(FLOW_DIR)/7_scan_stitch.log BUILD=$(HANDOFF_DIR)/sim \
+	  $(MAKE) --no-print-directory scan-sim NETLIST=$(HANDOFF_DIR)/$(TOP).v
+	BUILD=$(HANDOFF_DIR)/sim $(MAKE) --no-print-directory mbist-sim NETLIST=$(HANDOFF_DIR)/$(TOP).v
+	$(MAKE) --no-print-directory ir-report
+	cp $(IR_DIR)/* $(HANDOFF_DIR)/ir/
+	python3 scripts/handoff_manifest.py $(HANDOFF_DIR) $(FLOW_DIR) $(SIGNOFF_REPORT) $(SIGNOFF_RUN)
 
 # placed and clock-tree timing in every sign-off mode, reports in timing/
 mode-timing: $(FLOW_DIR)/8_detail_place.odb $(FLOW_DIR)/9_clock_tree.odb

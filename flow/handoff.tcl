@@ -1,25 +1,76 @@
-source flow/setup.tcl
 set corner $::env(HANDOFF_CORNER)
 set handoff $::env(HANDOFF_DIR)
+set build $::env(FLOW_DIR)
 
-read_layout 12_eco
-set ::clock_tree_built 1
-read_sdc sdc/func.sdc
-set_propagated_clock [all_clocks]
+# one corner a session
+# With two corners loaded, the fast timing model takes the slow corner's clock-to-output, which would hide hold
+# misses at the chip. The macros are characterised at -55 C for the fast corner, the nearest view the kit has.
+# Standard cells are read from the platform's Liberty, which sign-off times with; the kit's own copy is a later
+# revision, with which setup at the slow corner read 0.06 ns worse on sign-off's parasitics.
+lassign [dict get {
+  slow {slow_1p08V_125C slow_1p08V_125C}
+  typ {typ_1p20V_25C typ_1p20V_25C}
+  fast {fast_1p32V_m40C fast_1p32V_m55C}
+} $corner] cell_view macro_view
+read_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$cell_view.lib
+foreach master {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist} {
+  read_liberty $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/${master}_$macro_view.lib
+}
+read_db $build/12_eco.odb
 
-# parasitics
-# The kit's maximum RC rules go with the slow corner and its minimum RC rules with the fast one.
-set rules [dict get {slow max fast min} $corner]
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/ihp-sg13g2.$rules.magic.rules
-write_spef $handoff/sahand_eq.$corner.spef
-read_spef -corner $corner $handoff/sahand_eq.$corner.spef
+set spef $handoff/sahand_eq.$corner.spef
+if {![info exists ::env(HANDOFF_MODE)]} {
+  read_spef $spef
 
-# timing model in functional mode
-write_timing_model -corner $corner -library_name sahand_eq_$corner $handoff/sahand_eq.$corner.lib
+  # timing model in functional mode
+  # The model is written from the functional SDC without its driving cells, because the timer would count the
+  # clock port's driver into every arc.
+  set source [open sdc/func.sdc r]
+  set model_sdc $handoff/work/model.$corner.sdc
+  file mkdir [file dirname $model_sdc]
+  set target [open $model_sdc w]
+  foreach line [split [read $source] \n] {
+    if {![string match set_driving_cell* $line]} { puts $target $line }
+  }
+  close $source
+  close $target
+  set ::clock_tree_built 1
+  read_sdc $model_sdc
+  set_propagated_clock [all_clocks]
+  write_timing_model -library_name sahand_eq_$corner $handoff/sahand_eq.$corner.lib
 
-# abstract and netlist, from the slow session only
-if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $handoff/sahand_eq.lef
-  write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $handoff/sahand_eq.v
+  # abstract and netlist
+  if {$corner eq "slow"} {
+    write_abstract_lef -bloat_occupied_layers $handoff/sahand_eq.lef
+    write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $handoff/sahand_eq.v
+  }
+} else {
+  # timing of one mode at this corner, as sign-off reads it
+  set mode $::env(HANDOFF_MODE)
+  read_spef $spef
+  set ::clock_tree_built 1
+  read_sdc sdc/$mode.sdc
+  set_propagated_clock [all_clocks]
+  if {$corner eq "slow"} { write_sdc -no_timestamp $handoff/sahand_eq.$mode.sdc }
+
+  set report $handoff/timing/$mode.$corner.rpt
+  file mkdir [file dirname $report]
+  set summary [open $report w]
+  puts $summary "mode $mode corner $corner"
+  puts $summary [format "setup_wns %.3f" [worst_slack -max]]
+  puts $summary [format "setup_tns %.3f" [total_negative_slack -max]]
+  puts $summary [format "hold_wns %.3f" [worst_slack -min]]
+  puts $summary [format "hold_tns %.3f" [total_negative_slack -min]]
+  foreach {name check} {setup -max_delay hold -min_delay recovery -recovery removal -removal slew -max_slew \
+      capacitance -max_capacitance fanout -max_fanout} {
+    with_output_to_variable violations { report_check_types $check -violators -format end }
+    puts $summary [format "%s_failing %d" $name [regexp -all {VIOLATED} $violations]]
+  }
+  close $summary
+
+  report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format summary >> $report
+  report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -format summary >> $report
+  report_check_types -recovery -removal -format end >> $report
+  report_checks -path_delay max -group_path_count 3 -fields {slew cap input_pins} -digits 3 >> $report
+  report_checks -path_delay min -group_path_count 3 -fields {slew cap input_pins} -digits 3 >> $report
 }

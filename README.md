@@ -119,7 +119,9 @@ and the floorplan and scan check. `make signoff` rebuilds the design to GDS
 and runs the whole sign-off, the project's own checks and the floorplan
 check on the routed design (`SIGNOFF_FLAGS=--record` renews
 `runs/signoff.csv`), and `make handoff` writes the hand-off views
-(GDS, LEF, Liberty, netlist, SPEF and the mode SDCs) into `build/handoff`.
+(GDS, LEF, Liberty, netlist, SPEF and the mode SDCs), the timing of every
+mode at every corner, the IR report, the scan and memory BIST simulations of
+the netlist and a manifest into `build/handoff` (`doc/integration.rst`).
 Other entry points:
 
 | Command | Result |
