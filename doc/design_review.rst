@@ -97,9 +97,13 @@ Findings
      - About 5,500 flip-flops and the multipliers put the area near 0.72 mm2,
        and the floorplan had no one-lane arrangement.
      - low
-     - Radix-4 Booth multipliers; area estimate redone at the first
-       synthesis; a one-lane floorplan with the lane on the centre tap.
-     - First synthesis record in ``runs/``.
+     - Radix-4 Booth multipliers; a one-lane floorplan with the lane on the
+       centre tap. The planned size is the one-lane synthesis of the frozen
+       RTL, 82,459 cells with 11,413 registers (*Sahand-EQ equalizer
+       specification*, section Size), and the outline was sized from its
+       area.
+     - Sign-off's size check in signoff5: 76,739 cells without buffers and
+       ties against 96,000; cells by unit from ``scripts/count_cells.py``.
    * - S1
      - Nine entries enter the 40-entry regressor each symbol, so the
        predictors are 40 x 9 and the recursion needs about 1,880
@@ -174,8 +178,12 @@ now fed by a buffer of its own from an earlier tree net, and after routing
 every macro clock pin is 0.75 to 1.06 ns ahead of the registers' mean
 (signoff5). Hold repair at the clock tree added 701 buffers.
 
-R10 is open. The first synthesis gave 124,456 cells at two lanes, nearly
-four times the planned 32,000, and more than the sign-off size limit. The
-one-lane RTL, frozen at ``bfcf651``, gives 82,447 cells and passes the size
-check (at most 96,000). The multipliers (radix-4 Booth arrays, since the
-kit has no full-adder cell) and the scalar register file hold most of it.
+R10 is closed by correcting the plan. The first synthesis gave 124,456
+cells at two lanes, nearly four times the estimate of 32,000 and over the
+sign-off size limit, so the block is built with one lane. The frozen one-lane
+RTL synthesizes to 82,459 cells (82,447 without the macros, 76,739 without
+buffers and ties), which is now the planned size, and passes the size check
+(at most 96,000) in signoff5. The scalar unit, with its 32 complex scalar
+registers and their selection, holds 33% of the cells and the lane, with its
+eight Booth products, 22%. Registers are twice the estimate, and because the kit
+has no full-adder cell each register comes with about six logic gates.

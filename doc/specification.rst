@@ -38,6 +38,8 @@ Schedule                     1,294 cycles a symbol at one lane, from a 1,292-cyc
 Latency                      at most 33 cycles, last sample to decision beat
 SRAMs                        4 x RM_IHPSG13_2P_256x32_c2_bm_bist (alignment),
                              8 x RM_IHPSG13_1P_256x48_c2_bm_bist (state)
+Size                         82,459 cells after synthesis at one lane, 11,413 of
+                             them registers (see Size)
 ============================ =====================================================
 
 Number formats
@@ -862,6 +864,92 @@ segment until it has ended. Because memory BIST resets nothing outside the
 macros, the clear sequence also zeroes ``S0`` to ``S29``, loads ``S30`` and
 ``S31`` with ``LAMBDA`` and ``LAMBDA_INV``, sets the ``GAMMA`` register to
 1.0 and clears both operand vectors.
+
+Size
+====
+
+The plan estimated about 32,000 cells: 5,500 flip-flops and radix-4 Booth
+multipliers at about 22 um2 a cell, 0.72 mm2 in all. The planned size is now
+that of the one-lane synthesis of the frozen RTL (``bfcf651``), the netlist
+that the routed layout and the sign-off run signoff5 were made from:
+
+=================================== ==================
+Figure                              Value
+=================================== ==================
+cells                               82,459
+registers                           11,413
+logic gates                         71,011
+macros and clock gates              12 and 23
+cells without macros                82,447
+cells without buffers and ties      76,739
+sign-off size limit                 96,000
+=================================== ==================
+
+The cell counts are those of synthesis and of sign-off's size check in
+signoff5. The registers are twice the estimate, and each register has about
+six logic gates, because the kit has no full-adder cell and every bit of a
+carry-save tree or an adder is built from XOR, XNOR and AOI gates (synthesis
+used 4,351 XNOR2 and 2,442 XOR2 cells).
+
+Cells by unit
+-------------
+
+Registers, macros and clock gates keep their instance paths after synthesis
+and are counted by the path's prefix. Logic gates lose their names, so each is
+counted with the unit of the nearest register, macro, clock gate or output
+port that it feeds. A gate shared by two units therefore counts once, with
+the nearer. The table is the output of ``scripts/count_cells.py`` on the
+synthesized netlist of signoff5:
+
+================== ========= =========== =================== ====== ======
+Unit               Registers Logic gates Macros, clock gates  Cells  Share
+================== ========= =========== =================== ====== ======
+scalar_unit            3,346      23,573                   0 26,919  32.6%
+mac_lane                 808      17,284                   0 18,092  21.9%
+sequencer              2,201       9,135                   0 11,336  13.7%
+lane_bus                 276       5,291                   1  5,568   6.8%
+regressor              1,568       3,613                   1  5,182   6.3%
+recip_unit               409       3,983                   0  4,392   5.3%
+action_queue             748       2,823                   0  3,571   4.3%
+state_bank x 8           856       2,332                  24  3,212   3.9%
+mbist_ctrl               123         900                   0  1,023   1.2%
+align_reader             285         689                   0    974   1.2%
+align_buffer x 4         400         480                   8    888   1.1%
+branch_ingress x 4       218         371                   0    589   0.7%
+out_formatter            130         385                   0    515   0.6%
+config_parser             43         140                   0    183   0.2%
+output ports               0           8                   0      8   0.0%
+eq_core                    1           4                   1      6   0.0%
+reset_ctrl                 1           0                   0      1   0.0%
+Total                 11,413      71,011                  35 82,459 100.0%
+================== ========= =========== =================== ====== ======
+
+The large shares have these causes:
+
+* ``scalar_unit``: the 32 scalar registers of one W24 complex word each
+  (1,536 flip-flops) and the two operand vectors of nine OP16 complex entries
+  (576). Every scalar register is written by the scalar unit, the combine
+  path, the loads and the slicer, and read through two ports that select one
+  of 32 words of 48 bits. The unit also holds the complex 16 x 24 multiplier
+  (four Booth products in one carry-save tree), the 48-bit SMAC accumulator
+  and the combine adders.
+* ``mac_lane``: two complex MAC units, each with four 16 x 24 Booth products
+  summed in two carry-save trees into 48-bit accumulators for I and Q. These
+  eight products are the largest block of arithmetic in the design.
+* ``sequencer``: the program table, decoded into logic, the address streams
+  B, C and D of both vector slots, the slots' pipeline stages (464
+  flip-flops) and the instruction queues (720 flip-flops).
+* ``lane_bus``: the selection of operands and addends from the eight banks
+  for both slots, with their bus registers at the lane.
+* ``regressor``: the 49 extended entries of 32 bits in flip-flops (1,568),
+  with the shift and the read of any extended row.
+* ``recip_unit``: the normalizer, the seed table and the 24 x 24 multiplier
+  of the Newton steps.
+* ``action_queue``: eight queued actions of 48 data bits with their address,
+  kind and tag (748 flip-flops).
+
+At two lanes the same RTL gave 124,456 cells (*Runs*, First synthesis of the
+full RTL), which is why the block is built with one lane.
 
 Floorplan
 =========

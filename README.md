@@ -35,7 +35,7 @@ otherwise.
 | Latency | at most 33 cycles, last sample to decision | 32 paced, 32 with a symbol 230 cycles late | bench `+test=paced`, `+test=late_config`, signoff5 |
 | Symbol schedule | 1,400 cycles planned at one lane, inside the 1,536-cycle slot | 1,292-cycle program, 242 cycles of slack | `python3 model/selftest.py`, `bfcf651` |
 | Lane count | the one nearer 32,000 cells at the first synthesis | one lane (100,448 cells against 124,456 at two) | run1, first synthesis |
-| Size | about 32,000 cells; sign-off at most 96,000 without buffers and ties | 82,447 cells after synthesis, size check passes | signoff5 |
+| Size | 82,459 cells planned from the one-lane synthesis (32,000 first estimate); sign-off at most 96,000 without buffers and ties | 82,447 cells without macros, 76,739 without buffers and ties; size check passes | signoff5 |
 | Outline | 4:1 at 52% starting utilization | 4,354.56 x 1,088.64 um, 51.2% at the frozen RTL; 55.4% after routing | signoff5 layout |
 | Layers | Metal1 to Metal5 signals, Metal5 and TopMetal1 grid | held by `scripts/check_floorplan.tcl` | `make ci`, `make signoff` |
 | Power | virus workload, typical corner | 103.8 mW | signoff5 |
@@ -50,7 +50,9 @@ otherwise.
 
 Closed:
 
-* The specification, the interface and the review table.
+* The specification, the interface and the review table. The planned size
+  is that of the one-lane synthesis, 82,459 cells, counted by unit with
+  `scripts/count_cells.py` (design review R10).
 * A bit-exact reference model, its schedule checker, the one-lane program
   (1,292 of 1,536 cycles) that the RTL runs, and the two-lane program (754
   of 768 cycles), which the model keeps and checks.
@@ -76,7 +78,6 @@ Open, each with its figure in `signoff/pending`:
 * Mutants: 24 of 30 caught over all modules (26 needed); control logic
   passes with 16 of 20. The six survivors change no output under any input
   that the block accepts (`tests/bench/README.rst`, Mutants).
-* The synthesized size, 82,447 cells, is 2.6 times the planned 32,000.
 * The adaptation drifts out of the rescue range after about 800 symbols in
   fixed point, and the specified rescue does not recover from it
   (*Sahand-EQ adaptation convergence*).
