@@ -57,6 +57,54 @@ discards every stored sample, every configuration word and every queued
 action, restores the register defaults and the counters, and starts the clear
 sequence of the state memory. Symbol numbering starts again at 0.
 
+Start-up
+========
+
+The block needs trained weights before traffic, because its adaptation is
+decision-directed (*Sahand-EQ equalizer specification*, section Start-up).
+The host starts it as follows:
+
+#. Run ``clk`` with ``test_mode``, ``scan_en`` and ``mbist_en`` low, and hold
+   ``rst_n`` low for at least one cycle.
+#. Release ``rst_n``. The clear sequence writes the default state in 256
+   cycles. The branches accept words during it.
+#. Optionally write the registers (``CONTROL``, ``LAMBDA``, ``LAMBDA_INV``,
+   ``GAMMA_MIN``, ``GAMMA_MAX``) by register-write packets on branch 0.
+#. Write the 40 weights into both copies of the weight area by state-write
+   packets on branch 0, before its first sample.
+#. Start the samples, with the frame marker on the first sample of the same
+   symbol on all four branches.
+
+Every action sent before branch 0 is locked carries tag 0, and the engine
+applies them after the clear sequence and before symbol 0. ``br0_tready``
+falls while the action queue is full, so the packets can be sent without
+waiting (see Requests that meet, initial-state packet longer than the queue).
+
+Weight w(t) of tap t (0 to 39, in the regressor order of the specification)
+is a W24 complex state word at lane address 1465 + t in the copy read by
+symbol 0 and 1977 + t in the other copy. Both copies are written, so that the
+weights hold whichever copy a later symbol reads. The state addresses are:
+
+========= ======================= ======================= =========================
+Taps      Copy read by symbol 0   Other copy              Rows
+========= ======================= ======================= =========================
+even t    bank 5, ``0x5DC`` + t/2 bank 7, ``0x7DC`` + t/2 220 to 239
+odd t     bank 4, ``0x4DC`` +     bank 6, ``0x6DC`` +     221 to 240
+          (t+1)/2                 (t+1)/2
+========= ======================= ======================= =========================
+
+Because consecutive state addresses are consecutive rows of one bank, the
+weights can go in four packets of 20 words, one for each bank, or as 80
+one-word packets, which is what the testbench sends.
+
+Without this step the engine starts from the default weights, 0.5 at tap 1
+and zero elsewhere. It then runs and sends symbol beats, but the adaptation
+can settle on a wrong solution with decisions unrelated to the transmitted
+symbols, and the block does not report it. The weights must be loaded again
+after every reset and every exit from memory BIST, because the clear sequence
+writes the defaults over them. Memory BIST keeps the registers, a reset does
+not.
+
 Samples
 =======
 

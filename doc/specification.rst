@@ -865,6 +865,34 @@ macros, the clear sequence also zeroes ``S0`` to ``S29``, loads ``S30`` and
 ``S31`` with ``LAMBDA`` and ``LAMBDA_INV``, sets the ``GAMMA`` register to
 1.0 and clears both operand vectors.
 
+Start-up
+========
+
+The engine adapts decision-directed: the error of every symbol is taken
+against its own decision, and the block has no training mode that uses known
+symbols. It therefore converges only from weights that already give mostly
+correct decisions. After every reset and every exit from memory BIST the
+clear sequence loads the default weights, 0.5 at tap 1 (branch 0's first
+sample at delay 1) and zero elsewhere. These pass one branch through and
+suit no particular channel.
+
+A host must therefore load trained weights before traffic. The weights are
+acquired outside the block, for example by an RLS on a preamble of known
+symbols with a decision delay of two symbols, and written into both copies of
+the weight area by state-write packets on branch 0 before the first sample.
+The procedure at the ports is given in *Sahand-EQ interface*, section
+Start-up. The predictors, gain and energies keep their defaults, which are
+the exact initial state of the recursion for any starting weights. Every
+channel case of the testbench starts this way, with 80 state writes, and the
+runs of *Sahand-EQ adaptation convergence* acquire the weights on a 48-symbol
+preamble and converge within 200 symbols.
+
+A start from the default weights is not supported. In the one model run made
+from them the adaptation settled on a solution whose small error came from
+the feedback taps reproducing past decisions, with decisions unrelated to the
+transmitted symbols (*Sahand-EQ adaptation convergence*, What was not run).
+Nothing in the block detects such a lock, so it stands as an open weakness.
+
 Size
 ====
 
