@@ -1,0 +1,407 @@
+=============================
+Sahand-EQ integration notes
+=============================
+
+Sahand-EQ (``sahand_eq``) is one hard block of the modem chip, placed in the
+strip between the digital down-converter and the decoder. It takes four
+diversity branches from the down-converter on its north edge and sends
+symbol and status beats to the decoder on its south edge. Clock, reset, scan
+and memory BIST pins stand on its west end. The block is one flat layout in
+IHP SG13G2 with twelve SRAM macros, clocked at 144 MHz from one clock.
+
+The figures in these notes come from the last whole sign-off run, signoff5
+(layout of ``eb312a1``, RTL frozen at ``bfcf651``), and from the hand-off
+views that ``make handoff`` built from the same routed database. The block is
+not signed off: signoff5 ends in ``SIGNOFF OPEN`` with the mutants check
+open, and the open items stand in the pending list of the sign-off
+configuration.
+
+Outline and placement
+=====================
+
+============================ ==============================================
+Item                         Value
+============================ ==============================================
+Outline (width x height)     4,354.56 x 1,088.64 um, 4.74 mm2
+Die and core                 the same rectangle; the block has no ring
+Rows                         288 rows of 3.78 um, sites of 0.48 um
+Orientation                  R0, as delivered: the long edges face north
+                             (down-converter) and south (decoder)
+Utilization after routing    55.4% without fill (signoff5)
+============================ ==============================================
+
+The block must be placed unrotated and unmirrored, because its branch pins
+face the down-converter and its output pins face the decoder. The east end
+carries no signal pin.
+
+Views
+=====
+
+``make handoff`` writes every view into ``build/handoff`` from the routed
+database that signoff5 read, and stops unless the routed DEF, the GDS and the
+synthesized netlist are the files that sign-off read.
+
+======================================= ==================================================
+File                                    Content
+======================================= ==================================================
+``sahand_eq.gds``                       layout, with the standard cells and macros merged
+``sahand_eq.lef``                       abstract: pins, supply pins and obstructions
+``sahand_eq.v``                         routed netlist without fill cells
+``sahand_eq.slow.lib``,                 timing models in functional mode at the slow
+``sahand_eq.fast.lib``                  (1.08 V, 125 C) and fast (1.32 V, -40 C) corners
+``sahand_eq.CORNER.spef``               parasitics at the slow, typical and fast corners
+``sahand_eq.MODE.sdc``                  constraints of each mode (func, shift, capture,
+                                        mbist), as the timer read them
+``timing/MODE.CORNER.rpt``              setup and hold summary and worst paths
+``ir/``                                 static IR drop per rail with hot spots
+``sim/scan``, ``sim/mbist``             scan shift and memory BIST simulations of
+                                        ``sahand_eq.v``
+``MANIFEST.txt``                        files, checksums, commit and sign-off run
+======================================= ==================================================
+
+Each timing model is written in a session that loads only its own corner,
+from the functional SDC without its driving cells, so that the fast model
+carries the fast clock-to-output and no arc includes a driver at the clock
+pin. The models cover functional mode only: ``test_mode``, ``scan_en`` and
+``mbist_en`` are held by case analysis and have no arcs. The SPEF files are
+the extraction that sign-off makes, nominal wire capacitance scaled by 1.12
+at the slow corner and by 0.88 at the fast one.
+
+Pins
+====
+
+Every signal pin is a Metal2 pin on the north or south edge or a Metal3 pin
+on the west edge, 0.20 um wide and reaching 0.72 um into the block. The groups below give the span along their
+edge, measured from the die's south-west corner (routed DEF of signoff5).
+
+===================================== ====== ===== ====== ========================
+Ports                                 Dir    Side  Layer  Span (um)
+===================================== ====== ===== ====== ========================
+``br0_*`` (38 pins)                   in/out north Metal2 x 320.16 to 374.88
+``br1_*`` (36 pins)                   in/out north Metal2 x 1,409.76 to 1,463.52
+``br2_*`` (36 pins)                   in/out north Metal2 x 2,518.56 to 2,552.16
+``br3_*`` (36 pins)                   in/out north Metal2 x 3,562.08 to 3,640.80
+``out_tdata``, ``out_tvalid``         out    south Metal2 x 2,007.84 to 2,088.48
+``scan_in[4:7]``                      in     west  Metal3 y 2.10 to 4.62
+``scan_en``, ``clk``, ``rst_n``,      in     west  Metal3 y 438.90 to 532.98
+``test_mode``
+``mbist_fail``, ``mbist_en``,         in/out west  Metal3 y 762.30 to 797.58
+``mbist_done``
+``scan_out[0:7]``                     out    west  Metal3 y 931.98 to 939.54
+``scan_in[0:3]``                      in     west  Metal3 y 1,080.66 to 1,083.18
+===================================== ====== ===== ====== ========================
+
+The position of every pin follows. It is generated from the routed DEF by
+``scripts/pin_map.py`` and must be generated again for a new layout.
+
+.. include:: pin_map.rst
+
+Power
+=====
+
+Supplies and grid
+-----------------
+
+The block has one supply pair, ``VDD`` and ``VSS``, at 1.2 V nominal (1.08 V
+slow, 1.32 V fast). The macros' ``VDD!``, ``VDDARRAY!`` and ``VSS!`` are
+joined to them inside the block. The block's grid ends on TopMetal1, where
+39 pairs of straps run north-south over the full height:
+
+========== ================================================================
+Item       Value
+========== ================================================================
+VDD strap  6.0 um wide, centred at x = k W / 40 = 108.86 k um, k = 1 to 39
+VSS strap  6.0 um wide, 9.0 um east of the VDD strap of its pair
+Lower grid Metal1 rails on every row, Metal5 straps over the macros only
+========== ================================================================
+
+Supply taps
+-----------
+
+The chip feeds each rail at five taps on the block's TopMetal1 straps, on the
+east-west centre line (y = 544.32 um), at x = (2i+1) W/10 for i = 0 to 4.
+These are the points from which the block's IR drop is signed off.
+
+==== ======== ======== ======== ======== ======== ==========
+Rail x0 (um)  x1 (um)  x2 (um)  x3 (um)  x4 (um)  y (um)
+==== ======== ======== ======== ======== ======== ==========
+VDD  435.44   1,306.32 2,177.20 3,048.08 3,918.96 544.32
+VSS  444.44   1,315.32 2,186.20 3,057.08 3,927.96 544.32
+==== ======== ======== ======== ======== ======== ==========
+
+At each tap the chip must provide a TopMetal2 strap of that rail over the
+block's TopMetal1 strap, joined to it by a TopVia2 array centred on the tap.
+A 6 um strap takes three 0.9 um cuts across its width with the kit's
+enclosure. A 3 x 3 array carries 90 mA at the kit's 10 mA a cut, four times
+the mean tap current at 1.25 times the virus power. Because the VDD and VSS taps of a pair lie 9 um
+apart on one line, their TopMetal2 straps run north-south over the taps, or
+leave them in opposite directions. The chip's TopMetal2 must reach no other
+TopMetal1 strap of the other rail through a via.
+
+TopMetal2 is the chip's. The block draws nothing on it, and the abstract has
+no TopMetal2 pin or obstruction, so the chip may route TopMetal2 over the
+whole outline, apart from the tap straps of the other rail.
+
+Power and current
+-----------------
+
+================================= =========== ================================
+Figure                            Value       Run
+================================= =========== ================================
+power, power-virus workload       103.8 mW    signoff5, ``+test=virus``,
+                                              typical corner
+  internal                        75.3 mW     signoff5
+  switching                       28.4 mW     signoff5
+  leakage                         0.02 mW     signoff5
+  of which clock network          23.2 mW     signoff5
+  of which macros                 5.4 mW      signoff5
+current per rail at 1.2 V         86.5 mA     from the power above
+current per rail at 1.25 x        108 mA      from the power above
+mean current per tap at 1.25 x    21.6 mA     from the power above
+static IR drop, VDD and VSS       9.04 and    signoff5, at the virus power
+                                  9.98 mV
+================================= =========== ================================
+
+The virus workload is the testbench run ``+test=virus``: input always valid,
+full-scale random samples on every branch, rescue disabled, one symbol every
+1,294 cycles. It is the most activity the block can have. In functional use
+the input is paced at one symbol every 1,536 cycles and the samples are
+channel signals. Sign-off measures only the virus workload, so the power in
+functional use was estimated with the project's own power analysis (``make
+ir-analysis``) on two activity windows of the final netlist, each from symbol
+beat 20 to beat 22:
+
+=================================== ========== =========================
+Workload                            Own        Scaled to sign-off
+                                    analysis
+=================================== ========== =========================
+``+test=virus``                     83.7 mW    103.8 mW (measured)
+``+test=paced`` (functional use)    78.2 mW    97 mW (estimate)
+=================================== ========== =========================
+
+The own analysis reads the virus workload 19% below sign-off, so the paced
+figure is scaled by the same ratio. The registers and the clock network take
+73% of the power in both windows, most of it drawn at every clock edge, so
+pacing the input saves only 7%.
+
+The specification allows 24 mV of static drop at 1.25 times the virus power,
+19.2 mV at the virus power, counted from the taps. The drop in the chip's own
+grid up to the taps adds to the block's and belongs to the chip's share.
+
+Clocks and modes
+================
+
+The block has one clock, ``clk``, entering on the west edge. There is no
+asynchronous input, and every port is timed against ``clk``.
+
+======== =========== ========= ========== =========================
+Mode     test_mode   scan_en   mbist_en   ``clk``
+======== =========== ========= ========== =========================
+func     0           0         0          144 MHz (6.944 ns)
+shift    1           1         0          25 MHz (40 ns)
+capture  1           0         0          144 MHz (6.944 ns)
+mbist    0           0         1          144 MHz (6.944 ns)
+======== =========== ========= ========== =========================
+
+``test_mode`` and ``mbist_en`` are static in each mode. The clock tree of the
+block starts at the ``clk`` pin:
+
+=================================== ========= ========= ========= ========
+Figure                              Slow      Typical   Fast      Run
+=================================== ========= ========= ========= ========
+mean clock arrival at registers     2.180 ns  1.427 ns  0.990 ns  signoff5
+worst setup slack, every mode       +0.043 ns +2.094 ns +2.511 ns signoff5
+worst hold slack, every mode        +0.241 ns +0.141 ns +0.080 ns signoff5
+=================================== ========= ========= ========= ========
+
+The skew between the registers' clock arrivals is 0.293 ns (signoff5).
+
+Port budgets
+============
+
+Each budget is the delay outside the block, on the chip's side of the pin,
+counted from the mean clock arrival at the block's registers. The minimum
+delay outside is 0 ns on every port. Sign-off drives every input from
+``sg13g2_buf_4`` and loads every output with 10 fF.
+
+================= ============================================= ================
+Edge              Ports                                         Outside (ns)
+================= ============================================= ================
+north, in         ``br*_tdata``, ``br*_tvalid``, ``br*_tlast``,  2.8
+                  ``br*_tuser``
+north, out        ``br*_tready``                                2.8
+south, out        ``out_tdata``, ``out_tvalid``                 3.1
+west, in          ``rst_n``, ``test_mode``, ``scan_en``,        3.5
+                  ``scan_in``, ``mbist_en``
+west, out         ``scan_out``, ``mbist_done``, ``mbist_fail``  3.5
+================= ============================================= ================
+
+The chip times its side against the Liberty models, whose arcs already hold
+the block's clock tree. ``br*_tready`` comes straight from a register and
+never depends on ``tvalid``, and ``out_tvalid`` has no backpressure.
+
+Reset and start-up
+==================
+
+``rst_n`` is synchronous and active low, and is registered inside the block.
+One cycle low is enough. In reset every ``tready`` and ``out_tvalid`` are low,
+and the first transfer can take place at the second rising edge after the
+edge that samples ``rst_n`` high. After every reset a clear sequence writes
+the default state into the state memory in 256 cycles. The branches accept
+words during it.
+
+The block needs trained weights before traffic, because its adaptation is
+decision-directed. The host starts it in this order:
+
+#. Run ``clk`` with ``test_mode``, ``scan_en`` and ``mbist_en`` low, and pulse
+   ``rst_n`` low.
+#. Write the registers, if their defaults do not serve, by register-write
+   packets on branch 0.
+#. Write the 40 trained weights into both copies of the weight area by
+   state-write packets on branch 0, before its first sample.
+#. Start the samples, with the frame marker on the first sample of the same
+   symbol on all four branches.
+
+The state addresses of the weights and the packet formats are in
+*Sahand-EQ interface*, sections Start-up and Configuration packets. Without
+the weights the block runs from its default weights and can settle on a wrong
+solution, and nothing at the ports shows it. The weights must be written
+again after every reset and every exit from memory BIST.
+
+Configuration
+=============
+
+Configuration travels in band on branch 0, as packets of words flagged by
+``br0_tuser[1]``, with ``br0_tuser[2]`` on the first word and ``br0_tlast`` on
+the last. A packet writes registers, writes state words or requests status
+beats, which leave on ``out_tdata`` with tag 1 between symbol beats.
+
+===== ============= ====== ================================================
+Index Register      Access Use
+===== ============= ====== ================================================
+0x00  CONTROL       rw     rescue enable, adaptation enable, 16-QAM
+0x01  LAMBDA        rw     forgetting factor
+0x02  LAMBDA_INV    rw     its inverse
+0x03  GAMMA_MIN     rw     rescue bounds on the conversion factor
+0x04  GAMMA_MAX     rw
+0x10  ID            r      0x5A45 and the lane count (1)
+0x11  SYMBOLS       r      symbols decided
+0x12  RESCUES       r      rescues
+0x13  GAMMA         r      conversion factor of the last symbol
+===== ============= ====== ================================================
+
+The defaults, the field layouts and the order of actions are defined in
+*Sahand-EQ interface*, sections Configuration packets and Registers. Note
+that a packet of more than eight actions sent between the two samples of a
+symbol stops the block until a reset.
+
+Memory BIST
+===========
+
+Memory BIST runs a March C- test of all twelve SRAMs through their BIST ports
+at 144 MHz.
+
+#. With ``test_mode`` and ``scan_en`` low and ``clk`` at 144 MHz, raise
+   ``mbist_en`` and keep it high.
+#. ``mbist_done`` rises after the 4,614th rising edge that samples
+   ``mbist_en`` high. ``mbist_fail`` is then valid, high if any SRAM read
+   returned a value other than the one written.
+#. Lower ``mbist_en``. The first transfer can take place at the eighth edge
+   that samples it low. The block then starts as after a reset but keeps its
+   registers, so the weights must be written again.
+
+Stored samples, configuration words and queued actions are discarded when
+``mbist_en`` rises. The simulation of ``sahand_eq.v`` with the kit's models
+in the hand-off passes with ``mbist_done`` after edge 4,614 and
+``mbist_fail`` low, and with one bit of state bank 5 stuck at 1 it raises
+``mbist_fail``.
+
+Scan
+====
+
+Every flip-flop is a scan flop, stitched into eight chains by location.
+Shift runs with ``test_mode`` and ``scan_en`` high at 25 MHz, capture with
+``test_mode`` high, ``scan_en`` low and ``rst_n`` held high at 144 MHz. In
+``test_mode`` the flops' resets follow ``rst_n`` directly. ``scan_en`` also
+opens every clock gate.
+
+===== ====== ============
+Chain Length Last flop
+===== ====== ============
+0     1,426  sequencer
+1     1,427  sequencer
+2     1,426  sequencer
+3     1,427  sequencer
+4     1,427  sequencer
+5     1,426  action queue
+6     1,427  branch 0
+7     1,427  branch 0
+===== ====== ============
+
+The lengths are those of the scan stitching step of the signoff5 layout, 11,413
+flops in all. Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. The
+shift simulation of ``sahand_eq.v`` in the hand-off passes through all eight
+chains (2,918 shifts) with no mismatch or unknown value. No test patterns
+are delivered, and no fault coverage was computed.
+
+Antennas and keep-outs
+======================
+
+The abstract obstructs Metal1 to TopMetal1 over the whole outline, so the
+chip routes nothing across the block below TopMetal2. Chip wires reach the
+pins from outside the outline, on Metal2 at the north and south edges and on
+Metal3 at the west edge.
+
+Every signal pin of the abstract carries its antenna data (gate area,
+diffusion area and the partial metal areas inside the block). The chip's
+router must take them into account on the nets that it joins to the pins.
+Inside the block sign-off's antenna check passes in signoff5.
+
+The abstract's obstructions on every layer and its TopMetal1 supply pins reach
+up to 0.63 um beyond the north and south edges, where the TopMetal1 straps
+end. A neighbour that abuts these edges must keep its own shapes on those
+layers at least that far off the edge, plus the layer's spacing. The abstract
+also lists 16 short Metal1 pins of each rail on the east edge (y 691 to
+752 um), where row rails end. They are fed from the block's own grid and need
+no connection.
+
+Timing of the hand-off views
+============================
+
+The hand-off reports agree with sign-off at the slow and fast corners to
+within 0.001 ns. At the typical corner the worst setup path, from the
+``mbist_fail`` register to its pin, reads 2.059 ns against sign-off's
+2.094 ns; the cause was not found.
+
+======== ======== ========= ========= ======== =========
+Mode     Corner   Setup     Sign-off  Hold     Sign-off
+======== ======== ========= ========= ======== =========
+func     slow     +0.044    +0.043    +0.241   +0.241
+func     typical  +2.059    +2.094    +0.141   +0.141
+func     fast     +2.511    +2.511    +0.080   +0.080
+shift    slow     +33.100   +33.099   +0.241   +0.241
+capture  slow     +0.044    +0.043    +0.241   +0.241
+mbist    slow     +0.044    +0.043    +0.241   +0.241
+======== ======== ========= ========= ======== =========
+
+Not checked
+===========
+
+* The kit's extra DRC rules were not run on the final layout. They found
+  nothing on the two-lane layout of the same flow (signoff2).
+* The stricter antenna deck, which also counts drivers joined only by a
+  higher metal, was not run on the GDS.
+* The abstract and the timing models were not checked against flat timing,
+  since no chip database exists. They are not read by sign-off.
+* The chip's TopMetal2 straps and taps were not analysed for IR drop or
+  current density. Sign-off does not judge current density inside the block.
+* The fast views of the macros are characterised at -55 C, not -40 C.
+* The block's own IR report reads 83.7 mW for the virus workload against
+  sign-off's 103.8 mW, and 12.0 and 12.4 mV of drop. The difference between
+  the two power figures was not traced, and the power in functional use is
+  an estimate scaled by it.
+* No scan test patterns or fault coverage exist.
+* The open items of sign-off remain: the mutants check, the drift of the
+  recursion out of the rescue range after about 800 symbols, the start from
+  default weights and the packet of more than eight actions between the two
+  samples of a symbol.
