@@ -357,10 +357,12 @@ diffusion area and the partial metal areas inside the block). The chip's
 router must take them into account on the nets that it joins to the pins.
 Inside the block sign-off's antenna check passes in signoff5.
 
-The abstract's obstructions on every layer and its TopMetal1 supply pins reach
-up to 0.63 um beyond the north and south edges, where the TopMetal1 straps
-end. A neighbour that abuts these edges must keep its own shapes on those
-layers at least that far off the edge, plus the layer's spacing. The abstract
+The drawn layout reaches beyond the outline. In the GDS of signoff5 the
+TopMetal1 straps end up to 0.63 um past the north and south edges, the Metal1
+rails 0.22 um past them, and the wells and implants of the row ends 0.24 um
+past the west and east edges. The abstract's obstructions and TopMetal1
+supply pins reach the same 0.63 um to the north and south. A neighbour must
+keep the kit's spacing from these shapes, not from the outline. The abstract
 also lists 16 short Metal1 pins of each rail on the east edge (y 691 to
 752 um), where row rails end. They are fed from the block's own grid and need
 no connection.
