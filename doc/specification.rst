@@ -890,8 +890,9 @@ preamble and converge within 200 symbols.
 A start from the default weights is not supported. In the one model run made
 from them the adaptation settled on a solution whose small error came from
 the feedback taps reproducing past decisions, with decisions unrelated to the
-transmitted symbols (*Sahand-EQ adaptation convergence*, section What was not run).
-Nothing in the block detects such a lock, so it stands as an open weakness.
+transmitted symbols (*Sahand-EQ adaptation convergence*, section What was
+not run). Nothing in the block detects such a lock, so it stands as an open
+weakness.
 
 Size
 ====

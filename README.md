@@ -97,6 +97,7 @@ two-lane layout of the same flow (signoff2).
 | `doc/specification.rst` | function, algorithm, number formats, engine, memory map, schedule, clocks, floorplan, power grid, test |
 | `doc/interface.rst` | ports, configuration packets, registers, output beats, outcomes where requests meet |
 | `doc/design_review.rst` | review findings with their fixes and tests |
+| `doc/integration.rst` | integration notes for the chip: outline, pin map, supply taps, power, clocks, budgets, start-up, test and keep-outs |
 | `doc/convergence.rst` | adaptation on a representative channel, fixed point against double precision |
 | `runs/runs.rst` | table of layout runs and the records of runs that decided something |
 | `tests/netlist/README.rst` | the netlist simulations, utilization and IR checks, how each was seen to fail, and their results |
