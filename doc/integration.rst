@@ -65,7 +65,10 @@ carries the fast clock-to-output and no arc includes a driver at the clock
 pin. The models cover functional mode only: ``test_mode``, ``scan_en`` and
 ``mbist_en`` are held by case analysis and have no arcs. The SPEF files are
 the extraction that sign-off makes, nominal wire capacitance scaled by 1.12
-at the slow corner and by 0.88 at the fast one.
+at the slow corner and by 0.88 at the fast one. The port delays of the SDC
+files refer to the clock pin of one register of the block (``-reference_pin``),
+the one nearest the mean clock arrival, so the files serve with the block's
+own netlist and SPEF. At the chip the timing models stand for the block.
 
 Pins
 ====
