@@ -107,3 +107,25 @@ Fill cells are now left out of the utilization and the keep-out test, and the sa
   outline 4830.24 x 1209.60 um, placed utilization 57.7%, centre gap 729.3 um, chains 1848 1849 1848
   1849 1849 1848 1849 1849, inversions 0 0 0 0 0 0 0 0
   floorplan check passed
+
+Hand-off manifest, pin map and cell count
+=========================================
+
+Each was run once on a broken input and stopped with a non-zero exit:
+
+====================================== ============================================================
+Input                                  Message
+====================================== ============================================================
+manifest, routed DEF cut to 1 MB       ``final.def differs from the file that sign-off run ...``
+manifest, ``timing/shift.typ.rpt``     ``timing/shift.typ.rpt: missing or empty``
+removed
+manifest, ``hold_wns`` renamed in      ``timing/mbist.fast.rpt: no hold_wns in its summary``
+``timing/mbist.fast.rpt``
+pin map, ``test_mode`` moved to        ``pin test_mode touches 0 die edges``
+x = 5 um
+pin map, PINS count raised by one      ``PINS declares 237 pins and holds 236``
+cell count, a register renamed out     ``instance u_stray.out_tdata[0]$_DFF_PP0_ belongs to no unit``
+of every unit
+cell count, the macros' Liberty left   ``cell RM_IHPSG13_2P_256x32_c2_bm_bist ... is in no Liberty``
+out
+====================================== ============================================================
