@@ -136,10 +136,10 @@ At each tap the chip must provide a TopMetal2 strap of that rail over the
 block's TopMetal1 strap, joined to it by a TopVia2 array centred on the tap.
 A 6 um strap takes three 0.9 um cuts across its width with the kit's
 enclosure. A 3 x 3 array carries 90 mA at the kit's 10 mA a cut, four times
-the mean tap current at 1.25 times the virus power. Because the VDD and VSS taps of a pair lie 9 um
-apart on one line, their TopMetal2 straps run north-south over the taps, or
-leave them in opposite directions. The chip's TopMetal2 must reach no other
-TopMetal1 strap of the other rail through a via.
+the mean tap current at 1.25 times the virus power. Because the VDD and VSS
+taps of a pair lie 9 um apart on one line, their TopMetal2 straps run
+north-south over the taps, or leave them in opposite directions. No TopVia2
+of one rail may land on a TopMetal1 strap of the other.
 
 TopMetal2 is the chip's. The block draws nothing on it, and the abstract has
 no TopMetal2 pin or obstruction, so the chip may route TopMetal2 over the
@@ -167,7 +167,7 @@ static IR drop, VDD and VSS       9.04 and    signoff5, at the virus power
 
 The virus workload is the testbench run ``+test=virus``: input always valid,
 full-scale random samples on every branch, rescue disabled, one symbol every
-1,294 cycles. It is the most activity the block can have. In functional use
+1,294 cycles. It is the workload of highest activity that the specification defines. In functional use
 the input is paced at one symbol every 1,536 cycles and the samples are
 channel signals. Sign-off measures only the virus workload, so the power in
 functional use was estimated with the project's own power analysis (``make
