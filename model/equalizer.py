@@ -47,8 +47,11 @@ class Engine:
         m.gamma_min = program.GAMMA_MIN_W24
         m.gamma_max = program.GAMMA_MAX_W24
 
-    def symbol(self, samples):
-        """samples[branch] = (first, second) as S16 complex pairs."""
+    def symbol(self, samples, between=None):
+        """samples[branch] = (first, second) as S16 complex pairs.
+
+        between, when given, is called after the EARLY segment and before the FINAL segment.
+        """
         m = self.machine
         entries = {}
         for (branch, sample), channel in layout.SAMPLE_CHANNEL.items():
@@ -56,6 +59,8 @@ class Engine:
         entries[layout.DECISION_CHANNEL] = self.feedback
         m.shift(entries, PENDING)
         m.run_segment(self.segments["EARLY"])
+        if between:
+            between()
         m.load_heads({channel: entries[channel] for channel in PENDING})
         m.run_segment(self.segments["FINAL"])
         soft, levels, decision = m.beats[-1]

@@ -51,6 +51,11 @@ class Branch:
             return 0
         return len(self.symbols) + (1 if self.expect_second else 0)
 
+    @property
+    def tag(self):
+        """Tag of a configuration action: first samples delivered, and whether a second is due."""
+        return self.firsts_delivered, self.locked and self.expect_second
+
 
 class Parser:
     """Configuration packets of branch 0 into tagged actions."""
@@ -108,6 +113,7 @@ class SahandEqModel:
         self.rescue_count = 0
         self.rescued_last = False
         self.apply_control()
+        self.load_lambda()
 
     def apply_control(self):
         m = self.engine.machine
@@ -115,10 +121,14 @@ class SahandEqModel:
         m.rescue_enable = bool(control & 1)
         self.engine.adapt = bool(control & 2)
         m.qam16 = bool(control & 4)
-        m.scalar[program.S_LAMBDA] = (arith.wrap(self.registers[LAMBDA], 24), 0)
-        m.scalar[program.S_LAMBDA_INV] = (arith.wrap(self.registers[LAMBDA_INV], 24), 0)
         m.gamma_min = arith.wrap(self.registers[GAMMA_MIN], 24)
         m.gamma_max = arith.wrap(self.registers[GAMMA_MAX], 24)
+
+    def load_lambda(self):
+        """The engine's copies of LAMBDA and LAMBDA_INV, taken before every EARLY segment."""
+        m = self.engine.machine
+        m.scalar[program.S_LAMBDA] = (arith.wrap(self.registers[LAMBDA], 24), 0)
+        m.scalar[program.S_LAMBDA_INV] = (arith.wrap(self.registers[LAMBDA_INV], 24), 0)
 
     def register_value(self, index):
         if index in self.registers:
@@ -159,7 +169,7 @@ class SahandEqModel:
                     continue
                 tuser, tlast, tdata = stream[step]
                 if b == 0 and (tuser >> 1) & 1:
-                    parser.word(tuser, tlast, tdata, branches[0].firsts_delivered)
+                    parser.word(tuser, tlast, tdata, branches[0].tag)
                     continue
                 others = any(waiting[o] for o in range(4) if o != b)
                 branches[b].accept(tuser & 1, tlast, tdata, others)
@@ -168,21 +178,28 @@ class SahandEqModel:
         status_beats = []
         actions = list(parser.actions)
         count = min(len(branch.symbols) for branch in branches)
-        for n in range(count + 1):
-            while actions and actions[0][0] <= n:
+        def apply_while(due):
+            while actions and due(*actions[0][0]):
                 beat = self.apply(actions.pop(0))
                 if beat is not None:
                     status_beats.append(beat)
+
+        # actions ahead of the first sample of n apply before its EARLY segment, and those
+        # between its two samples after EARLY and before FINAL
+        for n in range(count + 1):
+            apply_while(lambda firsts, between: firsts <= n)
             if n == count:
                 break
             samples = [branch.symbols[n] for branch in branches]
-            symbol_beats.append(self.symbol(n, samples))
+            symbol_beats.append(self.symbol(n, samples, lambda: apply_while(
+                lambda firsts, between: between and firsts <= n + 1)))
         return symbol_beats, status_beats
 
-    def symbol(self, n, samples):
-        qam16 = self.engine.machine.qam16
+    def symbol(self, n, samples, between=None):
         rescued_before = self.rescued_last
-        soft, levels, rescued = self.engine.symbol(samples)
+        self.load_lambda()
+        soft, levels, rescued = self.engine.symbol(samples, between)
+        qam16 = self.engine.machine.qam16
         self.symbols_decided += 1
         if rescued:
             self.rescue_count += 1
