@@ -170,24 +170,82 @@ Actions and tags
 
 Each register, each complete state word and each status request becomes one
 action in the configuration queue, which holds 8 actions and keeps their
-order. An action is tagged with the symbol number of the next first sample
-that branch 0 has not yet delivered, taken when the word that completes the
-action is transferred. Before branch 0 is locked the tag is 0. A packet sent
-without samples between its words therefore has one tag.
+order. An action is tagged with the next sample that branch 0 has not yet
+delivered, taken when the word that completes the action is transferred.
+That sample is either the first sample of symbol n (the action is tagged
+*ahead of* symbol n) or its second sample (the action is tagged *inside*
+symbol n). Before branch 0 is locked every action is tagged ahead of
+symbol 0. A packet sent without samples between its words therefore has one
+tag, and a packet cut by a sample has one tag for the actions completed
+before that sample and another for the rest.
 
-The engine applies the action at the head of the queue when its tag is at
-most the number of the symbol the engine waits for, after the rescue test of
-the previous symbol's adaptation and before the start of the filter of the
-tagged symbol, one action a cycle. A state write waits for the last cycle of
-that adaptation. The filter of symbol n does not start while the
-head action is tagged n or less. After a reset or memory BIST the engine
-waits for symbol 0, so actions tagged 0 are applied before it, and none is
-applied before the clear sequence has ended. An action tagged 1 or later
-that arrives before symbol 0 has started therefore waits in the queue.
+The engine applies actions one a cycle, in queue order, at two points of
+each symbol:
 
-An action is in the queue in the cycle after the word that completes it is transferred, while first samples reach the engine
-later (see Handover to the engine). An action is therefore always queued
-before the first samples of the symbol it is tagged with.
+* Actions tagged ahead of symbol n are applied before the EARLY segment of
+  symbol n (the segments are those of *Sahand-EQ equalizer specification*,
+  section Control and segments), and that segment does not start while one is queued. They are
+  applied in the last cycles of the adaptation of symbol n-1, once its rescue
+  test has resolved (state writes in its last cycle), or while the engine is
+  idle.
+* Actions tagged inside symbol n are applied after the EARLY segment of
+  symbol n has ended and before its FINAL segment, which does not start
+  while one is queued.
+
+None is applied before the clear sequence has ended. An action is in the
+queue in the cycle after the word that completes it is transferred, while a
+sample reaches the engine at least two cycles after its own transfer (see
+Handover to the engine). An action is therefore always queued before the
+sample that it is tagged with reaches the engine, and no queued action ever
+waits for a sample that stands behind it on branch 0. A packet of any length
+can be sent at any point of the stream: ``br0_tready`` falls while the queue
+is full and rises again as the engine reaches the tag of the head action.
+
+Which symbol an action applies to
+---------------------------------
+
+The table gives, for each place of the word that completes an action, when
+the action is applied and the first symbol that sees it. Symbol n is the
+symbol whose sample is next on branch 0. A register write is seen at once by
+the status requests behind it.
+
+======================= ======================= ===================== ====================================
+Word that completes the Action                  Applied               Effect
+action
+======================= ======================= ===================== ====================================
+after the second sample any                     before EARLY(n)       applies to symbol n and later
+of n-1, before the
+first sample of n
+between the first and   write of ``CONTROL``,   after EARLY(n),       applies to the slicer and the
+the second sample of n  ``GAMMA_MIN`` or        before FINAL(n)       adaptation of symbol n
+                        ``GAMMA_MAX``
+between the first and   write of ``LAMBDA`` or  after EARLY(n),       the engine takes the new value after
+the second sample of n  ``LAMBDA_INV``          before FINAL(n)       the adaptation of symbol n, so it
+                                                                      applies from symbol n+1
+between the first and   state write             after EARLY(n),       FINAL(n) and RLS(n) read the new
+the second sample of n                          before FINAL(n)       word and EARLY(n) read the old one.
+                                                                      A word that RLS(n) writes is
+                                                                      overwritten.
+between the first and   status request          after EARLY(n),       the beat leaves before the symbol
+the second sample of n                          before FINAL(n)       beat of n, with the values after the
+                                                                      adaptation of n-1
+before branch 0 has     any                     before EARLY(0),      applies to symbol 0 and later
+locked                                          after the clear
+                                                sequence
+during the clear        any                     as in the rows        as in the rows above
+sequence                                        above, once the clear
+                                                sequence has ended
+on both sides of a      any                     by the word that      as in the row of that word's place
+sample (a packet cut                            completes the action
+by a sample)
+in reset or in memory   any                     never                 none. A reset and the start of
+BIST                                                                  memory BIST discard every queued
+                                                                      action.
+======================= ======================= ===================== ====================================
+
+The three kinds differ only in what they change. A register write changes
+the register, a state write changes one state word, and a status request
+sends one status beat of the register index with the values of that moment.
 
 ================ ================ ===================== ======================================
 Action kind      Address          Data (48 bits)        Effect
@@ -245,9 +303,9 @@ Bits      Meaning
 [47:0]    register value; a W24 register gives I in [23:0] and Q in [47:24]
 ========= ===================================================================
 
-The status beats requested by the actions tagged for symbol n are sent in
-request order after the symbol beat of symbol n-1 and before the symbol beat
-of symbol n. At most one beat leaves a cycle, and ``out_tvalid`` is low
+The status beats requested by the actions tagged ahead of or inside symbol
+n are sent in request order after the symbol beat of symbol n-1 and before
+the symbol beat of symbol n. At most one beat leaves a cycle, and ``out_tvalid`` is low
 between beats. A status beat gives the register value after every action
 queued ahead of its request has been applied.
 
@@ -303,16 +361,17 @@ Requests that meet
 Requests                           Outcome
 ================================== ==============================================================
 State write action and the         Never in the same cycle. State writes are applied only between
-sequencer on one state bank        the adaptation of symbol n-1 and the filter of symbol n, or
-                                   before symbol 0, so symbol n reads the new word.
+sequencer on one state bank        the adaptation of symbol n-1 and EARLY(n), between EARLY(n) and
+                                   FINAL(n), or before symbol 0 (see Which symbol an action
+                                   applies to).
 State write action and the clear   The action waits until the clear sequence has ended, so the
 sequence                           written word is not overwritten by the default.
-Register write and the symbol in   The new value applies from the filter of the tagged symbol on.
-progress                           The symbol in progress keeps the old value.
+Register write and the symbol in   Tagged ahead of symbol n, the new value applies from symbol n on.
+progress                           Tagged inside symbol n, see Which symbol an action applies to.
 Two actions on one register or     Applied in queue order. The later one wins, and a status
 state address                      request between them returns the earlier value.
-Status beat and symbol beat        Status beats of the actions tagged n leave after the symbol beat
-                                   of n-1 and before that of n. If the engine offers both in one
+Status beat and symbol beat        Status beats of the actions tagged ahead of or inside n leave
+                                   after the symbol beat of n-1 and before that of n. If the engine offers both in one
                                    cycle, the status beat leaves first and the symbol beat in the
                                    next cycle. The order of beats is never changed otherwise.
 Reset in mid-packet                Words of the cut packet after the reset are dropped up to the
@@ -323,14 +382,11 @@ Word at a full buffer              ``tready`` is low. The word waits at the port
                                    sample is overwritten. The engine goes on with the symbols that
                                    all four buffers hold.
 Configuration queue full           ``br0_tready`` is low, which holds branch 0 samples too. The
-                                   engine drains the queue as the tags come due. A packet placed
-                                   between the first and the second sample of a symbol is tagged
-                                   for the next symbol, whose actions wait for the end of the
-                                   current symbol's adaptation, which in turn waits for branch 0's
-                                   second sample. Such a packet must therefore carry at most 8
-                                   actions, less those already queued; a longer one stops the
-                                   block until a reset.
-Initial-state packet longer than   All actions carry tag 0. ``br0_tready`` falls while the queue is
+                                   engine drains the queue as the tags come due. A packet between
+                                   the first and the second sample of symbol n is applied once
+                                   EARLY(n) has ended, and EARLY(n) needs no sample of branch 0
+                                   that is not yet in its buffer, so the queue always drains.
+Initial-state packet longer than   All actions are tagged ahead of symbol 0. ``br0_tready`` falls while the queue is
 the queue, before any traffic      full. After the clear sequence the engine applies the actions
                                    one a cycle, ``br0_tready`` rises again and the packet
                                    completes. Nothing waits on samples, so it cannot hang.

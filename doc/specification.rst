@@ -490,11 +490,15 @@ RLS       FINAL ended                                           steps 2 to 13
 ========= ===================================================== =================
 
 The regressor shifts, and the role bit toggles, between RLS(n-1) and EARLY(n).
-Configuration actions tagged for symbol n are applied one a cycle while the
-engine is idle, or in the last cycles of RLS(n-1): register writes and status
-requests once every word of the segment has been dispatched, its rescue test
-has resolved and the scalar unit is idle, and state writes in its last cycle
-(see Symbol schedule, Segment handover).
+Configuration actions tagged ahead of symbol n are applied one a cycle while
+the engine is idle, or in the last cycles of RLS(n-1): register writes and
+status requests once every word of the segment has been dispatched, its
+rescue test has resolved and the scalar unit is idle, and state writes in its
+last cycle (see Symbol schedule, Segment handover). Actions tagged inside
+symbol n, whose words came between its two samples on branch 0, are applied
+one a cycle while the engine is idle between EARLY(n) and FINAL(n). Because
+the engine never waits for a sample of branch 0 to apply them, the queue
+always drains (*Sahand-EQ interface*, section Actions and tags).
 
 State memory map
 ================
@@ -728,6 +732,13 @@ requests delays nothing. State writes wait until the last cycle of the RLS
 segment, after its last bank write, and then delay the next EARLY segment
 by at least 5 cycles. When the RLS segment is rescued or skipped, the
 actions are applied while the engine is idle, as before symbol 0.
+
+Actions tagged inside a symbol are applied only once its EARLY segment has
+ended, so FINAL does not start in the last cycles of EARLY while one is
+queued, and waits one cycle for each action still queued when the second
+samples are ready. ``LAMBDA`` and ``LAMBDA_INV`` written there are loaded
+into ``S30`` and ``S31`` in the windows above, after the symbol's RLS segment
+has read them.
 
 Latency
 -------
