@@ -21,7 +21,8 @@ module branch_ingress #(
   output logic [31:0] config_data,
   output logic        config_first,
   output logic        config_last,
-  output logic [15:0] config_tag
+  output logic [15:0] config_tag,
+  output logic        config_between
 );
 
   localparam logic [8:0]  HELD_LIMIT  = 9'd254;
@@ -112,6 +113,9 @@ module branch_ingress #(
   assign config_first = in_user[2];
   assign config_last  = in_last;
   assign config_tag   = searching ? 16'd0 : symbol_count;
+
+  // a word between the two samples of a symbol is applied before that symbol's second sample
+  assign config_between = !searching && second_due;
 
   // ready, counting the word in the input register
   assign words_pending   = {1'b0, held_words} + {9'd0, in_sample};

@@ -7,12 +7,14 @@ module config_parser (
   input  logic        word_first,
   input  logic        word_last,
   input  logic [15:0] word_tag,
+  input  logic        word_between,
   output logic [3:0]  queue_count,
   output logic        action_valid,
   output logic [1:0]  action_kind,
   output logic [15:0] action_address,
   output logic [47:0] action_data,
   output logic [15:0] action_symbol,
+  output logic        action_between,
   input  logic        action_ready
 );
 
@@ -91,16 +93,16 @@ module config_parser (
 
   action_queue #(
     .DEPTH (8),
-    .WIDTH (82)
+    .WIDTH (83)
   ) u_queue (
     .clk        (clk),
     .rst_n      (rst_n),
     .clear      (clear),
     .push       (push),
-    .push_data  ({push_kind, push_address, push_data, word_tag}),
+    .push_data  ({push_kind, push_address, push_data, word_between, word_tag}),
     .pop        (action_ready),
     .head_valid (action_valid),
-    .head_data  ({action_kind, action_address, action_data, action_symbol}),
+    .head_data  ({action_kind, action_address, action_data, action_between, action_symbol}),
     .count      (queue_count)
   );
 

@@ -116,6 +116,7 @@ module sahand_eq #(
   logic                  config_first;
   logic                  config_last;
   logic [15:0]           config_tag;
+  logic                  config_between;
   logic [3:0]            queue_count;
 
   logic [3:0]            branch_config_valid;
@@ -123,6 +124,7 @@ module sahand_eq #(
   logic [3:0]            branch_config_first;
   logic [3:0]            branch_config_last;
   logic [3:0][15:0]      branch_config_tag;
+  logic [3:0]            branch_config_between;
 
   // only branch 0 carries configuration words
   assign config_valid = branch_config_valid[0];
@@ -130,6 +132,7 @@ module sahand_eq #(
   assign config_first = branch_config_first[0];
   assign config_last  = branch_config_last[0];
   assign config_tag   = branch_config_tag[0];
+  assign config_between = branch_config_between[0];
 
   for (genvar b = 0; b < 4; b++) begin : g_branch
     branch_ingress #(
@@ -155,7 +158,8 @@ module sahand_eq #(
       .config_data   (branch_config_data[b]),
       .config_first  (branch_config_first[b]),
       .config_last   (branch_config_last[b]),
-      .config_tag    (branch_config_tag[b])
+      .config_tag    (branch_config_tag[b]),
+      .config_between (branch_config_between[b])
     );
 
     align_buffer u_buffer (
@@ -219,6 +223,7 @@ module sahand_eq #(
   logic [15:0]           action_address;
   logic [47:0]           action_data;
   logic [15:0]           action_symbol;
+  logic                  action_between;
   logic                  action_ready;
 
   config_parser u_config_parser (
@@ -230,12 +235,14 @@ module sahand_eq #(
     .word_first     (config_first),
     .word_last      (config_last),
     .word_tag       (config_tag),
+    .word_between   (config_between),
     .queue_count    (queue_count),
     .action_valid   (action_valid),
     .action_kind    (action_kind),
     .action_address (action_address),
     .action_data    (action_data),
     .action_symbol  (action_symbol),
+    .action_between (action_between),
     .action_ready   (action_ready)
   );
 
@@ -263,6 +270,7 @@ module sahand_eq #(
     .action_address  (action_address),
     .action_data     (action_data),
     .action_symbol   (action_symbol),
+    .action_between  (action_between),
     .action_ready    (action_ready),
     .symbol_valid    (symbol_valid),
     .symbol_beat     (symbol_beat),

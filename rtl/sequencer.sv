@@ -18,6 +18,7 @@ module sequencer
   input  logic [15:0]                   action_address,
   input  logic [47:0]                   action_data,
   input  logic [15:0]                   action_symbol,
+  input  logic                          action_between,
   output logic                          action_ready,
 
   // output beats
@@ -198,7 +199,9 @@ module sequencer
   logic               check_resolve;
   logic               action_due;
   logic               action_next;
+  logic               action_inside;
   logic               action_window;
+  logic               final_gap;
   logic               late_window;
   logic               drained;
   logic               lambda_window;
@@ -245,15 +248,19 @@ module sequencer
   assign complete      = running & ~slots_busy & (aborting ? ~scalar_busy : end_valid & end_reached);
 
   assign idle_gap   = ~running & (segment == SEG_EARLY) & ~clear_busy;
+  assign final_gap  = ~running & (segment == SEG_FINAL) & ~clear_busy;
   assign action_due  = action_valid & ($signed(action_symbol - symbol) <= 0);
   assign action_next = action_valid & ($signed(action_symbol - symbol) <= 1);
+
+  // tagged between the two samples of this symbol, so due before its FINAL segment
+  assign action_inside = action_next & action_between;
 
   // trigger of the segment that follows, seen from inside the current one or from idle
   always_comb begin
     next_ready = 1'b0;
     if (running) begin
       case (next_segment)
-        SEG_FINAL: next_ready = second_valid;
+        SEG_FINAL: next_ready = second_valid & ~action_inside;
         SEG_RLS:   next_ready = 1'b1;
         default:   next_ready = (segment == SEG_RLS) & first_valid & ~action_next
                                 & ~lambda_pending & ~lambda_inv_pending;
@@ -261,7 +268,7 @@ module sequencer
       next_ready = next_ready & last_dispatch & ~skip_rls & ~rescue_accept;
     end else if (!clear_busy) begin
       case (segment)
-        SEG_FINAL: next_ready = second_valid;
+        SEG_FINAL: next_ready = second_valid & ~action_inside;
         SEG_RLS:   next_ready = 1'b1;
         default:   next_ready = first_valid & ~action_due & ~lambda_pending & ~lambda_inv_pending;
       endcase
@@ -944,6 +951,7 @@ module sequencer
   // configuration actions
   logic       apply_action;
   logic       state_action;
+  logic       next_window;
 
   // Actions for the next symbol are also taken in the adaptation once all of it has been
   // dispatched. Register writes and status requests wait until its rescue test has resolved and
@@ -953,8 +961,12 @@ module sequencer
                          & ~scalar_busy & (check_timer == 2'd0);
   assign action_window = running & (segment == SEG_RLS) & (near_end | drained);
   assign late_window   = action_window & end_close;
-  assign apply_action  = (idle_gap & action_due)
-                         | (action_window & action_next & ((action_kind != 2'd2) | late_window));
+
+  // The gap before FINAL joins the adaptation's window on the side away from the tag compare,
+  // so that the compare reaches the bank ports through no more gates than before.
+  assign next_window   = (action_window & ((action_kind != 2'd2) | late_window))
+                         | (final_gap & action_between);
+  assign apply_action  = (idle_gap & action_due) | (action_next & next_window);
   assign action_ready = apply_action;
   assign state_action = apply_action & (action_kind == 2'd2);
 

@@ -51,6 +51,7 @@ module tb_eq_core;
     .action_address  (action_address),
     .action_data     (action_data),
     .action_symbol   (action_symbol),
+    .action_between  (1'b0),
     .action_ready    (action_ready),
     .symbol_valid    (symbol_valid),
     .symbol_beat     (symbol_beat),

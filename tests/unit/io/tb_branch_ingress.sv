@@ -25,6 +25,7 @@ module tb_branch_ingress;
   logic        config_first;
   logic        config_last;
   logic [15:0] config_tag;
+  logic        config_between;
   logic        first_present;
   logic        second_present;
   logic        write_current;
@@ -59,7 +60,8 @@ module tb_branch_ingress;
     .config_data   (config_data),
     .config_first  (config_first),
     .config_last   (config_last),
-    .config_tag    (config_tag)
+    .config_tag    (config_tag),
+    .config_between (config_between)
   );
 
   align_buffer buffer (
@@ -99,6 +101,7 @@ module tb_branch_ingress;
   int    restarts = 0;
   int    config_words = 0;
   logic  [15:0] tags [$];
+  logic  betweens [$];
 
   always @(posedge clk) begin
     if (tvalid && tready) begin
@@ -118,6 +121,7 @@ module tb_branch_ingress;
     if (config_valid) begin
       config_words++;
       tags.push_back(config_tag);
+      betweens.push_back(config_between);
     end
     queued = queued + int'(config_valid) - int'(queue_drains && queued > 0);
     if (queued > 8) begin
@@ -212,6 +216,18 @@ module tb_branch_ingress;
     expect_equal(config_words, 2, "configuration words passed on");
     expect_equal(tags[0], 0, "tag before the marker");
     expect_equal(tags[1], 3, "tag after three symbols");
+    expect_equal(betweens[0], 0, "no second due before the marker");
+    expect_equal(betweens[1], 0, "no second due after a whole symbol");
+
+    // a word between the two samples of a symbol
+    words.push_back('{3'b000, 1'b0, {16'd13, 16'h0000}});
+    config_word(32'h3000_0012, 1'b1, 1'b1);
+    words.push_back('{3'b000, 1'b1, {16'd13, 16'h0001}});
+    drain(100);
+    read_symbol(13);
+    expect_equal(config_words, 3, "word between the samples passed on");
+    expect_equal(tags[2], 4, "tag between the samples");
+    expect_equal(betweens[2], 1, "second due between the samples");
 
     // full buffer: ready falls with 254 words held, counting the input register
     transfers = 0;

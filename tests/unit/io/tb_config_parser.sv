@@ -10,12 +10,14 @@ module tb_config_parser;
   logic        word_first = 1'b0;
   logic        word_last = 1'b0;
   logic [15:0] word_tag = '0;
+  logic        word_between = 1'b0;
   logic [3:0]  queue_count;
   logic        action_valid;
   logic [1:0]  action_kind;
   logic [15:0] action_address;
   logic [47:0] action_data;
   logic [15:0] action_symbol;
+  logic        action_between;
   logic        action_ready = 1'b0;
   int          errors = 0;
 
@@ -30,34 +32,37 @@ module tb_config_parser;
     .word_first     (word_first),
     .word_last      (word_last),
     .word_tag       (word_tag),
+    .word_between   (word_between),
     .queue_count    (queue_count),
     .action_valid   (action_valid),
     .action_kind    (action_kind),
     .action_address (action_address),
     .action_data    (action_data),
     .action_symbol  (action_symbol),
+    .action_between (action_between),
     .action_ready   (action_ready)
   );
 
-  logic [81:0] expected [$];
-  logic [81:0] received [$];
+  logic [82:0] expected [$];
+  logic [82:0] received [$];
 
   always @(posedge clk) begin
     if (action_valid && action_ready)
-      received.push_back({action_kind, action_address, action_data, action_symbol});
+      received.push_back({action_kind, action_address, action_data, action_between, action_symbol});
   end
 
-  function automatic logic [81:0] action(int kind, int address, logic [47:0] data, int tag);
-    return {2'(kind), 16'(address), data, 16'(tag)};
+  function automatic logic [82:0] action(int kind, int address, logic [47:0] data, int tag, logic between = 1'b0);
+    return {2'(kind), 16'(address), data, between, 16'(tag)};
   endfunction
 
-  task automatic send(logic [31:0] data, logic first, logic last, int tag);
+  task automatic send(logic [31:0] data, logic first, logic last, int tag, logic between = 1'b0);
     @(negedge clk);
-    word_valid = 1'b1;
-    word       = data;
-    word_first = first;
-    word_last  = last;
-    word_tag   = 16'(tag);
+    word_valid   = 1'b1;
+    word         = data;
+    word_first   = first;
+    word_last    = last;
+    word_tag     = 16'(tag);
+    word_between = between;
     @(negedge clk);
     word_valid = 1'b0;
   endtask
@@ -113,6 +118,16 @@ module tb_config_parser;
     expected.push_back(action(2, 16'h00ff, 48'h654321_123456, 9));
     expected.push_back(action(2, 16'h0100, 48'h000002_000001, 9));
     compare("state write, odd word dropped");
+
+    // a state word cut by a sample takes the tag of its Q word
+    send(32'h2000_0010, 1'b1, 1'b0, 11, 1'b0);
+    send(32'h0000_0001, 1'b0, 1'b0, 11, 1'b0);
+    send(32'h0000_0002, 1'b0, 1'b0, 12, 1'b1);
+    send(32'h0000_0003, 1'b0, 1'b0, 12, 1'b1);
+    send(32'h0000_0004, 1'b0, 1'b1, 12, 1'b1);
+    expected.push_back(action(2, 16'h0010, 48'h000002_000001, 12, 1'b1));
+    expected.push_back(action(2, 16'h0011, 48'h000004_000003, 12, 1'b1));
+    compare("state write across a sample");
 
     // status request, with a stray word after it
     send(32'h3000_0013, 1'b1, 1'b0, 20);
