@@ -41,7 +41,8 @@
     "data": ["tests/cases"],
     "seconds": 40,
     "plusargs": ["+test=virus", "+test=paced", "+test=qam16", "+test=rescue", "+test=opposite_sums", "+test=status",
-                 "+test=skew_realign", "+test=late_config", "+test=reset", "+test=bist", "+test=reciprocal"]
+                 "+test=skew_realign", "+test=late_config", "+test=reset", "+test=bist", "+test=reciprocal",
+                 "+test=paced +cases=tests/cases/packets"]
   },
   "spec": "doc/specification.rst",
   "model": "model/arith.py",

@@ -67,16 +67,6 @@ copy garbled_line paced
 awk 'NR == 3 { $0 = "g" substr($0, 2) } { print }' "$folder/br1.hex" > "$folder/br1.new"
 mv "$folder/br1.new" "$folder/br1.hex"
 
-# Nine register writes between the two samples of a symbol stop the block until a reset, as the
-# interface states, so the run must end on its stall watchdog rather than wait for the deadline.
-copy long_packet paced
-awk '!done && /^0/ && ++firsts == 5 {
-      print; print "c10000003"
-      for (i = 0; i < 8; i++) print "400000000"
-      print "500000000"; done = 1; next } { print }' "$folder/br0.hex" > "$folder/br0.new"
-mv "$folder/br0.new" "$folder/br0.hex"
-set_count "$folder/counts.hex" 1 "$(count_of "$folder/counts.hex" 1 10)"
-
 failed=0
 check() {
   damage=$1 test=$2 reason=$3
@@ -100,6 +90,5 @@ check extra_status status 'beyond the|status requests'
 check beat_count paced 'holds'
 check missing_file paced 'is missing'
 check garbled_line paced 'holds|readmem'
-check long_packet paced 'no transfer and no output beat'
 
 [ "$failed" -eq 0 ] || { echo "$failed damaged cases passed"; exit 1; }

@@ -13,7 +13,7 @@ build=${BUILD:-build/bench}
 cases=${CASES:-tests/cases}
 period_ns=6.944
 threads=2
-all_tests="virus paced qam16 rescue late_config opposite_sums reset bist skew_realign status reciprocal"
+all_tests="virus paced qam16 rescue late_config opposite_sums reset bist skew_realign status reciprocal packets"
 tests=${*:-$all_tests}
 
 # kit models of the SRAM macros and the clock-gate cell
@@ -59,7 +59,10 @@ for test in $tests; do
   start=$(date +%s.%N)
   start_state=""
   [ -z "${SEED:-}" ] || start_state="+verilator+rand+reset+2 +verilator+seed+$SEED"
-  "$build/obj/sahand_eq_tb" +test="$test" +cases="$cases" $start_state +period_ns=$period_ns > "$log" 2>&1 || true
+  # packets runs as a paced run from a case root of its own
+  run_args="+test=$test +cases=$cases"
+  [ "$test" != packets ] || run_args="+test=paced +cases=$cases/packets"
+  "$build/obj/sahand_eq_tb" $run_args $start_state +period_ns=$period_ns > "$log" 2>&1 || true
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
 
   # the verdict is the last bench line before the simulator's own report
