@@ -82,9 +82,19 @@ module action_queue #(
   end
 
 `ifndef SYNTHESIS
+  // checks start once a reset has acted
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
   // branch 0 lowers tready early enough that no action is ever refused
   always_ff @(posedge clk) begin
-    if (rst_n && !clear && push && !do_push)
+    if (reset_seen && rst_n && !clear && push && !do_push)
       $error("action_queue: push into a full queue");
   end
 `endif

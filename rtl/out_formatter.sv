@@ -46,9 +46,19 @@ module out_formatter (
   end
 
 `ifndef SYNTHESIS
+  // Checks wait for a reset to act, because every register starts unknown or random until then.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
   // one beat waits at most, as symbol beats are hundreds of cycles apart
   always_ff @(posedge clk) begin
-    if (rst_n && waiting_valid && status_valid && symbol_valid)
+    if (reset_seen && rst_n && waiting_valid && status_valid && symbol_valid)
       $error("out_formatter: more than one beat waiting");
   end
 `endif

@@ -171,8 +171,18 @@ module recip_unit (
   assign done = valid_q[9];
 
 `ifndef SYNTHESIS
+  // checks start once a reset has acted
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
   always @(posedge clk) begin
-    if (start && (valid_q[2] || valid_q[4] || valid_q[6])) begin
+    if (reset_seen && start && (valid_q[2] || valid_q[4] || valid_q[6])) begin
       $error("recip_unit: started an even number of cycles below eight after the last start");
     end
   end

@@ -879,31 +879,40 @@ module scalar_unit
   endfunction
 
 `ifndef SYNTHESIS
+  // Checks wait for a reset to act, because every register starts unknown or random until then.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
   // program checks
-  // checked out of reset only, since the registers start random
   /* verilator lint_off SYNCASYNCNET */
   always @(posedge clk) begin : program_checks
     int events;
-    if (rst_n && start_issue && start_instr.sop == SOP_RECIP && start_instr.n > 4'd1) begin
+    if (reset_seen && rst_n && start_issue && start_instr.sop == SOP_RECIP && start_instr.n > 4'd1) begin
       $error("scalar_unit: reciprocal issued with %0d elements", start_instr.n);
     end
-    if (rst_n && start_issue && active) begin
+    if (reset_seen && rst_n && start_issue && active) begin
       $error("scalar_unit: instruction issued while %0d elements of the last remain", element_count - element);
     end
     events = int'(stage_write) + int'(recip_done) + int'(load_pending[4]) + int'(combine_write_2[0] || combine_write_2[1]);
-    if (rst_n && events > 1) begin
+    if (reset_seen && rst_n && events > 1) begin
       $error("scalar_unit: %0d scalar register writes in one cycle", events);
     end
-    if (rst_n && combine_write_2[1] && stage_write && control_2.sop == SOP_SLICE) begin
+    if (reset_seen && rst_n && combine_write_2[1] && stage_write && control_2.sop == SOP_SLICE) begin
       $error("scalar_unit: slicer error and split row written in one cycle");
     end
-    if (rst_n && load_pending[4] != load_arrived[2]) begin
+    if (reset_seen && rst_n && load_pending[4] != load_arrived[2]) begin
       $error("scalar_unit: bank load data not two cycles after the load issued");
     end
-    if (rst_n && split_addend && control_1.valid && control_1.first && control_1.sop == SOP_MAC) begin
+    if (reset_seen && rst_n && split_addend && control_1.valid && control_1.first && control_1.sop == SOP_MAC) begin
       $error("scalar_unit: MAC addend read in the cycle of a split row's lane 1 addend");
     end
-    if (rst_n && busy_q != (start_issue || active || control_1.valid || control_2.valid || |recip_pending
+    if (reset_seen && rst_n && busy_q != (start_issue || active || control_1.valid || control_2.valid || |recip_pending
                             || |load_pending || |load_arrived || combine_valid_1 || |combine_write_2)) begin
       $error("scalar_unit: busy register differs from the pipeline's valid flags");
     end

@@ -1121,6 +1121,16 @@ module sequencer
   end
 
 `ifndef SYNTHESIS
+  // Checks wait for a reset to act, because every register starts unknown or random until then.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
   // the program is generated for one lane count
   initial begin
     if (LANES != seq_program::PROGRAM_LANES)
@@ -1129,7 +1139,7 @@ module sequencer
 
   // registered segment-end comparisons against their definition
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (reset_seen && rst_n) begin
       if (end_near != (now + LEAD + 12'sd1 >= $signed({1'b0, segment_length})))
         $error("sequencer: registered comparison now + %0d >= length is wrong", LEAD + 12'sd1);
       if (end_close != (now + 12'sd1 >= $signed({1'b0, segment_length})))
@@ -1141,7 +1151,7 @@ module sequencer
 
   // program checks
   always_ff @(posedge clk) begin
-    if (rst_n && !restart && !clearing) begin
+    if (reset_seen && rst_n && !restart && !clearing) begin
       for (int unit = 0; unit < 3; unit++)
         if (head_due[unit] && (now + ((unit < 2) ? LEAD : SCALAR_LEAD)) != $signed({1'b0, head_word[unit].start}))
           $error("sequencer: unit %0d dispatched late, start %0d", unit, head_word[unit].start);
@@ -1163,7 +1173,7 @@ module sequencer
 
   // one access a bank cycle, except equal reads
   always_ff @(posedge clk) begin
-    if (rst_n && !restart && !clearing) begin
+    if (reset_seen && rst_n && !restart && !clearing) begin
       for (int bank = 0; bank < 8; bank++) begin
         int reads;
         int writes;

@@ -323,8 +323,18 @@ module vector_slot
   assign busy = active | stage[0].valid | stage[1].valid | stage[2].valid | pipe_active;
 
 `ifndef SYNTHESIS
+  // checks start once a reset has acted
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
   always_ff @(posedge clk) begin
-    if (rst_n && !clear && dispatch && active && !final_element)
+    if (reset_seen && rst_n && !clear && dispatch && active && !final_element)
       $error("vector_slot: instruction dispatched before the previous one ended");
   end
 `endif
