@@ -145,11 +145,13 @@ Findings
        symbol. ``br0_tready`` falls, branch 0's second sample never arrives,
        the symbol's adaptation never ends, and the queue never drains.
      - medium
-     - None yet. The interface limits such a packet to the free queue
-       entries. A fix would let actions that touch no state of the symbol in
-       progress (status requests, registers read only at the next filter)
-       apply at once, or tag a packet by the next sample of either kind.
-     - No test yet.
+     - An action is tagged by the next sample of branch 0, first or second.
+       Actions tagged between the two samples of a symbol are applied after
+       its EARLY segment, and its FINAL segment waits for them, so no queued
+       action waits for a sample behind it on branch 0.
+     - ``packets`` bench run: packets of 9, 16 and 80 actions between the two
+       samples of a symbol and 60 symbols of random packets, bit-exact against
+       the model. The RTL before the fix stops on it.
 
 Open findings
 =============
