@@ -20,6 +20,8 @@ NEWTON_MARGIN = 1 << 15
 LEAD_SYMBOLS = 3
 RANDOM_FROM = 16
 RANDOM_SYMBOLS = 60
+AHEAD_SLOTS = 2
+AHEAD_SYMBOLS = 16
 
 
 def both_copies(la, word):
@@ -130,8 +132,10 @@ def packets():
 
     Packets of 9, 16 and 80 actions stand between the two samples of symbols 4, 8 and 12. From
     symbol 16 on, packets of random kind and size go ahead of a symbol, between its samples, or
-    across its first sample. Status requests go only ahead of a symbol, because the testbench's
-    ordering check tags a request by the first samples before it.
+    across its first sample. In the last 16 symbols branch 0 runs two slots ahead of the other
+    branches and every symbol carries packets between its samples or across its first sample.
+    Status requests go only ahead of a symbol, because the testbench's ordering check tags a
+    request by the first samples before it.
     """
     rng = np.random.default_rng(322)
     chan = channel.Troposcatter(seed=21)
@@ -185,17 +189,10 @@ def packets():
             return random_state_packet()
         return status_request([0x00, 0x01, 0x02, 0x03, 0x04, 0x10, 0x11, 0x12, 0x13][int(rng.integers(9))])
 
-    for n, symbol in enumerate(chan.symbols(RANDOM_FROM + RANDOM_SYMBOLS)):
-        samples = channel_samples(chan, symbol)
-        if n < RANDOM_FROM:
-            if n in long:
-                inside(streams, samples, packet_words(long[n]))
-            else:
-                streams.symbol(samples, marker=(n == 0))
-            continue
+    def random_place(samples, always):
         for _ in range(int(rng.integers(0, 3))):
             streams.packet(random_packet(status=True))
-        place = int(rng.integers(4))
+        place = int(rng.integers(3 if always else 4))
         if place < 2:
             words = []
             for _ in range(int(rng.integers(1, 3))):
@@ -209,6 +206,24 @@ def packets():
             inside(streams, samples, words[cut:])
         else:
             streams.symbol(samples)
+
+    for n, symbol in enumerate(chan.symbols(RANDOM_FROM + RANDOM_SYMBOLS)):
+        samples = channel_samples(chan, symbol)
+        if n < RANDOM_FROM:
+            if n in long:
+                inside(streams, samples, packet_words(long[n]))
+            else:
+                streams.symbol(samples, marker=(n == 0))
+            continue
+        random_place(samples, always=False)
+
+    # Branches 1 to 3 fall two slots behind on second samples sent out of turn, which they drop.
+    # Branch 0 then delivers both samples of a symbol and its packets before the adaptation of
+    # the symbol before has ended, while the others still pace the engine.
+    for branch in (1, 2, 3):
+        streams.branches[branch].extend([transfer(0, 1, 0)] * (2 * AHEAD_SLOTS))
+    for symbol in chan.symbols(AHEAD_SYMBOLS):
+        random_place(channel_samples(chan, symbol), always=True)
     return streams
 
 
