@@ -250,10 +250,24 @@ symbol wrote, except ``S30`` and ``S31``, so nothing in the scalar unit
 needs restoring. The decision and the beat of symbol n have already left and
 are not affected.
 
-The initial state is the fixed default table that the clear sequence also
-writes (``rtl/state_defaults.sv``, generated with the program). It cannot be
-configured. A state write changes the live word only, and a rescue
-overwrites every word that is not a weight.
+The restored state is the default table that the clear sequence also writes
+(``rtl/state_defaults.sv``, generated with the program), which is the exact
+initial state of the recursion for the default ``LAMBDA`` and ``delta`` = 1
+and is known to be good. It is not a snapshot of the last symbol that passed
+the test, as the requirements put it. A copy taken a few symbols before the
+rescue has already drifted (*Sahand-EQ adaptation convergence*, section
+Long-run stability), and the map has 54 free words against the 926 words of
+one copy of the non-weight state, so no third copy fits. This is a deviation
+from the requirements.
+
+The table cannot be configured. A host may write non-weight state words with
+state writes, for example an initial state of its own before symbol 0. Such a
+word lasts until the recursion writes that word, or until the next rescue,
+reset or memory BIST. After a rescue the recursion restarts from the default
+table whatever ``LAMBDA`` holds. With a ``LAMBDA`` other than the default the
+restored Q and beta are not the exact initial state for that ``LAMBDA``
+(``(lambda delta)^-1`` and ``delta lambda^-L``). No run has been made of a
+rescue with a non-default ``LAMBDA``.
 
 With the present program the SCHK issues at RLS cycle 422 and the last
 instruction dispatched before it (an A update pass) writes its last word in
@@ -264,9 +278,10 @@ before the next EARLY segment reads it.
 
 Special cases:
 
-* Rescue in the first symbol after a reset or after memory BIST. The state
-  already holds the initial state, and the restore writes the same words
-  again. Weights written by state writes before symbol 0 are kept.
+* Rescue in the first symbol after a reset or after memory BIST. The restore
+  writes the defaults over every non-weight word, both the words that RLS(0)
+  wrote to the new copy before its test and any that a host wrote before
+  symbol 0. Weights written before symbol 0 are kept.
 * Two rescues in a row. Each one restores the same initial state, over
   whatever the failed symbol wrote to the new copy before its test, and
   keeps the weights of the last symbol that passed. When every symbol fails (a
@@ -282,6 +297,9 @@ Special cases:
 * Rescue disabled (``CONTROL[0]`` low). The test never fails, a saturated
   reciprocal is ignored, the role toggles every symbol and the drift is not
   stopped.
+* Rescue in the symbol drained at memory BIST entry. The rescue flag that
+  was due on the next beat is dropped, as after a reset, and ``RESCUES``
+  restarts at 0.
 * Adaptation disabled (``CONTROL[1]`` low). The RLS segment is not run, so
   there is no test, no rescue and no toggle of ``r``.
 * Reset or memory BIST during the restore. A reset aborts the restore and
@@ -508,9 +526,13 @@ of the beat is ``S[a]`` converted to S16 by ``sat((w + 2^4) >>> 5, 16)``.
 Half the decision as S16 (shifted right by one, exact because every level is
 even) is the entry of the decision channel at the next shift.
 
-SCHK sets the rescue flag when rescue is enabled and the real part of
-``S[a]`` lies outside [``GAMMA_MIN``, ``GAMMA_MAX``], or when an SRECIP
-saturated since the previous SCHK. Every SCHK clears the saturation record. When the flag is set, no instruction of the segment
+SCHK sets the rescue flag when rescue is enabled and either the real part
+of ``S[a]`` lies outside [``GAMMA_MIN``, ``GAMMA_MAX``] or an SRECIP has
+saturated since the previous SCHK. Every SCHK clears the saturation record,
+including the SCHK of 1.0 that the clear sequence issues with the test
+disabled, and so does a reset. Both reciprocals of a symbol issue before its
+SCHK, so the record of a symbol's test holds exactly the reciprocals of that
+symbol. A symbol without an RLS segment (adaptation disabled) issues neither. When the flag is set, no instruction of the segment
 whose start is three or more cycles after the SCHK is dispatched,
 instructions already dispatched complete, and the restore follows them (see
 Rescue). The program starts no instruction in the two cycles after an SCHK,
@@ -546,13 +568,13 @@ segment only when the previous one has ended and its trigger holds.
 ========= ===================================================== =================
 Segment   Trigger                                                Work
 ========= ===================================================== =================
-EARLY     previous RLS ended, first samples of symbol n staged  filter sum without
-          on all four branches, configuration queue drained     the four newest,
-                                                                forward sums,
-                                                                Q scaling,
+EARLY     previous RLS ended (for a rescued symbol, the         filter sum without
+          restore ended), first samples of symbol n staged on   the four newest,
+          all four branches, no action tagged ahead of symbol n forward sums,
+          queued                                                Q scaling,
                                                                 gamma(n-1)
-FINAL     second samples of symbol n present on all branches    newest samples,
-                                                                xi(n), slicer,
+FINAL     second samples of symbol n present on all branches,   newest samples,
+          no action tagged inside symbol n queued               xi(n), slicer,
                                                                 output
 RLS       FINAL ended                                           steps 2 to 13
 ========= ===================================================== =================
@@ -567,6 +589,16 @@ symbol n, whose words came between its two samples on branch 0, are applied
 one a cycle while the engine is idle between EARLY(n) and FINAL(n). Because
 the engine never waits for a sample of branch 0 to apply them, the queue
 always drains (*Sahand-EQ interface*, section Actions and tags).
+
+An action tagged inside symbol n can reach the queue while RLS(n-1) still
+runs, because the first sample of n arrives 276 cycles before RLS(n-1) ends
+at one lane when the input is paced, and earlier still when it is always
+valid. It holds back neither RLS(n-1) nor EARLY(n), and is applied after
+EARLY(n) has ended. When the second samples of n are already present at
+that point, EARLY(n) ends without handing over to FINAL(n), the engine
+applies the action while idle, and FINAL(n) starts from idle. The ``packets``
+bench run covers this with branch 0 two slots ahead of the other branches in
+its last 16 symbols.
 
 State memory map
 ================
@@ -595,9 +627,10 @@ Group 0 (banks 0 to 3, ``la[10]`` low) holds A, c and beta, and group 1
 holds B, Q, w and g. The temporaries are written at 1508 (u), 2029 (e_b)
 and 1526 (the results of ``beta c_p``), nine words each in channel index
 order. The forward partial sums of EARLY go to 995, eight words: the sums
-over taps 0 to 19 of rows 5 to 8, then those over taps 20 to 39. The map
-uses 1,994 of the 2,048 words. Lane addresses 0, 483 to 512, 1003 to 1023,
-1535 and 2047 are free.
+over taps 0 to 19 of rows 5 to 8, then those over taps 20 to 39. Like the
+temporaries, they are role-relative, so they lie at 483 to 490 when the
+other copy is read. Counting both roles, the map uses 2,002 of the 2,048
+words. Lane addresses 0, 491 to 512, 1003 to 1023, 1535 and 2047 are free.
 
 During RLS the new copy of c first receives the extended gain: row i of
 ``c(n-1) - A u`` goes to word ``la + i`` of the new copy, the last tap of each
@@ -648,7 +681,15 @@ The defaults use ``LAMBDA`` = 1,040,384 (1 - 2^-7, exact as OP16),
 where it is about ``1 + x^H x / delta``. At the representative signal level
 (RMS 0.25 per branch) the samples add about 2.5 and the halved decisions 2
 to ``x^H x``, so g rises to about 5.5 and gamma falls to about 0.18, above
-``GAMMA_MIN``. A larger ``delta`` ties the weights more tightly to their
+``GAMMA_MIN``. The W24 range holds g below 8, so gamma cannot fall under
+1/8. The defaults are specified for inputs of up to RMS 0.4 per branch. In
+model runs of random complex samples from the defaults (40 symbols a level),
+no symbol was rescued at RMS 0.25 and 0.4, and the smallest gamma was 0.139
+at RMS 0.4. After a restore forced at symbol 12, gamma in the next six
+symbols was 0.56 to 0.23 at RMS 0.25 and fell to 0.125 at RMS 0.5 and
+above. At RMS 0.5 to 0.7 a reciprocal saturated every 9 to 15 symbols and
+each of those symbols was rescued, with the same count when the gamma bounds
+were opened, but no run showed every symbol rescued. A larger ``delta`` ties the weights more tightly to their
 values at the restart, and each restore then costs adaptation: with
 ``delta`` = 4 the 16-QAM run of *Sahand-EQ adaptation convergence*, cut to
 4,000 symbols, read 1.44 dB above the direct RLS in its worst block, against
@@ -800,12 +841,15 @@ resolved and the scalar unit is idle. With the present program that is from
 cycle 938 of 1,012, the cycle after the dispatch of its last word, the
 weight update, which starts at 940. New ``LAMBDA`` and ``LAMBDA_INV`` values
 are then loaded into ``S30`` and ``S31`` through the combine path in a cycle
-that no lane result uses, so a packet of register writes and status
-requests delays nothing. State writes wait until the last cycle of the RLS
-segment, after its last bank write, and then delay the next EARLY segment
-by at least 5 cycles. When the RLS segment is skipped, the actions are
-applied while the engine is idle, as before symbol 0. When it is rescued,
-they are applied while the engine is idle after the restore has ended.
+that no lane result uses. Up to 69 register writes and status requests fit
+in this window without delaying the next EARLY segment. An action still
+queued when the segment ends stops the handover, and the next EARLY segment
+then starts from idle. State writes wait until the last cycle of the RLS
+segment, after its last bank write, so they always delay the next EARLY
+segment (see Latency for the figures). When the RLS segment is skipped, the
+actions are applied while the engine is idle, as before symbol 0. When it
+is rescued, they are applied while the engine is idle after the restore has
+ended.
 
 Actions tagged inside a symbol are applied only once its EARLY segment has
 ended, so FINAL does not start in the last cycles of EARLY while one is
@@ -828,17 +872,49 @@ SLICE to the symbol beat on ``out_tdata``              5
 Total                                                  32
 ====================================================== ======
 
-This holds while the EARLY segment has ended when the second samples
-arrive. A symbol whose samples arrive d cycles late starts its FINAL segment
-d cycles late. That segment, its RLS segment and the next EARLY segment take
-1,294 cycles, 242 fewer than the slot, so the next symbol's FINAL segment
-waits max(0, d - 242) cycles and its latency is 32 + max(0, d - 242). The
-limit of 33 cycles is therefore met for a symbol up to 243 cycles late,
-unless state writes are pending. One more cycle in FINAL or in the output
-path would exceed it. The bench runs paced and late_config (one symbol 230
-cycles late, ahead of a packet of two register writes and two status
-requests) give 32 cycles each; with the symbol 300 cycles late, late_config
-measures 88 cycles and fails.
+This holds while the EARLY segment has ended, and no action tagged inside
+the symbol is queued, when the second samples arrive. A symbol whose samples
+arrive d cycles late starts its FINAL segment d cycles late. That segment,
+its RLS segment and the next EARLY segment take 1,294 cycles, 242 fewer than
+the slot, so the next symbol's FINAL segment waits max(0, d - 242) cycles.
+
+Configuration actions use the same 242 cycles of slack. For symbol n, with
+symbol n-1 d cycles late and actions of cost c (below), the latency is
+``32 + max(0, d + c - 242)``, and the limit of 33 cycles holds while
+d + c <= 243. The host must keep the actions of every symbol within this
+budget. The costs were measured on the RTL with the testbench's late symbol
+set from 0 to 242 cycles, one packet of each kind and size ahead of or
+inside a symbol:
+
+=========================================== ======================================
+Actions of symbol n                         Cost c (cycles)
+=========================================== ======================================
+k register writes or status requests ahead  0 for k <= 69, else k - 69
+N state writes ahead                        6 for N = 1, 13 for 8, 29 for 16,
+                                            78 for 40, 160 for 80, about 2N
+k actions inside, k <= 6                    k + 5
+=========================================== ======================================
+
+A state write costs two cycles because it is two words on branch 0, and the
+first sample of n follows the packet. A packet of seven or more actions
+inside n fills the queue and holds branch 0 until EARLY(n) has ended. The
+second sample of n then follows the packet's last word, so its own lateness
+counts against symbol n+1. If that sample arrives while actions are still
+queued, FINAL(n) waits for them and the latency of n is 35 cycles. With the
+input on time this happens above about 236 register writes inside a symbol.
+Below that, and up to 140 state writes inside a symbol, the latency stays at
+32 cycles. On time, the host may therefore send per symbol at one lane about
+310 register writes and status requests (by the cost above; 200 were run),
+or 120 state writes, ahead of it, or up to 236 register writes or 140 state
+writes inside it. With 125 state writes ahead of an on-time symbol the
+latency was 43 cycles.
+
+One more cycle in FINAL or in the output path would exceed the limit. The
+bench runs paced and late_config (one symbol 230 cycles late, ahead of a
+packet of two register writes and two status requests) give 32 cycles each.
+With the symbol 243 cycles late the same case gives 33 cycles, with 244
+cycles 34, and with 300 cycles 90 (runs of the testbench with its late
+symbol changed, not among the bench runs).
 
 Two-lane schedule
 -----------------
@@ -898,10 +974,24 @@ all. The remaining 45 cycles are losses of the placement, 28 of them around
 the Q update, where the scalar unit loads ``c_p``, reloads the operand vectors
 and loads back the ``beta c_p`` results one after the other.
 
-At two lanes FINAL reaches SLICE at cycle 13, so the latency is 24 cycles,
-and with 14 cycles of slack it is ``24 + max(0, d - 14)`` for a symbol d
-cycles late. The bench runs paced and late_config gave 24 and 30 cycles on
-the two-lane RTL (commit f955954).
+At two lanes FINAL reaches SLICE at cycle 13, so the latency is 24 cycles.
+With the two cycles of the RLS handover a symbol takes 756 cycles, which
+leaves 12 cycles of slack, and the latency is ``24 + max(0, d + c - 12)``.
+The limit of 33 cycles then holds while d + c <= 21. The two-lane RTL is not
+built, so the costs are derived from the one-lane figures. The window for
+register writes and status requests runs from RLS cycle 576, after the
+dispatch of the weight update, to about 5 cycles before the end at 605, so
+about 24 of them are free. State writes cost about 2N as at one lane, so at
+most 8 of them (cost 13) fit ahead of an on-time symbol, and up to 6
+actions inside a symbol cost k + 5 <= 11. A longer packet inside symbol n
+holds branch 0 until EARLY(n) ends, 12 cycles before the second sample is
+due, so its second sample arrives about L - 19 cycles late after L register
+writes, or 2N - 26 cycles late after N state writes. That lateness must stay
+within 21 cycles for symbol n+1, which allows about 40 register writes or 23
+state writes inside a symbol. The bench runs paced and late_config gave 24
+and 30 cycles on the two-lane RTL of commit f955954, with the late symbol
+then 20 cycles late. The 30 cycles fit a slack of 14 rather than 12, and
+that RTL was not run again.
 
 The model's self-test runs the one-lane and the two-lane engines on the same
 40 symbols of random samples and finds every symbol beat equal.
