@@ -232,13 +232,16 @@ each symbol:
 
 * Actions tagged ahead of symbol n are applied before the EARLY segment of
   symbol n (the segments are those of *Sahand-EQ equalizer specification*,
-  section Control and segments), and that segment does not start while one is queued. They are
-  applied in the last cycles of the adaptation of symbol n-1, once its rescue
-  test has resolved (state writes in its last cycle), or while the engine is
-  idle.
+  section Control and segments), and that segment does not start while one
+  is queued. They are applied in the last cycles of the adaptation of symbol
+  n-1 once its rescue test has passed (state writes in its last cycle), or
+  while the engine is idle. When symbol n-1 is rescued, they are applied
+  only after its restore has ended.
 * Actions tagged inside symbol n are applied after the EARLY segment of
   symbol n has ended and before its FINAL segment, which does not start
-  while one is queued.
+  while one is queued. They do not hold back the adaptation of symbol n-1
+  or EARLY(n), even when they are queued while that adaptation still runs,
+  as happens when the input is always valid.
 
 None is applied before the clear sequence has ended. An action is in the
 queue in the cycle after the word that completes it is transferred, while a
@@ -246,8 +249,17 @@ sample reaches the engine at least two cycles after its own transfer (see
 Handover to the engine). An action is therefore always queued before the
 sample that it is tagged with reaches the engine, and no queued action ever
 waits for a sample that stands behind it on branch 0. A packet of any length
-can be sent at any point of the stream: ``br0_tready`` falls while the queue
-is full and rises again as the engine reaches the tag of the head action.
+can be sent at any point of the stream without stopping the block:
+``br0_tready`` falls while the queue is full and rises again as the engine
+reaches the tag of the head action. The latency limit, however, holds only
+while the actions of each symbol stay within the budget given in *Sahand-EQ
+equalizer specification*, section Latency. At one lane, with the input on
+time, that is about 310 register writes and status requests or 120 state
+writes ahead of a symbol, or 236 register writes or 140 state writes inside
+it. With the symbol before d cycles late, the actions' cost c must keep
+d + c within 243 cycles. At two lanes the bound is d + c <= 21, which allows
+about 40 register writes or 23 state writes inside a symbol on time (derived,
+not run).
 
 Which symbol an action applies to
 ---------------------------------
@@ -352,17 +364,27 @@ A host sees a rescue of symbol n as follows:
   adds no latency and needs no slack.
 
 The weights are the state addresses below. A rescue leaves them as they are,
-and a state write to them is kept until the weight update overwrites it. A
-state write to any other address lasts until the next rescue, reset or
-memory BIST, which write the default. The defaults are fixed in the design
-and cannot be configured.
+and a state write to them is kept until the weight update overwrites it.
+Which of the two copies a symbol reads depends on how many symbols have
+passed the rescue test, and no register reports it, so a weight written
+during traffic must be written to both copies. A state write to any other
+address lasts until the recursion writes that word, or until a rescue, a
+reset or memory BIST writes the default over it. An initial state of the
+host's own, written before symbol 0, therefore lasts only until the first
+rescue. The defaults are fixed in the design and cannot be configured. They
+are the exact initial state for the default ``LAMBDA`` and ``delta`` = 1,
+and after a rescue they are restored whatever ``LAMBDA`` holds. The
+requirements ask for a restore from a last-good snapshot. The block restores
+this default state instead, for the reasons given in *Sahand-EQ equalizer
+specification*, section Rescue.
 
-============== ===============
-Banks          Rows
-============== ===============
-4 and 6        221 to 240
-5 and 7        220 to 239
-============== ===============
+============== =============================== ==============================
+Lanes          Banks                           Rows
+============== =============================== ==============================
+1 (built)      4 and 6                         221 to 240
+1 (built)      5 and 7                         220 to 239
+2 (planned)    all eight                       191 to 200
+============== =============================== ==============================
 
 ``GAMMA_MIN``, ``GAMMA_MAX`` and the rescue enable are registers, written by
 register-write packets, and apply from the test of the symbol their action
@@ -462,7 +484,8 @@ sequence                           written word is not overwritten by the defaul
 State write action and a rescue    Actions tagged n+1 are applied after the restore of a rescued
                                    symbol n has ended, so their words are kept. A state write
                                    applied before the rescue is overwritten by the default unless
-                                   it wrote a weight.
+                                   it wrote a weight. A weight written to one copy only may be
+                                   the copy that is not read (see Rescue).
 Status request and a rescue        A request tagged n+1 returns ``RESCUES`` and ``GAMMA`` after the
                                    rescue of symbol n.
 Register write and the symbol in   Tagged ahead of symbol n, the new value applies from symbol n on.
@@ -495,8 +518,9 @@ Memory BIST entry in mid-traffic   Stored samples, configuration words and actio
 Memory BIST exit                   As after a reset, except that the configuration registers keep
                                    their values.
 Reset or memory BIST during the    A reset abandons the restore. Memory BIST entry lets it end within
-restore after a rescue             the drain. The clear sequence that follows either writes the
-                                   default into every state word, weights included.
+restore after a rescue             the drain, and the clear sequence after the BIST exit writes the
+                                   default into every state word, weights included. A rescue flag
+                                   pending for the next beat is dropped.
 Frame marker more than 64 symbols  The early branch is realigned to its next frame marker (see
 before the others'                 Realignment). The others are not affected.
 Protocol errors on a branch        A second sample where a first is expected, or a first where a
