@@ -120,9 +120,11 @@ Findings
      - Two ping-pong copies and a separate snapshot of 720 predictor words
        need 2,160 words, more than the 2,048 of the eight banks.
      - high
-     - The snapshot is the old ping-pong copy: the new copy is written during
-       a symbol, and a rescue keeps the old one. Two copies of all state fit
-       the banks, with the map in the specification.
+     - Two copies of all state fit the banks, with the map in the
+       specification, and no separate snapshot is kept. A rescue first kept
+       the old copy, which had already drifted, so it now restores the
+       default initial state and keeps the weights (see Restoring rescue and
+       action tags).
      - Memory map check of the reference model; ``+test=rescue``.
    * - S3
      - A reset between the branches' frame markers lets branch 1 start on
@@ -191,6 +193,129 @@ eight Booth products, 22%. Registers are twice the estimate, and because the kit
 has no full-adder cell each register comes with about six logic gates.
 
 The rescue now restarts the recursion from the initial state and keeps the
-weights (*Sahand-EQ equalizer specification*, section Rescue), which S2's
-fix did not foresee. It has not yet been reviewed. In *Sahand-EQ adaptation
-convergence* the QPSK runs meet their goal and the 16-QAM runs miss it.
+weights (*Sahand-EQ equalizer specification*, section Rescue). It was
+reviewed with the action tags (below). In *Sahand-EQ adaptation convergence*
+the QPSK runs meet their goal and the 16-QAM runs miss it.
+
+Restoring rescue and action tags
+================================
+
+The changed sections (the restoring rescue and the application of actions
+between the samples of a symbol) were read by a reviewer who had no part in
+them, given only the requirements and those sections. Each finding was then
+checked against the RTL and the reference model. None is a fault of the RTL,
+so every fix is in the text.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - V1
+     - The requirements restore from a last-good snapshot. The restore writes
+       the fixed defaults for ``LAMBDA`` = 1 - 2^-7 and ``delta`` = 1 over an
+       initial state that a host wrote for other values, and the text claimed
+       that a rescue in symbol 0 rewrites the same words.
+     - high
+     - Text. The specification states the deviation and its reason (the
+       recent copy has drifted, and 54 free words cannot hold 926), what a
+       host's own state words last until, and that a restore with another
+       ``LAMBDA`` was not run. The symbol-0 case now says the defaults are
+       written over the configured words.
+     - ``rescue`` bench run (default ``LAMBDA``). No run with a
+       non-default ``LAMBDA`` across a rescue.
+   * - V2
+     - The EARLY trigger read "configuration queue drained", so an action
+       tagged inside symbol n, queued while RLS(n-1) runs, would hold
+       EARLY(n) while it waits for EARLY(n) to end.
+     - high
+     - Text. The RTL holds EARLY(n) only for an action tagged ahead of n and
+       FINAL(n) only for one inside n, and does not hang. The triggers now
+       say so, with the case of an action queued during RLS(n-1).
+     - ``packets`` bench run, extended with 16 symbols in which branch 0
+       runs two slots ahead; the same case without its leading weight
+       packets run with every branch always valid (92 symbol and 20 status
+       beats, bit-exact, by hand through the testbench's always-valid driver,
+       not among the bench runs).
+   * - V3
+     - The weight rows of the interface hold at one lane only. At two lanes
+       they are rows 191 to 200 of every bank.
+     - medium
+     - Text. The interface gives the rows for one and two lanes.
+     - Recomputed from the two-lane address rule; two lanes not built.
+   * - V4
+     - With ``delta`` = 1, gamma after a restore was claimed to fall under
+       ``GAMMA_MIN`` above RMS 0.56 and rescue every later symbol.
+     - medium
+     - Text. The W24 range holds g below 8, so gamma stays at 1/8 or more.
+       The specification gives the defaults for inputs up to RMS 0.4 and
+       the model figures above it, where a saturated reciprocal rescues
+       every 9 to 15 symbols.
+     - Model runs of random samples at RMS 0.25 to 1.0, with and without a
+       forced restore (not kept as a test).
+   * - V5
+     - With symbol n-1 late, actions inside n or more than 69 register
+       writes ahead of n push the latency above 33 cycles, which "delays
+       nothing" and "unless state writes are pending" hid.
+     - medium
+     - Text. The latency is ``32 + max(0, d + c - 242)`` with a table of
+       measured costs c, and the host must keep d + c <= 243.
+     - The ``late_config`` case and 41 one-packet cases run with the late
+       symbol set from 0 to 242 cycles (testbench copy, not among the bench
+       runs).
+   * - V6
+     - At two lanes a packet of more than about 40 register writes inside a
+       symbol breaks the limit, and the interface allowed any length.
+     - medium
+     - Text. A per-symbol action budget at one lane (measured) and two lanes
+       (derived), and the interface says the limit holds only within it.
+     - One-lane costs as for V5; two lanes derived, not run.
+   * - V7
+     - A weight written to one copy after a rescue can land in the copy that
+       is not read and is lost.
+     - low
+     - Text. Weights written during traffic go to both copies.
+     - Not run.
+   * - V8
+     - A non-weight state write was said to last until the next rescue, but
+       the recursion overwrites it.
+     - low
+     - Text. It lasts until the recursion or a rescue, reset or memory BIST
+       writes the word.
+     - Not run.
+   * - V9
+     - The slack was counted with the RLS handover at one lane (242) and
+       without it at two (14), and the text gave 88 cycles at 300 late.
+     - low
+     - Text. 90 cycles at 300 late, 33 at 243 and 34 at 244 on the present
+       RTL. Two lanes: 12 cycles of slack, limit held to 21 cycles late.
+     - ``late_config`` case with the late symbol changed (testbench copy).
+       The two-lane figure of f955954 fits 14 and was not run again.
+   * - V10
+     - The map counted the partial sums in one role and listed 483 to 490
+       as free.
+     - low
+     - Text. 2,002 words in both roles, and 491 to 512 free.
+     - Read from the model's map.
+
+The ambiguous statements were settled from the RTL. The rescue test is
+enabled and (outside or saturated). The saturation record is cleared by
+every SCHK, including the clear sequence's, and by a reset. A rescue flag
+pending at memory BIST entry is dropped. Actions after a rescued symbol wait
+for the restore to end, which is also when the previous RLS counts as ended.
+
+Three points remain open. The meaning of "dispatched" in the cut-off rule
+after an SCHK was not traced in the RTL. When ``mbist_en`` falls during the
+drain, the sequencer sees no change of ``bist_mode`` and so gets neither the
+restart nor the clear sequence, while the ingress and the parser are
+cleared. The interface says the clear sequence runs and the counters
+restart. This was read in the RTL and not simulated, and the ``bist`` bench
+run stops BIST in the drain before any symbol has finished, so it would not
+show it. The always-valid run of the ``packets`` case is not among the bench
+runs, and the case with its leading weights stops on the frame search when
+driven always valid, because branch 0 waits behind a full queue during the
+clear sequence while the others pass their symbol 65.
