@@ -171,7 +171,7 @@ one 13-element row. With the segments handed over without a gap, a symbol d
 cycles late gives 32 + max(0, d - 242) cycles. ``+test=late_config`` (230
 cycles late, with a packet of four actions) measures 32 and passes. The
 two-lane program, which the model still checks, takes 754 cycles against the
-planned 740 and leaves 14 cycles of slack. Both schedules are bound by bank
+planned 740, 756 with the RLS handover, and leaves 12 cycles of slack. Both schedules are bound by bank
 accesses: the rank-one updates of A, B, Q and beta read and write a word
 every cycle, and the passes that could overlap meet in a bank.
 
