@@ -218,8 +218,9 @@ own-checks:
 
 # each own check on a broken copy of its input, where it must fail: the scan input of the last flop of
 # chain 3, the data input of the reset register and the BIST data of state bank 2 cut in the netlist, the
-# rows above 1,000 um taken out of the DEF, and a later end time stamped on the activity dump of the last
-# make ir-report
+# rows above 1,000 um taken out of the DEF, a later end time stamped on the activity dump of the last
+# make ir-report, and state bank 0's VDD straps cut back from its east-most pin column (x 1,363.65 um) in
+# the DEF, which leaves its VDD! and VDDARRAY! shapes there without a via to Metal5
 STITCH_LOG ?= $(dir $(NETLIST))7_scan_stitch.log
 FAULT_DIR := $(OWN_DIR)/faults
 
@@ -238,6 +239,10 @@ own-checks-faults:
 	{ cat $(IR_ACTIVITY); echo '#999999999999'; } > $(FAULT_DIR)/virus.vcd
 	! $(MAKE) --no-print-directory ir-analysis IR_ACTIVITY=$(FAULT_DIR)/virus.vcd IR_DIR=$(FAULT_DIR)/ir
 	rm $(FAULT_DIR)/virus.vcd
+	python3 tests/netlist/cut_straps.py $(LAYOUT) $(FAULT_DIR)/straps.def VDD 1362 1372 616 735
+	! $(MAKE) --no-print-directory ir-analysis LAYOUT=$(FAULT_DIR)/straps.def IR_DIR=$(FAULT_DIR)/ir_straps
+	grep '^FAULT macro supply pin off the grid, u_eq_core.g_bank\[0\].*/VDDARRAY!' $(FAULT_DIR)/ir_straps/ir_report.txt
+	rm $(FAULT_DIR)/straps.def
 
 # whole sign-off of the routed design and its GDS, then the project's own checks on the final netlist and
 # layout and the floorplan and scan check on the routed database; each runs even when one before fails.

@@ -25,7 +25,10 @@ add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 # macro grid
 # Metal5 straps run east-west over the macros only, where they cross the Metal4 supply pins. In the rows they
 # would lie over rails of the other net and block every stacked via from those rails to TopMetal1.
-define_pdn_grid -name sram -macro -cells $macro_masters -voltage_domains CORE -halo {20 20}
+# The grid has no halo of its own. Each macro grid's halo cuts the other grids' straps, and the banks of a
+# pair stand 10 um apart, so a 20 um halo cut every bank's straps short of its outermost VDD! and VDDARRAY!
+# shapes beside the pair gap. The rows are already cut 20 um around the macros.
+define_pdn_grid -name sram -macro -cells $macro_masters -voltage_domains CORE -halo {0 0}
 add_pdn_stripe -grid sram -layer Metal5 -width 2.0 -spacing 2.0 -pitch 12.0 -offset 4.0
 add_pdn_connect -grid sram -layers {Metal4 Metal5}
 add_pdn_connect -grid sram -layers {Metal5 TopMetal1}

@@ -26,19 +26,92 @@ foreach master $macro_masters {
     read_lef $lib_dir/sg13g2_sram/lef/$master.lef
   }
 }
+# A database carries the layer resistances that the flow set for its wire estimates, so the kit's are
+# taken from the technology LEF before it is read.
+set kit_resistance {}
+foreach layer [[[ord::get_db] getTech] getLayers] { lappend kit_resistance [$layer getName] [$layer getResistance] }
 if {[file extension $layout] eq ".odb"} { read_db $layout } else { read_def $layout }
 read_sdc sdc/flow.sdc
+
+# macro supply pins on the grid
+# Every Metal4 shape of a macro's supply pin must hold a via up to a Metal5 strap of its net. The drop
+# analysis ties an unjoined shape to the nearest joined metal inside the macro, so it would understate the
+# drop there without failing.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set bin [expr {10 * $dbu}]
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach wire [$swire getWires] {
+      if {![$wire isVia]} continue
+      set via [$wire getTechVia]
+      if {$via eq "NULL"} { set via [$wire getBlockVia] }
+      if {[[$via getBottomLayer] getName] ne "Metal4" || [[$via getTopLayer] getName] ne "Metal5"} continue
+      for {set column [expr {[$wire xMin] / $bin}]} {$column <= [$wire xMax] / $bin} {incr column} {
+        lappend joins($net,$column) [list [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]]
+      }
+    }
+  }
+}
+set pin_shapes 0
+set pin_count 0
+set macro_count 0
+set unjoined_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  incr macro_count
+  set transform [$inst getTransform]
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getSigType] ni {POWER GROUND}} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL"} { error "IR report: [$inst getName]/[$mterm getName] is on no net" }
+    set net [$net getName]
+    incr pin_count
+    set unjoined {}
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[[$box getTechLayer] getName] ne "Metal4"} continue
+        set shape [$box getBox]
+        $transform apply $shape
+        incr pin_shapes
+        set joined 0
+        if {[info exists joins($net,[expr {[$shape xMin] / $bin}])]} {
+          foreach via $joins($net,[expr {[$shape xMin] / $bin}]) {
+            lassign $via x0 y0 x1 y1
+            if {$x0 >= [$shape xMin] && $x1 <= [$shape xMax] && $y0 >= [$shape yMin] && $y1 <= [$shape yMax]} {
+              set joined 1
+              break
+            }
+          }
+        }
+        if {!$joined} {
+          lappend unjoined [format "x %.2f to %.2f, y %.2f to %.2f" [expr {double([$shape xMin]) / $dbu}] \
+            [expr {double([$shape xMax]) / $dbu}] [expr {double([$shape yMin]) / $dbu}] [expr {double([$shape yMax]) / $dbu}]]
+        }
+      }
+    }
+    if {[llength $unjoined]} {
+      lappend unjoined_pins [format "%s/%s on %s: %d shapes without a via to Metal5 (%s)" \
+        [string map {\\ ""} [$inst getName]] [$mterm getName] $net [llength $unjoined] [join $unjoined {; }]]
+    }
+  }
+}
+if {$pin_count == 0} { error "IR report: no macro supply pins in $layout" }
+foreach text $unjoined_pins {
+  lappend faults "macro supply pin off the grid, $text"
+  puts "FAULT macro supply pin off the grid, $text"
+}
 
 # wire estimates for the switching power
 # The platform's layer RC also overwrites the technology's sheet and via resistances, ten times the
 # kit's on Metal1, which the grid analysis would then use. The kit's values are put back once the wires
 # are estimated. Wires are estimated from the placement on every stage, so that placed and routed runs
 # compare.
-set kit_resistance {}
-foreach layer [[[ord::get_db] getTech] getLayers] { lappend kit_resistance $layer [$layer getResistance] }
 source $platform_dir/setRC.tcl
 estimate_parasitics -placement
-foreach {layer resistance} $kit_resistance { $layer setResistance $resistance }
+set tech [[ord::get_db] getTech]
+foreach {name resistance} $kit_resistance { [$tech findLayer $name] setResistance $resistance }
 
 # power of the virus workload
 read_vcd -scope sahand_eq_tb/dut $activity
@@ -69,7 +142,6 @@ set hot_mv [expr {0.75 * $limit_mv}]
 set tile 50.0
 set radius 5
 
-set block [ord::get_db_block]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] eq "CORE_SPACER"} { set fill([$inst getName]) 1 }
 }
@@ -78,7 +150,6 @@ foreach inst [$block getInsts] {
 # The chip taps each rail at x = (2i+1)W/10 on the east-west centre line, so each source is put on the
 # TopMetal1 strap of its net nearest that point, found in the layout itself. The floorplan check holds
 # the sign-off configuration's sources to the same points.
-set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set width [expr {double([$core dx]) / $dbu}]
 set centre_line [expr {([$core yMin] + [$core yMax]) / 2.0 / $dbu}]
@@ -190,6 +261,8 @@ close $spots_file
 set report [open $report_dir/ir_report.txt w]
 foreach channel [list stdout $report] {
   puts $channel "IR drop of $layout at the power-virus workload, [format %.1f $power_mw] mW, typical corner"
+  puts $channel [format "macro supply pins: %d of %d on %d macros joined to the Metal5 straps, %d shapes" \
+    [expr {$pin_count - [llength $unjoined_pins]}] $pin_count $macro_count $pin_shapes]
   foreach net {VDD VSS} {
     puts $channel "sources of $net at y [format %.2f $centre_line] um, x [join [lmap x $taps($net) { format %.2f $x }] {, }] um"
   }
