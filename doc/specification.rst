@@ -952,23 +952,41 @@ The supply nets are ``VDD`` and ``VSS``; the macros' ``VDD!`` and
 Layer      Direction Straps
 ========== ========= ================================================================
 Metal1     E-W       cell rails, 0.44 um
-Metal5     E-W       over each macro only, 2.0 um wide at a 12 um pitch, crossing the
+Metal5     E-W       over the rows, a VDD and a VSS strap every 16 rows (60.48 um),
+                     2.0 um wide, each on a rail of its own net
+Metal5     E-W       over each macro, 2.0 um wide at a 12 um pitch, crossing the
                      macro's Metal4 supply pins
 TopMetal1  N-S       VDD and VSS pairs over the full height, 6.0 um wide, 3.0 um apart,
                      at a pitch of W/40 (108.86 um)
 TopMetal2  none      the chip's
 ========== ========= ================================================================
 
-Metal5 straps are kept out of the standard-cell rows, where they would lie
-over rails of the other net and block the stacked vias from the rails to
-TopMetal1. The chip feeds each rail at five taps on TopMetal1, at
-x = (2i+1) W/10 for i = 0 to 4 on the east-west centre line, and these are
-the sign-off's power sources.
+The rails reach TopMetal1 through stacked vias at every crossing. A row
+strap lies on a rail of its own net (``VDD`` at 3.78 um plus a multiple of
+7.56 um, ``VSS`` at multiples of 7.56 um), so it never covers a stacked via
+of the other net. The row straps join the TopMetal1 straps east-west, which
+the rails alone did poorly, since only every eighth TopMetal1 pair is tapped.
+Every Metal4 shape of every macro supply pin must hold a via to a Metal5
+strap of its net. The macro grid has no halo, because a halo wider than the
+10 um gap between the banks of a pair cuts the neighbour's straps short of
+its outermost supply shapes. The chip feeds each rail at five taps on
+TopMetal1, at x = (2i+1) W/10 for i = 0 to 4 on the east-west centre line,
+and these are the sign-off's power sources.
 
 The static drop must stay within 24 mV at 1.25 times the power of the
 power-virus workload. Static drop is linear in the current, so the limit is
 19.2 mV (1.6% of 1.2 V) at the workload's own power, which is how the
 sign-off states it.
+
+A hot spot is a 50 um square tile of the core, counted from its south-west
+corner, whose worst cell supply pin drops more than half the limit (9.6 mV
+at the workload's power, 12 mV at 1.25 times) and more than every other tile
+within 250 um (five tiles each way). Fill cells draw no current and are left
+out. Half the limit flags a tile while the RTL and the placement can still
+move its drop by a few millivolts. A hot spot is cleared by
+straps, vias or spreading clock buffers, never by lowering the activity, the
+workload or the clock. The worst drop and the hot spots of each rail are
+reported before and after every change to the grid.
 
 Design for test
 ===============

@@ -22,9 +22,18 @@ add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width $top_width -spacing $top_spacing -pitch $top_pitch -offset $top_pitch
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
+# Metal5 mesh
+# TopMetal1 runs north-south only, and only every eighth pair is tapped, so the lane's current between taps
+# crossed to them over the Metal1 rails. Metal5 pairs every 16 rows join the TopMetal1 straps east-west.
+# Each strap lies on a rail of its own net (VDD on 3.78 um plus a multiple of 7.56 um, VSS on a multiple of
+# 7.56 um), clear of the other net's stacked vias. They are a grid of their own, since in the core grid
+# the rails would be taken to need Metal5 between the pairs.
+define_pdn_grid -name mesh -voltage_domains CORE -starts_with POWER
+add_pdn_stripe -grid mesh -layer Metal5 -width 2.0 -spacing 1.78 -pitch 60.48 -offset 3.78
+add_pdn_connect -grid mesh -layers {Metal5 TopMetal1}
+
 # macro grid
-# Metal5 straps run east-west over the macros only, where they cross the Metal4 supply pins. In the rows they
-# would lie over rails of the other net and block every stacked via from those rails to TopMetal1.
+# Metal5 straps at a 12 um pitch cross the macros' Metal4 supply pins.
 # The grid has no halo of its own. Each macro grid's halo cuts the other grids' straps, and the banks of a
 # pair stand 10 um apart, so a 20 um halo cut every bank's straps short of its outermost VDD! and VDDARRAY!
 # shapes beside the pair gap. The rows are already cut 20 um around the macros.

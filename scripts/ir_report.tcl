@@ -134,11 +134,12 @@ if {$power_mw eq "" || $power_mw <= 0} { error "IR report: no total power in $re
 
 # limits
 # The specification's 24 mV at 1.25 times the workload's power is 19.2 mV at its own power, since the
-# static drop is linear in the current. A hot spot is a 50 um tile whose worst pin drops more than 75%
-# of the limit and more than every other tile within 250 um.
+# static drop is linear in the current. A hot spot, as the specification's section Power grid defines
+# it, is a 50 um tile whose worst pin drops more than half the limit and more than every other tile
+# within 250 um.
 set limit_mv 19.2
 set scale 1.25
-set hot_mv [expr {0.75 * $limit_mv}]
+set hot_mv [expr {0.5 * $limit_mv}]
 set tile 50.0
 set radius 5
 

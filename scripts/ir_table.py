@@ -41,13 +41,15 @@ def main():
     print(table(rows))
     print()
 
-    rows = [["Rail", "Run", "Spot", "Drop mV", "At (um)", "Cell"]]
+    rows = [["Rail", "Run", "Spot", "Drop mV", "At 1.25 mV", "At (um)", "Cell"]]
     for rail in ("VDD", "VSS"):
         for name, (rails, spots) in runs:
-            for spot in spots:
-                if spot["rail"] == rail:
-                    rows.append([rail, name, spot["spot"], spot["drop_mv"], f"{spot['x_um']}, {spot['y_um']}",
-                                 spot["instance"]])
+            found = [spot for spot in spots if spot["rail"] == rail]
+            for spot in found:
+                rows.append([rail, name, spot["spot"], spot["drop_mv"], spot["drop_mv_at_1.25"],
+                             f"{spot['x_um']}, {spot['y_um']}", spot["instance"]])
+            if not found:
+                rows.append([rail, name, "none", "", "", "", ""])
     print(table(rows))
 
 
