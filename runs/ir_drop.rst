@@ -1,0 +1,129 @@
+=====================================
+IR drop of the frozen one-lane layout
+=====================================
+
+The static drop of each rail was read by the project's IR report (``make ir-analysis``) at the
+power-virus workload, typical corner, with the five supply taps of each rail as sources. A hot spot
+is as the *Sahand-EQ equalizer specification*, section Power grid, defines it: a 50 um tile over half
+the limit (9.6 mV at the workload's power, 12 mV at 1.25 times) that peaks within 250 um. Two layouts
+were compared:
+
+========== ================================================ =========================================
+Run        Layout                                           Activity
+========== ================================================ =========================================
+irbase     signoff5, the committed flow at ``eb312a1``      test=virus on its own final netlist
+irgrid1    the flow at ``a39dfb0`` (same RTL ``bfcf651``),  test=virus on its own final netlist
+           rebuilt from the power grid stage to GDS
+========== ================================================ =========================================
+
+Macro supply pins
+=================
+
+On irbase the report found one VDD! and one VDDARRAY! shape of every state bank without a via to
+Metal5, 16 pins in all, each the shape next to the 10 um gap between the banks of a pair (bank 0 at
+x 1,363.65 um, bank 1 at 1,384.74 um, and so on). The macro grid had a 20 um halo, and the grid
+builder cuts a macro grid's straps where they enter another macro grid's halo, so each bank's straps
+ended short of its outermost pin column beside its neighbour. The macro grid now has no halo. The
+cell rows are cut 20 um round the macros already, so nothing else changed in the grid. On irgrid1
+all 36 supply pins of the 12 macros are joined, 1,664 Metal4 shapes in all.
+
+The report now fails when a macro supply shape has no via to a Metal5 strap of its net. It was seen
+to fail once (``make own-checks-faults``, the same commands run by hand on the fixed grid laid on
+irbase's global-route placement) with bank 0's VDD straps cut back from its east-most pin column::
+
+  macro supply pins: 34 of 36 on 12 macros joined to the Metal5 straps, 1664 shapes
+  FAULT macro supply pin off the grid, u_eq_core.g_bank[0].u_bank.u_sram.u_macro/VDDARRAY! on VDD:
+    1 shapes without a via to Metal5 (x 1363.65 to 1366.46, y 661.61 to 734.92)
+
+Hot spots
+=========
+
+The drop maps of irbase show one hot zone on each rail, in the lane band and the north band midway
+between taps 1 and 2 (x 1,400 to 1,950 um), over the whole height of the lane band. TopMetal1 runs
+north-south only and only every eighth pair is tapped, so the current of the cells between taps
+reached the tapped straps east-west over the Metal1 rails and, within each bank, over the macro
+grid's Metal5. The banks of a pair are not joined to one another, so row M gave no path from tap 1
+to the lane either. The drop rises gently towards the zone's centre, with no step at any cell.
+
+The fix is a Metal5 mesh: a VDD and a VSS strap, 2.0 um wide, every 16 rows (60.48 um), each on a
+rail of its own net so that it covers no stacked via of the other net, with vias to every TopMetal1
+strap of its net that it crosses. Laid on irbase's global-route placement, a strap pair every 16 rows gave 8.72
+and 8.84 mV, and every 8 rows 7.25 and 7.33 mV (from 11.94 and 12.34 mV). The pitch of 16 rows was
+taken, since it clears the hot spots with half the Metal5.
+
+The clock buffers were not spread. The VSS worst pin of irbase is a clock buffer
+(``clkbuf_2_0__f__000662_``), but the cells beside it drop as much (12.42 mV for the buffer, 12.41 to
+12.42 mV for the flops and fill within 10 um). The other 13 clock buffers within 60 um drop 12.33 mV
+or less, and the median of all 1,214 pins there is 12.01 mV. The hot zone comes from the path to the
+taps and not from a cluster of current, so the clock tree script is unchanged.
+
+Results
+=======
+
+Drops at the workload's power and at 1.25 times (the limit is 19.2 and 24 mV), from
+``scripts/ir_table.py build/own/ir_before build/own/ir_after``:
+
+==== ======= ======== ======== ========== ============= ==========================================
+Rail Run     Power mW Worst mV At 1.25 mV Worst at (um) Hot spots (drop at 1.25 times, at um)
+==== ======= ======== ======== ========== ============= ==========================================
+VDD  irbase  83.7     12.01    15.02      1676.2, 275.4 1: 15.02 mV at 1676.2, 275.4
+VDD  irgrid1 83.4     8.68     10.85      1784.6, 465.5 none
+VSS  irbase  83.7     12.42    15.53      1693.7, 272.5 1: 15.53 mV at 1693.7, 272.5
+VSS  irgrid1 83.4     8.72     10.90      1696.6, 279.4 none
+==== ======= ======== ======== ========== ============= ==========================================
+
+.. figure:: ir_before_vdd.png
+
+   VDD on irbase, at 1.25 times the virus power, 4 um a pixel. Crosses are the taps, the ring the
+   hot spot; grey is core without pins.
+
+.. figure:: ir_before_vss.png
+
+   VSS on irbase.
+
+.. figure:: ir_after_vdd.png
+
+   VDD on irgrid1.
+
+.. figure:: ir_after_vss.png
+
+   VSS on irgrid1.
+
+The pictures are drawn by ``scripts/ir_map.py`` from the report folders (``build/own/ir_before`` and
+``build/own/ir_after``) on one fixed scale, 0 to 24 mV.
+
+Routing and timing
+==================
+
+The mesh takes about a tenth of the Metal5 tracks over the rows. Global routing of irgrid1 left 211
+tracks over the adjusted capacity on 207 gcell edges (irbase 638 on 602), all with free tracks, and
+detailed routing and the repair stage ended with no violation. Timing did not hold. At global route
+setup was -0.20 ns (irbase +0.08), and the repair stage's own extraction read::
+
+  [INFO RCX-0910] Routed: setup slack -0.293, total -2.885, hold slack 0.053, pins at or over limits 264.
+
+The worst path runs from ``u_eq_core.u_bus.opa[31]`` into the lane's accumulator
+(``u_eq_core.u_lane.g_slot[0].sum_real[16]``); irbase met it with +0.10 ns. The placement
+already differed after the clock tree (-0.32 ns against -0.24 ns), so the loss cannot yet be put
+down to the Metal5 straps rather than to a new placement draw. Sign-off's slack and electrical checks
+were started on irgrid1 (``build/so_timing``); their result is not in this record.
+
+Sign-off's IR figures
+=====================
+
+Sign-off read 9.04 mV on VDD and 9.98 mV on VSS on irbase at 103.8 mW (*Sign-off checks on the
+routed layout*, signoff5), against 12.01 and 12.42 mV at 83.7 mW in the project's report. The
+power differs because sign-off takes the workload's power with extracted parasitics and the
+project's report with wires estimated from the placement. Sign-off also reads the drop with its own
+solver and source model, and it gave less drop at more power. The project's report is the one
+held to the hot-spot definition. Sign-off's grid and IR checks were not run on irgrid1.
+
+Open
+====
+
+* Setup on irgrid1 misses by 0.29 ns in the repair stage's extraction, so the grid is not settled.
+  Next steps are a second placement draw with the mesh, to separate the grid's cost from the draw,
+  and a mesh kept off the lane's operand buses if the straps are found to cost the time.
+* Sign-off's ``grid`` and ``ir`` checks, and its ``slack`` and ``electrical`` result, on irgrid1.
+* The failing case of the macro pin check was run on a scratch layout (the fixed grid on irbase's
+  placement), not by the whole ``make own-checks-faults`` on irgrid1.
