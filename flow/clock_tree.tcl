@@ -13,6 +13,7 @@ clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_
 # port budgets against the tree
 set ::clock_tree_built 1
 read_sdc sdc/flow.sdc
+read_sdc sdc/layout.sdc
 set_propagated_clock [all_clocks]
 
 source flow/macro_clock.tcl

@@ -4,6 +4,7 @@ read_verilog $build/synth.v
 link_design sahand_eq
 source $platform_dir/setRC.tcl
 read_sdc sdc/flow.sdc
+read_sdc sdc/layout.sdc
 
 # areas from the netlist
 set db [ord::get_db]

@@ -64,5 +64,6 @@ proc load_stage {name} {
   source $platform_dir/setRC.tcl
   if {[regexp {^(\d+)_} $name -> number] && $number >= 9} { set ::clock_tree_built 1 }
   read_sdc sdc/flow.sdc
+  read_sdc sdc/layout.sdc
   if {[info exists ::clock_tree_built]} { set_propagated_clock [all_clocks] }
 }
