@@ -755,6 +755,37 @@ cycles late, ahead of a packet of two register writes and two status
 requests) give 32 cycles each; with the symbol 300 cycles late, late_config
 measures 88 cycles and fails.
 
+Bank enables
+------------
+
+A state bank is enabled only in the bank cycles in which the program reads
+or writes it, in the clear sequence, for a state-write action and in memory
+BIST. Two reads of one word in one cycle by the two slots take one enable.
+An enabled cycle costs the macro's access energy and an idle one only its
+leakage, so the enables of a symbol set the SRAM share of the power-virus
+power (Power grid, Power-virus workload). The role bit swaps the two pairs of
+each group, so banks 0 and 1 of one role take the accesses of banks 2 and 3
+of the other, and banks 4 and 5 those of banks 6 and 7. Enables in a symbol
+of role 0, from ``python3 model/workload.py``, which also lists the cycle of
+every enable segment by segment:
+
+====== ===== ===== ===== =====
+Bank   EARLY FINAL RLS   Total
+====== ===== ===== ===== =====
+0      180   0     333   513
+1      180   0     330   510
+2      8     0     362   370
+3      8     0     378   386
+4      62    6     446   514
+5      60    7     442   509
+6      41    0     291   332
+7      40    0     291   331
+====== ===== ===== ===== =====
+
+The eight banks take 3,465 enables in the 1,294 cycles of a symbol, 33.5% of
+the bank cycles. No port shows an enable, so the testbench does not count
+them (*Sahand-EQ top-level testbench*, section Mutants).
+
 Two-lane schedule
 -----------------
 
@@ -969,6 +1000,41 @@ The static drop must stay within 24 mV at 1.25 times the power of the
 power-virus workload. Static drop is linear in the current, so the limit is
 19.2 mV (1.6% of 1.2 V) at the workload's own power, which is how the
 sign-off states it.
+
+Power-virus workload
+--------------------
+
+The power at which the IR drop is signed off is that of the testbench run
+``virus``. Its input is always valid, so the engine runs one symbol after
+another without an idle cycle. All four branches carry uniform random
+samples over the whole S16 range in I and Q, every seventh symbol at the
+extreme values, and the first packet writes ``CONTROL`` = 2, which disables
+rescue and leaves adaptation enabled. Every symbol then runs the whole
+program, and each MAC unit issues in every cycle that the schedule gives it.
+The figures below come from ``python3 model/workload.py`` and from the case
+``tests/cases/virus``:
+
+=================================== ===========================================
+Figure                              Value
+=================================== ===========================================
+cycles between symbol beats         1,294 (the program's 1,292 and the RLS
+                                    handover)
+lane MAC elements a symbol          2,387: 1,224 on slot 0 (94.6% of the
+                                    cycles) and 1,163 on slot 1 (89.9%)
+scalar unit multiplications         65 a symbol
+state bank enables                  3,465 a symbol (Bank enables)
+mean sample magnitude               0.56 to 0.62 of full scale, by branch and
+                                    part
+=================================== ===========================================
+
+A case for this run must meet the definition, and the testbench checks it.
+On every branch, I and Q each reach a magnitude of 2^15 and have a mean
+magnitude of at least 0.45 of full scale (uniform samples give 0.5). After
+the last symbol, ``CONTROL`` reads rescue disabled and adaptation enabled,
+``RESCUES`` reads 0 and ``SYMBOLS`` the number of symbols, and no symbol beat
+carries the rescue flag. Every interval between symbol beats after the fifth
+equals the cycles of a symbol above, so that no symbol was shortened by a
+rescue or a skipped adaptation, nor lengthened by waiting for input.
 
 Design for test
 ===============
