@@ -155,7 +155,12 @@ check-floorplan: $(FLOW_DIR)/8_detail_place.odb
 signoff-early: $(FLOW_DIR)/8_detail_place.odb
 	$(SIGNOFF) --early $(FLOW_DIR)/8_detail_place.def
 
-signoff-quick:
+# SRAM cores that can hold a stuck cell, which the testbench's memory BIST run arms
+BENCH_MODELS := build/models/sram_1p_core_faults.sv build/models/sram_2p_core_faults.sv
+$(BENCH_MODELS) &: tests/bench/fault_models.py
+	python3 tests/bench/fault_models.py build/models
+
+signoff-quick: $(BENCH_MODELS)
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants
 
 # the project's own checks of a layout, each taking its netlist or DEF by path so that any stage or
@@ -242,7 +247,7 @@ own-checks-faults:
 # whole sign-off of the routed design and its GDS, then the project's own checks on the final netlist and
 # layout and the floorplan and scan check on the routed database; each runs even when one before fails.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv.
-signoff: $(FLOW_DIR)/final.gds
+signoff: $(FLOW_DIR)/final.gds $(BENCH_MODELS)
 	status=0; \
 	$(SIGNOFF) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \

@@ -41,7 +41,9 @@
     "data": ["tests/cases"],
     "seconds": 40,
     "plusargs": ["+test=virus", "+test=paced", "+test=qam16", "+test=rescue", "+test=opposite_sums", "+test=status",
-                 "+test=skew_realign", "+test=late_config", "+test=reset", "+test=bist", "+test=reciprocal"]
+                 "+test=skew_realign", "+test=late_config", "+test=reset",
+                 "+test=bist +bist_faults=bank0,bank1,bank2,bank3,bank4,bank5,bank6,bank7,branch0,branch1,branch2,branch3",
+                 "+test=reciprocal"]
   },
   "spec": "doc/specification.rst",
   "model": "model/arith.py",

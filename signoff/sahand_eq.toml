@@ -27,12 +27,15 @@ sdc = ["sdc/capture.sdc"]
 name = "mbist"
 sdc = ["sdc/mbist.sdc"]
 
-# alignment buffers and state banks, the kit's views
+# alignment buffers and state banks, the kit's views; the behavioural cores are copies of the kit's
+# that can hold a stuck cell for the testbench's memory BIST passes (make signoff-quick writes them)
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v", "build/models/sram_2p_core_faults.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_256x48_c2_bm_bist.v", "build/models/sram_1p_core_faults.sv"]
 
 # The chip feeds each rail at five points on the block's TopMetal1 straps, at x = (2i+1)W/10 on the
 # east-west centre line; the VSS strap of each pair lies 9 um east of the VDD strap.

@@ -10,8 +10,16 @@ package bench_pkg;
 
   localparam logic [3:0] TAG_SYMBOL = 4'd0;
   localparam logic [3:0] TAG_STATUS = 4'd1;
+  localparam logic [11:0] REG_CONTROL = 12'h000;
   localparam logic [11:0] REG_ID = 12'h010;
+  localparam logic [11:0] REG_SYMBOLS = 12'h011;
+  localparam logic [11:0] REG_RESCUES = 12'h012;
   localparam logic [15:0] ID_MAGIC = 16'h5A45;
+
+  // power workload: every branch's I and Q reach -2^15, and their mean magnitude is at least
+  // 0.45 of full scale, where uniform random samples give 0.5
+  localparam int FULL_SCALE = 32768;
+  localparam int FULL_SCALE_MEAN = 14746;
 
   // input beat: {tuser[2:0], tlast, tdata[31:0]}
   localparam logic [35:0] BEAT_EMPTY = '1;
@@ -44,6 +52,10 @@ package bench_pkg;
 
   function automatic bit is_last(logic [35:0] beat);
     return beat[32];
+  endfunction
+
+  function automatic logic [35:0] status_request(logic [11:0] register);
+    return {3'b110, 1'b1, 4'd3, 12'd0, 16'(register)};
   endfunction
 
   function automatic bit is_status_request(logic [35:0] beat);

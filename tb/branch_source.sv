@@ -30,6 +30,7 @@ module branch_source
   int index = 0;
   int elapsed = 0;
   int bench_words = 0;
+  int case_end = 0;
   int lock_sample = 0;
   int first_sample = 0;
   bit leading_packet = 0;
@@ -87,6 +88,7 @@ module branch_source
       beats[i] = BEAT_EMPTY;
     count = 0;
     bench_words = 0;
+    case_end = 0;
   endfunction
 
   function automatic void load(string path, int expected);
@@ -94,6 +96,7 @@ module branch_source
     $readmemh(path, beats);
     while (count < MAX_BEATS && beats[count] !== BEAT_EMPTY)
       count++;
+    case_end = count;
     if (count != expected)
       bench_error($sformatf("%s holds %0d beats, counts.hex gives %0d", path, count, expected));
     for (int i = count; i < MAX_BEATS; i++)
@@ -108,10 +111,38 @@ module branch_source
   function automatic void add_id_request();
     for (int i = count; i > 0; i--)
       beats[i] = beats[i - 1];
-    beats[0] = {3'b110, 1'b1, 4'd3, 12'd0, 16'(REG_ID)};
+    beats[0] = status_request(REG_ID);
     count++;
+    case_end++;
     bench_words++;
     number_beats();
+  endfunction
+
+  // the bench's own status requests, after the case
+  function automatic void add_readback(logic [11:0] register);
+    beats[count] = status_request(register);
+    count++;
+    number_beats();
+  endfunction
+
+  // largest magnitude and mean magnitude of the case's I and Q samples
+  function automatic void sample_levels(output int peak [2], output int mean [2]);
+    longint total [2] = '{0, 0};
+    int samples = 0;
+    peak = '{0, 0};
+    for (int i = bench_words; i < case_end; i++)
+      if (!config_word(i)) begin
+        for (int part = 0; part < 2; part++) begin
+          automatic int value = int'($signed(beats[i][16 * part +: 16]));
+          automatic int magnitude = value < 0 ? -value : value;
+          if (magnitude > peak[part])
+            peak[part] = magnitude;
+          total[part] += magnitude;
+        end
+        samples++;
+      end
+    for (int part = 0; part < 2; part++)
+      mean[part] = samples > 0 ? int'(total[part] / samples) : 0;
   endfunction
 
   // symbol whose first sample follows the first configuration packet after symbol 0

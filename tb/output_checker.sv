@@ -32,6 +32,14 @@ module output_checker
   bit id_seen = 0;
   int id_lanes = 0;
 
+  // answers to the bench's own status requests after the case
+  localparam int MAX_READBACKS = 4;
+  logic [11:0] readback_register [MAX_READBACKS];
+  logic [47:0] readback_value [MAX_READBACKS];
+  int readbacks_expected = 0;
+  int readbacks_seen = 0;
+  int rescue_flags = 0;
+
   function automatic int read_table(string path, int expected, bit symbols);
     int found = 0;
     if (symbols) begin
@@ -65,6 +73,16 @@ module output_checker
     symbols_seen = 0;
     status_seen = 0;
     symbols_complete = 0;
+    readbacks_expected = 0;
+    readbacks_seen = 0;
+    rescue_flags = 0;
+  endfunction
+
+  function automatic void expect_readback(logic [11:0] register);
+    if (readbacks_expected < MAX_READBACKS) begin
+      readback_register[readbacks_expected] = register;
+      readbacks_expected++;
+    end
   endfunction
 
   // the next status beat answers the bench's own ID request
@@ -74,7 +92,7 @@ module output_checker
   endfunction
 
   function automatic bit all_seen();
-    return symbols_seen >= symbols_expected && status_seen >= status_expected;
+    return symbols_seen >= symbols_expected && status_seen >= status_expected && readbacks_seen >= readbacks_expected;
   endfunction
 
   // every beat arrived, none twice
@@ -83,6 +101,8 @@ module output_checker
       bench_error($sformatf("%0d of %0d symbol beats arrived", symbols_seen, symbols_expected));
     if (status_seen < status_expected)
       bench_error($sformatf("%0d of %0d status beats arrived", status_seen, status_expected));
+    if (readbacks_seen < readbacks_expected)
+      bench_error($sformatf("%0d of the bench's %0d status requests after the case were answered", readbacks_seen, readbacks_expected));
   endfunction
 
   // mean cycles between symbol beats, leaving out the first ones
@@ -90,6 +110,20 @@ module output_checker
     if (symbols_seen < skip + 2)
       return -1.0;
     return real'(symbol_cycle[symbols_seen - 1] - symbol_cycle[skip]) / real'(symbols_seen - 1 - skip);
+  endfunction
+
+  // every interval after the first ones equals the schedule's symbol length
+  function automatic void check_intervals(int skip, int expected);
+    int differ = 0;
+    for (int i = skip + 1; i < symbols_seen && i < MAX_SYMBOLS; i++)
+      if (symbol_cycle[i] - symbol_cycle[i - 1] != expected) begin
+        if (differ == 0)
+          bench_error($sformatf("symbol beats %0d and %0d are %0d cycles apart, the schedule gives %0d",
+                                i - 1, i, symbol_cycle[i] - symbol_cycle[i - 1], expected));
+        differ++;
+      end
+    if (differ > 1)
+      $display("BENCH %0d symbol intervals differ from the schedule", differ);
   endfunction
 
   function automatic void symbol_beat(logic [63:0] beat);
@@ -103,6 +137,8 @@ module output_checker
     end
     if (symbols_seen < MAX_SYMBOLS)
       symbol_cycle[symbols_seen] = cycle;
+    if (beat[57])
+      rescue_flags++;
     if (latency_enable) begin
       if (symbols_seen >= symbols_complete) begin
         bench_error($sformatf("symbol beat %0d left before its last sample was taken", symbols_seen));
@@ -130,6 +166,17 @@ module output_checker
       id_lanes = int'(beat[3:0]);
       id_seen = 1;
       id_request = 0;
+      return;
+    end
+    if (status_seen >= status_expected && readbacks_seen < readbacks_expected) begin
+      if (beat[63:60] !== TAG_STATUS || beat[59:48] !== readback_register[readbacks_seen])
+        bench_error($sformatf("status beat %h does not answer the bench's request of register %h", beat,
+                              readback_register[readbacks_seen]));
+      if (symbols_seen != symbols_expected)
+        bench_error($sformatf("the answer to the bench's request of register %h came after %0d of %0d symbol beats",
+                              readback_register[readbacks_seen], symbols_seen, symbols_expected));
+      readback_value[readbacks_seen] = beat[47:0];
+      readbacks_seen++;
       return;
     end
     if (status_seen >= status_expected) begin

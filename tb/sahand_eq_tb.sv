@@ -122,12 +122,18 @@ module sahand_eq_tb;
   end
 
   // memory BIST outputs
+  // With a stuck cell armed for the pass, mbist_fail may rise at the failing read and must be high
+  // with mbist_done.
+  logic fault_armed = 1'b0;
+
   always @(posedge clk)
     if (active) begin
       if ($isunknown({mbist_done, mbist_fail}))
         bench_error("mbist_done or mbist_fail is unknown after reset");
-      else if (mbist_fail)
+      else if (mbist_fail && !(fault_armed && (mbist_high > 0 || mbist_low < MBIST_EXIT)))
         bench_error("memory BIST reports a fault");
+      else if (fault_armed && mbist_done && !mbist_fail)
+        bench_error("memory BIST did not report the stuck cell armed for this pass");
       else if (mbist_done && (reset_low > 0 || mbist_low >= MBIST_EXIT))
         bench_error("mbist_done is high outside memory BIST");
       else if (mbist_high > 0 && mbist_done != (mbist_high >= MBIST_DONE))
@@ -268,7 +274,7 @@ module sahand_eq_tb;
   // tag each of the case's status requests for the ordering rule
   function automatic void tag_status_requests();
     int requests = 0;
-    for (int i = source0.bench_words; i < source0.count; i++)
+    for (int i = source0.bench_words; i < source0.case_end; i++)
       if (is_status_request(source0.beats[i])) begin
         monitor.set_tag(requests, source0.tag_number[i]);
         requests++;
@@ -341,6 +347,11 @@ module sahand_eq_tb;
     source0.add_id_request();
     monitor.expect_id();
     tag_status_requests();
+    if (workload) begin
+      load_schedule();
+      check_stimulus();
+      request_readbacks();
+    end
     set_enables(1'b1);
     wait_cycles(RESET_CYCLES);
     release_reset();
@@ -351,11 +362,77 @@ module sahand_eq_tb;
       return;
     if (monitor.symbols_seen < STEADY_SKIP + 2)
       bench_error("too few symbol beats to measure throughput");
+    monitor.check_intervals(STEADY_SKIP, schedule[0]);
+    check_readbacks();
     if (errors == 0) begin
       $display("FIGURE symbol_cycles %0.2f", monitor.symbol_interval(STEADY_SKIP));
       $display("FIGURE lanes %0d", monitor.id_lanes);
     end
   endtask
+
+  // power workload
+  // The workload is defined by its input and its configuration, since no port shows a MAC issue:
+  // full-scale samples on every branch, rescue disabled and adaptation enabled, no rescue taken,
+  // and every symbol as long as the schedule, so that each one runs the whole program back to back.
+  logic [31:0] schedule [17];
+
+  function automatic void load_schedule();
+    string path = {case_root, "/schedule.hex"};
+    for (int i = 0; i < 17; i++)
+      schedule[i] = '1;
+    if (!file_exists(path)) begin
+      abort($sformatf("case file %s is missing", path));
+      return;
+    end
+    $readmemh(path, schedule);
+    foreach (schedule[i])
+      if (schedule[i] === '1)
+        abort($sformatf("%s has fewer than 17 lines", path));
+  endfunction
+
+  function automatic void check_levels(int branch, int peak [2], int mean [2]);
+    if (peak[0] != FULL_SCALE || peak[1] != FULL_SCALE || mean[0] < FULL_SCALE_MEAN || mean[1] < FULL_SCALE_MEAN)
+      bench_error($sformatf("branch %0d is not at full scale: I and Q reach %0d and %0d with mean magnitudes %0d and %0d, the workload needs %0d and at least %0d",
+                            branch, peak[0], peak[1], mean[0], mean[1], FULL_SCALE, FULL_SCALE_MEAN));
+  endfunction
+
+  function automatic void check_stimulus();
+    int peak [2];
+    int mean [2];
+    source0.sample_levels(peak, mean);
+    check_levels(0, peak, mean);
+    source1.sample_levels(peak, mean);
+    check_levels(1, peak, mean);
+    source2.sample_levels(peak, mean);
+    check_levels(2, peak, mean);
+    source3.sample_levels(peak, mean);
+    check_levels(3, peak, mean);
+  endfunction
+
+  function automatic void request_readbacks();
+    source0.add_readback(REG_CONTROL);
+    monitor.expect_readback(REG_CONTROL);
+    source0.add_readback(REG_RESCUES);
+    monitor.expect_readback(REG_RESCUES);
+    source0.add_readback(REG_SYMBOLS);
+    monitor.expect_readback(REG_SYMBOLS);
+  endfunction
+
+  function automatic void check_readbacks();
+    if (monitor.readbacks_seen < 3)
+      return;
+    if (monitor.readback_value[0][0] !== 1'b0)
+      bench_error($sformatf("the power workload ran with rescue enabled (CONTROL = %h)", monitor.readback_value[0]));
+    if (monitor.readback_value[0][1] !== 1'b1)
+      bench_error($sformatf("the power workload ran with adaptation disabled (CONTROL = %h)", monitor.readback_value[0]));
+    if (monitor.readback_value[1] !== '0)
+      bench_error($sformatf("RESCUES reads %0d after the power workload, expected 0", monitor.readback_value[1]));
+    if (monitor.rescue_flags != 0)
+      bench_error($sformatf("%0d symbol beats of the power workload carry the rescue flag", monitor.rescue_flags));
+    if (monitor.readback_value[2] != 48'(monitor.symbols_expected))
+      bench_error($sformatf("SYMBOLS reads %0d after the power workload, expected %0d", monitor.readback_value[2],
+                            monitor.symbols_expected));
+  endfunction
 
   // the slot, and with it every time-out, follows the lane count in the answer to the ID request
   task automatic learn_lanes();
@@ -460,12 +537,48 @@ module sahand_eq_tb;
     $display("BENCH memory BIST stopped after %0d cycles", edges);
   endtask
 
+  // One full memory BIST a key of +bist_faults, each with a stuck cell in the macro that the key
+  // names, then one without. The SRAM models count their own passes, so these come first.
+  function automatic int fault_keys(string list);
+    int keys = list.len() > 0;
+    for (int i = 0; i < list.len(); i++)
+      if (list[i] == ",")
+        keys++;
+    return keys;
+  endfunction
+
+  task automatic fault_passes();
+    string list = "";
+    int passes;
+    void'($value$plusargs("bist_faults=%s", list));
+    passes = fault_keys(list);
+    set_enables(1'b0);
+    for (int pass = 1; pass <= passes + 1; pass++) begin
+      int waited = 0;
+      fault_armed = pass <= passes;
+      mbist_en = 1'b1;
+      while (mbist_done !== 1'b1 && waited < 2 * MBIST_DONE) begin
+        @(negedge clk);
+        waited++;
+      end
+      if (mbist_done !== 1'b1)
+        abort($sformatf("mbist_done did not rise in %0d cycles", 2 * MBIST_DONE));
+      @(negedge clk);
+      $display("BENCH memory BIST pass %0d of %0d: mbist_fail %b, stuck cell %0s", pass, passes + 1, mbist_fail,
+               fault_armed ? "armed" : "not armed");
+      mbist_en = 1'b0;
+      wait_cycles(2 * MBIST_EXIT);
+      fault_armed = 1'b0;
+    end
+  endtask
+
   // memory BIST stopped in its drain and as its march begins, then a full one, then traffic in
   // the first cycle after it
   task automatic run_bist();
     int waited = 0;
     latency_enable = 1'b1;
     start_paced(case_folder);
+    fault_passes();
 
     // the second stop falls at the edge that changes the SRAMs to their BIST ports
     stop_bist(MBIST_DRAIN / 2);

@@ -1,5 +1,5 @@
 #!/bin/sh
-# Runs the testbench on damaged copies of two cases. Every run must fail and report the reason given.
+# Runs the testbench on damaged copies of three cases. Every run must fail and report the reason given.
 #   tests/bench/bad_cases.sh    (after tests/bench/run.sh has built the bench)
 set -eu
 
@@ -77,11 +77,57 @@ awk '!done && /^0/ && ++firsts == 5 {
 mv "$folder/br0.new" "$folder/br0.hex"
 set_count "$folder/counts.hex" 1 "$(count_of "$folder/counts.hex" 1 10)"
 
+# the power workload with samples at half scale on branch 1, with a schedule one cycle longer than
+# the design's symbol, and without its schedule file
+copy_virus() {
+  copy "$1" virus
+  cp "$cases/schedule.hex" "$bad/$1/schedule.hex"
+}
+
+copy_virus virus_scale
+python3 - "$folder/br1.hex" <<'HALVE'
+import sys
+path = sys.argv[1]
+lines = []
+for line in open(path):
+    beat = int(line, 16)
+    halves = [(beat >> shift) & 0xFFFF for shift in (0, 16)]
+    halves = [((value - 65536 if value >= 32768 else value) >> 1) & 0xFFFF for value in halves]
+    lines.append("%09x\n" % ((beat & ~0xFFFFFFFF) | (halves[1] << 16) | halves[0]))
+open(path, "w").write("".join(lines))
+HALVE
+
+# a status request of the case's own at the end, where the bench's first one should be answered
+copy_virus virus_extra_request
+echo d30000010 >> "$folder/br0.hex"
+set_count "$folder/counts.hex" 1 "$(count_of "$folder/counts.hex" 1 1)"
+
+# one expected symbol short, so the design decides one more than the case holds
+copy_virus virus_short
+sed -i '$d' "$folder/expect_symbols.hex"
+set_count "$folder/counts.hex" 5 "$(count_of "$folder/counts.hex" 5 -1)"
+
+# the rescue case, whose rescues fire, and the opposite_sums case, which adapts nothing, offered as the
+# power workload
+mkdir -p "$bad/rescued_virus" "$bad/frozen_virus"
+cp -r "$cases/rescue" "$bad/rescued_virus/virus"
+cp -r "$cases/opposite_sums" "$bad/frozen_virus/virus"
+cp "$cases/schedule.hex" "$bad/rescued_virus/schedule.hex"
+cp "$cases/schedule.hex" "$bad/frozen_virus/schedule.hex"
+
+copy_virus virus_schedule
+set_count "$bad/virus_schedule/schedule.hex" 1 "$(printf '%08x' $(( 0x$(sed -n 1p "$bad/virus_schedule/schedule.hex") + 1 )))"
+
+copy virus_no_schedule virus
+
+# a memory BIST pass whose key names no SRAM, so that no stuck cell is armed in it
+copy unknown_sram bist
+
 failed=0
 check() {
   damage=$1 test=$2 reason=$3
   log="$bad/$damage.log"
-  "$bench" +test="$test" +cases="$bad/$damage" +period_ns=6.944 > "$log" 2>&1 || true
+  "$bench" +test="$test" +cases="$bad/$damage" ${4:-} +period_ns=6.944 > "$log" 2>&1 || true
   verdict=$(grep -E '^BENCH (PASS|FAIL)|^%Error: .*readmem' "$log" | head -1)
   caught=$(grep -E "^(ERROR|%Error).*($reason)" "$log" | head -1)
   if [ -n "$caught" ] && [ "$verdict" != "BENCH PASS" ]; then
@@ -101,5 +147,18 @@ check beat_count paced 'holds'
 check missing_file paced 'is missing'
 check garbled_line paced 'holds|readmem'
 check long_packet paced 'no transfer and no output beat'
+check virus_scale virus 'branch 1 is not at full scale'
+check virus_extra_request virus 'does not answer the bench'
+check virus_short virus 'SYMBOLS reads 40 after the power workload, expected 39'
+check virus_short virus 'came after 40 of 39 symbol beats'
+check rescued_virus virus 'rescue enabled'
+check rescued_virus virus 'RESCUES reads'
+check rescued_virus virus 'carry the rescue flag'
+check rescued_virus virus 'branch 0 is not at full scale'
+check frozen_virus virus 'adaptation disabled'
+check frozen_virus virus 'cycles apart, the schedule gives'
+check virus_schedule virus 'cycles apart, the schedule gives'
+check virus_no_schedule virus 'schedule.hex is missing'
+check unknown_sram bist 'did not report the stuck cell' +bist_faults=bank0,bank9
 
 [ "$failed" -eq 0 ] || { echo "$failed damaged cases passed"; exit 1; }

@@ -2,8 +2,9 @@
 # Builds the top-level testbench with Verilator and runs it once per test.
 #   tests/bench/run.sh [TEST ...]
 # Environment: CASES (default tests/cases), RTL (file list, default from the design's
-# file list or rtl/), BUILD (default build/bench), SEED (random start of every
-# register and memory instead of zeros).
+# file list or rtl/), BUILD (default build/bench), MODELS (default build/models, the SRAM
+# cores that can hold a stuck cell), SEED (random start of every register and memory
+# instead of zeros). A run takes the plusargs of its entry in the design's bench list.
 set -eu
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -16,15 +17,17 @@ threads=2
 all_tests="virus paced qam16 rescue late_config opposite_sums reset bist skew_realign status reciprocal"
 tests=${*:-$all_tests}
 
-# kit models of the SRAM macros and the clock-gate cell
+# kit models of the SRAM macros and the clock-gate cell, with SRAM cores that can hold a stuck cell
 if [ -z "${PDK_ROOT:-}" ] || [ ! -d "$PDK_ROOT/ihp-sg13g2" ]; then
   echo "PDK_ROOT does not point at the IHP SG13G2 kit"
   exit 1
 fi
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
-kit="$sram/RM_IHPSG13_1P_256x48_c2_bm_bist.v $sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v
-     $sram/RM_IHPSG13_2P_256x32_c2_bm_bist.v $sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+models=${MODELS:-build/models}
+python3 tests/bench/fault_models.py "$models"
+kit="$sram/RM_IHPSG13_1P_256x48_c2_bm_bist.v $models/sram_1p_core_faults.sv
+     $sram/RM_IHPSG13_2P_256x32_c2_bm_bist.v $models/sram_2p_core_faults.sv
      $cells/sg13g2_stdcell.v $cells/sg13g2_udp.v"
 
 # design sources, packages first
@@ -59,7 +62,11 @@ for test in $tests; do
   start=$(date +%s.%N)
   start_state=""
   [ -z "${SEED:-}" ] || start_state="+verilator+rand+reset+2 +verilator+seed+$SEED"
-  "$build/obj/sahand_eq_tb" +test="$test" +cases="$cases" $start_state +period_ns=$period_ns > "$log" 2>&1 || true
+  # a run takes the plusargs that the design's bench list gives it
+  arguments=$(python3 -c 'import json, os, sys
+runs = json.load(open("design.json"))["bench"]["plusargs"] if os.path.exists("design.json") else []
+print(next((run for run in runs if run.split()[0] == "+test=" + sys.argv[1]), "+test=" + sys.argv[1]))' "$test")
+  "$build/obj/sahand_eq_tb" $arguments +cases="$cases" $start_state +period_ns=$period_ns > "$log" 2>&1 || true
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
 
   # the verdict is the last bench line before the simulator's own report
