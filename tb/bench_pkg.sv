@@ -25,6 +25,9 @@ package bench_pkg;
   localparam logic [35:0] BEAT_EMPTY = '1;
   localparam logic [63:0] OUT_EMPTY = '1;
 
+  // functional enables of each single-port SRAM, counted by its model under its reduced instance name
+  int sram_enables [string];
+
   int errors = 0;
   string first_error = "";
   int clock_cycle = 0;
@@ -52,6 +55,21 @@ package bench_pkg;
 
   function automatic bit is_last(logic [35:0] beat);
     return beat[32];
+  endfunction
+
+  // enables of state bank k, from the one model whose name holds "bank" and k; -1 if not exactly one
+  function automatic int bank_enables(int bank);
+    string key = $sformatf("bank%0d", bank);
+    int found = 0;
+    int count = -1;
+    foreach (sram_enables[name])
+      for (int i = 0; i + key.len() <= name.len(); i++)
+        if (name.substr(i, i + key.len() - 1) == key) begin
+          found++;
+          count = sram_enables[name];
+          break;
+        end
+    return found == 1 ? count : -1;
   endfunction
 
   function automatic logic [35:0] status_request(logic [11:0] register);

@@ -363,6 +363,7 @@ module sahand_eq_tb;
     if (monitor.symbols_seen < STEADY_SKIP + 2)
       bench_error("too few symbol beats to measure throughput");
     monitor.check_intervals(STEADY_SKIP, schedule[0]);
+    check_enables();
     check_readbacks();
     if (errors == 0) begin
       $display("FIGURE symbol_cycles %0.2f", monitor.symbol_interval(STEADY_SKIP));
@@ -407,6 +408,34 @@ module sahand_eq_tb;
     check_levels(2, peak, mean);
     source3.sample_levels(peak, mean);
     check_levels(3, peak, mean);
+  endfunction
+
+  // state bank enables at each symbol beat, taken at the falling edge after it
+  int bank_count [MAX_SYMBOLS][8];
+  int beats_counted = 0;
+
+  always @(negedge clk)
+    if (monitor.symbols_seen > beats_counted && beats_counted < MAX_SYMBOLS) begin
+      for (int bank = 0; bank < 8; bank++)
+        bank_count[beats_counted][bank] = bank_enables(bank);
+      beats_counted++;
+    end
+
+  // The roles alternate, so two consecutive symbols take the enables of both roles.
+  function automatic void check_enables();
+    for (int bank = 0; bank < 8; bank++) begin
+      int expected = schedule[1 + bank] + schedule[9 + bank];
+      if (bank_count[0][bank] < 0) begin
+        bench_error($sformatf("no SRAM model counts the enables of state bank %0d", bank));
+        continue;
+      end
+      for (int i = STEADY_SKIP + 2; i < beats_counted; i++)
+        if (bank_count[i][bank] - bank_count[i - 2][bank] != expected) begin
+          bench_error($sformatf("state bank %0d took %0d enables between symbol beats %0d and %0d, the schedule gives %0d",
+                                bank, bank_count[i][bank] - bank_count[i - 2][bank], i - 2, i, expected));
+          break;
+        end
+    end
   endfunction
 
   function automatic void request_readbacks();

@@ -120,6 +120,10 @@ set_count "$bad/virus_schedule/schedule.hex" 1 "$(printf '%08x' $(( 0x$(sed -n 1
 
 copy virus_no_schedule virus
 
+# one enable more for state bank 3 in a symbol of role 1
+copy_virus virus_enables
+set_count "$bad/virus_enables/schedule.hex" 13 "$(printf '%08x' $(( 0x$(sed -n 13p "$bad/virus_enables/schedule.hex") + 1 )))"
+
 # a memory BIST pass whose key names no SRAM, so that no stuck cell is armed in it
 copy unknown_sram bist
 
@@ -159,6 +163,7 @@ check frozen_virus virus 'adaptation disabled'
 check frozen_virus virus 'cycles apart, the schedule gives'
 check virus_schedule virus 'cycles apart, the schedule gives'
 check virus_no_schedule virus 'schedule.hex is missing'
+check virus_enables virus 'state bank 3 took 896 enables between symbol beats 4 and 6, the schedule gives 897'
 check unknown_sram bist 'did not report the stuck cell' +bist_faults=bank0,bank9
 
 [ "$failed" -eq 0 ] || { echo "$failed damaged cases passed"; exit 1; }

@@ -1,11 +1,13 @@
 #!/usr/bin/env python3
-"""Write copies of the kit's behavioural SRAM cores that can hold a stuck-at cell.
+"""Write copies of the kit's behavioural SRAM cores that can hold a stuck-at cell and that count their enables.
 
     tests/bench/fault_models.py OUTPUT_FOLDER
 
 +bist_faults=KEY,KEY,... arms one fault a memory BIST pass: the macro whose instance name, reduced to
 lower-case letters and digits, contains the k-th key holds the second-highest bit of word 77 at 1 from the k-th rise of
-its BIST enable to the next one. Without the plusarg the copies behave as the kit's models.
+its BIST enable to the next one. Without the plusarg the copies behave as the kit's models. Each
+single-port core also adds its functional enables (A_MEN high outside BIST) to
+bench_pkg::sram_enables under that reduced name.
 """
 import os
 import pathlib
@@ -36,10 +38,11 @@ FAULT = """
     return 0;
   endfunction
 
+  string own;
+
   initial begin
     string list;
     string key;
-    string own;
     integer pass;
     own = reduced_name($sformatf("%m"));
     if ($value$plusargs("bist_faults=%s", list)) begin
@@ -69,6 +72,13 @@ FAULT = """
   endfunction
 """
 
+# functional enables of a single-port core, which the testbench compares with the program's
+COUNT = """
+  always @(posedge A_CLK)
+    if (A_BIST_EN !== 1'b1 && A_MEN === 1'b1)
+      bench_pkg::sram_enables[own] += 1;
+"""
+
 CORES = {
     "RM_IHPSG13_1P_core_behavioral_bm_bist.v": ("sram_1p_core_faults.sv", r"memory", "A_BIST_EN", 1),
     "RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v": ("sram_2p_core_faults.sv", r"mem_arr", "A_BIST_EN", 2),
@@ -89,7 +99,8 @@ def main():
 
         # the hook goes after the array, and every write to the array passes through it
         text, declared = re.subn(rf"(reg\s*\[P_DATA_WIDTH-1:0\]\s*{array}\s*\[[^\]]*\]\s*;[^\n]*\n)",
-                                 lambda match: match.group(1) + FAULT.replace("BIST_ENABLE", enable), text)
+                                 lambda match: match.group(1) + FAULT.replace("BIST_ENABLE", enable)
+                                 + (COUNT if writes == 1 else ""), text)
         text, stored = re.subn(rf"{array}\[(\w+)\]\s*<=\s*(.+?);", rf"{array}[\1] <= stick(\1, \2);", text)
         if declared != 1 or stored != writes:
             sys.exit(f"{path}: expected one array and {writes} writes, found {declared} and {stored}")

@@ -39,9 +39,10 @@ if [ -z "${RTL:-}" ]; then
   fi
 fi
 
-# one file list for any simulator, from the repository root
+# one file list for any simulator, from the repository root; the bench package goes first, since
+# the SRAM models count into it
 mkdir -p "$build"
-for file in $kit $RTL $(cat tests/bench/bench.f); do
+for file in tb/bench_pkg.sv $kit $RTL $(grep -v '^tb/bench_pkg.sv$' tests/bench/bench.f); do
   echo "$file"
 done > "$build/sahand_eq_tb.f"
 
