@@ -26,9 +26,10 @@ mkdir -p "$build"
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 single_port=$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+two_port=$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 file_list() {
   printf '%s\n' "$cells/sg13g2_udp.v" "$cells/sg13g2_stdcell.v" "$single_port" \
-    "$sram/RM_IHPSG13_1P_256x48_c2_bm_bist.v" "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
+    "$sram/RM_IHPSG13_1P_256x48_c2_bm_bist.v" "$two_port" \
     "$sram/RM_IHPSG13_2P_256x32_c2_bm_bist.v" "$netlist" "$@"
 }
 
@@ -89,7 +90,11 @@ case $check in
     # Power-virus run of the testbench on the netlist. The dump covers two symbols in the steady state,
     # from the 20th symbol beat of 40 to the 22nd. It is cut at its end marker, because the simulator
     # stamps the end of the run after it and the power would be averaged over that time too.
-    file_list $(cat tests/bench/bench.f) tests/netlist/activity_window.sv > "$build/activity.f"
+    # the testbench's own SRAM core copies, which count the bank enables into its package
+    python3 tests/bench/fault_models.py "$build/models" || fail "the SRAM core copies could not be written"
+    single_port=$build/models/sram_1p_core_faults.sv
+    two_port=$build/models/sram_2p_core_faults.sv
+    { echo tb/bench_pkg.sv; file_list $(grep -v '^tb/bench_pkg.sv$' tests/bench/bench.f) tests/netlist/activity_window.sv; } > "$build/activity.f"
     run activity BENCH "sahand_eq_tb activity_window" +test=virus +cases=tests/cases +period_ns=6.944 \
       +dump_file="$build/virus.vcd" +dump_from_beat=20 +dump_beats=2 || fail "power-virus run"
     grep '^activity dumped' "$build/activity.log" || fail "the activity window did not close"
