@@ -783,8 +783,9 @@ Bank   EARLY FINAL RLS   Total
 ====== ===== ===== ===== =====
 
 The eight banks take 3,465 enables in the 1,294 cycles of a symbol, 33.5% of
-the bank cycles. No port shows an enable, so the testbench does not count
-them (*Sahand-EQ top-level testbench*, section Mutants).
+the bank cycles. No port shows an enable. The testbench counts them through
+its SRAM models and holds every bank to these counts in the power-virus run
+(*Sahand-EQ top-level testbench*, section Power workload).
 
 Two-lane schedule
 -----------------
@@ -1034,7 +1035,9 @@ the last symbol, ``CONTROL`` reads rescue disabled and adaptation enabled,
 ``RESCUES`` reads 0 and ``SYMBOLS`` the number of symbols, and no symbol beat
 carries the rescue flag. Every interval between symbol beats after the fifth
 equals the cycles of a symbol above, so that no symbol was shortened by a
-rescue or a skipped adaptation, nor lengthened by waiting for input.
+rescue or a skipped adaptation, nor lengthened by waiting for input, and
+every state bank takes the enables of Bank enables, both roles over every two
+symbols.
 
 Design for test
 ===============

@@ -71,11 +71,13 @@ Closed:
   IR, DRC, LVS, antennas, routing, the grid, equivalence, crossings and the
   bench on RTL and netlists all pass in the sign-off command (signoff5).
 
+Since signoff5 the testbench catches 26 of 30 mutants over all modules and
+16 of 20 in control logic (the sign-off command's design, bench, coverage and
+mutants checks at `99ccb86`), so mutants left the pending list. The whole
+sign-off has not been run again since.
+
 Open, each with its figure in `signoff/pending`:
 
-* Mutants: 24 of 30 caught over all modules (26 needed); control logic
-  passes with 16 of 20. The six survivors change no output under any input
-  that the block accepts (`tests/bench/README.rst`, Mutants).
 * The synthesized size, 82,447 cells, is 2.6 times the planned 32,000.
 * The adaptation drifts out of the rescue range after about 800 symbols in
   fixed point, and the specified rescue does not recover from it
