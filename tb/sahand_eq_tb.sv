@@ -423,6 +423,8 @@ module sahand_eq_tb;
 
   // The roles alternate, so two consecutive symbols take the enables of both roles.
   function automatic void check_enables();
+    if (beats_counted < STEADY_SKIP + 3)
+      bench_error("too few symbol beats to check the bank enables");
     for (int bank = 0; bank < 8; bank++) begin
       int expected = schedule[1 + bank] + schedule[9 + bank];
       if (bank_count[0][bank] < 0) begin
