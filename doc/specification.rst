@@ -766,8 +766,8 @@ leakage, so the enables of a symbol set the SRAM share of the power-virus
 power (Power grid, Power-virus workload). The role bit swaps the two pairs of
 each group, so banks 0 and 1 of one role take the accesses of banks 2 and 3
 of the other, and banks 4 and 5 those of banks 6 and 7. Enables in a symbol
-of role 0, from ``python3 model/workload.py``, which also lists the cycle of
-every enable segment by segment:
+of role 0, from ``python3 model/workload.py`` at commit 97e3886, which also
+lists the cycle of every enable segment by segment:
 
 ====== ===== ===== ===== =====
 Bank   EARLY FINAL RLS   Total
@@ -785,7 +785,9 @@ Bank   EARLY FINAL RLS   Total
 The eight banks take 3,465 enables in the 1,294 cycles of a symbol, 33.5% of
 the bank cycles. No port shows an enable. The testbench counts them through
 its SRAM models and holds every bank to these counts in the power-virus run
-(*Sahand-EQ top-level testbench*, section Power workload).
+(*Sahand-EQ top-level testbench*, section Power workload). At commit 99ccb86
+the RTL took exactly the sum of both roles over every two symbols of that
+run, 883 to 896 enables a bank.
 
 Two-lane schedule
 -----------------
@@ -1012,8 +1014,9 @@ samples over the whole S16 range in I and Q, every seventh symbol at the
 extreme values, and the first packet writes ``CONTROL`` = 2, which disables
 rescue and leaves adaptation enabled. Every symbol then runs the whole
 program, and each MAC unit issues in every cycle that the schedule gives it.
-The figures below come from ``python3 model/workload.py`` and from the case
-``tests/cases/virus``:
+The figures below come from ``python3 model/workload.py`` at commit 97e3886
+and from the case ``tests/cases/virus``, and the bench run ``virus`` measured
+the same symbol length at 99ccb86:
 
 =================================== ===========================================
 Figure                              Value

@@ -1,13 +1,13 @@
 #!/usr/bin/env python3
-"""Write copies of the kit's behavioural SRAM cores that can hold a stuck-at cell and that count their enables.
+"""Write copies of the kit's behavioural SRAM cores that can hold a stuck cell and count their enables.
 
     tests/bench/fault_models.py OUTPUT_FOLDER
 
-+bist_faults=KEY,KEY,... arms one fault a memory BIST pass: the macro whose instance name, reduced to
-lower-case letters and digits, contains the k-th key holds the second-highest bit of word 77 at 1 from the k-th rise of
-its BIST enable to the next one. Without the plusarg the copies behave as the kit's models. Each
-single-port core also adds its functional enables (A_MEN high outside BIST) to
-bench_pkg::sram_enables under that reduced name.
++bist_faults=KEY,KEY,... arms one fault a memory BIST pass. The macro whose instance name, reduced to
+lower-case letters and digits, holds the k-th key keeps the second-highest bit of word 77 at 1 from
+the k-th rise of its BIST enable to the next one. Without the plusarg the copies behave as the kit's
+models. Each single-port core also adds its functional enables (A_MEN high outside BIST) to
+bench_pkg::sram_enables under its reduced name.
 """
 import os
 import pathlib
