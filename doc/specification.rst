@@ -475,9 +475,13 @@ The scalar unit issues one element a cycle. An instruction of n elements
 issues its elements in n consecutive cycles, and the next scalar instruction
 may issue in the cycle after its last element. Operands are read when their
 element issues. A result can be read by an element issuing three cycles
-after the element that produced it, with these exceptions: the single result
-of SMAC three cycles after its last element, SRECIP after 10 cycles, SLDB
-after 5 cycles, and an SSTB element writes its bank word in bank cycle t+2.
+after the element that produced it, with these exceptions: an SMUL product
+four cycles after its element, the single result of SMAC four cycles after
+its last element, SRECIP after 10 cycles, SLDB after 5 cycles, and an SSTB
+element writes its bank word in bank cycle t+2. Products take the extra
+cycle because they are rounded into a register of their own before they
+are written, which keeps the 48-bit add out of the cycle that drives the 32
+registers.
 The scalar registers take one write a cycle; a SPLIT row or a SLICE counts as
 one write.
 

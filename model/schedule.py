@@ -3,8 +3,8 @@ from collections import defaultdict
 
 from engine import (
     BANK_WRITE, CHECK_GAP, COMBINE_WRITE, DEST_BANK, LANE_RESULT, LOAD_LATENCY,
-    OPA_OPV, OPERAND_WINDOW, RECIP_LATENCY, SCALAR_LATENCY, SOP_CHK, SOP_LDB, SOP_LDR,
-    SOP_MAC, SOP_OPV, SOP_RECIP, SOP_SLICE, SOP_STB, SSIGN_NONE, STORE_WRITE, UNIT_SCALAR,
+    OPA_OPV, OPERAND_WINDOW, PRODUCT_LATENCY, RECIP_LATENCY, SCALAR_LATENCY, SOP_CHK, SOP_LDB,
+    SOP_LDR, SOP_MAC, SOP_MUL, SOP_OPV, SOP_RECIP, SOP_SLICE, SOP_STB, SSIGN_NONE, STORE_WRITE, UNIT_SCALAR,
     DEST_SPLIT, element_addresses,
 )
 
@@ -103,12 +103,13 @@ def instruction_events(instr, geometry):
             ev.reads.append((a, i, i))
             if op not in (5,):
                 ev.reads.append((b, i, i))
-            ev.writes.append((d, i + SCALAR_LATENCY))
-            ev.ports.append(i + SCALAR_LATENCY - 1)
+            latency = PRODUCT_LATENCY if op == SOP_MUL else SCALAR_LATENCY
+            ev.writes.append((d, i + latency))
+            ev.ports.append(i + latency - 1)
     if op == SOP_MAC:
         ev.reads.append((("S", instr.sc % 32), 0, n + 1))
-        ev.writes.append((("S", instr.sd % 32), n - 1 + SCALAR_LATENCY))
-        ev.ports.append(n - 1 + SCALAR_LATENCY - 1)
+        ev.writes.append((("S", instr.sd % 32), n - 1 + PRODUCT_LATENCY))
+        ev.ports.append(n - 1 + PRODUCT_LATENCY - 1)
     elif op == SOP_RECIP:
         ev.writes.append((("S", instr.sd % 32), RECIP_LATENCY))
         ev.ports.append(RECIP_LATENCY - 1)

@@ -680,17 +680,40 @@ module scalar_unit
   // decoded a cycle early, so that the write enables of the 32 registers and
   // the port selects come straight from flip-flops
   typedef enum logic [2:0] {
-    SOURCE_PRODUCT  = 3'd0,
-    SOURCE_DECISION = 3'd1,
-    SOURCE_RESULT   = 3'd2,
-    SOURCE_RECIP    = 3'd3,
-    SOURCE_LOAD     = 3'd4,
-    SOURCE_COMBINE  = 3'd5
+    SOURCE_DECISION = 3'd0,
+    SOURCE_RESULT   = 3'd1,
+    SOURCE_RECIP    = 3'd2,
+    SOURCE_LOAD     = 3'd3,
+    SOURCE_COMBINE  = 3'd4
   } source_t;
+
+  // products
+  // A product is rounded into a register and written a cycle later than the other results, so that the
+  // 48-bit add and the rounding do not share a cycle with the broadcast into the 32 registers.
+  logic        product_next;
+  logic [31:0] product_select;
+  logic [31:0] product_write;
+  logic [47:0] product_word;
+
+  assign product_next = stage_write_next && (control_1.sop == SOP_MUL || control_1.sop == SOP_MAC);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      product_select <= '0;
+      product_write <= '0;
+      product_word <= '0;
+    end else begin
+      product_select <= product_next ? 32'd1 << control_1.dest : '0;
+      product_write <= product_select;
+      if (|product_select) begin
+        product_word <= {narrow(total_imag[47:15]), narrow(total_real[47:15])};
+      end
+    end
+  end
 
   logic [31:0] main_select;
   logic [31:0] second_select;
-  logic [5:0]  main_source;
+  logic [4:0]  main_source;
   logic        second_from_slice;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -703,24 +726,22 @@ module scalar_unit
       main_select <= '0;
       second_select <= '0;
       main_source <= '0;
-      if (stage_write_next) begin
+      if (stage_write_next && !product_next) begin
         main_select <= 32'd1 << control_1.dest;
-        if (control_1.sop == SOP_MUL || control_1.sop == SOP_MAC) begin
-          main_source <= 6'd1 << SOURCE_PRODUCT;
-        end else if (control_1.sop == SOP_SLICE) begin
-          main_source <= 6'd1 << SOURCE_DECISION;
+        if (control_1.sop == SOP_SLICE) begin
+          main_source <= 5'd1 << SOURCE_DECISION;
         end else begin
-          main_source <= 6'd1 << SOURCE_RESULT;
+          main_source <= 5'd1 << SOURCE_RESULT;
         end
       end else if (recip_pending[8]) begin
         main_select <= 32'd1 << recip_dest[8];
-        main_source <= 6'd1 << SOURCE_RECIP;
+        main_source <= 5'd1 << SOURCE_RECIP;
       end else if (load_pending[3]) begin
         main_select <= 32'd1 << load_dest[3];
-        main_source <= 6'd1 << SOURCE_LOAD;
+        main_source <= 5'd1 << SOURCE_LOAD;
       end else if (combine_write[0]) begin
         main_select <= 32'd1 << combine_dest_1[0];
-        main_source <= 6'd1 << SOURCE_COMBINE;
+        main_source <= 5'd1 << SOURCE_COMBINE;
       end
       second_from_slice <= stage_write_next && control_1.sop == SOP_SLICE;
       if (stage_write_next && control_1.sop == SOP_SLICE) begin
@@ -732,8 +753,7 @@ module scalar_unit
   end
 
   always_comb begin
-    port_main_data = ({48{main_source[SOURCE_PRODUCT]}} & {narrow(total_imag[47:15]), narrow(total_real[47:15])})
-                   | ({48{main_source[SOURCE_DECISION]}} & slice_decision)
+    port_main_data = ({48{main_source[SOURCE_DECISION]}} & slice_decision)
                    | ({48{main_source[SOURCE_RESULT]}} & result_1_q)
                    | ({48{main_source[SOURCE_RECIP]}} & {24'd0, recip_value})
                    | ({48{main_source[SOURCE_LOAD]}} & load_data[2])
@@ -752,7 +772,9 @@ module scalar_unit
       scalar <= '0;
     end else begin
       for (int r = 0; r < 32; r++) begin
-        if (main_select[r]) begin
+        if (product_write[r]) begin
+          scalar[r] <= product_word;
+        end else if (main_select[r]) begin
           scalar[r] <= port_main_data;
         end else if (second_select[r]) begin
           scalar[r] <= port_second_data;
@@ -790,7 +812,8 @@ module scalar_unit
                   || |load_pending[3:2] || (control_1.valid && control_1.write && control_1.sop == SOP_LDB)
                   || load_arrived[1] || bank_read_valid
                   || (|lane_valid && (lane_instr.dest == DEST_SUM || lane_instr.dest == DEST_SPLIT))
-                  || |combine_write;
+                  || |combine_write
+                  || |product_select;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -899,7 +922,7 @@ module scalar_unit
     if (reset_seen && rst_n && start_issue && active) begin
       $error("scalar_unit: instruction issued while %0d elements of the last remain", element_count - element);
     end
-    events = int'(stage_write) + int'(recip_done) + int'(load_pending[4]) + int'(combine_write_2[0] || combine_write_2[1]);
+    events = int'(stage_write && control_2.sop != SOP_MUL && control_2.sop != SOP_MAC) + int'(|product_write) + int'(recip_done) + int'(load_pending[4]) + int'(combine_write_2[0] || combine_write_2[1]);
     if (reset_seen && rst_n && events > 1) begin
       $error("scalar_unit: %0d scalar register writes in one cycle", events);
     end
@@ -913,7 +936,8 @@ module scalar_unit
       $error("scalar_unit: MAC addend read in the cycle of a split row's lane 1 addend");
     end
     if (reset_seen && rst_n && busy_q != (start_issue || active || control_1.valid || control_2.valid || |recip_pending
-                            || |load_pending || |load_arrived || combine_valid_1 || |combine_write_2)) begin
+                            || |load_pending || |load_arrived || combine_valid_1 || |combine_write_2
+                            || |product_write)) begin
       $error("scalar_unit: busy register differs from the pipeline's valid flags");
     end
   end

@@ -371,21 +371,9 @@ package seq_program;
             word.ia = 1'd1;
             word.sexpo = 2'd1;
           end
-          // gamma e_f 4
+          // gamma e_f 8
           7'd5: begin
             word.start = 11'd22;
-            word.unit = UNIT_SCALAR;
-            word.sop = SOP_MUL;
-            word.n = 4'd4;
-            word.sa = 5'd4;
-            word.sb = 5'd29;
-            word.sd = 5'd13;
-            word.ia = 1'd1;
-            word.sexpo = 2'd1;
-          end
-          // gamma e_f 8
-          7'd6: begin
-            word.start = 11'd27;
             word.unit = UNIT_SCALAR;
             word.sop = SOP_MUL;
             word.n = 4'd1;
@@ -395,9 +383,21 @@ package seq_program;
             word.ia = 1'd1;
             word.sexpo = 2'd1;
           end
+          // gamma e_f 4
+          7'd6: begin
+            word.start = 11'd26;
+            word.unit = UNIT_SCALAR;
+            word.sop = SOP_MUL;
+            word.n = 4'd4;
+            word.sa = 5'd4;
+            word.sb = 5'd29;
+            word.sd = 5'd13;
+            word.ia = 1'd1;
+            word.sexpo = 2'd1;
+          end
           // g(n-1)
           7'd7: begin
-            word.start = 11'd28;
+            word.start = 11'd30;
             word.unit = UNIT_SCALAR;
             word.sop = SOP_LDB;
             word.ldsel = LDSEL_INDEX;
@@ -529,7 +529,7 @@ package seq_program;
           end
           // g_x real
           7'd16: begin
-            word.start = 11'd122;
+            word.start = 11'd123;
             word.unit = UNIT_SCALAR;
             word.sop = SOP_REAL;
             word.n = 4'd1;
@@ -538,7 +538,7 @@ package seq_program;
           end
           // gamma_x
           7'd17: begin
-            word.start = 11'd125;
+            word.start = 11'd126;
             word.unit = UNIT_SCALAR;
             word.sop = SOP_RECIP;
             word.n = 4'd1;
@@ -547,7 +547,7 @@ package seq_program;
           end
           // gamma_x / lambda
           7'd18: begin
-            word.start = 11'd135;
+            word.start = 11'd136;
             word.unit = UNIT_SCALAR;
             word.sop = SOP_MUL;
             word.n = 4'd1;
@@ -558,7 +558,7 @@ package seq_program;
           end
           // Q term
           7'd19: begin
-            word.start = 11'd138;
+            word.start = 11'd140;
             word.unit = UNIT_SCALAR;
             word.sop = SOP_MUL;
             word.n = 4'd9;
@@ -797,7 +797,7 @@ package seq_program;
           end
           // e_b
           7'd34: begin
-            word.start = 11'd388;
+            word.start = 11'd387;
             word.unit = UNIT_SCALAR;
             word.sop = SOP_MUL;
             word.n = 4'd9;
@@ -829,7 +829,7 @@ package seq_program;
           end
           // g
           7'd36: begin
-            word.start = 11'd397;
+            word.start = 11'd396;
             word.unit = UNIT_SCALAR;
             word.sop = SOP_MAC;
             word.n = 4'd9;
@@ -932,7 +932,7 @@ package seq_program;
           end
           // gamma e
           7'd46: begin
-            word.start = 11'd454;
+            word.start = 11'd453;
             word.unit = UNIT_SCALAR;
             word.sop = SOP_MUL;
             word.n = 4'd1;

@@ -343,12 +343,13 @@ module tb_scalar_unit #(
     if (operation inside {SOP_RECIP, SOP_CHK, SOP_SLICE}) ok &= can_read(word.sa, start);
     if (operation == SOP_MAC) ok &= can_read(word.sc, start + 1);
     for (int i = 0; i < count; i++) begin
-      if (operation inside {SOP_MUL, SOP_ADD, SOP_SUB, SOP_REAL, SOP_LDR}) begin
+      if (operation inside {SOP_ADD, SOP_SUB, SOP_REAL, SOP_LDR}) begin
         ok &= can_write(int'(word.sd) + i, start + i + 2) && !port_used.exists(start + i + 2);
       end
+      if (operation == SOP_MUL) ok &= can_write(int'(word.sd) + i, start + i + 3) && !port_used.exists(start + i + 3);
       if (operation == SOP_LDB) ok &= can_write(int'(word.sd) + i, start + i + 4) && !port_used.exists(start + i + 4);
     end
-    if (operation == SOP_MAC) ok &= can_write(word.sd, start + elements + 1) && !port_used.exists(start + elements + 1);
+    if (operation == SOP_MAC) ok &= can_write(word.sd, start + elements + 2) && !port_used.exists(start + elements + 2);
     if (operation == SOP_RECIP) ok &= can_write(word.sd, start + 9) && !port_used.exists(start + 9);
     if (operation == SOP_SLICE) begin
       ok &= can_write(word.sd, start + 2) && can_write(int'(word.sd) + 1, start + 2) && !port_used.exists(start + 2);
@@ -415,14 +416,14 @@ module tb_scalar_unit #(
             product[1] = -product[1];
           end
           if (operation == SOP_MUL) begin
-            schedule_write(int'(word.sd) + i, start + i + 2, {acc_to_w24(product[1]), acc_to_w24(product[0])});
+            schedule_write(int'(word.sd) + i, start + i + 3, {acc_to_w24(product[1]), acc_to_w24(product[0])});
           end else begin
             total[0] += product[0];
             total[1] += product[1];
           end
         end
         if (operation == SOP_MAC) begin
-          schedule_write(word.sd, start + elements + 1, {acc_to_w24(total[1]), acc_to_w24(total[0])});
+          schedule_write(word.sd, start + elements + 2, {acc_to_w24(total[1]), acc_to_w24(total[0])});
         end
       end
 
