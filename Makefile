@@ -7,7 +7,7 @@ PYTHON_EXE ?= python3
 
 TOP := sahand_eq
 RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-FLOW_COMMON := flow/setup.tcl sdc/flow.sdc sdc/layout.sdc
+FLOW_COMMON := flow/setup.tcl sdc/flow.sdc sdc/layout.sdc tools/layout_settings.tcl
 MODES := func shift capture mbist
 SIGNOFF := signoff run signoff/$(TOP).toml -j 8 -D flow_dir=$(FLOW_DIR)
 HANDOFF_DIR := build/handoff

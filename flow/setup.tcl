@@ -66,4 +66,5 @@ proc load_stage {name} {
   read_sdc sdc/flow.sdc
   read_sdc sdc/layout.sdc
   if {[info exists ::clock_tree_built]} { set_propagated_clock [all_clocks] }
+  source tools/layout_settings.tcl
 }
