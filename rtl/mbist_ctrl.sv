@@ -210,22 +210,26 @@ module mbist_ctrl #(
   assign buffer_write_data = {32{data_value}};
 
   // read check pipeline: macro output, data register
+  // The second stage has a copy for each macro (eight banks, then four buffers), so that the wire
+  // from the west end to each macro takes a cycle of its own and the compare beside the macro starts
+  // from a register there. With one copy for all twelve,
+  // sign-off read 0.22 ns of negative setup slack on the compares at the far banks.
   logic             check_data;
   logic             expected_data;
-  logic             check_register;
-  logic             expected_register;
+  logic [11:0]      check_register;
+  logic [11:0]      expected_register;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       check_data        <= 1'b0;
       expected_data     <= 1'b0;
-      check_register    <= 1'b0;
-      expected_register <= 1'b0;
+      check_register    <= '0;
+      expected_register <= '0;
     end else begin
       check_data        <= check;
       expected_data     <= expected;
-      check_register    <= check_data;
-      expected_register <= expected_data;
+      check_register    <= {12{check_data}};
+      expected_register <= {12{expected_data}};
     end
   end
 
@@ -238,10 +242,10 @@ module mbist_ctrl #(
     end else begin
       for (int k = 0; k < 8; k++)
         for (int j = 0; j < 6; j++)
-          bank_mismatch[k][j] <= check_register && bank_read_data[k][8*j +: 8] != {8{expected_register}};
+          bank_mismatch[k][j] <= check_register[k] && bank_read_data[k][8*j +: 8] != {8{expected_register[k]}};
       for (int k = 0; k < 4; k++)
         for (int j = 0; j < 4; j++)
-          buffer_mismatch[k][j] <= check_register && buffer_read_data[k][8*j +: 8] != {8{expected_register}};
+          buffer_mismatch[k][j] <= check_register[8 + k] && buffer_read_data[k][8*j +: 8] != {8{expected_register[8 + k]}};
       if (state == IDLE || state == DRAIN || state == LEAVE || state == RELEASE)
         mbist_fail <= 1'b0;
       else if (|bank_mismatch || |buffer_mismatch)
