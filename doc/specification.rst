@@ -1068,6 +1068,18 @@ register. The plan is 0.8 ns of lead at the slow corner; the first tree gave
 missed was repaired with buffers. Clock gates are ``sg13g2_slgcp_1`` behind
 ``clock_gate``, with ``scan_en`` as their test enable.
 
+Sign-off times each mode with its own constraints and case analysis. The
+layout is built against one set, the functional one with ``scan_en`` and
+``mbist_en`` left free, so that placement and repair also see the scan and
+BIST paths and the scan chains get hold repair. Two settings keep that set
+from asking more than any mode does. ``test_mode`` is held at 0, because it
+is static in every mode and no mode times its edges; left free at the
+functional period it made the reset pins of every flip-flop the worst ends of
+placement. Paths from ``scan_en`` get five functional periods for setup
+(34.7 ns) with their hold at the first edge, because ``scan_en`` changes only
+in scan shift, whose 40 ns period sign-off times them at. Neither setting is
+in a sign-off mode's constraints.
+
 The clear sequence writes the default state into all eight state banks in
 parallel, row 0 to 255, in 256 cycles, after every reset and every exit from
 memory BIST. The branches accept samples during it, and the engine starts no
