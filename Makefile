@@ -13,7 +13,7 @@ SIGNOFF := signoff run signoff/$(TOP).toml -j 8 -D flow_dir=$(FLOW_DIR)
 HANDOFF_DIR := build/handoff
 
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan place cts global-route route eco gds equiv check-floorplan mode-timing picture \
+.PHONY: synth floorplan place cts global-route route eco gds equiv check-floorplan mode-timing picture routed-picture \
   signoff signoff-early signoff-quick handoff ci clean scan-sim reset-sim mbist-sim utilization ir-report ir-analysis \
   ir-table own-checks own-checks-faults
 
@@ -301,8 +301,15 @@ mode-timing: $(FLOW_DIR)/8_detail_place.odb $(FLOW_DIR)/9_clock_tree.odb
 
 # placed picture, drawn large so that the cells show, then reduced
 picture: $(FLOW_DIR)/8_detail_place.odb
-	QT_QPA_PLATFORM=offscreen $(picture_tool) flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1
+	PICTURE_DEF=$(FLOW_DIR)/8_detail_place.def PICTURE_PNG=$(FLOW_DIR)/placed.png PICTURE_WIRES=0 \
+	  QT_QPA_PLATFORM=offscreen $(picture_tool) flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1
 	convert $(FLOW_DIR)/placed.png -resize 1200x -colors 32 runs/placed.png
+
+# routed picture of the final layout, for the README
+routed-picture: $(FLOW_DIR)/final.def
+	PICTURE_DEF=$(FLOW_DIR)/final.def PICTURE_PNG=$(FLOW_DIR)/routed.png PICTURE_WIRES=1 \
+	  QT_QPA_PLATFORM=offscreen $(picture_tool) flow/picture.tcl > $(FLOW_DIR)/routed_picture.log 2>&1
+	convert $(FLOW_DIR)/routed.png -resize 1200x -colors 32 runs/routed.png
 
 # Every step runs even after one fails, so that one CI run reports them all.
 CI_STEPS := signoff-quick place equiv signoff-early check-floorplan

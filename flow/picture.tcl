@@ -9,10 +9,15 @@ foreach master {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist}
     read_lef $lib_dir/sg13g2_sram/lef/$master.lef
   }
 }
-read_def $::env(FLOW_DIR)/8_detail_place.def
+read_def $::env(PICTURE_DEF)
 
-# cells and macros with the top straps, no signal detail
-save_image -width 2400 \
-  -display_option {Layers/Metal1 false} -display_option {Layers/Metal2 false} -display_option {Layers/Metal3 false} \
-  -display_option {Layers/Metal4 false} -display_option {Layers/Metal5 false} \
-  $::env(FLOW_DIR)/placed.png
+# The placed picture shows cells and macros with the top straps; the routed one also shows the signal
+# layers, drawn faint by their density at this scale.
+if {$::env(PICTURE_WIRES)} {
+  save_image -width 2400 -display_option {Layers/TopMetal1 false} $::env(PICTURE_PNG)
+} else {
+  save_image -width 2400 \
+    -display_option {Layers/Metal1 false} -display_option {Layers/Metal2 false} -display_option {Layers/Metal3 false} \
+    -display_option {Layers/Metal4 false} -display_option {Layers/Metal5 false} \
+    $::env(PICTURE_PNG)
+}
