@@ -159,8 +159,8 @@ Findings
        samples of a symbol and 60 symbols of random packets, bit-exact against
        the model. The RTL before the fix stops on it.
 
-Open findings
-=============
+Status of the findings
+======================
 
 R3 and S1 are met at one lane, the lane count now built. The generated
 program takes 1,292 cycles (EARLY 256, FINAL 24, RLS 1,012), and a symbol
@@ -184,13 +184,13 @@ every macro clock pin is 0.75 to 1.06 ns ahead of the registers' mean
 
 R10 is closed by correcting the plan. The first synthesis gave 124,456
 cells at two lanes, nearly four times the estimate of 32,000 and over the
-sign-off size limit, so the block is built with one lane. The frozen one-lane
-RTL synthesizes to 82,459 cells (82,447 without the macros, 76,739 without
-buffers and ties), which is now the planned size, and passes the size check
-(at most 96,000) in signoff5. The scalar unit, with its 32 complex scalar
-registers and their selection, holds 33% of the cells and the lane, with its
-eight Booth products, 22%. Registers are twice the estimate, and because the kit
-has no full-adder cell each register comes with about six logic gates.
+sign-off size limit, so the block is built with one lane. The one-lane RTL
+that is signed off (``2d74393``) synthesizes to 84,539 cells, which is now
+the planned size (*Sahand-EQ equalizer specification*, section Size); the
+frozen RTL gave 82,459. The scalar unit, with its 32 complex scalar
+registers and their selection, holds 34% of the cells and the lane, with its
+eight Booth products, 21%. Registers are twice the estimate, and because the
+kit has no full-adder cell each register comes with about six logic gates.
 
 The rescue now restarts the recursion from the initial state and keeps the
 weights (*Sahand-EQ equalizer specification*, section Rescue). It was

@@ -1124,26 +1124,25 @@ Size
 
 The plan estimated about 32,000 cells: 5,500 flip-flops and radix-4 Booth
 multipliers at about 22 um2 a cell, 0.72 mm2 in all. The planned size is now
-that of the one-lane synthesis of the frozen RTL (``bfcf651``), the netlist
-that the routed layout and the sign-off run signoff5 were made from:
+that of the one-lane synthesis of the RTL that is signed off (``2d74393``),
+which the routed layout of the signing run was made from:
 
 =================================== ==================
 Figure                              Value
 =================================== ==================
-cells                               82,459
-registers                           11,413
-logic gates                         71,011
+cells                               84,539
+registers                           11,558
+logic gates                         72,946
 macros and clock gates              12 and 23
-cells without macros                82,447
-cells without buffers and ties      76,739
 sign-off size limit                 96,000
 =================================== ==================
 
-The cell counts are those of synthesis and of sign-off's size check in
-signoff5. The registers are twice the estimate, and each register has about
-six logic gates, because the kit has no full-adder cell and every bit of a
-carry-save tree or an adder is built from XOR, XNOR and AOI gates (synthesis
-used 4,351 XNOR2 and 2,442 XOR2 cells).
+The RTL frozen at ``bfcf651`` gave 82,459 cells. The restoring rescue, the
+action tags and the memory BIST compare registers added about 200, and the
+scalar unit's product register with its own write path about 2,200. The
+registers are twice the estimate, and each register has about six logic
+gates, because the kit has no full-adder cell and every bit of a carry-save
+tree or an adder is built from XOR, XNOR and AOI gates.
 
 Cells by unit
 -------------
@@ -1153,29 +1152,29 @@ and are counted by the path's prefix. Logic gates lose their names, so each is
 counted with the unit of the nearest register, macro, clock gate or output
 port that it feeds. A gate shared by two units therefore counts once, with
 the nearer. The table is the output of ``scripts/count_cells.py`` on the
-synthesized netlist of signoff5:
+synthesized netlist of ``2d74393``:
 
 ================== ========= =========== =================== ====== ======
 Unit               Registers Logic gates Macros, clock gates  Cells  Share
 ================== ========= =========== =================== ====== ======
-scalar_unit            3,346      23,573                   0 26,919  32.6%
-mac_lane                 808      17,284                   0 18,092  21.9%
-sequencer              2,201       9,135                   0 11,336  13.7%
-lane_bus                 276       5,291                   1  5,568   6.8%
-regressor              1,568       3,613                   1  5,182   6.3%
-recip_unit               409       3,983                   0  4,392   5.3%
-action_queue             748       2,823                   0  3,571   4.3%
-state_bank x 8           856       2,332                  24  3,212   3.9%
-mbist_ctrl               123         900                   0  1,023   1.2%
-align_reader             285         689                   0    974   1.2%
-align_buffer x 4         400         480                   8    888   1.1%
-branch_ingress x 4       218         371                   0    589   0.7%
-out_formatter            130         385                   0    515   0.6%
-config_parser             43         140                   0    183   0.2%
+scalar_unit            3,459      25,658                   0 29,117  34.4%
+mac_lane                 808      17,192                   0 18,000  21.3%
+sequencer              2,202       9,114                   0 11,316  13.4%
+lane_bus                 276       5,225                   1  5,502   6.5%
+regressor              1,568       3,627                   1  5,196   6.1%
+recip_unit               409       3,983                   0  4,392   5.2%
+action_queue             757       2,841                   0  3,598   4.3%
+state_bank x 8           856       2,376                  24  3,256   3.9%
+mbist_ctrl               145         862                   0  1,007   1.2%
+align_reader             285         687                   0    972   1.1%
+align_buffer x 4         400         457                   8    865   1.0%
+branch_ingress x 4       218         377                   0    595   0.7%
+out_formatter            130         390                   0    520   0.6%
+config_parser             43         143                   0    186   0.2%
+eq_core                    1           6                   1      8   0.0%
 output ports               0           8                   0      8   0.0%
-eq_core                    1           4                   1      6   0.0%
 reset_ctrl                 1           0                   0      1   0.0%
-Total                 11,413      71,011                  35 82,459 100.0%
+Total                 11,558      72,946                  35 84,539 100.0%
 ================== ========= =========== =================== ====== ======
 
 The large shares have these causes:
