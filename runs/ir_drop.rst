@@ -118,6 +118,79 @@ project's report with wires estimated from the placement. Sign-off also reads th
 solver and source model, and it gave less drop at more power. The project's report is the one
 held to the hot-spot definition. Sign-off's grid and IR checks were not run on irgrid1.
 
+Signed layout (signoff6)
+========================
+
+The Metal5 mesh went into the flow, and the layout that signoff6 signed off (``2d74393``, built from a
+clean checkout by ``make signoff``) carries it. The project's report was written by the own checks of
+that run on its final DEF::
+
+  IR drop of build/flow/final.def at the power-virus workload, 83.3 mW, typical corner
+  macro supply pins: 36 of 36 on 12 macros joined to the Metal5 straps, 1664 shapes
+  rail  worst mV   at 1.25 mV  limit mV      x um      y um      hot um2  spots  cell
+  VDD       8.13        10.17      19.2    2662.6     540.0            0      0  u_eq_core.u_bus.opa[5]$_DFFE_PP0P_
+  VSS       7.83         9.79      19.2    2679.5     536.4            0      0  u_eq_core.u_bus.opa[21]$_DFFE_PP0P_
+
+No tile reaches half the limit (12 mV at 1.25 times), so neither rail has a hot spot, and
+``ir_hot_spots.csv`` holds only its header line. The worst pin of each rail is an operand register of
+the lane bus on the centre line, at x 2,660 to 2,680 um, about midway between the third and fourth
+taps (2,177 and 3,048 um). Sign-off's IR check passed on the same layout::
+
+  PASS  ir           2 of 2 items passed, 1036 s
+  drop/VDD  0.55583 % (at most 1.6), 6.67 mV at _098439_ (2680.8, 214.966)
+  drop/VSS  0.58983 % (at most 1.6), 7.08 mV at _098439_ (2680.55, 211.943)
+
+Drops at the workload's power, with the project's report beside sign-off's. The signoff5 rows are
+those of irbase above.
+
+==== ======== ========== ========= ========== ============= ========= ========== ==================
+Rail Run      Own power  Own worst At 1.25    Own worst at  Hot spots Sign-off   Sign-off power
+              (mW)       (mV)      (mV)       (um)                    (mV)       (mW)
+==== ======== ========== ========= ========== ============= ========= ========== ==================
+VDD  signoff5 83.7       12.01     15.02      1676.2, 275.4 1         9.04       103.8
+VDD  signoff6 83.3       8.13      10.17      2662.6, 540.0 none      6.67       103.9
+VSS  signoff5 83.7       12.42     15.53      1693.7, 272.5 1         9.98       103.8
+VSS  signoff6 83.3       7.83      9.79       2679.5, 536.4 none      7.08       103.9
+==== ======== ========== ========= ========== ============= ========= ========== ==================
+
+.. figure:: ir_signoff6_vdd.png
+
+   VDD on signoff6, at 1.25 times the virus power, on the scale of the pictures above.
+
+.. figure:: ir_signoff6_vss.png
+
+   VSS on signoff6.
+
+Both pictures were drawn by ``scripts/ir_map.py`` from the report folder of signoff6
+(``build/own/ir``).
+
+The two solvers see the same grid. Both read the routed layout with the kit's sheet and via resistances
+(0.135 ohm per square on Metal1, 0.103 on Metal2 to Metal5, 0.021 on TopMetal1, 20 ohm a via up to
+Via4 and 4 ohm a TopVia1), and both feed each rail only at its five taps, a 6 um square of the tapped
+TopMetal1 strap. Their voltage files list the same 270,818 VDD and 270,806 VSS pins. They differ in the
+power that each instance draws:
+
+============== =============== ==============
+Group          Own report (mW) Sign-off (mW)
+============== =============== ==============
+sequential     42.9            58.4
+clock          19.2            25.0
+combinational  15.5            15.2
+macros         5.7             5.2
+total          83.3            103.9
+============== =============== ==============
+
+Sign-off takes each instance's power from its own analysis of the whole virus run with extracted
+parasitics. The report takes it from a window of two symbol beats (2,588 cycles) of the final netlist's
+activity, with wires estimated from the placement. The 20.6 mW between them lies in the registers and
+the clock network, and was not traced further. Compared pin by pin, the mean drop is nearly the same
+(VDD 4.29 mV in sign-off and 4.37 mV in the report, VSS 4.51 and 4.36 mV), but the report reads up to
+1.9 mV more round the lane bus on the centre line, where sign-off's pins drop 6.2 mV on VDD.
+Sign-off's worst pin lies 325 um further south, in the lane band above the southern bank row. This
+points to the report placing more of its smaller power on the lane bus than sign-off does. The
+report's power per instance is not written out, so this was not checked instance by instance. The report is the one held to the hot-spot definition, and it is the higher of
+the two at the worst pin, by 1.5 mV on VDD and 0.8 mV on VSS.
+
 Open
 ====
 
@@ -127,3 +200,5 @@ Open
 * Sign-off's ``grid`` and ``ir`` checks, and its ``slack`` and ``electrical`` result, on irgrid1.
 * The failing case of the macro pin check was run on a scratch layout (the fixed grid on irbase's
   placement), not by the whole ``make own-checks-faults`` on irgrid1.
+* The items above concern irgrid1. On the signed layout (signoff6) setup, the grid and the IR drop all
+  pass sign-off, and the reason for the 20.6 mW between the two power figures is still open.
