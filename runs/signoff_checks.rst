@@ -249,3 +249,62 @@ through all eight chains, the four-state reset, the memory BIST with good models
 bit, utilization (55.4% placed, without fill) and the IR report (12.01 mV on VDD and 12.42 mV on VSS
 at 83.7 mW, no hot spot). The floorplan and scan check passed on the routed database: eight chains of
 1,426 or 1,427 flops, no inversions, a centre gap of 400.5 um.
+
+Whole run of the signed-off RTL (signoff6)
+==========================================
+
+Signoff6 was ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of ``2d74393``, the RTL after
+the changes of *Closing the layout after the RTL changes* with the flow of its run m10. The flow rebuilt
+every stage from synthesis to the merged GDS, and the sign-off command then took 28 minutes, with the
+kit's extra DRC rules left out. Its verdict is::
+
+  PASS  slack        78 of 78 items passed, 334 s
+  PASS  corners      18 of 18 items passed, 336 s
+  PASS  ir           2 of 2 items passed, 1036 s
+  PASS  lvs          11 of 11 items passed, 1291 s
+  PASS  drc          3 of 3 items passed, 1353 s
+  PASS  mutants      2 of 2 items passed, 1446 s
+  PASS  rtl          7 of 7 items passed, 1654 s
+  SIGNOFF PASS sahand_eq: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+=================== ===================================================================================
+Check               Result
+=================== ===================================================================================
+slack               pass in all four modes and three corners: setup +0.026 ns, hold +0.097 ns
+clocks              pass: clock slew 60.2 ps at worst (at most 150), port registers within 0.395 ns of
+                    the mean arrival at the slow corner (at most 0.5)
+electrical          pass: worst capacitance 286.1 fF (at most 300), worst fanout 8 (at most 8)
+size                pass: 78,987 cells, buffers and ties aside (at most 96,000); 84,527 after synthesis
+power               103.9 mW on test=virus (internal 76.6, switching 27.3), typical corner
+ir                  pass: 6.67 mV on VDD, 7.08 mV on VSS (at most 19.2 mV, 1.6%)
+drc, lvs, antenna   pass: 0 markers of 590 rules, 0 opens, 0 shorts; the extra DRC rules left out
+equiv               pass: 11,558 of 11,558 registers proved equal to the synthesized netlist
+rtl                 pass: 11,819 of 11,863 registers' next states proved equal to the RTL; 44 rest on
+                    64 random runs of 20,000 cycles with no difference
+coverage            pass: 98.9% of lines, 97.6% of branches
+mutants             pass: 26 of 30 over all modules (at least 26), 16 of 20 in control logic (at least
+                    70%)
+goals               pass: 1,294 symbol cycles at one lane (at most 1,536), latency 32 cycles (at most 33)
+record              not compared: 16 figures written to ``runs/signoff.csv``, which holds this run's
+=================== ===================================================================================
+
+The figures line of the log reads::
+
+  figures: bench_symbol_cycles=1294 bench_lanes=1 bench_latency_cycles=32 synth_cells=84527
+  ... power_mw=103.91 period_ns=6.944 setup_slack_ns=0.025573 hold_slack_ns=0.09704
+  timed_endpoints=1.3269e+05 exceptions=13 excepted_endpoints=0 symbol_cycles_times_lanes=1294
+
+The project's own checks then passed on the final netlist and layout, all five (``own checks: 5
+passed, 0 failed``): the scan shift through all eight chains (2,954 shifts), the four-state reset, the
+memory BIST with good models and with a stuck-at bit, utilization (55.3% placed, without fill) and the
+IR report (8.13 mV on VDD and 7.83 mV on VSS at 83.3 mW, no hot spot). The floorplan and scan check
+passed on the routed database. Its line is not copied into the sign-off log, which shows only the
+command, and reads in ``build/flow/check_floorplan_routed.log``::
+
+  outline 4354.56 x 1088.64 um, placed utilization 55.3%, centre gap 400.5 um, chains 1444 1445 1445
+  1445 1444 1445 1445 1445, inversions 0 0 0 0 0 0 0 0
+  floorplan check passed
+
+Sign-off's notes name what it did not check: the inside of the SRAM macros in DRC and LVS, the kit's
+extra DRC rules and density, glitch power, and the scan outputs in equivalence, which compares only with
+``scan_en`` low. Shift mode was not searched for crossings.
