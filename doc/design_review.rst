@@ -175,12 +175,32 @@ planned 740, 756 with the RLS handover, and leaves 12 cycles of slack. Both sche
 accesses: the rank-one updates of A, B, Q and beta read and write a word
 every cycle, and the passes that could overlap meet in a bank.
 
-R6 is met by a step of the clock tree script. The tree builder alone left
-the eastern banks between 0.05 ns behind and 0.31 ns ahead of the
-registers at the slow corner. Each macro clock pin under 0.6 ns ahead is
-now fed by a buffer of its own from an earlier tree net, and after routing
-every macro clock pin is 0.75 to 1.06 ns ahead of the registers' mean
-(signoff5). Hold repair at the clock tree added 701 buffers.
+R6 is met by a step of the clock tree script. Each macro clock pin under
+0.6 ns ahead of the registers at the slow corner is fed by a buffer of its
+own from an earlier tree net. On the signed layout (signoff6) the tree
+builder left eight pins between 0.09 and 0.56 ns ahead, and the step moved
+all eight. After routing and repair the registers' mean arrival is 2.342 ns
+at the slow corner (repair stage's own extraction), and the macro clock pins
+are 0.50 to 1.29 ns ahead of it:
+
+============================== ==================
+Macro clock pins               Ahead of the mean
+============================== ==================
+alignment buffers, A and B     0.79 to 1.29 ns
+state banks 0 and 1            0.50 and 0.60 ns
+state banks 2 to 7             0.77 to 1.03 ns
+============================== ==================
+
+Banks 0 and 1 end below the step's 0.6 ns and below the 0.75 ns that the
+latest macro pin had in signoff5. Bank 1 was not moved, so it was at least
+0.6 ns ahead when the step ran, and bank 0 was moved from 0.09 ns. Their
+final leads come from the later stages and the routed wires, which the step
+does not see. Hold is met there without the planned lead:
+sign-off's worst hold slack over every pin, macro inputs included, is
++0.280 ns at the slow corner and +0.097 ns at the fast one (signoff6). Hold
+repair at the clock tree added 591 buffers and resized 83 cells, and the
+repair stage after routing added 51 more buffers (signoff6; 701 at the clock
+tree in signoff5).
 
 R10 is closed by correcting the plan. The first synthesis gave 124,456
 cells at two lanes, nearly four times the estimate of 32,000 and over the
