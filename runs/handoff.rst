@@ -1,11 +1,13 @@
-===========================
-Hand-off views of signoff5
-===========================
+==============
+Hand-off views
+==============
 
-``make handoff`` was run on a copy of the routed database of signoff5 (layout of ``eb312a1``), whose
-routed DEF, GDS and synthesized netlist have the checksums that signoff5 recorded. It writes every
-view, the timing of each mode at three corners, the IR report and the netlist simulations, in about
-five minutes on two threads.
+``make handoff`` writes every view of the block, the timing of each mode at three corners, the IR
+report and the netlist simulations from the routed database that a sign-off run judged. It stops
+unless the routed DEF, the GDS and the synthesized netlist have the checksums that the run recorded.
+It was first run on a copy of the routed database of signoff5 (layout of ``eb312a1``), in about five
+minutes on two threads, where the extraction and cell library below were chosen. It was then run on
+the signed-off database of signoff6.
 
 Parasitics and cell library
 ===========================
@@ -35,8 +37,8 @@ final DEF, and scales the nominal capacitance by 1.12 at the slow corner and 0.8
 the SPEF's capacitance unit. Its three SPEF files are the same as signoff5's apart from the date line.
 The timing sessions read the platform's standard-cell Liberty and the kit's macro views.
 
-Result
-======
+Result on signoff5
+==================
 
 ============ ============================= ===============================
 Corner       Setup, hand-off (sign-off)    Hold, hand-off (sign-off)
@@ -56,8 +58,91 @@ BIST simulation passed with good models and failed, as it must, with one stuck-a
 read 12.01 mV on VDD and 12.42 mV on VSS at 83.7 mW, with no hot spot. The manifest was seen to stop
 the target on a truncated DEF, on a missing timing report and on a summary line it could not read.
 
+Hand-off of signoff6
+====================
+
+The hand-off was built in the clean checkout of ``2d74393`` that signoff6 ran in, on four threads::
+
+  make handoff THREADS=4 SIGNOFF_RUN=signoff6 SIGNOFF_REPORT=/var/cache/sahand_eq/signoff6/report.json
+
+The run name and report were given on the command line because the Makefile's defaults still name
+signoff5 and the report under ``build/signoff``. The target took 5 minutes and ended with status 0.
+Its manifest opens with::
+
+  Hand-off of sahand_eq
+  commit 2d743936649939987d0aed6592c0704932fd1459 with uncommitted changes
+  sign-off run signoff6, verdict PASS, signoff 1.6d, report /var/cache/sahand_eq/signoff6/report.json
+    build/flow/final.def sha256 f58b3fea03dd543e..., as sign-off read it
+    build/flow/final.gds sha256 d57d826a07665d49..., as sign-off read it
+    build/flow/synth.v sha256 d01bce5991e782fd..., as sign-off read it
+
+The uncommitted change is ``runs/signoff.csv``, which signoff6's ``--record`` rewrote in that
+checkout. The manifest then lists the 31 files of the hand-off with their sizes and checksums. Every
+file was opened and checked:
+
+=============================== ======================================================================
+File                            Content as read
+=============================== ======================================================================
+``sahand_eq.gds``               the same bytes as ``build/flow/final.gds``
+``sahand_eq.lef``               4,354.56 x 1,088.64 um, 234 signal pins and the two supply pins,
+                                obstructions on Metal1 to TopMetal1 over the outline, nothing on
+                                TopMetal2
+``sahand_eq.v``                 routed netlist, no fill cell
+``sahand_eq.slow.lib``,         234 pins, 464 timing groups each, with setup, hold and
+``sahand_eq.fast.lib``          clock-to-output arcs
+``sahand_eq.CORNER.spef``       the same as signoff6's SPEF of each corner apart from the date line
+``sahand_eq.MODE.sdc``          the four modes, with their case analysis
+``timing/MODE.CORNER.rpt``      twelve summaries, no failing endpoint of any check
+``ir/``                         8.13 mV on VDD and 7.83 mV on VSS at 83.3 mW, no hot spot, the same
+                                bytes as the own check of signoff6
+``sim/scan``                    ``SCAN PASS 8 chains, 2954 shifts``, chains of 1,444 and 1,445
+``sim/mbist``                   ``mbist_done`` after edge 4,614 with ``mbist_fail`` low, and high with
+                                a stuck-at bit in state bank 5
+=============================== ======================================================================
+
+The supply pins of the abstract differ from those that the integration notes gave for signoff5 (16
+Metal1 pins of each rail on the east edge). Besides the 39 TopMetal1 straps of each
+rail, it lists the Metal1 row rails where they meet the west and east edges (144 and 123 VDD pins, 145
+and 124 VSS pins) and 34 Metal5 pins of each rail on the east edge, where the Metal5 mesh ends. All
+are fed from the block's own grid and need no connection.
+
+Timing, worst slack in ns, hand-off against signoff6:
+
+======== ======== ========= ========= ======== =========
+Mode     Corner   Setup     Sign-off  Hold     Sign-off
+======== ======== ========= ========= ======== =========
+func     slow     +0.023    +0.026    +0.280   +0.280
+func     typical  +1.478    +1.477    +0.186   +0.186
+func     fast     +2.080    +2.079    +0.097   +0.097
+shift    slow     +28.342   +28.341   +0.280   +0.280
+shift    typical  +31.419   +31.419   +0.186   +0.186
+shift    fast     +33.099   +33.098   +0.097   +0.097
+capture  slow     +0.023    +0.026    +0.280   +0.280
+capture  typical  +1.696    +1.717    +0.186   +0.186
+capture  fast     +2.225    +2.286    +0.097   +0.097
+mbist    slow     +0.023    +0.026    +0.280   +0.280
+mbist    typical  +1.478    +1.477    +0.186   +0.186
+mbist    fast     +2.080    +2.079    +0.097   +0.097
+======== ======== ========= ========= ======== =========
+
+Hold agrees in every mode and corner. The worst setup path at the slow corner is the one that sign-off
+reports (``u_eq_core.u_scalar.read_a_select[0]`` to ``operand_a[17]``), 0.003 ns worse in the hand-off.
+That difference was not traced. In capture mode at the typical and fast corners the worst path runs
+from the ``mbist_fail`` register to its pin, whose budget counts from a register near the mean clock
+arrival that each timing session picks for itself. At the fast corner sign-off picked
+``u_config_parser.u_queue.entries[91]``, arriving at 1.179 ns, and the hand-off
+``u_eq_core.u_scalar.operand_b[2]``, arriving at 1.066 ns with 0.053 ns of reconvergence pessimism
+given back. The required time is therefore 0.060 ns earlier in the hand-off, which is the difference
+seen. The same cause is likely at the typical corner, where it was not traced.
+
+Nothing failed. Note that the target also rewrites the project's own IR report in ``build/own/ir``
+and the activity in ``build/netlist``, outside the hand-off folder. Both came out byte for byte the
+same as those of signoff6's own checks.
+
 Not done
 ========
 
 The views were not read by a chip-level flow, and the Liberty models were not compared with flat
 timing, because there is no chip database. The flow's own stages still time with the kit's Liberty.
+The hand-off timing sessions pick their own reference register for the port budgets, so the SDC
+files name ``operand_a[27]`` while sign-off's slow-corner session used ``u_eq_core.u_scalar.scalar[79]``.

@@ -126,13 +126,15 @@ Records
 * *Routing of the full RTL*: the shorts at the south pins, and run1b, routed after the fix.
 * *Sign-off checks on the routed layout*: each check group's result on run1b and run1c, the first
   whole run (``make signoff``, signoff1), the whole run of the rebuilt two-lane layout (signoff2) and
-  the whole runs of the frozen one-lane RTL (signoff3 to signoff5).
+  the whole runs of the frozen one-lane RTL (signoff3 to signoff5) and the whole run of the signed-off
+  RTL (signoff6).
 * *Closing the one-lane layout*: run4a to run4n and signoff3 to signoff5, from the one-lane RTL's first layout to
   setup met at sign-off, with the cause and fix of each step.
-* *Hand-off views of signoff5*: the extraction and cell library that make the hand-off timing agree
-  with sign-off, and the views' results.
+* *Hand-off views*: the extraction and cell library that make the hand-off timing agree with sign-off,
+  and the views' results on signoff5 and on the signed-off database of signoff6.
 * *IR drop of the frozen one-lane layout*: the macro supply pins off the grid, the hot spots of
-  signoff5 and irgrid1 with the drop maps of both rails, and irgrid1's timing.
+  signoff5 and irgrid1 with the drop maps of both rails, irgrid1's timing, and the drop on the signed
+  layout (signoff6) beside sign-off's.
 * *Closing the layout after the RTL changes*: m1 to m10, from the restoring rescue and the S5 fix to
   setup met at sign-off, with the cause and fix of each step.
 
