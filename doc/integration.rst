@@ -9,12 +9,14 @@ symbol and status beats to the decoder on its south edge. Clock, reset, scan
 and memory BIST pins stand on its west end. The block is one flat layout in
 IHP SG13G2 with twelve SRAM macros, clocked at 144 MHz from one clock.
 
-The figures in these notes come from the last whole sign-off run, signoff5
-(layout of ``eb312a1``, RTL frozen at ``bfcf651``), and from the hand-off
-views that ``make handoff`` built from the same routed database. The block is
-not signed off: signoff5 ends in ``SIGNOFF OPEN`` with the mutants check
-open, and the open items stand in the pending list of the sign-off
-configuration.
+The block is signed off. The figures in these notes come from the whole
+sign-off run signoff6, ``make signoff`` from a clean checkout of ``2d74393``
+(RTL and layout scripts of the same commit), and from the hand-off views that
+``make handoff`` built from the same routed database. Signoff6 ends in
+``SIGNOFF PASS`` with 29 checks passed, and the project's own checks (five of
+five) and the floorplan check pass on the same layout. Two functional items
+stay in the pending list of the sign-off configuration, and what was not
+checked is listed at the end.
 
 Outline and placement
 =====================
@@ -27,7 +29,7 @@ Die and core                 the same rectangle; the block has no ring
 Rows                         288 rows of 3.78 um, sites of 0.48 um
 Orientation                  R0, as delivered: the long edges face north
                              (down-converter) and south (decoder)
-Utilization after routing    55.4% without fill (signoff5)
+Utilization after routing    55.3% without fill (signoff6)
 ============================ ==============================================
 
 The block must be placed unrotated and unmirrored, because its branch pins
@@ -38,7 +40,7 @@ Views
 =====
 
 ``make handoff`` writes every view into ``build/handoff`` from the routed
-database that signoff5 read, and stops unless the routed DEF, the GDS and the
+database that signoff6 read, and stops unless the routed DEF, the GDS and the
 synthesized netlist are the files that sign-off read.
 
 ======================================= ==================================================
@@ -75,22 +77,22 @@ Pins
 
 Every signal pin is a Metal2 pin on the north or south edge or a Metal3 pin
 on the west edge, 0.20 um wide and reaching 0.72 um into the block. The groups below give the span along their
-edge, measured from the die's south-west corner (routed DEF of signoff5).
+edge, measured from the die's south-west corner (routed DEF of signoff6).
 
 ===================================== ====== ===== ====== ========================
 Ports                                 Dir    Side  Layer  Span (um)
 ===================================== ====== ===== ====== ========================
 ``br0_*`` (38 pins)                   in/out north Metal2 x 320.16 to 374.88
-``br1_*`` (36 pins)                   in/out north Metal2 x 1,409.76 to 1,463.52
+``br1_*`` (36 pins)                   in/out north Metal2 x 1,429.92 to 1,463.52
 ``br2_*`` (36 pins)                   in/out north Metal2 x 2,518.56 to 2,552.16
 ``br3_*`` (36 pins)                   in/out north Metal2 x 3,562.08 to 3,640.80
 ``out_tdata``, ``out_tvalid``         out    south Metal2 x 2,007.84 to 2,088.48
 ``scan_in[4:7]``                      in     west  Metal3 y 2.10 to 4.62
-``scan_en``, ``clk``, ``rst_n``,      in     west  Metal3 y 438.90 to 532.98
-``test_mode``
-``mbist_fail``, ``mbist_en``,         in/out west  Metal3 y 762.30 to 797.58
-``mbist_done``
-``scan_out[0:7]``                     out    west  Metal3 y 931.98 to 939.54
+``scan_en``, ``rst_n``,               in     west  Metal3 y 456.54 to 549.78
+``test_mode``, ``clk``
+``mbist_fail``, ``mbist_done``,       in/out west  Metal3 y 572.46 to 610.26
+``mbist_en``
+``scan_out[0:7]``                     out    west  Metal3 y 933.66 to 943.74
 ``scan_in[0:3]``                      in     west  Metal3 y 1,080.66 to 1,083.18
 ===================================== ====== ===== ====== ========================
 
@@ -115,7 +117,10 @@ Item       Value
 ========== ================================================================
 VDD strap  6.0 um wide, centred at x = k W / 40 = 108.86 k um, k = 1 to 39
 VSS strap  6.0 um wide, 9.0 um east of the VDD strap of its pair
-Lower grid Metal1 rails on every row, Metal5 straps over the macros only
+Metal5     a VDD and a VSS strap, 2.0 um wide, every 16 rows (60.48 um)
+           over the whole outline, joined to every TopMetal1 strap of
+           their net; straps at a 12 um pitch over the macros
+Metal1     rails on every row
 ========== ================================================================
 
 Supply taps
@@ -151,18 +156,20 @@ Power and current
 ================================= =========== ================================
 Figure                            Value       Run
 ================================= =========== ================================
-power, power-virus workload       103.8 mW    signoff5, ``+test=virus``,
+power, power-virus workload       103.9 mW    signoff6, ``+test=virus``,
                                               typical corner
-  internal                        75.3 mW     signoff5
-  switching                       28.4 mW     signoff5
-  leakage                         0.02 mW     signoff5
-  of which clock network          23.2 mW     signoff5
-  of which macros                 5.4 mW      signoff5
-current per rail at 1.2 V         86.5 mA     from the power above
+  internal                        76.6 mW     signoff6
+  switching                       27.3 mW     signoff6
+  leakage                         0.02 mW     signoff6
+  of which clock network          25.0 mW     signoff6
+  of which macros                 5.2 mW      signoff6
+current per rail at 1.2 V         86.6 mA     from the power above
 current per rail at 1.25 x        108 mA      from the power above
 mean current per tap at 1.25 x    21.6 mA     from the power above
-static IR drop, VDD and VSS       9.04 and    signoff5, at the virus power
-                                  9.98 mV
+static IR drop, VDD and VSS       6.67 and    signoff6, at the virus power
+                                  7.08 mV
+static IR drop, own report        8.13 and    signoff6, at 83.3 mW, no hot
+                                  7.83 mV     spot
 ================================= =========== ================================
 
 The virus workload is the testbench run ``+test=virus``: input always valid,
@@ -171,21 +178,24 @@ full-scale random samples on every branch, rescue disabled, one symbol every
 the input is paced at one symbol every 1,536 cycles and the samples are
 channel signals. Sign-off measures only the virus workload, so the power in
 functional use was estimated with the project's own power analysis (``make
-ir-analysis``) on two activity windows of the final netlist, each from symbol
-beat 20 to beat 22:
+ir-analysis``) on two activity windows of the signoff6 netlist, each from
+symbol beat 20 to beat 22 (2,588 cycles of the virus run, 3,072 of the paced
+one):
 
 =================================== ========== =========================
 Workload                            Own        Scaled to sign-off
                                     analysis
 =================================== ========== =========================
-``+test=virus``                     83.7 mW    103.8 mW (measured)
-``+test=paced`` (functional use)    78.2 mW    97 mW (estimate)
+``+test=virus``                     83.3 mW    103.9 mW (measured)
+``+test=paced`` (functional use)    80.9 mW    101 mW (estimate)
 =================================== ========== =========================
 
-The own analysis reads the virus workload 19% below sign-off, so the paced
+The own analysis reads the virus workload 20% below sign-off, so the paced
 figure is scaled by the same ratio. The registers and the clock network take
-73% of the power in both windows, most of it drawn at every clock edge, so
-pacing the input saves only 7%.
+75% of the power in both windows, most of it drawn at every clock edge, so
+pacing the input saves only 3%. The paced window was made by hand, by
+running the activity step of ``scripts/netlist_sim.sh`` with ``+test=paced``
+in place of ``+test=virus``.
 
 The specification allows 24 mV of static drop at 1.25 times the virus power,
 19.2 mV at the virus power, counted from the taps. The drop in the chip's own
@@ -212,12 +222,17 @@ block starts at the ``clk`` pin:
 =================================== ========= ========= ========= ========
 Figure                              Slow      Typical   Fast      Run
 =================================== ========= ========= ========= ========
-mean clock arrival at registers     2.180 ns  1.427 ns  0.990 ns  signoff5
-worst setup slack, every mode       +0.043 ns +2.094 ns +2.511 ns signoff5
-worst hold slack, every mode        +0.241 ns +0.141 ns +0.080 ns signoff5
+mean clock arrival at registers     2.441 ns  1.600 ns  1.123 ns  signoff6
+worst setup slack, every mode       +0.026 ns +1.477 ns +2.079 ns signoff6
+worst hold slack, every mode        +0.280 ns +0.186 ns +0.097 ns signoff6
 =================================== ========= ========= ========= ========
 
-The skew between the registers' clock arrivals is 0.293 ns (signoff5).
+The 11,558 register clock pins are reached between 2.163 and 2.992 ns at
+the slow corner, a spread of 0.829 ns (0.612 ns typical, 0.476 ns fast), and
+every port register lies within 0.395 ns of the mean arrival at the slow
+corner (signoff6). The SRAM clock pins are clocked early on purpose, 0.50 to
+1.29 ns ahead of the registers' mean at the slow corner in the repair
+stage's own timing of the signoff6 layout.
 
 Port budgets
 ============
@@ -294,9 +309,11 @@ Index Register      Access Use
 ===== ============= ====== ================================================
 
 The defaults, the field layouts and the order of actions are defined in
-*Sahand-EQ interface*, sections Configuration packets and Registers. Note
-that a packet of more than eight actions sent between the two samples of a
-symbol stops the block until a reset.
+*Sahand-EQ interface*, sections Configuration packets and Registers. A
+packet of any length can be sent at any point of the stream, because
+``br0_tready`` falls while the action queue is full. The latency limit holds
+only while the actions of each symbol stay within the budget given in
+*Sahand-EQ equalizer specification*, section Latency.
 
 Memory BIST
 ===========
@@ -331,20 +348,20 @@ opens every clock gate.
 ===== ====== ============
 Chain Length Last flop
 ===== ====== ============
-0     1,426  sequencer
-1     1,427  sequencer
-2     1,426  sequencer
-3     1,427  sequencer
-4     1,427  sequencer
-5     1,426  action queue
-6     1,427  branch 0
-7     1,427  branch 0
+0     1,444  scalar unit
+1     1,445  scalar unit
+2     1,445  reciprocal
+3     1,445  reciprocal
+4     1,444  reciprocal
+5     1,445  reciprocal
+6     1,445  branch 0
+7     1,445  scalar unit
 ===== ====== ============
 
-The lengths are those of the scan stitching step of the signoff5 layout, 11,413
+The lengths are those of the scan stitching step of the signoff6 layout, 11,558
 flops in all. Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. The
 shift simulation of ``sahand_eq.v`` in the hand-off passes through all eight
-chains (2,918 shifts) with no mismatch or unknown value. No test patterns
+chains (2,954 shifts) with no mismatch or unknown value. No test patterns
 are delivered, and no fault coverage was computed.
 
 Antennas and keep-outs
@@ -358,55 +375,76 @@ Metal3 at the west edge.
 Every signal pin of the abstract carries its antenna data (gate area,
 diffusion area and the partial metal areas inside the block). The chip's
 router must take them into account on the nets that it joins to the pins.
-Inside the block sign-off's antenna check passes in signoff5.
+Inside the block sign-off's antenna check passes in signoff6.
 
-The drawn layout reaches beyond the outline. In the GDS of signoff5 the
+The drawn layout reaches beyond the outline. In the GDS of signoff6 the
 TopMetal1 straps end up to 0.63 um past the north and south edges, the Metal1
 rails 0.22 um past them, and the wells and implants of the row ends 0.24 um
 past the west and east edges. The abstract's obstructions and TopMetal1
 supply pins reach the same 0.63 um to the north and south. A neighbour must
-keep the kit's spacing from these shapes, not from the outline. The abstract
-also lists 16 short Metal1 pins of each rail on the east edge (y 691 to
-752 um), where row rails end. They are fed from the block's own grid and need
-no connection.
+keep the kit's spacing from these shapes, not from the outline. Besides the
+TopMetal1 straps, the abstract lists short supply pins where the grid meets
+the west and east edges: the Metal1 row rails (144 VDD and 145 VSS pins on
+the west edge, 123 and 124 on the east edge) and the ends of the Metal5 mesh
+(34 of each rail on the east edge). They are fed from the block's own grid
+and need no connection.
 
 Timing of the hand-off views
 ============================
 
-The hand-off reports agree with sign-off at the slow and fast corners to
-within 0.001 ns. At the typical corner the worst setup path, from the
-``mbist_fail`` register to its pin, reads 2.059 ns against sign-off's
-2.094 ns; the cause was not found.
+The hand-off reports agree with sign-off in hold everywhere and in setup to
+within 0.003 ns, except in capture mode at the typical and fast corners.
+There the worst path runs from the ``mbist_fail`` register to its pin, whose
+budget counts from a register near the mean clock arrival that each timing
+session picks for itself. The hand-off's reference register arrives earlier
+than sign-off's, so the hand-off reads that path 0.021 and 0.061 ns worse.
 
 ======== ======== ========= ========= ======== =========
 Mode     Corner   Setup     Sign-off  Hold     Sign-off
 ======== ======== ========= ========= ======== =========
-func     slow     +0.044    +0.043    +0.241   +0.241
-func     typical  +2.059    +2.094    +0.141   +0.141
-func     fast     +2.511    +2.511    +0.080   +0.080
-shift    slow     +33.100   +33.099   +0.241   +0.241
-capture  slow     +0.044    +0.043    +0.241   +0.241
-mbist    slow     +0.044    +0.043    +0.241   +0.241
+func     slow     +0.023    +0.026    +0.280   +0.280
+func     typical  +1.478    +1.477    +0.186   +0.186
+func     fast     +2.080    +2.079    +0.097   +0.097
+shift    slow     +28.342   +28.341   +0.280   +0.280
+capture  slow     +0.023    +0.026    +0.280   +0.280
+capture  typical  +1.696    +1.717    +0.186   +0.186
+capture  fast     +2.225    +2.286    +0.097   +0.097
+mbist    slow     +0.023    +0.026    +0.280   +0.280
 ======== ======== ========= ========= ======== =========
+
+The other modes and corners are in *Hand-off views*, section Hand-off of
+signoff6.
 
 Not checked
 ===========
 
-* The kit's extra DRC rules were not run on the final layout. They found
-  nothing on the two-lane layout of the same flow (signoff2).
+* The kit's extra DRC rules and the density rules were not run on the final
+  layout. The extra rules found nothing on the two-lane layout of the same
+  flow (signoff2).
+* DRC and LVS treat the SRAM macros as black boxes, the kit's own.
 * The stricter antenna deck, which also counts drivers joined only by a
   higher metal, was not run on the GDS.
+* Equivalence compares with ``scan_en`` low only, and not the scan outputs.
+  Against the RTL, 44 of 11,863 register compare points rest on 64 random
+  runs of 20,000 cycles instead of a proof.
 * The abstract and the timing models were not checked against flat timing,
   since no chip database exists. They are not read by sign-off.
 * The chip's TopMetal2 straps and taps were not analysed for IR drop or
   current density. Sign-off does not judge current density inside the block.
 * The fast views of the macros are characterised at -55 C, not -40 C.
-* The block's own IR report reads 83.7 mW for the virus workload against
-  sign-off's 103.8 mW, and 12.0 and 12.4 mV of drop. The difference between
-  the two power figures was not traced, and the power in functional use is
-  an estimate scaled by it.
+* Sign-off's power leaves out glitch power, since its activity comes from a
+  run without cell delays.
+* The block's own IR report reads 83.3 mW for the virus workload against
+  sign-off's 103.9 mW. The difference lies in the registers (42.9 against
+  58.4 mW) and the clock network (19.2 against 25.0 mW) and was not traced
+  further, and the power in functional use is an estimate scaled by it.
 * No scan test patterns or fault coverage exist.
-* The open items of sign-off remain: the mutants check, the drift of the
-  recursion out of the rescue range after about 800 symbols, the start from
-  default weights and the packet of more than eight actions between the two
-  samples of a symbol.
+* The memory BIST simulations arm one stuck cell a macro, in a fixed bit. A
+  mutant that removes the compare of one byte of branch 1's buffer survived
+  (*Sahand-EQ top-level testbench*, section Mutants), so a BIST compare of
+  each byte is not shown to work.
+* The pending list of the sign-off configuration holds two functional items:
+  the adaptation after a rescue, with which one 16-QAM case reads 1.13 dB
+  above a direct RLS in its worst block at 25 dB SNR (``rescue-drift``), and
+  the start from default weights, which can settle on a wrong solution and
+  which the start-up procedure above avoids (``startup``).
