@@ -6,91 +6,101 @@ the digital down-converter, filters them jointly with a decision-feedback
 equalizer of 40 complex coefficients, adapts every coefficient each symbol
 with a multichannel fast transversal RLS engine, and sends soft symbols,
 decisions and status to the decoder. It is one flat block in IHP SG13G2 at
-144 MHz with twelve SRAM macros.
+144 MHz with twelve SRAM macros and one MAC lane.
 
-![Placed layout](runs/placed.png)
+![Routed layout](runs/routed.png)
 
-The block is **not signed off**. The last whole sign-off run (signoff5,
-`make signoff` on the routed layout of `eb312a1`) ends in `SIGNOFF OPEN`:
-28 checks pass, and the mutants check, on the pending list, is open. Every
-open item stands in `signoff/pending` with its figure.
+The block is **signed off**. The whole sign-off run signoff6, `make signoff
+SIGNOFF_FLAGS=--record` from a clean checkout of `2d74393`, ends in
+`SIGNOFF PASS` with 29 checks passed, and the project's own scan shift,
+four-state reset, memory BIST, utilization and IR checks and the floorplan
+check pass on the same routed database. Release 1.0 is `2d74393`; the
+release run is recorded below.
 
-The RTL is frozen at `bfcf651`. Later RTL changes need a reason from a
-report, a review or a failing test. The outline is fixed at 4,354.56 x
-1,088.64 um (4.74 mm2), derived at 52% starting utilization from the
-synthesis of the one-lane RTL; the frozen design starts at 51.2%.
+The RTL was frozen at `bfcf651`. Every later RTL change names its reason
+from a report, a review finding or a failing test: the restoring rescue, the
+configuration actions between the two samples of a symbol (design review
+S5), reset-gated assertions, the scalar unit's registered products and the
+memory BIST compare registers. The outline is fixed at 4,354.56 x 1,088.64
+um (4.74 mm2), derived at 52% starting utilization from the one-lane
+synthesis.
 
 ## Targets and results
 
-Figures come from the whole sign-off run signoff5 (`make signoff`, layout
-and sources at `eb312a1`, frozen RTL `bfcf651`) unless the row says
-otherwise.
+Figures come from signoff6 (sign-off and the own checks on the layout built
+from `2d74393`) unless the row says otherwise.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Clock | 144 MHz (6.944 ns) at 1.08 V, 125 C, 5% OCV, 0.2 ns setup uncertainty | setup met in func, capture, mbist and shift, worst slack +0.043 ns | signoff5 |
-| Hold | 0.05 ns uncertainty, slow and fast corners | met, worst slack +0.080 ns | signoff5 |
-| Macro clocks | about 0.8 ns ahead of the registers (design review R6) | 0.75 to 1.06 ns ahead after routing | `build/flow/12_eco.clocks.rpt`, signoff5 layout |
-| Throughput | `symbol_cycles * lanes` at most 1536 | 1294 x 1 = 1294 | bench `+test=virus`, signoff5 |
-| Latency | at most 33 cycles, last sample to decision | 32 paced, 32 with a symbol 230 cycles late | bench `+test=paced`, `+test=late_config`, signoff5 |
-| Symbol schedule | 1,400 cycles planned at one lane, inside the 1,536-cycle slot | 1,292-cycle program, 242 cycles of slack | `python3 model/selftest.py`, `bfcf651` |
-| Lane count | the one nearer 32,000 cells at the first synthesis | one lane (100,448 cells against 124,456 at two) | run1, first synthesis |
-| Size | 82,459 cells planned from the one-lane synthesis (32,000 first estimate); sign-off at most 96,000 without buffers and ties | 82,447 cells without macros, 76,739 without buffers and ties; size check passes | signoff5 |
-| Outline | 4:1 at 52% starting utilization | 4,354.56 x 1,088.64 um, 51.2% at the frozen RTL; 55.4% after routing | signoff5 layout |
-| Layers | Metal1 to Metal5 signals, Metal5 and TopMetal1 grid | held by `scripts/check_floorplan.tcl` | `make ci`, `make signoff` |
-| Power | virus workload, typical corner | 103.8 mW | signoff5 |
-| IR drop | 24 mV at 1.25 x virus power (19.2 mV at 1 x) | 9.04 mV on VDD, 9.98 mV on VSS at 1 x; own report 12.0 and 12.4 mV (15.0 and 15.5 mV at 1.25 x), no hot spot | signoff5, `make own-checks` |
-| Clock slew | 150 ps at register clock pins | within the limit on every pin | signoff5 |
-| DRC, LVS, antennas | clean | clean (the kit's extra DRC rules left out, as at a release) | signoff5 |
-| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | 98.7% and 97.4%; 24 of 30 and 16 of 20 | signoff5 |
-| Own checks | scan shift, four-state reset, memory BIST, utilization, IR | all five pass on the final netlist and layout | `make signoff` after signoff5 |
-| Sign-off | `SIGNOFF PASS` | `SIGNOFF OPEN` (28 passed, mutants open) | signoff5 |
+| Clock | 144 MHz (6.944 ns) at 1.08 V, 125 C, 5% OCV, 0.2 ns setup uncertainty | setup met in func, capture, mbist and shift at every corner, worst +0.026 ns | signoff6 |
+| Hold | 0.05 ns uncertainty, slow and fast corners | met, worst +0.097 ns (fast corner) | signoff6 |
+| Macro clocks | about 0.8 ns ahead of the registers (design review R6) | 0.50 to 1.29 ns ahead after routing | `build/flow/12_eco.clocks.rpt` of signoff6 |
+| Throughput | `symbol_cycles * lanes` at most 1536 | 1294 x 1 = 1294 | bench `+test=virus`, signoff6 |
+| Latency | at most 33 cycles, last sample to decision | 32 in every paced run, 32 with a symbol 230 cycles late | bench, signoff6 |
+| Symbol schedule | inside the 1,536-cycle slot at one lane | 1,292-cycle program, 242 cycles of slack | `python3 model/selftest.py`, `2d74393` |
+| Size | about 32,000 cells estimated, now planned at 84,539 from the one-lane synthesis (R10); sign-off at most 96,000 without buffers and ties | 84,527 cells after synthesis, 78,987 without buffers and ties | signoff6 |
+| Outline | 4:1 at 52% starting utilization; die 4,740,000 to 4,741,000 um2 | 4,354.56 x 1,088.64 um, 4,740,548 um2; 55.3% after routing | signoff6 |
+| Layers | Metal1 to Metal5 signals, Metal5 and TopMetal1 grid | held by `scripts/check_floorplan.tcl` | signoff6 |
+| Power | virus workload, typical corner | 103.9 mW (clock network 25.0 mW, macros 5.2 mW) | signoff6 |
+| IR drop | 24 mV at 1.25 x virus power (19.2 mV at 1 x) | 6.67 mV on VDD, 7.08 mV on VSS at 1 x; own report 8.13 and 7.83 mV (10.2 and 9.8 mV at 1.25 x), no hot spot, 36 of 36 macro supply pins on the grid | signoff6 |
+| Clock slew | 150 ps at register clock pins | 60 ps | signoff6 |
+| DRC, LVS, antennas | clean | clean (590 rules; the kit's extra rules left out, as a release does above 10,000 cells) | signoff6 |
+| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | 98.9% and 97.6%; 26 of 30 and 16 of 20 | signoff6 |
+| Own checks | scan shift, four-state reset, memory BIST, utilization, IR | all five pass on the final netlist and layout | signoff6 |
+| Sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 29 passed, 5 not applicable | signoff6 |
 
 ## What is closed and what is open
 
 Closed:
 
-* The specification, the interface and the review table. The planned size
-  is that of the one-lane synthesis, 82,459 cells, counted by unit with
-  `scripts/count_cells.py` (design review R10).
-* A bit-exact reference model, its schedule checker, the one-lane program
-  (1,292 of 1,536 cycles) that the RTL runs, and the two-lane program (754
-  of 768 cycles), which the model keeps and checks.
-* The whole RTL at full size and one lane: four branches, 40 complex
-  coefficients, one lane of two MAC units, the reciprocal and scalar units,
-  the sequencer, memory BIST and twelve SRAMs. It is frozen at `bfcf651`.
-* The top-level testbench: all eleven runs pass on the RTL in Verilator and
-  on the synthesized and final netlists, every beat compared to the model.
-  Coverage and mutants run in CI.
+* The specification, the interface, the design review with the review of
+  the restoring rescue and the action tags, the integration notes, and the
+  planned size from the one-lane synthesis (design review R10).
+* A bit-exact reference model, its schedule checker and the one-lane
+  program that the RTL runs; the two-lane program is kept and checked by the
+  model only.
+* The RTL at full size and one lane, and the top-level testbench: twelve runs
+  pass on the RTL and on the synthesized and final netlists, every beat
+  compared to the model, with memory BIST stuck cells in each of the twelve
+  SRAMs, bank-enable counts and a power-virus run that checks its own
+  workload.
 * Constraints for the four modes, the flow from synthesis to a routed and
-  repaired layout and GDS, the hand-off views (`make handoff`), and CI
-  (`make ci`, 5 of 5 steps passed on a clean clone of `eb312a1` in 9 min 35 s).
-* The project's own scan shift, four-state reset and memory BIST
-  simulations of the final netlist, its utilization check and the per-rail
-  IR report with hot spots (`tests/netlist/README.rst`).
-* Setup and hold in every mode at the slow, typical and fast corners with
-  extracted parasitics and 5% OCV, electrical limits, port budgets, power,
-  IR, DRC, LVS, antennas, routing, the grid, equivalence, crossings and the
-  bench on RTL and netlists all pass in the sign-off command (signoff5).
+  repaired layout and GDS, the hand-off views (`make handoff`, run on
+  signoff6's database, *Hand-off views*), and CI (`make ci`, 5 of 5 steps
+  passed on a clean clone of `da2a23f` in 11 min 36 s).
+* The whole sign-off (signoff6) and the project's own checks on the same
+  routed database, from a clean checkout in 34 minutes.
+* The Metal5 mesh over the rows and the macro grid without a halo: every
+  macro supply pin is on the grid, and the two hot spots of the frozen layout
+  (12.0 and 12.4 mV) are gone (*IR drop of the frozen one-lane layout*).
 
-Since signoff5 the testbench catches 26 of 30 mutants over all modules and
-16 of 20 in control logic (the sign-off command's design, bench, coverage and
-mutants checks at `99ccb86`), so mutants left the pending list. The whole
-sign-off has not been run again since.
+Open, with their figures in `signoff/pending` (project items, outside the
+sign-off command's checks):
 
-Open, each with its figure in `signoff/pending`:
-
-* The adaptation drifts out of the rescue range after about 800 symbols in
-  fixed point, and the specified rescue does not recover from it
+* Rescue on 16-QAM: the restoring rescue keeps QPSK adapting over 20,000
+  symbols within 0.16 dB of a direct RLS, but 16-QAM seed 12 misses the
+  1 dB goal in three blocks at 25 dB SNR (1.13 dB) and in most at 30 dB
   (*Sahand-EQ adaptation convergence*).
-* Adaptation from the default weights can lock onto a wrong solution; no
-  training mode is specified, and the cases load trained weights.
-* A configuration packet of more than eight actions between the two samples
-  of a symbol stops the block (*Sahand-EQ design review*, S5).
-The latency is met with one cycle to spare (32 against 33), since the
-newest samples are read in one 13-element row at one lane. The kit's extra
-DRC rules were not run on the final layout; they found nothing on the
-two-lane layout of the same flow (signoff2).
+* Start-up: adaptation from the default weights can lock onto a wrong
+  solution; the start-up procedure loads trained weights by state writes
+  before traffic, and the block has no training mode.
+
+Known limits and weaknesses: the latency is met with one cycle to spare (32
+against 33), and configuration actions share the 242 cycles of slack with a
+late symbol (*Sahand-EQ equalizer specification*, Latency). The kit's extra
+DRC rules were not run on the final layout. Mutant 0 of the signing draw, the
+compare of byte 0 of branch 1's alignment buffer removed, survives because
+each memory BIST pass of the testbench sticks a cell in one byte of each
+SRAM only (`tests/bench/README.rst`, Mutants). The clock pins of banks 0 and
+1 lead the registers by 0.50 and 0.60 ns, below the 0.8 ns planned; hold
+still passes. A fall of `mbist_en` during the drain was read in the RTL to
+skip the clear sequence that the interface promises, and was not simulated
+(*Sahand-EQ design review*, restoring rescue and action tags).
+
+## Release
+
+Release 1.0 is `2d74393`, the commit that signoff6 signed off from a clean
+checkout.
 
 ## Documents
 
@@ -100,8 +110,9 @@ two-lane layout of the same flow (signoff2).
 | `doc/interface.rst` | ports, configuration packets, registers, output beats, outcomes where requests meet |
 | `doc/design_review.rst` | review findings with their fixes and tests |
 | `doc/integration.rst` | integration notes for the chip: outline, pin map, supply taps, power, clocks, budgets, start-up, test and keep-outs |
-| `doc/convergence.rst` | adaptation on a representative channel, fixed point against double precision |
-| `runs/runs.rst` | table of layout runs and the records of runs that decided something |
+| `doc/convergence.rst` | adaptation over 20,000 symbols with the restoring rescue, fixed point against a direct RLS in double precision |
+| `doc/pin_map.rst` | every port's edge, layer and position, generated from the routed DEF |
+| `runs/runs.rst` | table of layout runs and the records of runs that decided something, among them *Closing the layout after the RTL changes*, *IR drop of the frozen one-lane layout* and *Sign-off checks on the routed layout* |
 | `tests/netlist/README.rst` | the netlist simulations, utilization and IR checks, how each was seen to fail, and their results |
 | `tools/README.rst` | the tools, their versions and which one runs each step |
 
