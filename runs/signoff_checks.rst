@@ -308,3 +308,21 @@ command, and reads in ``build/flow/check_floorplan_routed.log``::
 Sign-off's notes name what it did not check: the inside of the SRAM macros in DRC and LVS, the kit's
 extra DRC rules and density, glitch power, and the scan outputs in equivalence, which compares only with
 ``scan_en`` low. Shift mode was not searched for crossings.
+
+Release run (release1)
+======================
+
+``signoff run signoff/sahand_eq.toml --release -j 8`` was run once, on the build that signoff6 judged
+(the clean checkout of ``2d74393`` with the recorded ``runs/signoff.csv``), in 30 min 40 s. It applies
+the release bars, under which nothing may be open, and ends::
+
+  PASS  mutants      2 of 2 items passed
+  PASS  rtl          7 of 7 items passed
+  PASS  goals        4 of 4 items passed, 0 s
+  PASS  record       18 of 18 items passed, 0 s
+  SIGNOFF PASS sahand_eq: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Every check of signoff6 passed again with the same figures, and ``record`` found all 18 recorded
+figures within 2% of ``runs/signoff.csv``. Its report is ``report.json`` with ``"release": true``.
+The two pending rows of the project's own (rescue on 16-QAM, start-up) are outside the command's
+checks and stay open.

@@ -14,8 +14,8 @@ The block is **signed off**. The whole sign-off run signoff6, `make signoff
 SIGNOFF_FLAGS=--record` from a clean checkout of `2d74393`, ends in
 `SIGNOFF PASS` with 29 checks passed, and the project's own scan shift,
 four-state reset, memory BIST, utilization and IR checks and the floorplan
-check pass on the same routed database. Release 1.0 is `2d74393`; the
-release run is recorded below.
+check pass on the same routed database. Release 1.0 is `2d74393`, and the
+release run on its build also ends in `SIGNOFF PASS`.
 
 The RTL was frozen at `bfcf651`. Every later RTL change names its reason
 from a report, a review finding or a failing test: the restoring rescue, the
@@ -100,7 +100,13 @@ skip the clear sequence that the interface promises, and was not simulated
 ## Release
 
 Release 1.0 is `2d74393`, the commit that signoff6 signed off from a clean
-checkout.
+checkout. `signoff run signoff/sahand_eq.toml --release` was run once on
+that build (release1): `SIGNOFF PASS`, 30 checks passed under the release
+bars, `record` within 2% of `runs/signoff.csv` on all 18 figures
+(*Sign-off checks on the routed layout*, Release run). CI passed on
+`da2a23f`, which is `2d74393` with the recorded `runs/signoff.csv`. Later
+commits change only documents, run records and the hand-off manifest's
+default run name.
 
 ## Documents
 
