@@ -333,9 +333,13 @@ after an SCHK was not traced in the RTL. When ``mbist_en`` falls during the
 drain, the sequencer sees no change of ``bist_mode`` and so gets neither the
 restart nor the clear sequence, while the ingress and the parser are
 cleared. The interface says the clear sequence runs and the counters
-restart. This was read in the RTL and not simulated, and the ``bist`` bench
-run stops BIST in the drain before any symbol has finished, so it would not
-show it. The always-valid run of the ``packets`` case is not among the bench
+restart. A scratch simulation after the signing run confirmed it: with
+``mbist_en`` high for 300 edges after ten symbols, ``SYMBOLS`` read 0x0a and
+``RESCUES`` 5 after the exit instead of 0 and 23 beats differed, and a stop
+while the engine waited between the two samples of a symbol stopped the
+block until a reset. Stops after the drain matched the interface. The fault
+stands on the pending list; the ``bist`` bench run stops BIST in the drain
+before any symbol has finished, so it does not show it. The always-valid run of the ``packets`` case is not among the bench
 runs, and the case with its leading weights stops on the frame search when
 driven always valid, because branch 0 waits behind a full queue during the
 clear sequence while the others pass their symbol 65.

@@ -84,6 +84,11 @@ sign-off command's checks):
 * Start-up: adaptation from the default weights can lock onto a wrong
   solution; the start-up procedure loads trained weights by state writes
   before traffic, and the block has no training mode.
+* Memory BIST stopped during its drain: the engine gets neither the restart
+  nor the clear sequence that the interface promises, and a stop while the
+  engine waits between the two samples of a symbol stops the block until a
+  reset. Found by a scratch simulation after the signing run; stops after the
+  drain behave as specified.
 
 Known limits and weaknesses: the latency is met with one cycle to spare (32
 against 33), and configuration actions share the 242 cycles of slack with a
