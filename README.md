@@ -98,9 +98,7 @@ compare of byte 0 of branch 1's alignment buffer removed, survives because
 each memory BIST pass of the testbench sticks a cell in one byte of each
 SRAM only (`tests/bench/README.rst`, Mutants). The clock pins of banks 0 and
 1 lead the registers by 0.50 and 0.60 ns, below the 0.8 ns planned; hold
-still passes. A fall of `mbist_en` during the drain was read in the RTL to
-skip the clear sequence that the interface promises, and was not simulated
-(*Sahand-EQ design review*, restoring rescue and action tags).
+still passes.
 
 ## Release
 
