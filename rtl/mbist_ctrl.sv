@@ -8,6 +8,7 @@ module mbist_ctrl #(
   output logic                  mbist_done,
   output logic                  mbist_fail,
   output logic                  bist_mode,
+  output logic                  drain_abort,
   output logic                  bank_select,
   output logic                  bank_write,
   output logic [7:0]            bank_address,
@@ -83,8 +84,11 @@ module mbist_ctrl #(
       quiesce     <= 1'b0;
       bist_mode   <= 1'b0;
       mbist_done  <= 1'b0;
+      drain_abort <= 1'b0;
     end else begin
       enable <= mbist_en;
+      // mbist_en fell before the sram port change, so the engine must restart by itself
+      drain_abort <= state == DRAIN && !enable;
       case (state)
         IDLE: begin
           if (mbist_en) begin

@@ -66,6 +66,7 @@ module sahand_eq #(
 
   // memory bist
   logic                  bist_mode;
+  logic                  drain_abort;
   logic                  bank_bist_select;
   logic                  bank_bist_write;
   logic [7:0]            bank_bist_address;
@@ -85,6 +86,7 @@ module sahand_eq #(
     .mbist_done        (mbist_done),
     .mbist_fail        (mbist_fail),
     .bist_mode         (bist_mode),
+    .drain_abort       (drain_abort),
     .bank_select       (bank_bist_select),
     .bank_write        (bank_bist_write),
     .bank_address      (bank_bist_address),
@@ -277,6 +279,7 @@ module sahand_eq #(
     .status_valid    (status_valid),
     .status_beat     (status_beat),
     .bist_mode       (bist_mode),
+    .drain_abort     (drain_abort),
     .bist_select     (bank_bist_select),
     .bist_write      (bank_bist_write),
     .bist_address    (bank_bist_address),

@@ -29,6 +29,7 @@ module sequencer
 
   // modes
   input  logic                          bist_mode,
+  input  logic                          drain_abort,
   output logic                          clear_busy,
   output logic                          restart,
 
@@ -119,12 +120,16 @@ module sequencer
   logic bist_mode_qq;
   logic bist_exit;
 
+  // memory bist left in its drain never raises bist_mode (see the abandon below)
+  logic abandon;
+  logic abandon_fire;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bist_mode_q  <= 1'b0;
       bist_mode_qq <= 1'b0;
     end else begin
-      bist_mode_q  <= bist_mode;
+      bist_mode_q  <= bist_mode | abandon_fire;
       bist_mode_qq <= bist_mode_q;
     end
   end
@@ -164,7 +169,7 @@ module sequencer
     end
   end
 
-  assign clear_busy = clearing | restart | bist_mode;
+  assign clear_busy = clearing | restart | bist_mode | abandon;
 
   // unit queue heads
   instr_t             head_word [4];
@@ -283,7 +288,7 @@ module sequencer
         default:   next_ready = first_valid & ~action_due & ~lambda_pending & ~lambda_inv_pending;
       endcase
     end
-    next_ready = next_ready & primed;
+    next_ready = next_ready & primed & ~abandon;
   end
 
   assign advance       = running & next_ready;
@@ -766,6 +771,17 @@ module sequencer
 
   assign slots_busy = |slot_busy;
 
+  // memory bist left in its drain never raises bist_mode: the engine then starts nothing new and,
+  // once idle, takes one cycle of bist mode, so that it restarts and clears as on a bist exit
+  assign abandon_fire = abandon & ~running & ~scalar_busy & ~slots_busy;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      abandon <= 1'b0;
+    else
+      abandon <= (abandon | drain_abort) & ~abandon_fire;
+  end
+
   // scalar register loads through the combine path
   // In the drained adaptation a lane result sent to the combine path goes first.
   assign lambda_window = idle_gap | late_window | (drained & ~send_valid[0]);
@@ -977,7 +993,7 @@ module sequencer
   // so that the compare reaches the bank ports through no more gates than before.
   assign next_window   = (action_window & ((action_kind != 2'd2) | late_window))
                          | (final_gap & action_between);
-  assign apply_action  = (idle_gap & action_due) | (action_next & next_window);
+  assign apply_action  = ((idle_gap & action_due) | (action_next & next_window)) & ~abandon;
   assign action_ready = apply_action;
   assign state_action = apply_action & (action_kind == 2'd2);
 

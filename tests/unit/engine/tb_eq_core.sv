@@ -58,6 +58,7 @@ module tb_eq_core;
     .status_valid    (status_valid),
     .status_beat     (status_beat),
     .bist_mode       (bist_mode),
+    .drain_abort     (1'b0),
     .bist_select     (bist_select),
     .bist_write      (bist_write),
     .bist_address    (bist_address),

@@ -9,6 +9,7 @@ module tb_mbist_ctrl;
   logic             mbist_done;
   logic             mbist_fail;
   logic             bist_mode;
+  logic             drain_abort;
   logic             bank_select;
   logic             bank_write;
   logic [7:0]       bank_address;
@@ -38,6 +39,7 @@ module tb_mbist_ctrl;
     .mbist_done        (mbist_done),
     .mbist_fail        (mbist_fail),
     .bist_mode         (bist_mode),
+    .drain_abort       (drain_abort),
     .bank_select       (bank_select),
     .bank_write        (bank_write),
     .bank_address      (bank_address),
@@ -131,6 +133,21 @@ module tb_mbist_ctrl;
     access_before = bank_select;
   end
 
+  // pulses of drain_abort, one cycle each
+  int   aborts = 0;
+  logic abort_before = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n && drain_abort) begin
+      aborts++;
+      if (abort_before) begin
+        $display("ERROR drain_abort high for more than one cycle");
+        errors++;
+      end
+    end
+    abort_before = drain_abort;
+  end
+
   // stuck-at faults at a macro output, by plusarg
   initial begin
     if ($test$plusargs("fault_bank")) begin
@@ -217,6 +234,23 @@ module tb_mbist_ctrl;
     repeat (10) @(posedge clk);
     if (quiesce || bist_mode || mbist_done) begin
       $display("ERROR abort did not leave bist mode");
+      errors++;
+    end
+
+    // a stop in the drain, before bist_mode rises, is the only one that pulses drain_abort
+    if (aborts != 0) begin
+      $display("ERROR drain_abort pulsed %0d times on stops after the drain", aborts);
+      errors++;
+    end
+    @(negedge clk);
+    mbist_en = 1'b1;
+    repeat (DRAIN / 2) @(posedge clk);
+    @(negedge clk);
+    mbist_en = 1'b0;
+    repeat (10) @(posedge clk);
+    if (quiesce || bist_mode || mbist_done || aborts != 1) begin
+      $display("ERROR stop in the drain: quiesce %b, bist_mode %b, %0d pulses of drain_abort, expected one",
+               quiesce, bist_mode, aborts);
       errors++;
     end
 
