@@ -115,6 +115,14 @@ class SahandEqModel:
         self.apply_control()
         self.load_lambda()
 
+    def bist_exit(self):
+        """Memory BIST exit: as after a reset, except that the configuration registers keep their values."""
+        registers = dict(self.registers)
+        self.reset()
+        self.registers = registers
+        self.apply_control()
+        self.load_lambda()
+
     def apply_control(self):
         m = self.engine.machine
         control = self.registers[CONTROL]

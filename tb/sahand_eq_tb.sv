@@ -7,6 +7,7 @@ module sahand_eq_tb;
   localparam int MBIST_EXIT = 7;
   localparam int MBIST_DRAIN = 2048;
   localparam int MBIST_DRAIN_EXIT = 5;
+  localparam int DRAIN_STOP = 300;
   localparam int SETTLED = 100000;
   localparam int LATE_CYCLES = 230;
   localparam int STEADY_SKIP = 4;
@@ -528,7 +529,8 @@ module sahand_eq_tb;
     report_latency();
   endtask
 
-  // reset in mid-traffic, while branch 0 is inside a configuration packet
+  // reset in mid-traffic, while branch 0 is inside a configuration packet, then memory BIST
+  // stopped in its drain
   task automatic run_reset();
     int reset_symbol;
     latency_enable = 1'b1;
@@ -551,6 +553,19 @@ module sahand_eq_tb;
     load_case({case_folder, "/after"});
     tag_status_requests();
     release_reset();
+    set_deadline();
+    wait_for_end();
+
+    // after/ ends on the first sample of a symbol, so the engine waits for its second when memory
+    // BIST starts; BIST then stops in its drain, and drain/ is offered from the cycle after the fall
+    $display("BENCH memory BIST at cycle %0d, after %0d symbol beats of after/, stopped after %0d edges",
+             cycle, monitor.symbols_seen, DRAIN_STOP);
+    mbist_en = 1'b1;
+    wait_cycles(DRAIN_STOP);
+    mbist_en = 1'b0;
+    load_case({case_folder, "/drain"});
+    tag_status_requests();
+    restart_sources();
     set_deadline();
     wait_for_end();
     report_latency();

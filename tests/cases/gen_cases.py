@@ -133,9 +133,11 @@ def channel_samples(chan, symbol):
     return [(channel.to_s16(x[b, 0]), channel.to_s16(x[b, 1])) for b in range(4)]
 
 
-def write_case(folder, streams, reset_after=0):
+def write_case(folder, streams, reset_after=0, model=None):
     folder.mkdir(parents=True, exist_ok=True)
-    symbols, status = SahandEqModel(LANES, built=BUILT).run(streams.branches)
+    if model is None:
+        model = SahandEqModel(LANES, built=BUILT)
+    symbols, status = model.run(streams.branches)
     for b in range(4):
         (folder / ("br%d.hex" % b)).write_text("".join("%09x\n" % ((tuser << 33) | (tlast << 32) | data)
                                                      for tuser, tlast, data in streams.branches[b]))
@@ -330,7 +332,31 @@ def reset_case():
     after.packet(register_write(0x00, [0b011]))
     for n, symbol in enumerate(chan.symbols(20)):
         after.symbol(channel_samples(chan, symbol), marker=(n == 0))
+    # a register that memory BIST must keep, and the first sample of a symbol whose second never
+    # comes, so that memory BIST starts while the engine waits between the two samples
+    after.packet(register_write(0x04, [program.GAMMA_MAX_W24 + 1]))
+    for b in range(4):
+        after.branches[b].append(transfer(0, 0, sample_word((1000 * (b + 1), -1000 * (b + 1)))))
     return before, after
+
+
+def drain_case():
+    """Traffic after memory BIST stopped in its drain: the weights again, then symbols from a frame marker."""
+    rng = np.random.default_rng(120)
+    chan = channel.Troposcatter(seed=20)
+    weights = pretrained_weights(chan)
+    streams = Streams()
+    for packet in weight_packets(weights):
+        streams.packet(packet)
+    for index in (0x11, 0x12, 0x04, 0x00):
+        streams.packet(status_request(index))
+    streams.search(3, rng)
+    for n, symbol in enumerate(chan.symbols(16)):
+        if n in (1, 6, 15):
+            streams.packet(status_request(0x11))
+            streams.packet(status_request(0x12))
+        streams.symbol(channel_samples(chan, symbol), marker=(n == 0))
+    return streams
 
 
 CASES = {
@@ -355,8 +381,13 @@ def main():
         if name == "reset":
             before, after = reset_case()
             sym_b, _ = write_case(folder / "before", before, reset_after=8)
-            sym_a, st_a = write_case(folder / "after", after)
-            print("%-14s before %d symbols (reset after 8), after %d symbols %d status" % (name, len(sym_b), len(sym_a), len(st_a)))
+            model = SahandEqModel(LANES, built=BUILT)
+            sym_a, st_a = write_case(folder / "after", after, model=model)
+            # memory BIST stopped in its drain after after/: as a reset, with the registers kept
+            model.bist_exit()
+            sym_d, st_d = write_case(folder / "drain", drain_case(), model=model)
+            print("%-14s before %d symbols (reset after 8), after %d symbols %d status, drain %d symbols %d status"
+                  % (name, len(sym_b), len(sym_a), len(st_a), len(sym_d), len(st_d)))
             continue
         symbols, status_beats = write_case(folder, CASES[name]())
         rescued = sum((beat >> 57) & 1 for beat in symbols)
