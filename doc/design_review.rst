@@ -328,18 +328,26 @@ every SCHK, including the clear sequence's, and by a reset. A rescue flag
 pending at memory BIST entry is dropped. Actions after a rescued symbol wait
 for the restore to end, which is also when the previous RLS counts as ended.
 
-Three points remain open. The meaning of "dispatched" in the cut-off rule
-after an SCHK was not traced in the RTL. When ``mbist_en`` falls during the
-drain, the sequencer sees no change of ``bist_mode`` and so gets neither the
-restart nor the clear sequence, while the ingress and the parser are
-cleared. The interface says the clear sequence runs and the counters
-restart. A scratch simulation after the signing run confirmed it: with
-``mbist_en`` high for 300 edges after ten symbols, ``SYMBOLS`` read 0x0a and
-``RESCUES`` 5 after the exit instead of 0 and 23 beats differed, and a stop
-while the engine waited between the two samples of a symbol stopped the
-block until a reset. Stops after the drain matched the interface. The fault
-stands on the pending list; the ``bist`` bench run stops BIST in the drain
-before any symbol has finished, so it does not show it. The always-valid run of the ``packets`` case is not among the bench
-runs, and the case with its leading weights stops on the frame search when
-driven always valid, because branch 0 waits behind a full queue during the
+Two points remain open, and a third was fixed after the signing run. The
+meaning of "dispatched" in the cut-off rule after an SCHK was not traced in
+the RTL. When ``mbist_en`` fell during the drain, the sequencer saw no change
+of ``bist_mode`` and so got neither the restart nor the clear sequence,
+while the ingress and the parser were cleared, against the interface, which
+says the clear sequence runs and the counters restart. A scratch simulation
+after the signing run showed it: with ``mbist_en`` high for 300 edges after
+ten symbols, ``SYMBOLS`` read 0x0a and ``RESCUES`` 5 after the exit instead
+of 0 and 23 beats differed, and a stop while the engine waited between the
+two samples of a symbol stopped the block until a reset. Stops after the
+drain matched the interface. This is fixed in the RTL: ``mbist_ctrl``
+pulses ``drain_abort`` when it leaves the drain, and the sequencer then
+starts no new work and applies no action, and once it is idle takes one
+cycle of BIST mode, so that it restarts and clears as on a BIST exit. The
+drain phase of the ``reset`` bench run checks it (*Sahand-EQ top-level
+testbench*, Reset): it stops BIST in the drain while the engine waits
+between the two samples of a symbol and compares every beat after it with
+the model. It fails on the RTL before the fix and passes with it.
+Synthesis, layout and sign-off have not been run on the fix.
+The always-valid run of the ``packets`` case is not among the bench runs,
+and the case with its leading weights stops on the frame search when driven
+always valid, because branch 0 waits behind a full queue during the
 clear sequence while the others pass their symbol 65.

@@ -84,11 +84,16 @@ sign-off command's checks):
 * Start-up: adaptation from the default weights can lock onto a wrong
   solution; the start-up procedure loads trained weights by state writes
   before traffic, and the block has no training mode.
-* Memory BIST stopped during its drain: the engine gets neither the restart
-  nor the clear sequence that the interface promises, and a stop while the
-  engine waits between the two samples of a symbol stops the block until a
-  reset. Found by a scratch simulation after the signing run; stops after the
-  drain behave as specified.
+
+Fixed after the signing run: memory BIST stopped during its drain gave the
+engine neither the restart nor the clear sequence that the interface
+promises, and a stop while the engine waited between the two samples of a
+symbol stopped the block until a reset. The sequencer now restarts and clears
+as on a BIST exit. The drain phase of the `reset` bench run checks it: it
+fails on the RTL before the fix and passes with it, and the twelve runs pass
+on the fixed RTL. Synthesis, layout and sign-off have not been run on the
+fix, so the signed netlists and layout (signoff6) still carry the fault and
+were not run with the new phase.
 
 Known limits and weaknesses: the latency is met with one cycle to spare (32
 against 33), and configuration actions share the 242 cycles of slack with a
