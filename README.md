@@ -67,7 +67,8 @@ Closed:
 * Constraints for the four modes, the flow from synthesis to a routed and
   repaired layout and GDS, the hand-off views (`make handoff`, run on
   signoff6's database, *Hand-off views*), and CI (`make ci`, 5 of 5 steps
-  passed on a clean clone of `da2a23f` in 11 min 36 s).
+  passed on clean clones of `da2a23f` in 11 min 36 s and of `20b360d` in
+  9 min 12 s).
 * The whole sign-off (signoff6) and the project's own checks on the same
   routed database, from a clean checkout in 34 minutes.
 * The Metal5 mesh over the rows and the macro grid without a halo: every
