@@ -11,7 +11,8 @@ set_max_transition 2.2 [current_design]
 # timing repair on extracted wires
 # The kit's pattern rules are nominal, and sign-off takes the slow corner's wire capacitance 12% above
 # them. Its setup came out 0.09 ns below this extraction's on signoff5, and 0.34 ns below on run m8,
-# where the lane's Booth trees drive long nets, so setup is repaired with 0.4 ns in hand. Each round
+# where the lane's Booth trees drive long nets, and 0.44 ns below on run m11, on a bank's read data into
+# the operand bus, so setup is repaired with 0.5 ns in hand. Each round
 # routes and extracts the touched nets again, every net priced exactly: the quick pricing of most nets
 # left a buf_1 on a 206 fF net of the scalar register file's read, which sign-off read 0.085 ns short
 # (run m9).
@@ -19,7 +20,7 @@ set rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patter
 # The electrical margin is already in the limits above, so repair_design takes none of its own: with its
 # default margin it buffered 1,266 nets in one round, the rerouted wires cost 3.8 ns of setup and every
 # round was undone (run m5).
-repair_routed_timing -setup_margin 0.4 -hold_margin 0.05 -extract_args [list -ext_model_file $rules -exact] \
+repair_routed_timing -setup_margin 0.5 -hold_margin 0.05 -extract_args [list -ext_model_file $rules -exact] \
   -design_args [list -slew_margin 0 -cap_margin 0] -route_args [list -output_drc $build/12_eco_drc.rpt]
 
 # antennas
