@@ -25,6 +25,7 @@ m8     repair priced for a core with room                 +0.28      -0.07      
 m9     BIST compares from registers at each macro (RTL);  +0.15      -0.25      274          +0.26
        repair with 0.4 ns in hand
 m10    repair prices every net exactly                    +0.15      -0.25      274          +0.34
+m11    memory BIST drain fix (RTL); repair with 0.5 ns    +0.18      +0.16      254          +0.53
 ====== ================================================== ========== ========== ============ ==========
 
 Sign-off read m1 at -1.09 ns setup in every mode: 763 endpoints missed, all in the scalar unit, from the
@@ -87,3 +88,12 @@ electrical        1 pin    pass     pass
 Not kept: the regions of m3 and m6 and the placement settings tried on m1. The flow's own figures
 stayed optimistic against sign-off by 0.1 to 0.35 ns throughout, so every layout was judged by sign-off's
 slack check before a whole run.
+
+After signoff6 a simulation found that memory BIST stopped during its drain gave the engine neither the
+restart nor the clear sequence of the interface, and could stop the block. The fix (``7afbff1``) adds a
+pulse from ``mbist_ctrl`` to the sequencer. Its layout, m11, built with m10's scripts, met timing at
+global route (+0.16 ns), but sign-off read one path from bank 7's read data into the operand bus at
+-0.018 ns, 0.44 ns below the repair stage's +0.42 ns. The repair stage now keeps 0.5 ns in hand
+(``9ecf2fd``); sign-off read +0.423 ns setup and +0.049 ns hold on the result, and the whole run from a
+clean checkout of ``9ecf2fd``, signoff7, ended in ``SIGNOFF PASS``. The larger margin cost 69,000 um2
+of repair cells (2,690,446 um2 after the repair stage against 2,621,611 in m10).
