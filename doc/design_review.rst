@@ -202,6 +202,41 @@ repair at the clock tree added 591 buffers and resized 83 cells, and the
 repair stage after routing added 51 more buffers (signoff6; 701 at the clock
 tree in signoff5).
 
+On the layout of the memory BIST drain fix (signoff7, ``9ecf2fd``) the tree
+builder left six pins between 0.09 and 0.55 ns ahead (banks 2, 3, 5, 6 and
+7, and port B of alignment buffer 0), and the step moved all six. After
+routing and repair the registers' mean arrival is 2.291 ns at the slow
+corner (repair stage's own extraction), and the macro clock pins are 0.57 to
+1.19 ns ahead of it (``build/flow/12_eco.clocks.rpt``):
+
+============================== ==================
+Macro clock pins               Ahead of the mean
+============================== ==================
+alignment buffers, A and B     0.72 to 0.96 ns
+state banks 0 and 1            0.57 and 0.85 ns
+state banks 2 to 7             0.71 to 1.19 ns
+============================== ==================
+
+Bank 0 again ends below the step's 0.6 ns. The step did not move it, and
+the clock tree stage's report has it 0.61 ns ahead after the step, so the
+last 0.04 ns were lost in the later stages. Hold is met there:
+sign-off's worst hold slack over every pin is +0.210 ns at the slow corner
+and +0.049 ns at the fast one (signoff7). Hold buffers added by the layout
+stages, from their logs:
+
+======================== =========================== ===========================
+Stage                    signoff6 (``2d74393``)      signoff7 (``9ecf2fd``)
+======================== =========================== ===========================
+clock tree               591 buffers, 83 resized     506 buffers, 138 resized
+global route             1,201 buffers, 419 resized  1,906 buffers, 534 resized
+repair after routing     53 buffers, 15 resized      235 buffers, 62 resized
+======================== =========================== ===========================
+
+The signoff6 counts above include the global route stage and the repair
+stage's later rounds (2 buffers), which the paragraph before leaves out.
+In signoff7 the repair stage keeps 0.5 ns of setup in hand (0.4 ns in
+signoff6).
+
 R10 is closed by correcting the plan. The first synthesis gave 124,456
 cells at two lanes, nearly four times the estimate of 32,000 and over the
 sign-off size limit, so the block is built with one lane. The one-lane RTL
@@ -346,7 +381,10 @@ drain phase of the ``reset`` bench run checks it (*Sahand-EQ top-level
 testbench*, Reset): it stops BIST in the drain while the engine waits
 between the two samples of a symbol and compares every beat after it with
 the model. It fails on the RTL before the fix and passes with it.
-Synthesis, layout and sign-off have not been run on the fix.
+Synthesis, layout and sign-off were run on the fix in signoff7 (``make
+signoff`` from a clean checkout of ``9ecf2fd``): ``SIGNOFF PASS`` with 29
+checks, the ``reset`` run passing on the RTL and on the synthesized and
+final netlists.
 The always-valid run of the ``packets`` case is not among the bench runs,
 and the case with its leading weights stops on the frame search when driven
 always valid, because branch 0 waits behind a full queue during the
