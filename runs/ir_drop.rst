@@ -191,6 +191,73 @@ points to the report placing more of its smaller power on the lane bus than sign
 report's power per instance is not written out, so this was not checked instance by instance. The report is the one held to the hot-spot definition, and it is the higher of
 the two at the worst pin, by 1.5 mV on VDD and 0.8 mV on VSS.
 
+Layout of the BIST drain fix (signoff7)
+=======================================
+
+Signoff7 is ``make signoff`` from a clean checkout of ``9ecf2fd``, the RTL with the memory BIST drain
+fix and the repair stage with 0.5 ns of setup in hand. The grid scripts are those of signoff6. The project's
+report was written by the own checks of that run on its final DEF (``build/own/ir/ir_report.txt``)::
+
+  IR drop of build/flow/final.def at the power-virus workload, 83.2 mW, typical corner
+  macro supply pins: 36 of 36 on 12 macros joined to the Metal5 straps, 1664 shapes
+  rail  worst mV   at 1.25 mV  limit mV      x um      y um      hot um2  spots  cell
+  VDD       8.26        10.33      19.2    1800.9     155.5            0      0  u_eq_core.u_lane.g_slot[0].carry_imag[17]$_DFF_PP0_
+  VSS       8.26        10.32      19.2    1799.4     159.1            0      0  clkbuf_leaf_100__000646_
+
+Neither rail has a hot spot, and ``ir_hot_spots.csv`` holds only its header line. The worst pin of
+each rail is no longer on the lane bus at the centre line but in the lane band south of it, at x
+1,800 um, midway between the second and third taps (1,306 and 2,177 um). Sign-off's IR check passed
+on the same layout::
+
+  PASS  ir           2 of 2 items passed, 1239 s
+  drop/VDD  0.62742 % (at most 1.6), 7.53 mV at _106408_ (1817.24, 336.02)
+  drop/VSS  0.6205 % (at most 1.6), 7.45 mV at _121673_ (1604.31, 324.808)
+
+Drops at the workload's power, with the project's report beside sign-off's. The signoff5 and
+signoff6 rows are those above.
+
+==== ======== ========== ========= ========== ============= ========= ========== ==================
+Rail Run      Own power  Own worst At 1.25    Own worst at  Hot spots Sign-off   Sign-off power
+              (mW)       (mV)      (mV)       (um)                    (mV)       (mW)
+==== ======== ========== ========= ========== ============= ========= ========== ==================
+VDD  signoff5 83.7       12.01     15.02      1676.2, 275.4 1         9.04       103.8
+VDD  signoff6 83.3       8.13      10.17      2662.6, 540.0 none      6.67       103.9
+VDD  signoff7 83.2       8.26      10.33      1800.9, 155.5 none      7.53       104.3
+VSS  signoff5 83.7       12.42     15.53      1693.7, 272.5 1         9.98       103.8
+VSS  signoff6 83.3       7.83      9.79       2679.5, 536.4 none      7.08       103.9
+VSS  signoff7 83.2       8.26      10.32      1799.4, 159.1 none      7.45       104.3
+==== ======== ========== ========= ========== ============= ========= ========== ==================
+
+.. figure:: ir_signoff7_vdd.png
+
+   VDD on signoff7, at 1.25 times the virus power, on the scale of the pictures above.
+
+.. figure:: ir_signoff7_vss.png
+
+   VSS on signoff7.
+
+Both pictures were drawn by ``scripts/ir_map.py`` from the report folder of signoff7
+(``build/own/ir``, copied before the hand-off rewrote it).
+
+The power of each group in signoff7:
+
+============== =============== ==============
+Group          Own report (mW) Sign-off (mW)
+============== =============== ==============
+sequential     41.5            57.2
+clock          18.1            24.0
+combinational  17.9            17.9
+macros         5.7             5.2
+total          83.2            104.3
+============== =============== ==============
+
+The 21.1 mW between the two totals again lies in the registers and the clock network. The mean drop
+is nearly the same (VDD 4.57 mV in sign-off's log and 4.38 mV over the report's pins, VSS 4.73 and
+4.38 mV). The report is the higher of the two at the worst pin, by 0.73 mV on VDD and 0.81 mV on VSS,
+and its worst pins lie 165 to 180 um south of sign-off's. Sign-off's drop rose by 0.86 mV on VDD and
+0.37 mV on VSS from signoff6, at 0.4 mW more. The cause of the move of the worst pins from the centre
+line to the band south of it was not traced.
+
 Open
 ====
 
@@ -202,3 +269,5 @@ Open
   placement), not by the whole ``make own-checks-faults`` on irgrid1.
 * The items above concern irgrid1. On the signed layout (signoff6) setup, the grid and the IR drop all
   pass sign-off, and the reason for the 20.6 mW between the two power figures is still open.
+* On the layout of the drain fix (signoff7) the grid and the IR drop pass sign-off too, and the 21.1 mW
+  between the two power figures is not explained either.
