@@ -326,3 +326,89 @@ Every check of signoff6 passed again with the same figures, and ``record`` found
 figures within 2% of ``runs/signoff.csv``. Its report is ``report.json`` with ``"release": true``.
 The two pending rows of the project's own (rescue on 16-QAM, start-up) are outside the command's
 checks and stay open.
+
+Whole run of the BIST drain fix (signoff7)
+==========================================
+
+Signoff7 was ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of ``9ecf2fd``: the RTL of
+signoff6 with the memory BIST drain fix (``mbist_ctrl`` pulses ``drain_abort`` as it leaves the drain,
+and the sequencer restarts once idle), the drain phase of the ``reset`` bench run, and the repair stage
+with 0.5 ns of setup in hand. The flow rebuilt every stage from synthesis to the merged GDS, and the
+sign-off command then took 28 minutes, with the kit's extra DRC rules left out. Its verdict is::
+
+  PASS  slack        78 of 78 items passed, 552 s
+  PASS  corners      18 of 18 items passed, 552 s
+  PASS  power        3 of 3 items passed, 594 s
+  PASS  drc          3 of 3 items passed, 1140 s
+  PASS  lvs          11 of 11 items passed, 1151 s
+  PASS  gatesim      24 of 24 items passed, 1156 s
+  PASS  ir           2 of 2 items passed, 1239 s
+  PASS  mutants      2 of 2 items passed, 1433 s
+  PASS  rtl          7 of 7 items passed, 1680 s
+  SIGNOFF PASS sahand_eq: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+=================== ===================================================================================
+Check               Result
+=================== ===================================================================================
+slack               pass in all four modes and three corners: setup +0.423 ns, hold +0.049 ns
+clocks              pass: clock slew 63.5 ps at worst (at most 150), port registers within 0.260 ns of
+                    the mean arrival at the slow corner (at most 0.5)
+electrical          pass: worst capacitance 289 fF (at most 300), worst fanout 8 (at most 8)
+size                pass: 78,388 cells, buffers and ties aside (at most 96,000); 84,424 after synthesis
+power               104.3 mW on test=virus (internal 76.0, switching 28.2), typical corner
+ir                  pass: 7.53 mV on VDD, 7.45 mV on VSS (at most 19.2 mV, 1.6%)
+drc, lvs, antenna   pass: 0 markers of 590 rules, 0 opens, 0 shorts; the extra DRC rules left out
+equiv               pass: 11,558 of 11,558 registers proved equal to the synthesized netlist
+rtl                 pass: 11,819 of 11,863 registers' next states proved equal to the RTL; 44 rest on
+                    64 random runs of 20,000 cycles with no difference
+bench, gatesim      pass: twelve runs on the RTL, and on the synthesized and final netlists from four
+                    starts each; the ``reset`` run includes the drain stop
+coverage            pass: 98.9% of lines, 97.7% of branches
+mutants             pass: 26 of 30 over all modules (at least 26), 16 of 20 in control logic (at least
+                    70%)
+goals               pass: 1,294 symbol cycles at one lane (at most 1,536), latency 32 cycles (at most 33)
+record              not compared: 16 figures written to ``runs/signoff.csv`` of the checkout
+=================== ===================================================================================
+
+Setup and hold by corner, the worst over the four modes:
+
+======== ========== ========== ========== ==========
+Corner   Setup      Hold       Setup      Hold
+         signoff7   signoff7   signoff6   signoff6
+======== ========== ========== ========== ==========
+slow     +0.423 ns  +0.210 ns  +0.026 ns  +0.280 ns
+typical  +1.742 ns  +0.122 ns  +1.477 ns  +0.186 ns
+fast     +2.239 ns  +0.049 ns  +2.079 ns  +0.097 ns
+======== ========== ========== ========== ==========
+
+Setup gained 0.40 ns at the slow corner with the repair stage's larger margin, and hold lost 0.05 to
+0.07 ns at every corner. The figures line of the log reads::
+
+  figures: bench_symbol_cycles=1294 bench_lanes=1 bench_latency_cycles=32 synth_cells=84424
+  ... power_mw=104.28 period_ns=6.944 setup_slack_ns=0.42285 hold_slack_ns=0.049005
+  timed_endpoints=1.3269e+05 exceptions=13 excepted_endpoints=0 symbol_cycles_times_lanes=1294
+
+The project's own checks then passed on the final netlist and layout, all five (``own checks: 5
+passed, 0 failed``): the scan shift through all eight chains (2,954 shifts), the four-state reset,
+the memory BIST with good models and with a stuck-at bit, utilization (56.8% placed, without fill,
+against the planned 52%) and the IR report (8.26 mV on VDD and 8.26 mV on VSS at 83.2 mW, no hot
+spot)::
+
+  SCAN PASS 8 chains, 2954 shifts
+  RESET PASS 2 edges in reset, 1000 after, 0 errors, 0 edges with an unknown control output
+  MBIST PASS mbist_done after edge 4614 (expected 4614), mbist_fail 0 (expected 0), 0 errors
+  MBIST PASS mbist_done after edge 4614 (expected 4614), mbist_fail 1 (expected 1), 0 errors
+
+The netlist reset run of the own checks keeps ``mbist_en`` low, and their memory BIST runs hold it
+high until ``mbist_done``, so the stop in the drain is checked on the netlists only by sign-off's
+``gatesim``. The floorplan and scan check passed
+on the routed database (``build/flow/check_floorplan_routed.log``)::
+
+  outline 4354.56 x 1088.64 um, placed utilization 56.8%, centre gap 400.5 um, chains 1444 1445 1445
+  1445 1444 1445 1445 1445, inversions 0 0 0 0 0 0 0 0
+  floorplan check passed
+
+Sign-off's notes name what it did not check, as in signoff6: the inside of the SRAM macros in DRC and
+LVS, the kit's extra DRC rules and density, glitch power, and the scan outputs in equivalence, which
+compares only with ``scan_en`` low. Shift mode was not searched for crossings. A release run on
+signoff7's build is not part of this record.
