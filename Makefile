@@ -266,7 +266,7 @@ signoff: $(FLOW_DIR)/final.gds $(BENCH_MODELS)
 # netlist; and a manifest held to the sign-off run
 HANDOFF_CORNERS := slow typ fast
 SIGNOFF_REPORT ?= build/signoff/$(TOP)/report.json
-SIGNOFF_RUN ?= signoff6
+SIGNOFF_RUN ?= signoff7
 
 handoff: $(FLOW_DIR)/final.gds
 	rm -rf $(HANDOFF_DIR)
