@@ -10,13 +10,14 @@ and memory BIST pins stand on its west end. The block is one flat layout in
 IHP SG13G2 with twelve SRAM macros, clocked at 144 MHz from one clock.
 
 The block is signed off. The figures in these notes come from the whole
-sign-off run signoff6, ``make signoff`` from a clean checkout of ``2d74393``
-(RTL and layout scripts of the same commit), and from the hand-off views that
-``make handoff`` built from the same routed database. Signoff6 ends in
-``SIGNOFF PASS`` with 29 checks passed, and the project's own checks (five of
-five) and the floorplan check pass on the same layout. Two functional items
-stay in the pending list of the sign-off configuration, and what was not
-checked is listed at the end.
+sign-off run signoff7, ``make signoff`` from a clean checkout of ``9ecf2fd``
+(RTL and layout scripts of the same commit, with the memory BIST drain fix),
+and from the hand-off views that ``make handoff`` built from the same routed
+database. Signoff7 ends in ``SIGNOFF PASS`` with 29 checks passed, and the
+project's own checks (five of five) and the floorplan check pass on the same
+layout. Where a figure comes from an earlier run, that run is named. Two
+functional items stay in the pending list of the sign-off configuration, and
+what was not checked is listed at the end.
 
 Outline and placement
 =====================
@@ -29,7 +30,7 @@ Die and core                 the same rectangle; the block has no ring
 Rows                         288 rows of 3.78 um, sites of 0.48 um
 Orientation                  R0, as delivered: the long edges face north
                              (down-converter) and south (decoder)
-Utilization after routing    55.3% without fill (signoff6)
+Utilization after routing    56.8% without fill (signoff7)
 ============================ ==============================================
 
 The block must be placed unrotated and unmirrored, because its branch pins
@@ -40,7 +41,7 @@ Views
 =====
 
 ``make handoff`` writes every view into ``build/handoff`` from the routed
-database that signoff6 read, and stops unless the routed DEF, the GDS and the
+database that signoff7 read, and stops unless the routed DEF, the GDS and the
 synthesized netlist are the files that sign-off read.
 
 ======================================= ==================================================
@@ -77,22 +78,22 @@ Pins
 
 Every signal pin is a Metal2 pin on the north or south edge or a Metal3 pin
 on the west edge, 0.20 um wide and reaching 0.72 um into the block. The groups below give the span along their
-edge, measured from the die's south-west corner (routed DEF of signoff6).
+edge, measured from the die's south-west corner (routed DEF of signoff7).
 
 ===================================== ====== ===== ====== ========================
 Ports                                 Dir    Side  Layer  Span (um)
 ===================================== ====== ===== ====== ========================
 ``br0_*`` (38 pins)                   in/out north Metal2 x 320.16 to 374.88
 ``br1_*`` (36 pins)                   in/out north Metal2 x 1,429.92 to 1,463.52
-``br2_*`` (36 pins)                   in/out north Metal2 x 2,518.56 to 2,552.16
+``br2_*`` (36 pins)                   in/out north Metal2 x 2,473.44 to 2,552.16
 ``br3_*`` (36 pins)                   in/out north Metal2 x 3,562.08 to 3,640.80
-``out_tdata``, ``out_tvalid``         out    south Metal2 x 2,007.84 to 2,088.48
+``out_tdata``, ``out_tvalid``         out    south Metal2 x 2,082.72 to 2,269.92
 ``scan_in[4:7]``                      in     west  Metal3 y 2.10 to 4.62
-``scan_en``, ``rst_n``,               in     west  Metal3 y 456.54 to 549.78
-``test_mode``, ``clk``
-``mbist_fail``, ``mbist_done``,       in/out west  Metal3 y 572.46 to 610.26
+``clk``, ``scan_en``, ``rst_n``,      in     west  Metal3 y 479.22 to 514.50
+``test_mode``
+``mbist_fail``, ``mbist_done``,       in/out west  Metal3 y 625.38 to 786.66
 ``mbist_en``
-``scan_out[0:7]``                     out    west  Metal3 y 933.66 to 943.74
+``scan_out[0:7]``                     out    west  Metal3 y 933.66 to 942.90
 ``scan_in[0:3]``                      in     west  Metal3 y 1,080.66 to 1,083.18
 ===================================== ====== ===== ====== ========================
 
@@ -156,20 +157,20 @@ Power and current
 ================================= =========== ================================
 Figure                            Value       Run
 ================================= =========== ================================
-power, power-virus workload       103.9 mW    signoff6, ``+test=virus``,
+power, power-virus workload       104.3 mW    signoff7, ``+test=virus``,
                                               typical corner
-  internal                        76.6 mW     signoff6
-  switching                       27.3 mW     signoff6
-  leakage                         0.02 mW     signoff6
-  of which clock network          25.0 mW     signoff6
-  of which macros                 5.2 mW      signoff6
-current per rail at 1.2 V         86.6 mA     from the power above
-current per rail at 1.25 x        108 mA      from the power above
-mean current per tap at 1.25 x    21.6 mA     from the power above
-static IR drop, VDD and VSS       6.67 and    signoff6, at the virus power
-                                  7.08 mV
-static IR drop, own report        8.13 and    signoff6, at 83.3 mW, no hot
-                                  7.83 mV     spot
+  internal                        76.0 mW     signoff7
+  switching                       28.2 mW     signoff7
+  leakage                         0.03 mW     signoff7
+  of which clock network          24.0 mW     signoff7
+  of which macros                 5.2 mW      signoff7
+current per rail at 1.2 V         86.9 mA     from the power above
+current per rail at 1.25 x        109 mA      from the power above
+mean current per tap at 1.25 x    21.7 mA     from the power above
+static IR drop, VDD and VSS       7.53 and    signoff7, at the virus power
+                                  7.45 mV
+static IR drop, own report        8.26 and    signoff7, at 83.2 mW, no hot
+                                  8.26 mV     spot
 ================================= =========== ================================
 
 The virus workload is the testbench run ``+test=virus``: input always valid,
@@ -180,18 +181,20 @@ channel signals. Sign-off measures only the virus workload, so the power in
 functional use was estimated with the project's own power analysis (``make
 ir-analysis``) on two activity windows of the signoff6 netlist, each from
 symbol beat 20 to beat 22 (2,588 cycles of the virus run, 3,072 of the paced
-one):
+one). The estimate was not made again on the signoff7 netlist:
 
 =================================== ========== =========================
 Workload                            Own        Scaled to sign-off
                                     analysis
 =================================== ========== =========================
-``+test=virus``                     83.3 mW    103.9 mW (measured)
-``+test=paced`` (functional use)    80.9 mW    101 mW (estimate)
+``+test=virus``, signoff6           83.3 mW    103.9 mW (measured)
+``+test=paced``, signoff6           80.9 mW    101 mW (estimate)
+(functional use)
 =================================== ========== =========================
 
-The own analysis reads the virus workload 20% below sign-off, so the paced
-figure is scaled by the same ratio. The registers and the clock network take
+The own analysis read the virus workload 20% below sign-off in signoff6, so
+the paced figure is scaled by the same ratio. In signoff7 it reads
+83.2 mW against 104.3 mW, again 20% below. The registers and the clock network take
 75% of the power in both windows, most of it drawn at every clock edge, so
 pacing the input saves only 3%. The paced window was made by hand, by
 running the activity step of ``scripts/netlist_sim.sh`` with ``+test=paced``
@@ -222,17 +225,17 @@ block starts at the ``clk`` pin:
 =================================== ========= ========= ========= ========
 Figure                              Slow      Typical   Fast      Run
 =================================== ========= ========= ========= ========
-mean clock arrival at registers     2.441 ns  1.600 ns  1.123 ns  signoff6
-worst setup slack, every mode       +0.026 ns +1.477 ns +2.079 ns signoff6
-worst hold slack, every mode        +0.280 ns +0.186 ns +0.097 ns signoff6
+mean clock arrival at registers     2.384 ns  1.563 ns  1.085 ns  signoff7
+worst setup slack, every mode       +0.423 ns +1.742 ns +2.239 ns signoff7
+worst hold slack, every mode        +0.210 ns +0.122 ns +0.049 ns signoff7
 =================================== ========= ========= ========= ========
 
-The 11,558 register clock pins are reached between 2.163 and 2.992 ns at
-the slow corner, a spread of 0.829 ns (0.612 ns typical, 0.476 ns fast), and
-every port register lies within 0.395 ns of the mean arrival at the slow
-corner (signoff6). The SRAM clock pins are clocked early on purpose, 0.50 to
-1.29 ns ahead of the registers' mean at the slow corner in the repair
-stage's own timing of the signoff6 layout.
+The 11,558 register clock pins are reached between 2.117 and 2.893 ns at
+the slow corner, a spread of 0.775 ns (0.512 ns typical, 0.360 ns fast), and
+every port register lies within 0.260 ns of the mean arrival at the slow
+corner (0.155 ns typical, 0.102 ns fast; signoff7). The SRAM clock pins are
+clocked early on purpose, 0.57 to 1.19 ns ahead of the registers' mean at
+the slow corner in the repair stage's own timing of the signoff7 layout.
 
 Port budgets
 ============
@@ -330,6 +333,19 @@ at 144 MHz.
    that samples it low. The block then starts as after a reset but keeps its
    registers, so the weights must be written again.
 
+BIST may also be stopped before ``mbist_done`` by lowering ``mbist_en``. The
+first 2,048 edges that sample it high are a drain, in which the engine
+finishes its symbol before the SRAMs change to their BIST ports. When
+``mbist_en`` falls in the drain, the first transfer can take place at the
+sixth edge that samples it low. After any stop the block starts as after a
+reset and keeps its registers, as above (*Sahand-EQ interface*, section
+Memory BIST). Before ``9ecf2fd`` a stop in the drain skipped the engine's
+restart and clear sequence and could stop the block until a reset. The
+RTL of signoff7 has the fix. The ``reset`` run of the testbench stops BIST
+in the drain and checks every beat after it, and in signoff7 it passes on
+the RTL and on the synthesized and final netlists (sign-off's ``bench`` and
+``gatesim`` checks).
+
 Stored samples, configuration words and queued actions are discarded when
 ``mbist_en`` rises. The simulation of ``sahand_eq.v`` with the kit's models
 in the hand-off passes with ``mbist_done`` after edge 4,614 and
@@ -345,20 +361,20 @@ Shift runs with ``test_mode`` and ``scan_en`` high at 25 MHz, capture with
 ``test_mode`` the flops' resets follow ``rst_n`` directly. ``scan_en`` also
 opens every clock gate.
 
-===== ====== ============
+===== ====== ===================================
 Chain Length Last flop
-===== ====== ============
-0     1,444  scalar unit
-1     1,445  scalar unit
-2     1,445  reciprocal
-3     1,445  reciprocal
-4     1,444  reciprocal
-5     1,445  reciprocal
-6     1,445  branch 0
-7     1,445  scalar unit
-===== ====== ============
+===== ====== ===================================
+0     1,444  sequencer, slot 1 instruction queue
+1     1,445  sequencer, slot 0 instruction queue
+2     1,445  sequencer, slot 0 instruction queue
+3     1,445  sequencer, slot 0 instruction queue
+4     1,444  vector slot 0
+5     1,445  vector slot 0
+6     1,445  branch 0, alignment buffer
+7     1,445  branch 0, ingress
+===== ====== ===================================
 
-The lengths are those of the scan stitching step of the signoff6 layout, 11,558
+The lengths are those of the scan stitching step of the signoff7 layout, 11,558
 flops in all. Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. The
 shift simulation of ``sahand_eq.v`` in the hand-off passes through all eight
 chains (2,954 shifts) with no mismatch or unknown value. No test patterns
@@ -375,45 +391,45 @@ Metal3 at the west edge.
 Every signal pin of the abstract carries its antenna data (gate area,
 diffusion area and the partial metal areas inside the block). The chip's
 router must take them into account on the nets that it joins to the pins.
-Inside the block sign-off's antenna check passes in signoff6.
+Inside the block sign-off's antenna check passes in signoff7.
 
-The drawn layout reaches beyond the outline. In the GDS of signoff6 the
-TopMetal1 straps end up to 0.63 um past the north and south edges, the Metal1
-rails 0.22 um past them, and the wells and implants of the row ends 0.24 um
-past the west and east edges. The abstract's obstructions and TopMetal1
+The drawn layout reaches beyond the outline. In the GDS of signoff7 the
+TopMetal1 straps end up to 0.63 um past the north and south edges, Metal5
+0.31 um, the Metal1 rails 0.22 um and the active area 0.15 um past them,
+and the wells and implants of the row ends 0.24 um past the west and east
+edges (the same as in signoff6). The abstract's obstructions and TopMetal1
 supply pins reach the same 0.63 um to the north and south. A neighbour must
 keep the kit's spacing from these shapes, not from the outline. Besides the
-TopMetal1 straps, the abstract lists short supply pins where the grid meets
-the west and east edges: the Metal1 row rails (144 VDD and 145 VSS pins on
-the west edge, 123 and 124 on the east edge) and the ends of the Metal5 mesh
-(34 of each rail on the east edge). They are fed from the block's own grid
-and need no connection.
+TopMetal1 straps, the abstract of signoff7 lists short supply pins where the
+grid meets the west and east edges: the Metal1 row rails (144 VDD and 145
+VSS pins on the west edge, 123 and 124 on the east edge) and the ends of the
+Metal5 mesh (18 of each rail on the west edge and 16 on the east edge). They
+are fed from the block's own grid and need no connection.
 
 Timing of the hand-off views
 ============================
 
-The hand-off reports agree with sign-off in hold everywhere and in setup to
-within 0.003 ns, except in capture mode at the typical and fast corners.
-There the worst path runs from the ``mbist_fail`` register to its pin, whose
-budget counts from a register near the mean clock arrival that each timing
-session picks for itself. The hand-off's reference register arrives earlier
-than sign-off's, so the hand-off reads that path 0.021 and 0.061 ns worse.
+The hand-off reports of signoff7 agree with sign-off in hold in every mode
+and corner, and in setup to within 0.003 ns, except in shift mode at the
+slow corner, where the hand-off reads 0.007 ns more. No report has a failing
+endpoint. The capture-mode difference of signoff6 (0.021 and 0.061 ns on the
+``mbist_fail`` port path) does not appear in signoff7.
 
 ======== ======== ========= ========= ======== =========
 Mode     Corner   Setup     Sign-off  Hold     Sign-off
 ======== ======== ========= ========= ======== =========
-func     slow     +0.023    +0.026    +0.280   +0.280
-func     typical  +1.478    +1.477    +0.186   +0.186
-func     fast     +2.080    +2.079    +0.097   +0.097
-shift    slow     +28.342   +28.341   +0.280   +0.280
-capture  slow     +0.023    +0.026    +0.280   +0.280
-capture  typical  +1.696    +1.717    +0.186   +0.186
-capture  fast     +2.225    +2.286    +0.097   +0.097
-mbist    slow     +0.023    +0.026    +0.280   +0.280
+func     slow     +0.421    +0.423    +0.210   +0.210
+func     typical  +1.742    +1.742    +0.122   +0.122
+func     fast     +2.240    +2.239    +0.049   +0.049
+shift    slow     +29.131   +29.124   +0.210   +0.210
+capture  slow     +0.421    +0.423    +0.210   +0.210
+capture  typical  +2.165    +2.164    +0.122   +0.122
+capture  fast     +2.513    +2.512    +0.049   +0.049
+mbist    slow     +0.421    +0.423    +0.210   +0.210
 ======== ======== ========= ========= ======== =========
 
 The other modes and corners are in *Hand-off views*, section Hand-off of
-signoff6.
+signoff7.
 
 Not checked
 ===========
@@ -426,7 +442,7 @@ Not checked
   higher metal, was not run on the GDS.
 * Equivalence compares with ``scan_en`` low only, and not the scan outputs.
   Against the RTL, 44 of 11,863 register compare points rest on 64 random
-  runs of 20,000 cycles instead of a proof.
+  runs of 20,000 cycles instead of a proof (signoff7).
 * The abstract and the timing models were not checked against flat timing,
   since no chip database exists. They are not read by sign-off.
 * The chip's TopMetal2 straps and taps were not analysed for IR drop or
@@ -434,10 +450,11 @@ Not checked
 * The fast views of the macros are characterised at -55 C, not -40 C.
 * Sign-off's power leaves out glitch power, since its activity comes from a
   run without cell delays.
-* The block's own IR report reads 83.3 mW for the virus workload against
-  sign-off's 103.9 mW. The difference lies in the registers (42.9 against
-  58.4 mW) and the clock network (19.2 against 25.0 mW) and was not traced
-  further, and the power in functional use is an estimate scaled by it.
+* The block's own IR report reads 83.2 mW for the virus workload against
+  sign-off's 104.3 mW (signoff7). The difference lies in the registers (41.5
+  against 57.2 mW) and the clock network (18.1 against 24.0 mW) and was not
+  traced further, and the power in functional use is an estimate scaled by
+  it, made on the signoff6 netlist.
 * No scan test patterns or fault coverage exist.
 * The memory BIST simulations arm one stuck cell a macro, in a fixed bit. A
   mutant that removes the compare of one byte of branch 1's buffer survived
