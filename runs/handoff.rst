@@ -7,7 +7,7 @@ report and the netlist simulations from the routed database that a sign-off run 
 unless the routed DEF, the GDS and the synthesized netlist have the checksums that the run recorded.
 It was first run on a copy of the routed database of signoff5 (layout of ``eb312a1``), in about five
 minutes on two threads, where the extraction and cell library below were chosen. It was then run on
-the signed-off database of signoff6.
+the signed-off database of signoff6, and on that of signoff7.
 
 Parasitics and cell library
 ===========================
@@ -138,6 +138,85 @@ seen. The same cause is likely at the typical corner, where it was not traced.
 Nothing failed. Note that the target also rewrites the project's own IR report in ``build/own/ir``
 and the activity in ``build/netlist``, outside the hand-off folder. Both came out byte for byte the
 same as those of signoff6's own checks.
+
+Hand-off of signoff7
+====================
+
+The hand-off was built in the clean checkout of ``9ecf2fd`` that signoff7 ran in, on four threads,
+after signoff7's own checks had ended::
+
+  make handoff THREADS=4 SIGNOFF_RUN=signoff7 SIGNOFF_REPORT=/var/cache/sahand_eq/signoff7/report.json
+
+The run name was given on the command line because the Makefile of ``9ecf2fd`` names signoff6 by
+default. The target took 4 minutes and ended with status 0. Its manifest opens with::
+
+  Hand-off of sahand_eq
+  commit 9ecf2fd6db43cbd2a4441198398871608ace2114 with uncommitted changes
+  sign-off run signoff7, verdict PASS, signoff 1.6d, report /var/cache/sahand_eq/signoff7/report.json
+    build/flow/final.def sha256 decfcbb02b74ba53..., as sign-off read it
+    build/flow/final.gds sha256 8f93c7a78b5095d5..., as sign-off read it
+    build/flow/synth.v sha256 5b51d01adff383a1..., as sign-off read it
+
+The uncommitted change is again ``runs/signoff.csv``, which signoff7's ``--record`` rewrote in that
+checkout. The manifest lists the 31 files of the hand-off with their sizes and checksums. The files
+were checked as follows:
+
+=============================== ======================================================================
+File                            Content as read
+=============================== ======================================================================
+``sahand_eq.gds``               the same bytes as ``build/flow/final.gds``
+``sahand_eq.lef``               4,354.56 x 1,088.64 um, 234 signal pins and the two supply pins,
+                                obstructions on Metal1 to TopMetal1 over the outline, nothing on
+                                TopMetal2
+``sahand_eq.v``                 routed netlist, no fill cell
+``sahand_eq.slow.lib``,         234 pins, 464 timing groups each, with setup, hold and
+``sahand_eq.fast.lib``          clock-to-output arcs
+``sahand_eq.CORNER.spef``       the same as signoff7's SPEF of each corner apart from the date line
+``sahand_eq.MODE.sdc``          the four modes, with their case analysis
+``timing/MODE.CORNER.rpt``      twelve summaries, no failing endpoint of any check
+``ir/``                         8.26 mV on VDD and 8.26 mV on VSS at 83.2 mW, no hot spot, the same
+                                bytes as the own check of signoff7
+``sim/scan``                    ``SCAN PASS 8 chains, 2954 shifts``
+``sim/mbist``                   ``mbist_done`` after edge 4,614 with ``mbist_fail`` low, and high with
+                                a stuck-at bit in state bank 5
+=============================== ======================================================================
+
+The supply pins of the abstract are as in signoff6: 39 TopMetal1 straps of each rail, the Metal1 row
+rails at the west and east edges (144 and 123 VDD pins, 145 and 124 VSS pins) and 34 Metal5 pins of
+each rail where the Metal5 mesh meets the edges. Of the 34, 18 lie on the west edge and 16 on the east
+edge, in signoff7 and in the abstract of signoff6 alike; the signoff6 section above puts all 34 on
+the east edge.
+
+Timing, worst slack in ns, hand-off against signoff7, as the manifest gives it:
+
+======== ======== ========= ========= ======== =========
+Mode     Corner   Setup     Sign-off  Hold     Sign-off
+======== ======== ========= ========= ======== =========
+func     slow     +0.421    +0.423    +0.210   +0.210
+func     typical  +1.742    +1.742    +0.122   +0.122
+func     fast     +2.240    +2.239    +0.049   +0.049
+shift    slow     +29.131   +29.124   +0.210   +0.210
+shift    typical  +31.924   +31.922   +0.122   +0.122
+shift    fast     +33.424   +33.421   +0.049   +0.049
+capture  slow     +0.421    +0.423    +0.210   +0.210
+capture  typical  +2.165    +2.164    +0.122   +0.122
+capture  fast     +2.513    +2.512    +0.049   +0.049
+mbist    slow     +0.421    +0.423    +0.210   +0.210
+mbist    typical  +1.742    +1.742    +0.122   +0.122
+mbist    fast     +2.240    +2.239    +0.049   +0.049
+======== ======== ========= ========= ======== =========
+
+Hold agrees in every mode and corner. Setup agrees to within 0.003 ns, except in shift mode at the
+slow corner (0.007 ns more in the hand-off). The hand-off is 0.002 ns worse at the slow corner in
+the other three modes. Neither difference was traced. The capture-mode port path that differed in
+signoff6 by 0.021 and 0.061 ns is not the worst path in signoff7, and capture mode agrees. The
+port delays of the hand-off's SDC files refer to ``u_eq_core.g_bank[5].u_bank.write_data_q[41]``,
+and sign-off's slow-corner session used ``u_eq_core.g_bank[4].u_bank.write_data_q[7]``.
+
+Nothing failed. The target again rewrote the project's own IR report in ``build/own/ir`` and the
+activity in ``build/netlist``. The report files copied into ``ir/`` (``ir_report.txt``,
+``ir_summary.csv``, ``power.rpt`` and both voltage files) are byte for byte those of signoff7's own
+checks, as copied before the target ran.
 
 Not done
 ========
