@@ -145,14 +145,15 @@ Hand-off of signoff7
 The hand-off was built in the clean checkout of ``9ecf2fd`` that signoff7 ran in, on four threads,
 after signoff7's own checks had ended::
 
-  make handoff THREADS=4 SIGNOFF_RUN=signoff7 SIGNOFF_REPORT=/var/cache/sahand_eq/signoff7/report.json
+  make handoff THREADS=4 SIGNOFF_RUN=signoff7 SIGNOFF_REPORT=.../signoff7/report.json
 
 The run name was given on the command line because the Makefile of ``9ecf2fd`` names signoff6 by
-default. The target took 4 minutes and ended with status 0. Its manifest opens with::
+default, and the report is signoff7's ``report.json`` (its path is shortened here). The target took
+4 minutes and ended with status 0. Its manifest opens with::
 
   Hand-off of sahand_eq
   commit 9ecf2fd6db43cbd2a4441198398871608ace2114 with uncommitted changes
-  sign-off run signoff7, verdict PASS, signoff 1.6d, report /var/cache/sahand_eq/signoff7/report.json
+  sign-off run signoff7, verdict PASS, signoff 1.6d, report .../signoff7/report.json
     build/flow/final.def sha256 decfcbb02b74ba53..., as sign-off read it
     build/flow/final.gds sha256 8f93c7a78b5095d5..., as sign-off read it
     build/flow/synth.v sha256 5b51d01adff383a1..., as sign-off read it
