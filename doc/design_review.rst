@@ -240,9 +240,9 @@ signoff6).
 R10 is closed by correcting the plan. The first synthesis gave 124,456
 cells at two lanes, nearly four times the estimate of 32,000 and over the
 sign-off size limit, so the block is built with one lane. The one-lane RTL
-that is signed off (``2d74393``) synthesizes to 84,539 cells, which is now
-the planned size (*Sahand-EQ equalizer specification*, section Size); the
-frozen RTL gave 82,459. The scalar unit, with its 32 complex scalar
+of ``2d74393`` synthesizes to 84,539 cells, which is now the planned size
+(*Sahand-EQ equalizer specification*, section Size). The frozen RTL gave
+82,459, and ``9ecf2fd``, signed off in signoff7, gives 84,424. The scalar unit, with its 32 complex scalar
 registers and their selection, holds 34% of the cells and the lane, with its
 eight Booth products, 21%. Registers are twice the estimate, and because the
 kit has no full-adder cell each register comes with about six logic gates.

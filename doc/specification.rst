@@ -1124,8 +1124,9 @@ Size
 
 The plan estimated about 32,000 cells: 5,500 flip-flops and radix-4 Booth
 multipliers at about 22 um2 a cell, 0.72 mm2 in all. The planned size is now
-that of the one-lane synthesis of the RTL that is signed off (``2d74393``),
-which the routed layout of the signing run was made from:
+that of the one-lane synthesis of ``2d74393``, the RTL of the first signing
+run (signoff6); the memory BIST drain fix of ``9ecf2fd`` (signoff7)
+synthesizes to 84,424 cells:
 
 =================================== ==================
 Figure                              Value
