@@ -309,8 +309,11 @@ Sign-off's notes name what it did not check: the inside of the SRAM macros in DR
 extra DRC rules and density, glitch power, and the scan outputs in equivalence, which compares only with
 ``scan_en`` low. Shift mode was not searched for crossings.
 
-Release run (release1)
-======================
+Release runs
+============
+
+release1
+--------
 
 ``signoff run signoff/sahand_eq.toml --release -j 8`` was run once, on the build that signoff6 judged
 (the clean checkout of ``2d74393`` with the recorded ``runs/signoff.csv``), in 30 min 40 s. It applies
@@ -412,3 +415,17 @@ Sign-off's notes name what it did not check, as in signoff6: the inside of the S
 LVS, the kit's extra DRC rules and density, glitch power, and the scan outputs in equivalence, which
 compares only with ``scan_en`` low. Shift mode was not searched for crossings. A release run on
 signoff7's build is not part of this record.
+
+release2
+--------
+
+The same command was run once on the build that signoff7 judged (the clean checkout of ``9ecf2fd``
+with the recorded ``runs/signoff.csv``), in 29 min 55 s. It ends::
+
+  PASS  rtl          7 of 7 items passed, 1784 s
+  PASS  goals        4 of 4 items passed, 0 s
+  PASS  record       18 of 18 items passed, 0 s
+  SIGNOFF PASS sahand_eq: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Every check of signoff7 passed again under the release bars, and ``record`` found all 18 recorded
+figures within 2% of ``runs/signoff.csv``. Release 1.0 is ``9ecf2fd``.
