@@ -416,8 +416,8 @@ LVS, the kit's extra DRC rules and density, glitch power, and the scan outputs i
 compares only with ``scan_en`` low. Shift mode was not searched for crossings. A release run on
 signoff7's build is not part of this record.
 
-release2
---------
+Release run (release2)
+----------------------
 
 The same command was run once on the build that signoff7 judged (the clean checkout of ``9ecf2fd``
 with the recorded ``runs/signoff.csv``), in 29 min 55 s. It ends::

@@ -108,13 +108,14 @@ Release 1.0 is `9ecf2fd`, the commit that signoff7 signed off from a clean
 checkout. `signoff run signoff/sahand_eq.toml --release` was run once on
 that build (release2): `SIGNOFF PASS`, 30 checks passed under the release
 bars, `record` within 2% of `runs/signoff.csv` on all 18 figures
-(*Sign-off checks on the routed layout*, Release runs). CI passed on a clean
+(*Sign-off checks on the routed layout*, section Whole run of the BIST drain
+fix). CI passed on a clean
 clone of `5111fb7`, which differs from `9ecf2fd` only in documents, run
 records and the hand-off manifest's default run, in 9 min 36 s.
 
 An earlier release run on signoff6's build of `2d74393` (release1) also gave
 `SIGNOFF PASS`, 30 checks under the release bars; that commit still has the
-memory BIST drain fault (*Sign-off checks on the routed layout*, Release run).
+memory BIST drain fault (*Sign-off checks on the routed layout*, Release runs).
 
 ## Documents
 
