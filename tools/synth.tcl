@@ -2,17 +2,17 @@ lassign $argv top out_dir
 set sources [lrange $argv 2 end]
 set lib_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set sram_dir $lib_dir/sg13g2_sram
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 
 set_thread_count 8
 
-# libraries, slow corner
-read_liberty $lib_dir/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+# libraries, slow corner: the cells from the platform's Liberty, which layout and sign-off read
+read_liberty $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 foreach macro {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist} {
   read_liberty $sram_dir/lib/${macro}_slow_1p08V_125C.lib
 }
 
 # the technology LEF replaces the library's wire load model; the platform's, as in layout
-set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 read_lef -tech $platform_dir/lef/sg13g2_tech.lef
 read_lef $platform_dir/lef/sg13g2_stdcell.lef
 

@@ -13,3 +13,7 @@ equivalence = tools/equiv.sh $(1) $(2)
 
 # openroad's extraction for the hand-off SPEF, the one that sign-off makes: $(call extraction,script,log)
 extraction = openroad -threads $(THREADS) -no_splash -exit $(1) > $(2) 2>&1 && tools/check_log.sh $(2)
+
+# sign-off's timer for the power of each cell, since the router's own reads the scan flops' clock pin
+# power low: $(call power_analysis,script,log)
+power_analysis = openroad -threads $(THREADS) -no_splash -exit $(1) > $(2) 2>&1 && tools/check_log.sh $(2)
