@@ -2,25 +2,24 @@ source flow/setup.tcl
 load_stage 11_detail_route
 
 # electrical margin
-# Sign-off reads the slow corner's wires 12% heavier than this extraction and allows 300 fF at a pin and
-# the library's 2.507 ns of slew, so the repair holds pins to 265 fF and 2.2 ns. Set for the whole flow,
-# the tighter capacitance doubled the buffers of global routing and its congestion.
-set_max_capacitance 0.265 [current_design]
-set_max_transition 2.2 [current_design]
+# Sign-off allows 300 fF at a pin and the library's 2.507 ns of slew. The repair extracts the slow corner's
+# wires as sign-off does and holds pins to 285 fF and 2.4 ns. Set for the whole flow, a tighter
+# capacitance doubled the buffers of global routing and its congestion.
+set_max_capacitance 0.285 [current_design]
+set_max_transition 2.4 [current_design]
 
 # timing repair on extracted wires
-# The kit's pattern rules are nominal, and sign-off takes the slow corner's wire capacitance 12% above
-# them. Its setup came out 0.09 ns below this extraction's on signoff5, and 0.34 ns below on run m8,
-# where the lane's Booth trees drive long nets, and 0.44 ns below on run m11, on a bank's read data into
-# the operand bus, so setup is repaired with 0.5 ns in hand. Each round
-# routes and extracts the touched nets again, every net priced exactly: the quick pricing of most nets
-# left a buf_1 on a 206 fF net of the scalar register file's read, which sign-off read 0.085 ns short
-# (run m9).
-set rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+# The repair extracts as sign-off does (flow/setup.tcl, routed_parasitics). On release 1.0's routed
+# database, over the 200 worst endpoints of each mode at each corner, its slack read at most 0.030 ns
+# above sign-off's for setup and 0.045 ns above for hold at the fast corner, where it times the slow
+# corner's heavier wires; elsewhere it read lower (runs/correlation.rst). The margins are those
+# residuals with 0.02 ns in hand. Each round routes and extracts the touched nets again, every net
+# priced exactly: the quick pricing of most nets left a buf_1 on a 206 fF net of the scalar register
+# file's read, which sign-off read 0.085 ns short (run m9).
 # The electrical margin is already in the limits above, so repair_design takes none of its own: with its
 # default margin it buffered 1,266 nets in one round, the rerouted wires cost 3.8 ns of setup and every
 # round was undone (run m5).
-repair_routed_timing -setup_margin 0.5 -hold_margin 0.05 -extract_args [list -ext_model_file $rules -exact] \
+repair_routed_timing -setup_margin 0.05 -hold_margin 0.065 -extract_args [repair_parasitics_args] \
   -design_args [list -slew_margin 0 -cap_margin 0] -route_args [list -output_drc $build/12_eco_drc.rpt]
 
 # antennas
@@ -37,8 +36,8 @@ filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement -verbose
 
-# timing on the final wires
-extract_parasitics -ext_model_file $rules
+# timing on the final wires, each corner extracted as sign-off does
+routed_parasitics
 set report $build/12_eco.timing.rpt
 report_worst_slack -max > $report
 report_tns -max >> $report
