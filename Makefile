@@ -14,7 +14,7 @@ HANDOFF_DIR := build/handoff
 
 .DELETE_ON_ERROR:
 .PHONY: synth floorplan place cts global-route route eco gds equiv check-floorplan mode-timing picture routed-picture \
-  signoff signoff-early signoff-quick handoff ci clean scan-sim reset-sim mbist-sim utilization ir-report ir-analysis \
+  signoff signoff-early signoff-quick handoff ci clean correlate cell-power paced-power scan-sim reset-sim mbist-sim utilization ir-report ir-analysis \
   ir-table own-checks own-checks-faults
 
 # stage stamps
@@ -190,19 +190,39 @@ utilization:
 	exit $$status
 
 # static IR drop per rail at the power-virus workload, from the activity of NETLIST, which must be the
-# netlist of LAYOUT; IR_DIR keeps the report, so that a run before and one after a change can be compared
+# netlist of LAYOUT; IR_DIR keeps the report, so that a run before and one after a change can be compared.
+# The cells' power comes from sign-off's timer (cell-power), the drop from the router's grid analysis.
 IR_DIR ?= $(OWN_DIR)/ir
 IR_ACTIVITY ?= build/netlist/activity/virus.vcd
+ACTIVITY_LOG ?= $(dir $(IR_ACTIVITY))activity.log
+IR_POWER ?= $(IR_DIR)/cells.tsv
 
 ir-report:
 	BUILD=build/netlist scripts/netlist_sim.sh activity $(NETLIST)
-	$(MAKE) --no-print-directory ir-analysis IR_ACTIVITY=build/netlist/activity/virus.vcd
+	$(MAKE) --no-print-directory cell-power
+	$(MAKE) --no-print-directory ir-analysis
+
+# power of every cell of LAYOUT at the activity IR_ACTIVITY, and by unit
+cell-power:
+	mkdir -p $(IR_DIR)
+	rm -f $(IR_POWER)
+	cycles=$$(sed -n 's/^activity dumped .*, \([0-9]*\) cycles$$/\1/p' $(ACTIVITY_LOG)); \
+	test -n "$$cycles" && \
+	POWER_LAYOUT=$(LAYOUT) POWER_ACTIVITY=$(IR_ACTIVITY) POWER_OUT=$(IR_POWER) POWER_CYCLES=$$cycles \
+	  $(call power_analysis,scripts/cell_power.tcl,$(IR_DIR)/cell_power.log)
+	grep '^cell power:' $(IR_DIR)/cell_power.log
+	python3 scripts/power_groups.py $(IR_POWER) | tee $(IR_DIR)/power_groups.txt
+
+# the paced workload's power, from a paced run of the testbench on NETLIST
+paced-power:
+	WORKLOAD=paced BUILD=build/netlist/paced scripts/netlist_sim.sh activity $(NETLIST)
+	$(MAKE) --no-print-directory cell-power IR_ACTIVITY=build/netlist/paced/activity/paced.vcd IR_DIR=$(OWN_DIR)/paced
 
 ir-analysis:
 	mkdir -p $(IR_DIR)
 	rm -f $(IR_DIR)/ir_report.txt
 	status=0; \
-	IR_LAYOUT=$(LAYOUT) IR_ACTIVITY=$(IR_ACTIVITY) IR_DIR=$(IR_DIR) \
+	IR_LAYOUT=$(LAYOUT) IR_POWER=$(IR_POWER) IR_DIR=$(IR_DIR) \
 	  $(call layout,scripts/ir_report.tcl,$(IR_DIR)/ir_report.log) || status=1; \
 	cat $(IR_DIR)/ir_report.txt 2> /dev/null || tail -3 $(IR_DIR)/ir_report.log; \
 	exit $$status
@@ -242,10 +262,11 @@ own-checks-faults:
 	! $(MAKE) --no-print-directory utilization LAYOUT=$(FAULT_DIR)/rows.def OWN_DIR=$(FAULT_DIR)
 	test -s $(IR_ACTIVITY)
 	{ cat $(IR_ACTIVITY); echo '#999999999999'; } > $(FAULT_DIR)/virus.vcd
-	! $(MAKE) --no-print-directory ir-analysis IR_ACTIVITY=$(FAULT_DIR)/virus.vcd IR_DIR=$(FAULT_DIR)/ir
+	! $(MAKE) --no-print-directory cell-power IR_ACTIVITY=$(FAULT_DIR)/virus.vcd ACTIVITY_LOG=$(ACTIVITY_LOG) \
+	  IR_DIR=$(FAULT_DIR)/ir
 	rm $(FAULT_DIR)/virus.vcd
 	python3 tests/netlist/cut_straps.py $(LAYOUT) $(FAULT_DIR)/straps.def VDD 1362 1372 616 735
-	! $(MAKE) --no-print-directory ir-analysis LAYOUT=$(FAULT_DIR)/straps.def IR_DIR=$(FAULT_DIR)/ir_straps
+	! $(MAKE) --no-print-directory ir-analysis LAYOUT=$(FAULT_DIR)/straps.def IR_POWER=$(IR_POWER) IR_DIR=$(FAULT_DIR)/ir_straps
 	grep '^FAULT macro supply pin off the grid, u_eq_core.g_bank\[0\].*/VDDARRAY!' $(FAULT_DIR)/ir_straps/ir_report.txt
 	rm $(FAULT_DIR)/straps.def
 
@@ -289,6 +310,25 @@ handoff: $(FLOW_DIR)/final.gds
 	$(MAKE) --no-print-directory ir-report
 	cp $(IR_DIR)/* $(HANDOFF_DIR)/ir/
 	python3 scripts/handoff_manifest.py $(HANDOFF_DIR) $(FLOW_DIR) $(SIGNOFF_REPORT) $(SIGNOFF_RUN)
+
+# the flow's timer against sign-off's on the same routed database, endpoint by endpoint: the repair
+# stage's view (one extraction at the slow corner's wires) and the report's (each corner its own), in
+# every mode, against the timing reports of the last sign-off run of this build
+CORRELATE_DIR := build/correlate
+SIGNOFF_TIMING ?= build/signoff/$(TOP)/timing
+
+correlate: $(FLOW_DIR)/12_eco.odb
+	test -d $(SIGNOFF_TIMING)
+	status=0; \
+	for view in repair corners; do \
+	  for mode in $(MODES); do \
+	    mkdir -p $(CORRELATE_DIR)/$$view; \
+	    CORRELATE_VIEW=$$view CORRELATE_MODE=$$mode CORRELATE_DIR=$(CORRELATE_DIR)/$$view \
+	      $(call layout,flow/correlate.tcl,$(CORRELATE_DIR)/$$view/$$mode.log) || status=1; \
+	  done; \
+	  python3 scripts/correlate.py $(CORRELATE_DIR)/$$view $(SIGNOFF_TIMING) | tee $(CORRELATE_DIR)/$$view.txt || status=1; \
+	done; \
+	exit $$status
 
 # placed and clock-tree timing in every sign-off mode, reports in timing/
 mode-timing: $(FLOW_DIR)/8_detail_place.odb $(FLOW_DIR)/9_clock_tree.odb

@@ -1,9 +1,9 @@
 set lib_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set layout $::env(IR_LAYOUT)
-set activity $::env(IR_ACTIVITY)
+set cell_power $::env(IR_POWER)
 set report_dir $::env(IR_DIR)
-foreach file [list $layout $activity] {
+foreach file [list $layout $cell_power] {
   if {![file exists $file]} { error "IR report: no $file" }
 }
 file mkdir $report_dir
@@ -31,6 +31,8 @@ foreach master $macro_masters {
 set kit_resistance {}
 foreach layer [[[ord::get_db] getTech] getLayers] { lappend kit_resistance [$layer getName] [$layer getResistance] }
 if {[file extension $layout] eq ".odb"} { read_db $layout } else { read_def $layout }
+set tech [[ord::get_db] getTech]
+foreach {name resistance} $kit_resistance { [$tech findLayer $name] setResistance $resistance }
 read_sdc sdc/flow.sdc
 
 # macro supply pins on the grid
@@ -103,34 +105,31 @@ foreach text $unjoined_pins {
   puts "FAULT macro supply pin off the grid, $text"
 }
 
-# wire estimates for the switching power
-# The platform's layer RC also overwrites the technology's sheet and via resistances, ten times the
-# kit's on Metal1, which the grid analysis would then use. The kit's values are put back once the wires
-# are estimated. Wires are estimated from the placement on every stage, so that placed and routed runs
-# compare.
-source $platform_dir/setRC.tcl
-estimate_parasitics -placement
-set tech [[ord::get_db] getTech]
-foreach {name resistance} $kit_resistance { [$tech findLayer $name] setResistance $resistance }
-
-# power of the virus workload
-read_vcd -scope sahand_eq_tb/dut $activity
-report_activity_annotation > $report_dir/annotation.rpt
-set pins 0
-set unannotated 0
-foreach line [split [string trim [read [open $report_dir/annotation.rpt]]] \n] {
-  if {![regexp {^\s*(\S+)\s+(\d+)\s*$} $line -> source number]} { error "IR report: unread annotation line '$line'" }
-  incr pins $number
-  if {$source eq "unannotated"} { set unannotated $number }
+# power of every cell at the workload
+# The timer of the place-and-route tool reads a scan flop's clock pin power at about half of sign-off's
+# timer when the flop holds its value (runs/power.rst), so each cell's power comes from
+# scripts/cell_power.tcl, which runs sign-off's timer on the same layout, and is set on the instance here.
+set table [open $cell_power]
+gets $table header
+if {$header ne "instance\tmaster\tpower_w"} { error "IR report: $cell_power is not a cell power table" }
+foreach inst [$block getInsts] { set by_name([string map {\\ ""} [$inst getName]]) [$inst getName] }
+set power_w 0.0
+set count 0
+while {[gets $table line] >= 0} {
+  lassign [split $line \t] name master watts
+  if {![info exists by_name($name)] || ![string is double -strict $watts]} {
+    error "IR report: row '$line' of $cell_power is no cell of $layout"
+  }
+  set_pdnsim_inst_power -inst $by_name($name) -power $watts
+  set power_w [expr {$power_w + $watts}]
+  incr count
 }
-if {$pins == 0 || $unannotated > 0.05 * $pins} { lappend faults "the activity dump covers [expr {$pins - $unannotated}] of $pins pins" }
-
-report_power > $report_dir/power.rpt
-set power_mw ""
-foreach line [split [read [open $report_dir/power.rpt]] \n] {
-  if {[regexp {^Total\s+\S+\s+\S+\s+\S+\s+(\S+)} $line -> watts]} { set power_mw [expr {$watts * 1000.0}] }
-}
-if {$power_mw eq "" || $power_mw <= 0} { error "IR report: no total power in $report_dir/power.rpt" }
+close $table
+set cells 0
+foreach inst [$block getInsts] { if {[[$inst getMaster] getType] ne "CORE_SPACER"} { incr cells } }
+if {$count < $cells} { lappend faults "the cell power table holds $count of the layout's $cells cells" }
+set power_mw [expr {$power_w * 1000.0}]
+if {$power_mw <= 0} { error "IR report: no power in $cell_power" }
 
 # limits
 # The specification's 24 mV at 1.25 times the workload's power is 19.2 mV at its own power, since the

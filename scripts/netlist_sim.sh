@@ -87,20 +87,26 @@ case $check in
     ;;
 
   activity)
-    # Power-virus run of the testbench on the netlist. The dump covers two symbols in the steady state,
-    # from the 20th symbol beat of 40 to the 22nd. It is cut at its end marker, because the simulator
-    # stamps the end of the run after it and the power would be averaged over that time too.
+    # Power-virus run of the testbench on the netlist, or the paced run with WORKLOAD=paced. The dump
+    # covers two symbols in the steady state, from the 20th symbol beat to the 22nd (of 40 in the virus
+    # run, 30 in the paced one). It is cut at its end marker, because the simulator stamps the end of the
+    # run after it and the power would be averaged over that time too.
+    workload=${WORKLOAD:-virus}
+    case $workload in
+      virus|paced) ;;
+      *) fail "no workload $workload" ;;
+    esac
     # the testbench's own SRAM core copies, which count the bank enables into its package
     python3 tests/bench/fault_models.py "$build/models" || fail "the SRAM core copies could not be written"
     single_port=$build/models/sram_1p_core_faults.sv
     two_port=$build/models/sram_2p_core_faults.sv
     { echo tb/bench_pkg.sv; file_list $(grep -v '^tb/bench_pkg.sv$' tests/bench/bench.f) tests/netlist/activity_window.sv; } > "$build/activity.f"
-    run activity BENCH "sahand_eq_tb activity_window" +test=virus +cases=tests/cases +period_ns=6.944 \
-      +dump_file="$build/virus.vcd" +dump_from_beat=20 +dump_beats=2 || fail "power-virus run"
+    run activity BENCH "sahand_eq_tb activity_window" +test=$workload +cases=tests/cases +period_ns=6.944 \
+      +dump_file="$build/$workload.vcd" +dump_from_beat=20 +dump_beats=2 || fail "$workload run"
     grep '^activity dumped' "$build/activity.log" || fail "the activity window did not close"
-    end=$(grep -b -m1 '^\$dumpoff' "$build/virus.vcd" | cut -d: -f1)
+    end=$(grep -b -m1 '^\$dumpoff' "$build/$workload.vcd" | cut -d: -f1)
     [ -n "$end" ] || fail "the activity dump has no end marker"
-    truncate -s "$end" "$build/virus.vcd"
+    truncate -s "$end" "$build/$workload.vcd"
     ;;
 
 esac
