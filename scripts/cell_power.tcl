@@ -114,5 +114,16 @@ for {set at 0} {$at < [llength $nets]} {incr at} {
   }
 }
 close $tree
+
+# enable duty of each clock gate: the share of the window in which its enable input is high
+set gates [open $out.gates w]
+puts $gates "gate\tenable_duty"
+foreach inst [get_cells *] {
+  if {![string match sg13g2_*lgcp_* [get_property $inst ref_name]]} continue
+  set activity [get_property [get_pins -of_objects $inst -filter "lib_pin_name == GATE"] activity]
+  puts $gates "[string map {\\ {}} [get_full_name $inst]]\t[lindex $activity 1]"
+}
+close $gates
+
 puts [format "cell power: %.2f mW in %d cells, wires %s, %d clock nets" [expr {$total * 1e3}] \
   [llength [get_cells *]] $wires [llength $nets]]

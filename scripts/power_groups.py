@@ -96,6 +96,18 @@ def report(path):
             registers[unit(name)] += 1
             register_power[unit(name)] += power[name]
 
+    # registers behind each gate and the gate's enable duty
+    duties = {}
+    with open(path + ".gates") as table:
+        rows = csv.reader(table, delimiter="\t")
+        if next(rows) != ["gate", "enable_duty"]:
+            sys.exit(f"{path}.gates: not a clock gate table")
+        for gate, duty in rows:
+            duties[gate] = float(duty)
+    for gate in duties:
+        if gate not in sinks:
+            sys.exit(f"{path}.gates: {gate} is not in the clock network")
+
     print(f"{path}: total {sum(power.values()) * 1e3:.2f} mW, registers {sum(register_power.values()) * 1e3:.2f} mW, "
           f"clock network {sum(clock_power.values()) * 1e3:.2f} mW")
     print(f"{'unit':40s} {'registers':>9s} {'gated':>6s} {'gates':>5s} {'reg mW':>7s} {'clock mW':>8s} {'sum mW':>7s}")
@@ -103,6 +115,11 @@ def report(path):
     for label in labels:
         print(f"{label:40s} {registers[label]:9d} {gated[label]:6d} {gates[label]:5d} {register_power[label] * 1e3:7.2f} "
               f"{clock_power[label] * 1e3:8.2f} {(register_power[label] + clock_power[label]) * 1e3:7.2f}")
+
+    print(f"{'clock gate':70s} {'registers':>9s} {'duty':>6s}")
+    for gate in sorted(duties, key=lambda name: (unit(name), name)):
+        registers_behind = sum(sinks[gate].values())
+        print(f"{gate:70s} {registers_behind:9d} {duties[gate]:6.3f}")
 
 
 if __name__ == "__main__":

@@ -55,3 +55,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops are swapped for scan flops after the floorplan and stitched into eight chains after global placement; the RTL declares the scan ports with the outputs tied low"
+
+# release 1.1: the power-virus workload 15% below release 1.0's 104.3 mW (signoff7), by clock gating
+[[goal]]
+figure = "power_mw"
+max = 88.6
