@@ -210,6 +210,7 @@ module eq_core
   ) u_scalar (
     .clk               (clk),
     .rst_n             (rst_n),
+    .scan_enable       (scan_enable),
     .issue             (scalar_issue),
     .cancel            (scalar_cancel),
     .instr             (scalar_instr),

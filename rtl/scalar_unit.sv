@@ -6,6 +6,7 @@ module scalar_unit
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_enable,
   input  logic             issue,
   input  logic             cancel,
   input  instr_t           instr,
@@ -51,16 +52,29 @@ module scalar_unit
   // different cycles. An issue with cancel high is dropped.
   logic   start_issue;
   instr_t start_instr;
+  logic   issue_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       start_issue <= 1'b0;
-      start_instr <= '0;
     end else begin
       start_issue <= issue & ~cancel;
-      if (issue) begin
-        start_instr <= instr;
-      end
+    end
+  end
+
+  // issued instruction
+  clock_gate u_issue_gate (
+    .clk         (clk),
+    .enable      (issue),
+    .test_enable (scan_enable),
+    .gated_clk   (issue_clk)
+  );
+
+  always_ff @(posedge issue_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      start_instr <= '0;
+    end else begin
+      start_instr <= instr;
     end
   end
 
@@ -81,20 +95,36 @@ module scalar_unit
   assign element_valid = start_issue | active;
   assign current_count = current.n == 4'd0 ? 4'd1 : current.n;
 
+  logic       start_clk;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      held <= '0;
       active <= 1'b0;
       element <= '0;
-      element_count <= '0;
     end else if (start_issue) begin
-      held <= start_instr;
       element <= 4'd1;
-      element_count <= current_count;
       active <= current_count > 4'd1;
     end else if (active) begin
       element <= element + 4'd1;
       active <= element + 4'd1 < element_count;
+    end
+  end
+
+  // started instruction and its element count
+  clock_gate u_start_gate (
+    .clk         (clk),
+    .enable      (start_issue),
+    .test_enable (scan_enable),
+    .gated_clk   (start_clk)
+  );
+
+  always_ff @(posedge start_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held <= '0;
+      element_count <= '0;
+    end else begin
+      held <= start_instr;
+      element_count <= current_count;
     end
   end
 
@@ -105,6 +135,7 @@ module scalar_unit
   logic [31:0] read_b_select;
   logic [47:0] read_a;
   logic [47:0] read_b;
+  logic        select_clk;
 
   function automatic logic step_a(input sop_t sop, input logic ia);
     return ia || sop == SOP_STB;
@@ -119,7 +150,15 @@ module scalar_unit
     return step ? {select[30:0], select[31]} : select;
   endfunction
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // read port selects, loaded by an issue and rotated by its elements
+  clock_gate u_select_gate (
+    .clk         (clk),
+    .enable      ((issue & ~cancel) | start_issue | active),
+    .test_enable (scan_enable),
+    .gated_clk   (select_clk)
+  );
+
+  always_ff @(posedge select_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_a_select <= 32'd1;
       read_b_select <= 32'd1;
@@ -129,7 +168,7 @@ module scalar_unit
     end else if (start_issue) begin
       read_a_select <= advance(read_a_select, step_a(start_instr.sop, start_instr.ia));
       read_b_select <= advance(read_b_select, step_b(start_instr.sop, start_instr.ia, start_instr.ib));
-    end else if (active) begin
+    end else begin
       read_a_select <= advance(read_a_select, step_a(held.sop, held.ia));
       read_b_select <= advance(read_b_select, step_b(held.sop, held.ia, held.ib));
     end
@@ -186,6 +225,7 @@ module scalar_unit
   logic [47:0] operand_b;
   logic [31:0] converted_b;
   logic [1:0][3:0] convert_shift;
+  logic        operand_clk;
 
   always_comb begin
     logic [4:0] vector_index;
@@ -210,12 +250,26 @@ module scalar_unit
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       control_1 <= '0;
+    end else begin
+      control_1 <= control_0;
+    end
+  end
+
+  // operands of an element
+  clock_gate u_operand_gate (
+    .clk         (clk),
+    .enable      (element_valid),
+    .test_enable (scan_enable),
+    .gated_clk   (operand_clk)
+  );
+
+  always_ff @(posedge operand_clk or negedge rst_n) begin
+    if (!rst_n) begin
       operand_a <= '0;
       operand_b <= '0;
       converted_b <= '0;
       convert_shift <= '0;
     end else begin
-      control_1 <= control_0;
       operand_a <= current.sop == SOP_LDR ? sample_to_word(regressor_entry) : read_a;
       operand_b <= read_b;
       converted_b <= {to_op16(sign_extend(read_b[47:24]), 4'd1 << control_0.expo),
@@ -279,6 +333,15 @@ module scalar_unit
 
   // products: real x real, imag x imag, real x imag, imag x real
   logic [3:0][8:0][47:0] product_rows;
+  logic                  stage_clk;
+
+  // stage 1 results of an element
+  clock_gate u_stage_gate (
+    .clk         (clk),
+    .enable      (control_1.valid),
+    .test_enable (scan_enable),
+    .gated_clk   (stage_clk)
+  );
 
   for (genvar p = 0; p < 4; p++) begin : g_product
     logic [15:0] factor_a;
@@ -315,7 +378,7 @@ module scalar_unit
       .carry (tree_carry)
     );
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge stage_clk or negedge rst_n) begin
       if (!rst_n) begin
         partial_sum[part] <= '0;
         partial_carry[part] <= '0;
@@ -368,12 +431,18 @@ module scalar_unit
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       control_2 <= '0;
+    end else begin
+      control_2 <= control_1;
+    end
+  end
+
+  always_ff @(posedge stage_clk or negedge rst_n) begin
+    if (!rst_n) begin
       result_1_q <= '0;
       start_accumulate <= '0;
       start_addend <= '0;
       product_shift <= '0;
     end else begin
-      control_2 <= control_1;
       result_1_q <= result_1;
       start_accumulate <= {2{control_1.sop == SOP_MAC && !control_1.first}};
       start_addend <= {2{control_1.sop == SOP_MAC && control_1.first}};
@@ -402,20 +471,33 @@ module scalar_unit
 
   // the feedback decision keeps only the bits that are not copies or zero
   logic [1:0][14:0] feedback_q;
+  logic             slice_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       symbol_valid <= 1'b0;
+    end else begin
+      symbol_valid <= control_2.valid && control_2.sop == SOP_SLICE;
+    end
+  end
+
+  // symbol beat and feedback decision
+  clock_gate u_slice_gate (
+    .clk         (clk),
+    .enable      (control_2.valid && control_2.sop == SOP_SLICE),
+    .test_enable (scan_enable),
+    .gated_clk   (slice_clk)
+  );
+
+  always_ff @(posedge slice_clk or negedge rst_n) begin
+    if (!rst_n) begin
       symbol_soft <= '0;
       symbol_decision <= '0;
       feedback_q <= '0;
     end else begin
-      symbol_valid <= control_2.valid && control_2.sop == SOP_SLICE;
-      if (control_2.valid && control_2.sop == SOP_SLICE) begin
-        symbol_soft <= slice_soft;
-        symbol_decision <= slice_levels;
-        feedback_q <= {slice_sample[31:17], slice_sample[15:1]};
-      end
+      symbol_soft <= slice_soft;
+      symbol_decision <= slice_levels;
+      feedback_q <= {slice_sample[31:17], slice_sample[15:1]};
     end
   end
 
@@ -464,11 +546,21 @@ module scalar_unit
   assign total_real = add3(start_real, product_sum[0], product_carry[0]);
   assign total_imag = add3(start_imag, product_sum[1], product_carry[1]);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic accumulator_clk;
+
+  // accumulator, written by every MAC element
+  clock_gate u_accumulator_gate (
+    .clk         (clk),
+    .enable      (control_2.valid && control_2.sop == SOP_MAC),
+    .test_enable (scan_enable),
+    .gated_clk   (accumulator_clk)
+  );
+
+  always_ff @(posedge accumulator_clk or negedge rst_n) begin
     if (!rst_n) begin
       accumulator_real <= '0;
       accumulator_imag <= '0;
-    end else if (control_2.valid && control_2.sop == SOP_MAC) begin
+    end else begin
       accumulator_real <= total_real;
       accumulator_imag <= total_imag;
     end
@@ -478,12 +570,23 @@ module scalar_unit
   logic [9:1] recip_pending;
   logic [4:0] recip_dest [1:9];
   logic       recip_start;
+  logic       recip_clk;
 
   assign recip_start = element_valid && current.sop == SOP_RECIP;
 
+  // The reciprocal unit and its destinations run only while a reciprocal is in flight. The
+  // pending flags follow the unit's valid flags exactly, so its done flag clears before the
+  // clock stops.
+  clock_gate u_recip_gate (
+    .clk         (clk),
+    .enable      (recip_start | (|recip_pending)),
+    .test_enable (scan_enable),
+    .gated_clk   (recip_clk)
+  );
+
   // a reciprocal has one element, whose operand A read is its input
   recip_unit u_recip (
-    .clk       (clk),
+    .clk       (recip_clk),
     .rst_n     (rst_n),
     .start     (recip_start),
     .x         (read_a[23:0]),
@@ -495,9 +598,15 @@ module scalar_unit
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       recip_pending <= '0;
-      for (int i = 1; i <= 9; i++) recip_dest[i] <= '0;
     end else begin
       recip_pending <= {recip_pending[8:1], recip_start};
+    end
+  end
+
+  always_ff @(posedge recip_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int i = 1; i <= 9; i++) recip_dest[i] <= '0;
+    end else begin
       recip_dest[1] <= control_0.dest;
       for (int i = 2; i <= 9; i++) recip_dest[i] <= recip_dest[i - 1];
     end
@@ -508,18 +617,33 @@ module scalar_unit
   logic [4:0]  load_dest [3:4];
   logic [2:1]  load_arrived;
   logic [47:0] load_data [1:2];
+  logic        load_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       load_pending <= '0;
       for (int i = 3; i <= 4; i++) load_dest[i] <= '0;
       load_arrived <= '0;
-      for (int i = 1; i <= 2; i++) load_data[i] <= '0;
     end else begin
       load_pending <= {load_pending[3:2], control_1.valid && control_1.write && control_1.sop == SOP_LDB};
       load_dest[3] <= control_2.dest;
       load_dest[4] <= load_dest[3];
       load_arrived <= {load_arrived[1], bank_read_valid};
+    end
+  end
+
+  // bank load data on its way to the registers
+  clock_gate u_load_gate (
+    .clk         (clk),
+    .enable      (bank_read_valid | load_arrived[1]),
+    .test_enable (scan_enable),
+    .gated_clk   (load_clk)
+  );
+
+  always_ff @(posedge load_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int i = 1; i <= 2; i++) load_data[i] <= '0;
+    end else begin
       load_data[1] <= bank_read_data;
       load_data[2] <= load_data[1];
     end
@@ -546,17 +670,51 @@ module scalar_unit
   assign split_addend = lane_valid[1] && LANES > 1 && lane_instr.dest == DEST_SPLIT && lane_instr.ssign != SSIGN_NONE;
   assign shared_index = split_addend ? lane_addend_index[1] : control_1.sc;
 
+  logic             combine_next;
+  logic             combine_clk;
+  logic             shared_clk;
+
+  assign combine_next = |lane_valid && (lane_instr.dest == DEST_SUM || lane_instr.dest == DEST_SPLIT);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       combine_valid_1 <= 1'b0;
       combine_split_1 <= 1'b0;
-      combine_addend_1 <= '0;
+    end else begin
+      combine_valid_1 <= combine_next;
+      combine_split_1 <= lane_instr.dest == DEST_SPLIT;
+    end
+  end
+
+  // shared addend, read for a split row or the first element of a MAC
+  clock_gate u_shared_gate (
+    .clk         (clk),
+    .enable      (split_addend | (control_1.valid && control_1.first && control_1.sop == SOP_MAC)),
+    .test_enable (scan_enable),
+    .gated_clk   (shared_clk)
+  );
+
+  always_ff @(posedge shared_clk or negedge rst_n) begin
+    if (!rst_n) begin
       shared_addend <= '0;
     end else begin
-      combine_valid_1 <= |lane_valid && (lane_instr.dest == DEST_SUM || lane_instr.dest == DEST_SPLIT);
-      combine_split_1 <= lane_instr.dest == DEST_SPLIT;
-      combine_addend_1 <= lane_addend;
       shared_addend <= scalar[shared_index];
+    end
+  end
+
+  // combine row operands
+  clock_gate u_combine_gate (
+    .clk         (clk),
+    .enable      (combine_next),
+    .test_enable (scan_enable),
+    .gated_clk   (combine_clk)
+  );
+
+  always_ff @(posedge combine_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      combine_addend_1 <= '0;
+    end else begin
+      combine_addend_1 <= lane_addend;
     end
   end
 
@@ -593,12 +751,18 @@ module scalar_unit
       always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
           lane_q <= 1'b0;
+        end else begin
+          lane_q <= lane_valid[l];
+        end
+      end
+
+      always_ff @(posedge combine_clk or negedge rst_n) begin
+        if (!rst_n) begin
           use_q <= '0;
           invert_q <= '0;
           dest_q <= '0;
           acc_q <= '0;
         end else begin
-          lane_q <= lane_valid[l];
           use_q <= {2{lane_instr.ssign == SSIGN_PLUS || lane_instr.ssign == SSIGN_MINUS}};
           invert_q <= {2{lane_instr.ssign == SSIGN_MINUS}};
           dest_q <= lane_dest_index[l];
@@ -634,12 +798,28 @@ module scalar_unit
         assign sum[part] = add4(own, other, addend, constant);
       end
 
+      logic sum_clk;
+
       always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
           write_q <= 1'b0;
-          sum_q <= '0;
         end else begin
           write_q <= combine_write[l];
+        end
+      end
+
+      // rounded combine sum
+      clock_gate u_sum_gate (
+        .clk         (clk),
+        .enable      (combine_write[l]),
+        .test_enable (scan_enable),
+        .gated_clk   (sum_clk)
+      );
+
+      always_ff @(posedge sum_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          sum_q <= '0;
+        end else begin
           for (int part = 0; part < 2; part++) begin
             sum_q[part] <= sum[part][49:15];
           end
@@ -694,6 +874,7 @@ module scalar_unit
   logic [31:0] product_select;
   logic [31:0] product_write;
   logic [47:0] product_word;
+  logic        product_clk;
 
   assign product_next = stage_write_next && (control_1.sop == SOP_MUL || control_1.sop == SOP_MAC);
 
@@ -701,13 +882,25 @@ module scalar_unit
     if (!rst_n) begin
       product_select <= '0;
       product_write <= '0;
-      product_word <= '0;
     end else begin
       product_select <= product_next ? 32'd1 << control_1.dest : '0;
       product_write <= product_select;
-      if (|product_select) begin
-        product_word <= {narrow(total_imag[47:15]), narrow(total_real[47:15])};
-      end
+    end
+  end
+
+  // rounded product
+  clock_gate u_product_gate (
+    .clk         (clk),
+    .enable      (|product_select),
+    .test_enable (scan_enable),
+    .gated_clk   (product_clk)
+  );
+
+  always_ff @(posedge product_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      product_word <= '0;
+    end else begin
+      product_word <= {narrow(total_imag[47:15]), narrow(total_real[47:15])};
     end
   end
 
@@ -767,27 +960,59 @@ module scalar_unit
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      scalar <= '0;
-    end else begin
-      for (int r = 0; r < 32; r++) begin
-        if (product_write[r]) begin
-          scalar[r] <= product_word;
-        end else if (main_select[r]) begin
-          scalar[r] <= port_main_data;
-        end else if (second_select[r]) begin
-          scalar[r] <= port_second_data;
-        end
+  for (genvar r = 0; r < 32; r++) begin : g_scalar
+    logic [47:0] word;
+    logic        word_clk;
+
+    // scalar word, written by a product, the main port or the second port
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (product_write[r] | main_select[r] | second_select[r]),
+      .test_enable (scan_enable),
+      .gated_clk   (word_clk)
+    );
+
+    always_ff @(posedge word_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        word <= '0;
+      end else if (product_write[r]) begin
+        word <= product_word;
+      end else if (main_select[r]) begin
+        word <= port_main_data;
+      end else begin
+        word <= port_second_data;
       end
     end
+
+    assign scalar[r] = word;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      operand <= '0;
-    end else if (control_2.valid && control_2.write && control_2.sop == SOP_OPV) begin
-      operand[control_2.opv_slot][control_2.opv_index] <= result_1_q[31:0];
+  logic operand_write;
+
+  assign operand_write = control_2.valid && control_2.write && control_2.sop == SOP_OPV;
+
+  for (genvar s = 0; s < 2; s++) begin : g_operand_slot
+    for (genvar j = 0; j < 9; j++) begin : g_entry
+      logic [31:0] entry;
+      logic        entry_clk;
+
+      // operand vector entry
+      clock_gate u_gate (
+        .clk         (clk),
+        .enable      (operand_write && control_2.opv_slot == 1'(s) && control_2.opv_index == 4'(j)),
+        .test_enable (scan_enable),
+        .gated_clk   (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          entry <= '0;
+        end else begin
+          entry <= result_1_q[31:0];
+        end
+      end
+
+      assign operand[s][j] = entry;
     end
   end
 
