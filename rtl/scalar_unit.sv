@@ -875,10 +875,20 @@ module scalar_unit
   logic [31:0] product_write;
   logic [47:0] product_word;
   logic        product_clk;
+  logic        product_select_clk;
 
   assign product_next = stage_write_next && (control_1.sop == SOP_MUL || control_1.sop == SOP_MAC);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The write selects are zero between writes, so their gates open only for the cycles that
+  // set a select and the cycle that clears it again.
+  clock_gate u_product_select_gate (
+    .clk         (clk),
+    .enable      (product_next | (|product_select) | (|product_write)),
+    .test_enable (scan_enable),
+    .gated_clk   (product_select_clk)
+  );
+
+  always_ff @(posedge product_select_clk or negedge rst_n) begin
     if (!rst_n) begin
       product_select <= '0;
       product_write <= '0;
@@ -908,16 +918,28 @@ module scalar_unit
   logic [31:0] second_select;
   logic [4:0]  main_source;
   logic        second_from_slice;
+  logic        main_next;
+  logic        second_next;
+  logic        main_clk;
+  logic        second_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign main_next = (stage_write_next && !product_next) || recip_pending[8] || load_pending[3] || combine_write[0];
+  assign second_next = (stage_write_next && control_1.sop == SOP_SLICE) || combine_write[1];
+
+  // main port select and source
+  clock_gate u_main_gate (
+    .clk         (clk),
+    .enable      (main_next | (|main_select)),
+    .test_enable (scan_enable),
+    .gated_clk   (main_clk)
+  );
+
+  always_ff @(posedge main_clk or negedge rst_n) begin
     if (!rst_n) begin
       main_select <= '0;
-      second_select <= '0;
       main_source <= '0;
-      second_from_slice <= 1'b0;
     end else begin
       main_select <= '0;
-      second_select <= '0;
       main_source <= '0;
       if (stage_write_next && !product_next) begin
         main_select <= 32'd1 << control_1.dest;
@@ -936,6 +958,23 @@ module scalar_unit
         main_select <= 32'd1 << combine_dest_1[0];
         main_source <= 5'd1 << SOURCE_COMBINE;
       end
+    end
+  end
+
+  // second port select
+  clock_gate u_second_gate (
+    .clk         (clk),
+    .enable      (second_next | (|second_select)),
+    .test_enable (scan_enable),
+    .gated_clk   (second_clk)
+  );
+
+  always_ff @(posedge second_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      second_select <= '0;
+      second_from_slice <= 1'b0;
+    end else begin
+      second_select <= '0;
       second_from_slice <= stage_write_next && control_1.sop == SOP_SLICE;
       if (stage_write_next && control_1.sop == SOP_SLICE) begin
         second_select <= 32'd1 << (control_1.dest + 5'd1);
