@@ -670,19 +670,19 @@ module scalar_unit
   assign split_addend = lane_valid[1] && LANES > 1 && lane_instr.dest == DEST_SPLIT && lane_instr.ssign != SSIGN_NONE;
   assign shared_index = split_addend ? lane_addend_index[1] : control_1.sc;
 
-  logic             combine_next;
-  logic             combine_clk;
   logic             shared_clk;
 
-  assign combine_next = |lane_valid && (lane_instr.dest == DEST_SUM || lane_instr.dest == DEST_SPLIT);
-
+  // The combine row operands stay on the free clock. Their load condition comes from the
+  // sequencer's load window logic, too deep for a gate enable.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       combine_valid_1 <= 1'b0;
       combine_split_1 <= 1'b0;
+      combine_addend_1 <= '0;
     end else begin
-      combine_valid_1 <= combine_next;
+      combine_valid_1 <= |lane_valid && (lane_instr.dest == DEST_SUM || lane_instr.dest == DEST_SPLIT);
       combine_split_1 <= lane_instr.dest == DEST_SPLIT;
+      combine_addend_1 <= lane_addend;
     end
   end
 
@@ -699,22 +699,6 @@ module scalar_unit
       shared_addend <= '0;
     end else begin
       shared_addend <= scalar[shared_index];
-    end
-  end
-
-  // combine row operands
-  clock_gate u_combine_gate (
-    .clk         (clk),
-    .enable      (combine_next),
-    .test_enable (scan_enable),
-    .gated_clk   (combine_clk)
-  );
-
-  always_ff @(posedge combine_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      combine_addend_1 <= '0;
-    end else begin
-      combine_addend_1 <= lane_addend;
     end
   end
 
@@ -751,18 +735,12 @@ module scalar_unit
       always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
           lane_q <= 1'b0;
-        end else begin
-          lane_q <= lane_valid[l];
-        end
-      end
-
-      always_ff @(posedge combine_clk or negedge rst_n) begin
-        if (!rst_n) begin
           use_q <= '0;
           invert_q <= '0;
           dest_q <= '0;
           acc_q <= '0;
         end else begin
+          lane_q <= lane_valid[l];
           use_q <= {2{lane_instr.ssign == SSIGN_PLUS || lane_instr.ssign == SSIGN_MINUS}};
           invert_q <= {2{lane_instr.ssign == SSIGN_MINUS}};
           dest_q <= lane_dest_index[l];
