@@ -93,6 +93,7 @@ module eq_core
   sequencer #(.LANES(LANES)) u_sequencer (
     .clk                    (clk),
     .rst_n                  (rst_n),
+    .scan_enable            (scan_enable),
     .first_valid            (first_valid),
     .first_ready            (first_ready),
     .second_valid           (second_valid),

@@ -5,6 +5,7 @@ module instr_queue
 ) (
   input  logic     clk,
   input  logic     rst_n,
+  input  logic     scan_enable,
   input  logic     flush,
   input  logic     push,
   input  instr_t   push_word,
@@ -51,26 +52,42 @@ module instr_queue
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int index = 0; index < DEPTH; index++) begin
-        word[index]    <= '0;
-        segment[index] <= SEG_EARLY;
-      end
+    if (!rst_n)
       count <= '0;
-    end else if (flush) begin
+    else if (flush)
       count <= '0;
-    end else begin
-      for (int index = 0; index < DEPTH; index++) begin
-        if (push_taken && COUNT_BITS'(index) == kept) begin
-          word[index]    <= push_word;
-          segment[index] <= push_segment;
-        end else if (pop_taken) begin
-          word[index]    <= word[(index + 1) % DEPTH];
-          segment[index] <= segment[(index + 1) % DEPTH];
-        end
-      end
+    else
       count <= kept + COUNT_BITS'(push_taken);
+  end
+
+  for (genvar index = 0; index < DEPTH; index++) begin : g_entry
+    instr_t   entry_word;
+    segment_t entry_segment;
+    logic     entry_clk;
+
+    // entry, written by a push or a pop
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (~flush & ((push_taken & (kept == COUNT_BITS'(index))) | pop_taken)),
+      .test_enable (scan_enable),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        entry_word    <= '0;
+        entry_segment <= SEG_EARLY;
+      end else if (push_taken && COUNT_BITS'(index) == kept) begin
+        entry_word    <= push_word;
+        entry_segment <= push_segment;
+      end else begin
+        entry_word    <= word[(index + 1) % DEPTH];
+        entry_segment <= segment[(index + 1) % DEPTH];
+      end
     end
+
+    assign word[index]    = entry_word;
+    assign segment[index] = entry_segment;
   end
 
 endmodule

@@ -39,7 +39,10 @@ module lane_bus
   output logic [1:0][47:0] addend
 );
 
-  logic gated_clk;
+  logic        gated_clk;
+  logic        slot1_b_clk;
+  logic [47:0] slot0_b;
+  logic [47:0] slot1_b;
 
   // operand registers toggle only while a slot issues
   clock_gate u_gate (
@@ -60,29 +63,27 @@ module lane_bus
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
-      opa    <= '0;
-      expo   <= '0;
-      one_a  <= '0;
-      conj_a <= '0;
-      conj_b <= '0;
-      neg    <= '0;
-      opb    <= '0;
-      first  <= '0;
-      last   <= '0;
-      add_en <= '0;
-      addend <= '0;
+      opa     <= '0;
+      expo    <= '0;
+      one_a   <= '0;
+      conj_a  <= '0;
+      conj_b  <= '0;
+      neg     <= '0;
+      slot0_b <= '0;
+      first   <= '0;
+      last    <= '0;
+      add_en  <= '0;
     end else if (clear) begin
-      opa    <= '0;
-      expo   <= '0;
-      one_a  <= '0;
-      conj_a <= '0;
-      conj_b <= '0;
-      neg    <= '0;
-      opb    <= '0;
-      first  <= '0;
-      last   <= '0;
-      add_en <= '0;
-      addend <= '0;
+      opa     <= '0;
+      expo    <= '0;
+      one_a   <= '0;
+      conj_a  <= '0;
+      conj_b  <= '0;
+      neg     <= '0;
+      slot0_b <= '0;
+      first   <= '0;
+      last    <= '0;
+      add_en  <= '0;
     end else begin
       for (int slot = 0; slot < 2; slot++) begin
         if (operand_valid[slot]) begin
@@ -99,13 +100,54 @@ module lane_bus
           first[slot]  <= first_in[slot];
           last[slot]   <= last_in[slot];
           add_en[slot] <= add_en_in[slot];
-          if (load_b[slot])
-            opb[slot] <= bank_data[source_b[slot]];
-          if (load_c[slot])
-            addend[slot] <= bank_data[source_c[slot]];
         end
       end
+      if (operand_valid[0] && load_b[0])
+        slot0_b <= bank_data[source_b[0]];
     end
+  end
+
+  // slot 1 operand B, which the program reads on fewer elements than slot 0's
+  clock_gate u_slot1_b_gate (
+    .clk         (clk),
+    .enable      (clear | (operand_valid[1] & load_b[1])),
+    .test_enable (scan_enable),
+    .gated_clk   (slot1_b_clk)
+  );
+
+  always_ff @(posedge slot1_b_clk or negedge rst_n) begin
+    if (!rst_n)
+      slot1_b <= '0;
+    else if (clear)
+      slot1_b <= '0;
+    else
+      slot1_b <= bank_data[source_b[1]];
+  end
+
+  assign opb = {slot1_b, slot0_b};
+
+  // addends, loaded on the first element of an accumulating instruction
+  for (genvar slot = 0; slot < 2; slot++) begin : g_addend
+    logic        addend_clk;
+    logic [47:0] word;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (clear | (operand_valid[slot] & load_c[slot])),
+      .test_enable (scan_enable),
+      .gated_clk   (addend_clk)
+    );
+
+    always_ff @(posedge addend_clk or negedge rst_n) begin
+      if (!rst_n)
+        word <= '0;
+      else if (clear)
+        word <= '0;
+      else
+        word <= bank_data[source_c[slot]];
+    end
+
+    assign addend[slot] = word;
   end
 
 endmodule

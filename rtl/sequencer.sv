@@ -5,6 +5,7 @@ module sequencer
 ) (
   input  logic                          clk,
   input  logic                          rst_n,
+  input  logic                          scan_enable,
 
   // samples
   input  logic                          first_valid,
@@ -143,36 +144,48 @@ module sequencer
   logic       restoring;
   logic       restore_start;
   logic [7:0] clear_row;
+  logic       clear_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       clearing  <= 1'b1;
       restoring <= 1'b0;
-      clear_row <= '0;
     end else if (bist_exit) begin
       clearing  <= 1'b1;
       restoring <= 1'b0;
-      clear_row <= '0;
     end else if (restart) begin
       clearing  <= 1'b0;
       restoring <= 1'b0;
-      clear_row <= '0;
     end else if (restore_start) begin
       restoring <= 1'b1;
-      clear_row <= '0;
-    end else if (clearing || restoring) begin
-      clear_row <= clear_row + 8'd1;
-      if (clear_row == 8'hff) begin
-        clearing  <= 1'b0;
-        restoring <= 1'b0;
-      end
+    end else if ((clearing || restoring) && clear_row == 8'hff) begin
+      clearing  <= 1'b0;
+      restoring <= 1'b0;
     end
+  end
+
+  // clear row, counted while clearing or restoring
+  clock_gate u_clear_gate (
+    .clk         (clk),
+    .enable      (restart | restore_start | clearing | restoring),
+    .test_enable (scan_enable),
+    .gated_clk   (clear_clk)
+  );
+
+  always_ff @(posedge clear_clk or negedge rst_n) begin
+    if (!rst_n)
+      clear_row <= '0;
+    else if (restart || restore_start)
+      clear_row <= '0;
+    else
+      clear_row <= clear_row + 8'd1;
   end
 
   assign clear_busy = clearing | restart | bist_mode | abandon;
 
   // unit queue heads
   instr_t             head_word [4];
+  instr_t             next_head_word [3];
   segment_t           head_segment [4];
   logic [3:0]         head_valid;
   logic [3:0]         head_due;
@@ -294,7 +307,10 @@ module sequencer
   assign advance       = running & next_ready;
   assign segment_start = ~running & next_ready;
   assign finish        = advance | (complete & ~next_ready);
-  assign restore_start = finish & aborting & (segment == SEG_RLS);
+
+  // An aborting or skipping segment never hands over, so its finish is its completion. The
+  // restore start and the fetch flush are taken from that, which keeps them off the action compares.
+  assign restore_start = complete & aborting & (segment == SEG_RLS);
 
   // samples enter the regressor two cycles before the first issue of their segment
   assign regressor_shift       = running & (segment == SEG_EARLY) & (now == -12'sd2);
@@ -311,7 +327,6 @@ module sequencer
       rescued         <= 1'b0;
       rescue_flag     <= 1'b0;
       symbol          <= '0;
-      rescue_count    <= '0;
     end else if (restart) begin
       segment         <= SEG_EARLY;
       running         <= 1'b0;
@@ -320,12 +335,10 @@ module sequencer
       rescued         <= 1'b0;
       rescue_flag     <= 1'b0;
       symbol          <= '0;
-      rescue_count    <= '0;
     end else begin
       if (rescue_accept) begin
-        aborting     <= 1'b1;
-        rescued      <= 1'b1;
-        rescue_count <= rescue_count + 32'd1;
+        aborting <= 1'b1;
+        rescued  <= 1'b1;
       end
 
       if (finish) begin
@@ -349,6 +362,25 @@ module sequencer
         end
       end
     end
+  end
+
+  logic rescue_count_clk;
+
+  // rescue counter, cleared on a restart
+  clock_gate u_rescue_count_gate (
+    .clk         (clk),
+    .enable      (restart | rescue_accept),
+    .test_enable (scan_enable),
+    .gated_clk   (rescue_count_clk)
+  );
+
+  always_ff @(posedge rescue_count_clk or negedge rst_n) begin
+    if (!rst_n)
+      rescue_count <= '0;
+    else if (restart)
+      rescue_count <= '0;
+    else
+      rescue_count <= rescue_count + 32'd1;
   end
 
   // segment cycle
@@ -386,6 +418,7 @@ module sequencer
   logic       load_full;
   logic       load_head_valid;
   instr_t     load_head_word;
+  instr_t     load_next_head;
   segment_t   load_head_segment;
   logic       load_start;
   segment_t   fetch_segment;
@@ -398,7 +431,7 @@ module sequencer
 
   // the program words go from the table straight into the unit queues
   assign rom_word    = seq_program::program_word(fetch_segment, fetch_index);
-  assign fetch_flush = restart | rescue_accept | (finish & skip_rls);
+  assign fetch_flush = restart | rescue_accept | (complete & skip_rls);
   assign rom_load    = (rom_word.unit == UNIT_SCALAR) & (rom_word.sop == SOP_LDB);
   assign fetch_stall = queue_full[rom_word.unit] | (rom_load & ~load_queued & load_full);
 
@@ -508,6 +541,7 @@ module sequencer
   instr_queue #(.DEPTH(2)) u_slot0_queue (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_enable    (scan_enable),
     .flush          (fetch_flush),
     .push           (queue_push[UNIT_SLOT0]),
     .push_word      (vector_fields(rom_word)),
@@ -516,7 +550,7 @@ module sequencer
     .pop            (head_pop[UNIT_SLOT0]),
     .head_valid     (head_valid[UNIT_SLOT0]),
     .head_word      (head_word[UNIT_SLOT0]),
-    .next_head_word (),
+    .next_head_word (next_head_word[UNIT_SLOT0]),
     .head_segment   (head_segment[UNIT_SLOT0]),
     .behind_valid   (head_behind_valid[UNIT_SLOT0]),
     .behind_segment (head_behind_segment[UNIT_SLOT0])
@@ -525,6 +559,7 @@ module sequencer
   instr_queue #(.DEPTH(2)) u_slot1_queue (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_enable    (scan_enable),
     .flush          (fetch_flush),
     .push           (queue_push[UNIT_SLOT1]),
     .push_word      (vector_fields(rom_word)),
@@ -533,7 +568,7 @@ module sequencer
     .pop            (head_pop[UNIT_SLOT1]),
     .head_valid     (head_valid[UNIT_SLOT1]),
     .head_word      (head_word[UNIT_SLOT1]),
-    .next_head_word (),
+    .next_head_word (next_head_word[UNIT_SLOT1]),
     .head_segment   (head_segment[UNIT_SLOT1]),
     .behind_valid   (head_behind_valid[UNIT_SLOT1]),
     .behind_segment (head_behind_segment[UNIT_SLOT1])
@@ -542,6 +577,7 @@ module sequencer
   instr_queue #(.DEPTH(2)) u_scalar_queue (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_enable    (scan_enable),
     .flush          (fetch_flush),
     .push           (queue_push[UNIT_SCALAR]),
     .push_word      (scalar_fields(rom_word)),
@@ -550,7 +586,7 @@ module sequencer
     .pop            (head_pop[UNIT_SCALAR]),
     .head_valid     (head_valid[UNIT_SCALAR]),
     .head_word      (head_word[UNIT_SCALAR]),
-    .next_head_word (),
+    .next_head_word (next_head_word[UNIT_SCALAR]),
     .head_segment   (head_segment[UNIT_SCALAR]),
     .behind_valid   (head_behind_valid[UNIT_SCALAR]),
     .behind_segment (head_behind_segment[UNIT_SCALAR])
@@ -559,6 +595,7 @@ module sequencer
   instr_queue #(.DEPTH(2)) u_control_queue (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_enable    (scan_enable),
     .flush          (fetch_flush),
     .push           (queue_push[UNIT_CONTROL]),
     .push_word      (control_fields(rom_word)),
@@ -577,6 +614,7 @@ module sequencer
   instr_queue #(.DEPTH(2)) u_load_queue (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_enable    (scan_enable),
     .flush          (fetch_flush),
     .push           (load_push),
     .push_word      (scalar_fields(rom_word)),
@@ -585,20 +623,35 @@ module sequencer
     .pop            (load_start),
     .head_valid     (load_head_valid),
     .head_word      (load_head_word),
-    .next_head_word (),
+    .next_head_word (load_next_head),
     .head_segment   (load_head_segment),
     .behind_valid   (),
     .behind_segment ()
   );
 
+  // The start comparisons of the queue heads are registered a cycle ahead, as are those of the
+  // segment end, so that the queue, slot and scalar clock gates take their enables from flip-flops.
+  logic [2:0] head_reached;
+  logic       load_reached;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_reached <= '1;
+      load_reached <= 1'b1;
+    end else begin
+      for (int unit = 0; unit < 3; unit++)
+        head_reached[unit] <= now_next + ((unit < 2) ? LEAD : SCALAR_LEAD) >= $signed({1'b0, next_head_word[unit].start});
+      load_reached <= now_next + 12'sd2 >= $signed({1'b0, load_next_head.start});
+    end
+  end
+
   // dispatch
   always_comb begin
-    for (int unit = 0; unit < 4; unit++) begin
-      logic signed [11:0] due_cycle;
-      due_cycle = now + ((unit < 2) ? LEAD : (unit == 2) ? SCALAR_LEAD : 12'sd0);
+    for (int unit = 0; unit < 3; unit++)
       head_due[unit] = running & ~aborting & ~rescue_accept & head_valid[unit] & (head_segment[unit] == segment)
-                       & (due_cycle >= $signed({1'b0, head_word[unit].start}));
-    end
+                       & head_reached[unit];
+    head_due[UNIT_CONTROL] = running & ~aborting & ~rescue_accept & head_valid[UNIT_CONTROL]
+                             & (head_segment[UNIT_CONTROL] == segment) & end_reached;
   end
 
   assign head_pop = {finish & end_valid, head_due[2:0]};
@@ -676,37 +729,64 @@ module sequencer
   // here and again in the scalar unit, which keeps the dispatch logic and the long wires off its
   // register file read. A program instruction is cancelled in the cycle before its start under the
   // conditions that would have held back its dispatch a cycle later (a rescue or an abort).
+  logic scalar_instr_clk;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       scalar_issue  <= 1'b0;
       scalar_queued <= 1'b0;
-      scalar_instr  <= '0;
     end else begin
       scalar_issue  <= head_due[UNIT_SCALAR] | clear_issue;
       scalar_queued <= head_due[UNIT_SCALAR];
-      if (head_due[UNIT_SCALAR] || clear_issue)
-        scalar_instr <= clear_issue ? clear_instr : head_word[UNIT_SCALAR];
     end
+  end
+
+  // scalar instruction, written by a dispatch or the clear sequence
+  clock_gate u_scalar_instr_gate (
+    .clk         (clk),
+    .enable      (head_due[UNIT_SCALAR] | clear_issue),
+    .test_enable (scan_enable),
+    .gated_clk   (scalar_instr_clk)
+  );
+
+  always_ff @(posedge scalar_instr_clk or negedge rst_n) begin
+    if (!rst_n)
+      scalar_instr <= '0;
+    else
+      scalar_instr <= clear_issue ? clear_instr : head_word[UNIT_SCALAR];
   end
 
   assign scalar_cancel = scalar_queued & ~(running & ~aborting & ~rescue_accept);
 
   // the start of an instruction in the unit, for the rescue test window and the stores
+  logic scalar_start_clk;
+
   always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      scalar_start <= 1'b0;
+    else
+      scalar_start <= scalar_issue & ~scalar_cancel;
+  end
+
+  // fields of the started instruction, written on each issue
+  clock_gate u_scalar_start_gate (
+    .clk         (clk),
+    .enable      (scalar_issue),
+    .test_enable (scan_enable),
+    .gated_clk   (scalar_start_clk)
+  );
+
+  always_ff @(posedge scalar_start_clk or negedge rst_n) begin
     if (!rst_n) begin
-      scalar_start        <= 1'b0;
       scalar_start_sop    <= SOP_NOP;
       scalar_start_count  <= '0;
       scalar_start_select <= LDSEL_HEAD;
       scalar_start_base   <= '0;
     end else begin
-      scalar_start <= scalar_issue & ~scalar_cancel;
-      if (scalar_issue) begin
-        scalar_start_sop    <= scalar_instr.sop;
-        scalar_start_count  <= scalar_instr.n;
-        scalar_start_select <= scalar_instr.ldsel;
-        scalar_start_base   <= scalar_instr.lbase;
-      end
+      scalar_start_sop    <= scalar_instr.sop;
+      scalar_start_count  <= scalar_instr.n;
+      scalar_start_select <= scalar_instr.ldsel;
+      scalar_start_base   <= scalar_instr.lbase;
     end
   end
 
@@ -728,6 +808,7 @@ module sequencer
     vector_slot u_slot (
       .clk              (clk),
       .rst_n            (rst_n),
+      .scan_enable      (scan_enable),
       .clear            (restart),
       .dispatch         (head_due[slot]),
       .instr            (head_word[slot]),
@@ -894,60 +975,121 @@ module sequencer
   logic [2:0] store_bank;
   logic [7:0] load_row;
   logic [7:0] store_row;
+  logic       access_stop;
+  logic       load_clk;
+  logic       load_element_clk;
+  logic       store_clk;
+  logic       store_element_clk;
 
   assign scalar_head = load_head_word;
   assign load_start  = running & ~aborting & ~rescue_accept & load_head_valid & (load_head_segment == segment)
-                       & (now + 12'sd2 >= $signed({1'b0, scalar_head.start}));
+                       & load_reached;
   assign store_start = scalar_start & (scalar_start_sop == SOP_STB);
+
+  assign access_stop = restart | rescue_accept;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       load_active  <= 1'b0;
-      load_index   <= '0;
-      load_count   <= '0;
-      load_select  <= LDSEL_HEAD;
-      load_base    <= '0;
-      load_copy    <= 1'b0;
-      load_word    <= '0;
-      store_copy   <= 1'b0;
-      store_word   <= '0;
       store_active <= 1'b0;
-      store_index  <= '0;
-      store_count  <= '0;
-      store_select <= LDSEL_HEAD;
-      store_base   <= '0;
-    end else if (restart || rescue_accept) begin
+    end else if (access_stop) begin
       load_active  <= 1'b0;
       store_active <= 1'b0;
     end else begin
-      if (load_start) begin
+      if (load_start)
         load_active <= 1'b1;
-        load_index  <= '0;
-        load_count  <= scalar_head.n;
-        load_select <= scalar_head.ldsel;
-        load_base   <= scalar_head.lbase;
-        load_copy   <= role;
-        load_word   <= channel_bank_address(scalar_head.ldsel, scalar_head.lbase, 4'd0, role);
-      end else if (load_active) begin
-        load_index <= load_index + 4'd1;
-        load_word  <= channel_bank_address(load_select, load_base, load_index + 4'd1, load_copy);
-        if (load_index + 4'd1 >= load_count)
-          load_active <= 1'b0;
-      end
-      if (store_start) begin
+      else if (load_active && load_index + 4'd1 >= load_count)
+        load_active <= 1'b0;
+      if (store_start)
         store_active <= 1'b1;
-        store_index  <= '0;
-        store_count  <= scalar_start_count;
-        store_select <= scalar_start_select;
-        store_base   <= scalar_start_base;
-        store_copy   <= role;
-        store_word   <= channel_bank_address(scalar_start_select, scalar_start_base, 4'd0, role);
-      end else if (store_active) begin
-        store_index <= store_index + 4'd1;
-        store_word  <= channel_bank_address(store_select, store_base, store_index + 4'd1, store_copy);
-        if (store_index + 4'd1 >= store_count)
-          store_active <= 1'b0;
-      end
+      else if (store_active && store_index + 4'd1 >= store_count)
+        store_active <= 1'b0;
+    end
+  end
+
+  // load instruction, written when a load starts
+  clock_gate u_load_gate (
+    .clk         (clk),
+    .enable      (~access_stop & load_start),
+    .test_enable (scan_enable),
+    .gated_clk   (load_clk)
+  );
+
+  always_ff @(posedge load_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      load_count  <= '0;
+      load_select <= LDSEL_HEAD;
+      load_base   <= '0;
+      load_copy   <= 1'b0;
+    end else begin
+      load_count  <= scalar_head.n;
+      load_select <= scalar_head.ldsel;
+      load_base   <= scalar_head.lbase;
+      load_copy   <= role;
+    end
+  end
+
+  // load element and its bank word
+  clock_gate u_load_element_gate (
+    .clk         (clk),
+    .enable      (~access_stop & (load_start | load_active)),
+    .test_enable (scan_enable),
+    .gated_clk   (load_element_clk)
+  );
+
+  always_ff @(posedge load_element_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      load_index <= '0;
+      load_word  <= '0;
+    end else if (load_start) begin
+      load_index <= '0;
+      load_word  <= channel_bank_address(scalar_head.ldsel, scalar_head.lbase, 4'd0, role);
+    end else begin
+      load_index <= load_index + 4'd1;
+      load_word  <= channel_bank_address(load_select, load_base, load_index + 4'd1, load_copy);
+    end
+  end
+
+  // store instruction, written when a store starts
+  clock_gate u_store_gate (
+    .clk         (clk),
+    .enable      (~access_stop & store_start),
+    .test_enable (scan_enable),
+    .gated_clk   (store_clk)
+  );
+
+  always_ff @(posedge store_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      store_count  <= '0;
+      store_select <= LDSEL_HEAD;
+      store_base   <= '0;
+      store_copy   <= 1'b0;
+    end else begin
+      store_count  <= scalar_start_count;
+      store_select <= scalar_start_select;
+      store_base   <= scalar_start_base;
+      store_copy   <= role;
+    end
+  end
+
+  // store element and its bank word
+  clock_gate u_store_element_gate (
+    .clk         (clk),
+    .enable      (~access_stop & (store_start | store_active)),
+    .test_enable (scan_enable),
+    .gated_clk   (store_element_clk)
+  );
+
+  always_ff @(posedge store_element_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      store_index <= '0;
+      store_word  <= '0;
+    end else if (store_start) begin
+      store_index <= '0;
+      store_word  <= channel_bank_address(scalar_start_select, scalar_start_base, 4'd0, role);
+    end else begin
+      store_index <= store_index + 4'd1;
+      store_word  <= channel_bank_address(store_select, store_base, store_index + 4'd1, store_copy);
     end
   end
 
@@ -1057,35 +1199,83 @@ module sequencer
     endcase
   end
 
+  logic status_clk;
+  logic status_window;
+
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+    if (!rst_n)
       status_valid <= 1'b0;
-      status_beat  <= '0;
-    end else begin
+    else
       status_valid <= apply_action & (action_kind == 2'd3) & ~restart;
-      if (apply_action && action_kind == 2'd3)
-        status_beat <= {4'h1, action_address[11:0], status_value};
-    end
+  end
+
+  // The status beat is loaded whenever a status request heads the actions inside an action
+  // window, and not only in the cycle that applies it, because that decision rests on the tag
+  // compare. The beat is read only with status_valid.
+  assign status_window = action_valid & (action_kind == 2'd3) & ~abandon
+                         & (idle_gap | action_window | (final_gap & action_between));
+
+  // status beat, written by a status request in its window
+  clock_gate u_status_gate (
+    .clk         (clk),
+    .enable      (status_window),
+    .test_enable (scan_enable),
+    .gated_clk   (status_clk)
+  );
+
+  always_ff @(posedge status_clk or negedge rst_n) begin
+    if (!rst_n)
+      status_beat <= '0;
+    else
+      status_beat <= {4'h1, action_address[11:0], status_value};
   end
 
   // symbol beats
+  logic symbol_beat_clk;
+  logic symbol_count_clk;
+
   always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      symbol_valid <= 1'b0;
+    else if (restart)
+      symbol_valid <= 1'b0;
+    else
+      symbol_valid <= scalar_symbol_valid;
+  end
+
+  // symbol beat, written by a decision
+  clock_gate u_symbol_beat_gate (
+    .clk         (clk),
+    .enable      (scalar_symbol_valid & ~restart),
+    .test_enable (scan_enable),
+    .gated_clk   (symbol_beat_clk)
+  );
+
+  always_ff @(posedge symbol_beat_clk or negedge rst_n) begin
+    if (!rst_n)
+      symbol_beat <= '0;
+    else
+      symbol_beat <= {4'h0, 2'b00, rescue_flag, qam16, symbol[7:0], 8'h00, symbol_decision, symbol_soft};
+  end
+
+  // decision count and regressor decision, written by a decision or a restart
+  clock_gate u_symbol_count_gate (
+    .clk         (clk),
+    .enable      (scalar_symbol_valid | restart),
+    .test_enable (scan_enable),
+    .gated_clk   (symbol_count_clk)
+  );
+
+  always_ff @(posedge symbol_count_clk or negedge rst_n) begin
     if (!rst_n) begin
-      symbol_valid    <= 1'b0;
-      symbol_beat     <= '0;
       symbols_decided <= '0;
       decision        <= '0;
     end else if (restart) begin
-      symbol_valid    <= 1'b0;
       symbols_decided <= '0;
       decision        <= '0;
     end else begin
-      symbol_valid <= scalar_symbol_valid;
-      if (scalar_symbol_valid) begin
-        symbol_beat     <= {4'h0, 2'b00, rescue_flag, qam16, symbol[7:0], 8'h00, symbol_decision, symbol_soft};
-        symbols_decided <= symbols_decided + 32'd1;
-        decision        <= decision_sample;
-      end
+      symbols_decided <= symbols_decided + 32'd1;
+      decision        <= decision_sample;
     end
   end
 
@@ -1173,6 +1363,13 @@ module sequencer
         $error("sequencer: registered comparison now + 1 >= length is wrong");
       if (end_reached != (now >= $signed({1'b0, segment_length})))
         $error("sequencer: registered comparison now >= length is wrong");
+      for (int unit = 0; unit < 3; unit++)
+        if (head_reached[unit] != (now + ((unit < 2) ? LEAD : SCALAR_LEAD) >= $signed({1'b0, head_word[unit].start})))
+          $error("sequencer: registered start comparison of unit %0d is wrong", unit);
+      if (load_reached != (now + 12'sd2 >= $signed({1'b0, load_head_word.start})))
+        $error("sequencer: registered start comparison of the load queue is wrong");
+      if (apply_action && action_kind == 2'd3 && !status_window)
+        $error("sequencer: status request applied outside the status beat's window");
     end
   end
 

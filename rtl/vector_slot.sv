@@ -3,6 +3,7 @@ module vector_slot
 (
   input  logic                        clk,
   input  logic                        rst_n,
+  input  logic                        scan_enable,
   input  logic                        clear,
   input  logic                        dispatch,
   input  instr_t                      instr,
@@ -124,13 +125,28 @@ module vector_slot
   logic [5:0] o;
   logic [5:0] k;
   logic       row_end;
+  logic       instr_clk;
 
   assign row_end = k == current.nk - 6'd1;
   assign final_element = active & row_end & (o == current.no - 6'd1);
 
+  // instruction, written by a dispatch
+  clock_gate u_instr_gate (
+    .clk         (clk),
+    .enable      (dispatch & ~clear & ~(kill & current_conditional)),
+    .test_enable (scan_enable),
+    .gated_clk   (instr_clk)
+  );
+
+  always_ff @(posedge instr_clk or negedge rst_n) begin
+    if (!rst_n)
+      current <= '0;
+    else
+      current <= instr;
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      current             <= '0;
       active              <= 1'b0;
       current_conditional <= 1'b0;
       o                   <= '0;
@@ -141,7 +157,6 @@ module vector_slot
       o                   <= '0;
       k                   <= '0;
     end else if (dispatch) begin
-      current             <= instr;
       active              <= 1'b1;
       current_conditional <= conditional & ~resolve;
       o                   <= '0;
