@@ -314,6 +314,7 @@ module eq_core
   mac_lane u_lane (
     .clk          (gated_clk),
     .rst_n        (rst_n),
+    .scan_enable  (scan_enable),
     .valid        (valid),
     .opa          (opa),
     .expo         (lane_expo),

@@ -3,6 +3,7 @@ module mac_lane
 (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_enable,
   input  logic [1:0]       valid,
   input  logic [1:0][31:0] opa,
   input  logic [1:0][1:0]  expo,
@@ -209,17 +210,40 @@ module mac_lane
       if (!rst_n) begin
         acc_real <= '0;
         acc_imag <= '0;
-        word <= '0;
         done <= 1'b0;
       end else begin
         if (valid_q[1]) begin
           acc_real <= next_real;
           acc_imag <= next_imag;
         end
-        if (valid_q[1] && last_q[1]) begin
-          word <= {round_word(next_imag[47:14]), round_word(next_real[47:14])};
-        end
         done <= valid_q[1] & last_q[1];
+      end
+    end
+
+    // Slot 0 ends a row on few of its elements and slot 1 on most of them, so only slot 0's
+    // bank word has a gate of its own.
+    if (s == 0) begin : g_word_gate
+      logic word_clk;
+
+      clock_gate u_gate (
+        .clk         (clk),
+        .enable      (valid_q[1] & last_q[1]),
+        .test_enable (scan_enable),
+        .gated_clk   (word_clk)
+      );
+
+      always_ff @(posedge word_clk or negedge rst_n) begin
+        if (!rst_n)
+          word <= '0;
+        else
+          word <= {round_word(next_imag[47:14]), round_word(next_real[47:14])};
+      end
+    end else begin : g_word
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+          word <= '0;
+        else if (valid_q[1] && last_q[1])
+          word <= {round_word(next_imag[47:14]), round_word(next_real[47:14])};
       end
     end
 

@@ -135,6 +135,16 @@ module sequencer
     end
   end
 
+  // high in reset and in the cycle after it, when every gated register holds its reset value
+  logic resetting;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      resetting <= 1'b1;
+    else
+      resetting <= 1'b0;
+  end
+
   // no functional access in the two cycles after A_BIST_EN falls
   assign restart   = bist_mode_q | bist_mode_qq;
   assign bist_exit = bist_mode_qq & ~bist_mode_q;
@@ -185,7 +195,7 @@ module sequencer
 
   // unit queue heads
   instr_t             head_word [4];
-  instr_t             next_head_word [3];
+  logic [2:0]         next_head_reached;
   segment_t           head_segment [4];
   logic [3:0]         head_valid;
   logic [3:0]         head_due;
@@ -367,9 +377,11 @@ module sequencer
   logic rescue_count_clk;
 
   // rescue counter, cleared on a restart
+  // This gate and the decision count's also open in reset and the cycle after, as the queue
+  // entries' do, because their reset values are read back.
   clock_gate u_rescue_count_gate (
     .clk         (clk),
-    .enable      (restart | rescue_accept),
+    .enable      (restart | resetting | rescue_accept),
     .test_enable (scan_enable),
     .gated_clk   (rescue_count_clk)
   );
@@ -377,7 +389,7 @@ module sequencer
   always_ff @(posedge rescue_count_clk or negedge rst_n) begin
     if (!rst_n)
       rescue_count <= '0;
-    else if (restart)
+    else if (restart || resetting)
       rescue_count <= '0;
     else
       rescue_count <= rescue_count + 32'd1;
@@ -418,7 +430,7 @@ module sequencer
   logic       load_full;
   logic       load_head_valid;
   instr_t     load_head_word;
-  instr_t     load_next_head;
+  logic       load_next_reached;
   segment_t   load_head_segment;
   logic       load_start;
   segment_t   fetch_segment;
@@ -539,94 +551,111 @@ module sequencer
   endfunction
 
   instr_queue #(.DEPTH(2)) u_slot0_queue (
-    .clk            (clk),
-    .rst_n          (rst_n),
-    .scan_enable    (scan_enable),
-    .flush          (fetch_flush),
-    .push           (queue_push[UNIT_SLOT0]),
-    .push_word      (vector_fields(rom_word)),
-    .push_segment   (fetch_segment),
-    .full           (queue_full[UNIT_SLOT0]),
-    .pop            (head_pop[UNIT_SLOT0]),
-    .head_valid     (head_valid[UNIT_SLOT0]),
-    .head_word      (head_word[UNIT_SLOT0]),
-    .next_head_word (next_head_word[UNIT_SLOT0]),
-    .head_segment   (head_segment[UNIT_SLOT0]),
-    .behind_valid   (head_behind_valid[UNIT_SLOT0]),
-    .behind_segment (head_behind_segment[UNIT_SLOT0])
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .scan_enable       (scan_enable),
+    .resetting         (resetting),
+    .flush             (fetch_flush),
+    .push              (queue_push[UNIT_SLOT0]),
+    .push_word         (vector_fields(rom_word)),
+    .push_segment      (fetch_segment),
+    .full              (queue_full[UNIT_SLOT0]),
+    .pop               (head_pop[UNIT_SLOT0]),
+    .head_valid        (head_valid[UNIT_SLOT0]),
+    .head_word         (head_word[UNIT_SLOT0]),
+    .next_head_word    (),
+    .next_issue_cycle  (now_next + LEAD),
+    .next_head_reached (next_head_reached[UNIT_SLOT0]),
+    .head_segment      (head_segment[UNIT_SLOT0]),
+    .behind_valid      (head_behind_valid[UNIT_SLOT0]),
+    .behind_segment    (head_behind_segment[UNIT_SLOT0])
   );
 
   instr_queue #(.DEPTH(2)) u_slot1_queue (
-    .clk            (clk),
-    .rst_n          (rst_n),
-    .scan_enable    (scan_enable),
-    .flush          (fetch_flush),
-    .push           (queue_push[UNIT_SLOT1]),
-    .push_word      (vector_fields(rom_word)),
-    .push_segment   (fetch_segment),
-    .full           (queue_full[UNIT_SLOT1]),
-    .pop            (head_pop[UNIT_SLOT1]),
-    .head_valid     (head_valid[UNIT_SLOT1]),
-    .head_word      (head_word[UNIT_SLOT1]),
-    .next_head_word (next_head_word[UNIT_SLOT1]),
-    .head_segment   (head_segment[UNIT_SLOT1]),
-    .behind_valid   (head_behind_valid[UNIT_SLOT1]),
-    .behind_segment (head_behind_segment[UNIT_SLOT1])
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .scan_enable       (scan_enable),
+    .resetting         (resetting),
+    .flush             (fetch_flush),
+    .push              (queue_push[UNIT_SLOT1]),
+    .push_word         (vector_fields(rom_word)),
+    .push_segment      (fetch_segment),
+    .full              (queue_full[UNIT_SLOT1]),
+    .pop               (head_pop[UNIT_SLOT1]),
+    .head_valid        (head_valid[UNIT_SLOT1]),
+    .head_word         (head_word[UNIT_SLOT1]),
+    .next_head_word    (),
+    .next_issue_cycle  (now_next + LEAD),
+    .next_head_reached (next_head_reached[UNIT_SLOT1]),
+    .head_segment      (head_segment[UNIT_SLOT1]),
+    .behind_valid      (head_behind_valid[UNIT_SLOT1]),
+    .behind_segment    (head_behind_segment[UNIT_SLOT1])
   );
 
   instr_queue #(.DEPTH(2)) u_scalar_queue (
-    .clk            (clk),
-    .rst_n          (rst_n),
-    .scan_enable    (scan_enable),
-    .flush          (fetch_flush),
-    .push           (queue_push[UNIT_SCALAR]),
-    .push_word      (scalar_fields(rom_word)),
-    .push_segment   (fetch_segment),
-    .full           (queue_full[UNIT_SCALAR]),
-    .pop            (head_pop[UNIT_SCALAR]),
-    .head_valid     (head_valid[UNIT_SCALAR]),
-    .head_word      (head_word[UNIT_SCALAR]),
-    .next_head_word (next_head_word[UNIT_SCALAR]),
-    .head_segment   (head_segment[UNIT_SCALAR]),
-    .behind_valid   (head_behind_valid[UNIT_SCALAR]),
-    .behind_segment (head_behind_segment[UNIT_SCALAR])
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .scan_enable       (scan_enable),
+    .resetting         (resetting),
+    .flush             (fetch_flush),
+    .push              (queue_push[UNIT_SCALAR]),
+    .push_word         (scalar_fields(rom_word)),
+    .push_segment      (fetch_segment),
+    .full              (queue_full[UNIT_SCALAR]),
+    .pop               (head_pop[UNIT_SCALAR]),
+    .head_valid        (head_valid[UNIT_SCALAR]),
+    .head_word         (head_word[UNIT_SCALAR]),
+    .next_head_word    (),
+    .next_issue_cycle  (now_next + SCALAR_LEAD),
+    .next_head_reached (next_head_reached[UNIT_SCALAR]),
+    .head_segment      (head_segment[UNIT_SCALAR]),
+    .behind_valid      (head_behind_valid[UNIT_SCALAR]),
+    .behind_segment    (head_behind_segment[UNIT_SCALAR])
   );
 
-  instr_queue #(.DEPTH(2)) u_control_queue (
-    .clk            (clk),
-    .rst_n          (rst_n),
-    .scan_enable    (scan_enable),
-    .flush          (fetch_flush),
-    .push           (queue_push[UNIT_CONTROL]),
-    .push_word      (control_fields(rom_word)),
-    .push_segment   (fetch_segment),
-    .full           (queue_full[UNIT_CONTROL]),
-    .pop            (head_pop[UNIT_CONTROL]),
-    .head_valid     (head_valid[UNIT_CONTROL]),
-    .head_word      (head_word[UNIT_CONTROL]),
-    .next_head_word (control_next_head),
-    .head_segment   (head_segment[UNIT_CONTROL]),
-    .behind_valid   (head_behind_valid[UNIT_CONTROL]),
-    .behind_segment (head_behind_segment[UNIT_CONTROL])
+  // The control queue pops on the segment finish, which rests on the action tag compare, so
+  // its entries stay on the free clock.
+  instr_queue #(.DEPTH(2), .GATED(1'b0)) u_control_queue (
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .scan_enable       (scan_enable),
+    .resetting         (resetting),
+    .flush             (fetch_flush),
+    .push              (queue_push[UNIT_CONTROL]),
+    .push_word         (control_fields(rom_word)),
+    .push_segment      (fetch_segment),
+    .full              (queue_full[UNIT_CONTROL]),
+    .pop               (head_pop[UNIT_CONTROL]),
+    .head_valid        (head_valid[UNIT_CONTROL]),
+    .head_word         (head_word[UNIT_CONTROL]),
+    .next_head_word    (control_next_head),
+    .next_issue_cycle  (now_next),
+    .next_head_reached (),
+    .head_segment      (head_segment[UNIT_CONTROL]),
+    .behind_valid      (head_behind_valid[UNIT_CONTROL]),
+    .behind_segment    (head_behind_segment[UNIT_CONTROL])
   );
 
   // addresses of the scalar loads, which leave two cycles ahead of their instruction
   instr_queue #(.DEPTH(2)) u_load_queue (
-    .clk            (clk),
-    .rst_n          (rst_n),
-    .scan_enable    (scan_enable),
-    .flush          (fetch_flush),
-    .push           (load_push),
-    .push_word      (scalar_fields(rom_word)),
-    .push_segment   (fetch_segment),
-    .full           (load_full),
-    .pop            (load_start),
-    .head_valid     (load_head_valid),
-    .head_word      (load_head_word),
-    .next_head_word (load_next_head),
-    .head_segment   (load_head_segment),
-    .behind_valid   (),
-    .behind_segment ()
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .scan_enable       (scan_enable),
+    .resetting         (resetting),
+    .flush             (fetch_flush),
+    .push              (load_push),
+    .push_word         (scalar_fields(rom_word)),
+    .push_segment      (fetch_segment),
+    .full              (load_full),
+    .pop               (load_start),
+    .head_valid        (load_head_valid),
+    .head_word         (load_head_word),
+    .next_head_word    (),
+    .next_issue_cycle  (now_next + 12'sd2),
+    .next_head_reached (load_next_reached),
+    .head_segment      (load_head_segment),
+    .behind_valid      (),
+    .behind_segment    ()
   );
 
   // The start comparisons of the queue heads are registered a cycle ahead, as are those of the
@@ -639,9 +668,8 @@ module sequencer
       head_reached <= '1;
       load_reached <= 1'b1;
     end else begin
-      for (int unit = 0; unit < 3; unit++)
-        head_reached[unit] <= now_next + ((unit < 2) ? LEAD : SCALAR_LEAD) >= $signed({1'b0, next_head_word[unit].start});
-      load_reached <= now_next + 12'sd2 >= $signed({1'b0, load_next_head.start});
+      head_reached <= next_head_reached;
+      load_reached <= load_next_reached;
     end
   end
 
@@ -1261,7 +1289,7 @@ module sequencer
   // decision count and regressor decision, written by a decision or a restart
   clock_gate u_symbol_count_gate (
     .clk         (clk),
-    .enable      (scalar_symbol_valid | restart),
+    .enable      (scalar_symbol_valid | restart | resetting),
     .test_enable (scan_enable),
     .gated_clk   (symbol_count_clk)
   );
@@ -1270,7 +1298,7 @@ module sequencer
     if (!rst_n) begin
       symbols_decided <= '0;
       decision        <= '0;
-    end else if (restart) begin
+    end else if (restart || resetting) begin
       symbols_decided <= '0;
       decision        <= '0;
     end else begin
@@ -1364,7 +1392,8 @@ module sequencer
       if (end_reached != (now >= $signed({1'b0, segment_length})))
         $error("sequencer: registered comparison now >= length is wrong");
       for (int unit = 0; unit < 3; unit++)
-        if (head_reached[unit] != (now + ((unit < 2) ? LEAD : SCALAR_LEAD) >= $signed({1'b0, head_word[unit].start})))
+        if (head_reached[unit]
+            != (now + ((unit < 2) ? LEAD : SCALAR_LEAD) >= $signed({1'b0, head_word[unit].start})))
           $error("sequencer: registered start comparison of unit %0d is wrong", unit);
       if (load_reached != (now + 12'sd2 >= $signed({1'b0, load_head_word.start})))
         $error("sequencer: registered start comparison of the load queue is wrong");
