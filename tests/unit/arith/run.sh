@@ -17,6 +17,7 @@ for test in $tests; do
   unit=$test
   parameters=
   vectors=
+  kit=
   case $test in
     mac_lane) vectors=tests/cases/arith/mac.hex ;;
     recip_unit) vectors=tests/cases/arith/recip.hex ;;
@@ -26,6 +27,12 @@ for test in $tests; do
       ;;
   esac
 
+  # the clock gates of the scalar unit and the lane need the kit's cell model
+  if [ "$unit" = scalar_unit ] || [ "$unit" = mac_lane ]; then
+    cells=${PDK_ROOT:?PDK_ROOT must point at the kit}/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+    kit="tests/unit/arith/kit_cells.vlt $cells/sg13g2_stdcell.v $cells/sg13g2_udp.v"
+  fi
+
   if [ -n "$vectors" ] && [ ! -s "$vectors" ]; then
     echo "FAIL $test: $vectors missing"
     failed=$((failed + 1))
@@ -33,7 +40,7 @@ for test in $tests; do
   fi
 
   if ! verilator --binary --timing --timescale 1ns/1ps -j 2 -Wall -Wno-DECLFILENAME -Wno-PINCONNECTEMPTY \
-      --top-module "tb_$unit" $parameters -F "tests/unit/arith/$unit.f" -Mdir "$work" -o tb \
+      --top-module "tb_$unit" $parameters -F "tests/unit/arith/$unit.f" $kit -Mdir "$work" -o tb \
       > "$work/build.log" 2>&1; then
     echo "FAIL $test: build, see $work/build.log"
     failed=$((failed + 1))

@@ -4,5 +4,6 @@
 ../../../rtl/booth_multiplier.sv
 ../../../rtl/recip_unit.sv
 ../../../rtl/slicer.sv
+../../../rtl/clock_gate.sv
 ../../../rtl/scalar_unit.sv
 tb_scalar_unit.sv

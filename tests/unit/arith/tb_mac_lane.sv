@@ -2,6 +2,7 @@ module tb_mac_lane;
 
   logic             clk;
   logic             rst_n;
+  logic             scan_enable;
   logic [1:0]       valid;
   logic [1:0][31:0] opa;
   logic [1:0][1:0]  expo;
@@ -19,6 +20,8 @@ module tb_mac_lane;
   logic [1:0][47:0] result_word;
 
   mac_lane dut (.*);
+
+  assign scan_enable = 1'b0;
 
   initial clk = 1'b0;
   always #1 clk = ~clk;

@@ -10,6 +10,7 @@ module tb_scalar_unit #(
 
   logic             clk;
   logic             rst_n;
+  logic             scan_enable;
   logic             issue;
   logic             cancel;
   instr_t           instr;
@@ -40,6 +41,8 @@ module tb_scalar_unit #(
   logic [47:0]      decision_word;
 
   scalar_unit #(.LANES(LANES)) dut (.*);
+
+  assign scan_enable = 1'b0;
 
   initial clk = 1'b0;
   always #1 clk = ~clk;

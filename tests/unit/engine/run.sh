@@ -42,8 +42,10 @@ mkdir -p "$build"
 # push while full, which the comparison must report
 queue=$build/instr_queue
 if verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -j 2 --build-jobs 2 \
-    --top-module tb_instr_queue -Mdir "$queue" -o tb "$root/rtl/eq_pkg.sv" "$root/rtl/instr_queue.sv" \
-    "$here/tb_instr_queue.sv" > "$build/instr_queue_build.log" 2>&1; then
+    --top-module tb_instr_queue -Mdir "$queue" -o tb "$root/rtl/eq_pkg.sv" "$root/rtl/clock_gate.sv" \
+    "$root/rtl/instr_queue.sv" "$here/tb_instr_queue.sv" \
+    "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v" \
+    "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v" > "$build/instr_queue_build.log" 2>&1; then
   "$queue/tb" > "$build/instr_queue.log" 2>&1
   if grep -q '^PASS instr_queue' "$build/instr_queue.log"; then
     passed=$((passed + 1))

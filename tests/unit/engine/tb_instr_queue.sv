@@ -10,6 +10,8 @@ module tb_instr_queue;
 
   logic     clk = 1'b0;
   logic     rst_n = 1'b0;
+  logic     resetting;
+  logic     next_head_reached;
   logic     flush;
   logic     push;
   instr_t   push_word;
@@ -26,9 +28,20 @@ module tb_instr_queue;
 
   always #3.472 clk = ~clk;
 
+  // the entries' clock gates open in reset and the cycle after it, as the sequencer drives them
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      resetting <= 1'b1;
+    else
+      resetting <= 1'b0;
+
   instr_queue #(.DEPTH(DEPTH)) dut (
-    .clk            (clk),
-    .rst_n          (rst_n),
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .scan_enable      (1'b0),
+    .resetting        (resetting),
+    .next_issue_cycle (12'sd0),
+    .next_head_reached(next_head_reached),
     .flush          (flush),
     .push           (push),
     .push_word      (push_word),
