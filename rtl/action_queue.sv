@@ -4,6 +4,7 @@ module action_queue #(
 ) (
   input  logic                     clk,
   input  logic                     rst_n,
+  input  logic                     scan_enable,
   input  logic                     clear,
   input  logic                     push,
   input  logic [WIDTH-1:0]         push_data,
@@ -45,11 +46,26 @@ module action_queue #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
-      entries <= '0;
-    else if (do_push)
-      entries[write_index] <= push_data;
+  // one gate an entry, opened by a push to it
+  for (genvar slot = 0; slot < DEPTH; slot++) begin : g_entry
+    logic             entry_clk;
+    logic [WIDTH-1:0] entry;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (do_push && write_index == INDEX'(slot)),
+      .test_enable (scan_enable),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk or negedge rst_n) begin
+      if (!rst_n)
+        entry <= '0;
+      else
+        entry <= push_data;
+    end
+
+    assign entries[slot] = entry;
   end
 
   // head register
@@ -59,18 +75,26 @@ module action_queue #(
   logic             write_at_read;
   logic             write_at_next;
   logic             write_at_first;
-  logic [WIDTH-1:0] stay_data;
   logic [WIDTH-1:0] next_data;
   logic [WIDTH-1:0] first_data;
 
   assign write_at_read  = do_push && write_index == read_index;
   assign write_at_next  = do_push && write_index == read_next;
   assign write_at_first = do_push && write_index == '0;
-  assign stay_data      = write_at_read ? push_data : head_data;
   assign next_data      = write_at_next ? push_data : entries[read_next];
   assign first_data     = write_at_first ? push_data : entries[0];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // head word, written by a clear, a pop or a push to the read index
+  logic head_clk;
+
+  clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (clear || do_pop || write_at_read),
+    .test_enable (scan_enable),
+    .gated_clk   (head_clk)
+  );
+
+  always_ff @(posedge head_clk or negedge rst_n) begin
     if (!rst_n)
       head_data <= '0;
     else if (clear)
@@ -78,7 +102,7 @@ module action_queue #(
     else if (do_pop)
       head_data <= next_data;
     else
-      head_data <= stay_data;
+      head_data <= push_data;
   end
 
 `ifndef SYNTHESIS

@@ -38,6 +38,8 @@ module align_buffer (
   logic        read_pending;
   logic [31:0] macro_data;
   logic        read_clk;
+  logic        write_next;
+  logic        write_clk;
 
   assign read_pointer_next = advance ? read_pointer + 8'd1 : read_pointer;
   assign write_symbol      = restart ? read_pointer_next : write_pointer;
@@ -73,21 +75,37 @@ module align_buffer (
   assign first_present  = !write_current || first_written;
 
   // registers at the macro pins
+  assign write_next = !clear && (write_first || write_second);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      write_q         <= 1'b0;
+      write_q        <= 1'b0;
+      read_q         <= 1'b0;
+      read_address_q <= '0;
+      read_pending   <= 1'b0;
+    end else begin
+      write_q        <= write_next;
+      read_q         <= !clear && (read_first || read_second);
+      read_address_q <= {read_pointer[6:0], read_second && !read_first};
+      read_pending   <= read_q || bist_read;
+    end
+  end
+
+  // write address and data, which the macro reads only with write_q
+  clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (write_next),
+    .test_enable (scan_enable),
+    .gated_clk   (write_clk)
+  );
+
+  always_ff @(posedge write_clk or negedge rst_n) begin
+    if (!rst_n) begin
       write_address_q <= '0;
       write_data_q    <= '0;
-      read_q          <= 1'b0;
-      read_address_q  <= '0;
-      read_pending    <= 1'b0;
     end else begin
-      write_q         <= !clear && (write_first || write_second);
       write_address_q <= {write_symbol[6:0], write_second};
       write_data_q    <= write_data;
-      read_q          <= !clear && (read_first || read_second);
-      read_address_q  <= {read_pointer[6:0], read_second && !read_first};
-      read_pending    <= read_q || bist_read;
     end
   end
 

@@ -1,6 +1,7 @@
 module align_reader (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_enable,
   input  logic             clear,
   input  logic [3:0]       first_present,
   input  logic [3:0]       second_present,
@@ -111,20 +112,46 @@ module align_reader (
   end
 
   // staging registers, placed at the buffers
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      first_samples  <= '0;
-      second_samples <= '0;
-    end else begin
-      if (first_stage[2])
-        first_samples <= read_data;
-      for (int b = 0; b < 4; b++) begin
-        if (bypass[b])
-          second_samples[b] <= write_data[b];
-        else if (second_stage_3[b])
-          second_samples[b] <= read_data[b];
-      end
+  for (genvar b = 0; b < 4; b++) begin : g_stage
+    logic        first_clk;
+    logic        second_clk;
+    logic [31:0] first_word;
+    logic [31:0] second_word;
+
+    // first sample, from the buffer read of all four branches
+    clock_gate u_first_gate (
+      .clk         (clk),
+      .enable      (first_stage[2]),
+      .test_enable (scan_enable),
+      .gated_clk   (first_clk)
+    );
+
+    always_ff @(posedge first_clk or negedge rst_n) begin
+      if (!rst_n)
+        first_word <= '0;
+      else
+        first_word <= read_data[b];
     end
+
+    // second sample, from the bypass or the buffer
+    clock_gate u_second_gate (
+      .clk         (clk),
+      .enable      (bypass[b] || second_stage_3[b]),
+      .test_enable (scan_enable),
+      .gated_clk   (second_clk)
+    );
+
+    always_ff @(posedge second_clk or negedge rst_n) begin
+      if (!rst_n)
+        second_word <= '0;
+      else if (bypass[b])
+        second_word <= write_data[b];
+      else
+        second_word <= read_data[b];
+    end
+
+    assign first_samples[b]  = first_word;
+    assign second_samples[b] = second_word;
   end
 
 endmodule

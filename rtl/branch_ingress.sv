@@ -3,6 +3,7 @@ module branch_ingress #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_enable,
   input  logic        clear,
   input  logic [31:0] tdata,
   input  logic        tvalid,
@@ -50,16 +51,31 @@ module branch_ingress #(
 
   // input register, loaded straight from the pins
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+    if (!rst_n)
       in_valid <= 1'b0;
-      in_data  <= '0;
-      in_last  <= 1'b0;
-      in_user  <= '0;
-    end else begin
+    else
       in_valid <= tvalid && tready;
-      in_data  <= tdata;
-      in_last  <= tlast;
-      in_user  <= CONFIG ? tuser : {2'b00, tuser[0]};
+  end
+
+  // input word, loaded by a transfer and read only while in_valid is high
+  logic input_clk;
+
+  clock_gate u_input_gate (
+    .clk         (clk),
+    .enable      (tvalid && tready),
+    .test_enable (scan_enable),
+    .gated_clk   (input_clk)
+  );
+
+  always_ff @(posedge input_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_data <= '0;
+      in_last <= 1'b0;
+      in_user <= '0;
+    end else begin
+      in_data <= tdata;
+      in_last <= tlast;
+      in_user <= CONFIG ? tuser : {2'b00, tuser[0]};
     end
   end
 
@@ -81,30 +97,47 @@ module branch_ingress #(
   assign write_data   = in_data;
   assign restart      = realign;
 
-  // lock and symbol count
+  // lock
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      locked       <= 1'b0;
-      second_due   <= 1'b0;
-      symbol_count <= '0;
+      locked     <= 1'b0;
+      second_due <= 1'b0;
     end else if (clear) begin
-      locked       <= 1'b0;
-      second_due   <= 1'b0;
-      symbol_count <= '0;
+      locked     <= 1'b0;
+      second_due <= 1'b0;
     end else begin
       if (realign) begin
-        locked       <= 1'b0;
-        second_due   <= 1'b0;
-        symbol_count <= '0;
+        locked     <= 1'b0;
+        second_due <= 1'b0;
       end
       if (accept_first) begin
-        locked       <= 1'b1;
-        second_due   <= 1'b1;
-        symbol_count <= searching ? 16'd1 : symbol_count + 16'd1;
+        locked     <= 1'b1;
+        second_due <= 1'b1;
       end else if (accept_second) begin
         second_due <= 1'b0;
       end
     end
+  end
+
+  // symbol count, restarted by a clear or a realignment
+  logic count_clk;
+
+  clock_gate u_count_gate (
+    .clk         (clk),
+    .enable      (clear || realign || accept_first),
+    .test_enable (scan_enable),
+    .gated_clk   (count_clk)
+  );
+
+  always_ff @(posedge count_clk or negedge rst_n) begin
+    if (!rst_n)
+      symbol_count <= '0;
+    else if (clear)
+      symbol_count <= '0;
+    else if (accept_first)
+      symbol_count <= searching ? 16'd1 : symbol_count + 16'd1;
+    else
+      symbol_count <= '0;
   end
 
   // configuration words of branch 0

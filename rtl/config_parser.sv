@@ -1,6 +1,7 @@
 module config_parser (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_enable,
   input  logic        clear,
   input  logic        word_valid,
   input  logic [31:0] word,
@@ -63,47 +64,83 @@ module config_parser (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       kind      <= KIND_NONE;
-      address   <= '0;
       have_real <= 1'b0;
-      real_part <= '0;
     end else if (clear) begin
       kind      <= KIND_NONE;
-      address   <= '0;
       have_real <= 1'b0;
-      real_part <= '0;
     end else if (word_valid) begin
       if (word_first) begin
         kind      <= (word_last || header_kind == KIND_STATUS) ? KIND_NONE : header_kind;
-        address   <= word[15:0];
         have_real <= 1'b0;
       end else begin
         if (word_last)
           kind <= KIND_NONE;
-        if (kind == KIND_REGISTER)
-          address <= address + 16'd1;
-        if (kind == KIND_STATE) begin
+        if (kind == KIND_STATE)
           have_real <= !have_real;
-          real_part <= word[23:0];
-          if (have_real)
-            address <= address + 16'd1;
-        end
       end
     end
+  end
+
+  // packet address, loaded by a header and stepped by each action
+  logic address_write;
+  logic address_clk;
+
+  assign address_write = clear || (word_valid && (word_first || kind == KIND_REGISTER || (kind == KIND_STATE && have_real)));
+
+  clock_gate u_address_gate (
+    .clk         (clk),
+    .enable      (address_write),
+    .test_enable (scan_enable),
+    .gated_clk   (address_clk)
+  );
+
+  always_ff @(posedge address_clk or negedge rst_n) begin
+    if (!rst_n)
+      address <= '0;
+    else if (clear)
+      address <= '0;
+    else if (word_first)
+      address <= word[15:0];
+    else
+      address <= address + 16'd1;
+  end
+
+  // real part of a state word, held for its imaginary part
+  logic real_write;
+  logic real_clk;
+
+  assign real_write = clear || (word_valid && !word_first && kind == KIND_STATE);
+
+  clock_gate u_real_gate (
+    .clk         (clk),
+    .enable      (real_write),
+    .test_enable (scan_enable),
+    .gated_clk   (real_clk)
+  );
+
+  always_ff @(posedge real_clk or negedge rst_n) begin
+    if (!rst_n)
+      real_part <= '0;
+    else if (clear)
+      real_part <= '0;
+    else
+      real_part <= word[23:0];
   end
 
   action_queue #(
     .DEPTH (8),
     .WIDTH (83)
   ) u_queue (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .clear      (clear),
-    .push       (push),
-    .push_data  ({push_kind, push_address, push_data, word_between, word_tag}),
-    .pop        (action_ready),
-    .head_valid (action_valid),
-    .head_data  ({action_kind, action_address, action_data, action_between, action_symbol}),
-    .count      (queue_count)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .scan_enable (scan_enable),
+    .clear       (clear),
+    .push        (push),
+    .push_data   ({push_kind, push_address, push_data, word_between, word_tag}),
+    .pop         (action_ready),
+    .head_valid  (action_valid),
+    .head_data   ({action_kind, action_address, action_data, action_between, action_symbol}),
+    .count       (queue_count)
   );
 
 endmodule

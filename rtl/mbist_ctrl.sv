@@ -3,6 +3,7 @@ module mbist_ctrl #(
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_enable,
   input  logic                  mbist_en,
   output logic                  quiesce,
   output logic                  mbist_done,
@@ -187,25 +188,44 @@ module mbist_ctrl #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      bank_select       <= 1'b0;
-      bank_write        <= 1'b0;
-      bank_address      <= '0;
-      data_value        <= 1'b0;
-      buffer_write      <= 1'b0;
-      buffer_read       <= 1'b0;
-      buffer_address    <= '0;
-      check             <= 1'b0;
-      expected          <= 1'b0;
+      bank_select  <= 1'b0;
+      bank_write   <= 1'b0;
+      buffer_write <= 1'b0;
+      buffer_read  <= 1'b0;
+      check        <= 1'b0;
     end else begin
-      bank_select       <= access;
-      bank_write        <= access && access_write;
-      bank_address      <= address;
-      data_value        <= access_value;
-      buffer_write      <= access && access_write;
-      buffer_read       <= access && !access_write;
-      buffer_address    <= address;
-      check             <= access && !access_write;
-      expected          <= access_value;
+      bank_select  <= access;
+      bank_write   <= access && access_write;
+      buffer_write <= access && access_write;
+      buffer_read  <= access && !access_write;
+      check        <= access && !access_write;
+    end
+  end
+
+  // Address, data and compare registers are clocked only while quiesce is high. The march
+  // counters and the access registers change only inside that window, at least four edges
+  // before quiesce falls, so every register below has settled when its clock stops.
+  logic access_clk;
+  logic check_clk;
+
+  clock_gate u_access_gate (
+    .clk         (clk),
+    .enable      (quiesce),
+    .test_enable (scan_enable),
+    .gated_clk   (access_clk)
+  );
+
+  always_ff @(posedge access_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bank_address   <= '0;
+      buffer_address <= '0;
+      data_value     <= 1'b0;
+      expected       <= 1'b0;
+    end else begin
+      bank_address   <= address;
+      buffer_address <= address;
+      data_value     <= access_value;
+      expected       <= access_value;
     end
   end
 
@@ -223,26 +243,39 @@ module mbist_ctrl #(
   logic [11:0]      check_register;
   logic [11:0]      expected_register;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge access_clk or negedge rst_n) begin
     if (!rst_n) begin
-      check_data        <= 1'b0;
-      expected_data     <= 1'b0;
+      check_data    <= 1'b0;
+      expected_data <= 1'b0;
+    end else begin
+      check_data    <= check;
+      expected_data <= expected;
+    end
+  end
+
+  // compare registers beside the macros
+  clock_gate u_check_gate (
+    .clk         (clk),
+    .enable      (quiesce),
+    .test_enable (scan_enable),
+    .gated_clk   (check_clk)
+  );
+
+  always_ff @(posedge check_clk or negedge rst_n) begin
+    if (!rst_n) begin
       check_register    <= '0;
       expected_register <= '0;
     end else begin
-      check_data        <= check;
-      expected_data     <= expected;
       check_register    <= {12{check_data}};
       expected_register <= {12{expected_data}};
     end
   end
 
   // one mismatch register a byte, so each compare stays short and beside its macro
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge check_clk or negedge rst_n) begin
     if (!rst_n) begin
       bank_mismatch   <= '0;
       buffer_mismatch <= '0;
-      mbist_fail      <= 1'b0;
     end else begin
       for (int k = 0; k < 8; k++)
         for (int j = 0; j < 6; j++)
@@ -250,11 +283,16 @@ module mbist_ctrl #(
       for (int k = 0; k < 4; k++)
         for (int j = 0; j < 4; j++)
           buffer_mismatch[k][j] <= check_register[8 + k] && buffer_read_data[k][8*j +: 8] != {8{expected_register[8 + k]}};
-      if (state == IDLE || state == DRAIN || state == LEAVE || state == RELEASE)
-        mbist_fail <= 1'b0;
-      else if (|bank_mismatch || |buffer_mismatch)
-        mbist_fail <= 1'b1;
     end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      mbist_fail <= 1'b0;
+    else if (state == IDLE || state == DRAIN || state == LEAVE || state == RELEASE)
+      mbist_fail <= 1'b0;
+    else if (|bank_mismatch || |buffer_mismatch)
+      mbist_fail <= 1'b1;
   end
 
 endmodule

@@ -1,6 +1,7 @@
 module out_formatter (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_enable,
   input  logic        symbol_valid,
   input  logic [63:0] symbol_beat,
   input  logic        status_valid,
@@ -17,6 +18,8 @@ module out_formatter (
   logic [63:0] send_beat;
   logic        keep_valid;
   logic [63:0] keep_beat;
+  logic        send_clk;
+  logic        keep_clk;
 
   always_comb begin
     send_valid = 1'b1;
@@ -34,15 +37,41 @@ module out_formatter (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       out_tvalid    <= 1'b0;
-      out_tdata     <= '0;
       waiting_valid <= 1'b0;
-      waiting_beat  <= '0;
     end else begin
       out_tvalid    <= send_valid;
-      out_tdata     <= send_beat;
       waiting_valid <= keep_valid;
-      waiting_beat  <= keep_beat;
     end
+  end
+
+  // Clock out_tdata only with a beat, so that between beats it holds the last one sent.
+  clock_gate u_send_gate (
+    .clk         (clk),
+    .enable      (send_valid),
+    .test_enable (scan_enable),
+    .gated_clk   (send_clk)
+  );
+
+  always_ff @(posedge send_clk or negedge rst_n) begin
+    if (!rst_n)
+      out_tdata <= '0;
+    else
+      out_tdata <= send_beat;
+  end
+
+  // waiting beat
+  clock_gate u_keep_gate (
+    .clk         (clk),
+    .enable      (keep_valid),
+    .test_enable (scan_enable),
+    .gated_clk   (keep_clk)
+  );
+
+  always_ff @(posedge keep_clk or negedge rst_n) begin
+    if (!rst_n)
+      waiting_beat <= '0;
+    else
+      waiting_beat <= keep_beat;
   end
 
 `ifndef SYNTHESIS

@@ -81,6 +81,7 @@ module sahand_eq #(
   mbist_ctrl u_mbist_ctrl (
     .clk               (clk),
     .rst_n             (reset_n),
+    .scan_enable       (scan_en),
     .mbist_en          (mbist_en),
     .quiesce           (quiesce),
     .mbist_done        (mbist_done),
@@ -142,6 +143,7 @@ module sahand_eq #(
     ) u_ingress (
       .clk           (clk),
       .rst_n         (reset_n),
+      .scan_enable   (scan_en),
       .clear         (quiesce),
       .tdata         (tdata[b]),
       .tvalid        (tvalid[b]),
@@ -201,6 +203,7 @@ module sahand_eq #(
   align_reader u_align_reader (
     .clk            (clk),
     .rst_n          (reset_n),
+    .scan_enable    (scan_en),
     .clear          (quiesce),
     .first_present  (first_present),
     .second_present (second_present),
@@ -231,6 +234,7 @@ module sahand_eq #(
   config_parser u_config_parser (
     .clk            (clk),
     .rst_n          (reset_n),
+    .scan_enable    (scan_en),
     .clear          (quiesce),
     .word_valid     (config_valid),
     .word           (config_data),
@@ -291,6 +295,7 @@ module sahand_eq #(
   out_formatter u_out_formatter (
     .clk          (clk),
     .rst_n        (reset_n),
+    .scan_enable  (scan_en),
     .symbol_valid (symbol_valid),
     .symbol_beat  (symbol_beat),
     .status_valid (status_valid),
