@@ -40,6 +40,8 @@ module align_buffer (
   logic        read_clk;
   logic        write_next;
   logic        write_clk;
+  logic        read_next;
+  logic        read_address_clk;
 
   assign read_pointer_next = advance ? read_pointer + 8'd1 : read_pointer;
   assign write_symbol      = restart ? read_pointer_next : write_pointer;
@@ -76,19 +78,33 @@ module align_buffer (
 
   // registers at the macro pins
   assign write_next = !clear && (write_first || write_second);
+  assign read_next  = !clear && (read_first || read_second);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      write_q        <= 1'b0;
-      read_q         <= 1'b0;
-      read_address_q <= '0;
-      read_pending   <= 1'b0;
+      write_q      <= 1'b0;
+      read_q       <= 1'b0;
+      read_pending <= 1'b0;
     end else begin
-      write_q        <= write_next;
-      read_q         <= !clear && (read_first || read_second);
-      read_address_q <= {read_pointer[6:0], read_second && !read_first};
-      read_pending   <= read_q || bist_read;
+      write_q      <= write_next;
+      read_q       <= read_next;
+      read_pending <= read_q || bist_read;
     end
+  end
+
+  // read address, which the macro reads only with read_q
+  clock_gate u_read_address_gate (
+    .clk         (clk),
+    .enable      (read_next),
+    .test_enable (scan_enable),
+    .gated_clk   (read_address_clk)
+  );
+
+  always_ff @(posedge read_address_clk or negedge rst_n) begin
+    if (!rst_n)
+      read_address_q <= '0;
+    else
+      read_address_q <= {read_pointer[6:0], read_second && !read_first};
   end
 
   // write address and data, which the macro reads only with write_q

@@ -22,6 +22,7 @@ module state_bank (
   logic [47:0] write_data_q;
   logic [47:0] macro_data;
   logic        access_clk;
+  logic        write_clk;
   logic        read_clk;
 
   // address and data registers at the macro pins
@@ -37,7 +38,7 @@ module state_bank (
     end
   end
 
-  // the address and data pins hold still between accesses
+  // the address pins hold still between accesses
   clock_gate u_access_gate (
     .clk         (clk),
     .enable      (select),
@@ -46,13 +47,25 @@ module state_bank (
   );
 
   always_ff @(posedge access_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      address_q    <= '0;
+    if (!rst_n)
+      address_q <= '0;
+    else
+      address_q <= address;
+  end
+
+  // the data pins change only for a write
+  clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (select && write),
+    .test_enable (scan_enable),
+    .gated_clk   (write_clk)
+  );
+
+  always_ff @(posedge write_clk or negedge rst_n) begin
+    if (!rst_n)
       write_data_q <= '0;
-    end else begin
-      address_q    <= address;
+    else
       write_data_q <= write_data;
-    end
   end
 
   sram_1p_256x48 u_sram (
