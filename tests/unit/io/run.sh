@@ -112,17 +112,17 @@ if unit tb_branch_ingress "$here/tb_branch_ingress.sv" $rtl/branch_ingress.sv $r
   run_test tb_branch_ingress tb_branch_ingress
 fi
 
-if unit tb_action_queue "$here/tb_action_queue.sv" $rtl/action_queue.sv; then
+if unit tb_action_queue "$here/tb_action_queue.sv" $rtl/action_queue.sv $rtl/clock_gate.sv $kit_cells; then
   run_test tb_action_queue tb_action_queue
   run_failing tb_action_queue tb_action_queue_corrupt "head mismatch" +corrupt
 fi
 
-if unit tb_config_parser "$here/tb_config_parser.sv" $rtl/config_parser.sv $rtl/action_queue.sv; then
+if unit tb_config_parser "$here/tb_config_parser.sv" $rtl/config_parser.sv $rtl/action_queue.sv $rtl/clock_gate.sv $kit_cells; then
   run_test tb_config_parser tb_config_parser
   run_failing tb_config_parser tb_config_parser_overflow "push into a full queue" +overflow
 fi
 
-if unit tb_out_formatter "$here/tb_out_formatter.sv" $rtl/out_formatter.sv; then
+if unit tb_out_formatter "$here/tb_out_formatter.sv" $rtl/out_formatter.sv $rtl/clock_gate.sv $kit_cells; then
   run_test tb_out_formatter tb_out_formatter
   run_failing tb_out_formatter tb_out_formatter_overflow "more than one beat waiting" +overflow
 fi

@@ -3,7 +3,8 @@
 module tb_action_queue;
 
   logic        clk = 1'b0;
-  logic        rst_n = 1'b0;
+  logic        rst_n = 1'b1;
+  logic        scan_enable = 1'b0;
   logic        clear = 1'b0;
   logic        push = 1'b0;
   logic [81:0] push_data = '0;
@@ -16,6 +17,9 @@ module tb_action_queue;
   bit          corrupt;
 
   always #5 clk = ~clk;
+
+  // an edge on rst_n, so the asynchronous clears of the gated entries act before the first clock edge
+  initial #1 rst_n = 1'b0;
 
   action_queue #(.DEPTH(8), .WIDTH(82)) dut (.*);
 

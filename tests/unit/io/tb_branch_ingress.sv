@@ -42,6 +42,7 @@ module tb_branch_ingress;
   ) dut (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_enable   (1'b0),
     .clear         (clear),
     .tdata         (tdata),
     .tvalid        (tvalid),

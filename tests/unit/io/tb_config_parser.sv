@@ -26,6 +26,7 @@ module tb_config_parser;
   config_parser dut (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_enable    (1'b0),
     .clear          (clear),
     .word_valid     (word_valid),
     .word           (word),

@@ -34,6 +34,7 @@ module tb_mbist_ctrl;
   ) dut (
     .clk               (clk),
     .rst_n             (rst_n),
+    .scan_enable       (1'b0),
     .mbist_en          (mbist_en),
     .quiesce           (quiesce),
     .mbist_done        (mbist_done),

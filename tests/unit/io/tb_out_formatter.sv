@@ -17,6 +17,7 @@ module tb_out_formatter;
   out_formatter dut (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_enable  (1'b0),
     .symbol_valid (symbol_valid),
     .symbol_beat  (symbol_beat),
     .status_valid (status_valid),
