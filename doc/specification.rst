@@ -38,8 +38,8 @@ Schedule                     1,294 cycles a symbol at one lane, from a 1,292-cyc
 Latency                      at most 33 cycles, last sample to decision beat
 SRAMs                        4 x RM_IHPSG13_2P_256x32_c2_bm_bist (alignment),
                              8 x RM_IHPSG13_1P_256x48_c2_bm_bist (state)
-Size                         82,459 cells after synthesis at one lane, 11,413 of
-                             them registers (see Size)
+Size                         77,106 cells after synthesis at one lane (release
+                             1.1), 11,564 of them registers (see Size)
 ============================ =====================================================
 
 Number formats
@@ -1068,6 +1068,76 @@ register. The plan is 0.8 ns of lead at the slow corner; the first tree gave
 missed was repaired with buffers. Clock gates are ``sg13g2_slgcp_1`` behind
 ``clock_gate``, with ``scan_en`` as their test enable.
 
+Clock gating
+------------
+
+Every register group whose write enable is low in most cycles of the paced
+workload has a clock gate, and the gate's enable is exactly the group's write
+condition. A gated register loads its next value on every edge of its gated
+clock and has no hold multiplexer. Where a group has several sources, the
+gate's enable is the OR of their conditions and the register selects among
+them. A group that must hold in some cycles of its enable cannot share that
+gate. A gate drives at least 8 registers. Each gate is placed with its
+registers, and the tree builder takes its clock pin as a sink of the main
+tree and builds a subtree below it.
+
+================================ ===== ========= ====== =================================================
+Unit                             Gates Registers Enable Groups gated
+                                       gated     duty
+================================ ===== ========= ====== =================================================
+scalar unit and reciprocal          65     3,643   3.3% each scalar word, each operand vector entry, the
+                                                        reciprocal unit, the accumulator, the loads, the
+                                                        slicer outputs, the select masks, the operand and
+                                                        product stages
+regressor                            1     1,568   0.2% every entry
+sequencer                           21     1,306   2.0% instruction queue entries, each slot's current
+                                                        instruction, the scalar instruction, load and
+                                                        store counters, status and symbol beats, the
+                                                        decision and rescue counters
+state banks                         24       832    18% address, read data and write data of each bank
+MAC lane and lane operand bus        6     1,082    90% the lane (one gate), slot 0's bank word, the
+                                                        bus, slot 1's operand B, each slot's addend
+configuration parser and action      11       787  <0.1% each queue entry, the head word, the state-write
+queue                                                   address and real part
+branch ingress and alignment        20       522  <0.1% each branch's input word, symbol count, buffer
+buffers                                                 write and read address, read data
+alignment reader                     8       256   0.1% each branch's first and second word
+output formatter                     2       128  <0.1% the output word and the waiting beat
+memory BIST                          2       108      0 address, data, check and mismatch registers
+total                              160    10,232        of 11,564 registers
+================================ ===== ========= ====== =================================================
+
+The enable duty is the share of the power-virus window's cycles in which a
+gate is enabled, weighted by its registers (``make cell-power``, signing
+run of release 1.1). One gate sits below another: slot 0's bank word
+below the lane's gate.
+
+Groups written in most cycles stay on the free clock: the vector slots'
+pipeline stages (busy in 78 to 92% of cycles), the MAC lane's pipeline under
+the lane's one gate, the scalar unit's instruction pipeline (``control_1``,
+``control_2``). Some idle groups also stay ungated, because an exact enable
+would be a deep path or would duplicate a state machine: the configuration
+registers, the symbol counter and the control queue of the sequencer, whose
+write condition rests on the action tag compare; the combine row operands of
+the scalar unit, whose enable comes from the sequencer's load window about 17
+cells deep; ``GAMMA``, which holds when the conversion factor check fails;
+the alignment buffers' pointers; and the memory BIST state machine.
+
+Some enables are wider than the write, because they are kept shallow. The
+select masks of the scalar unit are clocked when their next or their current
+value is non-zero. The memory BIST registers load on every edge while
+``quiesce`` is high and are settled four edges before it falls. The status
+beat register loads in a window that contains the cycle applying a status
+request, so it can change while ``status_valid`` is low, where it is not
+read. The reciprocal unit runs on a gate opened for its pipeline's length
+(``recip_pending``), so a change of its latency must change that gate too.
+
+The queues, the rescue counter and the decision counter open their gates
+during reset and in the cycle after it (``resetting``). Their reset is
+asynchronous and needs no clock in the hardware, but a simulation that starts
+in reset without a falling edge of ``rst_n`` would otherwise leave them at
+their random start.
+
 Sign-off times each mode with its own constraints and case analysis. The
 layout is built against one set, the functional one with ``scan_en`` and
 ``mbist_en`` left free, so that placement and repair also see the scan and
@@ -1123,27 +1193,29 @@ Size
 ====
 
 The plan estimated about 32,000 cells: 5,500 flip-flops and radix-4 Booth
-multipliers at about 22 um2 a cell, 0.72 mm2 in all. The planned size is now
+multipliers at about 22 um2 a cell, 0.72 mm2 in all. The planned size is
 that of the one-lane synthesis of ``2d74393``, the RTL of the first signing
-run (signoff6); the memory BIST drain fix of ``9ecf2fd`` (signoff7)
-synthesizes to 84,424 cells:
+run (signoff6), and the outline was fixed from it. Release 1.1 gates the
+clocks of idle register groups, and each gate replaces the hold multiplexers
+of its registers, so its netlist is smaller:
 
-=================================== ==================
-Figure                              Value
-=================================== ==================
-cells                               84,539
-registers                           11,558
-logic gates                         72,946
-macros and clock gates              12 and 23
-sign-off size limit                 96,000
-=================================== ==================
+=================================== ============ ============
+Figure                              ``2d74393``  release 1.1
+=================================== ============ ============
+cells                               84,539       77,106
+registers                           11,558       11,564
+logic gates                         72,946       65,370
+macros and clock gates              12 and 23    12 and 160
+sign-off size limit                 96,000       96,000
+=================================== ============ ============
 
 The RTL frozen at ``bfcf651`` gave 82,459 cells. The restoring rescue, the
 action tags and the memory BIST compare registers added about 200, and the
 scalar unit's product register with its own write path about 2,200. The
-registers are twice the estimate, and each register has about six logic
-gates, because the kit has no full-adder cell and every bit of a carry-save
-tree or an adder is built from XOR, XNOR and AOI gates.
+memory BIST drain fix of ``9ecf2fd`` (release 1.0) synthesizes to 84,424
+cells. The registers are twice the estimate, and each register has about six
+logic gates, because the kit has no full-adder cell and every bit of a
+carry-save tree or an adder is built from XOR, XNOR and AOI gates.
 
 Cells by unit
 -------------
@@ -1153,29 +1225,30 @@ and are counted by the path's prefix. Logic gates lose their names, so each is
 counted with the unit of the nearest register, macro, clock gate or output
 port that it feeds. A gate shared by two units therefore counts once, with
 the nearer. The table is the output of ``scripts/count_cells.py`` on the
-synthesized netlist of ``2d74393``:
+synthesized netlist of release 1.1 (the sign-off size check counts the same
+netlist as 77,094 cells, without the 12 macros):
 
 ================== ========= =========== =================== ====== ======
 Unit               Registers Logic gates Macros, clock gates  Cells  Share
 ================== ========= =========== =================== ====== ======
-scalar_unit            3,459      25,658                   0 29,117  34.4%
-mac_lane                 808      17,192                   0 18,000  21.3%
-sequencer              2,202       9,114                   0 11,316  13.4%
-lane_bus                 276       5,225                   1  5,502   6.5%
-regressor              1,568       3,627                   1  5,196   6.1%
-recip_unit               409       3,983                   0  4,392   5.2%
-action_queue             757       2,841                   0  3,598   4.3%
-state_bank x 8           856       2,376                  24  3,256   3.9%
-mbist_ctrl               145         862                   0  1,007   1.2%
-align_reader             285         687                   0    972   1.1%
-align_buffer x 4         400         457                   8    865   1.0%
-branch_ingress x 4       218         377                   0    595   0.7%
-out_formatter            130         390                   0    520   0.6%
-config_parser             43         143                   0    186   0.2%
-eq_core                    1           6                   1      8   0.0%
+scalar_unit            3,458      21,925                  65 25,448  33.0%
+mac_lane                 808      17,070                   1 17,879  23.2%
+sequencer              2,208       7,814                  21 10,043  13.0%
+lane_bus                 276       5,023                   4  5,303   6.9%
+regressor              1,568       3,621                   1  5,190   6.7%
+recip_unit               409       4,076                   0  4,485   5.8%
+state_bank x 8           856       2,395                  32  3,283   4.3%
+action_queue             757         972                   9  1,738   2.3%
+mbist_ctrl               146         872                   2  1,020   1.3%
+align_buffer x 4         400         444                  16    860   1.1%
+align_reader             285         353                   8    646   0.8%
+branch_ingress x 4       218         299                   8    525   0.7%
+out_formatter            130         391                   2    523   0.7%
+config_parser             43         103                   2    148   0.2%
 output ports               0           8                   0      8   0.0%
+eq_core                    1           4                   1      6   0.0%
 reset_ctrl                 1           0                   0      1   0.0%
-Total                 11,558      72,946                  35 84,539 100.0%
+Total                 11,564      65,370                 172 77,106 100.0%
 ================== ========= =========== =================== ====== ======
 
 The large shares have these causes:

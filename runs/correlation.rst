@@ -68,8 +68,29 @@ each with 0.02 ns in hand, give ``-setup_margin 0.05`` and ``-hold_margin 0.065`
 The residual is within the 0.05 ns aimed for on the optimistic side. On the pessimistic side the flow
 reads slow setup up to 0.10 ns low, which costs some repair but no sign-off margin.
 
+Release 1.1
+===========
+
+The comparison was repeated with ``make correlate`` on release 1.1's routed database (run11a, the
+flow with the margins above, before its signing run), against that run's sign-off timing. Functional
+mode, flow minus sign-off over sign-off's 200 worst endpoints (ns):
+
+================================= ======== ======== ======== ========
+View                              slow     slow     fast     fast
+                                  setup    hold     setup    hold
+================================= ======== ======== ======== ========
+repair, mean                      -0.075   +0.006   -0.074   +0.020
+repair, most optimistic           +0.007   +0.021   +0.004   +0.043
+report, mean                      -0.075   +0.006   -0.026   +0.002
+report, most optimistic           +0.007   +0.021   +0.024   +0.007
+================================= ======== ======== ======== ========
+
+Every residual on the optimistic side stays inside the margins (0.05 ns setup, 0.065 ns hold). The
+flow's final report read the worst setup at +0.23 ns and the worst hold at +0.08 ns on that layout, and
+sign-off +0.294 and +0.072 ns.
+
 Not checked
 ===========
 
-The comparison was made on release 1.0's database only, and on the 200 worst endpoints of each check.
-It is repeated on release 1.1's routed database in its own record.
+The comparison covers the 200 worst endpoints of each check on two databases, release 1.0's and release
+1.1's. Endpoints with more slack were not compared.
