@@ -11,10 +11,15 @@ foreach master {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist}
 }
 read_def $::env(PICTURE_DEF)
 
-# The placed picture shows cells and macros with the top straps; the routed one also shows the signal
-# layers, drawn faint by their density at this scale.
+# The placed picture shows cells and macros with the top straps. The routed one leaves out the signal
+# layers below Metal5, which at this scale would cover the cells, so that the macros, the cell rows and
+# the grid's straps can be told apart.
 if {$::env(PICTURE_WIRES)} {
-  save_image -width 2400 -display_option {Layers/TopMetal1 false} $::env(PICTURE_PNG)
+  save_image -width 2400 \
+    -display_option {Layers/Metal1 false} -display_option {Layers/Metal2 false} -display_option {Layers/Metal3 false} \
+    -display_option {Layers/Metal4 false} -display_option {Layers/Via1 false} -display_option {Layers/Via2 false} \
+    -display_option {Layers/Via3 false} -display_option {Layers/Via4 false} \
+    $::env(PICTURE_PNG)
 } else {
   save_image -width 2400 \
     -display_option {Layers/Metal1 false} -display_option {Layers/Metal2 false} -display_option {Layers/Metal3 false} \
