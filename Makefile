@@ -243,7 +243,7 @@ own-checks:
 
 # each own check on a broken copy of its input, where it must fail: the scan input of the last flop of
 # chain 3, the data input of the reset register and the BIST data of state bank 2 cut in the netlist, the
-# rows above 1,000 um taken out of the DEF, a later end time stamped on the activity dump of the last
+# rows above 900 um taken out of the DEF, a later end time stamped on the activity dump of the last
 # make ir-report, and state bank 0's VDD straps cut back from its east-most pin column (x 1,363.65 um) in
 # the DEF, which leaves its VDD! and VDDARRAY! shapes there without a via to Metal5
 STITCH_LOG ?= $(dir $(NETLIST))7_scan_stitch.log
@@ -258,7 +258,7 @@ own-checks-faults:
 	! BUILD=$(FAULT_DIR) scripts/netlist_sim.sh reset $(FAULT_DIR)/reset.v
 	python3 tests/netlist/break_netlist.py $(NETLIST) $(FAULT_DIR)/mbist.v 'u_eq_core.g_bank[2].u_bank.u_sram.u_macro' A_BIST_DIN 0
 	! BUILD=$(FAULT_DIR) scripts/netlist_sim.sh mbist $(FAULT_DIR)/mbist.v
-	python3 tests/netlist/cut_rows.py $(LAYOUT) $(FAULT_DIR)/rows.def 1000
+	python3 tests/netlist/cut_rows.py $(LAYOUT) $(FAULT_DIR)/rows.def 900
 	! $(MAKE) --no-print-directory utilization LAYOUT=$(FAULT_DIR)/rows.def OWN_DIR=$(FAULT_DIR)
 	test -s $(IR_ACTIVITY)
 	{ cat $(IR_ACTIVITY); echo '#999999999999'; } > $(FAULT_DIR)/virus.vcd

@@ -269,5 +269,49 @@ Open
   placement), not by the whole ``make own-checks-faults`` on irgrid1.
 * The items above concern irgrid1. On the signed layout (signoff6) setup, the grid and the IR drop all
   pass sign-off, and the reason for the 20.6 mW between the two power figures is still open.
-* On the layout of the drain fix (signoff7) the grid and the IR drop pass sign-off too, and the 21.1 mW
-  between the two power figures is not explained either.
+* On the layout of the drain fix (signoff7) the grid and the IR drop pass sign-off too. The 21.1 mW
+  between the two power figures was traced in release 1.1 (below, and *Power by register group and
+  clock gating*).
+
+Release 1.1 (signoff8)
+======================
+
+The project's report now takes each cell's power from sign-off's timer, with the routed wires extracted
+(``make cell-power``), and sets it on the grid of the router's analysis; before, the router's own timer
+gave the flops' clock pins about half of sign-off's power (*Power by register group and clock gating*).
+Release 1.0's layout was read again this way to give a before figure at the power that sign-off
+computes. The grid is unchanged.
+
+==== ============== ======== ======== ========== ============= ========================= ======== ========
+Rail Run            Power mW Worst mV At 1.25 mV Worst at (um) Hot spots (at 1.25 times) Sign-off Sign-off
+                                                                                         mV       mW
+==== ============== ======== ======== ========== ============= ========================= ======== ========
+VDD  signoff7 again 108.8    10.21    12.76      1817.0, 336.9 1: 12.76 mV at 1817, 337  7.53     104.3
+VDD  signoff8       58.3     7.61     9.51       2682.2, 336.9 none                      4.99     55.1
+VSS  signoff7 again 108.8    10.39    12.99      1817.0, 339.8 1: 12.99 mV at 1817, 340  7.45     104.3
+VSS  signoff8       58.3     7.70     9.62       2684.3, 362.6 none                      5.16     55.1
+==== ============== ======== ======== ========== ============= ========================= ======== ========
+
+At the power that sign-off's timer gives, release 1.0's layout had one hot spot on each rail, at the
+clock buffer ``clkbuf_leaf_15_clk`` in the lane band between the second and third taps. Its report at
+83.2 mW had shown none. Release 1.1 halves the workload's power, and neither rail has a hot spot; its
+worst pins are operand registers of the lane bus, between the third and fourth taps. The clock
+buffers were not spread: with the clock gates the clock network draws 11.3 mW of the 58.3 mW, and the
+worst pin is a register.
+
+The project's report reads more drop than sign-off at the same power, 1.3 times on release 1.0 and 1.4
+times on release 1.1. Both take the same grid from the DEF, the same five taps of 6 um on TopMetal1 and
+the same cell powers within 6%. The cause was not found. An analysis of release 1.0's layout in
+openroad's own solver, with the sources as pins, read 12.9 mV on VDD at 102 mW, higher again. The project's report
+is the more pessimistic of the two, and both are below the limit.
+
+.. figure:: ir_signoff8_vdd.png
+
+   VDD on signoff8, at 1.25 times the virus power, on the scale of the pictures above.
+
+.. figure:: ir_signoff8_vss.png
+
+   VSS on signoff8.
+
+Both pictures were drawn by ``scripts/ir_map.py`` from the report folder of signoff8
+(``build/own/ir``).

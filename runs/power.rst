@@ -100,6 +100,33 @@ sequencer 2.0% (queue entries 0.5 to 6.3%, the status beat 5.5%), state banks 18
 buffers and reader, the output formatter and memory BIST. The list of all 160 gates with their registers
 and duty is ``build/own/ir/power_groups.txt`` of a ``make signoff`` run.
 
+Clock tree
+==========
+
+The gates are ordinary cells to the placer, which puts each where its enable logic and its registers
+pull it. On run11a's routed layout 136 of the 160 gates lie within 100 um of the centroid of the
+registers they drive, and 150 within 200 um. The farthest are gates whose registers spread along the
+band: the lane operand bus's (130 registers over 1.5 mm, gate 710 um from their centroid) and the first
+alignment buffer's read address (600 um). The tree builder takes each gate's clock pin as a sink of the
+main tree and builds a subtree below the gate, clustered like any other (8 sinks within 120 um), so no
+setting of the tree was changed. The tree has 2,599 buffers against 2,087 in release 1.0, for the
+subtrees below the gates.
+
+=============================================== ============= =============
+Tree figure (sign-off, slow corner)              1.0           1.1
+                                                 signoff7      signoff8
+=============================================== ============= =============
+clock skew                                       0.775 ns      0.456 ns
+worst clock slew at a register                   63 ps         59 ps
+macro clock pins ahead of the registers' mean    0.57-1.19 ns  0.72-0.99 ns
+gating checks at the gates' enables, worst       23 gates      +0.582 ns setup (slow),
+                                                               +0.272 ns hold (fast)
+=============================================== ============= =============
+
+The gating checks of all 160 gates are timed in every mode and at every corner by sign-off's ``slack``
+check, as setup and hold at each gate's ``GATE`` pin. The macro clock leads come from the repair stage's
+own timing (``build/flow/12_eco.clocks.rpt``).
+
 Sign-off
 ========
 

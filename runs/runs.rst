@@ -85,6 +85,14 @@ m10      ``2d74393``                  1     repair stage   0.34 [#]_  0.00     0
 m11      ``9ecf2fd``, BIST drain fix  1     clock tree     0.18       0.00     0.10      not kept   not run 2,554,482
 m11      ``9ecf2fd``, BIST drain fix  1     global route   0.16       0.00     -0.02     254        not run 2,600,633
 m11      ``9ecf2fd``, BIST drain fix  1     repair stage   0.53 [#]_  0.00     0.06      254        0       2,690,446
+run11t   first clock gates, see note  1     detailed place 0.22       0.00     -0.65     0.0997     not run 2,449,462
+run11t   first clock gates, see note  1     clock tree     0.18       0.00     0.10      not kept   not run 2,515,205
+run11t   first clock gates, see note  1     global route   0.10       0.00     -0.04     152 [#]_   not run 2,563,211
+run11t   first clock gates, see note  1     repair stage   0.07 [#]_  0.00     0.10      152        0       2,574,939
+signoff8 ``e19e8fd``, clock gating    1     detailed place 0.17       0.00     -0.68     0.0992     not run 2,449,925
+signoff8 ``e19e8fd``, clock gating    1     clock tree     0.20       0.00     0.10      not kept   not run 2,504,816
+signoff8 ``e19e8fd``, clock gating    1     global route   0.18       0.00     0.10      136        not run 2,533,271
+signoff8 ``e19e8fd``, clock gating    1     repair stage   0.23 [#]_  0.00     0.08      136        0       2,585,345
 ======== ============================ ===== ============== ========== ======== ========= ========== ======= ==============
 
 .. [#] Tracks over the capacity left after a 0.3 adjustment on Metal2 to Metal5, on 748 gcell edges,
@@ -118,6 +126,15 @@ m11      ``9ecf2fd``, BIST drain fix  1     repair stage   0.53 [#]_  0.00     0
 .. [#] Sign-off read +0.026 ns setup and +0.097 ns hold, with every electrical check passing.
 .. [#] Sign-off read +0.423 ns setup and +0.049 ns hold in signoff7, the whole run from a clean checkout of
    ``9ecf2fd``; before the repair stage kept 0.5 ns in hand it read -0.018 ns on one endpoint.
+.. [#] Congested gcell edges in the global router's report (``10_congestion.rpt``), every one with free
+   tracks; the same count for m11's layout is 245.
+.. [#] run11t is the first build of release 1.1's flow (repair margins from *The flow's timer correlated
+   with sign-off*) on the first commits of the three clock gating branches, merged on a scratch branch.
+   Sign-off's slack, electrical, power and clock checks passed on it: +0.087 ns setup, +0.095 ns hold,
+   55.7 mW.
+.. [#] The flow's report now times each corner with its own extraction, as sign-off does. Sign-off read
+   +0.294 ns setup and +0.072 ns hold in signoff8, the whole run from a clean checkout of ``e19e8fd``;
+   run11a, ``make signoff`` in place at the same RTL, flow and constraints, gave the same DEF.
 
 Records
 =======
@@ -137,6 +154,11 @@ Records
   setup met at sign-off, with the cause and fix of each step.
 * *Hand-off views*: the extraction and cell library that make the hand-off timing agree with sign-off,
   and the views' results on signoff5 and on the signed-off database of signoff6.
+* *Power by register group and clock gating*: the power of each unit's registers and clock network
+  before and after release 1.1's clock gating, the gates' enable duty, and why the project's power
+  figure read 20% below sign-off's.
+* *The flow's timer correlated with sign-off*: the causes of the flow's optimism, the endpoint-by-endpoint
+  comparison before and after on release 1.0's and release 1.1's databases, and the repair margins.
 * *IR drop of the frozen one-lane layout*: the macro supply pins off the grid, the hot spots of
   signoff5 and irgrid1 with the drop maps of both rails, irgrid1's timing, and the drop on the signed
   layout (signoff6) beside sign-off's.
