@@ -287,7 +287,7 @@ signoff: $(FLOW_DIR)/final.gds $(BENCH_MODELS)
 # netlist; and a manifest held to the sign-off run
 HANDOFF_CORNERS := slow typ fast
 SIGNOFF_REPORT ?= build/signoff/$(TOP)/report.json
-SIGNOFF_RUN ?= signoff7
+SIGNOFF_RUN ?= signoff8
 
 handoff: $(FLOW_DIR)/final.gds
 	rm -rf $(HANDOFF_DIR)

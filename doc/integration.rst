@@ -9,15 +9,19 @@ symbol and status beats to the decoder on its south edge. Clock, reset, scan
 and memory BIST pins stand on its west end. The block is one flat layout in
 IHP SG13G2 with twelve SRAM macros, clocked at 144 MHz from one clock.
 
-The block is signed off. The figures in these notes come from the whole
-sign-off run signoff7, ``make signoff`` from a clean checkout of ``9ecf2fd``
-(RTL and layout scripts of the same commit, with the memory BIST drain fix),
-and from the hand-off views that ``make handoff`` built from the same routed
-database. Signoff7 ends in ``SIGNOFF PASS`` with 29 checks passed, and the
-project's own checks (five of five) and the floorplan check pass on the same
-layout. Where a figure comes from an earlier run, that run is named. Two
-functional items stay in the pending list of the sign-off configuration, and
-what was not checked is listed at the end.
+These notes describe release 1.1, which gates the clocks of the idle
+register groups. Its figures come from the whole sign-off run signoff8,
+``make signoff`` from a clean checkout of ``e19e8fd``, and from the hand-off
+views that ``make handoff`` built from the same routed database. Signoff8
+ends in ``SIGNOFF OPEN``: 28 checks pass and the mutation check, 23 of 30
+mutants caught against a bar of 26, stands open in the pending list of the
+sign-off configuration, so release 1.1 is not signed off. Every timing,
+power, IR and layout check passes, and the project's own checks (five of
+five) and the floorplan check pass on the same layout. Release 1.0
+(``9ecf2fd``, signoff7) is signed off, with the same outline, grid and
+taps and its pins on the same edges. Where a figure comes from an earlier run, that run is named. Two
+functional items also stay in the pending list, and what was not checked is
+listed at the end.
 
 Outline and placement
 =====================
@@ -30,7 +34,7 @@ Die and core                 the same rectangle; the block has no ring
 Rows                         288 rows of 3.78 um, sites of 0.48 um
 Orientation                  R0, as delivered: the long edges face north
                              (down-converter) and south (decoder)
-Utilization after routing    56.8% without fill (signoff7)
+Utilization after routing    54.5% without fill (signoff8)
 ============================ ==============================================
 
 The block must be placed unrotated and unmirrored, because its branch pins
@@ -41,7 +45,7 @@ Views
 =====
 
 ``make handoff`` writes every view into ``build/handoff`` from the routed
-database that signoff7 read, and stops unless the routed DEF, the GDS and the
+database that signoff8 read, and stops unless the routed DEF, the GDS and the
 synthesized netlist are the files that sign-off read.
 
 ======================================= ==================================================
@@ -78,24 +82,30 @@ Pins
 
 Every signal pin is a Metal2 pin on the north or south edge or a Metal3 pin
 on the west edge, 0.20 um wide and reaching 0.72 um into the block. The groups below give the span along their
-edge, measured from the die's south-west corner (routed DEF of signoff7).
+edge, measured from the die's south-west corner (routed DEF of signoff8).
 
 ===================================== ====== ===== ====== ========================
 Ports                                 Dir    Side  Layer  Span (um)
 ===================================== ====== ===== ====== ========================
 ``br0_*`` (38 pins)                   in/out north Metal2 x 320.16 to 374.88
 ``br1_*`` (36 pins)                   in/out north Metal2 x 1,429.92 to 1,463.52
-``br2_*`` (36 pins)                   in/out north Metal2 x 2,473.44 to 2,552.16
-``br3_*`` (36 pins)                   in/out north Metal2 x 3,562.08 to 3,640.80
-``out_tdata``, ``out_tvalid``         out    south Metal2 x 2,082.72 to 2,269.92
+``br2_*`` (36 pins)                   in/out north Metal2 x 2,495.52 to 2,552.16
+``br3_*`` (36 pins)                   in/out north Metal2 x 3,607.20 to 3,640.80
+``out_tdata``, ``out_tvalid``         out    south Metal2 x 2,007.84 to 2,088.48
 ``scan_in[4:7]``                      in     west  Metal3 y 2.10 to 4.62
-``clk``, ``scan_en``, ``rst_n``,      in     west  Metal3 y 479.22 to 514.50
-``test_mode``
-``mbist_fail``, ``mbist_done``,       in/out west  Metal3 y 625.38 to 786.66
-``mbist_en``
-``scan_out[0:7]``                     out    west  Metal3 y 933.66 to 942.90
+``mbist_fail``                        out    west  Metal3 y 433.86
+``clk``, ``rst_n``, ``test_mode``,    in     west  Metal3 y 466.62 to 517.86
+``scan_en``
+``mbist_done``, ``mbist_en``          in/out west  Metal3 y 651.42 to 653.94
+``scan_out[0:7]``                     out    west  Metal3 y 910.98 to 921.06
 ``scan_in[0:3]``                      in     west  Metal3 y 1,080.66 to 1,083.18
 ===================================== ====== ===== ====== ========================
+
+Each group is held to its section of its edge, and the pin placer orders
+the pins within it by the cells that they join, so the positions of release
+1.1 differ from those of release 1.0 inside the same sections (the branch
+groups by up to 45 um, the output group by 75 to 181 um, the memory BIST
+pins by up to about 190 um).
 
 The position of every pin follows. It is generated from the routed DEF by
 ``scripts/pin_map.py`` and must be generated again for a new layout.
@@ -157,48 +167,48 @@ Power and current
 ================================= =========== ================================
 Figure                            Value       Run
 ================================= =========== ================================
-power, power-virus workload       104.3 mW    signoff7, ``+test=virus``,
+power, power-virus workload       55.1 mW     signoff8, ``+test=virus``,
                                               typical corner
-  internal                        76.0 mW     signoff7
-  switching                       28.2 mW     signoff7
-  leakage                         0.03 mW     signoff7
-  of which clock network          24.0 mW     signoff7
-  of which macros                 5.2 mW      signoff7
-current per rail at 1.2 V         86.9 mA     from the power above
-current per rail at 1.25 x        109 mA      from the power above
-mean current per tap at 1.25 x    21.7 mA     from the power above
-static IR drop, VDD and VSS       7.53 and    signoff7, at the virus power
-                                  7.45 mV
-static IR drop, own report        8.26 and    signoff7, at 83.2 mW, no hot
-                                  8.26 mV     spot
+  internal                        36.7 mW     signoff8
+  switching                       18.4 mW     signoff8
+  leakage                         0.02 mW     signoff8
+  of which clock network          11.0 mW     signoff8
+  of which macros                 5.2 mW      signoff8
+current per rail at 1.2 V         45.9 mA     from the power above
+current per rail at 1.25 x        57.4 mA     from the power above
+mean current per tap at 1.25 x    11.5 mA     from the power above
+static IR drop, VDD and VSS       4.99 and    signoff8, at the virus power
+                                  5.16 mV
+static IR drop, own report        7.61 and    signoff8, at 58.3 mW, no hot
+                                  7.70 mV     spot
 ================================= =========== ================================
 
 The virus workload is the testbench run ``+test=virus``: input always valid,
 full-scale random samples on every branch, rescue disabled, one symbol every
-1,294 cycles. It is the workload of highest activity that the specification defines. In functional use
-the input is paced at one symbol every 1,536 cycles and the samples are
-channel signals. Sign-off measures only the virus workload, so the power in
-functional use was estimated with the project's own power analysis (``make
-ir-analysis``) on two activity windows of the signoff6 netlist, each from
-symbol beat 20 to beat 22 (2,588 cycles of the virus run, 3,072 of the paced
-one). The estimate was not made again on the signoff7 netlist:
+1,294 cycles. It is the workload of highest activity that the specification
+defines. In functional use the input is paced at one symbol every 1,536
+cycles and the samples are channel signals. Sign-off measures only the virus
+workload. The project's own power analysis (``make cell-power`` and ``make
+paced-power``) uses sign-off's timer and the extracted wires on two activity
+windows of the signoff8 netlist, each from symbol beat 20 to beat 22 (2,588
+cycles of the virus run, 3,072 of the paced one):
 
-=================================== ========== =========================
-Workload                            Own        Scaled to sign-off
+=================================== ========== ==========
+Workload                            Own        Sign-off
                                     analysis
-=================================== ========== =========================
-``+test=virus``, signoff6           83.3 mW    103.9 mW (measured)
-``+test=paced``, signoff6           80.9 mW    101 mW (estimate)
+=================================== ========== ==========
+``+test=virus``, signoff8           58.3 mW    55.1 mW
+``+test=paced``, signoff8           54.8 mW    not run
 (functional use)
-=================================== ========== =========================
+``+test=virus``, signoff7           108.9 mW   104.3 mW
+``+test=paced``, signoff7           106.5 mW   not run
+=================================== ========== ==========
 
-The own analysis read the virus workload 20% below sign-off in signoff6, so
-the paced figure is scaled by the same ratio. In signoff7 it reads
-83.2 mW against 104.3 mW, again 20% below. The registers and the clock network take
-75% of the power in both windows, most of it drawn at every clock edge, so
-pacing the input saves only 3%. The paced window was made by hand, by
-running the activity step of ``scripts/netlist_sim.sh`` with ``+test=paced``
-in place of ``+test=virus``.
+The own analysis reads 4 to 6% above sign-off, because its window is the
+steady state and sign-off averages over the whole run, reset and start
+included. With the clock gates the paced workload draws 6% less than the
+virus workload, where release 1.0 drew 2% less. The MAC lane and its operand
+bus, busy in both, now take about a quarter of the power.
 
 The specification allows 24 mV of static drop at 1.25 times the virus power,
 19.2 mV at the virus power, counted from the taps. The drop in the chip's own
@@ -225,17 +235,19 @@ block starts at the ``clk`` pin:
 =================================== ========= ========= ========= ========
 Figure                              Slow      Typical   Fast      Run
 =================================== ========= ========= ========= ========
-mean clock arrival at registers     2.384 ns  1.563 ns  1.085 ns  signoff7
-worst setup slack, every mode       +0.423 ns +1.742 ns +2.239 ns signoff7
-worst hold slack, every mode        +0.210 ns +0.122 ns +0.049 ns signoff7
+mean clock arrival at registers     2.288 ns  1.505 ns  1.048 ns  signoff8
+worst setup slack, every mode       +0.294 ns +1.981 ns +2.502 ns signoff8
+worst hold slack, every mode        +0.156 ns +0.131 ns +0.072 ns signoff8
 =================================== ========= ========= ========= ========
 
-The 11,558 register clock pins are reached between 2.117 and 2.893 ns at
-the slow corner, a spread of 0.775 ns (0.512 ns typical, 0.360 ns fast), and
-every port register lies within 0.260 ns of the mean arrival at the slow
-corner (0.155 ns typical, 0.102 ns fast; signoff7). The SRAM clock pins are
-clocked early on purpose, 0.57 to 1.19 ns ahead of the registers' mean at
-the slow corner in the repair stage's own timing of the signoff7 layout.
+The 11,564 register clock pins are reached between 2.155 and 2.610 ns at
+the slow corner, a spread of 0.456 ns (0.330 ns typical, 0.278 ns fast), and
+every port register lies within 0.116 ns of the mean arrival at the slow
+corner (0.088 ns typical, 0.067 ns fast; signoff8). 10,232 of the registers
+are behind one of 160 clock gates, which the block's scan enable opens in
+scan shift. The SRAM clock pins are clocked early on purpose, 0.72 to 0.99 ns
+ahead of the registers' mean at the slow corner in the repair stage's own
+timing of the signoff8 layout.
 
 Port budgets
 ============
@@ -340,9 +352,9 @@ finishes its symbol before the SRAMs change to their BIST ports. When
 sixth edge that samples it low. After any stop the block starts as after a
 reset and keeps its registers, as above (*Sahand-EQ interface*, section
 Memory BIST). Before ``9ecf2fd`` a stop in the drain skipped the engine's
-restart and clear sequence and could stop the block until a reset. The
-RTL of signoff7 has the fix. The ``reset`` run of the testbench stops BIST
-in the drain and checks every beat after it, and in signoff7 it passes on
+restart and clear sequence and could stop the block until a reset. Both
+releases have the fix. The ``reset`` run of the testbench stops BIST
+in the drain and checks every beat after it, and in signoff8 it passes on
 the RTL and on the synthesized and final netlists (sign-off's ``bench`` and
 ``gatesim`` checks).
 
@@ -364,20 +376,20 @@ opens every clock gate.
 ===== ====== ===================================
 Chain Length Last flop
 ===== ====== ===================================
-0     1,444  sequencer, slot 1 instruction queue
-1     1,445  sequencer, slot 0 instruction queue
-2     1,445  sequencer, slot 0 instruction queue
-3     1,445  sequencer, slot 0 instruction queue
-4     1,444  vector slot 0
-5     1,445  vector slot 0
-6     1,445  branch 0, alignment buffer
-7     1,445  branch 0, ingress
+0     1,445  sequencer, slot 0 instruction queue
+1     1,446  sequencer, slot 1 instruction queue
+2     1,445  sequencer, slot 1 instruction queue
+3     1,446  sequencer, slot 1 instruction queue
+4     1,445  sequencer, slot 1 instruction queue
+5     1,446  reciprocal unit, multiplier
+6     1,445  reciprocal unit, multiplier
+7     1,446  branch 0, ingress
 ===== ====== ===================================
 
-The lengths are those of the scan stitching step of the signoff7 layout, 11,558
+The lengths are those of the scan stitching step of the signoff8 layout, 11,564
 flops in all. Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. The
 shift simulation of ``sahand_eq.v`` in the hand-off passes through all eight
-chains (2,954 shifts) with no mismatch or unknown value. No test patterns
+chains (2,956 shifts) with no mismatch or unknown value. No test patterns
 are delivered, and no fault coverage was computed.
 
 Antennas and keep-outs
@@ -391,7 +403,7 @@ Metal3 at the west edge.
 Every signal pin of the abstract carries its antenna data (gate area,
 diffusion area and the partial metal areas inside the block). The chip's
 router must take them into account on the nets that it joins to the pins.
-Inside the block sign-off's antenna check passes in signoff7.
+Inside the block sign-off's antenna check passes in signoff8.
 
 The drawn layout reaches beyond the outline. In the GDS of signoff7 the
 TopMetal1 straps end up to 0.63 um past the north and south edges, Metal5
@@ -400,7 +412,7 @@ and the wells and implants of the row ends 0.24 um past the west and east
 edges (the same as in signoff6). The abstract's obstructions and TopMetal1
 supply pins reach the same 0.63 um to the north and south. A neighbour must
 keep the kit's spacing from these shapes, not from the outline. Besides the
-TopMetal1 straps, the abstract of signoff7 lists short supply pins where the
+TopMetal1 straps, the abstract of signoff8 lists short supply pins where the
 grid meets the west and east edges: the Metal1 row rails (144 VDD and 145
 VSS pins on the west edge, 123 and 124 on the east edge) and the ends of the
 Metal5 mesh (18 of each rail on the west edge and 16 on the east edge). They
@@ -409,40 +421,41 @@ are fed from the block's own grid and need no connection.
 Timing of the hand-off views
 ============================
 
-The hand-off reports of signoff7 agree with sign-off in hold in every mode
-and corner, and in setup to within 0.003 ns, except in shift mode at the
-slow corner, where the hand-off reads 0.007 ns more. No report has a failing
-endpoint. The capture-mode difference of signoff6 (0.021 and 0.061 ns on the
-``mbist_fail`` port path) does not appear in signoff7.
+The hand-off reports of signoff8 agree with sign-off in hold in every mode
+and corner to 0.001 ns, and in setup at the slow corner exactly. At the
+typical and fast corners the hand-off reads setup 0.110 and 0.076 ns lower,
+on port paths whose budgets count from a reference register that each
+timing session picks for itself. No report has a failing endpoint.
 
 ======== ======== ========= ========= ======== =========
 Mode     Corner   Setup     Sign-off  Hold     Sign-off
 ======== ======== ========= ========= ======== =========
-func     slow     +0.421    +0.423    +0.210   +0.210
-func     typical  +1.742    +1.742    +0.122   +0.122
-func     fast     +2.240    +2.239    +0.049   +0.049
-shift    slow     +29.131   +29.124   +0.210   +0.210
-capture  slow     +0.421    +0.423    +0.210   +0.210
-capture  typical  +2.165    +2.164    +0.122   +0.122
-capture  fast     +2.513    +2.512    +0.049   +0.049
-mbist    slow     +0.421    +0.423    +0.210   +0.210
+func     slow     +0.294    +0.294    +0.156   +0.156
+func     typical  +1.871    +1.981    +0.132   +0.131
+func     fast     +2.426    +2.502    +0.072   +0.072
+shift    slow     +30.149   +30.149   +0.156   +0.156
+capture  slow     +0.294    +0.294    +0.156   +0.156
+capture  typical  +1.871    +1.981    +0.132   +0.131
+capture  fast     +2.426    +2.502    +0.072   +0.072
+mbist    slow     +0.294    +0.294    +0.156   +0.156
 ======== ======== ========= ========= ======== =========
 
 The other modes and corners are in *Hand-off views*, section Hand-off of
-signoff7.
+signoff8.
 
 Not checked
 ===========
 
-* The kit's extra DRC rules and the density rules were not run on the final
-  layout. The extra rules found nothing on the two-lane layout of the same
-  flow (signoff2).
+* The density rules were not run. The kit's extra DRC rules were run once on
+  the GDS of each release, by a second sign-off configuration
+  (``signoff/sahand_eq_drc.toml``; *Sign-off checks on the routed layout*,
+  section The kit's extra DRC rules).
 * DRC and LVS treat the SRAM macros as black boxes, the kit's own.
 * The stricter antenna deck, which also counts drivers joined only by a
   higher metal, was not run on the GDS.
 * Equivalence compares with ``scan_en`` low only, and not the scan outputs.
-  Against the RTL, 44 of 11,863 register compare points rest on 64 random
-  runs of 20,000 cycles instead of a proof (signoff7).
+  Against the RTL, 48 of 11,533 register compare points rest on 64 random
+  runs of 20,000 cycles instead of a proof (signoff8).
 * The abstract and the timing models were not checked against flat timing,
   since no chip database exists. They are not read by sign-off.
 * The chip's TopMetal2 straps and taps were not analysed for IR drop or
@@ -450,18 +463,20 @@ Not checked
 * The fast views of the macros are characterised at -55 C, not -40 C.
 * Sign-off's power leaves out glitch power, since its activity comes from a
   run without cell delays.
-* The block's own IR report reads 83.2 mW for the virus workload against
-  sign-off's 104.3 mW (signoff7). The difference lies in the registers (41.5
-  against 57.2 mW) and the clock network (18.1 against 24.0 mW) and was not
-  traced further, and the power in functional use is an estimate scaled by
-  it, made on the signoff6 netlist.
+* The block's own IR report reads 1.3 to 1.4 times sign-off's drop for the
+  same power, on the layouts of both releases, for a cause not found. Its
+  power now agrees with sign-off's to within 6%.
+* The extents of the drawn layout beyond the outline were measured on the
+  GDS of signoff7. The grid and the rows are the same in signoff8, whose
+  GDS was not measured again.
 * No scan test patterns or fault coverage exist.
 * The memory BIST simulations arm one stuck cell a macro, in a fixed bit. A
   mutant that removes the compare of one byte of branch 1's buffer survived
   (*Sahand-EQ top-level testbench*, section Mutants), so a BIST compare of
   each byte is not shown to work.
-* The pending list of the sign-off configuration holds two functional items:
-  the adaptation after a rescue, with which one 16-QAM case reads 1.13 dB
-  above a direct RLS in its worst block at 25 dB SNR (``rescue-drift``), and
-  the start from default weights, which can settle on a wrong solution and
-  which the start-up procedure above avoids (``startup``).
+* The pending list of the sign-off configuration holds the mutation check
+  of release 1.1 (23 of 30 against 26) and two functional items: the
+  adaptation after a rescue, with which one 16-QAM case reads 1.13 dB above
+  a direct RLS in its worst block at 25 dB SNR (``rescue-drift``), and the
+  start from default weights, which can settle on a wrong solution and which
+  the start-up procedure above avoids (``startup``).

@@ -219,10 +219,77 @@ activity in ``build/netlist``. The report files copied into ``ir/`` (``ir_report
 ``ir_summary.csv``, ``power.rpt`` and both voltage files) are byte for byte those of signoff7's own
 checks, as copied before the target ran.
 
+Hand-off of signoff8 (release 1.1)
+==================================
+
+The hand-off was built in the clean checkout of ``e19e8fd`` that signoff8 ran in, on four threads, after
+signoff8's own checks had ended::
+
+  make handoff THREADS=4 SIGNOFF_RUN=signoff8
+
+The target took about 12 minutes, beside the release run, and ended with status 0. A minute after it
+started, the checkout was brought forward to ``ed5c349``, which changes documents, the wording of the
+mutants row of ``signoff/pending`` and one fault case of the own checks, and neither the RTL nor the flow;
+so its manifest names that commit, with the uncommitted ``runs/signoff.csv`` that signoff8's ``--record``
+rewrote::
+
+  Hand-off of sahand_eq
+  commit ed5c349a6e83f718ea35e4b8aaedfea7b6e65174 with uncommitted changes
+  sign-off run signoff8, verdict OPEN, signoff 1.6d, report build/signoff/sahand_eq/report.json
+    build/flow/final.def sha256 045c97653ad3478b..., as sign-off read it
+    build/flow/final.gds sha256 42fbce29f3423fc3..., as sign-off read it
+    build/flow/synth.v sha256 8b61dfdfdbbe4c2f..., as sign-off read it
+
+=============================== ======================================================================
+File                            Content as read
+=============================== ======================================================================
+``sahand_eq.gds``               the same bytes as ``build/flow/final.gds``
+``sahand_eq.lef``               4,354.56 x 1,088.64 um, 234 signal pins and the two supply pins on
+                                Metal1, Metal5 and TopMetal1, obstructions on Metal1 to TopMetal1
+``sahand_eq.v``                 routed netlist, no fill cell
+``sahand_eq.slow.lib``,         234 pins, 464 timing groups each
+``sahand_eq.fast.lib``
+``sahand_eq.CORNER.spef``       the same as signoff8's SPEF of each corner apart from the date line
+``sahand_eq.MODE.sdc``          the four modes, with their case analysis
+``timing/MODE.CORNER.rpt``      twelve summaries, no failing endpoint of any check
+``ir/``                         7.61 mV on VDD and 7.70 mV on VSS at 58.3 mW, no hot spot, the same
+                                report as the own check of signoff8
+``sim/scan``                    ``SCAN PASS 8 chains, 2956 shifts``
+``sim/mbist``                   ``mbist_done`` after edge 4,614 with ``mbist_fail`` low, and high with
+                                a stuck-at bit in state bank 5
+=============================== ======================================================================
+
+Timing, worst slack in ns, hand-off against signoff8, as the manifest gives it:
+
+======== ======== ========= ========= ======== =========
+Mode     Corner   Setup     Sign-off  Hold     Sign-off
+======== ======== ========= ========= ======== =========
+func     slow     +0.294    +0.294    +0.156   +0.156
+func     typical  +1.871    +1.981    +0.132   +0.131
+func     fast     +2.426    +2.502    +0.072   +0.072
+shift    slow     +30.149   +30.149   +0.156   +0.156
+shift    typical  +32.496   +32.495   +0.132   +0.131
+shift    fast     +33.822   +33.821   +0.072   +0.072
+capture  slow     +0.294    +0.294    +0.156   +0.156
+capture  typical  +1.871    +1.981    +0.132   +0.131
+capture  fast     +2.426    +2.502    +0.072   +0.072
+mbist    slow     +0.294    +0.294    +0.156   +0.156
+mbist    typical  +1.871    +1.981    +0.132   +0.131
+mbist    fast     +2.426    +2.502    +0.072   +0.072
+======== ======== ========= ========= ======== =========
+
+Hold agrees in every mode and corner to 0.001 ns, and setup at the slow corner exactly. At the typical
+and fast corners the hand-off reads setup 0.110 and 0.076 ns lower. Sign-off's worst setup there is the
+``mbist_fail`` output (+1.981 ns at the typical corner), a port path whose budget counts from a reference
+register that each session picks: the hand-off's SDC files name ``u_eq_core.u_bus.slot1_b[42]`` and
+sign-off's typical session ``u_align_reader.g_stage[2].second_word[7]``. The hand-off's own worst path
+at those corners was not read further.
+
 Not done
 ========
 
 The views were not read by a chip-level flow, and the Liberty models were not compared with flat
-timing, because there is no chip database. The flow's own stages still time with the kit's Liberty.
+timing, because there is no chip database. Since release 1.1 the flow's own stages time with the
+platform's Liberty, as sign-off and the hand-off do.
 The hand-off timing sessions pick their own reference register for the port budgets, so the SDC
 files name ``operand_a[27]`` while sign-off's slow-corner session used ``u_eq_core.u_scalar.scalar[79]``.

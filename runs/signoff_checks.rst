@@ -429,3 +429,95 @@ with the recorded ``runs/signoff.csv``), in 29 min 55 s. It ends::
 
 Every check of signoff7 passed again under the release bars, and ``record`` found all 18 recorded
 figures within 2% of ``runs/signoff.csv``. Release 1.0 is ``9ecf2fd``.
+
+Whole run of release 1.1 (signoff8)
+===================================
+
+Signoff8 was ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of ``e19e8fd``: release 1.0's
+design with 160 clock gates (*Power by register group and clock gating*), the flow's timer correlated
+with sign-off's and the repair stage's margins of 0.05 ns (setup) and 0.065 ns (hold) (*The flow's timer
+correlated with sign-off*), the power goal of release 1.1 and the mutants row in ``signoff/pending``. The
+flow rebuilt every stage and the sign-off command took 30 minutes, with the kit's extra DRC rules left
+out (they were run on the same GDS by the second configuration, below). The whole ``make signoff`` took
+35 min 31 s. Its verdict is::
+
+  PASS  power        3 of 3 items passed, 669 s
+  PASS  ir           2 of 2 items passed, 967 s
+  PASS  gatesim      24 of 24 items passed, 1009 s
+  PASS  lvs          11 of 11 items passed, 1409 s
+  PASS  drc          3 of 3 items passed, 1413 s
+  OPEN  mutants      1 of 2 items passed, 1577 s
+          fail all: 76.667 % (at least 85), 23 of 30 caught (1 others proved equivalent, 2 set aside)
+  PASS  rtl          7 of 7 items passed, 1775 s
+  PASS  goals        5 of 5 items passed, 0 s
+  N/A   record       16 figures were written to runs/signoff.csv, not compared
+  SIGNOFF OPEN sahand_eq (not signed off): 28 passed; open: mutants; not applicable: frozen, rebuilt,
+  levels, faults, record
+
+=================== ===================================================================================
+Check               Result
+=================== ===================================================================================
+slack               pass in all four modes and three corners: setup +0.294 ns, hold +0.072 ns; the
+                    setup and hold checks at the 160 clock gates' enables are met by +0.582 ns and
+                    +0.272 ns at worst
+clocks              pass: clock slew 59.1 ps at worst (at most 150), port registers within 0.116 ns of
+                    the mean arrival at the slow corner (at most 0.5)
+electrical          pass: worst slew 2.322 ns (at most 2.507), worst fanout 8 (at most 8)
+size                pass: 71,581 cells, buffers and ties aside (at most 96,000); 77,094 after synthesis
+power               55.1 mW on test=virus (internal 36.7, switching 18.4), typical corner; goal at most
+                    88.6 mW
+ir                  pass: 4.99 mV on VDD, 5.16 mV on VSS (at most 19.2 mV, 1.6%)
+drc, lvs, antenna   pass: 0 markers of 590 rules, 0 opens, 0 shorts; the extra DRC rules left out here
+equiv               pass: 11,564 of 11,564 registers proved equal to the synthesized netlist
+rtl                 pass: 11,485 of 11,533 registers' next states proved equal to the RTL; 48 rest on
+                    64 random runs of 20,000 cycles with no difference
+bench, gatesim      pass: twelve runs on the RTL, and on the synthesized and final netlists from four
+                    starts each
+coverage            pass: 98.9% of lines, 97.7% of branches
+mutants             open: 23 of 30 over all modules (at least 26), 16 of 20 in control logic (at least
+                    70%); the survivors and their reasons are in ``tests/bench/README.rst``, Mutants
+goals               pass: 1,294 symbol cycles at one lane, latency 32 cycles, die area, power 55.1 mW
+record              not compared: 16 figures written to ``runs/signoff.csv`` of the checkout
+=================== ===================================================================================
+
+Setup and hold by corner, the worst over the four modes:
+
+======== ========== ========== ========== ==========
+Corner   Setup      Hold       Setup      Hold
+         signoff8   signoff8   signoff7   signoff7
+======== ========== ========== ========== ==========
+slow     +0.294 ns  +0.156 ns  +0.423 ns  +0.210 ns
+typical  +1.981 ns  +0.131 ns  +1.742 ns  +0.122 ns
+fast     +2.502 ns  +0.072 ns  +2.239 ns  +0.049 ns
+======== ========== ========== ========== ==========
+
+The repair stage of signoff8 aimed at 0.05 ns of setup where signoff7's aimed at 0.5 ns; setup still
+came out at +0.294 ns, and fast hold gained 0.023 ns with the hold margin of 0.065 ns. The project's own
+checks passed on the final netlist and layout, all five: the scan shift through all eight chains (1,445
+and 1,446 flops), the four-state reset, the memory BIST with good models and with a stuck-at bit,
+utilization (54.5% without fill) and the IR report (7.61 mV on VDD and 7.70 mV on VSS at 58.3 mW, no hot
+spot). The floorplan and scan check passed on the routed database::
+
+  outline 4354.56 x 1088.64 um, placed utilization 54.5%, centre gap 400.5 um, chains 1445 1446 1445
+  1446 1445 1446 1445 1446, inversions 0 0 0 0 0 0 0 0
+  floorplan check passed
+
+run11a, ``make signoff`` in place at the same RTL, flow and constraints (``b649ac8``), gave the same
+final DEF, byte for byte, and the same figures; its ``record`` failed, because the figures of release
+1.0 stood in ``runs/signoff.csv`` then.
+
+The kit's extra DRC rules
+=========================
+
+``signoff/sahand_eq_drc.toml`` runs sign-off's DRC with the kit's extra rules on the GDS and DEF of the
+main configuration's build. It was run on the GDS of release 1.0 (fulldrc10, signoff7's build) and on
+that of release 1.1 (fulldrc11, signoff8's build):
+
+========== ============ ========== ============================================================
+Run        Layout       Time       Result
+========== ============ ========== ============================================================
+fulldrc10  signoff7     4,090 s    ``PASS  drc  3 of 3 items passed``; no marker
+fulldrc11  signoff8     FULLDRC11  FULLDRC11_RESULT
+========== ============ ========== ============================================================
+
+Both runs checked the macros as black boxes, the kit's own, and not the density rules.
