@@ -389,3 +389,45 @@ The always-valid run of the ``packets`` case is not among the bench runs,
 and the case with its leading weights stops on the frame search when driven
 always valid, because branch 0 waits behind a full queue during the
 clear sequence while the others pass their symbol 65.
+
+Clock gating
+============
+
+Release 1.1's clock gates (137 new, 160 in all) were read by a reviewer who
+had no part in them, given the requirements, the plan, the specification's
+section Clock gating and the change to the RTL. The reviewer went through
+every gate against release 1.0's write condition, and traced every output
+port in each cycle of the twelve bench runs on both releases, with a reset
+moved to 30 points of the symbol slot, memory BIST stopped at 25 points from
+the drain to after ``mbist_done``, forced reset and BIST pulses at over 160
+points of five runs, and four random start states.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - G1
+     - After a status beat, ``out_tdata`` holds that beat until the next
+       beat, where release 1.0 showed the last symbol beat; in the
+       ``status`` run at cycle 277, release 1.0 gives 0 and release 1.1
+       ``0x101000005a450001``, both with ``out_tvalid`` low. Every run
+       differs so, in 284 to 69,175 cycles, and nowhere else.
+     - low
+     - Text. The interface defines ``out_tdata`` only while ``out_tvalid``
+       is high, and now says what it holds between beats in each release.
+       The RTL was not changed, because the output gate's enable would have
+       to open on idle cycles too and the layout would be signed again.
+     - The reviewer's port traces; the testbench checks valid beats only.
+
+Nothing else differed at the ports, and no missed write, lock-up of a gate
+by its own register, fault of the one gate under another, or gap in the
+scan enable's wiring was found. Scan shift and capture were not simulated
+by the reviewer (the own scan check of signoff8 shifts the netlist's
+chains), nor were the gates' enable timing or configurations other than one
+lane.
+

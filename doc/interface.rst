@@ -424,6 +424,10 @@ the symbol beat of symbol n. At most one beat leaves a cycle, and ``out_tvalid``
 between beats. A status beat gives the register value after every action
 queued ahead of its request has been applied.
 
+``out_tdata`` is defined only while ``out_tvalid`` is high. Between beats it
+holds the last beat sent (release 1.1); release 1.0 showed the last symbol
+beat there, so the two differ after a status beat.
+
 Memory BIST
 ===========
 

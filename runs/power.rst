@@ -88,7 +88,9 @@ Enable duty
 
 The enable duty of a gate is the share of the window's cycles in which its enable input is high, from
 the same activity (``scripts/cell_power.tcl`` writes it beside the cell powers). Release 1.1 behaves
-cycle for cycle as release 1.0 (the locked testbench holds every beat and count), so where a gate's
+cycle for cycle as release 1.0 at every valid output beat (the locked testbench holds every beat and
+count, and a trace of every port in each cycle of the twelve runs matched release 1.0's wherever a beat
+was valid), so where a gate's
 enable is exactly its group's write condition, its duty is also the write duty of that group in release
 1.0; the few wider enables are named in the specification, section Clock gating. Weighted by the
 registers behind each gate, in the virus window: scalar unit 3.3% (each scalar word 0 to 0.5%, each
