@@ -506,6 +506,26 @@ run11a, ``make signoff`` in place at the same RTL, flow and constraints (``b649a
 final DEF, byte for byte, and the same figures; its ``record`` failed, because the figures of release
 1.0 stood in ``runs/signoff.csv`` then.
 
+Release run of release 1.1 (release3)
+======================================
+
+``signoff run signoff/sahand_eq.toml --release -j 8 -D flow_dir=build/flow`` was run once on the build
+that signoff8 judged, in its clean checkout, into a folder of its own, in 27 minutes. A minute after it
+started, that checkout was brought forward to ``ed5c349`` (documents, the wording of the mutants row and
+one fault case of the own checks; the RTL, constraints, flow and sign-off configuration unchanged)::
+
+  FAIL  mutants      1 of 2 items passed, 1507 s
+          fail all: 76.667 % (at least 85), 23 of 30 caught (1 others proved equivalent, 2 set aside)
+  PASS  record       18 of 18 items passed, 0 s
+  SIGNOFF FAIL sahand_eq (not signed off): 29 passed; failed: mutants; not applicable: frozen,
+  rebuilt, levels, faults
+
+Under the release bars every check of signoff8 passed again, ``record`` found all 18 recorded figures
+within 2% of ``runs/signoff.csv``, and the mutation check failed as in signoff8: a release allows no open
+item, so the pending row does not carry it. The draw and its survivors are those of signoff8. Release
+1.1 is therefore released with the mutation check failing, as its pending row states; release 1.0
+remains the signed-off release.
+
 The kit's extra DRC rules
 =========================
 

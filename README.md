@@ -112,7 +112,12 @@ and the scalar unit's combine row operands.
 
 Release 1.1 is `e19e8fd`, the commit that signoff8 ran from a clean
 checkout. `signoff run signoff/sahand_eq.toml --release` was run once on
-that build (release3; *Sign-off checks on the routed layout*).
+that build (release3): `SIGNOFF FAIL`, 29 checks passed under the release
+bars, `record` within 2% of `runs/signoff.csv` on all 18 figures, and the
+mutation check failed as in signoff8, since a release allows no open item
+(*Sign-off checks on the routed layout*, Release run of release 1.1). The
+hand-off package of release 1.1 (`make handoff`) and the integration notes
+come from signoff8's build.
 
 Release 1.0 is `9ecf2fd`, signed off by signoff7 from a clean checkout, with
 `signoff run --release` on that build giving `SIGNOFF PASS` under the
