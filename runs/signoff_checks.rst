@@ -536,8 +536,11 @@ that of release 1.1 (fulldrc11, signoff8's build):
 ========== ============ ========== ============================================================
 Run        Layout       Time       Result
 ========== ============ ========== ============================================================
-fulldrc10  signoff7     4,090 s    ``PASS  drc  3 of 3 items passed``; no marker
-fulldrc11  signoff8     FULLDRC11  FULLDRC11_RESULT
+fulldrc10  signoff7     4,090 s    ``PASS  drc  3 of 3 items passed``; 862 rules, no marker
+fulldrc11  signoff8     4,706 s    ``PASS  drc  3 of 3 items passed``; 862 rules, no marker
 ========== ============ ========== ============================================================
 
-Both runs checked the macros as black boxes, the kit's own, and not the density rules.
+The main configuration runs 590 of the kit's rules; the extra rules bring them to 862. Both runs checked
+the macros as black boxes, the kit's own, and not the density rules, and both matched the GDS to the
+database (no shape missing, no cell different). fulldrc11 ran beside the release run and the hand-off,
+which is why it took longer.

@@ -45,7 +45,8 @@ sources.VSS = [["TopMetal1", 444.44, 544.32], ["TopMetal1", 1315.32, 544.32], ["
 
 # DRC decks
 # The kit's extra rules are left out, as a release leaves them out above 10,000 cells: on this die they
-# take two hours on one core. They found nothing on the two-lane layout of the same flow (signoff2).
+# take over an hour. signoff/sahand_eq_drc.toml runs them on the same layout; they found nothing on the
+# layouts of release 1.0 and 1.1.
 [decks]
 extra_rules = false
 

@@ -46,7 +46,7 @@ figures from signoff8 (layout of `e19e8fd`), unless a row says otherwise.
 | Latency | at most 33 cycles, last sample to decision | 32 in every paced run | 32 in every paced run |
 | Power (goal of 1.1) | virus workload at most 88.6 mW (15% below 1.0) | 104.3 mW | 55.1 mW (clock network 11.0, registers 24.3) |
 | Paced power | own report, typical corner | 106.5 mW | 54.8 mW |
-| Own power against sign-off | within 5% or explained | 83.2 mW (router's timer) | 58.3 mW, 5.7% above sign-off (steady-state window) |
+| Own power against sign-off | within 5% or explained | 83.2 mW by the router's timer; 108.9 mW (+4.4%) by the present report | 58.3 mW, 5.7% above sign-off (steady-state window) |
 | IR drop | 24 mV at 1.25 x virus power (19.2 mV at 1 x) | 7.53 / 7.45 mV (VDD / VSS); own 10.21 / 10.39 mV at the corrected 108.8 mW, one hot spot a rail | 4.99 / 5.16 mV; own 7.61 / 7.70 mV at 58.3 mW, no hot spot |
 | Standard-cell area | outline fixed | 1,738,580 um2, 56.8% | 1,633,479 um2 (-6.0%), 54.5% |
 | Buffers and inverters | reported | 36,286 (1,413 hold delay cells) | 30,882 (490 hold delay cells) |
@@ -56,7 +56,7 @@ figures from signoff8 (layout of `e19e8fd`), unless a row says otherwise.
 | Coverage | 90% lines and branches | 98.9%, 97.7% | 98.9%, 97.7% |
 | Mutants | 26 of 30, 14 of 20 | 26 of 30, 16 of 20 | **23 of 30**, 16 of 20 (pending) |
 | Own checks | scan shift, four-state reset, memory BIST, utilization, IR | 5 of 5 | 5 of 5 |
-| Sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 29 passed | `SIGNOFF OPEN`: 29 passed, mutants pending |
+| Sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 29 passed; release2 `SIGNOFF PASS` | `SIGNOFF OPEN`: 28 passed, mutants open; release3 `SIGNOFF FAIL` on mutants only |
 
 The flow's own timing now reads as sign-off does (*The flow's timer
 correlated with sign-off*): on release 1.1's database the worst 200
@@ -117,7 +117,11 @@ bars, `record` within 2% of `runs/signoff.csv` on all 18 figures, and the
 mutation check failed as in signoff8, since a release allows no open item
 (*Sign-off checks on the routed layout*, Release run of release 1.1). The
 hand-off package of release 1.1 (`make handoff`) and the integration notes
-come from signoff8's build.
+come from signoff8's build. CI (`.ci/run`, which calls `make ci`, with an
+empty HOME) passed all five steps on a clean clone of `ecc1030`, which
+differs from `e19e8fd` only in documents, run records, the pending row's
+wording, the picture script, the hand-off's default run name and one fault
+case of the own checks, in 9 min 41 s; its mutation step stands open as in signoff8.
 
 Release 1.0 is `9ecf2fd`, signed off by signoff7 from a clean checkout, with
 `signoff run --release` on that build giving `SIGNOFF PASS` under the
