@@ -13,7 +13,7 @@ SIGNOFF := signoff run signoff/$(TOP).toml -j 8 -D flow_dir=$(FLOW_DIR)
 HANDOFF_DIR := build/handoff
 
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan place cts global-route route eco gds equiv check-floorplan mode-timing picture routed-picture \
+.PHONY: eco-sources eco-synth synth floorplan place cts global-route route eco gds equiv check-floorplan mode-timing picture routed-picture \
   signoff signoff-early signoff-quick handoff ci clean correlate cell-power paced-power scan-sim reset-sim mbist-sim utilization ir-report ir-analysis \
   ir-table own-checks own-checks-faults
 
@@ -144,6 +144,37 @@ $(FLOW_DIR)/gds.stamp: $(FLOW_DIR)/final.def $(FLOW_DIR)/12_eco.stamp flow/merge
 
 $(FLOW_DIR)/final.gds: $(FLOW_DIR)/gds.stamp
 	$(PYTHON_EXE) flow/merge_gds.py > $(FLOW_DIR)/merge_gds.log 2>&1
+
+# release 1.2
+# The training mode is an ECO on release 1.1's routed database. rtl/, tb/ and the flow stay those of
+# release 1.1, so that the stages above rebuild its database; eco/ holds the RTL and testbench patches,
+# which are applied to copies under build/eco/src, and eco/design.json names the patched sources.
+ECO_DIR := build/eco
+ECO_SRC := $(ECO_DIR)/src
+ECO_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/design.json"))["files"]))')
+BENCH_SOURCES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+ECO_PATCHES := $(wildcard eco/rtl.patch eco/tb.patch)
+
+eco-sources: $(ECO_SRC)/applied
+
+$(ECO_DIR)/src.stamp: $(RTL) $(BENCH_SOURCES) $(ECO_PATCHES) FORCE
+	$(stamp)
+
+$(ECO_SRC)/applied: $(ECO_DIR)/src.stamp
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) < $$patch || exit 1; done
+	touch $@
+
+# full synthesis of the patched RTL, which the ECO's equivalence check compares with
+eco-synth: $(ECO_DIR)/synth.v
+
+$(ECO_DIR)/synth.stamp: $(ECO_SRC)/applied $(ECO_DIR)/src.stamp eco/design.json sdc/flow.sdc tools/synth.tcl FORCE
+	$(stamp)
+
+$(ECO_DIR)/synth.v: $(ECO_DIR)/synth.stamp
+	$(call synthesize,$(TOP),$(ECO_DIR),$(ECO_RTL))
 
 # checks of the placed design
 equiv: $(FLOW_DIR)/8_detail_place.odb
