@@ -3,9 +3,15 @@ Sahand-EQ interface
 ==========================
 
 This is the behaviour of ``sahand_eq`` at its ports and through its
-configuration and status registers. The algorithm and the internal engine are
-in *Sahand-EQ equalizer specification*. Every port is synchronous to the
-rising edge of ``clk``. Cycle counts below are counted in rising edges.
+configuration and status registers, in release 1.2. The algorithm and the
+internal engine are in *Sahand-EQ equalizer specification*. Every port is
+synchronous to the rising edge of ``clk``. Cycle counts below are counted in
+rising edges.
+
+Release 1.2 adds the training mode: the ``TRAIN`` register, the reference
+preamble (section Training), flag [2] of the symbol beat and the start-up
+from reset that uses them. Every other behaviour, and every cycle count, is
+that of release 1.1.
 
 Ports
 =====
@@ -60,9 +66,9 @@ sequence of the state memory. Symbol numbering starts again at 0.
 Start-up
 ========
 
-The block needs trained weights before traffic, because its adaptation is
-decision-directed (*Sahand-EQ equalizer specification*, section Start-up).
-The host starts it as follows:
+The block starts from reset on a training preamble, with no state written
+(*Sahand-EQ equalizer specification*, section Start-up). The host starts it
+as follows:
 
 #. Run ``clk`` with ``test_mode``, ``scan_en`` and ``mbist_en`` low, and hold
    ``rst_n`` low for at least one cycle.
@@ -70,15 +76,30 @@ The host starts it as follows:
    cycles. The branches accept words during it.
 #. Optionally write the registers (``CONTROL``, ``LAMBDA``, ``LAMBDA_INV``,
    ``GAMMA_MIN``, ``GAMMA_MAX``) by register-write packets on branch 0.
-#. Write the 40 weights into both copies of the weight area by state-write
-   packets on branch 0, before its first sample.
+#. Write ``TRAIN`` with the training length, the hold delay and the seed of
+   the transmitter's preamble, by a register-write packet on branch 0 before
+   its first sample.
 #. Start the samples, with the frame marker on the first sample of the same
-   symbol on all four branches.
+   symbol on all four branches. That symbol is symbol 0, and the first symbol
+   of the preamble must arrive in it.
 
 Every action sent before branch 0 is locked carries tag 0, and the engine
-applies them after the clear sequence and before symbol 0. ``br0_tready``
-falls while the action queue is full, so the packets can be sent without
-waiting (see Requests that meet, initial-state packet longer than the queue).
+applies them after the clear sequence and before symbol 0, so training
+starts at symbol 0. ``br0_tready`` falls while the action queue is full, so
+the packets can be sent without waiting (see Requests that meet,
+initial-state packet longer than the queue). Training can also start later
+in the stream, at the symbol that the ``TRAIN`` write applies to (see
+Training).
+
+Loading weights
+---------------
+
+Instead of training, the host may load weights acquired outside the block,
+for example by an RLS on a preamble of known symbols with a decision delay of
+two symbols. The 40 weights are written into both copies of the weight area
+by state-write packets on branch 0 before its first sample, in place of step
+4 above. The predictors, gain and energies keep their defaults, which are the
+exact initial state of the recursion for any starting weights.
 
 Weight w(t) of tap t (0 to 39, in the regressor order of the specification)
 is a W24 complex state word at lane address 1465 + t in the copy read by
@@ -95,15 +116,16 @@ odd t     bank 4, ``0x4DC`` +     bank 6, ``0x6DC`` +     221 to 240
 
 Because consecutive state addresses are consecutive rows of one bank, the
 weights can go in four packets of 20 words, one for each bank, or as 80
-one-word packets, which is what the testbench sends.
+one-word packets.
 
-Without this step the engine starts from the default weights, 0.5 at tap 1
-and zero elsewhere. It then runs and sends symbol beats, but the adaptation
+Without training and without loaded weights the engine starts from the
+default weights, 0.5 at tap 1 and zero elsewhere, and adapts
+decision-directed. It then runs and sends symbol beats, but the adaptation
 can settle on a wrong solution with decisions unrelated to the transmitted
-symbols, and the block does not report it. The weights must be loaded again
-after every reset and every exit from memory BIST, because the clear sequence
-writes the defaults over them. Memory BIST keeps the registers, a reset does
-not.
+symbols, and the block does not report it. Training or loaded weights are
+needed again after every reset and every exit from memory BIST, because both
+clear ``TRAIN`` and the clear sequence writes the default weights. Memory
+BIST keeps the other registers, a reset does not.
 
 Samples
 =======
@@ -277,8 +299,9 @@ after the second sample any                     before EARLY(n)       applies to
 of n-1, before the
 first sample of n
 between the first and   write of ``CONTROL``,   after EARLY(n),       applies to the slicer and the
-the second sample of n  ``GAMMA_MIN`` or        before FINAL(n)       adaptation of symbol n
-                        ``GAMMA_MAX``
+the second sample of n  ``GAMMA_MIN``,          before FINAL(n)       adaptation of symbol n
+                        ``GAMMA_MAX`` or
+                        ``TRAIN``
 between the first and   write of ``LAMBDA`` or  after EARLY(n),       the engine takes the new value after
 the second sample of n  ``LAMBDA_INV``          before FINAL(n)       the adaptation of symbol n, so it
                                                                       applies from symbol n+1
@@ -328,6 +351,8 @@ Index Name          Access Default    Meaning
 0x02  LAMBDA_INV    rw     model      1 / forgetting factor, W24 real
 0x03  GAMMA_MIN     rw     model      rescue lower bound on gamma, W24 real
 0x04  GAMMA_MAX     rw     model      rescue upper bound on gamma, W24 real
+0x05  TRAIN         rw     0          training: [11:0] ``LENGTH``, [14:12]
+                                      ``DELAY``, [30:16] ``SEED`` (see Training)
 0x10  ID            r      see below  [31:16] 0x5A45, [3:0] LANES
 0x11  SYMBOLS       r      0          symbols decided since reset or memory BIST
 0x12  RESCUES       r      0          rescues since reset or memory BIST
@@ -337,6 +362,132 @@ Index Name          Access Default    Meaning
 
 A write to a read-only or unlisted index is ignored. A status request for an
 unlisted index returns zero.
+
+Training
+========
+
+In training the error of the adaptation is taken against a reference
+preamble that the block generates, instead of the slicer's decision. A write
+of ``TRAIN`` starts it at a symbol s, the symbol that the write applies to
+(see Which symbol an action applies to; a write tagged ahead of symbol n or
+inside it gives s = n).
+
+======== ========= =============================================================
+Bits     Field     Meaning
+======== ========= =============================================================
+[11:0]   LENGTH    training symbols, 0 to 4,095; 0 ends training
+[14:12]  DELAY     hold symbols before the first training symbol, 0 to 7
+[15]     (zero)    ignored on write, reads 0
+[30:16]  SEED      start value of the reference generator; 0 is loaded as 0x7FFF
+[31]     (zero)    ignored on write, reads 0
+======== ========= =============================================================
+
+With LENGTH above zero the symbols from s on fall into these phases:
+
+=================================== ================================ =====================================
+Symbols                             Phase                            Slicer error and decision channel
+=================================== ================================ =====================================
+s to s+DELAY-1                      hold                             error zero, decision channel zero
+s+DELAY to s+DELAY+LENGTH-1         training                         error from the reference, decision
+                                                                     channel half the reference
+from s+DELAY+LENGTH                 decision-directed                as in release 1.1
+=================================== ================================ =====================================
+
+*Sahand-EQ equalizer specification*, section Training, defines the error and
+the decision channel. A hold symbol leaves the weights unchanged. DELAY is
+the decision delay of the equalizer: the preamble's first symbol arrives in
+symbol s, and the filter output of symbol s+DELAY is the first one compared
+with it. The symbol beat of every hold and training symbol has flag [2] set,
+and its decision field stays the slicer's own decision. A write with LENGTH
+zero starts no hold symbols, sets no flag, and ends a training in progress
+from its symbol s.
+
+Reference preamble
+------------------
+
+The reference is a PRBS-15 sequence with the polynomial x^15 + x^14 + 1, from
+a 15-bit register ``p[14:0]``. At symbol s the register is loaded with SEED
+(0x7FFF when SEED is zero). Every training symbol takes four steps of the
+register, and each step outputs the bit ``b = p[14] xor p[13]`` and shifts
+``p <= {p[13:0], b}``. The four bits of a symbol are b0, b1, b2 and b3 in the
+order of their steps. Hold symbols do not step the register, so the first
+training symbol takes the first four bits after the seed whatever DELAY is,
+and a transmitter sends the same preamble for every DELAY. Every training
+symbol steps it four times, in QPSK too, rescued symbols and symbols without
+adaptation included.
+
+The bits give the levels of the slicer (*Sahand-EQ equalizer specification*,
+section Scalar unit). A bit of 0 gives the positive level of its pair:
+
+========== ======================== ========================================
+Order      I                        Q
+========== ======================== ========================================
+QPSK       b0: 0 gives +1, 1 gives  b1, as I; b2 and b3 are not used
+           -1
+16-QAM     (b0, b1): 00 gives +1,   (b2, b3), as I
+           01 gives +3, 10 gives
+           -1, 11 gives -3
+========== ======================== ========================================
+
+The first bit of a 16-QAM pair is the sign and the second the magnitude (Gray
+mapped). The levels are the S16 samples 23,170 (QPSK) and 10,362 and 31,086
+(16-QAM levels 1 and 3), and the reference word is the level shifted to W24,
+exactly the decision word of the slicer for the same levels. The order is
+the one set by ``CONTROL[2]`` in each training symbol.
+
+The first symbols for SEED = 0x4B3D, from the reference model (``python3
+model/training.py 0x4B3D 8``):
+
+====== ========= ============= ========= ========= ===================== =========
+Symbol ``p``     b0 b1 b2 b3   QPSK I    QPSK Q    16-QAM I, Q           ``p``
+       before                                                            after
+====== ========= ============= ========= ========= ===================== =========
+0      0x4B3D    1 0 1 1       -1        +1        -1, -3                0x33DB
+1      0x33DB    1 0 1 0       -1        +1        -1, -1                0x3DBA
+2      0x3DBA    1 0 0 0       -1        +1        -1, +1                0x5BA8
+3      0x5BA8    1 1 0 1       -1        -1        -3, +3                0x3A8D
+4      0x3A8D    1 0 0 1       -1        +1        -1, +3                0x28D9
+5      0x28D9    1 1 1 1       -1        -1        -3, -3                0x0D9F
+6      0x0D9F    0 0 1 0       +1        +1        +1, -1                0x59F2
+7      0x59F2    1 1 0 1       -1        -1        -3, +3                0x1F2D
+====== ========= ============= ========= ========= ===================== =========
+
+Symbol 0 is the first training symbol, s+DELAY. A QPSK level of +1 is the
+sample 23,170 (W24 741,440) and a 16-QAM level of -3 the sample -31,086 (W24
+-994,752). The sequence repeats after 32,767 symbols, longer than the longest
+training.
+
+Reading TRAIN
+-------------
+
+A status request of ``TRAIN`` returns DELAY and SEED as last written (a SEED
+of zero reads zero) and, in [11:0], the training symbols that are not yet
+sliced. For a request applied ahead of or inside symbol n, [11:0] reads:
+
+=========================================== ====================================
+Request at symbol n                         [11:0]
+=========================================== ====================================
+before the write of ``TRAIN`` is applied    the value before the write
+after the write, s <= n <= s+DELAY          LENGTH (hold symbols and the first
+                                            training symbol not yet sliced)
+s+DELAY < n <= s+DELAY+LENGTH               LENGTH - (n - s - DELAY)
+n > s+DELAY+LENGTH, and after reset or      0
+memory BIST
+=========================================== ====================================
+
+A request tagged inside symbol n is applied before that symbol is sliced, so
+it reads the same as one tagged ahead of n. The count falls by one with every
+training symbol sliced, rescued or not.
+
+Start in the stream
+-------------------
+
+Training can start at any symbol. The host writes ``TRAIN`` ahead of the
+symbol s in which the first preamble symbol arrives, or between the two
+samples of s. A write ahead of symbol 0, before the first sample, starts
+training at symbol 0 (see Start-up). The weights, predictors and energies
+are whatever the recursion holds at s, and the hold symbols give the
+regressor DELAY symbols of the preamble before the first comparison.
 
 Rescue
 ======
@@ -402,7 +553,8 @@ Symbol beat, tag 0:
 ========= ===================================================================
 Bits      Meaning
 ========= ===================================================================
-[59:56]   flags: [0] 16-QAM, [1] a rescue happened in the previous symbol
+[59:56]   flags: [0] 16-QAM, [1] a rescue happened in the previous symbol,
+          [2] hold or training symbol, [3] zero
 [55:48]   symbol number, low 8 bits
 [47:40]   reserved, zero
 [39:32]   decision: I level in [35:32] and Q level in [39:36], signed
@@ -461,9 +613,10 @@ place at the eighth (same run). When ``mbist_en`` falls during the drain,
 before the SRAMs have changed port, the two idle cycles around the port
 change are not needed: ``tready`` rises after the fifth edge that samples
 ``mbist_en`` low, and the first transfer can take place at the sixth. The block then continues as
-after a reset, except that the configuration registers keep their values. The
-clear sequence runs, symbol numbering, ``SYMBOLS`` and ``RESCUES`` start again
-at 0, and each branch waits for a frame marker. A reset during memory BIST
+after a reset, except that the configuration registers other than ``TRAIN``
+keep their values. The clear sequence runs, symbol numbering, ``SYMBOLS`` and
+``RESCUES`` start again at 0, ``TRAIN`` reads 0 and training has stopped, and
+each branch waits for a frame marker. A reset during memory BIST
 aborts it, and while ``mbist_en`` is still high the test starts again after
 the reset.
 
@@ -519,12 +672,43 @@ the queue, before any traffic      full. After the clear sequence the engine app
 Memory BIST entry in mid-traffic   Stored samples, configuration words and actions are discarded.
                                    The engine has 2048 cycles to finish its work before the SRAMs
                                    change port.
-Memory BIST exit                   As after a reset, except that the configuration registers keep
-                                   their values.
+Memory BIST exit                   As after a reset, except that the configuration registers other
+                                   than ``TRAIN`` keep their values.
 Reset or memory BIST during the    A reset abandons the restore. Memory BIST entry lets it end within
 restore after a rescue             the drain, and the clear sequence after the BIST exit writes the
                                    default into every state word, weights included. A rescue flag
                                    pending for the next beat is dropped.
+Register access in the first cycle The word is taken at the first edge at which ``tready`` is high
+after a reset or memory BIST ends  again (see Reset and Memory BIST). Its action is tagged ahead
+                                   of symbol 0 and applied once the clear sequence has ended,
+                                   before EARLY(0). A ``TRAIN`` write there starts
+                                   training at symbol 0, and a status request returns the register
+                                   as the reset or memory BIST left it (``TRAIN`` reads 0).
+Reset during training              Training stops and ``TRAIN`` reads 0. The symbol in progress gives
+                                   no beat, and the next symbol 0 is decision-directed unless
+                                   ``TRAIN`` is written again.
+Memory BIST during training        ``TRAIN`` is cleared when ``SYMBOLS`` and ``RESCUES`` restart, and
+                                   training stops. A symbol that the engine finishes in the drain
+                                   is sliced in the phase it had. After the exit symbol 0 is
+                                   decision-directed unless ``TRAIN`` is written again.
+``TRAIN`` write during training    The write restarts training at its own symbol s: the generator is
+                                   loaded with the new SEED, DELAY hold symbols follow and then
+                                   LENGTH training symbols. Symbols before s keep the training that
+                                   was running. With LENGTH zero the write ends training at s.
+``CONTROL[2]`` write during        The reference of the symbol that the write applies to, and of
+training                           every later symbol, is mapped in the new order. The generator
+                                   is not reloaded and goes on taking four bits a symbol, so the
+                                   preamble continues where it stood.
+Rescue during training             The restore is that of release 1.1 and keeps the weights. The
+                                   rescued symbol has already been sliced as a training symbol and
+                                   counts as one, the generator has stepped for it, and the next
+                                   symbol takes the next reference.
+Adaptation off during training     No adaptation runs, and the weights stay. The phases, the count,
+(``CONTROL[1]`` low)               the generator, the decision channel and flag [2] go on as with
+                                   adaptation on.
+Status request of ``TRAIN`` and    Applied in queue order. A request behind the write reads the new
+a ``TRAIN`` write                  LENGTH, DELAY and SEED, and one ahead of it the value before (see
+                                   Reading TRAIN).
 Frame marker more than 64 symbols  The early branch is realigned to its next frame marker (see
 before the others'                 Realignment). The others are not affected.
 Protocol errors on a branch        A second sample where a first is expected, or a first where a

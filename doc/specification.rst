@@ -11,8 +11,11 @@ engine. Soft symbols, decisions and status leave on one 64-bit stream to the
 decoder. The block is one flat level in IHP SG13G2, clocked at 144 MHz, with
 twelve SRAM macros.
 
-This document is the block's reference. The interface seen at the ports and
-through the configuration and status registers is in *Sahand-EQ interface*.
+This document is the block's reference for release 1.2. The interface seen
+at the ports and through the configuration and status registers is in
+*Sahand-EQ interface*. Release 1.2 adds the training mode (Training, and the
+start from reset under Start-up) to release 1.1. The program, the schedule
+and every cycle count are those of release 1.1.
 
 .. contents::
    :local:
@@ -116,8 +119,9 @@ filter reads one row of 13 taps after the last sample of a symbol.
 
 Each symbol, every channel takes one new entry at delay 0 and drops its
 oldest. The entries entering at symbol n form the vector xi(n) of nine
-entries (the eight samples of symbol n and half the decision of symbol n-1),
-and the entries leaving form eta(n). The decision enters halved because the
+entries (the eight samples of symbol n and half the decision of symbol n-1,
+which in training is the reference; see Training), and the entries leaving
+form eta(n). The decision enters halved because the
 oldest decision cannot be predicted from the regressor, so the backward
 energy of the decision channel tends to the decision power divided by
 ``1 - lambda``; halving divides it by four and also keeps the start-up value
@@ -167,7 +171,8 @@ w (40)                    filter coefficients
 For symbol n, with the regressor entries already shifted:
 
 #. Filter output ``y = w^H(n-1) x(n)``; decision ``d = slice(y)``; error
-   ``e = d - y``.
+   ``e = d - y``, or ``e = r - y`` against the reference r of a training
+   symbol, or zero in a hold symbol (see Training).
 #. Forward a priori error ``e_f = xi(n) - A^H(n-1) x(n-1)``.
 #. ``u = Q(n-1) e_f``; ``g_x = g(n-1) + Re(e_f^H u)``;
    ``gamma_x = 1 / g_x`` (first reciprocal).
@@ -206,6 +211,60 @@ program performs 1,219 a lane, 51 more in all because its passes also cover
 the empty fifth channel of lane 1, and its four MAC units need 610 cycles.
 Both schedules are bounded by the bank accesses rather than the MAC units
 (see Symbol schedule).
+
+Training
+--------
+
+Training takes the error against a known preamble instead of the decision, so
+that the equalizer converges from any weights, the defaults included. A
+write of the ``TRAIN`` register (*Sahand-EQ interface*, section Training)
+starts it at symbol s with LENGTH training symbols after DELAY hold symbols.
+The interface defines the register, the reference generator and its mapping
+to slicer levels, which a transmitter must follow. Each symbol from s on is
+in one of three phases, set at its SLICE:
+
+============== ================================ ================================ ==============
+Phase          Error written by SLICE           Decision channel at the next     Flag [2] of
+                                                shift                            the beat
+============== ================================ ================================ ==============
+hold           zero                             zero                             set
+training       ``sat(r - y, 24)``               ``r >>> 1`` as S16               set
+decision-      ``sat(d - y, 24)``               ``d >>> 1`` as S16               clear
+directed
+============== ================================ ================================ ==============
+
+Here y is the W24 filter output, d the slicer's decision word and r the
+reference word of the symbol, the slicer's decision word for the reference's
+levels in the order that ``CONTROL[2]`` sets for the symbol. The error is
+saturated as the slicer's error is. Halving is exact, because every level is
+even. ``S[d]`` and the decision field of the symbol beat keep the slicer's
+own decision in every phase, so the decoder always sees what the equalizer
+decided.
+
+In a hold symbol the weight update adds ``c(n) (gamma(n) 0)^H``, so the
+weights do not change, while the rest of the recursion runs as in any
+symbol: the predictors, the gain and the energies take the symbol's samples.
+A zero enters the decision channel, because the decision of a filter not yet
+trained is of no use as a past symbol and the reference of a hold symbol is
+not defined. DELAY is the
+decision delay: the first preamble symbol arrives in symbol s, and the
+output of symbol s+DELAY is compared with it, so that output has seen the
+preamble through DELAY+1 symbols of the feedforward span.
+
+In a training symbol the reference takes the place of the decision in the
+error and in the decision channel, exactly where the decision enters in
+release 1.1. The rest of the recursion is unchanged. After the last
+training symbol the engine runs decision-directed from the weights that
+training left.
+
+With adaptation disabled (``CONTROL[1]`` low) the RLS segment is not run, so
+the phases change only the decision channel and the beat's flag. A rescue
+in a hold or training symbol restores as in any symbol, and the symbol still
+counts as one of its phase.
+
+The reference word and the phase are held in registers before FINAL(n), so
+training adds no cycle to the slicer. The symbol takes 1,294 cycles at one
+lane as before, and the latency stays at 32 cycles.
 
 Rescue
 ------
@@ -507,7 +566,8 @@ SLDR         ``S[d+c] = S16 to W24 of the regressor head (delay 0) or tail
 SLDB, SSTB   load ``S[d+c]`` from, or store ``S[a+c]`` to, the bank word of
              channel c (c = 0 .. n-1)
 SCHK         rescue test of ``S[a]`` against GAMMA_MIN and GAMMA_MAX
-SLICE        ``S[d] = decision(S[a])``, ``S[d+1] = S[d] - S[a]``, and the
+SLICE        ``S[d] = decision(S[a])``, ``S[d+1] = S[d] - S[a]`` (in
+             training against the reference, see Training), and the
              symbol beat is sent
 ============ ================================================================
 
@@ -528,7 +588,9 @@ The decision word is the level times 23,170 (QPSK) or times 10,362 and
 31,086 for levels 1 and 3 (16-QAM), as S16, shifted to W24. The soft symbol
 of the beat is ``S[a]`` converted to S16 by ``sat((w + 2^4) >>> 5, 16)``.
 Half the decision as S16 (shifted right by one, exact because every level is
-even) is the entry of the decision channel at the next shift.
+even) is the entry of the decision channel at the next shift. The subtraction
+``S[d] - S[a]`` is saturated to 24 bits. In hold and training symbols the
+error and the decision channel's entry follow the table of Training.
 
 SCHK sets the rescue flag when rescue is enabled and either the real part
 of ``S[a]`` lies outside [``GAMMA_MIN``, ``GAMMA_MAX``] or an SRECIP has
@@ -1153,8 +1215,8 @@ in a sign-off mode's constraints.
 The clear sequence writes the default state into all eight state banks in
 parallel, row 0 to 255, in 256 cycles, after every reset and every exit from
 memory BIST. The branches accept samples during it, and the engine starts no
-segment until it has ended. Because memory BIST resets nothing outside the
-macros, the clear sequence also zeroes ``S0`` to ``S29``, loads ``S30`` and
+segment until it has ended. Memory BIST resets nothing outside the
+macros except ``TRAIN``, which it clears, so the clear sequence also zeroes ``S0`` to ``S29``, loads ``S30`` and
 ``S31`` with ``LAMBDA`` and ``LAMBDA_INV``, sets the ``GAMMA`` register to
 1.0 and clears both operand vectors. The restore after a rescue uses the
 same row counter and write path, but does not write the weights and leaves
@@ -1163,31 +1225,31 @@ the scalar unit alone (see Rescue).
 Start-up
 ========
 
-The engine adapts decision-directed: the error of every symbol is taken
-against its own decision, and the block has no training mode that uses known
-symbols. It therefore converges only from weights that already give mostly
-correct decisions. After every reset and every exit from memory BIST the
-clear sequence loads the default weights, 0.5 at tap 1 (branch 0's first
+After every reset and every exit from memory BIST the clear sequence loads
+the default state, with the default weights 0.5 at tap 1 (branch 0's first
 sample at delay 1) and zero elsewhere. These pass one branch through and
-suit no particular channel.
+suit no particular channel. The block starts from them by training: the host
+writes ``TRAIN`` before the first sample, and the transmitter's preamble
+arrives from symbol 0. The hold symbols fill the regressor with the preamble,
+the training symbols adapt the weights against the reference, and the block
+then runs decision-directed. No state is written. The procedure at the ports
+is given in *Sahand-EQ interface*, section Start-up, and *Sahand-EQ
+adaptation convergence*, section Training from reset, gives the runs that
+choose the length and the delay.
 
-A host must therefore load trained weights before traffic. The weights are
-acquired outside the block, for example by an RLS on a preamble of known
-symbols with a decision delay of two symbols, and written into both copies of
-the weight area by state-write packets on branch 0 before the first sample.
-The procedure at the ports is given in *Sahand-EQ interface*, section
-Start-up. The predictors, gain and energies keep their defaults, which are
-the exact initial state of the recursion for any starting weights. Every
-channel case of the testbench starts this way, with 80 state writes, and the
-runs of *Sahand-EQ adaptation convergence* acquire the weights on a 48-symbol
-preamble and converge within 200 symbols.
+Weights acquired outside the block may instead be written into both copies of
+the weight area by state-write packets before the first sample. The
+predictors, gain and energies keep their defaults, which are the exact
+initial state of the recursion for any starting weights, and the engine
+runs decision-directed from symbol 0. The channel cases of the testbench of
+release 1.1 start this way, with 80 state writes.
 
-A start from the default weights is not supported. In the one model run made
-from them the adaptation settled on a solution whose small error came from
-the feedback taps reproducing past decisions, with decisions unrelated to the
+A decision-directed start from the default weights, without training and
+without written weights, is not supported. In the one model run made from
+them the adaptation settled on a solution whose small error came from the
+feedback taps reproducing past decisions, with decisions unrelated to the
 transmitted symbols (*Sahand-EQ adaptation convergence*, section What was
-not run). Nothing in the block detects such a lock, so it stands as an open
-weakness.
+not run). Nothing in the block detects such a lock.
 
 Size
 ====
