@@ -193,6 +193,8 @@ class Machine:
         self.gamma_max = 0
         self.rescue_enable = True
         self.qam16 = False
+        self.train_phase = None
+        self.train_reference = None
         self.beats = []
         self.max_acc = 0
         self.plans = {}
@@ -453,7 +455,10 @@ class Machine:
         elif op == SOP_SLICE:
             y = self.s(instr.sa)
             levels, decision = slice_decision(y, self.qam16)
-            error = (arith.sat(decision[0] - y[0], 24), arith.sat(decision[1] - y[1], 24))
+            target = self.train_reference if self.train_phase == "train" else decision
+            error = (arith.sat(target[0] - y[0], 24), arith.sat(target[1] - y[1], 24))
+            if self.train_phase == "hold":
+                error = (0, 0)
             writes.append((instr.sd, decision))
             writes.append((instr.sd + 1, error))
             self.beats.append((arith.c_w24_to_s16(y), levels, arith.c_w24_to_s16(decision)))

@@ -4,6 +4,7 @@ import arith
 import layout
 import program
 import schedule
+import training
 from engine import Geometry, Machine
 
 PENDING = {channel for (branch, sample), channel in layout.SAMPLE_CHANNEL.items() if sample == 1}
@@ -39,6 +40,8 @@ class Engine:
         self.feedback = (0, 0)
         self.rescues = 0
         self.adapt = True
+        self.training = None
+        self.phase = None
 
     def reset_registers(self):
         m = self.machine
@@ -63,10 +66,18 @@ class Engine:
         if between:
             between()
         m.load_heads({channel: entries[channel] for channel in PENDING})
+        self.phase, reference = None, None
+        if self.training is not None:
+            self.phase, reference = self.training.next_symbol(m.qam16)
+        m.train_phase, m.train_reference = self.phase, reference
         m.run_segment(self.segments["FINAL"])
         soft, levels, decision = m.beats[-1]
         self.decision = decision
         self.feedback = (decision[0] >> 1, decision[1] >> 1)
+        if self.phase == training.HOLD:
+            self.feedback = (0, 0)
+        elif self.phase == training.TRAIN:
+            self.feedback = (reference[0] >> 6, reference[1] >> 6)
         rescued = False
         if self.adapt:
             rescued = m.run_segment(self.segments["RLS"])

@@ -1,11 +1,12 @@
 import arith
 import equalizer
 import program
+import training
 
 ID_VALUE = (0x5A45 << 16)
 REALIGN_SYMBOLS = 65
 
-CONTROL, LAMBDA, LAMBDA_INV, GAMMA_MIN, GAMMA_MAX = 0x00, 0x01, 0x02, 0x03, 0x04
+CONTROL, LAMBDA, LAMBDA_INV, GAMMA_MIN, GAMMA_MAX, TRAIN = 0x00, 0x01, 0x02, 0x03, 0x04, 0x05
 ID, SYMBOLS, RESCUES, GAMMA = 0x10, 0x11, 0x12, 0x13
 
 REGISTER_WRITE, STATE_WRITE, STATUS_REQUEST = 1, 2, 3
@@ -100,13 +101,18 @@ class Parser:
 class SahandEqModel:
     """Symbol and status beats of sahand_eq for four branch streams."""
 
-    def __init__(self, lanes=2, built=None):
+    def __init__(self, lanes=2, built=None, training_mode=True):
+        """With training_mode False, TRAIN is an unlisted index, as in release 1.1."""
         self.lanes = lanes
         self.built = built or equalizer.build_program(lanes)
+        self.training_mode = training_mode
         self.reset()
 
     def reset(self):
         self.engine = equalizer.Engine(self.lanes, built=self.built)
+        self.training = training.Training()
+        if self.training_mode:
+            self.engine.training = self.training
         self.registers = {CONTROL: 3, LAMBDA: program.LAMBDA_W24, LAMBDA_INV: program.LAMBDA_INV_W24,
                           GAMMA_MIN: program.GAMMA_MIN_W24, GAMMA_MAX: program.GAMMA_MAX_W24}
         self.symbols_decided = 0
@@ -116,7 +122,7 @@ class SahandEqModel:
         self.load_lambda()
 
     def bist_exit(self):
-        """Memory BIST exit: as after a reset, except that the configuration registers keep their values."""
+        """Memory BIST exit: as after a reset, except that the configuration registers other than TRAIN keep their values."""
         registers = dict(self.registers)
         self.reset()
         self.registers = registers
@@ -141,6 +147,8 @@ class SahandEqModel:
     def register_value(self, index):
         if index in self.registers:
             return self.registers[index]
+        if index == TRAIN:
+            return self.training.read()
         if index == ID:
             return ID_VALUE | self.lanes
         if index == SYMBOLS:
@@ -158,6 +166,8 @@ class SahandEqModel:
                 self.registers[CONTROL] = data & 7
             elif address in (LAMBDA, LAMBDA_INV, GAMMA_MIN, GAMMA_MAX):
                 self.registers[address] = data & 0xFFFFFF
+            elif address == TRAIN and self.training_mode:
+                self.training.write(data)
             self.apply_control()
             return None
         if kind == STATE_WRITE:
@@ -212,6 +222,6 @@ class SahandEqModel:
         if rescued:
             self.rescue_count += 1
         self.rescued_last = rescued
-        flags = (int(rescued_before) << 1) | int(qam16)
+        flags = (int(self.engine.phase is not None) << 2) | (int(rescued_before) << 1) | int(qam16)
         decision = ((levels[1] & 0xF) << 4) | (levels[0] & 0xF)
         return (flags << 56) | ((n & 0xFF) << 48) | (decision << 32) | arith.pack_s16(soft)

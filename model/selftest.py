@@ -15,6 +15,7 @@ import gen_program  # noqa: E402
 import onelane  # noqa: E402
 import program  # noqa: E402
 import schedule  # noqa: E402
+import training  # noqa: E402
 from engine import Geometry  # noqa: E402
 
 TWO_LANE_PLAN = 740
@@ -104,6 +105,77 @@ def one_lane_checks(failures, two_built):
         failures.append("beat comparison missed a faulty one-lane program")
 
 
+# worked example of the interface's reference preamble, SEED 0x4B3D
+EXAMPLE_SEED = 0x4B3D
+EXAMPLE_STATES = (0x4B3D, 0x33DB, 0x3DBA, 0x5BA8, 0x3A8D, 0x28D9, 0x0D9F, 0x59F2, 0x1F2D)
+EXAMPLE_QPSK = ((-1, 1), (-1, 1), (-1, 1), (-1, -1), (-1, 1), (-1, -1), (1, 1), (-1, -1))
+EXAMPLE_QAM = ((-1, -3), (-1, -1), (-1, 1), (-3, 3), (-1, 3), (-3, -3), (1, -1), (-3, 3))
+
+
+def example_mismatch(step):
+    state = EXAMPLE_SEED
+    for symbol in range(len(EXAMPLE_QPSK)):
+        if state != EXAMPLE_STATES[symbol]:
+            return "symbol %d state 0x%04X" % (symbol, state)
+        bits = []
+        for _ in range(4):
+            bit, state = step(state)
+            bits.append(bit)
+        if training.reference_levels(bits, False) != EXAMPLE_QPSK[symbol]:
+            return "symbol %d QPSK levels" % symbol
+        if training.reference_levels(bits, True) != EXAMPLE_QAM[symbol]:
+            return "symbol %d 16-QAM levels" % symbol
+    if state != EXAMPLE_STATES[-1]:
+        return "final state 0x%04X" % state
+    return None
+
+
+def galois_step(state):
+    bit = (state >> 14) & 1
+    return bit, ((state << 1) & 0x7FFF) ^ (0x4001 if bit else 0)
+
+
+def training_checks(failures):
+    mismatch = example_mismatch(training.prbs_step)
+    print("reference preamble against the worked example: %s" % (mismatch or "equal"))
+    if mismatch:
+        failures.append("reference preamble: %s" % mismatch)
+
+    # a generator in the other (Galois) form must not pass
+    mismatch = example_mismatch(galois_step)
+    print("worked example check on a Galois generator: %s" % (mismatch or "equal"))
+    if not mismatch:
+        failures.append("worked example check accepted a Galois generator")
+
+    state, period = EXAMPLE_SEED, 0
+    while True:
+        _, state = training.prbs_step(state)
+        period += 1
+        if state == EXAMPLE_SEED or period > 1 << 15:
+            break
+    print("reference period %d steps" % period)
+    if period != (1 << 15) - 1:
+        failures.append("reference period %d, not 32767" % period)
+
+    # LENGTH 3, DELAY 2, SEED 0: phases and read-back symbol by symbol
+    train = training.Training()
+    train.write(3 | (2 << 12))
+    phases, reads = [], [train.read() & 0xFFF]
+    for _ in range(6):
+        phase, _ = train.next_symbol(False)
+        phases.append(phase)
+        reads.append(train.read() & 0xFFF)
+    expected = ([training.HOLD] * 2 + [training.TRAIN] * 3 + [None], [3, 3, 3, 2, 1, 0, 0])
+    print("training phases %s, remaining length %s" % (phases, reads))
+    if (phases, reads) != expected:
+        failures.append("training phases or remaining length")
+    state = training.SEED_OF_ZERO
+    for _ in range(3):
+        _, state = training.symbol_bits(state)
+    if train.state != state:
+        failures.append("SEED 0 not loaded as 0x7FFF")
+
+
 def main():
     failures = []
     geometry = Geometry(2)
@@ -161,6 +233,7 @@ def main():
         failures.append("checker accepted a load address that reaches its queue late")
 
     one_lane_checks(failures, (plan, segments, lengths))
+    training_checks(failures)
 
     if check_ftf.main() != 0:
         failures.append("FTF check")

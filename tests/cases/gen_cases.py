@@ -133,10 +133,15 @@ def channel_samples(chan, symbol):
     return [(channel.to_s16(x[b, 0]), channel.to_s16(x[b, 1])) for b in range(4)]
 
 
-def write_case(folder, streams, reset_after=0, model=None):
+def write_case(folder, streams, reset_after=0, model=None, training_mode=False):
+    """Stimuli and expected beats of one case folder.
+
+    The cases of this folder's root are those of release 1.1, whose model ignores writes of TRAIN
+    (index 0x05); the training cases ask for the model of release 1.2.
+    """
     folder.mkdir(parents=True, exist_ok=True)
     if model is None:
-        model = SahandEqModel(LANES, built=BUILT)
+        model = SahandEqModel(LANES, built=BUILT, training_mode=training_mode)
     symbols, status = model.run(streams.branches)
     for b in range(4):
         (folder / ("br%d.hex" % b)).write_text("".join("%09x\n" % ((tuser << 33) | (tlast << 32) | data)
@@ -381,7 +386,7 @@ def main():
         if name == "reset":
             before, after = reset_case()
             sym_b, _ = write_case(folder / "before", before, reset_after=8)
-            model = SahandEqModel(LANES, built=BUILT)
+            model = SahandEqModel(LANES, built=BUILT, training_mode=False)
             sym_a, st_a = write_case(folder / "after", after, model=model)
             # memory BIST stopped in its drain after after/: as a reset, with the registers kept
             model.bist_exit()
