@@ -7,20 +7,20 @@ of *Sahand-EQ equalizer specification*, section Adaptation algorithm, in the
 fixed-point formats of that document. The recursion is not numerically
 stable, and the rescue of that specification (section Rescue) restarts it
 from the initial state while keeping the weights. This note shows the
-equalizer adapting over 20,000 symbols with that rescue, against a direct
-RLS in double precision on the same samples. The figures come from the
-reference model, in these runs:
+equalizer starting from reset by training (release 1.2) and adapting over
+20,000 symbols with that rescue, against a direct RLS in double precision on
+the same samples, and the same channels started from weights loaded before
+traffic (release 1.1). The figures come from the reference model, in these
+runs:
 
-* run A: ``python3 model/convergence.py 3 20000`` (QPSK, channel seed 3);
-* run B: ``python3 model/convergence.py 18 20000`` (QPSK, channel seed 18);
-* run C: ``python3 model/convergence.py 12 20000 --qam16 --snr 25``
-  (16-QAM, channel seed 12);
-* run D: ``python3 model/convergence.py 12 20000 --qam16 --snr 30``;
+* runs A to D from reset with training (section Training from reset);
+* runs A to D from loaded weights (section Start from loaded weights);
 * the drift check: ``check_ftf.run(symbols=n, delta=4.0)`` of
   ``model/check_ftf.py`` for n = 1,000, 2,000 and 3,000.
 
-A run takes about five minutes on one thread. Rescue is enabled with the
-default bounds in runs A to D.
+The runs with loaded weights took about five minutes each on one thread and
+those with training about a minute and a half each, four at a time. Rescue is enabled
+with the default bounds in every run.
 
 Channel
 =======
@@ -45,8 +45,128 @@ SNR per branch    14.5 dB      15.5 dB      24.7 dB      29.7 dB
 Signal RMS        0.236        0.265        0.241        0.241
 ================= ============ ============ ============ ============
 
+Training from reset
+===================
+
 Setup
-=====
+-----
+
+Each run starts from the state that the clear sequence writes after a reset,
+with the default weights and no state write, and ``TRAIN`` written before
+symbol 0 with LENGTH 200, DELAY 4 and SEED 0x4B3D. The transmitter sends the
+preamble of *Sahand-EQ interface*, section Training, in the slicer's levels
+from symbol 0, and random symbols after it, all through the channel above.
+Symbols 0 to 3 are hold symbols, 4 to 203 training symbols, and from 204 on
+the engine runs decision-directed. The commands are:
+
+* run A: ``python3 model/convergence.py 3 20000 --train 200``;
+* run B: ``python3 model/convergence.py 18 20000 --train 200``;
+* run C: ``python3 model/convergence.py 12 20000 --qam16 --snr 25 --train 200``;
+* run D: ``python3 model/convergence.py 12 20000 --qam16 --snr 30 --train 200``.
+
+DELAY and the seed take their defaults of ``model/convergence.py`` (4 and
+0x4B3D), and ``--delay`` and ``--train-seed`` set others. The direct RLS
+starts from the same default weights and is trained the same way. It takes
+the engine's regressor, whose decision channel holds what the engine put
+there, a zero error in the hold symbols (its inverse correlation is still
+updated), the reference in the training symbols and the engine's decisions
+after them. The error of both is taken against the reference in training
+and against the engine's decision after it, and averaged over the hold
+symbols, the training symbols and then blocks of 500 symbols. Decision
+errors are counted from symbol 204, against the symbol sent four symbols
+earlier, for the engine's decisions and for the slicer levels of the direct
+RLS's own output. A run meets the goal when it makes no decision error after
+training and every block after training is within 1 dB of the direct RLS.
+
+Delay and length
+----------------
+
+The feedforward taps of every channel span symbols n-3 to n. The pulse of
+the channel model peaks one symbol after its symbol is sent and the paths
+add up to two symbols of delay, so the main part of symbol m lies in symbols
+m+1 to m+3 of the input. A decision delay of 3 or 4 keeps that whole part
+inside the span, and 4 also gives the span the samples that precede it. The
+5,000-symbol runs below compare delays 2, 3 and 4 at LENGTH 200 (mean error
+after training, engine and direct RLS, in dB; commands as above with 5000
+symbols and ``--delay D``):
+
+========= =============== =============== =============== ===============
+DELAY     Run A           Run B           Run C           Run D
+========= =============== =============== =============== ===============
+2         -14.4  -14.4    -16.1  -16.0    -23.6  -23.8    -25.8  -27.5
+3         -16.2  -16.2    -17.7  -17.6    -25.4  -25.6    -27.9  -29.5
+4         -18.1  -18.1    -18.6  -18.5    -26.3  -26.5    -29.0  -30.3
+========= =============== =============== =============== ===============
+
+Delay 4 is 2.5 to 3.7 dB better than the delay of 2 that the loaded weights
+use, and delay 2 made decision errors in runs C (one, symbol 4181) and D
+(three, symbols 4181 to 4578). DELAY is therefore 4. It is also the length
+of the feedforward channels, so the hold symbols fill them with the preamble
+before the first comparison.
+
+The length must let the recursion settle. An exact RLS of 40 taps needs
+about twice as many symbols, and the forgetting factor keeps about
+``1 / (1 - lambda)`` = 128 symbols. At 5,000 symbols and DELAY 4, the first
+block after training read (engine, in dB):
+
+========= ======= ======= ======= =======
+LENGTH    Run A   Run B   Run C   Run D
+========= ======= ======= ======= =======
+100       -19.5   -21.7   -26.2   -29.2
+200       -19.7   -21.1   -27.0   -30.5
+300       -19.9   -20.9   -27.1   -30.9
+========= ======= ======= ======= =======
+
+Every length made no decision error after training. LENGTH 100 leaves the
+16-QAM runs 0.8 and 1.4 dB short of 200 in that block and run C's worst
+block 0.95 dB above the direct RLS, against 0.50 dB at 200, while 300 gains
+at most 0.4 dB on 200. LENGTH is therefore 200, which also ends training before the
+first rescue in every run (symbols 365 to 497 below).
+
+Results
+-------
+
+========================== ========== ========== ========== ==========
+Run                        A          B          C          D
+========================== ========== ========== ========== ==========
+Error in training          -12.0 dB   -14.2 dB   -11.8 dB   -11.9 dB
+First block after training -19.6 dB   -21.1 dB   -27.0 dB   -30.3 dB
+(direct RLS)               (-19.7)    (-21.2)    (-26.9)    (-30.6)
+Mean after training        -18.4 dB   -17.5 dB   -26.7 dB   -29.5 dB
+(direct RLS)               (-18.4)    (-17.4)    (-26.9)    (-30.9)
+Decision errors after      0          0          0          0
+training (direct RLS)      (0)        (0)        (0)        (0)
+Worst block above the RLS  0.13 dB    0.15 dB    0.96 dB    2.51 dB
+Blocks above 1 dB          0 of 40    0 of 40    0 of 40    29 of 40
+Rescues, first (symbol)    38, 497    40, 387    49, 398    54, 365
+Goal                       met        met        met        missed
+========================== ========== ========== ========== ==========
+
+The error in training is the mean over the 200 training symbols, the first
+of which start from the default weights. The engine and the direct RLS agree
+to 0.01 dB in training, since no rescue falls there.
+
+Every run starts from reset without loaded weights and makes no decision
+error in the 19,796 symbols after training. Runs A to C meet the goal. Run D
+misses it: from symbol 704 on, the engine lies 0.3 to 2.5 dB above the
+direct RLS and above 1 dB in 29 of the 40 blocks. This is the cost of the
+restarts at high SNR that the runs from loaded weights show (3.42 dB at
+worst there, Results below), not a fault of training: the first block after
+training is within 0.36 dB, and the gap opens with the rescues that follow.
+
+Start from loaded weights
+=========================
+
+Setup
+-----
+
+The commands are:
+
+* run A: ``python3 model/convergence.py 3 20000`` (QPSK, channel seed 3);
+* run B: ``python3 model/convergence.py 18 20000`` (QPSK, channel seed 18);
+* run C: ``python3 model/convergence.py 12 20000 --qam16 --snr 25``
+  (16-QAM, channel seed 12);
+* run D: ``python3 model/convergence.py 12 20000 --qam16 --snr 30``.
 
 The weights are acquired on a preamble of 200 known symbols by an RLS in
 double precision with a decision delay of two symbols, then loaded into the
@@ -69,7 +189,7 @@ A run meets the goal when it makes no decision error and every block of the
 engine is within 1 dB of the direct RLS.
 
 Results
-=======
+-------
 
 ========================== ========== ========== ========== ==========
 Run                        A          B          C          D
@@ -181,15 +301,32 @@ in ``model/program.py`` for the first figure). ``delta`` = 0.5 lowers the
 conversion factor after a restart so far that the recursion restarted every
 few tens of symbols and the equalizer lost lock in the same 4,000 symbols.
 
+Start without loaded weights
+============================
+
+Release 1.1 lists start-up among the open items of sign-off: a
+decision-directed start from the default weights locked onto a wrong
+solution in one model run, the block had no training mode, and the start-up
+procedure loaded trained weights by state writes before traffic. With
+release 1.2's training the model now starts every channel case of this note
+from reset without a state write and without loaded weights, and makes no
+decision error after training in any of them (Training from reset, runs A
+to D). This rests on the reference model only. The RTL of the training mode
+and its testbench runs are not part of these figures, and run D still misses
+the 1 dB goal for the restart cost above.
+
 What was not run
 ================
 
 No run covers a change of channel faster than the Doppler frequency above, a
-decision delay other than two symbols, or a start from the default weights
-without a preamble. A decision-directed start from the default weights was
-tried once, on channel seed 3 of an earlier version of the channel model with
-samples about 2.3 times larger. It settled on a solution whose small error
-came from the feedback taps reproducing past decisions, with decisions
-unrelated to the transmitted symbols. Runs with rescue disabled were not
-repeated with the present model. The start-up errors of runs C and D, in the
-first block, were not located more closely than that block.
+decision delay other than 2 with loaded weights or other than 2, 3 and 4 with
+training, a training that starts in mid-traffic or restarts, a preamble that
+reaches the input a symbol earlier or later than the symbol that ``TRAIN``
+applies to, another seed than 0x4B3D, or a decision-directed start from the
+default weights with the present channel model. That start was tried once,
+on channel seed 3 of an earlier version of the channel model with samples
+about 2.3 times larger. It settled on a solution whose small error came from
+the feedback taps reproducing past decisions, with decisions unrelated to
+the transmitted symbols. Runs with rescue disabled were not repeated with
+the present model. The start-up errors of runs C and D from loaded weights,
+in the first block, were not located more closely than that block.

@@ -1233,9 +1233,10 @@ writes ``TRAIN`` before the first sample, and the transmitter's preamble
 arrives from symbol 0. The hold symbols fill the regressor with the preamble,
 the training symbols adapt the weights against the reference, and the block
 then runs decision-directed. No state is written. The procedure at the ports
-is given in *Sahand-EQ interface*, section Start-up, and *Sahand-EQ
-adaptation convergence*, section Training from reset, gives the runs that
-choose the length and the delay.
+is given in *Sahand-EQ interface*, section Start-up. For the channels of
+*Sahand-EQ adaptation convergence* a LENGTH of 200 symbols and a DELAY of 4
+are chosen, and its section Training from reset gives the runs that chose
+them and the runs that start from reset with them.
 
 Weights acquired outside the block may instead be written into both copies of
 the weight area by state-write packets before the first sample. The
