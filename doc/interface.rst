@@ -80,8 +80,8 @@ as follows:
    the transmitter's preamble, by a register-write packet on branch 0 before
    its first sample.
 #. Start the samples, with the frame marker on the first sample of the same
-   symbol on all four branches. That symbol is symbol 0, and the first symbol
-   of the preamble must arrive in it.
+   symbol on all four branches. That symbol is symbol 0, and it is the
+   symbol period in which the far end sends the first preamble symbol.
 
 Every action sent before branch 0 is locked carries tag 0, and the engine
 applies them after the clear sequence and before symbol 0, so training
@@ -395,9 +395,10 @@ from s+DELAY+LENGTH                 decision-directed                as in relea
 
 *Sahand-EQ equalizer specification*, section Training, defines the error and
 the decision channel. A hold symbol leaves the weights unchanged. DELAY is
-the decision delay of the equalizer: the preamble's first symbol arrives in
-symbol s, and the filter output of symbol s+DELAY is the first one compared
-with it. The symbol beat of every hold and training symbol has flag [2] set,
+the decision delay of the equalizer. The far end sends preamble symbol k in
+the symbol period that reaches the block as symbol s+k, and the filter
+output of symbol s+DELAY+k is compared with it, so DELAY must cover the
+channel's delay to the main part of each symbol. The symbol beat of every hold and training symbol has flag [2] set,
 and its decision field stays the slicer's own decision. A write with LENGTH
 zero starts no hold symbols, sets no flag, and ends a training in progress
 from its symbol s.
@@ -483,8 +484,8 @@ Start in the stream
 -------------------
 
 Training can start at any symbol. The host writes ``TRAIN`` ahead of the
-symbol s in which the first preamble symbol arrives, or between the two
-samples of s. A write ahead of symbol 0, before the first sample, starts
+symbol s that carries the period of the first preamble symbol, or between
+the two samples of s. A write ahead of symbol 0, before the first sample, starts
 training at symbol 0 (see Start-up). The weights, predictors and energies
 are whatever the recursion holds at s, and the hold symbols give the
 regressor DELAY symbols of the preamble before the first comparison.

@@ -247,9 +247,10 @@ symbol: the predictors, the gain and the energies take the symbol's samples.
 A zero enters the decision channel, because the decision of a filter not yet
 trained is of no use as a past symbol and the reference of a hold symbol is
 not defined. DELAY is the
-decision delay: the first preamble symbol arrives in symbol s, and the
-output of symbol s+DELAY is compared with it, so that output has seen the
-preamble through DELAY+1 symbols of the feedforward span.
+decision delay: the far end sends the first preamble symbol in the period of
+symbol s, and the output of symbol s+DELAY is compared with it, so that
+output has seen the preamble through DELAY+1 symbols of the feedforward
+span.
 
 In a training symbol the reference takes the place of the decision in the
 error and in the decision channel, exactly where the decision enters in
