@@ -17,7 +17,7 @@ from sahand_eq_model import SahandEqModel
 ROOT = OUT / "train"
 
 CONTROL, GAMMA_MIN, GAMMA_MAX, TRAIN = 0x00, 0x03, 0x04, 0x05
-SYMBOLS, RESCUES = 0x11, 0x12
+RESCUES = 0x12
 
 
 def train_value(length, delay, seed):
@@ -121,7 +121,10 @@ def restart():
 def control():
     """CONTROL[2] set inside symbol 50 of a training, adaptation off ahead of 80 and on inside 95."""
     count, length, delay = 150, 120, 4
-    order = lambda n: n >= 50  # noqa: E731
+
+    def order(n):
+        return n >= 50
+
     chan = channel.Troposcatter(seed=23)
     transmitter = Transmitter(count, np.random.default_rng(403), order)
     transmitter.train(0, length, delay, 0x3E5A)
