@@ -1,0 +1,153 @@
+===========================
+Release 1.2 training patch
+===========================
+
+Release 1.2 adds the training mode of *Sahand-EQ interface*, section
+Training, to release 1.1 as a functional ECO. ``rtl/`` stays release 1.1's.
+``eco/rtl.patch`` holds the change, and ``make eco-sources`` applies it to a
+copy under ``build/eco/src``, which ``eco/design.json`` names. ``make
+eco-synth`` synthesizes the patched RTL in full into ``build/eco/synth.v``,
+the netlist that the ECO's equivalence check compares with.
+
+Every edit is made so that it can be implemented on release 1.1's routed
+netlist by insertion alone. All new state is in one new unit, ``train_ctrl``
+(``u_eq_core.u_train``), clocked through three clock gates of its own. Each
+edit in an existing module is a select or an OR term in front of the input of
+a release 1.1 register, with the select and the new value taken from
+``train_ctrl``.
+
+Training unit
+=============
+
+``train_ctrl`` holds the written ``TRAIN`` fields, the phase of the current
+symbol and the reference generator. The phase and the counts move on the
+symbol beat of every sliced symbol (``u_scalar.symbol_valid``), and a
+``TRAIN`` write is always applied between two slices, so it takes effect at
+the symbol that the action table gives. A write in the cycle of a beat wins
+over the count step. The generator holds the state before the current
+symbol, and its four bits b0 to b3 are XORs of adjacent state bits, so the
+reference of a symbol is ready as soon as the generator is loaded or stepped,
+well ahead of FINAL.
+
+================ ===== ==================== ======================================= ===============
+Register         Bits  Clock gate           Loaded by                               Cleared by
+================ ===== ==================== ======================================= ===============
+``delay``        3     ``u_register_gate``  ``TRAIN`` write                         reset, restart
+``seed``         15    ``u_register_gate``  ``TRAIN`` write                         reset, restart
+``remaining``    12    ``u_count_gate``     write (LENGTH), training symbol beat    reset, restart
+``hold_count``   3     ``u_count_gate``     write (DELAY if LENGTH is not zero),    reset
+                                            hold symbol beat
+``hold``         1     ``u_count_gate``     write, hold symbol beat                 reset, restart
+``training``     1     ``u_count_gate``     write, training symbol beat             reset, restart
+``generator``    15    ``u_generator_gate`` write (SEED, 0x7FFF for zero),          reset
+                                            training symbol beat
+================ ===== ==================== ======================================= ===============
+
+The 50 registers use the asynchronous reset of every other register.
+``restart`` is memory BIST's restart, at which ``SYMBOLS`` and ``RESCUES``
+also restart. The hold count and the generator are not cleared by it because
+nothing reads them until the next write loads them. Hold symbols do not step
+the generator, as the interface requires.
+
+``training`` is high in hold and training symbols and is the select of every
+edit below. In a hold symbol ``hold`` forces the reference error and the
+decision channel to zero. The reference error ``sat(r - y, 24)`` is formed in
+the unit from the W24 estimate register ``u_scalar.result_1_q`` with its own
+25-bit subtractor and saturation, one for I and one for Q.
+
+Inputs
+======
+
+=================== ======================================================== =============
+Input               Release 1.1 source                                       Kind
+=================== ======================================================== =============
+``action_apply``    ``u_sequencer.apply_action``, the action apply strobe    cone
+``action_kind``,    ``u_config_parser.u_queue.head_data``                    register
+``action_address``,
+``action_data``
+``restart``         ``u_sequencer.bist_mode_q | u_sequencer.bist_mode_qq``   cone of two
+                                                                             registers
+``symbol_done``     ``u_scalar.symbol_valid``                                register
+``qam16``           ``u_sequencer.control_register[2]``                      register
+``estimate``        ``u_scalar.result_1_q``                                  register
+=================== ======================================================== =============
+
+The apply strobe is the one same-cycle signal of the sequencer that the unit
+needs, because a status request behind a ``TRAIN`` write must read the new
+value. It is defined in the sequencer's configuration actions as
+``((idle_gap & action_due) | (action_next & next_window)) & ~abandon`` and is
+also the queue's ``action_ready``, so on release 1.1's netlist it is the net
+that pops the configuration queue.
+
+Changed release 1.1 registers
+=============================
+
+A comparison of the registers' fan-in in the two syntheses
+(``build/eco/synth.v`` against release 1.1's ``build/flow/synth.v``) finds
+these registers, and no others, with ``train_ctrl`` in their next state.
+
+================================= ============================================ ==========================================
+Register                          New next state                               Insertion on release 1.1's netlist
+================================= ============================================ ==========================================
+``u_scalar.g_scalar[0:31].word``  the second write port carries                a 2:1 select on the net that carries the
+                                  ``training ? error : slice_error`` when the  slicer error ANDed with
+                                  slicer writes ``S[d+1]``                     ``second_from_slice``, ahead of the
+                                                                               buffers that fan it out to the 32 words
+``u_scalar.feedback_q``           ``training ? feedback : today's``            a 2:1 select at each D pin; bits 0 and 15
+                                                                               are a constant today and take the new
+                                                                               net in place of the tie
+``u_sequencer.status_beat[30:0]`` ``| status_value`` of the unit, zero unless  an OR term at each D pin (bit 15 stays
+                                  the address is 0x05                          zero); index 0x05 reads zero today
+``u_sequencer.symbol_beat[58]``   ``training`` at the symbol beat              the D pin moves from the tie net it shares
+                                                                               with bit 59 to ``u_train.training``
+================================= ============================================ ==========================================
+
+The select for the error is placed on the second write port rather than on
+the slicer's level word, because the level word is not a net of release
+1.1's netlist. There the slicer's constants are folded into its subtractor,
+and the error cone runs from ``result_1_q`` and ``CONTROL[2]`` straight to
+the second port. At one lane the second port carries nothing but the slicer
+error, gated by ``second_from_slice``, and that gated error reaches the 32
+words through 70 nets of the synthesis netlist (one or two a bit), which take
+the select. ``S[d]``, the symbol beat's decision field and the soft symbol
+keep the slicer's own values.
+
+The output formatter needs no edit. ``waiting_beat[58]`` and
+``out_tdata[58]`` are registers of release 1.1 whose inputs already take
+``symbol_beat[58]``, which synthesis kept as a register with a constant
+input.
+
+The error select lengthens the path from ``result_1_q`` through the slicer
+to the scalar words by one 2:1 select. That path is release 1.1's longest in
+synthesis, so its slack must be checked after the ECO's repair. The new
+reference error path is shorter than the slicer's, since it has no threshold
+compare.
+
+Checks
+======
+
+=============================================== ====================================================
+Run                                             Result
+=============================================== ====================================================
+``make eco-synth``                              no error; 77,465 cells, 11,614 registers, against
+                                                77,106 and 11,564 for release 1.1's synthesis
+``train_ctrl`` alone, same synthesis script     540 cells, of which 50 registers and 3 clock gates
+Testbench on the patched RTL, twelve runs       11 pass; ``paced +cases=tests/cases/packets`` fails
+                                                at symbol beat 4 on flag [2]
+Same, with the ``TRAIN`` index moved to 0xFF    12 pass, every beat as in release 1.1
+Verilator lint, ``-Wall`` as the unit tests     no warning beyond release 1.1's
+=============================================== ====================================================
+
+The cell counts of two full syntheses differ by more than the new logic
+alone, because each is optimized as a whole (an earlier version of the patch
+gave 77,753 cells). The unit's own count and the inserted selects (48 error
+bits, 30 decision-channel bits, 30 status bits) are the better measure of
+the ECO, about 600 cells besides the 50 registers, before the buffers and
+clock tree that the ECO's repair adds.
+
+The ``packets`` run fails because its register-write packets cover the
+indices from 0x00 to 0x4F, which release 1.1 ignored above 0x04. Its packet
+between the samples of symbol 4 writes 0x1234 to index 0x05, which release 1.2 takes as a
+``TRAIN`` write (LENGTH 564, DELAY 1, SEED 0), so symbol 4 is a hold symbol
+and its beat has flag [2] set. That run therefore needs expected beats from
+the release 1.2 model, or packets that leave index 0x05 alone.
