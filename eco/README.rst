@@ -24,7 +24,9 @@ symbol and the reference generator. The phase and the counts move on the
 symbol beat of every sliced symbol (``u_scalar.symbol_valid``), and a
 ``TRAIN`` write is always applied between two slices, so it takes effect at
 the symbol that the action table gives. A write in the cycle of a beat wins
-over the count step. The generator holds the state before the current
+over the count step. A write in the cycle between a slice and its beat would
+be counted in the wrong symbol. No action window lies there, and a
+simulation check in the unit reports one. The generator holds the state before the current
 symbol, and its four bits b0 to b3 are XORs of adjacent state bits, so the
 reference of a symbol is ready as soon as the generator is loaded or stepped,
 well ahead of FINAL.
@@ -107,9 +109,11 @@ the slicer's level word, because the level word is not a net of release
 1.1's netlist. There the slicer's constants are folded into its subtractor,
 and the error cone runs from ``result_1_q`` and ``CONTROL[2]`` straight to
 the second port. At one lane the second port carries nothing but the slicer
-error, gated by ``second_from_slice``, and that gated error reaches the 32
-words through 70 nets of the synthesis netlist (one or two a bit), which take
-the select. ``S[d]``, the symbol beat's decision field and the soft symbol
+error, gated by ``second_from_slice``. In the synthesis netlist that gated
+error is one net a bit, the root of the buffer and inverter tree that carries
+it to the 32 words (48 nets, 13 of them in inverted polarity), and each takes
+the select. Every one of them was evaluated over 2,048 random estimates,
+orders and gates and equals the slicer's saturated error. ``S[d]``, the symbol beat's decision field and the soft symbol
 keep the slicer's own values.
 
 The output formatter needs no edit. ``waiting_beat[58]`` and
@@ -135,6 +139,8 @@ Run                                             Result
 Testbench on the patched RTL, twelve runs       11 pass; ``paced +cases=tests/cases/packets`` fails
                                                 at symbol beat 4 on flag [2]
 Same, with the ``TRAIN`` index moved to 0xFF    12 pass, every beat as in release 1.1
+``packets`` with beats from the release 1.2     pass, 92 symbol beats (82 with flag [2]) and 20
+model                                           status beats
 Verilator lint, ``-Wall`` as the unit tests     no warning beyond release 1.1's
 =============================================== ====================================================
 

@@ -131,10 +131,10 @@ index 30e971e..76ffa21 100644
    // decision count and regressor decision, written by a decision or a restart
 diff --git a/rtl/train_ctrl.sv b/rtl/train_ctrl.sv
 new file mode 100644
-index 0000000..a4a3f47
+index 0000000..43fa99d
 --- /dev/null
 +++ b/rtl/train_ctrl.sv
-@@ -0,0 +1,166 @@
+@@ -0,0 +1,189 @@
 +module train_ctrl #(
 +  parameter logic signed [15:0] QPSK_LEVEL = 16'sd23170,
 +  parameter logic signed [15:0] QAM_INNER  = 16'sd10362,
@@ -284,6 +284,29 @@ index 0000000..a4a3f47
 +
 +  // read-back
 +  assign status_value = action_address == TRAIN_REGISTER ? {seed, 1'b0, delay, remaining} : '0;
++
++`ifndef SYNTHESIS
++  // Checks wait for a reset to act, because every register starts unknown or random until then.
++  logic reset_seen;
++  logic write_q;
++
++  initial reset_seen = 1'b0;
++
++  always @(posedge clk or negedge rst_n) begin
++    if (!rst_n)
++      reset_seen <= 1'b1;
++  end
++
++  always_ff @(posedge clk) begin
++    write_q <= write;
++  end
++
++  // A write in the cycle before a beat would land between the slice and the step of that symbol.
++  always_ff @(posedge clk) begin
++    if (reset_seen && rst_n && write_q && symbol_done)
++      $error("train_ctrl: TRAIN write applied between a slice and its symbol beat");
++  end
++`endif
 +
 +  function automatic logic [15:0] quadrature_level(input logic [1:0] pair);
 +    case (pair)
