@@ -121,28 +121,59 @@ The output formatter needs no edit. ``waiting_beat[58]`` and
 ``symbol_beat[58]``, which synthesis kept as a register with a constant
 input.
 
-The error select lengthens the path from ``result_1_q`` through the slicer
-to the scalar words by one 2:1 select. That path is release 1.1's longest in
-synthesis, so its slack must be checked after the ECO's repair. The new
-reference error path is shorter than the slicer's, since it has no threshold
-compare.
+Timing
+======
+
+The selects and the reference come from registers, so every insertion adds
+one gate to an existing path and no cycle. The error select lengthens the
+path from ``result_1_q`` through the slicer to the scalar words, release
+1.1's longest in synthesis. The reference error reaches the select sooner
+than the slicer's, since it has no threshold compare. The table gives the
+slack of the paths that the edits lengthen on release 1.1's routed database
+(``12_eco``, mode ``func``, slow corner, the flow's parasitics), which the
+insertions must leave positive after the ECO's repair.
+
+=========================================== ============ =====================================
+Endpoints                                   Setup slack  Worst path from
+=========================================== ============ =====================================
+``u_scalar.g_scalar[*].word`` D             0.520 ns     ``result_1_q`` through the slicer
+``u_scalar.feedback_q`` D                   1.459 ns     ``result_1_q`` through the slicer
+``u_sequencer.status_beat`` D               0.950 ns     the action head through the decode
+``u_sequencer.symbol_beat`` D               4.096 ns
+``u_sequencer.control_register`` D          1.478 ns     the apply strobe, which the unit's
+                                                         write enable shares
+=========================================== ============ =====================================
+
+Hold at the scalar words has 0.158 ns at the fast corner, and an inserted
+select only adds to it.
 
 Checks
 ======
 
-=============================================== ====================================================
-Run                                             Result
-=============================================== ====================================================
-``make eco-synth``                              no error; 77,465 cells, 11,614 registers, against
-                                                77,106 and 11,564 for release 1.1's synthesis
-``train_ctrl`` alone, same synthesis script     540 cells, of which 50 registers and 3 clock gates
-Testbench on the patched RTL, twelve runs       11 pass; ``paced +cases=tests/cases/packets`` fails
-                                                at symbol beat 4 on flag [2]
-Same, with the ``TRAIN`` index moved to 0xFF    12 pass, every beat as in release 1.1
-``packets`` with beats from the release 1.2     pass, 92 symbol beats (82 with flag [2]) and 20
-model                                           status beats
-Verilator lint, ``-Wall`` as the unit tests     no warning beyond release 1.1's
-=============================================== ====================================================
+========================================== ============================================================
+Run                                        Result
+========================================== ============================================================
+``make eco-synth``                         no error; 77,465 cells, 11,614 registers, against 77,106 and
+                                           11,564 for release 1.1's synthesis
+``train_ctrl`` alone, same synthesis       540 cells, of which 50 registers and 3 clock gates
+script
+``so_bench2``: sign-off groups ``design``  11 of 12 runs pass; ``paced +cases=tests/cases/packets``
+and ``bench`` on the patched sources       fails at symbol beat 4 on flag [2]
+``so_bench_noidx``: the same with the      12 of 12 pass, every beat as in release 1.1
+``TRAIN`` index moved to 0xFF
+``bench12``: ``packets`` with beats from   pass, 92 symbol beats (82 with flag [2]) and 20 status
+the release 1.2 model                      beats
+``bench12``: the training cases of the     pass, every beat: from reset in QPSK and 16-QAM, restarts,
+release 1.2 model, eight roots             ``CONTROL`` changes, rescues, read-back, reset and memory
+                                           BIST in mid-training, packets
+``bench_seed7``: the twelve runs and the   as ``so_bench2`` and ``bench12``, with every register and
+eight training roots from random state     memory started from random values (seed 7)
+Verilator lint, ``-Wall`` as the unit      no warning beyond release 1.1's
+tests
+========================================== ============================================================
+
+The simulation check of a write between a slice and its beat never fired in
+these runs.
 
 The cell counts of two full syntheses differ by more than the new logic
 alone, because each is optimized as a whole (an earlier version of the patch
