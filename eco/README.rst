@@ -25,11 +25,12 @@ symbol beat of every sliced symbol (``u_scalar.symbol_valid``), and a
 ``TRAIN`` write is always applied between two slices, so it takes effect at
 the symbol that the action table gives. A write in the cycle of a beat wins
 over the count step. A write in the cycle between a slice and its beat would
-be counted in the wrong symbol. No action window lies there, and a
-simulation check in the unit reports one. The generator holds the state before the current
-symbol, and its four bits b0 to b3 are XORs of adjacent state bits, so the
-reference of a symbol is ready as soon as the generator is loaded or stepped,
-well ahead of FINAL.
+be counted in the wrong symbol. The sequencer opens no action window there,
+and a simulation check in the unit reports any action applied in that cycle.
+
+The generator holds the state before the current symbol, and its four bits
+b0 to b3 are XORs of adjacent state bits, so the reference of a symbol is
+ready as soon as the generator is loaded or stepped, well ahead of FINAL.
 
 ================ ===== ==================== ======================================= ===============
 Register         Bits  Clock gate           Loaded by                               Cleared by
@@ -112,9 +113,10 @@ the second port. At one lane the second port carries nothing but the slicer
 error, gated by ``second_from_slice``. In the synthesis netlist that gated
 error is one net a bit, the root of the buffer and inverter tree that carries
 it to the 32 words (48 nets, 13 of them in inverted polarity), and each takes
-the select. Every one of them was evaluated over 2,048 random estimates,
-orders and gates and equals the slicer's saturated error. ``S[d]``, the symbol beat's decision field and the soft symbol
-keep the slicer's own values.
+the select. Each was evaluated in the netlist over 2,048 random estimates,
+orders and values of ``second_from_slice``, and equals the slicer's saturated
+error gated by ``second_from_slice``. ``S[d]``, the symbol beat's decision
+field and the soft symbol keep the slicer's own values.
 
 The output formatter needs no edit. ``waiting_beat[58]`` and
 ``out_tdata[58]`` are registers of release 1.1 whose inputs already take
@@ -163,17 +165,18 @@ and ``bench`` on the patched sources       fails at symbol beat 4 on flag [2]
 ``TRAIN`` index moved to 0xFF
 ``bench12``: ``packets`` with beats from   pass, 92 symbol beats (82 with flag [2]) and 20 status
 the release 1.2 model                      beats
-``bench12``: the training cases of the     pass, every beat: from reset in QPSK and 16-QAM, restarts,
-release 1.2 model, eight roots             ``CONTROL`` changes, rescues, read-back, reset and memory
-                                           BIST in mid-training, packets
+``bench12``: the eight case roots of       pass, every beat: from reset in QPSK and 16-QAM, restarts,
+``tests/cases/train``, from the release    ``CONTROL`` changes, rescues, read-back, reset and memory
+1.2 model                                  BIST in mid-training, packets
 ``bench_seed7``: the twelve runs and the   as ``so_bench2`` and ``bench12``, with every register and
 eight training roots from random state     memory started from random values (seed 7)
 Verilator lint, ``-Wall`` as the unit      no warning beyond release 1.1's
 tests
 ========================================== ============================================================
 
-The simulation check of a write between a slice and its beat never fired in
-these runs.
+The simulation check of an action between a slice and its beat never fired
+in these runs, and fires on a write placed there in a directed test of the
+unit.
 
 The cell counts of two full syntheses differ by more than the new logic
 alone, because each is optimized as a whole (an earlier version of the patch
@@ -184,7 +187,7 @@ clock tree that the ECO's repair adds.
 
 The ``packets`` run fails because its register-write packets cover the
 indices from 0x00 to 0x4F, which release 1.1 ignored above 0x04. Its packet
-between the samples of symbol 4 writes 0x1234 to index 0x05, which release 1.2 takes as a
-``TRAIN`` write (LENGTH 564, DELAY 1, SEED 0), so symbol 4 is a hold symbol
-and its beat has flag [2] set. That run therefore needs expected beats from
+between the samples of symbol 4 writes 0x1234 to index 0x05, which release
+1.2 takes as a ``TRAIN`` write (LENGTH 564, DELAY 1, SEED 0), so symbol 4 is
+a hold symbol and its beat has flag [2] set. That run therefore needs expected beats from
 the release 1.2 model, or packets that leave index 0x05 alone.

@@ -131,10 +131,10 @@ index 30e971e..76ffa21 100644
    // decision count and regressor decision, written by a decision or a restart
 diff --git a/rtl/train_ctrl.sv b/rtl/train_ctrl.sv
 new file mode 100644
-index 0000000..43fa99d
+index 0000000..a6d461c
 --- /dev/null
 +++ b/rtl/train_ctrl.sv
-@@ -0,0 +1,189 @@
+@@ -0,0 +1,190 @@
 +module train_ctrl #(
 +  parameter logic signed [15:0] QPSK_LEVEL = 16'sd23170,
 +  parameter logic signed [15:0] QAM_INNER  = 16'sd10362,
@@ -288,7 +288,7 @@ index 0000000..43fa99d
 +`ifndef SYNTHESIS
 +  // Checks wait for a reset to act, because every register starts unknown or random until then.
 +  logic reset_seen;
-+  logic write_q;
++  logic apply_q;
 +
 +  initial reset_seen = 1'b0;
 +
@@ -298,13 +298,14 @@ index 0000000..43fa99d
 +  end
 +
 +  always_ff @(posedge clk) begin
-+    write_q <= write;
++    apply_q <= action_apply;
 +  end
 +
-+  // A write in the cycle before a beat would land between the slice and the step of that symbol.
++  // A TRAIN write in the cycle before a beat would land between the slice and the step of that
++  // symbol. Every action is checked, since the sequencer opens no action window there for any kind.
 +  always_ff @(posedge clk) begin
-+    if (reset_seen && rst_n && write_q && symbol_done)
-+      $error("train_ctrl: TRAIN write applied between a slice and its symbol beat");
++    if (reset_seen && rst_n && apply_q && symbol_done)
++      $error("train_ctrl: action applied between a slice and its symbol beat");
 +  end
 +`endif
 +
