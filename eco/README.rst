@@ -159,16 +159,15 @@ Run                                        Result
                                            11,564 for release 1.1's synthesis
 ``train_ctrl`` alone, same synthesis       540 cells, of which 50 registers and 3 clock gates
 script
-``so_bench2``: sign-off groups ``design``  11 of 12 runs pass; ``paced +cases=tests/cases/packets``
+``so_bench3``: sign-off groups ``design``  11 of 12 runs pass; ``paced +cases=tests/cases/packets``
 and ``bench`` on the patched sources       fails at symbol beat 4 on flag [2]
-``so_bench_noidx``: the same with the      12 of 12 pass, every beat as in release 1.1
-``TRAIN`` index moved to 0xFF
-``bench12``: ``packets`` with beats from   pass, 92 symbol beats (82 with flag [2]) and 20 status
-the release 1.2 model                      beats
-``bench12``: the eight case roots of       pass, every beat: from reset in QPSK and 16-QAM, restarts,
+``so_bench_noidx``: the same with the      12 of 12 pass, every beat as in release 1.1 (patch of
+``TRAIN`` index moved to 0xFF              ``e592c9a``, before the simulation check)
+``bench_chk``: the eight case roots of     pass, every beat: from reset in QPSK and 16-QAM, restarts,
 ``tests/cases/train``, from the release    ``CONTROL`` changes, rescues, read-back, reset and memory
-1.2 model                                  BIST in mid-training, packets
-``bench_seed7``: the twelve runs and the   as ``so_bench2`` and ``bench12``, with every register and
+1.2 model                                  BIST in mid-training, and ``packets`` (92 symbol beats, 82
+                                           with flag [2], and 20 status beats)
+``bench_seed7``: the twelve runs and the   as ``so_bench3`` and ``bench_chk``, with every register and
 eight training roots from random state     memory started from random values (seed 7)
 Verilator lint, ``-Wall`` as the unit      no warning beyond release 1.1's
 tests
