@@ -24,10 +24,13 @@ symbol and the reference generator. The phase and the counts move on the
 symbol beat of every sliced symbol (``u_scalar.symbol_valid``), and a
 ``TRAIN`` write is always applied between two slices, so it takes effect at
 the symbol that the action table gives. A write in the cycle of a beat wins
-over the count step. The generator holds the state before the current
-symbol, and its four bits b0 to b3 are XORs of adjacent state bits, so the
-reference of a symbol is ready as soon as the generator is loaded or stepped,
-well ahead of FINAL.
+over the count step. A write in the cycle between a slice and its beat would
+be counted in the wrong symbol. The sequencer opens no action window there,
+and a simulation check in the unit reports any action applied in that cycle.
+
+The generator holds the state before the current symbol, and its four bits
+b0 to b3 are XORs of adjacent state bits, so the reference of a symbol is
+ready as soon as the generator is loaded or stepped, well ahead of FINAL.
 
 ================ ===== ==================== ======================================= ===============
 Register         Bits  Clock gate           Loaded by                               Cleared by
@@ -107,36 +110,72 @@ the slicer's level word, because the level word is not a net of release
 1.1's netlist. There the slicer's constants are folded into its subtractor,
 and the error cone runs from ``result_1_q`` and ``CONTROL[2]`` straight to
 the second port. At one lane the second port carries nothing but the slicer
-error, gated by ``second_from_slice``, and that gated error reaches the 32
-words through 70 nets of the synthesis netlist (one or two a bit), which take
-the select. ``S[d]``, the symbol beat's decision field and the soft symbol
-keep the slicer's own values.
+error, gated by ``second_from_slice``. In the synthesis netlist that gated
+error is one net a bit, the root of the buffer and inverter tree that carries
+it to the 32 words (48 nets, 13 of them in inverted polarity), and each takes
+the select. Each was evaluated in the netlist over 2,048 random estimates,
+orders and values of ``second_from_slice``, and equals the slicer's saturated
+error gated by ``second_from_slice``. ``S[d]``, the symbol beat's decision
+field and the soft symbol keep the slicer's own values.
 
 The output formatter needs no edit. ``waiting_beat[58]`` and
 ``out_tdata[58]`` are registers of release 1.1 whose inputs already take
 ``symbol_beat[58]``, which synthesis kept as a register with a constant
 input.
 
-The error select lengthens the path from ``result_1_q`` through the slicer
-to the scalar words by one 2:1 select. That path is release 1.1's longest in
-synthesis, so its slack must be checked after the ECO's repair. The new
-reference error path is shorter than the slicer's, since it has no threshold
-compare.
+Timing
+======
+
+The selects and the reference come from registers, so every insertion adds
+one gate to an existing path and no cycle. The error select lengthens the
+path from ``result_1_q`` through the slicer to the scalar words, release
+1.1's longest in synthesis. The reference error reaches the select sooner
+than the slicer's, since it has no threshold compare. The table gives the
+slack of the paths that the edits lengthen on release 1.1's routed database
+(``12_eco``, mode ``func``, slow corner, the flow's parasitics), which the
+insertions must leave positive after the ECO's repair.
+
+=========================================== ============ =====================================
+Endpoints                                   Setup slack  Worst path from
+=========================================== ============ =====================================
+``u_scalar.g_scalar[*].word`` D             0.520 ns     ``result_1_q`` through the slicer
+``u_scalar.feedback_q`` D                   1.459 ns     ``result_1_q`` through the slicer
+``u_sequencer.status_beat`` D               0.950 ns     the action head through the decode
+``u_sequencer.symbol_beat`` D               4.096 ns
+``u_sequencer.control_register`` D          1.478 ns     the apply strobe, which the unit's
+                                                         write enable shares
+=========================================== ============ =====================================
+
+Hold at the scalar words has 0.158 ns at the fast corner, and an inserted
+select only adds to it.
 
 Checks
 ======
 
-=============================================== ====================================================
-Run                                             Result
-=============================================== ====================================================
-``make eco-synth``                              no error; 77,465 cells, 11,614 registers, against
-                                                77,106 and 11,564 for release 1.1's synthesis
-``train_ctrl`` alone, same synthesis script     540 cells, of which 50 registers and 3 clock gates
-Testbench on the patched RTL, twelve runs       11 pass; ``paced +cases=tests/cases/packets`` fails
-                                                at symbol beat 4 on flag [2]
-Same, with the ``TRAIN`` index moved to 0xFF    12 pass, every beat as in release 1.1
-Verilator lint, ``-Wall`` as the unit tests     no warning beyond release 1.1's
-=============================================== ====================================================
+========================================== ============================================================
+Run                                        Result
+========================================== ============================================================
+``make eco-synth``                         no error; 77,465 cells, 11,614 registers, against 77,106 and
+                                           11,564 for release 1.1's synthesis
+``train_ctrl`` alone, same synthesis       540 cells, of which 50 registers and 3 clock gates
+script
+``so_bench3``: sign-off groups ``design``  11 of 12 runs pass; ``paced +cases=tests/cases/packets``
+and ``bench`` on the patched sources       fails at symbol beat 4 on flag [2]
+``so_bench_noidx``: the same with the      12 of 12 pass, every beat as in release 1.1 (patch of
+``TRAIN`` index moved to 0xFF              ``e592c9a``, before the simulation check)
+``bench_chk``: the eight case roots of     pass, every beat: from reset in QPSK and 16-QAM, restarts,
+``tests/cases/train``, from the release    ``CONTROL`` changes, rescues, read-back, reset and memory
+1.2 model                                  BIST in mid-training, and ``packets`` (92 symbol beats, 82
+                                           with flag [2], and 20 status beats)
+``bench_seed7``: the twelve runs and the   as ``so_bench3`` and ``bench_chk``, with every register and
+eight training roots from random state     memory started from random values (seed 7)
+Verilator lint, ``-Wall`` as the unit      no warning beyond release 1.1's
+tests
+========================================== ============================================================
+
+The simulation check of an action between a slice and its beat never fired
+in these runs, and fires on a write placed there in a directed test of the
+unit.
 
 The cell counts of two full syntheses differ by more than the new logic
 alone, because each is optimized as a whole (an earlier version of the patch
@@ -147,7 +186,7 @@ clock tree that the ECO's repair adds.
 
 The ``packets`` run fails because its register-write packets cover the
 indices from 0x00 to 0x4F, which release 1.1 ignored above 0x04. Its packet
-between the samples of symbol 4 writes 0x1234 to index 0x05, which release 1.2 takes as a
-``TRAIN`` write (LENGTH 564, DELAY 1, SEED 0), so symbol 4 is a hold symbol
-and its beat has flag [2] set. That run therefore needs expected beats from
+between the samples of symbol 4 writes 0x1234 to index 0x05, which release
+1.2 takes as a ``TRAIN`` write (LENGTH 564, DELAY 1, SEED 0), so symbol 4 is
+a hold symbol and its beat has flag [2] set. That run therefore needs expected beats from
 the release 1.2 model, or packets that leave index 0x05 alone.
