@@ -42,7 +42,7 @@
     "seconds": 40,
     "plusargs": ["+test=virus", "+test=paced", "+test=qam16", "+test=rescue", "+test=opposite_sums", "+test=status",
                  "+test=skew_realign", "+test=late_config", "+test=reset",
-                 "+test=bist +bist_faults=bank0,bank1,bank2,bank3,bank4,bank5,bank6,bank7,branch0,branch1,branch2,branch3",
+                 "+test=bist +bist_faults=bank0,bank1,bank2,bank3,bank4,bank5,bank6,bank7,branch0,branch1,branch2,branch3 +bist_rounds=6",
                  "+test=reciprocal",
                  "+test=paced +cases=tests/cases/packets"]
   },

@@ -583,8 +583,9 @@ module sahand_eq_tb;
     $display("BENCH memory BIST stopped after %0d cycles", edges);
   endtask
 
-  // One full memory BIST a key of +bist_faults, each with a stuck cell in the macro that the key
-  // names, then one without. The SRAM models count their own passes, so these come first.
+  // One full memory BIST a key of +bist_faults in each of +bist_rounds rounds, each with a stuck
+  // cell in the macro that the key names and in another byte each round, then one without. The
+  // SRAM models count their own passes, so these come first.
   function automatic int fault_keys(string list);
     int keys = list.len() > 0;
     for (int i = 0; i < list.len(); i++)
@@ -595,9 +596,11 @@ module sahand_eq_tb;
 
   task automatic fault_passes();
     string list = "";
+    int rounds = 1;
     int passes;
     void'($value$plusargs("bist_faults=%s", list));
-    passes = fault_keys(list);
+    void'($value$plusargs("bist_rounds=%d", rounds));
+    passes = fault_keys(list) * rounds;
     set_enables(1'b0);
     for (int pass = 1; pass <= passes + 1; pass++) begin
       int waited = 0;

@@ -4,9 +4,11 @@
     tests/bench/fault_models.py OUTPUT_FOLDER
 
 +bist_faults=KEY,KEY,... arms one fault a memory BIST pass. The macro whose instance name, reduced to
-lower-case letters and digits, holds the k-th key keeps the second-highest bit of word 77 at 1 from
-the k-th rise of its BIST enable to the next one. Without the plusarg the copies behave as the kit's
-models. Each single-port core also adds its functional enables (A_MEN high outside BIST) to
+lower-case letters and digits, holds the k-th of N keys keeps bit 6 of one byte of word 77 at 1 from
+the (k + rN)-th rise of its BIST enable to the next one, for rounds r = 0 to R - 1 (+bist_rounds=R,
+default 1). Round r takes the r-th byte counted down from the top and wraps at the macro's width, so
+round 0 holds the second-highest bit of the word. Without +bist_faults the copies behave as the
+kit's models. Each single-port core also adds its functional enables (A_MEN high outside BIST) to
 bench_pkg::sram_enables under its reduced name.
 """
 import os
@@ -17,6 +19,8 @@ import sys
 FAULT = """
   // stuck-at cell for the bench's memory BIST passes
   integer fault_pass = 0;
+  integer fault_keys = 0;
+  integer fault_rounds = 1;
   integer bist_passes = 0;
 
   function automatic string reduced_name(input string name);
@@ -57,18 +61,28 @@ FAULT = """
         end else begin
           key = {key, string'(list[i])};
         end
+      fault_keys = pass - 1;
+      if (!$value$plusargs("bist_rounds=%d", fault_rounds))
+        fault_rounds = 1;
       if (fault_pass != 0)
-        $display("BENCH stuck-at cell in %m for memory BIST pass %0d", fault_pass);
+        $display("BENCH stuck-at cell in %m for memory BIST pass %0d and every %0d passes after it, %0d rounds",
+                 fault_pass, fault_keys, fault_rounds);
     end
   end
 
   always @(posedge BIST_ENABLE)
     bist_passes = bist_passes + 1;
 
+  // one byte further down each round, so that every byte compare of the controller sees a fault
   function [P_DATA_WIDTH-1:0] stick(input [P_ADDR_WIDTH-1:0] address, input [P_DATA_WIDTH-1:0] word);
+    integer round;
+    integer bytes;
     stick = word;
-    if (fault_pass != 0 && bist_passes == fault_pass && address == 77)
-      stick[P_DATA_WIDTH - 2] = 1'b1;
+    bytes = P_DATA_WIDTH / 8;
+    round = fault_keys > 0 ? (bist_passes - fault_pass) / fault_keys : 0;
+    if (fault_pass != 0 && bist_passes >= fault_pass && (bist_passes - fault_pass) % fault_keys == 0
+        && round < fault_rounds && address == 77)
+      stick[8 * (bytes - 1 - round % bytes) + 6] = 1'b1;
   endfunction
 """
 
