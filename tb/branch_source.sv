@@ -43,7 +43,8 @@ module branch_source
 
   // symbol numbers follow the frame search: lock on a first sample with the marker, then take
   // first and second samples in turn and drop any out of turn. A configuration word is tagged
-  // with the number of the next first sample, or 0 before the lock.
+  // with the number of symbol beats due ahead of its status beat: the number of the next first
+  // sample, the symbol itself between its two samples, or 0 before the lock.
   function automatic void number_beats();
     bit locked = 0;
     bit second_due = 0;
@@ -59,7 +60,7 @@ module branch_source
         first_sample = i;
       sample_number[i] = -1;
       symbol_number[i] = -1;
-      tag_number[i] = firsts;
+      tag_number[i] = second_due ? firsts - 1 : firsts;
       if (config_word(i))
         continue;
       sample_number[i] = samples;

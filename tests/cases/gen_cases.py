@@ -42,10 +42,14 @@ class Streams:
     def __init__(self):
         self.branches = [[], [], [], []]
 
-    def symbol(self, samples, marker=False, branches=range(4)):
+    def symbol(self, samples, marker=False, branches=range(4), between=()):
+        """between: packets that branch 0 sends between the two samples."""
         for b in branches:
             first, second = samples[b]
             self.branches[b].append(transfer(MARKER if marker else 0, 0, sample_word(first)))
+            if b == 0:
+                for words in between:
+                    self.packet(words)
             self.branches[b].append(transfer(0, 1, sample_word(second)))
 
     def search(self, count, rng, branches=range(4)):
@@ -246,7 +250,13 @@ def status():
             streams.packet(status_request(0x00))
             streams.packet(status_request(0x11))
             streams.packet(status_request(0x13))
-        streams.symbol(channel_samples(chan, symbol), marker=(n == 0))
+        # answered before the beat of symbol n, with the values after the adaptation of n-1
+        between = ()
+        if n == 12:
+            between = [status_request(0x11), status_request(0x13), status_request(0x12), status_request(0x00)]
+        if n == 13:
+            between = [register_write(0x03, [program.w24(0.5)]), status_request(0x03), status_request(0x11)]
+        streams.symbol(channel_samples(chan, symbol), marker=(n == 0), between=between)
     return streams
 
 
