@@ -151,3 +151,113 @@ between the samples of symbol 4 writes 0x1234 to index 0x05, which release 1.2 t
 ``TRAIN`` write (LENGTH 564, DELAY 1, SEED 0), so symbol 4 is a hold symbol
 and its beat has flag [2] set. That run therefore needs expected beats from
 the release 1.2 model, or packets that leave index 0x05 alone.
+
+Testbench patch
+===============
+
+``eco/tb.patch`` adds the training cases of *Sahand-EQ cases*, section
+Training cases, to the runs of release 1.1's testbench. The bench of the
+ECO keeps release 1.1's twelve runs, their checks and their figures. A run
+can read several case roots in turn (``+cases=ROOT,ROOT,...``), and the
+training roots follow release 1.1's root in the runs whose names their
+folders carry. The first root runs as in release 1.1. Each later root starts
+with ``rst_n`` low for 16 cycles and the bench's own ID request, as the first
+does, and then runs the same test on ``ROOT/TEST``. Only ``paced``,
+``qam16``, ``rescue``, ``status`` and ``reset`` take more than one root.
+The ``packets`` run reads ``train/packets`` instead of ``packets``, because
+release 1.2 takes its writes of index 0x05 as ``TRAIN``.
+
+================= ========================================== ======= =======
+Run               Case roots after ``tests/cases``           Symbols CPU (s)
+================= ========================================== ======= =======
+``virus``         none                                       40      0.66
+``paced``         ``train/from_reset``, ``train/restart``,   530     10.98
+                  ``train/control``
+``qam16``         ``train/from_reset``                       230     5.48
+``rescue``        ``train/rescue``                           110     2.10
+``opposite_sums`` none                                       20      0.28
+``status``        ``train/status``                           40      1.01
+``skew_realign``  none                                       30      0.60
+``late_config``   none                                       24      0.39
+``reset``         ``train/mid_training``                     112     2.10
+``bist``          none                                       12      1.13
+``reciprocal``    none                                       75      1.96
+``packets``       ``train/packets`` instead                  92      2.45
+================= ========================================== ======= =======
+
+The symbols are the symbol beats compared in all roots of the run (in
+``reset``, those of ``before`` up to the reset). The CPU
+times are those of the sign-off command's bench check of the ECO
+configuration (run so_bench1), 29.1 s in all, against 5.0 s for release 1.1's
+runs at 99ccb86.
+
+The patch is one new file, ``tb/case_roots.svh``, which ``sahand_eq_tb``
+includes, and a few lines in ``sahand_eq_tb`` and ``output_checker``.
+
+Checks
+------
+
+Every symbol beat is compared with the model's expected beat in all 64 bits,
+so flag [2] (``out_tdata[58]``) was already checked on every beat. The patch
+adds a check of its own for flag [2], whose error names the flag, and counts
+the flagged beats of each root. A register write or status request header
+must be taken by branch 0 at the first edge after every reset and every
+memory BIST exit of each later root. In every training root the first word
+after the bench's reset is its ID request, and in ``train/mid_training`` the
+``after`` and ``drain`` cases begin with a status request of ``TRAIN``.
+
+================================== =========================================================
+Root                               What the beats compare
+================================== =========================================================
+``train/from_reset``               training from reset with no state write, QPSK in
+                                   ``paced`` and 16-QAM in ``qam16``, then decision-directed
+``train/restart``                  ``TRAIN`` writes during training, ahead of symbol 40 and
+                                   between the samples of symbols 70 and 130
+``train/control``                  ``CONTROL[2]`` set between the samples of symbol 50 of a
+                                   training, adaptation off and on again
+``train/rescue``                   rescues in hold and training symbols
+``train/status``                   status requests of ``TRAIN`` in every phase
+``train/mid_training``             a one-cycle reset inside a packet during training, then
+                                   memory BIST stopped in its drain during training, each
+                                   followed by ``TRAIN`` read at the first edge
+``train/packets``                  release 1.1's ``packets`` stimuli with the beats of 1.2
+================================== =========================================================
+
+Results
+-------
+
+``signoff run signoff/sahand_eq_eco.toml --only design,bench -j 4`` (run
+so_bench1) passes both checks, with the twelve runs passing and these
+figures, the same as release 1.1's:
+
+=================== ======= =====================================================
+Figure              Value   Runs
+=================== ======= =====================================================
+``symbol_cycles``   1294    virus
+``lanes``           1       virus
+``latency_cycles``  32      every paced run, the worst over all its roots
+=================== ======= =====================================================
+
+Each new check was seen to fail on a bad input, in runs of the same
+testbench that are not kept:
+
+=========================================== =====================================================
+Input                                       First error
+=========================================== =====================================================
+release 1.1's ``packets`` root on the       symbol beat 4 has flag [2] 1, expected 0
+patched RTL
+``train/from_reset`` on release 1.1's RTL   symbol beat 0 has flag [2] 0, expected 1
+``train/status`` on release 1.1's RTL       status beat 1 is 1005000000000000, expected
+                                            1005000000003006
+``reset`` with ``tests/cases`` as its       2 of 3 resets and memory BIST exits in tests/cases had
+second root (stray words and state writes   no register access at their first edge
+first)
+a second root that does not exist           case file tests/cases/train/nothing/paced/counts.hex
+                                            is missing
+``virus`` with a second root                run 'virus' takes one case root
+=========================================== =====================================================
+
+The decision errors that the case generator prints are not checked by the
+testbench, which compares beats only. Release 1.1's limit on status requests
+between the two samples of a symbol still holds, and no training case puts
+one there.
