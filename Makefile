@@ -13,7 +13,7 @@ SIGNOFF := signoff run signoff/$(TOP).toml -j 8 -D flow_dir=$(FLOW_DIR)
 HANDOFF_DIR := build/handoff
 
 .DELETE_ON_ERROR:
-.PHONY: eco-sources eco-synth synth floorplan place cts global-route route eco gds equiv check-floorplan mode-timing picture routed-picture \
+.PHONY: eco-sources eco-synth eco-quick synth floorplan place cts global-route route eco gds equiv check-floorplan mode-timing picture routed-picture \
   signoff signoff-early signoff-quick handoff ci clean correlate cell-power paced-power scan-sim reset-sim mbist-sim utilization ir-report ir-analysis \
   ir-table own-checks own-checks-faults
 
@@ -164,8 +164,13 @@ $(ECO_SRC)/applied: $(ECO_DIR)/src.stamp
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
 	cp -r rtl tb $(ECO_SRC)/
-	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) < $$patch || exit 1; done
+	for patch in $(ECO_PATCHES); do patch -s -p1 --no-backup-if-mismatch -d $(ECO_SRC) < $$patch || exit 1; done
 	touch $@
+
+# the ECO's routed database, its netlist and its scan chains
+ECO_FLOW := $(ECO_DIR)/flow
+ECO_NETLIST := $(ECO_FLOW)/13_training.v
+ECO_STITCH_LOG := $(ECO_FLOW)/13_training_scan.log
 
 # full synthesis of the patched RTL, which the ECO's equivalence check compares with
 eco-synth: $(ECO_DIR)/synth.v
@@ -194,20 +199,29 @@ $(BENCH_MODELS) &: tests/bench/fault_models.py
 signoff-quick: $(BENCH_MODELS)
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants
 
+# the ECO's patched RTL and testbench, as signoff-quick takes release 1.1's
+eco-quick: $(BENCH_MODELS) $(ECO_SRC)/applied
+	signoff run signoff/sahand_eq_eco.toml -j 8 --only lock,design,bench,coverage,mutants
+
 # the project's own checks of a layout, each taking its netlist or DEF by path so that any stage or
 # build can be checked: make own-checks NETLIST=build/flow/8_detail_place.v LAYOUT=build/flow/8_detail_place.def
+# NETLIST_BUILD keeps the simulations of another netlist apart, STITCH_LOG gives its chains and BENCH_DIR the
+# testbench copy of its power-virus run.
 NETLIST ?= $(FLOW_DIR)/12_eco.v
 LAYOUT ?= $(FLOW_DIR)/final.def
 OWN_DIR := build/own
+NETLIST_BUILD ?= $(if $(BUILD),$(BUILD),build/netlist)
+STITCH_LOG ?= $(dir $(NETLIST))7_scan_stitch.log
+BENCH_DIR ?= tb
 
 scan-sim:
-	scripts/netlist_sim.sh scan $(NETLIST)
+	BUILD=$(NETLIST_BUILD) STITCH_LOG=$(STITCH_LOG) scripts/netlist_sim.sh scan $(NETLIST)
 
 reset-sim:
-	scripts/netlist_sim.sh reset $(NETLIST)
+	BUILD=$(NETLIST_BUILD) scripts/netlist_sim.sh reset $(NETLIST)
 
 mbist-sim:
-	scripts/netlist_sim.sh mbist $(NETLIST)
+	BUILD=$(NETLIST_BUILD) scripts/netlist_sim.sh mbist $(NETLIST)
 
 utilization:
 	mkdir -p $(OWN_DIR)
@@ -224,12 +238,12 @@ utilization:
 # netlist of LAYOUT; IR_DIR keeps the report, so that a run before and one after a change can be compared.
 # The cells' power comes from sign-off's timer (cell-power), the drop from the router's grid analysis.
 IR_DIR ?= $(OWN_DIR)/ir
-IR_ACTIVITY ?= build/netlist/activity/virus.vcd
+IR_ACTIVITY ?= $(NETLIST_BUILD)/activity/virus.vcd
 ACTIVITY_LOG ?= $(dir $(IR_ACTIVITY))activity.log
 IR_POWER ?= $(IR_DIR)/cells.tsv
 
 ir-report:
-	BUILD=build/netlist scripts/netlist_sim.sh activity $(NETLIST)
+	BUILD=$(NETLIST_BUILD) BENCH_DIR=$(BENCH_DIR) scripts/netlist_sim.sh activity $(NETLIST)
 	$(MAKE) --no-print-directory cell-power
 	$(MAKE) --no-print-directory ir-analysis
 
@@ -277,7 +291,6 @@ own-checks:
 # rows above 900 um taken out of the DEF, a later end time stamped on the activity dump of the last
 # make ir-report, and state bank 0's VDD straps cut back from its east-most pin column (x 1,363.65 um) in
 # the DEF, which leaves its VDD! and VDDARRAY! shapes there without a via to Metal5
-STITCH_LOG ?= $(dir $(NETLIST))7_scan_stitch.log
 FAULT_DIR := $(OWN_DIR)/faults
 
 own-checks-faults:
@@ -304,11 +317,19 @@ own-checks-faults:
 # whole sign-off of the routed design and its GDS, then the project's own checks on the final netlist and
 # layout and the floorplan and scan check on the routed database; each runs even when one before fails.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv.
-signoff: $(FLOW_DIR)/final.gds $(BENCH_MODELS)
+# Then the same for the ECO of release 1.2 on that database, its IR report beside release 1.1's.
+SIGNOFF_ECO := signoff run signoff/sahand_eq_eco.toml -j 8 -D base_dir=$(FLOW_DIR) -D eco_dir=$(ECO_DIR)
+ECO_OWN_CHECKS := NETLIST=$(ECO_NETLIST) LAYOUT=$(ECO_FLOW)/final.def STITCH_LOG=$(ECO_STITCH_LOG) \
+  OWN_DIR=build/own_eco NETLIST_BUILD=build/netlist_eco BENCH_DIR=$(ECO_SRC)/tb
+
+signoff: $(FLOW_DIR)/final.gds $(ECO_FLOW)/final.gds $(BENCH_MODELS)
 	status=0; \
 	$(SIGNOFF) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	CHECK_STAGE=12_eco $(call layout,scripts/check_floorplan.tcl,$(FLOW_DIR)/check_floorplan_routed.log) || status=1; \
+	$(SIGNOFF_ECO) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory own-checks $(ECO_OWN_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory ir-table BEFORE=build/own/ir AFTER=build/own_eco/ir || status=1; \
 	exit $$status
 
 # hand-off views, from the signed-off routed database: the merged GDS; SPEF at each corner from the extraction
@@ -383,7 +404,7 @@ routed-picture: $(FLOW_DIR)/final.def
 	convert $(FLOW_DIR)/routed.png -resize 1200x -colors 32 runs/routed.png
 
 # Every step runs even after one fails, so that one CI run reports them all.
-CI_STEPS := signoff-quick place equiv signoff-early check-floorplan
+CI_STEPS := signoff-quick eco-quick place equiv signoff-early check-floorplan
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \

@@ -100,7 +100,10 @@ case $check in
     python3 tests/bench/fault_models.py "$build/models" || fail "the SRAM core copies could not be written"
     single_port=$build/models/sram_1p_core_faults.sv
     two_port=$build/models/sram_2p_core_faults.sv
-    { echo tb/bench_pkg.sv; file_list $(grep -v '^tb/bench_pkg.sv$' tests/bench/bench.f) tests/netlist/activity_window.sv; } > "$build/activity.f"
+    # BENCH_DIR names another copy of the testbench, such as the ECO's patched one
+    bench_dir=${BENCH_DIR:-tb}
+    bench_files=$(grep -v '^tb/bench_pkg.sv$' tests/bench/bench.f | sed "s|^tb/|$bench_dir/|")
+    { echo "$bench_dir/bench_pkg.sv"; file_list $bench_files tests/netlist/activity_window.sv; } > "$build/activity.f"
     run activity BENCH "sahand_eq_tb activity_window" +test=$workload +cases=tests/cases +period_ns=6.944 \
       +dump_file="$build/$workload.vcd" +dump_from_beat=20 +dump_beats=2 || fail "$workload run"
     grep '^activity dumped' "$build/activity.log" || fail "the activity window did not close"
