@@ -226,11 +226,14 @@ def mid_training():
     for b in range(4):
         after.branches[b].append(transfer(0, 0, sample_word((1000 * (b + 1), -1000 * (b + 1)))))
 
+    # symbols 0 to 5 train on the regressor and decision channel that the exit cleared
     drain_tx = Transmitter(30, rng, lambda n: False)
+    drain_tx.train(0, 6, 0, 0x4B3D)
     drain_tx.train(6, 20, 3, 0x0F0F)
     drain = Streams()
     drain.packet(status_request(TRAIN))
     drain.packet(status_request(GAMMA_MAX))
+    drain.packet(register_write(TRAIN, [train_value(6, 0, 0x4B3D)]))
     drain.search(3, rng)
     for n in range(30):
         if n == 6:
