@@ -60,8 +60,11 @@ at the second rising edge after the edge that samples ``rst_n`` high, when
 
 A reset aborts the symbol in progress, which then gives no symbol beat. It
 discards every stored sample, every configuration word and every queued
-action, restores the register defaults and the counters, and starts the clear
-sequence of the state memory. Symbol numbering starts again at 0.
+action, restores the register defaults and the counters, clears the
+regressor and the past decisions (*Sahand-EQ equalizer specification*,
+section Regressor), and starts the clear sequence of the state memory.
+Symbol numbering starts again at 0, and training has stopped, because
+``TRAIN`` is back at its default of 0.
 
 Start-up
 ========
@@ -123,9 +126,9 @@ default weights, 0.5 at tap 1 and zero elsewhere, and adapts
 decision-directed. It then runs and sends symbol beats, but the adaptation
 can settle on a wrong solution with decisions unrelated to the transmitted
 symbols, and the block does not report it. Training or loaded weights are
-needed again after every reset and every exit from memory BIST, because both
-clear ``TRAIN`` and the clear sequence writes the default weights. Memory
-BIST keeps the other registers, a reset does not.
+needed again after every reset and every exit from memory BIST, because the
+clear sequence writes the default weights and training has stopped (see
+Reset and Memory BIST).
 
 Samples
 =======
@@ -179,6 +182,18 @@ is kept if it carries the marker. The test is made in the cycle the sample is
 in the input register, and a branch that locks in that same cycle still
 counts as waiting.
 
+A realignment discards no configuration word or queued action. Actions keep
+their tags, which count the symbols of branch 0 from its first lock, so after
+a realignment of branch 0 an action tagged ahead of or inside symbol n
+applies at symbol n of the new count, and an action tagged ahead of symbol 0
+has already been applied. A ``TRAIN`` write sent before the realignment
+then starts training at a symbol that does not carry the first preamble
+symbol. A host that writes ``TRAIN`` before the first sample must therefore
+deliver the first frame markers within 64 symbols of each other. Where that
+cannot be ensured, it writes ``TRAIN`` once all four branches have delivered
+their first frame markers, ahead of the symbol that carries the first
+preamble symbol.
+
 After all four branches are locked, no realignment takes place until the next
 reset or memory BIST. A branch that slips later stays misaligned.
 
@@ -194,8 +209,8 @@ its buffer is read from it, and the second sample that arrives while the
 engine waits for it bypasses the buffer. The second samples of all four
 branches are presented to the engine in the second cycle after the edge that
 transfers the last of them. Run ``tb_sahand_eq_io_paced`` of the io unit tests
-checks both figures. The output register adds one cycle after the engine's
-symbol beat.
+checks both figures. The output register adds one cycle after the
+sequencer's symbol beat register.
 Together these three cycles are the port share of the latency limit in
 *Sahand-EQ equalizer specification*.
 
@@ -384,24 +399,25 @@ Bits     Field     Meaning
 
 With LENGTH above zero the symbols from s on fall into these phases:
 
-=================================== ================================ =====================================
-Symbols                             Phase                            Slicer error and decision channel
-=================================== ================================ =====================================
-s to s+DELAY-1                      hold                             error zero, decision channel zero
-s+DELAY to s+DELAY+LENGTH-1         training                         error from the reference, decision
-                                                                     channel half the reference
-from s+DELAY+LENGTH                 decision-directed                as in release 1.1
-=================================== ================================ =====================================
+=================================== ==================================
+Symbols                             Phase
+=================================== ==================================
+s to s+DELAY-1                      hold
+s+DELAY to s+DELAY+LENGTH-1         training
+from s+DELAY+LENGTH                 decision-directed, as in release
+                                    1.1
+=================================== ==================================
 
 *Sahand-EQ equalizer specification*, section Training, defines the error and
-the decision channel. A hold symbol leaves the weights unchanged. DELAY is
-the decision delay of the equalizer. The far end sends preamble symbol k in
-the symbol period that reaches the block as symbol s+k, and the filter
-output of symbol s+DELAY+k is compared with it, so DELAY must cover the
-channel's delay to the main part of each symbol. The symbol beat of every hold and training symbol has flag [2] set,
-and its decision field stays the slicer's own decision. A write with LENGTH
-zero starts no hold symbols, sets no flag, and ends a training in progress
-from its symbol s.
+the decision channel of each phase. A hold symbol leaves the weights
+unchanged. The far end sends preamble symbol k in the symbol period that
+reaches the block as symbol s+k, and the filter output of symbol s+DELAY+k
+is compared with it. DELAY is the decision delay of the equalizer and must
+place the channel's main path inside the feedforward span at the comparison,
+by the rule of the same section. The symbol beat of every hold and training
+symbol has flag [2] set (see Output stream), and its decision field stays
+the slicer's own decision. A write with LENGTH zero starts no hold symbols,
+sets no flag, and ends a training in progress from its symbol s.
 
 Reference preamble
 ------------------
@@ -417,8 +433,9 @@ and a transmitter sends the same preamble for every DELAY. Every training
 symbol steps it four times, in QPSK too, rescued symbols and symbols without
 adaptation included.
 
-The bits give the levels of the slicer (*Sahand-EQ equalizer specification*,
-section Scalar unit). A bit of 0 gives the positive level of its pair:
+The bits give the levels of the slicer, whose sample values and decision
+words are defined in *Sahand-EQ equalizer specification*, section Scalar
+unit. A bit of 0 gives the positive level of its pair:
 
 ========== ======================== ========================================
 Order      I                        Q
@@ -431,10 +448,9 @@ QPSK       b0: 0 gives +1, 1 gives  b1, as I; b2 and b3 are not used
 ========== ======================== ========================================
 
 The first bit of a 16-QAM pair is the sign and the second the magnitude (Gray
-mapped). The levels are the S16 samples 23,170 (QPSK) and 10,362 and 31,086
-(16-QAM levels 1 and 3), and the reference word is the level shifted to W24,
-exactly the decision word of the slicer for the same levels. The order is
-the one set by ``CONTROL[2]`` in each training symbol.
+mapped). The reference word is exactly the slicer's decision word for the
+same levels. The order is the one set by ``CONTROL[2]`` in each training
+symbol.
 
 The first symbols for SEED = 0x4B3D, from the reference model (``python3
 model/training.py 0x4B3D 8``):
@@ -453,10 +469,8 @@ Symbol ``p``     b0 b1 b2 b3   QPSK I    QPSK Q    16-QAM I, Q           ``p``
 7      0x59F2    1 1 0 1       -1        -1        -3, +3                0x1F2D
 ====== ========= ============= ========= ========= ===================== =========
 
-Symbol 0 is the first training symbol, s+DELAY. A QPSK level of +1 is the
-sample 23,170 (W24 741,440) and a 16-QAM level of -3 the sample -31,086 (W24
--994,752). The sequence repeats after 32,767 symbols, longer than the longest
-training.
+Symbol 0 is the first training symbol, s+DELAY. The sequence repeats after
+32,767 symbols, longer than the longest training.
 
 Reading TRAIN
 -------------
@@ -571,6 +585,11 @@ Bits      Meaning
 [47:0]    register value; a W24 register gives I in [23:0] and Q in [47:24]
 ========= ===================================================================
 
+Every other register gives its 32 bits in [31:0] and zero in [47:32], with
+its unused bits as the register table gives them (``CONTROL`` in [2:0],
+``TRAIN`` as in Reading TRAIN). The W24 registers are real, so their Q part
+reads zero.
+
 The status beats requested by the actions tagged ahead of or inside symbol
 n are sent in request order after the symbol beat of symbol n-1 and before
 the symbol beat of symbol n. At most one beat leaves a cycle, and ``out_tvalid`` is low
@@ -614,10 +633,11 @@ place at the eighth (same run). When ``mbist_en`` falls during the drain,
 before the SRAMs have changed port, the two idle cycles around the port
 change are not needed: ``tready`` rises after the fifth edge that samples
 ``mbist_en`` low, and the first transfer can take place at the sixth. The block then continues as
-after a reset, except that the configuration registers other than ``TRAIN``
-keep their values. The clear sequence runs, symbol numbering, ``SYMBOLS`` and
-``RESCUES`` start again at 0, ``TRAIN`` reads 0 and training has stopped, and
-each branch waits for a frame marker. A reset during memory BIST
+after a reset (see Reset), except that the configuration registers other
+than ``TRAIN`` keep their values. ``TRAIN`` is cleared when ``SYMBOLS`` and
+``RESCUES`` restart, so it reads 0 and training has stopped. The clear
+sequence runs, symbol numbering starts again at 0, and each branch waits for
+a frame marker. A reset during memory BIST
 aborts it, and while ``mbist_en`` is still high the test starts again after
 the reset.
 
@@ -673,8 +693,8 @@ the queue, before any traffic      full. After the clear sequence the engine app
 Memory BIST entry in mid-traffic   Stored samples, configuration words and actions are discarded.
                                    The engine has 2048 cycles to finish its work before the SRAMs
                                    change port.
-Memory BIST exit                   As after a reset, except that the configuration registers other
-                                   than ``TRAIN`` keep their values.
+Memory BIST exit                   As after a reset, except for the configuration registers (see
+                                   Memory BIST).
 Reset or memory BIST during the    A reset abandons the restore. Memory BIST entry lets it end within
 restore after a rescue             the drain, and the clear sequence after the BIST exit writes the
                                    default into every state word, weights included. A rescue flag
@@ -684,14 +704,13 @@ after a reset or memory BIST ends  again (see Reset and Memory BIST). Its action
                                    of symbol 0 and applied once the clear sequence has ended,
                                    before EARLY(0). A ``TRAIN`` write there starts
                                    training at symbol 0, and a status request returns the register
-                                   as the reset or memory BIST left it (``TRAIN`` reads 0).
-Reset during training              Training stops and ``TRAIN`` reads 0. The symbol in progress gives
-                                   no beat, and the next symbol 0 is decision-directed unless
-                                   ``TRAIN`` is written again.
-Memory BIST during training        ``TRAIN`` is cleared when ``SYMBOLS`` and ``RESCUES`` restart, and
-                                   training stops. A symbol that the engine finishes in the drain
-                                   is sliced in the phase it had. After the exit symbol 0 is
-                                   decision-directed unless ``TRAIN`` is written again.
+                                   as the reset or memory BIST left it.
+Reset during training              The symbol in progress gives no beat. Training has stopped (see
+                                   Reset), so symbol 0 is decision-directed unless ``TRAIN`` is
+                                   written again.
+Memory BIST during training        A symbol that the engine finishes in the drain is sliced in the
+                                   phase it had. Training stops at the exit (see Memory BIST), so
+                                   symbol 0 is decision-directed unless ``TRAIN`` is written again.
 ``TRAIN`` write during training    The write restarts training at its own symbol s: the generator is
                                    loaded with the new SEED, DELAY hold symbols follow and then
                                    LENGTH training symbols. Symbols before s keep the training that
@@ -701,17 +720,19 @@ training                           every later symbol, is mapped in the new orde
                                    is not reloaded and goes on taking four bits a symbol, so the
                                    preamble continues where it stood.
 Rescue during training             The restore is that of release 1.1 and keeps the weights. The
-                                   rescued symbol has already been sliced as a training symbol and
-                                   counts as one, the generator has stepped for it, and the next
-                                   symbol takes the next reference.
-Adaptation off during training     No adaptation runs, and the weights stay. The phases, the count,
-(``CONTROL[1]`` low)               the generator, the decision channel and flag [2] go on as with
-                                   adaptation on.
+                                   rescued symbol has already been sliced in its phase, and the
+                                   count and the generator treat it as Reference preamble and
+                                   Reading TRAIN give.
+Adaptation off during training     No adaptation runs, and the weights stay. The phases and the
+(``CONTROL[1]`` low)               decision channel go on as with adaptation on, and the count and
+                                   the generator as Reference preamble and Reading TRAIN give.
 Status request of ``TRAIN`` and    Applied in queue order. A request behind the write reads the new
 a ``TRAIN`` write                  LENGTH, DELAY and SEED, and one ahead of it the value before (see
                                    Reading TRAIN).
 Frame marker more than 64 symbols  The early branch is realigned to its next frame marker (see
-before the others'                 Realignment). The others are not affected.
+before the others'                 Realignment). The others are not affected. Queued actions keep
+                                   their tags, so after a realignment of branch 0 they apply by its
+                                   new symbol count.
 Protocol errors on a branch        A second sample where a first is expected, or a first where a
                                    second is expected, is dropped.
 ================================== ==============================================================

@@ -149,6 +149,12 @@ shift. The heads of the second-sample channels (0, 1, 5 and 6) read zero
 from the shift until the second samples are loaded, which happens before the
 FINAL segment starts.
 
+A reset and the exit from memory BIST clear all 49 extended entries and the
+register that holds half the decision for the next shift. Symbol 0 therefore
+sees zero at every delay above 0 and a zero head in the decision channel,
+and the default state that the clear sequence writes is the exact initial
+state of the recursion (see Recursion).
+
 Recursion
 ---------
 
@@ -219,19 +225,20 @@ Training takes the error against a known preamble instead of the decision, so
 that the equalizer converges from any weights, the defaults included. A
 write of the ``TRAIN`` register (*Sahand-EQ interface*, section Training)
 starts it at symbol s with LENGTH training symbols after DELAY hold symbols.
-The interface defines the register, the reference generator and its mapping
-to slicer levels, which a transmitter must follow. Each symbol from s on is
-in one of three phases, set at its SLICE:
+The interface defines the register, the symbols of each phase, the
+reference generator and its mapping to slicer levels, which a transmitter
+must follow. The phase of a symbol is set at its SLICE and gives the error
+and the decision channel's entry:
 
-============== ================================ ================================ ==============
-Phase          Error written by SLICE           Decision channel at the next     Flag [2] of
-                                                shift                            the beat
-============== ================================ ================================ ==============
-hold           zero                             zero                             set
-training       ``sat(r - y, 24)``               ``r >>> 1`` as S16               set
-decision-      ``sat(d - y, 24)``               ``d >>> 1`` as S16               clear
+============== ================================ ================================
+Phase          Error written by SLICE           Decision channel at the next
+                                                shift
+============== ================================ ================================
+hold           zero                             zero
+training       ``sat(r - y, 24)``               ``r >>> 1`` as S16
+decision-      ``sat(d - y, 24)``               ``d >>> 1`` as S16
 directed
-============== ================================ ================================ ==============
+============== ================================ ================================
 
 Here y is the W24 filter output, d the slicer's decision word and r the
 reference word of the symbol, the slicer's decision word for the reference's
@@ -246,11 +253,23 @@ weights do not change, while the rest of the recursion runs as in any
 symbol: the predictors, the gain and the energies take the symbol's samples.
 A zero enters the decision channel, because the decision of a filter not yet
 trained is of no use as a past symbol and the reference of a hold symbol is
-not defined. DELAY is the
-decision delay: the far end sends the first preamble symbol in the period of
-symbol s, and the output of symbol s+DELAY is compared with it, so that
-output has seen the preamble through DELAY+1 symbols of the feedforward
-span.
+not defined.
+
+DELAY is the decision delay, the symbols between the period in which the far
+end sends a preamble symbol and the output compared with it (*Sahand-EQ
+interface*, section Training). The feedforward channels have length 4, so
+the taps of symbol n hold the samples of periods n-3 to n, and the compared
+output sees its preamble symbol through min(DELAY+1, 4) periods of the span.
+Where the channel puts the main part of a symbol m periods after the period
+in which it is sent, that part is inside the span at the comparison only
+while ``DELAY-3 <= m <= DELAY``. Outside this range no tap carries the main
+part of the compared symbol, and the weights train towards no useful
+solution. In the channels of *Sahand-EQ adaptation convergence* the pulse
+peaks one symbol after its symbol is sent and the paths add up to two
+symbols, so m lies between 1 and 3, and a DELAY of 3 or 4 keeps the main
+part inside the span. In the 5,000-symbol model runs of that document
+(section Delay and length) DELAY 4 gave the lowest error after training in
+all four runs, 2.5 to 3.7 dB below DELAY 2, so the start-up uses 4.
 
 In a training symbol the reference takes the place of the decision in the
 error and in the decision channel, exactly where the decision enters in
@@ -260,12 +279,13 @@ training left.
 
 With adaptation disabled (``CONTROL[1]`` low) the RLS segment is not run, so
 the phases change only the decision channel and the beat's flag. A rescue
-in a hold or training symbol restores as in any symbol, and the symbol still
-counts as one of its phase.
+in a hold or training symbol restores as in any symbol. How the count and
+the generator go on in both cases is given in *Sahand-EQ interface*,
+section Reference preamble.
 
 The reference word and the phase are held in registers before FINAL(n), so
-training adds no cycle to the slicer. The symbol takes 1,294 cycles at one
-lane as before, and the latency stays at 32 cycles.
+training adds no cycle to the slicer, and the symbol length and the latency
+are those of Symbol schedule and Latency.
 
 Rescue
 ------
@@ -396,8 +416,10 @@ Scalar unit         one complex 16 x W24 multiplier, adder, the reciprocal unit
 =================== =================================================================
 
 Two scalar registers have a fixed use: ``S30`` and ``S31`` hold ``LAMBDA``
-and ``LAMBDA_INV``. Register writes of those indices write them before the
-filter of the tagged symbol, and a reset loads their defaults. The other
+and ``LAMBDA_INV``. A register write of those indices tagged ahead of symbol
+n loads them before EARLY(n), and one tagged inside symbol n loads them
+after RLS(n) has read them, so it applies from symbol n+1 (see Segment
+handover). A reset loads their defaults. The other
 registers reset to zero. The ``GAMMA`` register is kept beside the scalar
 unit. Every SCHK that does not raise the rescue flag loads it with the real
 part of ``S[a]``, and a reset sets it to 1.0 (1,048,576).
@@ -883,9 +905,9 @@ bank accesses of the passes:
   order.
 
 In the FINAL segment the last element issues at cycle 12, the combine result
-is in ``S10`` from cycle 21, and SLICE issues at cycle 21 with the symbol
-beat leaving the scalar unit three cycles later. FINAL is 8 cycles longer
-than at two lanes, because the four newest samples are taps 12 to 24 of one
+is in ``S10`` from cycle 21, and SLICE issues at cycle 21. The symbol beat
+reaches ``out_tdata`` five cycles later (see Latency). FINAL is 8 cycles
+longer than at two lanes, because the four newest samples are taps 12 to 24 of one
 13-element row.
 
 Segment handover
@@ -935,7 +957,11 @@ Step                                                   Cycles
 ====================================================== ======
 last sample taken to FINAL cycle 0                     6
 FINAL cycle 0 to SLICE                                 21
-SLICE to the symbol beat on ``out_tdata``              5
+SLICE to the scalar unit's soft symbol and decision    3
+registers
+sequencer's symbol beat register, which adds the       1
+symbol number and the flags
+output register of ``out_tdata``                       1
 Total                                                  32
 ====================================================== ======
 
@@ -1117,8 +1143,8 @@ mbist    0           0         1         6.944 ns
 ``test_mode`` the pin drives them directly. In scan capture the tester holds
 ``rst_n`` inactive, so the capture constraints hold it at 1; the reset paths
 are timed in ``func`` and ``mbist`` through the register. A reset aborts the current symbol, clears every stream
-and queue, restores the configuration defaults and starts the clear
-sequence.
+and queue and the regressor, restores the configuration defaults and starts
+the clear sequence.
 
 The tree is built from the root at the west end along the lane band. The
 macros' clock pins hang on their own branch, which reaches them earlier than
@@ -1216,10 +1242,12 @@ in a sign-off mode's constraints.
 The clear sequence writes the default state into all eight state banks in
 parallel, row 0 to 255, in 256 cycles, after every reset and every exit from
 memory BIST. The branches accept samples during it, and the engine starts no
-segment until it has ended. Memory BIST resets nothing outside the
-macros except ``TRAIN``, which it clears, so the clear sequence also zeroes ``S0`` to ``S29``, loads ``S30`` and
-``S31`` with ``LAMBDA`` and ``LAMBDA_INV``, sets the ``GAMMA`` register to
-1.0 and clears both operand vectors. The restore after a rescue uses the
+segment until it has ended. The exit from memory BIST clears the streams,
+the queue, the counters, the regressor and ``TRAIN`` as a reset does
+(*Sahand-EQ interface*, section Memory BIST), but it does not reset the
+scalar unit, so the clear sequence also zeroes ``S0`` to ``S29``, loads
+``S30`` and ``S31`` with ``LAMBDA`` and ``LAMBDA_INV``, sets the ``GAMMA``
+register to 1.0 and clears both operand vectors. The restore after a rescue uses the
 same row counter and write path, but does not write the weights and leaves
 the scalar unit alone (see Rescue).
 
