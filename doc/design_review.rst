@@ -431,3 +431,146 @@ by the reviewer (the own scan check of signoff8 shifts the netlist's
 chains), nor were the gates' enable timing or configurations other than one
 lane.
 
+
+Training mode (release 1.2)
+===========================
+
+The plan's section on the training mode as a functional ECO was read against
+the requirements and the specification and interface of release 1.1, and
+three faults of the ECO method (T1 to T3) were fixed in the plan. The
+specification and interface of the training mode were then read against the
+requirements by one reader who had no part in them (P1 to P6). That reading
+took place while the RTL patch was being written in parallel, not before the
+patch as for the earlier findings, so the patch was not written from
+documents that had already been read. The P rows are fixed in the documents
+and in the one test case named below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - T1
+     - About 60 new flip-flops on one clock gate hung on an existing leaf
+       buffer give a fanout of 60 against the kit's 8, a gated clock
+       transition near 0.73 ns against 150 ps and a leaf of 9 sinks. A leaf
+       near the slicer sits under a gate that opens only in SLICE cycles, so
+       a ``TRAIN`` write applied in RLS is lost.
+     - high
+     - The new registers have clock gates of their own (three in
+       ``train_ctrl``), fed from an ungated tree buffer with fanout to spare,
+       each driving a buffered subtree of at most 8 sinks a buffer. Slew,
+       skew and hold cells are checked and counted in the cell budget.
+     - ECO sign-off: ``electrical``, ``clocks``, ``slack`` (gating checks)
+       and ``equiv``; the testbench's ``TRAIN`` writes ahead of and inside a
+       symbol (``train/restart``).
+   * - T2
+     - Flag [2] of the symbol beat is a constant 0 in release 1.1, so an ECO
+       limited to the slicer, the register decode and the status select never
+       drives ``out_tdata[58]``. ``equiv`` fails on it, and the bench fails on
+       the first hold or training beat.
+     - high
+     - The changed cones come from a register-level comparison of the two
+       syntheses, not from a list of units. It finds ``symbol_beat[58]``,
+       whose D pin moves to ``u_train.training``, and placement is allowed
+       beside every changed cone.
+     - The ECO's register-level comparison (``make eco``) and ``equiv``; the
+       bench's beat-by-beat comparison of hold and training symbols with the
+       model.
+   * - T3
+     - Copying the resynthesized error cone in as new instances removes
+       release 1.1 cells (the frozen placement fails) or leaves them as dead
+       loads on the slicer's longest path. Resizing a start driver during
+       repair moves a start cell.
+     - high
+     - Every edit is an insertion on release 1.1's netlist: a select on the
+       scalar unit's second write port, a select on the feedback decision
+       register, an OR term in the status select and a new D net for
+       ``symbol_beat[58]``. Start cells are fixed during repair, and any
+       start cell that still changes is listed under the frozen exception
+       with its reason.
+     - The ECO's ``frozen`` check (placement, pins, outline) with
+       ``cells_moved`` 0 and ``cells_removed`` only fillers; ``equiv``
+       against the full resynthesis.
+   * - P1
+     - Neither document said what the regressor and the half-decision
+       register hold after a reset or a memory BIST exit. After traffic,
+       memory BIST and a ``TRAIN`` write with DELAY 0, the beat of symbol 0
+       and every later weight differ between a design that clears them and
+       one that keeps the old samples and decision.
+     - medium
+     - The specification (Regressor) states that a reset and the BIST exit
+       clear all 49 extended entries and the half-decision register, which
+       the model and the RTL do. The sentence that memory BIST resets nothing
+       outside the macros is replaced.
+     - ``train/mid_training`` run ``reset``: traffic, memory BIST stopped in
+       its drain, a ``TRAIN`` write ahead of symbol 0 (LENGTH 6, DELAY 0),
+       every beat compared with the model. It passes on the patched RTL and
+       fails at beat 1 with the decision register kept over the exit. A full
+       memory BIST before training is not covered.
+   * - P2
+     - With DELAY 7, or with DELAY 4 and the main path in the period of the
+       frame marker, no feedforward tap holds the compared preamble symbol,
+       while the text claimed DELAY+1 symbols of a 4-symbol span.
+     - low
+     - The specification (Training) gives the span, periods n-3 to n, the
+       rule ``DELAY-3 <= m <= DELAY`` and why DELAY 4 suits the convergence
+       channels (main part at m = 1 to 3, 2.5 to 3.7 dB below DELAY 2 in its
+       model runs).
+     - The convergence runs of the model with DELAY 2, 3 and 4. No bench
+       case trains with the main path outside the span.
+   * - P3
+     - A realignment of branch 0 after a ``TRAIN`` write leaves the queued
+       action with a tag of the old count. Training then starts 65 or more
+       symbols after the preamble, or the reader cannot tell whether it
+       starts at all.
+     - medium
+     - The interface (Realignment) states that queued actions keep their
+       tags and apply by branch 0's new count, as the model and the RTL do,
+       and tells the host when a ``TRAIN`` write can miss the preamble.
+     - None. No case realigns branch 0.
+   * - P4
+     - The stated stages from SLICE to ``out_tdata`` (3 in the scalar unit
+       and the output register) add to 31, while the latency table gives 5
+       for that step and the total of 32.
+     - low
+     - The latency table lists the scalar unit's 3 cycles, the sequencer's
+       symbol beat register and the output register, which add to 5 and the
+       total to 32.
+     - ``FIGURE latency_cycles`` 32 of the paced runs, including
+       ``train/mid_training`` run ``reset`` on the patched RTL.
+   * - P5
+     - The status beat of ``TRAIN``, like that of every 32-bit register, had
+       no stated layout for bits [47:32].
+     - low
+     - The interface (Output stream) states that every register other than a
+       W24 register gives its 32 bits in [31:0] and zero in [47:32].
+     - ``train/status`` run ``status``, which reads ``TRAIN`` after a write
+       of all ones.
+   * - P6
+     - The slicer levels, the phase rule, the clearing of ``TRAIN`` by
+       memory BIST and the stepping of the generator were each stated in two
+       to five places, so a change had to be made in all of them.
+     - low
+     - Each is stated once (levels in the specification's Scalar unit, the
+       symbols of each phase in the interface's Training and their error and
+       decision channel in the specification's Training, the BIST clear in
+       the interface's Memory BIST, the stepping in Reference preamble), and
+       the other places refer to it.
+     - None needed. The documents were read for the copies.
+
+The same reading found that the specification placed a ``LAMBDA`` write
+before the filter of its tagged symbol, while the action table and Segment
+handover apply a write tagged inside symbol n from symbol n+1. The
+specification (Resources) now states both cases.
+
+The ECO's sign-off configuration and its frozen check are not yet in the
+repository, so the checks named for T1 to T3 have not been run. The eight
+training runs under ``tests/cases/train`` (``tests/bench/run.sh`` with the
+patched sources of ``eco/design.json``) all pass on the patched RTL of
+``5a85b4f`` with the case of P1 as changed here, each with a latency of 32
+cycles. They were not run on a netlist.
