@@ -283,23 +283,30 @@ edge that samples ``rst_n`` high. After every reset a clear sequence writes
 the default state into the state memory in 256 cycles. The branches accept
 words during it.
 
-The block needs trained weights before traffic, because its adaptation is
-decision-directed. The host starts it in this order:
+The default weights suit no channel, and a decision-directed start from
+them can settle on a wrong solution that nothing at the ports shows. In
+release 1.2 the block is therefore started by training on a preamble that
+the transmitter sends. The host starts it in this order:
 
 #. Run ``clk`` with ``test_mode``, ``scan_en`` and ``mbist_en`` low, and pulse
    ``rst_n`` low.
 #. Write the registers, if their defaults do not serve, by register-write
    packets on branch 0.
-#. Write the 40 trained weights into both copies of the weight area by
-   state-write packets on branch 0, before its first sample.
+#. Write ``TRAIN`` with LENGTH 200, DELAY 4 and the seed of the transmitter's
+   preamble, before the first sample of branch 0. These are the values that
+   *Sahand-EQ adaptation convergence*, section Delay and length, chose for
+   its channel model.
 #. Start the samples, with the frame marker on the first sample of the same
-   symbol on all four branches.
+   symbol on all four branches. The transmitter sends the first preamble
+   symbol in the period of that symbol.
 
-The state addresses of the weights and the packet formats are in
-*Sahand-EQ interface*, sections Start-up and Configuration packets. Without
-the weights the block runs from its default weights and can settle on a wrong
-solution, and nothing at the ports shows it. The weights must be written
-again after every reset and every exit from memory BIST.
+The preamble and the phases are in *Sahand-EQ interface*, section Training,
+and the rule that DELAY must meet for another channel in *Sahand-EQ
+equalizer specification*, section Training. The alternative, and the only start in release
+1.1, is to write 40 weights trained outside the block into both copies of the
+weight area by state-write packets in place of step 3 (*Sahand-EQ
+interface*, section Start-up). Either must be repeated after every reset and
+every exit from memory BIST.
 
 Configuration
 =============
@@ -317,6 +324,8 @@ Index Register      Access Use
 0x02  LAMBDA_INV    rw     its inverse
 0x03  GAMMA_MIN     rw     rescue bounds on the conversion factor
 0x04  GAMMA_MAX     rw
+0x05  TRAIN         rw     training length, hold delay and preamble seed
+                           (release 1.2)
 0x10  ID            r      0x5A45 and the lane count (1)
 0x11  SYMBOLS       r      symbols decided
 0x12  RESCUES       r      rescues
@@ -343,7 +352,8 @@ at 144 MHz.
    returned a value other than the one written.
 #. Lower ``mbist_en``. The first transfer can take place at the eighth edge
    that samples it low. The block then starts as after a reset but keeps its
-   registers, so the weights must be written again.
+   registers other than ``TRAIN``, so training must be started again or the
+   weights written again.
 
 BIST may also be stopped before ``mbist_done`` by lowering ``mbist_en``. The
 first 2,048 edges that sample it high are a drain, in which the engine
