@@ -1242,8 +1242,8 @@ in a sign-off mode's constraints.
 The clear sequence writes the default state into all eight state banks in
 parallel, row 0 to 255, in 256 cycles, after every reset and every exit from
 memory BIST. The branches accept samples during it, and the engine starts no
-segment until it has ended. The exit from memory BIST clears the streams,
-the queue, the counters, the regressor and ``TRAIN`` as a reset does
+segment until it has ended. Memory BIST clears the streams, the queue, the
+counters, the regressor and ``TRAIN`` as a reset does
 (*Sahand-EQ interface*, section Memory BIST), but it does not reset the
 scalar unit, so the clear sequence also zeroes ``S0`` to ``S29``, loads
 ``S30`` and ``S31`` with ``LAMBDA`` and ``LAMBDA_INV``, sets the ``GAMMA``
