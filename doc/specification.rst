@@ -1186,7 +1186,7 @@ sequencer                           21     1,306   2.0% instruction queue entrie
 state banks                         24       832    18% address, read data and write data of each bank
 MAC lane and lane operand bus        6     1,082    90% the lane (one gate), slot 0's bank word, the
                                                         bus, slot 1's operand B, each slot's addend
-configuration parser and action      11       787  <0.1% each queue entry, the head word, the state-write
+configuration parser and action     11       787  <0.1% each queue entry, the head word, the state-write
 queue                                                   address and real part
 branch ingress and alignment        20       522  <0.1% each branch's input word, symbol count, buffer
 buffers                                                 write and read address, read data
