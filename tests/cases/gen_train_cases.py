@@ -99,7 +99,7 @@ def restart():
     count = 150
     chan = channel.Troposcatter(seed=22)
     transmitter = Transmitter(count, np.random.default_rng(402), lambda n: False)
-    starts = {0: (100, 2, 0x0001), 40: (60, 0, 0x2C6B), 70: (80, 4, 0x7FFF), 130: (0, 5, 0x1111)}
+    starts = {0: (100, 2, 0x0001), 40: (60, 0, 0x2C6B), 70: (80, 4, 0x0000), 130: (0, 5, 0x1111)}
     for start, (length, delay, seed) in starts.items():
         transmitter.train(start, length, delay, seed)
     streams = Streams()
