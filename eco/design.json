@@ -61,7 +61,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=virus",
-      "+test=paced +cases=tests/cases,tests/cases/train/from_reset,tests/cases/train/restart,tests/cases/train/control",
+      "+test=paced +cases=tests/cases,tests/cases/train/from_reset,tests/cases/train/restart,tests/cases/train/control,tests/cases/train/saturation",
       "+test=qam16 +cases=tests/cases,tests/cases/train/from_reset",
       "+test=rescue +cases=tests/cases,tests/cases/train/rescue",
       "+test=opposite_sums",

@@ -5,7 +5,7 @@ import sys
 import numpy as np
 
 from gen_cases import (BUILT, LANES, OUT, SEARCH_SYMBOLS, Streams, channel_samples, interrupted_packets,
-                       register_write, sample_word, status_request, transfer, write_case)
+                       register_write, sample_word, status_request, transfer, weight_packets, write_case)
 from gen_extra_cases import inside, packet_words, packets
 
 import channel
@@ -195,6 +195,28 @@ def status():
     return streams, transmitter, 3, 13
 
 
+def saturation():
+    """Training from symbol 0 with a filter output near the W24 limits, so that the reference error
+    saturates low in I and high in Q.
+
+    The newest tap of each sample channel holds 1.028 and every sample is 0.9 - 0.9j, so symbol 0
+    gives 7.4 - 7.4j against the reference (-1, +1) of seed 0x4B3D. The update with the saturated
+    error brings the output of symbol 2 back into the S16 range, where an error wrapped instead of
+    saturated would not. Rescue is disabled, so that every update is kept.
+    """
+    weights = np.zeros(40, complex)
+    for channel in range(8):
+        weights[4 * channel] = 1.028
+    streams = Streams()
+    streams.packet(register_write(CONTROL, [0b010]))
+    for packet in weight_packets(weights):
+        streams.packet(packet)
+    streams.packet(register_write(TRAIN, [train_value(3, 0, 0x4B3D)]))
+    for n in range(10):
+        streams.symbol([((29491, -29491), (29491, -29491))] * 4, marker=(n == 0))
+    return streams
+
+
 def mid_training():
     """Reset in mid-training inside a packet, training again from the first cycle after the reset,
     then memory BIST stopped in its drain in mid-training, and traffic after it."""
@@ -259,7 +281,7 @@ def summary(name, symbols, status_beats, errors):
 
 
 def main():
-    names = sys.argv[1:] or list(CASES) + ["mid_training/reset", "packets/paced"]
+    names = sys.argv[1:] or list(CASES) + ["mid_training/reset", "packets/paced", "saturation/paced"]
     for name in names:
         folder = ROOT / name
         if folder.exists():
@@ -278,6 +300,10 @@ def main():
         if name == "packets/paced":
             symbols, status_beats = write_case(folder, packets(), training_mode=True)
             summary(name, symbols, status_beats, "release 1.2 beats of the release 1.1 stimuli")
+            continue
+        if name == "saturation/paced":
+            symbols, status_beats = write_case(folder, saturation(), training_mode=True)
+            summary(name, symbols, status_beats, "reference error saturated from symbol 0")
             continue
         streams, transmitter, delay, trained = CASES[name]()
         symbols, status_beats = write_case(folder, streams, training_mode=True)
