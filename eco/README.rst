@@ -167,29 +167,34 @@ does, and then runs the same test on ``ROOT/TEST``. Only ``paced``,
 The ``packets`` run reads ``train/packets`` instead of ``packets``, because
 release 1.2 takes its writes of index 0x05 as ``TRAIN``.
 
-================= ========================================== ======= =======
-Run               Case roots after ``tests/cases``           Symbols CPU (s)
-================= ========================================== ======= =======
-``virus``         none                                       40      0.66
-``paced``         ``train/from_reset``, ``train/restart``,   530     10.98
-                  ``train/control``
-``qam16``         ``train/from_reset``                       230     5.48
-``rescue``        ``train/rescue``                           110     2.10
-``opposite_sums`` none                                       20      0.28
-``status``        ``train/status``                           40      1.01
-``skew_realign``  none                                       30      0.60
-``late_config``   none                                       24      0.39
-``reset``         ``train/mid_training``                     112     2.10
-``bist``          none                                       12      1.13
-``reciprocal``    none                                       75      1.96
-``packets``       ``train/packets`` instead                  92      2.45
-================= ========================================== ======= =======
+================= ========================================== ======= ======= =======
+Run               Case roots after ``tests/cases``           Symbols CPU (s) CPU (s)
+                                                                     bench1  bench2
+================= ========================================== ======= ======= =======
+``virus``         none                                       40      0.66    1.10
+``paced``         ``train/from_reset``, ``train/restart``,   540     10.98   13.52
+                  ``train/control``, ``train/saturation``
+``qam16``         ``train/from_reset``                       230     5.48    6.11
+``rescue``        ``train/rescue``                           110     2.10    2.81
+``opposite_sums`` none                                       20      0.28    0.62
+``status``        ``train/status``                           40      1.01    1.13
+``skew_realign``  none                                       30      0.60    0.74
+``late_config``   none                                       24      0.39    0.72
+``reset``         ``train/mid_training``                     112     2.10    3.24
+``bist``          none                                       12      1.13    1.28
+``reciprocal``    none                                       75      1.96    1.89
+``packets``       ``train/packets`` instead                  92      2.45    2.69
+All                                                                  29.1    35.9
+================= ========================================== ======= ======= =======
 
 The symbols are the symbol beats compared in all roots of the run (in
-``reset``, those of ``before`` up to the reset). The CPU
-times are those of the sign-off command's bench check of the ECO
-configuration (run so_bench1), 29.1 s in all, against 5.0 s for release 1.1's
-runs at 99ccb86.
+``reset``, those of ``before`` up to the reset). The CPU times are the
+simulators' own, as the sign-off command's bench check sums them, in runs
+so_bench1 (without ``train/saturation``) and so_bench2 of ``signoff run
+signoff/sahand_eq_eco.toml --only design,bench -j 4`` on a shared host. The
+difference between the two is mostly the host's load, since the one added
+root is 10 symbols long. The runs stay under the 40 s that the sign-off
+command aims at, with little margin.
 
 The patch is one new file, ``tb/case_roots.svh``, which ``sahand_eq_tb``
 includes, and a few lines in ``sahand_eq_tb`` and ``output_checker``.
@@ -212,9 +217,10 @@ Root                               What the beats compare
 ``train/from_reset``               training from reset with no state write, QPSK in
                                    ``paced`` and 16-QAM in ``qam16``, then decision-directed
 ``train/restart``                  ``TRAIN`` writes during training, ahead of symbol 40 and
-                                   between the samples of symbols 70 and 130
+                                   between the samples of symbols 70 (SEED 0) and 130
 ``train/control``                  ``CONTROL[2]`` set between the samples of symbol 50 of a
                                    training, adaptation off and on again
+``train/saturation``               the reference error saturated low in I and high in Q
 ``train/rescue``                   rescues in hold and training symbols
 ``train/status``                   status requests of ``TRAIN`` in every phase
 ``train/mid_training``             a one-cycle reset inside a packet during training, then
@@ -223,12 +229,15 @@ Root                               What the beats compare
 ``train/packets``                  release 1.1's ``packets`` stimuli with the beats of 1.2
 ================================== =========================================================
 
+The ``TRAIN`` read-backs of ``train/status``, ``train/restart``,
+``train/control`` and ``train/mid_training`` were also decoded by hand
+against *Sahand-EQ interface*, section Reading TRAIN, and agree with it.
+
 Results
 -------
 
-``signoff run signoff/sahand_eq_eco.toml --only design,bench -j 4`` (run
-so_bench1) passes both checks, with the twelve runs passing and these
-figures, the same as release 1.1's:
+Both bench checks pass, with the twelve runs passing and these figures, the
+same as release 1.1's:
 
 =================== ======= =====================================================
 Figure              Value   Runs
@@ -237,6 +246,33 @@ Figure              Value   Runs
 ``lanes``           1       virus
 ``latency_cycles``  32      every paced run, the worst over all its roots
 =================== ======= =====================================================
+
+``signoff run signoff/sahand_eq_eco.toml --only coverage,mutants -j 4`` on
+the patched RTL:
+
+=========================== ================== ==================
+Figure                      so_cm1             so_cm2
+=========================== ================== ==================
+lines                       98.9% (1913/1934)  98.9% (1913/1934)
+branches                    97.8% (761/778)    97.8% (761/778)
+mutants, all modules        23 of 30           23 of 30
+mutants, control logic      16 of 20           16 of 20
+=========================== ================== ==================
+
+so_cm1 ran the bench of so_bench1, and so_cm2 that of so_bench2. Both drew
+the same mutants and gave each the same verdict and catching run. The
+coverage bars (90%) and the control-logic bar (14) are met, and the
+all-modules bar (26) is not. No line or branch of ``train_ctrl`` is left
+uncovered. The draw of the patched RTL
+holds two mutants of ``train_ctrl``, both caught (19, the ``TRAIN`` index
+compare, by ``status``; 102, the generator loaded in every cycle, by
+``packets``). The seven survivors of all modules (0, 1, 2, 6, 12, 24 and 31)
+are the places of release 1.1's survivors (*Sahand-EQ top-level testbench*,
+section Mutants), and none is in the logic of the training mode. The
+all-modules draw therefore misses its bar by the same three mutants as
+release 1.1's draw. The testbench patch does not answer them, since the
+tests for release 1.1's survivors belong to release 1.1's testbench, on
+which this patch is applied.
 
 Each new check was seen to fail on a bad input, in runs of the same
 testbench that are not kept:
@@ -256,6 +292,55 @@ a second root that does not exist           case file tests/cases/train/nothing/
                                             is missing
 ``virus`` with a second root                run 'virus' takes one case root
 =========================================== =====================================================
+
+Training logic probe
+--------------------
+
+Because the draw holds only two mutants of the training logic, 27 faults
+were planted by hand, one at a time, in scratch copies of the patched RTL
+(not kept), and the training roots were run on each until one failed. 20
+were caught by the cases as first generated. Three survivors led to changes
+of the cases: a zero SEED loaded as zero instead of 0x7FFF, and the upper or
+the lower saturation of the reference error removed. ``train/restart`` now
+writes SEED 0 at symbol 70, and ``train/saturation`` drives the error past
+both limits, which catches all three.
+
+==================================================== ====================== =============================
+Fault                                                Caught by              Error
+==================================================== ====================== =============================
+hold count ends one symbol early                     ``status``             status beat 4
+one training symbol too many                         ``status``             flag [2] of beat 13
+remaining count, ``training`` or SEED not cleared    ``reset``              status beat 0 or flag [2] of
+by memory BIST, or the count registers' clock gate                          beat 0 of ``drain``
+not opened by it
+zero SEED loaded as 0x7FFE                           ``status``             symbol beat 11
+zero SEED loaded as zero                             ``paced`` (restart)    symbol beat 82
+generator stepped in hold symbols                    ``status``             symbol beat 12
+QPSK I and Q bits swapped                            ``reset``              symbol beat 5
+16-QAM Gray pairs or sign and magnitude swapped      ``packets``            symbol beats 43 and 51
+upper or lower saturation of the error removed       ``paced`` (saturation) symbol beat 1
+error or decision channel not zero in hold symbols   ``status``             symbol beat 5
+bit 15 of the read-back set                          ``status``             status beat 0
+write decoded for any action kind                    ``status``             flag [2] of beat 4
+``CONTROL[2]`` ignored by the reference              ``packets``            symbol beat 42
+counts stepped outside training                      ``status``             flag [2] of beat 1
+reference word one bit off in weight                 ``status``             symbol beat 8
+error or decision channel select stuck at release    ``status``             symbol beat 5
+1.1's value
+==================================================== ====================== =============================
+
+Four survive and are left as they are. ``hold`` not cleared by memory BIST,
+DELAY loaded into the hold count with LENGTH zero, and ``hold`` set by a
+write of LENGTH zero leave ``hold`` or its count set while ``training`` is
+low, and nothing reads them then: the error and decision channel selects
+and the count steps all need ``training``, and the next write loads both.
+A count step that wins over a ``TRAIN`` write in the same cycle was not
+reached, because no write was applied in the cycle of a symbol beat in any
+run, nor in a scratch case (not kept) with a ``TRAIN`` write ahead of a
+symbol while adaptation is off during training. The interface applies such
+a write after the adaptation of the symbol before, or after EARLY of its
+own symbol, and the beat leaves at the slice, so the two should not meet.
+That last point is argued from the interface and not proved.
 
 The decision errors that the case generator prints are not checked by the
 testbench, which compares beats only. Release 1.1's limit on status requests
