@@ -247,6 +247,12 @@ Figure              Value   Runs
 ``latency_cycles``  32      every paced run, the worst over all its roots
 =================== ======= =====================================================
 
+The six runs that read training roots also pass from all ones
+(``+verilator+rand+reset+1``) and from a random start
+(``+verilator+rand+reset+2 +verilator+seed+3``), run by hand on a
+Verilator build of the same sources. The netlist simulations of the
+sign-off command were not run.
+
 ``signoff run signoff/sahand_eq_eco.toml --only coverage,mutants -j 4`` on
 the patched RTL:
 
