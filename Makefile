@@ -13,7 +13,7 @@ SIGNOFF := signoff run signoff/$(TOP).toml -j 8 -D flow_dir=$(FLOW_DIR)
 HANDOFF_DIR := build/handoff
 
 .DELETE_ON_ERROR:
-.PHONY: eco-sources eco-synth synth floorplan place cts global-route route eco gds equiv check-floorplan mode-timing picture routed-picture \
+.PHONY: eco-sources eco-synth eco-compare eco-training synth floorplan place cts global-route route eco gds equiv check-floorplan mode-timing picture routed-picture \
   signoff signoff-early signoff-quick handoff ci clean correlate cell-power paced-power scan-sim reset-sim mbist-sim utilization ir-report ir-analysis \
   ir-table own-checks own-checks-faults
 
@@ -175,6 +175,59 @@ $(ECO_DIR)/synth.stamp: $(ECO_SRC)/applied $(ECO_DIR)/src.stamp eco/design.json 
 
 $(ECO_DIR)/synth.v: $(ECO_DIR)/synth.stamp
 	$(call synthesize,$(TOP),$(ECO_DIR),$(ECO_RTL))
+
+# changed cones: release 1.1's synthesis against the patched RTL's, register by register
+eco-compare: $(ECO_DIR)/changed.txt
+
+$(ECO_DIR)/compare.stamp: $(FLOW_DIR)/synth.v $(FLOW_DIR)/synth.stamp $(ECO_DIR)/synth.v $(ECO_DIR)/synth.stamp \
+    tools/eco_compare.sh tools/eco_compare.py FORCE
+	$(stamp)
+
+$(ECO_DIR)/changed.txt: $(ECO_DIR)/compare.stamp
+	$(call compare_netlists,$(FLOW_DIR)/synth.v,$(ECO_DIR)/synth.v,$(ECO_DIR)/compare,$@)
+
+# the patched RTL again with the new unit kept apart, so that its ports are nets
+ECO_UNIT := train_ctrl
+ECO_UNIT_DIR := $(ECO_DIR)/unit
+
+$(ECO_DIR)/unit.stamp: $(ECO_SRC)/applied $(ECO_DIR)/src.stamp eco/design.json sdc/flow.sdc tools/eco_unit_synth.tcl FORCE
+	$(stamp)
+
+$(ECO_UNIT_DIR)/unit.v: $(ECO_DIR)/unit.stamp
+	mkdir -p $(ECO_UNIT_DIR)
+	$(call synthesize_unit,$(TOP),$(ECO_UNIT),$(ECO_UNIT_DIR),$(ECO_RTL))
+
+# training ECO on release 1.1's routed database: the netlist patch, then placement, scan, clock, routing
+# and repair of the new and touched nets, fill and extraction
+ECO_FLOW := $(ECO_DIR)/flow
+SLOW_LIBERTY := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+
+eco-training: $(ECO_FLOW)/final.gds
+
+$(ECO_FLOW)/patch.stamp: $(ECO_UNIT_DIR)/unit.v $(ECO_DIR)/unit.stamp $(ECO_DIR)/synth.v $(ECO_DIR)/changed.txt \
+    $(ECO_DIR)/compare.stamp $(FLOW_DIR)/12_eco.v $(FLOW_DIR)/12_eco.stamp eco/insertions.txt scripts/eco_patch.py FORCE
+	$(stamp)
+
+$(ECO_FLOW)/patch.txt: $(ECO_FLOW)/patch.stamp
+	mkdir -p $(ECO_FLOW)
+	python3 scripts/eco_patch.py $(ECO_UNIT_DIR)/unit.v $(ECO_DIR)/synth.v $(FLOW_DIR)/12_eco.v $(ECO_DIR)/changed.txt \
+	  eco/insertions.txt $(ECO_UNIT) $(SLOW_LIBERTY) $@ > $(ECO_FLOW)/patch.log 2>&1 || { tail -5 $(ECO_FLOW)/patch.log; exit 1; }
+	tail -1 $(ECO_FLOW)/patch.log
+
+$(ECO_FLOW)/13_training.stamp: $(ECO_FLOW)/patch.txt $(ECO_FLOW)/patch.stamp $(FLOW_DIR)/12_eco.odb $(FLOW_DIR)/12_eco.stamp \
+    flow/eco_training.tcl flow/clock_report.tcl flow/check_stage.tcl $(FLOW_COMMON) FORCE
+	$(stamp)
+
+# four threads, as the ECO runs beside other jobs
+$(ECO_FLOW)/final.def: THREADS := 4
+$(ECO_FLOW)/final.def: $(ECO_FLOW)/13_training.stamp
+	FLOW_DIR=$(ECO_FLOW) ECO_START=$(FLOW_DIR)/12_eco $(call layout,flow/eco_training.tcl,$(ECO_FLOW)/13_training.log)
+
+$(ECO_FLOW)/gds.stamp: $(ECO_FLOW)/final.def $(ECO_FLOW)/13_training.stamp flow/merge_gds.py FORCE
+	$(stamp)
+
+$(ECO_FLOW)/final.gds: $(ECO_FLOW)/gds.stamp
+	FLOW_DIR=$(ECO_FLOW) $(PYTHON_EXE) flow/merge_gds.py > $(ECO_FLOW)/merge_gds.log 2>&1
 
 # checks of the placed design
 equiv: $(FLOW_DIR)/8_detail_place.odb

@@ -1,0 +1,787 @@
+source flow/setup.tcl
+
+# release 1.1's routed database
+read_db $::env(ECO_START).odb
+source $platform_dir/setRC.tcl
+set ::clock_tree_built 1
+read_sdc sdc/flow.sdc
+read_sdc sdc/layout.sdc
+set_propagated_clock [all_clocks]
+source tools/layout_settings.tcl
+
+# The start's own extraction gives the timing before the ECO and the clock arrivals of the tree.
+set start_dir [file dirname $::env(ECO_START)]
+foreach corner {slow fast} {
+  read_spef -corner $corner $start_dir/parasitics.$corner.spef
+}
+proc timing_report {path} {
+  set report [open $path w]
+  close $report
+  report_worst_slack -max > $path
+  report_tns -max >> $path
+  report_worst_slack -min >> $path
+  report_tns -min >> $path
+  foreach corner {slow fast} {
+    report_checks -corner $corner -path_delay max -group_path_count 10 -format end >> $path
+    report_checks -corner $corner -path_delay min -group_path_count 10 -format end >> $path
+  }
+}
+timing_report $build/13_training.before.timing.rpt
+
+# mean clock arrival of the registers that the new unit talks to, which its gates aim at
+set register_sum 0.0
+set register_count 0
+foreach pin [get_pins -quiet -hierarchical u_eq_core.u_s*/CLK] {
+  set name [get_full_name [get_cells -of_objects $pin]]
+  if {![string match u_eq_core.u_sequencer.* $name] && ![string match u_eq_core.u_scalar.* $name]} continue
+  set register_sum [expr {$register_sum + [get_property $pin arrival_max_rise]}]
+  incr register_count
+}
+if {$register_count == 0} { error "no sequencer or scalar unit registers found" }
+set register_arrival [expr {$register_sum / $register_count}]
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set fanout_limit 8
+set log [open $build/13_training.edits.log w]
+
+proc note {text} {
+  global log
+  puts $text
+  puts $log $text
+}
+
+proc is_filler {inst} { string match sg13g2_fill_* [[$inst getMaster] getName] }
+proc is_buffer {inst} { string match sg13g2_buf_* [[$inst getMaster] getName] }
+
+proc pin_of {inst pin} {
+  get_pins [string map {[ \\[ ] \\]} "[$inst getName]/$pin"]
+}
+
+proc distance {a b} {
+  expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
+}
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# start cells, so that any change to them can be reported
+set start_cells {}
+foreach inst [$block getInsts] {
+  dict set start_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] \
+    [$inst getPlacementStatus]]
+}
+set start_nets {}
+foreach net [$block getNets] { dict set start_nets [$net getName] 1 }
+note "start: [dict size $start_cells] cells, [dict size $start_nets] nets"
+
+# incremental routing from here on
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_global_routing_layer_adjustment Metal2-Metal4 0.3
+set_global_routing_layer_adjustment Metal5 0.1
+global_route -start_incremental
+
+# netlist patch
+# Each line adds a cell, joins a pin or puts a gate in front of a changed register. Pins on nets of the
+# start are joined once the cells are placed, to the nearest copy of the net that a buffer tree offers.
+set touched {}
+set new_cells {}
+set anchors {}
+set later {}
+set scan_twins {sg13g2_dfrbp_1 sg13g2_sdfrbp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2}
+
+proc net_of {name} {
+  global block
+  set net [$block findNet $name]
+  if {$net eq "NULL"} { set net [odb::dbNet_create $block $name] }
+  return $net
+}
+
+proc output_mterm {master} {
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getIoType] eq "OUTPUT" && [$mterm getSigType] eq "SIGNAL"} { return [$mterm getName] }
+  }
+  error "no output on [$master getName]"
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  return ""
+}
+
+set patch [open $build/patch.txt]
+while {[gets $patch line] >= 0} {
+  set words [split [string trim $line] " "]
+  switch [lindex $words 0] {
+    cell {
+      lassign $words - name master
+      set twin [dict exists $scan_twins $master]
+      if {$twin} { set master [dict get $scan_twins $master] }
+      set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+      if {$inst eq "NULL"} { error "cell $name of $master could not be made" }
+      lappend new_cells $inst
+      if {$twin} { lappend later [list $inst SCE scan_enable ""] }
+    }
+    pin {
+      lassign $words - name pin kind net
+      set inst [$block findInst $name]
+      switch $kind {
+        new { [$inst findITerm $pin] connect [net_of $net] }
+        base {
+          set root [$block findNet $net]
+          if {$root eq "NULL"} { error "no net $net in the start database" }
+          lappend later [list $inst $pin base $root]
+          set driver [driver_of $root]
+          if {$driver ne "" && [llength [$root getITerms]] <= 2 * $fanout_limit} {
+            dict lappend anchors $name [centre $driver]
+          }
+        }
+        clock - scan_enable { lappend later [list $inst $pin $kind ""] }
+        default { error "unknown pin kind in: $line" }
+      }
+    }
+    insert {
+      lassign $words - register pin gate old_pin
+      set register_inst [$block findInst $register]
+      if {$register_inst eq "NULL"} { error "no register $register in the start database" }
+      set gate_inst [$block findInst $gate]
+      set data [$register_inst findITerm $pin]
+      set old [$data getNet]
+      $data disconnect
+      [$gate_inst findITerm $old_pin] connect $old
+      set out [odb::dbNet_create $block $gate]
+      [$gate_inst findITerm [output_mterm [$gate_inst getMaster]]] connect $out
+      $data connect $out
+      dict set touched [$old getName] 1
+      dict lappend anchors $gate [centre $register_inst]
+      set driver [driver_of $old]
+      if {$driver ne ""} { dict lappend anchors $gate [centre $driver] }
+    }
+    reconnect {
+      lassign $words - register pin kind net
+      set register_inst [$block findInst $register]
+      if {$register_inst eq "NULL"} { error "no register $register in the start database" }
+      set data [$register_inst findITerm $pin]
+      dict set touched [[$data getNet] getName] 1
+      $data disconnect
+      if {$kind ne "new"} { error "$register can only take a new net" }
+      $data connect [net_of $net]
+    }
+    divert {
+      set loads [lassign $words - net_name gate old_pin]
+      set net [$block findNet $net_name]
+      if {$net eq "NULL"} { error "no net $net_name in the start database" }
+      set gate_inst [$block findInst $gate]
+      set out [odb::dbNet_create $block $gate]
+      [$gate_inst findITerm [output_mterm [$gate_inst getMaster]]] connect $out
+      foreach load $loads {
+        set slash [string last / $load]
+        set load_inst [$block findInst [string range $load 0 $slash-1]]
+        set iterm [$load_inst findITerm [string range $load $slash+1 end]]
+        if {[$iterm getNet] ne $net} { error "$load is not on $net_name" }
+        $iterm disconnect
+        $iterm connect $out
+        dict lappend anchors $gate [centre $load_inst]
+      }
+      [$gate_inst findITerm $old_pin] connect $net
+      dict set touched $net_name 1
+      set driver [driver_of $net]
+      if {$driver ne ""} { dict lappend anchors $gate [centre $driver] }
+    }
+    "" {}
+    default { error "unknown patch line: $line" }
+  }
+}
+close $patch
+note "patch: [llength $new_cells] cells"
+
+# every new net needs its driver
+foreach inst $new_cells {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$iterm isInputSignal] && [driver_of $net] eq "" && [llength [$net getBTerms]] == 0} {
+      error "net [$net getName] into [$inst getName]/[[$iterm getMTerm] getName] has no driver"
+    }
+  }
+}
+
+# placement targets
+# Each new cell goes to the mean of the start cells that it reads or feeds and of its new neighbours,
+# found by repeated averaging. Nets of more than twice the fanout limit (reset, scan enable) are left out.
+set position {}
+set all_x 0
+set all_y 0
+set all_count 0
+foreach inst $new_cells {
+  set name [$inst getName]
+  if {![dict exists $anchors $name]} continue
+  foreach point [dict get $anchors $name] {
+    set all_x [expr {$all_x + [lindex $point 0]}]
+    set all_y [expr {$all_y + [lindex $point 1]}]
+    incr all_count
+  }
+}
+if {$all_count == 0} { error "no new cell touches the start netlist" }
+set middle [list [expr {$all_x / $all_count}] [expr {$all_y / $all_count}]]
+
+proc neighbours {inst} {
+  global touched start_nets
+  set found {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [dict exists $start_nets [$net getName]] || [$net getSigType] ne "SIGNAL"} continue
+    if {[llength [$net getITerms]] > 16} continue
+    foreach other [$net getITerms] {
+      if {[$other getInst] ne $inst} { lappend found [[$other getInst] getName] }
+    }
+  }
+  return $found
+}
+
+set neighbour_lists {}
+foreach inst $new_cells {
+  set name [$inst getName]
+  dict set neighbour_lists $name [neighbours $inst]
+  dict set position $name [expr {[dict exists $anchors $name] ? [lindex [dict get $anchors $name] 0] : $middle}]
+}
+for {set round 0} {$round < 40} {incr round} {
+  foreach inst $new_cells {
+    set name [$inst getName]
+    set points [expr {[dict exists $anchors $name] ? [dict get $anchors $name] : {}}]
+    foreach other [dict get $neighbour_lists $name] {
+      if {[dict exists $position $other]} { lappend points [dict get $position $other] }
+    }
+    if {![llength $points]} continue
+    set x 0
+    set y 0
+    foreach point $points {
+      set x [expr {$x + [lindex $point 0]}]
+      set y [expr {$y + [lindex $point 1]}]
+    }
+    dict set position $name [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
+  }
+}
+
+# placement
+# Every start cell stays LOCKED until the outputs are written, so that legalization, repair and antenna
+# repair can only place new cells. The fill cells are taken out and put back at the end; being named by
+# row and site, those of the gaps that no new cell takes come back as they were.
+remove_fillers
+foreach inst [$block getInsts] {
+  if {[dict exists $start_cells [$inst getName]]} { $inst setPlacementStatus LOCKED }
+}
+
+proc place_at {inst point} {
+  $inst setLocation [expr {int([lindex $point 0])}] [expr {int([lindex $point 1])}]
+  $inst setPlacementStatus PLACED
+}
+
+foreach inst $new_cells { place_at $inst [dict get $position [$inst getName]] }
+global_placement -incremental
+detailed_placement
+check_placement -verbose
+set worst_distance 0
+foreach inst $new_cells {
+  set distance [expr {[distance [centre $inst] [dict get $position [$inst getName]]] / 1000.0}]
+  set worst_distance [expr {max($worst_distance, $distance)}]
+}
+note [format "placed %d cells, at most %.1f um from their targets" [llength $new_cells] $worst_distance]
+
+# joins to the start nets
+# A pin on a start net takes the nearest net of that net's buffer tree whose driver has fanout to spare.
+# Loads that find none within reach get a buffer of their own for each eight, fed from the tree.
+proc tree_nets {root} {
+  set found [list $root]
+  set queue [list $root]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [is_buffer $inst]} {
+        set output [$inst findITerm X]
+        if {[$output getNet] ne "NULL"} {
+          lappend found [$output getNet]
+          lappend queue [$output getNet]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+proc load_count {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp"} { incr count }
+  }
+  return [expr {$count + [llength [$net getBTerms]]}]
+}
+
+proc net_place {net} {
+  set driver [driver_of $net]
+  if {$driver ne ""} { return [centre $driver] }
+  set bterm [lindex [$net getBTerms] 0]
+  set pin [lindex [$bterm getBPins] 0]
+  set box [lindex [$pin getBoxes] 0]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+
+proc nearest_spare {candidates point {reach 1e18}} {
+  global fanout_limit
+  set best ""
+  set best_distance $reach
+  foreach net $candidates {
+    if {[load_count $net] >= $fanout_limit} continue
+    set d [distance [net_place $net] $point]
+    if {$d < $best_distance} {
+      set best $net
+      set best_distance $d
+    }
+  }
+  return $best
+}
+
+proc nearest_any {candidates point} {
+  set best ""
+  set best_distance 1e18
+  foreach net $candidates {
+    set d [distance [net_place $net] $point]
+    if {$d < $best_distance} {
+      set best $net
+      set best_distance $d
+    }
+  }
+  return $best
+}
+
+# The macros' clock pins hang on an early branch of their own, which no new load takes.
+proc feeds_macro {net} {
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} { return 1 }
+  }
+  return 0
+}
+
+# A new clock gate takes the tree net with fanout to spare whose arrival, with the gate and its buffer,
+# comes nearest the mean arrival of the sequencer's and the slicer's registers; 0.1 ns weighs as 50 um.
+set gate_latency 0.35
+
+proc timed_tree_net {candidates point} {
+  global fanout_limit gate_latency register_arrival
+  set best ""
+  set best_cost 1e18
+  foreach net $candidates {
+    if {[load_count $net] >= $fanout_limit} continue
+    set driver [driver_of $net]
+    if {$driver eq ""} continue
+    set arrival [get_property [pin_of $driver X] arrival_max_rise]
+    set cost [expr {abs($arrival + $gate_latency - $register_arrival) * 500000 + [distance [net_place $net] $point]}]
+    if {$cost < $best_cost} {
+      set best $net
+      set best_cost $cost
+    }
+  }
+  return $best
+}
+
+set buffer_count 0
+proc add_buffer {master loads prefix} {
+  global block db buffer_count touched new_cells
+  incr buffer_count
+  set name ${prefix}_$buffer_count
+  set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+  set net [odb::dbNet_create $block ${prefix}net_$buffer_count]
+  [$inst findITerm X] connect $net
+  set x 0
+  set y 0
+  foreach iterm $loads {
+    lassign [centre [$iterm getInst]] lx ly
+    set x [expr {$x + $lx}]
+    set y [expr {$y + $ly}]
+    if {[$iterm getNet] ne "NULL"} { $iterm disconnect }
+    $iterm connect $net
+  }
+  place_at $inst [list [expr {$x / [llength $loads]}] [expr {$y / [llength $loads]}]]
+  lappend new_cells $inst
+  return $inst
+}
+
+# groups of at most eight loads, by location
+proc clusters {iterms} {
+  global fanout_limit
+  set sorted [lsort -integer -index 1 [lmap iterm $iterms { list $iterm {*}[centre [$iterm getInst]] }]]
+  set groups {}
+  for {set i 0} {$i < [llength $sorted]} {incr i $fanout_limit} {
+    lappend groups [lmap entry [lrange $sorted $i [expr {$i + $fanout_limit - 1}]] { lindex $entry 0 }]
+  }
+  return $groups
+}
+
+# clock gates of the new registers
+# Each gate stands at the middle of its registers and drives a buffer for each eight of them, as the tree
+# does under every gate of the start.
+set new_gates {}
+foreach inst $new_cells {
+  if {[string match sg13g2_slgcp_* [[$inst getMaster] getName]]} { lappend new_gates $inst }
+}
+foreach gate $new_gates {
+  set gated [[$gate findITerm GCLK] getNet]
+  set sinks [lmap iterm [$gated getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+  set x 0
+  set y 0
+  foreach iterm $sinks {
+    lassign [centre [$iterm getInst]] sx sy
+    set x [expr {$x + $sx}]
+    set y [expr {$y + $sy}]
+  }
+  place_at $gate [list [expr {$x / [llength $sinks]}] [expr {$y / [llength $sinks]}]]
+  foreach group [clusters $sinks] {
+    set buffer [add_buffer sg13g2_buf_4 $group eco_clkbuf]
+    [$buffer findITerm A] connect $gated
+  }
+  note "clock gate [$gate getName]: [llength $sinks] registers"
+}
+
+
+
+set clock_root [[$block findBTerm clk] getNet]
+set scan_root [[$block findBTerm scan_en] getNet]
+set by_root {}
+foreach entry $later {
+  lassign $entry inst pin kind root
+  switch $kind {
+    clock { set root $clock_root }
+    scan_enable { set root $scan_root }
+  }
+  dict lappend by_root [$root getName] [$inst findITerm $pin]
+}
+
+set reach 40000
+dict for {root_name iterms} $by_root {
+  set root [$block findNet $root_name]
+  set candidates [tree_nets $root]
+  set is_clock [expr {$root eq $clock_root}]
+  if {$is_clock} { set candidates [lmap net $candidates { expr {[feeds_macro $net] ? [continue] : $net} }] }
+  set waiting {}
+  foreach iterm $iterms {
+    set inst [$iterm getInst]
+    set gate [string match sg13g2_slgcp_* [[$inst getMaster] getName]]
+    if {$is_clock && !$gate} {
+      lappend waiting $iterm
+      continue
+    }
+    if {$gate} {
+      set net [timed_tree_net $candidates [centre $inst]]
+    } else {
+      set net [nearest_spare $candidates [centre $inst] $reach]
+    }
+    if {$net eq ""} {
+      if {$gate} { error "no clock tree net with fanout to spare for [$inst getName]" }
+      lappend waiting $iterm
+      continue
+    }
+    $iterm connect $net
+    dict set touched [$net getName] 1
+  }
+
+  # Two loads or fewer join the nearest copy even at the fanout limit, and repair buffers it.
+  if {!$is_clock && [llength $waiting] <= 2} {
+    foreach iterm $waiting {
+      set net [nearest_any $candidates [centre [$iterm getInst]]]
+      $iterm connect $net
+      dict set touched [$net getName] 1
+      note "[[$iterm getInst] getName] joins [$net getName] at its fanout limit"
+    }
+    continue
+  }
+  foreach group [clusters $waiting] {
+    set buffer [add_buffer [expr {$is_clock ? "sg13g2_buf_4" : "sg13g2_buf_2"}] $group \
+      [expr {$is_clock ? "eco_clkbuf" : "eco_buf"}]]
+    set net [nearest_spare $candidates [centre $buffer]]
+    if {$net eq ""} {
+      if {$is_clock} { error "no net of the clock tree with fanout to spare" }
+      set net [nearest_any $candidates [centre $buffer]]
+    }
+    [$buffer findITerm A] connect $net
+    dict set touched [$net getName] 1
+    note "buffer [$buffer getName] from [$net getName] for [llength $group] loads of $root_name"
+  }
+}
+
+foreach gate $new_gates {
+  note "clock gate [$gate getName] from [[[$gate findITerm CLK] getNet] getName]"
+}
+
+# scan chains
+# The new flops join the chain whose band holds them, just ahead of its scan_out pin, in order from east
+# to west, as the chain's last leg runs west.
+proc chain_flops {chain} {
+  global block
+  set flops {}
+  set net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+  while {1} {
+    set driver [driver_of $net]
+    while {$driver ne "" && [is_buffer $driver]} { set driver [driver_of [[$driver findITerm A] getNet]] }
+    if {$driver eq "" || ![string match sg13g2_sdfrbp_* [[$driver getMaster] getName]]} break
+    lappend flops $driver
+    set net [[$driver findITerm SCD] getNet]
+  }
+  return $flops
+}
+
+set chains 8
+set bands {}
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set flops [chain_flops $chain]
+  set ys [lsort -integer [lmap flop $flops { lindex [centre $flop] 1 }]]
+  dict set bands $chain [list [llength $flops] [lindex $ys 0] [lindex $ys end] [lindex $flops 0]]
+}
+set joining {}
+foreach inst $new_cells {
+  if {![string match sg13g2_sdfrbp_* [[$inst getMaster] getName]]} continue
+  lassign [centre $inst] x y
+  set best ""
+  set best_distance 1e18
+  dict for {chain band} $bands {
+    lassign $band - low high
+    set d [expr {$y < $low ? $low - $y : ($y > $high ? $y - $high : 0)}]
+    if {$d < $best_distance} {
+      set best $chain
+      set best_distance $d
+    }
+  }
+  dict lappend joining $best [list $inst $x]
+}
+set stitch [open $build/13_training_scan.log w]
+set scan_flops 0
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_sdfrbp_* [[$inst getMaster] getName]]} { incr scan_flops }
+}
+puts $stitch "scan flops: $scan_flops"
+for {set chain 0} {$chain < $chains} {incr chain} {
+  lassign [dict get $bands $chain] length - - last
+  if {[dict exists $joining $chain]} {
+    set order [lmap entry [lsort -integer -decreasing -index 1 [dict get $joining $chain]] { lindex $entry 0 }]
+    set scan_out [$block findBTerm "scan_out\[$chain\]"]
+    set previous [$scan_out getNet]
+    dict set touched [$previous getName] 1
+    foreach flop $order {
+      [$flop findITerm SCD] connect $previous
+      set previous [[$flop findITerm Q] getNet]
+      if {$previous eq "NULL"} {
+        set previous [odb::dbNet_create $block "[$flop getName]_scan"]
+        [$flop findITerm Q] connect $previous
+      }
+    }
+    $scan_out disconnect
+    $scan_out connect $previous
+    incr length [llength $order]
+    set last [lindex $order end]
+    note "chain $chain: [llength $order] new flops appended"
+  }
+  puts $stitch "chain $chain: $length flops, last [$last getName]"
+}
+close $stitch
+
+# legality of the buffers and the moved gates
+detailed_placement
+check_placement -verbose
+
+# start cells against the start
+# Fill cells are counted apart: a fill cell that comes back in another size or place counts as removed.
+proc start_changes {} {
+  global block start_cells
+  set moved {}
+  set resized {}
+  set present 0
+  set fill_present 0
+  set fill_start 0
+  dict for {name entry} $start_cells {
+    if {[string match sg13g2_fill_* [lindex $entry 0]]} { incr fill_start }
+  }
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $start_cells $name]} continue
+    lassign [dict get $start_cells $name] master location orient
+    set same_place [expr {[$inst getLocation] eq $location && [$inst getOrient] eq $orient}]
+    if {[string match sg13g2_fill_* $master]} {
+      if {$same_place && [[$inst getMaster] getName] eq $master} { incr fill_present }
+      continue
+    }
+    incr present
+    if {[[$inst getMaster] getName] ne $master} { lappend resized $name }
+    if {!$same_place} { lappend moved $name }
+  }
+  list $moved $resized [expr {[dict size $start_cells] - $fill_start - $present}] [expr {$fill_start - $fill_present}]
+}
+lassign [start_changes] moved resized removed
+note "after placement: [llength $moved] start cells moved, [llength $resized] resized, $removed removed"
+
+# global routing of the new and touched nets
+foreach name [dict keys $touched] {
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+global_route -end_incremental -congestion_report_file $build/13_training_congestion.rpt
+
+# repair of the new and touched nets
+# Start cells and the nets that the ECO left alone are dont_touch, so repair can only size new cells and
+# add buffers on the nets of the ECO. The margins are those of the global routing stage.
+foreach inst [$block getInsts] {
+  if {[dict exists $start_cells [$inst getName]] && ![is_filler $inst]} { $inst setDoNotTouch 1 }
+}
+set repairable 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  if {[dict exists $start_nets [$net getName]] && ![dict exists $touched [$net getName]]} {
+    $net setDoNotTouch 1
+  } else {
+    incr repairable
+  }
+}
+note "repair on $repairable nets"
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer"
+repair_timing -hold -hold_margin 0.1
+repair_design -slew_margin 20 -cap_margin 20
+
+# repair's buffers into free sites
+set repair_cells {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $start_cells $name] || [lsearch -exact $new_cells $inst] >= 0} continue
+  lappend repair_cells $inst
+}
+set new_cells [concat $new_cells $repair_cells]
+note "repair added [llength $repair_cells] cells"
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $build/13_training_congestion_repair.rpt
+estimate_parasitics -global_routing
+
+# timing on global routes
+set report $build/13_training.global_route.timing.rpt
+report_worst_slack -max > $report
+report_tns -max >> $report
+report_worst_slack -min >> $report
+report_tns -min >> $report
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format summary >> $report
+report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -format summary >> $report
+report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} >> $report
+report_checks -path_delay min -group_path_count 3 >> $report
+
+# detailed routing, antennas as in the repair stage
+detailed_route -output_drc $build/13_training_drc.rpt -verbose 1
+repair_antennas sg13g2_antennanp -ratio_margin 15
+set diodes {}
+foreach inst [$block getInsts] {
+  if {![dict exists $start_cells [$inst getName]] && [lsearch -exact $new_cells $inst] < 0} { lappend diodes $inst }
+}
+set new_cells [concat $new_cells $diodes]
+note "antenna repair added [llength $diodes] cells"
+detailed_placement
+check_placement -verbose
+detailed_route -output_drc $build/13_training_drc.rpt -verbose 1
+check_antennas
+
+# fill
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement -verbose
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $start_cells $name]} { $inst setPlacementStatus [lindex [dict get $start_cells $name] 3] }
+}
+
+# timing on the final wires, each corner extracted as sign-off does
+routed_parasitics
+set report $build/13_training.timing.rpt
+report_worst_slack -max > $report
+report_tns -max >> $report
+report_worst_slack -min >> $report
+report_tns -min >> $report
+foreach corner {slow fast} {
+  report_checks -corner $corner -path_delay max -group_path_count 10 -format end >> $report
+  report_checks -corner $corner -path_delay min -group_path_count 10 -format end >> $report
+}
+report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} >> $report
+report_checks -path_delay min -group_path_count 3 >> $report
+report_design_area >> $report
+set clock_report_stage 13_training
+source flow/clock_report.tcl
+
+# clocks of the new registers
+# Slew at each pin of the new gates' trees, and clock arrival at the new registers against the slicer's
+# and the sequencer's, at the slow corner.
+proc arrivals {pins} {
+  set values [lmap pin $pins { get_property $pin arrival_max_rise }]
+  set values [lsort -real $values]
+  set sum 0.0
+  foreach value $values { set sum [expr {$sum + $value}] }
+  list [llength $values] [lindex $values 0] [expr {$sum / max(1, [llength $values])}] [lindex $values end]
+}
+set clocks [open $build/13_training.new_clocks.rpt w]
+foreach gate $new_gates {
+  set gated [[$gate findITerm GCLK] getNet]
+  set pins [list [pin_of $gate GCLK]]
+  foreach iterm [$gated getITerms] {
+    set buffer [$iterm getInst]
+    if {![is_buffer $buffer]} continue
+    lappend pins [pin_of $buffer X]
+    foreach sink [[[$buffer findITerm X] getNet] getITerms] {
+      if {[$sink isInputSignal]} { lappend pins [pin_of [$sink getInst] [[$sink getMTerm] getName]] }
+    }
+  }
+  set worst 0
+  foreach pin $pins { set worst [expr {max($worst, [get_property $pin slew_max])}] }
+  puts $clocks [format "gate %s from %s: clock slew at most %.3f ns over %d pins" [$gate getName] \
+    [[[$gate findITerm CLK] getNet] getName] $worst [llength $pins]]
+}
+set groups [dict create new {} slicer {} sequencer {}]
+foreach pin [get_pins -hierarchical */CLK] {
+  set cell [get_cells -of_objects $pin]
+  if {![string match *dfrbp* [get_property $cell ref_name]]} continue
+  set name [get_full_name $cell]
+  if {[string match u_eq_core.u_sequencer.u_train_ctrl.* $name] || [lsearch -exact $new_cells [$block findInst $name]] >= 0} {
+    dict lappend groups new $pin
+  } elseif {[regexp {^u_eq_core\.u_scalar\.(symbol_soft|symbol_decision|feedback_q|symbol_valid)} $name]} {
+    dict lappend groups slicer $pin
+  } elseif {[string match u_eq_core.u_sequencer.* $name]} {
+    dict lappend groups sequencer $pin
+  }
+}
+dict for {group pins} $groups {
+  lassign [arrivals $pins] count early mean late
+  puts $clocks [format "%-10s %5d registers, clock arrival %.3f to %.3f ns, mean %.3f ns" $group $count $early $late $mean]
+}
+close $clocks
+
+source flow/check_stage.tcl
+
+# cells of the ECO
+lassign [start_changes] moved resized removed fills_removed
+set added {}
+foreach inst [$block getInsts] {
+  if {![dict exists $start_cells [$inst getName]]} { dict incr added [[$inst getMaster] getName] }
+}
+set fill_added 0
+set logic_added 0
+dict for {master count} $added {
+  if {[string match sg13g2_fill_* $master]} { incr fill_added $count } else { incr logic_added $count }
+}
+note "cells added: $logic_added, and $fill_added fill cells"
+dict for {master count} [lsort -stride 2 -index 0 $added] { note "  $master $count" }
+note "start cells moved: [llength $moved], resized: [llength $resized], removed: $removed; fill cells removed: $fills_removed"
+foreach name [concat $moved $resized] { note "  changed start cell $name" }
+note "nets rerouted: [dict size $touched] start nets, [expr {[llength [$block getNets]] - [dict size $start_nets]}] new"
+close $log
+
+finish_stage 13_training
+write_def $build/final.def
