@@ -28,6 +28,6 @@ read_slang -top $top {*}$sources
 link_design $top
 read_sdc -read_dir /opt/signoff sdc/flow.sdc
 
-synthesize
+synthesize -period 4.5
 write_netlist $out_dir/unit.v
 report_cell_usage
