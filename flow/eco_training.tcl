@@ -390,7 +390,7 @@ proc timed_tree_net {candidates point} {
 }
 
 set buffer_count 0
-proc add_buffer {master loads prefix} {
+proc add_buffer {master loads prefix {point ""}} {
   global block db buffer_count touched new_cells
   incr buffer_count
   set name ${prefix}_$buffer_count
@@ -406,7 +406,8 @@ proc add_buffer {master loads prefix} {
     if {[$iterm getNet] ne "NULL"} { $iterm disconnect }
     $iterm connect $net
   }
-  place_at $inst [list [expr {$x / [llength $loads]}] [expr {$y / [llength $loads]}]]
+  if {$point eq ""} { set point [list [expr {$x / [llength $loads]}] [expr {$y / [llength $loads]}]] }
+  place_at $inst $point
   lappend new_cells $inst
   return $inst
 }
@@ -440,9 +441,18 @@ foreach gate $new_gates {
     set y [expr {$y + $sy}]
   }
   place_at $gate [list [expr {$x / [llength $sinks]}] [expr {$y / [llength $sinks]}]]
+  set leaves {}
   foreach group [clusters $sinks] {
     set buffer [add_buffer sg13g2_buf_4 $group eco_clkbuf]
-    [$buffer findITerm A] connect $gated
+    lappend leaves [$buffer findITerm A]
+  }
+  # Over one leaf, a root buffer beside the gate drives the leaves, as under the gates of the start, so
+  # that the gate itself drives one short net.
+  if {[llength $leaves] > 1} {
+    set root [add_buffer sg13g2_buf_8 $leaves eco_clkbuf [centre $gate]]
+    [$root findITerm A] connect $gated
+  } else {
+    [lindex $leaves 0] connect $gated
   }
   note "clock gate [$gate getName]: [llength $sinks] registers"
 }
@@ -499,14 +509,26 @@ dict for {root_name iterms} $by_root {
     }
     continue
   }
+  # Buffers of the trees (clock, scan enable, reset) stand among their loads. A buffer on a data net
+  # stands at the net's driver, so that the start net gains only a short stub and the buffer drives the
+  # long wire.
+  set tree [expr {$is_clock || [llength $candidates] > 1}]
   foreach group [clusters $waiting] {
-    set buffer [add_buffer [expr {$is_clock ? "sg13g2_buf_4" : "sg13g2_buf_2"}] $group \
-      [expr {$is_clock ? "eco_clkbuf" : "eco_buf"}]]
-    set net [nearest_spare $candidates [centre $buffer]]
+    set x 0
+    set y 0
+    foreach iterm $group {
+      lassign [centre [$iterm getInst]] lx ly
+      set x [expr {$x + $lx}]
+      set y [expr {$y + $ly}]
+    }
+    set middle_point [list [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]]
+    set net [nearest_spare $candidates $middle_point]
     if {$net eq ""} {
       if {$is_clock} { error "no net of the clock tree with fanout to spare" }
-      set net [nearest_any $candidates [centre $buffer]]
+      set net [nearest_any $candidates $middle_point]
     }
+    set buffer [add_buffer sg13g2_buf_4 $group [expr {$is_clock ? "eco_clkbuf" : "eco_buf"}] \
+      [expr {$tree ? "" : [net_place $net]}]]
     [$buffer findITerm A] connect $net
     dict set touched [$net getName] 1
     note "buffer [$buffer getName] from [$net getName] for [llength $group] loads of $root_name"
@@ -591,6 +613,41 @@ close $stitch
 # legality of the buffers and the moved gates
 detailed_placement
 check_placement -verbose
+
+# clock arrival of the new gates
+# With the cells placed, each gate's latency down to its registers is measured on placement estimates,
+# and the gate takes again the tree net that brings its registers nearest the target arrival.
+estimate_parasitics -placement
+set target_sum 0.0
+set target_count 0
+foreach pin [get_pins -quiet -hierarchical u_eq_core.u_s*/CLK] {
+  set name [get_full_name [get_cells -of_objects $pin]]
+  if {![string match u_eq_core.u_sequencer.* $name] && ![string match u_eq_core.u_scalar.* $name]} continue
+  set target_sum [expr {$target_sum + [get_property $pin arrival_max_rise]}]
+  incr target_count
+}
+set register_arrival [expr {$target_sum / $target_count}]
+set clock_candidates [lmap net [tree_nets $clock_root] { expr {[feeds_macro $net] ? [continue] : $net} }]
+foreach gate $new_gates {
+  set feed [[$gate findITerm CLK] getNet]
+  set sink_sum 0.0
+  set sink_count 0
+  foreach net [tree_nets [[$gate findITerm GCLK] getNet]] {
+    foreach sink [$net getITerms] {
+      if {![$sink isInputSignal] || [is_buffer [$sink getInst]]} continue
+      set sink_sum [expr {$sink_sum + [get_property [pin_of [$sink getInst] CLK] arrival_max_rise]}]
+      incr sink_count
+    }
+  }
+  set feed_arrival [get_property [pin_of [driver_of $feed] X] arrival_max_rise]
+  set gate_latency [expr {$sink_sum / $sink_count - $feed_arrival}]
+  [$gate findITerm CLK] disconnect
+  set net [timed_tree_net $clock_candidates [centre $gate]]
+  [$gate findITerm CLK] connect $net
+  dict set touched [$net getName] 1
+  note [format "clock gate %s: latency %.3f ns, from %s to %s, target %.3f ns" [$gate getName] $gate_latency \
+    [$feed getName] [$net getName] $register_arrival]
+}
 
 # start cells against the start
 # Fill cells are counted apart: a fill cell that comes back in another size or place counts as removed.
@@ -729,20 +786,23 @@ proc arrivals {pins} {
 }
 set clocks [open $build/13_training.new_clocks.rpt w]
 foreach gate $new_gates {
-  set gated [[$gate findITerm GCLK] getNet]
   set pins [list [pin_of $gate GCLK]]
-  foreach iterm [$gated getITerms] {
-    set buffer [$iterm getInst]
-    if {![is_buffer $buffer]} continue
-    lappend pins [pin_of $buffer X]
-    foreach sink [[[$buffer findITerm X] getNet] getITerms] {
-      if {[$sink isInputSignal]} { lappend pins [pin_of [$sink getInst] [[$sink getMTerm] getName]] }
+  foreach net [tree_nets [[$gate findITerm GCLK] getNet]] {
+    foreach iterm [$net getITerms] {
+      lappend pins [pin_of [$iterm getInst] [[$iterm getMTerm] getName]]
     }
   }
   set worst 0
-  foreach pin $pins { set worst [expr {max($worst, [get_property $pin slew_max])}] }
-  puts $clocks [format "gate %s from %s: clock slew at most %.3f ns over %d pins" [$gate getName] \
-    [[[$gate findITerm CLK] getNet] getName] $worst [llength $pins]]
+  set worst_pin ""
+  foreach pin $pins {
+    set slew [get_property $pin slew_max]
+    if {$slew > $worst} {
+      set worst $slew
+      set worst_pin [get_full_name $pin]
+    }
+  }
+  puts $clocks [format "gate %s from %s: clock slew at most %.3f ns over %d pins, at %s" [$gate getName] \
+    [[[$gate findITerm CLK] getNet] getName] $worst [llength $pins] $worst_pin]
 }
 set groups [dict create new {} slicer {} sequencer {}]
 foreach pin [get_pins -hierarchical */CLK] {

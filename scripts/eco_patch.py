@@ -112,9 +112,20 @@ def top_of(modules):
     return modules[tops[0]]
 
 
-# Repair resized some start cells, so cells are matched by function and not by drive strength.
+# Repair resized some start cells and swapped like pins, so cells are matched by kind, not by drive
+# strength, and pins of one group (A1 and A2, or A to D of a gate) are taken as one.
 def family(master):
     return re.sub(r"_\d+$", "", master)
+
+
+def pin_class(master, pin):
+    if "mux" in master:
+        return pin
+    return re.sub(r"\d+$", "", pin) if re.match(r"^[A-Z]\d$", pin) else ("X" if re.match(r"^[A-D]$", pin) else pin)
+
+
+def cell_key(master, inputs):
+    return (family(master), tuple(sorted((pin_class(master, pin), net) for pin, net in inputs)))
 
 
 def stem(register):
@@ -156,6 +167,10 @@ class Patch:
         self.resolved = {}
         self.count = 0
         self.matched = 0
+        self.selects = {}
+        self.equivalents = {}
+        self.rare = None
+        self.supports = {}
         self.signatures = None
         self.functions = None
 
@@ -167,8 +182,8 @@ class Patch:
             outputs = [pin for pin in pins if pin in OUTPUTS]
             if len(outputs) != 1 or len(pins[outputs[0]]) != 1:
                 continue
-            key = (family(master), tuple(sorted((pin, self.base_root(nets[0])) for pin, nets in pins.items()
-                                        if pin not in OUTPUTS and nets)))
+            key = cell_key(master, [(pin, self.base_root(nets[0])) for pin, nets in pins.items()
+                                    if pin not in OUTPUTS and nets])
             self.base_index.setdefault(key, pins[outputs[0]][0])
 
         # the full synthesis's registers of the unit, by the name that the unit synthesis gives them
@@ -233,15 +248,21 @@ class Patch:
             sys.exit("register %s has no %s in the routed netlist" % (cell, pin))
         if MACRO.match(master):
             return ("base", self.base.cells[cell][1][pin][0])
-        inputs = {input_pin: self.resolve(nets[0]) for input_pin, nets in pins.items()
-                  if input_pin not in OUTPUTS and nets}
-        if all(kind == "base" for kind, _ in inputs.values()):
-            key = (family(master), tuple(sorted((input_pin, self.base_root(value)) for input_pin, (_, value) in inputs.items())))
-            if key in self.base_index:
-                return ("base", self.base_index[key])
+
+        # A start net of the same function is looked for before anything is made, so that no cell is
+        # copied for a cone that then goes unused.
+        same = self.base_equivalent(net)
+        if same:
+            return ("base", same)
         match = self.functional_match(net)
         if match:
             return match
+        rare = self.rare_equivalent(net)
+        if rare:
+            self.matched += 1
+            return ("base", rare)
+        inputs = {input_pin: self.resolve(nets[0]) for input_pin, nets in pins.items()
+                  if input_pin not in OUTPUTS and nets}
         copy = "eco_cone_" + cell.strip("_")
         self.emit("cell", copy, master)
         for input_pin, (kind, value) in inputs.items():
@@ -249,6 +270,134 @@ class Patch:
         self.emit("pin", copy, pin, "new", copy)
         self.count += 1
         return ("new", copy)
+
+    # a start net that carries the same function, by the signature or by a start cell of the same kind on
+    # the same start nets; nothing is emitted
+    def base_equivalent(self, net, depth=0):
+        if net in self.equivalents:
+            return self.equivalents[net]
+        module = self.parent
+        result = None
+        if net in module.ports and module.ports[net][0] == "input" and net not in ("clk", "scan_en"):
+            result = net
+        elif net in module.driver:
+            cell, pin = module.driver[net]
+            master, pins = module.cells[cell]
+            if cell == self.unit_instance or master in TIES or MACRO.match(master):
+                result = None
+            elif SEQUENTIAL.match(master):
+                result = (self.base.cells.get(cell, (None, {}))[1].get(pin) or [None])[0]
+            elif BUFFERS.match(master):
+                result = self.base_equivalent(pins["A"][0], depth + 1)
+            else:
+                self.functional_match(None)
+                value = self.new_values(net)
+                if value not in (0, FULL) and value in self.signatures:
+                    result = self.signatures[value]
+                elif depth < 12:
+                    inputs = {input_pin: self.base_equivalent(nets[0], depth + 1) for input_pin, nets in pins.items()
+                              if input_pin not in OUTPUTS and nets}
+                    if inputs and all(inputs.values()):
+                        key = cell_key(master, [(input_pin, self.base_root(value)) for input_pin, value in inputs.items()])
+                        result = self.base_index.get(key)
+        self.equivalents[net] = result
+        return result
+
+    # A net that is constant over the random states (a decode of many bits, say) has no signature to go by.
+    # Start nets of the same constant and the same sources are candidates, and the first that a solver
+    # proves equal is taken.
+    def rare_equivalent(self, net):
+        self.functional_match(None)
+        value = self.new_values(net)
+        if value not in (0, FULL):
+            return None
+        support = self.support(self.parent, net)
+        if self.rare is None:
+            self.rare = {}
+            base_values = simulator(self.base, self.functions, {}, "match")
+            for candidate, (cell, _) in self.base.driver.items():
+                master = self.base.cells[cell][0]
+                if SEQUENTIAL.match(master) or MACRO.match(master) or master in TIES or BUFFERS.match(master):
+                    continue
+                constant = base_values(candidate)
+                if constant in (0, FULL):
+                    self.rare.setdefault(constant, []).append(candidate)
+        for candidate in self.rare.get(value, []):
+            if self.support(self.base, candidate) == support and self.proved_equal(net, candidate):
+                return self.base_root(candidate)
+        return None
+
+    def support(self, module, net):
+        key = (id(module), net)
+        if key not in self.supports:
+            found = set()
+            stack, seen = [net], set()
+            while stack:
+                current = stack.pop()
+                if current in seen:
+                    continue
+                seen.add(current)
+                driver = module.driver.get(current)
+                if not driver:
+                    found.add(current)
+                    continue
+                cell, pin = driver
+                master, pins = module.cells[cell]
+                if SEQUENTIAL.match(master) or MACRO.match(master) or cell == getattr(self, "unit_instance", None):
+                    found.add(cell)
+                    continue
+                for input_pin, nets in pins.items():
+                    if input_pin not in OUTPUTS:
+                        stack.extend(nets)
+            self.supports[key] = frozenset(found)
+        return self.supports[key]
+
+    def proved_equal(self, net, candidate):
+        import subprocess
+        import tempfile
+        lines = []
+        declared = set()
+        defined = {}
+
+        def name_of(module, value, tag):
+            if value in ("1'b0", "1'h0"):
+                return "false"
+            if value in ("1'b1", "1'h1"):
+                return "true"
+            driver = module.driver.get(value)
+            if not driver:
+                source = "s_" + re.sub(r"\W", "_", value)
+                inverse = False
+            else:
+                cell, pin = driver
+                master, pins = module.cells[cell]
+                if SEQUENTIAL.match(master) or MACRO.match(master):
+                    source = "s_" + re.sub(r"\W", "_", cell + "/" + ("Q" if pin == "Q_N" else pin))
+                    inverse = pin == "Q_N"
+                elif master in TIES:
+                    return "true" if master == "sg13g2_tiehi" else "false"
+                else:
+                    key = (tag, value)
+                    if key not in defined:
+                        inputs = {input_pin: name_of(module, nets[0], tag) for input_pin, nets in pins.items()
+                                  if input_pin not in OUTPUTS and nets}
+                        expression = eval(self.functions[master][1], {}, {pin_name: Term(text) for pin_name, text in inputs.items()})
+                        defined[key] = "%s_%d" % (tag, len(defined))
+                        lines.append("(define-fun %s () Bool %s)" % (defined[key], expression.text))
+                    return defined[key]
+            if source not in declared:
+                declared.add(source)
+                lines.insert(0, "(declare-const %s Bool)" % source)
+            return "(not %s)" % source if inverse else source
+
+        left = name_of(self.parent, net, "n")
+        right = name_of(self.base, candidate, "b")
+        lines.append("(assert (xor %s %s))" % (left, right))
+        lines.append("(check-sat)")
+        with tempfile.NamedTemporaryFile("w", suffix=".smt2", delete=False) as handle:
+            handle.write("\n".join(lines) + "\n")
+        result = subprocess.run(["z3", "-T:20", "-smt2", handle.name], capture_output=True, text=True).stdout.strip()
+        return result == "unsat"
 
     # a start net with the same function over random states of the shared registers and ports, or its
     # complement through a new inverter; the equivalence check of the result proves the pairing
@@ -264,6 +413,8 @@ class Patch:
                 if value not in (0, FULL):
                     self.signatures.setdefault(value, self.base_root(candidate))
             self.new_values = simulator(self.parent, self.functions, {}, "match")
+        if net is None:
+            return None
         value = self.new_values(net)
         if value in (0, FULL):
             return None
@@ -341,6 +492,21 @@ class Patch:
             sys.exit("insertion at %s takes no old input" % register)
         self.emit("insert", register, "D", gate, old_pin)
 
+    # the unit's select AND an enable register, made once for all groups that use the pair
+    def shared_select(self, select, enable):
+        key = (select, enable)
+        if key not in self.selects:
+            name = "eco_insert_select_%d" % len(self.selects)
+            kind, select_net = self.resolve(self.port_net(select))
+            if enable not in self.base.cells or not self.base.cells[enable][1].get("Q"):
+                sys.exit("no register %s with an output" % enable)
+            self.emit("cell", name, "sg13g2_and2_1")
+            self.emit("pin", name, "A", kind, select_net)
+            self.emit("pin", name, "B", "base", self.base.cells[enable][1]["Q"][0])
+            self.emit("pin", name, "X", "new", name)
+            self.selects[key] = name
+        return self.selects[key]
+
     # a register whose input is a tie today takes the unit's net in its place
     def tie_to(self, register, port):
         old = self.base.cells[register][1]["D"][0]
@@ -359,6 +525,24 @@ class Patch:
         if local not in members:
             sys.exit("no bit %s on the unit" % port)
         return self.unit_pins[name][members.index(local)]
+
+
+# Liberty functions evaluated on these give the solver's text.
+class Term:
+    def __init__(self, text):
+        self.text = text
+
+    def __and__(self, other):
+        return Term("(and %s %s)" % (self.text, other.text))
+
+    def __or__(self, other):
+        return Term("(or %s %s)" % (self.text, other.text))
+
+    def __xor__(self, other):
+        return Term("(xor %s %s)" % (self.text, other.text))
+
+    def __invert__(self):
+        return Term("(not %s)" % self.text)
 
 
 # fan-in of a base net back to registers, ports, macros and ties
@@ -498,21 +682,20 @@ def converge(patch, base, functions, registers, select, value, enable, group_nam
     if others:
         sys.exit("net %s of %s also feeds %s" % (net, group_name, others[:3]))
 
-    # The net reads a constant while its enable register is low; a one marks an inverted copy.
+    # The net reads a constant while its enable register is low; a one marks an inverted copy. Since the
+    # net is already low (or high) while the enable is low, the select can take the select AND the enable,
+    # shared by all groups, and the new value alone, inverted for an inverted copy.
     inverted = held(net) != 0
     name = "eco_insert_" + re.sub(r"[^\w]", "_", group_name)
-    gated = name + "_value"
-    patch.emit("cell", gated, "sg13g2_nand2_1" if inverted else "sg13g2_and2_1")
-    kind, port_net = patch.resolve(patch.port_net(value))
-    patch.emit("pin", gated, "A", kind, port_net)
-    if enable not in base.cells or not base.cells[enable][1].get("Q"):
-        sys.exit("no register %s with an output" % enable)
-    patch.emit("pin", gated, "B", "base", base.cells[enable][1]["Q"][0])
-    patch.emit("pin", gated, "Y" if inverted else "X", "new", gated)
+    kind, value_net = patch.resolve(patch.port_net(value))
+    if inverted:
+        patch.emit("cell", name + "_value", "sg13g2_inv_1")
+        patch.emit("pin", name + "_value", "A", kind, value_net)
+        patch.emit("pin", name + "_value", "Y", "new", name + "_value")
+        kind, value_net = "new", name + "_value"
     patch.emit("cell", name, "sg13g2_mux2_1")
-    kind, select_net = patch.resolve(patch.port_net(select))
-    patch.emit("pin", name, "S", kind, select_net)
-    patch.emit("pin", name, "A1", "new", gated)
+    patch.emit("pin", name, "S", "new", patch.shared_select(select, enable))
+    patch.emit("pin", name, "A1", kind, value_net)
     patch.emit("divert", net, name, "A0", *["%s/%s" % (cell, pin) for cell, pin in loads])
     return net, inverted, len(loads)
 
