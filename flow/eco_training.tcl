@@ -158,8 +158,6 @@ while {[gets $patch line] >= 0} {
       $data connect $out
       dict set touched [$old getName] 1
       dict lappend anchors $gate [centre $register_inst]
-      set driver [driver_of $old]
-      if {$driver ne ""} { dict lappend anchors $gate [centre $driver] }
     }
     reconnect {
       lassign $words - register pin kind net
@@ -248,9 +246,29 @@ foreach inst $new_cells {
   dict set neighbour_lists $name [neighbours $inst]
   dict set position $name [expr {[dict exists $anchors $name] ? [lindex [dict get $anchors $name] 0] : $middle}]
 }
+# A gate in front of a changed register or net stands where the old net ends, at the mean of its start
+# anchors alone, so that the old path keeps its length and only the unit's new value travels.
+proc mean_point {points} {
+  set x 0
+  set y 0
+  foreach point $points {
+    set x [expr {$x + [lindex $point 0]}]
+    set y [expr {$y + [lindex $point 1]}]
+  }
+  list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]
+}
+set pinned {}
+foreach inst $new_cells {
+  set name [$inst getName]
+  if {[string match eco_insert_* $name] && [dict exists $anchors $name]} {
+    dict set position $name [mean_point [dict get $anchors $name]]
+    lappend pinned $inst
+  }
+}
 for {set round 0} {$round < 40} {incr round} {
   foreach inst $new_cells {
     set name [$inst getName]
+    if {[lsearch -exact $pinned $inst] >= 0} continue
     set points [expr {[dict exists $anchors $name] ? [dict get $anchors $name] : {}}]
     foreach other [dict get $neighbour_lists $name] {
       if {[dict exists $position $other]} { lappend points [dict get $position $other] }
@@ -281,7 +299,9 @@ proc place_at {inst point} {
 }
 
 foreach inst $new_cells { place_at $inst [dict get $position [$inst getName]] }
+foreach inst $pinned { $inst setPlacementStatus LOCKED }
 global_placement -incremental
+foreach inst $pinned { $inst setPlacementStatus PLACED }
 detailed_placement
 check_placement -verbose
 set worst_distance 0
@@ -292,8 +312,9 @@ foreach inst $new_cells {
 note [format "placed %d cells, at most %.1f um from their targets" [llength $new_cells] $worst_distance]
 
 # joins to the start nets
-# A pin on a start net takes the nearest net of that net's buffer tree whose driver has fanout to spare.
-# Loads that find none within reach get a buffer of their own for each eight, fed from the tree.
+# A pin on a start net takes the nearest net of that net's buffer tree whose driver has fanout to spare
+# within 120 um. Loads that find none get a buffer of their own for each eight, fed from the tree, so that
+# no start net passes the fanout limit or gains a long wire.
 proc tree_nets {root} {
   set found [list $root]
   set queue [list $root]
@@ -471,7 +492,7 @@ foreach entry $later {
   dict lappend by_root [$root getName] [$inst findITerm $pin]
 }
 
-set reach 40000
+set reach 120000
 dict for {root_name iterms} $by_root {
   set root [$block findNet $root_name]
   set candidates [tree_nets $root]
@@ -499,16 +520,6 @@ dict for {root_name iterms} $by_root {
     dict set touched [$net getName] 1
   }
 
-  # Two loads or fewer join the nearest copy even at the fanout limit, and repair buffers it.
-  if {!$is_clock && [llength $waiting] <= 2} {
-    foreach iterm $waiting {
-      set net [nearest_any $candidates [centre [$iterm getInst]]]
-      $iterm connect $net
-      dict set touched [$net getName] 1
-      note "[[$iterm getInst] getName] joins [$net getName] at its fanout limit"
-    }
-    continue
-  }
   # Buffers of the trees (clock, scan enable, reset) stand among their loads. A buffer on a data net
   # stands at the net's driver, so that the start net gains only a short stub and the buffer drives the
   # long wire.
@@ -734,8 +745,24 @@ report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -forma
 report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} >> $report
 report_checks -path_delay min -group_path_count 3 >> $report
 
-# detailed routing, antennas as in the repair stage
+# detailed routing
 detailed_route -output_drc $build/13_training_drc.rpt -verbose 1
+
+# repair on extracted wires, of the ECO's nets only, with the margins and limits of the repair stage
+set_max_capacitance 0.285 [current_design]
+set_max_transition 2.4 [current_design]
+repair_routed_timing -setup_margin 0.05 -hold_margin 0.065 -extract_args [repair_parasitics_args] \
+  -design_args [list -slew_margin 0 -cap_margin 0] -route_args [list -output_drc $build/13_training_drc.rpt]
+set routed_repair {}
+foreach inst [$block getInsts] {
+  if {![dict exists $start_cells [$inst getName]] && [lsearch -exact $new_cells $inst] < 0 && ![is_filler $inst]} {
+    lappend routed_repair $inst
+  }
+}
+set new_cells [concat $new_cells $routed_repair]
+note "repair on extracted wires added [llength $routed_repair] cells"
+
+# antennas, as in the repair stage
 repair_antennas sg13g2_antennanp -ratio_margin 15
 set diodes {}
 foreach inst [$block getInsts] {

@@ -171,6 +171,10 @@ class Patch:
         self.equivalents = {}
         self.rare = None
         self.supports = {}
+        self.used_outputs = set()
+        self.local_nets = {}
+        self.local_count = 0
+        self.dropped = 0
         self.signatures = None
         self.functions = None
 
@@ -230,6 +234,7 @@ class Patch:
         cell, pin = module.driver[net]
         master, pins = module.cells[cell]
         if cell == self.unit_instance:
+            self.used_outputs.add(self.unit_net(pin, net))
             return ("new", self.unit_net(pin, net))
         if BUFFERS.match(master):
             return self.resolve(pins["A"][0])
@@ -451,9 +456,76 @@ class Patch:
             return self.full_registers.pop(stem(local))
         return self.unit_prefixed(local)
 
+    # the unit's cells that reach a register or an output that the patch uses
+    def live_cells(self):
+        module = self.unit
+        live = set()
+        stack = [nets[0] for local, (master, pins) in module.cells.items() if SEQUENTIAL.match(master)
+                 for pin, nets in pins.items() if pin not in OUTPUTS and nets]
+        stack += [net for port, (direction, members) in module.ports.items() if direction == "output"
+                  for net in members if self.unit_prefixed(net) in self.used_outputs]
+        seen = set()
+        while stack:
+            net = stack.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            driver = module.driver.get(net)
+            if not driver:
+                continue
+            cell = driver[0]
+            if cell in live:
+                continue
+            live.add(cell)
+            for pin, nets in module.cells[cell][1].items():
+                if pin not in OUTPUTS:
+                    stack.extend(nets)
+        for local, (master, _) in module.cells.items():
+            if SEQUENTIAL.match(master):
+                live.add(local)
+        return live
+
+    # A copy of a unit output's cone, back to the unit's registers and inputs, for insertions far from the
+    # unit: a few register outputs then travel in place of the decoded bits.
+    def local_copy(self, net, tag):
+        module = self.unit
+        key = (tag, net)
+        if key in self.local_nets:
+            return self.local_nets[key]
+        driver = module.driver.get(net)
+        port = next((port for port, (direction, members) in module.ports.items()
+                     if direction == "input" and net in members), None)
+        if port is not None:
+            result = self.resolve(self.unit_pins[port][module.ports[port][1].index(net)])
+        elif net in ("1'b0", "1'b1", "1'h0", "1'h1"):
+            result = self.resolve(net)
+        elif not driver:
+            sys.exit("unit net %s has no driver" % net)
+        elif SEQUENTIAL.match(module.cells[driver[0]][0]):
+            result = ("new", self.unit_prefixed(net))
+        elif BUFFERS.match(module.cells[driver[0]][0]):
+            result = self.local_copy(module.cells[driver[0]][1]["A"][0], tag)
+        else:
+            cell, out_pin = driver
+            master, pins = module.cells[cell]
+            name = "%s.%s_%s" % (self.unit_instance, tag, cell.strip("_"))
+            inputs = {pin: self.local_copy(nets[0], tag) for pin, nets in pins.items() if pin not in OUTPUTS and nets}
+            self.emit("cell", name, master)
+            for pin, (kind, value) in inputs.items():
+                self.emit("pin", name, pin, kind, value) if value else self.emit("pin", name, pin, kind)
+            self.emit("pin", name, out_pin, "new", name)
+            self.local_count += 1
+            result = ("new", name)
+        self.local_nets[key] = result
+        return result
+
     def copy_unit(self):
         module = self.unit
+        live = self.live_cells()
+        self.dropped = len(module.cells) - len(live)
         for local, (master, pins) in module.cells.items():
+            if local not in live:
+                continue
             name = self.unit_cell_name(local, master)
             self.emit("cell", name, master)
             for pin, nets in pins.items():
@@ -478,7 +550,7 @@ class Patch:
         if [name for name in left if name not in gates]:
             sys.exit("registers of the full synthesis missing from the unit synthesis: %s" % left[:5])
 
-    def insert(self, register, cell, operands):
+    def insert(self, register, cell, operands, local=""):
         gate = "eco_insert_" + re.sub(r"[^\w]", "_", stem(register))
         self.emit("cell", gate, cell)
         old_pin = None
@@ -486,7 +558,12 @@ class Patch:
             if port == "old":
                 old_pin = pin
                 continue
-            kind, value = self.resolve(self.port_net(port))
+            unit_net = self.port_unit_net(port)
+            if local and port.split("[")[0] == local:
+                kind, value = self.local_copy(unit_net, "near_" + local)
+            else:
+                kind, value = self.resolve(self.port_net(port))
+                self.used_outputs.add(self.unit_prefixed(unit_net))
             self.emit("pin", gate, pin, kind, value)
         if old_pin is None:
             sys.exit("insertion at %s takes no old input" % register)
@@ -514,6 +591,15 @@ class Patch:
             sys.exit("register %s does not take a constant today" % register)
         kind, value = self.resolve(self.port_net(port))
         self.emit("reconnect", register, "D", kind, value)
+
+    def port_unit_net(self, port):
+        match = re.match(r"^(\w+)(?:\[(\d+)\])?$", port)
+        if not match or match.group(1) not in self.unit.ports:
+            sys.exit("no port %s on the unit" % port)
+        local = "%s[%s]" % match.groups() if match.group(2) is not None else match.group(1)
+        if local not in self.unit.ports[match.group(1)][1]:
+            sys.exit("no bit %s on the unit" % port)
+        return local
 
     def port_net(self, port):
         match = re.match(r"^(\w+)(?:\[(\d+)\])?$", port)
@@ -755,13 +841,14 @@ def main(unit_path, full_path, base_path, changed_path, insertions_path, unit_in
             print("FAULT " + failure)
         sys.exit("%d faults between the changed cones and the insertions" % len(failures))
 
-    patch.copy_unit()
     groups = {}
     for register, entry, indices in inserts:
         words = entry["words"]
         if entry["kind"] == "gate":
-            cell, pins = words[0], [word.split("=", 1) for word in words[1:]]
-            patch.insert(register, cell, [(pin, fill(port, indices)) for pin, port in pins])
+            local = [word.split("=", 1)[1] for word in words[1:] if word.startswith("near=")]
+            cell = words[0]
+            pins = [word.split("=", 1) for word in words[1:] if not word.startswith("near=")]
+            patch.insert(register, cell, [(pin, fill(port, indices)) for pin, port in pins], local[0] if local else "")
         elif entry["kind"] == "tie":
             patch.tie_to(register, fill(words[0], indices))
         elif entry["kind"] == "converge":
@@ -783,12 +870,14 @@ def main(unit_path, full_path, base_path, changed_path, insertions_path, unit_in
         print("insertion on %s for %d registers of %s, %s, %d loads" % (net, len(registers), pattern.replace("*", "N"),
               "inverted" if inverted else "as is", loads))
 
+    patch.copy_unit()
     with open(out_path, "w") as out:
         for line in patch.lines:
             out.write(line + "\n")
     cells = sum(1 for line in patch.lines if line.startswith("cell "))
-    print("patch: %d cells, %d of them copied from the cones outside the unit, %d nets found by function, "
-          "%d insertions, %d new registers" % (cells, patch.count, patch.matched, len(inserts), len(added)))
+    print("patch: %d cells, %d of them copied from the cones outside the unit, %d copied near insertions, "
+          "%d of the unit's left out as unused, %d nets found by function, %d insertions, %d new registers"
+          % (cells, patch.count, patch.local_count, patch.dropped, patch.matched, len(inserts), len(added)))
 
 
 if __name__ == "__main__":
