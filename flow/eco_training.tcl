@@ -27,6 +27,7 @@ proc timing_report {path} {
   }
 }
 timing_report $build/13_training.before.timing.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $build/13_training.before.timing.rpt
 
 # mean clock arrival of the registers that the new unit talks to, which its gates aim at
 set register_sum 0.0
@@ -352,12 +353,21 @@ proc net_place {net} {
 }
 
 
-proc nearest_spare {candidates point {reach 1e18}} {
+# Room for a new load: fanout under the limit and capacitance, by the start's extraction, under 0.22 pF
+# for a data net, which leaves 60 fF below the repair stage's 0.285 pF for a stub of up to 120 um, and
+# under 0.25 pF for a clock net, whose gate stands beside it. A clock tree net of the start carried 0.284 pF.
+proc has_room {net {limit 0.22}} {
   global fanout_limit
+  if {[load_count $net] >= $fanout_limit} { return 0 }
+  set sta_net [get_nets -quiet [string map {[ \\[ ] \\]} [$net getName]]]
+  expr {$sta_net eq "" || [get_property $sta_net capacitance] < $limit}
+}
+
+proc nearest_spare {candidates point {reach 1e18}} {
   set best ""
   set best_distance $reach
   foreach net $candidates {
-    if {[load_count $net] >= $fanout_limit} continue
+    if {![has_room $net]} continue
     set d [distance [net_place $net] $point]
     if {$d < $best_distance} {
       set best $net
@@ -397,7 +407,7 @@ proc timed_tree_net {candidates point} {
   set best ""
   set best_cost 1e18
   foreach net $candidates {
-    if {[load_count $net] >= $fanout_limit} continue
+    if {![has_room $net 0.25]} continue
     set driver [driver_of $net]
     if {$driver eq ""} continue
     set arrival [get_property [pin_of $driver X] arrival_max_rise]
@@ -464,7 +474,7 @@ foreach gate $new_gates {
   place_at $gate [list [expr {$x / [llength $sinks]}] [expr {$y / [llength $sinks]}]]
   set leaves {}
   foreach group [clusters $sinks] {
-    set buffer [add_buffer sg13g2_buf_4 $group eco_clkbuf]
+    set buffer [add_buffer sg13g2_buf_8 $group eco_clkbuf]
     lappend leaves [$buffer findITerm A]
   }
   # Over one leaf, a root buffer beside the gate drives the leaves, as under the gates of the start, so
@@ -501,7 +511,7 @@ dict for {root_name iterms} $by_root {
   set waiting {}
   foreach iterm $iterms {
     set inst [$iterm getInst]
-    set gate [string match sg13g2_slgcp_* [[$inst getMaster] getName]]
+    set gate [expr {$is_clock && [string match sg13g2_slgcp_* [[$inst getMaster] getName]]}]
     if {$is_clock && !$gate} {
       lappend waiting $iterm
       continue
@@ -751,7 +761,9 @@ detailed_route -output_drc $build/13_training_drc.rpt -verbose 1
 # repair on extracted wires, of the ECO's nets only, with the margins and limits of the repair stage
 set_max_capacitance 0.285 [current_design]
 set_max_transition 2.4 [current_design]
-repair_routed_timing -setup_margin 0.05 -hold_margin 0.065 -extract_args [repair_parasitics_args] \
+# The margins are the repair stage's, but for setup: on this database the repair's own extraction read
+# the ECO's worst path 0.12 ns above the report's per-corner extraction.
+repair_routed_timing -setup_margin 0.15 -hold_margin 0.065 -extract_args [repair_parasitics_args] \
   -design_args [list -slew_margin 0 -cap_margin 0] -route_args [list -output_drc $build/13_training_drc.rpt]
 set routed_repair {}
 foreach inst [$block getInsts] {
@@ -776,6 +788,43 @@ detailed_route -output_drc $build/13_training_drc.rpt -verbose 1
 check_antennas
 
 # fill
+# Each fill cell of the start that no new cell overlaps comes back under its own name, size and place;
+# the fill command then closes the gaps that are left.
+set occupied {}
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  dict lappend occupied [$box yMin] [list [$box xMin] [$box xMax]]
+}
+dict for {y spans} $occupied { dict set occupied $y [lsort -integer -index 0 $spans] }
+
+proc overlaps {spans x0 x1} {
+  set low 0
+  set high [expr {[llength $spans] - 1}]
+  while {$low <= $high} {
+    set middle [expr {($low + $high) / 2}]
+    if {[lindex $spans $middle 0] < $x1} { set low [expr {$middle + 1}] } else { set high [expr {$middle - 1}] }
+  }
+  for {set i [expr {$low - 1}]} {$i >= 0 && $i >= $low - 64} {incr i -1} {
+    if {[lindex $spans $i 1] > $x0} { return 1 }
+  }
+  return 0
+}
+
+set restored 0
+dict for {name entry} $start_cells {
+  lassign $entry master location orient status
+  if {![string match sg13g2_fill_* $master]} continue
+  set fill_master [$db findMaster $master]
+  lassign $location x y
+  set x1 [expr {$x + [$fill_master getWidth]}]
+  if {[dict exists $occupied $y] && [overlaps [dict get $occupied $y] $x $x1]} continue
+  set inst [odb::dbInst_create $block $fill_master $name]
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  $inst setPlacementStatus $status
+  incr restored
+}
+note "fill cells of the start put back: $restored"
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement -verbose
@@ -798,6 +847,7 @@ foreach corner {slow fast} {
 report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} >> $report
 report_checks -path_delay min -group_path_count 3 >> $report
 report_design_area >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 set clock_report_stage 13_training
 source flow/clock_report.tcl
 
