@@ -23,3 +23,6 @@ synthesize_unit = gatesyn tools/eco_unit_synth.tcl $(1) $(2) $(3) $(4) > $(3)/sy
 
 # register-level comparison of two syntheses: $(call compare_netlists,base,new,work,changed)
 compare_netlists = tools/eco_compare.sh $(1) $(2) $(3) $(4) > $(3).log 2>&1 && tail -1 $(3).log
+
+# a layout stage of the ECO against a synthesis, register by register: $(call equivalence_eco,flow_dir,stage,synth,work)
+equivalence_eco = tools/eco_equiv.sh $(1) $(2) $(3) $(4)
