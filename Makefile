@@ -13,7 +13,7 @@ SIGNOFF := signoff run signoff/$(TOP).toml -j 8 -D flow_dir=$(FLOW_DIR)
 HANDOFF_DIR := build/handoff
 
 .DELETE_ON_ERROR:
-.PHONY: eco-sources eco-synth eco-compare eco-training synth floorplan place cts global-route route eco gds equiv check-floorplan mode-timing picture routed-picture \
+.PHONY: eco-sources eco-synth eco-compare eco-training eco-picture eco-equiv synth floorplan place cts global-route route eco gds equiv check-floorplan mode-timing picture routed-picture \
   signoff signoff-early signoff-quick handoff ci clean correlate cell-power paced-power scan-sim reset-sim mbist-sim utilization ir-report ir-analysis \
   ir-table own-checks own-checks-faults
 
@@ -228,6 +228,23 @@ $(ECO_FLOW)/gds.stamp: $(ECO_FLOW)/final.def $(ECO_FLOW)/13_training.stamp flow/
 
 $(ECO_FLOW)/final.gds: $(ECO_FLOW)/gds.stamp
 	FLOW_DIR=$(ECO_FLOW) $(PYTHON_EXE) flow/merge_gds.py > $(ECO_FLOW)/merge_gds.log 2>&1
+
+# the ECO's routed netlist against the full synthesis of the patched RTL
+eco-equiv: $(ECO_FLOW)/final.def
+	$(call equivalence_eco,$(ECO_FLOW),13_training,$(ECO_DIR)/synth.v,$(ECO_DIR)/equiv)
+
+# the ECO's region before and after, the new cells highlighted: make eco-picture
+ECO_PICTURE_AREA := 1100 100 3800 700
+
+eco-picture: $(ECO_FLOW)/final.def
+	for side in before after cells; do \
+	  def=$(ECO_FLOW)/final.def; [ $$side = before ] && def=$(FLOW_DIR)/final.def; \
+	  only=; [ $$side = cells ] && only=PICTURE_ONLY=1; \
+	  env $$only PICTURE_DEF=$$def PICTURE_PNG=$(ECO_FLOW)/training_$$side.png PICTURE_CELLS=$(ECO_FLOW)/13_training.cells \
+	    PICTURE_AREA="$(ECO_PICTURE_AREA)" QT_QPA_PLATFORM=offscreen $(picture_tool) flow/eco_picture.tcl \
+	    > $(ECO_FLOW)/picture_$$side.log 2>&1 || exit 1; \
+	  convert $(ECO_FLOW)/training_$$side.png -resize 1600x -colors 64 runs/eco_training_$$side.png || exit 1; \
+	done
 
 # checks of the placed design
 equiv: $(FLOW_DIR)/8_detail_place.odb

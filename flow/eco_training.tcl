@@ -15,8 +15,6 @@ foreach corner {slow fast} {
   read_spef -corner $corner $start_dir/parasitics.$corner.spef
 }
 proc timing_report {path} {
-  set report [open $path w]
-  close $report
   report_worst_slack -max > $path
   report_tns -max >> $path
   report_worst_slack -min >> $path
@@ -61,6 +59,16 @@ proc pin_of {inst pin} {
 
 proc distance {a b} {
   expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
+}
+
+proc mean_point {points} {
+  set x 0
+  set y 0
+  foreach point $points {
+    set x [expr {$x + [lindex $point 0]}]
+    set y [expr {$y + [lindex $point 1]}]
+  }
+  list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]
 }
 
 proc centre {inst} {
@@ -212,20 +220,9 @@ foreach inst $new_cells {
 # Each new cell goes to the mean of the start cells that it reads or feeds and of its new neighbours,
 # found by repeated averaging. Nets of more than twice the fanout limit (reset, scan enable) are left out.
 set position {}
-set all_x 0
-set all_y 0
-set all_count 0
-foreach inst $new_cells {
-  set name [$inst getName]
-  if {![dict exists $anchors $name]} continue
-  foreach point [dict get $anchors $name] {
-    set all_x [expr {$all_x + [lindex $point 0]}]
-    set all_y [expr {$all_y + [lindex $point 1]}]
-    incr all_count
-  }
-}
-if {$all_count == 0} { error "no new cell touches the start netlist" }
-set middle [list [expr {$all_x / $all_count}] [expr {$all_y / $all_count}]]
+set all_points [concat {*}[dict values $anchors]]
+if {![llength $all_points]} { error "no new cell touches the start netlist" }
+set middle [mean_point $all_points]
 
 proc neighbours {inst} {
   global touched start_nets
@@ -247,17 +244,9 @@ foreach inst $new_cells {
   dict set neighbour_lists $name [neighbours $inst]
   dict set position $name [expr {[dict exists $anchors $name] ? [lindex [dict get $anchors $name] 0] : $middle}]
 }
+
 # A gate in front of a changed register or net stands where the old net ends, at the mean of its start
 # anchors alone, so that the old path keeps its length and only the unit's new value travels.
-proc mean_point {points} {
-  set x 0
-  set y 0
-  foreach point $points {
-    set x [expr {$x + [lindex $point 0]}]
-    set y [expr {$y + [lindex $point 1]}]
-  }
-  list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]
-}
 set pinned {}
 foreach inst $new_cells {
   set name [$inst getName]
@@ -274,14 +263,7 @@ for {set round 0} {$round < 40} {incr round} {
     foreach other [dict get $neighbour_lists $name] {
       if {[dict exists $position $other]} { lappend points [dict get $position $other] }
     }
-    if {![llength $points]} continue
-    set x 0
-    set y 0
-    foreach point $points {
-      set x [expr {$x + [lindex $point 0]}]
-      set y [expr {$y + [lindex $point 1]}]
-    }
-    dict set position $name [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
+    if {[llength $points]} { dict set position $name [mean_point $points] }
   }
 }
 
@@ -428,16 +410,11 @@ proc add_buffer {master loads prefix {point ""}} {
   set inst [odb::dbInst_create $block [$db findMaster $master] $name]
   set net [odb::dbNet_create $block ${prefix}net_$buffer_count]
   [$inst findITerm X] connect $net
-  set x 0
-  set y 0
+  if {$point eq ""} { set point [mean_point [lmap iterm $loads { centre [$iterm getInst] }]] }
   foreach iterm $loads {
-    lassign [centre [$iterm getInst]] lx ly
-    set x [expr {$x + $lx}]
-    set y [expr {$y + $ly}]
     if {[$iterm getNet] ne "NULL"} { $iterm disconnect }
     $iterm connect $net
   }
-  if {$point eq ""} { set point [list [expr {$x / [llength $loads]}] [expr {$y / [llength $loads]}]] }
   place_at $inst $point
   lappend new_cells $inst
   return $inst
@@ -464,14 +441,7 @@ foreach inst $new_cells {
 foreach gate $new_gates {
   set gated [[$gate findITerm GCLK] getNet]
   set sinks [lmap iterm [$gated getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
-  set x 0
-  set y 0
-  foreach iterm $sinks {
-    lassign [centre [$iterm getInst]] sx sy
-    set x [expr {$x + $sx}]
-    set y [expr {$y + $sy}]
-  }
-  place_at $gate [list [expr {$x / [llength $sinks]}] [expr {$y / [llength $sinks]}]]
+  place_at $gate [mean_point [lmap iterm $sinks { centre [$iterm getInst] }]]
   set leaves {}
   foreach group [clusters $sinks] {
     set buffer [add_buffer sg13g2_buf_8 $group eco_clkbuf]
@@ -535,14 +505,7 @@ dict for {root_name iterms} $by_root {
   # long wire.
   set tree [expr {$is_clock || [llength $candidates] > 1}]
   foreach group [clusters $waiting] {
-    set x 0
-    set y 0
-    foreach iterm $group {
-      lassign [centre [$iterm getInst]] lx ly
-      set x [expr {$x + $lx}]
-      set y [expr {$y + $ly}]
-    }
-    set middle_point [list [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]]
+    set middle_point [mean_point [lmap iterm $group { centre [$iterm getInst] }]]
     set net [nearest_spare $candidates $middle_point]
     if {$net eq ""} {
       if {$is_clock} { error "no net of the clock tree with fanout to spare" }
@@ -563,13 +526,16 @@ foreach gate $new_gates {
 # scan chains
 # The new flops join the chain whose band holds them, just ahead of its scan_out pin, in order from east
 # to west, as the chain's last leg runs west.
+# Repair left buffers, hold delay cells and inverter pairs on the scan path between some flops.
 proc chain_flops {chain} {
   global block
   set flops {}
   set net [[$block findBTerm "scan_out\[$chain\]"] getNet]
   while {1} {
     set driver [driver_of $net]
-    while {$driver ne "" && [is_buffer $driver]} { set driver [driver_of [[$driver findITerm A] getNet]] }
+    while {$driver ne "" && [regexp {^sg13g2_(buf|dlygate\w*|inv)_\d+$} [[$driver getMaster] getName]]} {
+      set driver [driver_of [[$driver findITerm A] getNet]]
+    }
     if {$driver eq "" || ![string match sg13g2_sdfrbp_* [[$driver getMaster] getName]]} break
     lappend flops $driver
     set net [[$driver findITerm SCD] getNet]
@@ -710,14 +676,21 @@ global_route -end_incremental -congestion_report_file $build/13_training_congest
 # repair of the new and touched nets
 # Start cells and the nets that the ECO left alone are dont_touch, so repair can only size new cells and
 # add buffers on the nets of the ECO. The margins are those of the global routing stage.
+set held {}
 foreach inst [$block getInsts] {
-  if {[dict exists $start_cells [$inst getName]] && ![is_filler $inst]} { $inst setDoNotTouch 1 }
+  if {[dict exists $start_cells [$inst getName]] && ![is_filler $inst] && ![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    lappend held $inst
+  }
 }
 set repairable 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
   if {[dict exists $start_nets [$net getName]] && ![dict exists $touched [$net getName]]} {
-    $net setDoNotTouch 1
+    if {![$net isDoNotTouch]} {
+      $net setDoNotTouch 1
+      lappend held $net
+    }
   } else {
     incr repairable
   }
@@ -773,6 +746,9 @@ foreach inst [$block getInsts] {
 }
 set new_cells [concat $new_cells $routed_repair]
 note "repair on extracted wires added [llength $routed_repair] cells"
+
+# the hold on start cells and nets ends with repair
+foreach object $held { $object setDoNotTouch 0 }
 
 # antennas, as in the repair stage
 repair_antennas sg13g2_antennanp -ratio_margin 15
@@ -836,14 +812,7 @@ foreach inst [$block getInsts] {
 # timing on the final wires, each corner extracted as sign-off does
 routed_parasitics
 set report $build/13_training.timing.rpt
-report_worst_slack -max > $report
-report_tns -max >> $report
-report_worst_slack -min >> $report
-report_tns -min >> $report
-foreach corner {slow fast} {
-  report_checks -corner $corner -path_delay max -group_path_count 10 -format end >> $report
-  report_checks -corner $corner -path_delay min -group_path_count 10 -format end >> $report
-}
+timing_report $report
 report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} >> $report
 report_checks -path_delay min -group_path_count 3 >> $report
 report_design_area >> $report
@@ -908,6 +877,11 @@ set added {}
 foreach inst [$block getInsts] {
   if {![dict exists $start_cells [$inst getName]]} { dict incr added [[$inst getMaster] getName] }
 }
+set cells_list [open $build/13_training.cells w]
+foreach inst [$block getInsts] {
+  if {![dict exists $start_cells [$inst getName]] && ![is_filler $inst]} { puts $cells_list [$inst getName] }
+}
+close $cells_list
 set fill_added 0
 set logic_added 0
 dict for {master count} $added {
