@@ -8,7 +8,7 @@ import sys
 
 INSTANCE = re.compile(r"^(\s+)(\w+)(\s+)(\\\S+\s|[A-Za-z_][\w$]*)(\s*\()(.*?)(\);)", re.M | re.S)
 PIN = re.compile(r"\.(\w+)\(\s*(.*?)\s*\)\s*(?:,|$)", re.S)
-ROUNDS = 12
+ROUNDS = 40
 
 
 def sequential_cells(liberty_paths):
@@ -126,6 +126,9 @@ def main(base_path, new_path, work, out_path, liberty_paths):
         changed.add("register %s removed" % name)
 
     top = re.search(r"module\s+(\w+)", texts["base"]).group(1)
+    # A sweep (search: points) lists many differing points with their witnesses at once; a full run then
+    # proves the rest or names what the sweeps missed. A full run alone may stop at its first difference.
+    sweep = True
     for round_ in range(ROUNDS):
         for side in ("base", "new"):
             os.makedirs(os.path.join(work, side), exist_ok=True)
@@ -140,6 +143,8 @@ def main(base_path, new_path, work, out_path, liberty_paths):
             job.write("clock: ['clk']\n")
             job.write("constants: {scan_en: 0}\n")
             job.write("control_rule: off\n")
+            if sweep:
+                job.write("search: points\n")
             job.write("threads: 4\n")
             job.write("max_reported_differences: 100000\n")
             job.write("budget_wall_s: 1800\n")
@@ -153,14 +158,24 @@ def main(base_path, new_path, work, out_path, liberty_paths):
         if not os.path.exists(report):
             sys.exit("round %d: eqcheck ended with %d and no report, see %s" % (round_, status, log))
         result = json.load(open(report))
-        differences = (result.get("comparison") or {}).get("differences") or []
-        print("round %d: exit %d, %s, %d points differ" % (round_, status, result.get("verdict"), len(differences)))
+        if sweep:
+            points = [entry["candidate"] for entry in (result.get("diagnosis") or {}).get("failing", [])]
+        else:
+            points = [entry["candidate"] for entry in (result.get("comparison") or {}).get("differences") or []]
+        print("round %d (%s): exit %d, %s, %d points differ" % (round_, "sweep" if sweep else "full", status,
+                                                              result.get("verdict"), len(points)))
         if status == 0:
+            if sweep:
+                sweep = False
+                continue
             break
-        if status != 1 or not differences:
+        if not points:
+            if sweep and status == 2:
+                sweep = False
+                continue
             sys.exit("round %d: no finished comparison (%s), see %s" % (round_, result.get("why"), log))
-        for difference in differences:
-            point = difference["candidate"]
+        sweep = True
+        for point in points:
             name, _, kind = point.rpartition(":")
             if not name or name.startswith("eco_spare"):
                 sys.exit("unexpected compare point %s" % point)
