@@ -93,6 +93,8 @@ signoff8 ``e19e8fd``, clock gating    1     detailed place 0.17       0.00     -
 signoff8 ``e19e8fd``, clock gating    1     clock tree     0.20       0.00     0.10      not kept   not run 2,504,816
 signoff8 ``e19e8fd``, clock gating    1     global route   0.18       0.00     0.10      136        not run 2,533,271
 signoff8 ``e19e8fd``, clock gating    1     repair stage   0.23 [#]_  0.00     0.08      136        0       2,585,345
+eco12a   training ECO on release 1.1  1     global route   0.35       0.00     0.09      208        not run 2,600,493
+eco12a   training ECO on release 1.1  1     ECO stage      0.05       0.00     0.08      208        0       2,600,493
 ======== ============================ ===== ============== ========== ======== ========= ========== ======= ==============
 
 .. [#] Tracks over the capacity left after a 0.3 adjustment on Metal2 to Metal5, on 748 gcell edges,
@@ -162,6 +164,9 @@ Records
 * *IR drop of the frozen one-lane layout*: the macro supply pins off the grid, the hot spots of
   signoff5 and irgrid1 with the drop maps of both rails, irgrid1's timing, and the drop on the signed
   layout (signoff6) beside sign-off's.
+* *Training mode as an ECO on release 1.1*: eco12a, release 1.2's training mode inserted into
+  release 1.1's routed database, its cells, timing and clocks before and after, and each step that
+  failed on the way.
 * *Closing the layout after the RTL changes*: m1 to m11, from the restoring rescue and the S5 fix to
   setup met at sign-off, and the memory BIST drain fix, with the cause and fix of each step.
 
