@@ -526,6 +526,7 @@ foreach gate $new_gates {
 # scan chains
 # The new flops join the chain whose band holds them, just ahead of its scan_out pin, in order from east
 # to west, as the chain's last leg runs west.
+
 # Repair left buffers, hold delay cells and inverter pairs on the scan path between some flops.
 proc chain_flops {chain} {
   global block
@@ -643,7 +644,7 @@ proc start_changes {} {
   set moved {}
   set resized {}
   set present 0
-  set fill_present 0
+  set fills_kept {}
   set fill_start 0
   dict for {name entry} $start_cells {
     if {[string match sg13g2_fill_* [lindex $entry 0]]} { incr fill_start }
@@ -654,14 +655,18 @@ proc start_changes {} {
     lassign [dict get $start_cells $name] master location orient
     set same_place [expr {[$inst getLocation] eq $location && [$inst getOrient] eq $orient}]
     if {[string match sg13g2_fill_* $master]} {
-      if {$same_place && [[$inst getMaster] getName] eq $master} { incr fill_present }
+      if {$same_place && [[$inst getMaster] getName] eq $master} { dict set fills_kept $name 1 }
       continue
     }
     incr present
     if {[[$inst getMaster] getName] ne $master} { lappend resized $name }
     if {!$same_place} { lappend moved $name }
   }
-  list $moved $resized [expr {[dict size $start_cells] - $fill_start - $present}] [expr {$fill_start - $fill_present}]
+  set fills_removed {}
+  dict for {name entry} $start_cells {
+    if {[string match sg13g2_fill_* [lindex $entry 0]] && ![dict exists $fills_kept $name]} { lappend fills_removed $name }
+  }
+  list $moved $resized [expr {[dict size $start_cells] - $fill_start - $present}] $fills_removed
 }
 lassign [start_changes] moved resized removed
 note "after placement: [llength $moved] start cells moved, [llength $resized] resized, $removed removed"
@@ -889,7 +894,12 @@ dict for {master count} $added {
 }
 note "cells added: $logic_added, and $fill_added fill cells"
 dict for {master count} [lsort -stride 2 -index 0 $added] { note "  $master $count" }
-note "start cells moved: [llength $moved], resized: [llength $resized], removed: $removed; fill cells removed: $fills_removed"
+note "start cells moved: [llength $moved], resized: [llength $resized], removed: $removed; fill cells removed: [llength $fills_removed]"
+
+# the start's fill cells that are gone or came back in another size, for the frozen check's exception
+set fills_list [open $build/13_training.fills_removed w]
+foreach name $fills_removed { puts $fills_list $name }
+close $fills_list
 foreach name [concat $moved $resized] { note "  changed start cell $name" }
 note "nets rerouted: [dict size $touched] start nets, [expr {[llength [$block getNets]] - [dict size $start_nets]}] new"
 close $log

@@ -59,7 +59,8 @@ unit's registers, and drives a root buffer and leaf buffers of at most eight reg
 new scan flops join the chains of their bands ahead of ``scan_out``. Routing is incremental, repair on
 global routes and on extracted wires works on the ECO's nets only with every start cell and untouched
 net held ``dont_touch``, and the start's fill cells come back under their own names wherever no new
-cell stands.
+cell stands. The names of the start's fill cells that are gone or came back in another size are in
+``13_training.fills_removed``, for the exception of the frozen check.
 
 Results
 =======
@@ -132,6 +133,12 @@ Check                                          Result
 ``STITCH_LOG=13_training_scan.log``            1,445 to 1,462 flops
 ``make gds`` as ``flow/merge_gds.py``          ``final.gds`` written
 ``make -n gds`` for release 1.1                nothing to be done
+the patch with the ``status_beat`` entry       fails: 30 changed registers with no insertion
+taken out of the insertions
+the patch with an extra entry for              fails: the insertion has no changed register
+``control_register``
+the comparison with one ``status_beat`` OR     lists ``status_beat[3]`` as a changed cone, so
+turned into an AND in the routed netlist       ``make eco-equiv`` would fail
 ============================================== ================================================
 
 Not run: the ECO's whole sign-off (``signoff/sahand_eq_eco.toml`` is the integrator's), DRC and LVS on
@@ -141,13 +148,14 @@ and IR drop.
 What failed on the way
 ======================
 
-* eqcheck stops on registers that only one side holds (``unmatched-registers``), and a run that finds
+* The equivalence checker stops on registers that only one side holds, and a run that finds
   differences may list only the first: on the same inputs one build's first run listed 216 points and
   the next build's a single one, so its twelve rounds ended without a verdict. Stand-ins for unpaired
   registers, sweeps that collect the differing points, and rounds that cut every point found give the
   complete list (17 rounds).
-* With the unit synthesized under ``set_keep_hierarchy -ports`` its reference error was a chain of
-  about 30 gates and the routed ECO missed setup by 5.24 ns; in place it missed by 2.97 ns. Built for
+* With the unit synthesized once as a module of its own, without the timing of its place, its
+  reference error was a chain of about 30 gates and the routed ECO missed setup by 5.24 ns; built in
+  place it missed by 2.97 ns. Built for
   4.5 ns the unit takes 613 cells against 586, and the ECO met timing; at 4.0 ns and at the SDC's
   period it missed again (-0.68 and -1.60 ns) with 1,272 and 1,505 cells added.
 * Copying the cones that the unit needs cost 166 cells at first. Matching by value removed most of
@@ -161,8 +169,8 @@ What failed on the way
 * ``repair_antennas`` moved start cells while they were PLACED; they now stay LOCKED to the end.
 * Adding a gate to a clock tree net of 0.284 pF and stubs to full data nets pushed them over the
   repair stage's 0.285 pF; new loads now go only to nets under 0.22 pF (0.25 pF for clock nets).
-* The ``dont_touch`` held during repair was written into the database and stopped the equivalence
-  netlist (``ODB-0372``); it is released after repair.
+* The ``dont_touch`` held during repair was written into the database, and writing the netlist for the
+  equivalence check stopped on it; it is released after repair.
 * The scan trace stopped at repair's delay cells and inverter pairs, so the stitch log gave chains of
   65 to 284 flops and the scan simulation failed on all eight; the trace now passes through them.
 * ``save_image`` draws no highlight outside the GUI, so ``make eco-picture`` draws the region before and
