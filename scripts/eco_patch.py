@@ -12,6 +12,10 @@ flow/eco_training.tcl, one line an edit:
   pin NAME PIN new|base NET       a new net, or a net of the routed netlist (or one buffered from it)
   pin NAME PIN clock|scan_enable  the ungated clock tree, the scan enable tree
   insert REGISTER PIN GATE OLD_PIN       the gate's output takes the register's pin, OLD_PIN its old net
+  reconnect REGISTER PIN new NET         the register's pin leaves its constant for NET
+  divert NET GATE OLD_PIN LOAD...        the loads (CELL/PIN) move to the gate's output, OLD_PIN takes NET
+
+Nets that no random state sets are proved equal by z3, which must be on the path.
 """
 import re
 import sys
