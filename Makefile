@@ -13,7 +13,7 @@ SIGNOFF := signoff run signoff/$(TOP).toml -j 8 -D flow_dir=$(FLOW_DIR)
 HANDOFF_DIR := build/handoff
 
 .DELETE_ON_ERROR:
-.PHONY: eco-sources eco-synth eco-quick synth floorplan place cts global-route route eco gds equiv check-floorplan mode-timing picture routed-picture \
+.PHONY: eco-sources eco-synth eco-quick eco-compare eco-training eco-picture eco-equiv synth floorplan place cts global-route route eco gds equiv check-floorplan mode-timing picture routed-picture \
   signoff signoff-early signoff-quick handoff ci clean correlate cell-power paced-power scan-sim reset-sim mbist-sim utilization ir-report ir-analysis \
   ir-table own-checks own-checks-faults
 
@@ -180,6 +180,73 @@ $(ECO_DIR)/synth.stamp: $(ECO_SRC)/applied $(ECO_DIR)/src.stamp eco/design.json 
 
 $(ECO_DIR)/synth.v: $(ECO_DIR)/synth.stamp
 	$(call synthesize,$(TOP),$(ECO_DIR),$(ECO_RTL))
+
+# changed cones: release 1.1's synthesis against the patched RTL's, register by register
+eco-compare: $(ECO_DIR)/changed.txt
+
+$(ECO_DIR)/compare.stamp: $(FLOW_DIR)/synth.v $(FLOW_DIR)/synth.stamp $(ECO_DIR)/synth.v $(ECO_DIR)/synth.stamp \
+    tools/eco_compare.sh tools/eco_compare.py FORCE
+	$(stamp)
+
+$(ECO_DIR)/changed.txt: $(ECO_DIR)/compare.stamp
+	$(call compare_netlists,$(FLOW_DIR)/synth.v,$(ECO_DIR)/synth.v,$(ECO_DIR)/compare,$@)
+
+# the patched RTL again with the new unit kept apart, so that its ports are nets
+ECO_UNIT := train_ctrl
+ECO_UNIT_DIR := $(ECO_DIR)/unit
+
+$(ECO_DIR)/unit.stamp: $(ECO_SRC)/applied $(ECO_DIR)/src.stamp eco/design.json sdc/flow.sdc tools/eco_unit_synth.tcl FORCE
+	$(stamp)
+
+$(ECO_UNIT_DIR)/unit.v: $(ECO_DIR)/unit.stamp
+	mkdir -p $(ECO_UNIT_DIR)
+	$(call synthesize_unit,$(TOP),$(ECO_UNIT),$(ECO_UNIT_DIR),$(ECO_RTL))
+
+# training ECO on release 1.1's routed database: the netlist patch, then placement, scan, clock, routing
+# and repair of the new and touched nets, fill and extraction
+SLOW_LIBERTY := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+
+eco-training: $(ECO_FLOW)/final.gds
+
+$(ECO_FLOW)/patch.stamp: $(ECO_UNIT_DIR)/unit.v $(ECO_DIR)/unit.stamp $(ECO_DIR)/synth.v $(ECO_DIR)/changed.txt \
+    $(ECO_DIR)/compare.stamp $(FLOW_DIR)/12_eco.v $(FLOW_DIR)/12_eco.stamp eco/insertions.txt scripts/eco_patch.py FORCE
+	$(stamp)
+
+$(ECO_FLOW)/patch.txt: $(ECO_FLOW)/patch.stamp
+	mkdir -p $(ECO_FLOW)
+	python3 scripts/eco_patch.py $(ECO_UNIT_DIR)/unit.v $(ECO_DIR)/synth.v $(FLOW_DIR)/12_eco.v $(ECO_DIR)/changed.txt \
+	  eco/insertions.txt $(ECO_UNIT) $(SLOW_LIBERTY) $@ > $(ECO_FLOW)/patch.log 2>&1 || { tail -5 $(ECO_FLOW)/patch.log; exit 1; }
+	tail -1 $(ECO_FLOW)/patch.log
+
+$(ECO_FLOW)/13_training.stamp: $(ECO_FLOW)/patch.txt $(ECO_FLOW)/patch.stamp $(FLOW_DIR)/12_eco.odb $(FLOW_DIR)/12_eco.stamp \
+    flow/eco_training.tcl flow/clock_report.tcl flow/check_stage.tcl $(FLOW_COMMON) FORCE
+	$(stamp)
+
+$(ECO_FLOW)/final.def: $(ECO_FLOW)/13_training.stamp
+	FLOW_DIR=$(ECO_FLOW) ECO_START=$(FLOW_DIR)/12_eco $(call layout,flow/eco_training.tcl,$(ECO_FLOW)/13_training.log)
+
+$(ECO_FLOW)/gds.stamp: $(ECO_FLOW)/final.def $(ECO_FLOW)/13_training.stamp flow/merge_gds.py FORCE
+	$(stamp)
+
+$(ECO_FLOW)/final.gds: $(ECO_FLOW)/gds.stamp
+	FLOW_DIR=$(ECO_FLOW) $(PYTHON_EXE) flow/merge_gds.py > $(ECO_FLOW)/merge_gds.log 2>&1
+
+# the ECO's routed netlist against the full synthesis of the patched RTL
+eco-equiv: $(ECO_FLOW)/final.def
+	$(call equivalence_eco,$(ECO_FLOW),13_training,$(ECO_DIR)/synth.v,$(ECO_DIR)/equiv)
+
+# the ECO's region before and after, the new cells highlighted: make eco-picture
+ECO_PICTURE_AREA := 1100 100 3800 700
+
+eco-picture: $(ECO_FLOW)/final.def
+	for side in before after cells; do \
+	  def=$(ECO_FLOW)/final.def; [ $$side = before ] && def=$(FLOW_DIR)/final.def; \
+	  only=; [ $$side = cells ] && only=PICTURE_ONLY=1; \
+	  env $$only PICTURE_DEF=$$def PICTURE_PNG=$(ECO_FLOW)/training_$$side.png PICTURE_CELLS=$(ECO_FLOW)/13_training.cells \
+	    PICTURE_AREA="$(ECO_PICTURE_AREA)" QT_QPA_PLATFORM=offscreen $(picture_tool) flow/eco_picture.tcl \
+	    > $(ECO_FLOW)/picture_$$side.log 2>&1 || exit 1; \
+	  convert $(ECO_FLOW)/training_$$side.png -resize 1600x -colors 64 runs/eco_training_$$side.png || exit 1; \
+	done
 
 # checks of the placed design
 equiv: $(FLOW_DIR)/8_detail_place.odb
