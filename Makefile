@@ -399,36 +399,39 @@ signoff: $(FLOW_DIR)/final.gds $(ECO_FLOW)/final.gds $(BENCH_MODELS)
 	$(MAKE) --no-print-directory ir-table BEFORE=build/own/ir AFTER=build/own_eco/ir || status=1; \
 	exit $$status
 
-# hand-off views, from the signed-off routed database: the merged GDS; SPEF at each corner from the extraction
-# that sign-off makes; the abstract LEF and the routed netlist without fill; Liberty in functional mode at the
-# slow and fast corners, each corner in a session of its own; each mode's SDC as the timer read it and its
-# timing at every corner; the IR report per rail; the scan shift and memory BIST simulations of the handed-off
-# netlist; and a manifest held to the sign-off run
+# hand-off views, from the signed-off routed database of release 1.2, the ECO's: the merged GDS; SPEF at each
+# corner from the extraction that sign-off makes; the abstract LEF and the routed netlist without fill; Liberty
+# in functional mode at the slow and fast corners, each corner in a session of its own; each mode's SDC as the
+# timer read it and its timing at every corner; the IR report per rail; the scan shift and memory BIST
+# simulations of the handed-off netlist; and a manifest held to the sign-off run
 HANDOFF_CORNERS := slow typ fast
-SIGNOFF_REPORT ?= build/signoff/$(TOP)/report.json
-SIGNOFF_RUN ?= signoff8
+HANDOFF_FLOW := $(ECO_FLOW)
+HANDOFF_STAGE := 13_training
+SIGNOFF_REPORT ?= build/signoff/$(TOP)_eco/report.json
+SIGNOFF_RUN ?= signing12
 
-handoff: $(FLOW_DIR)/final.gds
+handoff: $(HANDOFF_FLOW)/final.gds
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_DIR)/work $(HANDOFF_DIR)/ir
-	cp $(FLOW_DIR)/final.gds $(HANDOFF_DIR)/$(TOP).gds
-	HANDOFF_DIR=$(HANDOFF_DIR) $(call extraction,flow/handoff_spef.tcl,$(HANDOFF_DIR)/work/spef.log)
+	cp $(HANDOFF_FLOW)/final.gds $(HANDOFF_DIR)/$(TOP).gds
+	FLOW_DIR=$(HANDOFF_FLOW) HANDOFF_DIR=$(HANDOFF_DIR) $(call extraction,flow/handoff_spef.tcl,$(HANDOFF_DIR)/work/spef.log)
 	for corner in slow fast; do \
-	  HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) \
+	  FLOW_DIR=$(HANDOFF_FLOW) HANDOFF_STAGE=$(HANDOFF_STAGE) HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) \
 	    $(call layout,flow/handoff.tcl,$(HANDOFF_DIR)/work/$$corner.log) || exit 1; \
 	done
 	for corner in $(HANDOFF_CORNERS); do \
 	  for mode in $(MODES); do \
-	    HANDOFF_CORNER=$$corner HANDOFF_MODE=$$mode HANDOFF_DIR=$(HANDOFF_DIR) \
-	      $(call layout,flow/handoff.tcl,$(HANDOFF_DIR)/work/$$mode.$$corner.log) || exit 1; \
+	    FLOW_DIR=$(HANDOFF_FLOW) HANDOFF_STAGE=$(HANDOFF_STAGE) HANDOFF_CORNER=$$corner HANDOFF_MODE=$$mode \
+	      HANDOFF_DIR=$(HANDOFF_DIR) $(call layout,flow/handoff.tcl,$(HANDOFF_DIR)/work/$$mode.$$corner.log) || exit 1; \
 	  done; \
 	done
-	STITCH_LOG=$(FLOW_DIR)/7_scan_stitch.log BUILD=$(HANDOFF_DIR)/sim \
+	STITCH_LOG=$(ECO_STITCH_LOG) BUILD=$(HANDOFF_DIR)/sim \
 	  $(MAKE) --no-print-directory scan-sim NETLIST=$(HANDOFF_DIR)/$(TOP).v
 	BUILD=$(HANDOFF_DIR)/sim $(MAKE) --no-print-directory mbist-sim NETLIST=$(HANDOFF_DIR)/$(TOP).v
-	$(MAKE) --no-print-directory ir-report
-	cp $(IR_DIR)/* $(HANDOFF_DIR)/ir/
-	python3 scripts/handoff_manifest.py $(HANDOFF_DIR) $(FLOW_DIR) $(SIGNOFF_REPORT) $(SIGNOFF_RUN)
+	$(MAKE) --no-print-directory ir-report $(ECO_OWN_CHECKS)
+	cp build/own_eco/ir/* $(HANDOFF_DIR)/ir/
+	python3 scripts/handoff_manifest.py $(HANDOFF_DIR) $(SIGNOFF_REPORT) $(SIGNOFF_RUN) \
+	  $(HANDOFF_FLOW)/final.def $(HANDOFF_FLOW)/final.gds $(ECO_DIR)/synth.v
 
 # the flow's timer against sign-off's on the same routed database, endpoint by endpoint: the repair
 # stage's view (one extraction at the slow corner's wires) and the report's (each corner its own), in
@@ -464,11 +467,11 @@ picture: $(FLOW_DIR)/8_detail_place.odb
 	  QT_QPA_PLATFORM=offscreen $(picture_tool) flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1
 	convert $(FLOW_DIR)/placed.png -resize 1200x -colors 32 runs/placed.png
 
-# routed picture of the final layout, for the README
-routed-picture: $(FLOW_DIR)/final.def
-	PICTURE_DEF=$(FLOW_DIR)/final.def PICTURE_PNG=$(FLOW_DIR)/routed.png PICTURE_WIRES=1 \
-	  QT_QPA_PLATFORM=offscreen $(picture_tool) flow/picture.tcl > $(FLOW_DIR)/routed_picture.log 2>&1
-	convert $(FLOW_DIR)/routed.png -resize 1200x -colors 32 runs/routed.png
+# routed picture of the final layout of release 1.2, for the README
+routed-picture: $(ECO_FLOW)/final.def
+	PICTURE_DEF=$(ECO_FLOW)/final.def PICTURE_PNG=$(ECO_FLOW)/routed.png PICTURE_WIRES=1 \
+	  QT_QPA_PLATFORM=offscreen $(picture_tool) flow/picture.tcl > $(ECO_FLOW)/routed_picture.log 2>&1
+	convert $(ECO_FLOW)/routed.png -resize 1200x -colors 32 runs/routed.png
 
 # Every step runs even after one fails, so that one CI run reports them all.
 CI_STEPS := signoff-quick eco-quick place equiv signoff-early check-floorplan

@@ -16,7 +16,10 @@ read_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$cell_vie
 foreach master {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist} {
   read_liberty $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/${master}_$macro_view.lib
 }
-read_db $build/12_eco.odb
+# the routed stage, release 1.1's repair stage unless another is named
+set stage 12_eco
+if {[info exists ::env(HANDOFF_STAGE)]} { set stage $::env(HANDOFF_STAGE) }
+read_db $build/$stage.odb
 
 set spef $handoff/sahand_eq.$corner.spef
 if {![info exists ::env(HANDOFF_MODE)]} {

@@ -1,10 +1,11 @@
 #!/usr/bin/env python3
 """Write the manifest of a hand-off folder and hold it to the sign-off run that it comes from.
 
-    scripts/handoff_manifest.py HANDOFF_DIR FLOW_DIR SIGNOFF_REPORT RUN_NAME
+    scripts/handoff_manifest.py HANDOFF_DIR SIGNOFF_REPORT RUN_NAME SIGNED_FILE...
 
-Fails when a view is missing or empty, when a timing summary cannot be read, or when the routed layout,
-its GDS or the synthesized netlist differ from the files that the sign-off run read.
+Fails when a view is missing or empty, when a timing summary cannot be read, or when a signed file (the
+routed layout, its GDS and the synthesized netlist, by their paths from the repository root) differs
+from the file that the sign-off run read.
 """
 import hashlib
 import json
@@ -18,9 +19,6 @@ CORNERS = ("slow", "typ", "fast")
 SIGNOFF_CORNERS = {"slow": "slow_1p08V_125C", "typ": "typ_1p20V_25C", "fast": "fast_1p32V_m40C"}
 SUMMARY_KEYS = ("setup_wns", "setup_tns", "hold_wns", "hold_tns", "setup_failing", "hold_failing",
                 "recovery_failing", "removal_failing", "slew_failing", "capacitance_failing", "fanout_failing")
-
-# signed-off inputs that the hand-off is built from
-SIGNED_INPUTS = ("final.def", "final.gds", "synth.v")
 
 VIEWS = [
     (f"{TOP}.gds", "layout, standard cells and macros merged"),
@@ -75,9 +73,10 @@ def git(*args):
 
 
 def main():
-    if len(sys.argv) != 5:
+    if len(sys.argv) < 5:
         sys.exit(__doc__.strip())
-    handoff, flow, report_path, run = sys.argv[1:]
+    handoff, report_path, run = sys.argv[1:4]
+    signed_files = sys.argv[4:]
 
     errors = []
     for name, _ in VIEWS:
@@ -92,12 +91,11 @@ def main():
     except (OSError, ValueError) as error:
         sys.exit(f"no sign-off report at {report_path}: {error}")
     signed = report.get("inputs", {})
-    for name in SIGNED_INPUTS:
-        key = f"build/flow/{name}"
-        if key not in signed:
-            errors.append(f"{report_path}: the sign-off run did not read {key}")
-        elif digest(os.path.join(flow, name)) != signed[key]:
-            errors.append(f"{flow}/{name} differs from the file that sign-off run {run} read")
+    for path in signed_files:
+        if path not in signed:
+            errors.append(f"{report_path}: the sign-off run did not read {path}")
+        elif digest(path) != signed[path]:
+            errors.append(f"{path} differs from the file that sign-off run {run} read")
     if errors:
         sys.exit("\n".join(errors))
 
@@ -108,8 +106,8 @@ def main():
         f"commit {commit}{' with uncommitted changes' if changed else ''}",
         f"sign-off run {run}, verdict {report.get('verdict')}, signoff {report.get('version')}, report {report_path}",
     ]
-    for name in SIGNED_INPUTS:
-        lines.append(f"  {flow}/{name} sha256 {signed[f'build/flow/{name}']}, as sign-off read it")
+    for path in signed_files:
+        lines.append(f"  {path} sha256 {signed[path]}, as sign-off read it")
 
     lines += ["", "Timing, this folder against the sign-off run (ns)",
               f"{'mode':8} {'corner':6} {'setup':>8} {'sign-off':>9} {'hold':>8} {'sign-off':>9} {'failing':>8}"]
@@ -131,7 +129,7 @@ def main():
 
     with open(os.path.join(handoff, "MANIFEST.txt"), "w") as stream:
         stream.write("\n".join(lines) + "\n")
-    print("\n".join(lines[:3 + len(SIGNED_INPUTS) + 3 + len(MODES) * len(CORNERS)]))
+    print("\n".join(lines[:3 + len(signed_files) + 3 + len(MODES) * len(CORNERS)]))
 
 
 if __name__ == "__main__":
