@@ -6,7 +6,7 @@ Training mode as an ECO on release 1.1
 (``build/flow/12_eco``) and writes ``build/eco/flow``: ``final.def``, ``final.gds``, the routed netlist
 ``13_training.v``, the parasitics of each corner, the timing reports and the stitch log
 ``13_training_scan.log``. The figures below come from run eco12a, the stage as committed in ``0382366`` with the
-RTL patch of ``train_rtl`` at ``3ff5f41``, and from the sign-off runs ``before`` (release 1.1's final
+RTL patch of ``3ff5f41``, and from the sign-off runs ``before`` (release 1.1's final
 DEF) and ``eco2`` (the ECO's), both ``signoff run signoff/sahand_eq.toml --only slack,electrical``.
 
 From the patched RTL's synthesis, ``make eco-training`` took 3 min 14 s with four threads: the
@@ -141,7 +141,7 @@ the comparison with one ``status_beat`` OR     lists ``status_beat[3]`` as a cha
 turned into an AND in the routed netlist       ``make eco-equiv`` would fail
 ============================================== ================================================
 
-Not run: the ECO's whole sign-off (``signoff/sahand_eq_eco.toml`` is the integrator's), DRC and LVS on
+Not run: the ECO's whole sign-off (``signoff/sahand_eq_eco.toml``), DRC and LVS on
 the ECO's GDS, the testbench on the ECO's netlist, the four-state reset and memory BIST simulations,
 and IR drop.
 
