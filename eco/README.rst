@@ -319,6 +319,17 @@ release 1.1's draw. The testbench patch does not answer them, since the
 tests for release 1.1's survivors belong to release 1.1's testbench, on
 which this patch is applied.
 
+With release 1.1's tests for its survivors in the testbench (the memory BIST
+rounds and the status requests between the samples of a symbol), the same
+check on the merged sources (run eco_quick1, ``--only
+lock,design,bench,coverage,mutants -j 4``) drew the same places and caught
+mutant 0, for 24 of 30 and 16 of 20, with 98.9% of lines and 97.8% of
+branches covered. A second run of the mutants alone with ``patience = 10``
+in a scratch copy of the configuration (eco_p10) gave the same 24 of 30: the
+check's proofs decided none of the six survivors (1, 2, 6, 12, 24 and 31)
+with ten times the time. The configuration therefore keeps the default
+patience, and the draw stands in ``signoff/pending``.
+
 Each new check was seen to fail on a bad input, in runs of the same
 testbench that are not kept:
 
