@@ -595,6 +595,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set order [lmap entry [lsort -integer -decreasing -index 1 [dict get $joining $chain]] { lindex $entry 0 }]
     set scan_out [$block findBTerm "scan_out\[$chain\]"]
     set previous [$scan_out getNet]
+    set old_end $previous
     dict set touched [$previous getName] 1
     foreach flop $order {
       [$flop findITerm SCD] connect $previous
@@ -606,6 +607,14 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     }
     $scan_out disconnect
     $scan_out connect $previous
+
+    # The chain's old end keeps its net, which must not keep the port's name, because a netlist reader
+    # joins a net to the port of its name and the two ends would then fight.
+    if {[$old_end getName] eq [$scan_out getName]} {
+      dict unset touched [$old_end getName]
+      $old_end rename scan_chain_${chain}_end
+      dict set touched [$old_end getName] 1
+    }
     incr length [llength $order]
     set last [lindex $order end]
     note "chain $chain: [llength $order] new flops appended"
