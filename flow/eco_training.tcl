@@ -101,12 +101,20 @@ set anchors {}
 set later {}
 set scan_twins {sg13g2_dfrbp_1 sg13g2_sdfrbp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2}
 
+# Names in the database keep the brackets of a register's or bus bit's name escaped, as the netlist
+# reader stores those of the start; the patch's names are escaped the same way, or the extraction's
+# names would not meet the netlist's.
+proc patch_words {line} {
+  split [string map {[ \\[ ] \\]} [string trim $line]] " "
+}
+
 # A new net that the patch names after its driving cell takes a suffix, because a netlist reader that
 # sign-off uses refuses a net and a cell of one name.
 set patch [open $build/patch.txt]
 set patch_cells {}
 while {[gets $patch line] >= 0} {
-  if {[lindex $line 0] eq "cell"} { dict set patch_cells [lindex $line 1] 1 }
+  set words [patch_words $line]
+  if {[lindex $words 0] eq "cell"} { dict set patch_cells [lindex $words 1] 1 }
 }
 close $patch
 
@@ -140,7 +148,7 @@ proc driver_of {net} {
 
 set patch [open $build/patch.txt]
 while {[gets $patch line] >= 0} {
-  set words [split [string trim $line] " "]
+  set words [patch_words $line]
   switch [lindex $words 0] {
     cell {
       lassign $words - name master
@@ -792,6 +800,35 @@ detailed_placement
 check_placement -verbose
 detailed_route -output_drc $build/13_training_drc.rpt -verbose 1
 check_antennas
+
+# nets left open
+# Repair keeps the parts of a split net's wires that still serve, and the router then left about 200
+# nets in pieces with no violation to show for it; the extraction takes such a net as disconnected and
+# gives it no parasitics, which sign-off's parasitics check fails. Each such net is routed again from
+# nothing.
+proc open_nets {} {
+  global block
+  kit_via_resistance
+  extract_parasitics -ext_model_file [corner_rules slow]
+  set open {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "POWER" || [$net getSigType] eq "GROUND" || [$net getWire] eq "NULL"} continue
+    if {[$net isDisconnected]} { lappend open $net }
+  }
+  return $open
+}
+
+set open [open_nets]
+note "nets whose wires are in pieces: [llength $open]"
+if {[llength $open] > 0} {
+  global_route -start_incremental
+  foreach net $open { odb::dbWire_destroy [$net getWire] }
+  global_route -end_incremental
+  detailed_route -output_drc $build/13_training_drc.rpt -verbose 1
+  check_antennas
+  set open [open_nets]
+  note "nets whose wires are in pieces after routing them again: [llength $open][expr {[llength $open] ? ", such as [[lindex $open 0] getName]" : ""}]"
+}
 
 # fill
 # Each fill cell of the start that no new cell overlaps comes back under its own name, size and place;

@@ -12,12 +12,11 @@ synth = "$eco_dir/synth.v"
 def = "$eco_dir/flow/final.def"
 gds = "$eco_dir/flow/final.gds"
 
-# Release 1.1's cells stay where they are. Filler cells are taken out only where a new cell goes.
+# Release 1.1's cells stay where they are. The ECO takes fill cells out only where a new cell goes; the
+# check does not count fill, so no exception is listed.
 [frozen]
 start = "$base_dir/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-except = ["FILLER_*"]
-reason = "filler cells are removed where the ECO places its new cells, and the rows are filled again around them"
 
 # modes, each with its own case analysis
 [[mode]]
