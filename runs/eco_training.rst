@@ -176,6 +176,44 @@ What failed on the way
 * ``save_image`` draws no highlight outside the GUI, so ``make eco-picture`` draws the region before and
   after and a third picture with only the ECO's cells.
 
+Sign-off of the ECO
+===================
+
+The first whole run of ``signoff/sahand_eq_eco.toml`` on the stage's database (signing12, from a clean
+checkout of ``b2bc8ec``) failed five checks that the stage's own checks had not seen:
+
+======================== ============================================== ===============================================
+Check                    Sign-off's finding                             Cause and fix
+======================== ============================================== ===============================================
+netlist reading          a cell could not be added because a signal of  a new net took the name of the cell that drives
+(frozen, first try)      its name (``eco_insert_select_0``) existed     it; new nets named after a cell of the patch now
+                                                                        take the suffix ``_net``
+structure                5 nets with drivers that can fight:            the old end of each chain kept the net named
+                         ``scan_out[0]`` to ``scan_out[4]``             ``scan_out[N]`` after the port moved to the new
+                                                                        flops, and a netlist reader joins a net to the
+                                                                        port of its name; that net is now renamed
+                                                                        ``scan_chain_N_end``
+parasitics               202 of 104,488 loaded nets with no or partial  the patch's names carried their brackets
+                         parasitics, such as ``eco_bufnet_13``          unescaped, where the start's names keep them
+                                                                        escaped; the extraction took 202 nets as
+                                                                        disconnected and the timer found the new
+                                                                        registers' pins under other names. Names are
+                                                                        now escaped as the start's, and the stage
+                                                                        extracts, counts the nets in pieces and routes
+                                                                        them again (0 in the next build)
+power, ir                error: the parasitics do not fit the layout    the same names
+                         (a new register's name not found)
+frozen                   ``FILLER_*`` under ``except`` matches no       the check does not count fill cells; the
+                         change                                         exception is gone
+======================== ============================================== ===============================================
+
+Its other checks passed on that layout: placement, grid, antenna, crossings, equiv, electrical, slack,
+corners, macros, coverage, routing, gatesim, DRC and LVS. The run was stopped before its mutation check
+and the own checks. The stage with the three fixes (``e33476b``) was built in a second clean checkout
+from the same release 1.1 database, and ``--only structure,parasitics,frozen,power,ir,equiv`` passed on it
+(eco13_quick, power 55.36 mW). signing13 is the whole run on that build (below and in
+*Sign-off checks on the routed layout*).
+
 Open
 ====
 
