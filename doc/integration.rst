@@ -9,19 +9,21 @@ symbol and status beats to the decoder on its south edge. Clock, reset, scan
 and memory BIST pins stand on its west end. The block is one flat layout in
 IHP SG13G2 with twelve SRAM macros, clocked at 144 MHz from one clock.
 
-These notes describe release 1.1, which gates the clocks of the idle
-register groups. Its figures come from the whole sign-off run signoff8,
-``make signoff`` from a clean checkout of ``e19e8fd``, and from the hand-off
-views that ``make handoff`` built from the same routed database. Signoff8
-ends in ``SIGNOFF OPEN``: 28 checks pass and the mutation check, 23 of 30
-mutants caught against a bar of 26, stands open in the pending list of the
-sign-off configuration, so release 1.1 is not signed off. Every timing,
-power, IR and layout check passes, and the project's own checks (five of
-five) and the floorplan check pass on the same layout. Release 1.0
-(``9ecf2fd``, signoff7) is signed off, with the same outline, grid and
-taps and its pins on the same edges. Where a figure comes from an earlier run, that run is named. Two
-functional items also stay in the pending list, and what was not checked is
-listed at the end.
+These notes describe release 1.2, which adds a training mode to release
+1.1 as a functional ECO on release 1.1's routed database: the outline, pins,
+grid, taps and every placed cell of release 1.1 stay as they were, and about
+1,100 cells are added in free sites (*Training mode as an ECO on release
+1.1*). Its figures come from the whole sign-off run of the ECO, signing13,
+and from the hand-off views that ``make handoff`` built from the same routed
+database. Signing13 ends in ``SIGNOFF OPEN``: 28 checks pass, and the
+mutation check (24 of 30 mutants caught against a bar of 26) and the ECO's
+goal of at most 1,000 added cells (1,099) stand open in the pending list of
+the sign-off configuration, so release 1.2 is not signed off. Every timing,
+power, IR and layout check passes on the same layout. Release 1.1
+(``e19e8fd``, signoff8) and release 1.0 (``9ecf2fd``, signoff7, signed off)
+have the same outline, grid, taps and pins. Where a figure comes from an
+earlier run, that run is named. What was not checked is listed at the end.
+
 
 Outline and placement
 =====================
@@ -34,7 +36,7 @@ Die and core                 the same rectangle; the block has no ring
 Rows                         288 rows of 3.78 um, sites of 0.48 um
 Orientation                  R0, as delivered: the long edges face north
                              (down-converter) and south (decoder)
-Utilization after routing    54.5% without fill (signoff8)
+Utilization after routing    54.9% without fill (signing13)
 ============================ ==============================================
 
 The block must be placed unrotated and unmirrored, because its branch pins
@@ -44,8 +46,8 @@ carries no signal pin.
 Views
 =====
 
-``make handoff`` writes every view into ``build/handoff`` from the routed
-database that signoff8 read, and stops unless the routed DEF, the GDS and the
+``make handoff`` writes every view into ``build/handoff`` from the ECO's
+routed database that signing13 read, and stops unless the routed DEF, the GDS and the
 synthesized netlist are the files that sign-off read.
 
 ======================================= ==================================================
@@ -167,20 +169,19 @@ Power and current
 ================================= =========== ================================
 Figure                            Value       Run
 ================================= =========== ================================
-power, power-virus workload       55.1 mW     signoff8, ``+test=virus``,
+power, power-virus workload       55.4 mW     signing13, ``+test=virus``,
                                               typical corner
-  internal                        36.7 mW     signoff8
-  switching                       18.4 mW     signoff8
-  leakage                         0.02 mW     signoff8
-  of which clock network          11.0 mW     signoff8
-  of which macros                 5.2 mW      signoff8
-current per rail at 1.2 V         45.9 mA     from the power above
-current per rail at 1.25 x        57.4 mA     from the power above
+  internal                        36.8 mW     signing13
+  switching                       18.6 mW     signing13
+  leakage                         0.02 mW     signing13
+  of which clock network          11.0 mW     signing13
+  of which macros                 5.2 mW      signing13
+current per rail at 1.2 V         46.1 mA     from the power above
+current per rail at 1.25 x        57.7 mA     from the power above
 mean current per tap at 1.25 x    11.5 mA     from the power above
-static IR drop, VDD and VSS       4.99 and    signoff8, at the virus power
-                                  5.16 mV
-static IR drop, own report        7.61 and    signoff8, at 58.3 mW, no hot
-                                  7.70 mV     spot
+static IR drop, VDD and VSS       5.00 and    signing13, at the virus power
+                                  5.18 mV
+static IR drop, own report        {OWN_IR}
 ================================= =========== ================================
 
 The virus workload is the testbench run ``+test=virus``: input always valid,
@@ -235,17 +236,19 @@ block starts at the ``clk`` pin:
 =================================== ========= ========= ========= ========
 Figure                              Slow      Typical   Fast      Run
 =================================== ========= ========= ========= ========
-mean clock arrival at registers     2.288 ns  1.505 ns  1.048 ns  signoff8
-worst setup slack, every mode       +0.294 ns +1.981 ns +2.502 ns signoff8
-worst hold slack, every mode        +0.156 ns +0.131 ns +0.072 ns signoff8
+mean clock arrival at registers     2.294 ns  1.509 ns  1.051 ns  signing13
+worst setup slack, every mode       +0.131 ns +1.620 ns +2.199 ns signing13
+worst hold slack, every mode        +0.156 ns +0.131 ns +0.072 ns signing13
 =================================== ========= ========= ========= ========
 
-The 11,564 register clock pins are reached between 2.155 and 2.610 ns at
-the slow corner, a spread of 0.456 ns (0.330 ns typical, 0.278 ns fast), and
-every port register lies within 0.116 ns of the mean arrival at the slow
-corner (0.088 ns typical, 0.067 ns fast; signoff8). 10,232 of the registers
-are behind one of 160 clock gates, which the block's scan enable opens in
-scan shift. The SRAM clock pins are clocked early on purpose, 0.72 to 0.99 ns
+In release 1.1 the 11,564 register clock pins were reached between 2.155
+and 2.610 ns at the slow corner, a spread of 0.456 ns (0.330 ns typical,
+0.278 ns fast), and every port register lay within 0.116 ns of the mean
+arrival at the slow corner (0.088 ns typical, 0.067 ns fast; signoff8). The
+ECO adds 50 registers behind three clock gates of their own, reached between
+2.263 and 2.789 ns, and sign-off's spread of all 11,614 becomes 0.504 ns
+(signing13); no port register changed. 10,282 of the registers are behind
+one of 163 clock gates, which the block's scan enable opens in scan shift. The SRAM clock pins are clocked early on purpose, 0.72 to 0.99 ns
 ahead of the registers' mean at the slow corner in the repair stage's own
 timing of the signoff8 layout.
 
@@ -386,20 +389,22 @@ opens every clock gate.
 ===== ====== ===================================
 Chain Length Last flop
 ===== ====== ===================================
-0     1,445  sequencer, slot 0 instruction queue
-1     1,446  sequencer, slot 1 instruction queue
-2     1,445  sequencer, slot 1 instruction queue
-3     1,446  sequencer, slot 1 instruction queue
-4     1,445  sequencer, slot 1 instruction queue
+0     1,450  training unit
+1     1,454  training unit
+2     1,462  training unit
+3     1,457  training unit
+4     1,454  training unit
 5     1,446  reciprocal unit, multiplier
 6     1,445  reciprocal unit, multiplier
 7     1,446  branch 0, ingress
 ===== ====== ===================================
 
-The lengths are those of the scan stitching step of the signoff8 layout, 11,564
+The lengths are those of the ECO's stitch log (signing13): release 1.1's
+chains with the training unit's 50 flops appended to chains 0 to 4 ahead of
+their ``scan_out`` pins, 11,614
 flops in all. Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. The
 shift simulation of ``sahand_eq.v`` in the hand-off passes through all eight
-chains (2,956 shifts) with no mismatch or unknown value. No test patterns
+chains (2,988 shifts) with no mismatch or unknown value. No test patterns
 are delivered, and no fault coverage was computed.
 
 Antennas and keep-outs
