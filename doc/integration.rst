@@ -181,7 +181,8 @@ current per rail at 1.25 x        57.7 mA     from the power above
 mean current per tap at 1.25 x    11.5 mA     from the power above
 static IR drop, VDD and VSS       5.00 and    signing13, at the virus power
                                   5.18 mV
-static IR drop, own report        {OWN_IR}
+static IR drop, own report        7.63 and    signing13, at 58.5 mW, no hot
+                                  7.72 mV     spot
 ================================= =========== ================================
 
 The virus workload is the testbench run ``+test=virus``: input always valid,

@@ -315,3 +315,22 @@ is the more pessimistic of the two, and both are below the limit.
 
 Both pictures were drawn by ``scripts/ir_map.py`` from the report folder of signoff8
 (``build/own/ir``).
+
+Release 1.2 (signing13)
+=======================
+
+The training ECO adds about 1,100 cells in free sites of release 1.1's layout and changes neither the
+grid nor the taps. The worst pins stay where they were, and the drop rises with the power:
+
+==== ============== ======== ======== ========== ============= ========= ======== ========
+Rail Run            Own mW   Own mV   At 1.25 mV Worst at (um) Hot spots Sign-off Sign-off
+                                                                         mV       mW
+==== ============== ======== ======== ========== ============= ========= ======== ========
+VDD  signoff8       58.3     7.61     9.51       2682.2, 336.9 none      4.99     55.1
+VDD  signing13      58.5     7.63     9.53       2682.2, 336.9 none      5.00     55.4
+VSS  signoff8       58.3     7.70     9.62       2684.3, 362.6 none      5.16     55.1
+VSS  signing13      58.5     7.72     9.64       2684.3, 362.6 none      5.18     55.4
+==== ============== ======== ======== ========== ============= ========= ======== ========
+
+Sign-off's worst VDD pin moved to a clock buffer of the lane band (``clkbuf_6_8__f_clk`` at 2,592.7,
+252.8 um), 0.01 mV above its worst pin of release 1.1. No map was drawn for release 1.2.

@@ -526,6 +526,64 @@ item, so the pending row does not carry it. The draw and its survivors are those
 1.1 is therefore released with the mutation check failing, as its pending row states; release 1.0
 remains the signed-off release.
 
+Whole runs of release 1.2 (signing12 and signing13)
+====================================================
+
+Signing12 was ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of ``b2bc8ec``, the first
+with both configurations. The flow rebuilt release 1.1's database, bit for bit the one of signoff8
+(``final.def`` sha256 ``045c9765``), and then the ECO (*Training mode as an ECO on release 1.1*).
+Release 1.1's configuration gave the verdict of signoff8 with every recorded figure unchanged, and
+the own checks passed 5 of 5 on its layout::
+
+  OPEN  mutants      1 of 2 items passed
+          fail all: 80 % (at least 85), 24 of 30 caught (1 others proved equivalent, 2 set aside)
+  SIGNOFF OPEN sahand_eq (not signed off): 28 passed; open: mutants; not applicable: frozen, rebuilt,
+  levels, faults, record
+
+The ECO's configuration failed ``structure``, ``parasitics``, ``frozen``, ``power`` and ``ir`` on
+faults of the ECO stage, which the run record gives with their fixes; its other checks passed, DRC
+and LVS among them. It was stopped before its mutation check. Signing13 is the ECO's part of ``make
+signoff`` (its configuration with ``--record``, the own checks on the ECO's netlist and layout, and the
+IR table) from a clean checkout of ``e33476b``, whose build was given signing12's release 1.1 database:
+the stamps matched, so ``make`` rebuilt only the ECO stage. It took 36 min 38 s::
+
+  PASS  frozen       5 of 5 items passed, 544 s
+  PASS  equiv        6 of 6 items passed, 326 s
+  PASS  power        3 of 3 items passed, 1128 s
+  PASS  ir           2 of 2 items passed, 1408 s
+  PASS  lvs          11 of 11 items passed, 1350 s
+  PASS  drc          3 of 3 items passed, 1426 s
+  OPEN  mutants      1 of 2 items passed, 1695 s
+          fail all: 80 % (at least 85), 24 of 30 caught (0 others proved equivalent, 2 set aside)
+  PASS  rtl          7 of 7 items passed, 1823 s
+  OPEN  goals        5 of 6 items passed
+          fail cells_added: 1099 (at most 1000)
+  N/A   record       16 figures were written to runs/signoff.csv, not compared
+  SIGNOFF OPEN sahand_eq_eco (not signed off): 28 passed; open: mutants, goals; not applicable:
+  rebuilt, levels, faults, record
+
+=================== ===================================================================================
+Check               Result (signing13)
+=================== ===================================================================================
+frozen              pass: ports, pins, pin order, outline and placement unchanged from release 1.1's
+                    final DEF; 1,099 cells added, 0 removed, 0 resized, 0 moved, 3,051 nets rerouted
+equiv, rtl          pass: 11,614 of 11,614 registers against the patched RTL's synthesis; against the
+                    patched RTL 11,535 of 11,582 proved and the rest on 64 random runs
+slack               pass in all four modes and three corners: setup +0.131 ns (slow), +1.620 ns
+                    (typical), +2.199 ns (fast); hold +0.072 ns
+clocks              pass: clock slew 59.1 ps; port registers within 0.360 ns of the mean arrival at the
+                    slow corner (at most 0.5), the worst the training unit's last flop of chain 1, which
+                    drives ``scan_out[1]``
+electrical          pass: worst capacitance 285.5 fF (at most 300), worst slew 2.323 ns, fanout 8
+size                pass: 72,242 cells, buffers and ties aside; 77,453 after synthesis
+power               55.4 mW on test=virus (internal 36.8, switching 18.6); goal at most 88.6 mW
+ir                  pass: 5.00 mV on VDD, 5.18 mV on VSS (at most 19.2 mV)
+coverage            98.9% of lines, 97.8% of branches
+own checks          scan shift (8 chains, 2,988 shifts), four-state reset, memory BIST with and without a
+                    stuck bit, utilization 54.9%, IR 7.63 / 7.72 mV at 58.5 mW with no hot spot: 5 of 5
+=================== ===================================================================================
+
+{RELEASE_SECTION}
 The kit's extra DRC rules
 =========================
 
