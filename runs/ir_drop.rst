@@ -332,5 +332,6 @@ VSS  signoff8       58.3     7.70     9.62       2684.3, 362.6 none      5.16   
 VSS  signing13      58.5     7.72     9.64       2684.3, 362.6 none      5.18     55.4
 ==== ============== ======== ======== ========== ============= ========= ======== ========
 
-Sign-off's worst VDD pin moved to a clock buffer of the lane band (``clkbuf_6_8__f_clk`` at 2,592.7,
-252.8 um), 0.01 mV above its worst pin of release 1.1. No map was drawn for release 1.2.
+Sign-off's worst pins are those of release 1.1 (signing12): the clock buffer ``clkbuf_6_8__f_clk`` at
+2,592.7, 252.8 um on VDD and the cell ``_076903_`` at 2,574.1, 249.2 um on VSS, each 0.01 to 0.02 mV
+higher. No map was drawn for release 1.2.
