@@ -568,9 +568,13 @@ before the filter of its tagged symbol, while the action table and Segment
 handover apply a write tagged inside symbol n from symbol n+1. The
 specification (Resources) now states both cases.
 
-The ECO's sign-off configuration and its frozen check are not yet in the
-repository, so the checks named for T1 to T3 have not been run. The eight
-training runs under ``tests/cases/train`` (``tests/bench/run.sh`` with the
-patched sources of ``eco/design.json``) all pass on the patched RTL of
-``5a85b4f`` with the case of P1 as changed here, each with a latency of 32
-cycles. They were not run on a netlist.
+The checks named for T1 to T3 were run in the ECO's whole sign-off run
+signing13 (*Sign-off checks on the routed layout*) and passed: ``frozen``
+(no release 1.1 cell moved, resized or removed), ``equiv`` against the full
+synthesis of the patched RTL, ``rtl``, ``slack`` with the gating checks of
+the three new clock gates, ``clocks`` and ``electrical``. The ECO's
+register-level comparison found ``symbol_beat[58]`` among the changed
+registers (T2). The patched testbench's twelve runs, which read the training
+cases under ``tests/cases/train``, passed there on the RTL and on the
+synthesized and final netlists (``bench`` and ``gatesim``), each paced run
+with a latency of 32 cycles.
