@@ -408,7 +408,7 @@ HANDOFF_CORNERS := slow typ fast
 HANDOFF_FLOW := $(ECO_FLOW)
 HANDOFF_STAGE := 13_training
 SIGNOFF_REPORT ?= build/signoff/$(TOP)_eco/report.json
-SIGNOFF_RUN ?= signing12
+SIGNOFF_RUN ?= signing13
 
 handoff: $(HANDOFF_FLOW)/final.gds
 	rm -rf $(HANDOFF_DIR)
