@@ -285,6 +285,54 @@ register that each session picks: the hand-off's SDC files name ``u_eq_core.u_bu
 sign-off's typical session ``u_align_reader.g_stage[2].second_word[7]``. The hand-off's own worst path
 at those corners was not read further.
 
+Hand-off of signing13 (release 1.2)
+===================================
+
+From release 1.2 ``make handoff`` builds the views of the ECO's database (``build/eco/flow``, stage
+``13_training``) and holds the manifest to the ECO's sign-off report. It was run in the clean checkout
+of ``e33476b`` that signing13 ran in, after signing13 had ended, beside the release run of release
+1.1, on four threads::
+
+  make handoff THREADS=4 SIGNOFF_RUN=signing13
+
+It took 6 min 18 s and ended with status 0. The manifest names ``e33476b`` with the uncommitted
+``runs/signoff.csv`` that signing13's ``--record`` rewrote::
+
+  Hand-off of sahand_eq
+  commit e33476b8240c5992d3e0ca5d9c1fdae7e43be28a with uncommitted changes
+  sign-off run signing13, verdict OPEN, signoff 1.6d, report build/signoff/sahand_eq_eco/report.json
+    build/eco/flow/final.def sha256 163a00e944370b76..., as sign-off read it
+    build/eco/flow/final.gds sha256 9b7924788c1beb6b..., as sign-off read it
+    build/eco/synth.v sha256 fd48ece2a76de561..., as sign-off read it
+
+The scan shift simulation of the handed-off netlist passes (``SCAN PASS 8 chains, 2988 shifts``), the
+memory BIST simulation ends with ``mbist_done`` after edge 4,614 and ``mbist_fail`` low, and high with a
+stuck-at bit in state bank 5, and the IR report is that of the own check (7.63 mV on VDD, 7.72 mV on VSS
+at 58.5 mW, no hot spot). Timing, worst slack in ns, hand-off against signing13:
+
+======== ======== ========= ========= ======== =========
+Mode     Corner   Setup     Sign-off  Hold     Sign-off
+======== ======== ========= ========= ======== =========
+func     slow     +0.129    +0.131    +0.156   +0.156
+func     typical  +1.526    +1.620    +0.132   +0.131
+func     fast     +2.171    +2.199    +0.072   +0.072
+shift    slow     +30.072   +30.071   +0.156   +0.156
+shift    typical  +32.473   +32.472   +0.132   +0.131
+shift    fast     +33.811   +33.810   +0.072   +0.072
+capture  slow     +0.129    +0.131    +0.156   +0.156
+capture  typical  +1.526    +1.620    +0.132   +0.131
+capture  fast     +2.171    +2.199    +0.072   +0.072
+mbist    slow     +0.129    +0.131    +0.156   +0.156
+mbist    typical  +1.526    +1.620    +0.132   +0.131
+mbist    fast     +2.171    +2.199    +0.072   +0.072
+======== ======== ========= ========= ======== =========
+
+Hold agrees in every mode and corner to 0.001 ns. Setup reads 0.002 ns lower at the slow corner and
+0.094 and 0.028 ns lower at the typical and fast corners; as in release 1.1, the port budgets of each
+session count from a reference register that it picks for itself, and the hand-off's worst paths at
+those corners were not read further. No report has a failing endpoint. The LEF, Liberty and SPEF files
+were not opened beyond the manifest's checks.
+
 Not done
 ========
 
