@@ -437,27 +437,27 @@ are fed from the block's own grid and need no connection.
 Timing of the hand-off views
 ============================
 
-The hand-off reports of signoff8 agree with sign-off in hold in every mode
-and corner to 0.001 ns, and in setup at the slow corner exactly. At the
-typical and fast corners the hand-off reads setup 0.110 and 0.076 ns lower,
+The hand-off reports of signing13 agree with sign-off in hold in every mode
+and corner to 0.001 ns, and in setup at the slow corner to 0.002 ns. At the
+typical and fast corners the hand-off reads setup 0.094 and 0.028 ns lower,
 on port paths whose budgets count from a reference register that each
 timing session picks for itself. No report has a failing endpoint.
 
 ======== ======== ========= ========= ======== =========
 Mode     Corner   Setup     Sign-off  Hold     Sign-off
 ======== ======== ========= ========= ======== =========
-func     slow     +0.294    +0.294    +0.156   +0.156
-func     typical  +1.871    +1.981    +0.132   +0.131
-func     fast     +2.426    +2.502    +0.072   +0.072
-shift    slow     +30.149   +30.149   +0.156   +0.156
-capture  slow     +0.294    +0.294    +0.156   +0.156
-capture  typical  +1.871    +1.981    +0.132   +0.131
-capture  fast     +2.426    +2.502    +0.072   +0.072
-mbist    slow     +0.294    +0.294    +0.156   +0.156
+func     slow     +0.129    +0.131    +0.156   +0.156
+func     typical  +1.526    +1.620    +0.132   +0.131
+func     fast     +2.171    +2.199    +0.072   +0.072
+shift    slow     +30.072   +30.071   +0.156   +0.156
+capture  slow     +0.129    +0.131    +0.156   +0.156
+capture  typical  +1.526    +1.620    +0.132   +0.131
+capture  fast     +2.171    +2.199    +0.072   +0.072
+mbist    slow     +0.129    +0.131    +0.156   +0.156
 ======== ======== ========= ========= ======== =========
 
 The other modes and corners are in *Hand-off views*, section Hand-off of
-signoff8.
+signing13.
 
 Not checked
 ===========
