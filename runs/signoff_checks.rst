@@ -583,7 +583,24 @@ own checks          scan shift (8 chains, 2,988 shifts), four-state reset, memor
                     stuck bit, utilization 54.9%, IR 7.63 / 7.72 mV at 58.5 mW with no hot spot: 5 of 5
 =================== ===================================================================================
 
-{RELEASE_SECTION}
+Release runs of release 1.2 (release4 and release5)
+---------------------------------------------------
+
+``signoff run --release`` was run once on each configuration of signing13's build, in its clean
+checkout, each into a folder of its own and one after the other, the hand-off and CI beside them:
+
+========== ================================ ======== =============================================================
+Run        Configuration                    Time     Result
+========== ================================ ======== =============================================================
+release4   ``signoff/sahand_eq.toml``       27 min   ``SIGNOFF FAIL``: 29 passed; failed: mutants (24 of 30);
+           (release 1.1's database)                  ``record`` 18 of 18 figures within 2%
+release5   ``signoff/sahand_eq_eco.toml``   31 min   ``SIGNOFF FAIL``: 29 passed; failed: mutants (24 of 30) and
+           (the ECO's database)                      goals (``cells_added`` 1,099, at most 1,000); ``record`` 18 of
+                                                     18 figures within 2%
+========== ================================ ======== =============================================================
+
+Under the release bars every check of signing12 and signing13 passed again, and only the items of
+``signoff/pending`` failed, since a release allows no open item.
 The kit's extra DRC rules
 =========================
 
