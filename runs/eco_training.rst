@@ -222,6 +222,7 @@ The ECO adds 1,100 cells against the goal of 1,000. The unit alone is 574 cells 
 the repair of the unit's long outputs.
 
 ``make eco-picture`` draws the region from x 1,100 to 3,800 um and y 100 to 700 um from both DEFs
+(here those of signing12's release 1.1 database and signing13's ECO)
 (``eco_training_before.png``, ``eco_training_after.png``) and the ECO's cells alone beside the macros
 (``eco_training_cells.png``): the unit by the centre gap of rows M and S, the error selects towards
 the scalar words in the west, and the feedback decode beside ``feedback_q`` in the east.
