@@ -13,7 +13,7 @@ SIGNOFF := signoff run signoff/$(TOP).toml -j 8 -D flow_dir=$(FLOW_DIR)
 HANDOFF_DIR := build/handoff
 
 .DELETE_ON_ERROR:
-.PHONY: eco-sources eco-synth eco-quick eco-compare eco-training eco-picture eco-equiv synth floorplan place cts global-route route eco gds equiv check-floorplan mode-timing picture routed-picture \
+.PHONY: synth floorplan place cts global-route route eco gds equiv check-floorplan mode-timing picture routed-picture \
   signoff signoff-early signoff-quick handoff ci clean correlate cell-power paced-power scan-sim reset-sim mbist-sim utilization ir-report ir-analysis \
   ir-table own-checks own-checks-faults
 
@@ -145,109 +145,6 @@ $(FLOW_DIR)/gds.stamp: $(FLOW_DIR)/final.def $(FLOW_DIR)/12_eco.stamp flow/merge
 $(FLOW_DIR)/final.gds: $(FLOW_DIR)/gds.stamp
 	$(PYTHON_EXE) flow/merge_gds.py > $(FLOW_DIR)/merge_gds.log 2>&1
 
-# release 1.2
-# The training mode is an ECO on release 1.1's routed database. rtl/, tb/ and the flow stay those of
-# release 1.1, so that the stages above rebuild its database; eco/ holds the RTL and testbench patches,
-# which are applied to copies under build/eco/src, and eco/design.json names the patched sources.
-ECO_DIR := build/eco
-ECO_SRC := $(ECO_DIR)/src
-ECO_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/design.json"))["files"]))')
-BENCH_SOURCES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
-ECO_PATCHES := $(wildcard eco/rtl.patch eco/tb.patch)
-
-eco-sources: $(ECO_SRC)/applied
-
-$(ECO_DIR)/src.stamp: $(RTL) $(BENCH_SOURCES) $(ECO_PATCHES) FORCE
-	$(stamp)
-
-$(ECO_SRC)/applied: $(ECO_DIR)/src.stamp
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	cp -r rtl tb $(ECO_SRC)/
-	for patch in $(ECO_PATCHES); do patch -s -p1 --no-backup-if-mismatch -d $(ECO_SRC) < $$patch || exit 1; done
-	touch $@
-
-# the ECO's routed database, its netlist and its scan chains
-ECO_FLOW := $(ECO_DIR)/flow
-ECO_NETLIST := $(ECO_FLOW)/13_training.v
-ECO_STITCH_LOG := $(ECO_FLOW)/13_training_scan.log
-
-# full synthesis of the patched RTL, which the ECO's equivalence check compares with
-eco-synth: $(ECO_DIR)/synth.v
-
-$(ECO_DIR)/synth.stamp: $(ECO_SRC)/applied $(ECO_DIR)/src.stamp eco/design.json sdc/flow.sdc tools/synth.tcl FORCE
-	$(stamp)
-
-$(ECO_DIR)/synth.v: $(ECO_DIR)/synth.stamp
-	$(call synthesize,$(TOP),$(ECO_DIR),$(ECO_RTL))
-
-# changed cones: release 1.1's synthesis against the patched RTL's, register by register
-eco-compare: $(ECO_DIR)/changed.txt
-
-$(ECO_DIR)/compare.stamp: $(FLOW_DIR)/synth.v $(FLOW_DIR)/synth.stamp $(ECO_DIR)/synth.v $(ECO_DIR)/synth.stamp \
-    tools/eco_compare.sh tools/eco_compare.py FORCE
-	$(stamp)
-
-$(ECO_DIR)/changed.txt: $(ECO_DIR)/compare.stamp
-	$(call compare_netlists,$(FLOW_DIR)/synth.v,$(ECO_DIR)/synth.v,$(ECO_DIR)/compare,$@)
-
-# the patched RTL again with the new unit kept apart, so that its ports are nets
-ECO_UNIT := train_ctrl
-ECO_UNIT_DIR := $(ECO_DIR)/unit
-
-$(ECO_DIR)/unit.stamp: $(ECO_SRC)/applied $(ECO_DIR)/src.stamp eco/design.json sdc/flow.sdc tools/eco_unit_synth.tcl FORCE
-	$(stamp)
-
-$(ECO_UNIT_DIR)/unit.v: $(ECO_DIR)/unit.stamp
-	mkdir -p $(ECO_UNIT_DIR)
-	$(call synthesize_unit,$(TOP),$(ECO_UNIT),$(ECO_UNIT_DIR),$(ECO_RTL))
-
-# training ECO on release 1.1's routed database: the netlist patch, then placement, scan, clock, routing
-# and repair of the new and touched nets, fill and extraction
-SLOW_LIBERTY := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-
-eco-training: $(ECO_FLOW)/final.gds
-
-$(ECO_FLOW)/patch.stamp: $(ECO_UNIT_DIR)/unit.v $(ECO_DIR)/unit.stamp $(ECO_DIR)/synth.v $(ECO_DIR)/changed.txt \
-    $(ECO_DIR)/compare.stamp $(FLOW_DIR)/12_eco.v $(FLOW_DIR)/12_eco.stamp eco/insertions.txt scripts/eco_patch.py FORCE
-	$(stamp)
-
-$(ECO_FLOW)/patch.txt: $(ECO_FLOW)/patch.stamp
-	mkdir -p $(ECO_FLOW)
-	python3 scripts/eco_patch.py $(ECO_UNIT_DIR)/unit.v $(ECO_DIR)/synth.v $(FLOW_DIR)/12_eco.v $(ECO_DIR)/changed.txt \
-	  eco/insertions.txt $(ECO_UNIT) $(SLOW_LIBERTY) $@ > $(ECO_FLOW)/patch.log 2>&1 || { tail -5 $(ECO_FLOW)/patch.log; exit 1; }
-	tail -1 $(ECO_FLOW)/patch.log
-
-$(ECO_FLOW)/13_training.stamp: $(ECO_FLOW)/patch.txt $(ECO_FLOW)/patch.stamp $(FLOW_DIR)/12_eco.odb $(FLOW_DIR)/12_eco.stamp \
-    flow/eco_training.tcl flow/clock_report.tcl flow/check_stage.tcl $(FLOW_COMMON) FORCE
-	$(stamp)
-
-$(ECO_FLOW)/final.def: $(ECO_FLOW)/13_training.stamp
-	FLOW_DIR=$(ECO_FLOW) ECO_START=$(FLOW_DIR)/12_eco $(call layout,flow/eco_training.tcl,$(ECO_FLOW)/13_training.log)
-
-$(ECO_FLOW)/gds.stamp: $(ECO_FLOW)/final.def $(ECO_FLOW)/13_training.stamp flow/merge_gds.py FORCE
-	$(stamp)
-
-$(ECO_FLOW)/final.gds: $(ECO_FLOW)/gds.stamp
-	FLOW_DIR=$(ECO_FLOW) $(PYTHON_EXE) flow/merge_gds.py > $(ECO_FLOW)/merge_gds.log 2>&1
-
-# the ECO's routed netlist against the full synthesis of the patched RTL
-eco-equiv: $(ECO_FLOW)/final.def
-	$(call equivalence_eco,$(ECO_FLOW),13_training,$(ECO_DIR)/synth.v,$(ECO_DIR)/equiv)
-
-# the ECO's region before and after, the new cells highlighted: make eco-picture
-ECO_PICTURE_AREA := 1100 100 3800 700
-
-eco-picture: $(ECO_FLOW)/final.def
-	for side in before after cells; do \
-	  def=$(ECO_FLOW)/final.def; [ $$side = before ] && def=$(FLOW_DIR)/final.def; \
-	  only=; [ $$side = cells ] && only=PICTURE_ONLY=1; \
-	  env $$only PICTURE_DEF=$$def PICTURE_PNG=$(ECO_FLOW)/training_$$side.png PICTURE_CELLS=$(ECO_FLOW)/13_training.cells \
-	    PICTURE_AREA="$(ECO_PICTURE_AREA)" QT_QPA_PLATFORM=offscreen $(picture_tool) flow/eco_picture.tcl \
-	    > $(ECO_FLOW)/picture_$$side.log 2>&1 || exit 1; \
-	  convert $(ECO_FLOW)/training_$$side.png -resize 1600x -colors 64 runs/eco_training_$$side.png || exit 1; \
-	done
-
 # checks of the placed design
 equiv: $(FLOW_DIR)/8_detail_place.odb
 	$(call equivalence,8_detail_place,$(RTL))
@@ -265,10 +162,6 @@ $(BENCH_MODELS) &: tests/bench/fault_models.py
 
 signoff-quick: $(BENCH_MODELS)
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants
-
-# the ECO's patched RTL and testbench, as signoff-quick takes release 1.1's
-eco-quick: $(BENCH_MODELS) $(ECO_SRC)/applied
-	signoff run signoff/sahand_eq_eco.toml -j 8 --only lock,design,bench,coverage,mutants
 
 # the project's own checks of a layout, each taking its netlist or DEF by path so that any stage or
 # build can be checked: make own-checks NETLIST=build/flow/8_detail_place.v LAYOUT=build/flow/8_detail_place.def
@@ -384,31 +277,23 @@ own-checks-faults:
 # whole sign-off of the routed design and its GDS, then the project's own checks on the final netlist and
 # layout and the floorplan and scan check on the routed database; each runs even when one before fails.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv.
-# Then the same for the ECO of release 1.2 on that database, its IR report beside release 1.1's.
-SIGNOFF_ECO := signoff run signoff/sahand_eq_eco.toml -j 8 -D base_dir=$(FLOW_DIR) -D eco_dir=$(ECO_DIR)
-ECO_OWN_CHECKS := NETLIST=$(ECO_NETLIST) LAYOUT=$(ECO_FLOW)/final.def STITCH_LOG=$(ECO_STITCH_LOG) \
-  OWN_DIR=build/own_eco NETLIST_BUILD=build/netlist_eco BENCH_DIR=$(ECO_SRC)/tb
-
-signoff: $(FLOW_DIR)/final.gds $(ECO_FLOW)/final.gds $(BENCH_MODELS)
+signoff: $(FLOW_DIR)/final.gds $(BENCH_MODELS)
 	status=0; \
 	$(SIGNOFF) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	CHECK_STAGE=12_eco $(call layout,scripts/check_floorplan.tcl,$(FLOW_DIR)/check_floorplan_routed.log) || status=1; \
-	$(SIGNOFF_ECO) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory own-checks $(ECO_OWN_CHECKS) || status=1; \
-	$(MAKE) --no-print-directory ir-table BEFORE=build/own/ir AFTER=build/own_eco/ir || status=1; \
 	exit $$status
 
-# hand-off views, from the signed-off routed database of release 1.2, the ECO's: the merged GDS; SPEF at each
+# hand-off views, from the signed-off routed database: the merged GDS; SPEF at each
 # corner from the extraction that sign-off makes; the abstract LEF and the routed netlist without fill; Liberty
 # in functional mode at the slow and fast corners, each corner in a session of its own; each mode's SDC as the
 # timer read it and its timing at every corner; the IR report per rail; the scan shift and memory BIST
 # simulations of the handed-off netlist; and a manifest held to the sign-off run
 HANDOFF_CORNERS := slow typ fast
-HANDOFF_FLOW := $(ECO_FLOW)
-HANDOFF_STAGE := 13_training
-SIGNOFF_REPORT ?= build/signoff/$(TOP)_eco/report.json
-SIGNOFF_RUN ?= signing13
+HANDOFF_FLOW := $(FLOW_DIR)
+HANDOFF_STAGE := 12_eco
+SIGNOFF_REPORT ?= build/signoff/$(TOP)/report.json
+SIGNOFF_RUN ?= signing14
 
 handoff: $(HANDOFF_FLOW)/final.gds
 	rm -rf $(HANDOFF_DIR)
@@ -425,13 +310,13 @@ handoff: $(HANDOFF_FLOW)/final.gds
 	      HANDOFF_DIR=$(HANDOFF_DIR) $(call layout,flow/handoff.tcl,$(HANDOFF_DIR)/work/$$mode.$$corner.log) || exit 1; \
 	  done; \
 	done
-	STITCH_LOG=$(ECO_STITCH_LOG) BUILD=$(HANDOFF_DIR)/sim \
+	STITCH_LOG=$(FLOW_DIR)/7_scan_stitch.log BUILD=$(HANDOFF_DIR)/sim \
 	  $(MAKE) --no-print-directory scan-sim NETLIST=$(HANDOFF_DIR)/$(TOP).v
 	BUILD=$(HANDOFF_DIR)/sim $(MAKE) --no-print-directory mbist-sim NETLIST=$(HANDOFF_DIR)/$(TOP).v
-	$(MAKE) --no-print-directory ir-report $(ECO_OWN_CHECKS)
-	cp build/own_eco/ir/* $(HANDOFF_DIR)/ir/
+	$(MAKE) --no-print-directory ir-report
+	cp $(OWN_DIR)/ir/* $(HANDOFF_DIR)/ir/
 	python3 scripts/handoff_manifest.py $(HANDOFF_DIR) $(SIGNOFF_REPORT) $(SIGNOFF_RUN) \
-	  $(HANDOFF_FLOW)/final.def $(HANDOFF_FLOW)/final.gds $(ECO_DIR)/synth.v
+	  $(HANDOFF_FLOW)/final.def $(HANDOFF_FLOW)/final.gds $(FLOW_DIR)/synth.v
 
 # the flow's timer against sign-off's on the same routed database, endpoint by endpoint: the repair
 # stage's view (one extraction at the slow corner's wires) and the report's (each corner its own), in
@@ -467,14 +352,14 @@ picture: $(FLOW_DIR)/8_detail_place.odb
 	  QT_QPA_PLATFORM=offscreen $(picture_tool) flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1
 	convert $(FLOW_DIR)/placed.png -resize 1200x -colors 32 runs/placed.png
 
-# routed picture of the final layout of release 1.2, for the README
-routed-picture: $(ECO_FLOW)/final.def
-	PICTURE_DEF=$(ECO_FLOW)/final.def PICTURE_PNG=$(ECO_FLOW)/routed.png PICTURE_WIRES=1 \
-	  QT_QPA_PLATFORM=offscreen $(picture_tool) flow/picture.tcl > $(ECO_FLOW)/routed_picture.log 2>&1
-	convert $(ECO_FLOW)/routed.png -resize 1200x -colors 32 runs/routed.png
+# routed picture of the final layout, for the README
+routed-picture: $(FLOW_DIR)/final.def
+	PICTURE_DEF=$(FLOW_DIR)/final.def PICTURE_PNG=$(FLOW_DIR)/routed.png PICTURE_WIRES=1 \
+	  QT_QPA_PLATFORM=offscreen $(picture_tool) flow/picture.tcl > $(FLOW_DIR)/routed_picture.log 2>&1
+	convert $(FLOW_DIR)/routed.png -resize 1200x -colors 32 runs/routed.png
 
 # Every step runs even after one fails, so that one CI run reports them all.
-CI_STEPS := signoff-quick eco-quick place equiv signoff-early check-floorplan
+CI_STEPS := signoff-quick place equiv signoff-early check-floorplan
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \

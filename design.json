@@ -22,6 +22,7 @@
     "rtl/lane_bus.sv",
     "rtl/vector_slot.sv",
     "rtl/recip_unit.sv",
+    "rtl/train_ctrl.sv",
     "rtl/slicer.sv",
     "rtl/scalar_unit.sv",
     "rtl/instr_queue.sv",
@@ -40,11 +41,18 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=virus", "+test=paced", "+test=qam16", "+test=rescue", "+test=opposite_sums", "+test=status",
-                 "+test=skew_realign", "+test=late_config", "+test=reset",
+    "plusargs": ["+test=virus",
+                 "+test=paced +cases=tests/cases,tests/cases/train/from_reset,tests/cases/train/restart,tests/cases/train/control,tests/cases/train/saturation",
+                 "+test=qam16 +cases=tests/cases,tests/cases/train/from_reset",
+                 "+test=rescue +cases=tests/cases,tests/cases/train/rescue",
+                 "+test=opposite_sums",
+                 "+test=status +cases=tests/cases,tests/cases/train/status",
+                 "+test=skew_realign",
+                 "+test=late_config",
+                 "+test=reset +cases=tests/cases,tests/cases/train/mid_training",
                  "+test=bist +bist_faults=bank0,bank1,bank2,bank3,bank4,bank5,bank6,bank7,branch0,branch1,branch2,branch3 +bist_rounds=6",
                  "+test=reciprocal",
-                 "+test=paced +cases=tests/cases/packets"]
+                 "+test=paced +cases=tests/cases/train/packets"]
   },
   "spec": "doc/specification.rst",
   "model": "model/arith.py",

@@ -83,6 +83,11 @@ module eq_core
   logic [23:0]                 gamma_max;
   logic                        rescue_enable;
   logic                        qam16;
+  logic                        training;
+  logic [47:0]                 training_error;
+  logic [1:0][14:0]            training_feedback;
+  logic [30:0]                 training_status;
+  logic [47:0]                 estimate;
 
   logic [7:0]                  bank_select;
   logic [7:0]                  bank_write;
@@ -158,6 +163,8 @@ module eq_core
     .gamma_max              (gamma_max),
     .rescue_enable          (rescue_enable),
     .qam16                  (qam16),
+    .training               (training),
+    .training_status        (training_status),
     .bank_select            (bank_select),
     .bank_write             (bank_write),
     .bank_address           (bank_address),
@@ -234,12 +241,35 @@ module eq_core
     .gamma_max         (gamma_max),
     .rescue_enable     (rescue_enable),
     .qam16             (qam16),
+    .training          (training),
+    .training_error    (training_error),
+    .training_feedback (training_feedback),
+    .estimate          (estimate),
     .rescue            (rescue),
     .symbol_valid      (scalar_symbol_valid),
     .symbol_soft       (symbol_soft),
     .symbol_decision   (symbol_decision),
     .gamma_value       (gamma_value),
     .decision_word     (decision_word)
+  );
+
+  // training reference
+  train_ctrl u_train (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .scan_enable    (scan_enable),
+    .restart        (restart),
+    .action_apply   (action_ready),
+    .action_kind    (action_kind),
+    .action_address (action_address),
+    .action_data    (action_data[30:0]),
+    .symbol_done    (scalar_symbol_valid),
+    .qam16          (qam16),
+    .estimate       (estimate),
+    .training       (training),
+    .error          (training_error),
+    .feedback       (training_feedback),
+    .status_value   (training_status)
   );
 
   // lane

@@ -31,6 +31,10 @@ module scalar_unit
   input  logic [23:0]      gamma_max,
   input  logic             rescue_enable,
   input  logic             qam16,
+  input  logic             training,
+  input  logic [47:0]      training_error,
+  input  logic [1:0][14:0] training_feedback,
+  output logic [47:0]      estimate,
   output logic             rescue,
   output logic             symbol_valid,
   output logic [31:0]      symbol_soft,
@@ -497,11 +501,12 @@ module scalar_unit
     end else begin
       symbol_soft <= slice_soft;
       symbol_decision <= slice_levels;
-      feedback_q <= {slice_sample[31:17], slice_sample[15:1]};
+      feedback_q <= training ? training_feedback : {slice_sample[31:17], slice_sample[15:1]};
     end
   end
 
   assign decision_word = {16'd0, feedback_sample(feedback_q[1]), feedback_sample(feedback_q[0])};
+  assign estimate = result_1_q;
 
   // stage 2: accumulate and round products, the rounding constant entering with the start value
   logic [47:0] accumulator_real;
@@ -971,7 +976,7 @@ module scalar_unit
   end
 
   always_comb begin
-    port_second_data = slice_error;
+    port_second_data = training ? training_error : slice_error;
     if (!second_from_slice) begin
       port_second_data = {narrow_sum(combine_sum_2[1][1]), narrow_sum(combine_sum_2[1][0])};
     end

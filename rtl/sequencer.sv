@@ -86,6 +86,8 @@ module sequencer
   output logic [23:0]                   gamma_max,
   output logic                          rescue_enable,
   output logic                          qam16,
+  input  logic                          training,
+  input  logic [30:0]                   training_status,
 
   // state banks
   output logic [7:0]                    bank_select,
@@ -1255,7 +1257,7 @@ module sequencer
     if (!rst_n)
       status_beat <= '0;
     else
-      status_beat <= {4'h1, action_address[11:0], status_value};
+      status_beat <= {4'h1, action_address[11:0], status_value | 48'(training_status)};
   end
 
   // symbol beats
@@ -1283,7 +1285,7 @@ module sequencer
     if (!rst_n)
       symbol_beat <= '0;
     else
-      symbol_beat <= {4'h0, 2'b00, rescue_flag, qam16, symbol[7:0], 8'h00, symbol_decision, symbol_soft};
+      symbol_beat <= {4'h0, 1'b0, training, rescue_flag, qam16, symbol[7:0], 8'h00, symbol_decision, symbol_soft};
   end
 
   // decision count and regressor decision, written by a decision or a restart

@@ -39,6 +39,7 @@ module output_checker
   int readbacks_expected = 0;
   int readbacks_seen = 0;
   int rescue_flags = 0;
+  int training_flags = 0;
 
   function automatic int read_table(string path, int expected, bit symbols);
     int found = 0;
@@ -76,6 +77,7 @@ module output_checker
     readbacks_expected = 0;
     readbacks_seen = 0;
     rescue_flags = 0;
+    training_flags = 0;
   endfunction
 
   function automatic void expect_readback(logic [11:0] register);
@@ -130,6 +132,9 @@ module output_checker
     int latency;
     if (id_request)
       bench_error($sformatf("symbol beat %h ahead of the answer to the ID request", beat));
+    if (symbols_seen < symbols_expected && beat[58] !== expect_symbols[symbols_seen][58])
+      bench_error($sformatf("symbol beat %0d has flag [2] %b, expected %b", symbols_seen, beat[58],
+                            expect_symbols[symbols_seen][58]));
     if (symbols_seen >= symbols_expected) begin
       bench_error($sformatf("symbol beat %0d (%h) beyond the %0d expected", symbols_seen, beat, symbols_expected));
     end else if (beat !== expect_symbols[symbols_seen]) begin
@@ -139,6 +144,8 @@ module output_checker
       symbol_cycle[symbols_seen] = cycle;
     if (beat[57])
       rescue_flags++;
+    if (beat[58])
+      training_flags++;
     if (latency_enable) begin
       if (symbols_seen >= symbols_complete) begin
         bench_error($sformatf("symbol beat %0d left before its last sample was taken", symbols_seen));

@@ -653,10 +653,13 @@ module sahand_eq_tb;
     report_latency();
   endtask
 
+  `include "case_roots.svh"
+
   initial begin
     for (int b = 0; b < 4; b++)
       enable[b] = 1'b0;
     void'($value$plusargs("cases=%s", case_root));
+    split_case_roots();
     if (!$value$plusargs("test=%s", test))
       test = "";
     case_folder = {case_root, "/", test};
@@ -677,6 +680,7 @@ module sahand_eq_tb;
       default:
         abort($sformatf("unknown test '%s'", test));
     endcase
+    run_later_roots();
 
     $display("BENCH %s: %0d symbol beats, %0d status beats", test, monitor.symbols_seen, monitor.status_seen);
     finish_run();
