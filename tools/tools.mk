@@ -17,12 +17,3 @@ extraction = openroad -threads $(THREADS) -no_splash -exit $(1) > $(2) 2>&1 && t
 # sign-off's timer for the power of each cell, since the router's own reads the scan flops' clock pin
 # power low: $(call power_analysis,script,log)
 power_analysis = openroad -threads $(THREADS) -no_splash -exit $(1) > $(2) 2>&1 && tools/check_log.sh $(2)
-
-# the patched RTL with the new unit kept as a module, whose ports the ECO joins: $(call synthesize_unit,top,unit,folder,sources)
-synthesize_unit = gatesyn tools/eco_unit_synth.tcl $(1) $(2) $(3) $(4) > $(3)/synth.log 2>&1 && tools/check_log.sh $(3)/synth.log
-
-# register-level comparison of two syntheses: $(call compare_netlists,base,new,work,changed)
-compare_netlists = tools/eco_compare.sh $(1) $(2) $(3) $(4) > $(3).log 2>&1 && tail -1 $(3).log
-
-# a layout stage of the ECO against a synthesis, register by register: $(call equivalence_eco,flow_dir,stage,synth,work)
-equivalence_eco = tools/eco_equiv.sh $(1) $(2) $(3) $(4)
