@@ -187,7 +187,9 @@ class SahandEqModel:
                     continue
                 tuser, tlast, tdata = stream[step]
                 if b == 0 and (tuser >> 1) & 1:
-                    parser.word(tuser, tlast, tdata, branches[0].tag)
+                    # before all four branches are locked every action is due ahead of symbol 0
+                    tag = (0, False) if any(waiting) else branches[0].tag
+                    parser.word(tuser, tlast, tdata, tag)
                     continue
                 others = any(waiting[o] for o in range(4) if o != b)
                 branches[b].accept(tuser & 1, tlast, tdata, others)

@@ -145,10 +145,12 @@ module branch_ingress #(
   assign config_data  = in_data;
   assign config_first = in_user[2];
   assign config_last  = in_last;
-  assign config_tag   = searching ? 16'd0 : symbol_count;
+  // Until all four branches are locked the engine takes no symbol, so every action is due at once and
+  // the queue drains without a sample of branch 0, which may be searching or must reach a realignment.
+  assign config_tag   = (searching || !others_locked) ? 16'd0 : symbol_count;
 
   // a word between the two samples of a symbol is applied before that symbol's second sample
-  assign config_between = !searching && second_due;
+  assign config_between = !searching && others_locked && second_due;
 
   // ready, counting the word in the input register
   assign words_pending   = {1'b0, held_words} + {9'd0, in_sample};
