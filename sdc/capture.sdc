@@ -12,9 +12,8 @@ set_timing_derate -late 1.05 -net_delay
 # mode
 # scan capture: the reset pins follow rst_n directly
 set_case_analysis 1 [get_ports test_mode]
-# scan capture: flops load their functional data
-set_case_analysis 0 [get_ports scan_en]
-# scan capture: memory BIST is off
+# scan_en is not held: it falls before each capture edge and rises after it, so it is timed as an input
+# scan capture: memory BIST is never run in scan test, and the tester holds mbist_en low throughout
 set_case_analysis 0 [get_ports mbist_en]
 # scan capture: the tester holds rst_n inactive, and the reset pins follow it in this mode. The reset's own
 # recovery and removal paths are timed in func and mbist through the registered reset.

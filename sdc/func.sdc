@@ -12,10 +12,10 @@ set_timing_derate -late 1.05 -net_delay
 # mode
 # functional mode: no scan, so the scan muxes and the reset bypass are not timed
 set_case_analysis 0 [get_ports test_mode]
-# functional mode: the scan enable and the clock gates' test enable stay low
+# functional mode: the scan enable and the clock gates' test enable stay low. scan_en changes only
+# between shift and capture, where capture times it.
 set_case_analysis 0 [get_ports scan_en]
-# functional mode: the macros' functional ports are selected, not their BIST ports
-set_case_analysis 0 [get_ports mbist_en]
+# mbist_en is not held: it rises in functional operation to start memory BIST and is timed as an input
 
 # drivers and loads
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]

@@ -12,10 +12,10 @@ set_timing_derate -late 1.05 -net_delay
 # mode
 # memory BIST: no scan, resets come from reset_ctrl
 set_case_analysis 0 [get_ports test_mode]
-# memory BIST: the scan enable and the clock gates' test enable stay low
+# memory BIST: the scan enable and the clock gates' test enable stay low. scan_en changes only
+# between shift and capture, where capture times it.
 set_case_analysis 0 [get_ports scan_en]
-# memory BIST: the macros' BIST ports are selected
-set_case_analysis 1 [get_ports mbist_en]
+# mbist_en is not held: it falls with the clock running to end memory BIST and is timed as an input
 
 # drivers and loads
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]

@@ -12,9 +12,8 @@ set_timing_derate -late 1.05 -net_delay
 # mode
 # scan shift: the reset pins follow rst_n directly
 set_case_analysis 1 [get_ports test_mode]
-# scan shift: every scan flop loads its scan input and every clock gate is open
-set_case_analysis 1 [get_ports scan_en]
-# scan shift: memory BIST is off
+# scan_en is not held: it falls before each capture edge and rises after it, so it is timed as an input
+# scan shift: memory BIST is never run in scan test, and the tester holds mbist_en low throughout
 set_case_analysis 0 [get_ports mbist_en]
 
 # drivers and loads
