@@ -21,12 +21,21 @@ foreach pin [get_pins -quiet */CLK] {
 set register_mean [expr {$register_sum / $register_count}]
 
 # tree drivers with their arrival and place
+# Only buffers of the free tree qualify: one below a clock gate would stop the macro with its registers.
+set clock_net [[$block findBTerm clk] getNet]
 set drivers {}
 foreach inst [$block getInsts] {
   if {![string match clkbuf_* [$inst getName]]} continue
   set output [$inst findITerm X]
   set net [$output getNet]
   if {$net eq "NULL" || [llength [$net getITerms]] > 8} continue
+  set source [[$inst findITerm A] getNet]
+  while {$source ne $clock_net} {
+    set upstream [$source getFirstOutput]
+    if {$upstream eq "NULL" || ![string match clkbuf_* [[$upstream getInst] getName]]} break
+    set source [[[$upstream getInst] findITerm A] getNet]
+  }
+  if {$source ne $clock_net} continue
   lassign [$inst getLocation] x y
   lappend drivers [list $net [get_property [get_pins [$inst getName]/X] arrival_max_rise] $x $y]
   set loads([$net getName]) [llength [$net getITerms]]
