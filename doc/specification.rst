@@ -950,12 +950,15 @@ has read them.
 Latency
 -------
 
-The latency, counted as the testbench counts it, is made up as follows:
+The latency of a symbol is the number of rising edges of ``clk`` after the
+edge that transfers the last of its samples on the four branches, up to and
+including the edge that samples its symbol beat on ``out_tdata``. It is made
+up as follows:
 
 ====================================================== ======
 Step                                                   Cycles
 ====================================================== ======
-last sample taken to FINAL cycle 0                     6
+last sample transferred to FINAL cycle 0               6
 FINAL cycle 0 to SLICE                                 21
 SLICE to the scalar unit's soft symbol and decision    3
 registers
