@@ -157,8 +157,11 @@ Each branch has an alignment buffer of 128 symbols (256 words). Its
 
 * the block was in reset or ``mbist_en`` was high (see Memory BIST for the
   exact cycles);
-* the branch held 254 or more words (127 symbols), counting the samples in
-  its buffer that the engine has not taken and the word in its input register;
+* the branch held 254 or more words (127 symbols), counting every word in its
+  buffer of a symbol whose second samples the engine has not yet taken, and a
+  sample in its input register. A symbol's words stop counting at the edge
+  after the one at which the engine takes its second samples, so a first
+  sample already handed to the engine still counts;
 * on branch 0 only, the configuration queue held 7 or more actions, counting a
   configuration word in the input register.
 
