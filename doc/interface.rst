@@ -626,8 +626,9 @@ March C- on all twelve SRAMs         2560 accesses a SRAM
 ==================================== ===============================================
 
 ``mbist_fail`` is valid when ``mbist_done`` is high and is high if any read
-returned a value other than the one written. Both stay high until
-``mbist_en`` falls and are low outside memory BIST.
+returned a value other than the one written. Both keep their values while
+``mbist_en`` stays high, fall after the third edge that samples ``mbist_en``
+low, and are low outside memory BIST.
 
 When ``mbist_en`` falls, before or after ``mbist_done``, the test stops, the
 SRAMs return to their functional ports, and ``tready`` rises after the
