@@ -641,9 +641,12 @@ after a reset (see Reset), except that the configuration registers other
 than ``TRAIN`` keep their values. ``TRAIN`` is cleared when ``SYMBOLS`` and
 ``RESCUES`` restart, so it reads 0 and training has stopped. The clear
 sequence runs, symbol numbering starts again at 0, and each branch waits for
-a frame marker. A reset during memory BIST
-aborts it, and while ``mbist_en`` is still high the test starts again after
-the reset.
+a frame marker.
+
+A reset during memory BIST aborts it. If ``mbist_en`` is still high, the test
+starts again with the drain, and the table counts its edges from the first
+edge after the reset as edge 1, so ``mbist_done`` rises after edge 4614 of
+that count.
 
 The SRAMs forbid any access in the cycle before and the cycle after their
 BIST enable changes. The controller leaves two idle cycles on each side of the
