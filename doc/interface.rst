@@ -379,7 +379,9 @@ Index Name          Access Default    Meaning
 ===== ============= ====== ========== ===========================================
 
 A write to a read-only or unlisted index is ignored. A status request for an
-unlisted index returns zero.
+unlisted index returns zero. Indices are decoded in all 16 bits, so every
+index of 0x1000 or above is unlisted (a request for 0x1005 returns zero, not
+``TRAIN``).
 
 Training
 ========
@@ -584,7 +586,7 @@ Status beat, tag 1:
 ========= ===================================================================
 Bits      Meaning
 ========= ===================================================================
-[59:48]   register index
+[59:48]   low 12 bits of the requested index
 [47:0]    register value; a W24 register gives I in [23:0] and Q in [47:24]
 ========= ===================================================================
 
