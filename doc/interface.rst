@@ -236,12 +236,15 @@ Bits      Meaning
 ========= ===================================================================
 
 A register write is the header and one data word a register, written to
-consecutive registers from the index. A state write is the header and two data
+consecutive registers from the index. A W24 register takes bits [23:0] of its
+data word and ignores bits [31:24]. ``CONTROL`` and ``TRAIN`` take the bits
+that the register table gives. A state write is the header and two data
 words a state word (I then Q, each in bits [23:0], bits [31:24] ignored),
 written to consecutive state addresses. The state address is
-``{bank[2:0], row[7:0]}`` in bits [10:0]. Addresses count modulo 2^16. A
-status request is the header alone; it asks for one status beat of the
-register index.
+``{bank[2:0], row[7:0]}`` in bits [10:0], and bits [15:11] are ignored.
+Addresses count modulo 2^16, so a state write packet that passes address
+0x7FF goes on at bank 0, row 0. A status request is the header alone; it
+asks for one status beat of the register index.
 
 Parsing follows these rules:
 
