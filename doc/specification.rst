@@ -86,7 +86,10 @@ formed from four exact real products, ``(aI*bI - aQ*bQ)`` and
 ``(aI*bQ + aQ*bI)``. Conjugation negates the Q part of an operand before the
 product, and a negative sign negates the product. Accumulation is exact in
 48 bits; the program keeps every sum inside the ACC range, and the reference
-model asserts this.
+model asserts this. Every result leaves the accumulator through ACC to W24.
+Where a later instruction goes on from such a word, as FINAL goes on from
+the filter sum of EARLY (see Recursion), the sum is rounded and saturated
+twice.
 
 Adaptation algorithm
 ====================
@@ -178,7 +181,14 @@ For symbol n, with the regressor entries already shifted:
 
 #. Filter output ``y = w^H(n-1) x(n)``; decision ``d = slice(y)``; error
    ``e = d - y``, or ``e = r - y`` against the reference r of a training
-   symbol, or zero in a hold symbol (see Training).
+   symbol, or zero in a hold symbol (see Training). The engine forms y in two
+   parts. EARLY sums every tap except the four newest samples (the heads of
+   channels 0, 1, 5 and 6) and converts the sum to a W24 word E by ACC to
+   W24. FINAL adds the exact sum f of the four newest taps, so
+   ``y = sat(E + ((f + 2^14) >>> 15), 24)``. While the older taps alone stay
+   inside the W24 range, y differs from ACC to W24 of the exact sum by at most
+   one LSB, because E is rounded on its own. Beyond that range E saturates:
+   older taps of +16 and newest taps of -8 give -2^-20, not the saturated +8.
 #. Forward a priori error ``e_f = xi(n) - A^H(n-1) x(n-1)``.
 #. ``u = Q(n-1) e_f``; ``g_x = g(n-1) + Re(e_f^H u)``;
    ``gamma_x = 1 / g_x`` (first reciprocal).
@@ -494,8 +504,9 @@ ACC result is sent to the combine path). Only slot 0 sends to the combine
 path, and only in ROW mode. The combine path adds an optional scalar
 register addend with a sign (``S[sadd + o]``) to the result, rounds to W24
 and writes ``S[sdst + o]`` (``SUM``). The sum of the result and the addend
-(``w << 15``) is exact, and ACC to W24 is applied once to that sum, so a
-partial sum is never saturated on its own. At two lanes ``SUM`` adds the two
+(``w << 15``) is exact, and ACC to W24 is applied once to that sum, so the
+lanes' results are never saturated on their own. The addend itself was
+rounded and saturated when it was written. At two lanes ``SUM`` adds the two
 lanes' results, and ``SPLIT`` takes each lane's own result, lane 0 to
 ``S[sdst + o]`` and lane 1 to ``S[sdst + soff + o]``, with lane 1's addend
 at ``S[sadd + soff + o]``. The one-lane program does not use ``SPLIT``.
