@@ -299,7 +299,8 @@ while the actions of each symbol stay within the budget given in *Sahand-EQ
 equalizer specification*, section Latency. At one lane, with the input on
 time, that is about 310 register writes and status requests or 120 state
 writes ahead of a symbol, or 236 register writes or 140 state writes inside
-it. With the symbol before d cycles late, the actions' cost c must keep
+it. These counts are for one packet, and every further packet adds its
+header and about one cycle to the cost. With the symbol before d cycles late, the actions' cost c must keep
 d + c within 243 cycles. At two lanes the bound is d + c <= 21, which allows
 about 40 register writes or 23 state writes inside a symbol on time (derived,
 not run).

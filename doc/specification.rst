@@ -1002,6 +1002,15 @@ N state writes ahead                        6 for N = 1, 13 for 8, 29 for 16,
 k actions inside, k <= 6                    k + 5
 =========================================== ======================================
 
+The figures are for one packet. Every further packet adds its header, one
+more word on branch 0, and so at most one cycle to c. Runs of the testbench
+with the packets sent after the second sample of symbol 9 and symbol 10 on
+time (paced cases of 110 to 130 state writes and of 300 to 340 register
+writes, not among the bench runs) gave exactly one cycle for each further
+packet of ten, of either kind, and 23 or 24 cycles for the 24 or 25 further
+packets of five state writes. 118 state writes gave 32 cycles in one packet and 34 in packets
+of ten, and 110 gave 32 in both.
+
 A state write costs two cycles because it is two words on branch 0, and the
 first sample of n follows the packet. A packet of seven or more actions
 inside n fills the queue and holds branch 0 until EARLY(n) has ended. The
@@ -1013,8 +1022,8 @@ Below that, and up to 140 state writes inside a symbol, the latency stays at
 32 cycles. On time, the host may therefore send per symbol at one lane about
 310 register writes and status requests (by the cost above; 200 were run),
 or 120 state writes, ahead of it, or up to 236 register writes or 140 state
-writes inside it. With 125 state writes ahead of an on-time symbol the
-latency was 43 cycles.
+writes inside it. In one packet, 123 state writes ahead of an on-time symbol
+gave 33 cycles and 125 gave 37 (same runs as the packets above).
 
 One more cycle in FINAL or in the output path would exceed the limit. The
 bench runs paced and late_config (one symbol 230 cycles late, ahead of a
