@@ -185,6 +185,18 @@ is kept if it carries the marker. The test is made in the cycle the sample is
 in the input register, and a branch that locks in that same cycle still
 counts as waiting.
 
+The skew between two branches is the number of symbols by which the frame
+marker of one frame reaches one branch after the other. A reset or a memory
+BIST exit that falls between the markers of one frame on different branches
+makes the branches lock one frame apart. The branches that have not yet
+received that frame's marker lock on it, and the others lock on the next
+frame's marker. The branches that locked first are realigned, to the next
+frame, only if their symbol 65 arrives before the others lock, that is, only
+if the frame is longer than 65 symbols plus the skew. With frames of at most
+64 symbols plus the skew the first markers fall within 64 symbols of each
+other, no branch is realigned, and the branches stay one frame apart until
+the next reset or memory BIST.
+
 A realignment discards no configuration word or queued action. Actions keep
 their tags, which count the symbols of branch 0 from its first lock, so after
 a realignment of branch 0 an action tagged ahead of or inside symbol n
