@@ -195,7 +195,8 @@ frame, only if their symbol 65 arrives before the others lock, that is, only
 if the frame is longer than 65 symbols plus the skew. With frames of at most
 64 symbols plus the skew the first markers fall within 64 symbols of each
 other, no branch is realigned, and the branches stay one frame apart until
-the next reset or memory BIST.
+the next reset or memory BIST. A frame of exactly 65 symbols plus the skew is
+decided by the cycles in which the samples arrive, by the test above.
 
 A realignment discards no configuration word or queued action. Actions keep
 their tags, which count the symbols of branch 0 from its first lock, so after
