@@ -86,9 +86,11 @@ as follows:
    symbol on all four branches. That symbol is symbol 0, and it is the
    symbol period in which the far end sends the first preamble symbol.
 
-Every action sent before branch 0 is locked carries tag 0, and the engine
-applies them after the clear sequence and before symbol 0, so training
-starts at symbol 0. ``br0_tready`` falls while the action queue is full, so
+Every action completed before all four branches are locked is tagged ahead
+of symbol 0 (see Actions and tags). The engine applies these actions in
+queue order after the clear sequence, while it waits for symbol 0, so
+training starts at symbol 0. ``br0_tready`` falls while the action queue is
+full and rises again as the engine applies them, with no sample needed, so
 the packets can be sent without waiting (see Requests that meet,
 initial-state packet longer than the queue). Training can also start later
 in the stream, at the symbol that the ``TRAIN`` write applies to (see
@@ -198,20 +200,27 @@ other, no branch is realigned, and the branches stay one frame apart until
 the next reset or memory BIST. A frame of exactly 65 symbols plus the skew is
 decided by the cycles in which the samples arrive, by the test above.
 
-A realignment discards no configuration word or queued action. Actions keep
-their tags, which count the symbols of branch 0 from its first lock, so after
-a realignment of branch 0 an action tagged ahead of or inside symbol n
-applies at symbol n of the new count, and an action tagged ahead of symbol 0
-has already been applied. A ``TRAIN`` write sent before the realignment
-then starts training at a symbol that does not carry the first preamble
-symbol. A host that writes ``TRAIN`` before the first sample must therefore
-deliver the first frame markers within 64 symbols of each other. Where that
-cannot be ensured, it writes ``TRAIN`` once all four branches have delivered
-their first frame markers, ahead of the symbol that carries the first
-preamble symbol.
-
 After all four branches are locked, no realignment takes place until the next
-reset or memory BIST. A branch that slips later stays misaligned.
+reset or memory BIST. A branch that slips later stays misaligned. The test
+counts samples as they arrive, so configuration words on branch 0 delay its
+realignment. A full configuration queue holds branch 0 until the clear
+sequence has ended, up to 256 cycles after the reset or the memory BIST exit,
+and an early branch 0 held there can miss its realignment if the other
+branches lock meanwhile.
+
+A realignment discards no configuration word or queued action. Because it
+takes place only while another branch still waits for its first frame
+marker, every action queued before it, across it, or while branch 0
+searches again is tagged ahead of symbol 0 (see Actions and tags). These
+actions are applied before symbol 0, which is the symbol on whose frame
+marker the last branch locks, a later frame than the first marker of the
+realigned branch. After a realignment, a ``TRAIN`` write sent before the
+first sample therefore starts training at a symbol that does not carry the
+first preamble symbol. A host
+that writes ``TRAIN`` before the first sample must therefore deliver the
+first frame markers, those of one frame, within 64 symbols of each other.
+Where that cannot be ensured, it writes ``TRAIN`` once all four branches are
+locked, ahead of the symbol that carries the first preamble symbol.
 
 Handover to the engine
 ----------------------
@@ -274,14 +283,23 @@ Actions and tags
 
 Each register, each complete state word and each status request becomes one
 action in the configuration queue, which holds 8 actions and keeps their
-order. An action is tagged with the next sample that branch 0 has not yet
-delivered, taken when the word that completes the action is transferred.
-That sample is either the first sample of symbol n (the action is tagged
-*ahead of* symbol n) or its second sample (the action is tagged *inside*
-symbol n). Before branch 0 is locked every action is tagged ahead of
-symbol 0. A packet sent without samples between its words therefore has one
-tag, and a packet cut by a sample has one tag for the actions completed
-before that sample and another for the rest.
+order. The tag of an action is taken in the cycle in which the word that
+completes it is in branch 0's input register, the cycle after its transfer,
+from the lock state of the four branches in that cycle:
+
+* Until all four branches are locked, every action is tagged ahead of symbol
+  0. This holds for every action whose completing word is transferred at or
+  before the edge that transfers the frame marker on which the last branch
+  locks. A realigned branch counts as not locked until it locks again.
+* Once all four are locked, an action is tagged with the next sample that
+  branch 0 has not yet delivered. That sample is either the first sample of
+  symbol n (the action is tagged *ahead of* symbol n) or its second sample
+  (the action is tagged *inside* symbol n).
+
+A packet sent without samples between its words on branch 0 therefore has
+one tag unless the last branch locks while it is sent, and a packet cut by a
+sample has one tag for the actions completed before that sample and another
+for the rest. The tags follow the queue order.
 
 The engine applies actions one a cycle, in queue order, at two points of
 each symbol:
@@ -299,32 +317,49 @@ each symbol:
   or EARLY(n), even when they are queued while that adaptation still runs,
   as happens when the input is always valid.
 
-None is applied before the clear sequence has ended. An action is in the
-queue in the cycle after the word that completes it is transferred, while a
-sample reaches the engine at least two cycles after its own transfer (see
-Handover to the engine). An action is therefore always queued before the
-sample that it is tagged with reaches the engine, and no queued action ever
-waits for a sample that stands behind it on branch 0. A packet of any length
-can be sent at any point of the stream without stopping the block:
-``br0_tready`` falls while the queue is full and rises again as the engine
-reaches the tag of the head action. The latency limit, however, holds only
-while the actions of each symbol stay within the budget given in *Sahand-EQ
+None is applied before the clear sequence has ended.
+
+An action is in the queue from the second cycle after the edge that
+transfers its completing word, and a sample reaches the engine no earlier
+than the second cycle after its own transfer (see Handover to the engine), so
+an action is always queued before the sample that it is tagged with reaches
+the engine. No queued action waits for a sample that stands behind it on
+branch 0, so the queue drains while ``br0_tready`` is low:
+
+* Before all four branches are locked the engine runs no symbol, and every
+  queued action is tagged ahead of symbol 0, so every one is due at once.
+  The engine applies them in queue order, one a cycle, once the clear
+  sequence has ended and while it waits for its first symbol, without a
+  sample from any branch. Branch 0 may meanwhile be searching for its marker
+  or still have to receive the sample that realigns it.
+* Once all four are locked, the engine can apply an action tagged ahead of
+  symbol n once the adaptation of symbol n-1 and any restore have ended, and
+  one tagged inside symbol n once EARLY(n) has ended. Every sample of branch 0
+  that those segments need precedes the action's completing word on branch 0,
+  so it is in branch 0's buffer or already with the engine. The engine reaches
+  the action with no further sample of branch 0, provided the other branches
+  deliver theirs.
+
+A packet of any length can be sent at any point of the stream without stopping
+the block: ``br0_tready`` falls while the queue is full and rises again as the
+engine applies the head action. The latency limit, however, holds only while
+the actions of each symbol stay within the budget given in *Sahand-EQ
 equalizer specification*, section Latency. At one lane, with the input on
 time, that is about 310 register writes and status requests or 120 state
 writes ahead of a symbol, or 236 register writes or 140 state writes inside
-it. These counts are for one packet, and every further packet adds its
-header and about one cycle to the cost. With the symbol before d cycles late, the actions' cost c must keep
-d + c within 243 cycles. At two lanes the bound is d + c <= 21, which allows
-about 40 register writes or 23 state writes inside a symbol on time (derived,
-not run).
+it. These counts are for one packet, and every further packet adds its header
+and about one cycle to the cost. With the symbol before d cycles late, the
+actions' cost c must keep d + c within 243 cycles. At two lanes the bound is
+d + c <= 21, which allows about 40 register writes or 23 state writes inside a
+symbol on time (derived, not run).
 
 Which symbol an action applies to
 ---------------------------------
 
 The table gives, for each place of the word that completes an action, when
 the action is applied and the first symbol that sees it. Symbol n is the
-symbol whose sample is next on branch 0. A register write is seen at once by
-the status requests behind it.
+symbol whose sample is next on branch 0 once all four branches are locked.
+A register write is seen at once by the status requests behind it.
 
 ======================= ======================= ===================== ====================================
 Word that completes the Action                  Applied               Effect
@@ -347,9 +382,13 @@ the second sample of n                          before FINAL(n)       word and E
 between the first and   status request          after EARLY(n),       the beat leaves before the symbol
 the second sample of n                          before FINAL(n)       beat of n, with the values after the
                                                                       adaptation of n-1
-before branch 0 has     any                     before EARLY(0),      applies to symbol 0 and later
-locked                                          after the clear
-                                                sequence
+before all four         any                     before EARLY(0),      applies to symbol 0 and later
+branches have locked                            after the clear
+(transferred at or                              sequence
+before the edge that
+transfers the marker
+on which the last
+branch locks)
 during the clear        any                     as in the rows        as in the rows above
 sequence                                        above, once the clear
                                                 sequence has ended
@@ -520,11 +559,11 @@ Start in the stream
 -------------------
 
 Training can start at any symbol. The host writes ``TRAIN`` ahead of the
-symbol s that carries the period of the first preamble symbol, or between
-the two samples of s. A write ahead of symbol 0, before the first sample, starts
-training at symbol 0 (see Start-up). The weights, predictors and energies
-are whatever the recursion holds at s, and the hold symbols give the
-regressor DELAY symbols of the preamble before the first comparison.
+symbol s that carries the period of the first preamble symbol, or between the
+two samples of s. A write completed before all four branches are locked starts
+training at symbol 0 (see Start-up). The weights, predictors and energies are
+whatever the recursion holds at s, and the hold symbols give the regressor
+DELAY symbols of the preamble before the first comparison.
 
 Rescue
 ======
@@ -708,14 +747,22 @@ Word at a full buffer              ``tready`` is low. The word waits at the port
                                    sample is overwritten. The engine goes on with the symbols that
                                    all four buffers hold.
 Configuration queue full           ``br0_tready`` is low, which holds branch 0 samples too. The
-                                   engine drains the queue as the tags come due. A packet between
-                                   the first and the second sample of symbol n is applied once
-                                   EARLY(n) has ended, and EARLY(n) needs no sample of branch 0
-                                   that is not yet in its buffer, so the queue always drains.
-Initial-state packet longer than   All actions are tagged ahead of symbol 0. ``br0_tready`` falls while the queue is
-the queue, before any traffic      full. After the clear sequence the engine applies the actions
-                                   one a cycle, ``br0_tready`` rises again and the packet
-                                   completes. Nothing waits on samples, so it cannot hang.
+                                   queue always drains (see Actions and tags). Before all four
+                                   branches are locked every queued action is tagged ahead of
+                                   symbol 0 and is applied once the clear sequence has ended,
+                                   with no sample from any branch. Once they are locked, a head
+                                   action tagged ahead of symbol n waits at most for the end of
+                                   the adaptation of symbol n-1, and one tagged inside symbol n
+                                   for the end of EARLY(n). Every sample of branch 0 that these
+                                   need is already in its buffer or with the engine.
+Initial-state packet longer than   All its actions are tagged ahead of symbol 0. ``br0_tready``
+the queue, before all four         falls while the queue is full. After the clear sequence the
+branches are locked                engine applies the actions one a cycle, ``br0_tready`` rises
+                                   again and the packet completes. No action waits for a sample,
+                                   so the packet cannot hang, whether branch 0 is searching,
+                                   locked or realigned meanwhile. Actions completed after the
+                                   last branch has locked are tagged by the samples of branch 0
+                                   (see Actions and tags).
 Memory BIST entry in mid-traffic   Stored samples, configuration words and actions are discarded.
                                    The engine has 2048 cycles to finish its work before the SRAMs
                                    change port.
@@ -725,12 +772,13 @@ Reset or memory BIST during the    A reset abandons the restore. Memory BIST ent
 restore after a rescue             the drain, and the clear sequence after the BIST exit writes the
                                    default into every state word, weights included. A rescue flag
                                    pending for the next beat is dropped.
-Register access in the first cycle The word is taken at the first edge at which ``tready`` is high
-after a reset or memory BIST ends  again (see Reset and Memory BIST). Its action is tagged ahead
-                                   of symbol 0 and applied once the clear sequence has ended,
-                                   before EARLY(0). A ``TRAIN`` write there starts
-                                   training at symbol 0, and a status request returns the register
-                                   as the reset or memory BIST left it.
+Register access in the first cycle The word is taken at the first edge at which ``tready`` is
+after a reset or memory BIST ends  high again (see Reset and Memory BIST). No branch is locked
+                                   yet, so its action is tagged ahead of symbol 0 and applied
+                                   once the clear sequence has ended, before EARLY(0). A
+                                   ``TRAIN`` write there starts training at symbol 0, and a
+                                   status request returns the register as the reset or memory
+                                   BIST left it.
 Reset during training              The symbol in progress gives no beat. Training has stopped (see
                                    Reset), so symbol 0 is decision-directed unless ``TRAIN`` is
                                    written again.
@@ -756,9 +804,10 @@ Status request of ``TRAIN`` and    Applied in queue order. A request behind the 
 a ``TRAIN`` write                  LENGTH, DELAY and SEED, and one ahead of it the value before (see
                                    Reading TRAIN).
 Frame marker more than 64 symbols  The early branch is realigned to its next frame marker (see
-before the others'                 Realignment). The others are not affected. Queued actions keep
-                                   their tags, so after a realignment of branch 0 they apply by its
-                                   new symbol count.
+before the others'                 Realignment). The others are not affected. Queued actions are
+                                   kept. They are all tagged ahead of symbol 0, because the
+                                   realignment comes before all four branches are locked, and
+                                   they are applied before symbol 0.
 Protocol errors on a branch        A second sample where a first is expected, or a first where a
                                    second is expected, is dropped.
 ================================== ==============================================================

@@ -686,9 +686,21 @@ status requests once every word of the segment has been dispatched, its
 rescue test has resolved and the scalar unit is idle, and state writes in its
 last cycle (see Symbol schedule, Segment handover). Actions tagged inside
 symbol n, whose words came between its two samples on branch 0, are applied
-one a cycle while the engine is idle between EARLY(n) and FINAL(n). Because
-the engine never waits for a sample of branch 0 to apply them, the queue
-always drains (*Sahand-EQ interface*, section Actions and tags).
+one a cycle while the engine is idle between EARLY(n) and FINAL(n). Until
+all four branches are locked, every action is tagged ahead of symbol 0, and
+these actions are applied after the clear sequence while the engine waits
+for its first symbol.
+
+The queue always drains, although a full queue holds branch 0
+(*Sahand-EQ interface*, section Actions and tags). Before all four branches
+are locked the engine runs no symbol and every queued action is due at once,
+so the engine applies them without a sample from any branch, while branch 0
+may still be searching or have to reach the sample that realigns it. Once
+they are locked, an action tagged ahead of symbol n needs only RLS(n-1) to
+end, and one tagged inside symbol n only EARLY(n). Every sample of branch 0
+that these segments take precedes the action's word on branch 0, so it is
+in branch 0's buffer or already taken, and the engine reaches the action
+without a further sample of branch 0.
 
 An action tagged inside symbol n can reach the queue while RLS(n-1) still
 runs, because the first sample of n arrives 276 cycles before RLS(n-1) ends
