@@ -33,10 +33,11 @@ Port                  Dir   Width Description
 ``out_tdata``         out   64    output beat
 ``out_tvalid``        out   1     output beat valid; no backpressure
 ``test_mode``         in    1     static, high in scan shift and capture
-``scan_en``           in    1     high in scan shift
+``scan_en``           in    1     high in scan shift, low at each scan capture edge
 ``scan_in``           in    8     scan chain inputs
 ``scan_out``          out   8     scan chain outputs
-``mbist_en``          in    1     static, high in memory BIST mode
+``mbist_en``          in    1     high for memory BIST, sampled on rising edges of
+                                  ``clk`` (see Memory BIST)
 ``mbist_done``        out   1     memory BIST finished
 ``mbist_fail``        out   1     memory BIST found a fault
 ===================== ===== ===== ===========================================================
