@@ -1173,24 +1173,48 @@ capture  1           0         0         6.944 ns
 mbist    0           0         1         6.944 ns
 ======== =========== ========= ========= =========
 
+The table gives the level of each test pin during a mode. Sign-off times
+each mode with its own constraints. Case analysis holds ``test_mode`` in
+every mode, ``scan_en`` at 0 in ``func`` and ``mbist``, ``mbist_en`` at 0 in
+``shift`` and ``capture``, and ``rst_n`` at 1 in ``capture``. ``mbist_en`` is
+not held in ``func`` and ``mbist``, because it rises and falls with ``clk``
+running to start and end memory BIST. It is timed there as an input, 3.5 ns
+each way like the other west-end pins. ``scan_en`` is not held in ``shift``
+and ``capture``, because it falls before each capture edge and rises after
+it. It is timed as an input in both modes, so its fall is timed at the
+capture period.
+
+The layout is built against one set of constraints, the functional one with
+``scan_en`` and ``mbist_en`` left free at the functional period, as
+``capture`` and ``mbist`` time them. Placement and repair then also see the
+scan and BIST paths, build the scan enable's tree to the capture edge, and
+repair hold on the scan chains. Only ``test_mode`` is held there, at 0. It
+is static in every mode and no mode times its edges, and left free at the
+functional period it makes the reset pins of every flip-flop the worst ends
+of placement.
+
 ``rst_n`` is synchronous and active low. It is sampled by a register in
 ``reset_ctrl``, whose output drives the reset pins of the flip-flops; in
-``test_mode`` the pin drives them directly. In scan capture the tester holds
-``rst_n`` inactive, so the capture constraints hold it at 1; the reset paths
-are timed in ``func`` and ``mbist`` through the register. A reset aborts the current symbol, clears every stream
-and queue and the regressor, restores the configuration defaults and starts
-the clear sequence.
+``test_mode`` the pin drives them directly. The tester holds ``rst_n``
+inactive in scan capture, so the reset paths are timed in ``func`` and
+``mbist`` through the register. A reset aborts the current symbol, clears
+every stream and queue and the regressor, restores the configuration
+defaults and starts the clear sequence.
 
 The tree is built from the root at the west end along the lane band. The
-macros' clock pins hang on their own branch, which reaches them earlier than
-the register leaves: the SRAMs' input hold times at the slow corner are
-0.85 ns on address and about 1.05 ns on data, with negative setup times, and
-their clock-to-output is 5.3 ns. The early branch meets the input hold
-without delay cells and widens the read path from the macro to its data
-register. The plan is 0.8 ns of lead at the slow corner; the first tree gave
-0.38 to 0.80 ns (*Runs*, Clock tree of the full RTL), and the hold still
-missed was repaired with buffers. Clock gates are ``sg13g2_slgcp_1`` behind
-``clock_gate``, with ``scan_en`` as their test enable.
+clock reaches the macros' clock pins ahead of the register leaves: the SRAMs'
+input hold times at the slow corner are 0.85 ns on address and about
+1.05 ns on data, with negative setup times, and their clock-to-output is
+5.3 ns. The early clock meets the input hold without delay cells and widens
+the read path from the macro to its data register. The plan is 0.8 ns of
+lead at the slow corner. The tree builder alone gave 0.38 to 0.80 ns in the
+first tree (*Runs*, Clock tree of the full RTL), so each functional clock
+pin of a macro gets a buffer of its own beside the macro, fed from a tree
+net early enough for the pin to land about 0.8 ns ahead of the registers'
+mean. The same buffer drives the port's BIST clock pin, so both clock pins
+of a port see one arrival and the reads of memory BIST are timed from the
+real one. Clock gates are ``sg13g2_slgcp_1`` behind ``clock_gate``, with
+``scan_en`` as their test enable.
 
 Clock gating
 ------------
@@ -1261,18 +1285,6 @@ during reset and in the cycle after it (``resetting``). Their reset is
 asynchronous and needs no clock in the hardware, but a simulation that starts
 in reset without a falling edge of ``rst_n`` would otherwise leave them at
 their random start.
-
-Sign-off times each mode with its own constraints and case analysis. The
-layout is built against one set, the functional one with ``scan_en`` and
-``mbist_en`` left free, so that placement and repair also see the scan and
-BIST paths and the scan chains get hold repair. Two settings keep that set
-from asking more than any mode does. ``test_mode`` is held at 0, because it
-is static in every mode and no mode times its edges; left free at the
-functional period it made the reset pins of every flip-flop the worst ends of
-placement. Paths from ``scan_en`` get five functional periods for setup
-(34.7 ns) with their hold at the first edge, because ``scan_en`` changes only
-in scan shift, whose 40 ns period sign-off times them at. Neither setting is
-in a sign-off mode's constraints.
 
 The clear sequence writes the default state into all eight state banks in
 parallel, row 0 to 255, in 256 cycles, after every reset and every exit from
