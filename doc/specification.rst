@@ -693,14 +693,14 @@ for its first symbol.
 
 The queue always drains, although a full queue holds branch 0
 (*Sahand-EQ interface*, section Actions and tags). Before all four branches
-are locked the engine runs no symbol and every queued action is due at once,
-so the engine applies them without a sample from any branch, while branch 0
-may still be searching or have to reach the sample that realigns it. Once
-they are locked, an action tagged ahead of symbol n needs only RLS(n-1) to
-end, and one tagged inside symbol n only EARLY(n). Every sample of branch 0
-that these segments take precedes the action's word on branch 0, so it is
-in branch 0's buffer or already taken, and the engine reaches the action
-without a further sample of branch 0.
+are locked the engine runs no symbol, so every queued action is due at once
+and needs no sample from any branch, while branch 0 may still be searching
+or have to reach the sample that realigns it. Once they are locked, an
+action tagged ahead of symbol n needs only RLS(n-1) to end, and one tagged
+inside symbol n only EARLY(n). Every sample of branch 0 that these segments
+take precedes the action's word on branch 0, so it is in branch 0's buffer
+or already taken, and the engine reaches the action without a further
+sample of branch 0.
 
 An action tagged inside symbol n can reach the queue while RLS(n-1) still
 runs, because the first sample of n arrives 276 cycles before RLS(n-1) ends
@@ -1018,10 +1018,11 @@ The figures are for one packet. Every further packet adds its header, one
 more word on branch 0, and so at most one cycle to c. Runs of the testbench
 with the packets sent after the second sample of symbol 9 and symbol 10 on
 time (paced cases of 110 to 130 state writes and of 300 to 340 register
-writes, not among the bench runs) gave exactly one cycle for each further
-packet of ten, of either kind, and 23 or 24 cycles for the 24 or 25 further
-packets of five state writes. 118 state writes gave 32 cycles in one packet and 34 in packets
-of ten, and 110 gave 32 in both.
+writes, not among the bench runs) measured it wherever the latency exceeded
+32 cycles both in one packet and in several: exactly one cycle for each
+further packet of ten, of either kind, and 23 or 24 cycles for the 24 or 25
+further packets of five state writes. 118 state writes gave 32 cycles in one
+packet and 34 in packets of ten, and 110 gave 32 in both.
 
 A state write costs two cycles because it is two words on branch 0, and the
 first sample of n follows the packet. A packet of seven or more actions
