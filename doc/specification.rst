@@ -86,7 +86,10 @@ formed from four exact real products, ``(aI*bI - aQ*bQ)`` and
 ``(aI*bQ + aQ*bI)``. Conjugation negates the Q part of an operand before the
 product, and a negative sign negates the product. Accumulation is exact in
 48 bits; the program keeps every sum inside the ACC range, and the reference
-model asserts this.
+model asserts this. Every result leaves the accumulator through ACC to W24.
+Where a later instruction goes on from such a word, as FINAL goes on from
+the filter sum of EARLY (see Recursion), the sum is rounded and saturated
+twice.
 
 Adaptation algorithm
 ====================
@@ -178,7 +181,14 @@ For symbol n, with the regressor entries already shifted:
 
 #. Filter output ``y = w^H(n-1) x(n)``; decision ``d = slice(y)``; error
    ``e = d - y``, or ``e = r - y`` against the reference r of a training
-   symbol, or zero in a hold symbol (see Training).
+   symbol, or zero in a hold symbol (see Training). The engine forms y in two
+   parts. EARLY sums every tap except the four newest samples (the heads of
+   channels 0, 1, 5 and 6) and converts the sum to a W24 word E by ACC to
+   W24. FINAL adds the exact sum f of the four newest taps, so
+   ``y = sat(E + ((f + 2^14) >>> 15), 24)``. While the older taps alone stay
+   inside the W24 range, y differs from ACC to W24 of the exact sum by at most
+   one LSB, because E is rounded on its own. Beyond that range E saturates:
+   older taps of +16 and newest taps of -8 give -2^-20, not the saturated +8.
 #. Forward a priori error ``e_f = xi(n) - A^H(n-1) x(n-1)``.
 #. ``u = Q(n-1) e_f``; ``g_x = g(n-1) + Re(e_f^H u)``;
    ``gamma_x = 1 / g_x`` (first reciprocal).
@@ -494,8 +504,9 @@ ACC result is sent to the combine path). Only slot 0 sends to the combine
 path, and only in ROW mode. The combine path adds an optional scalar
 register addend with a sign (``S[sadd + o]``) to the result, rounds to W24
 and writes ``S[sdst + o]`` (``SUM``). The sum of the result and the addend
-(``w << 15``) is exact, and ACC to W24 is applied once to that sum, so a
-partial sum is never saturated on its own. At two lanes ``SUM`` adds the two
+(``w << 15``) is exact, and ACC to W24 is applied once to that sum, so the
+lanes' results are never saturated on their own. The addend itself was
+rounded and saturated when it was written. At two lanes ``SUM`` adds the two
 lanes' results, and ``SPLIT`` takes each lane's own result, lane 0 to
 ``S[sdst + o]`` and lane 1 to ``S[sdst + soff + o]``, with lane 1's addend
 at ``S[sadd + soff + o]``. The one-lane program does not use ``SPLIT``.
@@ -675,9 +686,21 @@ status requests once every word of the segment has been dispatched, its
 rescue test has resolved and the scalar unit is idle, and state writes in its
 last cycle (see Symbol schedule, Segment handover). Actions tagged inside
 symbol n, whose words came between its two samples on branch 0, are applied
-one a cycle while the engine is idle between EARLY(n) and FINAL(n). Because
-the engine never waits for a sample of branch 0 to apply them, the queue
-always drains (*Sahand-EQ interface*, section Actions and tags).
+one a cycle while the engine is idle between EARLY(n) and FINAL(n). Until
+all four branches are locked, every action is tagged ahead of symbol 0, and
+these actions are applied after the clear sequence while the engine waits
+for its first symbol.
+
+The queue always drains, although a full queue holds branch 0
+(*Sahand-EQ interface*, section Actions and tags). Before all four branches
+are locked the engine runs no symbol, so every queued action is due at once
+and needs no sample from any branch, while branch 0 may still be searching
+or have to reach the sample that realigns it. Once they are locked, an
+action tagged ahead of symbol n needs only RLS(n-1) to end, and one tagged
+inside symbol n only EARLY(n). Every sample of branch 0 that these segments
+take precedes the action's word on branch 0, so it is in branch 0's buffer
+or already taken, and the engine reaches the action without a further
+sample of branch 0.
 
 An action tagged inside symbol n can reach the queue while RLS(n-1) still
 runs, because the first sample of n arrives 276 cycles before RLS(n-1) ends
@@ -950,12 +973,15 @@ has read them.
 Latency
 -------
 
-The latency, counted as the testbench counts it, is made up as follows:
+The latency of a symbol is the number of rising edges of ``clk`` after the
+edge that transfers the last of its samples on the four branches, up to and
+including the edge that samples its symbol beat on ``out_tdata``. It is made
+up as follows:
 
 ====================================================== ======
 Step                                                   Cycles
 ====================================================== ======
-last sample taken to FINAL cycle 0                     6
+last sample transferred to FINAL cycle 0               6
 FINAL cycle 0 to SLICE                                 21
 SLICE to the scalar unit's soft symbol and decision    3
 registers
@@ -988,6 +1014,16 @@ N state writes ahead                        6 for N = 1, 13 for 8, 29 for 16,
 k actions inside, k <= 6                    k + 5
 =========================================== ======================================
 
+The figures are for one packet. Every further packet adds its header, one
+more word on branch 0, and so at most one cycle to c. Runs of the testbench
+with the packets sent after the second sample of symbol 9 and symbol 10 on
+time (paced cases of 110 to 130 state writes and of 300 to 340 register
+writes, not among the bench runs) measured it wherever the latency exceeded
+32 cycles both in one packet and in several: exactly one cycle for each
+further packet of ten, of either kind, and 23 or 24 cycles for the 24 or 25
+further packets of five state writes. 118 state writes gave 32 cycles in one
+packet and 34 in packets of ten, and 110 gave 32 in both.
+
 A state write costs two cycles because it is two words on branch 0, and the
 first sample of n follows the packet. A packet of seven or more actions
 inside n fills the queue and holds branch 0 until EARLY(n) has ended. The
@@ -999,8 +1035,8 @@ Below that, and up to 140 state writes inside a symbol, the latency stays at
 32 cycles. On time, the host may therefore send per symbol at one lane about
 310 register writes and status requests (by the cost above; 200 were run),
 or 120 state writes, ahead of it, or up to 236 register writes or 140 state
-writes inside it. With 125 state writes ahead of an on-time symbol the
-latency was 43 cycles.
+writes inside it. In one packet, 123 state writes ahead of an on-time symbol
+gave 33 cycles and 125 gave 37 (same runs as the packets above).
 
 One more cycle in FINAL or in the output path would exceed the limit. The
 bench runs paced and late_config (one symbol 230 cycles late, ahead of a
@@ -1138,24 +1174,48 @@ capture  1           0         0         6.944 ns
 mbist    0           0         1         6.944 ns
 ======== =========== ========= ========= =========
 
+The table gives the level of each test pin during a mode. Sign-off times
+each mode with its own constraints. Case analysis holds ``test_mode`` in
+every mode, ``scan_en`` at 0 in ``func`` and ``mbist``, ``mbist_en`` at 0 in
+``shift`` and ``capture``, and ``rst_n`` at 1 in ``capture``. ``mbist_en`` is
+not held in ``func`` and ``mbist``, because it rises and falls with ``clk``
+running to start and end memory BIST. It is timed there as an input, 3.5 ns
+each way like the other west-end pins. ``scan_en`` is not held in ``shift``
+and ``capture``, because it falls before each capture edge and rises after
+it. It is timed as an input in both modes, so its fall is timed at the
+capture period.
+
+The layout is built against one set of constraints, the functional one with
+``scan_en`` and ``mbist_en`` left free at the functional period, as
+``capture`` and ``mbist`` time them. Placement and repair then also see the
+scan and BIST paths, build the scan enable's tree to the capture edge, and
+repair hold on the scan chains. Only ``test_mode`` is held there, at 0. It
+is static in every mode and no mode times its edges, and left free at the
+functional period it makes the reset pins of every flip-flop the worst ends
+of placement.
+
 ``rst_n`` is synchronous and active low. It is sampled by a register in
 ``reset_ctrl``, whose output drives the reset pins of the flip-flops; in
-``test_mode`` the pin drives them directly. In scan capture the tester holds
-``rst_n`` inactive, so the capture constraints hold it at 1; the reset paths
-are timed in ``func`` and ``mbist`` through the register. A reset aborts the current symbol, clears every stream
-and queue and the regressor, restores the configuration defaults and starts
-the clear sequence.
+``test_mode`` the pin drives them directly. The tester holds ``rst_n``
+inactive in scan capture, so the reset paths are timed in ``func`` and
+``mbist`` through the register. A reset aborts the current symbol, clears
+every stream and queue and the regressor, restores the configuration
+defaults and starts the clear sequence.
 
 The tree is built from the root at the west end along the lane band. The
-macros' clock pins hang on their own branch, which reaches them earlier than
-the register leaves: the SRAMs' input hold times at the slow corner are
-0.85 ns on address and about 1.05 ns on data, with negative setup times, and
-their clock-to-output is 5.3 ns. The early branch meets the input hold
-without delay cells and widens the read path from the macro to its data
-register. The plan is 0.8 ns of lead at the slow corner; the first tree gave
-0.38 to 0.80 ns (*Runs*, Clock tree of the full RTL), and the hold still
-missed was repaired with buffers. Clock gates are ``sg13g2_slgcp_1`` behind
-``clock_gate``, with ``scan_en`` as their test enable.
+clock reaches the macros' clock pins ahead of the register leaves: the SRAMs'
+input hold times at the slow corner are 0.85 ns on address and about
+1.05 ns on data, with negative setup times, and their clock-to-output is
+5.3 ns. The early clock meets the input hold without delay cells and widens
+the read path from the macro to its data register. The plan is 0.8 ns of
+lead at the slow corner. The tree builder alone gave 0.38 to 0.80 ns in the
+first tree (*Runs*, Clock tree of the full RTL), so each functional clock
+pin of a macro gets a buffer of its own beside the macro, fed from a tree
+net early enough for the pin to land about 0.8 ns ahead of the registers'
+mean. The same buffer drives the port's BIST clock pin, so both clock pins
+of a port see one arrival and the reads of memory BIST are timed from the
+real one. Clock gates are ``sg13g2_slgcp_1`` behind ``clock_gate``, with
+``scan_en`` as their test enable.
 
 Clock gating
 ------------
@@ -1226,18 +1286,6 @@ during reset and in the cycle after it (``resetting``). Their reset is
 asynchronous and needs no clock in the hardware, but a simulation that starts
 in reset without a falling edge of ``rst_n`` would otherwise leave them at
 their random start.
-
-Sign-off times each mode with its own constraints and case analysis. The
-layout is built against one set, the functional one with ``scan_en`` and
-``mbist_en`` left free, so that placement and repair also see the scan and
-BIST paths and the scan chains get hold repair. Two settings keep that set
-from asking more than any mode does. ``test_mode`` is held at 0, because it
-is static in every mode and no mode times its edges; left free at the
-functional period it made the reset pins of every flip-flop the worst ends of
-placement. Paths from ``scan_en`` get five functional periods for setup
-(34.7 ns) with their hold at the first edge, because ``scan_en`` changes only
-in scan shift, whose 40 ns period sign-off times them at. Neither setting is
-in a sign-off mode's constraints.
 
 The clear sequence writes the default state into all eight state banks in
 parallel, row 0 to 255, in 256 cycles, after every reset and every exit from
