@@ -195,11 +195,19 @@ module sahand_eq_tb;
   end
 
   // output stream
+  // The sources count each branch's symbols from its first lock, and the checker gets the engine's
+  // count, which starts again at the lock that follows a realignment.
   logic latency_enable = 1'b0;
+  int   relock_symbol [4] = '{0, 0, 0, 0};
+  int   engine_completed [4];
+
+  for (genvar b = 0; b < 4; b++) begin : engine_count
+    assign engine_completed[b] = completed[b] > relock_symbol[b] ? completed[b] - relock_symbol[b] : 0;
+  end
 
   output_checker monitor (
     .clk (clk), .cycle (cycle), .active (active), .blocked (blocked), .restart (restart),
-    .latency_enable (latency_enable), .completed (completed),
+    .latency_enable (latency_enable), .completed (engine_completed),
     .out_tdata (out_tdata), .out_tvalid (out_tvalid)
   );
 
@@ -270,14 +278,104 @@ module sahand_eq_tb;
     if (source3.lock_sample < search)
       search = source3.lock_sample;
     search_samples = search > 0 ? search : 0;
+    find_relocks();
+  endfunction
+
+  // realignment
+  // At one symbol a slot, sample j of every branch is due in the same cycle and a configuration word
+  // takes no sample time, so sample numbers order the locks and realignments. With the input always
+  // valid each configuration word puts branch 0 one word further behind, which this ignores.
+  localparam int NEVER = MAX_BEATS;
+  int lock_sample [4];
+  int all_locked = 0;
+
+  function automatic void beat_at(int b, int i, output logic [35:0] beat, output int sample, output int symbol);
+    case (b)
+      0: begin beat = source0.beats[i]; sample = source0.sample_number[i]; symbol = source0.symbol_number[i]; end
+      1: begin beat = source1.beats[i]; sample = source1.sample_number[i]; symbol = source1.symbol_number[i]; end
+      2: begin beat = source2.beats[i]; sample = source2.sample_number[i]; symbol = source2.symbol_number[i]; end
+      default: begin beat = source3.beats[i]; sample = source3.sample_number[i]; symbol = source3.symbol_number[i]; end
+    endcase
+  endfunction
+
+  function automatic void find_relocks();
+    int beats [4] = '{source0.count, source1.count, source2.count, source3.count};
+    int first_lock [4] = '{source0.lock_sample, source1.lock_sample, source2.lock_sample, source3.lock_sample};
+    bit changed = 1;
+    for (int b = 0; b < 4; b++) begin
+      lock_sample[b] = first_lock[b] < 0 ? NEVER : first_lock[b];
+      relock_symbol[b] = 0;
+    end
+
+    for (int pass = 0; changed && pass < 8; pass++) begin
+      changed = 0;
+      for (int b = 0; b < 4; b++) begin
+        int others = -1;
+        int trigger = -1;
+        int trigger_sample;
+        logic [35:0] beat;
+        int sample;
+        int symbol;
+        for (int o = 0; o < 4; o++)
+          if (o != b && lock_sample[o] > others)
+            others = lock_sample[o];
+        if (lock_sample[b] == NEVER)
+          continue;
+
+        // first sample of symbol 65 since the last lock, and whether another branch still waits then
+        for (int i = 0; i < beats[b] && trigger < 0; i++) begin
+          beat_at(b, i, beat, sample, symbol);
+          if (sample >= 0 && !is_last(beat) && symbol == relock_symbol[b] + 65)
+            trigger = i;
+        end
+        if (trigger < 0)
+          continue;
+        beat_at(b, trigger, beat, trigger_sample, symbol);
+        if (trigger_sample > others)
+          continue;
+
+        lock_sample[b] = NEVER;
+        for (int i = trigger; i < beats[b]; i++) begin
+          beat_at(b, i, beat, sample, symbol);
+          if (sample >= 0 && beat[33] && !is_last(beat)) begin
+            if (symbol < 0)
+              abort($sformatf("branch %0d locks again on sample %0d, which the bench numbers out of turn", b, sample));
+            lock_sample[b] = sample;
+            relock_symbol[b] = symbol;
+            break;
+          end
+        end
+        $display("BENCH branch %0d is realigned at its sample %0d and locks again at sample %0d (symbol %0d of its first lock)",
+                 b, trigger_sample, lock_sample[b], relock_symbol[b]);
+        changed = 1;
+      end
+    end
+
+    all_locked = 0;
+    for (int b = 0; b < 4; b++)
+      if (lock_sample[b] > all_locked)
+        all_locked = lock_sample[b];
   endfunction
 
   // tag each of the case's status requests for the ordering rule
+  // A request sent before every branch is locked is due ahead of symbol 0. Later ones count branch 0's
+  // symbols from its last lock.
+  function automatic int following_sample(int i);
+    int samples = 0;
+    for (int j = 0; j < source0.count; j++)
+      if (source0.sample_number[j] >= 0) begin
+        if (j >= i)
+          return source0.sample_number[j];
+        samples++;
+      end
+    return samples;
+  endfunction
+
   function automatic void tag_status_requests();
     int requests = 0;
     for (int i = source0.bench_words; i < source0.case_end; i++)
       if (is_status_request(source0.beats[i])) begin
-        monitor.set_tag(requests, source0.tag_number[i]);
+        monitor.set_tag(requests, following_sample(i) <= all_locked ? 0 : source0.tag_number[i] - relock_symbol[0]);
         requests++;
       end
     if (requests != monitor.status_expected)
@@ -333,7 +431,9 @@ module sahand_eq_tb;
       stalled = source0.index + source1.index + source2.index + source3.index + beats == moves ? stalled + 1 : 0;
       moves = source0.index + source1.index + source2.index + source3.index + beats;
       if (stalled > 16 * half_slot)
-        abort($sformatf("no transfer and no output beat for %0d cycles", stalled));
+        abort($sformatf("no transfer and no output beat for %0d cycles: %0d of %0d symbol beats, %0d of %0d status beats",
+                        stalled, monitor.symbols_seen, monitor.symbols_expected, monitor.status_seen,
+                        monitor.status_expected));
     end
     // two more slots, so that a late extra beat is still seen
     wait_cycles(4 * half_slot);
