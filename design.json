@@ -49,7 +49,7 @@
                  "+test=status +cases=tests/cases,tests/cases/train/status",
                  "+test=skew_realign",
                  "+test=late_config",
-                 "+test=reset +cases=tests/cases,tests/cases/train/mid_training",
+                 "+test=reset +cases=tests/cases,tests/cases/train/mid_training,tests/cases/queue/requests,tests/cases/queue/polling",
                  "+test=bist +bist_faults=bank0,bank1,bank2,bank3,bank4,bank5,bank6,bank7,branch0,branch1,branch2,branch3 +bist_rounds=6",
                  "+test=reciprocal",
                  "+test=paced +cases=tests/cases/train/packets"]
