@@ -13,7 +13,7 @@ SIGNOFF := signoff run signoff/$(TOP).toml -j 8 -D flow_dir=$(FLOW_DIR)
 HANDOFF_DIR := build/handoff
 
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan place cts global-route route eco gds equiv check-floorplan mode-timing picture routed-picture \
+.PHONY: synth floorplan place cts global-route route eco gds equiv check-floorplan mode-timing bist-reads picture routed-picture \
   signoff signoff-early signoff-quick handoff ci clean correlate cell-power paced-power scan-sim reset-sim mbist-sim utilization ir-report ir-analysis \
   ir-table own-checks own-checks-faults
 
@@ -87,7 +87,7 @@ $(FLOW_DIR)/7_scan_stitch.stamp: $(FLOW_DIR)/6_global_place.odb $(FLOW_DIR)/6_gl
 $(FLOW_DIR)/7_scan_stitch.odb: $(FLOW_DIR)/7_scan_stitch.stamp
 	$(call layout,flow/scan_stitch.tcl,$(FLOW_DIR)/7_scan_stitch.log)
 
-$(FLOW_DIR)/8_detail_place.stamp: $(FLOW_DIR)/7_scan_stitch.odb $(FLOW_DIR)/7_scan_stitch.stamp flow/detail_place.tcl \
+$(FLOW_DIR)/8_detail_place.stamp: $(FLOW_DIR)/7_scan_stitch.odb $(FLOW_DIR)/7_scan_stitch.stamp flow/detail_place.tcl flow/scan_enable.tcl \
     flow/check_stage.tcl $(FLOW_COMMON) FORCE
 	$(stamp)
 
@@ -336,6 +336,12 @@ correlate: $(FLOW_DIR)/12_eco.odb
 	  python3 scripts/correlate.py $(CORRELATE_DIR)/$$view $(SIGNOFF_TIMING) | tee $(CORRELATE_DIR)/$$view.txt || status=1; \
 	done; \
 	exit $$status
+
+# memory BIST reads of the routed database in the mbist mode: each port's functional and BIST clock
+# arrival and its read paths' slack at both corners, in bist_reads.rpt
+bist-reads: $(FLOW_DIR)/final.def
+	$(call layout,flow/bist_reads.tcl,$(FLOW_DIR)/bist_reads.log)
+	sed -n '1,/^$$/p' $(FLOW_DIR)/bist_reads.rpt
 
 # placed and clock-tree timing in every sign-off mode, reports in timing/
 mode-timing: $(FLOW_DIR)/8_detail_place.odb $(FLOW_DIR)/9_clock_tree.odb

@@ -1,6 +1,8 @@
 source flow/setup.tcl
 load_stage 7_scan_stitch
 
+source flow/scan_enable.tcl
+
 # electrical repair
 estimate_parasitics -placement
 buffer_ports

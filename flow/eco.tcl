@@ -30,6 +30,14 @@ repair_antennas sg13g2_antennanp -ratio_margin 15
 detailed_route -output_drc $build/12_eco_drc.rpt -verbose 1
 check_antennas
 
+# repair again after the diodes
+# The diodes and the nets rerouted round them load the wires that the repair had just sized: on the
+# merged training netlist the sequencer's bist_mode_qq to the operand bus fell from +0.087 to -0.31 ns.
+# The repair runs once more on the final wires; a round that breaks an antenna rule is undone.
+repair_routed_timing -setup_margin 0.05 -hold_margin 0.065 -extract_args [repair_parasitics_args] \
+  -design_args [list -slew_margin 0 -cap_margin 0] -route_args [list -output_drc $build/12_eco_drc.rpt]
+check_antennas
+
 # fill
 # Only fill cells: the kit's decap cells break a Metal1 rule beside some cells.
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -20,6 +20,18 @@ foreach {west east} {1 4 3 6} {
   $blockage setSoft
 }
 
+# scalar register file
+# Every bit of the scalar unit's 32 words has two 32-to-1 read selects, which need more tracks than the
+# flops' own area leaves at the placement density. With the training unit in the netlist the placer
+# packed the words' selects until global routing ran 4,795 tracks over the adjusted capacity around them
+# and the read paths detoured (-1.18 ns). Two sites of padding on each side of the words' flops keep
+# room for the selects' wires.
+set padded {}
+foreach inst [$block getInsts] {
+  if {[string match {u_eq_core.u_scalar.g_scalar*word*} [$inst getName]]} { lappend padded [$inst getName] }
+}
+set_placement_padding -instances [get_cells $padded] -left 2 -right 2
+
 # Placement aims well above the utilization, so that each unit stays compact and white space gathers away
 # from it. At 0.62, near the utilization after repair, the cells were spread evenly over the die and the
 # scalar unit over 2 mm.

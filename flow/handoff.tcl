@@ -25,15 +25,17 @@ set spef $handoff/sahand_eq.$corner.spef
 if {![info exists ::env(HANDOFF_MODE)]} {
   read_spef $spef
 
-  # timing model in functional mode
+  # timing model
   # The model is written from the functional SDC without its driving cells, because the timer would count the
-  # clock port's driver into every arc.
+  # clock port's driver into every arc, and without its hold on scan_en, so that scan_en and mbist_en have
+  # arcs like every other input. test_mode is static and stays held, so it has none.
   set source [open sdc/func.sdc r]
   set model_sdc $handoff/work/model.$corner.sdc
   file mkdir [file dirname $model_sdc]
   set target [open $model_sdc w]
   foreach line [split [read $source] \n] {
-    if {![string match set_driving_cell* $line]} { puts $target $line }
+    if {[string match set_driving_cell* $line] || [string match {set_case_analysis * scan_en*} $line]} continue
+    puts $target $line
   }
   close $source
   close $target
