@@ -7,7 +7,11 @@ estimate_parasitics -placement
 # Leaf clusters span at most 120 um, less than row M with its halos, so that no leaf net reaches registers
 # on both sides of a macro row: one such net ran 1.5 mm round a bank and sign-off read its clock slew at
 # 187 ps at the typical corner against 150.
-clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -sink_clustering_size 8 \
+# Capture times scan_en at every register, so sign-off holds each register's clock within 0.5 ns of the
+# mean arrival. Left to itself the builder spread the registers over 1.0 ns, gated subtrees latest, and
+# sign-off read 175 registers more than 0.5 ns after the mean (signing14). Held to 0.35 ns of skew, the
+# latest read 0.397 ns after the mean (run m14e).
+clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -sink_clustering_size 8 -max_skew 0.35 \
   -sink_clustering_max_diameter 120
 
 # port budgets against the tree
