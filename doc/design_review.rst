@@ -578,3 +578,88 @@ registers (T2). The patched testbench's twelve runs, which read the training
 cases under ``tests/cases/train``, passed there on the RTL and on the
 synthesized and final netlists (``bench`` and ``gatesim``), each paced run
 with a latency of 32 cycles.
+
+Faults found after release 1.2 (release 1.3)
+============================================
+
+These faults were found in release 1.2 after its layout, by working cases
+through the interface and the constraints. They were not found by a reading
+of the plan, and release 1.3 fixes them in the RTL, the constraints and the
+flow, with a new layout from the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - Q1
+     - A reset falls while branches 1 to 3 have sent the frame marker of
+       symbol 70 of a 70-symbol frame and branch 0, two to three symbols
+       behind, has not. Branch 0 locks alone, a status request is tagged
+       ahead of its symbol 20, it is realigned at its symbol 65, and eight
+       status requests follow while it searches. ``br0_tready`` falls at
+       seven queued actions and never rises: the engine, which runs no
+       symbol until all four branches are locked, never reaches symbol 20.
+     - high
+     - Every action completed before all four branches are locked is
+       tagged ahead of symbol 0 and applied while the engine waits for its
+       first symbol, so the queue drains without samples of branch 0
+       (interface, Actions and tags).
+     - Case ``queue/requests`` of the reset run: a hang before the fix,
+       100 zero soft symbols and every status beat after it.
+   * - Q2
+     - As Q1, but the host polls ``SYMBOLS`` ahead of every eighth symbol
+       of branch 0. The queue fills before branch 0's symbol 65, so it is
+       never realigned, and the engine pairs its stream symbol 70+n with
+       the others' 140+n until the next reset.
+     - high
+     - As Q1: the requests drain while the others search, and branch 0 is
+       realigned.
+     - Case ``queue/polling`` of the reset run: misaligned symbols from
+       symbol 1 before the fix, 100 zero soft symbols after it.
+   * - Q3
+     - As Q2, with seven or more actions sent in the 256 cycles of the
+       clear sequence and the input at full rate, so that branches 1 to 3
+       reach the next frame marker within those cycles. No action is
+       applied before the clear sequence has ended, so a full queue holds
+       branch 0 and it can miss its realignment.
+     - medium
+     - None. The interface (Realignment) states the condition. At the
+       paced rate the clear sequence is a fifth of a symbol.
+     - None.
+   * - C1
+     - ``mbist_en`` was held by case analysis in every mode, so its paths
+       into the BIST controller's enable and state registers were timed in
+       none. A late ``mbist_en`` can split the enable from the state for
+       one edge and restart the test, which moves every edge count of the
+       interface.
+     - medium
+     - ``mbist_en`` is free, and timed against the west end's 3.5 ns, in
+       func and mbist. The hand-off models give it arcs.
+     - Sign-off ``slack`` in func and mbist at both corners (signing14).
+   * - C2
+     - ``scan_en`` was held in shift and capture alike, and the layout gave
+       its paths five functional periods, so the fall before each capture
+       edge was timed nowhere.
+     - medium
+     - ``scan_en`` is free, and timed, in shift and capture. The layout
+       times it at the functional period and drives it by a tree of fanout
+       8 built by location (*Layout of release 1.3*).
+     - Sign-off ``slack`` in capture at both corners, gating checks
+       included (signing14).
+   * - C3
+     - The clock step moved each macro's functional clock pins onto a buffer
+       about 0.8 ns ahead of the registers but left the BIST clock pins on
+       the tree's leaf, while the kit's Liberty times the read data from the
+       functional pin only. Every BIST read was timed from an earlier
+       launch than the real one, by 0.2 ns or more on each moved macro.
+     - medium
+     - Each port's BIST clock pin hangs on the buffer of its functional
+       twin, and the clock report lists both pins.
+     - ``make bist-reads`` on the signed database: both arrivals of every
+       port and the slack of its read paths in the mbist mode
+       (*Layout of release 1.3*).
