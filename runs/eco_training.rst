@@ -2,6 +2,10 @@
 Training mode as an ECO on release 1.1
 ======================================
 
+This is the record of release 1.2, built from ``0967aef``. Release 1.3 merged the patches into the
+RTL and builds its layout by the whole flow, so the ECO stage, ``eco/`` and the ECO's sign-off
+configuration are no longer in the repository, and the commands below are those of ``0967aef``.
+
 ``make eco-training`` adds release 1.2's training mode to release 1.1's routed database
 (``build/flow/12_eco``) and writes ``build/eco/flow``: ``final.def``, ``final.gds``, the routed netlist
 ``13_training.v``, the parasitics of each corner, the timing reports and the stitch log

@@ -335,3 +335,25 @@ VSS  signing13      58.5     7.72     9.64       2684.3, 362.6 none      5.18   
 Sign-off's worst pins are those of release 1.1 (signing12): the clock buffer ``clkbuf_6_8__f_clk`` at
 2,592.7, 252.8 um on VDD and the cell ``_076903_`` at 2,574.1, 249.2 um on VSS, each 0.01 to 0.02 mV
 higher. No map was drawn for release 1.2.
+
+Release 1.3 (signing15)
+=======================
+
+Release 1.3 is a new layout from the RTL on the same outline, grid and taps. Its power at the virus
+workload is higher, 57.0 mW by sign-off against 55.4 mW, mostly in the clock network (12.0 against
+11.0 mW), whose tree is held to 0.35 ns of skew. The worst pins moved east in the lane band, between
+the third and the fifth tap, and the drop fell:
+
+==== ============== ======== ======== ========== ============= ========= ======== ========
+Rail Run            Own mW   Own mV   At 1.25 mV Worst at (um) Hot spots Sign-off Sign-off
+                                                                         mV       mW
+==== ============== ======== ======== ========== ============= ========= ======== ========
+VDD  signing13      58.5     7.63     9.53       2682.2, 336.9 none      5.00     55.4
+VDD  signing15      60.1     6.81     8.51       3426.1, 321.0 none      4.91     57.0
+VSS  signing13      58.5     7.72     9.64       2684.3, 362.6 none      5.18     55.4
+VSS  signing15      60.1     6.70     8.38       3426.2, 325.2 none      5.07     57.0
+==== ============== ======== ======== ========== ============= ========= ======== ========
+
+Sign-off's worst pins are the cell ``_136509_`` at 2,777.3, 231.1 um on VDD and ``_104775_`` at
+2,807.6, 234.0 um on VSS. The project's report reads 1.4 and 1.3 times sign-off's drop at about the
+same power, as before. No map was drawn for release 1.3.

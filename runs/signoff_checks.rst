@@ -601,6 +601,52 @@ release5   ``signoff/sahand_eq_eco.toml``   31 min   ``SIGNOFF FAIL``: 29 passed
 
 Under the release bars every check of signing12 and signing13 passed again, and only the items of
 ``signoff/pending`` failed, since a release allows no open item.
+
+Release 1.3 (signing14 and signing15)
+=====================================
+
+Release 1.3 has one configuration again, ``signoff/sahand_eq.toml``, on the layout that the flow builds
+from the merged RTL. signing14 ran ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of
+``21587ce`` and failed ``clocks`` only: with ``scan_en`` timed in capture every register is a port
+register, and 175 lay more than 0.5 ns after the mean arrival (*Layout of release 1.3*). signing15 ran
+the same from a clean checkout of ``2329666``, whose clock tree is held to 0.35 ns of skew, with
+signing14's build up to detailed placement (the stamps matched). Its sign-off run took 34 min::
+
+  PASS  slack        78 of 78 items passed, 743 s
+  PASS  clocks       20 of 20 items passed, 1370 s
+  PASS  exceptions   3 of 3 items passed, 1369 s
+  PASS  ir           2 of 2 items passed, 1517 s
+  PASS  lvs          11 of 11 items passed, 1271 s
+  PASS  drc          3 of 3 items passed, 1444 s
+  OPEN  mutants      1 of 2 items passed, 1932 s
+  PASS  rtl          7 of 7 items passed, 2045 s
+  SIGNOFF OPEN sahand_eq (not signed off): 28 passed; open: mutants; not applicable: frozen, rebuilt,
+  levels, faults, record
+
+=================== ===================================================================================
+Check               Result (signing15)
+=================== ===================================================================================
+slack               pass in all four modes and three corners: setup +0.092 ns (capture, slow, ``scan_en``
+                    to a scan enable), +0.248 ns in func and mbist (slow); hold +0.082 ns (fast)
+clocks              pass: clock slew 68.5 ps; in capture every one of the 11,614 registers within
+                    0.397 ns of the mean arrival at the slow corner (at most 0.5), in func and mbist the
+                    245 port registers within 0.297 ns
+exceptions          pass: 9 case analyses, each with its reason, none without a path
+equiv, rtl          pass: 11,614 of 11,614 registers against the synthesized netlist; against the RTL
+                    11,536 of 11,582 proved and the rest on random runs
+electrical          pass: no pin over its slew, capacitance or fanout limit
+size                pass: 72,055 cells, buffers and ties aside; 77,589 after synthesis
+power               57.0 mW on test=virus (internal 37.2, switching 19.8; clock network 12.0); goal at
+                    most 88.6 mW
+ir                  pass: 4.91 mV on VDD, 5.07 mV on VSS (at most 19.2 mV)
+coverage            98.9% of lines, 97.8% of branches
+mutants             open: 24 of 30 (bar 26), 16 of 20 in control logic (bar 14)
+own checks          scan shift (8 chains, 2,968 shifts), four-state reset, memory BIST with and without a
+                    stuck bit, utilization 55.2%, IR 6.81 / 6.70 mV at 60.1 mW with no hot spot: 5 of 5
+=================== ===================================================================================
+
+``signoff run --release`` was not run on release 1.3.
+
 The kit's extra DRC rules
 =========================
 
