@@ -9,20 +9,29 @@ symbol and status beats to the decoder on its south edge. Clock, reset, scan
 and memory BIST pins stand on its west end. The block is one flat layout in
 IHP SG13G2 with twelve SRAM macros, clocked at 144 MHz from one clock.
 
-These notes describe release 1.2, which adds a training mode to release
-1.1 as a functional ECO on release 1.1's routed database: the outline, pins,
-grid, taps and every placed cell of release 1.1 stay as they were, and about
-1,100 cells are added in free sites (*Training mode as an ECO on release
-1.1*). Its figures come from the whole sign-off run of the ECO, signing13,
-and from the hand-off views that ``make handoff`` built from the same routed
-database. Signing13 ends in ``SIGNOFF OPEN``: 28 checks pass, and the
-mutation check (24 of 30 mutants caught against a bar of 26) and the ECO's
-goal of at most 1,000 added cells (1,099) stand open in the pending list of
-the sign-off configuration, so release 1.2 is not signed off. Every timing,
-power, IR and layout check passes on the same layout. Release 1.1
-(``e19e8fd``, signoff8) and release 1.0 (``9ecf2fd``, signoff7, signed off)
-have the same outline, grid, taps and pins. Where a figure comes from an
-earlier run, that run is named. What was not checked is listed at the end.
+These notes describe release 1.3. Its RTL and testbench hold the training
+mode of release 1.2, and its layout is built by the whole flow from that RTL,
+with no ECO. Release 1.2 was a functional ECO on release 1.1's routed
+database and is built from ``0967aef``. In release 1.3 every configuration
+action completed before all four branches are locked is applied before
+symbol 0, the sign-off constraints time ``mbist_en`` and ``scan_en`` where
+they change, and the layout pads the scalar unit's words, drives ``scan_en``
+by a tree of its own and holds the clock tree to 0.35 ns of skew (*Layout of
+release 1.3*). The outline, grid and taps are those of release 1.1, and the
+pins stand on the same edges and layers.
+
+The figures come from the sign-off run signing15 and from the hand-off
+views that ``make handoff`` built from the same routed database. Signing15
+is ``make signoff`` from a clean checkout of ``d3b2fc3``, the commit that
+its hand-off manifest names, whose RTL, constraints and flow are those of
+``2329666``. Signing15 ends in ``SIGNOFF
+OPEN``: 28 checks pass, and the mutation check (24 of 30 mutants caught
+against a bar of 26) stands open in the pending list of the sign-off
+configuration, so release 1.3 is not signed off. Every timing, power, IR and
+layout check passes on the same layout. Where a sentence compares with an
+earlier release, it names the run: signing13 for release 1.2, signoff8 for
+release 1.1 (``e19e8fd``) and signoff7 for release 1.0 (``9ecf2fd``, signed
+off). What was not checked is listed at the end.
 
 
 Outline and placement
@@ -36,7 +45,7 @@ Die and core                 the same rectangle; the block has no ring
 Rows                         288 rows of 3.78 um, sites of 0.48 um
 Orientation                  R0, as delivered: the long edges face north
                              (down-converter) and south (decoder)
-Utilization after routing    54.9% without fill (signing13)
+Utilization after routing    55.2% without fill (signing15)
 ============================ ==============================================
 
 The block must be placed unrotated and unmirrored, because its branch pins
@@ -46,9 +55,10 @@ carries no signal pin.
 Views
 =====
 
-``make handoff`` writes every view into ``build/handoff`` from the ECO's
-routed database that signing13 read, and stops unless the routed DEF, the GDS and the
-synthesized netlist are the files that sign-off read.
+``make handoff`` writes every view into ``build/handoff`` from the flow's
+own routed database (``build/flow``, stage ``12_eco``) that signing15 read,
+and stops unless the routed DEF, the GDS and the synthesized netlist are the
+files that sign-off read.
 
 ======================================= ==================================================
 File                                    Content
@@ -71,8 +81,9 @@ File                                    Content
 Each timing model is written in a session that loads only its own corner,
 from the functional SDC without its driving cells, so that the fast model
 carries the fast clock-to-output and no arc includes a driver at the clock
-pin. The models cover functional mode only: ``test_mode``, ``scan_en`` and
-``mbist_en`` are held by case analysis and have no arcs. The SPEF files are
+pin. The SDC holds only ``test_mode`` (low) and leaves ``scan_en`` free, so
+``scan_en`` and ``mbist_en`` have arcs like the other inputs and
+``test_mode``, which is static, has none. The SPEF files are
 the extraction that sign-off makes, nominal wire capacitance scaled by 1.12
 at the slow corner and by 0.88 at the fast one. The port delays of the SDC
 files refer to the clock pin of one register of the block (``-reference_pin``),
@@ -83,34 +94,39 @@ Pins
 ====
 
 Every signal pin is a Metal2 pin on the north or south edge or a Metal3 pin
-on the west edge, 0.20 um wide and reaching 0.72 um into the block. The groups below give the span along their
-edge, measured from the die's south-west corner (routed DEF of signoff8).
+on the west edge, 0.20 um wide and reaching 0.72 um into the block. The
+groups below give the span along their edge, measured from the die's
+south-west corner (routed DEF of signing15).
 
 ===================================== ====== ===== ====== ========================
 Ports                                 Dir    Side  Layer  Span (um)
 ===================================== ====== ===== ====== ========================
 ``br0_*`` (38 pins)                   in/out north Metal2 x 320.16 to 374.88
 ``br1_*`` (36 pins)                   in/out north Metal2 x 1,429.92 to 1,463.52
-``br2_*`` (36 pins)                   in/out north Metal2 x 2,495.52 to 2,552.16
-``br3_*`` (36 pins)                   in/out north Metal2 x 3,607.20 to 3,640.80
-``out_tdata``, ``out_tvalid``         out    south Metal2 x 2,007.84 to 2,088.48
+``br2_*`` (36 pins)                   in/out north Metal2 x 2,518.56 to 2,552.16
+``br3_*`` (36 pins)                   in/out north Metal2 x 3,566.88 to 3,640.80
+``out_tdata``, ``out_tvalid``         out    south Metal2 x 2,055.84 to 2,228.64
 ``scan_in[4:7]``                      in     west  Metal3 y 2.10 to 4.62
-``mbist_fail``                        out    west  Metal3 y 433.86
-``clk``, ``rst_n``, ``test_mode``,    in     west  Metal3 y 466.62 to 517.86
+``clk``, ``rst_n``, ``test_mode``,    in     west  Metal3 y 471.66 to 565.74
 ``scan_en``
-``mbist_done``, ``mbist_en``          in/out west  Metal3 y 651.42 to 653.94
-``scan_out[0:7]``                     out    west  Metal3 y 910.98 to 921.06
+``mbist_fail``                        out    west  Metal3 y 637.98
+``mbist_done``, ``mbist_en``          in/out west  Metal3 y 818.58 to 819.42
+``scan_out[0:7]``                     out    west  Metal3 y 927.78 to 937.02
 ``scan_in[0:3]``                      in     west  Metal3 y 1,080.66 to 1,083.18
 ===================================== ====== ===== ====== ========================
 
-Each group is held to its section of its edge, and the pin placer orders
-the pins within it by the cells that they join, so the positions of release
-1.1 differ from those of release 1.0 inside the same sections (the branch
-groups by up to 45 um, the output group by 75 to 181 um, the memory BIST
-pins by up to about 190 um).
+The pin placer orders the pins of each group by the cells that they join,
+so the positions change with every layout. Against release 1.1 (signoff8)
+the pins of branch 0 and the scan inputs stay where they were. The pins of
+branches 1 to 3 move by up to 23, 53 and 72 um, the output group by 5 to
+204 um to the east, and on the west edge the clock group by 5 to 48 um, the
+scan outputs by 12 to 21 um and the memory BIST pins by 165 to 204 um to the
+north, so that ``mbist_fail`` now lies north of the clock group.
 
-The position of every pin follows. It is generated from the routed DEF by
-``scripts/pin_map.py`` and must be generated again for a new layout.
+The position of every pin follows. It is generated from a routed DEF by
+``scripts/pin_map.py``. The map below is still the one generated from the
+routed DEF of signoff8 and has not been generated again for release 1.3, so
+where it differs from the spans above, the spans hold.
 
 .. include:: pin_map.rst
 
@@ -153,10 +169,11 @@ VSS  444.44   1,315.32 2,186.20 3,057.08 3,927.96 544.32
 At each tap the chip must provide a TopMetal2 strap of that rail over the
 block's TopMetal1 strap, joined to it by a TopVia2 array centred on the tap.
 A 6 um strap takes three 0.9 um cuts across its width with the kit's
-enclosure. A 3 x 3 array carries 90 mA at the kit's 10 mA a cut, four times
-the mean tap current at 1.25 times the virus power. Because the VDD and VSS
-taps of a pair lie 9 um apart on one line, their TopMetal2 straps run
-north-south over the taps, or leave them in opposite directions. No TopVia2
+enclosure. A 3 x 3 array carries 90 mA at the kit's 10 mA a cut, about 7.6
+times the mean tap current at 1.25 times the virus power of signing15.
+Because the VDD and VSS taps of a pair lie 9 um apart on one line, their
+TopMetal2 straps run north-south over the taps, or leave them in opposite
+directions. No TopVia2
 of one rail may land on a TopMetal1 strap of the other.
 
 TopMetal2 is the chip's. The block draws nothing on it, and the abstract has
@@ -169,20 +186,22 @@ Power and current
 ================================= =========== ================================
 Figure                            Value       Run
 ================================= =========== ================================
-power, power-virus workload       55.4 mW     signing13, ``+test=virus``,
+power, power-virus workload       57.0 mW     signing15, ``+test=virus``,
                                               typical corner
-  internal                        36.8 mW     signing13
-  switching                       18.6 mW     signing13
-  leakage                         0.02 mW     signing13
-  of which clock network          11.0 mW     signing13
-  of which macros                 5.2 mW      signing13
-current per rail at 1.2 V         46.1 mA     from the power above
-current per rail at 1.25 x        57.7 mA     from the power above
-mean current per tap at 1.25 x    11.5 mA     from the power above
-static IR drop, VDD and VSS       5.00 and    signing13, at the virus power
-                                  5.18 mV
-static IR drop, own report        7.63 and    signing13, at 58.5 mW, no hot
-                                  7.72 mV     spot
+  internal                        37.2 mW     signing15
+  switching                       19.8 mW     signing15
+  leakage                         0.02 mW     signing15
+  of which clock network          12.0 mW     signing15
+  of which macros                 5.2 mW      signing15
+current per rail at 1.2 V         47.5 mA     from the power above
+current per rail at 1.25 x        59.4 mA     from the power above
+mean current per tap at 1.25 x    11.9 mA     from the power above
+static IR drop, VDD and VSS       4.91 and    signing15, at the virus power
+                                  5.07 mV
+static IR drop, own report        6.81 and    signing15, at 60.1 mW, no hot
+                                  6.70 mV     spot
+own report at 1.25 x              8.51 and    signing15, at 1.25 times
+                                  8.38 mV     60.1 mW
 ================================= =========== ================================
 
 The virus workload is the testbench run ``+test=virus``: input always valid,
@@ -191,26 +210,30 @@ full-scale random samples on every branch, rescue disabled, one symbol every
 defines. In functional use the input is paced at one symbol every 1,536
 cycles and the samples are channel signals. Sign-off measures only the virus
 workload. The project's own power analysis (``make cell-power`` and ``make
-paced-power``) uses sign-off's timer and the extracted wires on two activity
-windows of the signoff8 netlist, each from symbol beat 20 to beat 22 (2,588
-cycles of the virus run, 3,072 of the paced one):
+paced-power``) uses sign-off's timer and the extracted wires on an activity
+window of the final netlist from symbol beat 20 to beat 22 (2,588 cycles of
+the virus run, 3,072 of the paced one):
 
 =================================== ========== ==========
 Workload                            Own        Sign-off
                                     analysis
 =================================== ========== ==========
+``+test=virus``, signing15          60.1 mW    57.0 mW
+``+test=paced``, signing15          not run    not run
+(functional use)
 ``+test=virus``, signoff8           58.3 mW    55.1 mW
 ``+test=paced``, signoff8           54.8 mW    not run
-(functional use)
 ``+test=virus``, signoff7           108.9 mW   104.3 mW
 ``+test=paced``, signoff7           106.5 mW   not run
 =================================== ========== ==========
 
 The own analysis reads 4 to 6% above sign-off, because its window is the
 steady state and sign-off averages over the whole run, reset and start
-included. With the clock gates the paced workload draws 6% less than the
-virus workload, where release 1.0 drew 2% less. The MAC lane and its operand
-bus, busy in both, now take about a quarter of the power.
+included. The paced workload was not run on release 1.3, so no figure for
+functional use exists for it. In release 1.1 (signoff8) it drew 6% less than
+the virus workload, and in release 1.0 (signoff7) 2% less. In signing15's
+own analysis the MAC lane and its operand bus take 15.0 of the 60.1 mW,
+about a quarter.
 
 The specification allows 24 mV of static drop at 1.25 times the virus power,
 19.2 mV at the virus power, counted from the taps. The drop in the chip's own
@@ -220,7 +243,8 @@ Clocks and modes
 ================
 
 The block has one clock, ``clk``, entering on the west edge. There is no
-asynchronous input, and every port is timed against ``clk``.
+asynchronous input, and every port but the static ``test_mode`` is timed
+against ``clk``.
 
 ======== =========== ========= ========== =========================
 Mode     test_mode   scan_en   mbist_en   ``clk``
@@ -231,27 +255,50 @@ capture  1           0         0          144 MHz (6.944 ns)
 mbist    0           0         1          144 MHz (6.944 ns)
 ======== =========== ========= ========== =========================
 
-``test_mode`` and ``mbist_en`` are static in each mode. The clock tree of the
-block starts at the ``clk`` pin:
+Only ``test_mode`` is static. ``mbist_en`` rises and falls with ``clk``
+running and is timed as an input in func and mbist, and ``scan_en`` falls
+before each capture edge and rises after it and is timed as an input in shift
+and capture, both against the west end's 3.5 ns. Each mode holds the others at
+the values in the table by case analysis, and capture also holds ``rst_n``
+high. Each SRAM's BIST clock pins hang on the same clock buffer as its
+functional clock pins, so the BIST reads, which the macros' Liberty times from
+the functional pin, start from the real arrival. The clock tree of the block
+starts at the ``clk`` pin:
 
 =================================== ========= ========= ========= ========
 Figure                              Slow      Typical   Fast      Run
 =================================== ========= ========= ========= ========
-mean clock arrival at registers     2.294 ns  1.509 ns  1.051 ns  signing13
-worst setup slack, every mode       +0.131 ns +1.620 ns +2.199 ns signing13
-worst hold slack, every mode        +0.156 ns +0.131 ns +0.072 ns signing13
+mean clock arrival at registers     2.576 ns  1.677 ns  1.161 ns  signing15
+worst setup slack, every mode       +0.092 ns +1.177 ns +1.744 ns signing15
+worst hold slack, every mode        +0.232 ns +0.141 ns +0.082 ns signing15
 =================================== ========= ========= ========= ========
 
-In release 1.1 the 11,564 register clock pins were reached between 2.155
-and 2.610 ns at the slow corner, a spread of 0.456 ns (0.330 ns typical,
-0.278 ns fast), and every port register lay within 0.116 ns of the mean
-arrival at the slow corner (0.088 ns typical, 0.067 ns fast; signoff8). The
-ECO adds 50 registers behind three clock gates of their own, reached between
-2.263 and 2.789 ns, and sign-off's spread of all 11,614 becomes 0.504 ns
-(signing13); no port register changed. 10,282 of the registers are behind
-one of 163 clock gates, which the block's scan enable opens in scan shift. The SRAM clock pins are clocked early on purpose, 0.72 to 0.99 ns
-ahead of the registers' mean at the slow corner in the repair stage's own
-timing of the signoff8 layout.
+The worst setup slack at every corner is that of capture, on a path from
+``scan_en`` to the scan enable of a flop. In func and mbist it is +0.248 ns at the slow
+corner.
+
+The 11,614 register clock pins are reached between 2.272 and 2.973 ns at
+the slow corner, a spread of 0.701 ns (0.421 ns typical, 0.283 ns fast;
+signing15). Because ``scan_en`` is timed in capture and shift, every register
+is a port register in those modes, and sign-off holds each within 0.5 ns of
+the mean arrival in capture. The clock tree is built with a skew limit of
+0.35 ns for this reason, and the farthest register lies 0.397 ns from the
+mean at the slow corner (0.243 ns typical, 0.163 ns fast; signing15). In
+func and mbist the 245 port registers lie within 0.297 ns of the mean at the
+slow corner (0.173 ns typical, 0.112 ns fast). In release 1.1 the register
+clock pins were reached between 2.155 and 2.610 ns at the slow corner, a
+spread of 0.456 ns (signoff8), and release 1.2's mean arrival was 2.294 ns
+(signing13), so the tree of release 1.3 arrives 0.28 ns later. 10,282 of the
+registers are behind one of 163 clock gates (signing15's own power
+analysis), which the block's scan enable opens in scan shift.
+
+The SRAM clock pins are clocked early on purpose, 0.53 to 1.15 ns ahead of
+the registers' mean at the slow corner in the flow's own timing of the
+signing15 layout (stage ``12_eco``, mean 2.714 ns). Each BIST clock pin
+arrives within 0.001 ns of the functional clock pin of its port. No BIST
+read report (``make bist-reads``) was made for this layout, so these notes
+give no figure for the BIST read paths apart from sign-off's worst setup
+slack in mbist.
 
 Port budgets
 ============
@@ -288,7 +335,7 @@ the default state into the state memory in 256 cycles. The branches accept
 words during it.
 
 The default weights suit no channel, and a decision-directed start from
-them can settle on a wrong solution that nothing at the ports shows. In
+them can settle on a wrong solution that nothing at the ports shows. Since
 release 1.2 the block is therefore started by training on a preamble that
 the transmitter sends. The host starts it in this order:
 
@@ -304,12 +351,24 @@ the transmitter sends. The host starts it in this order:
    symbol on all four branches. The transmitter sends the first preamble
    symbol in the period of that symbol.
 
+Every action completed before all four branches are locked is tagged ahead
+of symbol 0 and applied after the clear sequence, while the engine waits for
+symbol 0, so a ``TRAIN`` write sent before the first sample starts training
+at symbol 0. The packets of steps 2 and 3 can be sent without waiting,
+because ``br0_tready`` rises again as the engine applies the queued actions
+(*Sahand-EQ interface*, sections Start-up and Actions and tags). If a branch
+is realigned, training starts at a symbol that does not carry the first
+preamble symbol, so a host that writes ``TRAIN`` before the first sample
+must deliver the first frame markers within 64 symbols of each other, or
+else write ``TRAIN`` once all four branches are locked (*Sahand-EQ
+interface*, section Realignment).
+
 The preamble and the phases are in *Sahand-EQ interface*, section Training,
 and the rule that DELAY must meet for another channel in *Sahand-EQ
-equalizer specification*, section Training. The alternative, and the only start in release
-1.1, is to write 40 weights trained outside the block into both copies of the
-weight area by state-write packets in place of step 3 (*Sahand-EQ
-interface*, section Start-up). Either must be repeated after every reset and
+equalizer specification*, section Training. The alternative, and the only
+start in release 1.1, is to write 40 weights trained outside the block into
+both copies of the weight area by state-write packets in place of step 3
+(*Sahand-EQ interface*, section Start-up). Either must be repeated after every reset and
 every exit from memory BIST.
 
 Configuration
@@ -318,7 +377,9 @@ Configuration
 Configuration travels in band on branch 0, as packets of words flagged by
 ``br0_tuser[1]``, with ``br0_tuser[2]`` on the first word and ``br0_tlast`` on
 the last. A packet writes registers, writes state words or requests status
-beats, which leave on ``out_tdata`` with tag 1 between symbol beats.
+beats, which leave on ``out_tdata`` with tag 1 between symbol beats. Until
+all four branches are locked, every action is applied before symbol 0, and
+a status beat requested then leaves ahead of the first symbol beat.
 
 ===== ============= ====== ================================================
 Index Register      Access Use
@@ -366,17 +427,17 @@ finishes its symbol before the SRAMs change to their BIST ports. When
 sixth edge that samples it low. After any stop the block starts as after a
 reset and keeps its registers, as above (*Sahand-EQ interface*, section
 Memory BIST). Before ``9ecf2fd`` a stop in the drain skipped the engine's
-restart and clear sequence and could stop the block until a reset. Both
-releases have the fix. The ``reset`` run of the testbench stops BIST
-in the drain and checks every beat after it, and in signoff8 it passes on
-the RTL and on the synthesized and final netlists (sign-off's ``bench`` and
+restart and clear sequence and could stop the block until a reset. Every
+release since has the fix. The ``reset`` run of the testbench stops BIST in
+the drain and checks every beat after it, and in signing15 it passes on the
+RTL and on the synthesized and final netlists (sign-off's ``bench`` and
 ``gatesim`` checks).
 
 Stored samples, configuration words and queued actions are discarded when
 ``mbist_en`` rises. The simulation of ``sahand_eq.v`` with the kit's models
-in the hand-off passes with ``mbist_done`` after edge 4,614 and
-``mbist_fail`` low, and with one bit of state bank 5 stuck at 1 it raises
-``mbist_fail``.
+in the hand-off of signing15 passes with ``mbist_done`` after edge 4,614 and
+``mbist_fail`` low, and with one bit of state bank 5 stuck at 1 (word 77,
+bit 30) it raises ``mbist_fail``.
 
 Scan
 ====
@@ -390,23 +451,22 @@ opens every clock gate.
 ===== ====== ===================================
 Chain Length Last flop
 ===== ====== ===================================
-0     1,450  training unit
-1     1,454  training unit
-2     1,462  training unit
-3     1,457  training unit
-4     1,454  training unit
-5     1,446  reciprocal unit, multiplier
-6     1,445  reciprocal unit, multiplier
-7     1,446  branch 0, ingress
+0     1,451  sequencer, slot 0 instruction queue
+1     1,452  sequencer, slot 0 instruction queue
+2     1,452  sequencer, slot 0 instruction queue
+3     1,452  sequencer, slot 0 instruction queue
+4     1,451  sequencer, slot 0 instruction queue
+5     1,452  sequencer, slot 0 pipeline
+6     1,452  branch 0, alignment buffer
+7     1,452  branch 0, ingress
 ===== ====== ===================================
 
-The lengths are those of the ECO's stitch log (signing13): release 1.1's
-chains with the training unit's 50 flops appended to chains 0 to 4 ahead of
-their ``scan_out`` pins, 11,614
-flops in all. Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. The
-shift simulation of ``sahand_eq.v`` in the hand-off passes through all eight
-chains (2,988 shifts) with no mismatch or unknown value. No test patterns
-are delivered, and no fault coverage was computed.
+The lengths are those of the flow's stitch log of signing15, 11,614 flops in
+all. Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. The shift
+simulation of ``sahand_eq.v`` in the hand-off of signing15 passes through
+all eight chains (2,968 shifts) with no mismatch or unknown value, as does
+the same simulation of the final netlist in signing15. No test patterns are
+delivered, and no fault coverage was computed.
 
 Antennas and keep-outs
 ======================
@@ -419,59 +479,66 @@ Metal3 at the west edge.
 Every signal pin of the abstract carries its antenna data (gate area,
 diffusion area and the partial metal areas inside the block). The chip's
 router must take them into account on the nets that it joins to the pins.
-Inside the block sign-off's antenna check passes in signoff8.
+Inside the block sign-off's antenna check passes in signing15.
 
-The drawn layout reaches beyond the outline. In the GDS of signoff7 the
+The drawn layout reaches beyond the outline. In the GDS of signing15 the
 TopMetal1 straps end up to 0.63 um past the north and south edges, Metal5
-0.31 um, the Metal1 rails 0.22 um and the active area 0.15 um past them,
-and the wells and implants of the row ends 0.24 um past the west and east
-edges (the same as in signoff6). The abstract's obstructions and TopMetal1
-supply pins reach the same 0.63 um to the north and south. A neighbour must
-keep the kit's spacing from these shapes, not from the outline. Besides the
-TopMetal1 straps, the abstract of signoff8 lists short supply pins where the
-grid meets the west and east edges: the Metal1 row rails (144 VDD and 145
-VSS pins on the west edge, 123 and 124 on the east edge) and the ends of the
-Metal5 mesh (18 of each rail on the west edge and 16 on the east edge). They
-are fed from the block's own grid and need no connection.
+0.31 um, the Metal1 rails 0.22 um, the p+ implant 0.18 um, the active area
+0.15 um, Metal2 and Metal4 0.145 um, Metal3 0.10 um and the vias up to
+0.095 um past them, and the n-well of the row ends 0.24 um and the p+
+implant 0.07 um past the west and east edges (bounding box of each layer in
+the hand-off GDS). The TopMetal1, Metal5, Metal1, active and n-well figures
+are the same as on the GDS of signoff7. The abstract's obstructions and
+TopMetal1 supply pins reach the same 0.63 um to the north and south. A
+neighbour must keep the kit's spacing from these shapes, not from the
+outline. Besides the TopMetal1 straps, the abstract of signing15 lists short
+supply pins where the grid meets the west and east edges: the Metal1 row
+rails (144 VDD and 145 VSS pins on the west edge, 123 and 124 on the east
+edge) and the ends of the Metal5 mesh (18 of each rail on the west edge and
+16 on the east edge). They are fed from the block's own grid and need no
+connection.
 
 Timing of the hand-off views
 ============================
 
-The hand-off reports of signing13 agree with sign-off in hold in every mode
-and corner to 0.001 ns, and in setup at the slow corner to 0.002 ns. At the
-typical and fast corners the hand-off reads setup 0.094 and 0.028 ns lower,
-on port paths whose budgets count from a reference register that each
-timing session picks for itself. No report has a failing endpoint.
+The hand-off reports of signing15 agree with sign-off in setup in every mode
+and corner to 0.002 ns, and in hold at the slow corner to 0.001 ns. At the
+typical and fast corners the hand-off reads hold 0.012 and 0.016 ns lower,
+on the output path of ``br0_tready``, whose budget counts from a reference
+register that each timing session picks for itself. No report has a failing
+endpoint, and none has a slew, capacitance or fanout violation.
 
 ======== ======== ========= ========= ======== =========
 Mode     Corner   Setup     Sign-off  Hold     Sign-off
 ======== ======== ========= ========= ======== =========
-func     slow     +0.129    +0.131    +0.156   +0.156
-func     typical  +1.526    +1.620    +0.132   +0.131
-func     fast     +2.171    +2.199    +0.072   +0.072
-shift    slow     +30.072   +30.071   +0.156   +0.156
-capture  slow     +0.129    +0.131    +0.156   +0.156
-capture  typical  +1.526    +1.620    +0.132   +0.131
-capture  fast     +2.171    +2.199    +0.072   +0.072
-mbist    slow     +0.129    +0.131    +0.156   +0.156
+func     slow     +0.248    +0.248    +0.233   +0.232
+func     typical  +1.612    +1.611    +0.129   +0.141
+func     fast     +2.139    +2.139    +0.066   +0.082
+shift    slow     +28.953   +28.954   +0.233   +0.232
+shift    typical  +31.782   +31.781   +0.129   +0.141
+shift    fast     +33.335   +33.334   +0.066   +0.082
+capture  slow     +0.094    +0.092    +0.233   +0.232
+capture  typical  +1.178    +1.177    +0.129   +0.141
+capture  fast     +1.744    +1.744    +0.066   +0.082
+mbist    slow     +0.248    +0.248    +0.233   +0.232
+mbist    typical  +1.612    +1.611    +0.129   +0.141
+mbist    fast     +2.139    +2.139    +0.066   +0.082
 ======== ======== ========= ========= ======== =========
-
-The other modes and corners are in *Hand-off views*, section Hand-off of
-signing13.
 
 Not checked
 ===========
 
 * The density rules were not run. The kit's extra DRC rules were run once on
-  the GDS of each release, by a second sign-off configuration
-  (``signoff/sahand_eq_drc.toml``; *Sign-off checks on the routed layout*,
-  section The kit's extra DRC rules).
+  the GDS of each release up to release 1.2, by a second sign-off
+  configuration (*Sign-off checks on the routed layout*, section The kit's
+  extra DRC rules). On the GDS of release 1.3 that run (fulldrc15) was
+  started, and its result is not in these notes.
 * DRC and LVS treat the SRAM macros as black boxes, the kit's own.
 * The stricter antenna deck, which also counts drivers joined only by a
   higher metal, was not run on the GDS.
 * Equivalence compares with ``scan_en`` low only, and not the scan outputs.
-  Against the RTL, 48 of 11,533 register compare points rest on 64 random
-  runs of 20,000 cycles instead of a proof (signoff8).
+  Against the RTL, 46 of the 11,582 registers' next states rest on 64 random
+  runs of 20,000 cycles instead of a proof (signing15).
 * The abstract and the timing models were not checked against flat timing,
   since no chip database exists. They are not read by sign-off.
 * The chip's TopMetal2 straps and taps were not analysed for IR drop or
@@ -479,20 +546,30 @@ Not checked
 * The fast views of the macros are characterised at -55 C, not -40 C.
 * Sign-off's power leaves out glitch power, since its activity comes from a
   run without cell delays.
-* The block's own IR report reads 1.3 to 1.4 times sign-off's drop for the
-  same power, on the layouts of both releases, for a cause not found. Its
-  power now agrees with sign-off's to within 6%.
-* The extents of the drawn layout beyond the outline were measured on the
-  GDS of signoff7. The grid and the rows are the same in signoff8, whose
-  GDS was not measured again.
+* The paced workload's power was not measured on release 1.3.
+* The block's own IR report reads 1.39 times sign-off's drop on VDD and
+  1.32 times on VSS in signing15 (6.81 against 4.91 mV, 6.70 against
+  5.07 mV), with its power 5% above sign-off's. The earlier layouts showed
+  the same excess, for a cause not found.
+* No BIST read report was made for the layout of release 1.3.
+* The pin map included under Pins is that of signoff8, not of release 1.3.
 * No scan test patterns or fault coverage exist.
-* The memory BIST simulations arm one stuck cell a macro, in a fixed bit. A
-  mutant that removes the compare of one byte of branch 1's buffer survived
-  (*Sahand-EQ top-level testbench*, section Mutants), so a BIST compare of
-  each byte is not shown to work.
+* The run that shows each of the project's own checks failing on a broken
+  netlist or layout (``make own-checks-faults``) was not completed on the
+  layout of release 1.3.
+* The hand-off's memory BIST simulation arms only one stuck cell, in state
+  bank 5. The testbench's ``bist`` run, which passes on the RTL and on the
+  synthesized and final netlists in signing15, arms one in every SRAM in six
+  rounds over the bytes of the word (*Sahand-EQ top-level testbench*,
+  section Memory BIST).
+* A full configuration queue holds branch 0 until the clear sequence has
+  ended, up to 256 cycles after a reset or a memory BIST exit, and an early
+  branch 0 held there can miss its realignment if the other branches lock
+  meanwhile (*Sahand-EQ design review*, Faults found after release 1.2,
+  Q3). This is not fixed, and the interface states the condition.
 * The pending list of the sign-off configuration holds the mutation check
-  of release 1.1 (23 of 30 against 26) and two functional items: the
-  adaptation after a rescue, with which one 16-QAM case reads 1.13 dB above
-  a direct RLS in its worst block at 25 dB SNR (``rescue-drift``), and the
-  start from default weights, which can settle on a wrong solution and which
-  the start-up procedure above avoids (``startup``).
+  of release 1.3 (24 of 30 against 26, control draw 16 of 20 against 14)
+  and the adaptation after a rescue, with which one 16-QAM case reads 1.13
+  dB above a direct RLS in its worst block at 25 dB SNR (``rescue-drift``).
+* Sign-off's release bars (``signoff run --release``) were not applied to
+  release 1.3.
