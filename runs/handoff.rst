@@ -341,3 +341,51 @@ timing, because there is no chip database. Since release 1.1 the flow's own stag
 platform's Liberty, as sign-off and the hand-off do.
 The hand-off timing sessions pick their own reference register for the port budgets, so the SDC
 files name ``operand_a[27]`` while sign-off's slow-corner session used ``u_eq_core.u_scalar.scalar[79]``.
+
+Hand-off of signing15 (release 1.3)
+===================================
+
+From release 1.3 ``make handoff`` builds the views of the flow's own routed database again
+(``build/flow``, stage ``12_eco``) and holds the manifest to the sign-off report of
+``signoff/sahand_eq.toml``. The timing models are written from the functional SDC with ``scan_en`` left
+free, so that ``scan_en`` and ``mbist_en`` have setup and hold arcs like the other inputs; ``test_mode``
+is held and has none. It was run in the clean checkout of ``d3b2fc3`` that signing15 ran in, after
+signing15 had ended, on eight threads::
+
+  make handoff THREADS=8 SIGNOFF_RUN=signing15
+
+It ended with status 0. The manifest names ``d3b2fc3`` with the uncommitted ``runs/signoff.csv``
+that signing15's ``--record`` rewrote::
+
+  Hand-off of sahand_eq
+  commit d3b2fc3cd9d728b593cb0c8f61e7895fc7285512 with uncommitted changes
+  sign-off run signing15, verdict OPEN, signoff 1.6d, report build/signoff/sahand_eq/report.json
+    build/flow/final.def sha256 488e27a8253a7bf7..., as sign-off read it
+    build/flow/final.gds sha256 633a22153c13676c..., as sign-off read it
+    build/flow/synth.v sha256 496877930ae15da5..., as sign-off read it
+
+The scan shift simulation of the handed-off netlist passes (``SCAN PASS 8 chains, 2968 shifts``), the
+memory BIST simulation ends with ``mbist_done`` after edge 4,614 and ``mbist_fail`` low, and high with a
+stuck-at bit in state bank 5, and the IR report is that of the own check (6.81 mV on VDD, 6.70 mV on VSS
+at 60.1 mW, no hot spot). Timing, worst slack in ns, hand-off against signing15:
+
+======== ======== ========= ========= ======== =========
+Mode     Corner   Setup     Sign-off  Hold     Sign-off
+======== ======== ========= ========= ======== =========
+func     slow     +0.248    +0.248    +0.233   +0.232
+func     typical  +1.612    +1.611    +0.129   +0.141
+func     fast     +2.139    +2.139    +0.066   +0.082
+shift    slow     +28.953   +28.954   +0.233   +0.232
+shift    typical  +31.782   +31.781   +0.129   +0.141
+shift    fast     +33.335   +33.334   +0.066   +0.082
+capture  slow     +0.094    +0.092    +0.233   +0.232
+capture  typical  +1.178    +1.177    +0.129   +0.141
+capture  fast     +1.744    +1.744    +0.066   +0.082
+mbist    slow     +0.248    +0.248    +0.233   +0.232
+mbist    typical  +1.612    +1.611    +0.129   +0.141
+mbist    fast     +2.139    +2.139    +0.066   +0.082
+======== ======== ========= ========= ======== =========
+
+Setup agrees to 0.002 ns. Hold at the typical and fast corners reads lower in the hand-off, whose worst
+hold endpoint there is the output ``br0_tready``, which sign-off reads among its output holds at
++0.131 ns at the fast corner; the difference was not traced. No hold fails in either.

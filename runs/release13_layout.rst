@@ -96,6 +96,38 @@ latest register 0.397 ns after the mean in capture at the slow corner (``--only 
 
 The tree's mean latency rose from 2.298 to 2.576 ns at the slow corner.
 
+Sign-off
+========
+
+signing15 rebuilt m14e from a clean checkout of ``d3b2fc3`` (the same DEF) and ran ``make signoff``:
+``SIGNOFF OPEN``, 28 checks passed and the mutation check open, with setup +0.092 ns (capture, slow,
+``scan_en`` to a scan enable), hold +0.082 ns, 57.0 mW and 4.91 / 5.07 mV of IR drop
+(*Sign-off checks on the routed layout*). The project's own checks passed, 5 of 5.
+
+``make bist-reads`` on signing15's database lists, for each SRAM port, the arrival of its functional and
+its BIST clock pin and the worst slack of the paths through its read data in the mbist mode, every
+corner extracted as sign-off does. Both pins of every port hang on one net and arrive together. The
+alignment buffers' port A is their write port, whose read data nothing reads::
+
+  port                                                 net      clk_ns  bist_ns setup_ns hold_slow hold_fast
+  g_branch[0].u_buffer.u_sram.u_macro/A                same      1.596    1.596   unread        -        -
+  g_branch[0].u_buffer.u_sram.u_macro/B                same      1.640    1.640    0.580    4.460    1.540
+  g_branch[1].u_buffer.u_sram.u_macro/B                same      1.561    1.561    0.750    4.080    1.420
+  g_branch[2].u_buffer.u_sram.u_macro/B                same      1.807    1.807    1.660    4.050    1.410
+  g_branch[3].u_buffer.u_sram.u_macro/B                same      1.771    1.771    1.280    3.770    1.300
+  u_eq_core.g_bank[0].u_bank.u_sram.u_macro/A          same      1.686    1.686    0.620    4.110    1.420
+  u_eq_core.g_bank[1].u_bank.u_sram.u_macro/A          same      1.644    1.644    0.530    4.360    1.560
+  u_eq_core.g_bank[2].u_bank.u_sram.u_macro/A          same      1.633    1.633    0.620    4.030    1.420
+  u_eq_core.g_bank[3].u_bank.u_sram.u_macro/A          same      1.806    1.806    0.600    4.370    1.570
+  u_eq_core.g_bank[4].u_bank.u_sram.u_macro/A          same      1.783    1.783    0.930    3.970    1.340
+  u_eq_core.g_bank[5].u_bank.u_sram.u_macro/A          same      2.184    2.184    0.760    4.500    1.630
+  u_eq_core.g_bank[6].u_bank.u_sram.u_macro/A          same      2.045    2.045    0.880    4.140    1.440
+  u_eq_core.g_bank[7].u_bank.u_sram.u_macro/A          same      1.938    1.938    0.780    4.210    1.510
+
+The worst BIST read has 0.53 ns of setup slack (state bank 1) and 1.30 ns of hold slack at the fast
+corner (alignment buffer 3). The rows of the A ports of buffers 1 to 3, unread like buffer 0's, are
+left out above.
+
 Not checked here
 ================
 

@@ -609,7 +609,7 @@ Release 1.3 has one configuration again, ``signoff/sahand_eq.toml``, on the layo
 from the merged RTL. signing14 ran ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of
 ``21587ce`` and failed ``clocks`` only: with ``scan_en`` timed in capture every register is a port
 register, and 175 lay more than 0.5 ns after the mean arrival (*Layout of release 1.3*). signing15 ran
-the same from a clean checkout of ``2329666``, whose clock tree is held to 0.35 ns of skew, with
+the same from a clean checkout of ``d3b2fc3``, whose clock tree is held to 0.35 ns of skew, with
 signing14's build up to detailed placement (the stamps matched). Its sign-off run took 34 min::
 
   PASS  slack        78 of 78 items passed, 743 s
