@@ -20,18 +20,18 @@ by a tree of its own and holds the clock tree to 0.35 ns of skew (*Layout of
 release 1.3*). The outline, grid and taps are those of release 1.1, and the
 pins stand on the same edges and layers.
 
-The figures come from the sign-off run signing15 and from the hand-off
-views that ``make handoff`` built from the same routed database. Signing15
-is ``make signoff`` from a clean checkout of ``d3b2fc3``, the commit that
-its hand-off manifest names, whose RTL, constraints and flow are those of
-``2329666``. Signing15 ends in ``SIGNOFF
-OPEN``: 28 checks pass, and the mutation check (24 of 30 mutants caught
-against a bar of 26) stands open in the pending list of the sign-off
-configuration, so release 1.3 is not signed off. Every timing, power, IR and
-layout check passes on the same layout. Where a sentence compares with an
-earlier release, it names the run: signing13 for release 1.2, signoff8 for
-release 1.1 (``e19e8fd``) and signoff7 for release 1.0 (``9ecf2fd``, signed
-off). What was not checked is listed at the end.
+The figures come from the sign-off run signing15 and from the hand-off views
+that ``make handoff`` built from the same routed database. Signing15 is
+``make signoff`` from a clean checkout of ``d3b2fc3``, the commit that its
+hand-off manifest names. It differs from ``2329666``, which holds the
+layout's last change, only in the pending list and the design review.
+Signing15 ends in ``SIGNOFF OPEN``: 28 checks pass, and the mutation check
+(24 of 30 mutants caught against a bar of 26) stands open in the pending
+list of the sign-off configuration, so release 1.3 is not signed off. Every
+timing, power, IR and layout check passes on the same layout. Where a
+sentence compares with an earlier release, it names the run: signing13 for
+release 1.2, signoff8 for release 1.1 (``e19e8fd``) and signoff7 for release
+1.0 (``9ecf2fd``, signed off). What was not checked is listed at the end.
 
 
 Outline and placement
@@ -123,10 +123,9 @@ branches 1 to 3 move by up to 23, 53 and 72 um, the output group by 5 to
 scan outputs by 12 to 21 um and the memory BIST pins by 165 to 204 um to the
 north, so that ``mbist_fail`` now lies north of the clock group.
 
-The position of every pin follows. It is generated from a routed DEF by
-``scripts/pin_map.py``. The map below is still the one generated from the
-routed DEF of signoff8 and has not been generated again for release 1.3, so
-where it differs from the spans above, the spans hold.
+The position of every pin follows. It is generated from the routed DEF of
+signing15 by ``scripts/pin_map.py`` and must be generated again for a new
+layout.
 
 .. include:: pin_map.rst
 
@@ -295,10 +294,10 @@ analysis), which the block's scan enable opens in scan shift.
 The SRAM clock pins are clocked early on purpose, 0.53 to 1.15 ns ahead of
 the registers' mean at the slow corner in the flow's own timing of the
 signing15 layout (stage ``12_eco``, mean 2.714 ns). Each BIST clock pin
-arrives within 0.001 ns of the functional clock pin of its port. No BIST
-read report (``make bist-reads``) was made for this layout, so these notes
-give no figure for the BIST read paths apart from sign-off's worst setup
-slack in mbist.
+arrives within 0.001 ns of the functional clock pin of its port. The slack
+of each port's BIST read paths in the mbist mode is listed by ``make
+bist-reads``, whose report of this layout stands in *Layout of release 1.3*,
+section Sign-off. These notes take no figure from it.
 
 Port budgets
 ============
@@ -505,8 +504,12 @@ The hand-off reports of signing15 agree with sign-off in setup in every mode
 and corner to 0.002 ns, and in hold at the slow corner to 0.001 ns. At the
 typical and fast corners the hand-off reads hold 0.012 and 0.016 ns lower,
 on the output path of ``br0_tready``, whose budget counts from a reference
-register that each timing session picks for itself. No report has a failing
-endpoint, and none has a slew, capacitance or fanout violation.
+register that each timing session picks for itself. Sign-off's references
+lie on the mean arrival, and the hand-off's typical and fast sessions took
+registers reached 0.084 and 0.058 ns after it, which accounts for most of
+the difference. The rest was not traced. No report has a failing endpoint,
+and none has a slew, capacitance or fanout violation (*Hand-off views*,
+section Hand-off of signing15 (release 1.3)).
 
 ======== ======== ========= ========= ======== =========
 Mode     Corner   Setup     Sign-off  Hold     Sign-off
@@ -528,11 +531,17 @@ mbist    fast     +2.139    +2.139    +0.066   +0.082
 Not checked
 ===========
 
-* The density rules were not run. The kit's extra DRC rules were run once on
-  the GDS of each release up to release 1.2, by a second sign-off
-  configuration (*Sign-off checks on the routed layout*, section The kit's
-  extra DRC rules). On the GDS of release 1.3 that run (fulldrc15) was
-  started, and its result is not in these notes.
+Each of the project's own checks (scan shift, reset, memory BIST,
+utilization, cell power and IR) was seen to fail on a broken copy of
+release 1.3's final netlist or layout (``make own-checks-faults``, run
+faults15). The following were not checked or stay open:
+
+* The density rules were not run. The kit's extra DRC rules were run by a
+  second sign-off configuration on the GDS of release 1.0 (fulldrc10) and
+  release 1.1 (fulldrc11), both passing, and not on that of release 1.2
+  (*Sign-off checks on the routed layout*, section The kit's extra DRC
+  rules). On the GDS of release 1.3 that run (fulldrc15) was started, and
+  its result is not in these notes.
 * DRC and LVS treat the SRAM macros as black boxes, the kit's own.
 * The stricter antenna deck, which also counts drivers joined only by a
   higher metal, was not run on the GDS.
@@ -551,12 +560,7 @@ Not checked
   1.32 times on VSS in signing15 (6.81 against 4.91 mV, 6.70 against
   5.07 mV), with its power 5% above sign-off's. The earlier layouts showed
   the same excess, for a cause not found.
-* No BIST read report was made for the layout of release 1.3.
-* The pin map included under Pins is that of signoff8, not of release 1.3.
 * No scan test patterns or fault coverage exist.
-* The run that shows each of the project's own checks failing on a broken
-  netlist or layout (``make own-checks-faults``) was not completed on the
-  layout of release 1.3.
 * The hand-off's memory BIST simulation arms only one stuck cell, in state
   bank 5. The testbench's ``bist`` run, which passes on the RTL and on the
   synthesized and final netlists in signing15, arms one in every SRAM in six
