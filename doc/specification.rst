@@ -1018,7 +1018,8 @@ The figures are for one packet. Every further packet adds its header, one
 more word on branch 0, and so at most one cycle to c. Runs of the testbench
 with the packets sent after the second sample of symbol 9 and symbol 10 on
 time (paced cases of 110 to 130 state writes and of 300 to 340 register
-writes, not among the bench runs) measured it wherever the latency exceeded
+writes, not among the bench runs; ``tests/bench/packet_cost.sh``, run pcost1)
+measured it wherever the latency exceeded
 32 cycles both in one packet and in several: exactly one cycle for each
 further packet of ten, of either kind, and 23 or 24 cycles for the 24 or 25
 further packets of five state writes. 118 state writes gave 32 cycles in one

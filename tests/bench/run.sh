@@ -46,7 +46,7 @@ for file in tb/bench_pkg.sv $kit $RTL $(grep -v '^tb/bench_pkg.sv$' tests/bench/
   echo "$file"
 done > "$build/sahand_eq_tb.f"
 
-verilator --binary --timing -Wno-fatal --timescale 1ns/1ps \
+verilator --binary --timing -Wno-fatal --timescale 1ns/1ps -Itb \
   -j "$threads" --build-jobs "$threads" \
   --x-assign unique --x-initial unique \
   --top-module sahand_eq_tb -Mdir "$build/obj" -o sahand_eq_tb \
@@ -67,7 +67,7 @@ for test in $tests; do
   # case root of its own
   if [ "$test" = packets ]; then
     arguments="+test=paced"
-    run_cases=$cases/packets
+    run_cases=$cases/train/packets
   else
     arguments=$(python3 -c 'import json, os, sys
 runs = json.load(open("design.json"))["bench"]["plusargs"] if os.path.exists("design.json") else []
