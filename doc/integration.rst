@@ -575,5 +575,5 @@ faults15). The following were not checked or stay open:
   of release 1.3 (24 of 30 against 26, control draw 16 of 20 against 14)
   and the adaptation after a rescue, with which one 16-QAM case reads 1.13
   dB above a direct RLS in its worst block at 25 dB SNR (``rescue-drift``).
-* Sign-off's release bars (``signoff run --release``) were not applied to
-  release 1.3.
+* Sign-off's release bars (``signoff run --release``, release6) fail release
+  1.3 on the mutation check alone, since a release allows no open item.

@@ -645,7 +645,9 @@ own checks          scan shift (8 chains, 2,968 shifts), four-state reset, memor
                     stuck bit, utilization 55.2%, IR 6.81 / 6.70 mV at 60.1 mW with no hot spot: 5 of 5
 =================== ===================================================================================
 
-``signoff run --release`` was not run on release 1.3.
+``signoff run --release`` was run once on signing15's build, in its clean checkout, into a folder of
+its own (release6, 34 min): ``SIGNOFF FAIL`` on the mutation check only (24 of 30), 29 checks passed and
+``record`` 18 of 18 figures within 2%, since a release allows no open item.
 
 The kit's extra DRC rules
 =========================

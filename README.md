@@ -17,8 +17,9 @@ hold release 1.2's training mode, merged from its patches, and one change of
 behaviour: every configuration action completed before all four branches are
 locked is tagged ahead of symbol 0 and applied while the engine waits, so the
 configuration queue drains without samples of branch 0 and a branch that
-locked a frame early is realigned whatever the host sends (*Sahand-EQ
-interface*, Actions and tags). Before, a reset between the branches' frame
+locked a frame early is realigned (*Sahand-EQ interface*, Actions and tags;
+one case during the clear sequence after a reset remains, see the known
+limits below). Before, a reset between the branches' frame
 markers could hang branch 0 or leave the branches a frame apart. The
 constraints time `mbist_en` in func and mbist and `scan_en` in shift and
 capture, where they change, and each SRAM's BIST clock pins hang on the
@@ -118,11 +119,14 @@ mid-training has no test. The kit's extra-rule DRC was not run on release
 ## Releases
 
 Release 1.3's layout and sign-off are those of `d3b2fc3`, from whose clean
-checkout signing15 ran; later commits change documents, run records and the
-hand-off's default run name, nothing that the layout reads. The hand-off
-package (`make handoff`) was built from signing15's database. CI (`.ci/run`,
-which calls `make ci`, with an empty HOME) passed all five steps on a clean
-clone of `2625bfb` in 12 min 27 s, its mutation step open. @@RELEASE@@
+checkout signing15 ran; later commits change documents, run records, test
+scripts and the hand-off's default run name, nothing that the layout or
+sign-off reads. The hand-off package (`make handoff`) was built from
+signing15's database. CI (`.ci/run`, which calls `make ci`, with an empty
+HOME) passed all five steps on a clean clone of `2625bfb` in 12 min 27 s, its
+mutation step open. `signoff run --release` on signing15's build (release6)
+gave `SIGNOFF FAIL` on the mutation check only, 29 checks passed and `record`
+within 2% on all 18 figures, since a release allows no open item.
 
 Release 1.2 is `0967aef`: the training mode as an ECO on release 1.1's
 routed database, signed by signing13 (`SIGNOFF OPEN`, mutants and the ECO's
