@@ -123,7 +123,7 @@ checkout signing15 ran; later commits change documents, run records, test
 scripts and the hand-off's default run name, nothing that the layout or
 sign-off reads. The hand-off package (`make handoff`) was built from
 signing15's database. CI (`.ci/run`, which calls `make ci`, with an empty
-HOME) passed all five steps on a clean clone of `2625bfb` in 12 min 27 s, its
+HOME) passed all five steps on a clean clone of `43b05e7` in 11 min 49 s, its
 mutation step open. `signoff run --release` on signing15's build (release6)
 gave `SIGNOFF FAIL` on the mutation check only, 29 checks passed and `record`
 within 2% on all 18 figures, since a release allows no open item.
