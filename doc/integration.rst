@@ -537,11 +537,10 @@ release 1.3's final netlist or layout (``make own-checks-faults``, run
 faults15). The following were not checked or stay open:
 
 * The density rules were not run. The kit's extra DRC rules were run by a
-  second sign-off configuration on the GDS of release 1.0 (fulldrc10) and
-  release 1.1 (fulldrc11), both passing, and not on that of release 1.2
-  (*Sign-off checks on the routed layout*, section The kit's extra DRC
-  rules). On the GDS of release 1.3 that run (fulldrc15) was started, and
-  its result is not in these notes.
+  second sign-off configuration on the GDS of release 1.0 (fulldrc10),
+  release 1.1 (fulldrc11) and release 1.3 (fulldrc15), all passing, and not
+  on that of release 1.2 (*Sign-off checks on the routed layout*, section The
+  kit's extra DRC rules).
 * DRC and LVS treat the SRAM macros as black boxes, the kit's own.
 * The stricter antenna deck, which also counts drivers joined only by a
   higher metal, was not run on the GDS.

@@ -132,4 +132,4 @@ Not checked here
 ================
 
 The experiments B, D1, D2, E1, E5 and Hb stopped at global route, and none was judged by sign-off.
-The kit's extra-rule DRC was not run on any of these layouts.
+The kit's extra-rule DRC was run only on signing15's GDS (fulldrc15, 862 rules, no marker).

@@ -653,17 +653,19 @@ The kit's extra DRC rules
 =========================
 
 ``signoff/sahand_eq_drc.toml`` runs sign-off's DRC with the kit's extra rules on the GDS and DEF of the
-main configuration's build. It was run on the GDS of release 1.0 (fulldrc10, signoff7's build) and on
-that of release 1.1 (fulldrc11, signoff8's build):
+main configuration's build. It was run on the GDS of release 1.0 (fulldrc10, signoff7's build), on
+that of release 1.1 (fulldrc11, signoff8's build) and on that of release 1.3 (fulldrc15, signing15's
+build, beside the hand-off, the release run and CI):
 
 ========== ============ ========== ============================================================
 Run        Layout       Time       Result
 ========== ============ ========== ============================================================
 fulldrc10  signoff7     4,090 s    ``PASS  drc  3 of 3 items passed``; 862 rules, no marker
 fulldrc11  signoff8     4,706 s    ``PASS  drc  3 of 3 items passed``; 862 rules, no marker
+fulldrc15  signing15    5,380 s    ``PASS  drc  3 of 3 items passed``; 862 rules, no marker
 ========== ============ ========== ============================================================
 
-The main configuration runs 590 of the kit's rules; the extra rules bring them to 862. Both runs checked
-the macros as black boxes, the kit's own, and not the density rules, and both matched the GDS to the
+The main configuration runs 590 of the kit's rules; the extra rules bring them to 862. All three runs checked
+the macros as black boxes, the kit's own, and not the density rules, and all matched the GDS to the
 database (no shape missing, no cell different). fulldrc11 ran beside the release run and the hand-off,
 which is why it took longer.

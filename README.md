@@ -65,7 +65,7 @@ ECO's layout built at `e33476b`), unless a row says otherwise.
 | Standard-cell area | outline fixed | 1,648,627 um2, 54.9% | 1,665,770 um2, 55.2% |
 | Size | planned 84,539 cells (R10); limit 96,000 | 77,453 after synthesis | 77,589 after synthesis, 72,055 buffers and ties aside |
 | Clock slew | 150 ps at register clock pins | 59 ps | 69 ps |
-| DRC, LVS, antennas | clean | clean | clean; extra rules: @@FULLDRC@@ |
+| DRC, LVS, antennas | clean | clean; extra rules not run | clean; extra rules clean (fulldrc15, 862 rules, no marker) |
 | Coverage | 90% lines and branches | 98.9%, 97.8% | 98.9%, 97.8% |
 | Mutants | 26 of 30, 14 of 20 | **24 of 30**, 16 of 20 (pending) | **24 of 30**, 16 of 20 (pending) |
 | Own checks | scan shift, four-state reset, memory BIST, utilization, IR | 5 of 5 | 5 of 5 |
@@ -113,8 +113,7 @@ the input at full rate an early branch 0 can then miss its realignment
 latency is met with one cycle to spare (32 against 33). The project's IR
 report reads about 1.4 times sign-off's drop at the same power; the cause
 was not found (*IR drop*). A full memory BIST run to its end in
-mid-training has no test. The kit's extra-rule DRC was not run on release
-1.3's GDS (it passed on release 1.1's, fulldrc11).
+mid-training has no test.
 
 ## Releases
 
