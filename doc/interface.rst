@@ -680,8 +680,13 @@ Step                                 Rising edges that sample ``mbist_en`` high,
 engine drains its symbol             2048 cycles, then the SRAMs are switched to
                                      their BIST ports
 March C- on all twelve SRAMs         2560 accesses a SRAM
-``mbist_done`` high                  after edge 4614 (run ``tb_sahand_eq_io_bist``
-                                     of the io unit tests)
+``mbist_done`` high                  after edge 4614, also when edge 4614 is the
+                                     first to sample ``mbist_en`` low; it and
+                                     ``mbist_fail`` then fall after the third edge
+                                     that samples ``mbist_en`` low, as below (runs
+                                     ``tb_sahand_eq_io_bist`` and
+                                     ``tb_sahand_eq_io_bist_stop`` of the io unit
+                                     tests)
 ==================================== ===============================================
 
 ``mbist_fail`` is valid when ``mbist_done`` is high and is high if any read

@@ -383,6 +383,31 @@ module tb_sahand_eq_io;
         expect_true(symbols_taken - symbols_before == 100, $sformatf("100 symbols after bist, saw %0d", symbols_taken - symbols_before));
       end
 
+      // mbist_en held for 4611 to 4614 edges: done only when the last compare was made
+      "bist_stop": begin
+        for (int high = 4611; high <= 4614; high++) begin
+          string seen;
+          @(negedge clk);
+          mbist_en = 1'b1;
+          t0 = edges;
+          while (edges < t0 + high) begin
+            @(negedge clk);
+            expect_true(mbist_done === (edges - t0 == 4614), $sformatf("%0d edges high: mbist_done %b after edge %0d", high, mbist_done, edges - t0));
+          end
+          mbist_en = 1'b0;
+          t0 = edges;
+          seen = "";
+          while (edges < t0 + 10) begin
+            @(negedge clk);
+            seen = {seen, mbist_done ? "1" : "0"};
+            expect_true(mbist_fail === 1'b0, "mbist_fail low");
+          end
+          $display("%0d edges high: mbist_done after edges 1 to 10 sampling mbist_en low %s", high, seen);
+          expect_true(seen == (high >= 4613 ? "1100000000" : "0000000000"), $sformatf("%0d edges high: mbist_done %s", high, seen));
+          wait_cycles(300);
+        end
+      end
+
       // reset in mid-traffic and mid-packet, traffic in the first cycle after it
       "reset": begin
         for (int b = 1; b < 4; b++)

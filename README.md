@@ -55,7 +55,7 @@ ECO's layout built at `e33476b`), unless a row says otherwise.
 | Port skew | port registers within 0.5 ns of the mean arrival | 0.360 ns | every register is a port register of `scan_en`: 0.397 ns (capture, slow) |
 | Macro clocks | about 0.8 ns ahead of the registers (design review R6) | release 1.1's tree; BIST clock pins on the tree's leaves | 0.53 to 1.15 ns ahead (flow's timer, slow); each BIST clock pin on its functional pin's buffer, same arrival |
 | BIST reads | timed from the real launch | from the functional pin's launch, 0.2 ns or more early | from the BIST pin's own arrival, worst +0.53 ns setup, +1.30 ns hold (`make bist-reads`) |
-| Configuration queue | drains, branches realign, whatever the host sends | hangs or stays a frame apart after a reset between the frame markers | both cases pass: 100 symbols in step, every beat as the model's |
+| Configuration queue | drains; branches realign unless a full queue holds branch 0 inside the clear sequence while the others lock | hangs or stays a frame apart after a reset between the frame markers | both cases pass: 100 symbols in step, every beat as the model's |
 | Throughput | `symbol_cycles * lanes` at most 1536 | 1294 x 1 = 1294 | 1294 x 1 = 1294 |
 | Latency | at most 33 cycles, last sample to decision | 32 in every paced run | 32 in every paced run |
 | Start-up | the block adapts from reset | training on a PRBS-15 preamble | the same |
