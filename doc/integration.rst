@@ -558,7 +558,9 @@ faults15). The following were not checked or stay open:
 * The block's own IR report reads 1.39 times sign-off's drop on VDD and
   1.32 times on VSS in signing15 (6.81 against 4.91 mV, 6.70 against
   5.07 mV), with its power 5% above sign-off's. The earlier layouts showed
-  the same excess, for a cause not found.
+  the same excess. With equal inputs the excess comes from the grid model
+  of the router's analysis, which is coarser than the one sign-off runs
+  (*IR drop*, irsolve1).
 * No scan test patterns or fault coverage exist.
 * The hand-off's memory BIST simulation arms only one stuck cell, in state
   bank 5. The testbench's ``bist`` run, which passes on the RTL and on the

@@ -301,7 +301,8 @@ worst pin is a register.
 
 The project's report reads more drop than sign-off at the same power, 1.3 times on release 1.0 and 1.4
 times on release 1.1. Both take the same grid from the DEF, the same five taps of 6 um on TopMetal1 and
-the same cell powers within 6%. The cause was not found. An analysis of release 1.0's layout in
+the same cell powers within 6%. The cause, found later on release 1.3, is the grid model of the
+two analyses (Own report against sign-off, below). An analysis of release 1.0's layout in
 openroad's own solver, with the sources as pins, read 12.9 mV on VDD at 102 mW, higher again. The project's report
 is the more pessimistic of the two, and both are below the limit.
 
@@ -356,4 +357,40 @@ VSS  signing15      60.1     6.70     8.38       3426.2, 325.2 none      5.07   
 
 Sign-off's worst pins are the cell ``_136509_`` at 2,777.3, 231.1 um on VDD and ``_104775_`` at
 2,807.6, 234.0 um on VSS. The project's report reads 1.4 and 1.3 times sign-off's drop at about the
-same power, as before. No map was drawn for release 1.3.
+same power, as before, for the reason given below. No map was drawn for release 1.3.
+
+Own report against sign-off (irsolve1)
+======================================
+
+The project's report reads more drop than sign-off on every layout. On release 1.3 the cause was
+traced to the grid model of the two analyses. The inputs were first made equal: the final DEF of
+signing15 with the LEF views that sign-off reads, the kit's layer and cut resistances, the five
+taps of VDD as 6 um squares on TopMetal1, and the cell powers of the project's report
+(``build/own/ir/cells.tsv``, 60.1 mW). Each analysis then wrote its resistive network of VDD as a
+SPICE deck (``write_pg_spice``), and ngspice solved both decks by operating point:
+
+======================================================== ========== ===================== ==========
+Analysis of VDD, same inputs                             Worst mV   Worst pin (um)        ngspice mV
+======================================================== ========== ===================== ==========
+router's grid analysis (the project's report)            6.81       3,426.1, 321.0        6.81
+router's grid analysis, Liberty and SDC not read         6.81       3,426.1, 321.0        not run
+OpenROAD's grid analysis, no Liberty or SDC read         5.21       2,777.3, 231.1        5.21
+OpenROAD's grid analysis, typical Liberty read           22.3       not read              not run
+OpenROAD's grid analysis, typical Liberty and SDC read   41.1       not read              not run
+sign-off (signing15, its own cell powers, 57.0 mW)       4.91       2,777.3, 231.1        not run
+======================================================== ========== ===================== ==========
+
+Each solver solves its own network exactly, so the difference lies in how the network is built
+from the layout. The router's network has 677,186 resistors and lumps each via array into one
+resistor a node; OpenROAD's has 1,180,340, splits via arrays, merges the cells' Metal1 supply pins
+into the rails and injects each SRAM's current at its Metal4 pins. Near the router's worst pin the
+two decks already differ on TopMetal1 (6.04 against 4.37 mV at 3,374.7, 321.3 um), so the
+difference is spread over the whole grid rather than one local feature. OpenROAD's analysis at
+the same power and the same per-cell figures agrees with sign-off's worst pin and its drop (5.21 mV
+at 60.1 mW is 4.94 mV at 57.0 mW). Its figure rises several times over once Liberty and SDC are
+read in the same session, with the same total power. Sign-off's session reads neither. Whether the
+earlier openroad trial above had read them was not checked.
+
+Which network is nearer the silicon was not decided. The project's report stays on the router's
+analysis, which is the more pessimistic and below the limit. VSS was not compared. The decks and
+the scratch scripts that wrote and solved them were not committed.

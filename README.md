@@ -111,8 +111,9 @@ Known limits and weaknesses: a full configuration queue still holds branch
 the input at full rate an early branch 0 can then miss its realignment
 (design review Q3, not fixed; *Sahand-EQ interface*, Realignment). The
 latency is met with one cycle to spare (32 against 33). The project's IR
-report reads about 1.4 times sign-off's drop at the same power; the cause
-was not found (*IR drop*). A full memory BIST run to its end in
+report reads about 1.4 times sign-off's drop at the same power, because the
+two analyses build different grid networks from the same layout; which is
+nearer the silicon was not decided (*IR drop*, irsolve1). A full memory BIST run to its end in
 mid-training has no test.
 
 ## Releases
