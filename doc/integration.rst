@@ -504,10 +504,12 @@ The hand-off reports of signing15 agree with sign-off in setup in every mode
 and corner to 0.002 ns, and in hold at the slow corner to 0.001 ns. At the
 typical and fast corners the hand-off reads hold 0.012 and 0.016 ns lower,
 on the output path of ``br0_tready``, whose budget counts from a reference
-register that each timing session picks for itself. Sign-off's references
-lie on the mean arrival, and the hand-off's typical and fast sessions took
-registers reached 0.084 and 0.058 ns after it, which accounts for most of
-the difference. The rest was not traced. No report has a failing endpoint,
+register on the mean arrival. For an output's hold check the hand-off's
+timer takes that register's late arrival less the common path's credit, and
+sign-off's timer its early arrival. At the fast corner the output's hold
+slack is +0.066 ns in the hand-off, +0.131 ns in sign-off and +0.074 ns
+counted from the mean arrival, so the hand-off's figure is the one to plan
+with. No report has a failing endpoint,
 and none has a slew, capacitance or fanout violation (*Hand-off views*,
 section Hand-off of signing15 (release 1.3)).
 

@@ -387,5 +387,26 @@ mbist    fast     +2.139    +2.139    +0.066   +0.082
 ======== ======== ========= ========= ======== =========
 
 Setup agrees to 0.002 ns. Hold at the typical and fast corners reads lower in the hand-off, whose worst
-hold endpoint there is the output ``br0_tready``, which sign-off reads among its output holds at
-+0.131 ns at the fast corner; the difference was not traced. No hold fails in either.
+hold endpoint there is the output ``br0_tready`` (+0.129 and +0.066 ns). Sign-off reads that output at
++0.226 and +0.131 ns. No hold fails in either.
+
+The difference was traced at the fast corner (run hold16: a session of the router's timer and one of
+OpenROAD's on signing15's routed database, its fast SPEF and each side's SDC, from scratch scripts that
+were not committed). Both count the output's budget from a register on the mean arrival, sign-off from
+``u_eq_core.u_scalar.g_scalar[25].word[11]`` and the hand-off from ``g_scalar[31].word[36]``, each
+reached 1.10 ns early and 1.22 ns late, against a mean of 1.161 ns over 11,630 registers. The two
+timers take different arrivals of that register for an output's hold check. The router's timer, which
+the hand-off runs, takes the late arrival less the credit for the common clock path (1.219 and
+0.051 ns), and sign-off's timer the early arrival (1.103 ns) without credit:
+
+=============================================== ============== =================
+``br0_tready`` hold, fast corner                Reference (ns) Slack (ns)
+=============================================== ============== =================
+hand-off (router's timer)                       1.168          +0.066
+counted from the mean arrival                   1.161          +0.074
+sign-off                                        1.103          +0.131
+=============================================== ============== =================
+
+Counted from the mean arrival, as the specification's port budgets are, the hand-off is 0.008 ns
+pessimistic and sign-off 0.057 ns optimistic. The typical corner has the same pattern (late arrival
+1.761 ns less 0.070 in the hand-off), but its mean was not computed.
