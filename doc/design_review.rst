@@ -610,7 +610,11 @@ flow, with a new layout from the RTL.
        first symbol, so the queue drains without samples of branch 0
        (interface, Actions and tags).
      - Case ``queue/requests`` of the reset run: a hang before the fix,
-       100 zero soft symbols and every status beat after it.
+       100 zero soft symbols and every status beat after it. The same hang
+       without a reset (branches 1 to 3 starting after a frame marker):
+       run ``tb_sahand_eq_io_realign_queue`` of the io unit tests, no
+       symbol before the fix, every action delivered and 100 symbols in
+       step after it.
    * - Q2
      - As Q1, but the host polls ``SYMBOLS`` ahead of every eighth symbol
        of branch 0. The queue fills before branch 0's symbol 65, so it is

@@ -351,6 +351,32 @@ module tb_sahand_eq_io;
         expect_true(expect_id == 200, "last id 199");
       end
 
+      // branches 1 to 3 start after the marker of symbol 0: branch 0 locks alone, queues actions,
+      // is realigned at its symbol 65 and fills the queue before the marker of symbol 70
+      "realign_queue": begin
+        add_symbols(0, 0, 20, 70, 10, 8);
+        add_config(32'h3000_0011, 1'b1, 1'b1, 0);
+        add_config(32'h1000_0005, 1'b1, 1'b0, 0);
+        add_config(32'h0000_0000, 1'b0, 1'b1, 0);
+        add_symbols(0, 20, 20, 70, 10 + 20 * 8, 8);
+        add_config(32'h3000_0011, 1'b1, 1'b1, 0);
+        add_symbols(0, 40, 26, 70, 10 + 40 * 8, 8);
+        for (int i = 0; i < 8; i++)
+          add_config(32'h3000_0011, 1'b1, 1'b1, 0);
+        add_symbols(0, 66, 104, 70, 10 + 66 * 8, 8);
+        for (int b = 1; b < 4; b++)
+          add_symbols(b, 5, 165, 70, 10 + 5 * 8, 8);
+        actions.push_back(action(3, 16'h11, 48'd0, 0));
+        actions.push_back(action(1, 16'h05, 48'd0, 0));
+        for (int i = 0; i < 9; i++)
+          actions.push_back(action(3, 16'h11, 48'd0, 0));
+        wait_symbols(100, 400000);
+        expect_true(symbols_taken == 100, $sformatf("100 symbols, saw %0d", symbols_taken));
+        expect_true(expect_id == 170, $sformatf("symbols 70 to 169, last id %0d", expect_id - 1));
+        expect_true(actions.size() == 0, $sformatf("every action delivered with tag 0, %0d left", actions.size()));
+        expect_true(status_beats == 11, $sformatf("11 status beats, saw %0d", status_beats));
+      end
+
       // memory bist in mid-traffic, then traffic from the next marker
       "bist": begin
         for (int b = 0; b < 4; b++)
