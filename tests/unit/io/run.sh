@@ -136,7 +136,7 @@ if unit tb_mbist_ctrl "$here/tb_mbist_ctrl.sv" $rtl/mbist_ctrl.sv $rtl/state_ban
 fi
 
 if unit tb_sahand_eq_io "$here/tb_sahand_eq_io.sv" $io_units $rtl/sahand_eq.sv $engine $kit_sram $kit_cells; then
-  for test in basic long_packet backpressure realign realign_queue bist bist_stop reset paced; do
+  for test in basic long_packet backpressure realign realign_queue bist bist_stop bist_training reset paced; do
     run_test tb_sahand_eq_io "tb_sahand_eq_io_$test" "+test=$test"
   done
   run_failing tb_sahand_eq_io tb_sahand_eq_io_corrupt "misaligned on branch 2" +test=basic +corrupt

@@ -145,6 +145,8 @@ module tb_sahand_eq_io;
   int         status_beats = 0;
   logic [81:0] actions [$];
   int         actions_taken = 0;
+  int         training_beats = 0;
+  logic [47:0] train_status = '1;
 
   always @(posedge clk) begin
     if (dut.reset_n && dut.first_valid && dut.first_ready) begin
@@ -185,10 +187,15 @@ module tb_sahand_eq_io;
       actions_taken++;
     end
     if (out_tvalid) begin
-      if (out_tdata[63:60] == 4'd0)
+      if (out_tdata[63:60] == 4'd0) begin
         symbol_beats++;
-      else
+        if (out_tdata[58])
+          training_beats++;
+      end else begin
         status_beats++;
+        if (out_tdata[59:48] == 12'h005)
+          train_status = out_tdata[47:0];
+      end
     end
   end
 
@@ -432,6 +439,45 @@ module tb_sahand_eq_io;
           expect_true(seen == (high >= 4613 ? "1100000000" : "0000000000"), $sformatf("%0d edges high: mbist_done %s", high, seen));
           wait_cycles(300);
         end
+      end
+
+      // memory bist run to its end in mid-training: TRAIN reads zero and training has stopped
+      "bist_training": begin
+        add_config(32'h1000_0005, 1'b1, 1'b0, 0);
+        add_config(32'h1234_00c8, 1'b0, 1'b1, 0);
+        actions.push_back(action(1, 16'h05, 48'h0000_1234_00c8, 0));
+        for (int b = 0; b < 4; b++)
+          add_symbols(b, 0, 30, 50, 10, 8);
+        wait_symbols(10, 40000);
+        expect_true(symbol_beats > 0 && training_beats == symbol_beats,
+                    $sformatf("every beat before the bist a training beat, %0d of %0d", training_beats, symbol_beats));
+        @(negedge clk);
+        mbist_en = 1'b1;
+        t0 = edges;
+        wait_cycles(3);
+        clear_words();
+        while (!mbist_done && edges < t0 + 20000)
+          @(negedge clk);
+        expect_true(mbist_done === 1'b1 && mbist_fail === 1'b0, "bist done without fail");
+        @(negedge clk);
+        mbist_en = 1'b0;
+        wait_cycles(20);
+        symbols_before = symbols_taken;
+        seconds_taken = 0;
+        expect_id = -1;
+        symbol_beats = 0;
+        training_beats = 0;
+        status_beats = 0;
+        add_config(32'h3000_0005, 1'b1, 1'b1, 0);
+        actions.push_back(action(3, 16'h05, 48'd0, 0));
+        for (int b = 0; b < 4; b++)
+          add_symbols(b, 300, 20, 50, cycle + 1, 8);
+        wait_symbols(20, 100000);
+        expect_true(symbols_taken - symbols_before == 20, $sformatf("20 symbols after bist, saw %0d", symbols_taken - symbols_before));
+        expect_true(actions.size() == 0, "TRAIN write and request delivered");
+        expect_true(status_beats == 1 && train_status == 48'd0, $sformatf("TRAIN reads zero after bist, %0d beats, %h", status_beats, train_status));
+        expect_true(symbol_beats >= 19 && training_beats == 0,
+                    $sformatf("no training beat after bist, %0d of %0d", training_beats, symbol_beats));
       end
 
       // reset in mid-traffic and mid-packet, traffic in the first cycle after it

@@ -113,8 +113,10 @@ the input at full rate an early branch 0 can then miss its realignment
 latency is met with one cycle to spare (32 against 33). The project's IR
 report reads about 1.4 times sign-off's drop at the same power, because the
 two analyses build different grid networks from the same layout; which is
-nearer the silicon was not decided (*IR drop*, irsolve1). A full memory BIST run to its end in
-mid-training has no test.
+nearer the silicon was not decided (*IR drop*, irsolve1). A full memory
+BIST run to its end in mid-training is tested by the training flags and
+the `TRAIN` readback (`tb_sahand_eq_io_bist_training` of the io unit
+tests), not beat for beat against the model.
 
 ## Releases
 
