@@ -39,10 +39,21 @@ module tb_scalar_unit #(
   logic [7:0]       symbol_decision;
   logic [23:0]      gamma_value;
   logic [47:0]      decision_word;
+  logic             training;
+  logic [47:0]      training_error;
+  logic [1:0][14:0] training_feedback;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [47:0]      filter_estimate;
+  /* verilator lint_on UNUSEDSIGNAL */
 
-  scalar_unit #(.LANES(LANES)) dut (.*);
+  scalar_unit #(.LANES(LANES)) dut (.estimate(filter_estimate), .*);
 
   assign scan_enable = 1'b0;
+
+  // decision-directed only
+  assign training = 1'b0;
+  assign training_error = '0;
+  assign training_feedback = '0;
 
   initial clk = 1'b0;
   always #1 clk = ~clk;
