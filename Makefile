@@ -14,7 +14,7 @@ HANDOFF_DIR := build/handoff
 
 .DELETE_ON_ERROR:
 .PHONY: synth floorplan place cts global-route route eco gds equiv check-floorplan mode-timing bist-reads picture routed-picture \
-  signoff signoff-early signoff-quick handoff ci clean correlate cell-power paced-power scan-sim reset-sim mbist-sim utilization ir-report ir-analysis \
+  signoff signoff-early signoff-quick unit handoff ci clean correlate cell-power paced-power scan-sim reset-sim mbist-sim utilization ir-report ir-analysis \
   ir-table own-checks own-checks-faults
 
 # stage stamps
@@ -364,8 +364,14 @@ routed-picture: $(FLOW_DIR)/final.def
 	  QT_QPA_PLATFORM=offscreen $(picture_tool) flow/picture.tcl > $(FLOW_DIR)/routed_picture.log 2>&1
 	convert $(FLOW_DIR)/routed.png -resize 1200x -colors 32 runs/routed.png
 
+# unit tests of the arithmetic, engine and I/O units
+unit:
+	status=0; \
+	for suite in arith engine io; do tests/unit/$$suite/run.sh || status=1; done; \
+	exit $$status
+
 # Every step runs even after one fails, so that one CI run reports them all.
-CI_STEPS := signoff-quick place equiv signoff-early check-floorplan
+CI_STEPS := signoff-quick unit place equiv signoff-early check-floorplan
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \

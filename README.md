@@ -165,7 +165,7 @@ The test command, which CI runs, is:
     make ci
 
 It runs the sign-off command's lock, design, bench, coverage and mutants
-checks, the layout flow through detailed placement, equivalence of the
+checks, the unit tests (`make unit`), the layout flow through detailed placement, equivalence of the
 placed netlist with the RTL, the sign-off's early constraint check on the
 placed design, and the floorplan and scan check. `make signoff` rebuilds the
 database to GDS and runs the sign-off configuration, the project's own checks
@@ -179,7 +179,7 @@ points:
 | Command | Result |
 |---|---|
 | `tests/bench/run.sh [TEST ...]` | the top-level testbench in Verilator |
-| `tests/unit/*/run.sh` | unit tests of the arithmetic, engine and I/O units |
+| `make unit`, `tests/unit/*/run.sh` | unit tests of the arithmetic, engine and I/O units |
 | `python3 model/selftest.py` | the reference model's schedule, map and recursion checks |
 | `python3 model/gen_program.py` | regenerates the sequencer program and the default state |
 | `python3 tests/cases/gen_cases.py`, `gen_extra_cases.py`, `gen_train_cases.py`, `gen_queue_cases.py` | regenerate the testbench's case files |
