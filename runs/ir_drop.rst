@@ -380,10 +380,11 @@ OpenROAD's grid analysis, typical Liberty and SDC read   41.1       not read    
 sign-off (signing15, its own cell powers, 57.0 mW)       4.91       2,777.3, 231.1        not run
 ======================================================== ========== ===================== ==========
 
-Each solver solves its own network exactly, so the difference lies in how the network is built
-from the layout. The router's network has 677,186 resistors and lumps each via array into one
-resistor a node; OpenROAD's has 1,180,340, splits via arrays, merges the cells' Metal1 supply pins
-into the rails and injects each SRAM's current at its Metal4 pins. Near the router's worst pin the
+ngspice's solution of each network equals the figure of the tool that wrote it, so the difference
+lies in how the network is built from the layout. The router's network has 677,186 resistors and
+OpenROAD's 1,180,340. OpenROAD merges the cells' Metal1 supply pins into the rails, splits the via
+arrays between Metal1 and Metal2 into more nodes (28,751 resistors against 12,339, with about the
+same total conductance) and feeds each SRAM's current in at its Metal4 pins. Near the router's worst pin the
 two decks already differ on TopMetal1 (6.04 against 4.37 mV at 3,374.7, 321.3 um), so the
 difference is spread over the whole grid rather than one local feature. OpenROAD's analysis at
 the same power and the same per-cell figures agrees with sign-off's worst pin and its drop (5.21 mV
