@@ -121,12 +121,12 @@ tests), not beat for beat against the model.
 ## Releases
 
 Release 1.3's layout and sign-off are those of `d3b2fc3`, from whose clean
-checkout signing15 ran; later commits change documents, run records, test
-scripts and the hand-off's default run name, nothing that the layout or
+checkout signing15 ran; later commits change documents, run records, tests,
+the CI steps and the hand-off's default run name, nothing that the layout or
 sign-off reads. The hand-off package (`make handoff`) was built from
 signing15's database. CI (`.ci/run`, which calls `make ci`, with an empty
-HOME) passed all five steps on a clean clone of `43b05e7` in 11 min 49 s, its
-mutation step open. `signoff run --release` on signing15's build (release6)
+HOME) passed all six steps, the unit tests among them, on a clean clone of
+`bbfa9a3` in 13 min 21 s, its mutation step open. `signoff run --release` on signing15's build (release6)
 gave `SIGNOFF FAIL` on the mutation check only, 29 checks passed and `record`
 within 2% on all 18 figures, since a release allows no open item.
 
