@@ -218,7 +218,7 @@ Workload                            Own        Sign-off
                                     analysis
 =================================== ========== ==========
 ``+test=virus``, signing15          60.1 mW    57.0 mW
-``+test=paced``, signing15          not run    not run
+``+test=paced``, signing15          56.6 mW    not run
 (functional use)
 ``+test=virus``, signoff8           58.3 mW    55.1 mW
 ``+test=paced``, signoff8           54.8 mW    not run
@@ -228,9 +228,9 @@ Workload                            Own        Sign-off
 
 The own analysis reads 4 to 6% above sign-off, because its window is the
 steady state and sign-off averages over the whole run, reset and start
-included. The paced workload was not run on release 1.3, so no figure for
-functional use exists for it. In release 1.1 (signoff8) it drew 6% less than
-the virus workload, and in release 1.0 (signoff7) 2% less. In signing15's
+included. The paced workload draws 6% less than the virus workload in
+release 1.3 (run paced16 on signing15's layout) and in release 1.1
+(signoff8), and 2% less in release 1.0 (signoff7). In signing15's
 own analysis the MAC lane and its operand bus take 15.0 of the 60.1 mW,
 about a quarter.
 
@@ -556,7 +556,6 @@ faults15). The following were not checked or stay open:
 * The fast views of the macros are characterised at -55 C, not -40 C.
 * Sign-off's power leaves out glitch power, since its activity comes from a
   run without cell delays.
-* The paced workload's power was not measured on release 1.3.
 * The block's own IR report reads 1.39 times sign-off's drop on VDD and
   1.32 times on VSS in signing15 (6.81 against 4.91 mV, 6.70 against
   5.07 mV), with its power 5% above sign-off's. The earlier layouts showed

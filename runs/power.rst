@@ -152,3 +152,31 @@ The goal of release 1.1, at most 88.6 mW (15% below release 1.0), is met with 33
 project's own figure for the virus window is 58.3 mW, 5.7% above sign-off's 55.1 mW, for the reason
 given above: sign-off averages over the whole run, with the reset, the clear sequence and the first
 symbols, at lower power.
+
+Release 1.3
+===========
+
+Release 1.3 has the registers and gates of release 1.1, the training unit's included, on a new
+layout. Both windows were taken on signing15's layout with sign-off's timer and extracted wires: the
+virus window by signing15's own checks, the paced one afterwards by ``make paced-power`` on the same
+netlist and DEF (run paced16). A unit's figure is its registers plus the clock network under them, as
+above:
+
+========================================= ============ ============
+Figure, signing15's layout                Virus (mW)   Paced (mW)
+========================================= ============ ============
+MAC lane                                  10.83        10.10
+sequencer                                 9.56         9.25
+scalar unit and reciprocal                5.73         5.48
+state banks                               4.23         3.84
+lane operand bus                          4.15         3.73
+other units                               3.24         3.21
+registers                                 25.53        24.05
+clock network                             12.21        11.57
+logic, macros and the rest                22.36        20.96
+whole design                              60.10        56.57
+========================================= ============ ============
+
+The paced workload draws 94% of the virus workload's power, as on release 1.1 (54.76 against
+58.27 mW), because the MAC lane, the lane operand bus and the sequencer's slots work in most cycles of
+both. Sign-off's figure for the virus workload over the whole run is 57.0 mW.
