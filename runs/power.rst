@@ -1,6 +1,6 @@
-=====================================
+========================================
 Power by register group and clock gating
-=====================================
+========================================
 
 Release 1.0 clocked nearly every register on every cycle: 23 clock gates for 11,558 registers, which
 drove only the regressor, the MAC lane, the lane operand bus, the state banks' access and read
@@ -52,27 +52,27 @@ Before and after
 Registers and clock network by unit on the two layouts, sign-off's timer with extracted wires, the own
 two-symbol windows (``make cell-power``, ``make paced-power``). Before is signoff7's layout
 (``9ecf2fd``); after is run11a, release 1.1's layout built by ``make signoff`` in place (the same
-flow, RTL and constraints as its signing run). Power is registers plus the clock network under them.
+flow, RTL and constraints as its signing run). Power is registers plus the clock network under them,
+in mW.
 
-========================================= ========= ================ ================ ================
-Unit                                      Registers Gated registers  Virus (mW)       Paced (mW)
-                                                    (gates)          1.0     1.1      1.0     1.1
-========================================= ========= ================ ======= ======== ======= ========
-scalar unit and reciprocal                    3,867     0 -> 3,643 (65) 29.37    5.48   29.93    5.25
-sequencer                                     2,208     0 -> 1,306 (21) 18.02    9.29   17.88    8.99
-MAC lane                                        808   808 (lane gate)   10.95   10.97   10.11   10.22
-configuration parser and action queue           800     0 -> 787 (11)    6.91    0.30    6.91    0.30
-state banks                                     856   832 (16 -> 24)     5.56    4.30    4.95    3.91
-branch ingress and alignment buffers            618   128 -> 522 (20)    4.58    1.46    4.53    1.44
-lane operand bus                                276   274 (1 -> 4)       4.48    4.20    3.98    3.76
-alignment reader                                285     0 -> 256 (8)     2.29    0.49    2.24    0.48
-memory BIST                                     146     0 -> 108 (2)     1.38    0.43    1.38    0.43
-output formatter                                130     0 -> 128 (2)     0.96    0.07    1.06    0.07
-regressor                                     1,568 1,568 (1)            0.14    0.17    0.13    0.17
-registers                                    11,564 3,610 -> 10,232     60.21   25.87   59.35   24.35
-clock network                                                            24.43   11.31   23.76   10.69
-whole design                                                            108.85   58.27  106.45   54.76
-========================================= ========= ================ ======= ======== ======= ========
+===================================== ========= ======================= ========= ========= ========= =========
+Unit                                  Registers Gated registers (gates) Virus 1.0 Virus 1.1 Paced 1.0 Paced 1.1
+===================================== ========= ======================= ========= ========= ========= =========
+scalar unit and reciprocal            3,867     0 -> 3,643 (65)         29.37     5.48      29.93     5.25
+sequencer                             2,208     0 -> 1,306 (21)         18.02     9.29      17.88     8.99
+MAC lane                              808       808 (lane gate)         10.95     10.97     10.11     10.22
+configuration parser and action queue 800       0 -> 787 (11)           6.91      0.30      6.91      0.30
+state banks                           856       832 (16 -> 24)          5.56      4.30      4.95      3.91
+branch ingress and alignment buffers  618       128 -> 522 (20)         4.58      1.46      4.53      1.44
+lane operand bus                      276       274 (1 -> 4)            4.48      4.20      3.98      3.76
+alignment reader                      285       0 -> 256 (8)            2.29      0.49      2.24      0.48
+memory BIST                           146       0 -> 108 (2)            1.38      0.43      1.38      0.43
+output formatter                      130       0 -> 128 (2)            0.96      0.07      1.06      0.07
+regressor                             1,568     1,568 (1)               0.14      0.17      0.13      0.17
+registers                             11,564    3,610 -> 10,232         60.21     25.87     59.35     24.35
+clock network                                                           24.43     11.31     23.76     10.69
+whole design                                                            108.85    58.27     106.45    54.76
+===================================== ========= ======================= ========= ========= ========= =========
 
 Release 1.0 counted 11,558 registers; release 1.1 has 11,564, the registered start compares of the
 sequencer's queues and its ``resetting`` flag among them. The MAC lane and the lane operand bus stay as
