@@ -538,14 +538,19 @@ utilization, cell power and IR) was seen to fail on a broken copy of
 release 1.3's final netlist or layout (``make own-checks-faults``, run
 faults15). The following were not checked or stay open:
 
-* The density rules were not run. The kit's extra DRC rules were run by a
-  second sign-off configuration on the GDS of release 1.0 (fulldrc10),
-  release 1.1 (fulldrc11) and release 1.3 (fulldrc15), all passing, and not
-  on that of release 1.2 (*Sign-off checks on the routed layout*, section The
-  kit's extra DRC rules).
+* The block carries no fill. The kit's density rules, run once on release
+  1.3's GDS (density16), fail on every minimum density from Activ (34.2%
+  against 35%) to TopMetal2, which is the chip's, and on no maximum. The
+  chip's fill has to cover the block (*Sign-off checks on the routed
+  layout*, section Density and the stricter antenna deck).
+* The kit's extra DRC rules were run by a second sign-off configuration on
+  the GDS of release 1.0 (fulldrc10), release 1.1 (fulldrc11) and release 1.3
+  (fulldrc15), all passing, and not on that of release 1.2 (*Sign-off checks
+  on the routed layout*, section The kit's extra DRC rules).
 * DRC and LVS treat the SRAM macros as black boxes, the kit's own.
 * The stricter antenna deck, which also counts drivers joined only by a
-  higher metal, was not run on the GDS.
+  higher metal, found no marker on release 1.3's GDS (antenna15). It was not
+  seen to fail on a faulty layout.
 * Equivalence compares with ``scan_en`` low only, and not the scan outputs.
   Against the RTL, 46 of the 11,582 registers' next states rest on 64 random
   runs of 20,000 cycles instead of a proof (signing15).

@@ -669,3 +669,37 @@ The main configuration runs 590 of the kit's rules; the extra rules bring them t
 the macros as black boxes, the kit's own, and not the density rules, and all matched the GDS to the
 database (no shape missing, no cell different). fulldrc11 ran beside the release run and the hand-off,
 which is why it took longer.
+
+Density and the stricter antenna deck
+=====================================
+
+Both were run once on signing15's GDS, after the release had landed. The kit's density rules ran in
+sign-off's DRC from a scratch configuration, not committed, with the files and macros of the main one
+and ``density = true``, so with the extra rules too (run density16, ``--only drc -j 4``, 3,854 s), and
+before that alone from the kit's own script (density15, 616 s). density16 ends in ``SIGNOFF FAIL`` on
+``drc``, 3 of 16 items passed (the GDS against the database and the deck), 72 markers, every one from
+the density rules. Both runs give the same 13 rules, each a minimum density, and no maximum broken:
+
+=========== ========= ========== ==================================================================
+Layer       Density   Minimum    Rules broken
+=========== ========= ========== ==================================================================
+Activ       34.2%     35%        AFil.g
+Metal1      27.1%     35%        M1.j, and M1Fil.h in 4 windows of 800 um
+Metal2      13.7%     35%        M2.j, M2Fil.h in 20 windows
+Metal3      19.6%     35%        M3.j, M3Fil.h in 12 windows
+Metal4      16.1%     35%        M4.j, M4Fil.h in 20 windows
+Metal5      22.6%     35%        M5.j, M5Fil.h in 8 windows
+TopMetal1   10.7%     25%        TM1.c
+TopMetal2   0%        25%        TM2.c
+=========== ========= ========== ==================================================================
+
+GatPoly (23.3%, at least 15%) and the other density rules pass. The block carries no fill, and
+TopMetal2 is the chip's, so the rules cannot be met inside the block alone. The chip's fill has to
+cover the block's area, which has no fill blockage. The figures are for the block without the chip's
+fill and say nothing of the filled chip.
+
+The stricter copy of the kit's antenna deck, which counts a diode or driver only where it joins the
+gate through the metals up to the one being judged, was made from the kit's deck at run time by the substitutions
+that ``signoff help closing`` gives, and run by KLayout in batch mode on the same GDS (antenna15,
+23 min). It reported no marker in any of its 31 rule categories. It was not run on a layout with a
+known antenna fault, so it was not seen to fail.
