@@ -65,7 +65,7 @@ ECO's layout built at `e33476b`), unless a row says otherwise.
 | Standard-cell area | outline fixed | 1,648,627 um2, 54.9% | 1,665,770 um2, 55.2% |
 | Size | planned 84,539 cells (R10); limit 96,000 | 77,453 after synthesis | 77,589 after synthesis, 72,055 buffers and ties aside |
 | Clock slew | 150 ps at register clock pins | 59 ps | 69 ps |
-| DRC, LVS, antennas | clean | clean; extra rules not run | clean; extra rules clean (fulldrc15, 862 rules, no marker) |
+| DRC, LVS, antennas | clean | clean; extra rules not run | clean; extra rules clean (fulldrc15, 862 rules, no marker); density minima not met, since the block has no fill (density16) |
 | Coverage | 90% lines and branches | 98.9%, 97.8% | 98.9%, 97.8% |
 | Mutants | 26 of 30, 14 of 20 | **24 of 30**, 16 of 20 (pending) | **24 of 30**, 16 of 20 (pending) |
 | Own checks | scan shift, four-state reset, memory BIST, utilization, IR | 5 of 5 | 5 of 5 |
