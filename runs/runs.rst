@@ -151,7 +151,8 @@ m14e      tree skew held to 0.35 ns    1     repair stage   0.19 [#]_  0.00     
    run11a, ``make signoff`` in place at the same RTL, flow and constraints, gave the same DEF.
 .. [#] signing14 rebuilt this layout from a clean checkout of ``21587ce`` (same DEF) and failed only
    ``clocks``: 175 registers more than 0.5 ns after the mean in capture (*Layout of release 1.3*).
-.. [#] signing15's figures, from a clean checkout of ``d3b2fc3``, are in *Layout of release 1.3*.
+.. [#] signing15's figures, from a clean checkout of ``d3b2fc3``, are in *Layout of release 1.3*. signing16
+   rebuilt the same DEF from a clean checkout of ``050c7f4`` (*Sign-off checks on the routed layout*).
 
 Records
 =======

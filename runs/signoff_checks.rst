@@ -649,6 +649,12 @@ own checks          scan shift (8 chains, 2,968 shifts), four-state reset, memor
 its own (release6, 34 min): ``SIGNOFF FAIL`` on the mutation check only (24 of 30), 29 checks passed and
 ``record`` 18 of 18 figures within 2%, since a release allows no open item.
 
+signing16 ran ``make signoff`` without ``--record`` from a clean checkout of ``050c7f4``, whose later
+commits change documents, tests and the CI steps only, into an empty build folder. It rebuilt the
+layout from the RTL in 28 min with sign-off, gave the same final DEF as signing15 (sha256
+``488e27a8253a7bf7...``) and the same figures, and ended in ``SIGNOFF OPEN``: 29 passed, ``record``
+18 of 18 among them, mutants open at 24 of 30. The own checks passed 5 of 5 with the same IR report.
+
 The kit's extra DRC rules
 =========================
 

@@ -123,8 +123,10 @@ tests), not beat for beat against the model.
 Release 1.3's layout and sign-off are those of `d3b2fc3`, from whose clean
 checkout signing15 ran; later commits change documents, run records, tests,
 the CI steps and the hand-off's default run name, nothing that the layout or
-sign-off reads. The hand-off package (`make handoff`) was built from
-signing15's database. CI (`.ci/run`, which calls `make ci`, with an empty
+sign-off reads. signing16 (`make signoff` from a clean checkout of
+`050c7f4`, into an empty build folder) rebuilt the same final DEF and gave
+the same verdict and figures, `record` passing. The hand-off package
+(`make handoff`) was built from signing15's database. CI (`.ci/run`, which calls `make ci`, with an empty
 HOME) passed all six steps, the unit tests among them, on a clean clone of
 `bbfa9a3` in 13 min 21 s, its mutation step open. `signoff run --release` on signing15's build (release6)
 gave `SIGNOFF FAIL` on the mutation check only, 29 checks passed and `record`
