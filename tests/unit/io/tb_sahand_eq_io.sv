@@ -288,6 +288,17 @@ module tb_sahand_eq_io;
   int    symbols_before;
   longint t0;
 
+  // raise mbist_en at edge t0 and wait for mbist_done, the buffered words dropped
+  task automatic run_bist();
+    @(negedge clk);
+    mbist_en = 1'b1;
+    t0 = edges;
+    wait_cycles(3);
+    clear_words();
+    while (!mbist_done && edges < t0 + 20000)
+      @(negedge clk);
+  endtask
+
   initial begin
     if (!$value$plusargs("test=%s", test))
       test = "basic";
@@ -389,13 +400,7 @@ module tb_sahand_eq_io;
         for (int b = 0; b < 4; b++)
           add_symbols(b, 0, 100, 50, 10, 8);
         wait_cycles(200);
-        @(negedge clk);
-        mbist_en = 1'b1;
-        t0 = edges;
-        wait_cycles(3);
-        clear_words();
-        while (!mbist_done && edges < t0 + 20000)
-          @(negedge clk);
+        run_bist();
         expect_true(mbist_done === 1'b1, "mbist_done");
         expect_true(mbist_fail === 1'b0, "mbist_fail low");
         $display("mbist_done after edge %0d of those sampling mbist_en high", edges - t0);
@@ -451,13 +456,7 @@ module tb_sahand_eq_io;
         wait_symbols(10, 40000);
         expect_true(symbol_beats > 0 && training_beats == symbol_beats,
                     $sformatf("every beat before the bist a training beat, %0d of %0d", training_beats, symbol_beats));
-        @(negedge clk);
-        mbist_en = 1'b1;
-        t0 = edges;
-        wait_cycles(3);
-        clear_words();
-        while (!mbist_done && edges < t0 + 20000)
-          @(negedge clk);
+        run_bist();
         expect_true(mbist_done === 1'b1 && mbist_fail === 1'b0, "bist done without fail");
         @(negedge clk);
         mbist_en = 1'b0;
