@@ -126,11 +126,12 @@ the CI steps and the hand-off's default run name, nothing that the layout or
 sign-off reads. signing16 (`make signoff` from a clean checkout of
 `050c7f4`, into an empty build folder) rebuilt the same final DEF and gave
 the same verdict and figures, `record` passing. The hand-off package
-(`make handoff`) was built from signing15's database. CI (`.ci/run`, which calls `make ci`, with an empty
-HOME) passed all six steps, the unit tests among them, on a clean clone of
-`bbfa9a3` in 13 min 21 s, its mutation step open. `signoff run --release` on signing15's build (release6)
-gave `SIGNOFF FAIL` on the mutation check only, 29 checks passed and `record`
-within 2% on all 18 figures, since a release allows no open item.
+(`make handoff`) was built from signing15's database. CI (`.ci/run`, which calls
+`make ci`, with an empty HOME) passed all six steps, the unit tests among
+them, on a clean clone of `3c60498` in 14 min 36 s, its mutation step open.
+`signoff run --release` on signing15's build (release6) gave `SIGNOFF FAIL`
+on the mutation check only, 29 checks passed and `record` within 2% on all
+18 figures, since a release allows no open item.
 
 Release 1.2 is `0967aef`: the training mode as an ECO on release 1.1's
 routed database, signed by signing13 (`SIGNOFF OPEN`, mutants and the ECO's
@@ -167,16 +168,16 @@ The test command, which CI runs, is:
     make ci
 
 It runs the sign-off command's lock, design, bench, coverage and mutants
-checks, the unit tests (`make unit`), the layout flow through detailed placement, equivalence of the
-placed netlist with the RTL, the sign-off's early constraint check on the
-placed design, and the floorplan and scan check. `make signoff` rebuilds the
-database to GDS and runs the sign-off configuration, the project's own checks
-on the layout and the floorplan check (`SIGNOFF_FLAGS=--record` renews
-`runs/signoff.csv`), and `make handoff` writes the hand-off views (GDS, LEF,
-Liberty, netlist, SPEF and the mode SDCs), the timing of every mode at every
-corner, the IR report, the scan and memory BIST simulations of the netlist
-and a manifest into `build/handoff` (`doc/integration.rst`). Other entry
-points:
+checks, the unit tests (`make unit`), the layout flow through detailed
+placement, equivalence of the placed netlist with the RTL, the sign-off's
+early constraint check on the placed design, and the floorplan and scan
+check. `make signoff` rebuilds the database to GDS and runs the sign-off
+configuration, the project's own checks on the layout and the floorplan
+check (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`), and
+`make handoff` writes the hand-off views (GDS, LEF, Liberty, netlist, SPEF and the
+mode SDCs), the timing of every mode at every corner, the IR report, the
+scan and memory BIST simulations of the netlist and a manifest into
+`build/handoff` (`doc/integration.rst`). Other entry points:
 
 | Command | Result |
 |---|---|
