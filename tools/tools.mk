@@ -17,3 +17,6 @@ extraction = openroad -threads $(THREADS) -no_splash -exit $(1) > $(2) 2>&1 && t
 # sign-off's timer for the power of each cell, since the router's own reads the scan flops' clock pin
 # power low: $(call power_analysis,script,log)
 power_analysis = openroad -threads $(THREADS) -no_splash -exit $(1) > $(2) 2>&1 && tools/check_log.sh $(2)
+
+# openroad's timer, for a chip's view of the hand-off timing models: $(call model_timing,script,log)
+model_timing = openroad -threads $(THREADS) -no_splash -exit $(1) > $(2) 2>&1 && tools/check_log.sh $(2)
