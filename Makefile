@@ -14,7 +14,7 @@ HANDOFF_DIR := build/handoff
 
 .DELETE_ON_ERROR:
 .PHONY: synth floorplan place cts global-route route eco gds equiv check-floorplan mode-timing bist-reads picture routed-picture \
-  signoff signoff-early signoff-quick unit handoff ci clean correlate cell-power paced-power scan-sim reset-sim mbist-sim utilization ir-report ir-analysis \
+  signoff signoff-early signoff-quick unit handoff model-check ci clean correlate cell-power paced-power scan-sim reset-sim mbist-sim utilization ir-report ir-analysis \
   ir-table own-checks own-checks-faults
 
 # stage stamps
@@ -317,6 +317,32 @@ handoff: $(HANDOFF_FLOW)/final.gds
 	cp $(OWN_DIR)/ir/* $(HANDOFF_DIR)/ir/
 	python3 scripts/handoff_manifest.py $(HANDOFF_DIR) $(SIGNOFF_REPORT) $(SIGNOFF_RUN) \
 	  $(HANDOFF_FLOW)/final.def $(HANDOFF_FLOW)/final.gds $(FLOW_DIR)/synth.v
+
+# the hand-off timing models against the block's flat timing: the worst slack of each port group in
+# the functional mode at the slow and fast corners, in the block's own session and in a chip top that
+# holds the model as one cell, both counted from the block's mean clock arrival; MODEL_LIBS names
+# another folder of models
+MODEL_DIR := build/model_check
+MODEL_LIBS ?= $(HANDOFF_DIR)
+
+model-check:
+	test -s $(HANDOFF_DIR)/$(TOP).v
+	mkdir -p $(MODEL_DIR)
+	python3 scripts/model_top.py $(HANDOFF_DIR)/$(TOP).v $(MODEL_DIR)/model_top.v
+	status=0; \
+	for corner in slow fast; do \
+	  FLOW_DIR=$(HANDOFF_FLOW) MODEL_STAGE=$(HANDOFF_STAGE) HANDOFF_DIR=$(HANDOFF_DIR) MODEL_CORNER=$$corner \
+	    MODEL_REPORT=$(MODEL_DIR)/flat.$$corner.txt \
+	    $(call layout,flow/model_check_block.tcl,$(MODEL_DIR)/flat.$$corner.log) || exit 1; \
+	  MODEL_MEAN=$$(sed -n 's/^mean //p' $(MODEL_DIR)/flat.$$corner.txt) MODEL_CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) \
+	    MODEL_LIB=$(MODEL_LIBS)/$(TOP).$$corner.lib MODEL_TOP=$(MODEL_DIR)/model_top.v \
+	    MODEL_REPORT=$(MODEL_DIR)/model.$$corner.txt \
+	    $(call model_timing,flow/model_check_top.tcl,$(MODEL_DIR)/model.$$corner.log) || exit 1; \
+	  python3 scripts/model_compare.py $$corner $(MODEL_DIR)/flat.$$corner.txt $(MODEL_DIR)/model.$$corner.txt \
+	    > $(MODEL_DIR)/compare.$$corner.txt 2>&1 || status=1; \
+	  cat $(MODEL_DIR)/compare.$$corner.txt; \
+	done; \
+	exit $$status
 
 # the flow's timer against sign-off's on the same routed database, endpoint by endpoint: the repair
 # stage's view (one extraction at the slow corner's wires) and the report's (each corner its own), in
