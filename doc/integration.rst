@@ -554,8 +554,13 @@ faults15). The following were not checked or stay open:
 * Equivalence compares with ``scan_en`` low only, and not the scan outputs.
   Against the RTL, 46 of the 11,582 registers' next states rest on 64 random
   runs of 20,000 cycles instead of a proof (signing15).
-* The abstract and the timing models were not checked against flat timing,
-  since no chip database exists. They are not read by sign-off.
+* The timing models were compared with the block's flat timing at the
+  slow and fast corners in the functional mode only (``make model-check``,
+  model16). With the chip's 5% derates on the block's cell they read within
+  0.078 ns at the slow corner and 0.025 ns at the fast one, optimistic on
+  input hold and output setup, so that margin should be kept at the chip.
+  Their output arcs carry no derate of their own. The abstract was not
+  checked beyond its size and pins, and sign-off reads neither.
 * The chip's TopMetal2 straps and taps were not analysed for IR drop or
   current density. Sign-off does not judge current density inside the block.
 * The fast views of the macros are characterised at -55 C, not -40 C.

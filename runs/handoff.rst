@@ -410,3 +410,42 @@ sign-off                                        1.103          +0.131
 Counted from the mean arrival, as the specification's port budgets are, the hand-off is 0.008 ns
 pessimistic and sign-off 0.057 ns optimistic. The typical corner has the same pattern (late arrival
 1.761 ns less 0.070 in the hand-off), but its mean was not computed.
+
+Timing models against flat timing (model16)
+===========================================
+
+``make model-check`` times the block twice in the functional mode at the slow and fast corners: flat,
+in the router's session on the routed database and the hand-off SPEF, and as a chip would, in
+openroad with the block as one cell of a top whose ports are the block's, read from the hand-off's
+Liberty model. The chip side applies 5% derates to that cell and propagates the clock, so that the
+model's clock tree delays count. Both sides count every port budget from the block's mean clock
+arrival, so that a difference is the model's. It was run on signing15's hand-off::
+
+  make model-check HANDOFF_DIR=.../clean15/build/handoff HANDOFF_FLOW=.../clean15/build/flow
+
+============ ====== ========== ========== ========== ==========
+Group        Corner Setup flat Model      Hold flat  Model
+============ ====== ========== ========== ========== ==========
+north_in     slow   1.757      1.687      0.737      0.814
+tready       slow   2.661      2.736      0.291      0.221
+south_out    slow   0.961      1.033      0.420      0.349
+west_in      slow   0.788      0.717      0.737      0.815
+west_out     slow   2.092      2.169      0.371      0.299
+north_in     fast   3.175      3.152      0.214      0.239
+tready       fast   3.476      3.501      0.074      0.051
+south_out    fast   2.674      2.699      0.140      0.117
+west_in      fast   2.198      2.174      0.247      0.272
+west_out     fast   2.807      2.832      0.108      0.085
+============ ====== ========== ========== ========== ==========
+
+The mean arrival is 2.576 ns at the slow corner and 1.161 ns at the fast one. The models read within
+0.078 ns of flat timing at the slow corner and 0.025 ns at the fast one, about 3% and 2% of the mean
+arrival. Inputs read 0.07 ns less setup and 0.08 ns more hold than flat at the slow corner, and
+outputs 0.08 ns more setup and 0.07 ns less hold, so input hold and output setup are the optimistic
+side. Without the chip's derates the models read output setup 0.32 ns above flat at the slow corner:
+their output arcs carry no derate, so the chip must apply its own. Models written from an SDC without
+the derates read input hold 0.21 ns above flat, and the check fails on them, as it must (over its
+limit of 0.1 ns).
+
+The check covers the worst path of each port group, not every port, in the functional mode only.
+The abstract LEF was read by the chip top only for the cell's size and pins.

@@ -190,6 +190,7 @@ scan and memory BIST simulations of the netlist and a manifest into
 | `make synth`, `make place`, `make route`, `make gds` | the layout flow by stage, in `build/flow` |
 | `make bist-reads` | each SRAM port's functional and BIST clock arrival and the slack of its reads in the mbist mode, on the routed database |
 | `make cell-power`, `make paced-power` | every cell's power at the virus or paced workload with sign-off's timer, and registers and clock network by unit with each gate's enable duty |
+| `make model-check` | the hand-off timing models against the block's flat timing, each port group at the slow and fast corners (after `make handoff`) |
 | `make correlate` | the flow's timer against the last sign-off run's, endpoint by endpoint |
 | `signoff run signoff/sahand_eq_drc.toml --only drc` | the kit's DRC deck with its extra rules on the layout (about 70 minutes) |
 | `make own-checks [NETLIST=... LAYOUT=...]` | scan shift, four-state reset and memory BIST simulations of a layout's netlist, its utilization, and its IR drop and hot spots at the power-virus workload (`tests/netlist/README.rst`) |
