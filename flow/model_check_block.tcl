@@ -1,13 +1,6 @@
 set corner $::env(MODEL_CORNER)
 set report $::env(MODEL_REPORT)
-lassign [dict get {
-  slow {slow_1p08V_125C slow_1p08V_125C}
-  fast {fast_1p32V_m40C fast_1p32V_m55C}
-} $corner] cell_view macro_view
-read_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$cell_view.lib
-foreach master {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist} {
-  read_liberty $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/${master}_$macro_view.lib
-}
+source flow/corner_liberty.tcl
 read_db $::env(FLOW_DIR)/$::env(MODEL_STAGE).odb
 read_spef $::env(HANDOFF_DIR)/sahand_eq.$corner.spef
 set ::clock_tree_built 1
