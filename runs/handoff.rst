@@ -449,3 +449,13 @@ limit of 0.1 ns).
 
 The check covers the worst path of each port group, not every port, in the functional mode only.
 The abstract LEF was read by the chip top only for the cell's size and pins.
+
+Hand-off of signing16
+=====================
+
+``make handoff THREADS=8 SIGNOFF_RUN=signing16`` ran in the clean checkout of ``85410a0``, whose build
+signing16 had made, and ended with status 0 in 5 min 21 s. Its manifest names the commit with no
+uncommitted change, the same DEF and netlist checksums as signing15's and the timing table above,
+figure for figure. The Liberty models equal signing15's byte for byte. The GDS differs only in the
+dates of its library and cell headers (359 of 14,871,481 records). ``make model-check`` on it gave
+the result of model16.
