@@ -293,7 +293,7 @@ HANDOFF_CORNERS := slow typ fast
 HANDOFF_FLOW := $(FLOW_DIR)
 HANDOFF_STAGE := 12_eco
 SIGNOFF_REPORT ?= build/signoff/$(TOP)/report.json
-SIGNOFF_RUN ?= signing15
+SIGNOFF_RUN ?= signing16
 
 handoff: $(HANDOFF_FLOW)/final.gds
 	rm -rf $(HANDOFF_DIR)

@@ -126,7 +126,8 @@ the CI steps and the hand-off's default run name, nothing that the layout or
 sign-off reads. signing16 (`make signoff` from a clean checkout of
 `050c7f4`, into an empty build folder) rebuilt the same final DEF and gave
 the same verdict and figures, `record` passing. The hand-off package
-(`make handoff`) was built from signing15's database. CI (`.ci/run`, which calls
+(`make handoff`) was built from signing15's database, and again from
+signing16's in its clean checkout of `85410a0`, with the same timing models. CI (`.ci/run`, which calls
 `make ci`, with an empty HOME) passed all six steps, the unit tests among
 them, on a clean clone of `3c60498` in 14 min 36 s, its mutation step open.
 `signoff run --release` on signing15's build (release6) gave `SIGNOFF FAIL`
