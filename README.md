@@ -129,7 +129,7 @@ the same verdict and figures, `record` passing. The hand-off package
 (`make handoff`) was built from signing15's database, and again from
 signing16's in its clean checkout of `85410a0`, with the same timing models. CI (`.ci/run`, which calls
 `make ci`, with an empty HOME) passed all six steps, the unit tests among
-them, on a clean clone of `3c60498` in 14 min 36 s, its mutation step open.
+them, on a clean clone of `e80909b` in 13 min 57 s, its mutation step open.
 `signoff run --release` on signing15's build (release6) gave `SIGNOFF FAIL`
 on the mutation check only, 29 checks passed and `record` within 2% on all
 18 figures, since a release allows no open item.
